@@ -1,0 +1,10 @@
+# Scan capture mode
+
+set mode capture
+set core_period 40.0
+set smp_period 40.0
+set reg_period 40.0
+
+# Select the functional path with resets and clock gates under test control
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,10 @@
+# Functional mode
+
+set mode func
+set core_period 13.333
+set smp_period 32.552
+set reg_period 40.0
+
+# Hold the test controls off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]

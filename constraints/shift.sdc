@@ -1,0 +1,10 @@
+# Scan shift mode
+
+set mode shift
+set core_period 40.0
+set smp_period 40.0
+set reg_period 40.0
+
+# Select the scan path
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]

@@ -1,0 +1,181 @@
+Blencathra-EQ interface
+=======================
+
+This is what you see at the ports and registers of ``blencathra_eq``. Every data port is registered
+at the pin, so an input goes straight into a flop and an output comes straight from one. The
+arithmetic behind the soft symbols and the slot timing are in ``plan.rst``.
+
+Ports
+-----
+
+.. table:: Ports
+
+   ==================  ====  =====  ==========  =========================================================
+   Port                Dir   Bits   Clock       Meaning
+   ==================  ====  =====  ==========  =========================================================
+   clk_core            in    1                  core clock, 75 MHz
+   clk_smp             in    1                  sample clock, 30.72 MHz
+   clk_reg             in    1                  register clock, 25 MHz
+   rst_core_n          in    1      async       core reset, active low
+   rst_smp_n           in    1      async       sample-side reset, active low
+   rst_reg_n           in    1      async       register reset, active low
+   smp_valid           in    1      clk_smp     a sample beat is on ``smp_data``
+   smp_data            in    32     clk_smp     sample, I in 31:16, Q in 15:0
+   smp_slot            in    1      clk_smp     first beat of a slot
+   smp_frame           in    1      clk_smp     first beat of a frame (with ``smp_slot``)
+   est_valid           in    1      clk_core    estimate word offered
+   est_data            in    32     clk_core    estimate word
+   est_last            in    1      clk_core    last word of an estimate set
+   est_ready           out   1      clk_core    estimate word accepted
+   sym_valid           out   1      clk_core    soft-symbol word offered
+   sym_data            out   32     clk_core    soft value, I in 31:16, Q in 15:0
+   sym_stream          out   1      clk_core    0 for stream one, 1 for stream two
+   sym_code            out   4      clk_core    channelization code, 1 to 15
+   sym_last            out   1      clk_core    last word of a symbol of this stream
+   sym_ready           in    1      clk_core    soft-symbol word accepted
+   reg_req             in    1      clk_reg     register request
+   reg_we              in    1      clk_reg     write when 1, read when 0
+   reg_addr            in    8      clk_reg     word address
+   reg_wdata           in    32     clk_reg     write data
+   reg_ack             out   1      clk_reg     request done, for one cycle
+   reg_rdata           out   32     clk_reg     read data, valid with ``reg_ack``
+   test_mode           in    1                  test mode, 0 in operation
+   scan_en             in    1                  scan shift enable, 0 in operation
+   scan_in             in    16                 scan chain inputs
+   scan_out            out   16                 scan chain outputs
+   ==================  ====  =====  ==========  =========================================================
+
+Samples
+~~~~~~~
+
+A beat is taken at every rising edge of ``clk_smp`` with ``smp_valid`` high. There is no
+backpressure. Four beats make a chip, in the order antenna 0 phase 0, antenna 0 phase 1, antenna 1
+phase 0, antenna 1 phase 1. ``smp_slot`` and ``smp_frame`` are read only on the first beat of a chip.
+Beats before the first ``smp_slot`` after a reset are dropped. At the chip rate the beats arrive at
+15.36 MHz, so ``smp_valid`` is high on about every other cycle. The block accepts beats on every cycle
+for short bursts, for example while a backlog builds up.
+
+Channel estimates
+~~~~~~~~~~~~~~~~~
+
+A word moves at a rising edge of ``clk_core`` where ``est_valid`` and ``est_ready`` are both high. An
+estimate set is 65 words, and ``est_last`` marks the 65th. If ``est_last`` comes on an earlier word,
+or the 65th word lacks it, the set is discarded, the estimate error bit is set, and words are
+discarded up to and including the next word with ``est_last``. ``est_ready`` is low during a core
+reset and while the solver reads the estimates at the start of a solve, which takes under 200 cycles.
+
+Soft symbols
+~~~~~~~~~~~~
+
+A word moves at a rising edge of ``clk_core`` where ``sym_valid`` and ``sym_ready`` are both high.
+While ``sym_valid`` is high and ``sym_ready`` low, the word and its flags are held. Each symbol of an
+active slot gives one word per allocated code and stream, in increasing code order, and ``sym_last``
+marks the word of the highest allocated code. Within one stream the words leave in symbol order. The
+order between the streams is free, except that the stream-two words of a symbol never leave before its
+stream-one words.
+
+Register port
+~~~~~~~~~~~~~
+
+You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold them until
+``reg_ack`` is high. ``reg_ack`` is high for one cycle, at the earliest in the cycle after the
+request is first seen. In the cycle after ``reg_ack`` you may present the next request or lower
+``reg_req``. Read data is valid while ``reg_ack`` is high. Reads and writes to addresses that are not
+listed below are acknowledged, writes are ignored and reads return 0.
+
+Registers
+---------
+
+.. table:: Registers
+
+   =======  ===========  ======  ===========================================================
+   Address  Name         Access  Contents
+   =======  ===========  ======  ===========================================================
+   0x00     ID           R       0x42455101
+   0x01     CONTROL      R/W     bit 0: write 1 to commit the settings; reads 1 while a
+                                 commit is in flight
+   0x02     STATUS       R/W1C   sticky bits 5:0, live bits 9:8 (below)
+   0x04     MODULATION   R/W     bit 0: stream one is 16QAM when 1, QPSK when 0
+   0x05     CODE_MASK    R/W     bits 14:0: bit b allocates code b + 1
+   0x06     SCRAMBLE     R/W     bits 17:0: scrambling register X at chip 0 of a frame
+   0x08     W00          R/W     stream one, transmit antenna 0, complex Q1.14
+   0x09     W01          R/W     stream one, transmit antenna 1, complex Q1.14
+   0x0A     W10          R/W     stream two, transmit antenna 0, complex Q1.14
+   0x0B     W11          R/W     stream two, transmit antenna 1, complex Q1.14
+   =======  ===========  ======  ===========================================================
+
+Registers 0x04 to 0x0B are the settings. Their reset value is 0, and so a core that has not been
+given a commit stays idle.
+
+.. table:: STATUS bits
+
+   ====  ============  ===========================================================================
+   Bit   Name          Set when
+   ====  ============  ===========================================================================
+   0     CORE_RESET    the core has been reset since the bit was last cleared
+   1     LATE          a solve was still running at a slot boundary, so the old set was kept
+   2     OVERRUN       samples were dropped because the chip buffers were full
+   3     MARKER        an ``smp_slot`` beat did not fall on a slot boundary
+   4     EST_ERROR     an estimate set was discarded
+   5     FAULT         the solver met a pivot below 1 and replaced it
+   8     COMMIT_BUSY   live: a commit is in flight
+   9     SOLVER_BUSY   live: the solver is running
+   ====  ============  ===========================================================================
+
+A sticky bit is cleared by writing 1 to it. An event in the core reaches STATUS within 20 register
+cycles.
+
+Committing settings
+-------------------
+
+You write the settings registers and then write 1 to CONTROL bit 0. The core copies all settings
+into its pending set within a few core cycles of the synchronized commit and acknowledges, which
+clears COMMIT_BUSY. The pending set is applied as described in ``plan.rst`` (Slot control).
+
+Where requests meet
+-------------------
+
+.. table:: Colliding requests and their outcome
+
+   ========================================  ======================================================
+   Requests                                  Outcome
+   ========================================  ======================================================
+   A settings write while a commit is in     The write is not acknowledged until the commit is
+   flight                                    done. The committed set is the one written before the
+                                             commit, and the held write lands after it.
+   A commit while a commit is in flight      Held without acknowledge, like a settings write.
+   Two commits before the solver starts      The second replaces the first pending set.
+   An estimate set while a solve runs        Accepted, except while the solver reads the
+                                             estimates, when ``est_ready`` is low. It starts the
+                                             next solve.
+   A set finished while a solve is writing   The boundary keeps the old set and sets LATE, and the
+   its bank at a slot boundary               new set applies from the next boundary.
+   Sample writes and regenerator reads on    Sample writes go first. Their addresses differ, so the
+   chip-buffer port 0                        order is free.
+   Solver writes and the bank in use         The solver waits until pass two has finished every
+                                             slot that uses the bank it writes.
+   Held-off soft symbols and arriving        Samples are dropped from the overrun point to the next
+   samples                                   slot boundary, the slot is aborted, OVERRUN is set.
+   A register read and a status event in     The read returns the value before or after the event.
+   the same cycle                            The event is never lost.
+   ========================================  ======================================================
+
+Resets
+------
+
+.. table:: Reset of one domain alone
+
+   ==========  ===============================================================================
+   Reset       Outcome
+   ==========  ===============================================================================
+   rst_smp_n   The sample FIFO is emptied on both sides and the slot in progress is aborted.
+               Writes resume at the next ``smp_slot`` beat, taken as the next slot.
+   rst_core_n  The FIFO is emptied, all core state is cleared and ``est_ready`` and
+               ``sym_valid`` are low. A commit in flight is lost. CORE_RESET is set. The core
+               is idle until the next commit and a complete estimate set.
+   rst_reg_n   The registers return to their reset values and ``reg_ack`` is low. The core keeps
+               its applied and pending sets and ignores the commit toggle until the reset has
+               been released for three core cycles.
+   ==========  ===============================================================================
+
+You may start a transfer on a port in the first cycle after its domain's reset is released.

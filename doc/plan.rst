@@ -1,0 +1,406 @@
+Blencathra-EQ block plan
+========================
+
+Blencathra-EQ is the chip-rate equalizer of an HSPA+ dual-stream MIMO handset modem. It takes two
+receive antennas at two samples per chip, equalizes precoded stream one, despreads its 15 HS-DSCH
+codes at SF16, regenerates stream one and subtracts it from the received samples, then equalizes and
+despreads the residual for stream two. Once per slot a tap solver turns the channel estimates into the
+taps of both streams. The block is one flat sky130hd design (`sky130_fd_sc_hd`) with nine SRAM
+macros, closed at 75 MHz at the slow corner (ss, 1.60 V, 100 C). The top module is `blencathra_eq`.
+
+This document is the specification that the RTL, the reference model (`model/`) and the testbench
+(`tb/`) are written from. Port timing, registers and the outcome of colliding requests are in
+`interface.rst`.
+
+Data flow
+---------
+
+Samples enter a bisynchronous FIFO and are written into four chip buffers, one per antenna and
+sample phase. The equalizer runs two passes over the same lanes. Pass one filters the chip buffers
+with the stream-one taps. The despreader descrambles the lane outputs and takes a 16-point
+Walsh-Hadamard transform, which gives the stream-one soft symbols. The regenerator slices those
+symbols to their QPSK or 16QAM points, respreads and rescrambles them, convolves the chips with stream
+one's precoded channel and writes received minus regenerated into two residual buffers. Pass two
+filters the residual with the stream-two taps, and the despreader gives the stream-two soft symbols.
+
+.. table:: Units
+
+   ==================  ===========================  ===============  ==============================================
+   Unit                Module                       Clock            Job
+   ==================  ===========================  ===============  ==============================================
+   Sample input        ``smp_in``                   smp, core        bisynchronous FIFO, chip numbering, chip-buffer
+                                                                     writes, overrun guard, port-0 arbitration
+   Slot timer          ``slot_timer``               core             slot records, set hand-over, scrambling state
+                                                                     at slot start, gate requests
+   Window generator    ``win_gen``                  core, eq gate    chip or residual buffer reads, sample window,
+                                                                     tap broadcast
+   Equalizer lane      ``eq_lane`` (x ``LANES``)    core, eq gate    one complex multiply-accumulate per cycle
+   Pass scheduler      ``eq_sched``                 core, eq gate    batches, pass order, tap bank by slot
+   Despreader          ``despreader``               core, out gate   descrambling, Walsh-Hadamard, code mask
+   Symbol output       ``sym_out``                  core, out gate   output FIFO, valid/ready
+   Regenerator         ``regenerator``              core, rgn gate   slicing, respreading, convolution, residual
+   Tap solver          ``tap_solver``               core, slv gate   precoding, covariance, LDL^H, substitution
+   Estimate input      ``est_in``                   core             skid buffer, estimate writes, taps port-0
+                                                                     arbitration
+   Register port       ``reg_port``                 reg, core        register file, commit and status crossings
+   Clock and reset     ``clk_ctrl``                 all              root clock gates, reset synchronizers
+   ==================  ===========================  ===============  ==============================================
+
+Wrappers keep cells out of the units: ``sram_512x32``, ``sram_256x32``, ``clock_gate``
+(``sky130_fd_sc_hd__sdlclkp``), ``sync_2ff`` and ``reset_sync``.
+
+Chips, slots and frames
+-----------------------
+
+A slot is 2560 chips and a frame is 15 slots. ``smp_slot`` marks the first beat of a slot and
+``smp_frame`` the first beat of a frame. The beats of one chip arrive in the order antenna 0 phase 0,
+antenna 0 phase 1, antenna 1 phase 0, antenna 1 phase 1. The group index ``q = 2a + p`` names antenna
+``a`` and phase ``p`` throughout.
+
+After a core reset the sample input drops beats until one carries ``smp_slot``. That beat starts slot
+0 and chip sequence number 0. Every chip then gets a 16-bit sequence number ``seq`` that counts on
+through slots and wraps. Because 2560 is a multiple of 512, chip-buffer addresses are ``seq[8:0]`` and
+the chip's position in its slot is kept beside ``seq`` by counters. Slots are numbered modulo 4 (the
+slot tag). A later ``smp_slot`` that does not fall on a slot boundary is ignored and counted in the
+status register. ``smp_frame`` sets the slot's index in the frame to 0, otherwise the index counts
+0 to 14 and wraps. Before the first ``smp_frame`` the index counts from 0 at the first slot.
+
+Symbol ``m`` of a slot (0 to 159) holds chips ``16m`` to ``16m + 15``.
+
+Arithmetic
+----------
+
+Every value is an integer. A complex word holds I in bits 31:16 and Q in bits 15:0, each 16-bit
+two's complement. A complex product is exact, ``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)``, and
+sums are exact in a wide accumulator, so the order of accumulation never changes a result. Two
+operations reduce width, each applied to I and Q alike:
+
+- ``rnd(v, s)`` is ``(v + 2^(s-1)) >> s`` with an arithmetic shift for ``s >= 1``, and ``v`` for
+  ``s = 0``.
+- ``satB(v)`` clamps ``v`` to the range of a B-bit two's complement number.
+
+Equalizer
+~~~~~~~~~
+
+The samples of group ``q`` are ``x[q][n]`` for chip ``n``. The taps of stream ``s`` (0 for stream one,
+1 for stream two) are ``w[s][i]`` with ``i = 10q + k`` and ``k = 0 .. 9``, so that tap ``k`` weights
+the sample ``d = k - 2`` chips from the output chip. The filter spans 2 chips before the output chip
+to 7 chips after it. Each lane computes::
+
+   acc = sum over q, k of w[s][10q + k] * x[q][n + k - 2]         (exact, kept in 38 bits)
+   y[s][n] = sat16(rnd(acc, 15))
+
+The 38-bit accumulator wraps, which cannot happen for samples and taps within the ranges below. Pass
+two reads the residual ``e[q][n]`` in place of ``x[q][n]``. Residual chips that lie in a slot that is
+not active read as 0.
+
+Scrambling and channelization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The downlink scrambling code is the Gold code of 3GPP TS 25.213, section 5.2.2. Two 18-bit registers
+hold ``X[k] = x(i + k)`` and ``Y[k] = y(i + k)`` for chip ``i`` of the frame. Each chip steps them::
+
+   X' = { X[0] ^ X[7], X[17:1] }
+   Y' = { Y[0] ^ Y[5] ^ Y[7] ^ Y[10], Y[17:1] }
+   zI = X[0] ^ Y[0]
+   zQ = X[4] ^ X[6] ^ X[15] ^ Y[5] ^ Y[6] ^ Y[8] ^ Y[9] ^ Y[10] ^ Y[11] ^ Y[12] ^ Y[13] ^ Y[14] ^ Y[15]
+   S[i] = (1 - 2 zI) + j (1 - 2 zQ)
+
+At chip 0 of a frame ``Y`` is all ones and ``X`` is the value of the SCRAMBLE register, which
+firmware sets to ``x(n) .. x(n + 17)`` for primary code ``n`` (``X = 18'h00001`` is code 0). The
+state at the first chip of slot ``k`` of the frame is the frame-start state advanced by ``2560 k``
+chips.
+
+The OVSF code ``c`` of SF16 (``c = 1 .. 15``) is ``ovsf[c][i] = (-1)^popcount(rev4(c) & i)`` for chip
+``i = 0 .. 15`` of a symbol, where ``rev4`` reverses the four bits. Code mask bit ``b`` allocates code
+``b + 1``.
+
+Despreader
+~~~~~~~~~~
+
+For symbol ``m`` of stream ``s``, with chips ``n = 16m + i``::
+
+   d[s][c] = sum over i of ovsf[c][i] * y[s][n] * conj(S[n])
+   soft[s][c] = sat16(rnd(d[s][c], 3))
+
+Only codes in the slot's mask are output, in increasing code order.
+
+Regenerator
+~~~~~~~~~~~
+
+The slicer maps each stream-one soft value of an allocated code, per component ``v``, to an integer
+coordinate. QPSK gives +1 for ``v >= 0`` and -1 otherwise. 16QAM gives +3 for ``v >= 2A``, +1 for
+``0 <= v < 2A``, -1 for ``-2A <= v < 0`` and -3 for ``v < -2A``, where ``A`` is the symbol gain that
+the solver stored with the slot's tap bank. Codes outside the mask give 0. The regenerated chip and the
+residual are::
+
+   t[n] = S[n] * sum over allocated c of ovsf[c][i] * shat[c]          (complex, 8 bits)
+   r[q][n] = rnd(K * sum over l = 0..7 of g[0][q][l] * t[n - l], 16)
+   e[q][n] = sat16(x[q][n] - r[q][n])
+
+``K`` is 32768 for QPSK and 14654 for 16QAM, which is ``2^16`` times the chip amplitude of a unit-energy
+symbol, ``1/2`` and ``1/sqrt(20)``, since ``S`` has magnitude ``sqrt(2)``. ``t[n]`` of a chip in a slot
+that is not active is 0. Each chip uses the channel ``g[0]`` of its own slot and the decisions of the
+slot that each ``t[n - l]`` belongs to.
+
+Tap solver
+~~~~~~~~~~
+
+An estimate set is 65 words. Word ``32t + 8q + l`` is the channel tap ``h[t][q][l]`` from transmit
+antenna ``t`` to group ``q`` at delay ``l`` chips, as the response to a chip of unit energy. Word 64,
+with ``est_last``, is the noise variance ``sigma2`` as an unsigned 32-bit number in the units of
+``|h|^2``. The estimator scales the noise variance by the chip energy of one stream, so that the
+covariance below is that of the received window.
+
+The precoding weights ``W[s][t]`` are complex Q1.14 register values. The precoded channels are::
+
+   g[s][q][l] = sat16(rnd(W[s][0] * h[0][q][l] + W[s][1] * h[1][q][l], 14))
+
+``g[0]`` is written to the estimates and taps memory at ``0x40 + 8q + l``.
+
+The covariance of stream one includes both streams and that of stream two only stream two. For rows
+``i = 10q + k`` and columns ``j = 10q' + k'``::
+
+   Racc[i][j] = sum over s in the set, l in 0..7 with 0 <= l + k' - k <= 7,
+                of g[s][q][l] * conj(g[s][q'][l + k' - k])
+   Racc[i][i] += sigma2                                               (real part)
+
+The matrix is Hermitian and block Toeplitz, so only 304 entries differ. It is normalized by the
+shift ``e``, the smallest ``e >= 0`` for which the largest diagonal entry shifted right by ``e`` is
+below ``2^13``::
+
+   R[i][j] = rnd(Racc[i][j], e)                    for j <= i
+
+It is factored as ``R = L D L^H`` row by row, with ``L`` in Q1.14, ``U[i][j] = L[i][j] D[j]`` with 2
+fraction bits and ``D`` with 16 fraction bits. For ``i = 0 .. 39``, first for ``j = 0 .. i-1``::
+
+   U[i][j] = sat16(rnd((R[i][j] << 16) - sum over k < j of U[i][k] * conj(L[j][k]), 14))
+   L[i][j] = sat16(rnd(U[i][j] * rcp[j], 18 - nz[j]))        for nz[j] < 18
+   L[i][j] = sat16((U[i][j] * rcp[j]) << (nz[j] - 18))       for nz[j] >= 18
+
+then::
+
+   D[i] = (Re R[i][i] << 16) - sum over k < i of Re(U[i][k] * conj(L[i][k]))
+
+A ``D[i]`` below 1 is set to 1 and the solver fault bit is set. The reciprocal of ``D[i]`` uses
+``nz``, the count of leading zeros of ``D[i]`` as a 32-bit number, and ``m = (D[i] << nz) >> 16``,
+which lies in ``[2^15, 2^16)``. Two Newton steps from a linear start give ``rcp`` in Q2.14::
+
+   r0 = 46261 - rnd(m * 30840, 16)
+   p = rnd(m * r, 16)            repeated twice:
+   r = rnd(r * (32768 - p), 14)
+
+.. note::
+
+   The substitution, the tap scaling and the symbol gain are fixed by the reference model in
+   ``model/`` and are written here once that model is complete.
+
+Schedule and throughput
+-----------------------
+
+A batch computes ``LANES`` consecutive output chips of one pass. In each cycle every lane uses the same
+tap, read from the tap memory and broadcast, and lane ``j`` takes the sample for chip ``n0 + j``, so
+the window for one group slides by one sample a cycle. A batch takes 40 cycles, one per tap, in the
+order ``i = 0 .. 39``. The batch grid restarts at the first chip of every slot, because all lanes
+share one tap bank, so the last batch of a slot has ``2560 mod LANES`` chips (4 at six lanes).
+
+Two passes need 80 complex multiply-accumulates per chip. At six lanes a slot takes
+``2 x 427 x 40 = 34,160`` cycles with back-to-back batches, 13.3 cycles per chip. Real time at
+3.84 Mcps allows ``75 / 3.84 = 19.53`` cycles per chip.
+
+A pass-one batch at chip ``n0`` with ``c`` chips may start once chips up to ``n0 + c + 6`` have
+arrived. A pass-two batch may start once the residual is written up to ``n0 + c + 6``, or up to the end
+of the slot where the next slot is not active. The scheduler starts a ready pass-two batch before a
+ready pass-one batch, so that the path to an older symbol's stream-two values goes first. A batch is
+never interrupted.
+
+Stream-two latency
+~~~~~~~~~~~~~~~~~~
+
+The stream-two soft values of symbol ``m`` leave within 48 chips of the arrival of its last chip.
+Pass two of the last chips of symbol ``m`` reads 7 chips ahead, and those residual chips need the
+stream-one decisions of symbol ``m + 1``.
+
+.. table:: Latency budget at six lanes (first estimate; the model reports the worst case)
+
+   ===================================================  =====
+   Step                                                 Chips
+   ===================================================  =====
+   Samples of symbol m+1 and the 7-chip look-ahead         23
+   Batch alignment (up to LANES-1 chips)                     5
+   FIFO, crossing and buffer write                          1
+   A running batch, then the pass-one batch                 5
+   Stream-one despreading and slicing                       1
+   Regenerating the first 7 chips of symbol m+1             3
+   A running batch, then the last pass-two batch of m       5
+   Stream-two despreading and 15 output words               2
+   Total                                                   45
+   ===================================================  =====
+
+Slot control
+------------
+
+Settings and taps change only at slot boundaries, and every unit switches when it reaches the first
+chip of a slot. The slot timer keeps a record for each of the four slot tags:
+
+.. table:: Slot record
+
+   ==========  =====  ==========================================================
+   Field       Bits   Meaning
+   ==========  =====  ==========================================================
+   active      1      the code mask is not zero; otherwise the slot is skipped
+   aborted     1      samples of the slot were lost; no new batch starts in it
+   bank        1      tap bank of the slot
+   mask        15     code mask
+   qam         1      stream-one modulation, 1 for 16QAM
+   gain        16     stream-one symbol gain ``A``
+   scr_x       18     scrambling register X at the slot's first chip
+   scr_y       18     scrambling register Y at the slot's first chip
+   frame_slot  4      index of the slot in its frame
+   ==========  =====  ==========================================================
+
+A set is the settings (precoding weights, modulation, code mask and scrambling code) together with
+the tap bank, the symbol gain and h1 that the solver made from them. A set is applied to a slot when
+that slot's first chip is written into the chip buffers. The newest set that the solver has finished
+is applied to the next slot. If no set has finished since the last slot boundary, the slot keeps the
+set of the slot before. If a solve is running at the boundary, the late-estimate status bit is set,
+and the new set applies from the following boundary. A new scrambling code is taken only at a slot
+with frame index 0.
+
+The settings written on the register port become a pending set when they are committed. The solver
+takes the pending set when it starts a solve. A solve starts when the solver is idle and either a
+complete estimate set or a pending set has arrived since the last solve. A set with a zero code mask
+needs no taps, so the solver finishes it at once without touching the memories. Because a solve takes
+about 35,000 cycles, estimates and settings for a slot must be complete at least 40,000 core cycles
+before the slot's first sample reaches the chip buffers.
+
+The solver writes taps into the bank that the newest applied set does not use. It waits before that
+write until pass two has finished every slot that uses that bank, and it writes h1 only after the
+regenerator has copied the h1 of the newest applied active set. After a core reset no set exists, so
+every slot is idle until a commit and an estimate set have been taken and solved.
+
+Idle and clock gating
+---------------------
+
+Idle means that the code mask is zero while ``clk_core`` runs. Samples are still written and
+estimates still accepted. The root of ``clk_core`` has four gates:
+
+.. table:: Clock gate groups
+
+   =========  =============================================  ===============================================
+   Group      Units                                          Enabled while
+   =========  =============================================  ===============================================
+   eq         ``win_gen``, ``eq_lane``, ``eq_sched``         an active slot has arrived that pass two has not
+                                                             finished
+   out        ``despreader``, ``sym_out``                    the despreader holds a chip of an active slot,
+                                                             or the output FIFO or output register is full
+   rgn        ``regenerator``                                an active slot has arrived that the regenerator
+                                                             has not finished
+   slv        ``tap_solver``                                 a pending set or estimate set awaits the solver,
+                                                             or a solve is running
+   =========  =============================================  ===============================================
+
+Each gate's enable comes straight from a flop on the ungated branch, which is an ordinary balanced
+leaf of the tree. A gate sits near the tree root and sees its clock about one insertion delay before
+the leaves, so the enable has about 9 ns at the slow corner. A unit's gate closes only once the unit
+holds no chip of an allocated slot, so the last symbols leave before the pipeline stops and no
+handshake is frozen in mid-transfer. The slot timer, the register crossing, the FIFO read side with
+the chip-buffer writes, and ``est_in`` run on the ungated branch.
+
+Memories
+--------
+
+.. table:: Memories
+
+   ===================  ==========================================  ===========  =====================  ====================
+   Memory               Macro                                       Instances    Port 0 (read/write)    Port 1 (read)
+   ===================  ==========================================  ===========  =====================  ====================
+   Chip buffer          ``sky130_sram_2kbyte_1rw1r_32x512_8``       u_cb0..3     sample writes,         pass-one window
+                                                                                 regenerator reads
+   Residual buffer      same                                        u_rb0, 1     regenerator writes     pass-two window
+   Solver workspace     same                                        u_ws0, 1     solver                 solver
+   Estimates and taps   ``sky130_sram_1kbyte_1rw1r_32x256_8``       u_taps       estimate writes,       lane taps
+                                                                                 solver, h1 loads
+   ===================  ==========================================  ===========  =====================  ====================
+
+Chip buffer ``u_cb{q}`` holds ``x[q][n]`` at address ``n mod 512``. Residual buffer ``u_rb{a}``
+holds ``e[2a + p][n]`` at address ``2 (n mod 256) + p``.
+
+.. table:: Estimates and taps memory
+
+   ===========  =====  =============================================
+   Address      Words  Contents
+   ===========  =====  =============================================
+   0x00..0x3F      64  channel estimates ``h[t][q][l]``
+   0x40..0x5F      32  stream-one precoded channel ``g[0][q][l]`` (h1)
+   0x60..0xAF      80  tap bank 0: ``w[0][0..39]``, ``w[1][0..39]``
+   0xB0..0xFF      80  tap bank 1, same layout
+   ===========  =====  =============================================
+
+The noise variance goes to a solver register, and the symbol gain of each bank to a register of the
+slot timer.
+
+A macro takes its inputs at the rising edge and gives read data 0.4 to 0.5 ns after the falling edge.
+Every macro input is driven from a flop. Each wrapper captures the read data in flops placed beside
+the macro, before any logic, so a read presented in cycle ``c`` gives data to the logic in cycle
+``c + 2``. No port reads an address in the same cycle that the other port writes it.
+
+Resets
+------
+
+Each clock has its own active-low reset (``rst_core_n``, ``rst_smp_n``, ``rst_reg_n``), asserted
+asynchronously and released through a ``reset_sync``. A reset of one domain leaves the other domains
+running.
+
+- A sample-side reset empties the sample FIFO on both sides. The slot in progress is aborted, and
+  writes resume at the next beat with ``smp_slot``, which is taken as the first chip of the next slot.
+- A core reset empties the sample FIFO on both sides and clears all core state. The register file
+  keeps its values and shows that the core was reset. The core is idle until the next commit.
+- A register reset clears the register file. The core keeps its applied and pending sets, and ignores
+  the commit toggle until the register reset has been released for three core cycles.
+
+While a domain is in reset no port of that domain accepts a transfer: ``est_ready`` and ``reg_ack``
+are low and samples are dropped.
+
+Overrun
+-------
+
+A chip-buffer location may be written again only after pass one and the regenerator have finished the
+chip that it holds. If a write would overwrite such a chip, because ``sym_ready`` has held the output
+off, the sample input drops samples from there to the next slot boundary, marks the slot aborted and
+sets the overrun status bit. Soft symbols of an aborted slot whose batches had started before the
+abort still leave, and no batch starts in it afterwards, so the output of that slot ends early. The
+sample input writes again from the next slot boundary, where the consumers have left the aborted slot.
+
+Clocks and modes
+----------------
+
+.. table:: Clocks
+
+   ========  ==========  =======================  ====================================
+   Clock     Port        Frequency                Domain
+   ========  ==========  =======================  ====================================
+   Core      clk_core    75 MHz (13.333 ns)       everything but the items below
+   Sample    clk_smp     30.72 MHz (32.552 ns)    sample FIFO write side
+   Register  clk_reg     25 MHz (40 ns)           register file
+   ========  ==========  =======================  ====================================
+
+The three clocks are asynchronous. The crossings are the sample FIFO (Gray pointers through
+``sync_2ff``), the commit toggle from ``clk_reg`` and its acknowledge, the status snapshot toggle and
+its acknowledge, and the reset synchronizers that tell each side of the FIFO and the register crossing
+that the other side is in reset.
+
+.. table:: Modes
+
+   ========  =============  ===========  ===============================
+   Mode      ``test_mode``  ``scan_en``  Clocks
+   ========  =============  ===========  ===============================
+   func      0              0            as above
+   shift     1              1            all three at 25 MHz
+   capture   1              0            all three at 25 MHz
+   ========  =============  ===========  ===============================
+
+In test mode the reset synchronizers pass the reset ports straight through and ``scan_en`` forces the
+clock gates on. Scan replaces every flop with a scan flop and stitches 16 chains by location. A chain
+never crosses a clock domain and never ends on a synchronizer's first stage. The macros are not
+tested by scan.

@@ -1,0 +1,42 @@
+// Estimates and taps memory
+
+module sram_256x32 (
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic        web0,
+  input  logic [7:0]  addr0,
+  input  logic [31:0] din0,
+  output logic [31:0] dout0,
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [7:0]  addr1,
+  output logic [31:0] dout1
+);
+
+  logic [31:0] macro_dout0;
+  logic [31:0] macro_dout1;
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk0),
+    .csb0   (csb0),
+    .web0   (web0),
+    .wmask0 (4'hf),
+    .addr0  (addr0),
+    .din0   (din0),
+    .dout0  (macro_dout0),
+    .clk1   (clk1),
+    .csb1   (csb1),
+    .addr1  (addr1),
+    .dout1  (macro_dout1)
+  );
+
+  // capture read data beside the macro
+  always_ff @(posedge clk0) begin
+    dout0 <= macro_dout0;
+  end
+
+  always_ff @(posedge clk1) begin
+    dout1 <= macro_dout1;
+  end
+
+endmodule

@@ -1,0 +1,92 @@
+# Blencathra-EQ: the specification's limits for the block level
+
+kind = "block"
+kit = "sky130hd"
+
+# planned size 38,000 cells; this is the ceiling at twice that
+cells = 76000
+
+# corners
+[[corner]]
+name = "ss_100C_1v60"
+role = "slow"
+
+[[corner]]
+name = "tt_025C_1v80"
+role = "typical"
+
+[[corner]]
+name = "ff_n40C_1v95"
+role = "fast"
+
+# functional clocks
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = "clk_smp"
+modes = ["func"]
+period_ns = 32.552
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.4]
+
+# test clocks: shift and stuck-at capture at 25 MHz on every clock port
+[[timing.clock]]
+name = "*"
+modes = ["shift", "capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.4]
+
+# port budgets
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 14.6]
+
+[[timing.port]]
+name = "est_*"
+modes = ["func"]
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+# static IR drop is judged with 8 mW in every SRAM
+[power]
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 8.0
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 8.0
+
+# sustained throughput: 3.84 Mcps at 75 MHz leaves 19.53 core cycles per chip
+[[goal]]
+figure = "bench_cycles_per_chip"
+max = 19.5
+
+# stream-two soft values of a symbol leave within 48 chips of its last chip
+[[goal]]
+figure = "bench_stream2_latency_chips"
+max = 48.0
