@@ -22,10 +22,9 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# SRAM address and mask pins
-# Their Liberty limit of 0.04 ns lies below any cell's output slew, so they are held to the 0.5 ns that the macros allow on every other input.
-set sram_instances [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
-set_max_transition 0.5 [get_pins -of_objects $sram_instances -filter "name =~ addr* || name =~ wmask*"]
+# Slew limit
+# The SRAM address and mask pins carry a Liberty limit of 0.04 ns that no cell meets. The flow reads a copy of the Liberty without it, and the whole design, those pins included, is held to the 0.5 ns that the macros allow on their other inputs.
+set_max_transition 0.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 
@@ -61,33 +60,30 @@ set_input_delay {*}$outside -min 0.0 $reg_inputs
 set_output_delay {*}$outside -max 20.0 $reg_outputs
 set_output_delay {*}$outside -min 0.0 $reg_outputs
 
-# Test ports on every clock
-# A chain stays inside one clock domain, and the tester drives the scan ports a quarter period ahead of each clock.
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
-set add_delay {}
-foreach {clock period} [list clk_core $core_period clk_smp $smp_period clk_reg $reg_period] {
+# Scan ports
+# Chains 0 to 13 run on clk_core, chain 14 on clk_smp and chain 15 on clk_reg, and the tester drives them a quarter period ahead of their clock.
+foreach {clock period first last} [list clk_core $core_period 0 13 clk_smp $smp_period 14 14 clk_reg $reg_period 15 15] {
+  set scan_inputs {}
+  set scan_outputs {}
+  for {set index $first} {$index <= $last} {incr index} {
+    lappend scan_inputs [get_ports "scan_in\[$index\]"]
+    lappend scan_outputs [get_ports "scan_out\[$index\]"]
+  }
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max [expr {0.25 * $period}] {*}$add_delay $test_inputs
-  set_input_delay {*}$outside -min 0.0 -add_delay $test_inputs
-  set_output_delay {*}$outside -max [expr {0.25 * $period}] {*}$add_delay $test_outputs
-  set_output_delay {*}$outside -min 0.0 -add_delay $test_outputs
-  set add_delay -add_delay
+  set_input_delay {*}$outside -max [expr {0.25 * $period}] $scan_inputs
+  set_input_delay {*}$outside -min 0.0 $scan_inputs
+  set_output_delay {*}$outside -max [expr {0.25 * $period}] $scan_outputs
+  set_output_delay {*}$outside -min 0.0 $scan_outputs
 }
 
 # Resets
-# Each reset asserts asynchronously and is released through reset_sync, so it keeps a bound of its domain's period and has no hold check.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
-# Sample domain reset, bounded by its own period
-set_max_delay -ignore_clock_latency $smp_period -from [get_ports rst_smp_n]
-set_false_path -hold -from [get_ports rst_smp_n]
-# Register domain reset, bounded by its own period
-set_max_delay -ignore_clock_latency $reg_period -from [get_ports rst_reg_n]
-set_false_path -hold -from [get_ports rst_reg_n]
+# Each reset asserts asynchronously and is released through reset_sync in every domain that watches it, core included, so it keeps a bound of one core period and has no hold check.
+set resets [get_ports {rst_core_n rst_smp_n rst_reg_n}]
+set_max_delay -ignore_clock_latency $core_period -from $resets
+set_false_path -hold -from $resets
 
-# Crossing start points
-# A name can match registers on both sides of a crossing, so keep those of the sending clock only.
+# Crossing end points and start points
+# A name can match registers on both sides of a crossing, so keep those of the named clock only.
 proc registers_of {clock pattern} {
   set found {}
   foreach register [all_registers -cells -clock $clock] {
@@ -95,38 +91,44 @@ proc registers_of {clock pattern} {
       lappend found $register
     }
   }
+  if {![llength $found]} {
+    sta::sta_warn 9001 "$pattern matches nothing on $clock"
+  }
   return $found
 }
 
+# Synchronizer first stages by receiving clock
+# The bounds end on the first stages rather than start at the named toggles and Gray pointers, because synthesis merges a Gray pointer's top bit with its binary counter.
+set core_first_stages [registers_of clk_core *sync_stage1*]
+set smp_first_stages [registers_of clk_smp *sync_stage1*]
+set reg_first_stages [registers_of clk_reg *sync_stage1*]
+
 # Crossings between clk_smp and clk_core
 set smp_core_bound [expr {min($smp_period, $core_period)}]
-set write_pointer [registers_of clk_smp *wr_gray*]
-set read_pointer [registers_of clk_core *rd_gray*]
-set fifo_words [registers_of clk_smp *fifo_words*]
-# The Gray write pointer reaches sync_2ff first stages only, so its skew across bits must stay under one core period
-set_max_delay -ignore_clock_latency $smp_core_bound -from $write_pointer -to [get_clocks clk_core]
-set_false_path -hold -from $write_pointer -to [get_clocks clk_core]
-# The Gray read pointer returns through sync_2ff the same way
-set_max_delay -ignore_clock_latency $smp_core_bound -from $read_pointer -to [get_clocks clk_smp]
-set_false_path -hold -from $read_pointer -to [get_clocks clk_smp]
+# The Gray write pointer into u_wr_gray_sync, whose bits must not skew by more than one core period
+set_max_delay -ignore_clock_latency $smp_core_bound -from [get_clocks clk_smp] -to $core_first_stages
+set_false_path -hold -from [get_clocks clk_smp] -to $core_first_stages
+# The Gray read pointer into u_rd_gray_sync
+set_max_delay -ignore_clock_latency $smp_core_bound -from [get_clocks clk_core] -to $smp_first_stages
+set_false_path -hold -from [get_clocks clk_core] -to $smp_first_stages
 # A FIFO word is read only after its write pointer has passed the synchronizer, so it is stable for two core cycles
+set fifo_words [registers_of clk_smp *fifo_words*]
 set_max_delay -ignore_clock_latency $smp_core_bound -from $fifo_words -to [get_clocks clk_core]
 set_false_path -hold -from $fifo_words -to [get_clocks clk_core]
 
 # Crossings between clk_reg and clk_core
 set reg_core_bound [expr {min($reg_period, $core_period)}]
-set commit [registers_of clk_reg *commit_toggle*]
-set acknowledge [registers_of clk_core *commit_ack_toggle*]
-set snapshot [registers_of clk_core *snapshot*]
-# The commit toggle qualifies settings that are held still until the core acknowledges them
-set_max_delay -ignore_clock_latency $reg_core_bound -from $commit -to [get_clocks clk_core]
-set_false_path -hold -from $commit -to [get_clocks clk_core]
-# The settings registers themselves, read by the core only after the commit toggle has passed sync_2ff
-set_max_delay -ignore_clock_latency $reg_core_bound -from [registers_of clk_reg *registers*] -to [get_clocks clk_core]
-set_false_path -hold -from [registers_of clk_reg *registers*] -to [get_clocks clk_core]
-# The acknowledge toggle returns through sync_2ff
-set_max_delay -ignore_clock_latency $reg_core_bound -from $acknowledge -to [get_clocks clk_reg]
-set_false_path -hold -from $acknowledge -to [get_clocks clk_reg]
-# The status snapshot toggle and its data, which stays still for a whole register cycle after the toggle
+# The commit toggle and the snapshot acknowledge toggle into the core's synchronizers
+set_max_delay -ignore_clock_latency $reg_core_bound -from [get_clocks clk_reg] -to $core_first_stages
+set_false_path -hold -from [get_clocks clk_reg] -to $core_first_stages
+# The commit acknowledge toggle and the snapshot toggle into the register side's synchronizers
+set_max_delay -ignore_clock_latency $reg_core_bound -from [get_clocks clk_core] -to $reg_first_stages
+set_false_path -hold -from [get_clocks clk_core] -to $reg_first_stages
+# The settings registers are copied by the core only after the commit toggle has passed sync_2ff, and writes to them wait for the acknowledge
+set settings [registers_of clk_reg *registers_*]
+set_max_delay -ignore_clock_latency $reg_core_bound -from $settings -to [get_clocks clk_core]
+set_false_path -hold -from $settings -to [get_clocks clk_core]
+# The snapshot data is taken one cycle after its toggle has passed sync_2ff and stays still until the acknowledge returns
+set snapshot [concat [registers_of clk_core *snapshot_events*] [registers_of clk_core *snapshot_solver_busy*]]
 set_max_delay -ignore_clock_latency $reg_core_bound -from $snapshot -to [get_clocks clk_reg]
 set_false_path -hold -from $snapshot -to [get_clocks clk_reg]

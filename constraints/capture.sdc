@@ -1,6 +1,5 @@
 # Scan capture mode
 
-set mode capture
 set core_period 40.0
 set smp_period 40.0
 set reg_period 40.0

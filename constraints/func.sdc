@@ -1,6 +1,5 @@
 # Functional mode
 
-set mode func
 set core_period 13.333
 set smp_period 32.552
 set reg_period 40.0

@@ -1,6 +1,5 @@
 # Scan shift mode
 
-set mode shift
 set core_period 40.0
 set smp_period 40.0
 set reg_period 40.0

@@ -140,8 +140,8 @@ residual are::
 
 ``K`` is 32768 for QPSK and 14654 for 16QAM, which is ``2^16`` times the chip amplitude of a unit-energy
 symbol, ``1/2`` and ``1/sqrt(20)``, since ``S`` has magnitude ``sqrt(2)``. ``t[n]`` of a chip in a slot
-that is not active is 0. Each chip uses the channel ``g[0]`` of its own slot and the decisions of the
-slot that each ``t[n - l]`` belongs to.
+that is not active is 0. Each chip uses the channel ``g[0]`` and the ``K`` of its own slot, and the
+decisions of the slot that each ``t[n - l]`` belongs to.
 
 Tap solver
 ~~~~~~~~~~
@@ -171,16 +171,18 @@ below ``2^13``::
 
    R[i][j] = rnd(Racc[i][j], e)                    for j <= i
 
-It is factored as ``R = L D L^H`` row by row, with ``L`` in Q1.14, ``U[i][j] = L[i][j] D[j]`` with 2
-fraction bits and ``D`` with 16 fraction bits. For ``i = 0 .. 39``, first for ``j = 0 .. i-1``::
+It is factored as ``R = L D L^H`` row by row, with ``L`` in Q3.12, ``U[i][j] = L[i][j] D[j]`` with 2
+fraction bits and ``D`` with 14 fraction bits. ``L`` has three integer bits because its entries
+exceed 2 once the noise variance is more than about 20 dB below the diagonal. For ``i = 0 .. 39``,
+first for ``j = 0 .. i-1``::
 
-   U[i][j] = sat16(rnd((R[i][j] << 16) - sum over k < j of U[i][k] * conj(L[j][k]), 14))
-   L[i][j] = sat16(rnd(U[i][j] * rcp[j], 18 - nz[j]))        for nz[j] < 18
-   L[i][j] = sat16((U[i][j] * rcp[j]) << (nz[j] - 18))       for nz[j] >= 18
+   U[i][j] = sat16(rnd((R[i][j] << 14) - sum over k < j of U[i][k] * conj(L[j][k]), 12))
+   L[i][j] = sat16(rnd(U[i][j] * rcp[j], 22 - nz[j]))        for nz[j] < 22
+   L[i][j] = sat16((U[i][j] * rcp[j]) << (nz[j] - 22))       for nz[j] >= 22
 
 then::
 
-   D[i] = (Re R[i][i] << 16) - sum over k < i of Re(U[i][k] * conj(L[i][k]))
+   D[i] = (Re R[i][i] << 14) - sum over k < i of Re(U[i][k] * conj(L[i][k]))
 
 A ``D[i]`` below 1 is set to 1 and the solver fault bit is set. The reciprocal of ``D[i]`` uses
 ``nz``, the count of leading zeros of ``D[i]`` as a 32-bit number, and ``m = (D[i] << nz) >> 16``,
@@ -190,10 +192,76 @@ which lies in ``[2^15, 2^16)``. Two Newton steps from a linear start give ``rcp`
    p = rnd(m * r, 16)            repeated twice:
    r = rnd(r * (32768 - p), 14)
 
-.. note::
+The taps of stream ``s`` solve ``R u = b`` with the right-hand side ``b[10q + k] = g[s][q][k - 2]``
+for ``k >= 2`` and 0 for ``k < 2``, using the factors and the ``e`` of the stream's own matrix.
+The forward step gives ``z`` with 2 fraction bits, and the diagonal step ``v`` and the back step
+``u`` have ``31 - e`` fraction bits. Each result is kept in 24 bits per component::
 
-   The substitution, the tap scaling and the symbol gain are fixed by the reference model in
-   ``model/`` and are written here once that model is complete.
+   z[i] = sat24(rnd((b[i] << 14) - sum over k < i of L[i][k] * z[k], 12))      for i = 0 .. 39
+   v[i] = sat24(rnd(z[i] * rcp[i], e + 3 - nz[i]))                            for nz[i] < e + 3
+   v[i] = sat24((z[i] * rcp[i]) << (nz[i] - e - 3))                           for nz[i] >= e + 3
+   u[i] = sat24(rnd((v[i] << 12) - sum over k > i of conj(L[k][i]) * u[k], 12))   for i = 39 .. 0
+   w[s][i] = sat16(rnd(conj(u[i]), 6))
+
+With this scaling the equalizer gives ``y = 2^10 c`` for a chip ``c`` of unit energy, less the
+small bias of the MMSE filter, so that a QPSK soft value is near ``2^11`` per integer coordinate.
+The ``e`` that normalized the matrix drops out of the taps, because ``u`` carries it.
+
+The symbol gain ``A`` is the stream-one soft value of integer coordinate 1. With
+``beta = Re(sum of w[0][i] * b[i]) / 2^15``, the gain of the stream-one filter for its own chip,
+``A = 2 sqrt(2) rho beta``, where ``rho`` scales the integer coordinates to unit energy
+(``1/sqrt(2)`` for QPSK and ``1/sqrt(10)`` for 16QAM)::
+
+   A = sat16(rnd(Re(sum over i of w[0][i] * b[i]) * KA, 30))
+
+``KA`` is 65536 for QPSK and 29309 for 16QAM. ``b`` is that of stream one.
+
+A solve takes 27,832 complex multiply-accumulates and 80 reciprocals, 22,880 of the
+multiply-accumulates in the two factorizations. With one multiply-accumulate a cycle, 10 cycles
+for a reciprocal and a 6-cycle pipeline drain after each of the 1,803 inner loops whose result the
+next one needs, a solve takes 41,348 cycles, more than the 40,000-cycle lead. The solver therefore
+hides the drain by interleaving independent inner loops, for example the sums of rows ``i`` and
+``i + 1``, which share no result until column ``i``. Without the drain a solve takes about 30,500
+cycles. ``python3 -m model.estimate`` gives the count of each step.
+
+Estimate scaling
+~~~~~~~~~~~~~~~~
+
+The arithmetic keeps its precision when the estimates are scaled as follows. The channel energy of
+each transmit antenna, the sum of ``|h[t][q][l]|^2`` over ``q`` and ``l``, should lie between
+``2^21`` and ``2^23``. At full load, with 15 codes on each stream and a pilot, the samples are then
+about 3,000 to 6,000 rms per component, and the largest tap stays below about 24,000. The noise
+variance should be at least 1/256 of the largest diagonal entry of ``Racc`` before ``sigma2`` is
+added, which is a ratio of received power to noise of at most about 24 dB at one sample. An
+estimator that sees a better ratio floors ``sigma2`` there. At 30 dB ``L`` and the taps can
+saturate, and the solver may set the fault bit.
+
+.. table:: Reference model at channel energy ``2^22``, both streams with the same modulation, no pilot
+
+   ==========  ==============  ===============  ===============  ============================
+   Ratio (dB)  Stream one      Stream-one MSE   Stream-two MSE   Stream one left in residual
+   ==========  ==============  ===============  ===============  ============================
+   12          QPSK            -10.5 dB         -13.4 dB         -25.8 dB
+   12          16QAM           -10.5 dB         -11.2 dB         -11.7 dB
+   18          QPSK            -14.2 dB         -18.6 dB         -28.9 dB
+   18          16QAM           -14.2 dB         -16.5 dB         -20.1 dB
+   24          QPSK            -16.9 dB         -22.7 dB         -29.9 dB
+   24          16QAM           -16.8 dB         -20.8 dB         -24.2 dB
+   ==========  ==============  ===============  ===============  ============================
+
+The mean squared error is that of ``soft / A`` against the sent integer coordinates, relative to
+their mean energy, over all 15 codes of two slots for each of three channels. Stream two uses the
+gain of its own taps by the same formula. The stream-one power left in the residual is that of the
+received stream one less ``r``, relative to the received stream one. The fixed-point stream-one
+soft values match a floating-point MMSE filter with the same estimates within 0.05 dB at these
+ratios. The figures come from ``python3 -m model.quality``, and ``python3 -m model.quality range``
+repeats them over the range of channel energy and up to 30 dB.
+
+Stream two is sensitive to power that the regenerator leaves in the residual and that its
+covariance does not include. A pilot on code 0 at 12% of the transmit power, sent unprecoded from
+both antennas, raises the mean stream-two error at 18 dB to -12.7 dB with QPSK and -11.9 dB with
+16QAM, while stream one loses only 0.3 dB. For some channels at 21 dB the stream-two error is then
+only about -4 dB. Codes that the mask leaves out of stream one act the same way.
 
 Schedule and throughput
 -----------------------
@@ -236,6 +304,14 @@ stream-one decisions of symbol ``m + 1``.
    Stream-two despreading and 15 output words               2
    Total                                                   45
    ===================================================  =====
+
+A cycle-level model of this schedule gives a worst case of 39.6 chips at six lanes (37.8, 40.9 and
+33.2 chips at five, seven and eight lanes). It assumes 6 cycles from the last beat of a chip to
+its buffer write, 5 cycles of lane pipeline after a batch, 4 cycles of despreading, 15 output words
+of one cycle each on a shared output port, slicing 2 cycles after the last stream-one word, and 8
+cycles a chip in the regenerator (40.2 chips at 12 cycles a chip), with chips arriving at 3.84 Mcps
+and ``sym_ready`` high. The worst symbol repeats every three symbols, where the batch grid falls
+worst against the look-ahead. ``python3 -m model.estimate`` prints these figures.
 
 Slot control
 ------------
@@ -371,6 +447,10 @@ off, the sample input drops samples from there to the next slot boundary, marks 
 sets the overrun status bit. Soft symbols of an aborted slot whose batches had started before the
 abort still leave, and no batch starts in it afterwards, so the output of that slot ends early. The
 sample input writes again from the next slot boundary, where the consumers have left the aborted slot.
+
+The windows of the first two chips of the slot after an aborted one reach back into chips that were
+never written, and the regenerator's history holds decisions of the aborted slot. The soft values of
+the first symbol of that slot are therefore not specified, and the bench cases keep that slot idle.
 
 Clocks and modes
 ----------------

@@ -12,6 +12,7 @@ SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 SRAM_LIBS = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m).lib)
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(VIEWS_DIR)/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
+# Synthesis maps against the slow corner, where the platform would give the typical library.
 override export LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
@@ -20,10 +21,12 @@ export FAST_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS
 # Synthesis
 export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = $(PROJECT_ROOT)/flow/blencathra_eq.sdc
+export SDC_SOURCE = $(PROJECT_ROOT)/flow/blencathra_eq.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/report_units.tcl
+# Enable flip-flops are left out because their scan twins are slow, so enables become muxes.
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # Floorplan
@@ -39,17 +42,25 @@ export CHANNEL_MAX_DENSITY = 50
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/supply_pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
 
 # Placement
+# Chains 0 to 13 run on clk_core, 14 on clk_smp and 15 on clk_reg, as the constraints expect.
 export SCAN_CHAINS = 16
+export SCAN_CHAINS_SMP = 1
+export SCAN_CHAINS_REG = 1
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # Clock tree
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/detail_place.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
@@ -58,3 +69,4 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl

@@ -82,3 +82,29 @@ if {$side < $::env(TAPS_CLEARANCE) || $above < $::env(TAPS_CLEARANCE)} {
   utl::error FLW 3 "u_taps has $side um beside it and $above um above it"
 }
 puts "u_taps clearance: $side um on each side, $above um above"
+
+# Thin out the placement in the channels so that their mouths keep routing room
+# Partial blockages cover the gaps beside and above u_taps and every channel between stacked macros.
+set box [$taps getBBox]
+set density $::env(CHANNEL_MAX_DENSITY)
+set channels [list \
+  [list $spine_left [$box yMin] [$box xMin] [$core yMax]] \
+  [list [$box xMax] [$box yMin] [expr {[$core xMax] - $big_width}] [$core yMax]] \
+  [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $big} continue
+  set lower [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] getName] ne $big} continue
+    set upper [$other getBBox]
+    set gap [expr {[$upper yMin] - [$lower yMax]}]
+    if {[$upper xMin] == [$lower xMin] && $gap > 0 && $gap < 2 * $channel} {
+      lappend channels [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+    }
+  }
+}
+foreach channel_box $channels {
+  set blockage [odb::dbBlockage_create $block {*}$channel_box]
+  $blockage setMaxDensity $density
+}
+puts "Added [llength $channels] channel blockages at $density% density"

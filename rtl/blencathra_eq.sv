@@ -468,7 +468,7 @@ module blencathra_eq #(
   logic                   lane_valid;
   logic                   lane_first;
   logic                   lane_last;
-  logic [31:0]            lane_tap;
+  logic [49:0]            lane_tap;
   logic [LANES-1:0][31:0] lane_x;
   logic [LANES-1:0]       lane_y_valid;
   logic [LANES-1:0][31:0] lane_y;
@@ -612,6 +612,7 @@ module blencathra_eq #(
     .newest_tag     (newest_tag),
     .rec_active     (rec_active),
     .rec_aborted    (rec_aborted),
+    .rec_bank       (rec_bank),
     .rec_mask       (rec_mask),
     .rec_qam        (rec_qam),
     .rec_gain       (rec_gain),

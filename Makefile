@@ -1,0 +1,158 @@
+# Blencathra-EQ build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 4
+WORK_HOME ?= build/flow
+export FLOW_HOME PDK_ROOT
+
+# Sources
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+export RTL_FILES := $(abspath $(RTL_FILES))
+CONSTRAINTS := $(wildcard constraints/*.sdc) flow/blencathra_eq.sdc
+
+# Flow
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(WORK_HOME)) \
+  VIEWS_DIR=$(abspath build/views) \
+  NUM_CORES=$(NUM_CORES)
+RESULTS := $(WORK_HOME)/results/sky130hd/blencathra_eq/base
+REPORTS := $(WORK_HOME)/reports/sky130hd/blencathra_eq/base
+LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/base
+HASHES := $(WORK_HOME)/hashes
+COMMA := ,
+
+.PHONY: all synth floorplan place cts grt ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt image clean FORCE
+all: grt
+
+# Run-time SRAM views
+# The Liberty copy drops the 0.04 ns address and mask slew limit, which the SDC replaces. The LEF copy gives every input pin a gate area, so antenna repair sees the macros.
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+VIEWS := $(foreach s,$(SRAMS),build/views/$(s).lib build/views/$(s).lef)
+views: $(VIEWS)
+
+build/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	{ echo "/* Made by the project Makefile from $(<F) without the 0.04 ns max_transition */"; \
+	  grep -v 'max_transition *: *0.04 *;' $<; } > $@
+
+build/views/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	{ echo "# Made by the project Makefile from $(<F) with ANTENNAGATEAREA on every input pin"; \
+	  awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $<; } > $@
+
+# Input hashes
+# A stage reruns when the hash of its inputs changes, whatever the files' dates. Each stage hashes its own section of the flow settings.
+define hash_stage
+$(HASHES)/$(1).sha: FORCE $(if $(4),$(HASHES)/$(4).sha)
+	@mkdir -p $$(@D)
+	@{ echo "$(2)"; sed -n '$(5)' flow/config.mk; cat $(3) $(if $(4),$(HASHES)/$(4).sha); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $(1) changed"; fi
+endef
+$(eval $(call hash_stage,synth,$(RTL_FILES),$(RTL_FILES) $(CONSTRAINTS) flow/report_units.tcl $(VIEWS),,1$(COMMA)/^# Floorplan/p))
+$(eval $(call hash_stage,floorplan,,flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl flow/scan_replace.tcl,synth,/^# Floorplan/$(COMMA)/^# Placement/p))
+$(eval $(call hash_stage,place,,flow/pins.tcl flow/scan_stitch.tcl flow/detail_place.tcl flow/connect_supplies.tcl,floorplan,/^# Placement/$(COMMA)/^# Clock tree/p))
+$(eval $(call hash_stage,cts,,flow/post_cts.tcl,place,/^# Clock tree/$(COMMA)/^# Routing/p))
+$(eval $(call hash_stage,grt,,flow/global_route.tcl flow/connect_supplies.tcl,cts,/^# Routing/$(COMMA)$$$$p))
+$(HASHES)/synth.sha: $(VIEWS)
+
+# Stages
+synth: $(HASHES)/synth.done
+floorplan: $(HASHES)/floorplan.done
+place: $(HASHES)/place.done
+cts: $(HASHES)/cts.done
+grt: $(HASHES)/grt.done
+
+$(HASHES)/synth.done: $(HASHES)/synth.sha $(VIEWS)
+	@test -n "$(RTL_FILES)" || { echo "No RTL: design.json lists no files"; exit 1; }
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	@touch $@
+
+$(HASHES)/floorplan.done: $(HASHES)/floorplan.sha $(HASHES)/synth.done
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+	@touch $@
+
+$(HASHES)/place.done: $(HASHES)/place.sha $(HASHES)/floorplan.done
+	$(ORFS) clean_place
+	$(ORFS) place
+	@touch $@
+
+$(HASHES)/cts.done: $(HASHES)/cts.sha $(HASHES)/place.done
+	$(ORFS) clean_cts
+	$(ORFS) cts
+	@touch $@
+
+$(HASHES)/grt.done: $(HASHES)/grt.sha $(HASHES)/cts.done
+	$(ORFS) clean_route
+	$(ORFS) grt
+	@touch $@
+
+# Checks
+SLOW_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach s,$(SRAMS),build/views/$(s).lib)
+FAST_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(foreach s,$(SRAMS),build/views/$(s).lib)
+
+# Flow checks in every mode, failing also on a constraint that matches nothing
+check-flow: place
+	@for mode in func shift capture; do \
+	  CHECK_MODE=$$mode CHECK_DB=$(RESULTS)/3_place.odb CHECK_LIBS="$(SLOW_LIBS)" PROJECT_ROOT=$(CURDIR) \
+	    openroad -exit -no_init -threads $(NUM_CORES) flow/check_flow.tcl > $(REPORTS)/check_flow_$$mode.log 2>&1; \
+	  status=$$?; \
+	  grep -E "PASS|FAIL|Flow checks" $(REPORTS)/check_flow_$$mode.log; \
+	  if grep -E "WARNING STA-.*(not found|matches nothing|no valid objects)" $(REPORTS)/check_flow_$$mode.log; then \
+	    echo "FAIL: a constraint in mode $$mode matches nothing"; exit 1; \
+	  fi; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# Floorplan and scan targets on the placed database
+FLOORPLAN_CHECK = FLOORPLAN_DB=$(RESULTS)/3_place.odb SYNTH_UNITS=$(REPORTS)/synth_units.txt \
+  openroad -exit -no_init -threads 1 tests/floorplan/check_floorplan.tcl
+check-floorplan: place
+	FLOW_SETTINGS=flow/config.mk $(FLOORPLAN_CHECK)
+
+# Show that the check catches sample pins moved east and signals allowed on met5
+check-floorplan-bad: place
+	@echo "Bad case: tests/cases/samples_east.tcl"
+	! FLOW_SETTINGS=flow/config.mk FLOORPLAN_CASE=tests/cases/samples_east.tcl $(FLOORPLAN_CHECK) > $(REPORTS)/check_samples_east.log 2>&1
+	grep "FAIL: smp_data.* is on the east edge, expected west" $(REPORTS)/check_samples_east.log | head -2
+	@echo "Bad case: tests/cases/met5_signals.mk"
+	! FLOW_SETTINGS="flow/config.mk tests/cases/met5_signals.mk" $(FLOORPLAN_CHECK) > $(REPORTS)/check_met5_signals.log 2>&1
+	grep "FAIL: signals route on met1 to met5" $(REPORTS)/check_met5_signals.log
+	@echo "PASS: the floorplan check rejected both bad cases"
+
+ci-flow: check-flow check-floorplan check-floorplan-bad
+
+# Timing reports at placement and global route, one corner a session
+TIMING = PROJECT_ROOT=$(CURDIR) openroad -exit -no_init -threads $(NUM_CORES) flow/report_timing.tcl
+timing-place: place
+	TIMING_CORNER=ss_100C_1v60 TIMING_LIBS="$(SLOW_LIBS)" TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=$(RESULTS)/3_place.sdc TIMING_ROUTED=0 \
+	  $(TIMING) > $(REPORTS)/timing_place_slow.txt
+	TIMING_CORNER=ff_n40C_1v95 TIMING_LIBS="$(FAST_LIBS)" TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=$(RESULTS)/3_place.sdc TIMING_ROUTED=0 \
+	  $(TIMING) > $(REPORTS)/timing_place_fast.txt
+	grep -E "^Timing|^worst slack|^tns" $(REPORTS)/timing_place_slow.txt $(REPORTS)/timing_place_fast.txt
+
+timing-grt: grt
+	TIMING_CORNER=ss_100C_1v60 TIMING_LIBS="$(SLOW_LIBS)" TIMING_DB=$(RESULTS)/5_1_grt.odb TIMING_SDC=$(RESULTS)/5_1_grt.sdc TIMING_ROUTED=1 \
+	  $(TIMING) > $(REPORTS)/timing_grt_slow.txt
+	TIMING_CORNER=ff_n40C_1v95 TIMING_LIBS="$(FAST_LIBS)" TIMING_DB=$(RESULTS)/5_1_grt.odb TIMING_SDC=$(RESULTS)/5_1_grt.sdc TIMING_ROUTED=1 \
+	  $(TIMING) > $(REPORTS)/timing_grt_fast.txt
+	grep -E "^Timing|^worst slack|^tns" $(REPORTS)/timing_grt_slow.txt $(REPORTS)/timing_grt_fast.txt
+
+# Layout picture of the latest stage
+IMAGE_DB ?= $(lastword $(wildcard $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb $(RESULTS)/5_1_grt.odb))
+IMAGE_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(filter %.lef,$(VIEWS)))
+image: $(VIEWS)
+	echo 'read_db $(IMAGE_DB); write_def $(REPORTS)/layout.def' > $(REPORTS)/layout_def.tcl
+	openroad -exit -no_init $(REPORTS)/layout_def.tcl
+	IMAGE_DEF=$(REPORTS)/layout.def IMAGE_FILE=$(REPORTS)/layout.png IMAGE_LEFS="$(IMAGE_LEFS)" klayout -zz -r flow/save_image.py
+
+clean:
+	rm -rf $(WORK_HOME) build/views

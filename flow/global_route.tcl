@@ -1,0 +1,13 @@
+# Global routing settings
+
+# Signals on met1 to met4 and the clock on met3 and met4
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Keep room for pin access on the lower layers
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# Keep tie cells off their neighbours, which otherwise break npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -1,0 +1,193 @@
+# Scan chains
+
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+
+# Sort the scan flip-flops by clock domain
+set domains [dict create]
+set members [dict create]
+foreach clock {clk_core clk_smp clk_reg} {
+  foreach register [all_registers -cells -clock $clock] {
+    set inst [sta::sta_to_db_inst $register]
+    if {![regexp {__s(e?)df} [[$inst getMaster] getName]]} continue
+    if {[dict exists $members $inst]} {
+      utl::error FLW 20 "[$inst getName] is clocked by two clocks"
+    }
+    dict set members $inst $clock
+    dict lappend domains $clock $inst
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {__s(e?)df} [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {$scan_flops != [dict size $members]} {
+  utl::error FLW 21 "[expr {$scan_flops - [dict size $members]}] scan flip-flops have no clock"
+}
+
+# Keep each flip-flop that feeds only another one's D input right ahead of it
+# A synchronizer's first stage then never ends a chain, and its output reaches nothing but the second stage.
+set next [dict create]
+set previous [dict create]
+dict for {inst clock} $members {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads $iterm
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} continue
+  set load [lindex $loads 0]
+  set follower [$load getInst]
+  if {[[$load getMTerm] getName] ne "D" || $follower eq $inst} continue
+  if {![dict exists $members $follower] || [dict get $members $follower] ne $clock} continue
+  dict set next $inst $follower
+  dict set previous $follower $inst
+}
+
+# Form runs of linked flip-flops, each placed at its first member
+proc runs_of {flops next previous} {
+  set runs {}
+  set seen [dict create]
+  foreach inst $flops {
+    if {[dict exists $previous $inst] || [dict exists $seen $inst]} continue
+    set run {}
+    while {1} {
+      lappend run $inst
+      dict set seen $inst 1
+      if {![dict exists $next $inst] || [dict exists $seen [dict get $next $inst]]} break
+      set inst [dict get $next $inst]
+    }
+    lappend runs $run
+  }
+  foreach inst $flops {
+    if {![dict exists $seen $inst]} {
+      lappend runs [list $inst]
+      dict set seen $inst 1
+    }
+  }
+  return $runs
+}
+
+# Give clk_smp and clk_reg their fixed chains and clk_core the rest, in the order that the constraints expect
+set shares [dict create \
+  clk_core [expr {$chain_count - $::env(SCAN_CHAINS_SMP) - $::env(SCAN_CHAINS_REG)}] \
+  clk_smp $::env(SCAN_CHAINS_SMP) \
+  clk_reg $::env(SCAN_CHAINS_REG)]
+set total [dict size $members]
+dict for {clock share} $shares {
+  if {![dict exists $domains $clock]} {
+    utl::error FLW 23 "no scan flip-flop is clocked by $clock"
+  }
+}
+
+# Cut each domain into horizontal bands of equal length and run each band from west to east
+set chains {}
+foreach clock [dict keys $shares] {
+  set flops [dict get $domains $clock]
+  set runs {}
+  foreach run [runs_of $flops $next $previous] {
+    lassign [[lindex $run 0] getLocation] x y
+    lappend runs [list $y $x $run]
+  }
+  set runs [lsort -integer -index 0 $runs]
+  set bands [dict get $shares $clock]
+  set per_band [expr {double([llength $flops]) / $bands}]
+  set band {}
+  set count 0
+  set filled 0
+  foreach entry $runs {
+    lappend band $entry
+    incr count [llength [lindex $entry 2]]
+    if {$count >= ($filled + 1) * $per_band && $filled < $bands - 1} {
+      lappend chains [list $clock $band]
+      set band {}
+      incr filled
+    }
+  }
+  lappend chains [list $clock $band]
+}
+
+# Return the net on a port, making one if the port has none
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Return the net on a flip-flop's Q output, making one if it has none
+proc output_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Remove a net that no longer has loads, with its tie cell or the buffers fed by one
+proc release_constant {net} {
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} return
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match *__conb_* $master]} {
+    $driver disconnect
+    odb::dbNet_destroy $net
+    if {[[$inst findITerm HI] getNet] eq "NULL" && [[$inst findITerm LO] getNet] eq "NULL"} {
+      odb::dbInst_destroy $inst
+    }
+  } elseif {[string match *__buf_* $master]} {
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    release_constant $input
+  } else {
+    utl::error FLW 22 "[$net getName] is driven by [$inst getName] ($master), not a tie cell"
+  }
+}
+
+# Stitch the chains and hand each last Q output to its scan_out port
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+  lassign $chain clock band
+  set order {}
+  foreach entry [lsort -integer -index 1 $band] {
+    lappend order {*}[lindex $entry 2]
+  }
+  set source [port_net "scan_in\[$index\]"]
+  foreach inst $order {
+    set iterm [$inst findITerm SCD]
+    $iterm disconnect
+    $iterm connect $source
+    set source [output_net $inst]
+  }
+
+  # Detach the constant that the RTL drives on the scan output
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    release_constant $old
+  }
+  $bterm connect $source
+  puts $report "chain $index $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+  incr index
+}
+close $report
+puts "Scan stitching: $index chains over $total flip-flops"
+puts [exec cat $::env(REPORTS_DIR)/scan_chains.txt]

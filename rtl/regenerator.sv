@@ -1,0 +1,897 @@
+// Regenerator
+
+module regenerator (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             s1_valid,
+  output logic             s1_ready,
+  input  logic [3:0]       s1_code,
+  input  logic             s1_last,
+  input  logic [31:0]      s1_data,
+  input  logic [1:0]       s1_tag,
+  input  logic [7:0]       s1_symbol,
+  input  logic [1:0]       newest_tag,
+  input  logic [3:0]       rec_active,
+  input  logic [3:0]       rec_aborted,
+  input  logic [3:0]       rec_bank,
+  input  logic [3:0][14:0] rec_mask,
+  input  logic [3:0]       rec_qam,
+  input  logic [3:0][15:0] rec_gain,
+  input  logic [3:0][17:0] rec_scr_x,
+  input  logic [3:0][17:0] rec_scr_y,
+  input  logic [3:0][15:0] rec_start_seq,
+  output logic             tp_req,
+  output logic [7:0]       tp_addr,
+  input  logic             tp_gnt,
+  input  logic [31:0]      tp_rdata,
+  output logic             x_req,
+  output logic [8:0]       x_addr,
+  input  logic             x_gnt,
+  input  logic [3:0][31:0] x_data,
+  output logic [1:0]       rb_csb0,
+  output logic [1:0]       rb_web0,
+  output logic [1:0][8:0]  rb_addr0,
+  output logic [1:0][31:0] rb_din0,
+  input  logic             p2_hold_valid,
+  input  logic [15:0]      p2_hold_seq,
+  output logic [15:0]      rgn_seq,
+  output logic             hold_valid,
+  output logic [15:0]      hold_seq,
+  output logic             h1_copied,
+  output logic             busy
+);
+
+  typedef enum logic [1:0] {
+    WAIT_SLOT,
+    COPY,
+    RUN,
+    DRAIN
+  } state_t;
+
+  localparam logic [11:0] SLOT_CHIPS = 12'd2560;
+
+  state_t      state;
+  logic [1:0]  slot_tag;
+  logic        arrived_seen;
+  logic        abandon;
+  logic [15:0] slot_start;
+  logic        slot_qam;
+  logic [15:0] slot_gain;
+  logic        slot_bank;
+
+  // slot arrival
+  logic [1:0] tag_distance;
+  logic       arrived;
+  logic       entering;
+  logic       skipping;
+  logic       drained;
+
+  assign tag_distance = newest_tag - slot_tag;
+  assign arrived      = ~tag_distance[1];
+  assign entering     = state == WAIT_SLOT & arrived & arrived_seen & rec_active[slot_tag] & ~rec_aborted[slot_tag];
+  assign skipping     = state == WAIT_SLOT & arrived & arrived_seen & ~(rec_active[slot_tag] & ~rec_aborted[slot_tag]);
+
+  // The memory holds h1 of the newest solved set, which may already be past this slot's set when
+  // the bank has not changed, so copy only for a new bank or after a gap.
+  logic copied_any;
+  logic copied_bank;
+  logic previous_active;
+  logic copy_needed;
+
+  assign copy_needed = ~copied_any | ~previous_active | (rec_bank[slot_tag] != copied_bank);
+
+  // h1 copy
+  logic [5:0]      copy_issued;
+  logic [5:0]      copy_received;
+  logic [1:0]      copy_pending;
+  logic [4:0]      copy_pending_index;
+
+  assign tp_req  = state == COPY & ~copy_issued[5];
+  assign tp_addr = {3'b010, copy_issued[4:0]};
+
+  // decisions of the symbol being received and of the symbol being respread
+  logic [14:0] next_valid;
+  logic [14:0] next_sign_i;
+  logic [14:0] next_big_i;
+  logic [14:0] next_sign_q;
+  logic [14:0] next_big_q;
+  logic        next_full;
+  logic [7:0]  decided;
+  logic [14:0] cur_valid;
+  logic [14:0] cur_sign_i;
+  logic [14:0] cur_big_i;
+  logic [14:0] cur_sign_q;
+  logic [14:0] cur_big_q;
+  logic [5:0]  cur_offset;
+  logic        cur_loaded;
+
+  // stream-one words: take those of this slot, wait for those of the next, drop stale ones
+  logic [1:0] word_distance;
+  logic       word_current;
+  logic       word_ahead;
+  logic       in_slot;
+  logic       word_take;
+  logic       word_drop;
+
+  assign word_distance = s1_tag - slot_tag;
+  assign word_current  = word_distance == 2'd0;
+  assign word_ahead    = word_distance == 2'd1;
+  assign in_slot       = state == COPY | state == RUN;
+  assign word_take     = s1_valid & word_current & in_slot & s1_symbol == decided & ~next_full;
+  assign word_drop     = s1_valid & ((word_current & in_slot & s1_symbol != decided) | (word_current & state == DRAIN & abandon) | (~word_current & ~word_ahead));
+  assign s1_ready      = word_take | word_drop;
+
+  // slice against 0 and twice the symbol gain
+  logic signed [17:0] soft_i;
+  logic signed [17:0] soft_q;
+  logic signed [17:0] threshold;
+  logic               big_i;
+  logic               big_q;
+  logic [14:0]        code_bit;
+
+  assign soft_i    = {{2{s1_data[31]}}, s1_data[31:16]};
+  assign soft_q    = {{2{s1_data[15]}}, s1_data[15:0]};
+  assign threshold = {slot_gain[15], slot_gain, 1'b0};
+  assign big_i     = slot_qam & (soft_i[17] ? soft_i < -threshold : soft_i >= threshold);
+  assign big_q     = slot_qam & (soft_q[17] ? soft_q < -threshold : soft_q >= threshold);
+  assign code_bit  = 15'd1 << (s1_code - 4'd1);
+
+  // An allocated code adds 2w - 3 to a chip, with a weight w of 0 to 3 for -3, -1, 1 and 3, so the
+  // respread sums weights and takes off 3 for each allocated code.
+  logic [3:0] next_count;
+
+  always_comb begin
+    next_count = '0;
+    for (int c = 0; c < 15; c++) begin
+      next_count = next_count + 4'(next_valid[c]);
+    end
+  end
+
+  // chip issue
+  logic [11:0] issue_chip;
+  logic [15:0] issue_seq;
+  logic        issue_entry;
+  logic [3:0]  position;
+  logic        mac_busy;
+  logic [1:0]  mac_group;
+  logic [1:0]  mac_part;
+  logic [7:0]  mac_chip;
+  logic        mac_entry;
+  logic [1:0]  inflight;
+  logic [1:0]  x_count;
+  logic [1:0]  x_pending;
+  logic [15:0] hold_distance;
+  logic        hold_far;
+  logic        hold_ok;
+  logic [1:0]  spread_fresh;
+  logic        mac_free;
+  logic        issue;
+  logic        issued;
+  logic [7:0]  launch_chip;
+  logic        launch_entry;
+  logic        load_cur;
+
+  assign position      = issue_chip[3:0];
+  assign hold_distance = issue_seq - p2_hold_seq;
+  assign hold_ok       = ~p2_hold_valid | ~hold_far;
+
+  // The distance lags a cycle, which only holds back: the pass-two hold moves forward, and no chip
+  // issues in the two cycles after the last one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_far <= 1'b0;
+    end else begin
+      hold_far <= ~hold_distance[15] & hold_distance[15:8] != 8'd0;
+    end
+  end
+
+  // A chip enters the history and the MAC steps the cycle after it issues, so the next chip may
+  // issue during the second-last step of the one before.
+  assign mac_free      = ~mac_busy | (mac_group == 2'd3 & mac_part == 2'd1);
+  assign issue         = state == RUN & cur_loaded & spread_fresh[1] & (x_count + {1'b0, x_pending[0]} + {1'b0, x_pending[1]} > inflight) & hold_ok & mac_free;
+  assign load_cur      = next_full & (~cur_loaded | (issue & position == 4'd15));
+
+  // x reads, up to two chips ahead and no further than the chips that pass one has seen
+  logic                  x_write_pointer;
+  logic [1:0][3:0][31:0] x_entry;
+  logic [11:0]           fetch_chip;
+  logic [11:0]           fetch_limit;
+  logic [15:0]           fetch_seq;
+
+  assign fetch_limit = (decided == 8'd0) ? 12'd0 : {decided, 4'd0} + 12'd6;
+  assign x_req       = state == RUN & fetch_chip < SLOT_CHIPS & fetch_chip < fetch_limit & (x_count + {1'b0, x_pending[0]} + {1'b0, x_pending[1]} < 2'd2);
+  assign x_addr      = fetch_seq[8:0];
+  assign hold_seq    = fetch_seq;
+
+  // respread: weights of the codes at this chip position
+  logic [14:0]       negate;
+  logic [14:0][1:0]  weight_i;
+  logic [14:0][1:0]  weight_q;
+  logic [5:0]        weight_sum_i;
+  logic [5:0]        weight_sum_q;
+
+  always_comb begin
+    for (int c = 1; c < 16; c++) begin
+      negate[c-1] = ^(4'({c[0], c[1], c[2], c[3]}) & position);
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 15; c++) begin
+      weight_i[c] = cur_valid[c] ? {~(negate[c] ^ cur_sign_i[c]), cur_big_i[c] ^ negate[c] ^ cur_sign_i[c]} : 2'd0;
+      weight_q[c] = cur_valid[c] ? {~(negate[c] ^ cur_sign_q[c]), cur_big_q[c] ^ negate[c] ^ cur_sign_q[c]} : 2'd0;
+    end
+  end
+
+  always_comb begin
+    weight_sum_i = '0;
+    weight_sum_q = '0;
+    for (int c = 0; c < 15; c++) begin
+      weight_sum_i = weight_sum_i + 6'(weight_i[c]);
+      weight_sum_q = weight_sum_q + 6'(weight_q[c]);
+    end
+  end
+
+  logic [5:0] spread_sum_i;
+  logic [5:0] spread_sum_q;
+
+  always_ff @(posedge clk) begin
+    spread_sum_i <= weight_sum_i;
+    spread_sum_q <= weight_sum_q;
+  end
+
+  // rescramble: t = S b is even, and half of it goes into the history
+  logic [17:0]       scr_x;
+  logic [17:0]       scr_y;
+  logic [17:0]       step_x;
+  logic [17:0]       step_y;
+  logic              code_i;
+  logic              code_q;
+  logic signed [7:0] spread_i;
+  logic signed [7:0] spread_q;
+  logic signed [7:0] scrambled_i;
+  logic signed [7:0] scrambled_q;
+  logic [6:0]        half_i;
+  logic [6:0]        half_q;
+
+  scrambling_step u_step (
+    .x      (scr_x),
+    .y      (scr_y),
+    .next_x (step_x),
+    .next_y (step_y),
+    .code_i (code_i),
+    .code_q (code_q)
+  );
+
+  assign spread_i    = $signed({1'b0, spread_sum_i, 1'b0}) - $signed({2'b00, cur_offset});
+  assign spread_q    = $signed({1'b0, spread_sum_q, 1'b0}) - $signed({2'b00, cur_offset});
+  assign scrambled_i = (code_i ? -spread_i : spread_i) - (code_q ? -spread_q : spread_q);
+  assign scrambled_q = (code_i ? -spread_q : spread_q) + (code_q ? -spread_i : spread_i);
+
+  always_ff @(posedge clk) begin
+    half_i <= scrambled_i[7:1];
+    half_q <= scrambled_q[7:1];
+  end
+
+  // history of half chips, newest first
+  logic [7:0][6:0] history_i;
+  logic [7:0][6:0] history_q;
+  logic            history_clear;
+
+  always_ff @(posedge clk) begin
+    if (history_clear) begin
+      history_i <= '0;
+      history_q <= '0;
+    end else if (issued) begin
+      history_i <= {history_i[6:0], half_i};
+      history_q <= {history_q[6:0], half_q};
+    end
+  end
+
+  // Keep h1 in three rotating chains, one per product, in the order of use: chain j holds the
+  // taps l = j, j + 3 and j + 6 of each group, so that its head is always the next operand.
+  logic [11:0][31:0] chain_0;
+  logic [11:0][31:0] chain_1;
+  logic [7:0][31:0]  chain_2;
+  logic              copy_word;
+  logic [2:0]        copy_tap;
+  logic [2:0]        copy_chain;
+  logic [2:0]        chain_shift;
+  logic              op_valid;
+
+  assign copy_word = copy_pending[1];
+  assign copy_tap  = copy_pending_index[2:0];
+
+  always_comb begin
+    case (copy_tap)
+      3'd0, 3'd3, 3'd6: copy_chain = 3'b001;
+      3'd1, 3'd4, 3'd7: copy_chain = 3'b010;
+      default:          copy_chain = 3'b100;
+    endcase
+  end
+
+  // Decide each shift a cycle ahead, with the word in flight and the MAC step, so that the
+  // enables of the chains come from flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_shift <= '0;
+    end else begin
+      chain_shift[0] <= (copy_pending[0] & copy_chain[0]) | mac_busy;
+      chain_shift[1] <= (copy_pending[0] & copy_chain[1]) | mac_busy;
+      chain_shift[2] <= (copy_pending[0] & copy_chain[2]) | (mac_busy & mac_part != 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chain_shift[0]) begin
+      chain_0 <= {copy_word ? tp_rdata : chain_0[0], chain_0[11:1]};
+    end
+    if (chain_shift[1]) begin
+      chain_1 <= {copy_word ? tp_rdata : chain_1[0], chain_1[11:1]};
+    end
+    if (chain_shift[2]) begin
+      chain_2 <= {copy_word ? tp_rdata : chain_2[0], chain_2[7:1]};
+    end
+  end
+
+  // operands: history of taps 3 part + j, nothing for the ninth
+  logic [2:0][6:0] op_i;
+  logic [2:0][6:0] op_q;
+  logic            op_first;
+  logic            op_last;
+  logic [1:0]      op_group;
+  logic [7:0]      op_chip;
+  logic            op_entry;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 3; j++) begin
+      if (mac_part == 2'd2 & j == 2) begin
+        op_i[j] <= '0;
+        op_q[j] <= '0;
+      end else begin
+        op_i[j] <= history_i[3 * mac_part + j];
+        op_q[j] <= history_q[3 * mac_part + j];
+      end
+    end
+    op_first <= mac_part == 2'd0;
+    op_last  <= mac_part == 2'd2;
+    op_group <= mac_group;
+    op_chip  <= mac_chip;
+    op_entry <= mac_entry;
+  end
+
+  // channel products: three taps of one group per cycle, summed in carry-save form
+  logic [2:0][7:0][23:0] rows_i;
+  logic [2:0][7:0][23:0] rows_q;
+  logic [2:0][1:0]       late_i;
+  logic [2:0][1:0]       late_q;
+  logic [2:0][31:0]      op_tap;
+
+  assign op_tap[0] = chain_0[0];
+  assign op_tap[1] = chain_1[0];
+  assign op_tap[2] = chain_2[0];
+
+  for (genvar j = 0; j < 3; j++) begin : g_product
+    complex_product u_product (
+      .tap    (op_tap[j]),
+      .chip_i (op_i[j]),
+      .chip_q (op_q[j]),
+      .rows_i (rows_i[j]),
+      .rows_q (rows_q[j]),
+      .late_i (late_i[j]),
+      .late_q (late_q[j])
+    );
+  end
+
+  // The 24 rows carry 2^18 too little modulo 2^26 once their 2^17 offsets are taken off, and the
+  // +1 of every negated top row adds 2^6.
+  logic [2:0]        late_count_i;
+  logic [2:0]        late_count_q;
+  logic [1:0][25:0]  acc_i;
+  logic [1:0][25:0]  acc_q;
+  logic [26:0][25:0] tree_in_i;
+  logic [26:0][25:0] tree_in_q;
+  logic [1:0][25:0]  tree_out_i;
+  logic [1:0][25:0]  tree_out_q;
+
+  assign late_count_i = 3'(late_i[0][0]) + 3'(late_i[0][1]) + 3'(late_i[1][0]) + 3'(late_i[1][1]) + 3'(late_i[2][0]) + 3'(late_i[2][1]);
+  assign late_count_q = 3'(late_q[0][0]) + 3'(late_q[0][1]) + 3'(late_q[1][0]) + 3'(late_q[1][1]) + 3'(late_q[2][0]) + 3'(late_q[2][1]);
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      for (int k = 0; k < 8; k++) begin
+        tree_in_i[8*j+k] = 26'(rows_i[j][k]);
+        tree_in_q[8*j+k] = 26'(rows_q[j][k]);
+      end
+    end
+    tree_in_i[24] = (26'd1 << 18) | (26'(late_count_i) << 6);
+    tree_in_q[24] = (26'd1 << 18) | (26'(late_count_q) << 6);
+    tree_in_i[25] = op_first ? '0 : acc_i[0];
+    tree_in_i[26] = op_first ? '0 : acc_i[1];
+    tree_in_q[25] = op_first ? '0 : acc_q[0];
+    tree_in_q[26] = op_first ? '0 : acc_q[1];
+  end
+
+  csa_tree #(.ROWS(27), .WIDTH(26)) u_tree_i (
+    .rows   (tree_in_i),
+    .result (tree_out_i)
+  );
+
+  csa_tree #(.ROWS(27), .WIDTH(26)) u_tree_q (
+    .rows   (tree_in_q),
+    .result (tree_out_q)
+  );
+
+  logic       acc_valid;
+  logic       acc_last;
+  logic [1:0] acc_group;
+  logic [7:0] acc_chip;
+  logic       acc_entry;
+
+  always_ff @(posedge clk) begin
+    acc_i     <= tree_out_i;
+    acc_q     <= tree_out_q;
+    acc_group <= op_group;
+    acc_chip  <= op_chip;
+    acc_entry <= op_entry;
+  end
+
+  // Resolve the sums of a finished group, I first and then Q, in two halves of 13 bits.
+  logic [1:0][25:0] held_q;
+  logic [1:0][25:0] resolve_in;
+  logic             resolve_take;
+  logic             resolve_second;
+  logic [1:0]       resolve_group;
+  logic [7:0]       resolve_chip;
+  logic             resolve_entry;
+
+  assign resolve_take = (acc_valid & acc_last) | resolve_second;
+  assign resolve_in   = resolve_second ? held_q : acc_i;
+
+  always_ff @(posedge clk) begin
+    if (acc_valid & acc_last) begin
+      held_q        <= acc_q;
+      resolve_group <= acc_group;
+      resolve_chip  <= acc_chip;
+      resolve_entry <= acc_entry;
+    end
+  end
+
+  logic        low_valid;
+  logic        low_second;
+  logic [1:0]  low_group;
+  logic [7:0]  low_chip;
+  logic [15:0] low_x;
+  logic [13:0] low_sum;
+  logic [12:0] high_sum;
+
+  always_ff @(posedge clk) begin
+    low_sum    <= 14'(resolve_in[0][12:0]) + 14'(resolve_in[1][12:0]);
+    high_sum   <= resolve_in[0][25:13] + resolve_in[1][25:13];
+    low_second <= resolve_second;
+    low_group  <= resolve_second ? resolve_group : acc_group;
+    low_chip   <= resolve_second ? resolve_chip : acc_chip;
+    low_x      <= resolve_second ? x_entry[resolve_entry][resolve_group][15:0] : x_entry[acc_entry][acc_group][31:16];
+  end
+
+  // the last sample of a chip has been read once its group 3 Q is resolved
+  logic x_release;
+
+  assign x_release = resolve_second & resolve_group == 2'd3;
+
+  // Clamp the sum to 19 bits: beyond that the residual saturates whatever the sample.
+  logic [12:0]        carried;
+  logic signed [25:0] total;
+  logic signed [18:0] clamped;
+  logic               clamp_valid;
+  logic               clamp_second;
+  logic [1:0]         clamp_group;
+  logic [7:0]         clamp_chip;
+  logic [15:0]        clamp_x;
+
+  assign carried = high_sum + 13'(low_sum[13]);
+  assign total   = {carried, low_sum[12:0]};
+
+  always_ff @(posedge clk) begin
+    if (total > 26'sd262143) begin
+      clamped <= 19'sd262143;
+    end else if (total < -26'sd262144) begin
+      clamped <= -19'sd262144;
+    end else begin
+      clamped <= total[18:0];
+    end
+    clamp_second <= low_second;
+    clamp_group  <= low_group;
+    clamp_chip   <= low_chip;
+    clamp_x      <= low_x;
+  end
+
+  // Scale by K: r = rnd(K 2p, 16) is (7p + (159p + 2^13) / 2^10) / 2^4 for 16QAM and p for QPSK,
+  // both rounded down, with 159p = 128p + 31p.
+  logic signed [22:0] scale_seven;
+  logic signed [23:0] scale_low;
+  logic signed [18:0] scale_p;
+  logic               scale_valid;
+  logic               scale_second;
+  logic [1:0]         scale_group;
+  logic [7:0]         scale_chip;
+  logic [15:0]        scale_x;
+
+  always_ff @(posedge clk) begin
+    if (slot_qam) begin
+      scale_seven <= (23'(clamped) <<< 3) - 23'(clamped);
+      scale_low   <= (24'(clamped) <<< 5) - 24'(clamped) + 24'sd8192;
+      scale_p     <= clamped;
+    end else begin
+      scale_seven <= 23'(clamped) <<< 4;
+      scale_low   <= 24'sd8192;
+      scale_p     <= '0;
+    end
+    scale_second <= clamp_second;
+    scale_group  <= clamp_group;
+    scale_chip   <= clamp_chip;
+    scale_x      <= clamp_x;
+  end
+
+  logic signed [22:0] upper_seven;
+  logic signed [19:0] upper_high;
+  logic               upper_valid;
+  logic               upper_second;
+  logic [1:0]         upper_group;
+  logic [7:0]         upper_chip;
+  logic [15:0]        upper_x;
+
+  always_ff @(posedge clk) begin
+    upper_seven  <= scale_seven;
+    upper_high   <= 20'(scale_p) + 20'($signed(scale_low[23:7]));
+    upper_second <= scale_second;
+    upper_group  <= scale_group;
+    upper_chip   <= scale_chip;
+    upper_x      <= scale_x;
+  end
+
+  logic signed [22:0] remote_sum;
+  logic signed [18:0] remote;
+  logic [15:0]        x_part;
+  logic               remote_valid;
+  logic               remote_second;
+  logic [1:0]         remote_group;
+  logic [7:0]         remote_chip;
+
+  assign remote_sum = upper_seven + 23'($signed(upper_high[19:3]));
+
+  always_ff @(posedge clk) begin
+    remote        <= remote_sum[22:4];
+    x_part        <= upper_x;
+    remote_second <= upper_second;
+    remote_group  <= upper_group;
+    remote_chip   <= upper_chip;
+  end
+
+  // subtract from the received sample and saturate
+  logic signed [19:0] difference;
+  logic               difference_valid;
+  logic               difference_second;
+  logic [1:0]         difference_group;
+  logic [7:0]         difference_chip;
+
+  always_ff @(posedge clk) begin
+    difference        <= 20'($signed(x_part)) - 20'(remote);
+    difference_second <= remote_second;
+    difference_group  <= remote_group;
+    difference_chip   <= remote_chip;
+  end
+
+  logic [15:0] residual;
+  logic [15:0] residual_i;
+  logic        chip_done;
+  logic        chip_written;
+
+  always_comb begin
+    if (difference > 20'sd32767) begin
+      residual = 16'h7fff;
+    end else if (difference < -20'sd32768) begin
+      residual = 16'h8000;
+    end else begin
+      residual = difference[15:0];
+    end
+  end
+
+  assign chip_done = difference_valid & difference_second & difference_group == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (difference_valid & ~difference_second) begin
+      residual_i <= residual;
+    end
+  end
+
+  // residual writes, straight from flops to the macros
+  assign rb_web0 = 2'b00;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_csb0 <= 2'b11;
+    end else begin
+      rb_csb0[0] <= ~(difference_valid & difference_second & ~difference_group[1]);
+      rb_csb0[1] <= ~(difference_valid & difference_second & difference_group[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if (difference_valid & difference_second & difference_group[1] == 1'(a)) begin
+        rb_addr0[a] <= {difference_chip, difference_group[0]};
+        rb_din0[a]  <= {residual_i, residual};
+      end
+    end
+  end
+
+  // pipeline valid bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid         <= 1'b0;
+      acc_valid        <= 1'b0;
+      acc_last         <= 1'b0;
+      resolve_second   <= 1'b0;
+      low_valid        <= 1'b0;
+      clamp_valid      <= 1'b0;
+      scale_valid      <= 1'b0;
+      upper_valid      <= 1'b0;
+      remote_valid     <= 1'b0;
+      difference_valid <= 1'b0;
+      chip_written     <= 1'b0;
+    end else begin
+      op_valid         <= mac_busy;
+      acc_valid        <= op_valid;
+      acc_last         <= op_valid & op_last;
+      resolve_second   <= acc_valid & acc_last;
+      low_valid        <= resolve_take;
+      clamp_valid      <= low_valid;
+      scale_valid      <= clamp_valid;
+      upper_valid      <= scale_valid;
+      remote_valid     <= upper_valid;
+      difference_valid <= remote_valid;
+      chip_written     <= chip_done;
+    end
+  end
+
+  logic pipeline_empty;
+
+  assign pipeline_empty = ~issued & ~mac_busy & ~op_valid & ~acc_valid & ~resolve_second & ~low_valid & ~clamp_valid & ~scale_valid
+                        & ~upper_valid & ~remote_valid & ~difference_valid & ~chip_written & x_pending == 2'b00;
+  assign drained        = state == DRAIN & pipeline_empty;
+
+  // control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state              <= WAIT_SLOT;
+      slot_tag           <= '0;
+      arrived_seen       <= 1'b0;
+      abandon            <= 1'b0;
+      slot_start         <= '0;
+      slot_qam           <= 1'b0;
+      slot_gain          <= '0;
+      slot_bank          <= 1'b0;
+      copied_any         <= 1'b0;
+      copied_bank        <= 1'b0;
+      previous_active    <= 1'b0;
+      rgn_seq            <= '0;
+      hold_valid         <= 1'b0;
+      h1_copied          <= 1'b0;
+      copy_issued        <= '0;
+      copy_received      <= '0;
+      copy_pending       <= '0;
+      copy_pending_index <= '0;
+      next_valid         <= '0;
+      next_full          <= 1'b0;
+      decided            <= '0;
+      cur_loaded         <= 1'b0;
+      cur_offset         <= '0;
+      spread_fresh       <= '0;
+      issue_chip         <= '0;
+      issue_seq          <= '0;
+      issue_entry        <= 1'b0;
+      issued             <= 1'b0;
+      launch_chip        <= '0;
+      launch_entry       <= 1'b0;
+      mac_busy           <= 1'b0;
+      mac_group          <= '0;
+      mac_part           <= '0;
+      mac_chip           <= '0;
+      mac_entry          <= 1'b0;
+      inflight           <= '0;
+      x_count            <= '0;
+      x_pending          <= '0;
+      x_write_pointer    <= 1'b0;
+      fetch_chip         <= '0;
+      fetch_seq          <= '0;
+      scr_x              <= '0;
+      scr_y              <= '0;
+      history_clear      <= 1'b1;
+    end else begin
+      arrived_seen  <= state == WAIT_SLOT & arrived;
+      h1_copied     <= 1'b0;
+      history_clear <= 1'b0;
+
+      // enter an active slot, or pass over one that is idle or aborted
+      if (entering) begin
+        state         <= copy_needed ? COPY : RUN;
+        h1_copied     <= ~copy_needed;
+        abandon       <= 1'b0;
+        slot_start    <= rec_start_seq[slot_tag];
+        slot_qam      <= rec_qam[slot_tag];
+        slot_gain     <= rec_gain[slot_tag];
+        slot_bank     <= rec_bank[slot_tag];
+        scr_x         <= rec_scr_x[slot_tag];
+        scr_y         <= rec_scr_y[slot_tag];
+        rgn_seq       <= rec_start_seq[slot_tag];
+        hold_valid    <= 1'b1;
+        fetch_seq     <= rec_start_seq[slot_tag];
+        fetch_chip    <= '0;
+        issue_seq     <= rec_start_seq[slot_tag];
+        issue_chip    <= '0;
+        decided       <= '0;
+        copy_issued   <= '0;
+        copy_received <= '0;
+        history_clear <= rec_start_seq[slot_tag] != rgn_seq;
+      end
+
+      if (skipping) begin
+        slot_tag        <= slot_tag + 2'd1;
+        arrived_seen    <= 1'b0;
+        hold_valid      <= 1'b0;
+        history_clear   <= 1'b1;
+        previous_active <= rec_active[slot_tag];
+        if (rec_active[slot_tag]) begin
+          rgn_seq <= rec_start_seq[slot_tag] + 16'(SLOT_CHIPS);
+        end
+      end
+
+      // copy h1 into the chains
+      copy_pending       <= {copy_pending[0], tp_req & tp_gnt};
+      copy_pending_index <= copy_issued[4:0];
+
+      if (tp_req & tp_gnt) begin
+        copy_issued <= copy_issued + 6'd1;
+      end
+
+      if (copy_pending[1]) begin
+        copy_received <= copy_received + 6'd1;
+      end
+
+      if (state == COPY & copy_received == 6'd32) begin
+        state       <= RUN;
+        h1_copied   <= 1'b1;
+        copied_any  <= 1'b1;
+        copied_bank <= slot_bank;
+      end
+
+      // collect the decisions of the next symbol
+      if (word_take) begin
+        next_valid <= next_valid | code_bit;
+        if (s1_last) begin
+          next_full <= 1'b1;
+          decided   <= decided + 8'd1;
+        end
+      end
+
+      if (load_cur) begin
+        next_valid <= '0;
+        next_full  <= 1'b0;
+        cur_loaded <= 1'b1;
+        cur_offset <= 6'(next_count) * 6'd3;
+      end else if (issue & position == 4'd15) begin
+        cur_loaded <= 1'b0;
+      end
+
+      // the spread registers trail the position, decisions and scrambling state by two cycles
+      if (issue | load_cur) begin
+        spread_fresh <= '0;
+      end else begin
+        spread_fresh <= {spread_fresh[0], 1'b1};
+      end
+
+      // x reads
+      x_pending <= {x_pending[0], x_req & x_gnt};
+
+      if (x_req & x_gnt) begin
+        fetch_chip <= fetch_chip + 12'd1;
+        fetch_seq  <= fetch_seq + 16'd1;
+      end
+
+      if (x_pending[1]) begin
+        x_write_pointer <= ~x_write_pointer;
+      end
+
+      x_count  <= x_count + {1'b0, x_pending[1]} - {1'b0, x_release};
+      inflight <= inflight + {1'b0, issue} - {1'b0, x_release};
+
+      // issue a chip, then rescramble and start its twelve MAC cycles
+      issued <= issue;
+
+      if (issue) begin
+        issue_chip   <= issue_chip + 12'd1;
+        issue_seq    <= issue_seq + 16'd1;
+        issue_entry  <= ~issue_entry;
+        launch_chip  <= issue_seq[7:0];
+        launch_entry <= issue_entry;
+      end
+
+      if (issued) begin
+        scr_x     <= step_x;
+        scr_y     <= step_y;
+        mac_chip  <= launch_chip;
+        mac_entry <= launch_entry;
+        mac_busy  <= 1'b1;
+        mac_group <= '0;
+        mac_part  <= '0;
+      end else if (mac_busy) begin
+        if (mac_part == 2'd2) begin
+          mac_part  <= '0;
+          mac_group <= mac_group + 2'd1;
+          mac_busy  <= mac_group != 2'd3;
+        end else begin
+          mac_part <= mac_part + 2'd1;
+        end
+      end
+
+      if (chip_written) begin
+        rgn_seq <= rgn_seq + 16'd1;
+      end
+
+      // finish the slot after its last chip, or abandon it when aborted
+      if (state == RUN & issue & issue_chip == SLOT_CHIPS - 12'd1) begin
+        state <= DRAIN;
+      end else if (state == RUN & rec_aborted[slot_tag]) begin
+        state   <= DRAIN;
+        abandon <= 1'b1;
+      end
+
+      // Keep holding the chip after a finished slot until the next slot shows up, so that its first
+      // chips cannot be overwritten in between.
+      if (drained) begin
+        state           <= WAIT_SLOT;
+        slot_tag        <= slot_tag + 2'd1;
+        arrived_seen    <= 1'b0;
+        hold_valid      <= ~abandon;
+        previous_active <= 1'b1;
+        next_valid      <= '0;
+        next_full       <= 1'b0;
+        cur_loaded      <= 1'b0;
+        x_count         <= '0;
+        inflight        <= '0;
+        x_write_pointer <= 1'b0;
+        issue_entry     <= 1'b0;
+        if (abandon) begin
+          rgn_seq       <= slot_start + 16'(SLOT_CHIPS);
+          history_clear <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // decision and data registers
+  always_ff @(posedge clk) begin
+    if (word_take) begin
+      next_sign_i[s1_code - 4'd1] <= soft_i[17];
+      next_big_i[s1_code - 4'd1]  <= big_i;
+      next_sign_q[s1_code - 4'd1] <= soft_q[17];
+      next_big_q[s1_code - 4'd1]  <= big_q;
+    end
+
+    if (load_cur) begin
+      cur_valid  <= next_valid;
+      cur_sign_i <= next_sign_i;
+      cur_big_i  <= next_big_i;
+      cur_sign_q <= next_sign_q;
+      cur_big_q  <= next_big_q;
+    end
+
+    if (x_pending[1]) begin
+      x_entry[x_write_pointer] <= x_data;
+    end
+  end
+
+  assign busy = state != WAIT_SLOT | s1_valid | (arrived & rec_active[slot_tag]);
+
+endmodule

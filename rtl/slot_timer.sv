@@ -1,0 +1,258 @@
+// Slot records and set hand-over
+
+module slot_timer (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [15:0]      arr_seq,
+  input  logic             slot_start,
+  input  logic             slot_frame,
+  input  logic             slot_abort,
+  input  logic             set_ready,
+  input  logic             set_active,
+  input  logic             set_bank,
+  input  logic [14:0]      set_mask,
+  input  logic             set_qam,
+  input  logic [15:0]      set_gain,
+  input  logic [17:0]      set_scramble,
+  output logic             set_taken,
+  input  logic             solve_busy,
+  input  logic             p2_slot_done,
+  input  logic [1:0]       p2_slot_done_tag,
+  input  logic             rgn_h1_copied,
+  output logic [1:0]       newest_tag,
+  output logic [3:0]       rec_active,
+  output logic [3:0]       rec_aborted,
+  output logic [3:0]       rec_bank,
+  output logic [3:0][14:0] rec_mask,
+  output logic [3:0]       rec_qam,
+  output logic [3:0][15:0] rec_gain,
+  output logic [3:0][17:0] rec_scr_x,
+  output logic [3:0][17:0] rec_scr_y,
+  output logic [3:0][15:0] rec_start_seq,
+  output logic [1:0]       bank_busy,
+  output logic             cur_bank,
+  output logic             h1_owed,
+  output logic             active_arrived,
+  output logic             ev_late
+);
+
+  // scrambling registers advanced by one slot
+  localparam int SLOT_CHIPS = 2560;
+
+  // A matrix is kept as 18 columns of 18 bits, column j in bits 18j + 17 .. 18j.
+  typedef logic [323:0] matrix_t;
+
+  // Step the X register by one chip.
+  function automatic logic [17:0] step_x(logic [17:0] x);
+    return {x[0] ^ x[7], x[17:1]};
+  endfunction
+
+  // Step the Y register by one chip.
+  function automatic logic [17:0] step_y(logic [17:0] y);
+    return {y[0] ^ y[5] ^ y[7] ^ y[10], y[17:1]};
+  endfunction
+
+  // Apply a matrix to a register.
+  function automatic logic [17:0] apply(matrix_t m, logic [17:0] v);
+    logic [17:0] result;
+    result = '0;
+    for (int j = 0; j < 18; j++) begin
+      if (v[j]) begin
+        result = result ^ m[18 * j +: 18];
+      end
+    end
+    return result;
+  endfunction
+
+  // Multiply two matrices, a after b.
+  function automatic matrix_t compose(matrix_t a, matrix_t b);
+    matrix_t result;
+    for (int j = 0; j < 18; j++) begin
+      result[18 * j +: 18] = apply(a, b[18 * j +: 18]);
+    end
+    return result;
+  endfunction
+
+  // Raise the one-chip step of X, or of Y when use_y is set, to the given number of chips.
+  function automatic matrix_t advance_matrix(bit use_y, int chips);
+    matrix_t step;
+    matrix_t result;
+    for (int j = 0; j < 18; j++) begin
+      step[18 * j +: 18]   = use_y ? step_y(18'(1) << j) : step_x(18'(1) << j);
+      result[18 * j +: 18] = 18'(1) << j;
+    end
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      if (chips[bit_index]) begin
+        result = compose(step, result);
+      end
+      step = compose(step, step);
+    end
+    return result;
+  endfunction
+
+  localparam matrix_t ADVANCE_X = advance_matrix(1'b0, SLOT_CHIPS);
+  localparam matrix_t ADVANCE_Y = advance_matrix(1'b1, SLOT_CHIPS);
+
+  // newest applied set
+  logic        applied_active;
+  logic [14:0] applied_mask;
+  logic        applied_qam;
+  logic [15:0] applied_gain;
+  logic [17:0] applied_scramble;
+  logic        take;
+
+  assign take = slot_start & set_ready;
+
+  // The first slot after a reset has no set to keep, so a solve running at its start is not late.
+  logic slot_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_seen        <= 1'b0;
+      applied_active   <= 1'b0;
+      applied_mask     <= 15'd0;
+      applied_qam      <= 1'b0;
+      applied_gain     <= 16'd0;
+      applied_scramble <= 18'd0;
+      cur_bank         <= 1'b0;
+      set_taken        <= 1'b0;
+      ev_late          <= 1'b0;
+    end else begin
+      set_taken <= take;
+      ev_late   <= slot_start & solve_busy & slot_seen;
+      if (slot_start) begin
+        slot_seen <= 1'b1;
+      end
+      if (take) begin
+        applied_active   <= set_active;
+        applied_mask     <= set_mask;
+        applied_qam      <= set_qam;
+        applied_gain     <= set_gain;
+        applied_scramble <= set_scramble;
+        // A set without codes has no taps, so the bank in use stays.
+        if (set_active) begin
+          cur_bank <= set_bank;
+        end
+      end
+    end
+  end
+
+  // set of the arriving slot
+  logic        slot_active;
+  logic        slot_bank;
+  logic [14:0] slot_mask;
+  logic        slot_qam;
+  logic [15:0] slot_gain;
+  logic [17:0] slot_scramble;
+
+  assign slot_active   = take ? set_active : applied_active;
+  assign slot_bank     = (take & set_active) ? set_bank : cur_bank;
+  assign slot_mask     = take ? set_mask : applied_mask;
+  assign slot_qam      = take ? set_qam : applied_qam;
+  assign slot_gain     = take ? set_gain : applied_gain;
+  assign slot_scramble = take ? set_scramble : applied_scramble;
+
+  // frame index and scrambling state of the arriving slot
+  // The state one slot after the newest is worked out when that slot starts, ready for the next start.
+  logic [3:0]  frame_index;
+  logic [3:0]  next_frame_index;
+  logic [17:0] next_scr_x;
+  logic [17:0] next_scr_y;
+  logic [17:0] following_scr_x;
+  logic [17:0] following_scr_y;
+
+  always_comb begin
+    if (slot_frame | (frame_index == 4'd14)) begin
+      next_frame_index = 4'd0;
+    end else begin
+      next_frame_index = frame_index + 4'd1;
+    end
+  end
+
+  always_comb begin
+    if (next_frame_index == 4'd0) begin
+      next_scr_x = slot_scramble;
+      next_scr_y = '1;
+    end else begin
+      next_scr_x = following_scr_x;
+      next_scr_y = following_scr_y;
+    end
+  end
+
+  // slot records
+  logic [3:0] next_select;
+  logic [3:0] awaiting_pass_two;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      // the first slot gets tag 0 and frame index 0
+      newest_tag        <= 2'd3;
+      next_select       <= 4'b0001;
+      frame_index       <= 4'd14;
+      following_scr_x   <= 18'd0;
+      following_scr_y   <= 18'd0;
+      rec_active        <= 4'd0;
+      rec_aborted       <= 4'd0;
+      rec_bank          <= 4'd0;
+      rec_qam           <= 4'd0;
+      rec_mask          <= '0;
+      rec_gain          <= '0;
+      rec_scr_x         <= '0;
+      rec_scr_y         <= '0;
+      rec_start_seq     <= '0;
+      awaiting_pass_two <= 4'd0;
+    end else begin
+      if (slot_start) begin
+        newest_tag      <= newest_tag + 2'd1;
+        next_select     <= {next_select[2:0], next_select[3]};
+        frame_index     <= next_frame_index;
+        following_scr_x <= apply(ADVANCE_X, next_scr_x);
+        following_scr_y <= apply(ADVANCE_Y, next_scr_y);
+      end
+      for (int t = 0; t < 4; t++) begin
+        if (slot_start & next_select[t]) begin
+          rec_active[t]    <= slot_active;
+          rec_aborted[t]   <= 1'b0;
+          rec_bank[t]      <= slot_bank;
+          rec_mask[t]      <= slot_mask;
+          rec_qam[t]       <= slot_qam;
+          rec_gain[t]      <= slot_gain;
+          rec_scr_x[t]     <= next_scr_x;
+          rec_scr_y[t]     <= next_scr_y;
+          rec_start_seq[t] <= arr_seq;
+        end else if (slot_abort & (newest_tag == 2'(t))) begin
+          rec_aborted[t] <= 1'b1;
+        end
+        if (slot_start & next_select[t]) begin
+          awaiting_pass_two[t] <= slot_active;
+        end else if (p2_slot_done & (p2_slot_done_tag == 2'(t))) begin
+          awaiting_pass_two[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // banks still read by pass two
+  always_comb begin
+    bank_busy = 2'b00;
+    for (int t = 0; t < 4; t++) begin
+      if (awaiting_pass_two[t]) begin
+        bank_busy[rec_bank[t]] = 1'b1;
+      end
+    end
+  end
+
+  // h1 of a newly applied active set, until the regenerator has copied it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h1_owed <= 1'b0;
+    end else if (take & set_active) begin
+      h1_owed <= 1'b1;
+    end else if (rgn_h1_copied) begin
+      h1_owed <= 1'b0;
+    end
+  end
+
+  assign active_arrived = rec_active[newest_tag] & ~rec_aborted[newest_tag];
+
+endmodule

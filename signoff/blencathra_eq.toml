@@ -1,0 +1,133 @@
+include = "signoff/blencathra_eq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/sky130hd/blencathra_eq/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/blencathra_eq/base/6_final.odb"
+gds = "build/flow/results/sky130hd/blencathra_eq/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/blencathra_eq.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/blencathra_eq.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc", "constraints/blencathra_eq.sdc"]
+
+# Port budgets beside the specification's
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 14.6]
+
+[[timing.port]]
+name = "est_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# SRAMs, with the flow's LEF copies that carry gate areas on their inputs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_*/u_macro/addr0*", "u_*/u_macro/addr1*", "u_*/u_macro/wmask0*"]
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, below any cell's output; the SDC holds them to 0.5 ns"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are replaced by scan flip-flops after the floorplan and stitched into 16 chains after global placement"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_in.u_fifo.wr_gray", "u_smp_in.u_fifo.rd_gray", "u_reg_port.commit_toggle", "u_reg_port.commit_ack_toggle", "u_reg_port.snapshot_toggle", "u_reg_port.snapshot_ack_toggle"]
+reason = "Gray FIFO pointers and hand-over toggles, each into its own sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_in.u_fifo.fifo_words"]
+reason = "a FIFO word is read only after its write pointer has passed u_wr_gray_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.registers_weight", "u_reg_port.registers_qam", "u_reg_port.registers_mask", "u_reg_port.registers_scramble"]
+reason = "the core copies the settings one cycle after the commit toggle has passed u_commit_sync, and writes wait for the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.snapshot_events", "u_reg_port.snapshot_solver_busy"]
+reason = "the snapshot data is taken one cycle after the snapshot toggle has passed u_snapshot_sync and held until the acknowledge returns"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each raw reset is released through reset_sync in every domain that watches it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_smp_n", "rst_reg_n"]
+modes = ["shift", "capture"]
+reason = "in test mode reset_sync is bypassed and the tester drives every reset directly"
+
+# Supply fed at the west and east ends of the met5 straps
+[power]
+sources.VDD = [
+  ["met5", 1.0, 86.32], ["met5", 1988.5, 86.32], ["met5", 1.0, 186.32], ["met5", 1988.5, 186.32],
+  ["met5", 1.0, 286.32], ["met5", 1988.5, 286.32], ["met5", 1.0, 386.32], ["met5", 1988.5, 386.32],
+  ["met5", 1.0, 486.32], ["met5", 1988.5, 486.32], ["met5", 1.0, 586.32], ["met5", 1988.5, 586.32],
+  ["met5", 1.0, 686.32], ["met5", 1988.5, 686.32], ["met5", 1.0, 786.32], ["met5", 1988.5, 786.32],
+  ["met5", 1.0, 886.32], ["met5", 1988.5, 886.32], ["met5", 1.0, 986.32], ["met5", 1988.5, 986.32],
+  ["met5", 1.0, 1086.32], ["met5", 1988.5, 1086.32], ["met5", 1.0, 1186.32], ["met5", 1988.5, 1186.32],
+  ["met5", 1.0, 1286.32], ["met5", 1988.5, 1286.32], ["met5", 1.0, 1386.32], ["met5", 1988.5, 1386.32],
+  ["met5", 1.0, 1486.32], ["met5", 1988.5, 1486.32], ["met5", 1.0, 1586.32], ["met5", 1988.5, 1586.32],
+  ["met5", 1.0, 1686.32], ["met5", 1988.5, 1686.32], ["met5", 1.0, 1786.32], ["met5", 1988.5, 1786.32],
+]
+sources.VSS = [
+  ["met5", 1.0, 36.32], ["met5", 1988.5, 36.32], ["met5", 1.0, 136.32], ["met5", 1988.5, 136.32],
+  ["met5", 1.0, 236.32], ["met5", 1988.5, 236.32], ["met5", 1.0, 336.32], ["met5", 1988.5, 336.32],
+  ["met5", 1.0, 436.32], ["met5", 1988.5, 436.32], ["met5", 1.0, 536.32], ["met5", 1988.5, 536.32],
+  ["met5", 1.0, 636.32], ["met5", 1988.5, 636.32], ["met5", 1.0, 736.32], ["met5", 1988.5, 736.32],
+  ["met5", 1.0, 836.32], ["met5", 1988.5, 836.32], ["met5", 1.0, 936.32], ["met5", 1988.5, 936.32],
+  ["met5", 1.0, 1036.32], ["met5", 1988.5, 1036.32], ["met5", 1.0, 1136.32], ["met5", 1988.5, 1136.32],
+  ["met5", 1.0, 1236.32], ["met5", 1988.5, 1236.32], ["met5", 1.0, 1336.32], ["met5", 1988.5, 1336.32],
+  ["met5", 1.0, 1436.32], ["met5", 1988.5, 1436.32], ["met5", 1.0, 1536.32], ["met5", 1988.5, 1536.32],
+  ["met5", 1.0, 1636.32], ["met5", 1988.5, 1636.32], ["met5", 1.0, 1736.32], ["met5", 1988.5, 1736.32],
+  ["met5", 1.0, 1836.32], ["met5", 1988.5, 1836.32],
+]

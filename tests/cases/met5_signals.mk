@@ -1,0 +1,3 @@
+# Bad flow settings: signals allowed on met5
+
+export MAX_ROUTING_LAYER = met5
