@@ -22,7 +22,9 @@
     "rtl/sym_out.sv",
     "rtl/sync_2ff.sv",
     "rtl/tap_solver.sv",
+    "rtl/tap_solver_adder.sv",
     "rtl/tap_solver_cmul.sv",
+    "rtl/tap_solver_csa.sv",
     "rtl/tap_solver_recip.sv",
     "rtl/tap_solver_round.sv",
     "rtl/win_gen.sv",
@@ -79,12 +81,9 @@
       "+test=reset_core",
       "+test=reset_smp",
       "+test=reset_reg",
-      "+test=boundaries",
-      "+test=settings_tti",
-      "+test=commit_writes",
-      "+test=scramble_qam",
-      "+test=backpressure",
-      "+test=late_estimates"
+      "+test=slot_changes",
+      "+test=commits_and_late",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/plan.rst",

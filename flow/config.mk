@@ -30,9 +30,10 @@ export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/report_units.tcl
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # Floorplan
-# The core is 4261 sites by 687 rows, with a 15 um routing gap to the die edge on every side.
-export DIE_AREA = 0 0 1989.5 1901.28
-export CORE_AREA = 14.72 16.32 1974.78 1884.96
+# The core is 5124 sites by 687 rows, with a 15 um routing gap to the die edge on every side.
+# The macro columns set the rows, and the spine, 990.84 um wide, brings the synthesized cells to 45% of the area the macros leave.
+export DIE_AREA = 0 0 2386.48 1901.28
+export CORE_AREA = 14.72 16.32 2371.76 1884.96
 export TARGET_UTILIZATION = 45
 export UTILIZATION_TOLERANCE = 5
 export MACRO_CHANNEL = 40

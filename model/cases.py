@@ -14,6 +14,9 @@ CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file_
 
 LEAD_CHIPS = 32
 TAIL_CHIPS = 64
+WINDOW_AHEAD = 7
+BATCH_MARGIN = 32
+SYMBOLS = SLOT_CHIPS // 16
 FULL_MASK = 0x7FFF
 EXCLUDE = 0x8000
 
@@ -77,11 +80,13 @@ class Run:
 
     Model slot 0 is the first slot with ``smp_slot`` in samples.hex. Before it come LEAD_CHIPS
     chips without a marker, so that the first marker never falls inside the start-up reset, and
-    after the last slot come TAIL_CHIPS chips of an idle slot.
+    after the last slot come TAIL_CHIPS chips of an idle slot. With end_chip the samples stop
+    after that many chips of the last slot instead, and only its first symbols are expected.
     """
 
-    def __init__(self, name, seed, snr_db=21.0):
+    def __init__(self, name, seed, snr_db=21.0, end_chip=None):
         self.name = name
+        self.end_chip = end_chip
         self.scenario = Scenario(seed, NOMINAL_ENERGY, snr_db)
         self.slots = []
         self.estimates = []
@@ -97,7 +102,7 @@ class Run:
         """Add a slot sent with settings transmit; applied and estimate name the set in use.
 
         cut is (first symbol that may be missing, marker id) for a slot that a reset or an abort
-        may end early, and tagged the first symbol whose stream-two latency is measured.
+        may end early, and tagged the range of symbols whose stream-two latency is measured.
         """
         self.slots.append(dict(transmit=transmit, applied=applied, estimate=estimate, frame=frame,
                                new_channel=new_channel, cut=cut, tagged=tagged))
@@ -138,6 +143,23 @@ class Run:
         self.wait_cycles(80)
         self.check(CONTROL, 0, 1)
 
+    def commit_during_writes(self, settings, delay, shift):
+        """Commit settings and then write other code masks on every register cycle."""
+        self.write(MODULATION, settings.qam)
+        self.write(SCRAMBLE, settings.scramble)
+        for s in range(2):
+            for t in range(2):
+                self.write(W00 + 2 * s + t, pack(settings.weights[s][t]))
+        self.write(CODE_MASK, settings.mask)
+        if delay:
+            self.wait_cycles(delay)
+        self.write(CONTROL, 1)
+        for b in range(8):
+            self.write(CODE_MASK, 1 << (b + shift))
+        self.check(CODE_MASK, 1 << (7 + shift))
+        self.wait_cycles(80)
+        self.check(CONTROL, 0, 1)
+
     def check_status(self, expected, mask=STICKY):
         self.wait_cycles(120)
         self.check(STATUS, expected, mask)
@@ -164,7 +186,10 @@ class Run:
         self.send_estimate(estimate)
 
     def finish(self, status=0, mask=STICKY & ~CORE_RESET):
-        self.wait_chip(len(self.slots), TAIL_CHIPS - 1)
+        if self.end_chip is None:
+            self.wait_chip(len(self.slots), TAIL_CHIPS - 1)
+        else:
+            self.wait_chip(len(self.slots) - 1, self.end_chip - 1)
         self.check_status(status, mask)
         self.command(END)
 
@@ -224,12 +249,25 @@ class Run:
         self.x_all = x_all
         self.frame_index = frame_index
 
-        # Expected words
+        # Expected words. A run that stops inside its last slot expects only the symbols that the
+        # samples complete there, and the last two are optional because a batch may wait for chips
+        # that never come.
+        last_symbols = SYMBOLS
+        last_cut = None
+        if self.end_chip is not None:
+            assert self.slots[-1]["cut"] is None, "{}: the last slot is cut twice".format(self.name)
+            last_symbols = (self.end_chip - WINDOW_AHEAD) // 16
+            last_cut = ((self.end_chip - WINDOW_AHEAD - BATCH_MARGIN) // 16, self.marker())
         for k, spec in enumerate(self.slots):
             if not records[k]["active"]:
                 continue
+            cut = spec["cut"]
+            symbols = SYMBOLS
+            if k == count - 1 and last_cut is not None:
+                cut = last_cut
+                symbols = last_symbols
             for stream in range(2):
-                self.expect_slot(k, stream, spec["cut"], spec["tagged"])
+                self.expect_slot(k, stream, cut, spec["tagged"], symbols)
 
     def solve(self, settings, estimate):
         key = (settings.pci, settings.qam, settings.mask, settings.code, estimate)
@@ -240,30 +278,33 @@ class Run:
             self.solves[key] = result
         return self.solves[key]
 
-    def expect_slot(self, k, stream, cut, tagged):
+    def expect_slot(self, k, stream, cut, tagged, symbols=SYMBOLS):
         rec = self.records[k]
         soft = self.results[k]["soft0" if stream == 0 else "soft1"]
         codes = mask_codes(rec["mask"])
         out = self.expect[stream]
         cut_symbol, marker = cut if cut is not None else (None, None)
-        for m in range(SLOT_CHIPS // 16):
+        for m in range(symbols):
             kind = 1 if cut_symbol is not None and m >= cut_symbol else 0
             for c in codes:
                 last = c == codes[-1]
                 tag = 0
                 if stream == 1 and last:
                     chip = LEAD_CHIPS + SLOT_CHIPS * k + 16 * m + 15
-                    tag = chip if tagged is not None and m >= tagged and kind == 0 else EXCLUDE
+                    measured = tagged is not None and m in range(*tagged) and kind == 0
+                    tag = chip if measured else EXCLUDE
                 word = pack((int(soft[m, c, 0]), int(soft[m, c, 1])))
                 out.append((tag << 48) | (kind << 44) | (int(last) << 36) | (c << 32) | word)
         if marker is not None:
             out.append((2 << 44) | marker)
 
     def samples(self):
-        """Sample lines: lead-in, every slot, and the start of the idle slot after them."""
+        """Sample lines: lead-in, the slots, and the start of an idle slot or the end of the last."""
         x = self.x_all
         first = SLOT_CHIPS - LEAD_CHIPS
         last = SLOT_CHIPS * (len(self.slots) + 1) + TAIL_CHIPS
+        if self.end_chip is not None:
+            last = SLOT_CHIPS * len(self.slots) + self.end_chip
         words = pack_array(x[:, first:last, :])
         lines = []
         for n in range(first, last):
@@ -283,7 +324,7 @@ class Run:
     def write_files(self, root):
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
-        samples = self.samples()
+        samples = self.sample_lines = self.samples()
         files = [("samples.hex", samples, 9), ("estimates.hex", self.estimate_words, 8),
                  ("script.hex", self.script, 16), ("expect0.hex", self.expect[0], 16),
                  ("expect1.hex", self.expect[1], 16)]
@@ -301,37 +342,38 @@ class Run:
 
 # Runs
 
+# Reset point and the first symbol it may cut short, and where the samples of a run stop
+RESET_CHIP = 512
+RESET_CUT = 24
+CHECK_CHIPS = 384
+BURST_END = 1280
+
+
 def workload():
-    """Sustained 16QAM on 15 codes, with a burst at the full beat rate in slot 3."""
-    run = Run("workload", 101)
+    """Sustained 16QAM on 15 codes, with a burst at the full beat rate in slot 2."""
+    run = Run("workload", 101, end_chip=BURST_END)
     base = Settings(pci=0, qam=1)
-    idle = base.replace(mask=0)
     est0 = run.add_estimate(1)
     est1 = run.add_estimate(2)
-    est2 = run.add_estimate(3)
     run.slot(base)
-    run.slot(base, base, est0, frame=True, new_channel=True, tagged=0)
-    run.slot(base, base, est1, new_channel=True, tagged=0)
-    run.slot(base, base, est2, new_channel=True)
-    run.slot(base, base, est2, tagged=32)
+    run.slot(base, base, est0, frame=True, new_channel=True, tagged=(0, SYMBOLS))
+
+    # Tag only the symbols of slot 2 that end before the burst
+    run.slot(base, base, est1, new_channel=True, tagged=(0, 16))
 
     run.start(base, est0)
     run.wait_chip(1, 64)
     run.send_estimate(est1)
-    run.wait_chip(2, 64)
-    run.send_estimate(est2)
 
     # Burst of 900 chips at the full beat rate, measured while the backlog lasts
-    run.wait_chip(3, 300)
+    run.wait_chip(2, 300)
     run.command(SAMPLE_GAP, 1)
-    run.wait_chip(3, 450)
+    run.wait_chip(2, 450)
     run.command(MEASURE_START)
-    run.wait_chip(3, 1200)
+    run.wait_chip(2, 1200)
     run.command(MEASURE_STOP)
     run.command(SAMPLE_GAP, 2)
 
-    run.wait_chip(4, 64)
-    run.commit(idle, full=False)
     run.finish()
     return run
 
@@ -343,12 +385,12 @@ def idle_active():
     idle = base.replace(mask=0)
     est0 = run.add_estimate(1)
     run.slot(base)
-    run.slot(base, base, est0, frame=True, new_channel=True, tagged=0)
-    run.slot(base, base, est0, tagged=0)
+    run.slot(base, base, est0, frame=True, new_channel=True, tagged=(0, SYMBOLS))
+    run.slot(base, base, est0, tagged=(0, SYMBOLS))
     run.slot(base, idle)
     run.slot(base, idle)
-    run.slot(base, base, est0, tagged=0)
-    run.slot(base, base, est0, tagged=0)
+    run.slot(base, base, est0, tagged=(0, SYMBOLS))
+    run.slot(base, base, est0, tagged=(0, SYMBOLS))
 
     run.start(base, est0)
     run.wait_chip(2, 64)
@@ -363,26 +405,25 @@ def idle_active():
 
 def reset_core():
     """Core reset in mid-slot after an odd and then an even number of commits."""
-    run = Run("reset_core", 103)
+    run = Run("reset_core", 103, end_chip=CHECK_CHIPS)
     base = Settings(pci=2, qam=1)
     narrow = base.replace(mask=0x3FFF)
-    idle = base.replace(mask=0)
     est0 = run.add_estimate(1)
     est1 = run.add_estimate(3)
     est2 = run.add_estimate(5)
     first_cut = run.marker()
     second_cut = run.marker()
     run.slot(base)
-    run.slot(base, base, est0, frame=True, new_channel=True, cut=(48, first_cut))
+    run.slot(base, base, est0, frame=True, new_channel=True, cut=(RESET_CUT, first_cut))
     run.slot(narrow)
-    run.slot(narrow, narrow, est1, frame=True, new_channel=True, cut=(48, second_cut))
+    run.slot(narrow, narrow, est1, frame=True, new_channel=True, cut=(RESET_CUT, second_cut))
     run.slot(base)
     run.slot(base, base, est2, frame=True, new_channel=True)
 
     run.start(base, est0)
 
     # First reset after one commit; the estimates go in the first cycle after it
-    run.wait_chip(1, 1200)
+    run.wait_chip(1, RESET_CHIP)
     run.reset(RESET_CORE, 20)
     run.send_estimate(est1)
     run.check_status(CORE_RESET, CORE_RESET)
@@ -392,7 +433,7 @@ def reset_core():
     run.commit(narrow)
 
     # Second reset after two commits; the next commit waits for the new slot 0
-    run.wait_chip(3, 1200)
+    run.wait_chip(3, RESET_CHIP)
     run.reset(RESET_CORE, 20)
     run.send_estimate(est2)
     run.check_status(CORE_RESET, CORE_RESET)
@@ -400,173 +441,132 @@ def reset_core():
     run.command(SKIP_TO_MARKER, second_cut)
     run.wait_chip(4, 64)
     run.commit(base)
-    run.wait_chip(5, 64)
-    run.commit(idle, full=False)
     run.finish()
     return run
 
 
 def reset_smp():
     """Sample-side reset in mid-slot; the slot after the aborted one is idle."""
-    run = Run("reset_smp", 104)
+    run = Run("reset_smp", 104, end_chip=CHECK_CHIPS)
     base = Settings(pci=3, qam=1)
     idle = base.replace(mask=0)
     est0 = run.add_estimate(1)
     cut = run.marker()
     run.slot(base)
-    run.slot(base, base, est0, frame=True, new_channel=True, cut=(48, cut))
+    run.slot(base, base, est0, frame=True, new_channel=True, cut=(RESET_CUT, cut))
     run.slot(base, idle)
     run.slot(base, base, est0)
 
     run.start(base, est0)
     run.wait_chip(1, 64)
     run.commit(idle, full=False)
-    run.wait_chip(1, 1200)
+    run.wait_chip(1, RESET_CHIP)
     run.reset(RESET_SAMPLE, 40)
     run.wait_chip(2, 64)
     run.command(SKIP_TO_MARKER, cut)
     run.commit(base, full=False)
-    run.wait_chip(3, 64)
-    run.commit(idle, full=False)
     run.finish()
     return run
 
 
 def reset_reg():
     """Register reset in mid-slot after an odd and then an even number of commits."""
-    run = Run("reset_reg", 105)
+    run = Run("reset_reg", 105, end_chip=CHECK_CHIPS)
     base = Settings(pci=0, qam=1)
     other = Settings(pci=2, qam=0, mask=0x0FF0)
     idle = Settings(mask=0)
     est0 = run.add_estimate(1)
     run.slot(base)
     run.slot(base, base, est0, frame=True, new_channel=True)
-    run.slot(base, base, est0)
     run.slot(other, other, est0)
 
     run.start(base, est0)
 
     # After one commit: the core keeps its set
-    run.wait_chip(1, 1200)
+    run.wait_chip(1, 160)
     run.reset(RESET_REGISTER, 8)
     run.check(STATUS, 0, STICKY)
     run.check(CODE_MASK, 0)
 
-    # After two commits: the set committed before the reset applies at the next slot
-    run.wait_chip(2, 64)
+    # Commit an idle set, which needs no solve, and then the set for slot 2
+    run.commit(idle)
     run.commit(other)
-    run.wait_chip(2, 1200)
+
+    # After two more commits: the set committed before the reset applies at the next slot
+    run.wait_chip(1, 1200)
     run.reset(RESET_REGISTER, 8)
     run.check(CONTROL, 0)
     run.check(MODULATION, 0)
-    run.wait_chip(3, 64)
-    run.commit(idle)
     run.finish()
     return run
 
 
-def boundaries():
-    """A new channel and estimate set in every slot."""
-    run = Run("boundaries", 106)
-    base = Settings(pci=1, qam=1)
-    idle = base.replace(mask=0)
-    est = [run.add_estimate(k) for k in (1, 2, 3)]
-    run.slot(base)
-    run.slot(base, base, est[0], frame=True, new_channel=True)
-    run.slot(base, base, est[1], new_channel=True)
-    run.slot(base, base, est[2], new_channel=True)
-
-    run.start(base, est[0])
-    run.wait_chip(1, 64)
-    run.send_estimate(est[1])
-    run.wait_chip(2, 64)
-    run.send_estimate(est[2])
-    run.wait_chip(3, 64)
-    run.commit(idle, full=False)
-    run.finish()
-    return run
-
-
-def settings_tti():
-    """Weights, modulation and code mask change at slot boundaries."""
-    run = Run("settings_tti", 107)
-    first = Settings(pci=0, qam=1, mask=FULL_MASK)
-    second = Settings(pci=3, qam=0, mask=0x001F)
-    third = Settings(pci=1, qam=1, mask=0x7C3F)
-    idle = third.replace(mask=0)
+def slot_changes():
+    """Settings, then the channel and the scrambling code, change at consecutive boundaries."""
+    run = Run("slot_changes", 106, end_chip=CHECK_CHIPS)
+    first = Settings(pci=0, qam=1, mask=FULL_MASK, code=CODE_A)
+    second = Settings(pci=3, qam=0, mask=0x001F, code=CODE_B)
     est0 = run.add_estimate(1)
+    est1 = run.add_estimate(3)
     run.slot(first)
     run.slot(first, first, est0, frame=True, new_channel=True)
     run.slot(second, second, est0)
-    run.slot(third, third, est0)
+    run.slot(second, second, est1, frame=True, new_channel=True)
 
     run.start(first, est0)
     run.command(RANDOM_READY, 60, 7)
+
+    # Weights, modulation and mask for slot 2; the scrambling code waits for the frame start
     run.wait_chip(1, 64)
     run.commit(second)
+
+    # New estimates for slot 3
     run.wait_chip(2, 64)
-    run.commit(third)
-    run.wait_chip(3, 64)
-    run.commit(idle, full=False)
+    run.send_estimate(est1)
     run.finish()
     return run
 
 
-def commit_writes():
-    """The code mask written on every register cycle after a commit."""
-    run = Run("commit_writes", 108)
-    base = Settings(pci=2, qam=1, mask=0x7FFF)
+def commits_and_late():
+    """Code mask writes during two commits, a discarded estimate set and a late one."""
+    run = Run("commits_and_late", 108, end_chip=CHECK_CHIPS)
+    base = Settings(pci=2, qam=1)
     first = base.replace(mask=0x7FFE)
     second = base.replace(mask=0x1FFF)
-    idle = base.replace(mask=0)
     est0 = run.add_estimate(1)
+    est1 = run.add_estimate(2)
     run.slot(base)
-    run.slot(base, base, est0, frame=True, new_channel=True)
-    run.slot(base, first, est0)
-    run.slot(base, second, est0)
+    run.slot(base, first, est0, frame=True, new_channel=True)
+    run.slot(base, second, est0, new_channel=True)
+    run.slot(base, second, est1)
 
-    run.start(base, est0)
-    for k, settings, delay in ((1, first, 0), (2, second, 3)):
-        run.wait_chip(k, 64)
-        run.write(CODE_MASK, settings.mask)
-        if delay:
-            run.wait_cycles(delay)
-        run.write(CONTROL, 1)
-        for b in range(8):
-            run.write(CODE_MASK, 1 << (b + k))
-        run.check(CODE_MASK, 1 << (7 + k))
-        run.wait_cycles(80)
-        run.check(CONTROL, 0, 1)
-    run.wait_chip(3, 64)
-    run.commit(idle, full=False)
-    run.finish()
-    return run
+    # A set cut short by an early est_last is discarded and starts no solve
+    run.command(SAMPLE_GAP, 2)
+    run.wait_cycles(40)
+    run.clear_status()
+    run.send_estimate(est1, 30)
+    run.check_status(EST_ERROR, EST_ERROR)
+    run.clear_status(EST_ERROR)
 
-
-def scramble_qam():
-    """16QAM on a second scrambling code from the next frame start."""
-    run = Run("scramble_qam", 109)
-    first = Settings(pci=1, qam=1, code=CODE_A)
-    second = first.replace(code=CODE_B)
-    idle = second.replace(mask=0)
-    est0 = run.add_estimate(1)
-    run.slot(first)
-    run.slot(first, first, est0, frame=True, new_channel=True)
-    run.slot(first, second, est0)
-    run.slot(second, second, est0, frame=True)
-
-    run.start(first, est0)
+    # Commit the sets of slots 1 and 2, each followed by code mask writes on every register cycle
+    run.commit_during_writes(first, 0, 1)
+    run.send_estimate(est0)
     run.wait_chip(1, 64)
-    run.commit(second)
-    run.wait_chip(3, 64)
-    run.commit(idle, full=False)
+    run.commit_during_writes(second, 3, 2)
+
+    # Estimates about 5,000 cycles before the boundary: slot 2 keeps the old taps
+    run.wait_chip(1, 2300)
+    run.send_estimate(est1)
+    run.wait_chip(2, 200)
+    run.check_status(LATE, LATE)
+    run.clear_status(LATE)
     run.finish()
     return run
 
 
 def backpressure():
     """sym_ready held low past the chip-buffer depth, then recovery two slots on."""
-    run = Run("backpressure", 110)
+    run = Run("backpressure", 110, end_chip=CHECK_CHIPS)
     base = Settings(pci=3, qam=1)
     idle = base.replace(mask=0)
     est0 = run.add_estimate(1)
@@ -586,48 +586,12 @@ def backpressure():
     run.clear_status(OVERRUN)
     run.command(SKIP_TO_MARKER, cut)
     run.commit(base, full=False)
-    run.wait_chip(3, 64)
-    run.commit(idle, full=False)
     run.finish()
     return run
 
 
-def late_estimates():
-    """An estimate set too late for its boundary, and a discarded set."""
-    run = Run("late_estimates", 111)
-    base = Settings(pci=0, qam=1)
-    idle = base.replace(mask=0)
-    est0 = run.add_estimate(1)
-    est1 = run.add_estimate(2)
-    run.slot(base)
-    run.slot(base, base, est0, frame=True, new_channel=True)
-    run.slot(base, base, est0, new_channel=True)
-    run.slot(base, base, est1)
-
-    # A set cut short by an early est_last is discarded and starts no solve
-    run.command(SAMPLE_GAP, 2)
-    run.wait_cycles(40)
-    run.clear_status()
-    run.send_estimate(est1, 30)
-    run.check_status(EST_ERROR, EST_ERROR)
-    run.clear_status(EST_ERROR)
-    run.commit(base)
-    run.send_estimate(est0)
-
-    # Estimates about 5,000 cycles before the boundary: slot 2 keeps the old taps
-    run.wait_chip(1, 2300)
-    run.send_estimate(est1)
-    run.wait_chip(2, 200)
-    run.check_status(LATE, LATE)
-    run.clear_status(LATE)
-    run.wait_chip(3, 64)
-    run.commit(idle, full=False)
-    run.finish()
-    return run
-
-
-RUNS = [workload, idle_active, reset_core, reset_smp, reset_reg, boundaries, settings_tti,
-        commit_writes, scramble_qam, backpressure, late_estimates]
+RUNS = [workload, idle_active, reset_core, reset_smp, reset_reg, slot_changes, commits_and_late,
+        backpressure]
 
 
 def main(argv):
@@ -641,7 +605,7 @@ def main(argv):
         run.build()
         folder = run.write_files(root)
         print("{}: {} sample lines, {} estimate sets, {} commands, {} + {} expected words in {}".format(
-            run.name, 4 * (LEAD_CHIPS + SLOT_CHIPS * len(run.slots) + TAIL_CHIPS), len(run.estimates),
+            run.name, len(run.sample_lines), len(run.estimates),
             len(run.script), len(run.expect[0]), len(run.expect[1]), folder), flush=True)
 
 

@@ -1,7 +1,7 @@
 // Blencathra-EQ top level
 
 module blencathra_eq #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic        clk_core,
   input  logic        clk_smp,

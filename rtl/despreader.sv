@@ -380,12 +380,12 @@ module despreader #(
     release_pass[block_pass] = block_end;
   end
 
-  // block descriptors, two in flight at most
-  logic [1:0]       desc_stream;
-  logic [1:0][1:0]  desc_tag;
-  logic [1:0][7:0]  desc_symbol;
-  logic [1:0][14:0] desc_mask;
-  logic [1:0][3:0]  desc_last;
+  // the symbols in the stages, two at most
+  logic [1:0]       read_stream;
+  logic [1:0][1:0]  read_tag;
+  logic [1:0][7:0]  read_symbol;
+  logic [1:0][14:0] read_mask;
+  logic [1:0][3:0]  read_last;
   logic [3:0]       highest_code;
 
   always_comb begin
@@ -399,11 +399,11 @@ module despreader #(
 
   always_ff @(posedge clk) begin
     if (start_now) begin
-      desc_stream[~block_id] <= start_pass;
-      desc_tag[~block_id]    <= symbol_tag[start_pass];
-      desc_symbol[~block_id] <= symbol_index[start_pass];
-      desc_mask[~block_id]   <= start_mask;
-      desc_last[~block_id]   <= highest_code;
+      read_stream[~block_id] <= start_pass;
+      read_tag[~block_id]    <= symbol_tag[start_pass];
+      read_symbol[~block_id] <= symbol_index[start_pass];
+      read_mask[~block_id]   <= start_mask;
+      read_last[~block_id]   <= highest_code;
     end
   end
 
@@ -601,8 +601,8 @@ module despreader #(
   logic [47:0] word;
 
   assign sum_id     = pipe_id[LATENCY-1];
-  assign word_valid = pipe_valid[LATENCY-1] & sum_code != 4'd0 & desc_mask[sum_id][sum_code - 4'd1];
-  assign word       = {desc_stream[sum_id], sum_code, sum_code == desc_last[sum_id], desc_tag[sum_id], desc_symbol[sum_id], soft_i, soft_q};
+  assign word_valid = pipe_valid[LATENCY-1] & sum_code != 4'd0 & read_mask[sum_id][sum_code - 4'd1];
+  assign word       = {read_stream[sum_id], sum_code, sum_code == read_last[sum_id], read_tag[sum_id], read_symbol[sum_id], soft_i, soft_q};
 
   // Fork a stream-one word to the output and the regenerator: it retires once both have taken it.
   logic w_fire;

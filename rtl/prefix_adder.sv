@@ -16,19 +16,13 @@ module prefix_adder #(
   assign generate_bits[0] = a & b;
   assign propagate_bits[0] = a ^ b;
 
-  // Merge each bit with the group 2^level below it
+  // Merge each bit with the group 2^level below it; bits below the span keep their group
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int SPAN = 1 << level;
+    localparam logic [WIDTH-1:0] BELOW_SPAN = WIDTH'((64'd1 << SPAN) - 64'd1);
 
-    for (genvar position = 0; position < WIDTH; position++) begin : g_bit
-      if (position >= SPAN) begin : g_merge
-        assign generate_bits[level+1][position] = generate_bits[level][position] | (propagate_bits[level][position] & generate_bits[level][position-SPAN]);
-        assign propagate_bits[level+1][position] = propagate_bits[level][position] & propagate_bits[level][position-SPAN];
-      end else begin : g_keep
-        assign generate_bits[level+1][position] = generate_bits[level][position];
-        assign propagate_bits[level+1][position] = propagate_bits[level][position];
-      end
-    end
+    assign generate_bits[level+1] = generate_bits[level] | (propagate_bits[level] & (generate_bits[level] << SPAN));
+    assign propagate_bits[level+1] = propagate_bits[level] & ((propagate_bits[level] << SPAN) | BELOW_SPAN);
   end
 
   assign sum = propagate_bits[0] ^ {generate_bits[LEVELS][WIDTH-2:0], 1'b0};

@@ -297,7 +297,7 @@ module regenerator (
   logic [2:0]        copy_tap;
   logic [2:0]        copy_chain;
   logic [2:0]        chain_shift;
-  logic              op_valid;
+  logic              operand_valid;
 
   assign copy_word = copy_pending[1];
   assign copy_tap  = copy_pending_index[2:0];
@@ -334,30 +334,30 @@ module regenerator (
     end
   end
 
-  // operands: history of taps 3 part + j, nothing for the ninth
-  logic [2:0][6:0] op_i;
-  logic [2:0][6:0] op_q;
-  logic            op_first;
-  logic            op_last;
-  logic [1:0]      op_group;
-  logic [7:0]      op_chip;
-  logic            op_entry;
+  // operands: the history of taps 3 part + j, nothing for a ninth tap
+  logic [2:0][6:0] operand_i;
+  logic [2:0][6:0] operand_q;
+  logic            operand_first;
+  logic            operand_last;
+  logic [1:0]      operand_group;
+  logic [7:0]      operand_chip;
+  logic            operand_entry;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 3; j++) begin
       if (mac_part == 2'd2 & j == 2) begin
-        op_i[j] <= '0;
-        op_q[j] <= '0;
+        operand_i[j] <= '0;
+        operand_q[j] <= '0;
       end else begin
-        op_i[j] <= history_i[3 * mac_part + j];
-        op_q[j] <= history_q[3 * mac_part + j];
+        operand_i[j] <= history_i[3 * mac_part + j];
+        operand_q[j] <= history_q[3 * mac_part + j];
       end
     end
-    op_first <= mac_part == 2'd0;
-    op_last  <= mac_part == 2'd2;
-    op_group <= mac_group;
-    op_chip  <= mac_chip;
-    op_entry <= mac_entry;
+    operand_first <= mac_part == 2'd0;
+    operand_last  <= mac_part == 2'd2;
+    operand_group <= mac_group;
+    operand_chip  <= mac_chip;
+    operand_entry <= mac_entry;
   end
 
   // channel products: three taps of one group per cycle, summed in carry-save form
@@ -365,17 +365,17 @@ module regenerator (
   logic [2:0][7:0][23:0] rows_q;
   logic [2:0][1:0]       late_i;
   logic [2:0][1:0]       late_q;
-  logic [2:0][31:0]      op_tap;
+  logic [2:0][31:0]      operand_tap;
 
-  assign op_tap[0] = chain_0[0];
-  assign op_tap[1] = chain_1[0];
-  assign op_tap[2] = chain_2[0];
+  assign operand_tap[0] = chain_0[0];
+  assign operand_tap[1] = chain_1[0];
+  assign operand_tap[2] = chain_2[0];
 
   for (genvar j = 0; j < 3; j++) begin : g_product
     complex_product u_product (
-      .tap    (op_tap[j]),
-      .chip_i (op_i[j]),
-      .chip_q (op_q[j]),
+      .tap    (operand_tap[j]),
+      .chip_i (operand_i[j]),
+      .chip_q (operand_q[j]),
       .rows_i (rows_i[j]),
       .rows_q (rows_q[j]),
       .late_i (late_i[j]),
@@ -406,10 +406,10 @@ module regenerator (
     end
     tree_in_i[24] = (26'd1 << 18) | (26'(late_count_i) << 6);
     tree_in_q[24] = (26'd1 << 18) | (26'(late_count_q) << 6);
-    tree_in_i[25] = op_first ? '0 : acc_i[0];
-    tree_in_i[26] = op_first ? '0 : acc_i[1];
-    tree_in_q[25] = op_first ? '0 : acc_q[0];
-    tree_in_q[26] = op_first ? '0 : acc_q[1];
+    tree_in_i[25] = operand_first ? '0 : acc_i[0];
+    tree_in_i[26] = operand_first ? '0 : acc_i[1];
+    tree_in_q[25] = operand_first ? '0 : acc_q[0];
+    tree_in_q[26] = operand_first ? '0 : acc_q[1];
   end
 
   csa_tree #(.ROWS(27), .WIDTH(26)) u_tree_i (
@@ -431,9 +431,9 @@ module regenerator (
   always_ff @(posedge clk) begin
     acc_i     <= tree_out_i;
     acc_q     <= tree_out_q;
-    acc_group <= op_group;
-    acc_chip  <= op_chip;
-    acc_entry <= op_entry;
+    acc_group <= operand_group;
+    acc_chip  <= operand_chip;
+    acc_entry <= operand_entry;
   end
 
   // Resolve the sums of a finished group, I first and then Q, in two halves of 13 bits.
@@ -629,7 +629,7 @@ module regenerator (
   // pipeline valid bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_valid         <= 1'b0;
+      operand_valid    <= 1'b0;
       acc_valid        <= 1'b0;
       acc_last         <= 1'b0;
       resolve_second   <= 1'b0;
@@ -641,9 +641,9 @@ module regenerator (
       difference_valid <= 1'b0;
       chip_written     <= 1'b0;
     end else begin
-      op_valid         <= mac_busy;
-      acc_valid        <= op_valid;
-      acc_last         <= op_valid & op_last;
+      operand_valid    <= mac_busy;
+      acc_valid        <= operand_valid;
+      acc_last         <= operand_valid & operand_last;
       resolve_second   <= acc_valid & acc_last;
       low_valid        <= resolve_take;
       clamp_valid      <= low_valid;
@@ -657,7 +657,7 @@ module regenerator (
 
   logic pipeline_empty;
 
-  assign pipeline_empty = ~issued & ~mac_busy & ~op_valid & ~acc_valid & ~resolve_second & ~low_valid & ~clamp_valid & ~scale_valid
+  assign pipeline_empty = ~issued & ~mac_busy & ~operand_valid & ~acc_valid & ~resolve_second & ~low_valid & ~clamp_valid & ~scale_valid
                         & ~upper_valid & ~remote_valid & ~difference_valid & ~chip_written & x_pending == 2'b00;
   assign drained        = state == DRAIN & pipeline_empty;
 
@@ -892,6 +892,7 @@ module regenerator (
     end
   end
 
-  assign busy = state != WAIT_SLOT | s1_valid | (arrived & rec_active[slot_tag]);
+  // An idle slot needs the clock too, to pass over it and let go of the hold.
+  assign busy = state != WAIT_SLOT | s1_valid | arrived;
 
 endmodule

@@ -721,8 +721,8 @@ module tap_solver (
   end
 
   // control pipeline, stage k holds the operation issued k cycles ago
-  op_t  ctl [1:7];
-  logic ctl_valid [1:7];
+  op_t  ctl [1:8];
+  logic ctl_valid [1:8];
 
   // read ports of the current operation
   logic       t_reads;
@@ -751,12 +751,12 @@ module tap_solver (
 
   always_comb begin
     hazard = 1'b0;
-    for (int s = 1; s <= 7; s++) begin
+    for (int s = 1; s <= 8; s++) begin
       if (ctl_valid[s] && ctl[s].result == R_MAX && op.scale == S_E) begin
         hazard = 1'b1;
       end
     end
-    for (int s = 1; s <= 7; s++) begin
+    for (int s = 1; s <= 8; s++) begin
       if (ctl_valid[s] && ctl[s].last && ctl[s].write_addr == op_t_addr && t_reads
           && ctl[s].write_mask[op.t_memory]) begin
         hazard = 1'b1;
@@ -774,8 +774,8 @@ module tap_solver (
   logic       rcp_write;
   logic       rcp_memory;
 
-  assign result_write = (ctl_valid[7] && ctl[7].last && (ctl[7].result == R_PACKED || ctl[7].result == R_WIDE))
-                        ? ctl[7].write_mask : 2'b00;
+  assign result_write = (ctl_valid[8] && ctl[8].last && (ctl[8].result == R_PACKED || ctl[8].result == R_WIDE))
+                        ? ctl[8].write_mask : 2'b00;
   assign rcp_memory = rcp_count[0];
   assign rcp_write = rcp_ready && !result_write[rcp_memory];
 
@@ -852,12 +852,12 @@ module tap_solver (
   // Only the valid bit waits for go and resets, every other field is qualified by it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 1; s <= 7; s++) begin
+      for (int s = 1; s <= 8; s++) begin
         ctl_valid[s] <= 1'b0;
       end
     end else begin
       ctl_valid[1] <= go;
-      for (int s = 2; s <= 7; s++) begin
+      for (int s = 2; s <= 8; s++) begin
         ctl_valid[s] <= ctl_valid[s - 1];
       end
     end
@@ -865,7 +865,7 @@ module tap_solver (
 
   always_ff @(posedge clk) begin
     ctl[1] <= op;
-    for (int s = 2; s <= 7; s++) begin
+    for (int s = 2; s <= 8; s++) begin
       ctl[s] <= ctl[s - 1];
     end
   end
@@ -883,6 +883,8 @@ module tap_solver (
 
   assign weight_word = weights[ctl[2].weight];
 
+  // A unit factor of 2^12 or 2^14 shifts a starting term, so that the accumulator needs no
+  // shifter.
   always_ff @(posedge clk) begin
     case (ctl[2].acc_shift)
       2'd1: fixed_re <= 17'sd4096;
@@ -943,6 +945,21 @@ module tap_solver (
     end
   end
 
+  // hold the selected operands
+  logic signed [16:0] hold_t_re;
+  logic signed [15:0] hold_t_im;
+  logic signed [23:0] hold_v_re;
+  logic signed [23:0] hold_v_im;
+  logic [4:0]         nz;
+
+  always_ff @(posedge clk) begin
+    hold_t_re <= t_re;
+    hold_t_im <= t_im;
+    hold_v_re <= v_re;
+    hold_v_im <= v_im;
+    nz <= t_word[21:17];
+  end
+
   // form the sums of the three-multiply product
   logic signed [17:0] mul_t_sum;
   logic signed [16:0] mul_t_re;
@@ -951,42 +968,41 @@ module tap_solver (
   logic signed [24:0] mul_v_diff;
   logic signed [24:0] mul_v_sum;
   logic               mul_negate_k3;
-  logic [4:0]         nz;
-
-  logic [17:0] t_sum;
-  logic [24:0] v_diff;
-  logic [24:0] v_sum;
+  logic [4:0]         mul_nz;
+  logic [17:0]        t_sum;
+  logic [24:0]        v_diff;
+  logic [24:0]        v_sum;
 
   tap_solver_adder #(.WIDTH(18)) u_t_sum_adder (
-    .a        (18'(t_re)),
-    .b        (18'(t_im) ^ {18{ctl[3].t_conj}}),
-    .carry_in (ctl[3].t_conj),
+    .a        (18'(hold_t_re)),
+    .b        (18'(hold_t_im) ^ {18{ctl[4].t_conj}}),
+    .carry_in (ctl[4].t_conj),
     .sum      (t_sum)
   );
 
   tap_solver_adder #(.WIDTH(25)) u_v_diff_adder (
-    .a        (25'(v_im)),
-    .b        (~25'(v_re)),
+    .a        (25'(hold_v_im)),
+    .b        (~25'(hold_v_re)),
     .carry_in (1'b1),
     .sum      (v_diff)
   );
 
   tap_solver_adder #(.WIDTH(25)) u_v_sum_adder (
-    .a        (25'(v_re)),
-    .b        (25'(v_im)),
+    .a        (25'(hold_v_re)),
+    .b        (25'(hold_v_im)),
     .carry_in (1'b0),
     .sum      (v_sum)
   );
 
   always_ff @(posedge clk) begin
     mul_t_sum <= t_sum;
-    mul_t_re <= t_re;
-    mul_t_im <= t_im;
-    mul_v_re <= v_re;
+    mul_t_re <= hold_t_re;
+    mul_t_im <= hold_t_im;
+    mul_v_re <= hold_v_re;
     mul_v_diff <= v_diff;
     mul_v_sum <= v_sum;
-    mul_negate_k3 <= ~ctl[3].t_conj;
-    nz <= t_word[21:17];
+    mul_negate_k3 <= ~ctl[4].t_conj;
+    mul_nz <= nz;
   end
 
   // complex products in carry-save form
@@ -1012,27 +1028,27 @@ module tap_solver (
   logic [45:0]        round_half;
   logic [45:0]        start_half;
   logic [31:0]        start_sigma;
-  logic signed [6:0]  shift_base [5:6];
+  logic signed [6:0]  shift_base [6:7];
 
   always_comb begin
-    case (ctl[4].scale)
+    case (ctl[5].scale)
       S_12: amount = 7'sd12;
       S_6: amount = 7'sd6;
       S_E: amount = $signed({2'b00, norm_shift});
-      S_L: amount = 7'sd22 - $signed({2'b00, nz});
-      S_V: amount = $signed({2'b00, norm_shift}) + 7'sd3 - $signed({2'b00, nz});
+      S_L: amount = 7'sd22 - $signed({2'b00, mul_nz});
+      S_V: amount = $signed({2'b00, norm_shift}) + 7'sd3 - $signed({2'b00, mul_nz});
       default: amount = 7'sd14;
     endcase
-    rounds = (ctl[4].result == R_PACKED || ctl[4].result == R_WIDE) && amount > 7'sd0;
+    rounds = (ctl[5].result == R_PACKED || ctl[5].result == R_WIDE) && amount > 7'sd0;
     round_half = rounds ? (46'd1 << 5'(amount - 7'sd1)) : 46'd0;
   end
 
   // Start a rounded sum with half of its last place, so that the rounding needs no increment.
   always_ff @(posedge clk) begin
     start_half <= round_half;
-    start_sigma <= ctl[4].sigma ? sigma2 : 32'd0;
-    shift_base[5] <= amount + 7'sd23;
-    shift_base[6] <= shift_base[5];
+    start_sigma <= ctl[5].sigma ? sigma2 : 32'd0;
+    shift_base[6] <= amount + 7'sd23;
+    shift_base[7] <= shift_base[6];
   end
 
   // Mark the bits that must equal the sign for the result to fit, from bit 23 or 15 above the
@@ -1042,10 +1058,10 @@ module tap_solver (
   logic [45:0]       round_mask;
   logic              round_below;
 
-  assign keep_start = (ctl[6].result == R_WIDE) ? shift_base[6] : shift_base[6] - 7'sd8;
+  assign keep_start = (ctl[7].result == R_WIDE) ? shift_base[7] : shift_base[7] - 7'sd8;
 
   always_ff @(posedge clk) begin
-    round_shift <= shift_base[6][6] ? 6'd0 : shift_base[6][5:0];
+    round_shift <= shift_base[7][6] ? 6'd0 : shift_base[7][5:0];
     round_mask <= keep_start[6] ? '1 : ('1 << keep_start[5:0]);
     round_below <= keep_start[6];
   end
@@ -1064,30 +1080,30 @@ module tap_solver (
   logic [45:0] next_im [0:1];
 
   always_comb begin
-    base_re[0] = ctl[5].first ? 46'(start_sigma) : sum_re[0];
-    base_re[1] = ctl[5].first ? start_half : sum_re[1];
-    base_im[0] = ctl[5].first ? 46'd0 : sum_im[0];
-    base_im[1] = ctl[5].first ? start_half : sum_im[1];
+    base_re[0] = ctl[6].first ? 46'(start_sigma) : sum_re[0];
+    base_re[1] = ctl[6].first ? start_half : sum_re[1];
+    base_im[0] = ctl[6].first ? 46'd0 : sum_im[0];
+    base_im[1] = ctl[6].first ? start_half : sum_im[1];
     for (int r = 0; r < 2; r++) begin
-      row_re[r] = re_saved[r] ^ {46{ctl[5].sub_re}};
-      row_im[r] = im_saved[r] ^ {46{ctl[5].sub_im}};
+      row_re[r] = re_saved[r] ^ {46{ctl[6].sub_re}};
+      row_im[r] = im_saved[r] ^ {46{ctl[6].sub_im}};
     end
     half_re[0] = base_re[0] ^ base_re[1] ^ row_re[0];
     half_re[1] = {(base_re[0][44:0] & base_re[1][44:0]) | (base_re[0][44:0] & row_re[0][44:0])
-                  | (base_re[1][44:0] & row_re[0][44:0]), ctl[5].sub_re};
+                  | (base_re[1][44:0] & row_re[0][44:0]), ctl[6].sub_re};
     next_re[0] = half_re[0] ^ half_re[1] ^ row_re[1];
     next_re[1] = {(half_re[0][44:0] & half_re[1][44:0]) | (half_re[0][44:0] & row_re[1][44:0])
-                  | (half_re[1][44:0] & row_re[1][44:0]), ctl[5].sub_re};
+                  | (half_re[1][44:0] & row_re[1][44:0]), ctl[6].sub_re};
     half_im[0] = base_im[0] ^ base_im[1] ^ row_im[0];
     half_im[1] = {(base_im[0][44:0] & base_im[1][44:0]) | (base_im[0][44:0] & row_im[0][44:0])
-                  | (base_im[1][44:0] & row_im[0][44:0]), ctl[5].sub_im};
+                  | (base_im[1][44:0] & row_im[0][44:0]), ctl[6].sub_im};
     next_im[0] = half_im[0] ^ half_im[1] ^ row_im[1];
     next_im[1] = {(half_im[0][44:0] & half_im[1][44:0]) | (half_im[0][44:0] & row_im[1][44:0])
-                  | (half_im[1][44:0] & row_im[1][44:0]), ctl[5].sub_im};
+                  | (half_im[1][44:0] & row_im[1][44:0]), ctl[6].sub_im};
   end
 
   always_ff @(posedge clk) begin
-    if (ctl_valid[5]) begin
+    if (ctl_valid[6]) begin
       sum_re <= next_re;
       sum_im <= next_im;
     end
@@ -1123,7 +1139,7 @@ module tap_solver (
   logic signed [23:0] round_re;
   logic signed [23:0] round_im;
 
-  assign wide = (ctl[7].result == R_WIDE);
+  assign wide = (ctl[8].result == R_WIDE);
 
   tap_solver_round u_round_re (
     .value     (acc_re),
@@ -1152,13 +1168,13 @@ module tap_solver (
   logic [37:0] diagonal_top;
   logic [5:0]  diagonal_length;
 
-  assign finished = ctl_valid[7] && ctl[7].last;
-  assign pivot_start = finished && ctl[7].result == R_PIVOT;
+  assign finished = ctl_valid[8] && ctl[8].last;
+  assign pivot_start = finished && ctl[8].result == R_PIVOT;
   assign pivot_low = (acc_re < 46'sd1);
   assign pivot = pivot_low ? 31'd1 : acc_re[30:0];
-  assign gain_start = finished && ctl[7].result == R_GAIN;
+  assign gain_start = finished && ctl[8].result == R_GAIN;
   // The diagonal entries are not negative, so the length of the largest is that of their OR.
-  assign diagonal_top = ctl[7].max_first ? acc_re[37:0] : (acc_re[37:0] | diagonal_bits);
+  assign diagonal_top = ctl[8].max_first ? acc_re[37:0] : (acc_re[37:0] | diagonal_bits);
 
   always_comb begin
     diagonal_length = 6'd0;
@@ -1176,9 +1192,9 @@ module tap_solver (
       ev_fault <= 1'b0;
     end else begin
       ev_fault <= pivot_start && pivot_low;
-      if (finished && ctl[7].result == R_MAX) begin
+      if (finished && ctl[8].result == R_MAX) begin
         diagonal_bits <= diagonal_top;
-        if (ctl[7].max_last) begin
+        if (ctl[8].max_last) begin
           norm_shift <= (diagonal_length > 6'd13) ? 5'(diagonal_length - 6'd13) : 5'd0;
         end
       end
@@ -1268,7 +1284,7 @@ module tap_solver (
 
   always_comb begin
     pipeline_empty = !op_valid;
-    for (int s = 1; s <= 7; s++) begin
+    for (int s = 1; s <= 8; s++) begin
       if (ctl_valid[s]) begin
         pipeline_empty = 1'b0;
       end
@@ -1491,8 +1507,8 @@ module tap_solver (
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
       if (result_write[m]) begin
-        ws_addr0[m] <= ctl[7].write_addr;
-        if (ctl[7].result == R_WIDE) begin
+        ws_addr0[m] <= ctl[8].write_addr;
+        if (ctl[8].result == R_WIDE) begin
           ws_din0[m] <= m == 0 ? 32'($signed(round_re)) : 32'($signed(round_im));
         end else begin
           ws_din0[m] <= {round_re[15:0], round_im[15:0]};

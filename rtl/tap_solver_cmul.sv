@@ -15,6 +15,8 @@ module tap_solver_cmul (
 
   // The product uses three real multiplies, k1 = v_re t_sum, k2 = t_re v_diff and
   // k3 = t_im v_sum, with t_sum = t_re +- t_im. Then re = k1 -+ k3 and im = k1 + k2.
+  // The rows are as wide as the accumulator, because a carry-save pair only sums to the
+  // signed product at the width where it is added.
   localparam int WIDTH = 46;
   localparam int DIGITS_K1 = 9;
   localparam int DIGITS_K2 = 9;
@@ -47,6 +49,7 @@ module tap_solver_cmul (
     return WIDTH'(minus) << (2 * k);
   endfunction
 
+  // the 2^26 of every row, taken off
   function automatic logic [WIDTH-1:0] offset(input int digits);
     logic [WIDTH-1:0] total;
     total = '0;

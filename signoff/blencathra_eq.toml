@@ -109,25 +109,25 @@ reason = "in test mode reset_sync is bypassed and the tester drives every reset 
 # Supply fed at the west and east ends of the met5 straps
 [power]
 sources.VDD = [
-  ["met5", 1.0, 86.32], ["met5", 1988.5, 86.32], ["met5", 1.0, 186.32], ["met5", 1988.5, 186.32],
-  ["met5", 1.0, 286.32], ["met5", 1988.5, 286.32], ["met5", 1.0, 386.32], ["met5", 1988.5, 386.32],
-  ["met5", 1.0, 486.32], ["met5", 1988.5, 486.32], ["met5", 1.0, 586.32], ["met5", 1988.5, 586.32],
-  ["met5", 1.0, 686.32], ["met5", 1988.5, 686.32], ["met5", 1.0, 786.32], ["met5", 1988.5, 786.32],
-  ["met5", 1.0, 886.32], ["met5", 1988.5, 886.32], ["met5", 1.0, 986.32], ["met5", 1988.5, 986.32],
-  ["met5", 1.0, 1086.32], ["met5", 1988.5, 1086.32], ["met5", 1.0, 1186.32], ["met5", 1988.5, 1186.32],
-  ["met5", 1.0, 1286.32], ["met5", 1988.5, 1286.32], ["met5", 1.0, 1386.32], ["met5", 1988.5, 1386.32],
-  ["met5", 1.0, 1486.32], ["met5", 1988.5, 1486.32], ["met5", 1.0, 1586.32], ["met5", 1988.5, 1586.32],
-  ["met5", 1.0, 1686.32], ["met5", 1988.5, 1686.32], ["met5", 1.0, 1786.32], ["met5", 1988.5, 1786.32],
+  ["met5", 1.0, 86.32], ["met5", 2385.98, 86.32], ["met5", 1.0, 186.32], ["met5", 2385.98, 186.32],
+  ["met5", 1.0, 286.32], ["met5", 2385.98, 286.32], ["met5", 1.0, 386.32], ["met5", 2385.98, 386.32],
+  ["met5", 1.0, 486.32], ["met5", 2385.98, 486.32], ["met5", 1.0, 586.32], ["met5", 2385.98, 586.32],
+  ["met5", 1.0, 686.32], ["met5", 2385.98, 686.32], ["met5", 1.0, 786.32], ["met5", 2385.98, 786.32],
+  ["met5", 1.0, 886.32], ["met5", 2385.98, 886.32], ["met5", 1.0, 986.32], ["met5", 2385.98, 986.32],
+  ["met5", 1.0, 1086.32], ["met5", 2385.98, 1086.32], ["met5", 1.0, 1186.32], ["met5", 2385.98, 1186.32],
+  ["met5", 1.0, 1286.32], ["met5", 2385.98, 1286.32], ["met5", 1.0, 1386.32], ["met5", 2385.98, 1386.32],
+  ["met5", 1.0, 1486.32], ["met5", 2385.98, 1486.32], ["met5", 1.0, 1586.32], ["met5", 2385.98, 1586.32],
+  ["met5", 1.0, 1686.32], ["met5", 2385.98, 1686.32], ["met5", 1.0, 1786.32], ["met5", 2385.98, 1786.32],
 ]
 sources.VSS = [
-  ["met5", 1.0, 36.32], ["met5", 1988.5, 36.32], ["met5", 1.0, 136.32], ["met5", 1988.5, 136.32],
-  ["met5", 1.0, 236.32], ["met5", 1988.5, 236.32], ["met5", 1.0, 336.32], ["met5", 1988.5, 336.32],
-  ["met5", 1.0, 436.32], ["met5", 1988.5, 436.32], ["met5", 1.0, 536.32], ["met5", 1988.5, 536.32],
-  ["met5", 1.0, 636.32], ["met5", 1988.5, 636.32], ["met5", 1.0, 736.32], ["met5", 1988.5, 736.32],
-  ["met5", 1.0, 836.32], ["met5", 1988.5, 836.32], ["met5", 1.0, 936.32], ["met5", 1988.5, 936.32],
-  ["met5", 1.0, 1036.32], ["met5", 1988.5, 1036.32], ["met5", 1.0, 1136.32], ["met5", 1988.5, 1136.32],
-  ["met5", 1.0, 1236.32], ["met5", 1988.5, 1236.32], ["met5", 1.0, 1336.32], ["met5", 1988.5, 1336.32],
-  ["met5", 1.0, 1436.32], ["met5", 1988.5, 1436.32], ["met5", 1.0, 1536.32], ["met5", 1988.5, 1536.32],
-  ["met5", 1.0, 1636.32], ["met5", 1988.5, 1636.32], ["met5", 1.0, 1736.32], ["met5", 1988.5, 1736.32],
-  ["met5", 1.0, 1836.32], ["met5", 1988.5, 1836.32],
+  ["met5", 1.0, 36.32], ["met5", 2385.98, 36.32], ["met5", 1.0, 136.32], ["met5", 2385.98, 136.32],
+  ["met5", 1.0, 236.32], ["met5", 2385.98, 236.32], ["met5", 1.0, 336.32], ["met5", 2385.98, 336.32],
+  ["met5", 1.0, 436.32], ["met5", 2385.98, 436.32], ["met5", 1.0, 536.32], ["met5", 2385.98, 536.32],
+  ["met5", 1.0, 636.32], ["met5", 2385.98, 636.32], ["met5", 1.0, 736.32], ["met5", 2385.98, 736.32],
+  ["met5", 1.0, 836.32], ["met5", 2385.98, 836.32], ["met5", 1.0, 936.32], ["met5", 2385.98, 936.32],
+  ["met5", 1.0, 1036.32], ["met5", 2385.98, 1036.32], ["met5", 1.0, 1136.32], ["met5", 2385.98, 1136.32],
+  ["met5", 1.0, 1236.32], ["met5", 2385.98, 1236.32], ["met5", 1.0, 1336.32], ["met5", 2385.98, 1336.32],
+  ["met5", 1.0, 1436.32], ["met5", 2385.98, 1436.32], ["met5", 1.0, 1536.32], ["met5", 2385.98, 1536.32],
+  ["met5", 1.0, 1636.32], ["met5", 2385.98, 1636.32], ["met5", 1.0, 1736.32], ["met5", 2385.98, 1736.32],
+  ["met5", 1.0, 1836.32], ["met5", 2385.98, 1836.32],
 ]

@@ -182,8 +182,11 @@ module blencathra_eq_tb;
   bit          reg_ack_seen = 1'b0;
   logic [31:0] reg_rdata_seen = '0;
   logic [31:0] garbage = 32'h2545_F491;
-  longint      measure_start_cycle = -1;
-  longint      measure_start_symbols = 0;
+  bit          measuring = 1'b0;
+  longint      measure_first_cycle = -1;
+  longint      measure_first_symbols = 0;
+  longint      measure_last_cycle = -1;
+  longint      measure_last_symbols = 0;
 
   // error reporting
   function automatic void fail(string message);
@@ -394,7 +397,7 @@ module blencathra_eq_tb;
     wait (configured);
     idle_cycles = 0;
     while (smp_line < sample_count) begin
-      if (!samples_stopped && smp_line < sample_count && idle_cycles + 1 >= sample_gap) begin
+      if (!samples_stopped && idle_cycles + 1 >= sample_gap) begin
         beat = samples[smp_line];
         smp_valid = 1'b1;
         smp_data = beat[31:0];
@@ -666,6 +669,14 @@ module blencathra_eq_tb;
           symbols_since_reset[int'(sym_stream)]++;
           if (sym_stream) begin
             stream2_symbols_total++;
+            if (measuring) begin
+              if (measure_first_cycle < 0) begin
+                measure_first_cycle = core_cycle;
+                measure_first_symbols = stream2_symbols_total;
+              end
+              measure_last_cycle = core_cycle;
+              measure_last_symbols = stream2_symbols_total;
+            end
           end
         end
       end
@@ -771,7 +782,6 @@ module blencathra_eq_tb;
   // summary and verdict
   task automatic finish_run();
     int missing;
-    finished = 1'b1;
     for (int stream = 0; stream < 2; stream++) begin
       missing = exact_left(stream);
       $display("%s: %0d words received, %0d matched, %0d optional skipped, %0d dropped at markers, %0d missing",
@@ -787,6 +797,7 @@ module blencathra_eq_tb;
         end
       end
     end
+    finished = 1'b1;
     $display("register checks %0d, mismatches %0d, errors %0d", register_checks, mismatch_count, error_count);
     if (latency_count > 0) begin
       $display("FIGURE stream2_latency_chips %0.2f", worst_latency_chips);
@@ -906,22 +917,26 @@ module blencathra_eq_tb;
       end
       OP_MEASURE_START: begin
         core_align();
-        measure_start_cycle = core_cycle;
-        measure_start_symbols = stream2_symbols_total;
+        measuring = 1'b1;
+        measure_first_cycle = -1;
         $display("[%0.3f ns] measurement started", $realtime);
       end
       OP_MEASURE_STOP: begin
         core_align();
-        if (measure_start_cycle < 0) begin
+        // Time the symbols from the first to the last that ended in the window, so that the
+        // window edges do not round the figure by a whole symbol.
+        if (!measuring) begin
           fail("MEASURE_STOP without MEASURE_START");
-        end else if (stream2_symbols_total == measure_start_symbols) begin
-          fail("no stream-two symbol left during the measurement");
+        end else if (measure_first_cycle < 0 || measure_last_symbols == measure_first_symbols) begin
+          fail("fewer than two stream-two symbols ended during the measurement");
         end else begin
-          cycles_per_chip = real'(core_cycle - measure_start_cycle) / (16.0 * real'(stream2_symbols_total - measure_start_symbols));
-          $display("[%0.3f ns] %0d core cycles for %0d stream-two symbols", $realtime, core_cycle - measure_start_cycle,
-                   stream2_symbols_total - measure_start_symbols);
+          cycles_per_chip = real'(measure_last_cycle - measure_first_cycle)
+                            / (16.0 * real'(measure_last_symbols - measure_first_symbols));
+          $display("[%0.3f ns] %0d core cycles for %0d stream-two symbols", $realtime,
+                   measure_last_cycle - measure_first_cycle, measure_last_symbols - measure_first_symbols);
           $display("FIGURE cycles_per_chip %0.2f", cycles_per_chip);
         end
+        measuring = 1'b0;
       end
       OP_RANDOM_READY: begin
         core_align();
