@@ -57,7 +57,8 @@ RESET_SAMPLE = 2
 RESET_REGISTER = 4
 
 CODE_A = 16 * 37
-CODE_B = 16 * 205
+# The second code has x[4] ^ x[6] ^ x[15] = 0 at its frame start, so the Q bit of chip 0 depends on Y
+CODE_B = 16 * 10
 
 
 class Settings:
