@@ -28,6 +28,7 @@ HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
 .PHONY: all synth floorplan place cts grt ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt image clean FORCE
+.PHONY: ci test early cases gplace
 all: grt
 
 # Run-time SRAM views
@@ -66,6 +67,7 @@ $(HASHES)/synth.sha: $(VIEWS)
 synth: $(HASHES)/synth.done
 floorplan: $(HASHES)/floorplan.done
 place: $(HASHES)/place.done
+gplace: $(HASHES)/gplace.done
 cts: $(HASHES)/cts.done
 grt: $(HASHES)/grt.done
 
@@ -85,6 +87,12 @@ $(HASHES)/place.done: $(HASHES)/place.sha $(HASHES)/floorplan.done
 	$(ORFS) place
 	@touch $@
 
+# Global placement alone, with the scan chains stitched, for CI
+$(HASHES)/gplace.done: $(HASHES)/place.sha $(HASHES)/floorplan.done
+	$(ORFS) clean_place
+	$(ORFS) 3_3_place_gp
+	@touch $@
+
 $(HASHES)/cts.done: $(HASHES)/cts.sha $(HASHES)/place.done
 	$(ORFS) clean_cts
 	$(ORFS) cts
@@ -96,13 +104,16 @@ $(HASHES)/grt.done: $(HASHES)/grt.sha $(HASHES)/cts.done
 	@touch $@
 
 # Checks
+# The checks read the placed database, or the globally placed one with PLACED=gplace
+PLACED ?= place
+PLACED_DB = $(if $(filter gplace,$(PLACED)),$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/3_place.odb)
 SLOW_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach s,$(SRAMS),build/views/$(s).lib)
 FAST_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(foreach s,$(SRAMS),build/views/$(s).lib)
 
 # Flow checks in every mode, failing also on a constraint that matches nothing
-check-flow: place
+check-flow: $(PLACED)
 	@for mode in func shift capture; do \
-	  CHECK_MODE=$$mode CHECK_DB=$(RESULTS)/3_place.odb CHECK_LIBS="$(SLOW_LIBS)" PROJECT_ROOT=$(CURDIR) \
+	  CHECK_MODE=$$mode CHECK_DB=$(PLACED_DB) CHECK_LIBS="$(SLOW_LIBS)" PROJECT_ROOT=$(CURDIR) \
 	    openroad -exit -no_init -threads $(NUM_CORES) flow/check_flow.tcl > $(REPORTS)/check_flow_$$mode.log 2>&1; \
 	  status=$$?; \
 	  grep -E "PASS|FAIL|Flow checks" $(REPORTS)/check_flow_$$mode.log; \
@@ -113,13 +124,13 @@ check-flow: place
 	done
 
 # Floorplan and scan targets on the placed database
-FLOORPLAN_CHECK = FLOORPLAN_DB=$(RESULTS)/3_place.odb SYNTH_UNITS=$(REPORTS)/synth_units.txt \
+FLOORPLAN_CHECK = FLOORPLAN_DB=$(PLACED_DB) SYNTH_UNITS=$(REPORTS)/synth_units.txt \
   openroad -exit -no_init -threads 1 tests/floorplan/check_floorplan.tcl
-check-floorplan: place
+check-floorplan: $(PLACED)
 	FLOW_SETTINGS=flow/config.mk $(FLOORPLAN_CHECK)
 
 # Show that the check catches sample pins moved east and signals allowed on met5
-check-floorplan-bad: place
+check-floorplan-bad: $(PLACED)
 	@echo "Bad case: tests/cases/samples_east.tcl"
 	! FLOW_SETTINGS=flow/config.mk FLOORPLAN_CASE=tests/cases/samples_east.tcl $(FLOORPLAN_CHECK) > $(REPORTS)/check_samples_east.log 2>&1
 	grep "FAIL: smp_data.* is on the east edge, expected west" $(REPORTS)/check_samples_east.log | head -2
@@ -156,3 +167,21 @@ image: $(VIEWS)
 
 clean:
 	rm -rf $(WORK_HOME) build/views
+
+# Sign-off command on the sources: lock, design, bench, coverage and mutants
+SIGNOFF_CONFIG := signoff/blencathra_eq.toml
+SIGNOFF_JOBS ?= $(NUM_CORES)
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
+
+# Constraints and taps on the placed database, in every mode and corner
+early: $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Bench cases from the reference model
+cases:
+	python3 -m model.cases
+
+# Everything that CI runs: the sources, then the flow through global placement
+ci: test
+	$(MAKE) ci-flow early PLACED=gplace

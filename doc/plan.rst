@@ -452,6 +452,75 @@ The windows of the first two chips of the slot after an aborted one reach back i
 never written, and the regenerator's history holds decisions of the aborted slot. The soft values of
 the first symbol of that slot are therefore not specified, and the bench cases keep that slot idle.
 
+Deadlock freedom
+----------------
+
+Pass two never waits on the residual buffer's depth in normal operation. Pass two starts first
+whenever its residual is ready, and its residual is ready about one symbol after pass one has passed
+the same chips, so pass one runs at most a few symbols ahead. The regenerator's write limit of 256
+chips beyond pass two is then never reached. Only ``sym_ready`` held low stops the output, and then
+the overrun rule drops samples rather than letting any buffer wrap.
+
+Floorplan
+---------
+
+The macros fill most of the core, so the logic lives in a central spine and in the channels between
+the macros. The west column holds the chip buffers and the east column the residual buffers and the
+workspaces, each macro flush with its core edge. Orientations alternate so that like ports share a
+channel and every port-0 control pin faces the spine.
+
+.. table:: Macro placement (core origin at 14.72, 16.32 um)
+
+   ========  ===============  ===========  ==================================================
+   Column    Instance         Orientation  Lower-left corner (um)
+   ========  ===============  ===========  ==================================================
+   west      ``u_cb3``        MY           14.72, 57.12
+   west      ``u_cb2``        R180         14.72, 514.08
+   west      ``u_cb1``        MY           14.72, 971.04
+   west      ``u_cb0``        R180         14.72, 1428.00
+   east      ``u_rb0``        R0           1719.94, 57.12
+   east      ``u_rb1``        MX           1719.94, 514.08
+   east      ``u_ws0``        R0           1719.94, 971.04
+   east      ``u_ws1``        MX           1719.94, 1428.00
+   spine     ``u_taps``       MX           968.76, 1447.04
+   ========  ===============  ===========  ==================================================
+
+``u_taps`` sits at the north end of the spine with its read port facing south onto the lanes. It has
+270.9 um of rows on each side and 40.4 um above. Channels between stacked macros are 40.4 um, and
+every channel opens onto the spine. Partial placement blockages at 50% density keep the channel
+mouths and the gaps beside ``u_taps`` open for routing. The pins follow the plan's edges: samples,
+``clk_smp``, ``rst_smp_n`` and channel estimates west, soft symbols east near the north end, and the
+register port, test ports, the other clocks and resets south.
+
+The outline is set by the synthesized standard-cell area at 45% utilization. Utilization is the
+standard-cell area over the core area less the macro footprints.
+
+.. table:: Outline
+
+   ======================================================  =================
+   Quantity                                                Value
+   ======================================================  =================
+   Standard-cell area at synthesis, five lanes             897,954 um2
+   Macro area, 8 x 683.10 x 416.54 + 479.78 x 397.50       2,467,002 um2
+   Core, 2 x 683.10 + 1,022.12 by 1,868.64                 2,388.32 x 1,868.64 um
+   Area left for standard cells                            1,995,909 um2
+   Starting utilization                                    45.0%
+   Die, with a 14.72 um and 16.32 um routing margin        2,417.76 x 1,901.28 um
+   Aspect ratio                                            1.27
+   ======================================================  =================
+
+The design came out at about 86,000 cells, more than twice the plan's estimate of 38,000, so the
+spine is 1,022 um wide rather than the plan's 560 um. Five lanes, the smallest number accepted, is the count
+that comes nearest the estimate.
+
+Read path from the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro gives read data 0.38 to 0.53 ns after the falling edge of its clock (typical Liberty, held to
+a 10% derate), and the wrapper's capture flop sits beside the read pins. Half a cycle is 6.67 ns, so
+the capture has about 6 ns less setup, uncertainty (0.4 ns) and wire. No logic is allowed between the
+pin and the flop, which keeps that margin for the tree's skew and the channel wire.
+
 Clocks and modes
 ----------------
 

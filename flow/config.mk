@@ -25,15 +25,18 @@ export SDC_SOURCE = $(PROJECT_ROOT)/flow/blencathra_eq.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Leave adders to ABC's speed script. The platform's full-adder map builds ripple chains of ha and fa
+# cells, which left the despreader's 24-bit sums at 18.6 ns at the slow corner.
+export ADDER_MAP_FILE =
 export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/report_units.tcl
 # Enable flip-flops are left out because their scan twins are slow, so enables become muxes.
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # Floorplan
 # The core is 5124 sites by 687 rows, with a 15 um routing gap to the die edge on every side.
-# The macro columns set the rows, and the spine, 990.84 um wide, brings the synthesized cells to 45% of the area the macros leave.
-export DIE_AREA = 0 0 2386.48 1901.28
-export CORE_AREA = 14.72 16.32 2371.76 1884.96
+# The macro columns set the rows, and the spine, 1,022.12 um wide, brings the synthesized cells (897,954 um2) to 45% of the area the macros leave.
+export DIE_AREA = 0 0 2417.76 1901.28
+export CORE_AREA = 14.72 16.32 2403.04 1884.96
 export TARGET_UTILIZATION = 45
 export UTILIZATION_TOLERANCE = 5
 export MACRO_CHANNEL = 40
@@ -52,6 +55,10 @@ export SCAN_CHAINS = 16
 export SCAN_CHAINS_SMP = 1
 export SCAN_CHAINS_REG = 1
 export PLACE_DENSITY = 0.60
+# Place without the timing-driven and routability-driven loops, which held a single thread for over
+# 15 minutes at 80,000 cells; repair_design and repair_timing after placement do that work once.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/detail_place.tcl

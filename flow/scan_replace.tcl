@@ -7,6 +7,7 @@ set db [ord::get_db]
 set scan_en [[$block findBTerm scan_en] getNet]
 set replaced 0
 set kept 0
+set scan_flops {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^sky130_fd_sc_hd__(e?)(df[a-z]+_[0-9])$} $name -> enable flop]} continue
@@ -29,7 +30,7 @@ foreach inst [$block getInsts] {
   foreach {pin net} $connections {
     [$scan_inst findITerm $pin] connect $net
   }
-  [$scan_inst findITerm SCE] connect $scan_en
+  lappend scan_flops $scan_inst
   incr replaced
 }
 
@@ -43,6 +44,28 @@ if {$kept > 0} {
   utl::error FLW 11 "$kept flip-flops have no scan twin"
 }
 puts "Scan replacement: $replaced flip-flops swapped for scan flip-flops"
+
+# Fan scan_en out through one buffer for every 32 flip-flops of a unit
+# A single net to every SCE pin made the resizer re-estimate a 12,000-pin net after each buffer that it added during placement.
+set groups [dict create]
+foreach inst $scan_flops {
+  dict lappend groups [lindex [split [$inst getName] /] 0] $inst
+}
+set buffer_master [$db findMaster sky130_fd_sc_hd__buf_4]
+set buffers 0
+dict for {unit flops} $groups {
+  for {set first 0} {$first < [llength $flops]} {incr first 32} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_$buffers"]
+    set net [odb::dbNet_create $block "scan_en_$buffers"]
+    [$buffer findITerm A] connect $scan_en
+    [$buffer findITerm X] connect $net
+    foreach flop [lrange $flops $first [expr {$first + 31}]] {
+      [$flop findITerm SCE] connect $net
+    }
+    incr buffers
+  }
+}
+puts "Scan enable: $buffers buffers of up to 32 flip-flops each"
 
 # Read the constraints again
 # The timer drops the replaced flip-flops from every exception that named them, so the exceptions are rebuilt from the source.

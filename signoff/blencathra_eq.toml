@@ -76,8 +76,8 @@ reason = "flip-flops are replaced by scan flip-flops after the floorplan and sti
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_smp_in.u_fifo.wr_gray", "u_smp_in.u_fifo.rd_gray", "u_reg_port.commit_toggle", "u_reg_port.commit_ack_toggle", "u_reg_port.snapshot_toggle", "u_reg_port.snapshot_ack_toggle"]
-reason = "Gray FIFO pointers and hand-over toggles, each into its own sync_2ff"
+from = ["u_smp_in.u_fifo.wr_gray", "u_smp_in.u_fifo.wr_bin", "u_smp_in.u_fifo.rd_gray", "u_smp_in.u_fifo.rd_bin", "u_reg_port.commit_toggle", "u_reg_port.commit_ack_toggle", "u_reg_port.snapshot_toggle", "u_reg_port.snapshot_ack_toggle"]
+reason = "Gray FIFO pointers and hand-over toggles, each into its own sync_2ff; synthesis merges each Gray pointer's top bit with the binary counter's, so the counters are listed too"
 
 [[crossing]]
 scheme = "qualified"
