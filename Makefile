@@ -27,7 +27,7 @@ LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/base
 HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
-.PHONY: all synth floorplan place cts grt ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt image clean FORCE
+.PHONY: all synth floorplan place cts grt ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
 .PHONY: ci test early cases gplace
 all: grt
 
@@ -149,6 +149,11 @@ timing-place: place
 	TIMING_CORNER=ff_n40C_1v95 TIMING_LIBS="$(FAST_LIBS)" TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=$(RESULTS)/3_place.sdc TIMING_ROUTED=0 \
 	  $(TIMING) > $(REPORTS)/timing_place_fast.txt
 	grep -E "^Timing|^worst slack|^tns" $(REPORTS)/timing_place_slow.txt $(REPORTS)/timing_place_fast.txt
+
+# Global-route congestion on the placed design, with the base pins and with the soft symbols on the north edge
+grt-probe: place
+	for pins in base eco; do PROBE_DB=$(RESULTS)/3_place.odb PROBE_PINS=$$pins PROBE_OUT=$(REPORTS)/grt_probe_$$pins \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/grt_probe.tcl | tee $(REPORTS)/grt_probe_$$pins.log | grep -E "^Pin set|^Moved|overflow|%$$" || exit 1; done
 
 timing-grt: grt
 	TIMING_CORNER=ss_100C_1v60 TIMING_LIBS="$(SLOW_LIBS)" TIMING_DB=$(RESULTS)/5_1_grt.odb TIMING_SDC=$(RESULTS)/5_1_grt.sdc TIMING_ROUTED=1 \

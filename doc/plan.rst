@@ -537,7 +537,9 @@ Clocks and modes
 The three clocks are asynchronous. The crossings are the sample FIFO (Gray pointers through
 ``sync_2ff``), the commit toggle from ``clk_reg`` and its acknowledge, the status snapshot toggle and
 its acknowledge, and the reset synchronizers that tell each side of the FIFO and the register crossing
-that the other side is in reset.
+that the other side is in reset. The sample FIFO is the bisynchronous queue with two-flop
+synchronizers that the thesis chapter "DFS aplicado à arquitetura HeMPS" (section 3.3) uses for
+router input queues between clock domains.
 
 .. table:: Modes
 

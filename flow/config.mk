@@ -61,6 +61,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
 export IO_PLACER_H = met3

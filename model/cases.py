@@ -155,6 +155,10 @@ class Run:
         if delay:
             self.wait_cycles(delay)
         self.write(CONTROL, 1)
+
+        # A weight write is held until the commit is done, so the commit reads as done right after it
+        self.write(W00, pack(settings.weights[0][0]))
+        self.check(CONTROL, 0, 1)
         for b in range(8):
             self.write(CODE_MASK, 1 << (b + shift))
         self.check(CODE_MASK, 1 << (7 + shift))

@@ -1,0 +1,95 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is setup at ss_100C_1v60 with ideal clocks, 0.4 ns
+of uncertainty and 5% derates (10% on the SRAMs), from ``make timing-place`` or the flow's own report
+of the stage. Area is the standard-cell area of the stage. A dash means that the stage did not give
+the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - B1
+     - 9c39125
+     - bench, 8 runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - M1
+     - 9c39125
+     - coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - M2
+     - b361b57
+     - mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - M3
+     - this commit
+     - mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - S1
+     - 9c39125
+     - synthesis, platform adder map
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 816,868
+   * - P1
+     - 9c39125
+     - global placement, timing-driven (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - P2
+     - 9c39125 RTL, e734a20 placement settings
+     - detailed placement
+     - -6.13
+     - -739.05
+     - -
+     - -
+     - -
+     - 913,070
+   * - S2
+     - e734a20
+     - synthesis, ABC speed script alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 897,954
+
+The records of these runs are in this folder. ``layout.png`` is the placed block of the latest
+placement run.
