@@ -28,7 +28,7 @@ HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
 .PHONY: all synth floorplan place cts grt ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
-.PHONY: ci test early cases gplace
+.PHONY: ci test early cases gplace check-grid
 all: grt
 
 # Run-time SRAM views
@@ -58,7 +58,7 @@ $(HASHES)/$(1).sha: FORCE $(if $(4),$(HASHES)/$(4).sha)
 endef
 $(eval $(call hash_stage,synth,$(RTL_FILES),$(RTL_FILES) $(CONSTRAINTS) flow/report_units.tcl $(VIEWS),,1$(COMMA)/^# Floorplan/p))
 $(eval $(call hash_stage,floorplan,,flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl flow/scan_replace.tcl,synth,/^# Floorplan/$(COMMA)/^# Placement/p))
-$(eval $(call hash_stage,place,,flow/pins.tcl flow/scan_stitch.tcl flow/detail_place.tcl flow/connect_supplies.tcl,floorplan,/^# Placement/$(COMMA)/^# Clock tree/p))
+$(eval $(call hash_stage,place,,flow/pins.tcl flow/scan_stitch.tcl flow/detail_place.tcl flow/connect_supplies.tcl flow/repair_place.tcl,floorplan,/^# Placement/$(COMMA)/^# Clock tree/p))
 $(eval $(call hash_stage,cts,,flow/post_cts.tcl,place,/^# Clock tree/$(COMMA)/^# Routing/p))
 $(eval $(call hash_stage,grt,,flow/global_route.tcl flow/connect_supplies.tcl,cts,/^# Routing/$(COMMA)$$$$p))
 $(HASHES)/synth.sha: $(VIEWS)
@@ -113,7 +113,7 @@ FAST_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__f
 # Flow checks in every mode, failing also on a constraint that matches nothing
 check-flow: $(PLACED)
 	@for mode in func shift capture; do \
-	  CHECK_MODE=$$mode CHECK_DB=$(PLACED_DB) CHECK_LIBS="$(SLOW_LIBS)" PROJECT_ROOT=$(CURDIR) \
+	  CHECK_MODE=$$mode CHECK_DB=$(PLACED_DB) CHECK_GRID=$(if $(filter gplace,$(PLACED)),0,1) CHECK_LIBS="$(SLOW_LIBS)" PROJECT_ROOT=$(CURDIR) \
 	    openroad -exit -no_init -threads $(NUM_CORES) flow/check_flow.tcl > $(REPORTS)/check_flow_$$mode.log 2>&1; \
 	  status=$$?; \
 	  grep -E "PASS|FAIL|Flow checks" $(REPORTS)/check_flow_$$mode.log; \
@@ -124,7 +124,7 @@ check-flow: $(PLACED)
 	done
 
 # Floorplan and scan targets on the placed database
-FLOORPLAN_CHECK = FLOORPLAN_DB=$(PLACED_DB) SYNTH_UNITS=$(REPORTS)/synth_units.txt \
+FLOORPLAN_CHECK = FLOORPLAN_DB=$(PLACED_DB) FLOORPLAN_LEGAL=$(if $(filter gplace,$(PLACED)),0,1) SYNTH_UNITS=$(REPORTS)/synth_units.txt \
   openroad -exit -no_init -threads 1 tests/floorplan/check_floorplan.tcl
 check-floorplan: $(PLACED)
 	FLOW_SETTINGS=flow/config.mk $(FLOORPLAN_CHECK)
@@ -139,7 +139,12 @@ check-floorplan-bad: $(PLACED)
 	grep "FAIL: signals route on met1 to met5" $(REPORTS)/check_met5_signals.log
 	@echo "PASS: the floorplan check rejected both bad cases"
 
-ci-flow: check-flow check-floorplan check-floorplan-bad
+# Grid connectivity on the floorplan, for runs that stop before legal placement
+check-grid: floorplan
+	CHECK_DB=$(RESULTS)/2_floorplan.odb openroad -exit -no_init -threads 1 flow/check_grid.tcl > $(REPORTS)/check_grid.log 2>&1; \
+	  status=$$?; grep -E "PASS|FAIL|Grid check" $(REPORTS)/check_grid.log; test $$status -eq 0
+
+ci-flow: check-flow check-floorplan check-floorplan-bad check-grid
 
 # Timing reports at placement and global route, one corner a session
 TIMING = PROJECT_ROOT=$(CURDIR) openroad -exit -no_init -threads $(NUM_CORES) flow/report_timing.tcl

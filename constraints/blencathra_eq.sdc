@@ -82,6 +82,16 @@ set resets [get_ports {rst_core_n rst_smp_n rst_reg_n}]
 set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
 
+# In the test modes the tester drives the resets, and the bypassed reset synchronizers pass them on to
+# the two flops that watch another domain's reset, so each reset is timed from its own domain's clock there.
+if {$test_modes} {
+  foreach {port clock} {rst_core_n clk_core rst_smp_n clk_smp rst_reg_n clk_reg} {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max 0.0 [get_ports $port]
+    set_input_delay {*}$outside -min 0.0 [get_ports $port]
+  }
+}
+
 # Crossing end points and start points
 # A name can match registers on both sides of a crossing, so keep those of the named clock only.
 proc registers_of {clock pattern} {

@@ -2,6 +2,7 @@
 
 set core_period 13.333
 set smp_period 32.552
+set test_modes 0
 set reg_period 40.0
 
 # Hold the test controls off

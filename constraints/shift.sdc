@@ -2,6 +2,7 @@
 
 set core_period 40.0
 set smp_period 40.0
+set test_modes 1
 set reg_period 40.0
 
 # Select the scan path

@@ -313,6 +313,10 @@ cycles a chip in the regenerator (40.2 chips at 12 cycles a chip), with chips ar
 and ``sym_ready`` high. The worst symbol repeats every three symbols, where the batch grid falls
 worst against the look-ahead. ``python3 -m model.estimate`` prints these figures.
 
+The RTL at five lanes measures 45.19 chips in the bench's workload run, 2.8 chips inside the limit.
+It is slower than the model's figure because the despreader's transform and the regenerator's 12
+cycles a chip add pipeline latency that the model's parameters predate.
+
 Slot control
 ------------
 

@@ -4,6 +4,7 @@
 set core_period 13.333
 set smp_period 32.552
 set reg_period 40.0
+set test_modes 0
 
 source $::env(PROJECT_ROOT)/constraints/blencathra_eq.sdc
 

@@ -80,7 +80,14 @@ if {$open_pins} {
 } else {
   puts "PASS: every supply pin is connected"
 }
-foreach net {VDD VSS} {
+# Check the grid's connectivity on a legal placement only, since globally placed cells sit off their rows
+if {$::env(CHECK_GRID)} {
+  set grid_nets {VDD VSS}
+} else {
+  set grid_nets {}
+  puts "NOTE: grid connectivity is checked on the floorplan database by check-grid"
+}
+foreach net $grid_nets {
   if {[catch {check_power_grid -net $net} message]} {
     puts "FAIL: $net: $message"
     incr failures

@@ -3,7 +3,7 @@ Runs
 
 Each row is a run that decided something. Timing is setup at ss_100C_1v60 with ideal clocks, 0.4 ns
 of uncertainty and 5% derates (10% on the SRAMs), from ``make timing-place`` or the flow's own report
-of the stage. Area is the standard-cell area of the stage. A dash means that the stage did not give
+of the stage. Area is the standard-cell area of the stage (for placement, the design area less the 2,467,002 um2 of macros). A dash means that the stage did not give
 the figure.
 
 .. list-table::
@@ -90,6 +90,24 @@ the figure.
      - -
      - -
      - 897,954
+   * - P3
+     - e734a20
+     - detailed placement
+     - -1.67
+     - -23.43
+     - -
+     - -
+     - -
+     - 1,212,369
+   * - P4
+     - this commit
+     - setup repair at placement
+     - -0.01
+     - -0.02
+     - -
+     - -
+     - -
+     - 1,212,516
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of the latest
 placement run.

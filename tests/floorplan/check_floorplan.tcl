@@ -122,19 +122,33 @@ if {[dict exists $macros u_cb0] && [dict exists $macros u_rb0] && [dict exists $
 }
 
 # Keep-outs around the macros and partial blockages over the channels
+# Rows carry the keep-out, and a legal placement keeps every cell on them. Global placement leaves
+# cells off their rows, so a database from it is held to its rows alone.
 set halo [expr {round([dict get $settings MACRO_HALO] * $dbu)}]
-set intruders 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-  set box [$inst getBBox]
+proc in_keepout {box macros halo} {
   dict for {name macro} $macros {
     lassign [box_of $macro] x1 y1 x2 y2
     if {[$box xMax] > $x1 - $halo && [$box xMin] < $x2 + $halo && [$box yMax] > $y1 - $halo && [$box yMin] < $y2 + $halo} {
-      incr intruders
+      return 1
     }
   }
+  return 0
 }
-check {$intruders == 0} "no cell lies within the [dict get $settings MACRO_HALO] um keep-out of a macro ($intruders do)"
+set row_intruders 0
+foreach row [$block getRows] {
+  incr row_intruders [in_keepout [$row getBBox] $macros $halo]
+}
+check {$row_intruders == 0} "no row reaches into the [dict get $settings MACRO_HALO] um keep-out of a macro ($row_intruders do)"
+if {[info exists ::env(FLOORPLAN_LEGAL)] && !$::env(FLOORPLAN_LEGAL)} {
+  puts "NOTE: cells are globally placed, so the keep-out is held to the rows only"
+} else {
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    incr intruders [in_keepout [$inst getBBox] $macros $halo]
+  }
+  check {$intruders == 0} "no cell lies within the [dict get $settings MACRO_HALO] um keep-out of a macro ($intruders do)"
+}
 
 # The gaps beside and above u_taps hold no more cells than their blockages allowed
 if {[dict exists $macros u_taps]} {

@@ -1,0 +1,16 @@
+# Setup repair at placement
+
+# Repair the setup misses left after placement and legalize what moved
+# Global placement runs without its timing-driven loop, so this is the first setup repair.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer"
+detailed_placement
+check_placement -verbose
+
+# Join the cells added by repair to the supply nets
+global_connect
+
+# Report the repaired slack
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max

@@ -10,22 +10,25 @@ channel estimates into both streams' taps once per slot. It is one flat sky130hd
 ![Placed layout](runs/layout.png)
 
 The block is **not signed off**. The RTL is complete at full size and passes its testbench, coverage
-and mutant checks. The flow has reached detailed placement. Clock tree, routing, GDS and the whole
-sign-off run are still to come, and every open item stands in `signoff/pending`.
+and mutant checks. The flow has reached detailed placement with setup repair, where the slow corner
+is met to within 0.01 ns with ideal clocks. Clock tree, routing, GDS and the whole sign-off run are
+still to come, and every open item stands in `signoff/pending`.
 
 ## Targets and results
 
+Run names refer to `runs/runs.rst`, where each run has its commit and a record.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed: see `runs/runs.rst` | `make place`, run P2 |
-| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload` |
-| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload` |
-| Standard cells at synthesis | about 38,000 (ceiling 76,000) | 86,327 at five lanes | `make synth`, run S2 |
-| Starting utilization | 45% | 45.0% | floorplan of run P3 |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed, ideal clocks: worst slack -0.01 ns, total -0.02 ns | run P4 |
+| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, run B1 |
+| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, run B1 |
+| Standard cells at synthesis | about 38,000 (ceiling 76,000) | 86,327 at five lanes, 897,954 um2 | run S2 |
+| Starting utilization | 45% | 45.0% (61% after scan and placement repair) | runs P3, P4 |
 | Outline aspect | at most 1.3:1 | 1.27:1 (2417.76 x 1901.28 um die) | floorplan of run P3 |
-| Coverage of lines and branches | 90% | passes | `make test` |
-| Mutants caught | 26 of 30, 14 of 20 in control | passes | `make test` |
-| Setup and hold in every mode and corner, skew, idle power, IR drop, DRC, LVS | see the specification | not yet run | |
+| Coverage of lines and branches | 90% | passes | `make test`, run M1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | passes, 10 survivors listed in `runs/M1_mutants.rst` | `make test`, run M3 |
+| Hold, every mode and corner with parasitics, skew, port budgets, idle power, IR drop, DRC, LVS, ECO | see the specification | not yet run | |
 
 The block is flat, so there is no timing across levels to add up.
 
