@@ -158,7 +158,8 @@ timing-place: place
 # Global-route congestion on the placed design, with the base pins and with the soft symbols on the north edge
 grt-probe: place
 	for pins in base eco; do PROBE_DB=$(RESULTS)/3_place.odb PROBE_PINS=$$pins PROBE_OUT=$(REPORTS)/grt_probe_$$pins \
-	  openroad -exit -no_init -threads $(NUM_CORES) flow/grt_probe.tcl | tee $(REPORTS)/grt_probe_$$pins.log | grep -E "^Pin set|^Moved|overflow|%$$" || exit 1; done
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/grt_probe.tcl > $(REPORTS)/grt_probe_$$pins.log || exit 1; \
+	  sed -n '/^Pin set/p;/Final congestion report/,/^Total/p;/^Overflowing GCells/,/^Saved/p' $(REPORTS)/grt_probe_$$pins.log; done
 
 timing-grt: grt
 	TIMING_CORNER=ss_100C_1v60 TIMING_LIBS="$(SLOW_LIBS)" TIMING_DB=$(RESULTS)/5_1_grt.odb TIMING_SDC=$(RESULTS)/5_1_grt.sdc TIMING_ROUTED=1 \

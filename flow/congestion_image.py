@@ -6,29 +6,24 @@ import zlib
 
 import numpy
 
-heatmap_file, outlines_file, image_file = sys.argv[1:4]
+overflow_file, outlines_file, image_file = sys.argv[1:4]
 scale = 0.5
 
-# Read the GCell usage over capacity in percent
-cells = []
-with open(heatmap_file) as heatmap:
-    for line in heatmap:
-        fields = line.strip().split(",")
-        try:
-            box = [float(value) for value in fields[:4]]
-            value = float(fields[-1])
-        except ValueError:
-            continue
-        cells.append((box, value))
-width = int(max(box[2] for box, _ in cells) * scale) + 1
-height = int(max(box[3] for box, _ in cells) * scale) + 1
+# Sum the overflow of each GCell over both directions
+overflow = {}
+with open(overflow_file) as overflow_lines:
+    for line in overflow_lines:
+        x0, y0, x1, y1, value = (float(field) for field in line.split(","))
+        overflow[(x0, y0, x1, y1)] = overflow.get((x0, y0, x1, y1), 0) + value
+with open(outlines_file) as outlines:
+    boxes = [[float(value) for value in line.split()[2:]] for line in outlines]
+width = int(max(box[2] for box in boxes) * scale) + 1
+height = int(max(box[3] for box in boxes) * scale) + 1
 
 
-# Map 0% to dark blue, 50% to green, 80% to yellow, 100% to red, and overflow to magenta
+# Map one track of overflow to yellow, four to red and eight or more to magenta
 def colour(value):
-    stops = [(0, (20, 20, 70)), (50, (30, 160, 60)), (80, (230, 220, 40)), (100, (220, 30, 30))]
-    if value > 100:
-        return (230, 40, 230)
+    stops = [(1, (230, 220, 40)), (4, (220, 30, 30)), (8, (230, 40, 230))]
     for (low, low_colour), (high, high_colour) in zip(stops, stops[1:]):
         if value <= high:
             weight = (value - low) / (high - low)
@@ -36,9 +31,9 @@ def colour(value):
     return stops[-1][1]
 
 
-# Fill each GCell, with north at the top of the picture
-pixels = numpy.zeros((height, width, 3), dtype=numpy.uint8)
-for (x0, y0, x1, y1), value in cells:
+# Fill each overflowing GCell on a dark ground, with north at the top of the picture
+pixels = numpy.full((height, width, 3), (20, 20, 70), dtype=numpy.uint8)
+for (x0, y0, x1, y1), value in overflow.items():
     left, right = int(x0 * scale), max(int(x1 * scale), int(x0 * scale) + 1)
     top, bottom = height - int(y1 * scale), height - int(y0 * scale)
     pixels[max(top, 0):bottom, left:right] = colour(value)

@@ -77,13 +77,6 @@ if {$pin_set eq "eco"} {
 # Route with congestion allowed, so that the overflow can be measured
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 
-# Dump the GCell usage over capacity, both directions and each alone
-foreach direction {All Horizontal Vertical} {
-  gui::set_heatmap Routing Direction $direction
-  gui::set_heatmap Routing rebuild
-  gui::dump_heatmap Routing $out/congestion_[string tolower $direction].csv
-}
-
 # Find the regions from the macro outlines
 lassign [macro_box u_taps] taps_left taps_bottom taps_right taps_top
 lassign [macro_box u_cb0] - - spine_left west_top
@@ -128,54 +121,81 @@ foreach {name box} $regions {
 }
 close $outlines
 
-# Sum each region's GCells, leaving out those whose centre is inside a macro
-foreach direction {All Horizontal Vertical} {
-  foreach {name -} $regions {
-    set stats($name,$direction) {0 0.0 0.0 0 0}
+# Read the overflowing GCells from the congestion report
+set cells {}
+set report [open $out/congestion.rpt]
+while {[gets $report line] >= 0} {
+  if {[regexp {violation type: (\w+) congestion} $line - direction]} {
+    continue
   }
-  set channel [open $out/congestion_[string tolower $direction].csv]
-  while {[gets $channel line] >= 0} {
-    set fields [split $line ,]
-    if {[llength $fields] < 5 || ![string is double -strict [lindex $fields 0]]} {
-      continue
+  if {[regexp {capacity:(\d+) usage:(\d+) overflow:(\d+)} $line - capacity usage overflow]} {
+    continue
+  }
+  if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line - x0 y0 x1 y1]} {
+    lappend cells [list $direction $x0 $y0 $x1 $y1 $capacity $usage $overflow]
+  }
+}
+close $report
+
+# Write each GCell's overflow for the picture
+set overflow_map [open $out/overflow.csv w]
+foreach cell $cells {
+  lassign $cell - x0 y0 x1 y1 - - overflow
+  puts $overflow_map [join [list $x0 $y0 $x1 $y1 $overflow] ,]
+}
+close $overflow_map
+
+# Sum the overflow by region, counting a GCell whose centre is inside a macro as over the macros
+lappend regions "over the macros" {}
+foreach {name -} $regions {
+  foreach direction {Horizontal Vertical} {
+    set stats($name,$direction) {0 0 0 0.0}
+  }
+}
+foreach cell $cells {
+  lassign $cell direction x0 y0 x1 y1 capacity usage overflow
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  set inside {}
+  foreach macro $macros {
+    lassign $macro - left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set inside "over the macros"
     }
-    lassign $fields cell_left cell_bottom cell_right cell_top
-    set value [lindex $fields end]
-    set x [expr {($cell_left + $cell_right) / 2.0}]
-    set y [expr {($cell_bottom + $cell_top) / 2.0}]
-    set covered 0
-    foreach macro $macros {
-      lassign $macro - x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-        set covered 1
-        break
-      }
-    }
-    if {$covered} {
-      continue
-    }
-    foreach {name box} $regions {
-      lassign $box x0 y0 x1 y1
-      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+  }
+  foreach {name box} $regions {
+    if {$inside ne ""} {
+      if {$name ne $inside} {
         continue
       }
-      lassign $stats($name,$direction) count sum max high over
-      set stats($name,$direction) [list [incr count] [expr {$sum + $value}] [expr {max($max, $value)}] \
-        [expr {$high + ($value >= 90)}] [expr {$over + ($value > 100)}]]
+    } else {
+      if {$box eq ""} {
+        continue
+      }
+      lassign $box left bottom right top
+      if {$x < $left || $x > $right || $y < $bottom || $y > $top} {
+        continue
+      }
     }
+    lassign $stats($name,$direction) count total blocked worst
+    if {$capacity == 0} {
+      incr blocked
+    } else {
+      set worst [expr {max($worst, 100.0 * $usage / $capacity)}]
+    }
+    set stats($name,$direction) [list [incr count] [expr {$total + $overflow}] $blocked $worst]
   }
-  close $channel
 }
 
-# Report usage over capacity by region
-puts [format "\n%-16s %-10s %6s %8s %8s %6s %6s" Region Direction GCells Mean Max ">=90%" ">100%"]
+# Report the overflow by region
+puts [format "\nOverflowing GCells by region, [llength $cells] in all"]
+puts [format "%-16s %-10s %6s %8s %10s %12s" Region Direction GCells Overflow "No track" "Worst use"]
 foreach {name -} $regions {
-  foreach direction {All Horizontal Vertical} {
-    lassign $stats($name,$direction) count sum max high over
-    set mean [expr {$count > 0 ? $sum / $count : 0.0}]
-    puts [format "%-16s %-10s %6d %7.1f%% %7.1f%% %6d %6d" $name $direction $count $mean $max $high $over]
+  foreach direction {Horizontal Vertical} {
+    lassign $stats($name,$direction) count total blocked worst
+    puts [format "%-16s %-10s %6d %8d %10d %11.0f%%" $name $direction $count $total $blocked $worst]
   }
 }
 
 # Draw the congestion picture
-puts [exec python3 [file join [file dirname [info script]] congestion_image.py] $out/congestion_all.csv $out/outlines.txt $out/congestion.png]
+puts [exec python3 [file join [file dirname [info script]] congestion_image.py] $out/overflow.csv $out/outlines.txt $out/congestion.png]

@@ -5,7 +5,8 @@ The first synthesis gave about 5,100 cells a lane and about 86,000 cells in all 
 the plan's estimate of 38,000. ``LANES`` is therefore five, the smallest number that the
 specification accepts and the one nearest the estimate. The bench was run at both counts with
 ``signoff run signoff/blencathra_eq.toml --only lock,design,bench``. The six-lane figures come from
-the eleven runs of that time, the five-lane ones from the eight runs of this commit.
+the eleven runs made just before commit 9c39125 set five lanes, the five-lane ones from the eight
+runs of commit 7d3e78f.
 
 .. list-table::
    :header-rows: 1

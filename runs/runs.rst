@@ -46,7 +46,7 @@ the figure.
      - -
      - -
    * - M3
-     - this commit
+     - 7d3e78f
      - mutants
      - -
      - -
@@ -100,7 +100,7 @@ the figure.
      - -
      - 1,212,369
    * - P4
-     - this commit
+     - 02b7554
      - setup repair at placement
      - -0.01
      - -0.02
@@ -108,6 +108,24 @@ the figure.
      - -
      - -
      - 1,212,516
+   * - G1
+     - 02b7554 script, P2 database
+     - global route, base pins
+     - -
+     - -
+     - -
+     - 66,542
+     - -
+     - -
+   * - G2
+     - 02b7554 script, P2 database
+     - global route, ECO pins
+     - -
+     - -
+     - -
+     - 65,997
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of the latest
 placement run.

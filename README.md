@@ -12,7 +12,9 @@ channel estimates into both streams' taps once per slot. It is one flat sky130hd
 The block is **not signed off**. The RTL is complete at full size and passes its testbench, coverage
 and mutant checks. The flow has reached detailed placement with setup repair, where the slow corner
 is met to within 0.01 ns with ideal clocks. Clock tree, routing, GDS and the whole sign-off run are
-still to come, and every open item stands in `signoff/pending`.
+still to come, and every open item stands in `signoff/pending`. Global route of the placed block
+overflows by about 66,000 tracks, nearly all where nets cross the SRAM columns (runs G1 and G2), so
+the floorplan needs wider channels or the plan's three-row arrangement before routing.
 
 ## Targets and results
 
@@ -50,6 +52,7 @@ The block is flat, so there is no timing across levels to add up.
 | `make ci-flow` | flow checks in every mode, the floorplan and scan check, and its two bad cases |
 | `make early` | `signoff run --early` on the placed database |
 | `make timing-place`, `make timing-grt` | slow and fast corner timing reports |
+| `make grt-probe` | global route of the placed block with the base and the ECO pins, and its congestion by region |
 | `make cases` | the bench cases from the reference model |
 
 `build/` holds every result and may be a link to a cache folder.
