@@ -126,6 +126,15 @@ the figure.
      - 65,997
      - -
      - -
+   * - C3
+     - 02b7554
+     - CI: sources, global placement, checks, signoff --early
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of the latest
 placement run.

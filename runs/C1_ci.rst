@@ -1,0 +1,43 @@
+Runs C1 to C3: CI from a clean checkout
+=======================================
+
+``.ci/run`` was run as CI runs it: a fresh clone of main, the locked limits beside it, an empty
+``HOME`` and ``CI=true``.
+
+C1 (commit e734a20) passed ``make test`` and stopped in the flow check of the globally placed
+database::
+
+   FAIL: input7880/VGND has no supply net
+   FAIL: 888 supply pins are not connected
+   FAIL: VDD: PSM-0069
+
+``buffer_ports`` in global placement adds input buffers that nothing joins to the supplies before
+detailed placement, which CI does not reach. ``flow/connect_supplies.tcl`` now also runs after global
+placement. C2 then passed the supply pins and still failed ``check_power_grid`` (PSM-0069), because
+globally placed cells sit off their rows. The grid's connectivity is now checked on the floorplan
+database (``make check-grid``, which passed), and the flow check skips it, with a note, on a globally
+placed database. The same C2 failed in shift mode::
+
+   Warning: There are 2 unconstrained endpoints.
+     u_reg_port/u_core_reset_sync/sync_stage1$_DFF_PN0_/D
+     u_smp_in/u_smp_up_sync/sync_stage1$_DFF_PN0_/D
+
+In the test modes the reset synchronizers pass the reset ports straight through, so these two flops,
+which watch another domain's reset, see a port with no clock. The resets now get an input delay in
+the test modes. The floorplan check also failed on C2's database, with 333 cells inside a macro
+keep-out, because global placement leaves cells off their rows. It now holds such a database to its
+rows and holds a legal placement to its cells too (both pass, on C2's and on run P4's databases).
+
+C3 (commit 02b7554) passed::
+
+   PASS  lock, design, bench, coverage (78 s), mutants (740 s)
+   Flow checks in mode func, shift and capture: all passed
+   Floorplan check: all passed
+   PASS: the floorplan check rejected both bad cases
+   Grid check: all passed
+   PASS  lock, placement, exceptions, constrained, sdc (signoff --early)
+   exit 0
+   real	33m44.055s
+
+It took 34 minutes on this machine with other runs beside it, over the 20 minutes aimed at. The
+mutants take 12 minutes and synthesis 8.5.
