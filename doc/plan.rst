@@ -468,33 +468,47 @@ the overrun rule drops samples rather than letting any buffer wrap.
 Floorplan
 ---------
 
-The macros fill most of the core, so the logic lives in a central spine and in the channels between
-the macros. The west column holds the chip buffers and the east column the residual buffers and the
-workspaces, each macro flush with its core edge. Orientations alternate so that like ports share a
+The macros fill most of the core, so the logic lives in a central spine and in the rows at the ends of
+the macro columns. The west column holds the chip buffers and the east column the residual buffers and
+the workspaces, each macro flush with its core edge. Orientations alternate so that like ports share a
 channel and every port-0 control pin faces the spine.
 
-.. table:: Macro placement (core origin at 14.72, 16.32 um)
+.. table:: Macro placement (core origin at 14.26, 16.32 um)
 
    ========  ===============  ===========  ==================================================
    Column    Instance         Orientation  Lower-left corner (um)
    ========  ===============  ===========  ==================================================
-   west      ``u_cb3``        MY           14.72, 57.12
-   west      ``u_cb2``        R180         14.72, 514.08
-   west      ``u_cb1``        MY           14.72, 971.04
-   west      ``u_cb0``        R180         14.72, 1428.00
-   east      ``u_rb0``        R0           1719.94, 57.12
-   east      ``u_rb1``        MX           1719.94, 514.08
-   east      ``u_ws0``        R0           1719.94, 971.04
-   east      ``u_ws1``        MX           1719.94, 1428.00
-   spine     ``u_taps``       MX           968.76, 1447.04
+   west      ``u_cb3``        MY           14.26, 81.53
+   west      ``u_cb2``        R180         14.26, 564.53
+   west      ``u_cb1``        MY           14.26, 1047.53
+   west      ``u_cb0``        R180         14.26, 1530.53
+   east      ``u_rb0``        R0           1572.74, 81.53
+   east      ``u_rb1``        MX           1572.74, 564.53
+   east      ``u_ws0``        R0           1572.74, 1047.53
+   east      ``u_ws1``        MX           1572.74, 1530.53
+   spine     ``u_taps``       MX           895.16, 1569.86
    ========  ===============  ===========  ==================================================
 
 ``u_taps`` sits at the north end of the spine with its read port facing south onto the lanes. It has
-270.9 um of rows on each side and 40.4 um above. Channels between stacked macros are 40.4 um, and
-every channel opens onto the spine. Partial placement blockages at 50% density keep the channel
-mouths and the gaps beside ``u_taps`` open for routing. The pins follow the plan's edges: samples,
-``clk_smp``, ``rst_smp_n`` and channel estimates west, soft symbols east near the north end, and the
-register port, test ports, the other clocks and resets south.
+197.8 um of rows on each side and 40 um above. Channels between stacked macros are 66.46 um. Each one
+carries the port pins of two macros, up to 160 nets, along 683 um to the spine. Cells placed in the
+middle of a channel pulled nets straight across the neighbouring macros, where met1 to met4 have no
+free track, so a placement blockage keeps the middle free. A band of 15 um beside each macro stays
+open for the flops at its pins, and the global router gets the full met1 capacity over the free
+middle. The column ends have 65.2 um of rows to the south and 60.3 um to the north. Partial
+placement blockages at 50% density keep the gaps beside ``u_taps`` open for routing.
+
+Global routing cells are 6.9 um square from the die origin, and a cell cut deeply by a macro edge
+keeps almost no tracks for the pins along that edge. Every macro's north and south edges therefore cut
+1.27 um into their cells, and the core edges are chosen so that the spine-side edges of both columns
+cut 0.46 um. ``flow/macros.tcl`` places the macros by that rule and stops if an edge cuts deeper than
+1.3 um.
+
+The soft-symbol output (``sym_out``) is placed in the rows above ``u_ws1``, which reach both the east
+and the north edge, and the estimate input (``est_in``) in the rows above ``u_cb0`` at the west pins.
+The pins follow the plan's edges: samples, ``clk_smp``, ``rst_smp_n`` and channel estimates west,
+soft symbols east near the north end, and the register port, test ports, the other clocks and resets
+south.
 
 The outline is set by the synthesized standard-cell area at 45% utilization. Utilization is the
 standard-cell area over the core area less the macro footprints.
@@ -506,16 +520,17 @@ standard-cell area over the core area less the macro footprints.
    ======================================================  =================
    Standard-cell area at synthesis, five lanes             897,954 um2
    Macro area, 8 x 683.10 x 416.54 + 479.78 x 397.50       2,467,002 um2
-   Core, 2 x 683.10 + 1,022.12 by 1,868.64                 2,388.32 x 1,868.64 um
-   Area left for standard cells                            1,995,909 um2
+   Core, 2 x 683.10 + 875.38 by 1,991.04                   2,241.58 x 1,991.04 um
+   Area left for standard cells                            1,996,073 um2
    Starting utilization                                    45.0%
-   Die, with a 14.72 um and 16.32 um routing margin        2,417.76 x 1,901.28 um
-   Aspect ratio                                            1.27
+   Die, with a 14.26 um and 16.32 um routing margin        2,270.10 x 2,023.68 um
+   Aspect ratio                                            1.12
    ======================================================  =================
 
-The design came out at about 86,000 cells, more than twice the plan's estimate of 38,000, so the
-spine is 1,022 um wide rather than the plan's 560 um. Five lanes, the smallest number accepted, is the count
-that comes nearest the estimate.
+The core height follows from the columns (four macros, three channels and the two column ends), and
+the width from the utilization. The design came out at about 86,000 cells, more than twice the
+plan's estimate of 38,000, so the spine is 875 um wide rather than the plan's 560 um. Five lanes, the
+smallest number accepted, is the count that comes nearest the estimate.
 
 Read path from the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -33,13 +33,23 @@ export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/report_units.tcl
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # Floorplan
-# The core is 5124 sites by 687 rows, with a 15 um routing gap to the die edge on every side.
-# The macro columns set the rows, and the spine, 1,022.12 um wide, brings the synthesized cells (897,954 um2) to 45% of the area the macros leave.
-export DIE_AREA = 0 0 2417.76 1901.28
-export CORE_AREA = 14.72 16.32 2403.04 1884.96
+# The core is 4873 sites by 732 rows, with a routing gap of 14 to 16 um to the die edge on every side.
+# The columns set the rows, and the spine, 875 um wide, brings the synthesized cells (897,954 um2) to
+# 45% of the area the macros leave.
+export DIE_AREA = 0 0 2270.10 2023.68
+export CORE_AREA = 14.26 16.32 2255.84 2007.36
 export TARGET_UTILIZATION = 45
 export UTILIZATION_TOLERANCE = 5
-export MACRO_CHANNEL = 40
+# Channels between stacked macros carry both macros' port pins, up to 160 nets, along 683 um. Their
+# middle is kept free of cells (CHANNEL_BAND um of rows stay open beside each macro), and there are
+# 60 um of rows beyond each column end.
+export MACRO_CHANNEL = 60
+export MACRO_END = 60
+export CHANNEL_BAND = 15
+# Global routing cells are 15 met2 pitches square from the die origin. Macro edges cut at most
+# 1.3 um into them, and the core edges are chosen so that the spine-side edges of both columns do.
+export GCELL_SIZE = 6.9
+export MACRO_EDGE_COVER = 1.3
 export MACRO_HALO = 2.5
 export TAPS_CLEARANCE = 40
 export CHANNEL_MAX_DENSITY = 50
@@ -61,7 +71,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/repair_place.tcl
 export IO_PLACER_H = met3
@@ -78,4 +88,17 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/connect_supplies.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
+# Keep the global route of a congested placement, so that its overflow can be read and the
+# detailed router can try it; timing was repaired after the tree and is repaired again by ECO.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed routing
+# Antennas are repaired once at global route with margin, and once more after detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# Finishing
+export USE_FILL = 1

@@ -30,8 +30,34 @@ proc place_at {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-proc round_up {value step} {
-  return [expr {int(ceil(double($value) / $step)) * $step}]
+# Return how far an edge at a position reaches into the GCell that it cuts
+# The global router gives a GCell only the tracks beside a macro, so an edge that cuts deep into a
+# GCell leaves the pins along it almost no room. Edges are therefore kept near a GCell boundary.
+set gcell [expr {round($::env(GCELL_SIZE) * $dbu)}]
+proc cover_below {position} {
+  return [expr {$position % $::gcell}]
+}
+proc cover_above {position} {
+  return [expr {($::gcell - $position % $::gcell) % $::gcell}]
+}
+
+# Find the lowest bottom edge at or above a position for a macro of a height, with both of its
+# horizontal edges cutting the least into their GCells
+proc aligned_bottom {lowest height} {
+  set best_residue 0
+  set best_cover $::gcell
+  for {set residue 0} {$residue < $::gcell} {incr residue 10} {
+    set cover [expr {max([cover_above $residue], [cover_below [expr {$residue + $height}]])}]
+    if {$cover < $best_cover} {
+      set best_cover $cover
+      set best_residue $residue
+    }
+  }
+  set bottom [expr {$lowest - $lowest % $::gcell + $best_residue}]
+  if {$bottom < $lowest} {
+    incr bottom $::gcell
+  }
+  return $bottom
 }
 
 # Stack the columns from the south with port-1 edges paired across the outer channels and port-0 edges across the middle one
@@ -41,24 +67,33 @@ set columns {
   east {u_rb0 R0 u_rb1 MX u_ws0 R0 u_ws1 MX}
 }
 set big sky130_sram_2kbyte_1rw1r_32x512_8
+set end_rows [expr {round($::env(MACRO_END) * $dbu)}]
+set cover_limit [expr {round($::env(MACRO_EDGE_COVER) * $dbu)}]
 dict for {side stack} $columns {
-  set bottom [round_up $channel $row_height]
+  set lowest [expr {[$core yMin] + $end_rows}]
   foreach {wrapper orientation} $stack {
     set inst [find_macro $wrapper $big]
     set master [$inst getMaster]
     if {$side eq "west"} {
       set x [$core xMin]
+      set spine_edge [cover_below [expr {$x + [$master getWidth]}]]
     } else {
       set x [expr {[$core xMax] - [$master getWidth]}]
+      set spine_edge [cover_above $x]
     }
-    set y [expr {[$core yMin] + $bottom}]
+    set y [aligned_bottom $lowest [$master getHeight]]
     place_at $inst $x $y $orientation
-    puts "Placed [$inst getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orientation"
-    set top [expr {$bottom + [$master getHeight]}]
-    set bottom [round_up [expr {$top + $channel}] $row_height]
+    set top [expr {$y + [$master getHeight]}]
+    puts [format "Placed %s at %.2f %.2f %s, edges cut %.2f, %.2f and %.2f um into their GCells (south, north, spine side)" \
+      [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orientation \
+      [expr {[cover_above $y] / double($dbu)}] [expr {[cover_below $top] / double($dbu)}] [expr {$spine_edge / double($dbu)}]]
+    if {max([cover_above $y], [cover_below $top], $spine_edge) > $cover_limit} {
+      utl::error FLW 4 "[$inst getName] cuts more than $::env(MACRO_EDGE_COVER) um into a GCell"
+    }
+    set lowest [expr {$top + $channel}]
   }
-  set clearance [expr {([$core dy] - $top) / double($dbu)}]
-  if {$clearance < $::env(MACRO_CHANNEL)} {
+  set clearance [expr {([$core yMax] - $top) / double($dbu)}]
+  if {$clearance < $::env(MACRO_END)} {
     utl::error FLW 2 "$side column leaves $clearance um above its top macro"
   }
 }
@@ -70,8 +105,10 @@ set big_width [[[find_macro u_cb0 $big] getMaster] getWidth]
 set spine_left [expr {[$core xMin] + $big_width}]
 set spine_width [expr {[$core dx] - 2 * $big_width}]
 set x [expr {$spine_left + ($spine_width - [$master getWidth]) / 2 / $site_width * $site_width}]
-set rows_below [expr {([$core dy] - $channel - [$master getHeight]) / $row_height}]
-set y [expr {[$core yMin] + $rows_below * $row_height}]
+# Keep its north edge, which faces the narrow channel, near a GCell boundary
+set highest_top [expr {[$core yMax] - round($::env(TAPS_CLEARANCE) * $dbu)}]
+set top [expr {$highest_top - max(0, [cover_below $highest_top] - $cover_limit)}]
+set y [expr {$top - [$master getHeight]}]
 place_at $taps $x $y MX
 puts "Placed [$taps getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] MX"
 
@@ -83,14 +120,25 @@ if {$side < $::env(TAPS_CLEARANCE) || $above < $::env(TAPS_CLEARANCE)} {
 }
 puts "u_taps clearance: $side um on each side, $above um above"
 
-# Thin out the placement in the channels so that their mouths keep routing room
-# Partial blockages cover the gaps beside and above u_taps and every channel between stacked macros.
+# Thin out the placement in the gaps beside and above u_taps so that their mouths keep routing room
 set box [$taps getBBox]
 set density $::env(CHANNEL_MAX_DENSITY)
-set channels [list \
+set gaps [list \
   [list $spine_left [$box yMin] [$box xMin] [$core yMax]] \
   [list [$box xMax] [$box yMin] [expr {[$core xMax] - $big_width}] [$core yMax]] \
   [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]]]
+foreach gap $gaps {
+  set blockage [odb::dbBlockage_create $block {*}$gap]
+  $blockage setMaxDensity $density
+}
+puts "Added [llength $gaps] blockages at $density% density beside and above u_taps"
+
+# Keep logic out of the middle of each channel between stacked macros
+# Cells there pulled nets straight across the neighbouring macros, where no track is free. A band
+# of rows beside each macro stays open for the flops at its pins, and the middle carries the pin nets
+# to the spine.
+set band [expr {round($::env(CHANNEL_BAND) * $dbu)}]
+set channels 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $big} continue
   set lower [$inst getBBox]
@@ -98,13 +146,11 @@ foreach inst [$block getInsts] {
     if {[[$other getMaster] getName] ne $big} continue
     set upper [$other getBBox]
     set gap [expr {[$upper yMin] - [$lower yMax]}]
-    if {[$upper xMin] == [$lower xMin] && $gap > 0 && $gap < 2 * $channel} {
-      lappend channels [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+    if {[$upper xMin] == [$lower xMin] && $gap > 2 * $band && $gap < 2 * $channel} {
+      odb::dbBlockage_create $block [$lower xMin] [expr {[$lower yMax] + $band}] [$lower xMax] [expr {[$upper yMin] - $band}]
+      incr channels
     }
   }
 }
-foreach channel_box $channels {
-  set blockage [odb::dbBlockage_create $block {*}$channel_box]
-  $blockage setMaxDensity $density
-}
-puts "Added [llength $channels] channel blockages at $density% density"
+puts "Blocked the middle of $channels channels, leaving $::env(CHANNEL_BAND) um beside each macro"
+

@@ -22,7 +22,7 @@ foreach path $::env(FLOW_SETTINGS) {
   }
   close $file
 }
-foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS TARGET_UTILIZATION UTILIZATION_TOLERANCE MACRO_CHANNEL MACRO_HALO TAPS_CLEARANCE CHANNEL_MAX_DENSITY} {
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS TARGET_UTILIZATION UTILIZATION_TOLERANCE MACRO_CHANNEL MACRO_END MACRO_HALO TAPS_CLEARANCE CHANNEL_MAX_DENSITY} {
   if {![dict exists $settings $name]} {
     puts "FAIL: $::env(FLOW_SETTINGS) does not set $name"
     exit 1
@@ -99,17 +99,20 @@ proc box_of {inst} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set channel [expr {round([dict get $settings MACRO_CHANNEL] * $dbu)}]
+set end_rows [expr {round([dict get $settings MACRO_END] * $dbu)}]
 foreach {side stack} {west {u_cb3 u_cb2 u_cb1 u_cb0} east {u_rb0 u_rb1 u_ws0 u_ws1}} {
   set below [$core yMin]
+  set need $end_rows
   foreach name $stack {
     if {![dict exists $macros $name]} continue
     lassign [box_of [dict get $macros $name]] x1 y1 x2 y2
     set edge [expr {$side eq "west" ? $x1 == [$core xMin] : $x2 == [$core xMax]}]
     check $edge "$name is flush with the $side core edge"
-    check {$y1 - $below >= $channel} [format "%.2f um of rows or channel below %s" [um [expr {$y1 - $below}]] $name]
+    check {$y1 - $below >= $need} [format "%.2f um of rows or channel below %s, at least %.0f" [um [expr {$y1 - $below}]] $name [um $need]]
     set below $y2
+    set need $channel
   }
-  check {[$core yMax] - $below >= $channel} [format "%.2f um of rows above the $side column" [um [expr {[$core yMax] - $below}]]]
+  check {[$core yMax] - $below >= $end_rows} [format "%.2f um of rows above the $side column, at least %.0f" [um [expr {[$core yMax] - $below}]] [um $end_rows]]
 }
 if {[dict exists $macros u_cb0] && [dict exists $macros u_rb0] && [dict exists $macros u_taps]} {
   set spine_left [lindex [box_of [dict get $macros u_cb0]] 2]
