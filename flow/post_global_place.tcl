@@ -1,0 +1,6 @@
+# After global placement
+
+# Join the port buffers to the supply nets
+global_connect
+
+source [file join [file dirname [info script]] hold_units.tcl]
