@@ -1,5 +1,7 @@
-include = "signoff/blencathra_eq.limits.toml"
+include = ["signoff/blencathra_eq.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# The block is large, so every tool gets four times its usual time-out
+patience = 4
 
 [files]
 synth = "build/flow/results/sky130hd/blencathra_eq/base/1_2_yosys.v"
@@ -105,29 +107,3 @@ scheme = "other"
 from = ["rst_core_n", "rst_smp_n", "rst_reg_n"]
 modes = ["shift", "capture"]
 reason = "in test mode reset_sync is bypassed and the tester drives every reset directly"
-
-# Supply fed at the west and east ends of the met5 straps
-[power]
-sources.VDD = [
-  ["met5", 1.0, 86.32], ["met5", 2385.98, 86.32], ["met5", 1.0, 186.32], ["met5", 2385.98, 186.32],
-  ["met5", 1.0, 286.32], ["met5", 2385.98, 286.32], ["met5", 1.0, 386.32], ["met5", 2385.98, 386.32],
-  ["met5", 1.0, 486.32], ["met5", 2385.98, 486.32], ["met5", 1.0, 586.32], ["met5", 2385.98, 586.32],
-  ["met5", 1.0, 686.32], ["met5", 2385.98, 686.32], ["met5", 1.0, 786.32], ["met5", 2385.98, 786.32],
-  ["met5", 1.0, 886.32], ["met5", 2385.98, 886.32], ["met5", 1.0, 986.32], ["met5", 2385.98, 986.32],
-  ["met5", 1.0, 1086.32], ["met5", 2385.98, 1086.32], ["met5", 1.0, 1186.32], ["met5", 2385.98, 1186.32],
-  ["met5", 1.0, 1286.32], ["met5", 2385.98, 1286.32], ["met5", 1.0, 1386.32], ["met5", 2385.98, 1386.32],
-  ["met5", 1.0, 1486.32], ["met5", 2385.98, 1486.32], ["met5", 1.0, 1586.32], ["met5", 2385.98, 1586.32],
-  ["met5", 1.0, 1686.32], ["met5", 2385.98, 1686.32], ["met5", 1.0, 1786.32], ["met5", 2385.98, 1786.32],
-]
-sources.VSS = [
-  ["met5", 1.0, 36.32], ["met5", 2385.98, 36.32], ["met5", 1.0, 136.32], ["met5", 2385.98, 136.32],
-  ["met5", 1.0, 236.32], ["met5", 2385.98, 236.32], ["met5", 1.0, 336.32], ["met5", 2385.98, 336.32],
-  ["met5", 1.0, 436.32], ["met5", 2385.98, 436.32], ["met5", 1.0, 536.32], ["met5", 2385.98, 536.32],
-  ["met5", 1.0, 636.32], ["met5", 2385.98, 636.32], ["met5", 1.0, 736.32], ["met5", 2385.98, 736.32],
-  ["met5", 1.0, 836.32], ["met5", 2385.98, 836.32], ["met5", 1.0, 936.32], ["met5", 2385.98, 936.32],
-  ["met5", 1.0, 1036.32], ["met5", 2385.98, 1036.32], ["met5", 1.0, 1136.32], ["met5", 2385.98, 1136.32],
-  ["met5", 1.0, 1236.32], ["met5", 2385.98, 1236.32], ["met5", 1.0, 1336.32], ["met5", 2385.98, 1336.32],
-  ["met5", 1.0, 1436.32], ["met5", 2385.98, 1436.32], ["met5", 1.0, 1536.32], ["met5", 2385.98, 1536.32],
-  ["met5", 1.0, 1636.32], ["met5", 2385.98, 1636.32], ["met5", 1.0, 1736.32], ["met5", 2385.98, 1736.32],
-  ["met5", 1.0, 1836.32], ["met5", 2385.98, 1836.32],
-]
