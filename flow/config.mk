@@ -73,6 +73,9 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/detail_place.tcl
+# The units held in the rows above the column ends push the cells that global placement left there
+# back to the spine, up to 683 um away, beyond the legalizer's default reach of 230 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 400}
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/repair_place.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
@@ -91,14 +94,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 # Keep the global route of a congested placement, so that its overflow can be read and the
 # detailed router can try it; timing was repaired after the tree and is repaired again by ECO.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Ten rip-up rounds, since fifty took 75 minutes on one core and left the overflow where it was.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed routing
 # Antennas are repaired once at global route with margin, and once more after detailed routing.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
-export DETAILED_ROUTE_END_ITERATION = 30
+# The first pass stops after ten rounds of the detailed router, so that a congested route still
+# gives a layout to judge.
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # Finishing
 export USE_FILL = 1

@@ -3,9 +3,11 @@
 # Signals on met1 to met4 and the clock on met3 and met4
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# Keep room for pin access on the lower layers
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# Keep some room for pin access on the lower layers
+# With 0.45 and 0.35 on met1 and met2 the demand of the placed block exceeded their capacity
+# (run G3), so these are closer to the platform's 0.2.
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
