@@ -235,3 +235,6 @@ cases:
 # Everything that CI runs: the sources, then the flow through global placement
 ci: test
 	$(MAKE) ci-flow early PLACED=gplace
+
+# Project checks beside sign-off
+include tests/checks/checks.mk
