@@ -45,7 +45,7 @@ export UTILIZATION_TOLERANCE = 5
 # 60 um of rows beyond each column end.
 export MACRO_CHANNEL = 60
 export MACRO_END = 60
-export CHANNEL_BAND = 15
+export CHANNEL_BAND = 0
 # Global routing cells are 15 met2 pitches square from the die origin. Macro edges cut at most
 # 1.3 um into them, and the core edges are chosen so that the spine-side edges of both columns do.
 export GCELL_SIZE = 6.9
@@ -73,9 +73,6 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/detail_place.tcl
-# The units held in the rows above the column ends push the cells that global placement left there
-# back to the spine, up to 683 um away, beyond the legalizer's default reach of 230 um.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 400}
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/repair_place.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2

@@ -154,3 +154,11 @@ foreach inst [$block getInsts] {
 }
 puts "Blocked the middle of $channels channels, leaving $::env(CHANNEL_BAND) um beside each macro"
 
+
+# Keep the rows above u_cb0 and u_ws1 free for the estimate input and the soft-symbol output
+# flow/hold_units.tcl moves those units there after global placement and removes these blockages.
+foreach wrapper {u_cb0 u_ws1} {
+  set macro [[find_macro $wrapper $big] getBBox]
+  set blockage [odb::dbBlockage_create $block [$macro xMin] [$macro yMax] [$macro xMax] [$core yMax]]
+  puts "Reserved the rows above $wrapper for its held unit"
+}
