@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by three independent reads that had only the requirements
 and the plan. Each read worked concrete cases through it: ordinary operation, limits and mode
-changes, and budgets. Every finding below was shown with a failing case, and the plan was changed as
-stated. The last column names the bench run (``tb/``, cases in ``tests/cases/``), model run or flow
-run that covers the finding.
+changes, and budgets. Findings R1 to R11 were each shown with a failing case, and the plan was changed
+as stated. R12 to R17 came from a later read of the plan and the RTL, with the cases worked on paper.
+One of them (R14) needed no change, and the others changed the plan as stated. The last column names
+the bench run (``tb/``, cases in ``tests/cases/``), model run or flow run that covers the finding.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -71,3 +72,33 @@ run that covers the finding.
      - minor
      - Samples are dropped from the overrun point to the next slot boundary, the slot is aborted and a sticky status bit is set. The plan said to drop from the next slot boundary, which cannot protect the current slot when the hold-off starts mid-slot.
      - Bench run ``backpressure``: sticky OVERRUN bit and recovery at a following slot.
+   * - R12
+     - ``sym_ready`` low from chip 1,000 fills the chip buffers by about chip 1,500, and a sample reset in mid-slot also loses chips. Resuming before the consumers have left the slot overwrites unread chips, and a loss that is not a multiple of four beats puts later samples into the wrong antenna and phase buffers.
+     - serious
+     - The slot is aborted at the overrun or reset and every unit leaves it. Writes resume at the first ``smp_slot`` beat with room for the new slot's first 512 chips, a slot whose start finds no room is dropped whole, and the beat counter restarts at every ``smp_slot`` beat.
+     - Bench run ``backpressure``: ``sym_ready`` held low across the next boundary, so that slot is dropped whole, then recovery. Bench run ``reset_smp``: a sample reset that loses a number of beats that is not a multiple of four. The later active slots are checked word for word.
+   * - R13
+     - The solver starts whenever it is idle. Estimates complete 49,000 cycles before slot k start a solve, so settings committed 45,000 cycles before miss slot k. A commit and estimates 39,000 cycles before keep slot k's taps, but the new h1 replaces the old one and slot k is cancelled with the precoding of slot k+1.
+     - serious
+     - Solves start only at a cutoff 10,000 cycles after each slot's first chip is written, which takes the pending set and the newest estimate set together. Anything later waits for the next cutoff and sets LATE.
+     - Bench run ``commits_and_late``: estimates 49,000 and a commit 45,000 cycles before a boundary take effect there. A commit and estimates 39,000 cycles before keep the old set with its h1, set LATE and apply one slot later.
+   * - R14
+     - Idle from slot 2 of a frame to slot 8 would leave the scrambling generators of the gated despreader and regenerator behind, and estimates sent while idle would write the noise variance into an unclocked register.
+     - none
+     - No change. The slot timer keeps the scrambling state of each slot record on the ungated branch, and ``est_in`` keeps the noise variance and the set-complete flag.
+     - Bench run ``idle_active``: active in slot 1 of a frame, idle in slots 2 to 7 with the estimates sent there before the commit, active in slot 8, every word against the model.
+   * - R15
+     - After one commit both toggles are 1. A register reset alone clears the request and hangs every later commit, a core reset alone sees the request as a new commit, and a commit written during a core reset is never acknowledged. After two commits the same resets pass.
+     - serious
+     - The core adopts the synchronized toggles for three cycles after either reset. A commit written while the core is in reset is held without acknowledge until the core is out of reset, and a commit in flight at a core reset is dropped and shown by CORE_RESET.
+     - Bench run ``reset_reg``: register resets after one and after two commits, each followed by a commit that must be taken. Bench run ``reset_core``: a core reset after one commit and no false commit at the next cutoff, and a commit written during a core reset that is acknowledged only after it and then taken.
+   * - R16
+     - With ``N`` codes each stream's chip power is ``N`` times that of one code, but the covariance adds the channel once. With 15 codes and the noise variance of one code's power the taps are solved for 0 dB against a true 11.8 dB, and a model written from the same formula agrees with the RTL.
+     - serious
+     - Every code puts unit energy on every chip and ``h`` is the response to such a chip. The estimator sends the noise variance unscaled, and the solver adds ``sigma2 / N`` to the diagonal, with ``N`` the number of codes in the mask.
+     - Model run ``python3 -m model.quality mmse``: the fixed-point error against a floating-point MMSE filter built from the signal statistics, for 1, 4 and 15 codes. Every bench run with a solved set, and ``slot_changes`` with 5 and 15 codes.
+   * - R17
+     - When the precoding changes between slots k and k+1, the regenerator takes the new h1 at the first chip of slot k+1, so residual chips 0 to 6 of that slot apply it to chips sent in slot k.
+     - minor
+     - The regenerator keeps the previous slot's h1 and ``K`` and uses, for each product, those of the slot of its stream-one chip.
+     - Bench run ``slot_changes``: the weight of the second antenna changes sign and the modulation changes between active slots, and stream two of the new slot's first symbols is compared with the model.

@@ -50,10 +50,12 @@ Samples
 
 A beat is taken at every rising edge of ``clk_smp`` with ``smp_valid`` high. There is no
 backpressure. Four beats make a chip, in the order antenna 0 phase 0, antenna 0 phase 1, antenna 1
-phase 0, antenna 1 phase 1. ``smp_slot`` and ``smp_frame`` are read only on the first beat of a chip.
-Beats before the first ``smp_slot`` after a reset are dropped. At the chip rate the beats arrive at
-15.36 MHz, so ``smp_valid`` is high on about every other cycle. The block accepts beats on every cycle
-for short bursts, for example while a backlog builds up.
+phase 0, antenna 1 phase 1. You raise ``smp_slot`` and ``smp_frame`` only on the first beat of a
+chip. The block counts the beats of a chip afresh from every beat with ``smp_slot``, so beats lost
+to an overrun or a reset never shift the beats of later slots. Beats before the first ``smp_slot``
+after a reset are dropped. At the chip rate the beats arrive at 15.36 MHz, so ``smp_valid`` is high
+on about every other cycle. The block accepts beats on every cycle for short bursts, for example
+while a backlog builds up.
 
 Channel estimates
 ~~~~~~~~~~~~~~~~~
@@ -63,6 +65,7 @@ estimate set is 65 words, and ``est_last`` marks the 65th. If ``est_last`` comes
 or the 65th word lacks it, the set is discarded, the estimate error bit is set, and words are
 discarded up to and including the next word with ``est_last``. ``est_ready`` is low during a core
 reset and while the solver reads the estimates at the start of a solve, which takes under 200 cycles.
+The solver takes the newest complete set at the next cutoff (``plan.rst``, Slot control).
 
 Soft symbols
 ~~~~~~~~~~~~
@@ -112,9 +115,13 @@ given a commit stays idle.
    ====  ============  ===========================================================================
    Bit   Name          Set when
    ====  ============  ===========================================================================
-   0     CORE_RESET    the core has been reset since the bit was last cleared
-   1     LATE          a solve was still running at a slot boundary, so the old set was kept
-   2     OVERRUN       samples were dropped because the chip buffers were full
+   0     CORE_RESET    the core has been reset since the bit was last cleared, and any commit
+                       in flight then was dropped
+   1     LATE          a commit or a complete estimate set arrived between a cutoff and the next
+                       slot boundary, so it applies one slot later, or a solve was still running
+                       at a slot boundary, so the old set was kept
+   2     OVERRUN       samples were dropped, or a slot was dropped whole, because the chip
+                       buffers had no room
    3     MARKER        an ``smp_slot`` beat did not fall on a slot boundary
    4     EST_ERROR     an estimate set was discarded
    5     FAULT         the solver met a pivot below 1 and replaced it
@@ -130,7 +137,12 @@ Committing settings
 
 You write the settings registers and then write 1 to CONTROL bit 0. The core copies all settings
 into its pending set within a few core cycles of the synchronized commit and acknowledges, which
-clears COMMIT_BUSY. The pending set is applied as described in ``plan.rst`` (Slot control).
+clears COMMIT_BUSY. The solver takes the pending set at the next cutoff, 10,000 core cycles after the
+first chip of a slot is written, and the set applies from the slot after it (``plan.rst``, Slot
+control). To reach the next slot, commit at least 40,000 core cycles before its first chip. While the
+core is in reset, a CONTROL write with bit 0 set is not acknowledged, so the commit reaches the core
+only once it is out of reset. A commit in flight when a core reset begins is dropped, and CORE_RESET
+tells you to commit again.
 
 Where requests meet
 -------------------
@@ -144,18 +156,28 @@ Where requests meet
    flight                                    done. The committed set is the one written before the
                                              commit, and the held write lands after it.
    A commit while a commit is in flight      Held without acknowledge, like a settings write.
-   Two commits before the solver starts      The second replaces the first pending set.
+   A commit while the core is in reset       Held without acknowledge until the register side sees
+                                             the core out of reset, then taken as a commit.
+   A core reset while a commit is in         The commit is dropped and CORE_RESET is set. You
+   flight                                    commit again.
+   Two commits between two cutoffs           The second replaces the first pending set.
    An estimate set while a solve runs        Accepted, except while the solver reads the
-                                             estimates, when ``est_ready`` is low. It starts the
-                                             next solve.
-   A set finished while a solve is writing   The boundary keeps the old set and sets LATE, and the
-   its bank at a slot boundary               new set applies from the next boundary.
+                                             estimates, when ``est_ready`` is low. The next cutoff
+                                             takes it.
+   A commit or an estimate set between a     It waits for the next cutoff and applies one slot
+   cutoff and the next slot boundary         later. LATE is set.
+   A solve still running at a slot           The boundary keeps the old set and sets LATE, and the
+   boundary                                  new set applies from the next boundary.
    Sample writes and regenerator reads on    Sample writes go first. Their addresses differ, so the
    chip-buffer port 0                        order is free.
    Solver writes and the bank in use         The solver waits until pass two has finished every
                                              slot that uses the bank it writes.
    Held-off soft symbols and arriving        Samples are dropped from the overrun point to the next
    samples                                   slot boundary, the slot is aborted, OVERRUN is set.
+                                             Writes resume at the first ``smp_slot`` beat where the
+                                             chip buffers have room for the slot's first 512
+                                             chips. A slot whose start finds no room is dropped
+                                             whole.
    A register read and a status event in     The read returns the value before or after the event.
    the same cycle                            The event is never lost.
    ========================================  ======================================================
@@ -169,13 +191,18 @@ Resets
    Reset       Outcome
    ==========  ===============================================================================
    rst_smp_n   The sample FIFO is emptied on both sides and the slot in progress is aborted.
-               Writes resume at the next ``smp_slot`` beat, taken as the next slot.
+               Writes resume at the first ``smp_slot`` beat after the reset ends at which the
+               chip buffers have room, and that beat is taken as the next slot. Beats lost in
+               any number never shift the antenna and phase of later slots.
    rst_core_n  The FIFO is emptied, all core state is cleared and ``est_ready`` and
-               ``sym_valid`` are low. A commit in flight is lost. CORE_RESET is set. The core
-               is idle until the next commit and a complete estimate set.
+               ``sym_valid`` are low. A commit in flight is dropped. A CONTROL write with
+               bit 0 set is not acknowledged until the core is out of reset, and is then taken.
+               CORE_RESET is set. The core is idle until the next commit and a complete
+               estimate set, and no commit is made up from the state of the toggles.
    rst_reg_n   The registers return to their reset values and ``reg_ack`` is low. The core keeps
                its applied and pending sets and ignores the commit toggle until the reset has
-               been released for three core cycles.
+               been released for three core cycles. The next commit is taken normally, however
+               many commits came before the reset.
    ==========  ===============================================================================
 
 You may start a transfer on a port in the first cycle after its domain's reset is released.

@@ -30,8 +30,8 @@ filters the residual with the stream-two taps, and the despreader gives the stre
    ==================  ===========================  ===============  ==============================================
    Sample input        ``smp_in``                   smp, core        bisynchronous FIFO, chip numbering, chip-buffer
                                                                      writes, overrun guard, port-0 arbitration
-   Slot timer          ``slot_timer``               core             slot records, set hand-over, scrambling state
-                                                                     at slot start, gate requests
+   Slot timer          ``slot_timer``               core             slot records, cutoffs, set hand-over,
+                                                                     scrambling state at slot start, gate requests
    Window generator    ``win_gen``                  core, eq gate    chip or residual buffer reads, sample window,
                                                                      tap broadcast
    Equalizer lane      ``eq_lane`` (x ``LANES``)    core, eq gate    one complex multiply-accumulate per cycle
@@ -61,9 +61,13 @@ After a core reset the sample input drops beats until one carries ``smp_slot``. 
 0 and chip sequence number 0. Every chip then gets a 16-bit sequence number ``seq`` that counts on
 through slots and wraps. Because 2560 is a multiple of 512, chip-buffer addresses are ``seq[8:0]`` and
 the chip's position in its slot is kept beside ``seq`` by counters. Slots are numbered modulo 4 (the
-slot tag). A later ``smp_slot`` that does not fall on a slot boundary is ignored and counted in the
-status register. ``smp_frame`` sets the slot's index in the frame to 0, otherwise the index counts
+slot tag). A later ``smp_slot`` that does not fall on a slot boundary starts no slot and is counted in
+the status register. ``smp_frame`` sets the slot's index in the frame to 0, otherwise the index counts
 0 to 14 and wraps. Before the first ``smp_frame`` the index counts from 0 at the first slot.
+
+The beat counter that gives ``q`` restarts at every beat with ``smp_slot``. A loss of any number of
+beats, after an overrun or a sample-side reset, therefore never shifts the antenna and phase of the
+slots written after it.
 
 Symbol ``m`` of a slot (0 to 159) holds chips ``16m`` to ``16m + 15``.
 
@@ -135,22 +139,37 @@ the solver stored with the slot's tap bank. Codes outside the mask give 0. The r
 residual are::
 
    t[n] = S[n] * sum over allocated c of ovsf[c][i] * shat[c]          (complex, 8 bits)
-   r[q][n] = rnd(K * sum over l = 0..7 of g[0][q][l] * t[n - l], 16)
+   r[q][n] = rnd(sum over l = 0..7 of K(n - l) * g(n - l)[0][q][l] * t[n - l], 16)
    e[q][n] = sat16(x[q][n] - r[q][n])
 
-``K`` is 32768 for QPSK and 14654 for 16QAM, which is ``2^16`` times the chip amplitude of a unit-energy
-symbol, ``1/2`` and ``1/sqrt(20)``, since ``S`` has magnitude ``sqrt(2)``. ``t[n]`` of a chip in a slot
-that is not active is 0. Each chip uses the channel ``g[0]`` and the ``K`` of its own slot, and the
-decisions of the slot that each ``t[n - l]`` belongs to.
+``g(n - l)[0]`` and ``K(n - l)`` are the stream-one channel (h1) and the ``K`` of the slot that chip
+``n - l`` belongs to. ``K`` is 32768 for QPSK and 14654 for 16QAM, which is ``2^16`` times the chip
+amplitude of a unit-energy symbol, ``1/2`` and ``1/sqrt(20)``, since ``S`` has magnitude ``sqrt(2)``.
+``t[n]`` of a chip in a slot that is not active is 0. Nothing is rounded or saturated between the
+products and the final rounding, so the order of the sum does not change ``r``.
+
+The first seven chips of a slot reach back into the slot before, whose chips were sent with that
+slot's precoding and modulation. The regenerator therefore keeps the h1 and ``K`` of the previous slot
+beside those of the current one, and releases the previous copy after chip 6 of the new slot, the last
+chip whose sum reaches back to the last chip of the previous slot.
 
 Tap solver
 ~~~~~~~~~~
 
 An estimate set is 65 words. Word ``32t + 8q + l`` is the channel tap ``h[t][q][l]`` from transmit
 antenna ``t`` to group ``q`` at delay ``l`` chips, as the response to a chip of unit energy. Word 64,
-with ``est_last``, is the noise variance ``sigma2`` as an unsigned 32-bit number in the units of
-``|h|^2``. The estimator scales the noise variance by the chip energy of one stream, so that the
-covariance below is that of the received window.
+with ``est_last``, is the noise variance ``sigma2`` of one sample as an unsigned 32-bit number in the
+units of ``|h|^2``, without any scaling for the number of codes.
+
+Every allocated code carries a symbol of unit energy spread over its 16 chips, so each code adds unit
+energy to every chip of its stream, and ``h`` is the response to such a chip. The regenerator's ``K``
+rests on the same normalization. With ``N`` codes in the mask of the set being solved (1 to 15), the
+chip power of each stream is ``N``. The covariance below is that of the received window divided by
+``N``, so the solver divides the noise variance by ``N``, rounding half up in 32 bits::
+
+   sigma2n = floor((2 * sigma2 + N) / (2 * N))
+
+A set with a zero mask needs no solve.
 
 The precoding weights ``W[s][t]`` are complex Q1.14 register values. The precoded channels are::
 
@@ -163,7 +182,7 @@ The covariance of stream one includes both streams and that of stream two only s
 
    Racc[i][j] = sum over s in the set, l in 0..7 with 0 <= l + k' - k <= 7,
                 of g[s][q][l] * conj(g[s][q'][l + k' - k])
-   Racc[i][i] += sigma2                                               (real part)
+   Racc[i][i] += sigma2n                                              (real part)
 
 The matrix is Hermitian and block Toeplitz, so only 304 entries differ. It is normalized by the
 shift ``e``, the smallest ``e >= 0`` for which the largest diagonal entry shifted right by ``e`` is
@@ -230,11 +249,11 @@ Estimate scaling
 The arithmetic keeps its precision when the estimates are scaled as follows. The channel energy of
 each transmit antenna, the sum of ``|h[t][q][l]|^2`` over ``q`` and ``l``, should lie between
 ``2^21`` and ``2^23``. At full load, with 15 codes on each stream and a pilot, the samples are then
-about 3,000 to 6,000 rms per component, and the largest tap stays below about 24,000. The noise
-variance should be at least 1/256 of the largest diagonal entry of ``Racc`` before ``sigma2`` is
-added, which is a ratio of received power to noise of at most about 24 dB at one sample. An
-estimator that sees a better ratio floors ``sigma2`` there. At 30 dB ``L`` and the taps can
-saturate, and the solver may set the fault bit.
+about 3,000 to 6,000 rms per component, and the largest tap stays below about 24,000. The scaled
+noise variance ``sigma2n`` should be at least 1/256 of the largest diagonal entry of ``Racc`` before
+it is added, which is a ratio of received power (``N`` codes on each stream) to noise of at most
+about 24 dB at one sample, whatever ``N`` is. An estimator that sees a better ratio floors ``sigma2``
+there. At 30 dB ``L`` and the taps can saturate, and the solver may set the fault bit.
 
 .. table:: Reference model at channel energy ``2^22``, both streams with the same modulation, no pilot
 
@@ -329,7 +348,8 @@ chip of a slot. The slot timer keeps a record for each of the four slot tags:
    Field       Bits   Meaning
    ==========  =====  ==========================================================
    active      1      the code mask is not zero; otherwise the slot is skipped
-   aborted     1      samples of the slot were lost; no new batch starts in it
+   aborted     1      samples of the slot were lost, or the slot was dropped whole;
+                      no new batch starts in it
    bank        1      tap bank of the slot
    mask        15     code mask
    qam         1      stream-one modulation, 1 for 16QAM
@@ -341,23 +361,35 @@ chip of a slot. The slot timer keeps a record for each of the four slot tags:
 
 A set is the settings (precoding weights, modulation, code mask and scrambling code) together with
 the tap bank, the symbol gain and h1 that the solver made from them. A set is applied to a slot when
-that slot's first chip is written into the chip buffers. The newest set that the solver has finished
-is applied to the next slot. If no set has finished since the last slot boundary, the slot keeps the
-set of the slot before. If a solve is running at the boundary, the late-estimate status bit is set,
-and the new set applies from the following boundary. A new scrambling code is taken only at a slot
+that slot's first chip is written into the chip buffers. A new scrambling code is taken only at a slot
 with frame index 0.
 
 The settings written on the register port become a pending set when they are committed. The solver
-takes the pending set when it starts a solve. A solve starts when the solver is idle and either a
-complete estimate set or a pending set has arrived since the last solve. A set with a zero code mask
-needs no taps, so the solver finishes it at once without touching the memories. Because a solve takes
-about 35,000 cycles, estimates and settings for a slot must be complete at least 40,000 core cycles
-before the slot's first sample reaches the chip buffers.
+starts only at a cutoff, which the slot timer opens 10,000 core cycles after the first chip of each
+slot is written into the chip buffers. A slot is 50,000 core cycles at 3.84 Mcps, so the cutoff lies
+40,000 cycles before the nominal first chip of the next slot. At a cutoff the solver takes together
+the pending set, if a commit has arrived since the previous cutoff, and the newest complete estimate
+set, and it starts a solve if either is new since the previous solve. Without a new commit it solves
+the settings of the previous solve with the new estimates. The resulting set applies from the next
+slot boundary. A commit or an estimate set that arrives after a cutoff waits for the next cutoff. A
+slot for which no set has finished keeps the set of the slot before.
+
+The late-estimate status bit LATE is set when a commit or a complete estimate set arrives between a
+cutoff and the next slot boundary, because it then applies one slot later than a sender who means it
+for the next slot expects. LATE is also set when a solve is still running at a slot boundary. That
+slot keeps the old set, and the new set applies from the following boundary.
+
+A set with a zero code mask needs no taps, so the solver finishes it at once without touching the
+memories. A solve takes about 35,000 cycles and ends well before the next boundary. Settings and
+estimates for a slot must therefore be complete before the cutoff in the slot before it, at least
+40,000 core cycles before the slot's first sample reaches the chip buffers.
 
 The solver writes taps into the bank that the newest applied set does not use. It waits before that
 write until pass two has finished every slot that uses that bank, and it writes h1 only after the
-regenerator has copied the h1 of the newest applied active set. After a core reset no set exists, so
-every slot is idle until a commit and an estimate set have been taken and solved.
+regenerator has copied the h1 of the newest applied active set. Because the solve for slot ``k + 1``
+starts at the cutoff in slot ``k``, the regenerator has already taken slot ``k``'s h1 at that slot's
+first chip. After a core reset no set exists, so every slot is idle until a commit and an estimate set
+have been taken at a cutoff and solved.
 
 Idle and clock gating
 ---------------------
@@ -432,12 +464,21 @@ Each clock has its own active-low reset (``rst_core_n``, ``rst_smp_n``, ``rst_re
 asynchronously and released through a ``reset_sync``. A reset of one domain leaves the other domains
 running.
 
-- A sample-side reset empties the sample FIFO on both sides. The slot in progress is aborted, and
-  writes resume at the next beat with ``smp_slot``, which is taken as the first chip of the next slot.
+- A sample-side reset empties the sample FIFO on both sides. The slot in progress is aborted as on an
+  overrun, and writes resume at the first beat with ``smp_slot`` after the reset ends at which the
+  chip buffers have room (see Overrun). That beat is taken as the first chip of the next slot.
 - A core reset empties the sample FIFO on both sides and clears all core state. The register file
-  keeps its values and shows that the core was reset. The core is idle until the next commit.
-- A register reset clears the register file. The core keeps its applied and pending sets, and ignores
-  the commit toggle until the register reset has been released for three core cycles.
+  keeps its values and shows that the core was reset. The core is idle until the next commit. A
+  commit in flight when the core reset begins is dropped.
+- A register reset clears the register file. The core keeps its applied and pending sets.
+
+The commit crosses from ``clk_reg`` to ``clk_core`` as a toggle with an acknowledge toggle. For three
+core cycles after either reset is released, the core adopts the synchronized toggles as its
+reference instead of acting on them, so that neither reset makes a false commit or leaves the toggles
+unequal. After a register reset the next commit is taken normally, however many commits came before
+it. While the register side sees the core in reset, a CONTROL write with bit 0 set is not
+acknowledged, as for a commit in flight, so the commit reaches the core only once it is out of reset.
+Firmware learns from the sticky CORE_RESET bit that a commit may have been dropped, and commits again.
 
 While a domain is in reset no port of that domain accepts a transfer: ``est_ready`` and ``reg_ack``
 are low and samples are dropped.
@@ -448,9 +489,16 @@ Overrun
 A chip-buffer location may be written again only after pass one and the regenerator have finished the
 chip that it holds. If a write would overwrite such a chip, because ``sym_ready`` has held the output
 off, the sample input drops samples from there to the next slot boundary, marks the slot aborted and
-sets the overrun status bit. Soft symbols of an aborted slot whose batches had started before the
-abort still leave, and no batch starts in it afterwards, so the output of that slot ends early. The
-sample input writes again from the next slot boundary, where the consumers have left the aborted slot.
+sets the overrun status bit. Batches of the aborted slot that had started before the abort finish and
+their soft symbols leave. No batch starts in it afterwards, so the output of that slot ends early, and
+every unit then leaves it.
+
+The sample input writes again at the first ``smp_slot`` beat at which the chip buffers have room for
+the whole of the new slot's first 512 chips, which is once pass one and the regenerator have left the
+aborted slot. A slot whose start finds no room, because the output is still held off, is dropped
+whole and counted as aborted too, and OVERRUN stays set. Since the beat counter restarts at every
+``smp_slot`` beat, the first slot written after the loss has the right antenna and phase whatever
+number of beats was lost.
 
 The windows of the first two chips of the slot after an aborted one reach back into chips that were
 never written, and the regenerator's history holds decisions of the aborted slot. The soft values of
