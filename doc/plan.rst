@@ -260,16 +260,17 @@ there. At 30 dB ``L`` and the taps can saturate, and the solver may set the faul
    ==========  ==============  ===============  ===============  ============================
    Ratio (dB)  Stream one      Stream-one MSE   Stream-two MSE   Stream one left in residual
    ==========  ==============  ===============  ===============  ============================
-   12          QPSK            -10.5 dB         -13.4 dB         -25.8 dB
-   12          16QAM           -10.5 dB         -11.2 dB         -11.7 dB
-   18          QPSK            -14.2 dB         -18.6 dB         -28.9 dB
-   18          16QAM           -14.2 dB         -16.5 dB         -20.1 dB
-   24          QPSK            -16.9 dB         -22.7 dB         -29.9 dB
-   24          16QAM           -16.8 dB         -20.8 dB         -24.2 dB
+   12          QPSK            -10.6 dB         -13.5 dB         -25.8 dB
+   12          16QAM           -10.6 dB         -11.2 dB         -11.7 dB
+   18          QPSK            -14.4 dB         -19.0 dB         -28.9 dB
+   18          16QAM           -14.4 dB         -16.8 dB         -20.1 dB
+   24          QPSK            -17.3 dB         -23.9 dB         -29.9 dB
+   24          16QAM           -17.4 dB         -21.6 dB         -24.1 dB
    ==========  ==============  ===============  ===============  ============================
 
 The mean squared error is that of ``soft / A`` against the sent integer coordinates, relative to
-their mean energy, over all 15 codes of two slots for each of three channels. Stream two uses the
+their mean energy, over all 15 codes of two slots for each of three channels. Each slot has its own
+channel, and every chip passes through the channel of the slot that sent it. Stream two uses the
 gain of its own taps by the same formula. The stream-one power left in the residual is that of the
 received stream one less ``r``, relative to the received stream one. The fixed-point stream-one
 soft values match a floating-point MMSE filter with the same estimates within 0.05 dB at these
@@ -278,7 +279,7 @@ repeats them over the range of channel energy and up to 30 dB.
 
 Stream two is sensitive to power that the regenerator leaves in the residual and that its
 covariance does not include. A pilot on code 0 at 12% of the transmit power, sent unprecoded from
-both antennas, raises the mean stream-two error at 18 dB to -12.7 dB with QPSK and -11.9 dB with
+both antennas, raises the mean stream-two error at 18 dB to -12.8 dB with QPSK and -12.0 dB with
 16QAM, while stream one loses only 0.3 dB. For some channels at 21 dB the stream-two error is then
 only about -4 dB. Codes that the mask leaves out of stream one act the same way.
 

@@ -3,6 +3,8 @@
 import os
 import sys
 
+import numpy as np
+
 from . import solver, slots as slot_model
 from .codes import SLOT_CHIPS, FRAME_SLOTS, Y_START, advance, mask_codes, scramble_register
 from .fixed import pack, pack_array
@@ -50,11 +52,33 @@ SKIP_TO_MARKER = 0x0A
 MEASURE_START = 0x0B
 MEASURE_STOP = 0x0C
 RANDOM_READY = 0x0D
+SAMPLE_STOP = 0x0E
 END = 0x0F
+RESET_CHECK = 0x10
 
 RESET_CORE = 1
 RESET_SAMPLE = 2
 RESET_REGISTER = 4
+RESET_GO_ON = 8
+
+# Clocks and port timing of the bench, in ns
+CORE_NS = 13.333
+SAMPLE_NS = 32.552
+REG_NS = 40.0
+SCRIPT_START_NS = 268.3
+REG_ACCESS_NS = 3 * REG_NS
+COMMIT_CROSSING_NS = 3 * REG_NS + 4 * CORE_NS
+ESTIMATE_CYCLES = 70
+WRITE_LATENCY_NS = 12 * CORE_NS
+
+# Slot cutoff and solve, in core cycles
+CUTOFF_CYCLES = 10000
+SOLVE_CYCLES = 36000
+CLEAR_CYCLES = 500
+
+# Lost chips: a symbol is certain to have left when its last chip came this many chips before the
+# loss (look-ahead, the 48-chip stream-two latency limit and the sample FIFO)
+LOSS_MARGIN_CHIPS = 80
 
 CODE_A = 16 * 37
 # The second code has x[4] ^ x[6] ^ x[15] = 0 at its frame start, so the Q bit of chip 0 depends on Y
@@ -83,6 +107,9 @@ class Run:
     chips without a marker, so that the first marker never falls inside the start-up reset, and
     after the last slot come TAIL_CHIPS chips of an idle slot. With end_chip the samples stop
     after that many chips of the last slot instead, and only its first symbols are expected.
+
+    The script keeps an estimate of the bench time of every command, from which the run finds
+    the cutoffs, the set that each slot uses and the LATE events.
     """
 
     def __init__(self, name, seed, snr_db=21.0, end_chip=None):
@@ -95,18 +122,25 @@ class Run:
         self.expect = ([], [], )
         self.solves = {}
         self.markers = 0
+        self.now = SCRIPT_START_NS
+        self.segments = [(0, 2, 0.0)]
+        self.events = []
+        self.core_reset_until = 0.0
+        self.written = None
 
     # Slots
 
     def slot(self, transmit, applied=None, estimate=None, frame=False, new_channel=False,
-             cut=None, tagged=None):
+             cut=None, tagged=None, aborted=False, dropped=False):
         """Add a slot sent with settings transmit; applied and estimate name the set in use.
 
         cut is (first symbol that may be missing, marker id) for a slot that a reset or an abort
-        may end early, and tagged the range of symbols whose stream-two latency is measured.
+        may end early, and tagged the range of symbols whose stream-two latency is measured. An
+        aborted slot lost samples, and a dropped slot found no room and was not written at all.
         """
         self.slots.append(dict(transmit=transmit, applied=applied, estimate=estimate, frame=frame,
-                               new_channel=new_channel, cut=cut, tagged=tagged))
+                               new_channel=new_channel, cut=cut, tagged=tagged,
+                               aborted=aborted or dropped, dropped=dropped))
         return len(self.slots) - 1
 
     def add_estimate(self, slot):
@@ -114,46 +148,103 @@ class Run:
         self.estimates.append(slot)
         return len(self.estimates) - 1
 
+    # Sample timing
+
+    def chip_done(self, n):
+        """Bench time of the clk_smp edge that takes the last beat of chip n of samples.hex."""
+        for first, gap, start in reversed(self.segments):
+            if n >= first:
+                return start + (n - first + 1) * 4 * gap * SAMPLE_NS
+        return 0.0
+
+    def chips_sent_at(self, time):
+        for first, gap, start in reversed(self.segments):
+            if time >= start:
+                return first + int((time - start) // (4 * gap * SAMPLE_NS))
+        return 0
+
+    def slot_chip(self, slot, chip=0):
+        return LEAD_CHIPS + SLOT_CHIPS * slot + chip
+
+    def first_written(self, slot):
+        return self.chip_done(self.slot_chip(slot)) + WRITE_LATENCY_NS
+
+    def cutoff(self, slot):
+        return self.first_written(slot) + CUTOFF_CYCLES * CORE_NS
+
     # Script
 
     def command(self, op, a=0, b=0):
         self.script.append((op << 56) | ((a & 0xFFFFFF) << 32) | (b & 0xFFFFFFFF))
 
     def wait_chip(self, slot, chip):
-        self.command(WAIT_CHIPS, LEAD_CHIPS + SLOT_CHIPS * slot + chip)
+        count = self.slot_chip(slot, chip)
+        self.command(WAIT_CHIPS, count)
+        self.now = max(self.now, self.chip_done(count - 1)) + CORE_NS
 
     def wait_cycles(self, cycles):
-        self.command(WAIT_CYCLES, cycles)
+        if cycles > 0:
+            self.command(WAIT_CYCLES, cycles)
+            self.now += cycles * CORE_NS
+
+    def wait_after_first_chip(self, slot, cycles):
+        """Wait until a number of core cycles after the first chip of a slot is written."""
+        self.wait_chip(slot, 1)
+        target = self.first_written(slot) + cycles * CORE_NS
+        self.wait_cycles(int(round((target - self.now) / CORE_NS)))
+
+    def set_gap(self, gap):
+        self.command(SAMPLE_GAP, gap)
+        chip = self.chips_sent_at(self.now)
+        assert chip >= self.segments[-1][0], "{}: sample gaps out of order".format(self.name)
+        self.segments.append((chip, gap, self.chip_done(chip - 1)))
+
+    def hold(self, cycles):
+        self.command(SYM_HOLD, cycles)
+        return self.now, self.now + cycles * CORE_NS
 
     def write(self, address, data):
         self.command(REG_WRITE, address, data)
+        commit = address == CONTROL and data & 1
+
+        # The bench holds a commit until the register side sees the core out of reset
+        if commit and self.now < self.core_reset_until:
+            self.now = self.core_reset_until
+        self.now += REG_ACCESS_NS
+        if commit:
+            assert self.written is not None, "{}: commit of unknown settings".format(self.name)
+            self.events.append((self.now + COMMIT_CROSSING_NS, "commit", self.written))
+        elif address == STATUS:
+            self.events.append((self.now, "clear", data))
+        elif address == CODE_MASK and self.written is not None:
+            self.written = self.written.replace(mask=data)
 
     def check(self, address, data, mask=0xFFFFFFFF):
         self.command(SET_MASK, 0, mask)
         self.command(REG_CHECK, address, data)
+        self.now += REG_ACCESS_NS
+        if address == STATUS:
+            self.events.append((self.now, "check", (data, mask)))
 
-    def commit(self, settings, full=True):
+    def write_settings(self, settings, full=True):
         if full:
             self.write(MODULATION, settings.qam)
             self.write(SCRAMBLE, settings.scramble)
             for s in range(2):
                 for t in range(2):
                     self.write(W00 + 2 * s + t, pack(settings.weights[s][t]))
+            self.written = settings
         self.write(CODE_MASK, settings.mask)
+        assert self.written is not None and self.written.__dict__ == settings.__dict__ or not full
+
+    def commit(self, settings, full=True):
+        self.write_settings(settings, full)
         self.write(CONTROL, 1)
         self.wait_cycles(80)
         self.check(CONTROL, 0, 1)
 
-    def commit_during_writes(self, settings, delay, shift):
-        """Commit settings and then write other code masks on every register cycle."""
-        self.write(MODULATION, settings.qam)
-        self.write(SCRAMBLE, settings.scramble)
-        for s in range(2):
-            for t in range(2):
-                self.write(W00 + 2 * s + t, pack(settings.weights[s][t]))
-        self.write(CODE_MASK, settings.mask)
-        if delay:
-            self.wait_cycles(delay)
+    def commit_during_writes(self, settings, shift):
+        """Commit settings written before, then write other code masks on every register cycle."""
         self.write(CONTROL, 1)
 
         # A weight write is held until the commit is done, so the commit reads as done right after it
@@ -173,17 +264,34 @@ class Run:
         self.write(STATUS, bits)
 
     def reset(self, domain, cycles):
+        """Hold the resets of a domain mask; with RESET_GO_ON the script goes on meanwhile."""
         self.command(RESET, domain, cycles)
+        period = {RESET_CORE: CORE_NS, RESET_SAMPLE: SAMPLE_NS, RESET_REGISTER: REG_NS}[domain & 7]
+        end = self.now + cycles * period
+        if domain & RESET_CORE:
+            self.events.append((self.now, "core_reset", end))
+            self.core_reset_until = end + 3 * REG_NS
+        if domain & RESET_REGISTER:
+            self.events.append((self.now, "clear", STICKY))
+            self.written = None
+        if not domain & RESET_GO_ON:
+            self.now = end
+
+    def check_reset(self, domain, held):
+        self.command(RESET_CHECK, domain, int(held))
 
     def send_estimate(self, index, bad=0):
         self.command(EST_SEND, index, bad)
+        self.now += ESTIMATE_CYCLES * CORE_NS
+        if not bad:
+            self.events.append((self.now, "estimate", index))
 
     def marker(self):
         self.markers += 1
         return self.markers
 
     def start(self, settings, estimate):
-        self.command(SAMPLE_GAP, 2)
+        self.set_gap(2)
         self.wait_cycles(40)
         self.check(ID, 0x42455101)
         self.clear_status()
@@ -198,6 +306,100 @@ class Run:
         self.check_status(status, mask)
         self.command(END)
 
+    # Set hand-over at the cutoffs
+
+    def hand_over(self):
+        """Set (settings, estimate) of every slot by the cutoff rule; checks margins and LATE."""
+        count = len(self.slots)
+        clear = CLEAR_CYCLES * CORE_NS
+        first = [self.first_written(k) for k in range(count + 1)]
+        resets = [(t, end) for t, kind, end in self.events if kind == "core_reset"]
+        for start, end in resets:
+            assert not any(start - clear < f < end + clear for f in first), \
+                "{}: a core reset meets a slot boundary".format(self.name)
+
+        # Boundaries and cutoffs of the slots that are written
+        timeline = []
+        cutoffs = []
+        for k in range(count + 1):
+            if k < count and self.slots[k]["dropped"]:
+                continue
+            timeline.append((first[k], 1, "boundary", k))
+            cut = self.cutoff(k)
+            if not any(first[k] < start < cut for start, _ in resets):
+                timeline.append((cut, 2, "cutoff", k))
+                cutoffs.append((k, cut))
+        for time, kind, value in self.events:
+            timeline.append((time, 0, kind, value))
+        timeline.sort(key=lambda item: (item[0], item[1]))
+
+        # Keep every commit and estimate set clear of the cutoffs and of the boundaries after them
+        arrivals = [(t, kind) for t, _, kind, _ in timeline if kind in ("commit", "estimate")]
+        for t, kind in arrivals:
+            for k, cut in cutoffs:
+                assert abs(t - cut) >= clear, "{}: {} at {:.0f} ns is near the cutoff of slot {}".format(
+                    self.name, kind, t, k)
+                if k + 1 <= count and not (k + 1 < count and self.slots[k + 1]["dropped"]):
+                    assert abs(t - first[k + 1]) >= clear, "{}: {} at {:.0f} ns is near boundary {}".format(
+                        self.name, kind, t, k + 1)
+        for k in range(1, count):
+            if self.slots[k]["dropped"]:
+                before = self.cutoff(k - 1)
+                assert not any(before < t < first[k + 1] for t, _ in arrivals), \
+                    "{}: a commit or estimate set meets dropped slot {}".format(self.name, k)
+
+        pending = estimate = solved = ready = applied = None
+        pending_new = estimate_new = after_cutoff = False
+        late = []
+        sets = [None] * count
+        for t, _, kind, value in timeline:
+            if kind == "core_reset":
+                pending = estimate = solved = ready = applied = None
+                pending_new = estimate_new = after_cutoff = False
+            elif kind in ("commit", "estimate"):
+                if kind == "commit":
+                    pending, pending_new = value, True
+                else:
+                    estimate, estimate_new = value, True
+                if after_cutoff:
+                    late.append(t)
+            elif kind == "cutoff":
+                after_cutoff = True
+                if not (pending_new or estimate_new):
+                    continue
+                settings = pending if pending_new else solved
+                if settings is None or (settings.mask and estimate is None):
+                    continue
+                if settings.mask:
+                    finish = t + SOLVE_CYCLES * CORE_NS
+                    later = [b for b, _, kind2, _ in timeline if kind2 == "boundary" and b > t]
+                    assert not later or finish + clear < later[0], \
+                        "{}: the solve at the cutoff of slot {} runs into the next boundary".format(self.name, value)
+                ready = (settings, estimate if settings.mask else None)
+                solved = settings
+                pending_new = estimate_new = False
+            elif kind == "boundary":
+                after_cutoff = False
+                if ready is not None:
+                    applied, ready = ready, None
+                if value < count:
+                    sets[value] = applied
+
+        # LATE as the STATUS checks expect it
+        cleared = -1.0
+        for t, kind, value in sorted(self.events, key=lambda e: e[0]):
+            if kind == "clear" and value & LATE:
+                cleared = t
+            elif kind == "check" and value[1] & LATE:
+                assert not any(t - 1000.0 < when <= t for when in late), \
+                    "{}: LATE is checked too soon after it is set".format(self.name)
+                seen = any(cleared < when <= t for when in late)
+                assert seen == bool(value[0] & LATE), \
+                    "{}: the check at {:.0f} ns expects LATE {}, the cutoff rule gives {}".format(
+                        self.name, t, int(bool(value[0] & LATE)), int(seen))
+        self.late = late
+        return sets
+
     # Generation
 
     def build(self):
@@ -208,6 +410,22 @@ class Run:
         for k, spec in enumerate(self.slots):
             frame_slot = 0 if spec["frame"] or k == 0 else (frame_slot + 1) % FRAME_SLOTS
             frame_index.append(frame_slot)
+
+        # The set of every slot by the cutoff rule must be the one the run names
+        sets = self.hand_over()
+        for k, spec in enumerate(self.slots):
+            named = spec["applied"]
+            named_active = named is not None and named.mask != 0
+            found_active = sets[k] is not None and sets[k][0].mask != 0
+            assert named_active == found_active and not (spec["dropped"] and named_active), \
+                "{}: slot {} is {} by the cutoff rule".format(self.name, k, "active" if found_active else "idle")
+            if named_active:
+                assert sets[k][0].__dict__ == named.__dict__ and sets[k][1] == spec["estimate"], \
+                    "{}: slot {} takes another set by the cutoff rule".format(self.name, k)
+            if spec["aborted"] and k + 1 < count:
+                next_set = self.slots[k + 1]["applied"]
+                assert next_set is None or next_set.mask == 0, \
+                    "{}: the slot after aborted slot {} is active".format(self.name, k)
 
         # Transmitted slots: one before slot 0 for the lead-in, one idle slot after the last
         first = self.slots[0]["transmit"]
@@ -235,6 +453,7 @@ class Run:
         records = []
         state = None
         frame_code = None
+        reset_times = [t for t, kind, _ in self.events if kind == "core_reset"]
         for k, spec in enumerate(self.slots):
             applied = spec["applied"]
             if frame_index[k] == 0:
@@ -242,6 +461,12 @@ class Run:
                 state = (frame_code, Y_START) if frame_code is not None else None
             elif state is not None:
                 state = advance(state[0], state[1], SLOT_CHIPS)
+
+            # After a core reset no code is known until a slot with frame index 0
+            if any(t < self.first_written(k) for t in reset_times):
+                reset_times = [t for t in reset_times if t > self.first_written(k)]
+                if frame_index[k] != 0:
+                    state = None
             if applied is None or applied.mask == 0:
                 records.append(slot_model.slot_record())
                 continue
@@ -274,11 +499,22 @@ class Run:
             for stream in range(2):
                 self.expect_slot(k, stream, cut, spec["tagged"], symbols)
 
+    def single_h1_differences(self):
+        """Expected stream-two words that a regenerator with one h1 per slot would get wrong."""
+        x = self.x_all[:, SLOT_CHIPS:]
+        other = slot_model.process(x, self.records, previous_h1=False)
+        count = 0
+        for k, rec in enumerate(self.records):
+            if rec["active"]:
+                codes = mask_codes(rec["mask"])
+                count += int(np.sum(np.any(other[k]["soft1"][:, codes] != self.results[k]["soft1"][:, codes], axis=-1)))
+        return count
+
     def solve(self, settings, estimate):
         key = (settings.pci, settings.qam, settings.mask, settings.code, estimate)
         if key not in self.solves:
             h, sigma2 = self.estimate_values[estimate]
-            result = solver.solve(h, sigma2, settings.weights, settings.qam)
+            result = solver.solve(h, sigma2, settings.weights, settings.qam, settings.mask)
             assert not result["fault"], "{}: solver fault".format(self.name)
             self.solves[key] = result
         return self.solves[key]
@@ -345,11 +581,16 @@ class Run:
         return folder
 
 
+def loss_cut(chip):
+    """First symbol of an aborted slot whose words may be missing, for a loss from chip on."""
+    return max(0, (chip - LOSS_MARGIN_CHIPS) // 16)
+
+
 # Runs
 
-# Reset point and the first symbol it may cut short, and where the samples of a run stop
-RESET_CHIP = 512
-RESET_CUT = 24
+# Chip of the resets and the hold, clear of the cutoff near chip 512, and where the samples stop
+RESET_CHIP = 800
+HOLD_CHIP = 400
 CHECK_CHIPS = 384
 BURST_END = 1280
 
@@ -372,101 +613,131 @@ def workload():
 
     # Burst of 900 chips at the full beat rate, measured while the backlog lasts
     run.wait_chip(2, 300)
-    run.command(SAMPLE_GAP, 1)
+    run.set_gap(1)
     run.wait_chip(2, 450)
     run.command(MEASURE_START)
     run.wait_chip(2, 1200)
     run.command(MEASURE_STOP)
-    run.command(SAMPLE_GAP, 2)
+    run.set_gap(2)
 
     run.finish()
     return run
 
 
 def idle_active():
-    """Two active, two idle and two active slots."""
+    """Active in slots 0 and 1 of a frame, idle in slots 2 to 7, active again in slot 8."""
     run = Run("idle_active", 102)
     base = Settings(pci=1, qam=1)
     idle = base.replace(mask=0)
     est0 = run.add_estimate(1)
+    est1 = run.add_estimate(9)
     run.slot(base)
     run.slot(base, base, est0, frame=True, new_channel=True, tagged=(0, SYMBOLS))
     run.slot(base, base, est0, tagged=(0, SYMBOLS))
-    run.slot(base, idle)
-    run.slot(base, idle)
-    run.slot(base, base, est0, tagged=(0, SYMBOLS))
-    run.slot(base, base, est0, tagged=(0, SYMBOLS))
+    for k in range(3, 9):
+        run.slot(base, idle)
+    run.slot(base, base, est1, new_channel=True, tagged=(0, SYMBOLS))
 
     run.start(base, est0)
     run.wait_chip(2, 64)
     run.commit(idle, full=False)
-    run.wait_chip(4, 64)
-    run.commit(base, full=False)
+
+    # Idle slots 3 to 7 at the full beat rate to keep the run short; no solve runs in them
+    run.wait_chip(3, 0)
+    run.set_gap(1)
+
+    # Estimates for frame slot 8 while idle, before the commit that allocates it
     run.wait_chip(6, 64)
+    run.send_estimate(est1)
+    run.wait_chip(8, 0)
+    run.set_gap(2)
+    run.wait_chip(8, 64)
+    run.commit(base, full=False)
+    run.wait_chip(9, 64)
     run.commit(idle, full=False)
     run.finish()
     return run
 
 
 def reset_core():
-    """Core reset in mid-slot after an odd and then an even number of commits."""
+    """Core resets after one and after two commits, the second with a commit written during it."""
     run = Run("reset_core", 103, end_chip=CHECK_CHIPS)
     base = Settings(pci=2, qam=1)
     narrow = base.replace(mask=0x3FFF)
     est0 = run.add_estimate(1)
-    est1 = run.add_estimate(3)
-    est2 = run.add_estimate(5)
+    est1 = run.add_estimate(4)
+    est2 = run.add_estimate(6)
     first_cut = run.marker()
     second_cut = run.marker()
     run.slot(base)
-    run.slot(base, base, est0, frame=True, new_channel=True, cut=(RESET_CUT, first_cut))
+    run.slot(base, base, est0, frame=True, new_channel=True, cut=(loss_cut(RESET_CHIP), first_cut),
+             aborted=True)
+
+    # A commit made up from the toggles would solve at the cutoff in slot 2 and make slot 3 active
     run.slot(narrow)
-    run.slot(narrow, narrow, est1, frame=True, new_channel=True, cut=(RESET_CUT, second_cut))
+    run.slot(narrow)
+    run.slot(narrow, narrow, est1, frame=True, new_channel=True, cut=(loss_cut(RESET_CHIP), second_cut),
+             aborted=True)
     run.slot(base)
     run.slot(base, base, est2, frame=True, new_channel=True)
 
     run.start(base, est0)
 
-    # First reset after one commit; the estimates go in the first cycle after it
+    # After exactly one commit; the estimates go in the first cycle after the reset
     run.wait_chip(1, RESET_CHIP)
     run.reset(RESET_CORE, 20)
     run.send_estimate(est1)
     run.check_status(CORE_RESET, CORE_RESET)
     run.clear_status(CORE_RESET)
     run.command(SKIP_TO_MARKER, first_cut)
-    run.wait_chip(2, 64)
+    run.wait_chip(3, 64)
     run.commit(narrow)
 
-    # Second reset after two commits; the next commit waits for the new slot 0
-    run.wait_chip(3, RESET_CHIP)
-    run.reset(RESET_CORE, 20)
+    # After two commits, with a commit written while the core is held in reset
+    run.wait_chip(4, RESET_CHIP - 40)
+    run.write_settings(base)
+    run.wait_chip(4, RESET_CHIP)
+    run.reset(RESET_CORE | RESET_GO_ON, 400)
+    run.wait_cycles(20)
+    run.check_reset(RESET_CORE, True)
+    run.write(CONTROL, 1)
+    run.check_reset(RESET_CORE, False)
     run.send_estimate(est2)
+    run.wait_cycles(80)
+    run.check(CONTROL, 0, 1)
     run.check_status(CORE_RESET, CORE_RESET)
     run.clear_status(CORE_RESET)
     run.command(SKIP_TO_MARKER, second_cut)
-    run.wait_chip(4, 64)
-    run.commit(base)
     run.finish()
     return run
 
 
 def reset_smp():
-    """Sample-side reset in mid-slot; the slot after the aborted one is idle."""
+    """Sample-side reset in mid-chip that loses a number of beats that is not a multiple of four."""
     run = Run("reset_smp", 104, end_chip=CHECK_CHIPS)
     base = Settings(pci=3, qam=1)
     idle = base.replace(mask=0)
     est0 = run.add_estimate(1)
     cut = run.marker()
     run.slot(base)
-    run.slot(base, base, est0, frame=True, new_channel=True, cut=(RESET_CUT, cut))
+    run.slot(base, base, est0, frame=True, new_channel=True, cut=(loss_cut(RESET_CHIP), cut), aborted=True)
     run.slot(base, idle)
     run.slot(base, base, est0)
 
     run.start(base, est0)
     run.wait_chip(1, 64)
     run.commit(idle, full=False)
+
+    # Space the beats 8 sample cycles apart around the reset, so that the five beats that fall
+    # inside it are lost whatever the latency of the FIFO and the reset synchronizer. The first
+    # beat after it is then the second beat of a chip.
     run.wait_chip(1, RESET_CHIP)
-    run.reset(RESET_SAMPLE, 40)
+    run.set_gap(8)
+    run.wait_chip(1, RESET_CHIP + 1)
+    run.wait_cycles(10)
+    run.reset(RESET_SAMPLE, 38)
+    run.wait_chip(1, RESET_CHIP + 3)
+    run.set_gap(2)
     run.wait_chip(2, 64)
     run.command(SKIP_TO_MARKER, cut)
     run.commit(base, full=False)
@@ -475,11 +746,12 @@ def reset_smp():
 
 
 def reset_reg():
-    """Register reset in mid-slot after an odd and then an even number of commits."""
+    """Register resets after two commits and after exactly one, each followed by a commit."""
     run = Run("reset_reg", 105, end_chip=CHECK_CHIPS)
     base = Settings(pci=0, qam=1)
-    other = Settings(pci=2, qam=0, mask=0x0FF0)
     idle = Settings(mask=0)
+    middle = Settings(pci=1, qam=0, mask=0x00FF)
+    other = Settings(pci=2, qam=0, mask=0x0FF0)
     est0 = run.add_estimate(1)
     run.slot(base)
     run.slot(base, base, est0, frame=True, new_channel=True)
@@ -487,17 +759,20 @@ def reset_reg():
 
     run.start(base, est0)
 
-    # After one commit: the core keeps its set
-    run.wait_chip(1, 160)
+    # After two commits since the power-on reset; a register read in the first cycle after it
+    run.wait_chip(1, 100)
+    run.commit(idle)
     run.reset(RESET_REGISTER, 8)
     run.check(STATUS, 0, STICKY)
     run.check(CODE_MASK, 0)
 
-    # Commit an idle set, which needs no solve, and then the set for slot 2
-    run.commit(idle)
+    # After exactly one commit: the next commit must still be acknowledged and taken in slot 2
+    run.commit(middle)
+    run.reset(RESET_REGISTER, 8)
+    run.check(CONTROL, 0)
     run.commit(other)
 
-    # After two more commits: the set committed before the reset applies at the next slot
+    # After the cutoff the core keeps the set that it took
     run.wait_chip(1, 1200)
     run.reset(RESET_REGISTER, 8)
     run.check(CONTROL, 0)
@@ -507,62 +782,82 @@ def reset_reg():
 
 
 def slot_changes():
-    """Settings, then the channel and the scrambling code, change at consecutive boundaries."""
+    """Weights, modulation and code mask, then the channel, modulation and code change at boundaries."""
     run = Run("slot_changes", 106, end_chip=CHECK_CHIPS)
     first = Settings(pci=0, qam=1, mask=FULL_MASK, code=CODE_A)
     second = Settings(pci=3, qam=0, mask=0x001F, code=CODE_B)
+    third = second.replace(qam=1)
     est0 = run.add_estimate(1)
     est1 = run.add_estimate(3)
     run.slot(first)
     run.slot(first, first, est0, frame=True, new_channel=True)
+
+    # The weight of the second antenna changes sign, and stream one goes from 16QAM to QPSK
     run.slot(second, second, est0)
-    run.slot(second, second, est1, frame=True, new_channel=True)
+    run.slot(third, third, est1, frame=True, new_channel=True)
 
     run.start(first, est0)
     run.command(RANDOM_READY, 60, 7)
 
-    # Weights, modulation and mask for slot 2; the scrambling code waits for the frame start
+    # Settings for slot 2; the scrambling code waits for the frame start
     run.wait_chip(1, 64)
     run.commit(second)
 
-    # New estimates for slot 3
+    # New estimates and 16QAM again for slot 3
     run.wait_chip(2, 64)
+    run.commit(third)
     run.send_estimate(est1)
     run.finish()
     return run
 
 
 def commits_and_late():
-    """Code mask writes during two commits, a discarded estimate set and a late one."""
+    """Code mask writes during commits, a discarded estimate set, and commits around a cutoff."""
     run = Run("commits_and_late", 108, end_chip=CHECK_CHIPS)
     base = Settings(pci=2, qam=1)
     first = base.replace(mask=0x7FFE)
     second = base.replace(mask=0x1FFF)
+    third = second.replace(pci=0)
     est0 = run.add_estimate(1)
     est1 = run.add_estimate(2)
+    est2 = run.add_estimate(4)
     run.slot(base)
-    run.slot(base, first, est0, frame=True, new_channel=True)
-    run.slot(base, second, est0, new_channel=True)
-    run.slot(base, second, est1)
+    run.slot(first, first, est0, frame=True, new_channel=True)
+    run.slot(second, second, est1, new_channel=True)
+
+    # Slot 3 keeps the set of slot 2 with its h1, although it is sent with the weights of the third
+    run.slot(third, second, est1)
+    run.slot(third, third, est2, new_channel=True)
 
     # A set cut short by an early est_last is discarded and starts no solve
-    run.command(SAMPLE_GAP, 2)
+    run.set_gap(2)
     run.wait_cycles(40)
     run.clear_status()
     run.send_estimate(est1, 30)
     run.check_status(EST_ERROR, EST_ERROR)
     run.clear_status(EST_ERROR)
 
-    # Commit the sets of slots 1 and 2, each followed by code mask writes on every register cycle
-    run.commit_during_writes(first, 0, 1)
+    # Commit the set of slot 1 with code mask writes on every register cycle after it
+    run.write_settings(first)
+    run.commit_during_writes(first, 1)
     run.send_estimate(est0)
-    run.wait_chip(1, 64)
-    run.commit_during_writes(second, 3, 2)
 
-    # Estimates about 5,000 cycles before the boundary: slot 2 keeps the old taps
-    run.wait_chip(1, 2300)
+    # Estimates 49,000 and a commit 45,000 cycles before boundary 2 both reach slot 2
+    run.wait_after_first_chip(1, 1000 - ESTIMATE_CYCLES)
     run.send_estimate(est1)
-    run.wait_chip(2, 200)
+    run.write_settings(second)
+    run.wait_after_first_chip(1, 5000)
+    run.commit_during_writes(second, 2)
+
+    # A commit and estimates 39,000 cycles before boundary 3 wait for the cutoff in slot 3
+    run.wait_chip(2, 64)
+    run.write_settings(third)
+    run.wait_after_first_chip(2, 11000)
+    run.write(CONTROL, 1)
+    run.send_estimate(est2)
+    run.wait_cycles(80)
+    run.check(CONTROL, 0, 1)
+    run.wait_chip(3, 200)
     run.check_status(LATE, LATE)
     run.clear_status(LATE)
     run.finish()
@@ -570,23 +865,33 @@ def commits_and_late():
 
 
 def backpressure():
-    """sym_ready held low past the chip-buffer depth, then recovery two slots on."""
+    """sym_ready held low across the next boundary, so that slot is dropped whole, then recovery."""
     run = Run("backpressure", 110, end_chip=CHECK_CHIPS)
     base = Settings(pci=3, qam=1)
     idle = base.replace(mask=0)
     est0 = run.add_estimate(1)
     cut = run.marker()
     run.slot(base)
-    run.slot(base, base, est0, frame=True, new_channel=True, cut=(16, cut))
+    run.slot(base, base, est0, frame=True, new_channel=True, cut=(loss_cut(HOLD_CHIP), cut), aborted=True)
+    run.slot(base, idle, dropped=True)
     run.slot(base, idle)
     run.slot(base, base, est0)
 
     run.start(base, est0)
     run.wait_chip(1, 64)
     run.commit(idle, full=False)
-    run.wait_chip(1, 400)
-    run.command(SYM_HOLD, 22000)
-    run.wait_chip(2, 64)
+
+    # Hold the output from chip 400 to well inside slot 2, which then finds no room
+    run.wait_chip(1, HOLD_CHIP)
+    start, end = run.hold(50000)
+    run.wait_chip(2, 0)
+    run.set_gap(1)
+    run.wait_chip(3, 0)
+    run.set_gap(2)
+    assert end > run.first_written(2) + 5000 * CORE_NS, "the hold must outlast boundary 2"
+    assert end + 10000 * CORE_NS < run.first_written(3), "the hold must end well before boundary 3"
+
+    run.wait_chip(3, 64)
     run.check_status(OVERRUN, OVERRUN)
     run.clear_status(OVERRUN)
     run.command(SKIP_TO_MARKER, cut)
@@ -612,6 +917,12 @@ def main(argv):
         print("{}: {} sample lines, {} estimate sets, {} commands, {} + {} expected words in {}".format(
             run.name, len(run.sample_lines), len(run.estimates),
             len(run.script), len(run.expect[0]), len(run.expect[1]), folder), flush=True)
+        if run.late:
+            print("{}: LATE set at {}".format(run.name, ", ".join(
+                "{:.0f} us".format(t / 1000) for t in run.late)), flush=True)
+        if run.name == "slot_changes":
+            print("{}: {} stream-two symbols differ from a regenerator with one h1 per slot".format(
+                run.name, run.single_h1_differences()), flush=True)
 
 
 if __name__ == "__main__":

@@ -87,18 +87,30 @@ def respread(coord, scramble):
                     axis=-1)
 
 
-def regenerate(t, h1, qam, chips):
-    """r[q][n] (4, len(chips), 2) for n in chips, reading t[n - 7 .. n]; t is (N, 2), h1 (4, 8, 2)."""
+def regenerate(t, h1, qam, chips, previous=None, first=None):
+    """r[q][n] (4, len(chips), 2) for n in chips, reading t[n - 7 .. n]; t is (N, 2), h1 (4, 8, 2).
+
+    previous is the (h1, qam) of the slot before chip first. A product whose chip n - l lies before
+    first uses that slot's h1 and K, the others use h1 and qam.
+    """
     t = np.asarray(t, dtype=np.int64)
-    h1 = np.asarray(h1, dtype=np.int64)
     chips = np.asarray(chips, dtype=np.int64)
     index = chips[:, None] - np.arange(8)[None, :]
     tw = t[index]
+
+    # Scaled channel of each product, by the slot of its chip
+    scaled = REGEN_SCALE[qam] * np.asarray(h1, dtype=np.int64)
+    coef = np.broadcast_to(scaled[:, None, :, :], (4, len(chips), 8, 2)).copy()
+    if previous is not None:
+        before = REGEN_SCALE[previous[1]] * np.asarray(previous[0], dtype=np.int64)
+        older = index < first
+        coef[:, older, :] = before[:, np.nonzero(older)[1], :]
+
     out = np.zeros((4, len(chips), 2), dtype=np.int64)
     for q in range(4):
-        re = (h1[q, None, :, 0] * tw[:, :, 0] - h1[q, None, :, 1] * tw[:, :, 1]).sum(axis=1)
-        im = (h1[q, None, :, 0] * tw[:, :, 1] + h1[q, None, :, 1] * tw[:, :, 0]).sum(axis=1)
-        out[q] = rnd_array(REGEN_SCALE[qam] * np.stack([re, im], axis=-1), 16)
+        re = (coef[q, :, :, 0] * tw[:, :, 0] - coef[q, :, :, 1] * tw[:, :, 1]).sum(axis=1)
+        im = (coef[q, :, :, 0] * tw[:, :, 1] + coef[q, :, :, 1] * tw[:, :, 0]).sum(axis=1)
+        out[q] = rnd_array(np.stack([re, im], axis=-1), 16)
     return out
 
 

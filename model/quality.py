@@ -23,7 +23,7 @@ def run(seed, energy, snr_db, qam1, qam2=0, slots=3, pilot_energy=0.0):
     solves = [None]
     for k in range(1, slots):
         h, sigma2 = sc.estimates(k)
-        result = solver.solve(h, sigma2, weights, qam1)
+        result = solver.solve(h, sigma2, weights, qam1, FULL_MASK)
         solves.append(result)
         records.append(slot_model.record_from_solve(result, FULL_MASK, qam1, sc.frames[k]["scr"]))
     out = slot_model.process(x, records)

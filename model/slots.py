@@ -22,12 +22,14 @@ def record_from_solve(result, mask, qam, scr):
     return slot_record(True, mask, qam, result["gain"], result["taps0"], result["taps1"], result["g0"], scr)
 
 
-def process(x, slots):
+def process(x, slots, previous_h1=True):
     """Soft values of every active slot.
 
     x is (4, N, 2) with x[q][n] for chip n counted from the first chip of slot 0, and slots a list
     of slot records, one per 2560 chips. Chips outside x read as 0. Returns one dict per slot with
-    soft0 and soft1 (160, 16, 2), y0, y1, t, e and S of the slot (None for slots not active).
+    soft0 and soft1 (160, 16, 2), y0, y1, t, e and S of the slot (None for slots not active). With
+    previous_h1 False the regenerator applies each slot's h1 and K to all of its products, as a
+    regenerator with one h1 would.
     """
     x = np.asarray(x, dtype=np.int64)
     count = len(slots)
@@ -58,7 +60,8 @@ def process(x, slots):
         if not rec["active"]:
             continue
         chips = np.arange(k * SLOT_CHIPS, (k + 1) * SLOT_CHIPS) + PAD
-        r = chip.regenerate(t, rec["h1"], rec["qam"], chips)
+        before = slots[k - 1] if k > 0 and previous_h1 else rec
+        r = chip.regenerate(t, rec["h1"], rec["qam"], chips, (before["h1"], before["qam"]), chips[0])
         e[:, chips] = chip.residual(padded[:, chips], r)
         out[k]["r"] = r
 

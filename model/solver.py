@@ -170,6 +170,16 @@ def symbol_gain(taps, b, qam):
     return sat(rnd(acc * GAIN_SCALE[qam], 30), 16)
 
 
+def code_count(mask):
+    return bin(mask & 0x7FFF).count("1")
+
+
+def scaled_noise(sigma2, mask):
+    """sigma2 / N rounded half up, with N the number of codes in the mask."""
+    n = code_count(mask)
+    return (2 * sigma2 + n) // (2 * n) & 0xFFFFFFFF
+
+
 def solve_stream(g, sigma2, streams, s, counts=None):
     racc = covariance(g, sigma2, streams)
     r, e = normalize(racc)
@@ -182,21 +192,24 @@ def solve_stream(g, sigma2, streams, s, counts=None):
                 fault=fault, b=b, z=z, v=v, u=u)
 
 
-def solve(h, sigma2, weights, qam):
-    """One solve from 64 estimates, sigma2, weights W[s][t] and stream-one modulation.
+def solve(h, sigma2, weights, qam, mask):
+    """One solve from 64 estimates, sigma2, weights W[s][t], stream-one modulation and code mask.
 
-    h[t][q][l] and weights[s][t] are (re, im) integer pairs. Returns g0 (h1, 4x8), taps0 and
-    taps1 (40 pairs each), gain, fault, counts and the per-stream intermediates.
+    h[t][q][l] and weights[s][t] are (re, im) integer pairs, and the mask is not zero. Returns g0
+    (h1, 4x8), taps0 and taps1 (40 pairs each), gain, fault, sigma2n, counts and the per-stream
+    intermediates.
     """
+    assert mask & 0x7FFF, "a set with a zero mask needs no solve"
     counts = {}
     g = precode(h, weights)
     counts["precode_macs"] = 2 * 2 * GROUPS * DELAYS
-    one = solve_stream(g, sigma2, (0, 1), 0, counts)
-    two = solve_stream(g, sigma2, (1,), 1, counts)
+    sigma2n = scaled_noise(sigma2, mask)
+    one = solve_stream(g, sigma2n, (0, 1), 0, counts)
+    two = solve_stream(g, sigma2n, (1,), 1, counts)
     counts["covariance_macs"] = cov_macs(2) + cov_macs(1)
     gain = symbol_gain(one["taps"], one["b"], qam)
     counts["gain_macs"] = TAPS
-    return dict(g=g, g0=g[0], taps0=one["taps"], taps1=two["taps"], gain=gain,
+    return dict(g=g, g0=g[0], taps0=one["taps"], taps1=two["taps"], gain=gain, sigma2n=sigma2n,
                 fault=one["fault"] or two["fault"], counts=counts, stream1=one, stream2=two)
 
 

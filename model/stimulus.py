@@ -59,8 +59,8 @@ class Transmitter:
         self.chips = []
         self.sent = []
 
-    def slot(self, weights, qam1, qam2, scr, power1=1.0, power2=1.0):
-        """Append one slot: 15 codes per stream, code 0 pilot, precoded by weights W[s][t]."""
+    def slot(self, weights, qam1, qam2, scr, power1=1.0, power2=1.0, codes=0x7FFF):
+        """Append one slot: the codes of a mask on each stream, code 0 pilot, precoded by W[s][t]."""
         scramble, _ = sequence(scr[0], scr[1], SLOT_CHIPS)
         s = scramble[:, 0] + 1j * scramble[:, 1]
         symbols = []
@@ -69,6 +69,9 @@ class Transmitter:
             coord = random_symbols(self.rng, 160 * 15, qam).reshape(160, 15, 2)
             full = np.zeros((160, 16, 2), dtype=np.int64)
             full[:, 1:, :] = coord
+            for b in range(15):
+                if not (codes >> b) & 1:
+                    full[:, b + 1, :] = 0
             symbols.append(full)
             value = (full[..., 0] + 1j * full[..., 1]) * RHO[qam] * np.sqrt(power)
             spread = (value @ OVSF).reshape(-1) * s / np.sqrt(2)
@@ -83,23 +86,28 @@ class Transmitter:
         tx[1] += pilot * alternate
         self.chips.append(tx)
         self.sent.append(dict(symbols=symbols, stream1=streams[0], stream2=streams[1], weights=w,
-                              qam=(qam1, qam2), power=(power1, power2)))
+                              qam=(qam1, qam2), power=(power1, power2), codes=codes))
 
     def signal(self):
         return np.concatenate(self.chips, axis=1)
 
 
 def receive(rng, tx, h_per_slot, noise_var):
-    """x[q][n] as 16-bit integers (4, N, 2) and the noiseless float signal (4, N)."""
+    """x[q][n] as 16-bit integers (4, N, 2) and the noiseless float signal (4, N).
+
+    Each transmitted chip goes through the channel of the slot in which it was sent, so the first
+    chips of a slot still carry the tail of the slot before through that slot's channel.
+    """
     total = tx.shape[1]
     clean = np.zeros((4, total), dtype=complex)
     for k, h in enumerate(h_per_slot):
         first = k * SLOT_CHIPS
         last = min(total, first + SLOT_CHIPS)
+        part = np.zeros_like(tx)
+        part[:, first:last] = tx[:, first:last]
         for t in range(2):
             for q in range(4):
-                full = np.convolve(tx[t], h[t, q])[:total]
-                clean[q, first:last] += full[first:last]
+                clean[q] += np.convolve(part[t], h[t, q])[:total]
     noise = np.sqrt(noise_var / 2) * (rng.standard_normal((4, total)) + 1j * rng.standard_normal((4, total)))
     rx = clean + noise
     x = np.stack([np.rint(rx.real), np.rint(rx.imag)], axis=-1).astype(np.int64)
