@@ -272,10 +272,40 @@ The mean squared error is that of ``soft / A`` against the sent integer coordina
 their mean energy, over all 15 codes of two slots for each of three channels. Each slot has its own
 channel, and every chip passes through the channel of the slot that sent it. Stream two uses the
 gain of its own taps by the same formula. The stream-one power left in the residual is that of the
-received stream one less ``r``, relative to the received stream one. The fixed-point stream-one
-soft values match a floating-point MMSE filter with the same estimates within 0.05 dB at these
-ratios. The figures come from ``python3 -m model.quality``, and ``python3 -m model.quality range``
-repeats them over the range of channel energy and up to 30 dB.
+received stream one less ``r``, relative to the received stream one. The figures come from
+``python3 -m model.quality``, and ``python3 -m model.quality range`` repeats them over the range of
+channel energy and up to 30 dB.
+
+The division of the noise variance by the code count is checked against a floating-point MMSE
+filter that the model builds from the signal statistics of each simulated slot rather than from the
+solver's formula. It uses the true channel and weights, ``N`` codes of unit chip energy on each
+stream and the noise variance that was added. For stream two it sees the received signal less the
+exact received stream one, as after ideal cancellation. Its chip estimates are divided by their bias
+and despread, and the table compares their error with that of the fixed-point soft values, both
+over the same symbols.
+
+.. table:: Fixed point against the floating-point MMSE reference, QPSK, noise set by the ratio with 15 codes
+
+   ==========  =====  ===============  ===============  ===============  ===============
+   Ratio (dB)  Codes  Stream one       Reference        Stream two       Reference
+   ==========  =====  ===============  ===============  ===============  ===============
+   12          1      -11.7 dB         -11.7 dB         -14.5 dB         -14.5 dB
+   12          4      -11.8 dB         -11.9 dB         -14.0 dB         -14.0 dB
+   12          15     -10.6 dB         -10.7 dB         -13.5 dB         -13.7 dB
+   18          1      -16.6 dB         -16.6 dB         -20.1 dB         -20.1 dB
+   18          4      -16.3 dB         -16.4 dB         -19.6 dB         -19.7 dB
+   18          15     -14.4 dB         -14.6 dB         -19.0 dB         -19.4 dB
+   24          1      -21.3 dB         -21.4 dB         -25.6 dB         -25.8 dB
+   24          4      -20.0 dB         -20.3 dB         -24.9 dB         -25.3 dB
+   24          15     -17.3 dB         -17.9 dB         -23.9 dB         -24.9 dB
+   ==========  =====  ===============  ===============  ===============  ===============
+
+At 12 and 18 dB stream one stays within 0.2 dB of the reference and stream two within 0.5 dB. At
+24 dB both stay within 1 dB, where the 30 dB estimate error and the real cancellation begin to show.
+If the solver added ``sigma2`` without dividing it by ``N``, the error with 15 codes would be -7.6,
+-12.0 and -15.9 dB for stream one and -10.8, -17.4 and -22.9 dB for stream two at 12, 18 and 24 dB.
+That is 1.4 to 3.0 dB worse for stream one and 1.0 to 2.7 dB worse for stream two. ``python3 -m
+model.quality mmse`` prints both.
 
 Stream two is sensitive to power that the regenerator leaves in the residual and that its
 covariance does not include. A pilot on code 0 at 12% of the transmit power, sent unprecoded from
