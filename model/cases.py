@@ -741,7 +741,9 @@ def reset_smp():
     run.wait_chip(2, 64)
     run.command(SKIP_TO_MARKER, cut)
     run.commit(base, full=False)
-    run.finish()
+
+    # OVERRUN is left out, since the rules do not say whether a sample reset sets it
+    run.finish(0, STICKY & ~(CORE_RESET | OVERRUN))
     return run
 
 

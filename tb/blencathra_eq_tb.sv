@@ -46,6 +46,7 @@ module blencathra_eq_tb;
   localparam logic [7:0] OP_RANDOM_READY   = 8'h0D;
   localparam logic [7:0] OP_SAMPLE_STOP    = 8'h0E;
   localparam logic [7:0] OP_END            = 8'h0F;
+  localparam logic [7:0] OP_RESET_CHECK    = 8'h10;
 
   // expected word kinds
   localparam logic [3:0] KIND_EXACT    = 4'd0;
@@ -855,6 +856,7 @@ module blencathra_eq_tb;
     real         cycles_per_chip;
     string       domains;
     string       note;
+    bit          held;
     opcode = command[63:56];
     a = command[55:32];
     b = command[31:0];
@@ -897,9 +899,43 @@ module blencathra_eq_tb;
         if (a[0]) domains = {domains, " core"};
         if (a[1]) domains = {domains, " sample"};
         if (a[2]) domains = {domains, " register"};
-        $display("[%0.3f ns] reset%s for %0d cycles", $realtime, domains, b);
-        reset_domains(int'(a), int'(b));
-        $display("[%0.3f ns] reset released", $realtime);
+        if (a[3]) begin
+          // Hold the reset in the background, so that the next commands meet it
+          $display("[%0.3f ns] reset%s for %0d cycles, script goes on", $realtime, domains, b);
+          fork
+            begin
+              reset_domains(int'(a[2:0]), int'(b));
+              $display("[%0.3f ns] reset released", $realtime);
+            end
+          join_none
+          wait (!rst_core_n || !rst_smp_n || !rst_reg_n);
+        end else begin
+          $display("[%0.3f ns] reset%s for %0d cycles", $realtime, domains, b);
+          reset_domains(int'(a), int'(b));
+          $display("[%0.3f ns] reset released", $realtime);
+        end
+      end
+      OP_RESET_CHECK: begin
+        domains = "";
+        held = 1'b0;
+        if (a[0]) begin
+          domains = {domains, " core"};
+          held = held | !rst_core_n;
+        end
+        if (a[1]) begin
+          domains = {domains, " sample"};
+          held = held | !rst_smp_n;
+        end
+        if (a[2]) begin
+          domains = {domains, " register"};
+          held = held | !rst_reg_n;
+        end
+        note = b[0] ? "held" : "released";
+        if (held != b[0]) begin
+          fail($sformatf("reset%s is not %s (script line %0d)", domains, note, line + 1));
+        end else begin
+          $display("[%0.3f ns] reset%s %s as expected", $realtime, domains, note);
+        end
       end
       OP_SYM_HOLD: begin
         core_align();
