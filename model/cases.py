@@ -235,7 +235,8 @@ class Run:
                     self.write(W00 + 2 * s + t, pack(settings.weights[s][t]))
             self.written = settings
         self.write(CODE_MASK, settings.mask)
-        assert self.written is not None and self.written.__dict__ == settings.__dict__ or not full
+        assert self.written is not None and self.written.__dict__ == settings.__dict__, \
+            "{}: the registers do not hold the settings to commit".format(self.name)
 
     def commit(self, settings, full=True):
         self.write_settings(settings, full)
