@@ -5,7 +5,8 @@ The plan was reviewed before design work by three independent reads that had onl
 and the plan. Each read worked concrete cases through it: ordinary operation, limits and mode
 changes, and budgets. Findings R1 to R11 were each shown with a failing case, and the plan was changed
 as stated. R12 to R17 came from a later read of the plan and the RTL, with the cases worked on paper.
-One of them (R14) needed no change, and the others changed the plan as stated. The last column names
+One of them (R14) needed no change, and the others changed the plan as stated. R18 to R20 came from
+working the cases of R12 and R13 further, and changed the plan as stated. The last column names
 the bench run (``tb/``, cases in ``tests/cases/``), model run or flow run that covers the finding.
 
 .. list-table:: Findings
@@ -102,3 +103,18 @@ the bench run (``tb/``, cases in ``tests/cases/``), model run or flow run that c
      - minor
      - The regenerator keeps the previous slot's h1 and ``K`` and uses, for each product, those of the slot of its stream-one chip.
      - Bench run ``slot_changes``: the weight of the second antenna changes sign and the modulation changes between active slots, and stream two of the new slot's first symbols is compared with the model.
+   * - R18
+     - A set that ends early or runs long is discarded, but its words are already in the estimates memory. A commit after it is solved at the next cutoff from a mix of two channel estimates and the older noise variance.
+     - serious
+     - ``est_in`` clears its set-complete flag at the first word of every set and sets it only at word 64 of a good set, which alone writes the noise variance. No solve starts while the flag is clear, so a pending set waits and the slots keep their sets.
+     - Bench run ``reset_smp``: a set that runs long after a good one, then a commit before the cutoff. The slots after it keep their set, EST_ERROR is set, and the commit is solved with the next complete set.
+   * - R19
+     - A sample reset or a pause of the samples that spans a slot boundary swallows that slot's marker. The next marker starts a slot with the index and scrambling state of the lost one, so every slot up to the next frame is descrambled with the wrong code phase.
+     - serious
+     - The slot timer counts core cycles between slot starts. A start more than 75,000 cycles after the one before aborts that slot and every later one until a beat with ``smp_frame``, and sets MARKER.
+     - Bench run ``reset_smp``: a sample reset from chip 2,400 of one slot to chip 100 of the next. The slot after that is aborted with MARKER set and OVERRUN clear, and the frame start after it is checked word for word.
+   * - R20
+     - The last stream-two symbol of a slot reads 7 residual chips of the next slot. When that slot is aborted, those chips are 0 or the regenerator's output depending on when the abort is known, so the symbol has no fixed value.
+     - minor
+     - The stream-two words of that symbol leave with their codes and flags, and their values are not specified. The bench checks their codes and flags and not their values.
+     - Bench run ``backpressure``: ``sym_ready`` held low from chip 2,300 of an active slot, so that the next slot is aborted after its first chips. Every word of the first slot is checked, the last stream-two symbol for its codes and flags.

@@ -53,9 +53,11 @@ backpressure. Four beats make a chip, in the order antenna 0 phase 0, antenna 0 
 phase 0, antenna 1 phase 1. You raise ``smp_slot`` and ``smp_frame`` only on the first beat of a
 chip. The block counts the beats of a chip afresh from every beat with ``smp_slot``, so beats lost
 to an overrun or a reset never shift the beats of later slots. Beats before the first ``smp_slot``
-after a reset are dropped. At the chip rate the beats arrive at 15.36 MHz, so ``smp_valid`` is high
-on about every other cycle. The block accepts beats on every cycle for short bursts, for example
-while a backlog builds up.
+after a reset are dropped. If a slot start comes more than 75,000 core cycles after the one before,
+because a reset or a pause of the samples has swallowed a marker, the block aborts that slot and
+every later one until your next beat with ``smp_frame`` and sets MARKER. At the chip rate the beats
+arrive at 15.36 MHz, so ``smp_valid`` is high on about every other cycle. The block accepts beats on
+every cycle for short bursts, for example while a backlog builds up.
 
 Channel estimates
 ~~~~~~~~~~~~~~~~~
@@ -63,9 +65,11 @@ Channel estimates
 A word moves at a rising edge of ``clk_core`` where ``est_valid`` and ``est_ready`` are both high. An
 estimate set is 65 words, and ``est_last`` marks the 65th. If ``est_last`` comes on an earlier word,
 or the 65th word lacks it, the set is discarded, the estimate error bit is set, and words are
-discarded up to and including the next word with ``est_last``. ``est_ready`` is low during a core
-reset and while the solver reads the estimates at the start of a solve, which takes under 200 cycles.
-The solver takes the newest complete set at the next cutoff (``plan.rst``, Slot control).
+discarded up to and including the next word with ``est_last``. The words of a discarded set have
+already overwritten part of the stored estimates, so no solve starts until you send a complete set.
+A commit made meanwhile waits for it, and the slots keep their sets. ``est_ready`` is low during a
+core reset and while the solver reads the estimates at the start of a solve, which takes under 200
+cycles. The solver takes the newest complete set at the next cutoff (``plan.rst``, Slot control).
 
 Soft symbols
 ~~~~~~~~~~~~
@@ -76,6 +80,10 @@ active slot gives one word per allocated code and stream, in increasing code ord
 marks the word of the highest allocated code. Within one stream the words leave in symbol order. The
 order between the streams is free, except that the stream-two words of a symbol never leave before its
 stream-one words.
+
+Next to an aborted slot some words leave with values that are not specified. These are the
+stream-two words of the last symbol before the aborted slot, and in the slot after it the words of
+the first symbol and the stream-two words of the second.
 
 Register port
 ~~~~~~~~~~~~~
@@ -122,8 +130,9 @@ given a commit stays idle.
                        at a slot boundary, so the old set was kept
    2     OVERRUN       samples were dropped, or a slot was dropped whole, because the chip
                        buffers had no room
-   3     MARKER        an ``smp_slot`` beat did not fall on a slot boundary
-   4     EST_ERROR     an estimate set was discarded
+   3     MARKER        an ``smp_slot`` beat did not fall on a slot boundary, or a slot start came
+                       more than 75,000 core cycles after the one before
+   4     EST_ERROR     an estimate set was discarded, and no solve starts until a complete set
    5     FAULT         the solver met a pivot below 1 and replaced it
    8     COMMIT_BUSY   live: a commit is in flight
    9     SOLVER_BUSY   live: the solver is running
@@ -178,6 +187,16 @@ Where requests meet
                                              chip buffers have room for the slot's first 512
                                              chips. A slot whose start finds no room is dropped
                                              whole.
+   A discarded estimate set, then a commit   The commit is acknowledged and becomes the pending
+                                             set. No solve starts at a cutoff until a complete
+                                             estimate set has arrived, and the slots keep their
+                                             sets. EST_ERROR is set.
+   A sample-side reset or a pause of the     If the next slot start comes more than 75,000 core
+   samples across a slot boundary            cycles after the one before, that slot and every later
+                                             one are aborted until a beat with ``smp_frame``.
+                                             MARKER is set, OVERRUN is not.
+   An aborted slot after a complete one      The stream-two words of the complete slot's last
+                                             symbol leave, and their values are not specified.
    A register read and a status event in     The read returns the value before or after the event.
    the same cycle                            The event is never lost.
    ========================================  ======================================================
@@ -193,12 +212,15 @@ Resets
    rst_smp_n   The sample FIFO is emptied on both sides and the slot in progress is aborted.
                Writes resume at the first ``smp_slot`` beat after the reset ends at which the
                chip buffers have room, and that beat is taken as the next slot. Beats lost in
-               any number never shift the antenna and phase of later slots.
+               any number never shift the antenna and phase of later slots. If that beat comes
+               more than 75,000 core cycles after the previous slot start, the slots are
+               aborted until a beat with ``smp_frame``, and MARKER is set.
    rst_core_n  The FIFO is emptied, all core state is cleared and ``est_ready`` and
                ``sym_valid`` are low. A commit in flight is dropped. A CONTROL write with
                bit 0 set is not acknowledged until the core is out of reset, and is then taken.
                CORE_RESET is set. The core is idle until the next commit and a complete
-               estimate set, and no commit is made up from the state of the toggles.
+               estimate set, and no commit is made up from the state of the toggles. The first
+               slot after the reset is never aborted for a late start.
    rst_reg_n   The registers return to their reset values and ``reg_ack`` is low. The core keeps
                its applied and pending sets and ignores the commit toggle until the reset has
                been released for three core cycles. The next commit is taken normally, however

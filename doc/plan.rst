@@ -63,7 +63,10 @@ through slots and wraps. Because 2560 is a multiple of 512, chip-buffer addresse
 the chip's position in its slot is kept beside ``seq`` by counters. Slots are numbered modulo 4 (the
 slot tag). A later ``smp_slot`` that does not fall on a slot boundary starts no slot and is counted in
 the status register. ``smp_frame`` sets the slot's index in the frame to 0, otherwise the index counts
-0 to 14 and wraps. Before the first ``smp_frame`` the index counts from 0 at the first slot.
+0 to 14 and wraps. Before the first ``smp_frame`` the index counts from 0 at the first slot. Slot
+markers that are lost, because a sample-side reset or a pause of the samples spans a slot boundary,
+leave the index unknown, and the slots are then aborted until the next ``smp_frame`` (see Lost slot
+markers).
 
 The beat counter that gives ``q`` restarts at every beat with ``smp_slot``. A loss of any number of
 beats, after an overrun or a sample-side reset, therefore never shifts the antenna and phase of the
@@ -160,6 +163,12 @@ An estimate set is 65 words. Word ``32t + 8q + l`` is the channel tap ``h[t][q][
 antenna ``t`` to group ``q`` at delay ``l`` chips, as the response to a chip of unit energy. Word 64,
 with ``est_last``, is the noise variance ``sigma2`` of one sample as an unsigned 32-bit number in the
 units of ``|h|^2``, without any scaling for the number of codes.
+
+``est_in`` writes the channel words into the estimates memory as they arrive, so a set that is
+discarded, because ``est_last`` comes before word 64 or is missing on it, has already overwritten
+part of the stored estimates. ``est_in`` therefore clears its set-complete flag at the first word of
+every set and sets it again only at word 64 of a good set. Only that word writes the noise variance
+register.
 
 Every allocated code carries a symbol of unit energy spread over its 16 chips, so each code adds unit
 energy to every chip of its stream, and ``h`` is the response to such a chip. The regenerator's ``K``
@@ -379,8 +388,8 @@ chip of a slot. The slot timer keeps a record for each of the four slot tags:
    Field       Bits   Meaning
    ==========  =====  ==========================================================
    active      1      the code mask is not zero; otherwise the slot is skipped
-   aborted     1      samples of the slot were lost, or the slot was dropped whole;
-                      no new batch starts in it
+   aborted     1      samples of the slot were lost, the slot was dropped whole, or
+                      its start came too late; no new batch starts in it
    bank        1      tap bank of the slot
    mask        15     code mask
    qam         1      stream-one modulation, 1 for 16QAM
@@ -404,6 +413,11 @@ set, and it starts a solve if either is new since the previous solve. Without a 
 the settings of the previous solve with the new estimates. The resulting set applies from the next
 slot boundary. A commit or an estimate set that arrives after a cutoff waits for the next cutoff. A
 slot for which no set has finished keeps the set of the slot before.
+
+No solve starts at a cutoff while the set-complete flag is clear, that is after a discarded estimate
+set and until the next complete one. A pending set then waits for that complete set, even one with a
+zero code mask, and the slots keep the sets that they have. The first cutoff after the complete set
+takes it together with the pending set. A discarded set sets EST_ERROR.
 
 The late-estimate status bit LATE is set when a commit or a complete estimate set arrives between a
 cutoff and the next slot boundary, because it then applies one slot later than a sender who means it
@@ -497,10 +511,13 @@ running.
 
 - A sample-side reset empties the sample FIFO on both sides. The slot in progress is aborted as on an
   overrun, and writes resume at the first beat with ``smp_slot`` after the reset ends at which the
-  chip buffers have room (see Overrun). That beat is taken as the first chip of the next slot.
-- A core reset empties the sample FIFO on both sides and clears all core state. The register file
-  keeps its values and shows that the core was reset. The core is idle until the next commit. A
-  commit in flight when the core reset begins is dropped.
+  chip buffers have room (see Overrun). That beat is taken as the first chip of the next slot. If
+  the reset spans a slot boundary, that beat may come more than 75,000 core cycles after the
+  previous slot start, and the slots from there are aborted until a beat with ``smp_frame`` (see
+  Lost slot markers).
+- A core reset empties the sample FIFO on both sides and clears all core state, the set-complete
+  flag of ``est_in`` among it. The register file keeps its values and shows that the core was reset.
+  The core is idle until the next commit. A commit in flight when the core reset begins is dropped.
 - A register reset clears the register file. The core keeps its applied and pending sets.
 
 The commit crosses from ``clk_reg`` to ``clk_core`` as a toggle with an acknowledge toggle. For three
@@ -533,7 +550,33 @@ number of beats was lost.
 
 The windows of the first two chips of the slot after an aborted one reach back into chips that were
 never written, and the regenerator's history holds decisions of the aborted slot. The soft values of
-the first symbol of that slot are therefore not specified, and the bench cases keep that slot idle.
+the first symbol of that slot are therefore not specified. Nor are the stream-two values of its
+second symbol, because their residual holds chips regenerated from the decisions of the first
+stream-one symbol. These words still leave with their codes and flags.
+
+The look-ahead works the other way at the end of a slot. The last stream-two symbol of a slot that is
+followed by an aborted slot reads 7 residual chips of the aborted slot. They are taken as 0, as for an
+idle slot, when the abort is known before that symbol's last pass-two batch starts, and otherwise they
+hold whatever was written. The stream-two words of that one symbol therefore leave as usual, but
+their values are not specified.
+
+Lost slot markers
+-----------------
+
+The slot timer counts core cycles from one slot start to the next. Every ``smp_slot`` beat that falls
+on a slot boundary, and the first ``smp_slot`` beat after a sample-side reset, is a slot start, also
+when the slot is dropped whole for want of room. At 3.84 Mcps slot starts come 50,000 cycles apart.
+
+A slot start that comes more than 75,000 cycles (1.5 slots) after the previous one may follow lost
+markers, after a sample-side reset or a pause of the samples that spans a slot boundary. The slot's
+index in the frame and its scrambling state are then unknown. That slot and every later one are
+aborted until a beat with ``smp_frame``. Nothing is written for them, they have no cutoff and they
+give no output, as for a slot dropped whole. The beat with ``smp_frame`` starts its slot normally at
+frame index 0, also when it is itself the late slot start. The rule sets MARKER and leaves OVERRUN as
+it is.
+
+The first slot after a core reset has no previous start, so this rule never aborts it. Its index
+counts from 0 until the first ``smp_frame`` (see Chips, slots and frames).
 
 Deadlock freedom
 ----------------
