@@ -7,4 +7,4 @@ from .solver import (precode, covariance, normalize, reciprocal, ldl, rhs, forwa
                      taps_from, symbol_gain, solve, estimate_words, tap_words)
 from .chip import (lane, equalize, despread, despread_all, words, slice_symbols, respread, regenerate,
                    residual)
-from .slots import slot_record, record_from_solve, process, slot_words
+from .slots import slot_record, record_from_solve, process, slot_words, unspecified_symbols

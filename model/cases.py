@@ -21,6 +21,7 @@ BATCH_MARGIN = 32
 SYMBOLS = SLOT_CHIPS // 16
 FULL_MASK = 0x7FFF
 EXCLUDE = 0x8000
+UNSPECIFIED = 1 << 40
 
 # Registers
 ID = 0x00
@@ -35,6 +36,7 @@ W00 = 0x08
 CORE_RESET = 0x01
 LATE = 0x02
 OVERRUN = 0x04
+MARKER = 0x08
 EST_ERROR = 0x10
 STICKY = 0x3F
 
@@ -75,6 +77,12 @@ WRITE_LATENCY_NS = 12 * CORE_NS
 CUTOFF_CYCLES = 10000
 SOLVE_CYCLES = 36000
 CLEAR_CYCLES = 500
+
+# Lost slot markers: a slot start later than this after the previous one aborts the slots until a
+# frame start. Runs keep every gap this far from it, and every slot start this far from a sample reset.
+LATE_START_CYCLES = 75000
+LATE_START_MARGIN = 5000
+START_CLEAR_NS = 2000.0
 
 # Lost chips: a symbol is certain to have left when its last chip came this many chips before the
 # loss (look-ahead, the 48-chip stream-two latency limit and the sample FIFO)
@@ -131,16 +139,20 @@ class Run:
     # Slots
 
     def slot(self, transmit, applied=None, estimate=None, frame=False, new_channel=False,
-             cut=None, tagged=None, aborted=False, dropped=False):
+             cut=None, tagged=None, aborted=False, dropped=False, lost=False, late=False):
         """Add a slot sent with settings transmit; applied and estimate name the set in use.
 
         cut is (first symbol that may be missing, marker id) for a slot that a reset or an abort
         may end early, and tagged the range of symbols whose stream-two latency is measured. An
         aborted slot lost samples, and a dropped slot found no room and was not written at all.
+        A lost slot's marker falls inside a sample reset, and a late slot starts too long after the
+        previous slot start; neither is written.
         """
+        unwritten = dropped or lost or late
         self.slots.append(dict(transmit=transmit, applied=applied, estimate=estimate, frame=frame,
                                new_channel=new_channel, cut=cut, tagged=tagged,
-                               aborted=aborted or dropped, dropped=dropped))
+                               aborted=aborted or unwritten, dropped=dropped, lost=lost, late=late,
+                               unwritten=unwritten))
         return len(self.slots) - 1
 
     def add_estimate(self, slot):
@@ -272,6 +284,8 @@ class Run:
         if domain & RESET_CORE:
             self.events.append((self.now, "core_reset", end))
             self.core_reset_until = end + 3 * REG_NS
+        if domain & RESET_SAMPLE:
+            self.events.append((self.now, "sample_reset", end))
         if domain & RESET_REGISTER:
             self.events.append((self.now, "clear", STICKY))
             self.written = None
@@ -282,9 +296,14 @@ class Run:
         self.command(RESET_CHECK, domain, int(held))
 
     def send_estimate(self, index, bad=0):
+        """Send an estimate set; bad > 0 sends that many words, a set that ends early or runs long."""
         self.command(EST_SEND, index, bad)
-        self.now += ESTIMATE_CYCLES * CORE_NS
-        if not bad:
+        if bad:
+            assert bad != 65, "{}: a bad set must not have 65 words".format(self.name)
+            self.events.append((self.now, "discard", index))
+            self.now += (ESTIMATE_CYCLES + max(0, bad - 65)) * CORE_NS
+        else:
+            self.now += ESTIMATE_CYCLES * CORE_NS
             self.events.append((self.now, "estimate", index))
 
     def marker(self):
@@ -309,6 +328,60 @@ class Run:
 
     # Set hand-over at the cutoffs
 
+    def slot_starts(self):
+        """Lost and late slots by the marker rules; returns the widest gap between slot starts.
+
+        A slot whose first beat falls inside a sample reset is lost. A slot start more than
+        LATE_START_CYCLES after the previous one aborts the slots until a frame start. The first
+        slot after a core reset has no previous start. A dropped slot's start counts, and the
+        outcome must not change when it does not, so that no run hangs on that reading.
+        """
+        sample_resets = [(t, end) for t, kind, end in self.events if kind == "sample_reset"]
+        core_resets = [t for t, kind, _ in self.events if kind == "core_reset"]
+        late_ns = LATE_START_CYCLES * CORE_NS
+        margin_ns = LATE_START_MARGIN * CORE_NS
+        previous = [None, None]
+        aborting = [False, False]
+        widest = 0.0
+        for k, spec in enumerate(self.slots):
+            start = self.chip_done(self.slot_chip(k))
+            for begin, end in sample_resets:
+                assert abs(start - begin) > START_CLEAR_NS and abs(start - end) > START_CLEAR_NS, \
+                    "{}: a sample reset edge meets the start of slot {}".format(self.name, k)
+            lost = any(begin < start < end for begin, end in sample_resets)
+            if any(t < start and (previous[0] is None or t > previous[0]) for t in core_resets):
+                previous = [None, None]
+                aborting = [False, False]
+
+            # Reading 0 counts the start of a dropped slot, reading 1 does not
+            late = [False, False]
+            if not lost:
+                for reading in range(2):
+                    before = previous[reading]
+                    if before is not None:
+                        gap = start - before
+                        widest = max(widest, gap)
+                        assert abs(gap - late_ns) > margin_ns, \
+                            "{}: slot {} starts {:.0f} cycles after the one before, near the limit".format(
+                                self.name, k, gap / CORE_NS)
+
+                        # Keep frame starts in time, so that no run depends on how a late one is taken
+                        assert not (spec["frame"] and gap > late_ns), \
+                            "{}: frame start {} is late".format(self.name, k)
+                        aborting[reading] = aborting[reading] or gap > late_ns
+                    if spec["frame"]:
+                        aborting[reading] = False
+                    late[reading] = aborting[reading]
+                    if reading == 0 or not spec["dropped"]:
+                        previous[reading] = start
+            assert late[0] == late[1], "{}: slot {} is late only if a dropped slot's start is left out".format(
+                self.name, k)
+            assert spec["lost"] == lost, "{}: slot {} is {}lost by the marker rule".format(
+                self.name, k, "" if lost else "not ")
+            assert spec["late"] == late[0], "{}: slot {} is {}late by the marker rule".format(
+                self.name, k, "" if late[0] else "not ")
+        return widest / CORE_NS
+
     def hand_over(self):
         """Set (settings, estimate) of every slot by the cutoff rule; checks margins and LATE."""
         count = len(self.slots)
@@ -320,11 +393,10 @@ class Run:
                 "{}: a core reset meets a slot boundary".format(self.name)
 
         # Boundaries and cutoffs of the slots that are written
+        written = [k for k in range(count + 1) if k == count or not self.slots[k]["unwritten"]]
         timeline = []
         cutoffs = []
-        for k in range(count + 1):
-            if k < count and self.slots[k]["dropped"]:
-                continue
+        for k in written:
             timeline.append((first[k], 1, "boundary", k))
             cut = self.cutoff(k)
             if not any(first[k] < start < cut for start, _ in resets):
@@ -335,20 +407,27 @@ class Run:
         timeline.sort(key=lambda item: (item[0], item[1]))
 
         # Keep every commit and estimate set clear of the cutoffs and of the boundaries after them
-        arrivals = [(t, kind) for t, _, kind, _ in timeline if kind in ("commit", "estimate")]
+        arrivals = [(t, kind) for t, _, kind, _ in timeline if kind in ("commit", "estimate", "discard")]
         for t, kind in arrivals:
             for k, cut in cutoffs:
                 assert abs(t - cut) >= clear, "{}: {} at {:.0f} ns is near the cutoff of slot {}".format(
                     self.name, kind, t, k)
-                if k + 1 <= count and not (k + 1 < count and self.slots[k + 1]["dropped"]):
-                    assert abs(t - first[k + 1]) >= clear, "{}: {} at {:.0f} ns is near boundary {}".format(
-                        self.name, kind, t, k + 1)
-        for k in range(1, count):
-            if self.slots[k]["dropped"]:
-                before = self.cutoff(k - 1)
-                assert not any(before < t < first[k + 1] for t, _ in arrivals), \
-                    "{}: a commit or estimate set meets dropped slot {}".format(self.name, k)
+                after = [j for j in written if j > k]
+                if after:
+                    assert abs(t - first[after[0]]) >= clear, "{}: {} at {:.0f} ns is near boundary {}".format(
+                        self.name, kind, t, after[0])
 
+        # Nothing may arrive between the cutoff before slots that are not written and the next
+        # boundary, so that no run hangs on whether such a slot opens a cutoff
+        for k in range(1, count):
+            if self.slots[k]["unwritten"] and not self.slots[k - 1]["unwritten"]:
+                after = [j for j in written if j > k][0]
+                before = self.cutoff(k - 1)
+                assert not any(before < t < first[after] for t, _ in arrivals), \
+                    "{}: a commit or estimate set meets unwritten slot {}".format(self.name, k)
+
+        # An estimate set that is discarded clears the set-complete flag, and no solve starts
+        # until the next complete set
         pending = estimate = solved = ready = applied = None
         pending_new = estimate_new = after_cutoff = False
         late = []
@@ -357,6 +436,8 @@ class Run:
             if kind == "core_reset":
                 pending = estimate = solved = ready = applied = None
                 pending_new = estimate_new = after_cutoff = False
+            elif kind == "discard":
+                estimate = None
             elif kind in ("commit", "estimate"):
                 if kind == "commit":
                     pending, pending_new = value, True
@@ -369,7 +450,7 @@ class Run:
                 if not (pending_new or estimate_new):
                     continue
                 settings = pending if pending_new else solved
-                if settings is None or (settings.mask and estimate is None):
+                if settings is None or estimate is None:
                     continue
                 if settings.mask:
                     finish = t + SOLVE_CYCLES * CORE_NS
@@ -412,21 +493,20 @@ class Run:
             frame_slot = 0 if spec["frame"] or k == 0 else (frame_slot + 1) % FRAME_SLOTS
             frame_index.append(frame_slot)
 
-        # The set of every slot by the cutoff rule must be the one the run names
+        # Lost and late slots by the marker rules, and the set of every slot by the cutoff rule,
+        # must be the ones the run names
+        self.widest_gap = self.slot_starts()
         sets = self.hand_over()
         for k, spec in enumerate(self.slots):
             named = spec["applied"]
             named_active = named is not None and named.mask != 0
             found_active = sets[k] is not None and sets[k][0].mask != 0
-            assert named_active == found_active and not (spec["dropped"] and named_active), \
+            assert named_active == found_active and not (spec["unwritten"] and named_active), \
                 "{}: slot {} is {} by the cutoff rule".format(self.name, k, "active" if found_active else "idle")
             if named_active:
                 assert sets[k][0].__dict__ == named.__dict__ and sets[k][1] == spec["estimate"], \
                     "{}: slot {} takes another set by the cutoff rule".format(self.name, k)
-            if spec["aborted"] and k + 1 < count:
-                next_set = self.slots[k + 1]["applied"]
-                assert next_set is None or next_set.mask == 0, \
-                    "{}: the slot after aborted slot {} is active".format(self.name, k)
+        self.unspecified = slot_model.unspecified_symbols([spec["aborted"] for spec in self.slots])
 
         # Transmitted slots: one before slot 0 for the lead-in, one idle slot after the last
         first = self.slots[0]["transmit"]
@@ -526,17 +606,19 @@ class Run:
         codes = mask_codes(rec["mask"])
         out = self.expect[stream]
         cut_symbol, marker = cut if cut is not None else (None, None)
+        unspecified = self.unspecified[k][stream]
         for m in range(symbols):
             kind = 1 if cut_symbol is not None and m >= cut_symbol else 0
+            flags = UNSPECIFIED if m in unspecified else 0
             for c in codes:
                 last = c == codes[-1]
                 tag = 0
                 if stream == 1 and last:
                     chip = LEAD_CHIPS + SLOT_CHIPS * k + 16 * m + 15
-                    measured = tagged is not None and m in range(*tagged) and kind == 0
+                    measured = tagged is not None and m in range(*tagged) and kind == 0 and not flags
                     tag = chip if measured else EXCLUDE
                 word = pack((int(soft[m, c, 0]), int(soft[m, c, 1])))
-                out.append((tag << 48) | (kind << 44) | (int(last) << 36) | (c << 32) | word)
+                out.append((tag << 48) | (kind << 44) | flags | (int(last) << 36) | (c << 32) | word)
         if marker is not None:
             out.append((2 << 44) | marker)
 
@@ -884,10 +966,12 @@ def backpressure():
     run.wait_chip(1, 64)
     run.commit(idle, full=False)
 
-    # Hold the output from chip 400 to well inside slot 2, which then finds no room
+    # Hold the output from chip 400 to well inside slot 2, which then finds no room. The rest of
+    # slot 1, dropped after the overrun, and slot 2 go at the full beat rate, so that slot 3 starts
+    # well within 75,000 cycles of slot 1 even if the dropped start of slot 2 were not counted.
     run.wait_chip(1, HOLD_CHIP)
-    start, end = run.hold(50000)
-    run.wait_chip(2, 0)
+    start, end = run.hold(45000)
+    run.wait_chip(1, 1600)
     run.set_gap(1)
     run.wait_chip(3, 0)
     run.set_gap(2)
@@ -920,9 +1004,13 @@ def main(argv):
         print("{}: {} sample lines, {} estimate sets, {} commands, {} + {} expected words in {}".format(
             run.name, len(run.sample_lines), len(run.estimates),
             len(run.script), len(run.expect[0]), len(run.expect[1]), folder), flush=True)
+        print("{}: slot starts at most {:.0f} core cycles apart".format(run.name, run.widest_gap), flush=True)
         if run.late:
             print("{}: LATE set at {}".format(run.name, ", ".join(
                 "{:.0f} us".format(t / 1000) for t in run.late)), flush=True)
+        flagged = [sum(1 for w in words if w & UNSPECIFIED) for words in run.expect]
+        if any(flagged):
+            print("{}: {} + {} expected words with unspecified values".format(run.name, *flagged), flush=True)
         if run.name == "slot_changes":
             print("{}: {} stream-two symbols differ from a regenerator with one h1 per slot".format(
                 run.name, run.single_h1_differences()), flush=True)

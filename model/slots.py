@@ -78,6 +78,28 @@ def process(x, slots, previous_h1=True):
     return out
 
 
+def unspecified_symbols(aborted):
+    """Symbols of each slot whose soft values an aborted neighbour leaves unspecified.
+
+    aborted has one flag per slot. Returns one pair (stream-one symbols, stream-two symbols) per slot.
+    The look-ahead of the last stream-two symbol before an aborted slot reads residual chips that
+    the abort may or may not have cleared. After an aborted slot the first windows read chips that
+    were never written, and the residual of the second stream-two symbol holds chips regenerated
+    from the first stream-one decisions.
+    """
+    last = SLOT_CHIPS // 16 - 1
+    out = []
+    for k in range(len(aborted)):
+        one, two = set(), set()
+        if k > 0 and aborted[k - 1]:
+            one.add(0)
+            two.update((0, 1))
+        if k + 1 < len(aborted) and aborted[k + 1]:
+            two.add(last)
+        out.append((one, two))
+    return out
+
+
 def slot_words(result, rec, stream):
     """(symbol, code, value) of one slot and stream in output order."""
     soft = result["soft0" if stream == 0 else "soft1"]

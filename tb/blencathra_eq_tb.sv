@@ -52,6 +52,7 @@ module blencathra_eq_tb;
   localparam logic [3:0] KIND_EXACT    = 4'd0;
   localparam logic [3:0] KIND_OPTIONAL = 4'd1;
   localparam logic [3:0] KIND_MARKER   = 4'd2;
+  localparam int         UNSPECIFIED_BIT = 40;
 
   // run settings
   string  test_name = "";
@@ -149,6 +150,8 @@ module blencathra_eq_tb;
   int     matched_count [2] = '{0, 0};
   int     received_count [2] = '{0, 0};
   int     optional_skipped [2] = '{0, 0};
+  int     unspecified_matched [2] = '{0, 0};
+  int     unspecified_differ [2] = '{0, 0};
   int     marker_dropped [2] = '{0, 0};
   int     symbols_since_reset [2] = '{0, 0};
   longint stream2_symbols_total = 0;
@@ -292,6 +295,14 @@ module blencathra_eq_tb;
 
   function automatic string stream_name(int stream);
     return (stream == 0) ? "stream one" : "stream two";
+  endfunction
+
+  // Compare a word whose value is not specified by its code and sym_last alone.
+  function automatic bit word_matches(logic [63:0] expected, logic [37:0] received);
+    if (expected[UNSPECIFIED_BIT]) begin
+      return expected[36:32] == received[36:32];
+    end
+    return expected[36:0] == received[36:0];
   endfunction
 
   function automatic string word_text(logic [37:0] word);
@@ -487,7 +498,7 @@ module blencathra_eq_tb;
     logic [63:0] word;
     for (int position = index + 1; position < expect_count[stream] && position <= index + LOOKAHEAD_WORDS; position++) begin
       word = expected_word(stream, position);
-      if (word[47:44] != KIND_EXACT) begin
+      if (word[47:44] != KIND_EXACT || word[UNSPECIFIED_BIT]) begin
         return -1;
       end
       if (word[36:0] == received[36:0]) begin
@@ -535,9 +546,15 @@ module blencathra_eq_tb;
         done = 1'b1;
       end else begin
         expected = expected_word(stream, index);
-        if (expected[36:0] == received[36:0]) begin
+        if (word_matches(expected, received)) begin
           matched_count[stream]++;
           expect_index[stream] = index + 1;
+          if (expected[UNSPECIFIED_BIT]) begin
+            unspecified_matched[stream]++;
+            if (expected[31:0] != received[31:0]) begin
+              unspecified_differ[stream]++;
+            end
+          end
           if (stream == 1 && received[36]) begin
             record_latency(expected);
           end
@@ -788,6 +805,10 @@ module blencathra_eq_tb;
       $display("%s: %0d words received, %0d matched, %0d optional skipped, %0d dropped at markers, %0d missing",
                stream_name(stream), received_count[stream], matched_count[stream], optional_skipped[stream],
                marker_dropped[stream], missing);
+      if (unspecified_matched[stream] > 0) begin
+        $display("%s: %0d of the matched words have unspecified values, %0d of them differ from the model's",
+                 stream_name(stream), unspecified_matched[stream], unspecified_differ[stream]);
+      end
       if (missing > 0) begin
         for (int index = expect_index[stream]; index < expect_count[stream]; index++) begin
           if (expected_kind(stream, index) == KIND_EXACT) begin
