@@ -77,7 +77,7 @@ the bench run (``tb/``, cases in ``tests/cases/``), model run or flow run that c
      - ``sym_ready`` low from chip 1,000 fills the chip buffers by about chip 1,500, and a sample reset in mid-slot also loses chips. Resuming before the consumers have left the slot overwrites unread chips, and a loss that is not a multiple of four beats puts later samples into the wrong antenna and phase buffers.
      - serious
      - The slot is aborted at the overrun or reset and every unit leaves it. Writes resume at the first ``smp_slot`` beat with room for the new slot's first 512 chips, a slot whose start finds no room is dropped whole, and the beat counter restarts at every ``smp_slot`` beat.
-     - Bench run ``backpressure``: ``sym_ready`` held low across the next boundary, so that slot is dropped whole, then recovery. Bench run ``reset_smp``: a sample reset that loses a number of beats that is not a multiple of four. The later active slots are checked word for word.
+     - Bench run ``backpressure``: ``sym_ready`` held low from late in one slot into the second slot after it, so that the next slot is aborted after its first chips and the one after it is dropped whole, then recovery. Bench run ``reset_smp``: a sample reset that loses a number of beats that is not a multiple of four. The later active slots are checked word for word, but for the words that the abort leaves open.
    * - R13
      - The solver starts whenever it is idle. Estimates complete 49,000 cycles before slot k start a solve, so settings committed 45,000 cycles before miss slot k. A commit and estimates 39,000 cycles before keep slot k's taps, but the new h1 replaces the old one and slot k is cancelled with the precoding of slot k+1.
      - serious
@@ -107,14 +107,14 @@ the bench run (``tb/``, cases in ``tests/cases/``), model run or flow run that c
      - A set that ends early or runs long is discarded, but its words are already in the estimates memory. A commit after it is solved at the next cutoff from a mix of two channel estimates and the older noise variance.
      - serious
      - ``est_in`` clears its set-complete flag at the first word of every set and sets it only at word 64 of a good set, which alone writes the noise variance. No solve starts while the flag is clear, so a pending set waits and the slots keep their sets.
-     - Bench run ``reset_smp``: a set that runs long after a good one, then a commit before the cutoff. The slots after it keep their set, EST_ERROR is set, and the commit is solved with the next complete set.
+     - Bench run ``reset_smp``: a set that runs long after a good one, then a commit before the cutoff. The slot after it keeps its set, EST_ERROR is set, and the commit is solved with the next complete set.
    * - R19
      - A sample reset or a pause of the samples that spans a slot boundary swallows that slot's marker. The next marker starts a slot with the index and scrambling state of the lost one, so every slot up to the next frame is descrambled with the wrong code phase.
      - serious
      - The slot timer counts core cycles between slot starts. A start more than 75,000 cycles after the one before aborts that slot and every later one until a beat with ``smp_frame``, and sets MARKER.
-     - Bench run ``reset_smp``: a sample reset from chip 2,400 of one slot to chip 100 of the next. The slot after that is aborted with MARKER set and OVERRUN clear, and the frame start after it is checked word for word.
+     - Bench run ``reset_smp``: a sample reset from chip 1,200 of one slot to chip 100 of the next. The slot after that starts 87,500 cycles after the last start and is aborted with MARKER set and OVERRUN clear, and the frame start after it is checked word for word but for the words left open by the abort.
    * - R20
      - The last stream-two symbol of a slot reads 7 residual chips of the next slot. When that slot is aborted, those chips are 0 or the regenerator's output depending on when the abort is known, so the symbol has no fixed value.
      - minor
      - The stream-two words of that symbol leave with their codes and flags, and their values are not specified. The bench checks their codes and flags and not their values.
-     - Bench run ``backpressure``: ``sym_ready`` held low from chip 2,300 of an active slot, so that the next slot is aborted after its first chips. Every word of the first slot is checked, the last stream-two symbol for its codes and flags.
+     - Bench run ``backpressure``: ``sym_ready`` held low from chip 2,300 of an active slot, so that the next slot is aborted after its first chips. Every word of the first slot is checked, the last stream-two symbol for its codes and flags only.

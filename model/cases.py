@@ -673,7 +673,8 @@ def loss_cut(chip):
 
 # Chip of the resets and the hold, clear of the cutoff near chip 512, and where the samples stop
 RESET_CHIP = 800
-HOLD_CHIP = 400
+EDGE_RESET_CHIP = 1200
+HOLD_CHIP = 2300
 CHECK_CHIPS = 384
 BURST_END = 1280
 
@@ -796,20 +797,36 @@ def reset_core():
 
 
 def reset_smp():
-    """Sample-side reset in mid-chip that loses a number of beats that is not a multiple of four."""
+    """Sample resets in mid-chip and across a slot boundary, and a commit after a discarded estimate set."""
     run = Run("reset_smp", 104, end_chip=CHECK_CHIPS)
     base = Settings(pci=3, qam=1)
-    idle = base.replace(mask=0)
+    other = Settings(pci=0, qam=0)
+
+    # The set for slot 5 comes first in estimates.hex, so that a long copy of it ends in a word of
+    # the next set
+    est1 = run.add_estimate(5)
     est0 = run.add_estimate(1)
     cut = run.marker()
+    edge_cut = run.marker()
     run.slot(base)
     run.slot(base, base, est0, frame=True, new_channel=True, cut=(loss_cut(RESET_CHIP), cut), aborted=True)
-    run.slot(base, idle)
-    run.slot(base, base, est0)
+
+    # Slot 2 keeps its set through a commit after a discarded estimate set, and a sample reset from
+    # its chip 1,200 swallows the marker of slot 3. Slot 4 then starts about 87,500 cycles after
+    # slot 2 and is aborted, and slot 5 is a frame start with the set solved in slot 2.
+    run.slot(base, base, est0, cut=(loss_cut(EDGE_RESET_CHIP), edge_cut), aborted=True)
+    run.slot(base, lost=True)
+    run.slot(other, late=True)
+    run.slot(other, other, est1, frame=True, new_channel=True)
 
     run.start(base, est0)
+
+    # A set that runs long after a good one, then a commit: no solve until the next complete set
     run.wait_chip(1, 64)
-    run.commit(idle, full=False)
+    run.send_estimate(est1, 66)
+    run.check_status(EST_ERROR, EST_ERROR)
+    run.clear_status(EST_ERROR)
+    run.commit(other)
 
     # Space the beats 8 sample cycles apart around the reset, so that the five beats that fall
     # inside it are lost whatever the latency of the FIFO and the reset synchronizer. The first
@@ -823,9 +840,29 @@ def reset_smp():
     run.set_gap(2)
     run.wait_chip(2, 64)
     run.command(SKIP_TO_MARKER, cut)
-    run.commit(base, full=False)
 
     # OVERRUN is left out, since the rules do not say whether a sample reset sets it
+    run.check_status(0, STICKY & ~(CORE_RESET | OVERRUN))
+
+    # The next complete set is solved with the waiting commit
+    run.send_estimate(est1)
+
+    # Sample reset across boundary 3 up to chip 100 of slot 3, at 8 sample cycles a chip. The second
+    # half of slot 3 goes at the full beat rate to keep the run short.
+    run.wait_chip(2, EDGE_RESET_CHIP)
+    run.reset(RESET_SAMPLE, 8 * (SLOT_CHIPS - EDGE_RESET_CHIP + 100))
+    run.wait_chip(3, 300)
+    run.clear_status()
+    run.wait_chip(3, SLOT_CHIPS // 2)
+    run.set_gap(1)
+
+    # Late slot 4 sets MARKER but not OVERRUN
+    run.wait_chip(4, 300)
+    run.check_status(MARKER, MARKER | OVERRUN)
+    run.clear_status(MARKER)
+    run.command(SKIP_TO_MARKER, edge_cut)
+    run.wait_chip(5, 0)
+    run.set_gap(2)
     run.finish(0, STICKY & ~(CORE_RESET | OVERRUN))
     return run
 
@@ -950,39 +987,37 @@ def commits_and_late():
 
 
 def backpressure():
-    """sym_ready held low across the next boundary, so that slot is dropped whole, then recovery."""
+    """sym_ready held low from late in a slot, so that the next slot is aborted and the one after dropped."""
     run = Run("backpressure", 110, end_chip=CHECK_CHIPS)
     base = Settings(pci=3, qam=1)
-    idle = base.replace(mask=0)
     est0 = run.add_estimate(1)
     cut = run.marker()
     run.slot(base)
-    run.slot(base, base, est0, frame=True, new_channel=True, cut=(loss_cut(HOLD_CHIP), cut), aborted=True)
-    run.slot(base, idle, dropped=True)
-    run.slot(base, idle)
+
+    # Slot 1 is complete, and its last stream-two symbol reads residual chips of aborted slot 2
+    run.slot(base, base, est0, frame=True, new_channel=True)
+    run.slot(base, base, est0, cut=(0, cut), aborted=True)
+    run.slot(base, dropped=True)
     run.slot(base, base, est0)
 
     run.start(base, est0)
-    run.wait_chip(1, 64)
-    run.commit(idle, full=False)
 
-    # Hold the output from chip 400 to well inside slot 2, which then finds no room. The rest of
-    # slot 1, dropped after the overrun, and slot 2 go at the full beat rate, so that slot 3 starts
-    # well within 75,000 cycles of slot 1 even if the dropped start of slot 2 were not counted.
+    # Hold the output from chip 2,300 of slot 1. Pass one has then passed chip 2,048, so slot 1
+    # is written whole and the overrun comes in slot 2, after its first chips. The hold lasts
+    # into slot 3, which then finds no room.
     run.wait_chip(1, HOLD_CHIP)
-    start, end = run.hold(45000)
-    run.wait_chip(1, 1600)
+    start, end = run.hold(40000)
+    run.wait_chip(2, 0)
     run.set_gap(1)
-    run.wait_chip(3, 0)
+    run.wait_chip(4, 0)
     run.set_gap(2)
-    assert end > run.first_written(2) + 5000 * CORE_NS, "the hold must outlast boundary 2"
-    assert end + 10000 * CORE_NS < run.first_written(3), "the hold must end well before boundary 3"
+    assert end > run.first_written(3) + 5000 * CORE_NS, "the hold must outlast boundary 3"
+    assert end + 10000 * CORE_NS < run.first_written(4), "the hold must end well before boundary 4"
 
-    run.wait_chip(3, 64)
+    run.wait_chip(4, 64)
     run.check_status(OVERRUN, OVERRUN)
     run.clear_status(OVERRUN)
     run.command(SKIP_TO_MARKER, cut)
-    run.commit(base, full=False)
     run.finish()
     return run
 
