@@ -102,6 +102,18 @@ module smp_in (
   assign rgn_blocks   = rgn_hold_valid & ~rgn_distance[15] & (rgn_distance[14:9] != 6'd0);
   assign overrun      = p1_blocks | rgn_blocks;
 
+  // room for a whole slot after a drop
+  // Writes resume only once no hold lies before the new slot, so that its first 512 chips all fit.
+  logic p1_behind;
+  logic rgn_behind;
+  logic resuming;
+  logic no_room;
+
+  assign p1_behind  = p1_hold_valid & ~p1_distance[15] & (p1_distance != 16'd0);
+  assign rgn_behind = rgn_hold_valid & ~rgn_distance[15] & (rgn_distance != 16'd0);
+  assign resuming   = boundary & dropping;
+  assign no_room    = resuming ? (p1_behind | rgn_behind) : overrun;
+
   // drop decision, made at the first beat of each chip
   logic still_dropping;
   logic drop_starts;
@@ -109,8 +121,8 @@ module smp_in (
   logic write_beat;
 
   assign still_dropping = dropping & ~boundary;
-  assign drop_starts    = take & first_beat & overrun & ~still_dropping;
-  assign drop_beat      = first_beat ? (still_dropping | overrun) : dropping;
+  assign drop_starts    = take & first_beat & no_room & ~still_dropping;
+  assign drop_beat      = first_beat ? (still_dropping | no_room) : dropping;
   assign write_beat     = take & ~drop_beat;
 
   // sample side reset in the middle of a slot
@@ -178,9 +190,10 @@ module smp_in (
 
       // Restart at the next slot after a sample-side reset, abandoning the slot in progress.
       // Move arr_seq on only after the abort is out, so that no unit sees the lost chips as arrived.
+      // The rest of an abandoned slot counts as dropped, so the restart waits for room like an overrun.
       if (!smp_up) begin
         locked     <= 1'b0;
-        dropping   <= 1'b0;
+        dropping   <= dropping | slot_open;
         beat_index <= 2'd0;
         chip_pos   <= 12'd0;
         if (!locked && !slot_abort) begin

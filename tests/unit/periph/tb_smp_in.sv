@@ -102,6 +102,7 @@ module tb_smp_in;
 
   // sample source: beat q of source chip c carries {q, c}
   int  source_chip = 0;
+  int  source_beat = 0;
   int  gap = 2;
   bit  source_on = 1'b1;
   int  stray_marker_chip = -1;
@@ -124,6 +125,7 @@ module tb_smp_in;
           smp_frame <= (q == 0) && frame_chip(source_chip);
           if (q == 0 && source_chip == stray_marker_chip) markers_sent++;
           @(posedge clk_smp);
+          source_beat = q + 1;
           if (gap > 1) begin
             smp_valid <= 1'b0;
             smp_slot  <= 1'b0;
@@ -132,6 +134,7 @@ module tb_smp_in;
           end
         end
         source_chip++;
+        source_beat = 0;
       end else begin
         smp_valid <= 1'b0;
         @(posedge clk_smp);
@@ -139,20 +142,36 @@ module tb_smp_in;
     end
   end
 
-  // consumers: holds lag the arrivals, or freeze to force an overrun
+  // consumers: holds lag the arrivals, freeze to force an overrun, or linger in an aborted slot
   bit          freeze_p1 = 1'b0;
   bit          hold_ahead = 1'b0;
+  bit          linger = 1'b0;
+  logic [15:0] linger_seq = 16'd0;
   logic [15:0] p1_hold_before;
   logic        p1_valid_before;
+
+  // Both consumers leave an aborted slot at once and hold nothing until the next slot starts.
+  bit consumers_out = 1'b0;
 
   always @(posedge clk_core) begin
     p1_hold_before  <= p1_hold_seq;
     p1_valid_before <= p1_hold_valid;
+    if (slot_abort) begin
+      consumers_out <= 1'b1;
+    end else if (slot_start) begin
+      consumers_out <= 1'b0;
+    end
     if (!arr_valid) begin
       p1_hold_valid  <= 1'b0;
       rgn_hold_valid <= 1'b0;
+    end else if (consumers_out && !linger) begin
+      p1_hold_valid  <= 1'b0;
+      rgn_hold_valid <= 1'b0;
     end else begin
-      if (!freeze_p1) begin
+      if (linger) begin
+        p1_hold_valid <= 1'b1;
+        p1_hold_seq   <= linger_seq;
+      end else if (!freeze_p1) begin
         p1_hold_valid <= 1'b1;
         p1_hold_seq   <= hold_ahead ? arr_seq + 16'd5 : arr_seq - 16'd12;
       end
@@ -181,6 +200,9 @@ module tb_smp_in;
   logic [15:0] written_upto = 16'd0;
   bit          aborted_before = 1'b0;
   int          jumps = 0;
+  int          slot_writes = 0;
+  int          forbid_from = -1;
+  int          forbid_to = -1;
 
   // Flops whose reset starts low see no reset edge in simulation, so checking starts after the first release.
   bit checking = 1'b0;
@@ -189,6 +211,7 @@ module tb_smp_in;
     start_now = slot_start && checking;
     if (start_now) begin
       starts++;
+      slot_writes = 0;
       if (after_core_reset) begin
         if (arr_seq != 16'd0) fail($sformatf("first slot after core reset starts at seq %0d", arr_seq));
       end else if (arr_seq != last_start + 16'(SLOT)) begin
@@ -209,6 +232,8 @@ module tb_smp_in;
         int seq;
         chip = int'(cb_din0[q][29:0]);
         writes++;
+        slot_writes++;
+        if (chip >= forbid_from && chip < forbid_to) fail($sformatf("chip %0d beat %0d written in a slot that had no room", chip, q));
         if (int'(cb_din0[q][31:30]) != q) fail($sformatf("beat %0d written to buffer %0d", cb_din0[q][31:30], q));
         if (resync) begin
           if (q != 0 || chip % SLOT != 0 || !start_now) begin
@@ -303,6 +328,25 @@ module tb_smp_in;
     while (source_chip < chip) @(posedge clk_smp);
   endtask
 
+  // Wait until the source has sent the given number of beats of a chip.
+  task automatic wait_beat(int chip, int beat);
+    while (source_chip < chip || (source_chip == chip && source_beat < beat)) @(posedge clk_smp);
+  endtask
+
+  // Hold the sample-side reset for some sample cycles, from just after the given beat of a chip,
+  // and return the number of beats of the aborted slot that were written.
+  task automatic reset_after_beat(int chip, int beat, int cycles, output int written);
+    wait_beat(chip, beat);
+    #1;
+    rst_smp_n = 1'b0;
+    repeat (3) @(posedge clk_core);
+    written = slot_writes;
+    resync = 1'b1;
+    repeat (cycles) @(posedge clk_smp);
+    #1;
+    rst_smp_n = 1'b1;
+  endtask
+
   // Report progress of one step.
   task automatic progress(string step);
     $display("%-28s source chip %6d, %0d slot starts, %0d beats written, %0d reads, %0d overruns, %0d aborts, %0d errors",
@@ -311,6 +355,8 @@ module tb_smp_in;
 
   initial begin
     int aborts_before;
+    int overruns_before;
+    int partial;
     #2;
     rst_core_n = 1'b0;
     rst_smp_n = 1'b0;
@@ -391,6 +437,66 @@ module tb_smp_in;
     wait_chip(8 * SLOT + 100);
     if (aborts != aborts_before) fail("abort after a reset between slots");
     progress("reset between slots");
+
+    // After an overrun, pass one still holds a chip of the aborted slot 100 chips before the next
+    // boundary, so the next slot finds no room for its first 512 chips and is dropped whole.
+    aborts_before = aborts;
+    overruns_before = overruns;
+    wait_chip(9 * SLOT + 100);
+    freeze_p1 = 1'b1;
+    wait_chip(9 * SLOT + 800);
+    if (overruns != overruns_before + 1) fail("no overrun with pass one held");
+    linger_seq = 16'(10 * SLOT - 100 + offset);
+    linger = 1'b1;
+    forbid_from = 10 * SLOT;
+    forbid_to = 11 * SLOT;
+    wait_chip(10 * SLOT + 300);
+    if (overruns != overruns_before + 2) fail($sformatf("%0d overruns, the slot without room was not counted", overruns - overruns_before));
+    if (aborts != aborts_before + 2) fail($sformatf("%0d aborts, the slot without room was not aborted", aborts - aborts_before));
+    linger = 1'b0;
+    freeze_p1 = 1'b0;
+    wait_chip(11 * SLOT + 200);
+    if (resync) fail("writes did not resume once the holds had left the aborted slot");
+    progress("resume needs room");
+
+    // Sample-side resets that cut a chip after one, two and three beats. The beat counter restarts
+    // at the next smp_slot, so the following slots are written to the right buffers.
+    partial = 0;
+    for (int beat = 1; beat <= 3; beat++) begin
+      int written;
+      aborts_before = aborts;
+      if (beat == 3) gap = 1;
+      reset_after_beat((11 + beat) * SLOT + 700 + 37 * beat, beat, 2 + beat, written);
+      gap = 2;
+      wait_chip((12 + beat) * SLOT + 200);
+      if (aborts != aborts_before + 1) fail("no abort after a sample-side reset");
+      if (resync) fail("writes did not resume after a sample-side reset");
+      partial += int'(written % 4 != 0);
+      $display("reset after beat %0d: %0d beats of the slot written, %0d lost", beat, written, 4 * SLOT - written);
+    end
+    if (partial < 2) fail($sformatf("only %0d resets cut a chip", partial));
+    progress("resets in mid-chip");
+
+    // A sample-side reset late in a slot while pass one still holds a chip near its end: the next
+    // slot finds no room and is dropped whole, and writes resume at the slot after it.
+    aborts_before = aborts;
+    overruns_before = overruns;
+    wait_chip(15 * SLOT + 2300);
+    linger_seq = 16'(16 * SLOT - 50 + offset);
+    linger = 1'b1;
+    forbid_from = 16 * SLOT;
+    forbid_to = 17 * SLOT;
+    begin
+      int written;
+      reset_after_beat(15 * SLOT + 2400, 2, 3, written);
+    end
+    wait_chip(16 * SLOT + 100);
+    if (overruns != overruns_before + 1) fail("the slot without room after a reset was not counted");
+    if (aborts != aborts_before + 2) fail($sformatf("%0d aborts for a reset and a slot without room", aborts - aborts_before));
+    linger = 1'b0;
+    wait_chip(17 * SLOT + 200);
+    if (resync) fail("writes did not resume after the slot without room");
+    progress("reset, then no room");
 
     if (starts < 8) fail($sformatf("only %0d slot starts", starts));
     if (jumps < 1) fail("arr_seq never jumped over a lost slot");
