@@ -89,7 +89,10 @@ module reg_port (
   );
 
   // request decode
+  // A core reset drops any commit in flight and the acknowledge follows the request once the core is
+  // back, so the toggles count as settled while the core is in reset.
   logic commit_busy;
+  logic core_down;
   logic acked_before;
   logic is_weight;
   logic is_settings;
@@ -97,13 +100,18 @@ module reg_port (
   logic held;
   logic serve;
   logic write;
+  logic [1:0] reg_guard;
 
-  assign commit_busy = (commit_toggle != commit_ack_at_reg);
+  assign commit_busy = (commit_toggle != commit_ack_at_reg) & ~core_in_reset;
   assign is_weight   = (pin_addr[7:2] == ADDR_WEIGHT[7:2]);
   assign is_settings = (pin_addr == ADDR_MODULATION) | (pin_addr == ADDR_CODE_MASK) |
                        (pin_addr == ADDR_SCRAMBLE) | is_weight;
   assign is_commit   = (pin_addr == ADDR_CONTROL) & pin_wdata[0];
-  assign held        = commit_busy & pin_we & (is_settings | is_commit);
+
+  // Hold a commit while the core is in reset, and for the guard cycles after a register reset in
+  // which the core reset synchronizer has not yet filled.
+  assign core_down = core_in_reset | (reg_guard != 2'd0);
+  assign held      = pin_we & ((commit_busy & (is_settings | is_commit)) | (core_down & is_commit));
 
   // The pins still show the request that was just acknowledged for two cycles, so skip them.
   assign serve = pin_req & ~reg_ack & ~acked_before & ~held;
@@ -143,7 +151,6 @@ module reg_port (
 
   // status snapshot reception
   // After its own reset the register side takes the snapshot toggle as it finds it, dropping one in flight.
-  logic [1:0] reg_guard;
   logic       snapshot_ack_toggle;
   logic [4:0] snapshot_events;
   logic       snapshot_solver_busy;

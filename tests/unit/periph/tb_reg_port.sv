@@ -234,6 +234,20 @@ module tb_reg_port;
     endcase
   endtask
 
+  // Reset all three domains together, as at power-on.
+  task automatic fresh_start();
+    #1;
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (6) @(posedge clk_reg);
+    #1;
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    rst_reg_n = 1'b1;
+    repeat (10) @(posedge clk_reg);
+  endtask
+
   initial begin
     logic [31:0] value;
     int commits;
@@ -408,6 +422,128 @@ module tb_reg_port;
       check_pending("after core reset");
       $display("core reset %0d checked, %0d commits so far", round, commits);
     end
+
+    // Directed resets after exactly one commit from a fresh start: a register reset alone, then a
+    // core reset alone. Neither may lose the next commit or make one of its own.
+    for (int which = 1; which >= 0; which--) begin
+      string domain;
+      if (which == 1) domain = "register";
+      else domain = "core";
+      fresh_start();
+      auto_take = 1'b1;
+      write_settings();
+      commit_and_wait("single commit");
+      repeat (4) @(posedge clk_core);
+      count_before = pend_count;
+      reset_domain(which, 6);
+      repeat (60) @(posedge clk_core);
+      expect_true(pend_count == count_before, {domain, " reset after one commit made a commit"});
+      expect_true(!pend_new, "pend_new after a reset of one domain");
+      check_register(8'h01, '1, 32'd0, "CONTROL after a reset of one domain");
+      write_settings();
+      commit_and_wait("commit after a reset of one domain");
+      repeat (4) @(posedge clk_core);
+      expect_true(pend_count == count_before + 1, {"commit after a ", domain, " reset was not taken"});
+      check_pending("commit after a reset of one domain");
+      $display("%s reset after exactly one commit checked", domain);
+    end
+
+    // A commit written while the register side sees the core in reset is held without an
+    // acknowledge and taken once the core is back, after an even and an odd number of commits.
+    for (int parity = 0; parity < 2; parity++) begin
+      int held_latency;
+      fresh_start();
+      if (parity == 1) begin
+        write_settings();
+        commit_and_wait("commit before the core reset");
+      end
+      write_settings();
+      repeat (4) @(posedge clk_core);
+      count_before = pend_count;
+      #1;
+      rst_core_n = 1'b0;
+      repeat (6) @(posedge clk_reg);
+      check_register(8'h01, '1, 32'd0, "CONTROL while the core is in reset");
+      write_register(8'h05, settings[5]);
+      expect_true(last_latency == normal_latency, "settings write held while the core is in reset");
+      fork
+        begin
+          write_register(8'h01, 32'd1);
+          held_latency = last_latency;
+        end
+        begin
+          repeat (60) @(posedge clk_reg);
+          #1;
+          rst_core_n = 1'b1;
+        end
+      join
+      expect_true(held_latency > 60, $sformatf("commit acknowledged after %0d cycles while the core was in reset", held_latency));
+      repeat (20) @(posedge clk_core);
+      expect_true(pend_count == count_before + 1, "commit held over the core reset was not taken");
+      check_pending("commit held over the core reset");
+      check_register(8'h01, '1, 32'd0, "CONTROL after the held commit");
+      $display("commit during a core reset after %0d commits held for %0d cycles", parity, held_latency);
+    end
+
+    // A commit in flight when the core reset begins is dropped, CORE_RESET shows it, and the
+    // commit made again is taken.
+    fresh_start();
+    write_register(8'h02, 32'h3f);
+    write_settings();
+    repeat (4) @(posedge clk_core);
+    count_before = pend_count;
+    fork
+      write_register(8'h01, 32'd1);
+      begin
+        @(posedge reg_ack);
+        #1;
+        rst_core_n = 1'b0;
+      end
+    join
+    repeat (8) @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b1;
+    repeat (40) @(posedge clk_reg);
+    expect_true(pend_count == count_before, "commit in flight at a core reset was taken");
+    check_register(8'h02, 32'h101, 32'h001, "CORE_RESET after a commit in flight");
+    commit_and_wait("commit again");
+    repeat (4) @(posedge clk_core);
+    expect_true(pend_count == count_before + 1, "commit made again was not taken");
+    check_pending("commit made again");
+    $display("commit in flight at a core reset checked");
+
+    // Both resets together with the core released last: a commit in the first register cycle after
+    // the register reset waits for the core.
+    for (int delay = 0; delay < 3; delay++) begin
+      int held_latency;
+      write_settings();
+      count_before = pend_count;
+      #1;
+      rst_core_n = 1'b0;
+      rst_reg_n = 1'b0;
+      repeat (4) @(posedge clk_reg);
+      #1;
+      rst_reg_n = 1'b1;
+      // registers are back at zero, so the commit carries the reset values
+      for (int a = 4; a < 12; a++) settings[a] = 32'd0;
+      fork
+        begin
+          repeat (delay) @(posedge clk_reg);
+          write_register(8'h01, 32'd1);
+          held_latency = last_latency;
+        end
+        begin
+          repeat (30) @(posedge clk_reg);
+          #1;
+          rst_core_n = 1'b1;
+        end
+      join
+      repeat (20) @(posedge clk_core);
+      expect_true(held_latency > 30 - delay, $sformatf("commit %0d cycles after the register reset acknowledged while the core was in reset", delay));
+      expect_true(pend_count == count_before + 1, "commit after both resets was not taken");
+      check_pending("commit after both resets");
+    end
+    $display("commit right after both resets checked");
 
     if (errors == 0) $display("PASS tb_reg_port");
     else $display("FAIL tb_reg_port: %0d errors", errors);
