@@ -146,6 +146,7 @@ module tb_smp_in;
   bit          freeze_p1 = 1'b0;
   bit          hold_ahead = 1'b0;
   bit          linger = 1'b0;
+  bit          linger_rgn = 1'b0;
   logic [15:0] linger_seq = 16'd0;
   logic [15:0] p1_hold_before;
   logic        p1_valid_before;
@@ -164,14 +165,13 @@ module tb_smp_in;
     if (!arr_valid) begin
       p1_hold_valid  <= 1'b0;
       rgn_hold_valid <= 1'b0;
-    end else if (consumers_out && !linger) begin
-      p1_hold_valid  <= 1'b0;
-      rgn_hold_valid <= 1'b0;
+    end else if (consumers_out) begin
+      p1_hold_valid  <= linger & !linger_rgn;
+      p1_hold_seq    <= linger_seq;
+      rgn_hold_valid <= linger & linger_rgn;
+      rgn_hold_seq   <= linger_seq;
     end else begin
-      if (linger) begin
-        p1_hold_valid <= 1'b1;
-        p1_hold_seq   <= linger_seq;
-      end else if (!freeze_p1) begin
+      if (!freeze_p1) begin
         p1_hold_valid <= 1'b1;
         p1_hold_seq   <= hold_ahead ? arr_seq + 16'd5 : arr_seq - 16'd12;
       end
@@ -477,12 +477,13 @@ module tb_smp_in;
     if (partial < 2) fail($sformatf("only %0d resets cut a chip", partial));
     progress("resets in mid-chip");
 
-    // A sample-side reset late in a slot while pass one still holds a chip near its end: the next
-    // slot finds no room and is dropped whole, and writes resume at the slot after it.
+    // A sample-side reset late in a slot while the regenerator still holds a chip near its end: the
+    // next slot finds no room and is dropped whole, and writes resume at the slot after it.
     aborts_before = aborts;
     overruns_before = overruns;
     wait_chip(15 * SLOT + 2300);
     linger_seq = 16'(16 * SLOT - 50 + offset);
+    linger_rgn = 1'b1;
     linger = 1'b1;
     forbid_from = 16 * SLOT;
     forbid_to = 17 * SLOT;
