@@ -182,8 +182,13 @@ def solve_stream(g, sigma2, streams, s, counts=None):
                 fault=fault, b=b, z=z, v=v, u=u)
 
 
-def solve(h, sigma2, weights, qam):
-    """One solve from 64 estimates, sigma2, weights W[s][t] and stream-one modulation.
+def noise_per_code(sigma2, codes):
+    """sigma2 / N rounded half up, for N codes in the mask."""
+    return (2 * sigma2 + codes) // (2 * codes)
+
+
+def solve(h, sigma2, weights, qam, codes=1):
+    """One solve from 64 estimates, sigma2, weights W[s][t], stream-one modulation and code count.
 
     h[t][q][l] and weights[s][t] are (re, im) integer pairs. Returns g0 (h1, 4x8), taps0 and
     taps1 (40 pairs each), gain, fault, counts and the per-stream intermediates.
@@ -191,8 +196,9 @@ def solve(h, sigma2, weights, qam):
     counts = {}
     g = precode(h, weights)
     counts["precode_macs"] = 2 * 2 * GROUPS * DELAYS
-    one = solve_stream(g, sigma2, (0, 1), 0, counts)
-    two = solve_stream(g, sigma2, (1,), 1, counts)
+    sigma2n = noise_per_code(sigma2, codes)
+    one = solve_stream(g, sigma2n, (0, 1), 0, counts)
+    two = solve_stream(g, sigma2n, (1,), 1, counts)
     counts["covariance_macs"] = cov_macs(2) + cov_macs(1)
     gain = symbol_gain(one["taps"], one["b"], qam)
     counts["gain_macs"] = TAPS

@@ -258,8 +258,13 @@ module blencathra_eq #(
   );
 
   // estimate input and taps port-0 arbitration
+  logic        cutoff;
+  logic        cutoff_near;
   logic        est_new;
-  logic        est_busy;
+  logic        est_partial;
+  logic        est_whole;
+  logic        est_done;
+  logic        est_wait;
   logic        est_take;
   logic        est_hold;
   logic [31:0] est_sigma2;
@@ -291,8 +296,11 @@ module blencathra_eq #(
     .rgn_tp_req   (rgn_tp_req),
     .rgn_tp_addr  (rgn_tp_addr),
     .rgn_tp_gnt   (rgn_tp_gnt),
+    .cutoff       (cutoff),
     .est_new      (est_new),
-    .est_busy     (est_busy),
+    .est_partial  (est_partial),
+    .est_whole    (est_whole),
+    .est_done     (est_done),
     .est_take     (est_take),
     .est_hold     (est_hold),
     .est_sigma2   (est_sigma2),
@@ -346,6 +354,10 @@ module blencathra_eq #(
     .set_scramble     (set_scramble),
     .set_taken        (set_taken),
     .solve_busy       (solve_busy),
+    .pend_new         (pend_new),
+    .pend_take        (pend_take),
+    .est_done         (est_done),
+    .est_wait         (est_wait),
     .p2_slot_done     (p2_slot_done),
     .p2_slot_done_tag (p2_slot_done_tag),
     .rgn_h1_copied    (rgn_h1_copied),
@@ -363,6 +375,8 @@ module blencathra_eq #(
     .cur_bank         (cur_bank),
     .h1_owed          (h1_owed),
     .active_arrived   (active_arrived),
+    .cutoff           (cutoff),
+    .cutoff_near      (cutoff_near),
     .ev_late          (ev_late)
   );
 
@@ -370,7 +384,7 @@ module blencathra_eq #(
   assign eq_clock_request  = eq_busy | active_arrived;
   assign out_clock_request = out_busy | eq_busy | active_arrived;
   assign rgn_clock_request = rgn_busy | active_arrived;
-  assign slv_clock_request = slv_busy | pend_new | est_new;
+  assign slv_clock_request = slv_busy | pend_new | est_new | cutoff_near;
 
   // tap solver
   tap_solver u_tap_solver (
@@ -390,8 +404,10 @@ module blencathra_eq #(
     .tp_wdata     (slv_tp_wdata),
     .tp_gnt       (slv_tp_gnt),
     .tp_rdata     (tp_dout0),
+    .cutoff       (cutoff),
     .est_new      (est_new),
-    .est_busy     (est_busy),
+    .est_partial  (est_partial),
+    .est_whole    (est_whole),
     .est_take     (est_take),
     .est_hold     (est_hold),
     .est_sigma2   (est_sigma2),
@@ -413,6 +429,7 @@ module blencathra_eq #(
     .cur_bank     (cur_bank),
     .h1_owed      (h1_owed),
     .solve_busy   (solve_busy),
+    .est_wait     (est_wait),
     .busy         (slv_busy),
     .ev_fault     (ev_fault)
   );

@@ -19,8 +19,11 @@ module est_in (
   input  logic        rgn_tp_req,
   input  logic [7:0]  rgn_tp_addr,
   output logic        rgn_tp_gnt,
+  input  logic        cutoff,
   output logic        est_new,
-  output logic        est_busy,
+  output logic        est_partial,
+  output logic        est_whole,
+  output logic        est_done,
   input  logic        est_take,
   input  logic        est_hold,
   output logic [31:0] est_sigma2,
@@ -120,15 +123,23 @@ module est_in (
   logic       discarding;
   logic       head_valid;
   logic       head_is_tap;
+  logic       head_ends;
   logic       early_last;
   logic       missing_last;
   logic       set_done;
 
   assign head_valid   = (buffer_count != 2'd0);
   assign head_is_tap  = ~discarding & ~word_count[6] & ~head_last;
+  assign head_ends    = ~discarding & (word_count[6] | head_last);
   assign early_last   = ~discarding & ~word_count[6] & head_last;
   assign missing_last = ~discarding & word_count[6] & ~head_last;
   assign set_done     = ~discarding & word_count[6] & head_last;
+
+  // The memory, the noise variance and the set flags stay still while the solver holds them and in
+  // the cutoff cycle, in which the solver decides from them.
+  logic frozen;
+
+  assign frozen = est_hold | cutoff;
 
   // write stage
   // A tap word waits here for its memory slot, so the arbiter decides from flops alone. The stage refills only
@@ -141,18 +152,21 @@ module est_in (
 
   assign stage_free = ~stage_valid;
 
-  // A tap word moves on once the stage is free, every other word leaves at once.
-  assign buffer_pop = head_valid & (~head_is_tap | stage_free);
+  // A tap word moves on once the stage is free. The word that ends a set also waits until its last tap
+  // has been written, so that a set counts as whole only once all of it is in memory. Words being
+  // discarded leave at once.
+  assign buffer_pop = head_valid & (head_is_tap ? stage_free : ~head_ends | (stage_free & ~frozen));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count   <= 7'd0;
       discarding   <= 1'b0;
       stage_valid  <= 1'b0;
-      est_new      <= 1'b0;
       ev_est_error <= 1'b0;
+      est_done     <= 1'b0;
     end else begin
       ev_est_error <= buffer_pop & (early_last | missing_last);
+      est_done     <= buffer_pop & set_done;
       stage_valid  <= (stage_valid & ~est_write) | (buffer_pop & head_is_tap);
 
       if (buffer_pop) begin
@@ -165,13 +179,6 @@ module est_in (
           discarding <= missing_last;
         end
       end
-
-      // The first word of a new set overwrites the waiting one, which is then no longer whole.
-      if (buffer_pop & set_done) begin
-        est_new <= 1'b1;
-      end else if (est_take | (buffer_pop & head_is_tap & (word_count == 7'd0))) begin
-        est_new <= 1'b0;
-      end
     end
   end
 
@@ -183,14 +190,42 @@ module est_in (
     end
   end
 
-  assign est_busy = ((word_count != 7'd0) & ~discarding) | stage_valid | (buffer_count != 2'd0) | accepted;
+  // state of the estimates in memory
+  // The first tap written ends the set in memory, whether or not its successor completes. An end word
+  // leaves the stage empty, so no tap is written in the cycle after a set completes or is discarded.
+  logic first_write;
+
+  assign first_write = est_write & (stage_address == 6'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_new     <= 1'b0;
+      est_partial <= 1'b0;
+      est_whole   <= 1'b0;
+    end else begin
+      if (first_write) begin
+        est_partial <= 1'b1;
+        est_whole   <= 1'b0;
+      end else if (buffer_pop & head_ends) begin
+        est_partial <= 1'b0;
+        est_whole   <= est_whole | set_done;
+      end
+
+      if (first_write) begin
+        est_new <= 1'b0;
+      end else if (buffer_pop & set_done) begin
+        est_new <= 1'b1;
+      end else if (est_take) begin
+        est_new <= 1'b0;
+      end
+    end
+  end
 
   // noise variance of the newest whole set
-  // Word 64 of a set without its last flag also lands here, but its set never raises est_new.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       est_sigma2 <= 32'd0;
-    end else if (head_valid & ~discarding & word_count[6]) begin
+    end else if (buffer_pop & set_done) begin
       est_sigma2 <= head_data;
     end
   end
@@ -201,7 +236,7 @@ module est_in (
   logic slv_wins;
 
   assign rgn_wins  = rgn_tp_req & ~rgn_tp_gnt;
-  assign est_write = stage_valid & ~est_hold & ~rgn_wins;
+  assign est_write = stage_valid & ~frozen & ~rgn_wins;
   assign slv_wins  = slv_tp_req & ~slv_tp_gnt & ~rgn_wins & ~est_write;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -16,6 +16,10 @@ module slot_timer (
   input  logic [17:0]      set_scramble,
   output logic             set_taken,
   input  logic             solve_busy,
+  input  logic             pend_new,
+  input  logic             pend_take,
+  input  logic             est_done,
+  input  logic             est_wait,
   input  logic             p2_slot_done,
   input  logic [1:0]       p2_slot_done_tag,
   input  logic             rgn_h1_copied,
@@ -33,11 +37,16 @@ module slot_timer (
   output logic             cur_bank,
   output logic             h1_owed,
   output logic             active_arrived,
+  output logic             cutoff,
+  output logic             cutoff_near,
   output logic             ev_late
 );
 
   // scrambling registers advanced by one slot
   localparam int SLOT_CHIPS = 2560;
+
+  // cycles from the first chip of a slot to its cutoff
+  localparam int CUTOFF_CYCLES = 10000;
 
   // A matrix is kept as 18 columns of 18 bits, column j in bits 18j + 17 .. 18j.
   typedef logic [323:0] matrix_t;
@@ -116,10 +125,8 @@ module slot_timer (
       applied_scramble <= 18'd0;
       cur_bank         <= 1'b0;
       set_taken        <= 1'b0;
-      ev_late          <= 1'b0;
     end else begin
       set_taken <= take;
-      ev_late   <= slot_start & solve_busy & slot_seen;
       if (slot_start) begin
         slot_seen <= 1'b1;
       end
@@ -254,5 +261,52 @@ module slot_timer (
   end
 
   assign active_arrived = rec_active[newest_tag] & ~rec_aborted[newest_tag];
+
+  // cutoff
+  // The solver's clock is requested from two cycles before the cutoff, so that the solver sees the
+  // cutoff even when nothing was waiting for it a cycle earlier.
+  logic [13:0] cutoff_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cutoff_count <= 14'd0;
+      cutoff       <= 1'b0;
+      cutoff_near  <= 1'b0;
+    end else begin
+      cutoff      <= (cutoff_count == 14'd1);
+      cutoff_near <= (cutoff_count != 14'd0) & (cutoff_count < 14'd4);
+      if (slot_start) begin
+        cutoff_count <= 14'(CUTOFF_CYCLES - 1);
+      end else if (cutoff_count != 14'd0) begin
+        cutoff_count <= cutoff_count - 14'd1;
+      end
+    end
+  end
+
+  // late arrivals and late solves
+  // A commit shows as pend_new rising, or staying high through a take. A set that the solver waits
+  // for at the cutoff is taken there, so its arrival is not late.
+  logic late_window;
+  logic pend_seen;
+  logic commit_arrives;
+
+  assign commit_arrives = pend_new & ~pend_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_window <= 1'b0;
+      pend_seen   <= 1'b0;
+      ev_late     <= 1'b0;
+    end else begin
+      pend_seen <= pend_new & ~pend_take;
+      ev_late   <= (slot_start & solve_busy & slot_seen)
+                   | (late_window & (commit_arrives | (est_done & ~est_wait)));
+      if (slot_start) begin
+        late_window <= 1'b0;
+      end else if (cutoff) begin
+        late_window <= 1'b1;
+      end
+    end
+  end
 
 endmodule

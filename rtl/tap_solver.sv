@@ -17,8 +17,10 @@ module tap_solver (
   output logic [31:0]      tp_wdata,
   input  logic             tp_gnt,
   input  logic [31:0]      tp_rdata,
+  input  logic             cutoff,
   input  logic             est_new,
-  input  logic             est_busy,
+  input  logic             est_partial,
+  input  logic             est_whole,
   output logic             est_take,
   output logic             est_hold,
   input  logic [31:0]      est_sigma2,
@@ -40,6 +42,7 @@ module tap_solver (
   input  logic             cur_bank,
   input  logic             h1_owed,
   output logic             solve_busy,
+  output logic             est_wait,
   output logic             busy,
   output logic             ev_fault
 );
@@ -61,7 +64,7 @@ module tap_solver (
 
   typedef enum logic [3:0] {
     IDLE,
-    HOLD,
+    SET_WAIT,
     LOAD,
     PRECODE,
     DIAGONAL,
@@ -173,9 +176,8 @@ module tap_solver (
   // state
   phase_t      phase;
   logic        pass;
-  logic [1:0]  hold_count;
   logic        settings_taken;
-  logic        estimates_taken;
+  logic        settings_fresh;
   logic        solve_qam;
   logic [14:0] solve_mask;
   logic [17:0] solve_scramble;
@@ -1028,6 +1030,7 @@ module tap_solver (
   logic [45:0]        round_half;
   logic [45:0]        start_half;
   logic [31:0]        start_sigma;
+  logic               start_round;
   logic signed [6:0]  shift_base [6:7];
 
   always_comb begin
@@ -1047,6 +1050,7 @@ module tap_solver (
   always_ff @(posedge clk) begin
     start_half <= round_half;
     start_sigma <= ctl[5].sigma ? sigma2 : 32'd0;
+    start_round <= ctl[5].sigma & sigma_round;
     shift_base[6] <= amount + 7'sd23;
     shift_base[7] <= shift_base[6];
   end
@@ -1067,7 +1071,8 @@ module tap_solver (
   end
 
   // Accumulate in carry-save form, subtracting as the inverted rows plus two, which enter
-  // through the free low bits of the carries.
+  // through the free low bits of the carries. A sum that starts with the noise variance adds its
+  // rounding there too, since it subtracts nothing.
   logic [45:0] sum_re [0:1];
   logic [45:0] sum_im [0:1];
   logic [45:0] base_re [0:1];
@@ -1090,7 +1095,7 @@ module tap_solver (
     end
     half_re[0] = base_re[0] ^ base_re[1] ^ row_re[0];
     half_re[1] = {(base_re[0][44:0] & base_re[1][44:0]) | (base_re[0][44:0] & row_re[0][44:0])
-                  | (base_re[1][44:0] & row_re[0][44:0]), ctl[6].sub_re};
+                  | (base_re[1][44:0] & row_re[0][44:0]), ctl[6].sub_re | start_round};
     next_re[0] = half_re[0] ^ half_re[1] ^ row_re[1];
     next_re[1] = {(half_re[0][44:0] & half_re[1][44:0]) | (half_re[0][44:0] & row_re[1][44:0])
                   | (half_re[1][44:0] & row_re[1][44:0]), ctl[6].sub_re};
@@ -1271,14 +1276,76 @@ module tap_solver (
   end
 
   // start conditions
-  logic start_wanted;
-  logic mask_now_zero;
-  logic wb_allowed;
+  // At a cutoff the solver takes the pending set, and then the newest whole estimate set, once no set
+  // is partly written.
+  logic        deciding;
+  logic        use_pending;
+  logic        fresh_now;
+  logic        taken_now;
+  logic [14:0] mask_now;
+  logic        qam_now;
+  logic [17:0] scramble_now;
+  logic        start_wanted;
+  logic        mask_now_zero;
+  logic        solving;
+  logic        wb_allowed;
 
-  assign start_wanted = (pend_new && (pend_mask == 15'd0 || est_new || estimates_taken))
-                        || (est_new && settings_taken);
-  assign mask_now_zero = pend_new ? (pend_mask == 15'd0) : (solve_mask == 15'd0);
+  assign use_pending = (phase == IDLE) && cutoff && pend_new;
+  assign deciding = ((phase == IDLE) && cutoff && !est_partial) || ((phase == SET_WAIT) && !est_partial);
+  assign fresh_now = settings_fresh || use_pending;
+  assign taken_now = settings_taken || use_pending;
+  assign mask_now = use_pending ? pend_mask : solve_mask;
+  assign qam_now = use_pending ? pend_qam : solve_qam;
+  assign scramble_now = use_pending ? pend_scramble : solve_scramble;
+  assign mask_now_zero = (mask_now == 15'd0);
+  assign start_wanted = (fresh_now && (mask_now_zero || est_whole)) || (est_new && taken_now);
+  assign solving = deciding && start_wanted && !mask_now_zero;
   assign wb_allowed = !bank_busy[~cur_bank] && !h1_owed && !(set_taken && set_ready);
+
+  // noise variance per code, sigma2 / N rounded half up
+  // Step 1 counts the codes, steps 2 to 33 give one quotient bit each, and step 34 rounds.
+  logic [5:0] divide_step;
+  logic [3:0] code_count;
+  logic [3:0] mask_codes;
+  logic [3:0] divide_rest;
+  logic [4:0] divide_partial;
+  logic [5:0] divide_trial;
+  logic       divide_done;
+  logic       sigma_round;
+
+  always_comb begin
+    mask_codes = 4'd0;
+    for (int b = 0; b < 15; b++) begin
+      mask_codes = mask_codes + 4'(solve_mask[b]);
+    end
+  end
+
+  assign divide_partial = {divide_rest, sigma2[31]};
+  assign divide_trial = {1'b0, divide_partial} - {2'b00, code_count};
+  assign divide_done = (divide_step == 6'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_step <= 6'd0;
+      code_count <= 4'd0;
+      divide_rest <= 4'd0;
+      sigma_round <= 1'b0;
+    end else if (solving) begin
+      divide_step <= 6'd1;
+      divide_rest <= 4'd0;
+    end else if (!divide_done) begin
+      divide_step <= (divide_step == 6'd34) ? 6'd0 : divide_step + 6'd1;
+      if (divide_step == 6'd1) begin
+        code_count <= mask_codes;
+      end else if (divide_step == 6'd34) begin
+        sigma_round <= ({divide_rest, 1'b0} >= {1'b0, code_count});
+      end else if (divide_trial[5]) begin
+        divide_rest <= divide_partial[3:0];
+      end else begin
+        divide_rest <= divide_trial[3:0];
+      end
+    end
+  end
 
   logic pipeline_empty;
 
@@ -1296,9 +1363,8 @@ module tap_solver (
     if (!rst_n) begin
       phase <= IDLE;
       pass <= 1'b0;
-      hold_count <= 2'd0;
       settings_taken <= 1'b0;
-      estimates_taken <= 1'b0;
+      settings_fresh <= 1'b0;
       solve_qam <= 1'b0;
       solve_mask <= 15'd0;
       solve_scramble <= 18'd0;
@@ -1357,51 +1423,47 @@ module tap_solver (
           end
         endcase
       end
-      case (phase)
-        IDLE: begin
-          hold_count <= 2'd0;
-          if (start_wanted && !est_busy) begin
-            phase <= HOLD;
+      // take the pending set at a cutoff
+      if (use_pending) begin
+        pend_take <= 1'b1;
+        settings_taken <= 1'b1;
+        settings_fresh <= 1'b1;
+        solve_qam <= pend_qam;
+        solve_mask <= pend_mask;
+        solve_scramble <= pend_scramble;
+      end
+
+      // wait for an estimate set that is partly written
+      if ((phase == IDLE) && cutoff && est_partial) begin
+        phase <= SET_WAIT;
+        solve_busy <= 1'b1;
+      end
+
+      // start a solve, or finish a set without codes at once
+      if (deciding) begin
+        phase <= IDLE;
+        solve_busy <= 1'b0;
+        if (start_wanted) begin
+          est_take <= est_new;
+          settings_fresh <= 1'b0;
+          if (mask_now_zero) begin
+            set_ready <= 1'b1;
+            set_active <= 1'b0;
+            set_mask <= 15'd0;
+            set_qam <= qam_now;
+            set_scramble <= scramble_now;
+          end else begin
+            phase <= LOAD;
+            pass <= 1'b0;
+            solve_busy <= 1'b1;
             est_hold <= 1'b1;
+            tp_req <= 1'b1;
+            tp_we <= 1'b0;
+            tp_addr <= 8'd0;
           end
         end
-        HOLD: begin
-          hold_count <= hold_count + 2'd1;
-          if (hold_count == 2'd3) begin
-            if (start_wanted && !est_busy) begin
-              pend_take <= pend_new;
-              est_take <= est_new;
-              if (pend_new) begin
-                settings_taken <= 1'b1;
-                solve_qam <= pend_qam;
-                solve_mask <= pend_mask;
-                solve_scramble <= pend_scramble;
-              end
-              if (est_new) begin
-                estimates_taken <= 1'b1;
-              end
-              if (mask_now_zero) begin
-                phase <= IDLE;
-                est_hold <= 1'b0;
-                set_ready <= 1'b1;
-                set_active <= 1'b0;
-                set_mask <= 15'd0;
-                set_qam <= pend_new ? pend_qam : solve_qam;
-                set_scramble <= pend_new ? pend_scramble : solve_scramble;
-              end else begin
-                phase <= LOAD;
-                pass <= 1'b0;
-                solve_busy <= 1'b1;
-                tp_req <= 1'b1;
-                tp_we <= 1'b0;
-                tp_addr <= 8'd0;
-              end
-            end else begin
-              phase <= IDLE;
-              est_hold <= 1'b0;
-            end
-          end
-        end
+      end
+      case (phase)
         LOAD: begin
           if (tp_req && tp_gnt) begin
             tp_addr <= tp_addr + 8'd1;
@@ -1409,7 +1471,7 @@ module tap_solver (
               tp_req <= 1'b0;
             end
           end
-          if (load_valid[2] && load_addr[2] == 6'd63) begin
+          if (load_valid[2] && load_addr[2] == 6'd63 && divide_done) begin
             phase <= PRECODE;
             est_hold <= 1'b0;
           end
@@ -1467,17 +1529,16 @@ module tap_solver (
   end
 
   // settings and data captured without reset
-  logic taking;
-  assign taking = (phase == HOLD) && (hold_count == 2'd3) && start_wanted && !est_busy;
-
   always_ff @(posedge clk) begin
     load_addr[1] <= tp_addr[5:0];
     load_addr[2] <= load_addr[1];
-    if (taking && pend_new) begin
+    if (use_pending) begin
       weights <= pend_weight;
     end
-    if (taking) begin
+    if (solving) begin
       sigma2 <= est_sigma2;
+    end else if (divide_step > 6'd1 && divide_step < 6'd34) begin
+      sigma2 <= {sigma2[30:0], ~divide_trial[5]};
     end
     if (phase == WRITE && wb_step == WB_CAPTURE) begin
       tp_wdata <= ws_dout1[wb_memory];
@@ -1530,6 +1591,7 @@ module tap_solver (
     end
   end
 
+  assign est_wait = (phase == SET_WAIT);
   assign busy = (phase != IDLE) || set_ready || pend_take || est_take || ev_fault;
 
 endmodule

@@ -39,8 +39,10 @@ module tap_solver_tb;
   logic [31:0] tp_wdata;
   logic        tp_gnt;
   logic [31:0] tp_rdata;
+  logic        cutoff = 1'b0;
   logic        est_new = 1'b0;
-  logic        est_busy = 1'b0;
+  logic        est_partial = 1'b0;
+  logic        est_whole = 1'b0;
   logic        est_take;
   logic        est_hold;
   logic [31:0] est_sigma2 = '0;
@@ -62,6 +64,7 @@ module tap_solver_tb;
   logic        cur_bank = 1'b0;
   logic        h1_owed = 1'b0;
   logic        solve_busy;
+  logic        est_wait;
   logic        busy;
   logic        ev_fault;
 
@@ -82,8 +85,10 @@ module tap_solver_tb;
     .tp_wdata     (tp_wdata),
     .tp_gnt       (tp_gnt),
     .tp_rdata     (tp_rdata),
+    .cutoff       (cutoff),
     .est_new      (est_new),
-    .est_busy     (est_busy),
+    .est_partial  (est_partial),
+    .est_whole    (est_whole),
     .est_take     (est_take),
     .est_hold     (est_hold),
     .est_sigma2   (est_sigma2),
@@ -105,6 +110,7 @@ module tap_solver_tb;
     .cur_bank     (cur_bank),
     .h1_owed      (h1_owed),
     .solve_busy   (solve_busy),
+    .est_wait     (est_wait),
     .busy         (busy),
     .ev_fault     (ev_fault)
   );
@@ -157,6 +163,43 @@ module tap_solver_tb;
     end
   end
 
+  // Check that takes and the estimate hold follow a cutoff by one cycle, or the end of a wait for a
+  // partly written set.
+  logic cutoff_before = 1'b0;
+  logic wait_before = 1'b0;
+  logic hold_before = 1'b0;
+  int   stray_starts = 0;
+  int   cutoffs = 0;
+
+  always @(posedge clk) begin
+    cutoff_before <= cutoff;
+    wait_before <= est_wait;
+    hold_before <= est_hold;
+    if (cutoff) begin
+      cutoffs <= cutoffs + 1;
+    end
+    if (rst_n && ((pend_take && !cutoff_before)
+                  || ((est_take || (est_hold && !hold_before)) && !cutoff_before && !wait_before))) begin
+      stray_starts <= stray_starts + 1;
+      $display("FAIL take or hold without a cutoff at %0t: pend_take %b est_take %b est_hold %b", $time, pend_take, est_take, est_hold);
+    end
+  end
+
+  // Pulse the cutoff for one cycle.
+  task automatic pulse_cutoff();
+    cutoff <= 1'b1;
+    @(posedge clk);
+    cutoff <= 1'b0;
+  endtask
+
+  // Report a start that should not have happened.
+  task automatic expect_no_start(input string why);
+    if (est_hold || solve_busy || est_take || pend_take) begin
+      errors++;
+      $display("FAIL %s", why);
+    end
+  endtask
+
   // take handshakes
   always @(posedge clk) begin
     if (pend_take) begin
@@ -207,15 +250,22 @@ module tap_solver_tb;
       base = 1 + n * CASE_WORDS;
 
       // present estimates and settings
-      for (int w = 0; w < 64; w++) begin
-        taps[w] = vectors[base + 8 + w];
-      end
-      est_sigma2 <= vectors[base + 72];
-      if (n != 0) begin
-        est_new <= 1'b1;
-      end
-      if (n == 5) begin
-        est_busy <= 1'b1;
+      // Case 5 has a set partly written at its cutoff, so its estimates arrive after the cutoff.
+      if (n != 5) begin
+        for (int w = 0; w < 64; w++) begin
+          taps[w] = vectors[base + 8 + w];
+        end
+        est_sigma2 <= vectors[base + 72];
+        est_new <= (n != 0);
+        est_whole <= (n != 0);
+      end else begin
+        for (int w = 0; w < 64; w++) begin
+          taps[w] = 32'hbad0bad0;
+        end
+        est_sigma2 <= 32'hbad0bad0;
+        est_new <= 1'b0;
+        est_whole <= 1'b0;
+        est_partial <= 1'b1;
       end
       if (vectors[base] == 0) begin
         pend_mask <= vectors[base + 1][14:0];
@@ -235,24 +285,43 @@ module tap_solver_tb;
         taps[w] = 32'hdeadbeef;
       end
 
-      // a set without estimates since reset waits for them
+      // nothing starts before the cutoff
+      repeat ($urandom_range(300, 20)) @(posedge clk);
+      expect_no_start($sformatf("case %0d started before its cutoff", n));
+
+      // a set without estimates since reset is taken at the cutoff and waits for them
       if (n == 0) begin
-        repeat (300) @(posedge clk);
-        if (!pend_new || est_hold || solve_busy) begin
+        pulse_cutoff();
+        repeat (3) @(posedge clk);
+        if (pend_new) begin
           errors++;
-          $display("FAIL case 0 started without estimates");
+          $display("FAIL case 0: pending set not taken at the cutoff");
         end
+        repeat (300) @(posedge clk);
+        expect_no_start("case 0 started without estimates");
         est_new <= 1'b1;
+        est_whole <= 1'b1;
+        repeat (300) @(posedge clk);
+        expect_no_start("case 0 started on estimates between cutoffs");
       end
 
-      // a partly received estimate set holds the start back
+      // a partly written estimate set at the cutoff is waited for and taken
       if (n == 5) begin
+        pulse_cutoff();
         repeat (300) @(posedge clk);
-        if (!est_new || !pend_new) begin
+        if (!est_wait || est_hold || pend_new || est_take) begin
           errors++;
-          $display("FAIL case 5 started while est_busy was high");
+          $display("FAIL case 5: est_wait %b est_hold %b pend_new %b", est_wait, est_hold, pend_new);
         end
-        est_busy <= 1'b0;
+        for (int w = 0; w < 64; w++) begin
+          taps[w] = vectors[base + 8 + w];
+        end
+        est_sigma2 <= vectors[base + 72];
+        est_partial <= 1'b0;
+        est_new <= 1'b1;
+        est_whole <= 1'b1;
+      end else begin
+        pulse_cutoff();
       end
 
       // hold the write-back off for some solves
@@ -266,7 +335,6 @@ module tap_solver_tb;
       writes_seen = 0;
       grant_percent = 30 + 10 * (n % 7);
 
-      @(posedge clk);
       wait (est_take);
       started = cycle;
       fork
@@ -336,6 +404,9 @@ module tap_solver_tb;
     writes_seen = 0;
     pend_mask <= '0;
     pend_new <= 1'b1;
+    repeat (50) @(posedge clk);
+    expect_no_start("the zero mask started before its cutoff");
+    pulse_cutoff();
     wait (pend_take);
     repeat (4) @(posedge clk);
     if (!(set_ready && !set_active && set_mask == 15'd0 && writes_seen == 0 && !solve_busy)) begin
@@ -351,7 +422,17 @@ module tap_solver_tb;
       $display("FAIL solver still busy when idle");
     end
 
-    errors += bad_writes;
+    // a cutoff with nothing new starts nothing
+    repeat (20) @(posedge clk);
+    pulse_cutoff();
+    repeat (20) @(posedge clk);
+    if (busy || set_ready) begin
+      errors++;
+      $display("FAIL a cutoff with nothing new made the solver busy");
+    end
+
+    errors += bad_writes + stray_starts;
+    $display("%0d cutoffs", cutoffs);
     $display("longest solve without a hold-off: %0d cycles", longest);
     if (errors == 0) begin
       $display("PASS tap_solver_tb");
