@@ -183,6 +183,7 @@ module tap_solver (
   logic [17:0] solve_scramble;
   logic [3:0][31:0] weights;
   logic [31:0] sigma2;
+  logic        sigma_round;
   logic [4:0]  norm_shift;
   logic [37:0] diagonal_bits;
   logic [15:0] gain_value;
@@ -1303,25 +1304,21 @@ module tap_solver (
   assign wb_allowed = !bank_busy[~cur_bank] && !h1_owed && !(set_taken && set_ready);
 
   // noise variance per code, sigma2 / N rounded half up
-  // Step 1 counts the codes, steps 2 to 33 give one quotient bit each, and step 34 rounds.
+  // Steps 1 to 15 count the codes of the mask, steps 16 to 47 give one quotient bit each, and
+  // step 48 rounds.
   logic [5:0] divide_step;
   logic [3:0] code_count;
-  logic [3:0] mask_codes;
+  logic       code_bit;
   logic [3:0] divide_rest;
   logic [4:0] divide_partial;
   logic [5:0] divide_trial;
+  logic       dividing;
   logic       divide_done;
-  logic       sigma_round;
 
-  always_comb begin
-    mask_codes = 4'd0;
-    for (int b = 0; b < 15; b++) begin
-      mask_codes = mask_codes + 4'(solve_mask[b]);
-    end
-  end
-
+  assign code_bit = solve_mask[4'(divide_step - 6'd1)];
   assign divide_partial = {divide_rest, sigma2[31]};
   assign divide_trial = {1'b0, divide_partial} - {2'b00, code_count};
+  assign dividing = (divide_step >= 6'd16) && (divide_step < 6'd48);
   assign divide_done = (divide_step == 6'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1332,12 +1329,13 @@ module tap_solver (
       sigma_round <= 1'b0;
     end else if (solving) begin
       divide_step <= 6'd1;
+      code_count <= 4'd0;
       divide_rest <= 4'd0;
     end else if (!divide_done) begin
-      divide_step <= (divide_step == 6'd34) ? 6'd0 : divide_step + 6'd1;
-      if (divide_step == 6'd1) begin
-        code_count <= mask_codes;
-      end else if (divide_step == 6'd34) begin
+      divide_step <= (divide_step == 6'd48) ? 6'd0 : divide_step + 6'd1;
+      if (divide_step < 6'd16) begin
+        code_count <= code_count + 4'(code_bit);
+      end else if (divide_step == 6'd48) begin
         sigma_round <= ({divide_rest, 1'b0} >= {1'b0, code_count});
       end else if (divide_trial[5]) begin
         divide_rest <= divide_partial[3:0];
@@ -1537,7 +1535,7 @@ module tap_solver (
     end
     if (solving) begin
       sigma2 <= est_sigma2;
-    end else if (divide_step > 6'd1 && divide_step < 6'd34) begin
+    end else if (dividing) begin
       sigma2 <= {sigma2[30:0], ~divide_trial[5]};
     end
     if (phase == WRITE && wb_step == WB_CAPTURE) begin
