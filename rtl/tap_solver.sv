@@ -183,7 +183,6 @@ module tap_solver (
   logic [17:0] solve_scramble;
   logic [3:0][31:0] weights;
   logic [31:0] sigma2;
-  logic        sigma_round;
   logic [4:0]  norm_shift;
   logic [37:0] diagonal_bits;
   logic [15:0] gain_value;
@@ -1031,7 +1030,6 @@ module tap_solver (
   logic [45:0]        round_half;
   logic [45:0]        start_half;
   logic [31:0]        start_sigma;
-  logic               start_round;
   logic signed [6:0]  shift_base [6:7];
 
   always_comb begin
@@ -1051,7 +1049,6 @@ module tap_solver (
   always_ff @(posedge clk) begin
     start_half <= round_half;
     start_sigma <= ctl[5].sigma ? sigma2 : 32'd0;
-    start_round <= ctl[5].sigma & sigma_round;
     shift_base[6] <= amount + 7'sd23;
     shift_base[7] <= shift_base[6];
   end
@@ -1072,8 +1069,7 @@ module tap_solver (
   end
 
   // Accumulate in carry-save form, subtracting as the inverted rows plus two, which enter
-  // through the free low bits of the carries. A sum that starts with the noise variance adds its
-  // rounding there too, since it subtracts nothing.
+  // through the free low bits of the carries.
   logic [45:0] sum_re [0:1];
   logic [45:0] sum_im [0:1];
   logic [45:0] base_re [0:1];
@@ -1096,7 +1092,7 @@ module tap_solver (
     end
     half_re[0] = base_re[0] ^ base_re[1] ^ row_re[0];
     half_re[1] = {(base_re[0][44:0] & base_re[1][44:0]) | (base_re[0][44:0] & row_re[0][44:0])
-                  | (base_re[1][44:0] & row_re[0][44:0]), ctl[6].sub_re | start_round};
+                  | (base_re[1][44:0] & row_re[0][44:0]), ctl[6].sub_re};
     next_re[0] = half_re[0] ^ half_re[1] ^ row_re[1];
     next_re[1] = {(half_re[0][44:0] & half_re[1][44:0]) | (half_re[0][44:0] & row_re[1][44:0])
                   | (half_re[1][44:0] & row_re[1][44:0]), ctl[6].sub_re};
@@ -1305,7 +1301,7 @@ module tap_solver (
 
   // noise variance per code, sigma2 / N rounded half up
   // Steps 1 to 15 count the codes of the mask, steps 16 to 47 give one quotient bit each, and
-  // step 48 rounds.
+  // step 48 adds the rounding to the quotient.
   logic [5:0] divide_step;
   logic [3:0] code_count;
   logic       code_bit;
@@ -1313,12 +1309,14 @@ module tap_solver (
   logic [4:0] divide_partial;
   logic [5:0] divide_trial;
   logic       dividing;
+  logic       divide_round;
   logic       divide_done;
 
   assign code_bit = solve_mask[4'(divide_step - 6'd1)];
   assign divide_partial = {divide_rest, sigma2[31]};
   assign divide_trial = {1'b0, divide_partial} - {2'b00, code_count};
   assign dividing = (divide_step >= 6'd16) && (divide_step < 6'd48);
+  assign divide_round = (divide_step == 6'd48) && ({divide_rest, 1'b0} >= {1'b0, code_count});
   assign divide_done = (divide_step == 6'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1326,7 +1324,6 @@ module tap_solver (
       divide_step <= 6'd0;
       code_count <= 4'd0;
       divide_rest <= 4'd0;
-      sigma_round <= 1'b0;
     end else if (solving) begin
       divide_step <= 6'd1;
       code_count <= 4'd0;
@@ -1335,12 +1332,8 @@ module tap_solver (
       divide_step <= (divide_step == 6'd48) ? 6'd0 : divide_step + 6'd1;
       if (divide_step < 6'd16) begin
         code_count <= code_count + 4'(code_bit);
-      end else if (divide_step == 6'd48) begin
-        sigma_round <= ({divide_rest, 1'b0} >= {1'b0, code_count});
-      end else if (divide_trial[5]) begin
-        divide_rest <= divide_partial[3:0];
-      end else begin
-        divide_rest <= divide_trial[3:0];
+      end else if (dividing) begin
+        divide_rest <= divide_trial[5] ? divide_partial[3:0] : divide_trial[3:0];
       end
     end
   end
@@ -1537,6 +1530,8 @@ module tap_solver (
       sigma2 <= est_sigma2;
     end else if (dividing) begin
       sigma2 <= {sigma2[30:0], ~divide_trial[5]};
+    end else if (divide_round) begin
+      sigma2 <= sigma2 + 32'd1;
     end
     if (phase == WRITE && wb_step == WB_CAPTURE) begin
       tp_wdata <= ws_dout1[wb_memory];
