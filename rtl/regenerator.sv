@@ -80,6 +80,15 @@ module regenerator (
 
   assign copy_needed = ~copied_any | ~previous_active | (rec_bank[slot_tag] != copied_bank);
 
+  // The first seven chips of a slot reach back into the previous slot, whose h1 and K their
+  // products use. That matters only when the history still holds the previous slot's chips.
+  logic history_live;
+  logic continued;
+  logic use_previous;
+  logic split;
+
+  assign continued = history_live & rec_start_seq[slot_tag] == rgn_seq;
+
   // h1 copy
   logic [5:0]      copy_issued;
   logic [5:0]      copy_received;
@@ -155,8 +164,12 @@ module regenerator (
   logic        mac_busy;
   logic [1:0]  mac_group;
   logic [1:0]  mac_part;
+  logic        mac_half;
+  logic [4:0]  mac_left;
+  logic        mac_ending;
   logic [7:0]  mac_chip;
   logic        mac_entry;
+  logic [7:0]  mac_older;
   logic [1:0]  inflight;
   logic [1:0]  x_count;
   logic [1:0]  x_pending;
@@ -169,6 +182,8 @@ module regenerator (
   logic        issued;
   logic [7:0]  launch_chip;
   logic        launch_entry;
+  logic [7:0]  launch_older;
+  logic [4:0]  launch_steps;
   logic        load_cur;
 
   assign position      = issue_chip[3:0];
@@ -185,9 +200,36 @@ module regenerator (
     end
   end
 
+  // MAC steps: parts 0 to 2 of each group take taps 3 part + j. In a split chip the part that
+  // holds taps of both slots is taken twice, first for this slot's taps and then for the previous
+  // slot's, so that each accumulation holds the products of one K.
+  logic [2:0] twice;
+  logic [2:0] part_older;
+  logic [2:0] active;
+  logic       step_first;
+  logic       step_switch;
+  logic       step_last;
+  logic       rotate_previous;
+
+  assign twice[0] = split & mac_older[2];
+  assign twice[1] = split & ~mac_older[3] & mac_older[5];
+  assign twice[2] = split & ~mac_older[6] & mac_older[7];
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      part_older[j] = (mac_part == 2'd2 & j == 2) ? 1'b0 : mac_older[3 * mac_part + j];
+      active[j]     = ~(mac_part == 2'd2 & j == 2) & (~twice[mac_part] | part_older[j] == mac_half);
+    end
+  end
+
+  assign step_first       = mac_part == 2'd0 & ~mac_half;
+  assign step_switch      = split & (mac_half | (mac_part == 2'd1 & mac_older[3] & ~mac_older[2]) | (mac_part == 2'd2 & mac_older[6] & ~mac_older[5]));
+  assign step_last        = mac_part == 2'd2 & (~twice[2] | mac_half);
+  assign rotate_previous  = use_previous & mac_older[7];
+
   // A chip enters the history and the MAC steps the cycle after it issues, so the next chip may
   // issue during the second-last step of the one before.
-  assign mac_free      = ~mac_busy | (mac_group == 2'd3 & mac_part == 2'd1);
+  assign mac_free      = ~mac_busy | mac_ending;
   assign issue         = state == RUN & cur_loaded & spread_fresh[1] & (x_count + {1'b0, x_pending[0]} + {1'b0, x_pending[1]} > inflight) & hold_ok & mac_free;
   assign load_cur      = next_full & (~cur_loaded | (issue & position == 4'd15));
 
@@ -310,15 +352,26 @@ module regenerator (
     endcase
   end
 
+  // Keep the previous slot's taps 1 to 7 in three more chains, filled from the words that leave
+  // the heads during a copy and rotated with the others in the first seven chips of a slot.
+  logic [7:0][31:0]  previous_0;
+  logic [11:0][31:0] previous_1;
+  logic [7:0][31:0]  previous_2;
+  logic [2:0]        previous_shift;
+
   // Decide each shift a cycle ahead, with the word in flight and the MAC step, so that the
   // enables of the chains come from flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chain_shift <= '0;
+      chain_shift    <= '0;
+      previous_shift <= '0;
     end else begin
-      chain_shift[0] <= (copy_pending[0] & copy_chain[0]) | mac_busy;
-      chain_shift[1] <= (copy_pending[0] & copy_chain[1]) | mac_busy;
-      chain_shift[2] <= (copy_pending[0] & copy_chain[2]) | (mac_busy & mac_part != 2'd2);
+      for (int j = 0; j < 3; j++) begin
+        chain_shift[j] <= (copy_pending[0] & copy_chain[j]) | (mac_busy & active[j]);
+      end
+      previous_shift[0] <= (copy_pending[0] & copy_chain[0] & copy_tap != 3'd0) | (mac_busy & active[0] & mac_part != 2'd0 & rotate_previous);
+      previous_shift[1] <= (copy_pending[0] & copy_chain[1]) | (mac_busy & active[1] & rotate_previous);
+      previous_shift[2] <= (copy_pending[0] & copy_chain[2]) | (mac_busy & active[2] & rotate_previous);
     end
   end
 
@@ -332,12 +385,23 @@ module regenerator (
     if (chain_shift[2]) begin
       chain_2 <= {copy_word ? tp_rdata : chain_2[0], chain_2[7:1]};
     end
+    if (previous_shift[0]) begin
+      previous_0 <= {copy_word ? chain_0[0] : previous_0[0], previous_0[7:1]};
+    end
+    if (previous_shift[1]) begin
+      previous_1 <= {copy_word ? chain_1[0] : previous_1[0], previous_1[11:1]};
+    end
+    if (previous_shift[2]) begin
+      previous_2 <= {copy_word ? chain_2[0] : previous_2[0], previous_2[7:1]};
+    end
   end
 
-  // operands: the history of taps 3 part + j, nothing for a ninth tap
+  // operands: the history of taps 3 part + j, nothing for a ninth tap or a tap of the other half
   logic [2:0][6:0] operand_i;
   logic [2:0][6:0] operand_q;
+  logic [2:0]      operand_previous;
   logic            operand_first;
+  logic            operand_switch;
   logic            operand_last;
   logic [1:0]      operand_group;
   logic [7:0]      operand_chip;
@@ -345,19 +409,21 @@ module regenerator (
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 3; j++) begin
-      if (mac_part == 2'd2 & j == 2) begin
-        operand_i[j] <= '0;
-        operand_q[j] <= '0;
-      end else begin
+      if (active[j]) begin
         operand_i[j] <= history_i[3 * mac_part + j];
         operand_q[j] <= history_q[3 * mac_part + j];
+      end else begin
+        operand_i[j] <= '0;
+        operand_q[j] <= '0;
       end
+      operand_previous[j] <= use_previous & part_older[j];
     end
-    operand_first <= mac_part == 2'd0;
-    operand_last  <= mac_part == 2'd2;
-    operand_group <= mac_group;
-    operand_chip  <= mac_chip;
-    operand_entry <= mac_entry;
+    operand_first  <= step_first;
+    operand_switch <= step_switch;
+    operand_last   <= step_last;
+    operand_group  <= mac_group;
+    operand_chip   <= mac_chip;
+    operand_entry  <= mac_entry;
   end
 
   // channel products: three taps of one group per cycle, summed in carry-save form
@@ -367,9 +433,9 @@ module regenerator (
   logic [2:0][1:0]       late_q;
   logic [2:0][31:0]      operand_tap;
 
-  assign operand_tap[0] = chain_0[0];
-  assign operand_tap[1] = chain_1[0];
-  assign operand_tap[2] = chain_2[0];
+  assign operand_tap[0] = operand_previous[0] ? previous_0[0] : chain_0[0];
+  assign operand_tap[1] = operand_previous[1] ? previous_1[0] : chain_1[0];
+  assign operand_tap[2] = operand_previous[2] ? previous_2[0] : chain_2[0];
 
   for (genvar j = 0; j < 3; j++) begin : g_product
     complex_product u_product (
@@ -406,10 +472,10 @@ module regenerator (
     end
     tree_in_i[24] = (26'd1 << 18) | (26'(late_count_i) << 6);
     tree_in_q[24] = (26'd1 << 18) | (26'(late_count_q) << 6);
-    tree_in_i[25] = operand_first ? '0 : acc_i[0];
-    tree_in_i[26] = operand_first ? '0 : acc_i[1];
-    tree_in_q[25] = operand_first ? '0 : acc_q[0];
-    tree_in_q[26] = operand_first ? '0 : acc_q[1];
+    tree_in_i[25] = (operand_first | operand_switch) ? '0 : acc_i[0];
+    tree_in_i[26] = (operand_first | operand_switch) ? '0 : acc_i[1];
+    tree_in_q[25] = (operand_first | operand_switch) ? '0 : acc_q[0];
+    tree_in_q[26] = (operand_first | operand_switch) ? '0 : acc_q[1];
   end
 
   csa_tree #(.ROWS(27), .WIDTH(26)) u_tree_i (
@@ -436,38 +502,75 @@ module regenerator (
     acc_entry <= operand_entry;
   end
 
-  // Resolve the sums of a finished group, I first and then Q, in two halves of 13 bits.
+  // Set this slot's sum aside when the products of the previous slot begin. The next group
+  // switches at its second step at the earliest, so it overwrites the sum set aside only after
+  // both resolve cycles of this group have read it.
+  logic [1:0][25:0] aside_i;
+  logic [1:0][25:0] aside_q;
+  logic             acc_switched;
+
+  always_ff @(posedge clk) begin
+    if (operand_valid & operand_switch) begin
+      aside_i <= acc_i;
+      aside_q <= acc_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_switched <= 1'b0;
+    end else if (operand_valid & operand_switch) begin
+      acc_switched <= 1'b1;
+    end else if (operand_valid & operand_first) begin
+      acc_switched <= 1'b0;
+    end
+  end
+
+  // Resolve the sums of a finished group, I first and then Q, in two halves of 13 bits: the last
+  // accumulation and, in a split chip, the one set aside.
   logic [1:0][25:0] held_q;
   logic [1:0][25:0] resolve_in;
+  logic [1:0][25:0] aside_in;
   logic             resolve_take;
   logic             resolve_second;
+  logic             resolve_switched;
+  logic             switched;
   logic [1:0]       resolve_group;
   logic [7:0]       resolve_chip;
   logic             resolve_entry;
 
   assign resolve_take = (acc_valid & acc_last) | resolve_second;
   assign resolve_in   = resolve_second ? held_q : acc_i;
+  assign switched     = resolve_second ? resolve_switched : acc_switched;
+  assign aside_in     = switched ? (resolve_second ? aside_q : aside_i) : '0;
 
   always_ff @(posedge clk) begin
     if (acc_valid & acc_last) begin
-      held_q        <= acc_q;
-      resolve_group <= acc_group;
-      resolve_chip  <= acc_chip;
-      resolve_entry <= acc_entry;
+      held_q           <= acc_q;
+      resolve_switched <= acc_switched;
+      resolve_group    <= acc_group;
+      resolve_chip     <= acc_chip;
+      resolve_entry    <= acc_entry;
     end
   end
 
   logic        low_valid;
   logic        low_second;
+  logic        low_qam;
   logic [1:0]  low_group;
   logic [7:0]  low_chip;
   logic [15:0] low_x;
   logic [13:0] low_sum;
   logic [12:0] high_sum;
+  logic [13:0] low_aside;
+  logic [12:0] high_aside;
 
   always_ff @(posedge clk) begin
     low_sum    <= 14'(resolve_in[0][12:0]) + 14'(resolve_in[1][12:0]);
     high_sum   <= resolve_in[0][25:13] + resolve_in[1][25:13];
+    low_aside  <= 14'(aside_in[0][12:0]) + 14'(aside_in[1][12:0]);
+    high_aside <= aside_in[0][25:13] + aside_in[1][25:13];
+    low_qam    <= slot_qam ^ switched;
     low_second <= resolve_second;
     low_group  <= resolve_second ? resolve_group : acc_group;
     low_chip   <= resolve_second ? resolve_chip : acc_chip;
@@ -479,38 +582,40 @@ module regenerator (
 
   assign x_release = resolve_second & resolve_group == 2'd3;
 
-  // Clamp the sum to 19 bits: beyond that the residual saturates whatever the sample.
+  // sort the two sums by modulation: a for QPSK, b for 16QAM
   logic [12:0]        carried;
+  logic [12:0]        carried_aside;
   logic signed [25:0] total;
-  logic signed [18:0] clamped;
-  logic               clamp_valid;
-  logic               clamp_second;
-  logic [1:0]         clamp_group;
-  logic [7:0]         clamp_chip;
-  logic [15:0]        clamp_x;
+  logic signed [25:0] total_aside;
+  logic signed [25:0] sum_a;
+  logic signed [25:0] sum_b;
+  logic               sorted_valid;
+  logic               sorted_second;
+  logic [1:0]         sorted_group;
+  logic [7:0]         sorted_chip;
+  logic [15:0]        sorted_x;
 
-  assign carried = high_sum + 13'(low_sum[13]);
-  assign total   = {carried, low_sum[12:0]};
+  assign carried       = high_sum + 13'(low_sum[13]);
+  assign carried_aside = high_aside + 13'(low_aside[13]);
+  assign total         = {carried, low_sum[12:0]};
+  assign total_aside   = {carried_aside, low_aside[12:0]};
 
   always_ff @(posedge clk) begin
-    if (total > 26'sd262143) begin
-      clamped <= 19'sd262143;
-    end else if (total < -26'sd262144) begin
-      clamped <= -19'sd262144;
-    end else begin
-      clamped <= total[18:0];
-    end
-    clamp_second <= low_second;
-    clamp_group  <= low_group;
-    clamp_chip   <= low_chip;
-    clamp_x      <= low_x;
+    sum_a         <= low_qam ? total_aside : total;
+    sum_b         <= low_qam ? total : total_aside;
+    sorted_second <= low_second;
+    sorted_group  <= low_group;
+    sorted_chip   <= low_chip;
+    sorted_x      <= low_x;
   end
 
-  // Scale by K: r = rnd(K 2p, 16) is (7p + (159p + 2^13) / 2^10) / 2^4 for 16QAM and p for QPSK,
-  // both rounded down, with 159p = 128p + 31p.
-  logic signed [22:0] scale_seven;
-  logic signed [23:0] scale_low;
-  logic signed [18:0] scale_p;
+  // Scale by K: r = rnd(2^16 a + 29308 b, 16) is (16a + 7b + (159b + 2^13) / 2^10) / 2^4, both
+  // divisions rounded down, with 159b = 128b + 31b. The sums stay whole, since a large sum of one
+  // modulation may cancel one of the other.
+  logic signed [28:0] scale_seven;
+  logic signed [31:0] scale_low;
+  logic signed [25:0] scale_a;
+  logic signed [25:0] scale_b;
   logic               scale_valid;
   logic               scale_second;
   logic [1:0]         scale_group;
@@ -518,23 +623,18 @@ module regenerator (
   logic [15:0]        scale_x;
 
   always_ff @(posedge clk) begin
-    if (slot_qam) begin
-      scale_seven <= (23'(clamped) <<< 3) - 23'(clamped);
-      scale_low   <= (24'(clamped) <<< 5) - 24'(clamped) + 24'sd8192;
-      scale_p     <= clamped;
-    end else begin
-      scale_seven <= 23'(clamped) <<< 4;
-      scale_low   <= 24'sd8192;
-      scale_p     <= '0;
-    end
-    scale_second <= clamp_second;
-    scale_group  <= clamp_group;
-    scale_chip   <= clamp_chip;
-    scale_x      <= clamp_x;
+    scale_seven  <= (29'(sum_b) <<< 3) - 29'(sum_b);
+    scale_low    <= (32'(sum_b) <<< 5) - 32'(sum_b) + 32'sd8192;
+    scale_a      <= sum_a;
+    scale_b      <= sum_b;
+    scale_second <= sorted_second;
+    scale_group  <= sorted_group;
+    scale_chip   <= sorted_chip;
+    scale_x      <= sorted_x;
   end
 
-  logic signed [22:0] upper_seven;
-  logic signed [19:0] upper_high;
+  logic signed [30:0] upper_seven;
+  logic signed [26:0] upper_high;
   logic               upper_valid;
   logic               upper_second;
   logic [1:0]         upper_group;
@@ -542,15 +642,17 @@ module regenerator (
   logic [15:0]        upper_x;
 
   always_ff @(posedge clk) begin
-    upper_seven  <= scale_seven;
-    upper_high   <= 20'(scale_p) + 20'($signed(scale_low[23:7]));
+    upper_seven  <= 31'(scale_seven) + (31'(scale_a) <<< 4);
+    upper_high   <= 27'(scale_b) + 27'($signed(scale_low[31:7]));
     upper_second <= scale_second;
     upper_group  <= scale_group;
     upper_chip   <= scale_chip;
     upper_x      <= scale_x;
   end
 
-  logic signed [22:0] remote_sum;
+  // Clamp r to 19 bits: beyond that the residual saturates whatever the sample.
+  logic signed [30:0] remote_sum;
+  logic signed [26:0] remote_full;
   logic signed [18:0] remote;
   logic [15:0]        x_part;
   logic               remote_valid;
@@ -558,10 +660,17 @@ module regenerator (
   logic [1:0]         remote_group;
   logic [7:0]         remote_chip;
 
-  assign remote_sum = upper_seven + 23'($signed(upper_high[19:3]));
+  assign remote_sum  = upper_seven + 31'($signed(upper_high[26:3]));
+  assign remote_full = remote_sum[30:4];
 
   always_ff @(posedge clk) begin
-    remote        <= remote_sum[22:4];
+    if (remote_full > 27'sd262143) begin
+      remote <= 19'sd262143;
+    end else if (remote_full < -27'sd262144) begin
+      remote <= -19'sd262144;
+    end else begin
+      remote <= remote_full[18:0];
+    end
     x_part        <= upper_x;
     remote_second <= upper_second;
     remote_group  <= upper_group;
@@ -634,7 +743,7 @@ module regenerator (
       acc_last         <= 1'b0;
       resolve_second   <= 1'b0;
       low_valid        <= 1'b0;
-      clamp_valid      <= 1'b0;
+      sorted_valid     <= 1'b0;
       scale_valid      <= 1'b0;
       upper_valid      <= 1'b0;
       remote_valid     <= 1'b0;
@@ -646,8 +755,8 @@ module regenerator (
       acc_last         <= operand_valid & operand_last;
       resolve_second   <= acc_valid & acc_last;
       low_valid        <= resolve_take;
-      clamp_valid      <= low_valid;
-      scale_valid      <= clamp_valid;
+      sorted_valid     <= low_valid;
+      scale_valid      <= sorted_valid;
       upper_valid      <= scale_valid;
       remote_valid     <= upper_valid;
       difference_valid <= remote_valid;
@@ -657,7 +766,7 @@ module regenerator (
 
   logic pipeline_empty;
 
-  assign pipeline_empty = ~issued & ~mac_busy & ~operand_valid & ~acc_valid & ~resolve_second & ~low_valid & ~clamp_valid & ~scale_valid
+  assign pipeline_empty = ~issued & ~mac_busy & ~operand_valid & ~acc_valid & ~resolve_second & ~low_valid & ~sorted_valid & ~scale_valid
                         & ~upper_valid & ~remote_valid & ~difference_valid & ~chip_written & x_pending == 2'b00;
   assign drained        = state == DRAIN & pipeline_empty;
 
@@ -675,6 +784,9 @@ module regenerator (
       copied_any         <= 1'b0;
       copied_bank        <= 1'b0;
       previous_active    <= 1'b0;
+      history_live       <= 1'b0;
+      use_previous       <= 1'b0;
+      split              <= 1'b0;
       rgn_seq            <= '0;
       hold_valid         <= 1'b0;
       h1_copied          <= 1'b0;
@@ -694,11 +806,17 @@ module regenerator (
       issued             <= 1'b0;
       launch_chip        <= '0;
       launch_entry       <= 1'b0;
+      launch_older       <= '0;
+      launch_steps       <= '0;
       mac_busy           <= 1'b0;
       mac_group          <= '0;
       mac_part           <= '0;
+      mac_half           <= 1'b0;
+      mac_left           <= '0;
+      mac_ending         <= 1'b0;
       mac_chip           <= '0;
       mac_entry          <= 1'b0;
+      mac_older          <= '0;
       inflight           <= '0;
       x_count            <= '0;
       x_pending          <= '0;
@@ -720,6 +838,8 @@ module regenerator (
         abandon       <= 1'b0;
         slot_start    <= rec_start_seq[slot_tag];
         slot_qam      <= rec_qam[slot_tag];
+        use_previous  <= continued & copy_needed;
+        split         <= continued & slot_qam != rec_qam[slot_tag];
         slot_gain     <= rec_gain[slot_tag];
         slot_bank     <= rec_bank[slot_tag];
         scr_x         <= rec_scr_x[slot_tag];
@@ -741,6 +861,7 @@ module regenerator (
         arrived_seen    <= 1'b0;
         hold_valid      <= 1'b0;
         history_clear   <= 1'b1;
+        history_live    <= 1'b0;
         previous_active <= rec_active[slot_tag];
         if (rec_active[slot_tag]) begin
           rgn_seq <= rec_start_seq[slot_tag] + 16'(SLOT_CHIPS);
@@ -806,8 +927,9 @@ module regenerator (
       x_count  <= x_count + {1'b0, x_pending[1]} - {1'b0, x_release};
       inflight <= inflight + {1'b0, issue} - {1'b0, x_release};
 
-      // issue a chip, then rescramble and start its twelve MAC cycles
-      issued <= issue;
+      // issue a chip, then rescramble and start its twelve or sixteen MAC steps
+      issued     <= issue;
+      mac_ending <= ~issued & mac_busy & mac_left == 5'd3;
 
       if (issue) begin
         issue_chip   <= issue_chip + 12'd1;
@@ -815,6 +937,8 @@ module regenerator (
         issue_entry  <= ~issue_entry;
         launch_chip  <= issue_seq[7:0];
         launch_entry <= issue_entry;
+        launch_older <= (issue_chip < 12'd7) ? 8'hfe << issue_chip[2:0] : 8'h00;
+        launch_steps <= (split & issue_chip < 12'd7 & issue_chip[2:0] != 3'd2 & issue_chip[2:0] != 3'd5) ? 5'd16 : 5'd12;
       end
 
       if (issued) begin
@@ -822,15 +946,23 @@ module regenerator (
         scr_y     <= step_y;
         mac_chip  <= launch_chip;
         mac_entry <= launch_entry;
+        mac_older <= launch_older;
+        mac_left  <= launch_steps;
         mac_busy  <= 1'b1;
         mac_group <= '0;
         mac_part  <= '0;
+        mac_half  <= 1'b0;
       end else if (mac_busy) begin
-        if (mac_part == 2'd2) begin
+        mac_left <= mac_left - 5'd1;
+        if (twice[mac_part] & ~mac_half) begin
+          mac_half <= 1'b1;
+        end else if (mac_part == 2'd2) begin
+          mac_half  <= 1'b0;
           mac_part  <= '0;
           mac_group <= mac_group + 2'd1;
           mac_busy  <= mac_group != 2'd3;
         end else begin
+          mac_half <= 1'b0;
           mac_part <= mac_part + 2'd1;
         end
       end
@@ -854,6 +986,7 @@ module regenerator (
         slot_tag        <= slot_tag + 2'd1;
         arrived_seen    <= 1'b0;
         hold_valid      <= ~abandon;
+        history_live    <= ~abandon;
         previous_active <= 1'b1;
         next_valid      <= '0;
         next_full       <= 1'b0;

@@ -17,7 +17,7 @@ module despregen_tb;
   logic [47:0]   expect0_line [MAX_WORDS];
   logic [47:0]   expect1_line [MAX_WORDS];
   logic [51:0]   write_line [MAX_WRITES];
-  logic [31:0]   count_line [12];
+  logic [31:0]   count_line [13];
   int            slots;
   int            chips;
   int            expect_count [2];
@@ -29,6 +29,7 @@ module despregen_tb;
   int            pause_slot;
   int            pause_chip;
   int            pause_cycles;
+  int            crossing_expected;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -202,6 +203,7 @@ module despregen_tb;
   int          last_chip_cycle;
   int          chip_interval;
   int          skipped_writes;
+  int          crossing_writes;
   int          pass_slot [2];
   int          pass_chip [2];
   int          lanes_free;
@@ -292,6 +294,7 @@ module despregen_tb;
     pause_slot = count_line[9];
     pause_chip = count_line[10];
     pause_cycles = count_line[11];
+    crossing_expected = count_line[12];
     $readmemh({vector_path, "/slots.hex"}, slot_line);
     $readmemh({vector_path, "/h1.hex"}, h1_line);
     $readmemh({vector_path, "/chips.hex"}, chip_line);
@@ -335,11 +338,16 @@ module despregen_tb;
       $display("ERROR: the residual reached only %0d chips past the pass-two hold", hold_reach);
       errors++;
     end
+    if (crossing_writes != crossing_expected) begin
+      $display("ERROR: %0d residual writes checked at chips 0 to 7 after an active slot, expected %0d", crossing_writes, crossing_expected);
+      errors++;
+    end
     if (global_chip(rgn_seq) != rgn_end_expected) begin
       $display("ERROR: rgn_seq ends at chip %0d", global_chip(rgn_seq));
       errors++;
     end
     $display("despregen: %0d words and %0d residual writes of the aborted slot left out", skipped_words, skipped_writes);
+    $display("despregen: %0d residual writes checked at chips 0 to 7 after an active slot", crossing_writes);
     $display("despregen: shortest interval between residual chips %0d cycles", chip_interval);
     $display("despregen: %0d cycles, %0d batches, %0d h1 pulses, %0d h1 reads, residual up to %0d chips past the pass-two hold, %0d errors",
              cycle, batches, pulses, copy_reads, hold_reach, errors);
@@ -361,6 +369,7 @@ module despregen_tb;
       pulses         = 0;
       copy_reads     = 0;
       pause_left     = pause_cycles;
+      crossing_writes = 0;
       hold_reach     = 0;
       last_chip_cycle = 0;
       chip_interval  = 1000;
@@ -603,6 +612,10 @@ module despregen_tb;
             if (p2_hold_valid && global_chip(e[49:34]) >= global_chip(p2_hold_seq) + 256) begin
               $display("ERROR: cycle %0d: residual chip %0d written past the pass-two hold %0d", cycle, global_chip(e[49:34]), global_chip(p2_hold_seq));
               errors++;
+            end
+            if (global_chip(e[49:34]) % SLOT_CHIPS < 8 && global_chip(e[49:34]) >= SLOT_CHIPS
+                && slot_active(global_chip(e[49:34]) / SLOT_CHIPS - 1) && !e[50]) begin
+              crossing_writes++;
             end
             if (a == 1 && e[32]) begin
               if (int'(cycle) - last_chip_cycle < chip_interval) begin

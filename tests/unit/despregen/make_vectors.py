@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from model import chip as chip_model  # noqa: E402
 from model import codes  # noqa: E402
-from model.fixed import pack, sat  # noqa: E402
+from model.fixed import pack, sat, rnd_array  # noqa: E402
 
 SLOT_CHIPS = codes.SLOT_CHIPS
 SEQ_START = 65536 - 3000
@@ -49,6 +49,24 @@ def random_pair(rng, bits):
     return (rng.randrange(-top, top), rng.randrange(-top, top))
 
 
+def regenerate(t, slots, chips):
+    """r[q][n] (4, len(chips), 2): every product uses the h1 and K of the slot of its chip t[n - l]."""
+    h1 = np.array([slot["h1"] if slot["active"] else np.zeros((4, 8, 2), dtype=np.int64) for slot in slots])
+    scale = np.array([chip_model.REGEN_SCALE[slot["qam"]] if slot["active"] else 0 for slot in slots])
+    chips = np.asarray(chips, dtype=np.int64)
+    total = np.zeros((len(chips), 4, 2), dtype=np.int64)
+    for lag in range(8):
+        source = chips - lag
+        inside = source >= 0
+        slot = np.where(inside, source // SLOT_CHIPS, 0)
+        g = h1[slot, :, lag, :]
+        k = np.where(inside, scale[slot], 0)[:, None]
+        chip = t[8 + np.maximum(source, 0)][:, None, :]
+        total[:, :, 0] += k * (g[:, :, 0] * chip[:, :, 0] - g[:, :, 1] * chip[:, :, 1])
+        total[:, :, 1] += k * (g[:, :, 0] * chip[:, :, 1] + g[:, :, 1] * chip[:, :, 0])
+    return rnd_array(total, 16).transpose(1, 0, 2)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
@@ -56,9 +74,10 @@ def main():
     args = parser.parse_args()
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
+    plan, sets = PLAN, SETS
 
     # sets: each new active set goes to the other bank, starting with bank 1 after reset
-    for number, entry in enumerate(SETS):
+    for number, entry in enumerate(sets):
         entry["bank"] = (number + 1) % 2
         entry["gain"] = rng.randrange(300, 700)
         entry["h1"] = np.array([[random_pair(rng, entry["h1_bits"]) for _ in range(8)] for _ in range(4)],
@@ -68,19 +87,19 @@ def main():
     # scrambling state at each slot's first chip
     state = (0x00001, codes.Y_START)
     slots = []
-    for number, entry in enumerate(PLAN):
+    for number, entry in enumerate(plan):
         if entry.get("code") is not None:
             state = (entry["code"], codes.Y_START)
         scrambling, next_state = codes.sequence(state[0], state[1], SLOT_CHIPS)
         slot = dict(number=number, active=entry["set"] is not None, scr=state, S=scrambling,
                     start=(SEQ_START + number * SLOT_CHIPS) & 0xFFFF, abort=entry.get("abort", 0),
                     pause=entry.get("pause"))
-        slot.update(SETS[entry["set"]] if slot["active"] else dict(mask=0, qam=0, gain=0, bank=0))
+        slot.update(sets[entry["set"]] if slot["active"] else dict(mask=0, qam=0, gain=0, bank=0))
         slot["set"] = entry["set"]
         slots.append(slot)
         state = next_state
 
-    total = len(PLAN) * SLOT_CHIPS
+    total = len(plan) * SLOT_CHIPS
     x = np.array([[random_pair(rng, 15) for _ in range(total)] for _ in range(4)], dtype=np.int64)
     y1 = np.zeros((total, 2), dtype=np.int64)
     y2 = np.array([random_pair(rng, 14) for _ in range(total)], dtype=np.int64)
@@ -101,7 +120,7 @@ def main():
                     y_i = rng.choice((-32768, 32767))
                 y1[n] = (sat(y_i, 16), sat(y_q, 16))
 
-    # reference: despread both streams, slice and respread stream one, regenerate with each slot's h1
+    # reference: despread both streams, slice and respread stream one
     expect = [[], []]
     t = np.zeros((total + 8, 2), dtype=np.int64)
     for slot in slots:
@@ -120,15 +139,23 @@ def main():
         coord = chip_model.slice_symbols(soft[0], slot["mask"], slot["qam"], slot["gain"])
         t[8 + base:8 + base + SLOT_CHIPS] = chip_model.respread(coord, slot["S"])
 
+    # The first chips of a slot after an active one hold products of both slots. Count the writes
+    # there, and those that a single h1 and K of the new slot would get wrong.
     writes = []
+    crossing = 0
+    crossing_changed = 0
     for slot in slots:
         if not slot["active"]:
             continue
         base = slot["number"] * SLOT_CHIPS
         optional = int(slot["abort"] != 0)
-        chips = range(8 + base, 8 + base + SLOT_CHIPS)
-        r = chip_model.regenerate(t, slot["h1"], slot["qam"], chips)
+        r = regenerate(t, slots, range(base, base + SLOT_CHIPS))
         e = chip_model.residual(x[:, base:base + SLOT_CHIPS], r)
+        if slot["number"] > 0 and slots[slot["number"] - 1]["active"] and not optional:
+            crossing += 4 * 8
+            single = chip_model.regenerate(t, slot["h1"], slot["qam"], range(8 + base, 16 + base))
+            single = chip_model.residual(x[:, base:base + 8], single)
+            crossing_changed += int(np.any(single != e[:, :8, :], axis=2).sum())
         for i in range(SLOT_CHIPS):
             seq = (SEQ_START + base + i) & 0xFFFF
             for q in range(4):
@@ -136,7 +163,7 @@ def main():
 
     # h1 memory after each copy pulse: the h1 of the next set, or a set that no slot uses
     entered = [slot for slot in slots if slot["active"]]
-    memory = [SETS[entered[0]["set"]]["h1"]]
+    memory = [sets[entered[0]["set"]]["h1"]]
     copies = 0
     last_bank = None
     previous_active = False
@@ -147,7 +174,7 @@ def main():
             copies += 1
             last_bank = slot["bank"]
         following = slot["set"] + 1
-        memory.append(SETS[following]["h1"] if following < len(SETS) else spare_h1)
+        memory.append(sets[following]["h1"] if following < len(sets) else spare_h1)
 
     pause = next(((slot["number"], slot["pause"][0], slot["pause"][1]) for slot in slots if slot["pause"]), (0, 0, 0))
     last_active = max(slot["number"] for slot in entered)
@@ -177,13 +204,15 @@ def main():
         for optional, seq, q, e in writes:
             f.write(f"{(optional << 50) | (seq << 34) | (q << 32) | e:013x}\n")
     counts = (len(slots), total, len(expect[0]), len(expect[1]), len(writes), SEQ_START,
-              len(entered), copies, (last_active + 1) * SLOT_CHIPS) + pause
+              len(entered), copies, (last_active + 1) * SLOT_CHIPS) + pause + (crossing,)
     with open(os.path.join(args.out, "counts.hex"), "w") as f:
         for value in counts:
             f.write(f"{value:08x}\n")
     print(f"slots {len(slots)}, chips {total}, stream-one words {len(expect[0])}, "
           f"stream-two words {len(expect[1])}, residual writes {len(writes)}, "
           f"h1 pulses {len(entered)}, h1 copies {copies}")
+    print(f"residual writes at chips 0 to 7 after an active slot {crossing}, "
+          f"{crossing_changed} of them unlike a single h1 and K")
 
 
 if __name__ == "__main__":
