@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from model import chip as chip_model  # noqa: E402
 from model import codes  # noqa: E402
+from model import solver  # noqa: E402
 from model.fixed import pack, sat, rnd_array  # noqa: E402
 
 SLOT_CHIPS = codes.SLOT_CHIPS
@@ -43,6 +44,33 @@ SETS = [
     dict(mask=0x5555, qam=1, h1_bits=12),
 ]
 
+# Precoding plan: one channel, and the second antenna's weight changes sign from set to set. Slot 2
+# changes precoding and modulation, slot 3 both back, slot 4 precoding only, slot 5 keeps the set
+# of slot 4, and slot 6 changes both with the largest taps. The samples are the regenerated chips
+# plus a little noise, so that a wrong product shows in a residual that has not saturated.
+PRECODING_PLAN = [
+    dict(set=None),
+    dict(set=0, code=0x00001),
+    dict(set=1),
+    dict(set=2),
+    dict(set=3),
+    dict(set=3),
+    dict(set=4),
+    dict(set=None),
+]
+
+WEIGHT = 11585
+
+PRECODING_SETS = [
+    dict(mask=0x7FFF, qam=0, sign=1, h_bits=11),
+    dict(mask=0x7FFF, qam=1, sign=-1, h_bits=11),
+    dict(mask=0x0421, qam=0, sign=1, h_bits=11),
+    dict(mask=0x7FFF, qam=0, sign=-1, h_bits=11),
+    dict(mask=0x7FFF, qam=1, sign=1, h_bits=16),
+]
+
+PLANS = dict(mixed=(PLAN, SETS), precoding=(PRECODING_PLAN, PRECODING_SETS))
+
 
 def random_pair(rng, bits):
     top = 1 << (bits - 1)
@@ -71,17 +99,26 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--plan", choices=sorted(PLANS), default="mixed")
     args = parser.parse_args()
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
-    plan, sets = PLAN, SETS
+    plan, sets = PLANS[args.plan]
 
     # sets: each new active set goes to the other bank, starting with bank 1 after reset
+    if any("sign" in entry for entry in sets):
+        channel = [[[random_pair(rng, 11) for _ in range(8)] for _ in range(4)] for _ in range(2)]
     for number, entry in enumerate(sets):
         entry["bank"] = (number + 1) % 2
         entry["gain"] = rng.randrange(300, 700)
-        entry["h1"] = np.array([[random_pair(rng, entry["h1_bits"]) for _ in range(8)] for _ in range(4)],
-                               dtype=np.int64)
+        if "sign" in entry:
+            top = 1 << (entry["h_bits"] - 11)
+            h = [[[(re * top, im * top) for re, im in row] for row in antenna] for antenna in channel]
+            weights = [[(WEIGHT, 0), (entry["sign"] * WEIGHT, 0)], [(WEIGHT, 0), (-entry["sign"] * WEIGHT, 0)]]
+            entry["h1"] = np.array(solver.precode(h, weights)[0], dtype=np.int64)
+        else:
+            entry["h1"] = np.array([[random_pair(rng, entry["h1_bits"]) for _ in range(8)] for _ in range(4)],
+                                   dtype=np.int64)
     spare_h1 = np.array([[random_pair(rng, 16) for _ in range(8)] for _ in range(4)], dtype=np.int64)
 
     # scrambling state at each slot's first chip
@@ -150,6 +187,9 @@ def main():
         base = slot["number"] * SLOT_CHIPS
         optional = int(slot["abort"] != 0)
         r = regenerate(t, slots, range(base, base + SLOT_CHIPS))
+        if args.plan == "precoding":
+            noise = np.array([[random_pair(rng, 9) for _ in range(SLOT_CHIPS)] for _ in range(4)], dtype=np.int64)
+            x[:, base:base + SLOT_CHIPS] = np.clip(r + noise, -32768, 32767)
         e = chip_model.residual(x[:, base:base + SLOT_CHIPS], r)
         if slot["number"] > 0 and slots[slot["number"] - 1]["active"] and not optional:
             crossing += 4 * 8
@@ -213,6 +253,8 @@ def main():
           f"h1 pulses {len(entered)}, h1 copies {copies}")
     print(f"residual writes at chips 0 to 7 after an active slot {crossing}, "
           f"{crossing_changed} of them unlike a single h1 and K")
+    if args.plan == "precoding" and crossing_changed == 0:
+        sys.exit("the precoding plan does not tell the previous slot's h1 and K from the new ones")
 
 
 if __name__ == "__main__":
