@@ -130,20 +130,25 @@ module regenerator (
   assign word_drop     = s1_valid & ((word_current & in_slot & s1_symbol != decided) | (word_current & state == DRAIN & abandon) | (~word_current & ~word_ahead));
   assign s1_ready      = word_take | word_drop;
 
-  // slice against 0 and twice the symbol gain
+  // Slice against 0 and twice the symbol gain. A negative v is below -2A exactly when its
+  // complement -v - 1 reaches 2A, which saves the negation in front of the compare.
   logic signed [17:0] soft_i;
   logic signed [17:0] soft_q;
+  logic signed [17:0] magnitude_i;
+  logic signed [17:0] magnitude_q;
   logic signed [17:0] threshold;
   logic               big_i;
   logic               big_q;
   logic [14:0]        code_bit;
 
-  assign soft_i    = {{2{s1_data[31]}}, s1_data[31:16]};
-  assign soft_q    = {{2{s1_data[15]}}, s1_data[15:0]};
-  assign threshold = {slot_gain[15], slot_gain, 1'b0};
-  assign big_i     = slot_qam & (soft_i[17] ? soft_i < -threshold : soft_i >= threshold);
-  assign big_q     = slot_qam & (soft_q[17] ? soft_q < -threshold : soft_q >= threshold);
-  assign code_bit  = 15'd1 << (s1_code - 4'd1);
+  assign soft_i      = {{2{s1_data[31]}}, s1_data[31:16]};
+  assign soft_q      = {{2{s1_data[15]}}, s1_data[15:0]};
+  assign magnitude_i = soft_i[17] ? ~soft_i : soft_i;
+  assign magnitude_q = soft_q[17] ? ~soft_q : soft_q;
+  assign threshold   = {slot_gain[15], slot_gain, 1'b0};
+  assign big_i       = slot_qam & magnitude_i >= threshold;
+  assign big_q       = slot_qam & magnitude_q >= threshold;
+  assign code_bit    = 15'd1 << (s1_code - 4'd1);
 
   // An allocated code adds 2w - 3 to a chip, with a weight w of 0 to 3 for -3, -1, 1 and 3, so the
   // respread sums weights and takes off 3 for each allocated code.
