@@ -942,6 +942,9 @@ module regenerator (
         issue_entry  <= ~issue_entry;
         launch_chip  <= issue_seq[7:0];
         launch_entry <= issue_entry;
+
+        // Taps l > c of chip c < 7 reach into the previous slot. A split chip takes four more steps
+        // unless the boundary falls between two parts, as in chips 2 and 5.
         launch_older <= (issue_chip < 12'd7) ? 8'hfe << issue_chip[2:0] : 8'h00;
         launch_steps <= (split & issue_chip < 12'd7 & issue_chip[2:0] != 3'd2 & issue_chip[2:0] != 3'd5) ? 5'd16 : 5'd12;
       end
