@@ -84,7 +84,7 @@ module regenerator (
   // products use. That matters only when the history still holds the previous slot's chips.
   logic history_live;
   logic continued;
-  logic use_previous;
+  logic staging;
   logic split;
 
   assign continued = history_live & rec_start_seq[slot_tag] == rgn_seq;
@@ -94,9 +94,6 @@ module regenerator (
   logic [5:0]      copy_received;
   logic [1:0]      copy_pending;
   logic [4:0]      copy_pending_index;
-
-  assign tp_req  = state == COPY & ~copy_issued[5];
-  assign tp_addr = {3'b010, copy_issued[4:0]};
 
   // decisions of the symbol being received and of the symbol being respread
   logic [14:0] next_valid;
@@ -175,6 +172,8 @@ module regenerator (
   logic [7:0]  mac_chip;
   logic        mac_entry;
   logic [7:0]  mac_older;
+  logic        mac_staged;
+  logic [2:0]  mac_index;
   logic [1:0]  inflight;
   logic [1:0]  x_count;
   logic [1:0]  x_pending;
@@ -189,6 +188,9 @@ module regenerator (
   logic        launch_entry;
   logic [7:0]  launch_older;
   logic [4:0]  launch_steps;
+  logic        launch_staged;
+  logic [2:0]  launch_index;
+  logic        queue_ready;
   logic        load_cur;
 
   assign position      = issue_chip[3:0];
@@ -214,7 +216,7 @@ module regenerator (
   logic       step_first;
   logic       step_switch;
   logic       step_last;
-  logic       rotate_previous;
+  logic [2:0] substitute;
 
   assign twice[0] = split & mac_older[2];
   assign twice[1] = split & ~mac_older[3] & mac_older[5];
@@ -224,18 +226,19 @@ module regenerator (
     for (int j = 0; j < 3; j++) begin
       part_older[j] = (mac_part == 2'd2 & j == 2) ? 1'b0 : mac_older[3 * mac_part + j];
       active[j]     = ~(mac_part == 2'd2 & j == 2) & (~twice[mac_part] | part_older[j] == mac_half);
+      substitute[j] = mac_staged & active[j] & 3 * mac_part + j == 32'(mac_index);
     end
   end
 
   assign step_first       = mac_part == 2'd0 & ~mac_half;
   assign step_switch      = split & (mac_half | (mac_part == 2'd1 & mac_older[3] & ~mac_older[2]) | (mac_part == 2'd2 & mac_older[6] & ~mac_older[5]));
   assign step_last        = mac_part == 2'd2 & (~twice[2] | mac_half);
-  assign rotate_previous  = use_previous & mac_older[7];
 
   // A chip enters the history and the MAC steps the cycle after it issues, so the next chip may
   // issue during the second-last step of the one before.
   assign mac_free      = ~mac_busy | mac_ending;
-  assign issue         = state == RUN & cur_loaded & spread_fresh[1] & (x_count + {1'b0, x_pending[0]} + {1'b0, x_pending[1]} > inflight) & hold_ok & mac_free;
+  assign queue_ready   = ~staging | issue_chip[11:3] != 9'd0 | copy_received > {1'b0, issue_chip[2:0], 2'b11};
+  assign issue         = state == RUN & cur_loaded & spread_fresh[1] & (x_count + {1'b0, x_pending[0]} + {1'b0, x_pending[1]} > inflight) & hold_ok & mac_free & queue_ready;
   assign load_cur      = next_full & (~cur_loaded | (issue & position == 4'd15));
 
   // x reads, up to two chips ahead and no further than the chips that pass one has seen
@@ -346,7 +349,7 @@ module regenerator (
   logic [2:0]        chain_shift;
   logic              operand_valid;
 
-  assign copy_word = copy_pending[1];
+  assign copy_word = copy_pending[1] & ~staging;
   assign copy_tap  = copy_pending_index[2:0];
 
   always_comb begin
@@ -357,54 +360,66 @@ module regenerator (
     endcase
   end
 
-  // Keep the previous slot's taps 1 to 7 in three more chains, filled from the words that leave
-  // the heads during a copy and rotated with the others in the first seven chips of a slot.
-  logic [7:0][31:0]  previous_0;
-  logic [11:0][31:0] previous_1;
-  logic [7:0][31:0]  previous_2;
-  logic [2:0]        previous_shift;
+  // After an active slot the new h1 replaces the old one tap by tap: chip c of the slot takes tap c
+  // of each group from a small queue, read in tap order, and leaves it in the chain in place of
+  // the old one, which taps l > c still use. h1_copied follows the last of these chips, and a slot
+  // abandoned before then copies h1 in full before it is left.
+  logic [7:0][31:0] queue;
+  logic [31:0]      queue_head;
+  logic [5:0]       queue_taken;
+  logic [5:0]       queue_level;
+  logic             queue_room;
+  logic             queue_pop;
+  logic [5:0]       queue_next;
+  logic [2:0]       operand_new;
+  logic [2:0][31:0] operand_tap;
+
+  assign queue_level = copy_issued - queue_taken;
+  assign queue_room  = queue_level < 6'd8;
+  assign tp_req      = ~copy_issued[5] & (state == COPY | (state == RUN & staging & queue_room));
+  assign tp_addr     = staging ? {3'b010, copy_issued[1:0], copy_issued[4:2]} : {3'b010, copy_issued[4:0]};
+  assign queue_pop   = operand_valid & operand_new != 3'b000;
+  assign queue_next  = queue_taken + 6'(queue_pop);
+
+  // operand taps, also written back into the chains
+  assign operand_tap[0] = operand_new[0] ? queue_head : chain_0[0];
+  assign operand_tap[1] = operand_new[1] ? queue_head : chain_1[0];
+  assign operand_tap[2] = operand_new[2] ? queue_head : chain_2[0];
+
+  always_ff @(posedge clk) begin
+    if (copy_pending[1] & staging) begin
+      queue[copy_received[2:0]] <= tp_rdata;
+    end
+    queue_head <= queue[queue_next[2:0]];
+  end
 
   // Decide each shift a cycle ahead, with the word in flight and the MAC step, so that the
   // enables of the chains come from flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chain_shift    <= '0;
-      previous_shift <= '0;
+      chain_shift <= '0;
     end else begin
       for (int j = 0; j < 3; j++) begin
-        chain_shift[j] <= (copy_pending[0] & copy_chain[j]) | (mac_busy & active[j]);
+        chain_shift[j] <= (copy_pending[0] & ~staging & copy_chain[j]) | (mac_busy & active[j]);
       end
-      previous_shift[0] <= (copy_pending[0] & copy_chain[0] & copy_tap != 3'd0) | (mac_busy & active[0] & mac_part != 2'd0 & rotate_previous);
-      previous_shift[1] <= (copy_pending[0] & copy_chain[1]) | (mac_busy & active[1] & rotate_previous);
-      previous_shift[2] <= (copy_pending[0] & copy_chain[2]) | (mac_busy & active[2] & rotate_previous);
     end
   end
 
   always_ff @(posedge clk) begin
     if (chain_shift[0]) begin
-      chain_0 <= {copy_word ? tp_rdata : chain_0[0], chain_0[11:1]};
+      chain_0 <= {copy_word ? tp_rdata : operand_tap[0], chain_0[11:1]};
     end
     if (chain_shift[1]) begin
-      chain_1 <= {copy_word ? tp_rdata : chain_1[0], chain_1[11:1]};
+      chain_1 <= {copy_word ? tp_rdata : operand_tap[1], chain_1[11:1]};
     end
     if (chain_shift[2]) begin
-      chain_2 <= {copy_word ? tp_rdata : chain_2[0], chain_2[7:1]};
-    end
-    if (previous_shift[0]) begin
-      previous_0 <= {copy_word ? chain_0[0] : previous_0[0], previous_0[7:1]};
-    end
-    if (previous_shift[1]) begin
-      previous_1 <= {copy_word ? chain_1[0] : previous_1[0], previous_1[11:1]};
-    end
-    if (previous_shift[2]) begin
-      previous_2 <= {copy_word ? chain_2[0] : previous_2[0], previous_2[7:1]};
+      chain_2 <= {copy_word ? tp_rdata : operand_tap[2], chain_2[7:1]};
     end
   end
 
   // operands: the history of taps 3 part + j, nothing for a ninth tap or a tap of the other half
   logic [2:0][6:0] operand_i;
   logic [2:0][6:0] operand_q;
-  logic [2:0]      operand_previous;
   logic            operand_first;
   logic            operand_switch;
   logic            operand_last;
@@ -421,7 +436,7 @@ module regenerator (
         operand_i[j] <= '0;
         operand_q[j] <= '0;
       end
-      operand_previous[j] <= use_previous & part_older[j];
+      operand_new[j] <= substitute[j];
     end
     operand_first  <= step_first;
     operand_switch <= step_switch;
@@ -436,11 +451,6 @@ module regenerator (
   logic [2:0][7:0][23:0] rows_q;
   logic [2:0][1:0]       late_i;
   logic [2:0][1:0]       late_q;
-  logic [2:0][31:0]      operand_tap;
-
-  assign operand_tap[0] = operand_previous[0] ? previous_0[0] : chain_0[0];
-  assign operand_tap[1] = operand_previous[1] ? previous_1[0] : chain_1[0];
-  assign operand_tap[2] = operand_previous[2] ? previous_2[0] : chain_2[0];
 
   for (genvar j = 0; j < 3; j++) begin : g_product
     complex_product u_product (
@@ -772,7 +782,8 @@ module regenerator (
   logic pipeline_empty;
 
   assign pipeline_empty = ~issued & ~mac_busy & ~operand_valid & ~acc_valid & ~resolve_second & ~low_valid & ~sorted_valid & ~scale_valid
-                        & ~upper_valid & ~remote_valid & ~difference_valid & ~chip_written & x_pending == 2'b00;
+                        & ~upper_valid & ~remote_valid & ~difference_valid & ~chip_written & x_pending == 2'b00
+                        & copy_pending == 2'b00;
   assign drained        = state == DRAIN & pipeline_empty;
 
   // control
@@ -790,7 +801,8 @@ module regenerator (
       copied_bank        <= 1'b0;
       previous_active    <= 1'b0;
       history_live       <= 1'b0;
-      use_previous       <= 1'b0;
+      staging            <= 1'b0;
+      queue_taken        <= '0;
       split              <= 1'b0;
       rgn_seq            <= '0;
       hold_valid         <= 1'b0;
@@ -813,6 +825,8 @@ module regenerator (
       launch_entry       <= 1'b0;
       launch_older       <= '0;
       launch_steps       <= '0;
+      launch_staged      <= 1'b0;
+      launch_index       <= '0;
       mac_busy           <= 1'b0;
       mac_group          <= '0;
       mac_part           <= '0;
@@ -822,6 +836,8 @@ module regenerator (
       mac_chip           <= '0;
       mac_entry          <= 1'b0;
       mac_older          <= '0;
+      mac_staged         <= 1'b0;
+      mac_index          <= '0;
       inflight           <= '0;
       x_count            <= '0;
       x_pending          <= '0;
@@ -838,12 +854,12 @@ module regenerator (
 
       // enter an active slot, or pass over one that is idle or aborted
       if (entering) begin
-        state         <= copy_needed ? COPY : RUN;
+        state         <= (copy_needed & ~continued) ? COPY : RUN;
         h1_copied     <= ~copy_needed;
+        staging       <= copy_needed & continued;
         abandon       <= 1'b0;
         slot_start    <= rec_start_seq[slot_tag];
         slot_qam      <= rec_qam[slot_tag];
-        use_previous  <= continued & copy_needed;
         split         <= continued & slot_qam != rec_qam[slot_tag];
         slot_gain     <= rec_gain[slot_tag];
         slot_bank     <= rec_bank[slot_tag];
@@ -858,6 +874,7 @@ module regenerator (
         decided       <= '0;
         copy_issued   <= '0;
         copy_received <= '0;
+        queue_taken   <= '0;
         history_clear <= rec_start_seq[slot_tag] != rgn_seq;
       end
 
@@ -885,8 +902,18 @@ module regenerator (
         copy_received <= copy_received + 6'd1;
       end
 
+      if (queue_pop) begin
+        queue_taken <= queue_taken + 6'd1;
+      end
+
+      if (staging & queue_pop & queue_taken == 6'd31) begin
+        h1_copied   <= 1'b1;
+        copied_any  <= 1'b1;
+        copied_bank <= slot_bank;
+      end
+
       if (state == COPY & copy_received == 6'd32) begin
-        state       <= RUN;
+        state       <= abandon ? DRAIN : RUN;
         h1_copied   <= 1'b1;
         copied_any  <= 1'b1;
         copied_bank <= slot_bank;
@@ -945,8 +972,10 @@ module regenerator (
 
         // Taps l > c of chip c < 7 reach into the previous slot. A split chip takes four more steps
         // unless the boundary falls between two parts, as in chips 2 and 5.
-        launch_older <= (issue_chip < 12'd7) ? 8'hfe << issue_chip[2:0] : 8'h00;
-        launch_steps <= (split & issue_chip < 12'd7 & issue_chip[2:0] != 3'd2 & issue_chip[2:0] != 3'd5) ? 5'd16 : 5'd12;
+        launch_older  <= (issue_chip < 12'd7) ? 8'hfe << issue_chip[2:0] : 8'h00;
+        launch_staged <= staging & issue_chip < 12'd8;
+        launch_index  <= issue_chip[2:0];
+        launch_steps  <= (split & issue_chip < 12'd7 & issue_chip[2:0] != 3'd2 & issue_chip[2:0] != 3'd5) ? 5'd16 : 5'd12;
       end
 
       if (issued) begin
@@ -954,7 +983,9 @@ module regenerator (
         scr_y     <= step_y;
         mac_chip  <= launch_chip;
         mac_entry <= launch_entry;
-        mac_older <= launch_older;
+        mac_older  <= launch_older;
+        mac_staged <= launch_staged;
+        mac_index  <= launch_index;
         mac_left  <= launch_steps;
         mac_busy  <= 1'b1;
         mac_group <= '0;
@@ -988,13 +1019,20 @@ module regenerator (
       end
 
       // Keep holding the chip after a finished slot until the next slot shows up, so that its first
-      // chips cannot be overwritten in between.
-      if (drained) begin
+      // chips cannot be overwritten in between. A slot abandoned with its h1 half replaced first
+      // copies the whole h1, which the memory still holds.
+      if (drained & staging & queue_taken != 6'd32) begin
+        state         <= COPY;
+        staging       <= 1'b0;
+        copy_issued   <= '0;
+        copy_received <= '0;
+      end else if (drained) begin
         state           <= WAIT_SLOT;
         slot_tag        <= slot_tag + 2'd1;
         arrived_seen    <= 1'b0;
         hold_valid      <= ~abandon;
         history_live    <= ~abandon;
+        staging         <= 1'b0;
         previous_active <= 1'b1;
         next_valid      <= '0;
         next_full       <= 1'b0;

@@ -17,7 +17,7 @@ module despregen_tb;
   logic [47:0]   expect0_line [MAX_WORDS];
   logic [47:0]   expect1_line [MAX_WORDS];
   logic [51:0]   write_line [MAX_WRITES];
-  logic [31:0]   count_line [13];
+  logic [31:0]   count_line [14];
   int            slots;
   int            chips;
   int            expect_count [2];
@@ -30,6 +30,7 @@ module despregen_tb;
   int            pause_chip;
   int            pause_cycles;
   int            crossing_expected;
+  int            staged_aborts_expected;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -204,6 +205,10 @@ module despregen_tb;
   int          chip_interval;
   int          skipped_writes;
   int          crossing_writes;
+  int          reads_since_pulse;
+  logic        aborted_since_pulse;
+  int          staged_aborts;
+  int          staged_extra_reads;
   int          pass_slot [2];
   int          pass_chip [2];
   int          lanes_free;
@@ -295,6 +300,7 @@ module despregen_tb;
     pause_chip = count_line[10];
     pause_cycles = count_line[11];
     crossing_expected = count_line[12];
+    staged_aborts_expected = count_line[13];
     $readmemh({vector_path, "/slots.hex"}, slot_line);
     $readmemh({vector_path, "/h1.hex"}, h1_line);
     $readmemh({vector_path, "/chips.hex"}, chip_line);
@@ -330,8 +336,12 @@ module despregen_tb;
       $display("ERROR: busy still high at the end (despreader %0b, regenerator %0b)", desp_busy, rgn_busy);
       errors++;
     end
-    if (pulses != pulses_expected || copy_reads != 32 * copies_expected) begin
-      $display("ERROR: %0d h1 pulses and %0d h1 reads, expected %0d and %0d", pulses, copy_reads, pulses_expected, 32 * copies_expected);
+    if (pulses != pulses_expected || copy_reads - staged_extra_reads != 32 * copies_expected) begin
+      $display("ERROR: %0d h1 pulses and %0d h1 reads, expected %0d and %0d", pulses, copy_reads - staged_extra_reads, pulses_expected, 32 * copies_expected);
+      errors++;
+    end
+    if (staged_aborts != staged_aborts_expected) begin
+      $display("ERROR: %0d slots aborted while their h1 was being replaced, expected %0d", staged_aborts, staged_aborts_expected);
       errors++;
     end
     if (pause_cycles > 0 && hold_reach < 250) begin
@@ -348,6 +358,7 @@ module despregen_tb;
     end
     $display("despregen: %0d words and %0d residual writes of the aborted slot left out", skipped_words, skipped_writes);
     $display("despregen: %0d residual writes checked at chips 0 to 7 after an active slot", crossing_writes);
+    $display("despregen: %0d slots aborted while their h1 was being replaced, %0d h1 reads before the full copy", staged_aborts, staged_extra_reads);
     $display("despregen: shortest interval between residual chips %0d cycles", chip_interval);
     $display("despregen: %0d cycles, %0d batches, %0d h1 pulses, %0d h1 reads, residual up to %0d chips past the pass-two hold, %0d errors",
              cycle, batches, pulses, copy_reads, hold_reach, errors);
@@ -370,6 +381,10 @@ module despregen_tb;
       copy_reads     = 0;
       pause_left     = pause_cycles;
       crossing_writes = 0;
+      reads_since_pulse = 0;
+      aborted_since_pulse = 1'b0;
+      staged_aborts = 0;
+      staged_extra_reads = 0;
       hold_reach     = 0;
       last_chip_cycle = 0;
       chip_interval  = 1000;
@@ -438,7 +453,16 @@ module despregen_tb;
           $display("cycle %0d: slot %0d aborted at chip %0d", cycle, newest_slot, slot_line[newest_slot][15:4]);
           rec_aborted[newest_slot % 4] <= 1'b1;
           slot_aborted[newest_slot] = 1'b1;
+          aborted_since_pulse = 1'b1;
         end
+      end
+
+      // or once the regenerator has read 12 words of its h1
+      if (newest_slot >= 0 && slot_line[newest_slot][1] && !slot_aborted[newest_slot] && reads_since_pulse >= 12) begin
+        $display("cycle %0d: slot %0d aborted after %0d h1 reads, at chip %0d", cycle, newest_slot, reads_since_pulse, (arrived - 1) % SLOT_CHIPS);
+        rec_aborted[newest_slot % 4] <= 1'b1;
+        slot_aborted[newest_slot] = 1'b1;
+        aborted_since_pulse = 1'b1;
       end
 
       // h1 reads answer two cycles after the grant
@@ -454,6 +478,7 @@ module despregen_tb;
         tp_memory_pending = pulses;
         tp_index_pending = int'(tp_addr) - 'h40;
         copy_reads++;
+        reads_since_pulse++;
       end
       tp_open <= $urandom_range(0, 99) < 80;
 
@@ -631,8 +656,19 @@ module despregen_tb;
         end
       end
 
+      // Between two pulses the regenerator reads no h1 or all of it, and a slot aborted while its
+      // h1 is being replaced reads some of it and then all of it again.
       if (h1_copied) begin
         pulses++;
+        if (aborted_since_pulse && reads_since_pulse > 32 && reads_since_pulse < 64) begin
+          staged_aborts++;
+          staged_extra_reads += reads_since_pulse - 32;
+        end else if (reads_since_pulse != 0 && reads_since_pulse != 32) begin
+          $display("ERROR: cycle %0d: %0d h1 reads before pulse %0d", cycle, reads_since_pulse, pulses);
+          errors++;
+        end
+        reads_since_pulse = 0;
+        aborted_since_pulse = 1'b0;
       end
     end
   end

@@ -44,10 +44,13 @@ SETS = [
     dict(mask=0x5555, qam=1, h1_bits=12),
 ]
 
+WEIGHT = 11585
+
 # Precoding plan: one channel, and the second antenna's weight changes sign from set to set. Slot 2
 # changes precoding and modulation, slot 3 both back, slot 4 precoding only, slot 5 keeps the set
-# of slot 4, and slot 6 changes both with the largest taps. The samples are the regenerated chips
-# plus a little noise, so that a wrong product shows in a residual that has not saturated.
+# of slot 4, and slot 6 changes both with the largest taps. Slot 7 is aborted while its h1 is
+# still being replaced, and slot 8 keeps its set. The samples are the regenerated chips plus a
+# little noise, so that a wrong product shows in a residual that has not saturated.
 PRECODING_PLAN = [
     dict(set=None),
     dict(set=0, code=0x00001),
@@ -56,10 +59,10 @@ PRECODING_PLAN = [
     dict(set=3),
     dict(set=3),
     dict(set=4),
+    dict(set=5, abort_in_copy=True),
+    dict(set=5),
     dict(set=None),
 ]
-
-WEIGHT = 11585
 
 PRECODING_SETS = [
     dict(mask=0x7FFF, qam=0, sign=1, h_bits=11),
@@ -67,6 +70,7 @@ PRECODING_SETS = [
     dict(mask=0x0421, qam=0, sign=1, h_bits=11),
     dict(mask=0x7FFF, qam=0, sign=-1, h_bits=11),
     dict(mask=0x7FFF, qam=1, sign=1, h_bits=16),
+    dict(mask=0x7FFF, qam=0, sign=-1, h_bits=11),
 ]
 
 PLANS = dict(mixed=(PLAN, SETS), precoding=(PRECODING_PLAN, PRECODING_SETS))
@@ -130,7 +134,7 @@ def main():
         scrambling, next_state = codes.sequence(state[0], state[1], SLOT_CHIPS)
         slot = dict(number=number, active=entry["set"] is not None, scr=state, S=scrambling,
                     start=(SEQ_START + number * SLOT_CHIPS) & 0xFFFF, abort=entry.get("abort", 0),
-                    pause=entry.get("pause"))
+                    abort_in_copy=int(entry.get("abort_in_copy", False)), pause=entry.get("pause"))
         slot.update(sets[entry["set"]] if slot["active"] else dict(mask=0, qam=0, gain=0, bank=0))
         slot["set"] = entry["set"]
         slots.append(slot)
@@ -165,7 +169,7 @@ def main():
             continue
         base = slot["number"] * SLOT_CHIPS
         chips = slice(base, base + SLOT_CHIPS)
-        optional = int(slot["abort"] != 0)
+        optional = int(slot["abort"] != 0 or slot["abort_in_copy"])
         soft = [chip_model.despread(y[chips], slot["S"], slot["mask"]) for y in (y1, y2)]
         for m in range(160):
             for stream in range(2):
@@ -178,22 +182,27 @@ def main():
 
     # The first chips of a slot after an active one hold products of both slots. Count the writes
     # there, and those that a single h1 and K of the new slot would get wrong.
+    # The history holds no chip of an aborted slot once the regenerator has abandoned it.
     writes = []
     crossing = 0
     crossing_changed = 0
+    kept = t.copy()
+    for slot in slots:
+        if slot["abort"] or slot["abort_in_copy"]:
+            kept[8 + slot["number"] * SLOT_CHIPS:8 + (slot["number"] + 1) * SLOT_CHIPS] = 0
     for slot in slots:
         if not slot["active"]:
             continue
         base = slot["number"] * SLOT_CHIPS
-        optional = int(slot["abort"] != 0)
-        r = regenerate(t, slots, range(base, base + SLOT_CHIPS))
+        optional = int(slot["abort"] != 0 or slot["abort_in_copy"])
+        r = regenerate(t if optional else kept, slots, range(base, base + SLOT_CHIPS))
         if args.plan == "precoding":
             noise = np.array([[random_pair(rng, 9) for _ in range(SLOT_CHIPS)] for _ in range(4)], dtype=np.int64)
             x[:, base:base + SLOT_CHIPS] = np.clip(r + noise, -32768, 32767)
         e = chip_model.residual(x[:, base:base + SLOT_CHIPS], r)
         if slot["number"] > 0 and slots[slot["number"] - 1]["active"] and not optional:
             crossing += 4 * 8
-            single = chip_model.regenerate(t, slot["h1"], slot["qam"], range(8 + base, 16 + base))
+            single = chip_model.regenerate(kept, slot["h1"], slot["qam"], range(8 + base, 16 + base))
             single = chip_model.residual(x[:, base:base + 8], single)
             crossing_changed += int(np.any(single != e[:, :8, :], axis=2).sum())
         for i in range(SLOT_CHIPS):
@@ -216,6 +225,7 @@ def main():
         following = slot["set"] + 1
         memory.append(sets[following]["h1"] if following < len(sets) else spare_h1)
 
+    staged_aborts = sum(slot["abort_in_copy"] for slot in slots)
     pause = next(((slot["number"], slot["pause"][0], slot["pause"][1]) for slot in slots if slot["pause"]), (0, 0, 0))
     last_active = max(slot["number"] for slot in entered)
 
@@ -224,7 +234,7 @@ def main():
         for slot in slots:
             value = (int(slot["active"]) << 100) | (slot["mask"] << 85) | (slot["qam"] << 84) | (slot["gain"] << 68)
             value |= (slot["scr"][0] << 50) | (slot["scr"][1] << 32) | (slot["start"] << 16)
-            value |= (slot["abort"] << 4) | slot["bank"]
+            value |= (slot["abort"] << 4) | (slot["abort_in_copy"] << 1) | slot["bank"]
             f.write(f"{value:026x}\n")
     with open(os.path.join(args.out, "h1.hex"), "w") as f:
         for h1 in memory:
@@ -244,7 +254,7 @@ def main():
         for optional, seq, q, e in writes:
             f.write(f"{(optional << 50) | (seq << 34) | (q << 32) | e:013x}\n")
     counts = (len(slots), total, len(expect[0]), len(expect[1]), len(writes), SEQ_START,
-              len(entered), copies, (last_active + 1) * SLOT_CHIPS) + pause + (crossing,)
+              len(entered), copies, (last_active + 1) * SLOT_CHIPS) + pause + (crossing, staged_aborts)
     with open(os.path.join(args.out, "counts.hex"), "w") as f:
         for value in counts:
             f.write(f"{value:08x}\n")
