@@ -226,6 +226,7 @@ module blencathra_eq #(
   logic        pend_new;
   logic        pend_take;
   logic        ev_late;
+  logic        ev_marker_gap;
   logic        ev_est_error;
   logic        ev_fault;
   logic        slv_busy;
@@ -252,7 +253,7 @@ module blencathra_eq #(
     .solver_busy         (slv_busy),
     .ev_late             (ev_late),
     .ev_overrun          (ev_overrun),
-    .ev_marker           (ev_marker),
+    .ev_marker           (ev_marker | ev_marker_gap),
     .ev_est_error        (ev_est_error),
     .ev_fault            (ev_fault)
   );
@@ -377,7 +378,8 @@ module blencathra_eq #(
     .active_arrived   (active_arrived),
     .cutoff           (cutoff),
     .cutoff_near      (cutoff_near),
-    .ev_late          (ev_late)
+    .ev_late          (ev_late),
+    .ev_marker        (ev_marker_gap)
   );
 
   // clock requests

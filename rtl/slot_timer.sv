@@ -39,7 +39,8 @@ module slot_timer (
   output logic             active_arrived,
   output logic             cutoff,
   output logic             cutoff_near,
-  output logic             ev_late
+  output logic             ev_late,
+  output logic             ev_marker
 );
 
   // scrambling registers advanced by one slot
@@ -47,6 +48,9 @@ module slot_timer (
 
   // cycles from the first chip of a slot to its cutoff
   localparam int CUTOFF_CYCLES = 10000;
+
+  // longest gap between slot starts without lost slot markers, 1.5 slots
+  localparam int LOST_CYCLES = 75000;
 
   // A matrix is kept as 18 columns of 18 bits, column j in bits 18j + 17 .. 18j.
   typedef logic [323:0] matrix_t;
@@ -186,6 +190,38 @@ module slot_timer (
     end
   end
 
+  // lost slot markers
+  // A slot that starts more than LOST_CYCLES after the previous one may follow lost markers, so its
+  // place in the frame is unknown. It and every later slot are aborted at their start until a slot
+  // starts with smp_frame. The count stops once the gap is long.
+  logic [16:0] gap_count;
+  logic        gap_long;
+  logic        markers_lost;
+  logic        slot_late;
+  logic        slot_lost;
+
+  assign slot_late = slot_start & slot_seen & gap_long;
+  assign slot_lost = slot_start & ~slot_frame & (slot_late | markers_lost);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_count    <= 17'd0;
+      gap_long     <= 1'b0;
+      markers_lost <= 1'b0;
+      ev_marker    <= 1'b0;
+    end else begin
+      ev_marker <= slot_late;
+      if (slot_start) begin
+        gap_count    <= 17'd1;
+        gap_long     <= 1'b0;
+        markers_lost <= slot_lost;
+      end else if (!gap_long) begin
+        gap_count <= gap_count + 17'd1;
+        gap_long  <= (gap_count == 17'(LOST_CYCLES));
+      end
+    end
+  end
+
   // slot records
   logic [3:0] next_select;
   logic [3:0] awaiting_pass_two;
@@ -219,7 +255,7 @@ module slot_timer (
       for (int t = 0; t < 4; t++) begin
         if (slot_start & next_select[t]) begin
           rec_active[t]    <= slot_active;
-          rec_aborted[t]   <= 1'b0;
+          rec_aborted[t]   <= slot_lost;
           rec_bank[t]      <= slot_bank;
           rec_mask[t]      <= slot_mask;
           rec_qam[t]       <= slot_qam;

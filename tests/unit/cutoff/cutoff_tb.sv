@@ -243,7 +243,8 @@ module cutoff_tb;
     .active_arrived   (active_arrived),
     .cutoff           (cutoff),
     .cutoff_near      (cutoff_near),
-    .ev_late          (ev_late)
+    .ev_late          (ev_late),
+    .ev_marker        ()
   );
 
   // tap solver

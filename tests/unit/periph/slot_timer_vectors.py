@@ -1,12 +1,21 @@
 #!/usr/bin/env python3
-"""Stimulus and expected outputs for the slot_timer bench, one line per core cycle."""
+"""Stimulus and expected outputs for the slot_timer bench, written as changes with their cycle."""
 
 import random
 import sys
 
-CYCLES = 40000
 SLOT_CHIPS = 2560
+SLOT_CYCLES = 50000
+CUTOFF_CYCLES = 10000
+LOST_CYCLES = 75000
 ONES = (1 << 18) - 1
+
+INPUTS = (
+    ("arr_seq", 16), ("slot_start", 1), ("slot_frame", 1), ("slot_abort", 1), ("set_ready", 1),
+    ("set_active", 1), ("set_bank", 1), ("set_mask", 15), ("set_qam", 1), ("set_gain", 16),
+    ("set_scramble", 18), ("solve_busy", 1), ("pend_new", 1), ("pend_take", 1), ("est_done", 1),
+    ("est_wait", 1), ("p2_slot_done", 1), ("p2_slot_done_tag", 2), ("rgn_h1_copied", 1),
+)
 
 
 def step_x(x):
@@ -26,7 +35,7 @@ def advance_slot(x, y):
 
 
 class SlotTimer:
-    """Cycle model of the slot records, set hand-over and bank bookkeeping."""
+    """Cycle model of the slot records, set hand-over, cutoff, LATE and lost slot markers."""
 
     def __init__(self):
         self.applied = dict(active=0, mask=0, qam=0, gain=0, scramble=0)
@@ -38,7 +47,16 @@ class SlotTimer:
         self.h1_owed = 0
         self.set_taken = 0
         self.ev_late = 0
+        self.ev_marker = 0
         self.slot_seen = 0
+        self.cutoff_count = 0
+        self.cutoff = 0
+        self.cutoff_near = 0
+        self.late_window = 0
+        self.pend_seen = 0
+        self.last_start = None
+        self.markers_lost = 0
+        self.records_changed = True
 
     def outputs(self):
         bank_busy = 0
@@ -48,19 +66,45 @@ class SlotTimer:
         newest = self.rec[self.newest]
         return dict(
             newest_tag=self.newest,
-            rec=[dict(r) for r in self.rec],
+            rec=self.rec,
             set_taken=self.set_taken,
             bank_busy=bank_busy,
             cur_bank=self.cur_bank,
             h1_owed=self.h1_owed,
             active_arrived=newest["active"] & (1 - newest["aborted"]),
+            cutoff=self.cutoff,
+            cutoff_near=self.cutoff_near,
             ev_late=self.ev_late,
+            ev_marker=self.ev_marker,
         )
 
-    def clock(self, i):
+    def clock(self, cycle, i):
         take = i["slot_start"] and i["set_ready"]
         self.set_taken = int(take)
-        self.ev_late = int(i["slot_start"] and i["solve_busy"] and self.slot_seen)
+
+        # a slot start more than 1.5 slots after the previous one, unless it is the first after reset
+        late_start = bool(i["slot_start"] and self.last_start is not None
+                          and cycle - self.last_start > LOST_CYCLES)
+        lost = bool(i["slot_start"] and not i["slot_frame"] and (late_start or self.markers_lost))
+        self.ev_marker = int(late_start)
+
+        commit = i["pend_new"] and not self.pend_seen
+        self.ev_late = int((i["slot_start"] and i["solve_busy"] and self.slot_seen)
+                           or (self.late_window and (commit or (i["est_done"] and not i["est_wait"]))))
+        self.pend_seen = int(i["pend_new"] and not i["pend_take"])
+        if i["slot_start"]:
+            self.late_window = 0
+        elif self.cutoff:
+            self.late_window = 1
+        self.cutoff = int(self.cutoff_count == 1)
+        self.cutoff_near = int(0 < self.cutoff_count < 4)
+        if i["slot_start"]:
+            self.cutoff_count = CUTOFF_CYCLES - 1
+        elif self.cutoff_count:
+            self.cutoff_count -= 1
+
+        if i["slot_abort"] or i["slot_start"]:
+            self.records_changed = True
         if i["slot_abort"]:
             self.rec[self.newest]["aborted"] = 1
         if i["p2_slot_done"]:
@@ -71,6 +115,8 @@ class SlotTimer:
             self.h1_owed = 0
         if i["slot_start"]:
             self.slot_seen = 1
+            self.last_start = cycle
+            self.markers_lost = int(lost)
             if take:
                 self.applied = dict(active=i["set_active"], mask=i["set_mask"], qam=i["set_qam"],
                                     gain=i["set_gain"], scramble=i["set_scramble"])
@@ -86,61 +132,114 @@ class SlotTimer:
             else:
                 x, y = advance_slot(self.rec[self.newest]["x"], self.rec[self.newest]["y"])
             tag = (self.newest + 1) % 4
-            self.rec[tag] = dict(active=a["active"], aborted=0, bank=self.cur_bank, mask=a["mask"],
+            self.rec[tag] = dict(active=a["active"], aborted=int(lost), bank=self.cur_bank, mask=a["mask"],
                                  qam=a["qam"], gain=a["gain"], x=x, y=y, seq=i["arr_seq"])
             self.awaiting[tag] = a["active"]
             self.newest = tag
 
 
 def pack_inputs(i):
-    fields = [
-        (i["arr_seq"], 16), (i["slot_start"], 1), (i["slot_frame"], 1), (i["slot_abort"], 1),
-        (i["set_ready"], 1), (i["set_active"], 1), (i["set_bank"], 1), (i["set_mask"], 15),
-        (i["set_qam"], 1), (i["set_gain"], 16), (i["set_scramble"], 18), (i["solve_busy"], 1),
-        (i["p2_slot_done"], 1), (i["p2_slot_done_tag"], 2), (i["rgn_h1_copied"], 1),
-    ]
     value = 0
-    for field, width in fields:
-        value = (value << width) | (field & ((1 << width) - 1))
+    for name, width in INPUTS:
+        value = (value << width) | (i[name] & ((1 << width) - 1))
     return value
 
 
-def pack_outputs(o):
+def pack_records(o):
     value = o["newest_tag"]
     for name, width in (("active", 1), ("aborted", 1), ("bank", 1), ("mask", 15), ("qam", 1),
                         ("gain", 16), ("x", 18), ("y", 18), ("seq", 16)):
         for t in (3, 2, 1, 0):
             value = (value << width) | o["rec"][t][name]
-    for field, width in ((o["set_taken"], 1), (o["bank_busy"], 2), (o["cur_bank"], 1),
-                         (o["h1_owed"], 1), (o["active_arrived"], 1), (o["ev_late"], 1)):
+    return value
+
+
+def pack_outputs(o, records):
+    value = records
+    for field, width in ((o["set_taken"], 1), (o["bank_busy"], 2), (o["cur_bank"], 1), (o["h1_owed"], 1),
+                         (o["active_arrived"], 1), (o["cutoff"], 1), (o["cutoff_near"], 1),
+                         (o["ev_late"], 1), (o["ev_marker"], 1)):
         value = (value << width) | field
     return value
+
+
+def slot_plan(rng):
+    """Gaps to each slot start and its smp_frame flag.
+
+    Short gaps exercise the records and banks quickly. Then come whole slots with cutoffs, and gaps
+    at and around 1.5 slots, with and without smp_frame, up to one beyond the gap counter's range.
+    """
+    plan = [(80000, 0)]
+    plan += [(rng.randint(150, 900), int(rng.random() < 0.1)) for _ in range(40)]
+    plan += [(SLOT_CYCLES + rng.randint(-20, 20), int(n == 2)) for n in range(5)]
+    plan += [
+        (LOST_CYCLES, 0),
+        (LOST_CYCLES - 1, 0),
+        (LOST_CYCLES + 1, 0),
+        (SLOT_CYCLES, 0),
+        (SLOT_CYCLES, 0),
+        (SLOT_CYCLES, 1),
+        (SLOT_CYCLES, 0),
+        (LOST_CYCLES + 2, 1),
+        (SLOT_CYCLES, 0),
+        (2 * SLOT_CYCLES, 0),
+        (rng.randint(150, 900), 0),
+        (SLOT_CYCLES, 0),
+        (SLOT_CYCLES, 1),
+        (SLOT_CYCLES, 0),
+        (140000, 0),
+        (SLOT_CYCLES, 1),
+        (SLOT_CYCLES, 0),
+    ]
+    plan += [(SLOT_CYCLES + rng.randint(-20, 20), int(n == 1)) for n in range(3)]
+    return plan
 
 
 def main():
     out_dir = sys.argv[1]
     rng = random.Random(7)
     model = SlotTimer()
-    inputs = []
-    expected = []
-    arr_seq = 0
-    next_start = 20
+    starts = []
+    cycle = 0
+    for gap, frame in slot_plan(rng):
+        cycle += gap
+        starts.append((cycle, frame))
+    cycles = cycle + 20000
+
+    input_lines = []
+    expected_lines = []
+    last_inputs = None
+    last_outputs = None
+    records = None
     set_ready = 0
     set_fields = dict(set_active=0, set_bank=0, set_mask=0, set_qam=0, set_gain=0, set_scramble=0)
     solve_left = 30
     pending_done = []
     abort_at = -1
-    slots = 0
-    lates = 0
-    takes = 0
-    for cycle in range(CYCLES):
+    arr_seq = 0
+    pend_new = 0
+    take_at = -1
+    est_wait = 0
+    start_index = 0
+    counts = dict(slots=0, takes=0, lates=0, markers=0, cutoffs=0, lost=0)
+    for cycle in range(cycles):
+        # The records change only at a slot start or an abort, so they are packed only then.
         o = model.outputs()
-        expected.append(pack_outputs(o))
+        if records is None or model.records_changed:
+            records = pack_records(o)
+            model.records_changed = False
+        packed = pack_outputs(o, records)
+        if packed != last_outputs:
+            expected_lines.append(f"{cycle:08x}{packed:0100x}")
+            last_outputs = packed
+        counts["lates"] += o["ev_late"]
+        counts["markers"] += o["ev_marker"]
+        counts["cutoffs"] += o["cutoff"]
 
         # solver stand-in: a solve runs, then offers its set until it is taken
         if o["set_taken"]:
             set_ready = 0
-            takes += 1
+            counts["takes"] += 1
         if solve_left > 0:
             solve_left -= 1
             if solve_left == 0:
@@ -149,20 +248,33 @@ def main():
                                   set_qam=rng.getrandbits(1), set_gain=rng.getrandbits(16),
                                   set_scramble=rng.choice([1, rng.getrandbits(18)]))
                 set_ready = 1
-        elif rng.random() < 0.004:
-            solve_left = rng.randint(20, 400)
+        elif rng.random() < 0.0005:
+            solve_left = rng.randint(20, 40000)
+
+        # register port stand-in: a commit raises pend_new, and a take clears it unless another commit comes
+        pend_take = int(cycle == take_at)
+        if pend_take:
+            pend_new = int(rng.random() < 0.2)
+        elif rng.random() < 0.0002:
+            pend_new = 1
+            take_at = cycle + rng.randint(1, 30000)
+
+        # estimate input stand-in: sets that complete, some while the solver waits for them
+        if rng.random() < 0.0002:
+            est_wait = 1 - est_wait
+        est_done = int(rng.random() < 0.0002)
 
         i = dict(arr_seq=arr_seq, slot_start=0, slot_frame=0, slot_abort=0, set_ready=set_ready,
-                 solve_busy=int(solve_left > 0), p2_slot_done=0, p2_slot_done_tag=0,
-                 rgn_h1_copied=int(o["h1_owed"] and rng.random() < 0.02), **set_fields)
-        if cycle == next_start:
+                 solve_busy=int(solve_left > 0), pend_new=pend_new, pend_take=pend_take, est_done=est_done,
+                 est_wait=est_wait, p2_slot_done=0, p2_slot_done_tag=0,
+                 rgn_h1_copied=int(o["h1_owed"] and rng.random() < 0.001), **set_fields)
+        if start_index < len(starts) and cycle == starts[start_index][0]:
             i["slot_start"] = 1
-            i["slot_frame"] = int(rng.random() < 0.1)
+            i["slot_frame"] = starts[start_index][1]
+            start_index += 1
             tag = (o["newest_tag"] + 1) % 4
             pending_done.append((cycle + rng.randint(50, 600), tag))
-            next_start = cycle + rng.randint(150, 900)
-            slots += 1
-            lates += int(i["solve_busy"] and model.slot_seen)
+            counts["slots"] += 1
             if rng.random() < 0.15:
                 abort_at = cycle + rng.randint(2, 100)
         elif cycle == abort_at:
@@ -171,18 +283,25 @@ def main():
             _, tag = pending_done.pop(0)
             i["p2_slot_done"] = 1
             i["p2_slot_done_tag"] = tag
-        if rng.random() < 0.3:
-            arr_seq = (arr_seq + 1) & 0xFFFF
-        inputs.append(pack_inputs(i))
-        model.clock(i)
+        if i["slot_start"] or rng.random() < 0.001:
+            arr_seq = rng.getrandbits(16)
+        values = tuple(i[name] for name, _ in INPUTS)
+        if values != last_inputs:
+            input_lines.append(f"{cycle:08x}{pack_inputs(i):024x}")
+            last_inputs = values
+        model.clock(cycle, i)
+        if i["slot_start"]:
+            counts["lost"] += model.rec[model.newest]["aborted"]
 
     with open(f"{out_dir}/slot_timer_inputs.hex", "w") as f:
-        for value in inputs:
-            f.write(f"{value:020x}\n")
+        f.write("\n".join(input_lines) + "\n")
     with open(f"{out_dir}/slot_timer_expected.hex", "w") as f:
-        for value in expected:
-            f.write(f"{value:090x}\n")
-    print(f"slot_timer vectors: {CYCLES} cycles, {slots} slots, {takes} sets taken, {lates} late boundaries")
+        f.write("\n".join(expected_lines) + "\n")
+    with open(f"{out_dir}/slot_timer_counts.hex", "w") as f:
+        f.write(f"{cycles:08x}\n{len(input_lines):08x}\n{len(expected_lines):08x}\n")
+    print(f"slot_timer vectors: {cycles} cycles, {counts['slots']} slots ({counts['lost']} lost to markers), "
+          f"{counts['takes']} sets taken, {counts['cutoffs']} cutoffs, {counts['lates']} LATE, "
+          f"{counts['markers']} MARKER, {len(input_lines)} input and {len(expected_lines)} output changes")
 
 
 if __name__ == "__main__":
