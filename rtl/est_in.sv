@@ -191,8 +191,10 @@ module est_in (
   end
 
   // state of the estimates in memory
-  // The first tap written ends the set in memory, whether or not its successor completes. An end word
-  // leaves the stage empty, so no tap is written in the cycle after a set completes or is discarded.
+  // The first tap written ends the set in memory, whether or not its successor completes. The word
+  // that ends a set leaves a whole set only if the set completes, so even a set cut short at its first
+  // word leaves none. An end word leaves the stage empty, so no tap is written in the cycle after a
+  // set completes or is discarded.
   logic first_write;
 
   assign first_write = est_write & (stage_address == 6'd0);
@@ -208,13 +210,13 @@ module est_in (
         est_whole   <= 1'b0;
       end else if (buffer_pop & head_ends) begin
         est_partial <= 1'b0;
-        est_whole   <= est_whole | set_done;
+        est_whole   <= set_done;
       end
 
       if (first_write) begin
         est_new <= 1'b0;
-      end else if (buffer_pop & set_done) begin
-        est_new <= 1'b1;
+      end else if (buffer_pop & head_ends) begin
+        est_new <= set_done;
       end else if (est_take) begin
         est_new <= 1'b0;
       end

@@ -7,11 +7,11 @@ module cutoff_tb;
   localparam int SLOT = 50000;
   localparam int CUTOFF = 10000;
   localparam int FIRST = 2000;
-  localparam int SLOTS = 13;
+  localparam int SLOTS = 16;
   localparam int SET_WORDS = 65;
   localparam int SETTING_WORDS = 8;
   localparam int SOLVE_WORDS = 115;
-  localparam int MAX_WORDS = 3 + 6 * SET_WORDS + 6 * SETTING_WORDS + 7 * SOLVE_WORDS;
+  localparam int MAX_WORDS = 3 + 6 * SET_WORDS + 6 * SETTING_WORDS + 8 * SOLVE_WORDS;
 
   logic   clk = 1'b0;
   logic   rst_n = 1'b0;
@@ -411,13 +411,16 @@ module cutoff_tb;
     moved <= est_valid && est_ready;
   end
 
-  // Send set n, or with bad > 0 a set whose est_last comes on word bad - 1, one word every gap + 1 cycles.
+  // Send set n, one word every gap + 1 cycles. With bad > 0 est_last comes on word bad - 1, and with
+  // bad < 0 the set runs -bad words beyond word 64 before its est_last.
   task automatic send_set(input int n, input int bad, input int gap);
-    int words;
-    words = (bad > 0) ? bad : SET_WORDS;
-    $display("cycle %0d: sending estimate set %0d%s", cycle, n, (bad > 0) ? " cut short" : "");
+    int    words;
+    string shape;
+    words = (bad > 0) ? bad : SET_WORDS - bad;
+    shape = (bad > 0) ? " cut short" : (bad < 0) ? " run long" : "";
+    $display("cycle %0d: sending estimate set %0d%s", cycle, n, shape);
     for (int w = 0; w < words; w++) begin
-      est_data = vectors[set_base + n * SET_WORDS + w];
+      est_data = vectors[set_base + n * SET_WORDS + w % SET_WORDS];
       est_last = (w == words - 1);
       est_valid = 1'b1;
       do begin
@@ -523,6 +526,13 @@ module cutoff_tb;
     send_set(4, 0, 2);
     to_cycle(start_of[10] + 1000);
     send_set(5, 0, 0);
+    // a set cut short at its first word, then one that runs long, leave no whole set
+    to_cycle(start_of[12] + 1000);
+    send_set(0, 1, 0);
+    to_cycle(start_of[13] + 1000);
+    send_set(1, -2, 0);
+    to_cycle(start_of[14] + 1000);
+    send_set(2, 0, 0);
   end
 
   // commits, around the cutoffs to the cycle
@@ -535,6 +545,7 @@ module cutoff_tb;
     commit_in(3, start_of[5] + CUTOFF - 5000);
     commit_in(4, start_of[6] + CUTOFF);
     commit_in(5, start_of[8] + CUTOFF - 3000);
+    commit_in(1, start_of[12] + 2000);
   end
 
   // scenario
@@ -573,6 +584,9 @@ module cutoff_tb;
     check_slot(10, 5);
     check_slot(11, 5);
     check_slot(12, 6);
+    check_slot(13, 6);
+    check_slot(14, 6);
+    check_slot(15, 7);
 
     to_cycle(start_of[SLOTS] - 100);
     expect_late[1] = 1;
@@ -585,9 +599,9 @@ module cutoff_tb;
         $display("FAIL slot %0d: %0d LATE events, expected %0d", k, late_in_slot[k], expect_late[k]);
       end
     end
-    if (loads != 8 || waits != 1 || est_errors != 1 || cutoffs != SLOTS) begin
+    if (loads != 9 || waits != 1 || est_errors != 3 || cutoffs != SLOTS) begin
       errors++;
-      $display("FAIL %0d solves, %0d waits, %0d estimate errors, %0d cutoffs; expected 8, 1, 1 and %0d",
+      $display("FAIL %0d solves, %0d waits, %0d estimate errors, %0d cutoffs; expected 9, 1, 3 and %0d",
                loads, waits, est_errors, cutoffs, SLOTS);
     end
     $display("%0d cutoffs, %0d solves, %0d waits for a set in progress", cutoffs, loads, waits);

@@ -22,7 +22,7 @@ SETTINGS = [
 ]
 
 # solves of the scenario as (estimate set, settings)
-SOLVES = [(0, 0), (0, 1), (1, 1), (2, 2), (3, 4), (4, 5), (5, 5)]
+SOLVES = [(0, 0), (0, 1), (1, 1), (2, 2), (3, 4), (4, 5), (5, 5), (2, 1)]
 
 ESTIMATES = 6
 
