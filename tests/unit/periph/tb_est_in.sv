@@ -20,8 +20,11 @@ module tb_est_in;
   logic        rgn_tp_req = 1'b0;
   logic [7:0]  rgn_tp_addr = 8'd0;
   logic        rgn_tp_gnt;
+  logic        cutoff = 1'b0;
   logic        est_new;
-  logic        est_busy;
+  logic        est_partial;
+  logic        est_whole;
+  logic        est_done;
   logic        est_take = 1'b0;
   logic        est_hold = 1'b0;
   logic [31:0] est_sigma2;
@@ -60,7 +63,7 @@ module tb_est_in;
   int          bad_sets = 0;
   int          valid_percent = 100;
 
-  // Queue one set; a bad set ends early or lacks its last flag.
+  // Queue one set; a bad set ends early, even at its first word, or lacks its last flag.
   task automatic queue_set(int kind);
     for (int w = 0; w < 65; w++) begin
       good_set[w] = $urandom;
@@ -70,9 +73,9 @@ module tb_est_in;
         words.push_back(good_set[w]);
         lasts.push_back(w == 64);
       end
-    end else if (kind == 1) begin
+    end else if (kind == 1 || kind == 3) begin
       int stop;
-      stop = $urandom % 64;
+      stop = (kind == 3) ? 0 : $urandom % 64;
       for (int w = 0; w <= stop; w++) begin
         words.push_back(good_set[w]);
         lasts.push_back(w == stop);
@@ -102,6 +105,13 @@ module tb_est_in;
   int          discard = 0;
   int          good_done = 0;
   int          errors_expected = 0;
+  logic        last_good = 1'b0;
+  int          last_move = 0;
+  int          cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -109,6 +119,7 @@ module tb_est_in;
     end else begin
       if (est_valid && est_ready) begin
         accepted_words++;
+        last_move = cycle;
         // follow the framing to know the newest good set
         if (discard) begin
           if (est_last) discard = 0;
@@ -116,6 +127,7 @@ module tb_est_in;
           if (est_last) begin
             assembled = 0;
             errors_expected++;
+            last_good = 1'b0;
           end else begin
             assembling[assembled] = est_data;
             assembled++;
@@ -125,9 +137,11 @@ module tb_est_in;
             assembling[64] = est_data;
             newest_good = assembling;
             good_done++;
+            last_good = 1'b1;
           end else begin
             discard = 1;
             errors_expected++;
+            last_good = 1'b0;
           end
           assembled = 0;
         end
@@ -144,8 +158,13 @@ module tb_est_in;
     end
   end
 
-  // solver stand-in: takes each whole set and reads it back
+  // solver stand-in: decides at cutoffs, takes each whole set and reads it back
   int   takes = 0;
+  int   cutoffs = 0;
+  int   waits = 0;
+  int   quiet_checks = 0;
+  int   quiet_after_bad = 0;
+  logic taken_since = 1'b0;
   int   solver_reads = 0;
   logic solver_active = 1'b0;
   int   checked_writes = 0;
@@ -174,35 +193,81 @@ module tb_est_in;
     end
   endtask
 
+  // Check the set flags where no word is on its way, so that they follow the last set sent.
+  task automatic check_quiet();
+    if (words.size() == 0 && !est_valid && cycle - last_move > 20) begin
+      quiet_checks++;
+      quiet_after_bad += int'(!last_good);
+      if (est_whole !== last_good || est_new !== (last_good && !taken_since)) begin
+        $display("ERROR %0t: est_whole %b est_new %b with the last set good %b and taken %b", $time, est_whole,
+                 est_new, last_good, taken_since);
+        errors++;
+      end
+    end
+  endtask
+
+  // The solver decides in the cutoff cycle, or in the first cycle after it with no set in progress,
+  // and its take and hold follow at the next edge.
   initial begin : solver
     logic [31:0] value;
+    int          next_cutoff;
+    logic        take_now;
+    logic        whole_now;
+    logic [31:0] sigma_now;
     @(posedge rst_n);
+    next_cutoff = cycle + 50;
     forever begin
-      @(posedge clk);
-      if (est_new && !est_busy) begin
-        logic [31:0] expected_set[65];
-        expected_set = newest_good;
-        // the solver captures est_sigma2 in the cycle of its decision
-        if (est_sigma2 !== expected_set[64]) begin
-          $display("ERROR %0t: est_sigma2 %h want %h", $time, est_sigma2, expected_set[64]);
-          errors++;
-        end
-        est_take <= 1'b1;
-        est_hold <= 1'b1;
-        @(posedge clk);
-        est_take <= 1'b0;
-        for (int w = 0; w < 64; w++) begin
-          solver_access(1'b0, 8'(w), 32'd0, value);
-          solver_reads++;
-          if (value !== expected_set[w]) begin
-            errors++;
-            if (errors < 10) $display("ERROR %0t: estimate word %0d is %h want %h", $time, w, value, expected_set[w]);
+      @(negedge clk);
+      if (cycle >= next_cutoff) begin
+        next_cutoff = cycle + 30 + $urandom % 300;
+        cutoff = 1'b1;
+        cutoffs++;
+        check_quiet();
+        take_now = est_new;
+        whole_now = est_whole;
+        sigma_now = est_sigma2;
+        @(negedge clk);
+        cutoff = 1'b0;
+        if (est_partial) begin
+          waits++;
+          while (est_partial) begin
+            @(negedge clk);
           end
+          take_now = est_new;
+          whole_now = est_whole;
+          sigma_now = est_sigma2;
+          @(negedge clk);
         end
-        @(posedge clk);
-        est_hold <= 1'b0;
-        takes++;
-      end else if (($urandom % 100) < 20) begin
+        if (take_now) begin
+          logic [31:0] expected_set[65];
+          expected_set = newest_good;
+          if (!whole_now) begin
+            $display("ERROR %0t: est_new without est_whole", $time);
+            errors++;
+          end
+          if (sigma_now !== expected_set[64]) begin
+            $display("ERROR %0t: est_sigma2 %h want %h", $time, sigma_now, expected_set[64]);
+            errors++;
+          end
+          est_take = 1'b1;
+          est_hold = 1'b1;
+          taken_since = 1'b1;
+          @(posedge clk);
+          #1;
+          est_take = 1'b0;
+          for (int w = 0; w < 64; w++) begin
+            solver_access(1'b0, 8'(w), 32'd0, value);
+            solver_reads++;
+            if (value !== expected_set[w]) begin
+              errors++;
+              if (errors < 10) $display("ERROR %0t: estimate word %0d is %h want %h", $time, w, value, expected_set[w]);
+            end
+          end
+          @(posedge clk);
+          est_hold <= 1'b0;
+          takes++;
+        end
+      end else if (($urandom % 100) < 10) begin
         // tap traffic
         logic [7:0] address;
         address = 8'h40 + 8'($urandom % 192);
@@ -218,6 +283,28 @@ module tb_est_in;
         end
       end
     end
+  end
+
+  // A new whole set clears the taken mark; the noise variance changes only with a whole set.
+  logic [31:0] sigma_before;
+  int          done_pulses = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (est_done) begin
+        done_pulses++;
+        taken_since = 1'b0;
+        if (est_sigma2 !== newest_good[64] || !est_whole) begin
+          $display("ERROR %0t: set done with est_sigma2 %h (want %h), est_whole %b", $time, est_sigma2,
+                   newest_good[64], est_whole);
+          errors++;
+        end
+      end else if (est_sigma2 !== sigma_before) begin
+        $display("ERROR %0t: est_sigma2 changed to %h without a whole set", $time, est_sigma2);
+        errors++;
+      end
+    end
+    sigma_before <= est_sigma2;
   end
 
   // regenerator stand-in: reads of the solver's area
@@ -308,13 +395,20 @@ module tb_est_in;
 
     for (int round = 0; round < 24; round++) begin
       int kind;
-      kind = (round % 4 == 3) ? 1 + ($urandom % 2) : 0;
+      kind = (round % 8 == 7) ? 3 : (round % 4 == 3) ? 1 + ($urandom % 2) : 0;
       bad_sets += int'(kind != 0);
       queue_set(kind);
       valid_percent = (round % 3 == 0) ? 100 : 30 + ($urandom % 70);
       rgn_percent = (round % 5 == 0) ? 90 : 20;
       // Send the next set straight behind, or as the solver takes this one, so that words arrive during est_hold.
-      if (round % 3 == 0) begin
+      if (kind != 0) begin
+        // Let two cutoffs see the flags that a bad set leaves.
+        wait (words.size() == 0);
+        repeat (2) begin
+          @(posedge cutoff);
+        end
+        @(negedge clk);
+      end else if (round % 3 == 0) begin
         wait (words.size() == 0);
         repeat (20 + $urandom % 300) @(posedge clk);
       end else if (round % 3 == 1 && kind == 0) begin
@@ -337,6 +431,8 @@ module tb_est_in;
     lasts.delete();
     assembled = 0;
     discard = 0;
+    last_good = 1'b0;
+    taken_since = 1'b0;
     repeat (3) @(posedge clk);
     #3;
     rst_n = 1'b1;
@@ -352,8 +448,19 @@ module tb_est_in;
       $display("ERROR: %0d sets taken of %0d good ones", takes, good_done);
       errors++;
     end
+    if (done_pulses != good_done) begin
+      $display("ERROR: %0d est_done pulses for %0d good sets", done_pulses, good_done);
+      errors++;
+    end
+    if (quiet_after_bad == 0 || quiet_checks == quiet_after_bad) begin
+      $display("ERROR: flags checked %0d times after a good set and %0d times after a bad one",
+               quiet_checks - quiet_after_bad, quiet_after_bad);
+      errors++;
+    end
     $display("%0d good sets, %0d taken, %0d bad, %0d solver reads, %0d regenerator reads, %0d tap reads checked",
              good_done, takes, errors_expected, solver_reads, rgn_reads, checked_writes);
+    $display("%0d cutoffs, %0d waits for a set in progress, flags checked %0d times at rest (%0d after a bad set)",
+             cutoffs, waits, quiet_checks, quiet_after_bad);
     $display("buffer held up to %0d words, %0d cycles with words waiting on est_hold", fullest, held_words);
     if (errors == 0) $display("PASS tb_est_in");
     else $display("FAIL tb_est_in: %0d errors", errors);
