@@ -145,14 +145,16 @@ class Run:
         cut is (first symbol that may be missing, marker id) for a slot that a reset or an abort
         may end early, and tagged the range of symbols whose stream-two latency is measured. An
         aborted slot lost samples, and a dropped slot found no room and was not written at all.
-        A lost slot's marker falls inside a sample reset, and a late slot starts too long after the
-        previous slot start; neither is written.
+        A lost slot's marker falls inside a sample reset, so the slot never starts. A late slot
+        starts too long after the previous slot start and is aborted from its start, although its
+        chips are written. Dropped and late slots still take a set at their start and open a
+        cutoff, and they name no set since they give no output.
         """
-        unwritten = dropped or lost or late
+        skipped = dropped or late
         self.slots.append(dict(transmit=transmit, applied=applied, estimate=estimate, frame=frame,
                                new_channel=new_channel, cut=cut, tagged=tagged,
-                               aborted=aborted or unwritten, dropped=dropped, lost=lost, late=late,
-                               unwritten=unwritten))
+                               aborted=aborted or skipped or lost, dropped=dropped, lost=lost, late=late,
+                               skipped=skipped))
         return len(self.slots) - 1
 
     def add_estimate(self, slot):
@@ -392,11 +394,11 @@ class Run:
             assert not any(start - clear < f < end + clear for f in first), \
                 "{}: a core reset meets a slot boundary".format(self.name)
 
-        # Boundaries and cutoffs of the slots that are written
-        written = [k for k in range(count + 1) if k == count or not self.slots[k]["unwritten"]]
+        # Boundaries and cutoffs of the slots that start, aborted ones included
+        started = [k for k in range(count + 1) if k == count or not self.slots[k]["lost"]]
         timeline = []
         cutoffs = []
-        for k in written:
+        for k in started:
             timeline.append((first[k], 1, "boundary", k))
             cut = self.cutoff(k)
             if not any(first[k] < start < cut for start, _ in resets):
@@ -412,30 +414,22 @@ class Run:
             for k, cut in cutoffs:
                 assert abs(t - cut) >= clear, "{}: {} at {:.0f} ns is near the cutoff of slot {}".format(
                     self.name, kind, t, k)
-                after = [j for j in written if j > k]
+                after = [j for j in started if j > k]
                 if after:
                     assert abs(t - first[after[0]]) >= clear, "{}: {} at {:.0f} ns is near boundary {}".format(
                         self.name, kind, t, after[0])
 
-        # Nothing may arrive between the cutoff before slots that are not written and the next
-        # boundary, so that no run hangs on whether such a slot opens a cutoff
-        for k in range(1, count):
-            if self.slots[k]["unwritten"] and not self.slots[k - 1]["unwritten"]:
-                after = [j for j in written if j > k][0]
-                before = self.cutoff(k - 1)
-                assert not any(before < t < first[after] for t, _ in arrivals), \
-                    "{}: a commit or estimate set meets unwritten slot {}".format(self.name, k)
-
         # An estimate set that is discarded clears the set-complete flag, and no solve starts
-        # until the next complete set
+        # until the next complete set. The regenerator passes over a slot aborted from its start,
+        # so the h1 of an active set applied there stays owed until the next active slot.
         pending = estimate = solved = ready = applied = None
-        pending_new = estimate_new = after_cutoff = False
+        pending_new = estimate_new = after_cutoff = owed = False
         late = []
         sets = [None] * count
         for t, _, kind, value in timeline:
             if kind == "core_reset":
                 pending = estimate = solved = ready = applied = None
-                pending_new = estimate_new = after_cutoff = False
+                pending_new = estimate_new = after_cutoff = owed = False
             elif kind == "discard":
                 estimate = None
             elif kind in ("commit", "estimate"):
@@ -453,6 +447,8 @@ class Run:
                 if settings is None or estimate is None:
                     continue
                 if settings.mask:
+                    assert not owed, "{}: the solve at the cutoff of slot {} waits for the h1 of a set " \
+                        "applied at an aborted slot".format(self.name, value)
                     finish = t + SOLVE_CYCLES * CORE_NS
                     later = [b for b, _, kind2, _ in timeline if kind2 == "boundary" and b > t]
                     assert not later or finish + clear < later[0], \
@@ -462,10 +458,16 @@ class Run:
                 pending_new = estimate_new = False
             elif kind == "boundary":
                 after_cutoff = False
-                if ready is not None:
+                taken = ready is not None
+                if taken:
                     applied, ready = ready, None
+                active = applied is not None and applied[0].mask != 0
                 if value < count:
                     sets[value] = applied
+                    if self.slots[value]["skipped"]:
+                        owed = owed or (taken and active)
+                    elif active:
+                        owed = False
 
         # LATE as the STATUS checks expect it
         cleared = -1.0
@@ -501,7 +503,10 @@ class Run:
             named = spec["applied"]
             named_active = named is not None and named.mask != 0
             found_active = sets[k] is not None and sets[k][0].mask != 0
-            assert named_active == found_active and not (spec["unwritten"] and named_active), \
+            if spec["skipped"] or spec["lost"]:
+                assert named is None, "{}: slot {} gives no output and names no set".format(self.name, k)
+                continue
+            assert named_active == found_active, \
                 "{}: slot {} is {} by the cutoff rule".format(self.name, k, "active" if found_active else "idle")
             if named_active:
                 assert sets[k][0].__dict__ == named.__dict__ and sets[k][1] == spec["estimate"], \
