@@ -676,9 +676,11 @@ def loss_cut(chip):
 
 # Runs
 
-# Chip of the resets and the hold, clear of the cutoff near chip 512, and where the samples stop
+# Chip of the resets and the hold, clear of the cutoff near chip 512, where reset_smp goes to the
+# full beat rate, and where the samples stop
 RESET_CHIP = 800
 EDGE_RESET_CHIP = 1200
+FAST_CHIP = 768
 HOLD_CHIP = 2300
 CHECK_CHIPS = 384
 BURST_END = 1280
@@ -806,6 +808,7 @@ def reset_smp():
     run = Run("reset_smp", 104, end_chip=CHECK_CHIPS)
     base = Settings(pci=3, qam=1)
     other = Settings(pci=0, qam=0)
+    final = other.replace(pci=1)
 
     # The set for slot 5 comes first in estimates.hex, so that a long copy of it ends in a word of
     # the next set
@@ -817,12 +820,13 @@ def reset_smp():
     run.slot(base, base, est0, frame=True, new_channel=True, cut=(loss_cut(RESET_CHIP), cut), aborted=True)
 
     # Slot 2 keeps its set through a commit after a discarded estimate set, and a sample reset from
-    # its chip 1,200 swallows the marker of slot 3. Slot 4 then starts about 87,500 cycles after
-    # slot 2 and is aborted, and slot 5 is a frame start with the set solved in slot 2.
+    # its chip 1,200 swallows the marker of slot 3. Slot 4 then starts about 82,500 cycles after
+    # slot 2 and is aborted. A commit and the next complete estimate set, both sent in slot 4, are
+    # solved at its cutoff, and slot 5, a frame start, takes them.
     run.slot(base, base, est0, cut=(loss_cut(EDGE_RESET_CHIP), edge_cut), aborted=True)
     run.slot(base, lost=True)
-    run.slot(other, late=True)
-    run.slot(other, other, est1, frame=True, new_channel=True)
+    run.slot(final, late=True)
+    run.slot(final, final, est1, frame=True, new_channel=True)
 
     run.start(base, est0)
 
@@ -849,25 +853,29 @@ def reset_smp():
     # OVERRUN is left out, since the rules do not say whether a sample reset sets it
     run.check_status(0, STICKY & ~(CORE_RESET | OVERRUN))
 
-    # The next complete set is solved with the waiting commit
-    run.send_estimate(est1)
-
-    # Sample reset across boundary 3 up to chip 100 of slot 3, at 8 sample cycles a chip. The second
-    # half of slot 3 goes at the full beat rate to keep the run short.
+    # Sample reset across boundary 3 up to chip 100 of slot 3, at 8 sample cycles a chip. The rest
+    # of slot 3 goes at the full beat rate from FAST_CHIP to keep the run short, and slot 4 at the
+    # chip rate, so that a solve fits between its cutoff and boundary 5.
     run.wait_chip(2, EDGE_RESET_CHIP)
     run.reset(RESET_SAMPLE, 8 * (SLOT_CHIPS - EDGE_RESET_CHIP + 100))
     run.wait_chip(3, 300)
     run.clear_status()
-    run.wait_chip(3, SLOT_CHIPS // 2)
+    run.wait_chip(3, FAST_CHIP)
     run.set_gap(1)
+    run.wait_chip(4, 0)
+    run.set_gap(2)
+
+    # A commit and the next complete set in late slot 4, before its cutoff. The set is solved with
+    # the commit, which replaces the one still waiting from slot 1.
+    run.wait_chip(4, 64)
+    run.commit(final)
+    run.send_estimate(est1)
 
     # Late slot 4 sets MARKER but not OVERRUN
     run.wait_chip(4, 300)
     run.check_status(MARKER, MARKER | OVERRUN)
     run.clear_status(MARKER)
     run.command(SKIP_TO_MARKER, edge_cut)
-    run.wait_chip(5, 0)
-    run.set_gap(2)
     run.finish(0, STICKY & ~(CORE_RESET | OVERRUN))
     return run
 
