@@ -101,18 +101,18 @@ the bench run (``tb/``, cases in ``tests/cases/``), model run or flow run that c
    * - R17
      - When the precoding changes between slots k and k+1, the regenerator takes the new h1 at the first chip of slot k+1, so residual chips 0 to 6 of that slot apply it to chips sent in slot k.
      - minor
-     - The regenerator keeps the previous slot's h1 and ``K`` and uses, for each product, those of the slot of its stream-one chip.
+     - Each product uses the h1 and ``K`` of the slot of its stream-one chip. The regenerator replaces h1 tap by tap in the first eight chips of the new slot, so the taps that reach into the previous slot keep its h1, and the solver overwrites h1 in the memory only after chip 7.
      - Bench run ``slot_changes``: the weight of the second antenna changes sign and the modulation changes between active slots, and stream two of the new slot's first symbols is compared with the model.
    * - R18
      - A set that ends early or runs long is discarded, but its words are already in the estimates memory. A commit after it is solved at the next cutoff from a mix of two channel estimates and the older noise variance.
      - serious
      - ``est_in`` clears its set-complete flag at the first word of every set and sets it only at word 64 of a good set, which alone writes the noise variance. No solve starts while the flag is clear, so a pending set waits and the slots keep their sets.
-     - Bench run ``reset_smp``: a set that runs long after a good one, then a commit before the cutoff. The slot after it keeps its set, EST_ERROR is set, and the commit is solved with the next complete set.
+     - Bench run ``reset_smp``: a set that runs long after a good one, then a commit before the cutoff. The slot after it keeps its set, EST_ERROR is set, and no solve starts at the next two cutoffs. The next complete set comes in a later slot with a second commit and is solved with it.
    * - R19
      - A sample reset or a pause of the samples that spans a slot boundary swallows that slot's marker. The next marker starts a slot with the index and scrambling state of the lost one, so every slot up to the next frame is descrambled with the wrong code phase.
      - serious
      - The slot timer counts core cycles between slot starts. A start more than 75,000 cycles after the one before aborts that slot and every later one until a beat with ``smp_frame``, and sets MARKER.
-     - Bench run ``reset_smp``: a sample reset from chip 1,200 of one slot to chip 100 of the next. The slot after that starts 87,500 cycles after the last start and is aborted with MARKER set and OVERRUN clear, and the frame start after it is checked word for word but for the words left open by the abort.
+     - Bench run ``reset_smp``: a sample reset from chip 1,200 of one slot to chip 100 of the next. The slot after that starts 82,500 cycles after the last start and is aborted with MARKER set and OVERRUN clear. A commit and an estimate set sent in it are solved at its cutoff, and the frame start after it takes them and is checked word for word but for the words left open by the abort.
    * - R20
      - The last stream-two symbol of a slot reads 7 residual chips of the next slot. When that slot is aborted, those chips are 0 or the regenerator's output depending on when the abort is known, so the symbol has no fixed value.
      - minor

@@ -146,12 +146,12 @@ Committing settings
 
 You write the settings registers and then write 1 to CONTROL bit 0. The core copies all settings
 into its pending set within a few core cycles of the synchronized commit and acknowledges, which
-clears COMMIT_BUSY. The solver takes the pending set at the next cutoff, 10,000 core cycles after the
-first chip of a slot is written, and the set applies from the slot after it (``plan.rst``, Slot
-control). To reach the next slot, commit at least 40,000 core cycles before its first chip. While the
-core is in reset, a CONTROL write with bit 0 set is not acknowledged, so the commit reaches the core
-only once it is out of reset. A commit in flight when a core reset begins is dropped, and CORE_RESET
-tells you to commit again.
+clears COMMIT_BUSY. The solver takes the pending set at the next cutoff, 10,000 core cycles after
+the start of a slot, and the set applies from the slot after it (``plan.rst``, Slot control).
+Aborted and dropped slots have their cutoffs too. To reach the next slot, commit at least 40,000
+core cycles before its first chip. While the core is in reset, a CONTROL write with bit 0 set is not
+acknowledged, so the commit reaches the core only once it is out of reset. A commit in flight when a
+core reset begins is dropped, and CORE_RESET tells you to commit again.
 
 Where requests meet
 -------------------
@@ -194,7 +194,9 @@ Where requests meet
    A sample-side reset or a pause of the     If the next slot start comes more than 75,000 core
    samples across a slot boundary            cycles after the one before, that slot and every later
                                              one are aborted until a beat with ``smp_frame``.
-                                             MARKER is set, OVERRUN is not.
+                                             MARKER is set, OVERRUN is not. These slots still
+                                             have their cutoffs, so a commit or an estimate set
+                                             sent in them is solved as usual.
    An aborted slot after a complete one      The stream-two words of the complete slot's last
                                              symbol leave, and their values are not specified.
    A register read and a status event in     The read returns the value before or after the event.

@@ -152,9 +152,17 @@ amplitude of a unit-energy symbol, ``1/2`` and ``1/sqrt(20)``, since ``S`` has m
 products and the final rounding, so the order of the sum does not change ``r``.
 
 The first seven chips of a slot reach back into the slot before, whose chips were sent with that
-slot's precoding and modulation. The regenerator therefore keeps the h1 and ``K`` of the previous slot
-beside those of the current one, and releases the previous copy after chip 6 of the new slot, the last
-chip whose sum reaches back to the last chip of the previous slot.
+slot's precoding and modulation. ``K`` comes from each slot's record, and the regenerator keeps a
+single h1. A slot whose tap bank is that of the active slot before it keeps that h1. When a slot
+with a new h1 directly follows an active slot, the regenerator replaces h1 tap by tap in the first
+eight chips of the new slot rather than keeping a second copy. In chip ``c`` it reads tap ``c`` of
+each group from the memory and uses it in place of the old one, so taps ``l > c``, whose chips lie
+in the previous slot, still hold the old h1. After chip 7 it holds the whole new h1 and signals this
+to the slot timer, and only then may the solver overwrite h1 in the memory. At the first slot, after
+an idle slot, and when a new h1 follows an aborted slot, no product of the new slot needs the old
+h1, so the regenerator copies h1 in full when it enters the slot and signals once the copy is done.
+If a slot is aborted before chip 7, the regenerator completes the copy from the memory, which still
+holds the new h1, before it leaves the slot.
 
 Tap solver
 ~~~~~~~~~~
@@ -388,8 +396,8 @@ chip of a slot. The slot timer keeps a record for each of the four slot tags:
    Field       Bits   Meaning
    ==========  =====  ==========================================================
    active      1      the code mask is not zero; otherwise the slot is skipped
-   aborted     1      samples of the slot were lost, the slot was dropped whole, or
-                      its start came too late; no new batch starts in it
+   aborted     1      samples of the slot were lost, the slot was dropped whole, or it
+                      follows lost slot markers; no new batch starts in it
    bank        1      tap bank of the slot
    mask        15     code mask
    qam         1      stream-one modulation, 1 for 16QAM
@@ -400,19 +408,20 @@ chip of a slot. The slot timer keeps a record for each of the four slot tags:
    ==========  =====  ==========================================================
 
 A set is the settings (precoding weights, modulation, code mask and scrambling code) together with
-the tap bank, the symbol gain and h1 that the solver made from them. A set is applied to a slot when
-that slot's first chip is written into the chip buffers. A new scrambling code is taken only at a slot
-with frame index 0.
+the tap bank, the symbol gain and h1 that the solver made from them. A set is applied to a slot at
+its start, when its first chip is written into the chip buffers. This holds for aborted slots too,
+and for a slot dropped whole the start is the beat whose chip would have been written first. A new
+scrambling code is taken only at a slot with frame index 0.
 
 The settings written on the register port become a pending set when they are committed. The solver
-starts only at a cutoff, which the slot timer opens 10,000 core cycles after the first chip of each
-slot is written into the chip buffers. A slot is 50,000 core cycles at 3.84 Mcps, so the cutoff lies
-40,000 cycles before the nominal first chip of the next slot. At a cutoff the solver takes together
-the pending set, if a commit has arrived since the previous cutoff, and the newest complete estimate
-set, and it starts a solve if either is new since the previous solve. Without a new commit it solves
-the settings of the previous solve with the new estimates. The resulting set applies from the next
-slot boundary. A commit or an estimate set that arrives after a cutoff waits for the next cutoff. A
-slot for which no set has finished keeps the set of the slot before.
+starts only at a cutoff, which the slot timer opens 10,000 core cycles after the start of every
+slot, aborted and dropped slots included. A slot is 50,000 core cycles at 3.84 Mcps, so the cutoff
+lies 40,000 cycles before the nominal first chip of the next slot. At a cutoff the solver takes
+together the pending set, if a commit has arrived since the previous cutoff, and the newest complete
+estimate set, and it starts a solve if either is new since the previous solve. Without a new commit
+it solves the settings of the previous solve with the new estimates. The resulting set applies from
+the next slot boundary. A commit or an estimate set that arrives after a cutoff waits for the next
+cutoff. A slot for which no set has finished keeps the set of the slot before.
 
 No solve starts at a cutoff while the set-complete flag is clear, that is after a discarded estimate
 set and until the next complete one. A pending set then waits for that complete set, even one with a
@@ -431,10 +440,17 @@ estimates for a slot must therefore be complete before the cutoff in the slot be
 
 The solver writes taps into the bank that the newest applied set does not use. It waits before that
 write until pass two has finished every slot that uses that bank, and it writes h1 only after the
-regenerator has copied the h1 of the newest applied active set. Because the solve for slot ``k + 1``
-starts at the cutoff in slot ``k``, the regenerator has already taken slot ``k``'s h1 at that slot's
-first chip. After a core reset no set exists, so every slot is idle until a commit and an estimate set
-have been taken at a cutoff and solved.
+regenerator has signalled that it holds the h1 of the newest applied active set. The regenerator
+signals within the first eight chips of an active slot, so when the solve for slot ``k + 1`` starts
+at the cutoff in slot ``k``, the regenerator already holds slot ``k``'s h1. After a core reset no
+set exists, so every slot is idle until a commit and an estimate set have been taken at a cutoff and
+solved.
+
+The regenerator passes over a slot that is aborted at its start, such as a slot dropped whole or one
+that follows lost slot markers. If such a slot takes an active set, the regenerator signals that it
+holds that set's h1 only when it enters the next slot that is active and not aborted. A solve that
+starts before then cannot write its taps until that slot has started. That slot therefore keeps the
+set it has and LATE is set at its start, and the new set applies from the boundary after it.
 
 Idle and clock gating
 ---------------------
@@ -454,15 +470,17 @@ estimates still accepted. The root of ``clk_core`` has four gates:
    rgn        ``regenerator``                                an active slot has arrived that the regenerator
                                                              has not finished
    slv        ``tap_solver``                                 a pending set or estimate set awaits the solver,
-                                                             or a solve is running
+                                                             a solve is running, or from two cycles before a
+                                                             cutoff through the cutoff cycle
    =========  =============================================  ===============================================
 
-Each gate's enable comes straight from a flop on the ungated branch, which is an ordinary balanced
-leaf of the tree. A gate sits near the tree root and sees its clock about one insertion delay before
-the leaves, so the enable has about 9 ns at the slow corner. A unit's gate closes only once the unit
-holds no chip of an allocated slot, so the last symbols leave before the pipeline stops and no
-handshake is frozen in mid-transfer. The slot timer, the register crossing, the FIFO read side with
-the chip-buffer writes, and ``est_in`` run on the ungated branch.
+The solver's gate opens for every cutoff, so that the solver sees each cutoff even when it was gated
+just before. Each gate's enable comes straight from a flop on the ungated branch, which is an
+ordinary balanced leaf of the tree. A gate sits near the tree root and sees its clock about one
+insertion delay before the leaves, so the enable has about 9 ns at the slow corner. A unit's gate
+closes only once the unit holds no chip of an allocated slot, so the last symbols leave before the
+pipeline stops and no handshake is frozen in mid-transfer. The slot timer, the register crossing,
+the FIFO read side with the chip-buffer writes, and ``est_in`` run on the ungated branch.
 
 Memories
 --------
@@ -495,7 +513,9 @@ holds ``e[2a + p][n]`` at address ``2 (n mod 256) + p``.
    ===========  =====  =============================================
 
 The noise variance goes to a solver register, and the symbol gain of each bank to a register of the
-slot timer.
+slot timer. The regenerator reads h1 on port 0 of ``u_taps``, either in full when it enters a slot
+or one tap of each group per chip in the first eight chips of a slot (see Regenerator). The solver
+writes 0x40..0x5F only after the regenerator has signalled that it holds the h1 in use.
 
 A macro takes its inputs at the rising edge and gives read data 0.4 to 0.5 ns after the falling edge.
 Every macro input is driven from a flop. Each wrapper captures the read data in flops placed beside
@@ -542,9 +562,10 @@ their soft symbols leave. No batch starts in it afterwards, so the output of tha
 every unit then leaves it.
 
 The sample input writes again at the first ``smp_slot`` beat at which the chip buffers have room for
-the whole of the new slot's first 512 chips, which is once pass one and the regenerator have left the
-aborted slot. A slot whose start finds no room, because the output is still held off, is dropped
-whole and counted as aborted too, and OVERRUN stays set. Since the beat counter restarts at every
+the whole of the new slot's first 512 chips, which is once pass one and the regenerator have left
+the aborted slot. A slot whose start finds no room, because the output is still held off, is dropped
+whole and counted as aborted too, and OVERRUN stays set. Its start still counts, so it takes a set
+that is ready and opens a cutoff like any other slot. Since the beat counter restarts at every
 ``smp_slot`` beat, the first slot written after the loss has the right antenna and phase whatever
 number of beats was lost.
 
@@ -570,10 +591,15 @@ when the slot is dropped whole for want of room. At 3.84 Mcps slot starts come 5
 A slot start that comes more than 75,000 cycles (1.5 slots) after the previous one may follow lost
 markers, after a sample-side reset or a pause of the samples that spans a slot boundary. The slot's
 index in the frame and its scrambling state are then unknown. That slot and every later one are
-aborted until a beat with ``smp_frame``. Nothing is written for them, they have no cutoff and they
-give no output, as for a slot dropped whole. The beat with ``smp_frame`` starts its slot normally at
-frame index 0, also when it is itself the late slot start. The rule sets MARKER and leaves OVERRUN as
-it is.
+aborted until a beat with ``smp_frame``. Their chips are still written into the chip buffers, but
+each slot record is marked aborted at the slot start, so no unit processes them and they give no
+output. Each of them still has its cutoff 10,000 cycles after its start, at which the solver may
+start a solve, and a set that has finished before a later slot start is applied there as at any slot
+start. A commit and an estimate set sent in these slots are therefore taken at the next cutoff as
+usual, and a set solved in the last of them applies from the frame start that ends them. An active
+set that one of these slots takes holds back the next solve (see Slot control). The beat with
+``smp_frame`` starts its slot normally at frame index 0, also when it is itself the late slot start.
+The rule sets MARKER and leaves OVERRUN as it is.
 
 The first slot after a core reset has no previous start, so this rule never aborts it. Its index
 counts from 0 until the first ``smp_frame`` (see Chips, slots and frames).
