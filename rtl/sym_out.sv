@@ -80,9 +80,18 @@ module sym_out (
     end
   end
 
+  // The flags reset so that no control output is unknown after reset; the data need not.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {sym_stream, sym_code, sym_last} <= '0;
+    end else if (pop) begin
+      {sym_stream, sym_code, sym_last} <= head_word[37:32];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      {sym_stream, sym_code, sym_last, sym_data} <= head_word;
+      sym_data <= head_word[31:0];
     end
   end
 
