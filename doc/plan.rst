@@ -30,8 +30,8 @@ filters the residual with the stream-two taps, and the despreader gives the stre
    ==================  ===========================  ===============  ==============================================
    Sample input        ``smp_in``                   smp, core        bisynchronous FIFO, chip numbering, chip-buffer
                                                                      writes, overrun guard, port-0 arbitration
-   Slot timer          ``slot_timer``               core             slot records, set hand-over, scrambling state
-                                                                     at slot start, gate requests
+   Slot timer          ``slot_timer``               core             slot records, cutoffs, set hand-over,
+                                                                     scrambling state at slot start, gate requests
    Window generator    ``win_gen``                  core, eq gate    chip or residual buffer reads, sample window,
                                                                      tap broadcast
    Equalizer lane      ``eq_lane`` (x ``LANES``)    core, eq gate    one complex multiply-accumulate per cycle
@@ -61,9 +61,16 @@ After a core reset the sample input drops beats until one carries ``smp_slot``. 
 0 and chip sequence number 0. Every chip then gets a 16-bit sequence number ``seq`` that counts on
 through slots and wraps. Because 2560 is a multiple of 512, chip-buffer addresses are ``seq[8:0]`` and
 the chip's position in its slot is kept beside ``seq`` by counters. Slots are numbered modulo 4 (the
-slot tag). A later ``smp_slot`` that does not fall on a slot boundary is ignored and counted in the
-status register. ``smp_frame`` sets the slot's index in the frame to 0, otherwise the index counts
-0 to 14 and wraps. Before the first ``smp_frame`` the index counts from 0 at the first slot.
+slot tag). A later ``smp_slot`` that does not fall on a slot boundary starts no slot and is counted in
+the status register. ``smp_frame`` sets the slot's index in the frame to 0, otherwise the index counts
+0 to 14 and wraps. Before the first ``smp_frame`` the index counts from 0 at the first slot. Slot
+markers that are lost, because a sample-side reset or a pause of the samples spans a slot boundary,
+leave the index unknown, and the slots are then aborted until the next ``smp_frame`` (see Lost slot
+markers).
+
+The beat counter that gives ``q`` restarts at every beat with ``smp_slot``. A loss of any number of
+beats, after an overrun or a sample-side reset, therefore never shifts the antenna and phase of the
+slots written after it.
 
 Symbol ``m`` of a slot (0 to 159) holds chips ``16m`` to ``16m + 15``.
 
@@ -135,22 +142,51 @@ the solver stored with the slot's tap bank. Codes outside the mask give 0. The r
 residual are::
 
    t[n] = S[n] * sum over allocated c of ovsf[c][i] * shat[c]          (complex, 8 bits)
-   r[q][n] = rnd(K * sum over l = 0..7 of g[0][q][l] * t[n - l], 16)
+   r[q][n] = rnd(sum over l = 0..7 of K(n - l) * g(n - l)[0][q][l] * t[n - l], 16)
    e[q][n] = sat16(x[q][n] - r[q][n])
 
-``K`` is 32768 for QPSK and 14654 for 16QAM, which is ``2^16`` times the chip amplitude of a unit-energy
-symbol, ``1/2`` and ``1/sqrt(20)``, since ``S`` has magnitude ``sqrt(2)``. ``t[n]`` of a chip in a slot
-that is not active is 0. Each chip uses the channel ``g[0]`` and the ``K`` of its own slot, and the
-decisions of the slot that each ``t[n - l]`` belongs to.
+``g(n - l)[0]`` and ``K(n - l)`` are the stream-one channel (h1) and the ``K`` of the slot that chip
+``n - l`` belongs to. ``K`` is 32768 for QPSK and 14654 for 16QAM, which is ``2^16`` times the chip
+amplitude of a unit-energy symbol, ``1/2`` and ``1/sqrt(20)``, since ``S`` has magnitude ``sqrt(2)``.
+``t[n]`` of a chip in a slot that is not active is 0. Nothing is rounded or saturated between the
+products and the final rounding, so the order of the sum does not change ``r``.
+
+The first seven chips of a slot reach back into the slot before, whose chips were sent with that
+slot's precoding and modulation. ``K`` comes from each slot's record, and the regenerator keeps a
+single h1. A slot whose tap bank is that of the active slot before it keeps that h1. When a slot
+with a new h1 directly follows an active slot, the regenerator replaces h1 tap by tap in the first
+eight chips of the new slot rather than keeping a second copy. In chip ``c`` it reads tap ``c`` of
+each group from the memory and uses it in place of the old one, so taps ``l > c``, whose chips lie
+in the previous slot, still hold the old h1. After chip 7 it holds the whole new h1 and signals this
+to the slot timer, and only then may the solver overwrite h1 in the memory. At the first slot, after
+an idle slot, and when a new h1 follows an aborted slot, no product of the new slot needs the old
+h1, so the regenerator copies h1 in full when it enters the slot and signals once the copy is done.
+If a slot is aborted before chip 7, the regenerator completes the copy from the memory, which still
+holds the new h1, before it leaves the slot.
 
 Tap solver
 ~~~~~~~~~~
 
 An estimate set is 65 words. Word ``32t + 8q + l`` is the channel tap ``h[t][q][l]`` from transmit
 antenna ``t`` to group ``q`` at delay ``l`` chips, as the response to a chip of unit energy. Word 64,
-with ``est_last``, is the noise variance ``sigma2`` as an unsigned 32-bit number in the units of
-``|h|^2``. The estimator scales the noise variance by the chip energy of one stream, so that the
-covariance below is that of the received window.
+with ``est_last``, is the noise variance ``sigma2`` of one sample as an unsigned 32-bit number in the
+units of ``|h|^2``, without any scaling for the number of codes.
+
+``est_in`` writes the channel words into the estimates memory as they arrive, so a set that is
+discarded, because ``est_last`` comes before word 64 or is missing on it, has already overwritten
+part of the stored estimates. ``est_in`` therefore clears its set-complete flag at the first word of
+every set and sets it again only at word 64 of a good set. Only that word writes the noise variance
+register.
+
+Every allocated code carries a symbol of unit energy spread over its 16 chips, so each code adds unit
+energy to every chip of its stream, and ``h`` is the response to such a chip. The regenerator's ``K``
+rests on the same normalization. With ``N`` codes in the mask of the set being solved (1 to 15), the
+chip power of each stream is ``N``. The covariance below is that of the received window divided by
+``N``, so the solver divides the noise variance by ``N``, rounding half up in 32 bits::
+
+   sigma2n = floor((2 * sigma2 + N) / (2 * N))
+
+A set with a zero mask needs no solve.
 
 The precoding weights ``W[s][t]`` are complex Q1.14 register values. The precoded channels are::
 
@@ -163,7 +199,7 @@ The covariance of stream one includes both streams and that of stream two only s
 
    Racc[i][j] = sum over s in the set, l in 0..7 with 0 <= l + k' - k <= 7,
                 of g[s][q][l] * conj(g[s][q'][l + k' - k])
-   Racc[i][i] += sigma2                                               (real part)
+   Racc[i][i] += sigma2n                                              (real part)
 
 The matrix is Hermitian and block Toeplitz, so only 304 entries differ. It is normalized by the
 shift ``e``, the smallest ``e >= 0`` for which the largest diagonal entry shifted right by ``e`` is
@@ -230,36 +266,67 @@ Estimate scaling
 The arithmetic keeps its precision when the estimates are scaled as follows. The channel energy of
 each transmit antenna, the sum of ``|h[t][q][l]|^2`` over ``q`` and ``l``, should lie between
 ``2^21`` and ``2^23``. At full load, with 15 codes on each stream and a pilot, the samples are then
-about 3,000 to 6,000 rms per component, and the largest tap stays below about 24,000. The noise
-variance should be at least 1/256 of the largest diagonal entry of ``Racc`` before ``sigma2`` is
-added, which is a ratio of received power to noise of at most about 24 dB at one sample. An
-estimator that sees a better ratio floors ``sigma2`` there. At 30 dB ``L`` and the taps can
-saturate, and the solver may set the fault bit.
+about 3,000 to 6,000 rms per component, and the largest tap stays below about 24,000. The scaled
+noise variance ``sigma2n`` should be at least 1/256 of the largest diagonal entry of ``Racc`` before
+it is added, which is a ratio of received power (``N`` codes on each stream) to noise of at most
+about 24 dB at one sample, whatever ``N`` is. An estimator that sees a better ratio floors ``sigma2``
+there. At 30 dB ``L`` and the taps can saturate, and the solver may set the fault bit.
 
 .. table:: Reference model at channel energy ``2^22``, both streams with the same modulation, no pilot
 
    ==========  ==============  ===============  ===============  ============================
    Ratio (dB)  Stream one      Stream-one MSE   Stream-two MSE   Stream one left in residual
    ==========  ==============  ===============  ===============  ============================
-   12          QPSK            -10.5 dB         -13.4 dB         -25.8 dB
-   12          16QAM           -10.5 dB         -11.2 dB         -11.7 dB
-   18          QPSK            -14.2 dB         -18.6 dB         -28.9 dB
-   18          16QAM           -14.2 dB         -16.5 dB         -20.1 dB
-   24          QPSK            -16.9 dB         -22.7 dB         -29.9 dB
-   24          16QAM           -16.8 dB         -20.8 dB         -24.2 dB
+   12          QPSK            -10.6 dB         -13.5 dB         -25.8 dB
+   12          16QAM           -10.6 dB         -11.2 dB         -11.7 dB
+   18          QPSK            -14.4 dB         -19.0 dB         -28.9 dB
+   18          16QAM           -14.4 dB         -16.8 dB         -20.1 dB
+   24          QPSK            -17.3 dB         -23.9 dB         -29.9 dB
+   24          16QAM           -17.4 dB         -21.6 dB         -24.1 dB
    ==========  ==============  ===============  ===============  ============================
 
 The mean squared error is that of ``soft / A`` against the sent integer coordinates, relative to
-their mean energy, over all 15 codes of two slots for each of three channels. Stream two uses the
+their mean energy, over all 15 codes of two slots for each of three channels. Each slot has its own
+channel, and every chip passes through the channel of the slot that sent it. Stream two uses the
 gain of its own taps by the same formula. The stream-one power left in the residual is that of the
-received stream one less ``r``, relative to the received stream one. The fixed-point stream-one
-soft values match a floating-point MMSE filter with the same estimates within 0.05 dB at these
-ratios. The figures come from ``python3 -m model.quality``, and ``python3 -m model.quality range``
-repeats them over the range of channel energy and up to 30 dB.
+received stream one less ``r``, relative to the received stream one. The figures come from
+``python3 -m model.quality``, and ``python3 -m model.quality range`` repeats them over the range of
+channel energy and up to 30 dB.
+
+The division of the noise variance by the code count is checked against a floating-point MMSE
+filter that the model builds from the signal statistics of each simulated slot rather than from the
+solver's formula. It uses the true channel and weights, ``N`` codes of unit chip energy on each
+stream and the noise variance that was added. For stream two it sees the received signal less the
+exact received stream one, as after ideal cancellation. Its chip estimates are divided by their bias
+and despread, and the table compares their error with that of the fixed-point soft values, both
+over the same symbols.
+
+.. table:: Fixed point against the floating-point MMSE reference, QPSK, noise set by the ratio with 15 codes
+
+   ==========  =====  ===============  ===============  ===============  ===============
+   Ratio (dB)  Codes  Stream one       Reference        Stream two       Reference
+   ==========  =====  ===============  ===============  ===============  ===============
+   12          1      -11.7 dB         -11.7 dB         -14.5 dB         -14.5 dB
+   12          4      -11.8 dB         -11.9 dB         -14.0 dB         -14.0 dB
+   12          15     -10.6 dB         -10.7 dB         -13.5 dB         -13.7 dB
+   18          1      -16.6 dB         -16.6 dB         -20.1 dB         -20.1 dB
+   18          4      -16.3 dB         -16.4 dB         -19.6 dB         -19.7 dB
+   18          15     -14.4 dB         -14.6 dB         -19.0 dB         -19.4 dB
+   24          1      -21.3 dB         -21.4 dB         -25.6 dB         -25.8 dB
+   24          4      -20.0 dB         -20.3 dB         -24.9 dB         -25.3 dB
+   24          15     -17.3 dB         -17.9 dB         -23.9 dB         -24.9 dB
+   ==========  =====  ===============  ===============  ===============  ===============
+
+At 12 and 18 dB stream one stays within 0.2 dB of the reference and stream two within 0.5 dB. At
+24 dB both stay within 1 dB, where the 30 dB estimate error and the real cancellation begin to show.
+If the solver added ``sigma2`` without dividing it by ``N``, the error with 15 codes would be -7.6,
+-12.0 and -15.9 dB for stream one and -10.8, -17.4 and -22.9 dB for stream two at 12, 18 and 24 dB.
+That is 1.4 to 3.0 dB worse for stream one and 1.0 to 2.7 dB worse for stream two. ``python3 -m
+model.quality mmse`` prints both.
 
 Stream two is sensitive to power that the regenerator leaves in the residual and that its
 covariance does not include. A pilot on code 0 at 12% of the transmit power, sent unprecoded from
-both antennas, raises the mean stream-two error at 18 dB to -12.7 dB with QPSK and -11.9 dB with
+both antennas, raises the mean stream-two error at 18 dB to -12.8 dB with QPSK and -12.0 dB with
 16QAM, while stream one loses only 0.3 dB. For some channels at 21 dB the stream-two error is then
 only about -4 dB. Codes that the mask leaves out of stream one act the same way.
 
@@ -329,7 +396,8 @@ chip of a slot. The slot timer keeps a record for each of the four slot tags:
    Field       Bits   Meaning
    ==========  =====  ==========================================================
    active      1      the code mask is not zero; otherwise the slot is skipped
-   aborted     1      samples of the slot were lost; no new batch starts in it
+   aborted     1      samples of the slot were lost, the slot was dropped whole, or it
+                      follows lost slot markers; no new batch starts in it
    bank        1      tap bank of the slot
    mask        15     code mask
    qam         1      stream-one modulation, 1 for 16QAM
@@ -340,24 +408,49 @@ chip of a slot. The slot timer keeps a record for each of the four slot tags:
    ==========  =====  ==========================================================
 
 A set is the settings (precoding weights, modulation, code mask and scrambling code) together with
-the tap bank, the symbol gain and h1 that the solver made from them. A set is applied to a slot when
-that slot's first chip is written into the chip buffers. The newest set that the solver has finished
-is applied to the next slot. If no set has finished since the last slot boundary, the slot keeps the
-set of the slot before. If a solve is running at the boundary, the late-estimate status bit is set,
-and the new set applies from the following boundary. A new scrambling code is taken only at a slot
-with frame index 0.
+the tap bank, the symbol gain and h1 that the solver made from them. A set is applied to a slot at
+its start, when its first chip is written into the chip buffers. This holds for aborted slots too,
+and for a slot dropped whole the start is the beat whose chip would have been written first. A new
+scrambling code is taken only at a slot with frame index 0.
 
 The settings written on the register port become a pending set when they are committed. The solver
-takes the pending set when it starts a solve. A solve starts when the solver is idle and either a
-complete estimate set or a pending set has arrived since the last solve. A set with a zero code mask
-needs no taps, so the solver finishes it at once without touching the memories. Because a solve takes
-about 35,000 cycles, estimates and settings for a slot must be complete at least 40,000 core cycles
-before the slot's first sample reaches the chip buffers.
+starts only at a cutoff, which the slot timer opens 10,000 core cycles after the start of every
+slot, aborted and dropped slots included. A slot is 50,000 core cycles at 3.84 Mcps, so the cutoff
+lies 40,000 cycles before the nominal first chip of the next slot. At a cutoff the solver takes
+together the pending set, if a commit has arrived since the previous cutoff, and the newest complete
+estimate set, and it starts a solve if either is new since the previous solve. Without a new commit
+it solves the settings of the previous solve with the new estimates. The resulting set applies from
+the next slot boundary. A commit or an estimate set that arrives after a cutoff waits for the next
+cutoff. A slot for which no set has finished keeps the set of the slot before.
+
+No solve starts at a cutoff while the set-complete flag is clear, that is after a discarded estimate
+set and until the next complete one. A pending set then waits for that complete set, even one with a
+zero code mask, and the slots keep the sets that they have. The first cutoff after the complete set
+takes it together with the pending set. A discarded set sets EST_ERROR.
+
+The late-estimate status bit LATE is set when a commit or a complete estimate set arrives between a
+cutoff and the next slot boundary, because it then applies one slot later than a sender who means it
+for the next slot expects. LATE is also set when a solve is still running at a slot boundary. That
+slot keeps the old set, and the new set applies from the following boundary.
+
+A set with a zero code mask needs no taps, so the solver finishes it at once without touching the
+memories. A solve takes about 35,000 cycles and ends well before the next boundary. Settings and
+estimates for a slot must therefore be complete before the cutoff in the slot before it, at least
+40,000 core cycles before the slot's first sample reaches the chip buffers.
 
 The solver writes taps into the bank that the newest applied set does not use. It waits before that
 write until pass two has finished every slot that uses that bank, and it writes h1 only after the
-regenerator has copied the h1 of the newest applied active set. After a core reset no set exists, so
-every slot is idle until a commit and an estimate set have been taken and solved.
+regenerator has signalled that it holds the h1 of the newest applied active set. The regenerator
+signals within the first eight chips of an active slot, so when the solve for slot ``k + 1`` starts
+at the cutoff in slot ``k``, the regenerator already holds slot ``k``'s h1. After a core reset no
+set exists, so every slot is idle until a commit and an estimate set have been taken at a cutoff and
+solved.
+
+The regenerator passes over a slot that is aborted at its start, such as a slot dropped whole or one
+that follows lost slot markers. If such a slot takes an active set, the regenerator signals that it
+holds that set's h1 only when it enters the next slot that is active and not aborted. A solve that
+starts before then cannot write its taps until that slot has started. That slot therefore keeps the
+set it has and LATE is set at its start, and the new set applies from the boundary after it.
 
 Idle and clock gating
 ---------------------
@@ -377,15 +470,17 @@ estimates still accepted. The root of ``clk_core`` has four gates:
    rgn        ``regenerator``                                an active slot has arrived that the regenerator
                                                              has not finished
    slv        ``tap_solver``                                 a pending set or estimate set awaits the solver,
-                                                             or a solve is running
+                                                             a solve is running, or from two cycles before a
+                                                             cutoff through the cutoff cycle
    =========  =============================================  ===============================================
 
-Each gate's enable comes straight from a flop on the ungated branch, which is an ordinary balanced
-leaf of the tree. A gate sits near the tree root and sees its clock about one insertion delay before
-the leaves, so the enable has about 9 ns at the slow corner. A unit's gate closes only once the unit
-holds no chip of an allocated slot, so the last symbols leave before the pipeline stops and no
-handshake is frozen in mid-transfer. The slot timer, the register crossing, the FIFO read side with
-the chip-buffer writes, and ``est_in`` run on the ungated branch.
+The solver's gate opens for every cutoff, so that the solver sees each cutoff even when it was gated
+just before. Each gate's enable comes straight from a flop on the ungated branch, which is an
+ordinary balanced leaf of the tree. A gate sits near the tree root and sees its clock about one
+insertion delay before the leaves, so the enable has about 9 ns at the slow corner. A unit's gate
+closes only once the unit holds no chip of an allocated slot, so the last symbols leave before the
+pipeline stops and no handshake is frozen in mid-transfer. The slot timer, the register crossing,
+the FIFO read side with the chip-buffer writes, and ``est_in`` run on the ungated branch.
 
 Memories
 --------
@@ -418,7 +513,9 @@ holds ``e[2a + p][n]`` at address ``2 (n mod 256) + p``.
    ===========  =====  =============================================
 
 The noise variance goes to a solver register, and the symbol gain of each bank to a register of the
-slot timer.
+slot timer. The regenerator reads h1 on port 0 of ``u_taps``, either in full when it enters a slot
+or one tap of each group per chip in the first eight chips of a slot (see Regenerator). The solver
+writes 0x40..0x5F only after the regenerator has signalled that it holds the h1 in use.
 
 A macro takes its inputs at the rising edge and gives read data 0.4 to 0.5 ns after the falling edge.
 Every macro input is driven from a flop. Each wrapper captures the read data in flops placed beside
@@ -432,12 +529,24 @@ Each clock has its own active-low reset (``rst_core_n``, ``rst_smp_n``, ``rst_re
 asynchronously and released through a ``reset_sync``. A reset of one domain leaves the other domains
 running.
 
-- A sample-side reset empties the sample FIFO on both sides. The slot in progress is aborted, and
-  writes resume at the next beat with ``smp_slot``, which is taken as the first chip of the next slot.
-- A core reset empties the sample FIFO on both sides and clears all core state. The register file
-  keeps its values and shows that the core was reset. The core is idle until the next commit.
-- A register reset clears the register file. The core keeps its applied and pending sets, and ignores
-  the commit toggle until the register reset has been released for three core cycles.
+- A sample-side reset empties the sample FIFO on both sides. The slot in progress is aborted as on an
+  overrun, and writes resume at the first beat with ``smp_slot`` after the reset ends at which the
+  chip buffers have room (see Overrun). That beat is taken as the first chip of the next slot. If
+  the reset spans a slot boundary, that beat may come more than 75,000 core cycles after the
+  previous slot start, and the slots from there are aborted until a beat with ``smp_frame`` (see
+  Lost slot markers).
+- A core reset empties the sample FIFO on both sides and clears all core state, the set-complete
+  flag of ``est_in`` among it. The register file keeps its values and shows that the core was reset.
+  The core is idle until the next commit. A commit in flight when the core reset begins is dropped.
+- A register reset clears the register file. The core keeps its applied and pending sets.
+
+The commit crosses from ``clk_reg`` to ``clk_core`` as a toggle with an acknowledge toggle. For three
+core cycles after either reset is released, the core adopts the synchronized toggles as its
+reference instead of acting on them, so that neither reset makes a false commit or leaves the toggles
+unequal. After a register reset the next commit is taken normally, however many commits came before
+it. While the register side sees the core in reset, a CONTROL write with bit 0 set is not
+acknowledged, as for a commit in flight, so the commit reaches the core only once it is out of reset.
+Firmware learns from the sticky CORE_RESET bit that a commit may have been dropped, and commits again.
 
 While a domain is in reset no port of that domain accepts a transfer: ``est_ready`` and ``reg_ack``
 are low and samples are dropped.
@@ -448,13 +557,52 @@ Overrun
 A chip-buffer location may be written again only after pass one and the regenerator have finished the
 chip that it holds. If a write would overwrite such a chip, because ``sym_ready`` has held the output
 off, the sample input drops samples from there to the next slot boundary, marks the slot aborted and
-sets the overrun status bit. Soft symbols of an aborted slot whose batches had started before the
-abort still leave, and no batch starts in it afterwards, so the output of that slot ends early. The
-sample input writes again from the next slot boundary, where the consumers have left the aborted slot.
+sets the overrun status bit. Batches of the aborted slot that had started before the abort finish and
+their soft symbols leave. No batch starts in it afterwards, so the output of that slot ends early, and
+every unit then leaves it.
+
+The sample input writes again at the first ``smp_slot`` beat at which the chip buffers have room for
+the whole of the new slot's first 512 chips, which is once pass one and the regenerator have left
+the aborted slot. A slot whose start finds no room, because the output is still held off, is dropped
+whole and counted as aborted too, and OVERRUN stays set. Its start still counts, so it takes a set
+that is ready and opens a cutoff like any other slot. Since the beat counter restarts at every
+``smp_slot`` beat, the first slot written after the loss has the right antenna and phase whatever
+number of beats was lost.
 
 The windows of the first two chips of the slot after an aborted one reach back into chips that were
 never written, and the regenerator's history holds decisions of the aborted slot. The soft values of
-the first symbol of that slot are therefore not specified, and the bench cases keep that slot idle.
+the first symbol of that slot are therefore not specified. Nor are the stream-two values of its
+second symbol, because their residual holds chips regenerated from the decisions of the first
+stream-one symbol. These words still leave with their codes and flags.
+
+The look-ahead works the other way at the end of a slot. The last stream-two symbol of a slot that is
+followed by an aborted slot reads 7 residual chips of the aborted slot. They are taken as 0, as for an
+idle slot, when the abort is known before that symbol's last pass-two batch starts, and otherwise they
+hold whatever was written. The stream-two words of that one symbol therefore leave as usual, but
+their values are not specified.
+
+Lost slot markers
+-----------------
+
+The slot timer counts core cycles from one slot start to the next. Every ``smp_slot`` beat that falls
+on a slot boundary, and the first ``smp_slot`` beat after a sample-side reset, is a slot start, also
+when the slot is dropped whole for want of room. At 3.84 Mcps slot starts come 50,000 cycles apart.
+
+A slot start that comes more than 75,000 cycles (1.5 slots) after the previous one may follow lost
+markers, after a sample-side reset or a pause of the samples that spans a slot boundary. The slot's
+index in the frame and its scrambling state are then unknown. That slot and every later one are
+aborted until a beat with ``smp_frame``. Their chips are still written into the chip buffers, but
+each slot record is marked aborted at the slot start, so no unit processes them and they give no
+output. Each of them still has its cutoff 10,000 cycles after its start, at which the solver may
+start a solve, and a set that has finished before a later slot start is applied there as at any slot
+start. A commit and an estimate set sent in these slots are therefore taken at the next cutoff as
+usual, and a set solved in the last of them applies from the frame start that ends them. An active
+set that one of these slots takes holds back the next solve (see Slot control). The beat with
+``smp_frame`` starts its slot normally at frame index 0, also when it is itself the late slot start.
+The rule sets MARKER and leaves OVERRUN as it is.
+
+The first slot after a core reset has no previous start, so this rule never aborts it. Its index
+counts from 0 until the first ``smp_frame`` (see Chips, slots and frames).
 
 Deadlock freedom
 ----------------

@@ -80,14 +80,20 @@ module regenerator (
 
   assign copy_needed = ~copied_any | ~previous_active | (rec_bank[slot_tag] != copied_bank);
 
+  // The first seven chips of a slot reach back into the previous slot, whose h1 and K their
+  // products use. That matters only when the history still holds the previous slot's chips.
+  logic history_live;
+  logic continued;
+  logic staging;
+  logic split;
+
+  assign continued = history_live & rec_start_seq[slot_tag] == rgn_seq;
+
   // h1 copy
   logic [5:0]      copy_issued;
   logic [5:0]      copy_received;
   logic [1:0]      copy_pending;
   logic [4:0]      copy_pending_index;
-
-  assign tp_req  = state == COPY & ~copy_issued[5];
-  assign tp_addr = {3'b010, copy_issued[4:0]};
 
   // decisions of the symbol being received and of the symbol being respread
   logic [14:0] next_valid;
@@ -121,20 +127,25 @@ module regenerator (
   assign word_drop     = s1_valid & ((word_current & in_slot & s1_symbol != decided) | (word_current & state == DRAIN & abandon) | (~word_current & ~word_ahead));
   assign s1_ready      = word_take | word_drop;
 
-  // slice against 0 and twice the symbol gain
+  // Slice against 0 and twice the symbol gain. A negative v is below -2A exactly when its
+  // complement -v - 1 reaches 2A, which saves the negation in front of the compare.
   logic signed [17:0] soft_i;
   logic signed [17:0] soft_q;
+  logic signed [17:0] magnitude_i;
+  logic signed [17:0] magnitude_q;
   logic signed [17:0] threshold;
   logic               big_i;
   logic               big_q;
   logic [14:0]        code_bit;
 
-  assign soft_i    = {{2{s1_data[31]}}, s1_data[31:16]};
-  assign soft_q    = {{2{s1_data[15]}}, s1_data[15:0]};
-  assign threshold = {slot_gain[15], slot_gain, 1'b0};
-  assign big_i     = slot_qam & (soft_i[17] ? soft_i < -threshold : soft_i >= threshold);
-  assign big_q     = slot_qam & (soft_q[17] ? soft_q < -threshold : soft_q >= threshold);
-  assign code_bit  = 15'd1 << (s1_code - 4'd1);
+  assign soft_i      = {{2{s1_data[31]}}, s1_data[31:16]};
+  assign soft_q      = {{2{s1_data[15]}}, s1_data[15:0]};
+  assign magnitude_i = soft_i[17] ? ~soft_i : soft_i;
+  assign magnitude_q = soft_q[17] ? ~soft_q : soft_q;
+  assign threshold   = {slot_gain[15], slot_gain, 1'b0};
+  assign big_i       = slot_qam & magnitude_i >= threshold;
+  assign big_q       = slot_qam & magnitude_q >= threshold;
+  assign code_bit    = 15'd1 << (s1_code - 4'd1);
 
   // An allocated code adds 2w - 3 to a chip, with a weight w of 0 to 3 for -3, -1, 1 and 3, so the
   // respread sums weights and takes off 3 for each allocated code.
@@ -155,8 +166,14 @@ module regenerator (
   logic        mac_busy;
   logic [1:0]  mac_group;
   logic [1:0]  mac_part;
+  logic        mac_half;
+  logic [4:0]  mac_left;
+  logic        mac_ending;
   logic [7:0]  mac_chip;
   logic        mac_entry;
+  logic [7:0]  mac_older;
+  logic        mac_staged;
+  logic [2:0]  mac_index;
   logic [1:0]  inflight;
   logic [1:0]  x_count;
   logic [1:0]  x_pending;
@@ -169,6 +186,11 @@ module regenerator (
   logic        issued;
   logic [7:0]  launch_chip;
   logic        launch_entry;
+  logic [7:0]  launch_older;
+  logic [4:0]  launch_steps;
+  logic        launch_staged;
+  logic [2:0]  launch_index;
+  logic        queue_ready;
   logic        load_cur;
 
   assign position      = issue_chip[3:0];
@@ -185,10 +207,38 @@ module regenerator (
     end
   end
 
+  // MAC steps: parts 0 to 2 of each group take taps 3 part + j. In a split chip the part that
+  // holds taps of both slots is taken twice, first for this slot's taps and then for the previous
+  // slot's, so that each accumulation holds the products of one K.
+  logic [2:0] twice;
+  logic [2:0] part_older;
+  logic [2:0] active;
+  logic       step_first;
+  logic       step_switch;
+  logic       step_last;
+  logic [2:0] substitute;
+
+  assign twice[0] = split & mac_older[2];
+  assign twice[1] = split & ~mac_older[3] & mac_older[5];
+  assign twice[2] = split & ~mac_older[6] & mac_older[7];
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      part_older[j] = (mac_part == 2'd2 & j == 2) ? 1'b0 : mac_older[3 * mac_part + j];
+      active[j]     = ~(mac_part == 2'd2 & j == 2) & (~twice[mac_part] | part_older[j] == mac_half);
+      substitute[j] = mac_staged & active[j] & 3 * mac_part + j == 32'(mac_index);
+    end
+  end
+
+  assign step_first       = mac_part == 2'd0 & ~mac_half;
+  assign step_switch      = split & (mac_half | (mac_part == 2'd1 & mac_older[3] & ~mac_older[2]) | (mac_part == 2'd2 & mac_older[6] & ~mac_older[5]));
+  assign step_last        = mac_part == 2'd2 & (~twice[2] | mac_half);
+
   // A chip enters the history and the MAC steps the cycle after it issues, so the next chip may
   // issue during the second-last step of the one before.
-  assign mac_free      = ~mac_busy | (mac_group == 2'd3 & mac_part == 2'd1);
-  assign issue         = state == RUN & cur_loaded & spread_fresh[1] & (x_count + {1'b0, x_pending[0]} + {1'b0, x_pending[1]} > inflight) & hold_ok & mac_free;
+  assign mac_free      = ~mac_busy | mac_ending;
+  assign queue_ready   = ~staging | issue_chip[11:3] != 9'd0 | copy_received > {1'b0, issue_chip[2:0], 2'b11};
+  assign issue         = state == RUN & cur_loaded & spread_fresh[1] & (x_count + {1'b0, x_pending[0]} + {1'b0, x_pending[1]} > inflight) & hold_ok & mac_free & queue_ready;
   assign load_cur      = next_full & (~cur_loaded | (issue & position == 4'd15));
 
   // x reads, up to two chips ahead and no further than the chips that pass one has seen
@@ -299,7 +349,7 @@ module regenerator (
   logic [2:0]        chain_shift;
   logic              operand_valid;
 
-  assign copy_word = copy_pending[1];
+  assign copy_word = copy_pending[1] & ~staging;
   assign copy_tap  = copy_pending_index[2:0];
 
   always_comb begin
@@ -310,34 +360,68 @@ module regenerator (
     endcase
   end
 
+  // After an active slot the new h1 replaces the old one tap by tap: chip c of the slot takes tap c
+  // of each group from a small queue, read in tap order, and leaves it in the chain in place of
+  // the old one, which taps l > c still use. h1_copied follows the last of these chips, and a slot
+  // abandoned before then copies h1 in full before it is left.
+  logic [7:0][31:0] queue;
+  logic [31:0]      queue_head;
+  logic [5:0]       queue_taken;
+  logic [5:0]       queue_level;
+  logic             queue_room;
+  logic             queue_pop;
+  logic [5:0]       queue_next;
+  logic [2:0]       operand_new;
+  logic [2:0][31:0] operand_tap;
+
+  assign queue_level = copy_issued - queue_taken;
+  assign queue_room  = queue_level < 6'd8;
+  assign tp_req      = ~copy_issued[5] & (state == COPY | (state == RUN & staging & queue_room));
+  assign tp_addr     = staging ? {3'b010, copy_issued[1:0], copy_issued[4:2]} : {3'b010, copy_issued[4:0]};
+  assign queue_pop   = operand_valid & operand_new != 3'b000;
+  assign queue_next  = queue_taken + 6'(queue_pop);
+
+  // operand taps, also written back into the chains
+  assign operand_tap[0] = operand_new[0] ? queue_head : chain_0[0];
+  assign operand_tap[1] = operand_new[1] ? queue_head : chain_1[0];
+  assign operand_tap[2] = operand_new[2] ? queue_head : chain_2[0];
+
+  always_ff @(posedge clk) begin
+    if (copy_pending[1] & staging) begin
+      queue[copy_received[2:0]] <= tp_rdata;
+    end
+    queue_head <= queue[queue_next[2:0]];
+  end
+
   // Decide each shift a cycle ahead, with the word in flight and the MAC step, so that the
   // enables of the chains come from flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chain_shift <= '0;
     end else begin
-      chain_shift[0] <= (copy_pending[0] & copy_chain[0]) | mac_busy;
-      chain_shift[1] <= (copy_pending[0] & copy_chain[1]) | mac_busy;
-      chain_shift[2] <= (copy_pending[0] & copy_chain[2]) | (mac_busy & mac_part != 2'd2);
+      for (int j = 0; j < 3; j++) begin
+        chain_shift[j] <= (copy_pending[0] & ~staging & copy_chain[j]) | (mac_busy & active[j]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (chain_shift[0]) begin
-      chain_0 <= {copy_word ? tp_rdata : chain_0[0], chain_0[11:1]};
+      chain_0 <= {copy_word ? tp_rdata : operand_tap[0], chain_0[11:1]};
     end
     if (chain_shift[1]) begin
-      chain_1 <= {copy_word ? tp_rdata : chain_1[0], chain_1[11:1]};
+      chain_1 <= {copy_word ? tp_rdata : operand_tap[1], chain_1[11:1]};
     end
     if (chain_shift[2]) begin
-      chain_2 <= {copy_word ? tp_rdata : chain_2[0], chain_2[7:1]};
+      chain_2 <= {copy_word ? tp_rdata : operand_tap[2], chain_2[7:1]};
     end
   end
 
-  // operands: the history of taps 3 part + j, nothing for a ninth tap
+  // operands: the history of taps 3 part + j, nothing for a ninth tap or a tap of the other half
   logic [2:0][6:0] operand_i;
   logic [2:0][6:0] operand_q;
   logic            operand_first;
+  logic            operand_switch;
   logic            operand_last;
   logic [1:0]      operand_group;
   logic [7:0]      operand_chip;
@@ -345,19 +429,21 @@ module regenerator (
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 3; j++) begin
-      if (mac_part == 2'd2 & j == 2) begin
-        operand_i[j] <= '0;
-        operand_q[j] <= '0;
-      end else begin
+      if (active[j]) begin
         operand_i[j] <= history_i[3 * mac_part + j];
         operand_q[j] <= history_q[3 * mac_part + j];
+      end else begin
+        operand_i[j] <= '0;
+        operand_q[j] <= '0;
       end
+      operand_new[j] <= substitute[j];
     end
-    operand_first <= mac_part == 2'd0;
-    operand_last  <= mac_part == 2'd2;
-    operand_group <= mac_group;
-    operand_chip  <= mac_chip;
-    operand_entry <= mac_entry;
+    operand_first  <= step_first;
+    operand_switch <= step_switch;
+    operand_last   <= step_last;
+    operand_group  <= mac_group;
+    operand_chip   <= mac_chip;
+    operand_entry  <= mac_entry;
   end
 
   // channel products: three taps of one group per cycle, summed in carry-save form
@@ -365,11 +451,6 @@ module regenerator (
   logic [2:0][7:0][23:0] rows_q;
   logic [2:0][1:0]       late_i;
   logic [2:0][1:0]       late_q;
-  logic [2:0][31:0]      operand_tap;
-
-  assign operand_tap[0] = chain_0[0];
-  assign operand_tap[1] = chain_1[0];
-  assign operand_tap[2] = chain_2[0];
 
   for (genvar j = 0; j < 3; j++) begin : g_product
     complex_product u_product (
@@ -406,10 +487,10 @@ module regenerator (
     end
     tree_in_i[24] = (26'd1 << 18) | (26'(late_count_i) << 6);
     tree_in_q[24] = (26'd1 << 18) | (26'(late_count_q) << 6);
-    tree_in_i[25] = operand_first ? '0 : acc_i[0];
-    tree_in_i[26] = operand_first ? '0 : acc_i[1];
-    tree_in_q[25] = operand_first ? '0 : acc_q[0];
-    tree_in_q[26] = operand_first ? '0 : acc_q[1];
+    tree_in_i[25] = (operand_first | operand_switch) ? '0 : acc_i[0];
+    tree_in_i[26] = (operand_first | operand_switch) ? '0 : acc_i[1];
+    tree_in_q[25] = (operand_first | operand_switch) ? '0 : acc_q[0];
+    tree_in_q[26] = (operand_first | operand_switch) ? '0 : acc_q[1];
   end
 
   csa_tree #(.ROWS(27), .WIDTH(26)) u_tree_i (
@@ -436,38 +517,75 @@ module regenerator (
     acc_entry <= operand_entry;
   end
 
-  // Resolve the sums of a finished group, I first and then Q, in two halves of 13 bits.
+  // Set this slot's sum aside when the products of the previous slot begin. The next group
+  // switches at its second step at the earliest, so it overwrites the sum set aside only after
+  // both resolve cycles of this group have read it.
+  logic [1:0][25:0] aside_i;
+  logic [1:0][25:0] aside_q;
+  logic             acc_switched;
+
+  always_ff @(posedge clk) begin
+    if (operand_valid & operand_switch) begin
+      aside_i <= acc_i;
+      aside_q <= acc_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_switched <= 1'b0;
+    end else if (operand_valid & operand_switch) begin
+      acc_switched <= 1'b1;
+    end else if (operand_valid & operand_first) begin
+      acc_switched <= 1'b0;
+    end
+  end
+
+  // Resolve the sums of a finished group, I first and then Q, in two halves of 13 bits: the last
+  // accumulation and, in a split chip, the one set aside.
   logic [1:0][25:0] held_q;
   logic [1:0][25:0] resolve_in;
+  logic [1:0][25:0] aside_in;
   logic             resolve_take;
   logic             resolve_second;
+  logic             resolve_switched;
+  logic             switched;
   logic [1:0]       resolve_group;
   logic [7:0]       resolve_chip;
   logic             resolve_entry;
 
   assign resolve_take = (acc_valid & acc_last) | resolve_second;
   assign resolve_in   = resolve_second ? held_q : acc_i;
+  assign switched     = resolve_second ? resolve_switched : acc_switched;
+  assign aside_in     = switched ? (resolve_second ? aside_q : aside_i) : '0;
 
   always_ff @(posedge clk) begin
     if (acc_valid & acc_last) begin
-      held_q        <= acc_q;
-      resolve_group <= acc_group;
-      resolve_chip  <= acc_chip;
-      resolve_entry <= acc_entry;
+      held_q           <= acc_q;
+      resolve_switched <= acc_switched;
+      resolve_group    <= acc_group;
+      resolve_chip     <= acc_chip;
+      resolve_entry    <= acc_entry;
     end
   end
 
   logic        low_valid;
   logic        low_second;
+  logic        low_qam;
   logic [1:0]  low_group;
   logic [7:0]  low_chip;
   logic [15:0] low_x;
   logic [13:0] low_sum;
   logic [12:0] high_sum;
+  logic [13:0] low_aside;
+  logic [12:0] high_aside;
 
   always_ff @(posedge clk) begin
     low_sum    <= 14'(resolve_in[0][12:0]) + 14'(resolve_in[1][12:0]);
     high_sum   <= resolve_in[0][25:13] + resolve_in[1][25:13];
+    low_aside  <= 14'(aside_in[0][12:0]) + 14'(aside_in[1][12:0]);
+    high_aside <= aside_in[0][25:13] + aside_in[1][25:13];
+    low_qam    <= slot_qam ^ switched;
     low_second <= resolve_second;
     low_group  <= resolve_second ? resolve_group : acc_group;
     low_chip   <= resolve_second ? resolve_chip : acc_chip;
@@ -479,38 +597,40 @@ module regenerator (
 
   assign x_release = resolve_second & resolve_group == 2'd3;
 
-  // Clamp the sum to 19 bits: beyond that the residual saturates whatever the sample.
+  // sort the two sums by modulation: a for QPSK, b for 16QAM
   logic [12:0]        carried;
+  logic [12:0]        carried_aside;
   logic signed [25:0] total;
-  logic signed [18:0] clamped;
-  logic               clamp_valid;
-  logic               clamp_second;
-  logic [1:0]         clamp_group;
-  logic [7:0]         clamp_chip;
-  logic [15:0]        clamp_x;
+  logic signed [25:0] total_aside;
+  logic signed [25:0] sum_a;
+  logic signed [25:0] sum_b;
+  logic               sorted_valid;
+  logic               sorted_second;
+  logic [1:0]         sorted_group;
+  logic [7:0]         sorted_chip;
+  logic [15:0]        sorted_x;
 
-  assign carried = high_sum + 13'(low_sum[13]);
-  assign total   = {carried, low_sum[12:0]};
+  assign carried       = high_sum + 13'(low_sum[13]);
+  assign carried_aside = high_aside + 13'(low_aside[13]);
+  assign total         = {carried, low_sum[12:0]};
+  assign total_aside   = {carried_aside, low_aside[12:0]};
 
   always_ff @(posedge clk) begin
-    if (total > 26'sd262143) begin
-      clamped <= 19'sd262143;
-    end else if (total < -26'sd262144) begin
-      clamped <= -19'sd262144;
-    end else begin
-      clamped <= total[18:0];
-    end
-    clamp_second <= low_second;
-    clamp_group  <= low_group;
-    clamp_chip   <= low_chip;
-    clamp_x      <= low_x;
+    sum_a         <= low_qam ? total_aside : total;
+    sum_b         <= low_qam ? total : total_aside;
+    sorted_second <= low_second;
+    sorted_group  <= low_group;
+    sorted_chip   <= low_chip;
+    sorted_x      <= low_x;
   end
 
-  // Scale by K: r = rnd(K 2p, 16) is (7p + (159p + 2^13) / 2^10) / 2^4 for 16QAM and p for QPSK,
-  // both rounded down, with 159p = 128p + 31p.
-  logic signed [22:0] scale_seven;
-  logic signed [23:0] scale_low;
-  logic signed [18:0] scale_p;
+  // Scale by K: r = rnd(2^16 a + 29308 b, 16) is (16a + 7b + (159b + 2^13) / 2^10) / 2^4, both
+  // divisions rounded down, with 159b = 128b + 31b. The sums stay whole, since a large sum of one
+  // modulation may cancel one of the other.
+  logic signed [28:0] scale_seven;
+  logic signed [31:0] scale_low;
+  logic signed [25:0] scale_a;
+  logic signed [25:0] scale_b;
   logic               scale_valid;
   logic               scale_second;
   logic [1:0]         scale_group;
@@ -518,23 +638,18 @@ module regenerator (
   logic [15:0]        scale_x;
 
   always_ff @(posedge clk) begin
-    if (slot_qam) begin
-      scale_seven <= (23'(clamped) <<< 3) - 23'(clamped);
-      scale_low   <= (24'(clamped) <<< 5) - 24'(clamped) + 24'sd8192;
-      scale_p     <= clamped;
-    end else begin
-      scale_seven <= 23'(clamped) <<< 4;
-      scale_low   <= 24'sd8192;
-      scale_p     <= '0;
-    end
-    scale_second <= clamp_second;
-    scale_group  <= clamp_group;
-    scale_chip   <= clamp_chip;
-    scale_x      <= clamp_x;
+    scale_seven  <= (29'(sum_b) <<< 3) - 29'(sum_b);
+    scale_low    <= (32'(sum_b) <<< 5) - 32'(sum_b) + 32'sd8192;
+    scale_a      <= sum_a;
+    scale_b      <= sum_b;
+    scale_second <= sorted_second;
+    scale_group  <= sorted_group;
+    scale_chip   <= sorted_chip;
+    scale_x      <= sorted_x;
   end
 
-  logic signed [22:0] upper_seven;
-  logic signed [19:0] upper_high;
+  logic signed [30:0] upper_seven;
+  logic signed [26:0] upper_high;
   logic               upper_valid;
   logic               upper_second;
   logic [1:0]         upper_group;
@@ -542,15 +657,17 @@ module regenerator (
   logic [15:0]        upper_x;
 
   always_ff @(posedge clk) begin
-    upper_seven  <= scale_seven;
-    upper_high   <= 20'(scale_p) + 20'($signed(scale_low[23:7]));
+    upper_seven  <= 31'(scale_seven) + (31'(scale_a) <<< 4);
+    upper_high   <= 27'(scale_b) + 27'($signed(scale_low[31:7]));
     upper_second <= scale_second;
     upper_group  <= scale_group;
     upper_chip   <= scale_chip;
     upper_x      <= scale_x;
   end
 
-  logic signed [22:0] remote_sum;
+  // Clamp r to 19 bits: beyond that the residual saturates whatever the sample.
+  logic signed [30:0] remote_sum;
+  logic signed [26:0] remote_full;
   logic signed [18:0] remote;
   logic [15:0]        x_part;
   logic               remote_valid;
@@ -558,10 +675,17 @@ module regenerator (
   logic [1:0]         remote_group;
   logic [7:0]         remote_chip;
 
-  assign remote_sum = upper_seven + 23'($signed(upper_high[19:3]));
+  assign remote_sum  = upper_seven + 31'($signed(upper_high[26:3]));
+  assign remote_full = remote_sum[30:4];
 
   always_ff @(posedge clk) begin
-    remote        <= remote_sum[22:4];
+    if (remote_full > 27'sd262143) begin
+      remote <= 19'sd262143;
+    end else if (remote_full < -27'sd262144) begin
+      remote <= -19'sd262144;
+    end else begin
+      remote <= remote_full[18:0];
+    end
     x_part        <= upper_x;
     remote_second <= upper_second;
     remote_group  <= upper_group;
@@ -634,7 +758,7 @@ module regenerator (
       acc_last         <= 1'b0;
       resolve_second   <= 1'b0;
       low_valid        <= 1'b0;
-      clamp_valid      <= 1'b0;
+      sorted_valid     <= 1'b0;
       scale_valid      <= 1'b0;
       upper_valid      <= 1'b0;
       remote_valid     <= 1'b0;
@@ -646,8 +770,8 @@ module regenerator (
       acc_last         <= operand_valid & operand_last;
       resolve_second   <= acc_valid & acc_last;
       low_valid        <= resolve_take;
-      clamp_valid      <= low_valid;
-      scale_valid      <= clamp_valid;
+      sorted_valid     <= low_valid;
+      scale_valid      <= sorted_valid;
       upper_valid      <= scale_valid;
       remote_valid     <= upper_valid;
       difference_valid <= remote_valid;
@@ -657,8 +781,9 @@ module regenerator (
 
   logic pipeline_empty;
 
-  assign pipeline_empty = ~issued & ~mac_busy & ~operand_valid & ~acc_valid & ~resolve_second & ~low_valid & ~clamp_valid & ~scale_valid
-                        & ~upper_valid & ~remote_valid & ~difference_valid & ~chip_written & x_pending == 2'b00;
+  assign pipeline_empty = ~issued & ~mac_busy & ~operand_valid & ~acc_valid & ~resolve_second & ~low_valid & ~sorted_valid & ~scale_valid
+                        & ~upper_valid & ~remote_valid & ~difference_valid & ~chip_written & x_pending == 2'b00
+                        & copy_pending == 2'b00;
   assign drained        = state == DRAIN & pipeline_empty;
 
   // control
@@ -675,6 +800,10 @@ module regenerator (
       copied_any         <= 1'b0;
       copied_bank        <= 1'b0;
       previous_active    <= 1'b0;
+      history_live       <= 1'b0;
+      staging            <= 1'b0;
+      queue_taken        <= '0;
+      split              <= 1'b0;
       rgn_seq            <= '0;
       hold_valid         <= 1'b0;
       h1_copied          <= 1'b0;
@@ -694,11 +823,21 @@ module regenerator (
       issued             <= 1'b0;
       launch_chip        <= '0;
       launch_entry       <= 1'b0;
+      launch_older       <= '0;
+      launch_steps       <= '0;
+      launch_staged      <= 1'b0;
+      launch_index       <= '0;
       mac_busy           <= 1'b0;
       mac_group          <= '0;
       mac_part           <= '0;
+      mac_half           <= 1'b0;
+      mac_left           <= '0;
+      mac_ending         <= 1'b0;
       mac_chip           <= '0;
       mac_entry          <= 1'b0;
+      mac_older          <= '0;
+      mac_staged         <= 1'b0;
+      mac_index          <= '0;
       inflight           <= '0;
       x_count            <= '0;
       x_pending          <= '0;
@@ -715,11 +854,13 @@ module regenerator (
 
       // enter an active slot, or pass over one that is idle or aborted
       if (entering) begin
-        state         <= copy_needed ? COPY : RUN;
+        state         <= (copy_needed & ~continued) ? COPY : RUN;
         h1_copied     <= ~copy_needed;
+        staging       <= copy_needed & continued;
         abandon       <= 1'b0;
         slot_start    <= rec_start_seq[slot_tag];
         slot_qam      <= rec_qam[slot_tag];
+        split         <= continued & slot_qam != rec_qam[slot_tag];
         slot_gain     <= rec_gain[slot_tag];
         slot_bank     <= rec_bank[slot_tag];
         scr_x         <= rec_scr_x[slot_tag];
@@ -733,6 +874,7 @@ module regenerator (
         decided       <= '0;
         copy_issued   <= '0;
         copy_received <= '0;
+        queue_taken   <= '0;
         history_clear <= rec_start_seq[slot_tag] != rgn_seq;
       end
 
@@ -741,6 +883,7 @@ module regenerator (
         arrived_seen    <= 1'b0;
         hold_valid      <= 1'b0;
         history_clear   <= 1'b1;
+        history_live    <= 1'b0;
         previous_active <= rec_active[slot_tag];
         if (rec_active[slot_tag]) begin
           rgn_seq <= rec_start_seq[slot_tag] + 16'(SLOT_CHIPS);
@@ -759,8 +902,18 @@ module regenerator (
         copy_received <= copy_received + 6'd1;
       end
 
+      if (queue_pop) begin
+        queue_taken <= queue_taken + 6'd1;
+      end
+
+      if (staging & queue_pop & queue_taken == 6'd31) begin
+        h1_copied   <= 1'b1;
+        copied_any  <= 1'b1;
+        copied_bank <= slot_bank;
+      end
+
       if (state == COPY & copy_received == 6'd32) begin
-        state       <= RUN;
+        state       <= abandon ? DRAIN : RUN;
         h1_copied   <= 1'b1;
         copied_any  <= 1'b1;
         copied_bank <= slot_bank;
@@ -806,8 +959,9 @@ module regenerator (
       x_count  <= x_count + {1'b0, x_pending[1]} - {1'b0, x_release};
       inflight <= inflight + {1'b0, issue} - {1'b0, x_release};
 
-      // issue a chip, then rescramble and start its twelve MAC cycles
-      issued <= issue;
+      // issue a chip, then rescramble and start its twelve or sixteen MAC steps
+      issued     <= issue;
+      mac_ending <= ~issued & mac_busy & mac_left == 5'd3;
 
       if (issue) begin
         issue_chip   <= issue_chip + 12'd1;
@@ -815,6 +969,13 @@ module regenerator (
         issue_entry  <= ~issue_entry;
         launch_chip  <= issue_seq[7:0];
         launch_entry <= issue_entry;
+
+        // Taps l > c of chip c < 7 reach into the previous slot. A split chip takes four more steps
+        // unless the boundary falls between two parts, as in chips 2 and 5.
+        launch_older  <= (issue_chip < 12'd7) ? 8'hfe << issue_chip[2:0] : 8'h00;
+        launch_staged <= staging & issue_chip < 12'd8;
+        launch_index  <= issue_chip[2:0];
+        launch_steps  <= (split & issue_chip < 12'd7 & issue_chip[2:0] != 3'd2 & issue_chip[2:0] != 3'd5) ? 5'd16 : 5'd12;
       end
 
       if (issued) begin
@@ -822,15 +983,25 @@ module regenerator (
         scr_y     <= step_y;
         mac_chip  <= launch_chip;
         mac_entry <= launch_entry;
+        mac_older  <= launch_older;
+        mac_staged <= launch_staged;
+        mac_index  <= launch_index;
+        mac_left  <= launch_steps;
         mac_busy  <= 1'b1;
         mac_group <= '0;
         mac_part  <= '0;
+        mac_half  <= 1'b0;
       end else if (mac_busy) begin
-        if (mac_part == 2'd2) begin
+        mac_left <= mac_left - 5'd1;
+        if (twice[mac_part] & ~mac_half) begin
+          mac_half <= 1'b1;
+        end else if (mac_part == 2'd2) begin
+          mac_half  <= 1'b0;
           mac_part  <= '0;
           mac_group <= mac_group + 2'd1;
           mac_busy  <= mac_group != 2'd3;
         end else begin
+          mac_half <= 1'b0;
           mac_part <= mac_part + 2'd1;
         end
       end
@@ -848,12 +1019,20 @@ module regenerator (
       end
 
       // Keep holding the chip after a finished slot until the next slot shows up, so that its first
-      // chips cannot be overwritten in between.
-      if (drained) begin
+      // chips cannot be overwritten in between. A slot abandoned with its h1 half replaced first
+      // copies the whole h1, which the memory still holds.
+      if (drained & staging & queue_taken != 6'd32) begin
+        state         <= COPY;
+        staging       <= 1'b0;
+        copy_issued   <= '0;
+        copy_received <= '0;
+      end else if (drained) begin
         state           <= WAIT_SLOT;
         slot_tag        <= slot_tag + 2'd1;
         arrived_seen    <= 1'b0;
         hold_valid      <= ~abandon;
+        history_live    <= ~abandon;
+        staging         <= 1'b0;
         previous_active <= 1'b1;
         next_valid      <= '0;
         next_full       <= 1'b0;

@@ -16,6 +16,10 @@ module slot_timer (
   input  logic [17:0]      set_scramble,
   output logic             set_taken,
   input  logic             solve_busy,
+  input  logic             pend_new,
+  input  logic             pend_take,
+  input  logic             est_done,
+  input  logic             est_wait,
   input  logic             p2_slot_done,
   input  logic [1:0]       p2_slot_done_tag,
   input  logic             rgn_h1_copied,
@@ -33,11 +37,20 @@ module slot_timer (
   output logic             cur_bank,
   output logic             h1_owed,
   output logic             active_arrived,
-  output logic             ev_late
+  output logic             cutoff,
+  output logic             cutoff_near,
+  output logic             ev_late,
+  output logic             ev_marker
 );
 
   // scrambling registers advanced by one slot
   localparam int SLOT_CHIPS = 2560;
+
+  // cycles from the first chip of a slot to its cutoff
+  localparam int CUTOFF_CYCLES = 10000;
+
+  // longest gap between slot starts without lost slot markers, 1.5 slots
+  localparam int LOST_CYCLES = 75000;
 
   // A matrix is kept as 18 columns of 18 bits, column j in bits 18j + 17 .. 18j.
   typedef logic [323:0] matrix_t;
@@ -116,10 +129,8 @@ module slot_timer (
       applied_scramble <= 18'd0;
       cur_bank         <= 1'b0;
       set_taken        <= 1'b0;
-      ev_late          <= 1'b0;
     end else begin
       set_taken <= take;
-      ev_late   <= slot_start & solve_busy & slot_seen;
       if (slot_start) begin
         slot_seen <= 1'b1;
       end
@@ -179,6 +190,38 @@ module slot_timer (
     end
   end
 
+  // lost slot markers
+  // A slot that starts more than LOST_CYCLES after the previous one may follow lost markers, so its
+  // place in the frame is unknown. It and every later slot are aborted at their start until a slot
+  // starts with smp_frame. The count stops once the gap is long.
+  logic [16:0] gap_count;
+  logic        gap_long;
+  logic        markers_lost;
+  logic        slot_late;
+  logic        slot_lost;
+
+  assign slot_late = slot_start & slot_seen & gap_long;
+  assign slot_lost = slot_start & ~slot_frame & (slot_late | markers_lost);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_count    <= 17'd0;
+      gap_long     <= 1'b0;
+      markers_lost <= 1'b0;
+      ev_marker    <= 1'b0;
+    end else begin
+      ev_marker <= slot_late;
+      if (slot_start) begin
+        gap_count    <= 17'd1;
+        gap_long     <= 1'b0;
+        markers_lost <= slot_lost;
+      end else if (!gap_long) begin
+        gap_count <= gap_count + 17'd1;
+        gap_long  <= (gap_count == 17'(LOST_CYCLES));
+      end
+    end
+  end
+
   // slot records
   logic [3:0] next_select;
   logic [3:0] awaiting_pass_two;
@@ -212,7 +255,7 @@ module slot_timer (
       for (int t = 0; t < 4; t++) begin
         if (slot_start & next_select[t]) begin
           rec_active[t]    <= slot_active;
-          rec_aborted[t]   <= 1'b0;
+          rec_aborted[t]   <= slot_lost;
           rec_bank[t]      <= slot_bank;
           rec_mask[t]      <= slot_mask;
           rec_qam[t]       <= slot_qam;
@@ -254,5 +297,52 @@ module slot_timer (
   end
 
   assign active_arrived = rec_active[newest_tag] & ~rec_aborted[newest_tag];
+
+  // cutoff
+  // The solver's clock is requested from two cycles before the cutoff, so that the solver sees the
+  // cutoff even when nothing was waiting for it a cycle earlier.
+  logic [13:0] cutoff_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cutoff_count <= 14'd0;
+      cutoff       <= 1'b0;
+      cutoff_near  <= 1'b0;
+    end else begin
+      cutoff      <= (cutoff_count == 14'd1);
+      cutoff_near <= (cutoff_count != 14'd0) & (cutoff_count < 14'd4);
+      if (slot_start) begin
+        cutoff_count <= 14'(CUTOFF_CYCLES - 1);
+      end else if (cutoff_count != 14'd0) begin
+        cutoff_count <= cutoff_count - 14'd1;
+      end
+    end
+  end
+
+  // late arrivals and late solves
+  // A commit shows as pend_new rising, or staying high through a take. A set that the solver waits
+  // for at the cutoff is taken there, so its arrival is not late.
+  logic late_window;
+  logic pend_seen;
+  logic commit_arrives;
+
+  assign commit_arrives = pend_new & ~pend_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_window <= 1'b0;
+      pend_seen   <= 1'b0;
+      ev_late     <= 1'b0;
+    end else begin
+      pend_seen <= pend_new & ~pend_take;
+      ev_late   <= (slot_start & solve_busy & slot_seen)
+                   | (late_window & (commit_arrives | (est_done & ~est_wait)));
+      if (slot_start) begin
+        late_window <= 1'b0;
+      end else if (cutoff) begin
+        late_window <= 1'b1;
+      end
+    end
+  end
 
 endmodule
