@@ -639,11 +639,12 @@ channel and every port-0 control pin faces the spine.
 
 ``u_taps`` sits at the north end of the spine with its read port facing south onto the lanes. It has
 197.8 um of rows on each side and 40 um above. Channels between stacked macros are 66.46 um. Each one
-carries the port pins of two macros, up to 160 nets, along 683 um to the spine. Cells placed in the
-middle of a channel pulled nets straight across the neighbouring macros, where met1 to met4 have no
-free track, so a placement blockage keeps the middle free. A band of 15 um beside each macro stays
-open for the flops at its pins, and the global router gets the full met1 capacity over the free
-middle. The column ends have 65.2 um of rows to the south and 60.3 um to the north. Partial
+carries the port pins of two macros, up to 160 nets, along 683 um to the spine. Cells placed in a
+channel pulled nets straight across the neighbouring macros, where met1 to met4 have no free track,
+so the channels are closed to placement. After global placement the 512 flops that capture the
+macros' read data are moved back beside their ``dout`` pins and legalized there, so that every read
+bit is still captured next to its macro. The global router gets the full met1 capacity in the
+channels. The column ends have 65.2 um of rows to the south and 60.3 um to the north. Partial
 placement blockages at 50% density keep the gaps beside ``u_taps`` open for routing.
 
 Global routing cells are 6.9 um square from the die origin, and a cell cut deeply by a macro edge
@@ -652,11 +653,13 @@ keeps almost no tracks for the pins along that edge. Every macro's north and sou
 cut 0.46 um. ``flow/macros.tcl`` places the macros by that rule and stops if an edge cuts deeper than
 1.3 um.
 
-The soft-symbol output (``sym_out``) is placed in the rows above ``u_ws1``, which reach both the east
-and the north edge, and the estimate input (``est_in``) in the rows above ``u_cb0`` at the west pins.
-The pins follow the plan's edges: samples, ``clk_smp``, ``rst_smp_n`` and channel estimates west,
-soft symbols east near the north end, and the register port, test ports, the other clocks and resets
-south.
+The flops on the soft-symbol ports sit in the rows above ``u_ws1``, which reach both the east and the
+north edge, and the flops on the estimate ports in the rows above ``u_cb0`` at the west pins. Those
+rows are kept free during global placement and the flops are moved there afterwards, so that the
+revised budgets of the ECO are met by short wires. The output FIFO itself is left to the placer,
+because holding all of it in those rows overflowed them at global route. The pins follow the plan's
+edges: samples, ``clk_smp``, ``rst_smp_n`` and channel estimates west, soft symbols east near the
+north end, and the register port, test ports, the other clocks and resets south.
 
 The outline is set by the synthesized standard-cell area at 45% utilization. Utilization is the
 standard-cell area over the core area less the macro footprints.

@@ -40,12 +40,11 @@ export DIE_AREA = 0 0 2270.10 2023.68
 export CORE_AREA = 14.26 16.32 2255.84 2007.36
 export TARGET_UTILIZATION = 45
 export UTILIZATION_TOLERANCE = 5
-# Channels between stacked macros carry both macros' port pins, up to 160 nets, along 683 um. Their
-# middle is kept free of cells (CHANNEL_BAND um of rows stay open beside each macro), and there are
-# 60 um of rows beyond each column end.
+# Channels between stacked macros carry both macros' port pins, up to 160 nets, along 683 um. They are
+# closed to placement but for the flops that capture the macros' read data, and there are 60 um of
+# rows beyond each column end.
 export MACRO_CHANNEL = 60
 export MACRO_END = 60
-export CHANNEL_BAND = 0
 # Global routing cells are 15 met2 pitches square from the die origin. Macro edges cut at most
 # 1.3 um into them, and the core edges are chosen so that the spine-side edges of both columns do.
 export GCELL_SIZE = 6.9

@@ -133,11 +133,9 @@ foreach gap $gaps {
 }
 puts "Added [llength $gaps] blockages at $density% density beside and above u_taps"
 
-# Keep logic out of the middle of each channel between stacked macros
-# Cells there pulled nets straight across the neighbouring macros, where no track is free. A band
-# of rows beside each macro stays open for the flops at its pins, and the middle carries the pin nets
-# to the spine.
-set band [expr {round($::env(CHANNEL_BAND) * $dbu)}]
+# Close each channel between stacked macros to placement
+# Cells placed in a channel pulled nets straight across the neighbouring macros, where no track is
+# free. flow/capture_flops.tcl puts the read-data flops back beside their pins after global placement.
 set channels 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $big} continue
@@ -146,19 +144,19 @@ foreach inst [$block getInsts] {
     if {[[$other getMaster] getName] ne $big} continue
     set upper [$other getBBox]
     set gap [expr {[$upper yMin] - [$lower yMax]}]
-    if {[$upper xMin] == [$lower xMin] && $gap > 2 * $band && $gap < 2 * $channel} {
-      odb::dbBlockage_create $block [$lower xMin] [expr {[$lower yMax] + $band}] [$lower xMax] [expr {[$upper yMin] - $band}]
+    if {[$upper xMin] == [$lower xMin] && $gap > 0 && $gap < 2 * $channel} {
+      odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]
       incr channels
     }
   }
 }
-puts "Blocked the middle of $channels channels, leaving $::env(CHANNEL_BAND) um beside each macro"
+puts "Closed $channels channels to placement"
 
 
-# Keep the rows above u_cb0 and u_ws1 free for the estimate input and the soft-symbol output
-# flow/hold_units.tcl moves those units there after global placement and removes these blockages.
+# Keep the rows above u_cb0 and u_ws1 free for the flops on the estimate and soft-symbol ports
+# flow/hold_units.tcl moves those flops there after global placement and removes these blockages.
 foreach wrapper {u_cb0 u_ws1} {
   set macro [[find_macro $wrapper $big] getBBox]
   set blockage [odb::dbBlockage_create $block [$macro xMin] [$macro yMax] [$macro xMax] [$core yMax]]
-  puts "Reserved the rows above $wrapper for its held unit"
+  puts "Reserved the rows above $wrapper for the port flops"
 }
