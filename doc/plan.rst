@@ -630,15 +630,15 @@ channel and every port-0 control pin faces the spine.
    west      ``u_cb2``        R180         14.26, 564.53
    west      ``u_cb1``        MY           14.26, 1047.53
    west      ``u_cb0``        R180         14.26, 1530.53
-   east      ``u_rb0``        R0           1572.74, 81.53
-   east      ``u_rb1``        MX           1572.74, 564.53
-   east      ``u_ws0``        R0           1572.74, 1047.53
-   east      ``u_ws1``        MX           1572.74, 1530.53
-   spine     ``u_taps``       MX           895.16, 1569.86
+   east      ``u_rb0``        R0           1592.98, 81.53
+   east      ``u_rb1``        MX           1592.98, 564.53
+   east      ``u_ws0``        R0           1592.98, 1047.53
+   east      ``u_ws1``        MX           1592.98, 1530.53
+   spine     ``u_taps``       MX           905.28, 1569.86
    ========  ===============  ===========  ==================================================
 
 ``u_taps`` sits at the north end of the spine with its read port facing south onto the lanes. It has
-197.8 um of rows on each side and 40 um above. Channels between stacked macros are 66.46 um. Each one
+207.9 um of rows on each side and 40 um above. Channels between stacked macros are 66.46 um. Each one
 carries the port pins of two macros, up to 160 nets, along 683 um to the spine. Cells placed in a
 channel pulled nets straight across the neighbouring macros, where met1 to met4 have no free track,
 so the channels are closed to placement. After global placement the 512 flops that capture the
@@ -649,8 +649,8 @@ placement blockages at 50% density keep the gaps beside ``u_taps`` open for rout
 
 Global routing cells are 6.9 um square from the die origin, and a cell cut deeply by a macro edge
 keeps almost no tracks for the pins along that edge. Every macro's north and south edges therefore cut
-1.27 um into their cells, and the core edges are chosen so that the spine-side edges of both columns
-cut 0.46 um. ``flow/macros.tcl`` places the macros by that rule and stops if an edge cuts deeper than
+1.27 um into their cells, and the core edges are chosen so that the spine-side edges of the west and
+east columns cut 0.46 um and 0.92 um. ``flow/macros.tcl`` places the macros by that rule and stops if an edge cuts deeper than
 1.3 um.
 
 The flops on the soft-symbol ports sit in the rows above ``u_ws1``, which reach both the east and the
@@ -669,18 +669,19 @@ standard-cell area over the core area less the macro footprints.
    ======================================================  =================
    Quantity                                                Value
    ======================================================  =================
-   Standard-cell area at synthesis, five lanes             897,954 um2
-   Macro area, 8 x 683.10 x 416.54 + 479.78 x 397.50       2,467,002 um2
-   Core, 2 x 683.10 + 875.38 by 1,991.04                   2,241.58 x 1,991.04 um
-   Area left for standard cells                            1,996,073 um2
+   Standard-cell area at synthesis, five lanes             916,101 um2
+   Macro area, 8 x 683.10 x 416.54 + 479.78 x 397.50       2,467,020 um2
+   Core, 2 x 683.10 + 895.62 by 1,991.04                   2,261.82 x 1,991.04 um
+   Area left for standard cells                            2,036,354 um2
    Starting utilization                                    45.0%
-   Die, with a 14.26 um and 16.32 um routing margin        2,270.10 x 2,023.68 um
-   Aspect ratio                                            1.12
+   Die, with a 14.26 um and 16.32 um routing margin        2,290.34 x 2,023.68 um
+   Aspect ratio                                            1.13
    ======================================================  =================
 
 The core height follows from the columns (four macros, three channels and the two column ends), and
-the width from the utilization. The design came out at about 86,000 cells, more than twice the
-plan's estimate of 38,000, so the spine is 875 um wide rather than the plan's 560 um. Five lanes, the
+the width from the utilization, rounded to a site at which the east column's spine-side edge cuts
+less than 1.3 um into its GCells. The design came out at about 89,000 cells, more than twice the
+plan's estimate of 38,000, so the spine is 896 um wide rather than the plan's 560 um. Five lanes, the
 smallest number accepted, is the count that comes nearest the estimate.
 
 Read path from the macros

@@ -33,11 +33,11 @@ export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/report_units.tcl
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # Floorplan
-# The core is 4873 sites by 732 rows, with a routing gap of 14 to 16 um to the die edge on every side.
-# The columns set the rows, and the spine, 875 um wide, brings the synthesized cells (897,954 um2) to
+# The core is 4917 sites by 732 rows, with a routing gap of 14 to 16 um to the die edge on every side.
+# The columns set the rows, and the spine, 896 um wide, brings the synthesized cells (916,101 um2) to
 # 45% of the area the macros leave.
-export DIE_AREA = 0 0 2270.10 2023.68
-export CORE_AREA = 14.26 16.32 2255.84 2007.36
+export DIE_AREA = 0 0 2290.34 2023.68
+export CORE_AREA = 14.26 16.32 2276.08 2007.36
 export TARGET_UTILIZATION = 45
 export UTILIZATION_TOLERANCE = 5
 # Channels between stacked macros carry both macros' port pins, up to 160 nets, along 683 um. They are
