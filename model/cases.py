@@ -7,7 +7,7 @@ import numpy as np
 
 from . import solver, slots as slot_model
 from .codes import SLOT_CHIPS, FRAME_SLOTS, Y_START, advance, mask_codes, scramble_register
-from .fixed import pack, pack_array
+from .fixed import pack, pack_array, rnd
 from .scenario import Scenario, NOMINAL_ENERGY
 from .stimulus import dtxaa_weights
 
@@ -126,6 +126,7 @@ class Run:
         self.scenario = Scenario(seed, NOMINAL_ENERGY, snr_db)
         self.slots = []
         self.estimates = []
+        self.noise_bit_sets = set()
         self.script = []
         self.expect = ([], [], )
         self.solves = {}
@@ -157,9 +158,15 @@ class Run:
                                skipped=skipped))
         return len(self.slots) - 1
 
-    def add_estimate(self, slot):
-        """Estimate set made from the channel of a slot; returns its index in estimates.hex."""
+    def add_estimate(self, slot, noise_bit=False):
+        """Estimate set made from the channel of a slot; returns its index in estimates.hex.
+
+        With noise_bit the noise variance is raised to the nearest value whose bit 1 changes the
+        solve of the first slot that uses the set, so that the run shows the low bits reaching the taps.
+        """
         self.estimates.append(slot)
+        if noise_bit:
+            self.noise_bit_sets.add(len(self.estimates) - 1)
         return len(self.estimates) - 1
 
     # Sample timing
@@ -530,8 +537,16 @@ class Run:
         # Estimate sets from the channels of their slots (scenario slot k + 1)
         self.estimate_words = []
         self.estimate_values = []
-        for slot in self.estimates:
+        self.noise_changes = []
+        for index, slot in enumerate(self.estimates):
             h, sigma2 = sc.estimates(slot + 1)
+            if index in self.noise_bit_sets:
+                users = [spec["applied"] for spec in self.slots
+                         if spec["estimate"] == index and spec["applied"] is not None and spec["applied"].mask]
+                assert users, "{}: no active slot uses estimate set {}".format(self.name, index)
+                raised = noise_with_bit_one(h, sigma2, users[0])
+                self.noise_changes.append((index, sigma2, raised))
+                sigma2 = raised
             self.estimate_values.append((h, sigma2))
             self.estimate_words.extend(solver.estimate_words(h, sigma2))
 
@@ -669,6 +684,43 @@ class Run:
         return folder
 
 
+def noise_with_bit_one(h, sigma2, settings):
+    """Nearest noise variance from sigma2 up whose bit 1 changes the taps or the gain of a solve.
+
+    Only the diagonal of the covariance holds the noise, so a value whose rounded diagonal does not
+    change is passed over without a solve.
+    """
+    g = solver.precode(h, settings.weights)
+    diagonals = []
+    for streams in ((0, 1), (1,)):
+        racc = solver.covariance(g, 0, streams)
+        diagonals.append([racc[i][i][0] for i in range(solver.TAPS)])
+
+    def normalized(noise):
+        rows = []
+        for diagonal in diagonals:
+            top = max(diagonal) + noise
+            e = 0
+            while (top >> e) >= (1 << 13):
+                e += 1
+            rows.append([rnd(d + noise, e) for d in diagonal])
+        return rows
+
+    def solve(value):
+        result = solver.solve(h, value, settings.weights, settings.qam, settings.mask)
+        return result["taps0"], result["taps1"], result["gain"]
+
+    for value in range(sigma2, sigma2 + (1 << 16)):
+        if not value & 2:
+            continue
+        cleared = value & ~2
+        noise = solver.scaled_noise(value, settings.mask)
+        noise_cleared = solver.scaled_noise(cleared, settings.mask)
+        if normalized(noise) != normalized(noise_cleared) and solve(value) != solve(cleared):
+            return value
+    raise AssertionError("no noise variance near {} whose bit 1 changes the taps".format(sigma2))
+
+
 def loss_cut(chip):
     """First symbol of an aborted slot whose words may be missing, for a loss from chip on."""
     return max(0, (chip - LOSS_MARGIN_CHIPS) // 16)
@@ -720,7 +772,7 @@ def idle_active():
     run = Run("idle_active", 102)
     base = Settings(pci=1, qam=1)
     idle = base.replace(mask=0)
-    est0 = run.add_estimate(1)
+    est0 = run.add_estimate(1, noise_bit=True)
     est1 = run.add_estimate(9)
     run.slot(base)
     run.slot(base, base, est0, frame=True, new_channel=True, tagged=(0, SYMBOLS))
@@ -1053,6 +1105,9 @@ def main(argv):
             run.name, len(run.sample_lines), len(run.estimates),
             len(run.script), len(run.expect[0]), len(run.expect[1]), folder), flush=True)
         print("{}: slot starts at most {:.0f} core cycles apart".format(run.name, run.widest_gap), flush=True)
+        for index, nominal, raised in run.noise_changes:
+            print("{}: noise variance of set {} raised from {} to {}, whose bit 1 changes the taps".format(
+                run.name, index, nominal, raised), flush=True)
         if run.late:
             print("{}: LATE set at {}".format(run.name, ", ".join(
                 "{:.0f} us".format(t / 1000) for t in run.late)), flush=True)
