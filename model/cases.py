@@ -990,6 +990,11 @@ def slot_changes():
     run.wait_chip(1, 64)
     run.commit(second)
 
+    # Hold the output in mid-slot, so that the despreader stalls with a symbol in its transform and
+    # the symbols queued meanwhile leave back to back
+    run.wait_chip(1, 1200)
+    run.hold(500)
+
     # New estimates and 16QAM again for slot 3
     run.wait_chip(2, 64)
     run.commit(third)
