@@ -1,5 +1,5 @@
-Runs M1 and M2: mutants
-=======================
+Runs M1 to M4: mutants
+======================
 
 The first mutant run caught 25 of the 30 mutants drawn over all modules, one short of the bar of 26,
 and 15 of the 20 in control logic::
@@ -19,38 +19,92 @@ is 0, and the mutant is now caught. The RTL was not changed. Run M2::
 
    PASS  mutants      2 of 2 items passed, 494 s
 
-Run M3 added that weight write and check to ``commits_and_late``, and passed again::
+Run M3 added a weight write during each commit of ``commits_and_late``, with a check that the commit
+reads as done right after it, and passed again::
 
    PASS  mutants      2 of 2 items passed, 721 s
 
-The survivors left in M3 are listed below. None changes a soft value that the bench can see with the
-current cases.
+The merged design with its later RTL changes was then checked with the same draw. It caught 24 of
+the 30 mutants over all modules and 13 of the 20 in control logic, so both bars failed. Two of the
+survivors were real gaps in the cases, and run M4 closes them. The RTL was not changed.
+
+- Every estimate set carried the nominal noise variance of 249,874. The covariance is rounded
+  after the noise is added, and at the code counts of the cases that rounding hid bit 1 of the
+  stored noise variance, so clearing it changed no tap (survivor 2, ``est_sigma2[1]`` stuck at 0).
+  ``idle_active`` now raises the noise variance of its first set to 250,674, the nearest value whose
+  bit 1 changes the taps. The generator confirms this with a solve at both values.
+- No run held the output while the despreader had a symbol in its transform. With ``sym_ready``
+  high on 60% of cycles, ``slot_changes`` drains the output FIFO fast enough that one symbol cannot
+  fill it, and in ``backpressure`` the FIFO is full only after the transform has read all of its
+  symbol. ``slot_changes`` now holds
+  ``sym_ready`` low for 500 cycles from chip 1,200 of slot 1. The despreader stalls with a symbol in
+  its transform, and the symbols queued during the hold leave back to back. This catches a pair
+  phase that moves on during a stall (survivor 107).
+
+Run M4, at commit 488a3a9, with ``signoff run signoff/blencathra_eq.toml --only
+lock,design,bench,mutants -j 4``::
+
+   FAIL  mutants      1 of 2 items passed, 795 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The bar for control logic passes with 14 of 20 caught, exactly 70%. The eight runs take 37.9 s of
+simulation, against 40 s allowed. The bar over all modules is still one short. Its five survivors
+are below, with those of the control logic. Three of them are equivalent at this design's
+parameters, one changes only power, and one changes only the cycle of a solver decision or of a
+status event, so no bench run can catch them with this draw.
+
+The survivors were also simulated with the mutated netlist of the check on extra cases that were
+not kept. A burst at the full beat rate that overruns the chip buffers while both passes run, and
+bursts that carry a backlog across an active and across an idle slot boundary, gave the same words
+with mutants 29, 94, 97, 98, 102 and 103 as without a mutant. Output holds of 500 to 4,000 cycles in
+``slot_changes`` did not reach mutant 98 either.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why it survives
-   * - ``tap_solver`` ``count_p[0]`` stuck at 0 in the load phase
-     - not analysed yet
-   * - ``eq_sched`` bit 2 of the batch count stuck at 1
-     - at five lanes every batch has five chips, so bit 2 is always 1
-   * - ``despreader`` busy stuck at 1
-     - keeps the output clock on; only power changes
-   * - ``slot_timer`` ``applied_mask`` never reset
-     - written before it is read after every reset
-   * - ``reg_port`` ``is_commit`` stuck at 1 in the hold term
-     - holds a second commit write too, which the bench cannot time
-   * - ``eq_sched`` ``issue[1]`` stuck at 1 in the hold position
-     - not analysed yet
-   * - ``regenerator`` symbol check in ``word_drop``
-     - the cases never send a stream-one word out of order
-   * - ``eq_sched`` ``in_flight[1]`` stuck at 1 in ``p2_hold_valid``
-     - the pass-two hold never binds in the cases
-   * - ``reg_port`` ``is_weight`` stuck at 0
-     - the core copies a committed set about 40 ns after the commit, before a register write two
-       register cycles later can land, so holding a weight write changes nothing the bench sees.
-       The cases now write a weight during each commit and check that the commit reads as done
-       right after it (run M3), which the mutant passes too
-   * - ``tap_solver`` row 39 test inverted in the stream-one count
-     - not analysed yet
+   * - 0, ``tap_solver`` ``count_p[0]`` stuck at 0 in the load phase
+     - equivalent. ``count_p`` is read only in the covariance phase, and the last step of the
+       diagonal phase before it sets ``count_p`` to 0.
+   * - 6, ``eq_sched`` bit 2 of the pass-two batch count stuck at 1
+     - equivalent at five lanes. 2560 is a multiple of 5, so every batch has five chips, and bit 2
+       is 1 whenever a pass-two slot is open, which is the only time the mutated sum is used.
+   * - 9, ``despreader`` busy stuck at 1
+     - keeps the output clock gate open. The despreader and ``sym_out`` change no flop that a later
+       word depends on while they hold no word, so only power changes.
+   * - 11, ``slot_timer`` ``applied_mask`` never reset
+     - equivalent. After a core reset the mask goes only into the records of slots that are not
+       active, until the first set taken loads it, and only active slots read their mask.
+   * - 29, ``est_in`` ``frozen`` stuck at 0 in ``buffer_pop``
+     - changes only timing. The word that ends a set may then leave in the cutoff cycle, and a set
+       cut short at its first word may be discarded while the solver reads the estimates. Taps are
+       never written in those cycles, and the solver decides from flags and takes the noise
+       variance in the cycle of its decision, so it decides one cycle earlier on the same set, or
+       EST_ERROR is raised up to 200 cycles earlier.
+   * - 94, ``eq_sched`` ``issue[0]`` stuck at 1 in the hold position
+     - the pass-one hold then follows the newest batch instead of the oldest one still reading, by
+       up to ten chips. That matters only when the chip buffers fill while pass one issues batches.
+       A held output stops pass one first, and in the burst that overruns while both passes run the
+       words that leave are the same.
+   * - 97, ``reg_port`` ``is_commit`` stuck at 1 in the hold term
+     - holds every write, not only settings and commits, while a commit is in flight. The next
+       request can first be acknowledged three register cycles after the commit's acknowledge,
+       while the commit is still in flight, so such a write is acknowledged one cycle later. The
+       interface gives only the earliest acknowledge, so the bench does not check that cycle.
+   * - 98, ``regenerator`` symbol check in ``word_drop``
+     - drops a stream-one word that waits for the regenerator's next-symbol register. Pass one
+       shares the lanes with pass two, which waits for the regenerator, so pass one never gets two
+       symbols ahead of the regenerator.
+   * - 102, ``eq_sched`` ``in_flight[1]`` stuck at 1 in ``p2_hold_valid``
+     - keeps the pass-two hold at pass two's last position while it has no slot. Pass two enters
+       each active slot when the regenerator does, so the regenerator is never 256 chips past that
+       position.
+   * - 103, ``reg_port`` ``is_weight`` stuck at 0
+     - a weight write right after a commit is acknowledged one register cycle earlier, 40 ns in
+       ``commits_and_late``. The core has copied the committed set within a few core cycles of the
+       synchronized commit, long before the write lands, so the committed set is the same.
+       ``commits_and_late`` checks that set.
+   * - 105, ``tap_solver`` row 39 test inverted in the stream-one count
+     - equivalent. The taps phase does not read ``count_s``, and it leaves ``count_s`` at 0 either
+       way.
