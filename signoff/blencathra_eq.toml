@@ -107,3 +107,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_smp_n", "rst_reg_n"]
 modes = ["shift", "capture"]
 reason = "in test mode reset_sync is bypassed and the tester drives every reset directly"
+
+# Clock gating in idle slots, which the ports do not show
+[[extra_bench]]
+top = "blencathra_eq_gating_tb"
+files = ["tests/gating/clock_gate_pulses.sv", "tests/gating/clock_gate_probe.sv", "tests/gating/blencathra_eq_gating_tb.sv", "tb/blencathra_eq_tb.sv"]
+plusargs = ["+test=idle_active"]
