@@ -1,4 +1,4 @@
-Runs M1 to M4: mutants
+Runs M1 to M5: mutants
 ======================
 
 The first mutant run caught 25 of the 30 mutants drawn over all modules, one short of the bar of 26,
@@ -49,15 +49,38 @@ lock,design,bench,mutants -j 4``::
 
 The bar for control logic passes with 14 of 20 caught, exactly 70%. The eight runs take 37.9 s of
 simulation, against 40 s allowed. The bar over all modules is still one short. Its five survivors
-are below, with those of the control logic. Three of them are equivalent at this design's
-parameters, one changes only power, and one changes only the cycle of a solver decision or of a
-status event, so no bench run can catch them with this draw.
+are mutants 0, 6, 9, 11 and 29. Three of them are equivalent at this design's parameters, one
+changes only power, and one changes only the cycle of a solver decision or of a status event, so no
+bench run can catch them with this draw.
 
 The survivors were also simulated with the mutated netlist of the check on extra cases that were
 not kept. A burst at the full beat rate that overruns the chip buffers while both passes run, and
 bursts that carry a backlog across an active and across an idle slot boundary, gave the same words
 with mutants 29, 94, 97, 98, 102 and 103 as without a mutant. Output holds of 500 to 4,000 cycles in
 ``slot_changes`` did not reach mutant 98 either.
+
+Survivor 9 changes only power, but the plan specifies that power. With the despreader's busy term
+stuck at 1, the out gate never closes, and the output group is clocked through every idle slot. Run
+M5 adds the clock gating bench in ``tests/gating/`` as an extra bench of the configuration. It runs
+``idle_active`` with ``blencathra_eq_tb`` inside it and checks the four root clock gates against the
+slot markers, commits, estimate sets and output words (``tests/gating/README.rst``). On survivor 9
+it finds the out gate open from the reset to the end of the run, and the run fails.
+
+Run M5, at commit 33382ee, with ``signoff run signoff/blencathra_eq.toml --only
+lock,design,bench,coverage,mutants -j 4``::
+
+   PASS  coverage     3 of 3 items passed, 148 s
+   PASS  mutants      2 of 2 items passed, 816 s
+
+Both bars now pass. The benches catch 26 of the 30 mutants over all modules (86.7%) and 14 of the
+20 in control logic (70%). The gating run catches mutant 9, and the draw is the same as in run M4.
+Coverage reaches 98.6% of the lines and 97.2% of the branches. The eight runs of the bench take
+36.5 s of simulation, and the gating run takes 8.4 s more.
+
+An extra bench does not count at a release. There the design's own bench alone binds, and it
+catches 25 of the 30 over all modules, one short of the bar.
+
+The survivors of run M5 are below, with those of the control logic.
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +93,6 @@ with mutants 29, 94, 97, 98, 102 and 103 as without a mutant. Output holds of 50
    * - 6, ``eq_sched`` bit 2 of the pass-two batch count stuck at 1
      - equivalent at five lanes. 2560 is a multiple of 5, so every batch has five chips, and bit 2
        is 1 whenever a pass-two slot is open, which is the only time the mutated sum is used.
-   * - 9, ``despreader`` busy stuck at 1
-     - keeps the output clock gate open. The despreader and ``sym_out`` change no flop that a later
-       word depends on while they hold no word, so only power changes.
    * - 11, ``slot_timer`` ``applied_mask`` never reset
      - equivalent. After a core reset the mask goes only into the records of slots that are not
        active, until the first set taken loads it, and only active slots read their mask.
