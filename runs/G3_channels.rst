@@ -1,5 +1,5 @@
 Run G3: global route after aligning the macros and blocking the channel middles
-==============================================================================
+===============================================================================
 
 The floorplan of commit d54d3d8 moved every macro edge to within 1.3 um of a GCell boundary, widened
 the channels between stacked macros to 66.46 um and closed their middle to placement, leaving a

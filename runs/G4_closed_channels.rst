@@ -1,5 +1,5 @@
-Run G4: global route with the channels closed and the read-data flops at their pins
-===================================================================================
+Runs G4 and G5: global route with the channels closed and the read-data flops at their pins
+===========================================================================================
 
 The floorplan of G3 left a 15 um band of rows open beside each macro in the channels, and the cells
 that the global placer put there were joined across the macros. In this run every channel between
@@ -57,3 +57,37 @@ beside their pins, which is what the revised port budgets need, and leaves both 
 placer.
 
 This route is of a database before legalization and repair, and no detailed route was made from it.
+
+Run G5 is the same global route after that change (commit c038660), again of the globally placed
+database, 3.6 minutes::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            246221        154463           62.73%            7 /  1 / 5694
+   met2            405771        268676           66.21%            1 /  9 / 4033
+   met3            373545        227459           60.89%            6 /  1 / 2386
+   met4            233951        111294           47.57%            1 /  3 / 451
+   Total          1259488        761892           60.49%            15 / 14 / 12564
+   [INFO GRT-0018] Total wirelength: 7080724 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - G3
+     - G4
+     - G5
+   * - Overflow (tracks)
+     - 210,984
+     - 76,186
+     - 12,564
+   * - Routed wire length (um)
+     - 9,940,057
+     - 8,333,799
+     - 7,080,724
+   * - Usage of the derated tracks
+     - 89.8%
+     - 71.4%
+     - 60.5%
+
+G5 is the floorplan of the release. Repair, the clock tree and legalization still add cells and
+wire, so the overflow of the routed block will be higher than G5's.

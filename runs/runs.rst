@@ -135,6 +135,69 @@ the figure.
      - -
      - -
      - -
+   * - B2
+     - e33b3f4
+     - bench, 8 runs, rules R12 to R20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - M4
+     - 488a3a9
+     - mutants: 25 of 30, 14 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - M5
+     - 33382ee
+     - mutants with the gating bench: 26 of 30, 14 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - S3
+     - 2568ab0
+     - synthesis, release RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 916,101
+   * - G3
+     - d54d3d8
+     - global route of global placement, banded channels
+     - -
+     - -
+     - -
+     - 210,984
+     - -
+     - -
+   * - G4
+     - c038660 (whole units held)
+     - global route of global placement, closed channels
+     - -
+     - -
+     - -
+     - 76,186
+     - -
+     - -
+   * - G5
+     - c038660
+     - global route of global placement, port flops held
+     - -
+     - -
+     - -
+     - 12,564
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of the latest
 placement run.
