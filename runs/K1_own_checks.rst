@@ -1,0 +1,44 @@
+Run K1: the project's own checks on the placed block
+===================================================
+
+The checks of ``tests/checks/`` were first run on the databases that existed: the legalized and
+repaired placement of the banded-channel floorplan (``3_4_place_resized.odb`` of commit fa05328, RTL
+before the second review's rules) and the synthesized netlist. None has run on a clock tree or a
+routed block yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - scan_shift
+     - netlist written from the placed database, ``scan_chains.txt``
+     - PASS: all 16 chains shift by their stated lengths (819, 818 for chains 1 to 13, 326, 259)
+   * - reset_four_state
+     - ``1_2_yosys.v`` before commit 2568ab0
+     - FAIL: ``sym_last`` and ``sym_stream`` unknown in all 399 cycles after reset
+   * - reset_four_state
+     - ``1_2_yosys.v`` of run S3
+     - PASS: 21 outputs known in every cycle after reset
+   * - core_skew
+     - placed database, no tree
+     - FAIL, as it must without a tree (42.7 ns of spread at the slow corner)
+   * - idle_power
+     - placed database, parasitics estimated from placement, typical corner
+     - FAIL: idle 18.92 mW against 86.09 mW at full load, 22.0% (limit 15%)
+   * - outline
+     - placed database, ``synth_units.txt``
+     - PASS: die 1.122:1, core 1.126:1, utilization 45.0%, every pin on its edge
+
+The four-state failure was a real fault and was fixed in the RTL (run B2). The idle window of the idle
+power check covers the two slots in which the code mask is zero, and the solver solves the next active
+set in the second of them. Over the first idle slot alone, with no solve, idle is 9.66 mW, 11.3% of
+full load. The clock gating bench of ``tests/gating/`` then showed why the solver costs so much: it
+reports busy while it holds a finished set, so its gate stays open until the next slot start, for
+48,729 cycles of the first idle slot. That is the next RTL change.
+
+Each check's bad case was run once and was rejected: chain 3 given one flip-flop too many, a netlist
+copy with the reset of the ``sym_valid`` flop tied off, one flip-flop cut from the clock and a
+0.05 ns skew limit, the workload's activity taken as idle, and a die stretched to 1.5:1. The figures
+are estimates: no clock tree, parasitics from placement, and the SRAMs' typical-only Liberty.
