@@ -9,12 +9,15 @@ channel estimates into both streams' taps once per slot. It is one flat sky130hd
 
 ![Placed layout](runs/layout.png)
 
-The block is **not signed off**. The RTL is complete at full size and passes its testbench, coverage
-and mutant checks. The flow has reached detailed placement with setup repair, where the slow corner
-is met to within 0.01 ns with ideal clocks. Clock tree, routing, GDS and the whole sign-off run are
-still to come, and every open item stands in `signoff/pending`. Global route of the placed block
-overflows by about 66,000 tracks, nearly all where nets cross the SRAM columns (runs G1 and G2), so
-the floorplan needs wider channels or the plan's three-row arrangement before routing.
+The block is **not signed off**. The RTL is complete at full size and follows the specification's
+rules for slot cutoffs, lost chips and slot markers, the code-count noise scaling and the regenerator's
+per-chip channel (review findings R12 to R20). It passes its testbench, coverage and mutant checks.
+The floorplan was redesigned after global-route probes: the channels between stacked macros are closed
+to placement but for the read-data flops, and every macro edge lies on the routing grid. Placement
+with setup repair meets the slow corner to within 0.04 ns with ideal clocks. Clock tree, routing, GDS
+and the whole sign-off run are still to come, and every open item stands in `signoff/pending`. RTL
+freeze is not declared: the idle-power check calls for one more change, to close the solver's clock
+gate while it only holds a finished set.
 
 ## Targets and results
 
@@ -22,17 +25,23 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed, ideal clocks: worst slack -0.01 ns, total -0.02 ns | run P4 |
-| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, run B1 |
-| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, run B1 |
-| Standard cells at synthesis | about 38,000 (ceiling 76,000) | 86,327 at five lanes, 897,954 um2 | run S2 |
-| Starting utilization | 45% | 45.0% (61% after scan and placement repair) | runs P3, P4 |
-| Outline aspect | at most 1.3:1 | 1.27:1 (2417.76 x 1901.28 um die) | floorplan of run P3 |
-| Coverage of lines and branches | 90% | passes | `make test`, run M1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | passes, 10 survivors listed in `runs/M1_mutants.rst` | `make test`, run M3 |
-| Hold, every mode and corner with parasitics, skew, port budgets, idle power, IR drop, DRC, LVS, ECO | see the specification | not yet run | |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed, ideal clocks: worst slack -0.04 ns, total -0.04 ns | run P5 |
+| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, run B2 |
+| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, run B2 |
+| Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,595 at five lanes, 916,101 um2 | run S3 |
+| Starting utilization | 45% | 45.0% | floorplan of run S3's netlist |
+| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | floorplan of run S3's netlist |
+| Global route | no overflow | 12,564 tracks on the globally placed block | run G5 |
+| Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, run M5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M5 |
+| Four-state reset | no control output unknown | passes, 21 outputs | `make check-reset_four_state`, run K1 |
+| Scan shift | every chain | passes, 16 chains, on a placed netlist | `make check-scan_shift`, run K1 |
+| Idle power | at most 15% of full load | 22.0% (estimate, placed, no clock tree) | `make check-idle_power`, run K1 |
+| Hold, every mode and corner with parasitics, skew, port budgets, IR drop, DRC, LVS, ECO | see the specification | not yet run | |
 
-The block is flat, so there is no timing across levels to add up.
+The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
+is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
+at a release only the main bench counts, and it catches 25 of 30.
 
 ## What you need
 
@@ -48,7 +57,10 @@ The block is flat, so there is no timing across levels to add up.
 |---|---|
 | `make ci` | the test command: `make test`, the flow through placement with its checks, and `make early` |
 | `make test` | `signoff run` of lock, design, bench, coverage and mutants |
-| `make synth`, `floorplan`, `place`, `cts`, `grt` | the flow stages, each rerun only when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, parasitics and SDC in `build/handoff` |
+| `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset, core skew, idle power, outline) and their bad cases |
+| `make power-sources` | the supply feed points of `signoff/power_sources.toml` from the floorplan |
 | `make ci-flow` | flow checks in every mode, the floorplan and scan check, and its two bad cases |
 | `make early` | `signoff run --early` on the placed database |
 | `make timing-place`, `make timing-grt` | slow and fast corner timing reports |
@@ -67,6 +79,8 @@ The block is flat, so there is no timing across levels to add up.
 | `tests/cases/` | bench cases written by the model, and bad inputs of the floorplan check |
 | `tests/unit/` | unit benches of the blocks |
 | `tests/floorplan/` | the floorplan and scan check |
+| `tests/checks/` | the project's own checks beside sign-off |
+| `tests/gating/` | the clock gating bench, an extra bench of the top |
 | `constraints/` | SDC by mode |
 | `flow/` | ORFS settings and the floorplan, pin, grid, scan, placement and routing scripts |
 | `signoff/` | sign-off configuration, locked limits and the open items |
