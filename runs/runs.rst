@@ -198,6 +198,15 @@ the figure.
      - 12,564
      - -
      - -
+   * - P5
+     - c038660
+     - placement with setup repair, closed channels
+     - -0.04
+     - -0.04
+     - -
+     - -
+     - -
+     - 1,203,625
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of the latest
 placement run.
