@@ -42,3 +42,26 @@ Each check's bad case was run once and was rejected: chain 3 given one flip-flop
 copy with the reset of the ``sym_valid`` flop tied off, one flip-flop cut from the clock and a
 0.05 ns skew limit, the workload's activity taken as idle, and a die stretched to 1.5:1. The figures
 are estimates: no clock tree, parasitics from placement, and the SRAMs' typical-only Liberty.
+
+Core skew after the clock tree
+------------------------------
+
+``make check-core_skew`` on the clock-tree database of the closed-channel floorplan (run P5's
+placement, ``4_cts.odb`` after the flow's tree and ``flow/post_cts.tcl``, parasitics estimated from
+placement), over the 11,453 flip-flops on ``clk_core``::
+
+   Branch                           Location (um)      Sinks  Earliest    Latest    Spread   Input
+   root                             -                   1363     6.168     6.753     0.585       -
+   u_clk_ctrl/u_eq_gate/u_cell      1133.9, 1001.0      2781     5.482     6.138     0.656   2.498
+   u_clk_ctrl/u_out_gate/u_cell     1524.9, 527.7       2847     5.856     6.163     0.307   3.834
+   u_clk_ctrl/u_rgn_gate/u_cell     1137.6, 1060.8      2466     4.776     5.608     0.831   2.219
+   u_clk_ctrl/u_slv_gate/u_cell     1593.0, 1468.8      1996     5.626     5.970     0.344   3.120
+   FAIL: clk_core arrival spread 1.977 ns over 11453 flip-flops at ss_100C_1v60 (4.776 to 6.753 ns), limit 0.6 ns
+
+The spread is 1.977 ns at the slow corner, 1.136 ns at the typical and 0.774 ns at the fast one,
+against 0.6 ns. The tree builder balanced each gated net on its own, so the ungated branch arrives up
+to 1.1 ns after the regenerator's, and the regenerator's branch alone spreads 0.83 ns. The global
+placer also moved the out and slv gates 500 um from the centre, toward their loads. The plan's tree,
+with the gates at the centre and the branches balanced to one insertion delay, is still to be built.
+The same tree met setup at the slow corner after repair (worst slack from -0.267 to +0.022 ns) and
+took 1,352 hold buffers for 1,233 endpoints.
