@@ -1,5 +1,5 @@
-Run P5: placement on the closed-channel floorplan
-=================================================
+Runs P5 and P6: placement on the closed-channel floorplan
+=========================================================
 
 ``make place`` of commit c038660 (the floorplan of the release, with the RTL from before the second
 review's rules, 86,327 cells at synthesis) on 8 threads: global placement, the read-data flops and
@@ -34,5 +34,14 @@ hook took 52 seconds::
      - 3,670,645 um2
 
 The last 0.04 ns came back with legalization after repair, on one endpoint in the regenerator. This
-is within 5% of the period (0.67 ns). The placement of the release RTL, which is 2% larger, was in
-progress when this record was written.
+is within 5% of the period (0.67 ns).
+
+Run P6 is the same ``make place`` on the release RTL (commit 03488f6, 88,595 cells and 916,101 um2
+at synthesis, core widened to keep 45%). The global placer again reported a minimum feasible density
+of 0.70, and after repair and legalization::
+
+   Design area 3699850 um^2 82% utilization.
+   worst slack max 0.06
+   tns max 0.00
+
+so setup at the slow corner is met with ideal clocks, with 1,232,830 um2 of standard cells.

@@ -207,6 +207,15 @@ the figure.
      - -
      - -
      - 1,203,625
+   * - P6
+     - 03488f6
+     - placement with setup repair, release RTL
+     - 0.06
+     - 0.00
+     - -
+     - -
+     - -
+     - 1,232,830
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of the latest
 placement run.

@@ -14,7 +14,8 @@ rules for slot cutoffs, lost chips and slot markers, the code-count noise scalin
 per-chip channel (review findings R12 to R20). It passes its testbench, coverage and mutant checks.
 The floorplan was redesigned after global-route probes: the channels between stacked macros are closed
 to placement but for the read-data flops, and every macro edge lies on the routing grid. Placement
-with setup repair meets the slow corner to within 0.04 ns with ideal clocks. Clock tree, routing, GDS
+with setup repair meets the slow corner with ideal clocks (worst slack +0.06 ns), and a first clock
+tree on the same floorplan met it too, with 1.977 ns of core skew against 0.6 ns. Clock tree, routing, GDS
 and the whole sign-off run are still to come, and every open item stands in `signoff/pending`. RTL
 freeze is not declared: the idle-power check calls for one more change, to close the solver's clock
 gate while it only holds a finished set.
@@ -25,7 +26,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed, ideal clocks: worst slack -0.04 ns, total -0.04 ns | run P5 |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed, ideal clocks: worst slack +0.06 ns, total 0 | run P6 |
 | Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, run B2 |
 | Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, run B2 |
 | Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,595 at five lanes, 916,101 um2 | run S3 |
