@@ -230,6 +230,7 @@ module blencathra_eq #(
   logic        ev_est_error;
   logic        ev_fault;
   logic        slv_busy;
+  logic        slv_working;
 
   reg_port u_reg_port (
     .clk_reg             (clk_reg),
@@ -386,7 +387,10 @@ module blencathra_eq #(
   assign eq_clock_request  = eq_busy | active_arrived;
   assign out_clock_request = out_busy | eq_busy | active_arrived;
   assign rgn_clock_request = rgn_busy | active_arrived;
-  assign slv_clock_request = slv_busy | pend_new | est_new | cutoff_near;
+
+  // Open the solver's gate at a slot start that takes a finished set, so that the solver sees
+  // set_taken and drops set_ready.
+  assign slv_clock_request = slv_working | cutoff_near | (slot_start & set_ready);
 
   // tap solver
   tap_solver u_tap_solver (
@@ -433,6 +437,7 @@ module blencathra_eq #(
     .solve_busy   (solve_busy),
     .est_wait     (est_wait),
     .busy         (slv_busy),
+    .working      (slv_working),
     .ev_fault     (ev_fault)
   );
 

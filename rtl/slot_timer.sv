@@ -300,7 +300,7 @@ module slot_timer (
 
   // cutoff
   // The solver's clock is requested from two cycles before the cutoff, so that the solver sees the
-  // cutoff even when nothing was waiting for it a cycle earlier.
+  // cutoff although its gate is closed between solves.
   logic [13:0] cutoff_count;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -44,6 +44,7 @@ module tap_solver (
   output logic             solve_busy,
   output logic             est_wait,
   output logic             busy,
+  output logic             working,
   output logic             ev_fault
 );
 
@@ -1586,5 +1587,8 @@ module tap_solver (
 
   assign est_wait = (phase == SET_WAIT);
   assign busy = (phase != IDLE) || set_ready || pend_take || est_take || ev_fault;
+
+  // A finished set needs no clock until a slot start takes it, so holding it does not count as work.
+  assign working = (phase != IDLE);
 
 endmodule

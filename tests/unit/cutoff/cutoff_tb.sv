@@ -68,6 +68,8 @@ module cutoff_tb;
   logic clk_slv;
   logic core_rst_n;
   logic slv_busy;
+  logic slv_working;
+  logic set_ready;
   logic est_new;
   logic cutoff_near;
 
@@ -89,7 +91,7 @@ module cutoff_tb;
     .eq_clock_request    (1'b0),
     .out_clock_request   (1'b0),
     .rgn_clock_request   (1'b0),
-    .slv_clock_request   (slv_busy | pend_new | est_new | cutoff_near),
+    .slv_clock_request   (slv_working | cutoff_near | (slot_start & set_ready)),
     .clk_eq              (clk_eq),
     .clk_out             (clk_out),
     .clk_rgn             (clk_rgn),
@@ -187,7 +189,6 @@ module cutoff_tb;
   logic [3:0][17:0] rec_scr_x;
   logic [3:0][17:0] rec_scr_y;
   logic [3:0][15:0] rec_start_seq;
-  logic             set_ready;
   logic             set_active;
   logic             set_bank;
   logic [14:0]      set_mask;
@@ -292,6 +293,7 @@ module cutoff_tb;
     .solve_busy   (solve_busy),
     .est_wait     (est_wait),
     .busy         (slv_busy),
+    .working      (slv_working),
     .ev_fault     (ev_fault)
   );
 
