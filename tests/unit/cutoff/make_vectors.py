@@ -51,7 +51,7 @@ def main():
         h, sigma2 = estimates[est]
         mask, qam, pci, _ = SETTINGS[setting]
         codes = bin(mask).count("1")
-        result = solver.solve(h, sigma2, stimulus.dtxaa_weights(pci), qam, codes)
+        result = solver.solve(h, sigma2, stimulus.dtxaa_weights(pci), qam, mask)
         h1, bank = solver.tap_words(result)
         lines += [f"{est:08x}", f"{setting:08x}", f"{result['gain'] & 0xFFFF:08x}"]
         lines += [f"{w:08x}" for w in h1 + bank]

@@ -90,7 +90,7 @@ def main():
 
     lines = [f"{len(cases):08x}"]
     for n, case in enumerate(cases):
-        result = solver.solve(case["h"], case["sigma2"], case["weights"], case["qam"], case["codes"])
+        result = solver.solve(case["h"], case["sigma2"], case["weights"], case["qam"], case["mask"])
         h1, bank = solver.tap_words(result)
         est = solver.estimate_words(case["h"], case["sigma2"])
         lines.append(f"{int(case['reuse']):08x}")
@@ -104,7 +104,7 @@ def main():
         lines += [f"{w:08x}" for w in h1]
         lines += [f"{w:08x}" for w in bank]
         print(f"case {n}: qam {case['qam']} reuse {int(case['reuse'])} codes {case['codes']} "
-              f"sigma2 {case['sigma2']} per code {solver.noise_per_code(case['sigma2'], case['codes'])} "
+              f"sigma2 {case['sigma2']} per code {result['sigma2n']} "
               f"e {result['stream1']['e']}/{result['stream2']['e']} gain {result['gain']} "
               f"fault {int(result['fault'])}")
     with open(args.output, "w") as out:

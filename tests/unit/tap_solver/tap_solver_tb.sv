@@ -66,6 +66,7 @@ module tap_solver_tb;
   logic        solve_busy;
   logic        est_wait;
   logic        busy;
+  logic        working;
   logic        ev_fault;
 
   tap_solver dut (
@@ -112,6 +113,7 @@ module tap_solver_tb;
     .solve_busy   (solve_busy),
     .est_wait     (est_wait),
     .busy         (busy),
+    .working      (working),
     .ev_fault     (ev_fault)
   );
 
@@ -185,7 +187,28 @@ module tap_solver_tb;
     end
   end
 
-  // Pulse the cutoff for one cycle.
+  // Check that no output changes at an edge that the solver's gate would hold back. The gate passes
+  // an edge after a cycle with working high, in the cycles around a cutoff, and for set_taken.
+  logic [74:0] outputs_now;
+  logic [74:0] outputs_before = '0;
+  logic        working_before = 1'b0;
+  logic        edge_gated = 1'b0;
+  int          gated_changes = 0;
+
+  assign outputs_now = {set_ready, set_active, set_bank, set_mask, set_qam, set_gain, set_scramble, pend_take,
+                        est_take, est_hold, solve_busy, est_wait, tp_req, tp_we, tp_addr, ws_csb0, ws_web0, ws_csb1,
+                        ev_fault};
+
+  always @(posedge clk) begin
+    if (rst_n && edge_gated && outputs_now !== outputs_before) begin
+      gated_changes <= gated_changes + 1;
+      $display("FAIL the solver changed its outputs at a gated edge at %0t: %h to %h", $time, outputs_before, outputs_now);
+    end
+    edge_gated <= !(working_before || cutoff || cutoff_before || set_taken);
+    working_before <= working;
+    outputs_before <= outputs_now;
+  end
+
   task automatic pulse_cutoff();
     cutoff <= 1'b1;
     @(posedge clk);
@@ -413,6 +436,10 @@ module tap_solver_tb;
       errors++;
       $display("FAIL zero mask: set_ready %b set_active %b writes %0d", set_ready, set_active, writes_seen);
     end
+    if (working) begin
+      errors++;
+      $display("FAIL the solver asks for its clock while it only holds a finished set");
+    end
     set_taken <= 1'b1;
     @(posedge clk);
     set_taken <= 1'b0;
@@ -431,7 +458,7 @@ module tap_solver_tb;
       $display("FAIL a cutoff with nothing new made the solver busy");
     end
 
-    errors += bad_writes + stray_starts;
+    errors += bad_writes + stray_starts + gated_changes;
     $display("%0d cutoffs", cutoffs);
     $display("longest solve without a hold-off: %0d cycles", longest);
     if (errors == 0) begin
