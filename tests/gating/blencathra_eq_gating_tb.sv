@@ -13,13 +13,15 @@ module blencathra_eq_gating_tb;
   // record, and the out gate follows the eq unit.
   localparam longint STEP_CYCLES = 3;
 
-  // The solver's gate opens 9,997 cycles after the gates see the slot start, for the two cycles
-  // before the cutoff and the cutoff cycle.
+  // The solver's gate opens 9,997 cycles after the gates see the slot start, for the cycle before
+  // the cutoff, the cutoff cycle and the cycle after it.
   localparam longint CUTOFF_OFFSET = 9997;
   localparam longint CUTOFF_CYCLES = 3;
 
+  // The solver's gate opens for one cycle at a slot start that takes a finished set.
+  localparam longint HANDOVER_CYCLES = 1;
+
   // core delays
-  localparam longint TAKE_CYCLES  = 10;
   localparam longint DRAIN_CYCLES = 2;
 
   // script opcodes the checks cannot follow
@@ -52,6 +54,7 @@ module blencathra_eq_gating_tb;
 
   // commits and estimate sets in the order they reach the core
   longint work_cycles [$];
+  bit     work_commit [$];
   int     set_words = 0;
 
   bit     case_ready = 1'b0;
@@ -172,6 +175,7 @@ module blencathra_eq_gating_tb;
   always @(posedge bench.clk_reg) begin
     if (bench.powered && bench.reg_req && bench.reg_we && bench.reg_ack && bench.reg_addr == 8'h01 && bench.reg_wdata[0]) begin
       work_cycles.push_back(bench.core_cycle);
+      work_commit.push_back(1'b1);
       $display("[%0.3f ns] gating: commit acknowledged at core cycle %0d", $realtime, bench.core_cycle);
     end
   end
@@ -183,6 +187,7 @@ module blencathra_eq_gating_tb;
       if (bench.est_last) begin
         if (set_words == SET_WORDS) begin
           work_cycles.push_back(bench.core_cycle);
+          work_commit.push_back(1'b0);
         end else begin
           case_supported = 1'b0;
         end
@@ -344,80 +349,93 @@ module blencathra_eq_gating_tb;
                group_name(group), 100.0 * real'(idle_cycles - idle_open[group]) / real'(idle_cycles), idle_cycles,
                steps[group]);
     end
+    $display("gating: slv gate closed in %0.2f%% of the %0d cycles of idle slots",
+             100.0 * real'(idle_cycles - idle_open[SLV]) / real'(idle_cycles), idle_cycles);
   endfunction
 
-  // Check the solver's gate. It opens for every cutoff, and from the arrival of a commit or an
-  // estimate set through the cutoff that takes it, until the next slot start takes the solved set.
+  // Check the solver's gate. It opens for every cutoff, stays open through a solve that starts
+  // there, and opens for one cycle at the slot start that takes the finished set.
   function automatic void check_solver_gate();
-    longint work_first [$];
-    int     work_handover [$];
-    bit     work_seen [$];
+    bit     waiting [$];
+    bit     set_made [$];
     bit     cutoff_seen [$];
-    bit     cutoff_busy [$];
-    longint cutoff_first;
-    int     cutoff;
-    int     handover;
-    int     quiet;
+    bit     handover_seen [$];
+    longint cutoff_end;
+    longint solve_limit;
+    longint length;
+    int     next;
+    int     commits;
+    int     estimates;
+    int     cutoffs;
+    int     solves;
+    int     handovers;
     bit     matched;
     span_t  span;
 
-    // Merge the work that reaches the core before the same slot start.
-    foreach (work_cycles[index]) begin
-      cutoff = -1;
-      for (int k = 0; k < marker_cycles.size() && cutoff < 0; k++) begin
-        if (marker_cycles[k] + ARRIVAL_LAST + CUTOFF_OFFSET + CUTOFF_CYCLES > work_cycles[index]) begin
-          cutoff = k;
-        end
-      end
-      handover = (cutoff >= 0 && cutoff + 1 < marker_cycles.size()) ? cutoff + 1 : -1;
-      if (work_first.size() > 0 && (work_handover[$] < 0 || work_cycles[index] <= marker_cycles[work_handover[$]])) begin
-        work_handover[work_handover.size() - 1] = handover;
-      end else begin
-        work_first.push_back(work_cycles[index]);
-        work_handover.push_back(handover);
-        work_seen.push_back(1'b0);
-      end
-    end
-
-    // cutoffs inside the work
+    // Find the commits and estimate sets that wait at each cutoff. A set is made there once the
+    // solver has had a commit and an estimate set.
+    next = 0;
+    commits = 0;
+    estimates = 0;
     for (int k = 0; k < marker_cycles.size(); k++) begin
-      cutoff_first = marker_cycles[k] + ARRIVAL_FIRST + CUTOFF_OFFSET;
-      cutoff_seen.push_back(1'b0);
-      cutoff_busy.push_back(1'b0);
-      foreach (work_first[w]) begin
-        if (cutoff_first > work_first[w]
-            && (work_handover[w] < 0 || cutoff_first < marker_cycles[work_handover[w]])) begin
-          cutoff_busy[k] = 1'b1;
+      cutoff_end = marker_cycles[k] + ARRIVAL_LAST + CUTOFF_OFFSET + CUTOFF_CYCLES;
+      waiting.push_back(1'b0);
+      while (next < work_cycles.size() && work_cycles[next] < cutoff_end) begin
+        waiting[k] = 1'b1;
+        if (work_commit[next]) begin
+          commits++;
+        end else begin
+          estimates++;
         end
+        next++;
       end
+      set_made.push_back(waiting[k] && commits > 0 && estimates > 0);
+      cutoff_seen.push_back(1'b0);
+      handover_seen.push_back(1'b0);
     end
 
+    cutoffs = 0;
+    solves = 0;
+    handovers = 0;
     foreach (spans[index]) begin
       span = spans[index];
       if (span.group != SLV) begin
         continue;
       end
       matched = 1'b0;
+      length = span.last - span.first + 1;
 
-      // waiting, solving and holding a set
-      foreach (work_first[w]) begin
-        if (!matched && in_range(span.first, work_first[w], work_first[w] + TAKE_CYCLES)) begin
+      // a cutoff, and the solve that starts there
+      for (int k = 0; k < marker_cycles.size() && !matched; k++) begin
+        if (at_arrival(span.first - CUTOFF_OFFSET, k)) begin
           matched = 1'b1;
-          work_seen[w] = 1'b1;
-          if (work_handover[w] >= 0 && !at_arrival(span.last, work_handover[w])) begin
-            gating_error($sformatf("%s, but slot %0d at cycle %0d takes the set", span_text(span), work_handover[w],
-                                   marker_cycles[work_handover[w]]));
+          cutoff_seen[k] = 1'b1;
+          cutoffs++;
+          if (length > CUTOFF_CYCLES && waiting[k]) begin
+            solves++;
+            solve_limit = (k + 1 < marker_cycles.size()) ? marker_cycles[k + 1] + ARRIVAL_FIRST : bench.core_cycle + 1;
+            if (span.last >= solve_limit) begin
+              gating_error($sformatf("%s, a solve from the cutoff of slot %0d that still runs when slot %0d starts",
+                                     span_text(span), k, k + 1));
+            end
+          end else if (length != CUTOFF_CYCLES) begin
+            gating_error($sformatf("%s for the cutoff of slot %0d, not %0d cycles%s", span_text(span), k, CUTOFF_CYCLES,
+                                   waiting[k] ? "" : " with nothing waiting"));
           end
         end
       end
 
-      // a cutoff with nothing waiting
-      for (int k = 0; k < marker_cycles.size() && !matched; k++) begin
-        if (!cutoff_busy[k] && at_arrival(span.first - CUTOFF_OFFSET, k)) begin
+      // the slot start that takes a finished set
+      for (int k = 1; k < marker_cycles.size() && !matched; k++) begin
+        if (at_arrival(span.first, k)) begin
           matched = 1'b1;
-          cutoff_seen[k] = 1'b1;
-          if (span.last - span.first + 1 != CUTOFF_CYCLES) begin
-            gating_error($sformatf("%s for the cutoff of slot %0d, not %0d cycles", span_text(span), k, CUTOFF_CYCLES));
+          handover_seen[k] = 1'b1;
+          handovers++;
+          if (!waiting[k - 1]) begin
+            gating_error($sformatf("%s at the start of slot %0d, but nothing waited at the cutoff before it",
+                                   span_text(span), k));
+          end else if (length != HANDOVER_CYCLES) begin
+            gating_error($sformatf("%s at the start of slot %0d, not %0d cycles", span_text(span), k, HANDOVER_CYCLES));
           end
         end
       end
@@ -427,23 +445,18 @@ module blencathra_eq_gating_tb;
       end
     end
 
-    foreach (work_first[w]) begin
-      if (!work_seen[w]) begin
-        gating_error($sformatf("the slv gate did not open within %0d cycles of the set that reached the core at cycle %0d",
-                               TAKE_CYCLES, work_first[w]));
-      end
-    end
-    quiet = 0;
+    // Every cutoff opens the gate, and so does every slot start that takes a set.
     for (int k = 0; k < marker_cycles.size(); k++) begin
-      if (!cutoff_busy[k] && marker_cycles[k] + ARRIVAL_LAST + CUTOFF_OFFSET + CUTOFF_CYCLES <= bench.core_cycle) begin
-        quiet++;
-        if (!cutoff_seen[k]) begin
-          gating_error($sformatf("the slv gate did not open for the cutoff of slot %0d", k));
-        end
+      if (!cutoff_seen[k] && marker_cycles[k] + ARRIVAL_LAST + CUTOFF_OFFSET + CUTOFF_CYCLES <= bench.core_cycle) begin
+        gating_error($sformatf("the slv gate did not open for the cutoff of slot %0d", k));
+      end
+      if (set_made[k] && k + 1 < marker_cycles.size() && !handover_seen[k + 1]) begin
+        gating_error($sformatf("the slv gate did not open at the start of slot %0d, which takes the set made at the cutoff of slot %0d",
+                               k + 1, k));
       end
     end
-    $display("gating: slv gate open for %0d cutoffs with nothing waiting and %0d spans of waiting, solving and holding a set",
-             quiet, work_first.size());
+    $display("gating: slv gate open for %0d cutoffs, %0d solves and %0d slot starts that take a set",
+             cutoffs, solves, handovers);
   endfunction
 
   // verdict
