@@ -469,18 +469,22 @@ estimates still accepted. The root of ``clk_core`` has four gates:
                                                              or the output FIFO or output register is full
    rgn        ``regenerator``                                an active slot has arrived that the regenerator
                                                              has not finished
-   slv        ``tap_solver``                                 a pending set or estimate set awaits the solver,
-                                                             a solve is running, or from two cycles before a
-                                                             cutoff through the cutoff cycle
+   slv        ``tap_solver``                                 a solve is running or waits for a partly written
+                                                             estimate set, from two cycles before a cutoff
+                                                             through the cutoff cycle, or a slot start takes
+                                                             a finished set
    =========  =============================================  ===============================================
 
-The solver's gate opens for every cutoff, so that the solver sees each cutoff even when it was gated
-just before. Each gate's enable comes straight from a flop on the ungated branch, which is an
-ordinary balanced leaf of the tree. A gate sits near the tree root and sees its clock about one
-insertion delay before the leaves, so the enable has about 9 ns at the slow corner. A unit's gate
-closes only once the unit holds no chip of an allocated slot, so the last symbols leave before the
-pipeline stops and no handshake is frozen in mid-transfer. The slot timer, the register crossing,
-the FIFO read side with the chip-buffer writes, and ``est_in`` run on the ungated branch.
+The solver's gate opens for every cutoff, so that the solver sees the cutoff and can take the
+pending set and the estimate set there. A set that waits for the cutoff, and a finished set that
+waits for the next slot start, leave the gate closed. The slot start that takes a finished set opens
+the gate for one cycle, so that the solver can drop the set it has handed over. Each gate's enable
+comes straight from a flop on the ungated branch, which is an ordinary balanced leaf of the tree. A
+gate sits near the tree root and sees its clock about one insertion delay before the leaves, so the
+enable has about 9 ns at the slow corner. A unit's gate closes only once the unit holds no chip of
+an allocated slot, so the last symbols leave before the pipeline stops and no handshake is frozen in
+mid-transfer. The slot timer, the register crossing, the FIFO read side with the chip-buffer writes,
+and ``est_in`` run on the ungated branch.
 
 Memories
 --------
