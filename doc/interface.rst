@@ -135,7 +135,7 @@ given a commit stays idle.
    4     EST_ERROR     an estimate set was discarded, and no solve starts until a complete set
    5     FAULT         the solver met a pivot below 1 and replaced it
    8     COMMIT_BUSY   live: a commit is in flight
-   9     SOLVER_BUSY   live: the solver is running
+   9     SOLVER_BUSY   live: the solver is running or holds a finished set
    ====  ============  ===========================================================================
 
 A sticky bit is cleared by writing 1 to it. An event in the core reaches STATUS within 20 register

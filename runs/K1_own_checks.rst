@@ -31,12 +31,16 @@ routed block yet.
      - placed database, ``synth_units.txt``
      - PASS: die 1.122:1, core 1.126:1, utilization 45.0%, every pin on its edge
 
-The four-state failure was a real fault and was fixed in the RTL (run B2). The idle window of the idle
-power check covers the two slots in which the code mask is zero, and the solver solves the next active
-set in the second of them. Over the first idle slot alone, with no solve, idle is 9.66 mW, 11.3% of
+The four-state failure was a real fault and was fixed in the RTL (run B2). The idle power check ran
+on the cases from before the second review's rules, whose idle window covered the two slots in which
+the code mask was zero, and the solver solved the next active set in the second of them. Over the first idle slot alone, with no solve, idle is 9.66 mW, 11.3% of
 full load. The clock gating bench of ``tests/gating/`` then showed why the solver costs so much: it
 reports busy while it holds a finished set, so its gate stays open until the next slot start, for
-48,729 cycles of the first idle slot. That is the next RTL change.
+48,729 cycles after a set was finished. The RTL now closes that gate while the solver only holds a
+finished set (commit b34ad65), and over the idle slots of the new ``idle_active`` the solver's gate is
+closed 69% of the time against 46% before, by the gating bench. The idle power check has not been
+run again on a placed netlist of that RTL, and its window in the new case (slots 3 and 4) holds no
+solve.
 
 Each check's bad case was run once and was rejected: chain 3 given one flip-flop too many, a netlist
 copy with the reset of the ``sym_valid`` flop tied off, one flip-flop cut from the clock and a

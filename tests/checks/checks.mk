@@ -152,9 +152,9 @@ POWER_DB ?= $(if $(CHECK_FINAL),$(RESULTS)/6_final.odb,$(RESULTS)/3_place.odb)
 POWER_SPEF ?= $(if $(CHECK_FINAL),$(RESULTS)/6_final.spef,)
 POWER_SDC ?= $(basename $(POWER_DB)).sdc
 IDLE_LIMIT ?= 15
-# Windows in chips of each run. The idle run's mask is zero from the slot at chip 7712 to the one at
-# 12832, and the first 64 chips let the last active symbols leave. The workload is at full load from
-# its second slot on.
+# Windows in chips of each run. The idle run's mask is zero in its slots 3 to 8, and the window takes
+# slots 3 and 4 (chips 7712 to 12832), in which no solve runs, less 64 chips for the last active symbols
+# to leave. The workload is at full load from its second slot on.
 IDLE_CHIPS ?= 7776 12832
 LOAD_CHIPS ?= 2656 6400
 POWER_DIR := $(CHECKS_DIR)/idle_power/$(notdir $(basename $(POWER_DB)))
