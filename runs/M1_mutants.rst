@@ -1,4 +1,4 @@
-Runs M1 to M5: mutants
+Runs M1 to M6: mutants
 ======================
 
 The first mutant run caught 25 of the 30 mutants drawn over all modules, one short of the bar of 26,
@@ -79,6 +79,12 @@ Coverage reaches 98.6% of the lines and 97.2% of the branches. The eight runs of
 
 An extra bench does not count at a release. There the design's own bench alone binds, and it
 catches 25 of the 30 over all modules, one short of the bar.
+
+Run M6, at commit cbb5e70 (the solver's gate closed while it only holds a finished set), gave the
+same bars: 26 of 30 over all modules and 14 of 20 in control logic, with coverage at 98.6% of lines
+and 97.2% of branches, in about 18 minutes. The draw moved by one: new mutant 24 holds the eq gate's
+clock request high, which again changes only power and is caught only by the gating bench. The
+design's own bench alone therefore catches 24 of 30 over all modules. The survivors are those of M5.
 
 The survivors of run M5 are below, with those of the control logic.
 

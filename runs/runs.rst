@@ -216,6 +216,15 @@ the figure.
      - -
      - -
      - 1,232,830
+   * - M6
+     - cbb5e70
+     - mutants with the gating bench: 26 of 30, 14 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of the latest
 placement run.

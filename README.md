@@ -17,8 +17,8 @@ to placement but for the read-data flops, and every macro edge lies on the routi
 with setup repair meets the slow corner with ideal clocks (worst slack +0.06 ns), and a first clock
 tree on the same floorplan met it too, with 1.977 ns of core skew against 0.6 ns. Clock tree, routing, GDS
 and the whole sign-off run are still to come, and every open item stands in `signoff/pending`. RTL
-freeze is not declared: the idle-power check calls for one more change, to close the solver's clock
-gate while it only holds a finished set.
+freeze is not declared: the solver's clock gate now closes while it only holds a finished set, and the
+idle-power check has yet to be run on a placed netlist of that RTL.
 
 ## Targets and results
 
@@ -33,8 +33,8 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Starting utilization | 45% | 45.0% | floorplan of run S3's netlist |
 | Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | floorplan of run S3's netlist |
 | Global route | no overflow | 12,564 tracks on the globally placed block | run G5 |
-| Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, run M5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M5 |
+| Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, run M6 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
 | Four-state reset | no control output unknown | passes, 21 outputs | `make check-reset_four_state`, run K1 |
 | Scan shift | every chain | passes, 16 chains, on a placed netlist | `make check-scan_shift`, run K1 |
 | Idle power | at most 15% of full load | 22.0% (estimate, placed, no clock tree) | `make check-idle_power`, run K1 |
@@ -42,7 +42,8 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
-at a release only the main bench counts, and it catches 25 of 30.
+at a release only the main bench counts, and it catches 24 of 30 (the other survivors change only
+power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 
 ## What you need
 
