@@ -225,6 +225,24 @@ the figure.
      - -
      - -
      - -
+   * - G6
+     - c038660 script, P5 database
+     - global route of the placement, base pins
+     - -
+     - -
+     - -
+     - 39,263
+     - -
+     - -
+   * - G7
+     - c038660 script, P5 database
+     - global route of the placement, ECO pins
+     - -
+     - -
+     - -
+     - 38,093
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of the latest
 placement run.
