@@ -16,7 +16,7 @@ each on two threads for about 45 minutes with the router's default fifty rip-up 
      - G6, base pins
      - G7, ECO pins
    * - Beside ``u_taps`` (west, east), horizontal and vertical
-     - 8
+     - 7
      - 5
    * - Above ``u_taps``
      - 1
@@ -31,8 +31,8 @@ each on two threads for about 45 minutes with the router's default fifty rip-up 
      - 895
      - 955
    * - Other channels between stacked macros
-     - 851
-     - 797
+     - 789
+     - 774
    * - Over the macros
      - 25,516
      - 25,056
@@ -44,6 +44,6 @@ pins of two macros, and the nets from the read-data flops beside the pins are ro
 macros toward the spine. The worst channel is the one between ``u_cb2`` and ``u_cb1``, where the
 sample writes and the regenerator's reads meet on port 0 of two chip buffers.
 
-Compared with G5 (12,564 on the globally placed database), repair and legalization add about 26,000
+Compared with G5 (12,564 on the globally placed database), repair and legalization add about 27,000
 tracks. The clock nets were routed as signals (no tree), and ``pin_access`` was not run. Not done:
 a detailed route from this placement.
