@@ -244,5 +244,5 @@ the figure.
      - -
      - -
 
-The records of these runs are in this folder. ``layout.png`` is the placed block of the latest
-placement run.
+The records of these runs are in this folder. ``layout.png`` is the placed block of run P6, drawn by
+``make image`` at 700 by 700 pixels.

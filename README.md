@@ -7,7 +7,7 @@ the received samples, then equalizes and despreads the residual for stream two. 
 channel estimates into both streams' taps once per slot. It is one flat sky130hd block
 (`sky130_fd_sc_hd`) with nine SRAM macros at 75 MHz.
 
-![Placed layout](runs/layout.png)
+![Placed layout, run P6](runs/layout.png)
 
 The block is **not signed off**. The RTL is complete at full size and follows the specification's
 rules for slot cutoffs, lost chips and slot markers, the code-count noise scaling and the regenerator's
