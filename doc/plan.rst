@@ -673,7 +673,7 @@ standard-cell area over the core area less the macro footprints.
    ======================================================  =================
    Quantity                                                Value
    ======================================================  =================
-   Standard-cell area at synthesis, five lanes             916,101 um2
+   Standard-cell area at synthesis, five lanes             915,792 um2
    Macro area, 8 x 683.10 x 416.54 + 479.78 x 397.50       2,467,020 um2
    Core, 2 x 683.10 + 895.62 by 1,991.04                   2,261.82 x 1,991.04 um
    Area left for standard cells                            2,036,354 um2
@@ -684,7 +684,7 @@ standard-cell area over the core area less the macro footprints.
 
 The core height follows from the columns (four macros, three channels and the two column ends), and
 the width from the utilization, rounded to a site at which the east column's spine-side edge cuts
-less than 1.3 um into its GCells. The design came out at about 89,000 cells, more than twice the
+less than 1.3 um into its GCells. The design came out at about 88,000 cells, more than twice the
 plan's estimate of 38,000, so the spine is 896 um wide rather than the plan's 560 um. Five lanes, the
 smallest number accepted, is the count that comes nearest the estimate.
 

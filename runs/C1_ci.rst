@@ -1,4 +1,4 @@
-Runs C1 to C3: CI from a clean checkout
+Runs C1 to C4: CI from a clean checkout
 =======================================
 
 ``.ci/run`` was run as CI runs it: a fresh clone of main, the locked limits beside it, an empty
@@ -41,3 +41,23 @@ C3 (commit 02b7554) passed::
 
 It took 34 minutes on this machine with other runs beside it, over the 20 minutes aimed at. The
 mutants take 12 minutes and synthesis 8.5.
+
+C4 (commit 79af43a, the release with the second review's rules and the solver gate fix) ran ``.ci/run``
+the same way, on 12 threads, while other flow runs shared the machine. It passed in 32 minutes 17
+seconds::
+
+   PASS  bench        13 of 13 items passed, 51 s
+   PASS  coverage     3 of 3 items passed, 61 s
+   PASS  mutants      2 of 2 items passed, 404 s
+   Flow checks in mode func: all passed
+   Flow checks in mode shift: all passed
+   Flow checks in mode capture: all passed
+   PASS: utilization 45.0% (915792 um2 of cells over 2036354 um2 free), target 45 +- 5%
+   PASS: the floorplan check rejected both bad cases
+   PASS  placement    2 of 2 items passed, 113 s
+   PASS  constrained  26 of 26 items passed, 123 s
+   PASS  exceptions   3 of 3 items passed, 123 s
+   PASS  sdc          31 of 31 items passed, 123 s
+
+Its synthesis is run S4 (88,323 cells, 915,792 um2). Commits after C4 change only records,
+documents and the size of the layout picture.

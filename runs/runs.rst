@@ -243,6 +243,24 @@ the figure.
      - 38,093
      - -
      - -
+   * - S4
+     - 79af43a
+     - synthesis, release RTL with the solver gate fix
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 915,792
+   * - C4
+     - 79af43a
+     - CI: sources, global placement, checks, signoff --early
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P6, drawn by
 ``make image`` at 700 by 700 pixels.

@@ -29,9 +29,9 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed, ideal clocks: worst slack +0.06 ns, total 0 | run P6 |
 | Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, run B2 |
 | Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, run B2 |
-| Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,595 at five lanes, 916,101 um2 | run S3 |
-| Starting utilization | 45% | 45.0% | floorplan of run S3's netlist |
-| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | floorplan of run S3's netlist |
+| Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | run S4 |
+| Starting utilization | 45% | 45.0% (915,792 um2 over 2,036,354 um2) | run C4 |
+| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | run C4 |
 | Global route | no overflow | 12,564 tracks on the globally placed block | run G5 |
 | Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, run M6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
