@@ -28,7 +28,7 @@ HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
 .PHONY: all synth floorplan place cts grt route finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
-.PHONY: ci test early cases gplace check-grid handoff power-sources
+.PHONY: ci test early cases gplace check-grid handoff power-sources signoff
 all: finish
 
 # Run-time SRAM views
@@ -227,6 +227,11 @@ test:
 # Constraints and taps on the placed database, in every mode and corner
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Every level from the sources to GDS, then the whole sign-off run and the project's own checks
+signoff: finish
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/whole || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # Bench cases from the reference model
 cases:

@@ -60,4 +60,4 @@ seconds::
    PASS  sdc          31 of 31 items passed, 123 s
 
 Its synthesis is run S4 (88,323 cells, 915,792 um2). Commits after C4 change only records,
-documents and the size of the layout picture.
+documents, the size of the layout picture and a make target that CI does not call (``make signoff``).
