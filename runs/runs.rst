@@ -261,6 +261,15 @@ the figure.
      - -
      - -
      - -
+   * - P7
+     - 79af43a
+     - placement with setup repair, release with the solver gate fix
+     - -0.09
+     - -0.09
+     - -
+     - -
+     - -
+     - 1,232,190
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P6, drawn by
 ``make image`` at 700 by 700 pixels.

@@ -14,8 +14,8 @@ rules for slot cutoffs, lost chips and slot markers, the code-count noise scalin
 per-chip channel (review findings R12 to R20). It passes its testbench, coverage and mutant checks.
 The floorplan was redesigned after global-route probes: the channels between stacked macros are closed
 to placement but for the read-data flops, and every macro edge lies on the routing grid. Placement
-with setup repair meets the slow corner with ideal clocks (worst slack +0.06 ns), and a first clock
-tree on the same floorplan met it too, with 1.977 ns of core skew against 0.6 ns. Clock tree, routing, GDS
+with setup repair comes within 0.09 ns of the slow corner with ideal clocks, and a first clock tree
+on the same floorplan met it after repair, with 1.977 ns of core skew against 0.6 ns. Clock tree, routing, GDS
 and the whole sign-off run are still to come, and every open item stands in `signoff/pending`. RTL
 freeze is not declared: the solver's clock gate now closes while it only holds a finished set, and the
 idle-power check has yet to be run on a placed netlist of that RTL.
@@ -26,7 +26,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed, ideal clocks: worst slack +0.06 ns, total 0 | run P6 |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed, ideal clocks: worst slack -0.09 ns, total -0.09 ns | run P7 |
 | Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, run B2 |
 | Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, run B2 |
 | Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | run S4 |
