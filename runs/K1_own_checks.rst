@@ -69,3 +69,36 @@ placer also moved the out and slv gates 500 um from the centre, toward their loa
 with the gates at the centre and the branches balanced to one insertion delay, is still to be built.
 The same tree met setup at the slow corner after repair (worst slack from -0.267 to +0.022 ns) and
 took 1,352 hold buffers for 1,233 endpoints.
+
+Run K2 repeats the skew check on the clock tree of run P7's placement (the release with the solver
+gate fix, ``make finish`` in the project's build folder, commit 79af43a). After the tree,
+``flow/post_cts.tcl`` repaired setup from -0.586 ns on 90 endpoints to 0.000 and hold on 1,563
+endpoints with 1,525 buffers (hold slack 0.100 ns with the 0.1 ns margin, estimated parasitics)::
+
+   Branch                           Location (um)      Sinks  Earliest    Latest    Spread   Input
+   root                             -                   1404     6.517     6.814     0.297       -
+   u_clk_ctrl/u_eq_gate/u_cell      1137.6, 998.2       2781     5.294     6.157     0.863   2.519
+   u_clk_ctrl/u_out_gate/u_cell     1624.3, 535.8       2847     5.916     6.341     0.425   3.875
+   u_clk_ctrl/u_rgn_gate/u_cell     1144.0, 1063.5      3025     4.780     5.381     0.601   2.247
+   u_clk_ctrl/u_slv_gate/u_cell     1643.1, 1477.0      2008     5.253     5.900     0.646   2.944
+   FAIL: clk_core arrival spread 2.033 ns over 12065 flip-flops at ss_100C_1v60 (4.780 to 6.814 ns), limit 0.6 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - K1 (older RTL)
+     - K2 (release)
+   * - ss_100C_1v60
+     - 1.977 ns
+     - 2.033 ns
+   * - tt_025C_1v80
+     - 1.136 ns
+     - 1.179 ns
+   * - ff_n40C_1v95
+     - 0.774 ns
+     - 0.807 ns
+
+The cause is the same as in K1: the branches behind the four root gates arrive up to 2 ns before
+the ungated branch, and the out and slv gates sit 500 um east of the centre. ``make check-outline``
+on run P7's placement passes (die 1.132:1, core 1.136:1, utilization 45.0%, every pin on its edge).

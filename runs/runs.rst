@@ -270,6 +270,24 @@ the figure.
      - -
      - -
      - 1,232,190
+   * - K1
+     - fa05328 and 2568ab0
+     - own checks on the placed block
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - K2
+     - 79af43a
+     - clock tree and repair, core skew 2.033 ns at ss
+     - 0.000
+     - 0.0
+     - 0.100
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P6, drawn by
 ``make image`` at 700 by 700 pixels.

@@ -14,8 +14,9 @@ rules for slot cutoffs, lost chips and slot markers, the code-count noise scalin
 per-chip channel (review findings R12 to R20). It passes its testbench, coverage and mutant checks.
 The floorplan was redesigned after global-route probes: the channels between stacked macros are closed
 to placement but for the read-data flops, and every macro edge lies on the routing grid. Placement
-with setup repair comes within 0.09 ns of the slow corner with ideal clocks, and a first clock tree
-on the same floorplan met it after repair, with 1.977 ns of core skew against 0.6 ns. Clock tree, routing, GDS
+with setup repair comes within 0.09 ns of the slow corner with ideal clocks, and after the clock tree
+and repair setup and hold are met with estimated parasitics, but with 2.033 ns of core skew against
+0.6 ns. Clock tree, routing, GDS
 and the whole sign-off run are still to come, and every open item stands in `signoff/pending`. RTL
 freeze is not declared: the solver's clock gate now closes while it only holds a finished set, and the
 idle-power check has yet to be run on a placed netlist of that RTL.
@@ -38,7 +39,9 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Four-state reset | no control output unknown | passes, 21 outputs | `make check-reset_four_state`, run K1 |
 | Scan shift | every chain | passes, 16 chains, on a placed netlist | `make check-scan_shift`, run K1 |
 | Idle power | at most 15% of full load | 22.0% (estimate, placed, no clock tree) | `make check-idle_power`, run K1 |
-| Hold, every mode and corner with parasitics, skew, port budgets, IR drop, DRC, LVS, ECO | see the specification | not yet run | |
+| Core skew | 0.6 ns | 2.033 ns at ss, 1.179 at tt, 0.807 at ff | `make check-core_skew`, run K2 |
+| Setup and hold after the clock tree | met at ss and ff | setup 0.000 ns, hold +0.100 ns, estimated parasitics | run K2 |
+| Hold, every mode and corner with parasitics, port budgets, IR drop, DRC, LVS, ECO | see the specification | not yet run | |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
