@@ -100,5 +100,6 @@ endpoints with 1,525 buffers (hold slack 0.100 ns with the 0.1 ns margin, estima
      - 0.807 ns
 
 The cause is the same as in K1: the branches behind the four root gates arrive up to 2 ns before
-the ungated branch, and the out and slv gates sit 500 um east of the centre. ``make check-outline``
-on run P7's placement passes (die 1.132:1, core 1.136:1, utilization 45.0%, every pin on its edge).
+the ungated branch, and the out and slv gates sit 500 um east of the centre. ``make check-scan_shift``
+on a netlist written from run P7's placement passes (all 16 chains, ``SCAN SHIFT PASS: 16 chains``),
+and ``make check-outline`` on the same placement passes (die 1.132:1, core 1.136:1, utilization 45.0%, every pin on its edge).

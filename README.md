@@ -36,8 +36,8 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Global route | no overflow | 12,564 tracks on the globally placed block | run G5 |
 | Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, run M6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
-| Four-state reset | no control output unknown | passes, 21 outputs | `make check-reset_four_state`, run K1 |
-| Scan shift | every chain | passes, 16 chains, on a placed netlist | `make check-scan_shift`, run K1 |
+| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, run K1 |
+| Scan shift | every chain | passes, 16 chains, on the placed netlist of the release | `make check-scan_shift`, run K2 |
 | Idle power | at most 15% of full load | 22.0% (estimate, placed, no clock tree) | `make check-idle_power`, run K1 |
 | Core skew | 0.6 ns | 2.033 ns at ss, 1.179 at tt, 0.807 at ff | `make check-core_skew`, run K2 |
 | Setup and hold after the clock tree | met at ss and ff | setup 0.000 ns, hold +0.100 ns, estimated parasitics | run K2 |
