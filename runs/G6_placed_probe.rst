@@ -1,5 +1,5 @@
-Runs G6 and G7: global route of the placed block with the base and the ECO pins
-===============================================================================
+Runs G6 to G8: global route of the placed block with the base and the ECO pins
+==============================================================================
 
 ``flow/grt_probe.tcl`` routed the legalized and repaired placement of run P5 (closed channels,
 read-data flops and port flops at their pins, no clock tree) globally on met1 to met4, once with the
@@ -47,3 +47,18 @@ sample writes and the regenerator's reads meet on port 0 of two chip buffers.
 Compared with G5 (12,564 on the globally placed database), repair and legalization add about 27,000
 tracks. The clock nets were routed as signals (no tree), and ``pin_access`` was not run. Not done:
 a detailed route from this placement.
+
+Run G8 is the flow's own global route (``make finish`` of commit c038660, the older RTL) after the clock
+tree and its repair, with ``pin_access``, the adjustments of 0.3, 0.25, 0.1 and 0.1 and ten rip-up
+rounds, on six threads in 1 hour 38 minutes::
+
+   met1            373636        257628           68.95%            11 /  1 / 10272
+   met2            405766        292525           72.09%             1 / 13 / 7119
+   met3            373542        194478           52.06%             9 /  1 / 5369
+   met4            233943        116224           49.68%             1 /  6 / 1868
+   Total          1386887        860855           62.07%            22 / 21 / 24628
+   [INFO GRT-0018] Total wirelength: 8248170 um
+
+With the tree and 1,352 hold buffers the overflow is 24,628 tracks, less than G6's 39,263 on the same
+placement without a tree, because the flow's route runs ``pin_access`` first and the probe does not.
+Its detailed route had not finished when the session ended.

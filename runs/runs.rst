@@ -288,6 +288,15 @@ the figure.
      - -
      - -
      - -
+   * - G8
+     - c038660
+     - flow global route after the clock tree
+     - -
+     - -
+     - -
+     - 24,628
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P6, drawn by
 ``make image`` at 700 by 700 pixels.
