@@ -60,5 +60,7 @@ rounds, on six threads in 1 hour 38 minutes::
    [INFO GRT-0018] Total wirelength: 8248170 um
 
 With the tree and 1,352 hold buffers the overflow is 24,628 tracks, less than G6's 39,263 on the same
-placement without a tree, because the flow's route runs ``pin_access`` first and the probe does not.
+placement without a tree. The two routes differ in pin access (run first by the flow, not by the
+probe), in the number of rip-up rounds and in the clock nets, and which of these accounts for the
+difference was not checked.
 Its detailed route had not finished when the session ended.
