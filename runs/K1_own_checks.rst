@@ -103,3 +103,14 @@ The cause is the same as in K1: the branches behind the four root gates arrive u
 the ungated branch, and the out and slv gates sit 500 um east of the centre. ``make check-scan_shift``
 on a netlist written from run P7's placement passes (all 16 chains, ``SCAN SHIFT PASS: 16 chains``),
 and ``make check-outline`` on the same placement passes (die 1.132:1, core 1.136:1, utilization 45.0%, every pin on its edge).
+
+``make check-idle_power`` on run P7's placement (the release with the solver gate fix and the new
+cases, parasitics estimated from placement, no clock tree, typical corner) then passed::
+
+   Standard cells        10.1011      87.0233
+   PASS: idle standard-cell power is 11.6% of full load (10.101 of 87.023 mW), limit 15%
+   IDLE POWER PASS
+
+The window is slots 3 and 4 of ``idle_active``, in which no solve runs. The figure leaves out the
+clock tree, which the target includes, so it is an estimate until the check runs on the tree or the
+final database.
