@@ -16,8 +16,8 @@ The floorplan was redesigned after global-route probes: the channels between sta
 to placement but for the read-data flops, and every macro edge lies on the routing grid. Placement
 with setup repair comes within 0.09 ns of the slow corner with ideal clocks, and after the clock tree
 and repair setup and hold are met with estimated parasitics, but with 2.033 ns of core skew against
-0.6 ns. Clock tree, routing, GDS
-and the whole sign-off run are still to come, and every open item stands in `signoff/pending`. RTL
+0.6 ns. Routing, GDS and the whole sign-off run are still to come, and every open item stands in
+`signoff/pending`. RTL
 freeze is not declared: the idle-power check passes on the placed release (11.6% of full load) but
 has not yet run with the clock tree, which the target includes.
 
@@ -33,7 +33,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | run S4 |
 | Starting utilization | 45% | 45.0% (915,792 um2 over 2,036,354 um2) | run C4 |
 | Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | run C4 |
-| Global route | no overflow | 12,564 tracks on the globally placed block | run G5 |
+| Global route | no overflow | 24,628 tracks after the clock tree (older RTL), 12,564 on the globally placed release | runs G8, G5 |
 | Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, run M6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
 | Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, run K1 |
@@ -54,7 +54,8 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
   `signoff run signoff/blencathra_eq.toml`, and only its SIGNOFF PASS counts.
 - OpenROAD-flow-scripts in `$FLOW_HOME`, with OpenROAD, Yosys (with `read_slang`) and KLayout.
 - The sky130A PDK in `$PDK_ROOT`, with `sky130_fd_sc_hd` and `sky130_sram_macros`.
-- Verilator 5 for the testbench, Python 3 with NumPy for the reference model.
+- Verilator 5 for the testbench, Icarus Verilog for the four-state check, Python 3 with NumPy for
+  the reference model.
 
 ## Running
 
