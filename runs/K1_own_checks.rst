@@ -114,3 +114,15 @@ cases, parasitics estimated from placement, no clock tree, typical corner) then 
 The window is slots 3 and 4 of ``idle_active``, in which no solve runs. The figure leaves out the
 clock tree, which the target includes, so it is an estimate until the check runs on the tree or the
 final database.
+
+The same check on run K2's clock-tree database (``POWER_DB`` set to ``4_cts.odb``, parasitics
+estimated from placement) includes the tree::
+
+   Clock                  7.5440      41.3613
+   Standard cells        14.0486     128.7660
+   PASS: idle standard-cell power is 10.9% of full load (14.049 of 128.766 mW), limit 15%
+   IDLE POWER PASS
+
+The tree's root branch and the gate inputs keep running in idle and give 7.5 mW of the 14.0 mW. The
+figures rest on placement parasitics and the SRAMs' typical-only Liberty; the final netlist with
+extracted parasitics has not been judged.

@@ -17,9 +17,9 @@ to placement but for the read-data flops, and every macro edge lies on the routi
 with setup repair comes within 0.09 ns of the slow corner with ideal clocks, and after the clock tree
 and repair setup and hold are met with estimated parasitics, but with 2.033 ns of core skew against
 0.6 ns. Routing, GDS and the whole sign-off run are still to come, and every open item stands in
-`signoff/pending`. RTL
-freeze is not declared: the idle-power check passes on the placed release (11.6% of full load) but
-has not yet run with the clock tree, which the target includes.
+`signoff/pending`. The
+idle-power check passes with the clock tree (10.9% of full load, placement parasitics). RTL freeze is
+not declared, because the skew and routing work ahead may still call for RTL changes.
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
 | Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, run K1 |
 | Scan shift | every chain | passes, 16 chains, on the placed netlist of the release | `make check-scan_shift`, run K2 |
-| Idle power | at most 15% of full load | 11.6% (estimate: placed release, no clock tree) | `make check-idle_power`, run K2 |
+| Idle power | at most 15% of full load | 10.9% with the clock tree (estimate: placement parasitics) | `make check-idle_power`, run K2 |
 | Core skew | 0.6 ns | 2.033 ns at ss, 1.179 at tt, 0.807 at ff | `make check-core_skew`, run K2 |
 | Setup and hold after the clock tree | met at ss and ff | setup 0.000 ns, hold +0.100 ns, estimated parasitics | run K2 |
 | Hold, every mode and corner with parasitics, port budgets, IR drop, DRC, LVS, ECO | see the specification | not yet run | |
