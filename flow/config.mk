@@ -96,11 +96,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed routing
-# Antennas are repaired once at global route with margin, and once more after detailed routing.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
-# The first pass stops after ten rounds of the detailed router, so that a congested route still
-# gives a layout to judge.
-export DETAILED_ROUTE_END_ITERATION = 10
+# Antennas are repaired once, at global route with margin. A repair after detailed routing would run
+# the whole detailed route a second time on a layout that is not yet clean.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The first pass stops after five rounds of the detailed router, so that a congested route still
+# gives a layout to judge within a working day.
+export DETAILED_ROUTE_END_ITERATION = 5
 
 # Finishing
 export USE_FILL = 1
