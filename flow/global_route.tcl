@@ -27,5 +27,14 @@ foreach lower $macros {
   }
 }
 
+# Route the clock nets at normal width and spacing
+# The router otherwise drops the tree's non-default rules two or three nets at a time, each after ten
+# more rounds, and spent over an hour so on the 76 clock nets that carry one.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Keep tie cells off their neighbours, which otherwise break npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
