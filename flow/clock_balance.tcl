@@ -1,0 +1,268 @@
+# Core clock balance
+
+# Bring every clk_core flip-flop at the slow corner within 0.4 ns of the latest one, which leaves
+# 0.2 ns of the 0.6 ns target for legalization and routing
+set ::balance_window 0.40
+set ::balance_tolerance 0.04
+set ::balance_count 0
+set ::balance_trials {}
+
+# Delay that each cell adds at the slow corner ahead of a gate and ahead of a leaf buffer, first
+# guesses, then the mean of what it added in the last round
+# Ahead of a leaf the cell drives a whole clkbuf_16 input, whose slower edge adds to the cell's delay.
+set ::balance_cells(gate) [dict create \
+  sky130_fd_sc_hd__clkbuf_2 0.25 \
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.35 \
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.50 \
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.90]
+set ::balance_cells(leaf) [dict create \
+  sky130_fd_sc_hd__clkbuf_2 0.20 \
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.40 \
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.70 \
+  sky130_fd_sc_hd__clkdlybuf4s50_2 1.10]
+set ::balance_cells(split) [dict create sky130_fd_sc_hd__clkbuf_4 0.18]
+
+# Return the root gate that a clock pin sits behind, or root
+proc ::balance_branch {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]] && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {[string match *lclkp* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return root
+}
+
+# Return {arrival instance pin} for every clk_core flip-flop, earliest first
+proc ::balance_arrivals {} {
+  estimate_parasitics -placement
+  set found {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[regexp {__s?e?df} [[$inst getMaster] getName]]} {
+      lappend found [list [get_property $pin arrival_max_rise] $inst $pin]
+    }
+  }
+  return [lsort -real -index 0 $found]
+}
+
+# Return the arrival at a clock pin
+proc ::balance_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# Pick the cell whose delay comes nearest to an aim without passing a limit
+proc ::balance_pick {place aim limit} {
+  set best ""
+  set best_error 1e9
+  dict for {master delay} $::balance_cells($place) {
+    if {$delay > $limit} continue
+    set error [expr {abs($aim - $delay)}]
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+# Put a delay cell ahead of an instance's clock input, and note a flip-flop pin behind it to learn from
+proc ::balance_insert {place inst pin master probe before} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  incr ::balance_count
+  set name clkbalance_$::balance_count
+  set cell [insert_buffer -buffer_cell $master -load_pins [get_pins [$inst getName]/$pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net]
+  lappend ::balance_trials [list $place $master $probe $before]
+  return [sta::sta_to_db_inst $cell]
+}
+
+# Put a buffer ahead of some clock pins of one net, beside the driver
+proc ::balance_split {driver pins master probe before} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$driver getLocation] x y
+  incr ::balance_count
+  set name clkbalance_$::balance_count
+  insert_buffer -buffer_cell $master -load_pins $pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+  lappend ::balance_trials [list split $master $probe $before]
+}
+
+# Learn from the last round what each cell added at the flip-flops behind it
+proc ::balance_learn {} {
+  set added [dict create]
+  foreach trial $::balance_trials {
+    lassign $trial place master probe before
+    dict lappend added [list $place $master] [expr {[balance_arrival $probe] - $before}]
+  }
+  dict for {key delays} $added {
+    lassign $key place master
+    dict set ::balance_cells($place) $master [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+  set ::balance_trials {}
+  foreach place {gate leaf split} {
+    puts "Delay cells ahead of a $place: [dict map {master delay} $::balance_cells($place) {format %.3f $delay}]"
+  }
+}
+
+# Return the next faster delay cell than a master, or nothing
+proc ::balance_faster {master} {
+  set delay [dict get $::balance_cells(leaf) $master]
+  set best ""
+  set best_delay -1
+  dict for {other other_delay} $::balance_cells(leaf) {
+    if {$other_delay < $delay && $other_delay > $best_delay} {
+      set best $other
+      set best_delay $other_delay
+    }
+  }
+  return $best
+}
+
+# Report the spread of the core clock
+proc ::balance_report {label arrivals} {
+  puts [format "%s: %d clk_core flip-flops from %.3f to %.3f ns, spread %.3f ns, %d delay cells" $label \
+    [llength $arrivals] [lindex $arrivals 0 0] [lindex $arrivals end 0] \
+    [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}] $::balance_count]
+}
+
+# Widen a span {low high low_pin high_pin} of a dict entry by one arrival
+proc ::balance_widen {name key arrival pin} {
+  upvar 1 $name spans
+  if {![dict exists $spans $key]} {
+    dict set spans $key [list $arrival $arrival $pin $pin]
+    return
+  }
+  lassign [dict get $spans $key] low high low_pin high_pin
+  if {$arrival < $low} {
+    set low $arrival
+    set low_pin $pin
+  }
+  if {$arrival > $high} {
+    set high $arrival
+    set high_pin $pin
+  }
+  dict set spans $key [list $low $high $low_pin $high_pin]
+}
+
+set arrivals [balance_arrivals]
+balance_report "Before balance" $arrivals
+
+# End every gated branch with the latest branch
+# The tree builder balances the branches behind the root gates on its own estimate, and their latest
+# flip-flops came out up to 1.6 ns apart.
+set latest [lindex $arrivals end 0]
+for {set round 1} {$round <= 6} {incr round} {
+  set spans [dict create]
+  foreach entry $arrivals {
+    lassign $entry arrival inst pin
+    balance_widen spans [balance_branch [$inst findITerm CLK]] $arrival $pin
+  }
+  set inserted 0
+  dict for {branch span} $spans {
+    lassign $span low high - high_pin
+    set need [expr {$latest - $high}]
+    puts [format "  %-32s %7.3f to %7.3f, needs %6.3f ns" $branch $low $high $need]
+    if {$branch eq "root" || $need < 2 * $::balance_tolerance} continue
+    set master [balance_pick gate $need [expr {$need + $::balance_tolerance}]]
+    if {$master eq ""} continue
+    balance_insert gate [[ord::get_db_block] findInst $branch] CLK $master $high_pin $high
+    incr inserted
+  }
+  if {!$inserted} break
+  set arrivals [balance_arrivals]
+  balance_learn
+  balance_report "Branch round $round" $arrivals
+}
+
+# Raise the early leaf clusters into the window below the latest flip-flop
+# Inside one branch the H-tree feeds some far clusters from near branches, and leaves differ by up
+# to 0.9 ns. A driver's span covers every flip-flop below it, so that no cell pushes a deeper leaf
+# past the latest, and a cell that still did is swapped for a faster one in the next round.
+set latest [lindex $arrivals end 0]
+set floor [expr {$latest - $::balance_window}]
+set placed {}
+for {set round 1} {$round <= 6} {incr round} {
+  set leaves [dict create]
+  set spans [dict create]
+  set direct [dict create]
+  foreach entry $arrivals {
+    lassign $entry arrival inst pin
+    set net [[$inst findITerm CLK] getNet]
+    set chain {}
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![regexp {__(clk)?(buf|dlygate|clkdlybuf)} [[$driver getMaster] getName]]} break
+      balance_widen spans $driver $arrival $pin
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if {[llength $chain]} {
+      dict set leaves [lindex $chain 0] [lrange $chain 1 end]
+      dict lappend direct [lindex $chain 0] [list $arrival $pin]
+    }
+  }
+
+  set swapped 0
+  foreach {cell leaf} $placed {
+    if {[lindex [dict get $spans $leaf] 1] <= $latest + $::balance_tolerance} continue
+    set faster [balance_faster [[$cell getMaster] getName]]
+    if {$faster ne ""} {
+      $cell swapMaster [[ord::get_db] findMaster $faster]
+      dict unset leaves $leaf
+      incr swapped
+    }
+  }
+
+  # Delay no leaf above or below another leaf delayed in the same round
+  set placed {}
+  set splits 0
+  set delayed [dict create]
+  set above [dict create]
+  dict for {leaf ancestors} $leaves {
+    lassign [dict get $spans $leaf] low high low_pin
+    set need [expr {$floor - $low}]
+    if {$need < $::balance_tolerance || [dict exists $above $leaf]} continue
+    set clash 0
+    foreach ancestor $ancestors {
+      if {[dict exists $delayed $ancestor]} {
+        set clash 1
+      }
+    }
+    if {$clash} continue
+    set master [balance_pick leaf [expr {$need + $::balance_window / 4}] [expr {$latest - $high - $::balance_tolerance}]]
+    if {$master ne ""} {
+      lappend placed [balance_insert leaf $leaf A $master $low_pin $low] $leaf
+    } else {
+      # Split the early flip-flops of a driver whose other loads end late onto a buffer of their own
+      set early {}
+      set early_high $low
+      foreach sink [dict get $direct $leaf] {
+        lassign $sink arrival pin
+        if {$arrival < $floor} {
+          lappend early $pin
+          set early_high [expr {max($early_high, $arrival)}]
+        }
+      }
+      set master [balance_pick split $need [expr {$latest - $early_high - $::balance_tolerance}]]
+      if {$master eq "" || ![llength $early]} continue
+      balance_split $leaf $early $master $low_pin $low
+      incr splits
+    }
+    dict set delayed $leaf 1
+    foreach ancestor $ancestors {
+      dict set above $ancestor 1
+    }
+  }
+  puts "Leaf round $round: [expr {[llength $placed] / 2}] delay cells ahead of leaf buffers and $splits ahead of early flip-flops below [format %.3f $floor] ns, $swapped swapped for faster ones"
+  if {![llength $placed] && !$splits && !$swapped} break
+  set arrivals [balance_arrivals]
+  balance_learn
+  balance_report "Leaf round $round" $arrivals
+}
+balance_report "After balance" $arrivals
