@@ -78,7 +78,9 @@ export IO_PLACER_V = met2
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # Clock tree
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/detail_place.tcl
+# The root gates are placed at the centre and fixed before the tree, and flow/post_cts.tcl balances
+# the core clock with delay cells before repair.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_root.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
