@@ -297,6 +297,15 @@ the figure.
      - 24,628
      - -
      - -
+   * - K3
+     - 8c27d57
+     - clock tree with the root gates at the centre and the core clock balanced, core skew 0.423 ns at ss
+     - 0.000
+     - 0.0
+     - 0.100
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P6, drawn by
 ``make image`` at 700 by 700 pixels.
