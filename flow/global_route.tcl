@@ -36,5 +36,18 @@ foreach net [$block getNets] {
   }
 }
 
+# Let the stock step's incremental routes keep the congestion of the first route
+# Each global_route call resets the congestion settings, so the stock step's -end_incremental after
+# power recovery stopped on the overflow that -allow_congestion had let through (GRT-0116).
+if {[info commands ::global_route_stock] eq ""} {
+  rename ::global_route ::global_route_stock
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion -congestion_iterations 10
+    }
+    ::global_route_stock {*}$args
+  }
+}
+
 # Keep tie cells off their neighbours, which otherwise break npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
