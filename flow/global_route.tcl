@@ -38,12 +38,13 @@ foreach net [$block getNets] {
 
 # Let the stock step's incremental routes keep the congestion of the first route
 # Each global_route call resets the congestion settings, so the stock step's -end_incremental after
-# power recovery stopped on the overflow that -allow_congestion had let through (GRT-0116).
+# power recovery stopped on the overflow that -allow_congestion had let through (GRT-0116). Three
+# rounds keep each incremental route, antenna repair's too, short.
 if {[info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
   proc ::global_route {args} {
     if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion -congestion_iterations 10
+      lappend args -allow_congestion -congestion_iterations 3
     }
     ::global_route_stock {*}$args
   }
