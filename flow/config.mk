@@ -72,6 +72,8 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/detail_place.tcl
+# improve_placement runs in flow/repair_place.tcl, ahead of a legalizer that keeps the tie-cell padding.
+export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/repair_place.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2

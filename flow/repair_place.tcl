@@ -1,5 +1,10 @@
 # Setup repair at placement
 
+# Improve the legal placement
+# This takes the place of the stage's own improve_placement (ENABLE_DPO), whose placement check failed
+# when it left two padded tie cells one site apart. The legalizer after repair restores the padding.
+improve_placement -max_displacement $::env(DPO_MAX_DISPLACEMENT)
+
 # Repair the setup misses left after placement and legalize what moved
 # Global placement runs without its timing-driven loop, so this is the first setup repair.
 estimate_parasitics -placement
