@@ -2,11 +2,11 @@
 
 # Hold the cells on the soft-symbol and estimate ports beside their pins
 # The soft-symbol pins sit at the north end of the east edge, above u_ws1, and the estimate pins at
-# the north end of the west edge, above u_cb0. The flops on those ports go into the rows above those
+# the north end of the west edge, above u_cb0. The port buffers go into the rows above those
 # macros, which reach both the east or west edge and the north edge, so that the revised port budgets
 # of the ECO are met by short wires. The rows are kept free during global placement, and the cells
-# are moved there afterwards and legalized with the rest. Holding the whole output FIFO there instead
-# overflowed those rows at global route (run G4).
+# are moved there afterwards and legalized with the rest. The soft-symbol FIFO is already in the rows
+# above u_ws1, held there by flow/hold_fifo.tcl before the second global placement.
 proc hold_port_cells {pattern wrapper} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -39,8 +39,18 @@ proc hold_port_cells {pattern wrapper} {
 hold_port_cells sym_* u_ws1
 hold_port_cells est_* u_cb0
 
-# Open the reserved rows to the legalizer
+# Release the soft-symbol FIFO to the legalizer
 set block [ord::get_db_block]
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "Released $released held cells to the legalizer"
+
+# Open the reserved rows to the legalizer
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[$blockage getMaxDensity] == 0 && [$blockage getInstance] eq "NULL" && [$box yMax] == [[$block getCoreArea] yMax]} {

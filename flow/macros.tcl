@@ -153,10 +153,10 @@ foreach inst [$block getInsts] {
 puts "Closed $channels channels to placement"
 
 
-# Keep the rows above u_cb0 and u_ws1 free for the flops on the estimate and soft-symbol ports
-# flow/hold_units.tcl moves those flops there after global placement and removes these blockages.
+# Keep the rows above u_cb0 and u_ws1 free for the port cells and the soft-symbol FIFO
+# flow/hold_fifo.tcl and flow/hold_units.tcl move those cells there, and hold_units.tcl removes these blockages.
 foreach wrapper {u_cb0 u_ws1} {
   set macro [[find_macro $wrapper $big] getBBox]
   set blockage [odb::dbBlockage_create $block [$macro xMin] [$macro yMax] [$macro xMax] [$core yMax]]
-  puts "Reserved the rows above $wrapper for the port flops"
+  puts "Reserved the rows above $wrapper for the port cells"
 }

@@ -1,0 +1,4 @@
+# After global placement without the pins
+
+source [file join [file dirname [info script]] hold_fifo.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
