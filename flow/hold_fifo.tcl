@@ -80,14 +80,28 @@ proc spread {cells axis low high} {
   return $positions
 }
 
-# Move the FIFO into the block, keeping each cell's rank along x and along y, and fix it there
+# Spread the FIFO over the block, keeping each cell's rank along x and along y
 # Ranks rather than a scaled outline keep the order of global placement and give the legalizer an
 # even spread, also where a few cells lay far from the rest.
 set xs [spread $fifo 0 $left [expr {$right - 20 * $dbu}]]
 set ys [spread $fifo 1 $bottom [expr {$top - $row_height}]]
+
+# Put the cells on the soft-symbol ports at the east end, against the pins
+set ported 0
+foreach bterm [$block getBTerms] {
+  if {![string match sym_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[dict exists $xs [$iterm getInst]]} {
+      dict set xs [$iterm getInst] [expr {$right - 20 * $dbu}]
+      incr ported
+    }
+  }
+}
+
+# Move the FIFO into the block and fix it there
 foreach inst $fifo {
   $inst setLocation [dict get $xs $inst] [dict get $ys $inst]
   $inst setPlacementStatus FIRM
 }
-puts [format "Held %d cells of the soft-symbol FIFO (%d flip-flops, %.0f um2) from %.1f to %.1f um above u_ws1" \
-  [llength $fifo] $flops [expr {$area / double($dbu * $dbu)}] [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
+puts [format "Held %d cells of the soft-symbol FIFO (%d flip-flops, %.0f um2, %d on its ports) from %.1f to %.1f um above u_ws1" \
+  [llength $fifo] $flops [expr {$area / double($dbu * $dbu)}] $ported [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
