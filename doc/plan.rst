@@ -657,13 +657,14 @@ keeps almost no tracks for the pins along that edge. Every macro's north and sou
 east columns cut 0.46 um and 0.92 um. ``flow/macros.tcl`` places the macros by that rule and stops if an edge cuts deeper than
 1.3 um.
 
-The flops on the soft-symbol ports sit in the rows above ``u_ws1``, which reach both the east and the
-north edge, and the flops on the estimate ports in the rows above ``u_cb0`` at the west pins. Those
-rows are kept free during global placement and the flops are moved there afterwards, so that the
-revised budgets of the ECO are met by short wires. The output FIFO itself is left to the placer,
-because holding all of it in those rows overflowed them at global route. The pins follow the plan's
-edges: samples, ``clk_smp``, ``rst_smp_n`` and channel estimates west, soft symbols east near the
-north end, and the register port, test ports, the other clocks and resets south.
+The soft-symbol FIFO and its output register sit at the east end of the rows above ``u_ws1``, which
+reach both the east and the north edge, and the buffers on the estimate ports in the rows above
+``u_cb0`` at the west pins. Those rows are kept free during global placement. The FIFO is moved there
+after the first global placement, before the scan chains are stitched, and stays fixed during the
+second, so that the revised budgets of the ECO are met by short wires (runs G9 and G10). The
+estimate input itself is left to the placer. The pins follow the plan's edges: samples,
+``clk_smp``, ``rst_smp_n`` and channel estimates west, soft symbols east near the north end, and the
+register port, test ports, the other clocks and resets south.
 
 The outline is set by the synthesized standard-cell area at 45% utilization. Utilization is the
 standard-cell area over the core area less the macro footprints.

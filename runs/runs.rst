@@ -297,6 +297,24 @@ the figure.
      - 24,628
      - -
      - -
+   * - G9
+     - d2f409e
+     - placement with the soft-symbol FIFO above ``u_ws1``, global route with the base pins
+     - 0.02
+     - 0.00
+     - -
+     - 43,465
+     - -
+     - 1,235,410
+   * - G10
+     - 74c70b4
+     - as G9 with the FIFO's port cells against the pins, global route with the base pins
+     - 0.03
+     - 0.00
+     - -
+     - 45,642
+     - -
+     - 1,235,986
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P6, drawn by
 ``make image`` at 700 by 700 pixels.
