@@ -58,7 +58,7 @@ $(HASHES)/$(1).sha: FORCE $(if $(4),$(HASHES)/$(4).sha)
 endef
 $(eval $(call hash_stage,synth,$(RTL_FILES),$(RTL_FILES) $(CONSTRAINTS) flow/report_units.tcl $(VIEWS),,1$(COMMA)/^# Floorplan/p))
 $(eval $(call hash_stage,floorplan,,flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl flow/scan_replace.tcl,synth,/^# Floorplan/$(COMMA)/^# Placement/p))
-$(eval $(call hash_stage,place,,flow/pins.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/hold_units.tcl flow/detail_place.tcl flow/repair_place.tcl,floorplan,/^# Placement/$(COMMA)/^# Clock tree/p))
+$(eval $(call hash_stage,place,,flow/pins.tcl flow/post_global_place_skip_io.tcl flow/hold_fifo.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/hold_units.tcl flow/detail_place.tcl flow/repair_place.tcl,floorplan,/^# Placement/$(COMMA)/^# Clock tree/p))
 $(eval $(call hash_stage,cts,,flow/clock_root.tcl flow/clock_balance.tcl flow/post_cts.tcl,place,/^# Clock tree/$(COMMA)/^# Routing/p))
 $(eval $(call hash_stage,grt,,flow/global_route.tcl flow/post_global_route.tcl,cts,/^# Routing/$(COMMA)/^# Detailed routing/p))
 $(eval $(call hash_stage,route,,,grt,/^# Detailed routing/$(COMMA)/^# Finishing/p))
@@ -172,8 +172,10 @@ timing-place: place
 	grep -E "^Timing|^worst slack|^tns" $(REPORTS)/timing_place_slow.txt $(REPORTS)/timing_place_fast.txt
 
 # Global-route congestion on the placed design, with the base pins and with the soft symbols on the north edge
+# The routing settings read the channel width from the flow settings, which this Makefile does not load.
+PROBE_CHANNEL := $(shell sed -n 's/^export MACRO_CHANNEL = //p' flow/config.mk)
 grt-probe: place
-	for pins in base eco; do PROBE_DB=$(RESULTS)/3_place.odb PROBE_PINS=$$pins PROBE_OUT=$(REPORTS)/grt_probe_$$pins \
+	for pins in base eco; do MACRO_CHANNEL=$(PROBE_CHANNEL) PROBE_DB=$(RESULTS)/3_place.odb PROBE_PINS=$$pins PROBE_OUT=$(REPORTS)/grt_probe_$$pins \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/grt_probe.tcl > $(REPORTS)/grt_probe_$$pins.log || exit 1; \
 	  sed -n '/^Pin set/p;/Final congestion report/,/^Total/p;/^Overflowing GCells/,/^Saved/p' $(REPORTS)/grt_probe_$$pins.log; done
 
