@@ -1,10 +1,9 @@
-# Antenna repair after global routing
+# After global routing
 
-# Repair with margin, because the detailed router lengthens some nets
-# One round only: each round routes every changed net again with the congestion rounds of the
-# global route, and the first round alone took over 20 minutes on the congested block.
-repair_antennas -iterations 1 -ratio_margin 30
+# Leave antennas to a later pass
+# On the congested route, the incremental route after the first repair round (5,508 diodes) spent
+# over 25 minutes on one thread searching the overflow for nets to move, so repair waits until the
+# global route is free of overflow, and the misses stand in the sign-off list until then.
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 check_placement -verbose
-
-# Join the diodes to the supply nets
 global_connect
