@@ -67,3 +67,12 @@ The balanced tree, with 662 fewer hold buffers, changes the overflow little. Bot
 (24,628 on the older RTL), which kept the clock rules and ran many more rip-up rounds while dropping
 them. The overflow still lies over the macro columns and in the channels, as in run G6. Not done:
 the congestion map of these runs was not drawn, and the overflow was not split by region.
+
+Timing
+------
+
+The flow's report of G12 at global route, with propagated clocks and parasitics from the global
+route, gives a worst setup slack of -1.25 ns and a total of -76.91 ns at the slow corner, against
+0.000 ns after the tree with placement parasitics. The clock's minimum period reads 14.59 ns. The
+failing paths were not read in this run, and the flow does not repair timing at global route
+(``SKIP_INCREMENTAL_REPAIR``), so they go to the repair of the routed block.

@@ -324,6 +324,42 @@ the figure.
      - 45,642
      - -
      - 1,235,986
+   * - G11
+     - d2e5b3d
+     - flow global route after the stock tree, stopped at the incremental route (GRT-0116)
+     - -
+     - -
+     - -
+     - 31,959
+     - -
+     - -
+   * - G12
+     - e557c96
+     - flow global route after the balanced tree of K3, stopped in antenna repair
+     - -1.25
+     - -76.91
+     - -
+     - 31,845
+     - -
+     - -
+   * - K4
+     - e557c96
+     - own checks on the balanced tree of G12: core skew 0.423 ns at ss
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - C5
+     - e557c96
+     - CI rehearsal from a clean clone, 28 min 54 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P6, drawn by
 ``make image`` at 700 by 700 pixels.
