@@ -360,6 +360,15 @@ the figure.
      - -
      - -
      - -
+   * - L1
+     - aaf5e59 flow, 44ee551
+     - logic checks of sign-off on the placed netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P6, drawn by
 ``make image`` at 700 by 700 pixels.

@@ -12,14 +12,15 @@ channel estimates into both streams' taps once per slot. It is one flat sky130hd
 The block is **not signed off**. The RTL is complete at full size and follows the specification's
 rules for slot cutoffs, lost chips and slot markers, the code-count noise scaling and the regenerator's
 per-chip channel (review findings R12 to R20). It passes its testbench, coverage and mutant checks.
-The floorplan was redesigned after global-route probes: the channels between stacked macros are closed
-to placement but for the read-data flops, and every macro edge lies on the routing grid. Placement
-with setup repair comes within 0.09 ns of the slow corner with ideal clocks, and after the clock tree
-and repair setup and hold are met with estimated parasitics, but with 2.033 ns of core skew against
-0.6 ns. Routing, GDS and the whole sign-off run are still to come, and every open item stands in
-`signoff/pending`. The
-idle-power check passes with the clock tree (10.9% of full load, placement parasitics). RTL freeze is
-not declared, because the skew and routing work ahead may still call for RTL changes.
+The channels between stacked macros are closed to placement but for the read-data flops, every macro
+edge lies on the routing grid, and the soft-symbol FIFO sits in the rows above `u_ws1` beside its
+pins. Placement meets setup at the slow corner with ideal clocks. The root clock gates stand at the
+die centre and the core clock is balanced with delay cells after the tree, which brings core skew to
+0.423 ns at the slow corner with placement parasitics. The global route after the tree still
+overflows by about 32,000 tracks, over the macro columns and in the channels, so detailed routing,
+GDS and the whole sign-off run are still to come. Every open item stands in `signoff/pending`. RTL
+freeze is not declared, because the whole sign-off run, which may still call for RTL changes, has not
+been made.
 
 ## Targets and results
 
@@ -27,21 +28,21 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed, ideal clocks: worst slack -0.09 ns, total -0.09 ns | run P7 |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed, ideal clocks: worst slack +0.03 ns; -1.25 ns at global route with propagated clocks (before the FIFO hold) | runs G10, G12 |
 | Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, run B2 |
 | Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, run B2 |
 | Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | run S4 |
 | Starting utilization | 45% | 45.0% (915,792 um2 over 2,036,354 um2) | run C4 |
 | Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | run C4 |
-| Global route | no overflow | 24,628 tracks after the clock tree (older RTL), 12,564 on the globally placed release | runs G8, G5 |
+| Global route | no overflow | 31,845 tracks after the balanced tree (before the FIFO hold); 45,642 in the probe of the placement with the FIFO hold | runs G12, G10 |
 | Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, run M6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
 | Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, run K1 |
 | Scan shift | every chain | passes, 16 chains, on the placed netlist of the release | `make check-scan_shift`, run K2 |
 | Idle power | at most 15% of full load | 10.9% with the clock tree (estimate: placement parasitics) | `make check-idle_power`, run K2 |
-| Core skew | 0.6 ns | 2.033 ns at ss, 1.179 at tt, 0.807 at ff | `make check-core_skew`, run K2 |
-| Setup and hold after the clock tree | met at ss and ff | setup 0.000 ns, hold +0.100 ns, estimated parasitics | run K2 |
-| Hold, every mode and corner with parasitics, port budgets, IR drop, DRC, LVS, ECO | see the specification | not yet run | |
+| Core skew | 0.6 ns | 0.423 ns at ss, 0.278 at tt, 0.213 at ff (estimate: placement parasitics) | `make check-core_skew`, runs K3, K4 |
+| Setup and hold after the clock tree | met at ss and ff | setup 0.000 ns, hold +0.100 ns with 863 hold buffers, estimated parasitics | runs K3, G12 |
+| Hold, every mode and corner with parasitics, port budgets, IR drop, antennas, DRC, LVS, ECO | see the specification | not yet run: no routed layout | |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
