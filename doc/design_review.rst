@@ -62,7 +62,7 @@ the bench run (``tb/``, cases in ``tests/cases/``), model run or flow run that c
      - An enable flop clocked with its gate arrives 0.9 to 1.6 ns before the lane flops, against 0.6 ns of skew, and its scan neighbours need 1 ns of hold repair.
      - serious
      - Enable flops are ordinary balanced leaves of the ungated tree.
-     - Skew script and ``report_clock_skew`` on ``clk_core`` after the tree, and the clock-gating checks of every gate.
+     - Skew script (``make check-core_skew``, runs K3 and K4) and ``report_clock_skew`` on ``clk_core`` after the tree, and the clock-gating checks of every gate.
    * - R10
      - A window from 5 chips before to 4 after the output chip reaches half of a chip's energy for a path at 6 chips. The latency table left out the wait for a running batch.
      - minor

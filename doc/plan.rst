@@ -486,6 +486,12 @@ an allocated slot, so the last symbols leave before the pipeline stops and no ha
 mid-transfer. The slot timer, the register crossing, the FIFO read side with the chip-buffer writes,
 and ``est_in`` run on the ungated branch.
 
+The flow fixes the four gates at the die centre, each with its enable flop in the row below, before
+the tree is built, because the tree builder otherwise moves every gate to the middle of its loads.
+After the tree, delay cells go ahead of the early gates and the early leaf buffers until every
+``clk_core`` flop lies within 0.4 ns of the latest at the slow corner. That keeps 0.2 ns of the
+0.6 ns skew target for legalization and routing (run K3).
+
 Memories
 --------
 
