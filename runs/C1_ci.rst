@@ -61,3 +61,20 @@ seconds::
 
 Its synthesis is run S4 (88,323 cells, 915,792 um2). Commits after C4 change only records,
 documents, the size of the layout picture and a make target that CI does not call (``make signoff``).
+
+C5 (commit e557c96, with the clock balance and the routing fixes) and C6 (commit d1c0a4c, with the
+soft-symbol FIFO held above ``u_ws1``) ran ``.ci/run`` the same way, from a clean clone beside a copy
+of the locked limits and with an empty HOME, while the flow and other runs shared the machine. Both
+passed, in 28 minutes 54 seconds and 29 minutes 22 seconds. C6 gave::
+
+   PASS  bench        13 of 13 items passed, 41 s
+   PASS  coverage     3 of 3 items passed, 54 s
+   PASS  mutants      2 of 2 items passed, 357 s
+   Flow checks in mode func: all passed
+   Flow checks in mode shift: all passed
+   Flow checks in mode capture: all passed
+   PASS: signals route on met1 to met4, expected met1 to met4
+   PASS  placement    2 of 2 items passed, 118 s
+   CI exit 0
+
+Commits after C6 change only records, documents and the open items.

@@ -369,6 +369,15 @@ the figure.
      - -
      - -
      - -
+   * - C6
+     - d1c0a4c
+     - CI rehearsal from a clean clone, 29 min 22 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P6, drawn by
 ``make image`` at 700 by 700 pixels.
