@@ -39,7 +39,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
 | Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, run K1 |
 | Scan shift | every chain | passes, 16 chains, on the placed netlist of the release | `make check-scan_shift`, run K2 |
-| Idle power | at most 15% of full load | 10.9% with the clock tree (estimate: placement parasitics) | `make check-idle_power`, run K2 |
+| Idle power | at most 15% of full load | 10.8% with the balanced tree (estimate: placement parasitics) | `make check-idle_power`, run K4 |
 | Core skew | 0.6 ns | 0.423 ns at ss, 0.278 at tt, 0.213 at ff (estimate: placement parasitics) | `make check-core_skew`, runs K3, K4 |
 | Setup and hold after the clock tree | met at ss and ff | setup 0.000 ns, hold +0.100 ns with 863 hold buffers, estimated parasitics | runs K3, G12 |
 | Hold, every mode and corner with parasitics, port budgets, IR drop, antennas, DRC, LVS, ECO | see the specification | not yet run: no routed layout | |
