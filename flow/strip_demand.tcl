@@ -148,8 +148,8 @@ foreach {name strip} $strips {
   # Compare the busiest cut with the tracks that cross it after the adjustments
   set met1 [tracks_across met1 $bottom $top]
   set met3 [tracks_across met3 $bottom $top]
-  set met1_adjustment [expr {[string match "* to *" $name] ? 0.1 : 0.3}]
-  set capacity [expr {round($met1 * (1 - $met1_adjustment) + $met3 * 0.9)}]
+  # Take the layer adjustments only, because the channels' region adjustment comes off on top of them
+  set capacity [expr {round($met1 * 0.7 + $met3 * 0.9)}]
   puts [format "%-16s %7.2f %6d %6.0f%% %7d %7d %7d %7d %7d %7d" $name [expr {($top - $bottom) / double($dbu)}] \
     $cells $utilization $nets $leaving [tcl::mathfunc::max {*}$profile] $met1 $met3 $capacity]
   puts "  nets leaving the strip by kind: [lsort -stride 2 -index 1 -integer -decreasing $kinds]"
