@@ -21,7 +21,9 @@ been overwritten by the main flow, so its nets are sorted by name only::
    G10  Total          1402368        937299           66.84%            52 / 30 / 45642
 
 The G12 report lists 15,909 GCells with 31,725 tracks of overflow, so it is complete. 21,658 of those
-tracks are in GCells with no capacity at all, 20,621 of them over the macros.
+tracks are in GCells with no capacity at all, 20,621 of them over the macros. Horizontal GCells
+carry 21,323 tracks and vertical ones 10,402. The report gives no layer for a GCell, and the
+router's totals above put most of the overflow on met1 and met2.
 
 Scripts
 -------
