@@ -283,7 +283,8 @@ What to change
 The evidence supports these changes, cheapest first.
 
 1. Remove the channels' met1 region adjustment from ``flow/global_route.tcl``. This gives each
-   channel cut back its 32 met1 tracks. It was tested at global route (below).
+   channel cut back its 32 met1 tracks. On the G10 placement it lowers the overflow from 45,642 to
+   34,434 tracks (below).
 2. Close the rows south of ``u_cb3`` and ``u_rb0`` to placement as the channels are, except for the
    capture flops of the pins on those edges. The rows then carry the 39 to 65 pin and capture-flop
    nets that leave them today, against 221 tracks. This moves 5,269 cells, about 64,000 um2, into the
@@ -309,13 +310,65 @@ Test of change 1
 ----------------
 
 ``flow/grt_probe_channels.tcl`` routed the G10 placement (``3_place.odb``) with the router's default
-fifty rounds on four threads, against the G10 probe with the flow's adjustments::
+fifty rounds on four threads in 28 minutes, against the G10 probe with the flow's adjustments::
 
-   RESULT_PLACEHOLDER
+   G10            Total          1402368        937299           66.84%            52 / 30 / 45642
+   G13            met1            394631        285332           72.30%            19 /  2 / 11253
+   G13            met2            412452        318927           77.32%             3 / 29 / 16714
+   G13            met3            376846        197201           52.33%            18 /  2 / 4880
+   G13            met4            237758        121550           51.12%             2 /  6 / 1587
+   G13            Total          1421687        923010           64.92%            42 / 39 / 34434
+   G13            [INFO GRT-0018] Total wirelength: 8830033 um
+
+.. list-table:: Overflow of the G10 placement by region (tracks)
+   :header-rows: 1
+
+   * - Region
+     - Flow adjustments (G10)
+     - Without the channel adjustment (G13)
+   * - Rows south of ``u_cb3`` and ``u_rb0``
+     - 6,262
+     - 6,575
+   * - Over ``u_rb0``
+     - 7,628
+     - 8,352
+   * - Over ``u_cb3``
+     - 9,252
+     - 10,242
+   * - Over ``u_cb2`` and ``u_cb1``
+     - 9,474
+     - 6,309
+   * - Over ``u_rb1``, ``u_ws0``, ``u_ws1`` and ``u_taps``
+     - 3,919
+     - 506
+   * - Channel ``u_cb2`` to ``u_cb1``
+     - 688
+     - 439
+   * - Other channels
+     - 867
+     - 505
+   * - Rows north of ``u_cb0`` and ``u_ws1``
+     - 91
+     - 115
+   * - Spine and die edges
+     - 1,510
+     - 1,277
+   * - Total in the report
+     - 39,691
+     - 34,320
+
+The overflow falls by 11,208 tracks (25%) and the wirelength by 200,045 um. The gain lies in the
+channels and over the macros beside them, and the east column above ``u_rb0`` is almost clean. The
+south rows and the macros above them get slightly worse, from 23,142 to 25,169 tracks, and now hold
+73% of the overflow. Change 1 therefore does not replace change 2. The G9 and G10 probes showed
+that two placements can differ by about 2,000 tracks, but this is one placement routed twice, and
+the difference is five times that.
 
 Not checked
 -----------
 
+- Change 1 was tested on the placed G10 database only, without the clock tree, pin access, the
+  flow's ten rounds or a detailed route, and ``flow/global_route.tcl`` is unchanged on this branch.
 - Changes 2 to 4 were not placed or routed. The cells moved out of the south rows and their effect
   on timing and on the spine's congestion are estimates from areas.
 - The G12 database was gone, so its nets were sorted by name and its hold buffers could not be

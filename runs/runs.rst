@@ -360,6 +360,15 @@ the figure.
      - -
      - -
      - -
+   * - G13
+     - 6c58b95
+     - global-route probe of the G10 placement without the channels' met1 adjustment
+     - -
+     - -
+     - -
+     - 34,434
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P6, drawn by
 ``make image`` at 700 by 700 pixels.
