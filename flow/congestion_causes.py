@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Congestion causes: overflow by region and by the kind of net that passes there."""
+"""Congestion causes"""
 
 import collections
 import re

@@ -1,9 +1,9 @@
 Run G13: where the global-route overflow comes from
 ===================================================
 
-The overflow of the block is not spread over the macros. Most of it belongs to the 60 um rows
+The overflow of the block is not spread over the macros. Most of it belongs to the 65 um of rows
 below the two columns, south of ``u_cb3`` and ``u_rb0``, which the placer fills with lane and
-despreader logic. Each of these rows is a 683 um dead end whose nets can leave only through its
+despreader logic. Each of these strips is a 683 um dead end whose nets can leave only through its
 65 um mouth at the spine, so the router sends them across ``u_rb0`` and ``u_cb3``, where the SRAM
 obstructions leave no track. The channel between ``u_cb2`` and ``u_cb1`` comes second. It carries
 twice the nets that its tracks can hold.
@@ -48,7 +48,7 @@ Scripts
 
 You run them as follows (the last one takes about 30 minutes on four threads)::
 
-   python3 flow/congestion_causes.py congestion.rpt outlines.txt [net_kinds.tsv]
+   python3 flow/congestion_causes.py congestion.rpt outlines.txt [net_kinds.tsv]   # outlines.txt from make grt-probe
    KINDS_DB=3_place.odb KINDS_REPORT=congestion.rpt KINDS_OUT=net_kinds.tsv openroad -exit -no_init flow/net_kinds.tcl
    DEMAND_DB=3_place.odb openroad -exit -no_init flow/strip_demand.tcl
    PROBE_DB=3_place.odb PROBE_OUT=out openroad -exit -no_init -threads 4 flow/grt_probe_channels.tcl
