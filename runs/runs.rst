@@ -376,6 +376,13 @@ the figure.
      - -
      - -
      - -
+   * - G13
+     - 6c58b95
+     - global-route probe of the G10 placement without the channels' met1 adjustment
+     - -
+     - -
+     - -
+     - 34,434
      - -
      - -
 
