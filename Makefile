@@ -172,10 +172,8 @@ timing-place: place
 	grep -E "^Timing|^worst slack|^tns" $(REPORTS)/timing_place_slow.txt $(REPORTS)/timing_place_fast.txt
 
 # Global-route congestion on the placed design, with the base pins and with the soft symbols on the north edge
-# The routing settings read the channel width from the flow settings, which this Makefile does not load.
-PROBE_CHANNEL := $(shell sed -n 's/^export MACRO_CHANNEL = //p' flow/config.mk)
 grt-probe: place
-	for pins in base eco; do MACRO_CHANNEL=$(PROBE_CHANNEL) PROBE_DB=$(RESULTS)/3_place.odb PROBE_PINS=$$pins PROBE_OUT=$(REPORTS)/grt_probe_$$pins \
+	for pins in base eco; do PROBE_DB=$(RESULTS)/3_place.odb PROBE_PINS=$$pins PROBE_OUT=$(REPORTS)/grt_probe_$$pins \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/grt_probe.tcl > $(REPORTS)/grt_probe_$$pins.log || exit 1; \
 	  sed -n '/^Pin set/p;/Final congestion report/,/^Total/p;/^Overflowing GCells/,/^Saved/p' $(REPORTS)/grt_probe_$$pins.log; done
 

@@ -11,21 +11,7 @@ set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-# Give the macro channels, which hold only the read-data flops, their full met1 capacity
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set macros [lmap inst [$block getInsts] {if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue; set inst}]
-foreach lower $macros {
-  set low [$lower getBBox]
-  foreach upper $macros {
-    set up [$upper getBBox]
-    set gap [expr {[$up yMin] - [$low yMax]}]
-    if {[$up xMin] != [$low xMin] || $gap <= 0 || $gap > 2 * round($::env(MACRO_CHANNEL) * $dbu)} continue
-    set region [lmap value [list [$low xMin] [$low yMax] [$low xMax] [$up yMin]] {expr {$value / double($dbu)}}]
-    set_global_routing_region_adjustment $region -layer met1 -adjustment 0.1
-    puts "Region adjustment 0.1 on met1 over $region"
-  }
-}
 
 # Route the clock nets at normal width and spacing
 # The router otherwise drops the tree's non-default rules two or three nets at a time, each after ten

@@ -43,15 +43,14 @@ Scripts
    * - ``flow/strip_demand.tcl``
      - Counts, for each channel and column-end row, its cells, the nets that leave it, the busiest
        vertical cut (each net's pins spread out to the spine-side mouth) and the met1 and met3 tracks.
-   * - ``flow/grt_probe_channels.tcl``
-     - Routes a placed database as ``make grt-probe`` does, without the channels' met1 adjustment.
+   * - ``flow/grt_probe_channels.tcl`` (commit 30f80da, since removed)
+     - Routed a placed database as ``make grt-probe`` did, without the channels' met1 adjustment.
 
-You run them as follows (the last one takes about 30 minutes on four threads)::
+You run the first three as follows, and ``make grt-probe`` now routes as the fourth did::
 
    python3 flow/congestion_causes.py congestion.rpt outlines.txt [net_kinds.tsv]   # outlines.txt from make grt-probe
    KINDS_DB=3_place.odb KINDS_REPORT=congestion.rpt KINDS_OUT=net_kinds.tsv openroad -exit -no_init flow/net_kinds.tcl
    DEMAND_DB=3_place.odb openroad -exit -no_init flow/strip_demand.tcl
-   PROBE_DB=3_place.odb PROBE_OUT=out openroad -exit -no_init -threads 4 flow/grt_probe_channels.tcl
 
 Where the overflow is
 ---------------------
@@ -309,7 +308,8 @@ rows, and a wider column end would only let more logic into them.
 Test of change 1
 ----------------
 
-``flow/grt_probe_channels.tcl`` routed the G10 placement (``3_place.odb``) with the router's default
+``flow/grt_probe_channels.tcl`` (commit 30f80da, which set no channel width so that
+``flow/global_route.tcl`` found no channel) routed the G10 placement (``3_place.odb``) with the router's default
 fifty rounds on four threads in 28 minutes, against the G10 probe with the flow's adjustments::
 
    G10            Total          1402368        937299           66.84%            52 / 30 / 45642
@@ -368,7 +368,8 @@ Not checked
 -----------
 
 - Change 1 was tested on the placed G10 database only, without the clock tree, pin access, the
-  flow's ten rounds or a detailed route, and ``flow/global_route.tcl`` is unchanged on this branch.
+  flow's ten rounds or a detailed route. ``flow/global_route.tcl`` has since dropped the channel
+  adjustment, so ``make grt-probe`` now routes as this probe did, and the probe script was removed.
 - Changes 2 to 4 were not placed or routed. The cells moved out of the south rows and their effect
   on timing and on the spine's congestion are estimates from areas.
 - The G12 database was gone, so its nets were sorted by name and its hold buffers could not be
