@@ -385,6 +385,15 @@ the figure.
      - 34,434
      - -
      - -
+   * - P8
+     - 463f586
+     - detailed placement with the soft-symbol FIFO above ``u_ws1``, scan shift and outline checks
+     - 0.03
+     - 0.00
+     - 0.37
+     - -
+     - -
+     - -
 
-The records of these runs are in this folder. ``layout.png`` is the placed block of run P6, drawn by
+The records of these runs are in this folder. ``layout.png`` is the placed block of run P8, drawn by
 ``make image`` at 700 by 700 pixels.

@@ -7,7 +7,7 @@ the received samples, then equalizes and despreads the residual for stream two. 
 channel estimates into both streams' taps once per slot. It is one flat sky130hd block
 (`sky130_fd_sc_hd`) with nine SRAM macros at 75 MHz.
 
-![Placed layout, run P6](runs/layout.png)
+![Placed layout, run P8](runs/layout.png)
 
 The block is **not signed off**. The RTL is complete at full size and follows the specification's
 rules for slot cutoffs, lost chips and slot markers, the code-count noise scaling and the regenerator's
@@ -28,17 +28,17 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed, ideal clocks: worst slack +0.03 ns; -1.25 ns at global route with propagated clocks (before the FIFO hold) | runs G10, G12 |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed, ideal clocks: worst slack +0.03 ns; -1.25 ns at global route with propagated clocks (before the FIFO hold) | runs P8, G12 |
 | Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, run B2 |
 | Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, run B2 |
 | Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | run S4 |
 | Starting utilization | 45% | 45.0% (915,792 um2 over 2,036,354 um2) | run C4 |
-| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | run C4 |
+| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, run P8 |
 | Global route | no overflow | 31,845 tracks after the balanced tree (before the FIFO hold); 45,642 in the probe of the placement with the FIFO hold | runs G12, G10 |
 | Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, run M6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
 | Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, run K1 |
-| Scan shift | every chain | passes, 16 chains, on the placed netlist of the release | `make check-scan_shift`, run K2 |
+| Scan shift | every chain | passes, 16 chains, on the placed netlist with the FIFO hold | `make check-scan_shift`, run P8 |
 | Idle power | at most 15% of full load | 10.8% with the balanced tree (estimate: placement parasitics) | `make check-idle_power`, run K4 |
 | Core skew | 0.6 ns | 0.423 ns at ss, 0.278 at tt, 0.213 at ff (estimate: placement parasitics) | `make check-core_skew`, runs K3, K4 |
 | Setup and hold after the clock tree | met at ss and ff | setup 0.000 ns, hold +0.100 ns with 863 hold buffers, estimated parasitics | runs K3, G12 |
