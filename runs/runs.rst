@@ -394,6 +394,15 @@ the figure.
      - -
      - -
      - -
+   * - K5
+     - 463f586
+     - clock tree on the placement of P8, core skew 1.006 ns at ss
+     - 0.003
+     - 0.0
+     - 0.100
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P8, drawn by
 ``make image`` at 700 by 700 pixels.

@@ -15,8 +15,8 @@ per-chip channel (review findings R12 to R20). It passes its testbench, coverage
 The channels between stacked macros are closed to placement but for the read-data flops, every macro
 edge lies on the routing grid, and the soft-symbol FIFO sits in the rows above `u_ws1` beside its
 pins. Placement meets setup at the slow corner with ideal clocks. The root clock gates stand at the
-die centre and the core clock is balanced with delay cells after the tree, which brings core skew to
-0.423 ns at the slow corner with placement parasitics. The global route after the tree still
+die centre and the core clock is balanced with delay cells after the tree, which brought core skew
+to 0.423 ns at the slow corner on the earlier placement, but overshot on the current one (1.006 ns). The global route after the tree still
 overflows by about 32,000 tracks, over the macro columns and in the channels, so detailed routing,
 GDS and the whole sign-off run are still to come. Every open item stands in `signoff/pending`. RTL
 freeze is not declared, because the whole sign-off run, which may still call for RTL changes, has not
@@ -40,7 +40,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, run K1 |
 | Scan shift | every chain | passes, 16 chains, on the placed netlist with the FIFO hold | `make check-scan_shift`, run P8 |
 | Idle power | at most 15% of full load | 10.8% with the balanced tree (estimate: placement parasitics) | `make check-idle_power`, run K4 |
-| Core skew | 0.6 ns | 0.423 ns at ss, 0.278 at tt, 0.213 at ff (estimate: placement parasitics) | `make check-core_skew`, runs K3, K4 |
+| Core skew | 0.6 ns | 1.006 ns at ss, 0.639 at tt, 0.483 at ff on the current placement; 0.423, 0.278 and 0.213 ns on the earlier one (estimates: placement parasitics) | `make check-core_skew`, runs K5, K4 |
 | Setup and hold after the clock tree | met at ss and ff | setup 0.000 ns, hold +0.100 ns with 863 hold buffers, estimated parasitics | runs K3, G12 |
 | Hold, every mode and corner with parasitics, port budgets, IR drop, antennas, DRC, LVS, ECO | see the specification | not yet run: no routed layout | |
 
