@@ -16,9 +16,10 @@ The channels between stacked macros are closed to placement but for the read-dat
 edge lies on the routing grid, and the soft-symbol FIFO sits in the rows above `u_ws1` beside its
 pins. Placement meets setup at the slow corner with ideal clocks. The root clock gates stand at the
 die centre and the core clock is balanced with delay cells after the tree, which brought core skew
-to 0.423 ns at the slow corner on the earlier placement, but overshot on the current one (1.006 ns). The global route after the tree still
-overflows by about 32,000 tracks, over the macro columns and in the channels, so detailed routing,
-GDS and the whole sign-off run are still to come. Every open item stands in `signoff/pending`. RTL
+to 0.423 ns at the slow corner on the earlier placement but overshot on the current one (1.006 ns).
+The global route after the tree still overflows by about 32,000 tracks, mostly in the rows south of
+the macro columns, over the macros beside them and in the channels, so detailed routing, GDS and the
+whole sign-off run are still to come. Every open item stands in `signoff/pending`. RTL
 freeze is not declared, because the whole sign-off run, which may still call for RTL changes, has not
 been made.
 
@@ -34,14 +35,14 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | run S4 |
 | Starting utilization | 45% | 45.0% (915,792 um2 over 2,036,354 um2) | run C4 |
 | Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, run P8 |
-| Global route | no overflow | 31,845 tracks after the balanced tree (before the FIFO hold); 45,642 in the probe of the placement with the FIFO hold | runs G12, G10 |
+| Global route | no overflow | 31,845 tracks after the balanced tree (before the FIFO hold); 45,642 in the probe of the placement with the FIFO hold, 34,434 without the channels' met1 adjustment | runs G12, G10, G13 |
 | Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, run M6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
 | Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, run K1 |
 | Scan shift | every chain | passes, 16 chains, on the placed netlist with the FIFO hold | `make check-scan_shift`, run P8 |
 | Idle power | at most 15% of full load | 10.8% with the balanced tree (estimate: placement parasitics) | `make check-idle_power`, run K4 |
 | Core skew | 0.6 ns | 1.006 ns at ss, 0.639 at tt, 0.483 at ff on the current placement; 0.423, 0.278 and 0.213 ns on the earlier one (estimates: placement parasitics) | `make check-core_skew`, runs K5, K4 |
-| Setup and hold after the clock tree | met at ss and ff | setup 0.000 ns, hold +0.100 ns with 863 hold buffers, estimated parasitics | runs K3, G12 |
+| Setup and hold after the clock tree | met at ss and ff | setup +0.003 ns, hold +0.100 ns with 861 hold buffers, estimated parasitics | run K5 |
 | Hold, every mode and corner with parasitics, port budgets, IR drop, antennas, DRC, LVS, ECO | see the specification | not yet run: no routed layout | |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
