@@ -2,7 +2,7 @@ Runs G6 to G8: global route of the placed block with the base and the ECO pins
 ==============================================================================
 
 ``flow/grt_probe.tcl`` routed the legalized and repaired placement of run P5 (closed channels,
-read-data flops and port flops at their pins, no clock tree) globally on met1 to met4, once with the
+read-data flops and the port buffers (not the port flops) at their pins, no clock tree) globally on met1 to met4, once with the
 pins as placed (G6) and once with the 40 ``sym_*`` pins moved to the north edge above ``u_ws1`` (G7),
 each on two threads for about 45 minutes with the router's default fifty rip-up rounds::
 

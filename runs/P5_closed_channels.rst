@@ -3,7 +3,8 @@ Runs P5 to P7: placement on the closed-channel floorplan
 
 ``make place`` of commit c038660 (the floorplan of the release, with the RTL from before the second
 review's rules, 86,327 cells at synthesis) on 8 threads: global placement, the read-data flops and
-port flops moved beside their pins, repair_design, detailed placement and ``flow/repair_place.tcl``.
+port buffers moved beside their pins (the cells on the port nets, which are the buffers that
+port buffering inserts, not the flops behind them), repair_design, detailed placement and ``flow/repair_place.tcl``.
 The global placer's minimum feasible density was 0.70, against 0.63 on the banded floorplan and a
 target of 0.6. Detailed placement moved every cell on the first pass (no failures), and the repair
 hook took 52 seconds::

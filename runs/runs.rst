@@ -191,7 +191,7 @@ the figure.
      - -
    * - G5
      - c038660
-     - global route of global placement, port flops held
+     - global route of global placement, port buffers held
      - -
      - -
      - -
