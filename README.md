@@ -14,7 +14,8 @@ rules for slot cutoffs, lost chips and slot markers, the code-count noise scalin
 per-chip channel (review findings R12 to R20). It passes its testbench, coverage and mutant checks.
 The channels between stacked macros are closed to placement but for the read-data flops, every macro
 edge lies on the routing grid, and the soft-symbol FIFO sits in the rows above `u_ws1` beside its
-pins. Placement meets setup at the slow corner with ideal clocks. The root clock gates stand at the
+pins. The estimate input flops are not yet at their pins: only the port buffers are held there, and
+the flops lie about 450 um away (run P8). Placement meets setup at the slow corner with ideal clocks. The root clock gates stand at the
 die centre and the core clock is balanced with delay cells after the tree, which brought core skew
 to 0.423 ns at the slow corner on the earlier placement but overshot on the current one (1.006 ns).
 The global route after the tree still overflows by about 32,000 tracks, mostly in the rows south of
