@@ -653,8 +653,9 @@ carries the port pins of two macros, up to 160 nets, along 683 um to the spine. 
 channel pulled nets straight across the neighbouring macros, where met1 to met4 have no free track,
 so the channels are closed to placement. After global placement the 512 flops that capture the
 macros' read data are moved back beside their ``dout`` pins and legalized there, so that every read
-bit is still captured next to its macro. The global router gets the full met1 capacity in the
-channels. The column ends have 65.2 um of rows to the south and 60.3 um to the north. Partial
+bit is still captured next to its macro. The global router takes the same layer adjustments in the
+channels as elsewhere, because a region adjustment takes tracks off rather than giving them back
+(run G13). The column ends have 65.2 um of rows to the south and 60.3 um to the north. Partial
 placement blockages at 50% density keep the gaps beside ``u_taps`` open for routing.
 
 Global routing cells are 6.9 um square from the die origin, and a cell cut deeply by a macro edge

@@ -148,7 +148,7 @@ foreach {name strip} $strips {
   # Compare the busiest cut with the tracks that cross it after the adjustments
   set met1 [tracks_across met1 $bottom $top]
   set met3 [tracks_across met3 $bottom $top]
-  # Take the layer adjustments only, because the channels' region adjustment comes off on top of them
+  # Take the layer adjustments of flow/global_route.tcl
   set capacity [expr {round($met1 * 0.7 + $met3 * 0.9)}]
   puts [format "%-16s %7.2f %6d %6.0f%% %7d %7d %7d %7d %7d %7d" $name [expr {($top - $bottom) / double($dbu)}] \
     $cells $utilization $nets $leaving [tcl::mathfunc::max {*}$profile] $met1 $met3 $capacity]
