@@ -76,3 +76,19 @@ route, gives a worst setup slack of -1.25 ns and a total of -76.91 ns at the slo
 0.000 ns after the tree with placement parasitics. The clock's minimum period reads 14.59 ns. The
 failing paths were not read in this run, and the flow does not repair timing at global route
 (``SKIP_INCREMENTAL_REPAIR``), so they go to the repair of the routed block.
+
+Run G14
+-------
+
+``make finish`` of commit 463f586 routed the tree of run K5 on the placement of run P8 (the FIFO
+held above ``u_ws1``), without the channels' met1 region adjustment and without antenna repair::
+
+   met1            394630        270248           68.48%             9 /  1 / 9187
+   met2            412452        290938           70.54%             1 / 10 / 7092
+   met3            376845        205876           54.63%             7 /  1 / 4203
+   met4            237758        127827           53.76%             1 /  3 / 1451
+   Total          1421685        894889           62.95%            18 / 15 / 21933
+
+That is 31% below G12. The stock step's incremental route after power recovery passed. The session
+ended while the flow was reporting the stage, so detailed routing was not reached, and the overflow
+was not split by region.

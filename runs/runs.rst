@@ -403,6 +403,15 @@ the figure.
      - -
      - -
      - -
+   * - G14
+     - 463f586
+     - flow global route after the tree of K5, on the placement of P8
+     - -
+     - -
+     - -
+     - 21,933
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P8, drawn by
 ``make image`` at 700 by 700 pixels.

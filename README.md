@@ -18,7 +18,7 @@ pins. The estimate input flops are not yet at their pins: only the port buffers 
 the flops lie about 450 um away (run P8). Placement meets setup at the slow corner with ideal clocks. The root clock gates stand at the
 die centre and the core clock is balanced with delay cells after the tree, which brought core skew
 to 0.423 ns at the slow corner on the earlier placement but overshot on the current one (1.006 ns).
-The global route after the tree still overflows by about 32,000 tracks, mostly in the rows south of
+The global route after the tree still overflows by 21,933 tracks, mostly in the rows south of
 the macro columns, over the macros beside them and in the channels, so detailed routing, GDS and the
 whole sign-off run are still to come. Every open item stands in `signoff/pending`. RTL
 freeze is not declared, because the whole sign-off run, which may still call for RTL changes, has not
@@ -36,7 +36,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | run S4 |
 | Starting utilization | 45% | 45.0% (915,792 um2 over 2,036,354 um2) | run C4 |
 | Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, run P8 |
-| Global route | no overflow | 31,845 tracks after the balanced tree (before the FIFO hold); 45,642 in the probe of the placement with the FIFO hold, 34,434 without the channels' met1 adjustment | runs G12, G10, G13 |
+| Global route | no overflow | 21,933 tracks after the tree, on the placement with the FIFO hold and without the channels' met1 adjustment | run G14 |
 | Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, run M6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
 | Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, run K1 |
