@@ -18,9 +18,9 @@ pins. The estimate input flops are not yet at their pins: only the port buffers 
 the flops lie about 450 um away (run P8). Placement meets setup at the slow corner with ideal clocks. The root clock gates stand at the
 die centre and the core clock is balanced with delay cells after the tree, which brought core skew
 to 0.423 ns at the slow corner on the earlier placement but overshot on the current one (1.006 ns).
-The global route after the tree still overflows by 21,933 tracks, mostly in the rows south of
-the macro columns, over the macros beside them and in the channels, so detailed routing, GDS and the
-whole sign-off run are still to come. Every open item stands in `signoff/pending`. RTL
+The global route after the tree still overflows by 21,933 tracks. On the earlier placement most of
+the overflow lay in the rows south of the macro columns, over the macros beside them and in the
+channels. Detailed routing, GDS and the whole sign-off run are still to come. Every open item stands in `signoff/pending`. RTL
 freeze is not declared, because the whole sign-off run, which may still call for RTL changes, has not
 been made.
 
