@@ -77,4 +77,6 @@ passed, in 28 minutes 54 seconds and 29 minutes 22 seconds. C6 gave::
    PASS  placement    2 of 2 items passed, 118 s
    CI exit 0
 
-Commits after C6 change only records, documents and the open items.
+C7 (commit ef789e1, with the global-route changes of runs G13 and G14) passed the same way in 31
+minutes 37 seconds, beside the flow's global route. Commits after C7 change only records, documents,
+the open items and a comment in an analysis script.

@@ -412,6 +412,15 @@ the figure.
      - 21,933
      - -
      - -
+   * - C7
+     - ef789e1
+     - CI rehearsal from a clean clone, 31 min 37 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P8, drawn by
 ``make image`` at 700 by 700 pixels.
