@@ -26,7 +26,7 @@ every chain, which the FIFO's move ahead of the stitching changed::
 
 The outline check passed on the same database (die 1.132:1, utilization 45.0%, every signal pin on
 its edge). ``layout.png`` shows this placement. Not run on it: the global-route probe, which runs
-G10 and G13 made on the helper's equal placement.
+G10 and G13 made on an equal placement of the same scripts.
 
 The estimate input flops are not at their pins. ``flow/hold_units.tcl`` moves the cells on the
 ``est_*`` port nets, and those are the port buffers. Behind them, every one of the 34 ``est_*``
