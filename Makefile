@@ -36,12 +36,20 @@ all: finish
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 VIEWS := $(foreach s,$(SRAMS),build/views/$(s).lib build/views/$(s).lef)
-views: $(VIEWS)
+views: $(VIEWS) build/views/sky130hd.lyt
 
 build/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	{ echo "/* Made by the project Makefile from $(<F) without the 0.04 ns max_transition */"; \
 	  grep -v 'max_transition *: *0.04 *;' $<; } > $@
+
+# The platform's KLayout technology streams metal fill to layers that it does not map, so the copy maps
+# met1 to met5 fill to the kit's fill layers (datatype 28 on each metal's mask layer).
+FILL_LAYERS := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';
+build/views/sky130hd.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	@mkdir -p $(@D)
+	sed -e "s|layer_map('areaid.analog|layer_map($(FILL_LAYERS)'areaid.analog|" $< > $@
+	@grep -q "met5.FILL : 59/28" $@ || { echo "FAIL: $< no longer has the expected layer map"; rm -f $@; exit 1; }
 
 build/views/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
@@ -62,7 +70,8 @@ $(eval $(call hash_stage,place,,flow/pins.tcl flow/post_global_place_skip_io.tcl
 $(eval $(call hash_stage,cts,,flow/clock_root.tcl flow/clock_balance.tcl flow/post_cts.tcl,place,/^# Clock tree/$(COMMA)/^# Routing/p))
 $(eval $(call hash_stage,grt,,flow/global_route.tcl flow/post_global_route.tcl,cts,/^# Routing/$(COMMA)/^# Detailed routing/p))
 $(eval $(call hash_stage,route,,,grt,/^# Detailed routing/$(COMMA)/^# Finishing/p))
-$(eval $(call hash_stage,finish,,,route,/^# Finishing/$(COMMA)$$$$p))
+$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,route,/^# Finishing/$(COMMA)$$$$p))
+$(HASHES)/finish.sha: build/views/sky130hd.lyt
 $(HASHES)/synth.sha: $(VIEWS)
 
 # Stages
@@ -114,7 +123,7 @@ $(HASHES)/route.done: $(HASHES)/route.sha $(HASHES)/grt.done
 	@touch $@
 
 # Fill, final reports, GDS and the netlist
-$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/route.done
+$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/route.done build/views/sky130hd.lyt
 	$(ORFS) clean_finish
 	$(ORFS) finish
 	@touch $@

@@ -109,3 +109,5 @@ export DETAILED_ROUTE_END_ITERATION = 5
 
 # Finishing
 export USE_FILL = 1
+# Run-time copy of the platform's KLayout technology with the metal fill layers mapped
+export KLAYOUT_TECH_FILE = $(VIEWS_DIR)/sky130hd.lyt
