@@ -5,7 +5,10 @@
 set ::balance_window 0.40
 set ::balance_tolerance 0.04
 set ::balance_count 0
+set ::balance_serial 0
 set ::balance_trials {}
+set ::balance_round {}
+set ::balance_caps [dict create]
 
 # Delay that each cell adds at the slow corner ahead of a gate and ahead of a leaf buffer, first
 # guesses, then the mean of what it added in the last round
@@ -53,8 +56,12 @@ proc ::balance_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
-# Pick the cell whose delay comes nearest to an aim without passing a limit
-proc ::balance_pick {place aim limit} {
+# Pick the cell whose delay comes nearest to an aim without passing a limit, nor the cap that an
+# earlier overshoot left on the same driver
+proc ::balance_pick {place aim limit {driver ""}} {
+  if {[dict exists $::balance_caps $place,$driver]} {
+    set limit [expr {min($limit, [dict get $::balance_caps $place,$driver])}]
+  }
   set best ""
   set best_error 1e9
   dict for {master delay} $::balance_cells($place) {
@@ -73,24 +80,37 @@ proc ::balance_insert {place inst pin master probe before} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$inst getLocation] x y
   incr ::balance_count
-  set name clkbalance_$::balance_count
-  set cell [insert_buffer -buffer_cell $master -load_pins [get_pins [$inst getName]/$pin] \
+  incr ::balance_serial
+  set name clkbalance_$::balance_serial
+  set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins [get_pins [$inst getName]/$pin] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name $name -net_name ${name}_net]
+    -buffer_name $name -net_name ${name}_net]]
   lappend ::balance_trials [list $place $master $probe $before]
-  return [sta::sta_to_db_inst $cell]
+  lappend ::balance_round [list $cell $place [$inst getName]]
+  return $cell
 }
 
-# Put a buffer ahead of some clock pins of one net, beside the driver
+# Put a buffer ahead of some clock pins of one net, at the middle of their flip-flops
+# The buffer goes beside its loads, not beside the driver, because a driver of the H-tree can feed a
+# lone flip-flop 1,000 um away, and a clkbuf_4 driving that wire added 1.1 ns (run K5).
 proc ::balance_split {driver pins master probe before} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$driver getLocation] x y
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / double([llength $pins]) / $dbu}]
+  set y [expr {$sum_y / double([llength $pins]) / $dbu}]
   incr ::balance_count
-  set name clkbalance_$::balance_count
-  insert_buffer -buffer_cell $master -load_pins $pins \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name $name -net_name ${name}_net
+  incr ::balance_serial
+  set name clkbalance_$::balance_serial
+  set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins $pins \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net]]
   lappend ::balance_trials [list split $master $probe $before]
+  lappend ::balance_round [list $cell split [$driver getName]]
 }
 
 # Learn from the last round what each cell added at the flip-flops behind it
@@ -110,18 +130,115 @@ proc ::balance_learn {} {
   }
 }
 
-# Return the next faster delay cell than a master, or nothing
-proc ::balance_faster {master} {
-  set delay [dict get $::balance_cells(leaf) $master]
-  set best ""
-  set best_delay -1
-  dict for {other other_delay} $::balance_cells(leaf) {
-    if {$other_delay < $delay && $other_delay > $best_delay} {
-      set best $other
-      set best_delay $other_delay
+# Return the clock drivers above a net, nearest first
+proc ::balance_drivers {net} {
+  set name [$net getName]
+  if {[dict exists $::balance_above $name]} {
+    return [dict get $::balance_above $name]
+  }
+  set drivers {}
+  set output [$net getFirstOutput]
+  if {$output ne "NULL"} {
+    set driver [$output getInst]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set drivers [list $driver]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      lappend drivers {*}[balance_drivers [$input getNet]]
     }
   }
-  return $best
+  dict set ::balance_above $name $drivers
+  return $drivers
+}
+
+# Take a delay cell out again, joining its loads to its input net
+proc ::balance_remove {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getInst] getName] ne [$cell getName]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  incr ::balance_count -1
+}
+
+# Swap for a faster one, or take back, every cell of the round that took a flip-flop past the
+# ceiling, then measure again
+# A late flip-flop blames the round's cells above it, or if there are none, the round's cells that
+# hang from a net of its path, whose load or slew can have slowed it. Each blamed driver keeps a cap
+# on the delay it can take in later rounds.
+proc ::balance_bound {label arrivals ceiling} {
+  set swapped 0
+  set removed 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set ::balance_above [dict create]
+    set mine [dict create]
+    set hanging [dict create]
+    foreach entry $::balance_round {
+      set cell [lindex $entry 0]
+      dict set mine [$cell getName] $entry
+      dict lappend hanging [[[$cell findITerm A] getNet] getName] [$cell getName]
+    }
+
+    # Blame the cells behind each late flip-flop, latest first
+    set excess [dict create]
+    foreach entry [lreverse $arrivals] {
+      lassign $entry arrival inst
+      if {$arrival <= $ceiling} break
+      set net [[$inst findITerm CLK] getNet]
+      set nets [list [$net getName]]
+      set blamed {}
+      foreach driver [balance_drivers $net] {
+        if {[dict exists $mine [$driver getName]]} {
+          lappend blamed [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          lappend nets [[$input getNet] getName]
+        }
+      }
+      if {![llength $blamed]} {
+        foreach name $nets {
+          if {[dict exists $hanging $name]} {
+            lappend blamed {*}[dict get $hanging $name]
+          }
+        }
+      }
+      foreach name $blamed {
+        if {![dict exists $excess $name]} {
+          dict set excess $name [expr {$arrival - $ceiling}]
+        }
+      }
+    }
+    if {![dict size $excess]} break
+
+    # Give each blamed cell the fastest master that fits under the ceiling, else take it out
+    dict for {name over} $excess {
+      lassign [dict get $mine $name] cell place driver
+      set delay [dict get $::balance_cells($place) [[$cell getMaster] getName]]
+      set cap [expr {$delay - $over - $::balance_tolerance}]
+      dict set ::balance_caps $place,$driver $cap
+      set master [balance_pick $place $cap $cap $driver]
+      if {$place ne "split" && $pass < 3 && $master ne ""} {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        incr swapped
+      } else {
+        balance_remove $cell
+        set ::balance_round [lsearch -all -inline -not -exact $::balance_round [dict get $mine $name]]
+        incr removed
+      }
+    }
+    set arrivals [balance_arrivals]
+  }
+  puts [format "%s: %d delay cells swapped for faster ones and %d taken back, latest flip-flop at %.3f ns against %.3f" \
+    $label $swapped $removed [lindex $arrivals end 0] $ceiling]
+  return $arrivals
 }
 
 # Report the spread of the core clock
@@ -155,38 +272,39 @@ balance_report "Before balance" $arrivals
 
 # End every gated branch with the latest branch
 # The tree builder balances the branches behind the root gates on its own estimate, and their latest
-# flip-flops came out up to 1.6 ns apart.
+# flip-flops came out up to 1.6 ns apart. No round may take the latest flip-flop more than the
+# tolerance past where it was before the balance.
 set latest [lindex $arrivals end 0]
+set ceiling [expr {$latest + $::balance_tolerance}]
 for {set round 1} {$round <= 6} {incr round} {
   set spans [dict create]
   foreach entry $arrivals {
     lassign $entry arrival inst pin
     balance_widen spans [balance_branch [$inst findITerm CLK]] $arrival $pin
   }
-  set inserted 0
+  set ::balance_round {}
   dict for {branch span} $spans {
     lassign $span low high - high_pin
     set need [expr {$latest - $high}]
     puts [format "  %-32s %7.3f to %7.3f, needs %6.3f ns" $branch $low $high $need]
     if {$branch eq "root" || $need < 2 * $::balance_tolerance} continue
-    set master [balance_pick gate $need [expr {$need + $::balance_tolerance}]]
+    set master [balance_pick gate $need [expr {$need + $::balance_tolerance}] $branch]
     if {$master eq ""} continue
     balance_insert gate [[ord::get_db_block] findInst $branch] CLK $master $high_pin $high
-    incr inserted
   }
-  if {!$inserted} break
+  if {![llength $::balance_round]} break
   set arrivals [balance_arrivals]
   balance_learn
+  set arrivals [balance_bound "Branch round $round" $arrivals $ceiling]
   balance_report "Branch round $round" $arrivals
 }
 
 # Raise the early leaf clusters into the window below the latest flip-flop
 # Inside one branch the H-tree feeds some far clusters from near branches, and leaves differ by up
-# to 0.9 ns. A driver's span covers every flip-flop below it, so that no cell pushes a deeper leaf
-# past the latest, and a cell that still did is swapped for a faster one in the next round.
+# to 0.9 ns. A driver's span covers every flip-flop below it, so that no cell is meant to push a
+# deeper leaf past the latest, and the cells that still do are swapped or taken back at once.
 set latest [lindex $arrivals end 0]
 set floor [expr {$latest - $::balance_window}]
-set placed {}
 for {set round 1} {$round <= 6} {incr round} {
   set leaves [dict create]
   set spans [dict create]
@@ -208,19 +326,9 @@ for {set round 1} {$round <= 6} {incr round} {
     }
   }
 
-  set swapped 0
-  foreach {cell leaf} $placed {
-    if {[lindex [dict get $spans $leaf] 1] <= $latest + $::balance_tolerance} continue
-    set faster [balance_faster [[$cell getMaster] getName]]
-    if {$faster ne ""} {
-      $cell swapMaster [[ord::get_db] findMaster $faster]
-      dict unset leaves $leaf
-      incr swapped
-    }
-  }
-
   # Delay no leaf above or below another leaf delayed in the same round
-  set placed {}
+  set ::balance_round {}
+  set cells 0
   set splits 0
   set delayed [dict create]
   set above [dict create]
@@ -235,9 +343,11 @@ for {set round 1} {$round <= 6} {incr round} {
       }
     }
     if {$clash} continue
-    set master [balance_pick leaf [expr {$need + $::balance_window / 4}] [expr {$latest - $high - $::balance_tolerance}]]
+    set master [balance_pick leaf [expr {$need + $::balance_window / 4}] \
+      [expr {$latest - $high - $::balance_tolerance}] [$leaf getName]]
     if {$master ne ""} {
-      lappend placed [balance_insert leaf $leaf A $master $low_pin $low] $leaf
+      balance_insert leaf $leaf A $master $low_pin $low
+      incr cells
     } else {
       # Split the early flip-flops of a driver whose other loads end late onto a buffer of their own
       set early {}
@@ -249,7 +359,7 @@ for {set round 1} {$round <= 6} {incr round} {
           set early_high [expr {max($early_high, $arrival)}]
         }
       }
-      set master [balance_pick split $need [expr {$latest - $early_high - $::balance_tolerance}]]
+      set master [balance_pick split $need [expr {$latest - $early_high - $::balance_tolerance}] [$leaf getName]]
       if {$master eq "" || ![llength $early]} continue
       balance_split $leaf $early $master $low_pin $low
       incr splits
@@ -259,10 +369,11 @@ for {set round 1} {$round <= 6} {incr round} {
       dict set above $ancestor 1
     }
   }
-  puts "Leaf round $round: [expr {[llength $placed] / 2}] delay cells ahead of leaf buffers and $splits ahead of early flip-flops below [format %.3f $floor] ns, $swapped swapped for faster ones"
-  if {![llength $placed] && !$splits && !$swapped} break
+  puts "Leaf round $round: $cells delay cells ahead of leaf buffers and $splits ahead of early flip-flops below [format %.3f $floor] ns"
+  if {!$cells && !$splits} break
   set arrivals [balance_arrivals]
   balance_learn
+  set arrivals [balance_bound "Leaf round $round" $arrivals $ceiling]
   balance_report "Leaf round $round" $arrivals
 }
 balance_report "After balance" $arrivals
