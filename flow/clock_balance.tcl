@@ -38,8 +38,11 @@ proc ::balance_branch {iterm} {
   return root
 }
 
-# Return {arrival instance pin} for every clk_core flip-flop, earliest first
+# Legalize, then return {arrival instance pin} for every clk_core flip-flop, earliest first
+# Cells measured where they were inserted sit on top of the cell they feed. Two delay cells stacked
+# on the rgn gate gained 0.08 ns when the legalizer after repair pulled them 12 um apart.
 proc ::balance_arrivals {} {
+  detailed_placement
   estimate_parasitics -placement
   set found {}
   foreach pin [all_registers -clock clk_core -clock_pins] {
