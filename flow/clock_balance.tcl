@@ -117,10 +117,14 @@ proc ::balance_split {driver pins master probe before} {
 }
 
 # Learn from the last round what each cell added at the flip-flops behind it
+# Split buffers keep their first guess, because what they add depends on how far their flip-flops
+# lie from the driver. One at the end of 1,000 um of wire saw a 0.69 ns slew and added 0.5 ns, which
+# as a mean would have barred every other split.
 proc ::balance_learn {} {
   set added [dict create]
   foreach trial $::balance_trials {
     lassign $trial place master probe before
+    if {$place eq "split"} continue
     dict lappend added [list $place $master] [expr {[balance_arrival $probe] - $before}]
   }
   dict for {key delays} $added {
@@ -191,6 +195,7 @@ proc ::balance_bound {label arrivals ceiling} {
 
     # Blame the cells behind each late flip-flop, latest first
     set excess [dict create]
+    set witness [dict create]
     foreach entry [lreverse $arrivals] {
       lassign $entry arrival inst
       if {$arrival <= $ceiling} break
@@ -216,6 +221,7 @@ proc ::balance_bound {label arrivals ceiling} {
       foreach name $blamed {
         if {![dict exists $excess $name]} {
           dict set excess $name [expr {$arrival - $ceiling}]
+          dict set witness $name [format "%s at %.3f ns" [$inst getName] $arrival]
         }
       }
     }
@@ -228,10 +234,13 @@ proc ::balance_bound {label arrivals ceiling} {
       set cap [expr {$delay - $over - $::balance_tolerance}]
       dict set ::balance_caps $place,$driver $cap
       set master [balance_pick $place $cap $cap $driver]
+      set old [string map {sky130_fd_sc_hd__ ""} [[$cell getMaster] getName]]
       if {$place ne "split" && $pass < 3 && $master ne ""} {
+        puts "  $name ($old ahead of $driver) for [dict get $witness $name]: swapped for [string map {sky130_fd_sc_hd__ ""} $master]"
         $cell swapMaster [[ord::get_db] findMaster $master]
         incr swapped
       } else {
+        puts "  $name ($old ahead of $driver) for [dict get $witness $name]: taken back"
         balance_remove $cell
         set ::balance_round [lsearch -all -inline -not -exact $::balance_round [dict get $mine $name]]
         incr removed
@@ -306,8 +315,12 @@ for {set round 1} {$round <= 6} {incr round} {
 # Inside one branch the H-tree feeds some far clusters from near branches, and leaves differ by up
 # to 0.9 ns. A driver's span covers every flip-flop below it, so that no cell is meant to push a
 # deeper leaf past the latest, and the cells that still do are swapped or taken back at once.
+# The ceiling moves up to the latest flip-flop of the branch rounds, since the legalizer alone can
+# shift a flip-flop by 0.02 ns, which near a fixed ceiling took back split cells that delayed no
+# flip-flop on the late path.
 set latest [lindex $arrivals end 0]
 set floor [expr {$latest - $::balance_window}]
+set ceiling [expr {max($ceiling, $latest + $::balance_tolerance)}]
 for {set round 1} {$round <= 6} {incr round} {
   set leaves [dict create]
   set spans [dict create]
