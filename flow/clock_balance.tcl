@@ -343,6 +343,8 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 
   # Delay no leaf above or below another leaf delayed in the same round
+  # Every leaf below the floor counts, however little, because the first rounds leave many leaves
+  # just short of it.
   set ::balance_round {}
   set cells 0
   set splits 0
@@ -351,7 +353,7 @@ for {set round 1} {$round <= 6} {incr round} {
   dict for {leaf ancestors} $leaves {
     lassign [dict get $spans $leaf] low high low_pin
     set need [expr {$floor - $low}]
-    if {$need < $::balance_tolerance || [dict exists $above $leaf]} continue
+    if {$need <= 0 || [dict exists $above $leaf]} continue
     set clash 0
     foreach ancestor $ancestors {
       if {[dict exists $delayed $ancestor]} {
