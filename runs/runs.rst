@@ -421,6 +421,15 @@ the figure.
      - -
      - -
      - -
+   * - K6
+     - cef1fd0
+     - clock tree with the bounded balance on the placement of P8, core skew 0.412 ns at ss
+     - 0.007
+     - 0.0
+     - 0.100
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P8, drawn by
 ``make image`` at 700 by 700 pixels.
