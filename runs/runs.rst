@@ -376,6 +376,8 @@ the figure.
      - -
      - -
      - -
+     - -
+     - -
    * - G13
      - 6c58b95
      - global-route probe of the G10 placement without the channels' met1 adjustment
