@@ -227,7 +227,7 @@ proc ::balance_bound {label arrivals ceiling} {
     }
     if {![dict size $excess]} break
 
-    # Give each blamed cell the fastest master that fits under the ceiling, else take it out
+    # Give each blamed cell the slowest master that fits under the ceiling, else take it out
     dict for {name over} $excess {
       lassign [dict get $mine $name] cell place driver
       set delay [dict get $::balance_cells($place) [[$cell getMaster] getName]]
