@@ -376,6 +376,8 @@ the figure.
      - -
      - -
      - -
+     - -
+     - -
    * - G13
      - 6c58b95
      - global-route probe of the G10 placement without the channels' met1 adjustment
@@ -418,6 +420,15 @@ the figure.
      - -
      - -
      - -
+     - -
+     - -
+     - -
+   * - K6
+     - cef1fd0
+     - clock tree with the bounded balance on the placement of P8, core skew 0.412 ns at ss
+     - 0.007
+     - 0.0
+     - 0.100
      - -
      - -
      - -
