@@ -1,9 +1,9 @@
 # Capture flops beside the macro pins
 
 # Move every flop that captures a macro's read data to the rows beside its pin
-# The channels between stacked macros are closed to placement, so that no logic pulls nets across the
-# macros, and global placement leaves these flops in the spine. Each one goes back beside its dout
-# pin, within the channel's halo and one row, and the legalizer settles it there.
+# The channels between stacked macros and the rows below the columns are closed to placement, so that
+# no logic pulls nets across the macros, and global placement leaves these flops in the spine. Each
+# one goes back beside its dout pin, within the halo and one row, and the legalizer settles it there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -33,7 +33,7 @@ foreach macro [$block getInsts] {
 }
 puts "Moved $moved capture flops beside their macro pins"
 
-# Open the channels again for the legalizer, which keeps the other cells where they are
+# Open the closed rows again for the legalizer, which keeps the other cells where they are
 set opened 0
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] == 0 && [$blockage getInstance] eq "NULL"} {
@@ -41,4 +41,4 @@ foreach blockage [$block getBlockages] {
     incr opened
   }
 }
-puts "Opened $opened channel blockages"
+puts "Opened $opened channel and column-end blockages"

@@ -133,25 +133,33 @@ foreach gap $gaps {
 }
 puts "Added [llength $gaps] blockages at $density% density beside and above u_taps"
 
-# Close each channel between stacked macros to placement
+# Close each channel between stacked macros, and the rows below each column, to placement
 # Cells placed in a channel pulled nets straight across the neighbouring macros, where no track is
-# free. flow/capture_flops.tcl puts the read-data flops back beside their pins after global placement.
+# free. The rows below a column are a dead end that opens only toward the spine, and the logic that
+# the placer put there routed across u_cb3 and u_rb0 (run G13). flow/capture_flops.tcl puts the
+# read-data flops back beside their pins after global placement.
 set channels 0
+set ends 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $big} continue
-  set lower [$inst getBBox]
+  set upper [$inst getBBox]
+  set floor [$core yMin]
   foreach other [$block getInsts] {
     if {[[$other getMaster] getName] ne $big} continue
-    set upper [$other getBBox]
+    set lower [$other getBBox]
     set gap [expr {[$upper yMin] - [$lower yMax]}]
     if {[$upper xMin] == [$lower xMin] && $gap > 0 && $gap < 2 * $channel} {
-      odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]
-      incr channels
+      set floor [$lower yMax]
     }
   }
+  odb::dbBlockage_create $block [$upper xMin] $floor [$upper xMax] [$upper yMin]
+  if {$floor == [$core yMin]} {
+    incr ends
+  } else {
+    incr channels
+  }
 }
-puts "Closed $channels channels to placement"
-
+puts "Closed $channels channels and the rows below $ends column ends to placement"
 
 # Keep the rows above u_cb0 and u_ws1 free for the port cells and the soft-symbol FIFO
 # flow/hold_fifo.tcl and flow/hold_units.tcl move those cells there, and hold_units.tcl removes these blockages.
