@@ -48,6 +48,97 @@ dict for {inst clock} $members {
   dict set previous $follower $inst
 }
 
+# Find the flops that capture read data into the closed rows, by the blockage that they will sit in
+# flow/capture_flops.tcl moves each of them beside its dout pin after global placement, so the chains
+# take them there rather than where global placement left them.
+set closed {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] == 0 && [$blockage getInstance] eq "NULL"} {
+    lappend closed [$blockage getBBox]
+  }
+}
+set sites [dict create]
+set groups [dict create]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - 1}]
+    } else {
+      set y [expr {[$box yMax] + 1}]
+    }
+    set index -1
+    for {set i 0} {$i < [llength $closed]} {incr i} {
+      set rows [lindex $closed $i]
+      if {$x > [$rows xMin] && $x < [$rows xMax] && $y > [$rows yMin] && $y < [$rows yMax]} {
+        set index $i
+      }
+    }
+    if {$index < 0} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $macro || ![$load isInputSignal] || ![dict exists $members $inst]} continue
+      dict set sites $inst [list $x $y]
+      dict lappend groups [list $index [dict get $members $inst]] $inst
+    }
+  }
+}
+
+# Take the capture flops out of the linked runs
+dict for {inst -} $sites {
+  if {[dict exists $next $inst]} {
+    dict unset previous [dict get $next $inst]
+    dict unset next $inst
+  }
+  if {[dict exists $previous $inst]} {
+    dict unset next [dict get $previous $inst]
+    dict unset previous $inst
+  }
+}
+
+# Chain the capture flops of each closed strip as one run that starts and ends at its spine-side mouth
+# The run goes out along one macro edge and back along the other, or through every other flop and
+# back through the rest where only one edge has pins, so that a single scan net leaves the strip.
+set capture_runs [dict create]
+set core_middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+dict for {key flops} $groups {
+  lassign $key index clock
+  set rows [lindex $closed $index]
+  set mouth [expr {[$rows xMax] < $core_middle ? [$rows xMax] : [$rows xMin]}]
+  set middle [expr {([$rows yMin] + [$rows yMax]) / 2}]
+  set lower {}
+  set upper {}
+  foreach inst $flops {
+    lassign [dict get $sites $inst] x y
+    set entry [list [expr {abs($x - $mouth)}] $inst]
+    if {$y < $middle} {
+      lappend lower $entry
+    } else {
+      lappend upper $entry
+    }
+  }
+  set out [lmap entry [lsort -integer -index 0 $lower] {lindex $entry 1}]
+  set back [lmap entry [lsort -integer -decreasing -index 0 $upper] {lindex $entry 1}]
+  if {![llength $out] || ![llength $back]} {
+    set ranked [concat $out [lreverse $back]]
+    set out {}
+    set back {}
+    foreach {even odd} $ranked {
+      lappend out $even
+      if {$odd ne ""} {
+        lappend back $odd
+      }
+    }
+    set back [lreverse $back]
+  }
+  dict lappend capture_runs $clock [list $middle $mouth [concat $out $back]]
+}
+puts "Scan stitching: [dict size $sites] capture flops in [dict size $groups] runs, one for each closed strip"
+
 # Form runs of linked flip-flops, each placed at its first member
 proc runs_of {flops next previous} {
   set runs {}
@@ -88,10 +179,17 @@ dict for {clock share} $shares {
 set chains {}
 foreach clock [dict keys $shares] {
   set flops [dict get $domains $clock]
+  set loose [lmap inst $flops {
+    if {[dict exists $sites $inst]} continue
+    set inst
+  }]
   set runs {}
-  foreach run [runs_of $flops $next $previous] {
+  foreach run [runs_of $loose $next $previous] {
     lassign [[lindex $run 0] getLocation] x y
     lappend runs [list $y $x $run]
+  }
+  if {[dict exists $capture_runs $clock]} {
+    lappend runs {*}[dict get $capture_runs $clock]
   }
   set runs [lsort -integer -index 0 $runs]
   set bands [dict get $shares $clock]
