@@ -5,8 +5,9 @@
 # the north end of the west edge, above u_cb0. The port buffers go into the rows above those
 # macros, which reach both the east or west edge and the north edge, so that the revised port budgets
 # of the ECO are met by short wires. The rows are kept free during global placement, and the cells
-# are moved there afterwards and legalized with the rest. The soft-symbol FIFO is already in the rows
-# above u_ws1, held there by flow/hold_fifo.tcl before the second global placement.
+# are moved there afterwards and legalized with the rest. The soft-symbol FIFO and the first flops
+# behind the estimate ports are already in those rows, held there by flow/hold_fifo.tcl and
+# flow/hold_estimates.tcl before the second global placement.
 proc hold_port_cells {pattern wrapper} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -39,7 +40,7 @@ proc hold_port_cells {pattern wrapper} {
 hold_port_cells sym_* u_ws1
 hold_port_cells est_* u_cb0
 
-# Release the soft-symbol FIFO to the legalizer
+# Release the held cells to the legalizer
 set block [ord::get_db_block]
 set released 0
 foreach inst [$block getInsts] {
