@@ -655,8 +655,13 @@ so the channels are closed to placement. After global placement the 512 flops th
 macros' read data are moved back beside their ``dout`` pins and legalized there, so that every read
 bit is still captured next to its macro. The global router takes the same layer adjustments in the
 channels as elsewhere, because a region adjustment takes tracks off rather than giving them back
-(run G13). The column ends have 65.2 um of rows to the south and 60.3 um to the north. Partial
-placement blockages at 50% density keep the gaps beside ``u_taps`` open for routing.
+(run G13). The column ends have 65.2 um of rows to the south and 60.3 um to the north. The rows
+below each column are closed to placement as the channels are, because they open only toward the
+spine and the logic placed in them routed across ``u_cb3`` and ``u_rb0`` (run P9). Only the capture
+flops of the read pins on those edges are placed there, moved back with the others. The capture
+flops of each closed strip form one run of a scan chain that starts and ends at the strip's
+spine-side mouth. Partial placement blockages at 50% density keep the gaps beside ``u_taps`` open
+for routing.
 
 Global routing cells are 6.9 um square from the die origin, and a cell cut deeply by a macro edge
 keeps almost no tracks for the pins along that edge. Every macro's north and south edges therefore cut
@@ -665,11 +670,12 @@ east columns cut 0.46 um and 0.92 um. ``flow/macros.tcl`` places the macros by t
 1.3 um.
 
 The soft-symbol FIFO and its output register sit at the east end of the rows above ``u_ws1``, which
-reach both the east and the north edge, and the buffers on the estimate ports in the rows above
-``u_cb0`` at the west pins. Those rows are kept free during global placement. The FIFO is moved there
-after the first global placement, before the scan chains are stitched, and stays fixed during the
-second, so that the revised budgets of the ECO are met by short wires (runs G9 and G10). The
-estimate input itself is left to the placer. The pins follow the plan's edges: samples,
+reach both the east and the north edge, and the first flops behind the estimate ports with their
+port buffers at the west end of the rows above ``u_cb0``, beside the west pins. Those rows are kept
+free during global placement. The FIFO and the estimate flops are moved there after the first global
+placement, before the scan chains are stitched, and stay fixed during the second, so that the
+revised budgets of the ECO are met by short wires (runs G9, G10 and P9). The rest of the estimate
+input is left to the placer. The pins follow the plan's edges: samples,
 ``clk_smp``, ``rst_smp_n`` and channel estimates west, soft symbols east near the north end, and the
 register port, test ports, the other clocks and resets south.
 

@@ -421,6 +421,16 @@ the figure.
      - -
      - -
      - -
+   * - P9
+     - 75451db
+     - placement with the rows below ``u_cb3`` and ``u_rb0`` closed and the estimate flops at their
+       pins, global-route probe with the base pins
+     - 0.02
+     - 0.00
+     - 0.34
+     - 4,820
+     - -
+     - 1,217,942
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P8, drawn by
 ``make image`` at 700 by 700 pixels.
