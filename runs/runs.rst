@@ -442,6 +442,33 @@ the figure.
      - 4,820
      - -
      - 1,217,942
+   * - K7
+     - c6c7a80
+     - clock tree with the bounded balance on the placement of P9, core skew 0.380 ns at ss
+     - 0.011
+     - 0.0
+     - 0.100
+     - -
+     - -
+     - -
+   * - G15
+     - c6c7a80
+     - flow global route after the tree of K7, on the placement of P9
+     - -0.54
+     - -17.65
+     - -
+     - 6,999
+     - -
+     - -
+   * - C8
+     - 55c0462
+     - CI rehearsal from a clean clone, 31 min 17 s, beside two detailed routes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the placed block of run P8, drawn by
 ``make image`` at 700 by 700 pixels.
