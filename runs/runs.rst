@@ -470,5 +470,5 @@ the figure.
      - -
      - -
 
-The records of these runs are in this folder. ``layout.png`` is the placed block of run P8, drawn by
-``make image`` at 700 by 700 pixels.
+The records of these runs are in this folder. ``layout.png`` is the block after the global route of
+run G15 (placement P9), drawn by ``make image`` at 700 by 700 pixels.

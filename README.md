@@ -7,22 +7,19 @@ the received samples, then equalizes and despreads the residual for stream two. 
 channel estimates into both streams' taps once per slot. It is one flat sky130hd block
 (`sky130_fd_sc_hd`) with nine SRAM macros at 75 MHz.
 
-![Placed layout, run P8](runs/layout.png)
+![Layout after the global route of run G15](runs/layout.png)
 
 The block is **not signed off**. The RTL is complete at full size and follows the specification's
 rules for slot cutoffs, lost chips and slot markers, the code-count noise scaling and the regenerator's
 per-chip channel (review findings R12 to R20). It passes its testbench, coverage and mutant checks.
-The channels between stacked macros are closed to placement but for the read-data flops, every macro
-edge lies on the routing grid, and the soft-symbol FIFO sits in the rows above `u_ws1` beside its
-pins. The estimate input flops are not yet at their pins: only the port buffers are held there, and
-the flops lie about 450 um away (run P8). Placement meets setup at the slow corner with ideal clocks. The root clock gates stand at the
-die centre and the core clock is balanced with delay cells after the tree, which brought core skew
-to 0.423 ns at the slow corner on the earlier placement but overshot on the current one (1.006 ns).
-The global route after the tree still overflows by 21,933 tracks. On the earlier placement most of
-the overflow lay in the rows south of the macro columns, over the macros beside them and in the
-channels. Detailed routing, GDS and the whole sign-off run are still to come. Every open item stands in `signoff/pending`. RTL
-freeze is not declared, because the whole sign-off run, which may still call for RTL changes, has not
-been made.
+The channels between stacked macros and the rows below each macro column are closed to placement but
+for the read-data flops, every macro edge lies on the routing grid, the soft-symbol FIFO sits in the
+rows above `u_ws1` beside its pins, and the estimate input flops sit 22 to 47 um from their pins in the
+rows above `u_cb0` (run P9). Placement meets setup at the slow corner with ideal clocks. The root clock
+gates stand at the die centre and the core clock is balanced with delay cells after the tree, which
+brings core skew to 0.380 ns at the slow corner (run K7). The global route after the tree still
+overflows by 6,999 tracks (run G15). In the probe of the same placement, 91% of the overflow lay in
+and beside the channel between `u_cb2` and `u_cb1` (run P9). Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -30,20 +27,20 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed, ideal clocks: worst slack +0.03 ns; -1.25 ns at global route with propagated clocks (before the FIFO hold) | runs P8, G12 |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed, ideal clocks: worst slack +0.02 ns; -0.54 ns (TNS -17.65 ns) at global route with propagated clocks | runs P9, G15 |
 | Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, run B2 |
 | Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, run B2 |
 | Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | run S4 |
 | Starting utilization | 45% | 45.0% (915,792 um2 over 2,036,354 um2) | run C4 |
-| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, run P8 |
-| Global route | no overflow | 21,933 tracks after the tree, on the placement with the FIFO hold and without the channels' met1 adjustment | run G14 |
+| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, runs P8, P9 |
+| Global route | no overflow | 6,999 tracks after the tree, with the rows below the macro columns closed (21,933 before, G14) | run G15 |
 | Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, run M6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
 | Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, run K1 |
-| Scan shift | every chain | passes, 16 chains, on the placed netlist with the FIFO hold | `make check-scan_shift`, run P8 |
+| Scan shift | every chain | passes, 16 chains, on the placed netlist with the rows below the columns closed | `make check-scan_shift`, run P9 |
 | Idle power | at most 15% of full load | 10.8% with the balanced tree (estimate: placement parasitics) | `make check-idle_power`, run K4 |
-| Core skew | 0.6 ns | 1.006 ns at ss, 0.639 at tt, 0.483 at ff on the current placement; 0.423, 0.278 and 0.213 ns on the earlier one (estimates: placement parasitics) | `make check-core_skew`, runs K5, K4 |
-| Setup and hold after the clock tree | met at ss and ff | setup +0.003 ns, hold +0.100 ns with 861 hold buffers, estimated parasitics | run K5 |
+| Core skew | 0.6 ns | 0.380 ns at ss, 0.251 at tt, 0.205 at ff (estimates: placement parasitics) | `make check-core_skew`, run K7 |
+| Setup and hold after the clock tree | met at ss and ff | setup +0.011 ns, hold +0.100 ns with 812 hold buffers, estimated parasitics | run K7 |
 | Hold, every mode and corner with parasitics, port budgets, IR drop, antennas, DRC, LVS, ECO | see the specification | not yet run: no routed layout | |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
