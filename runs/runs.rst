@@ -469,6 +469,15 @@ the figure.
      - -
      - -
      - -
+   * - R1
+     - 9f061cb
+     - first pass to GDS: detailed route, fill and GDS of G14 (flow of 463f586), part of a whole sign-off run
+     - -
+     - -
+     - -
+     - 21,933
+     - 70,891
+     - 1,299,837
 
 The records of these runs are in this folder. ``layout.png`` is the block after the global route of
 run G15 (placement P9), drawn by ``make image`` at 700 by 700 pixels.

@@ -19,7 +19,13 @@ rows above `u_cb0` (run P9). Placement meets setup at the slow corner with ideal
 gates stand at the die centre and the core clock is balanced with delay cells after the tree, which
 brings core skew to 0.380 ns at the slow corner (run K7). The global route after the tree still
 overflows by 6,999 tracks (run G15). In the probe of the same placement, 91% of the overflow lay in
-and beside the channel between `u_cb2` and `u_cb1` (run P9). Every open item stands in `signoff/pending`.
+and beside the channel between `u_cb2` and `u_cb1` (run P9).
+
+A first pass went to GDS on the earlier placement and tree (run R1). Its detailed route ended with
+70,891 violations, and most of its markers lie in the rows that the flow now closes. Its whole sign-off run was
+still running when this record was made. What it had judged by then is in `runs/R1_first_pass.rst`.
+Every open item stands in `signoff/pending`. RTL freeze is not declared, because no whole sign-off run
+has yet completed.
 
 ## Targets and results
 
@@ -32,16 +38,18 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, run B2 |
 | Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | run S4 |
 | Starting utilization | 45% | 45.0% (915,792 um2 over 2,036,354 um2) | run C4 |
-| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, runs P8, P9 |
+| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, runs R1, P9 |
 | Global route | no overflow | 6,999 tracks after the tree, with the rows below the macro columns closed (21,933 before, G14) | run G15 |
 | Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, run M6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
 | Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, run K1 |
-| Scan shift | every chain | passes, 16 chains, on the placed netlist with the rows below the columns closed | `make check-scan_shift`, run P9 |
+| Scan shift | every chain | passes, 16 chains, on the final netlist of the first pass and on the placed netlist of the current flow | `make check-scan_shift`, runs R1, P9 |
 | Idle power | at most 15% of full load | 10.8% with the balanced tree (estimate: placement parasitics) | `make check-idle_power`, run K4 |
-| Core skew | 0.6 ns | 0.380 ns at ss, 0.251 at tt, 0.205 at ff (estimates: placement parasitics) | `make check-core_skew`, run K7 |
+| Core skew | 0.6 ns | 0.380 ns at ss, 0.251 at tt, 0.205 at ff with placement parasitics; 2.004 ns at ss on the routed first pass, whose tree predates the bounded balance | `make check-core_skew`, runs K7, R1 |
 | Setup and hold after the clock tree | met at ss and ff | setup +0.011 ns, hold +0.100 ns with 812 hold buffers, estimated parasitics | run K7 |
-| Hold, every mode and corner with parasitics, port budgets, IR drop, antennas, DRC, LVS, ECO | see the specification | not yet run: no routed layout | |
+| Detailed route | no violations | 70,891 after six rounds on the first pass | run R1 |
+| Antennas | none | 1,148 nets on the first pass | run R1 |
+| Hold, every mode and corner with parasitics, port budgets, IR drop, DRC, LVS, ECO | see the specification | not yet judged: the whole run of the first pass had not reached these checks | run R1 |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
