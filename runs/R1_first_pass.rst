@@ -118,10 +118,16 @@ rows of ``signoff/pending`` have been brought in line with them)::
    FAIL  macros       11 of 12 items passed, 1161 s
            fail pending/*: nothing fails under the pending row blencathra_eq:macros: remove the row
    PASS  mutants      2 of 2 items passed, 1223 s
+   OPEN  ir           0 of 2 items passed, 1358 s
+           error drop/VDD: VDD is not in one piece; see the check grid
+           error drop/VSS: VSS is not in one piece; see the check grid
+   FAIL  corners      15 of 16 items passed, 1370 s
+           fail pending/*: nothing fails under the pending row blencathra_eq:corners: remove the row
 
 Each FAIL above is a check that passed on the final files, whose pending row had to go. The rows of
-size, structure, placement, equivalence, crossings, gate simulation and macros are removed, so that
-those checks now pass on this layout. Antennas and the grid stay open with their figures.
+size, structure, placement, equivalence, crossings, gate simulation, macros and corners are removed,
+so that those checks now pass on this layout. Antennas, the grid and the drop stay open with their
+figures.
 
 Own checks on the final files
 -----------------------------
@@ -138,9 +144,11 @@ Own checks on the final files
    * - ``make check-core_skew`` with ``6_final.spef``
      - fails: 2.004 ns at ss, 1.255 at tt, 0.934 at ff
    * - ``make check-idle_power``
-     - not run, for lack of time
-   * - ``make check-reset_four_state``
-     - not run on the final netlist; it passes on the synthesized one (run K1)
+     - started at 22:10 and still building its bench when this record was committed
+   * - ``make check-reset_four_state`` on ``6_final.v``
+     - fails: 15 of the 16 ``scan_out`` pins are X in all 399 cycles after reset, the five control
+       outputs and ``scan_out[13]`` pass (on the synthesized netlist, where ``scan_out`` is tied low,
+       every output passes, run K1)
 
 The core skew fails on the eq branch, whose latest flip-flop is ``u_win_gen/tap_active`` at 8.551 ns
 against 6.547 ns for the earliest, the split buffer that K5's balance put beside its driver. The
@@ -152,7 +160,7 @@ Not checked
 
 - The layout checks after the grid, the parasitics, timing in every mode and corner, power, drop,
   DRC and LVS, since the whole run did not finish.
-- Idle power and the four-state reset on the final files.
+- Idle power on the final files, and why the ends of 15 scan chains stay unknown after reset.
 - The flow of this layout is no longer the current one: placement, tree and global route have since
   changed (runs K6, P9, K7, G15). This layout shows the flow through GDS and sign-off and where it
   breaks, and it is not a candidate for release.

@@ -42,7 +42,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Global route | no overflow | 6,999 tracks after the tree, with the rows below the macro columns closed (21,933 before, G14) | run G15 |
 | Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, run M6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
-| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, run K1 |
+| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist; on the final netlist of the first pass the five control outputs pass and 15 of the 16 `scan_out` pins stay unknown | `make check-reset_four_state`, runs K1, R1 |
 | Scan shift | every chain | passes, 16 chains, on the final netlist of the first pass and on the placed netlist of the current flow | `make check-scan_shift`, runs R1, P9 |
 | Idle power | at most 15% of full load | 10.8% with the balanced tree (estimate: placement parasitics) | `make check-idle_power`, run K4 |
 | Core skew | 0.6 ns | 0.380 ns at ss, 0.251 at tt, 0.205 at ff with placement parasitics; 2.004 ns at ss on the routed first pass, whose tree predates the bounded balance | `make check-core_skew`, runs K7, R1 |
