@@ -88,7 +88,7 @@ Whole sign-off run
 
 ``signoff run signoff/blencathra_eq.toml -j 10 --out build/signoff/whole_R1`` was started on the
 final database, netlist and GDS at 21:50 and was still running when this record was committed, with
-the layout checks, parasitics, timing, power, drop and the decks outstanding. The session's end stops
+routing, parasitics, slack, electrical rules, power and the decks outstanding. The session's end stops
 it, so it gives no verdict. These are the tool's lines for the checks that it had finished (the
 rows of ``signoff/pending`` have been brought in line with them)::
 
@@ -123,11 +123,25 @@ rows of ``signoff/pending`` have been brought in line with them)::
            error drop/VSS: VSS is not in one piece; see the check grid
    FAIL  corners      15 of 16 items passed, 1370 s
            fail pending/*: nothing fails under the pending row blencathra_eq:corners: remove the row
+   FAIL  exceptions   3 of 4 items passed, 1829 s
+           fail pending/*: nothing fails under the pending row blencathra_eq:exceptions: remove the row
+   OPEN  clocks       26 of 33 items passed, 1830 s
+           fail port_skew/func/ss_100C_1v60/clk_core: 1.2699 ns (at most 0.5), u_cb0/dout1[8]$_DFF_P_/CLK at 8.396, mean 7.126; 9 of 113 port registers over
+           fail slew/func/tt_025C_1v80: 1052.3 ps (at most 150), u_win_gen/tap_active$_DFF_PN0_/CLK; 3 of 12650 pins over
+           fail port_skew/func/tt_025C_1v80/clk_core: 0.73263 ns (at most 0.5), u_cb0/dout1[8]$_DFF_P_/CLK at 4.565, mean 3.832; 6 of 113 port registers over
+           (and the same port skew and slew in shift and capture)
+   FAIL  constrained  26 of 27 items passed, 1830 s
+           fail pending/*: nothing fails under the pending row blencathra_eq:constrained: remove the row
+   FAIL  sdc          31 of 32 items passed, 1831 s
+           fail pending/*: nothing fails under the pending row blencathra_eq:sdc: remove the row
+   FAIL  rtl          7 of 8 items passed, 2079 s
+           fail pending/*: nothing fails under the pending row blencathra_eq:rtl: remove the row
 
 Each FAIL above is a check that passed on the final files, whose pending row had to go. The rows of
-size, structure, placement, equivalence, crossings, gate simulation, macros and corners are removed,
-so that those checks now pass on this layout. Antennas, the grid and the drop stay open with their
-figures.
+size, structure, placement, equivalence, crossings, gate simulation, macros, corners, exceptions,
+constraints, SDC and RTL are removed, so that those checks now pass on this layout. Antennas, the
+grid, the drop and the clocks stay open with their figures. The clock misses come from the tree of
+run K5, with the late split buffer at ``u_win_gen/tap_active``.
 
 Own checks on the final files
 -----------------------------
@@ -158,8 +172,8 @@ parasitics (run K7).
 Not checked
 -----------
 
-- The layout checks after the grid, the parasitics, timing in every mode and corner, power, drop,
-  DRC and LVS, since the whole run did not finish.
+- Routing, parasitics, slack, electrical, power, DRC, LVS, goals and the record, since the whole
+  run did not finish.
 - Idle power on the final files, and why the ends of 15 scan chains stay unknown after reset.
 - The flow of this layout is no longer the current one: placement, tree and global route have since
   changed (runs K6, P9, K7, G15). This layout shows the flow through GDS and sign-off and where it

@@ -49,7 +49,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Setup and hold after the clock tree | met at ss and ff | setup +0.011 ns, hold +0.100 ns with 812 hold buffers, estimated parasitics | run K7 |
 | Detailed route | no violations | 70,891 after six rounds on the first pass | run R1 |
 | Antennas | none | 1,148 nets on the first pass | run R1 |
-| Hold, every mode and corner with parasitics, port budgets, IR drop, DRC, LVS, ECO | see the specification | not yet judged: the whole run of the first pass had not reached these checks | run R1 |
+| Hold and setup in every mode and corner with parasitics, DRC, LVS, ECO | see the specification | not yet judged: the whole run of the first pass had not reached these checks; its clock checks fail on the old tree (port register skew 1.27 ns at ss) and its drop check on a buffer cut off from the grid | run R1 |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
