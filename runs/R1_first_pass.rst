@@ -88,8 +88,8 @@ Whole sign-off run
 
 ``signoff run signoff/blencathra_eq.toml -j 10 --out build/signoff/whole_R1`` was started on the
 final database, netlist and GDS at 21:50 and was still running when this record was committed, with
-routing, parasitics, slack, electrical rules, power and the decks outstanding. The session's end stops
-it, so it gives no verdict. These are the tool's lines for the checks that it had finished (the
+routing, parasitics, slack, electrical rules, power and the decks outstanding. It was stopped
+before its end, so it gives no verdict. These are the tool's lines for the checks that it had finished (the
 rows of ``signoff/pending`` have been brought in line with them)::
 
    PASS  lock         2 of 2 items passed, 0 s
