@@ -258,9 +258,14 @@ proc release_constant {net} {
   }
 }
 
-# Stitch the chains and hand each last Q output to its scan_out port
+# Stitch the chains and hand each last Q output to its scan_out port through an AND with test_mode
+# The RTL drives scan_out low, and the gate keeps it low in mission mode (test_mode = 0). The last
+# flip-flop of a chain is often a datapath register without reset, which would otherwise put its
+# unknown state and its toggling on the port after reset.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set index 0
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+set test_mode [port_net test_mode]
 foreach chain $chains {
   lassign $chain clock band
   set order {}
@@ -282,7 +287,12 @@ foreach chain $chains {
     $bterm disconnect
     release_constant $old
   }
-  $bterm connect $source
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect $test_mode
+  set gated [odb::dbNet_create $block "scan_out_gate_${index}_x"]
+  [$gate findITerm X] connect $gated
+  $bterm connect $gated
   puts $report "chain $index $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
   incr index
 }
