@@ -81,7 +81,8 @@ because the grid check found one repair buffer of the south rows off the VDD gri
    [WARNING PSM-0039] Unconnected instance g_lane\[1\].u_lane/u_imag/wire10632/VPWR at location (445.277um, 62.255um).
    [ERROR PSM-0069] Check connectivity failed on VDD.
 
-The GDS (207 MB) was streamed with the metal fill mapped to the kit's fill layers.
+The GDS (207 MB) was streamed with ORFS's stock KLayout technology, not the project's copy, so the
+metal fill went to layers that the kit does not use (found in run R1b).
 
 Whole sign-off run
 ------------------

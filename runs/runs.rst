@@ -478,6 +478,15 @@ the figure.
      - 21,933
      - 70,891
      - 1,299,837
+   * - R1b
+     - 2d93f33
+     - whole sign-off run on the final files of R1 to its end: SIGNOFF FAIL, 17 checks pass
+     - -2.51
+     - -137.1
+     - -0.661
+     - -
+     - 16,922
+     - 1,266,000
 
 The records of these runs are in this folder. ``layout.png`` is the block after the global route of
 run G15 (placement P9), drawn by ``make image`` at 700 by 700 pixels.
