@@ -487,6 +487,15 @@ the figure.
      - -
      - 16,922
      - 1,266,000
+   * - P10
+     - 62b1205
+     - global placement with each scan output gated by test_mode; reset and scan checks on its netlist pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block after the global route of
 run G15 (placement P9), drawn by ``make image`` at 700 by 700 pixels.
