@@ -168,7 +168,11 @@ check-floorplan-bad: $(PLACED)
 	@echo "Bad case: tests/cases/met5_signals.mk"
 	! FLOW_SETTINGS="flow/config.mk tests/cases/met5_signals.mk" $(FLOORPLAN_CHECK) > $(REPORTS)/check_met5_signals.log 2>&1
 	grep "FAIL: signals route on met1 to met5" $(REPORTS)/check_met5_signals.log
-	@echo "PASS: the floorplan check rejected both bad cases"
+	@echo "Bad case: tests/cases/scan_gate_enable.tcl"
+	! FLOW_SETTINGS=flow/config.mk FLOORPLAN_CASE=tests/cases/scan_gate_enable.tcl $(FLOORPLAN_CHECK) > $(REPORTS)/check_scan_gate_enable.log 2>&1
+	grep "FAIL: chain 0 .* does not run from scan_in to scan_out" $(REPORTS)/check_scan_gate_enable.log
+	! grep "FAIL: chain 1 " $(REPORTS)/check_scan_gate_enable.log
+	@echo "PASS: the floorplan check rejected all three bad cases"
 
 # Grid connectivity on the floorplan, for runs that stop before legal placement
 check-grid: floorplan

@@ -269,7 +269,22 @@ proc clock_root {iterm} {
   }
   return ""
 }
-# Return the SCD pins and ports that a net reaches through buffers
+# Return the port that drives a net through buffers, or an empty string
+proc port_root {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+# Return the SCD pins and ports that a net reaches through buffers, and through the AND gate that
+# holds each scan output low unless test_mode is high
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -286,6 +301,12 @@ proc scan_loads {net} {
       } elseif {[regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[regexp {__and2_} [[$inst getMaster] getName]]} {
+        set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+        set output [[$inst findITerm X] getNet]
+        if {[port_root [$other getNet]] eq "test_mode" && $output ne "NULL"} {
           lappend nets $output
         }
       }

@@ -76,7 +76,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, parasitics and SDC in `build/handoff` |
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset, core skew, idle power, outline) and their bad cases |
 | `make power-sources` | the supply feed points of `signoff/power_sources.toml` from the floorplan |
-| `make ci-flow` | flow checks in every mode, the floorplan and scan check, and its two bad cases |
+| `make ci-flow` | flow checks in every mode, the floorplan and scan check, and its three bad cases |
 | `make early` | `signoff run --early` on the placed database |
 | `make timing-place`, `make timing-grt` | slow and fast corner timing reports |
 | `make grt-probe` | global route of the placed block with the base and the ECO pins, and its congestion by region |
