@@ -496,6 +496,24 @@ the figure.
      - -
      - -
      - -
+   * - C9
+     - 7d6d9b6
+     - CI rehearsal: failed in the floorplan and scan check, which did not follow chains through the scan output gates
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - C10
+     - c327a30
+     - CI rehearsal from a clean clone, passed in 35 min 3 s beside a detailed route and a trial flow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block after the global route of
 run G15 (placement P9), drawn by ``make image`` at 700 by 700 pixels.
