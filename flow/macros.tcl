@@ -71,6 +71,7 @@ set end_rows [expr {round($::env(MACRO_END) * $dbu)}]
 set cover_limit [expr {round($::env(MACRO_EDGE_COVER) * $dbu)}]
 dict for {side stack} $columns {
   set lowest [expr {[$core yMin] + $end_rows}]
+  set widths $::env(MACRO_CHANNELS_[string toupper $side])
   foreach {wrapper orientation} $stack {
     set inst [find_macro $wrapper $big]
     set master [$inst getMaster]
@@ -90,7 +91,12 @@ dict for {side stack} $columns {
     if {max([cover_above $y], [cover_below $top], $spine_edge) > $cover_limit} {
       utl::error FLW 4 "[$inst getName] cuts more than $::env(MACRO_EDGE_COVER) um into a GCell"
     }
-    set lowest [expr {$top + $channel}]
+    set width [lindex $widths 0]
+    set widths [lrange $widths 1 end]
+    if {$width ne "" && $width < $::env(MACRO_CHANNEL)} {
+      utl::error FLW 5 "$side channel above [$inst getName] asks for $width um, less than $::env(MACRO_CHANNEL)"
+    }
+    set lowest [expr {$top + round(($width eq "" ? 0 : $width) * $dbu)}]
   }
   set clearance [expr {([$core yMax] - $top) / double($dbu)}]
   if {$clearance < $::env(MACRO_END)} {
