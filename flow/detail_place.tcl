@@ -15,3 +15,5 @@ puts "Removed $removed partial blockages before detailed placement"
 
 # Keep tie cells off their neighbours, which otherwise break npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+source [file join [file dirname [info script]] clear_columns.tcl]

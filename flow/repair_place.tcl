@@ -9,6 +9,7 @@ improve_placement -max_displacement $::env(DPO_MAX_DISPLACEMENT)
 # Global placement runs without its timing-driven loop, so this is the first setup repair.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer"
+source [file join [file dirname [info script]] clear_columns.tcl]
 detailed_placement
 check_placement -verbose
 
