@@ -637,8 +637,8 @@ channel and every port-0 control pin faces the spine.
    Column    Instance         Orientation  Lower-left corner (um)
    ========  ===============  ===========  ==================================================
    west      ``u_cb3``        MY           14.26, 81.53
-   west      ``u_cb2``        R180         14.26, 564.53
-   west      ``u_cb1``        MY           14.26, 1047.53
+   west      ``u_cb2``        R180         14.26, 557.63
+   west      ``u_cb1``        MY           14.26, 1054.43
    west      ``u_cb0``        R180         14.26, 1530.53
    east      ``u_rb0``        R0           1592.98, 81.53
    east      ``u_rb1``        MX           1592.98, 564.53
@@ -648,12 +648,16 @@ channel and every port-0 control pin faces the spine.
    ========  ===============  ===========  ==================================================
 
 ``u_taps`` sits at the north end of the spine with its read port facing south onto the lanes. It has
-207.9 um of rows on each side and 40 um above. Channels between stacked macros are 66.46 um. Each one
-carries the port pins of two macros, up to 160 nets, along 683 um to the spine. Cells placed in a
+207.9 um of rows on each side and 40 um above. Channels between stacked macros are 66.46 um, except
+in the west column, where the channel between ``u_cb2`` and ``u_cb1`` is 80.26 um and the two beside
+it are 59.56 um (run P10). The middle one carries the port-0 pins of both macros and the sample bus,
+about 370 nets, and the others up to 160, along 683 um to the spine. Cells placed in a
 channel pulled nets straight across the neighbouring macros, where met1 to met4 have no free track,
 so the channels are closed to placement. After global placement the 512 flops that capture the
 macros' read data are moved back beside their ``dout`` pins and legalized there, so that every read
-bit is still captured next to its macro. The global router takes the same layer adjustments in the
+bit is still captured next to its macro. Repair cells that land over a macro column, other than
+those wired to a macro pin or a port, are moved to the spine beside it before each legalization,
+because in the channels their nets crossed the macros (run P10). The global router takes the same layer adjustments in the
 channels as elsewhere, because a region adjustment takes tracks off rather than giving them back
 (run G13). The column ends have 65.2 um of rows to the south and 60.3 um to the north. The rows
 below each column are closed to placement as the channels are, because they open only toward the
