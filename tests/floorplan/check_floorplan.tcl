@@ -108,11 +108,11 @@ foreach {side stack} {west {u_cb3 u_cb2 u_cb1 u_cb0} east {u_rb0 u_rb1 u_ws0 u_w
     lassign [box_of [dict get $macros $name]] x1 y1 x2 y2
     set edge [expr {$side eq "west" ? $x1 == [$core xMin] : $x2 == [$core xMax]}]
     check $edge "$name is flush with the $side core edge"
-    check {$y1 - $below >= $need} [format "%.2f um of rows or channel below %s, at least %.0f" [um [expr {$y1 - $below}]] $name [um $need]]
+    check {$y1 - $below >= $need} [format "%.2f um of rows or channel below %s, at least %.1f" [um [expr {$y1 - $below}]] $name [um $need]]
     set below $y2
     set need $channel
   }
-  check {[$core yMax] - $below >= $end_rows} [format "%.2f um of rows above the $side column, at least %.0f" [um [expr {[$core yMax] - $below}]] [um $end_rows]]
+  check {[$core yMax] - $below >= $end_rows} [format "%.2f um of rows above the $side column, at least %.1f" [um [expr {[$core yMax] - $below}]] [um $end_rows]]
 }
 if {[dict exists $macros u_cb0] && [dict exists $macros u_rb0] && [dict exists $macros u_taps]} {
   set spine_left [lindex [box_of [dict get $macros u_cb0]] 2]
