@@ -650,14 +650,14 @@ channel and every port-0 control pin faces the spine.
 ``u_taps`` sits at the north end of the spine with its read port facing south onto the lanes. It has
 207.9 um of rows on each side and 40 um above. Channels between stacked macros are 66.46 um, except
 in the west column, where the channel between ``u_cb2`` and ``u_cb1`` is 80.26 um and the two beside
-it are 59.56 um (run P10). The middle one carries the port-0 pins of both macros and the sample bus,
+it are 59.56 um (run P11). The middle one carries the port-0 pins of both macros and the sample bus,
 about 370 nets, and the others up to 160, along 683 um to the spine. Cells placed in a
 channel pulled nets straight across the neighbouring macros, where met1 to met4 have no free track,
 so the channels are closed to placement. After global placement the 512 flops that capture the
 macros' read data are moved back beside their ``dout`` pins and legalized there, so that every read
 bit is still captured next to its macro. Repair cells that land over a macro column, other than
 those wired to a macro pin or a port, are moved to the spine beside it before each legalization,
-because in the channels their nets crossed the macros (run P10). The global router takes the same layer adjustments in the
+because in the channels their nets crossed the macros (run P11). The global router takes the same layer adjustments in the
 channels as elsewhere, because a region adjustment takes tracks off rather than giving them back
 (run G13). The column ends have 65.2 um of rows to the south and 60.3 um to the north. The rows
 below each column are closed to placement as the channels are, because they open only toward the

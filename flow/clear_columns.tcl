@@ -3,7 +3,7 @@
 # Move every movable cell over a macro column to the spine beside it, at the same height
 # Repair places its buffers on the nets' Steiner points, and many of those lie over the macros. The
 # legalizer then drops them into the nearest channel, from where their nets cross the macros to the
-# next channel (run P10). Capture flops and the cells wired to a macro pin or a port keep their places.
+# next channel (run P11). Capture flops and the cells wired to a macro pin or a port keep their places.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -43,12 +43,14 @@ export UTILIZATION_TOLERANCE = 5
 # Channels between stacked macros carry both macros' port pins, up to 160 nets, along 683 um. They are
 # closed to placement but for the flops that capture the macros' read data, and there are 60 um of
 # rows beyond each column end.
-export MACRO_CHANNEL = 59.5
+export MACRO_CHANNEL = 52.5
 export MACRO_END = 60
 # Channel widths from south to north before the edges are aligned to the GCells. The middle west
 # channel takes the samples and the port-0 pins of u_cb2 and u_cb1, about 370 nets against 132 and
-# 149 in the channels beside it, so it is given one GCell from each of them (run P10).
-export MACRO_CHANNELS_WEST = 59.5 80 59.5
+# 149 in the channels beside it, so it is given two GCells from each of them (run P11). In the global
+# route of run G15, 2,860 of the 6,724 tracks of overflow lay over u_cb2 and u_cb1 and in the channel
+# between them, and 53 in the two channels beside it.
+export MACRO_CHANNELS_WEST = 52.5 94 52.5
 export MACRO_CHANNELS_EAST = 60 60 60
 # Global routing cells are 15 met2 pitches square from the die origin. Macro edges cut at most
 # 1.3 um into them, and the core edges are chosen so that the spine-side edges of both columns do.
