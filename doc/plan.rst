@@ -637,8 +637,8 @@ channel and every port-0 control pin faces the spine.
    Column    Instance         Orientation  Lower-left corner (um)
    ========  ===============  ===========  ==================================================
    west      ``u_cb3``        MY           14.26, 81.53
-   west      ``u_cb2``        R180         14.26, 557.63
-   west      ``u_cb1``        MY           14.26, 1054.43
+   west      ``u_cb2``        R180         14.26, 550.73
+   west      ``u_cb1``        MY           14.26, 1061.33
    west      ``u_cb0``        R180         14.26, 1530.53
    east      ``u_rb0``        R0           1592.98, 81.53
    east      ``u_rb1``        MX           1592.98, 564.53
@@ -649,8 +649,8 @@ channel and every port-0 control pin faces the spine.
 
 ``u_taps`` sits at the north end of the spine with its read port facing south onto the lanes. It has
 207.9 um of rows on each side and 40 um above. Channels between stacked macros are 66.46 um, except
-in the west column, where the channel between ``u_cb2`` and ``u_cb1`` is 80.26 um and the two beside
-it are 59.56 um (run P11). The middle one carries the port-0 pins of both macros and the sample bus,
+in the west column, where the channel between ``u_cb2`` and ``u_cb1`` is 94.06 um and the two beside
+it are 52.66 um (runs P11, G16). The middle one carries the port-0 pins of both macros and the sample bus,
 about 370 nets, and the others up to 160, along 683 um to the spine. Cells placed in a
 channel pulled nets straight across the neighbouring macros, where met1 to met4 have no free track,
 so the channels are closed to placement. After global placement the 512 flops that capture the

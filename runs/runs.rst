@@ -496,6 +496,15 @@ the figure.
      - -
      - -
      - -
+   * - G16
+     - (this row's merge)
+     - floorplan to global route with the middle west channel at 94.06 um and repair cells kept off the macro columns (P11)
+     - -0.80
+     - -21.35
+     - -
+     - 3,399
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block after the global route of
 run G15 (placement P9), drawn by ``make image`` at 700 by 700 pixels.
