@@ -32,7 +32,7 @@ Change
   before each legalization, except cells wired to a macro pin or a port. In this run it moved 988
   cells at the first legalization and 157 at the second.
 
-P11 and G16 ran this flow (commit of this record's branch, on main c327a30's flow otherwise) from the
+P11 and G16 ran the flow of commit 38c48d4 from the
 floorplan to the global route with ``make grt NUM_CORES=4``, beside the detailed route and sign-off
 run of R2 and CI rehearsal C10.
 

@@ -497,7 +497,7 @@ the figure.
      - -
      - -
    * - G16
-     - (this row's merge)
+     - 38c48d4
      - floorplan to global route with the middle west channel at 94.06 um and repair cells kept off the macro columns (P11)
      - -0.80
      - -21.35
