@@ -247,10 +247,10 @@ test:
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# Every level from the sources to GDS, then the whole sign-off run and the project's own checks
+# Every level from the sources to GDS, then the whole sign-off run and all of the project's own checks (-k, so that one failing check does not stop the others)
 signoff: finish
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/whole || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; exit $$status
+	$(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
 # Bench cases from the reference model
 cases:

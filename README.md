@@ -74,7 +74,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes |
 | `make signoff` | every stage from the sources to GDS, then the whole `signoff run` and `make checks` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, parasitics and SDC in `build/handoff` |
-| `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset, core skew, idle power, outline) and their bad cases |
+| `make -k checks`, `make -k checks-bad` | the project's own checks (scan shift, four-state reset, core skew, idle power, outline) and their bad cases; without `-k` make stops at the first failing check |
 | `make power-sources` | the supply feed points of `signoff/power_sources.toml` from the floorplan |
 | `make ci-flow` | flow checks in every mode, the floorplan and scan check, and its three bad cases |
 | `make early` | `signoff run --early` on the placed database |
