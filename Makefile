@@ -123,9 +123,15 @@ $(HASHES)/route.done: $(HASHES)/route.sha $(HASHES)/grt.done
 	@touch $@
 
 # Fill, final reports, GDS and the netlist
+# The platform's config.mk sets KLAYOUT_TECH_FILE after the design's, so the copy with the fill layers
+# mapped is given on the command line, and ORFS's technology file, which it remakes only by date, is
+# removed first. Run R1's GDS, streamed without this, had its fill on unmapped layers 7/28 to 13/28.
+KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/base/klayout.lyt
 $(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/route.done build/views/sky130hd.lyt
 	$(ORFS) clean_finish
-	$(ORFS) finish
+	rm -f $(KLAYOUT_LYT)
+	$(ORFS) finish KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt)
+	@grep -q "met2.FILL : 41/28" $(KLAYOUT_LYT) || { echo "FAIL: $(KLAYOUT_LYT) does not map the fill layers"; exit 1; }
 	@touch $@
 
 # Checks

@@ -110,5 +110,6 @@ export DETAILED_ROUTE_END_ITERATION = 3
 
 # Finishing
 export USE_FILL = 1
-# Run-time copy of the platform's KLayout technology with the metal fill layers mapped
-export KLAYOUT_TECH_FILE = $(VIEWS_DIR)/sky130hd.lyt
+# The GDS is streamed with build/views/sky130hd.lyt, the platform's KLayout technology with the metal
+# fill layers mapped. The platform's config sets KLAYOUT_TECH_FILE after this file is read, so the
+# project Makefile passes it on ORFS's command line at the finish stage.
