@@ -54,7 +54,7 @@ The checks that stay open, with the tool's figures (first items only; the full l
            error run: runs/signoff.csv has no row for blencathra_eq: run once with --record, and commit it
 
 Summed over their items, the deck's rules report 16,922 errors, and the router's rules on the
-extracted wires 46,424 (16,253 of them shorts).
+extracted wires 30,171, beside a list of 16,253 shorts.
 
 Findings
 --------

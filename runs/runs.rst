@@ -523,6 +523,15 @@ the figure.
      - 3,399
      - -
      - -
+   * - R2
+     - fa38c7a
+     - second pass to GDS from G15 (four detailed-route rounds) and its whole sign-off run: SIGNOFF FAIL, 17 checks pass, 6 open
+     - -0.609
+     - -21.19
+     - -0.096
+     - 6,999
+     - 10,036
+     - 1,245,830
 
 The records of these runs are in this folder. ``layout.png`` is the block after the global route of
-run G15 (placement P9), drawn by ``make image`` at 700 by 700 pixels.
+run G16 (placement P11), drawn by ``make image`` at 700 by 700 pixels.

@@ -7,7 +7,7 @@ the received samples, then equalizes and despreads the residual for stream two. 
 channel estimates into both streams' taps once per slot. It is one flat sky130hd block
 (`sky130_fd_sc_hd`) with nine SRAM macros at 75 MHz.
 
-![Layout after the global route of run G15](runs/layout.png)
+![Layout after the global route of run G16](runs/layout.png)
 
 The block is **not signed off**. The RTL is complete at full size and follows the specification's
 rules for slot cutoffs, lost chips and slot markers, the code-count noise scaling and the regenerator's
@@ -15,17 +15,18 @@ per-chip channel (review findings R12 to R20). It passes its testbench, coverage
 The channels between stacked macros and the rows below each macro column are closed to placement but
 for the read-data flops, every macro edge lies on the routing grid, the soft-symbol FIFO sits in the
 rows above `u_ws1` beside its pins, and the estimate input flops sit 22 to 47 um from their pins in the
-rows above `u_cb0` (run P9). Placement meets setup at the slow corner with ideal clocks. The root clock
-gates stand at the die centre and the core clock is balanced with delay cells after the tree, which
-brings core skew to 0.380 ns at the slow corner (run K7). The global route after the tree still
-overflows by 6,999 tracks (run G15). In the probe of the same placement, 91% of the overflow lay in
-and beside the channel between `u_cb2` and `u_cb1` (run P9).
+rows above `u_cb0` (run P9). The middle west channel, which takes the port-0 pins of `u_cb2` and
+`u_cb1`, is 94.06 um wide and the two beside it 52.66 um, and repair cells are kept off the macro
+columns; this halved the global-route overflow to 3,399 tracks (run G16). The root clock gates stand
+at the die centre and the core clock is balanced with delay cells after the tree. Each scan output is
+held low by `test_mode` in mission mode (run P10).
 
-A first pass went to GDS on the earlier placement and tree (run R1). Its detailed route ended with
-70,891 violations, and most of its markers lie in the rows that the flow now closes. Its whole sign-off run was
-still running when this record was made. What it had judged by then is in `runs/R1_first_pass.rst`.
-Every open item stands in `signoff/pending`. RTL freeze is not declared, because no whole sign-off run
-has yet completed.
+Two passes have gone to GDS with whole sign-off runs, both on earlier flows: R1 (run R1b) and R2,
+which routed the global route of run G15 in four rounds of the detailed router. R2's whole run
+completed; its verdict and figures are in `runs/R2_second_pass.rst`. Routing, antennas, DRC, LVS,
+setup and hold, and the electrical rules are open there, because the detailed route ends with 49,326
+violations. Every open item stands in `signoff/pending`. RTL freeze is not declared, because no
+layout is yet clean enough to freeze on.
 
 ## Targets and results
 
@@ -33,23 +34,24 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | placed, ideal clocks: worst slack +0.02 ns; -0.54 ns (TNS -17.65 ns) at global route with propagated clocks | runs P9, G15 |
-| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, run B2 |
-| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, run B2 |
-| Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | run S4 |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | current flow: placed with ideal clocks -0.02 ns, after the tree and repair -0.006 ns, at global route -0.80 ns (TNS -21.35 ns); routed second pass with extracted parasitics: setup -0.609 ns on 102 endpoints, all modes | runs P11, G16, R2 |
+| Hold at ss, tt and ff | met | routed second pass: -0.017 ns at ss, -0.096 at tt, -0.091 at ff (2, 12 and 28 endpoints) | run R2 |
+| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, runs B2, R2 |
+| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, runs B2, R2 |
+| Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | runs S4, R2 |
 | Starting utilization | 45% | 45.0% (915,792 um2 over 2,036,354 um2) | run C4 |
 | Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, runs R1, P9 |
-| Global route | no overflow | 6,999 tracks after the tree, with the rows below the macro columns closed (21,933 before, G14) | run G15 |
-| Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, run M6 |
+| Global route | no overflow | 3,399 tracks with the demand-sized west channels (6,999 before, G15) | run G16 |
+| Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, runs M6, R2 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
-| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist; on the final netlist of the first pass the five control outputs pass and 15 of the 16 `scan_out` pins stay unknown | `make check-reset_four_state`, runs K1, R1 |
-| Scan shift | every chain | passes, 16 chains, on the final netlist of the first pass and on the placed netlist of the current flow | `make check-scan_shift`, runs R1, P9 |
-| Idle power | at most 15% of full load | 10.8% with the balanced tree (estimate: placement parasitics) | `make check-idle_power`, run K4 |
-| Core skew | 0.6 ns | 0.380 ns at ss, 0.251 at tt, 0.205 at ff with placement parasitics; 2.004 ns at ss on the routed first pass, whose tree predates the bounded balance | `make check-core_skew`, runs K7, R1 |
-| Setup and hold after the clock tree | met at ss and ff | setup +0.011 ns, hold +0.100 ns with 812 hold buffers, estimated parasitics | run K7 |
-| Detailed route | no violations | 70,891 after six rounds on the first pass | run R1 |
-| Antennas | none | 1,148 nets on the first pass | run R1 |
-| Hold and setup in every mode and corner with parasitics, DRC, LVS, ECO | see the specification | not yet judged: the whole run of the first pass had not reached these checks; its clock checks fail on the old tree (port register skew 1.27 ns at ss) and its drop check on a buffer cut off from the grid | run R1 |
+| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist and on the globally placed netlist with the scan output gates; on the final netlist of R2, which predates the gates, the five control outputs pass and 15 of the 16 `scan_out` pins stay unknown | `make check-reset_four_state`, runs P10, R2 |
+| Scan shift | every chain | passes, 16 chains, on the final netlist of R2 and on the globally placed netlist with the scan output gates | `make check-scan_shift`, runs R2, P10 |
+| Idle power | at most 15% of full load | 10.8% with the balanced tree (estimate: placement parasitics); not judged on R2, where OpenROAD's activity report gives an unusable count of unannotated pins | `make check-idle_power`, runs K4, R2 |
+| Core skew | 0.6 ns | with extracted parasitics on R2: 0.941 ns at ss and 0.610 at tt (fail), 0.445 at ff; the latest flops are `u_cb3`'s read-data flops in the rows below it | `make check-core_skew`, run R2 |
+| Detailed route | no violations | 49,326 after four rounds on R2 (20,141 markers, 8,960 of them in the spine beside `u_rb0`) | run R2 |
+| Antennas | none | 1,041 nets on R2 | run R2 |
+| Clocks, grid, IR drop, power, parasitics | see the specification | pass on R2: port register skew 0.309 ns at ss (limit 0.5), clock slew 106 ps at tt (limit 150), drop 0.51% on VDD and 0.49% on VSS (limit 3%), 187.5 mW | run R2 |
+| DRC, LVS, electrical rules | see the specification | open on R2: 10,036 DRC errors, 1,179 LVS shorts and 4,159 wires inside macros, 14,566 pins over the slew limit at ss, all left by the unfinished route | run R2 |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
