@@ -126,8 +126,9 @@ Own checks on the final files
        check stops on it (``FAIL: activity annotates 954068 pins and leaves 1.84467e+19``). The idle
        run's power report itself read 24.4 mW
    * - ``make check-outline``
-     - not run: ``make checks`` stopped at the core skew failure; the Makefile's ``signoff`` target
-       now runs the checks with ``-k``
+     - passes: die 1.132:1 (2290.34 x 2023.68 um), core 1.136:1, utilization 45.0%, every pin on its
+       edge. ``make checks`` had stopped at the core skew failure, so it was run on its own; the
+       Makefile's ``signoff`` target now runs the checks with ``-k``
 
 Not checked: the causes of the LVS shorts one by one, why the router's shorts rose against R1's sixth
 round, and the idle power ratio on the final files.

@@ -40,7 +40,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, runs B2, R2 |
 | Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | runs S4, R2 |
 | Starting utilization | 45% | 45.0% (915,792 um2 over 2,036,354 um2) | run C4 |
-| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, runs R1, P9 |
+| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, runs R2, P9 |
 | Global route | no overflow | 3,399 tracks with the demand-sized west channels (6,999 before, G15) | run G16 |
 | Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, runs M6, R2 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
