@@ -30,3 +30,7 @@ the floorplan and scan check with its three bad cases, the grid check, and the e
    SIGNOFF PARTIAL blencathra_eq (not signed off): 5 passed; not run: design, bench, ...
 
 CI alone on the machine took 31 min 17 s in run C8; the 20 minutes aimed at are not reached.
+
+C11, at commit 7bacd01 (the demand-sized west channels merged), passed in 31 min 0 s beside the
+sign-off run of R2. C12, at commit e8fcaec, passed in 30 min 34 s alone on the machine, with exit
+status 0; the commits after it change only records and the README.

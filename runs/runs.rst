@@ -532,6 +532,24 @@ the figure.
      - 6,999
      - 10,036
      - 1,245,830
+   * - C11
+     - 7bacd01
+     - CI rehearsal from a clean clone with the demand-sized west channels, passed in 31 min 0 s beside a sign-off run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - C12
+     - e8fcaec
+     - CI rehearsal from a clean clone, passed in 30 min 34 s alone on the machine
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block after the global route of
 run G16 (placement P11), drawn by ``make image`` at 700 by 700 pixels.
