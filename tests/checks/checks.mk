@@ -187,7 +187,7 @@ define power_run
 	POWER_SAIF=$(POWER_DIR)/$(1).saif POWER_JSON=$(POWER_DIR)/$(1).json $(POWER_SESSION) > $(POWER_DIR)/$(1)_power.log 2>&1 \
 	  || { tail $(POWER_DIR)/$(1)_power.log; echo "FAIL: power of run $(1) did not complete"; exit 1; }
 	@sed -n '/^Database/,$$p' $(POWER_DIR)/$(1)_power.log | grep -v -e "^\[INFO" -e "^\[WARNING"
-	@awk '$$1 == "saif" { found = $$2 } $$1 == "unannotated" { left = $$2 } \
+	@awk '$$1 == "annotated" { found = $$2 } $$1 == "unannotated" { left = $$2 } \
 	  END { if (found == 0 || left > 0.05 * (found + left)) { print "FAIL: activity annotates " found + 0 " pins and leaves " left + 0; exit 1 } }' $(POWER_DIR)/$(1)_power.log
 endef
 

@@ -56,7 +56,22 @@ if {$spef eq ""} {
 # Activity of the run
 read_saif -scope idle_power_top/bench/dut $::env(POWER_SAIF)
 puts "Activity $::env(POWER_SAIF)"
-report_activity_annotation
+
+# Count the annotated pins by each pin's activity origin
+# report_activity_annotation counts more SAIF entries than the final netlist has pins (954,068 against
+# 378,783 on run R2) and prints the difference as an unsigned underflow, so the pins are counted here.
+set annotated 0
+set unannotated {}
+foreach pin [get_pins -hierarchical *] {
+  if {[lindex [get_property $pin activity] 2] eq "saif"} {
+    incr annotated
+  } else {
+    lappend unannotated [get_full_name $pin]
+  }
+}
+puts "annotated [expr {$annotated}]"
+puts "unannotated [llength $unannotated]"
+puts "first unannotated pins: [lrange $unannotated 0 4]"
 
 # Power by group, standard cells being all but macros and pads
 report_power
