@@ -28,7 +28,7 @@ HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
 .PHONY: all synth floorplan place cts grt route finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
-.PHONY: ci test early cases gplace check-grid handoff power-sources signoff
+.PHONY: ci test early cases gplace check-grid handoff power-sources signoff density
 all: finish
 
 # Run-time SRAM views
@@ -202,6 +202,12 @@ timing-grt: grt
 	TIMING_CORNER=ff_n40C_1v95 TIMING_LIBS="$(FAST_LIBS)" TIMING_DB=$(RESULTS)/5_1_grt.odb TIMING_SDC=$(RESULTS)/5_1_grt.sdc TIMING_ROUTED=1 \
 	  $(TIMING) > $(REPORTS)/timing_grt_fast.txt
 	grep -E "^Timing|^worst slack|^tns" $(REPORTS)/timing_grt_slow.txt $(REPORTS)/timing_grt_fast.txt
+
+# Standard-cell density by 50 um bin on the placed database, or on DENSITY_DB
+DENSITY_DB ?= $(RESULTS)/3_place.odb
+density:
+	DENSITY_DB=$(DENSITY_DB) DENSITY_BIN=50 openroad -exit -no_init -threads 1 flow/density_map.tcl > $(REPORTS)/density_map.txt
+	grep -v -e '^OpenROAD' -e '^Features' -e 'license' -e '^\[INFO' $(REPORTS)/density_map.txt
 
 # Layout picture of the latest stage
 IMAGE_DB ?= $(lastword $(wildcard $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb $(RESULTS)/5_1_grt.odb))
