@@ -32,7 +32,7 @@ COMMA := ,
 all: finish
 
 # Run-time SRAM views
-# The Liberty copy drops the 0.04 ns address and mask slew limit, which the SDC replaces. The LEF copy gives every input pin a gate area, so antenna repair sees the macros.
+# The Liberty copy raises the 0.04 ns address and mask slew limit to 0.5 ns, the macro's limit on its other inputs. The LEF copy gives every input pin a gate area, so antenna repair sees the macros.
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 VIEWS := $(foreach s,$(SRAMS),build/views/$(s).lib build/views/$(s).lef)
@@ -40,8 +40,9 @@ views: $(VIEWS) build/views/sky130hd.lyt
 
 build/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
-	{ echo "/* Made by the project Makefile from $(<F) without the 0.04 ns max_transition */"; \
-	  grep -v 'max_transition *: *0.04 *;' $<; } > $@
+	{ echo "/* Made by the project Makefile from $(<F) with max_transition 0.5 in place of 0.04 */"; \
+	  sed 's/max_transition *: *0.04 *;/max_transition : 0.5 ;/' $<; } > $@
+	@! grep -q 'max_transition *: *0.04' $@ || { echo "FAIL: $@ still limits a pin to 0.04 ns"; rm -f $@; exit 1; }
 
 # The platform's KLayout technology streams metal fill to layers that it does not map, so the copy maps
 # met1 to met5 fill to the kit's fill layers (datatype 28 on each metal's mask layer).

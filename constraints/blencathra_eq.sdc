@@ -23,8 +23,11 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Slew limit
-# The SRAM address and mask pins carry a Liberty limit of 0.04 ns that no cell meets. The flow reads a copy of the Liberty without it, and the whole design, those pins included, is held to the 0.5 ns that the macros allow on their other inputs.
-set_max_transition 0.5 [current_design]
+# Standard cells are held to their Liberty's 1.5 ns. A design-wide 0.5 ns had repair_design insert
+# 10,729 buffers and resize 14,917 cells after placement, and the spine then filled to 75 to 90%
+# (run G16). The SRAM inputs keep the macros' own 0.5 ns: their address and mask pins carry 0.04 ns,
+# which no cell meets, so the flow's Liberty copy gives them 0.5 ns as well.
+set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 

@@ -66,7 +66,7 @@ lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_*/u_macro/addr0*", "u_*/u_macro/addr1*", "u_*/u_macro/wmask0*"]
-reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, below any cell's output; the SDC holds them to 0.5 ns"
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, below any cell's output; sign-off holds them to the SDC's 1.5 ns, and the flow repairs them to 0.5 ns, the macro's limit on its other inputs"
 
 # Scan
 [[inserted]]
