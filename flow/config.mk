@@ -110,10 +110,11 @@ export SKIP_ANTENNA_REPAIR = 1
 # Antennas are repaired once, at global route with margin. A repair after detailed routing would run
 # the whole detailed route a second time on a layout that is not yet clean.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The first passes stop after four rounds of the detailed router (iterations 0 to 3), so that a
-# congested route still gives a layout and a whole sign-off run within a working day; six rounds
-# took 4 h 41 min in run R1.
-export DETAILED_ROUTE_END_ITERATION = 3
+# Stop after six rounds of the detailed router (iterations 0 to 5), so that a congested route still
+# gives a layout and a whole sign-off run within a working day. Six rounds took 4 h 41 min on the
+# congested global route of run R1, and the rounds after the fourth handle few violations once the
+# global route is nearly free of overflow (run G17).
+export DETAILED_ROUTE_END_ITERATION = 5
 
 # Finishing
 export USE_FILL = 1
