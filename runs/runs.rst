@@ -550,6 +550,24 @@ the figure.
      - -
      - -
      - -
+   * - R3
+     - f230786
+     - detailed route of G16's global route, stopped after two rounds (118,359 and 79,821 violations) to route G17 in its place
+     - -
+     - -
+     - -
+     - 3,399
+     - -
+     - -
+   * - G17
+     - b07e239
+     - synthesis to global route with standard cells held to their Liberty's 1.5 ns slew in place of 0.5 ns
+     - -0.88
+     - -76.24
+     - -
+     - 460
+     - -
+     - 1,085,205
 
 The records of these runs are in this folder. ``layout.png`` is the block after the global route of
 run G16 (placement P11), drawn by ``make image`` at 700 by 700 pixels.
