@@ -105,10 +105,33 @@ and the same rows of G16::
     316              2888888988877789994
     266              2787777777887888883
 
+``flow/congestion_causes.py`` sorts the overflow of ``congestion.rpt`` by region (tracks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - G16
+     - G17
+   * - Spine and die edges
+     - 1,593
+     - 47
+   * - Over macros
+     - 929
+     - 79
+   * - Column ends
+     - 341
+     - 133
+   * - Channels between stacked macros
+     - 144
+     - 69
+   * - Total in the report
+     - 3,007
+     - 328
+
 Overflow falls to a seventh, and the densest bins, which held most of R2's router markers, are
 gone. Setup at global route is 0.08 ns worse and its TNS three times larger, since nets now switch
 more slowly. Those paths are left to the repair after routing.
 
-Not done in G17: timing repair at global route, antenna repair, and a look at the 460 tracks of
-overflow by region. The detailed route of run R3, on G16's global route, was stopped after two
+Not done in G17: timing repair at global route and antenna repair. The detailed route of run R3, on G16's global route, was stopped after two
 rounds (118,359 and 79,821 violations, against R2's 127,659 and 91,233) to route G17 in its place.
