@@ -568,6 +568,15 @@ the figure.
      - 460
      - -
      - 1,085,205
+   * - C13
+     - b72d39a
+     - CI rehearsal from a clean clone with the Liberty slew limit, passed in 46 min 56 s at low priority beside the detailed route of G17
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block after the global route of
 run G16 (placement P11), drawn by ``make image`` at 700 by 700 pixels.

@@ -17,7 +17,10 @@ for the read-data flops, every macro edge lies on the routing grid, the soft-sym
 rows above `u_ws1` beside its pins, and the estimate input flops sit 22 to 47 um from their pins in the
 rows above `u_cb0` (run P9). The middle west channel, which takes the port-0 pins of `u_cb2` and
 `u_cb1`, is 94.06 um wide and the two beside it 52.66 um, and repair cells are kept off the macro
-columns; this halved the global-route overflow to 3,399 tracks (run G16). The root clock gates stand
+columns; this halved the global-route overflow to 3,399 tracks (run G16). Standard cells are held to
+their Liberty's 1.5 ns slew and the SRAM inputs to 0.5 ns. A design-wide 0.5 ns had repair add
+10,729 buffers after placement and fill the spine to 70 to 90%; without it the global-route overflow
+falls to 460 tracks (run G17). The root clock gates stand
 at the die centre and the core clock is balanced with delay cells after the tree. Each scan output is
 held low by `test_mode` in mission mode (run P10).
 
@@ -34,14 +37,14 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | current flow: placed with ideal clocks -0.02 ns, after the tree and repair -0.006 ns, at global route -0.80 ns (TNS -21.35 ns); routed second pass with extracted parasitics: setup -0.609 ns on 102 endpoints, all modes | runs P11, G16, R2 |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | current flow: placed with ideal clocks +0.01 ns, after the tree and repair -0.017 ns, at global route -0.88 ns (TNS -76.24 ns); routed second pass with extracted parasitics: setup -0.609 ns on 102 endpoints, all modes | runs G17, R2 |
 | Hold at ss, tt and ff | met | routed second pass: -0.017 ns at ss, -0.096 at tt, -0.091 at ff (2, 12 and 28 endpoints) | run R2 |
 | Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, runs B2, R2 |
 | Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, runs B2, R2 |
 | Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | runs S4, R2 |
 | Starting utilization | 45% | 45.0% (915,792 um2 over 2,036,354 um2) | run C4 |
 | Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, runs R2, P9 |
-| Global route | no overflow | 3,399 tracks with the demand-sized west channels (6,999 before, G15) | run G16 |
+| Global route | no overflow | 460 tracks with standard cells held to their Liberty's slew limit (3,399 in G16, 6,999 in G15) | run G17 |
 | Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, runs M6, R2 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
 | Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist and on the globally placed netlist with the scan output gates; on the final netlist of R2, which predates the gates, the five control outputs pass and 15 of the 16 `scan_out` pins stay unknown | `make check-reset_four_state`, runs P10, R2 |
@@ -81,6 +84,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make ci-flow` | flow checks in every mode, the floorplan and scan check, and its three bad cases |
 | `make early` | `signoff run --early` on the placed database |
 | `make timing-place`, `make timing-grt` | slow and fast corner timing reports |
+| `make density` | standard-cell density of the placed database in 50 um bins |
 | `make grt-probe` | global route of the placed block with the base and the ECO pins, and its congestion by region |
 | `make cases` | the bench cases from the reference model |
 
