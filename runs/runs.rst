@@ -577,6 +577,15 @@ the figure.
      - -
      - -
      - -
+   * - G18
+     - b1244fb
+     - global route of G17's tree with 0.45 and 0.35 kept on met1 and met2 (not kept)
+     - -
+     - -
+     - -
+     - 3,680
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block after the global route of
 run G16 (placement P11), drawn by ``make image`` at 700 by 700 pixels.
