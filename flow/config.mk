@@ -100,10 +100,12 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 # Keep the global route of a congested placement, so that its overflow can be read and the
-# detailed router can try it; timing was repaired after the tree and is repaired again by ECO.
-# Ten rip-up rounds, since fifty took 75 minutes on one core and left the overflow where it was.
+# detailed router can try it. Ten rip-up rounds, since fifty took 75 minutes on one core and left the
+# overflow where it was.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair slew, capacitance and setup on the global routes. Run G17's route left 3,215 pins over the
+# 1.5 ns slew limit and setup at -0.88 ns.
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed routing
