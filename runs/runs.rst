@@ -586,6 +586,15 @@ the figure.
      - 3,680
      - -
      - -
+   * - G19
+     - 4debaa8
+     - global route of G17's tree with repair on the global routes
+     - -0.35
+     - -0.88
+     - 0.29
+     - 460 before repair
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block after the global route of
 run G16 (placement P11), drawn by ``make image`` at 700 by 700 pixels.
