@@ -28,7 +28,7 @@ HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
 .PHONY: all synth floorplan place cts grt route finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
-.PHONY: ci test early cases gplace check-grid handoff power-sources signoff density
+.PHONY: ci test early cases gplace check-grid handoff power-sources signoff density image-final
 all: finish
 
 # Run-time SRAM views
@@ -217,6 +217,11 @@ image: $(VIEWS)
 	echo 'read_db $(IMAGE_DB); write_def $(REPORTS)/layout.def' > $(REPORTS)/layout_def.tcl
 	openroad -exit -no_init $(REPORTS)/layout_def.tcl
 	IMAGE_DEF=$(REPORTS)/layout.def IMAGE_FILE=$(REPORTS)/layout.png IMAGE_LEFS="$(IMAGE_LEFS)" klayout -zz -r flow/save_image.py
+
+# Picture of the finished layout with the router's markers, from ORFS's final report, at 800 pixels and 64 colours
+image-final:
+	test -s $(REPORTS)/final_all.webp.png || { echo "FAIL: no final layout picture; run make finish"; exit 1; }
+	convert $(REPORTS)/final_all.webp.png -resize 800x800 -colors 64 $(REPORTS)/layout_final.png
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, parasitics and constraints
 HANDOFF_DIR := build/handoff

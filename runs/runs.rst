@@ -596,5 +596,6 @@ the figure.
      - -
      - -
 
-The records of these runs are in this folder. ``layout.png`` is the block after the global route of
-run G16 (placement P11), drawn by ``make image`` at 700 by 700 pixels.
+The records of these runs are in this folder. ``layout.png`` is the block of run R4 after routing and
+fill, with the detailed router's 3,299 markers as crosses, from ORFS's final report picture by
+``make image-final``.

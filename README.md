@@ -7,7 +7,7 @@ the received samples, then equalizes and despreads the residual for stream two. 
 channel estimates into both streams' taps once per slot. It is one flat sky130hd block
 (`sky130_fd_sc_hd`) with nine SRAM macros at 75 MHz.
 
-![Layout after the global route of run G16](runs/layout.png)
+![Layout of run R4 after routing, with the detailed router's markers](runs/layout.png)
 
 The block is **not signed off**. The RTL is complete at full size and follows the specification's
 rules for slot cutoffs, lost chips and slot markers, the code-count noise scaling and the regenerator's
@@ -84,6 +84,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make ci-flow` | flow checks in every mode, the floorplan and scan check, and its three bad cases |
 | `make early` | `signoff run --early` on the placed database |
 | `make timing-place`, `make timing-grt` | slow and fast corner timing reports |
+| `make image-final` | the picture of the finished layout in `runs/layout.png`, from ORFS's final report (needs ImageMagick's `convert`) |
 | `make density` | standard-cell density of the placed database in 50 um bins |
 | `make grt-probe` | global route of the placed block with the base and the ECO pins, and its congestion by region |
 | `make cases` | the bench cases from the reference model |
