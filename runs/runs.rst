@@ -595,6 +595,24 @@ the figure.
      - 460 before repair
      - -
      - -
+   * - R4
+     - 514658b
+     - third pass to GDS from G17 (six detailed-route rounds, 3,299 violations) and its whole sign-off run: SIGNOFF FAIL, 22 checks pass, clock slew fails, 6 open
+     - -2.355
+     - -403.1
+     - -0.063
+     - 460
+     - 995
+     - 1,111,140
+   * - C14
+     - fd8ee76
+     - CI rehearsal from a clean clone with repair on the global routes, passed in 39 min 42 s at low priority beside R4's sign-off run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R4 after routing and
 fill, with the detailed router's 3,299 markers as crosses, from ORFS's final report picture by

@@ -24,12 +24,27 @@ falls to 460 tracks (run G17). The root clock gates stand
 at the die centre and the core clock is balanced with delay cells after the tree. Each scan output is
 held low by `test_mode` in mission mode (run P10).
 
-Two passes have gone to GDS with whole sign-off runs, both on earlier flows: R1 (run R1b) and R2,
-which routed the global route of run G15 in four rounds of the detailed router. R2's whole run
-completed; its verdict and figures are in `runs/R2_second_pass.rst`. Routing, antennas, DRC, LVS,
-setup and hold, and the electrical rules are open there, because the detailed route ends with 49,326
-violations. Every open item stands in `signoff/pending`. RTL freeze is not declared, because no
-layout is yet clean enough to freeze on.
+Three passes have gone to GDS with whole sign-off runs: R1 (run R1b), R2 and R4. R4 routed the
+global route of run G17 in six rounds of the detailed router, which ended at 3,299 violations and were
+still halving each round (R2: 49,326 after four rounds). Its verdict and figures are in
+`runs/R4_third_pass.rst`. Routing, antennas, DRC, LVS, setup and hold, the electrical rules and the
+clock slew are open there, and every open item stands in `signoff/pending`. R4's flow predates the
+repair on the global routes of run G19, which takes setup at global route from -0.88 to -0.35 ns.
+
+## RTL freeze
+
+The RTL is frozen as of commit b34ad65, and from here on it changes only by ECO. The runs call for no
+further RTL change: setup is met after the tree and misses after routing where the flow has not yet
+repaired on routed wires, and run R4 shows the column floorplan routing at this outline down to a few
+thousand violations. The outline at the freeze:
+
+| Figure | Value |
+|---|---|
+| Standard cells at synthesis | 88,323 cells, 915,792 um2 |
+| Macros | nine SRAMs, 2,467,020 um2 |
+| Core | 2,261.82 x 1,991.04 um, from (14.26, 16.32) to (2,276.08, 2,007.36) um, 4,503,374 um2 |
+| Die | 2,290.34 x 2,023.68 um, 4,634,915 um2, aspect 1.13:1 |
+| Starting utilization | 45.0% (915,792 um2 of cells over 2,036,354 um2 free) |
 
 ## Targets and results
 
@@ -37,24 +52,24 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | current flow: placed with ideal clocks +0.01 ns, after the tree and repair -0.017 ns, at global route -0.88 ns (TNS -76.24 ns); routed second pass with extracted parasitics: setup -0.609 ns on 102 endpoints, all modes | runs G17, R2 |
-| Hold at ss, tt and ff | met | routed second pass: -0.017 ns at ss, -0.096 at tt, -0.091 at ff (2, 12 and 28 endpoints) | run R2 |
-| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, runs B2, R2 |
-| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, runs B2, R2 |
-| Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | runs S4, R2 |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | current flow: placed with ideal clocks +0.01 ns, after the tree and repair -0.017 ns, at global route with repair -0.35 ns (TNS -0.88 ns); routed third pass, whose flow had no repair on the global routes, with extracted parasitics: -2.355 ns on 752 endpoints | runs G17, G19, R4 |
+| Hold at ss, tt and ff | met | routed third pass: met at ss and tt, -0.063 ns at ff on 9 endpoints | run R4 |
+| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, runs B2, R4 |
+| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, runs B2, R4 |
+| Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | runs S4, R4 |
 | Starting utilization | 45% | 45.0% (915,792 um2 over 2,036,354 um2) | run C4 |
-| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, runs R2, P9 |
+| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, run R4 |
 | Global route | no overflow | 460 tracks with standard cells held to their Liberty's slew limit (3,399 in G16, 6,999 in G15) | run G17 |
-| Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, runs M6, R2 |
+| Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, runs M6, R4 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
-| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist and on the globally placed netlist with the scan output gates; on the final netlist of R2, which predates the gates, the five control outputs pass and 15 of the 16 `scan_out` pins stay unknown | `make check-reset_four_state`, runs P10, R2 |
-| Scan shift | every chain | passes, 16 chains, on the final netlist of R2 and on the globally placed netlist with the scan output gates | `make check-scan_shift`, runs R2, P10 |
-| Idle power | at most 15% of full load | 10.8% with the balanced tree (estimate: placement parasitics); not judged on R2, where OpenROAD's activity report gives an unusable count of unannotated pins | `make check-idle_power`, runs K4, R2 |
-| Core skew | 0.6 ns | with extracted parasitics on R2: 0.941 ns at ss and 0.610 at tt (fail), 0.445 at ff; the latest flops are `u_cb3`'s read-data flops in the rows below it | `make check-core_skew`, run R2 |
-| Detailed route | no violations | 49,326 after four rounds on R2 (20,141 markers, 8,960 of them in the spine beside `u_rb0`) | run R2 |
-| Antennas | none | 1,041 nets on R2 | run R2 |
-| Clocks, grid, IR drop, power, parasitics | see the specification | pass on R2: port register skew 0.309 ns at ss (limit 0.5), clock slew 106 ps at tt (limit 150), drop 0.51% on VDD and 0.49% on VSS (limit 3%), 187.5 mW | run R2 |
-| DRC, LVS, electrical rules | see the specification | open on R2: 10,036 DRC errors, 1,179 LVS shorts and 4,159 wires inside macros, 14,566 pins over the slew limit at ss, all left by the unfinished route | run R2 |
+| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist and on the final netlist of R4 | `make check-reset_four_state`, run R4 |
+| Scan shift | every chain | passes, 16 chains, on the final netlist of R4 | `make check-scan_shift`, run R4 |
+| Idle power | at most 15% of full load | 11.3% on the final files of R4 with extracted parasitics (14.16 of 125.35 mW) | `make check-idle_power`, run R4 |
+| Core skew | 0.6 ns | with extracted parasitics on R4: 1.142 ns at ss and 0.750 at tt (fail), 0.581 at ff; the latest flops lie in the crowded spine below `u_taps` and above it | `make check-core_skew`, run R4 |
+| Detailed route | no violations | 3,299 after six rounds on R4, still halving each round (R2: 49,326 after four) | run R4 |
+| Antennas | none | 1,198 nets on R4; the flow repairs no antennas yet | run R4 |
+| Clocks, grid, IR drop, power, parasitics | see the specification | pass on R4 but for clock slew: port register skew 0.308 ns at ss (limit 0.5), drop 0.50% on VDD and 0.47% on VSS (limit 3%), 181.9 mW; clock slew 321 ps at tt (limit 150) at four pins below `u_taps` | run R4 |
+| DRC, LVS, electrical rules | see the specification | open on R4: 995 DRC errors, 195 LVS shorts, 7,579 pins over the slew limit and 803 over their capacitance limit at ss | run R4 |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
