@@ -613,6 +613,15 @@ the figure.
      - -
      - -
      - -
+   * - C15
+     - a0c4633
+     - CI rehearsal from a clean clone with RTL freeze declared and R4 recorded, passed in 29 min 47 s alone on the machine
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R4 after routing and
 fill, with the detailed router's 3,299 markers as crosses, from ORFS's final report picture by
