@@ -27,7 +27,7 @@ LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/base
 HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
-.PHONY: all synth floorplan place cts grt route finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
+.PHONY: all synth floorplan place cts grt route eco finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
 .PHONY: ci test early cases gplace check-grid handoff power-sources signoff density image-final
 all: finish
 
@@ -70,8 +70,9 @@ $(eval $(call hash_stage,floorplan,,flow/macros.tcl flow/tapcell.tcl flow/pdn.tc
 $(eval $(call hash_stage,place,,flow/pins.tcl flow/post_global_place_skip_io.tcl flow/hold_fifo.tcl flow/hold_estimates.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/hold_units.tcl flow/detail_place.tcl flow/clear_columns.tcl flow/repair_place.tcl,floorplan,/^# Placement/$(COMMA)/^# Clock tree/p))
 $(eval $(call hash_stage,cts,,flow/clock_root.tcl flow/clock_balance.tcl flow/post_cts.tcl,place,/^# Clock tree/$(COMMA)/^# Routing/p))
 $(eval $(call hash_stage,grt,,flow/global_route.tcl flow/post_global_route.tcl,cts,/^# Routing/$(COMMA)/^# Detailed routing/p))
-$(eval $(call hash_stage,route,,,grt,/^# Detailed routing/$(COMMA)/^# Finishing/p))
-$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,route,/^# Finishing/$(COMMA)$$$$p))
+$(eval $(call hash_stage,route,,,grt,/^# Detailed routing/$(COMMA)/^# ECO/p))
+$(eval $(call hash_stage,eco,,flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl,route,/^# ECO/$(COMMA)/^# Finishing/p))
+$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,eco,/^# Finishing/$(COMMA)$$$$p))
 $(HASHES)/finish.sha: build/views/sky130hd.lyt
 $(HASHES)/synth.sha: $(VIEWS)
 
@@ -83,6 +84,7 @@ gplace: $(HASHES)/gplace.done
 cts: $(HASHES)/cts.done
 grt: $(HASHES)/grt.done
 route: $(HASHES)/route.done
+eco: $(HASHES)/eco.done
 finish: $(HASHES)/finish.done
 
 $(HASHES)/synth.done: $(HASHES)/synth.sha $(VIEWS)
@@ -123,12 +125,35 @@ $(HASHES)/route.done: $(HASHES)/route.sha $(HASHES)/grt.done
 	$(ORFS) route
 	@touch $@
 
+# Post-route ECO
+# flow/eco.tcl starts from the router's own result, so that the stage can run again, and its result
+# then stands as 5_route.odb for the finish stage. Each corner is extracted before and after it.
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) > /dev/null
+define eco_extract
+	for corner in slow fast; do \
+	  ECO_CORNER=$$corner ECO_DB=$(1) ECO_SPEF_STEM=$(2) $(call ECO_RUN,eco_extract,$(2)_$$corner) & \
+	done; wait
+	@test -s $(RESULTS)/$(2)_slow.spef -a -s $(RESULTS)/$(2)_fast.spef || { echo "FAIL: no $(2) parasitics (see $(LOGS)/$(2)_*.log)"; exit 1; }
+endef
+
+$(HASHES)/eco.done: $(HASHES)/eco.sha $(HASHES)/route.done
+	rm -f $(RESULTS)/5_4_eco*
+	$(call eco_extract,5_3_fillcell.odb,5_4_eco_before)
+	ECO_DB=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco_before $(call ECO_RUN,eco,5_4_eco)
+	@test -s $(RESULTS)/5_4_eco.odb || { echo "FAIL: the ECO wrote no database (see $(LOGS)/5_4_eco.log)"; exit 1; }
+	$(call eco_extract,5_4_eco.odb,5_4_eco_after)
+	ECO_DB=5_4_eco.odb ECO_SPEF_STEM=5_4_eco_after $(call ECO_RUN,eco_report,5_4_eco_report)
+	@grep -h -e "^Timing of" -e "^ECO figures" -e "^Changed or moved" $(LOGS)/5_4_eco.log $(LOGS)/5_4_eco_report.log
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	@touch $@
+
 # Fill, final reports, GDS and the netlist
 # The platform's config.mk sets KLAYOUT_TECH_FILE after the design's, so the copy with the fill layers
 # mapped is given on the command line, and ORFS's technology file, which it remakes only by date, is
 # removed first. Run R1's GDS, streamed without this, had its fill on unmapped layers 7/28 to 13/28.
 KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/base/klayout.lyt
-$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/route.done build/views/sky130hd.lyt
+$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/eco.done build/views/sky130hd.lyt
 	$(ORFS) clean_finish
 	rm -f $(KLAYOUT_LYT)
 	$(ORFS) finish KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt)

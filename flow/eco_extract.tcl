@@ -1,0 +1,18 @@
+# ECO parasitics
+
+set corner $::env(ECO_CORNER)
+set spef $::env(RESULTS_DIR)/$::env(ECO_SPEF_STEM)_$corner.spef
+puts "Extracting $::env(ECO_DB) at the $corner corner"
+read_db $::env(RESULTS_DIR)/$::env(ECO_DB)
+
+# Set the cut resistances of the sign-off extraction
+# They stay in this session, which writes no database.
+set tech [ord::get_db_tech]
+foreach {layer ohms} $::env(ECO_CUT_RESISTANCE) {
+  [$tech findLayer $layer] setResistance $ohms
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES_[string toupper $corner])
+write_spef $spef
+puts "Wrote $spef"
