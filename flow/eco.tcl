@@ -24,6 +24,12 @@ proc unlock {insts} {
   }
 }
 
+proc repair_antennas_in_place {block} {
+  set locked [lock_placed [$block getInsts]]
+  log_cmd repair_antennas
+  unlock $locked
+}
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -106,6 +112,11 @@ report_worst_slack -min -digits 3
 rename design_is_routed ""
 rename design_is_routed_flow design_is_routed
 
+# Free the clock tree again, since antenna repair stops with ODB-0373 on a dont_touch net
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
 # Legalize only the new and resized cells
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -162,7 +173,12 @@ puts "Changed or moved [dict size $changed_cells] cells ($changed_clock_cells cl
   stripped $stripped nets for rerouting ($stripped_clocks clock nets)"
 log_cmd global_route -end_incremental
 
-# Route the changed nets
+# Repair antennas on the wires as they stand
+# The detailed router reroutes the whole block in its first round, so repairing here saves a round of
+# it. Every other cell is locked, so that the legalizer places only the diodes.
+repair_antennas_in_place $block
+
+# Route the block again
 set route_args [list \
   -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
@@ -170,22 +186,16 @@ set route_args [list \
 log_cmd detailed_route {*}$route_args
 
 # Repair antennas and route again while any net breaks a rule
-# Every other cell is locked, so that the legalizer places only the diodes.
 set round 0
 while {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
   incr round
   puts "Antenna repair round $round"
-  set locked [lock_placed [$block getInsts]]
-  log_cmd repair_antennas
-  unlock $locked
+  repair_antennas_in_place $block
   log_cmd detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # Fill, connect and save
-foreach object $held {
-  $object setDoNotTouch 0
-}
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -91,7 +91,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 |---|---|
 | `make ci` | the test command: `make test`, the flow through placement with its checks, and `make early` |
 | `make test` | `signoff run` of lock, design, bench, coverage and mutants |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes; `eco` repairs the routed block on its extracted wires (`runs/E1_post_route_eco.rst`) |
 | `make signoff` | every stage from the sources to GDS, then the whole `signoff run` and `make checks` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, parasitics and SDC in `build/handoff` |
 | `make -k checks`, `make -k checks-bad` | the project's own checks (scan shift, four-state reset, core skew, idle power, outline) and their bad cases; without `-k` make stops at the first failing check |
