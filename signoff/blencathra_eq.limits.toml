@@ -3,7 +3,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned size 38,000 cells; this is the ceiling at twice that
+# twice the specification's estimate of 38,000 cells; at RTL freeze the design
+# synthesizes to 88,323 cells at five lanes, the fewest accepted
 cells = 76000
 
 # corners
@@ -90,3 +91,9 @@ max = 19.5
 [[goal]]
 figure = "bench_stream2_latency_chips"
 max = 48.0
+
+# outline at RTL freeze: 45% starting utilization of the synthesized standard cells
+# (915,792 um2) in the core less the nine SRAMs, a 2,290.34 x 2,023.68 um die
+[[goal]]
+figure = "die_area_um2"
+max = 4635000.0
