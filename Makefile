@@ -28,7 +28,7 @@ HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
 .PHONY: all synth floorplan place cts grt route finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
-.PHONY: ci test early cases gplace check-grid handoff power-sources signoff density image-final
+.PHONY: ci test early cases gplace check-grid handoff handoff-inputs check-handoff-bad power-sources signoff density image-final
 all: finish
 
 # Run-time SRAM views
@@ -223,22 +223,91 @@ image-final:
 	test -s $(REPORTS)/final_all.webp.png || { echo "FAIL: no final layout picture; run make finish"; exit 1; }
 	convert $(REPORTS)/final_all.webp.png -resize 800x800 -colors 64 $(REPORTS)/layout_final.png
 
-# Hand-off views: GDS, LEF, Liberty at each corner, netlist, parasitics and constraints
-HANDOFF_DIR := build/handoff
-LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+# Hand-off views
+# A revision's views are written from its final database, GDS, netlist and constraints, and take their
+# parasitics from the whole sign-off run on that database. Revision A is the frozen flow's block.
+# Revision B is the ECO's, whose rules or command line set the HANDOFF_*_b variables.
+REVISION ?= a
+HANDOFF_ODB_a ?= $(RESULTS)/6_final.odb
+HANDOFF_GDS_a ?= $(RESULTS)/6_final.gds
+HANDOFF_NETLIST_a ?= $(RESULTS)/6_final.v
+HANDOFF_SDC_a ?= constraints/blencathra_eq.sdc
+HANDOFF_SIGNOFF_a ?= build/signoff/whole
+
+HANDOFF := build/handoff/$(REVISION)
+HANDOFF_ODB = $(HANDOFF_ODB_$(REVISION))
+HANDOFF_GDS = $(HANDOFF_GDS_$(REVISION))
+HANDOFF_NETLIST = $(HANDOFF_NETLIST_$(REVISION))
+HANDOFF_SDC = $(HANDOFF_SDC_$(REVISION))
+HANDOFF_SIGNOFF = $(HANDOFF_SIGNOFF_$(REVISION))
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-handoff: finish
-	mkdir -p $(HANDOFF_DIR)
-	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/blencathra_eq.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/blencathra_eq.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/blencathra_eq.spef
-	cat constraints/func.sdc constraints/blencathra_eq.sdc > $(HANDOFF_DIR)/blencathra_eq.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_CORNER=$$corner HANDOFF_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$$corner.lib HANDOFF_SRAM_LIBS="$(foreach s,$(SRAMS),build/views/$(s).lib)" \
-	  HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_SDC=$(HANDOFF_DIR)/blencathra_eq.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
-	    openroad -exit -no_init -threads $(NUM_CORES) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || exit 1; \
-	done
-	ls -l $(HANDOFF_DIR)
+HANDOFF_MODES := func shift capture
+LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+HANDOFF_SRAM_LIBS := $(foreach s,$(SRAMS),build/views/$(s).lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/blencathra_eq,.gds .lef .v .pg.v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_SESSION = PROJECT_ROOT=$(CURDIR) HANDOFF_DB=$(HANDOFF_ODB) openroad -exit -no_init -threads $(NUM_CORES)
+
+handoff: handoff-inputs $(HANDOFF_VIEWS)
+	python3 flow/check_handoff.py $(HANDOFF) $(HANDOFF_NETLIST)
+
+# Stop early when a revision lacks an input
+handoff-inputs:
+	@$(foreach name,ODB GDS NETLIST SDC SIGNOFF,$(if $(HANDOFF_$(name)),,echo "FAIL: revision $(REVISION) has no HANDOFF_$(name)_$(REVISION)"; exit 1;))true
+	$(call check_inputs,$(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SDC) $(HANDOFF_SIGNOFF)/layout/final.odb \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef))
+	@echo "Hand-off of revision $(REVISION) from $(HANDOFF_ODB)"
+
+$(HANDOFF)/logs $(HANDOFF)/liberty:
+	mkdir -p $@
+
+$(HANDOFF)/blencathra_eq.gds: $(HANDOFF_GDS) | $(HANDOFF)/logs
+	cp $< $@
+
+$(HANDOFF)/blencathra_eq.lef $(HANDOFF)/blencathra_eq.v $(HANDOFF)/blencathra_eq.pg.v &: $(HANDOFF_ODB) flow/handoff_layout.tcl | $(HANDOFF)/logs
+	HANDOFF_OUT=$(HANDOFF)/blencathra_eq $(HANDOFF_SESSION) flow/handoff_layout.tcl > $(HANDOFF)/logs/layout.log 2>&1 || { tail $(HANDOFF)/logs/layout.log; exit 1; }
+	@grep ^Wrote $(HANDOFF)/logs/layout.log
+
+# Take the parasitics of the sign-off run only if it read this very database
+$(HANDOFF)/blencathra_eq_%.spef: $(HANDOFF_SIGNOFF)/parasitics/%.spef $(HANDOFF_SIGNOFF)/layout/final.odb $(HANDOFF_ODB) | $(HANDOFF)/logs
+	@cmp -s $(HANDOFF_SIGNOFF)/layout/final.odb $(HANDOFF_ODB) || \
+	  { echo "FAIL: $(HANDOFF_SIGNOFF) was run on another database than $(HANDOFF_ODB)"; exit 1; }
+	cp $< $@
+
+# Drop the boundary driver from the constraints of the timing views. write_timing_model counts the
+# driving cell into every arc from an input, where the top adds its own driver again.
+$(HANDOFF)/liberty/blencathra_eq.sdc: $(HANDOFF_SDC) | $(HANDOFF)/liberty
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $^ > $@
+	@! grep -n set_driving_cell $@ || { echo "FAIL: $@ still sets a driving cell"; exit 1; }
+
+# Write each timing view in a session of its own, with only its corner loaded
+$(HANDOFF)/blencathra_eq_%.lib: $(HANDOFF)/blencathra_eq_%.spef $(HANDOFF)/liberty/blencathra_eq.sdc constraints/func.sdc $(HANDOFF_ODB) \
+  $(HANDOFF_SRAM_LIBS) flow/handoff.tcl
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__$*.lib $(HANDOFF_SRAM_LIBS)" HANDOFF_SPEF=$< \
+	  HANDOFF_SDC="constraints/func.sdc $(HANDOFF)/liberty/blencathra_eq.sdc" HANDOFF_SDC_OUT=$(HANDOFF)/liberty/blencathra_eq_$*.sdc \
+	  HANDOFF_LIB_OUT=$@ $(HANDOFF_SESSION) flow/handoff.tcl > $(HANDOFF)/logs/liberty_$*.log 2>&1 || { tail $(HANDOFF)/logs/liberty_$*.log; exit 1; }
+	@grep -E "^(Insertion|Wrote)" $(HANDOFF)/logs/liberty_$*.log
+
+# Write each mode's constraints as the timer reads them at the typical corner, which picks the reference pins of the port budgets
+$(HANDOFF)/blencathra_eq_%.sdc: constraints/%.sdc $(HANDOFF_SDC) $(HANDOFF)/blencathra_eq_tt_025C_1v80.spef $(HANDOFF_ODB) \
+  $(HANDOFF_SRAM_LIBS) flow/handoff.tcl
+	HANDOFF_CORNER=tt_025C_1v80 HANDOFF_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(HANDOFF_SRAM_LIBS)" \
+	  HANDOFF_SPEF=$(HANDOFF)/blencathra_eq_tt_025C_1v80.spef HANDOFF_SDC="$< $(HANDOFF_SDC)" HANDOFF_SDC_OUT=$@ \
+	  $(HANDOFF_SESSION) flow/handoff.tcl > $(HANDOFF)/logs/sdc_$*.log 2>&1 || { tail $(HANDOFF)/logs/sdc_$*.log; exit 1; }
+	@grep -E "^Wrote" $(HANDOFF)/logs/sdc_$*.log
+
+# Show that the view check rejects a faulty view of every kind
+HANDOFF_FAULTS := "ss_100C_1v60.lib is 0 bytes" "ff_n40C_1v95.spef is missing" "differs from the flow's netlist" "pg.v lacks VSS and" \
+  "gds has no GDSII header" "lef has no pin for clk_reg, est_data" "lef has VSS without" "liberty/blencathra_eq_ss_100C_1v60.sdc sets a driving cell" \
+  "tt_025C_1v80.lib has no pin for est_data" "tt_025C_1v80.lib lacks clk_reg" "tt_025C_1v80.spef is of other_block" "shift.sdc does not define clk_reg"
+check-handoff-bad:
+	@mkdir -p build/handoff
+	! python3 flow/check_handoff.py tests/cases/handoff_bad tests/cases/handoff_bad/flow.v > build/handoff/check_handoff_bad.log 2>&1
+	@count=0; for fault in $(HANDOFF_FAULTS); do \
+	  grep -F "FAIL: " build/handoff/check_handoff_bad.log | grep -F -q "$$fault" || { echo "FAIL: the view check missed '$$fault'"; exit 1; }; \
+	  count=$$((count + 1)); \
+	done; echo "PASS: the view check rejected all $$count faults of tests/cases/handoff_bad"
+checks-bad: check-handoff-bad
 
 # Supply feed points for sign-off, from the floorplan
 power-sources: floorplan

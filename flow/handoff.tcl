@@ -1,20 +1,51 @@
-# Hand-off views of the routed block
+# Hand-off timing at one corner
 
-# Read the final database with one corner only, so that the timing view carries that corner alone
-read_liberty $::env(HANDOFF_LIB)
-foreach lib $::env(HANDOFF_SRAM_LIBS) {
+# Read one corner only
+set corner $::env(HANDOFF_CORNER)
+puts "Hand-off timing at $corner"
+foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
 read_db $::env(HANDOFF_DB)
-read_spef $::env(HANDOFF_SPEF)
-read_sdc $::env(HANDOFF_SDC)
+
+# Take the divider from the SPEF header, since the flat instance names contain slashes
+set spef $::env(HANDOFF_SPEF)
+sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+read_spef $spef
+sta::set_path_divider /
+puts "Read [file tail $spef]"
+
+# Read the constraints with the tree built, so that port budgets count from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+foreach sdc $::env(HANDOFF_SDC) {
+  puts "Reading $sdc"
+  source $sdc
+}
 set_propagated_clock [all_clocks]
 
-# Write the timing view of the corner
-write_timing_model -library_name blencathra_eq_$::env(HANDOFF_CORNER) -cell_name blencathra_eq \
-  $::env(HANDOFF_DIR)/blencathra_eq_$::env(HANDOFF_CORNER).lib
+# Write the constraints as the timer holds them
+write_sdc -no_timestamp -digits 4 $::env(HANDOFF_SDC_OUT)
+puts "Wrote $::env(HANDOFF_SDC_OUT)"
 
-# Write the abstract once, with the typical corner
-if {$::env(HANDOFF_CORNER) eq "tt_025C_1v80"} {
-  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/blencathra_eq.lef
+# Report each clock's insertion delay at its registers and write the timing model
+if {[info exists ::env(HANDOFF_LIB_OUT)]} {
+  foreach clock {clk_core clk_smp clk_reg} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set latencies {}
+    dict for {pin corners} $pins {
+      dict for {- seconds} $corners {
+        lappend latencies [expr {$seconds * 1e9}]
+      }
+    }
+    if {![llength $latencies]} {
+      utl::error FLW 60 "$clock reaches no register"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    puts [format "Insertion %s %s: registers %d, min %.3f ns, mean %.3f ns, max %.3f ns" $clock $corner \
+      [llength $latencies] [tcl::mathfunc::min {*}$latencies] $mean [tcl::mathfunc::max {*}$latencies]]
+  }
+
+  write_timing_model -library_name blencathra_eq_$corner -cell_name blencathra_eq $::env(HANDOFF_LIB_OUT)
+  puts "Wrote $::env(HANDOFF_LIB_OUT)"
 }

@@ -1,0 +1,41 @@
+# Pins by edge and layer
+
+read_db $::env(PINS_DB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Group the pins of each bus by edge and layer
+set groups {}
+foreach bterm [$block getBTerms] {
+  set bus [regsub {\[\d+\]$} [$bterm getName] {}]
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set layer [[lindex [$bpin getBoxes] 0] getTechLayer]
+    if {[$box xMin] == [$die xMin]} {
+      set edge west
+      set along [$box yMin]
+    } elseif {[$box xMax] == [$die xMax]} {
+      set edge east
+      set along [$box yMin]
+    } elseif {[$box yMin] == [$die yMin]} {
+      set edge south
+      set along [$box xMin]
+    } elseif {[$box yMax] == [$die yMax]} {
+      set edge north
+      set along [$box xMin]
+    } else {
+      utl::error FLW 70 "[$bterm getName] has a pin off the die edge"
+    }
+    dict lappend groups [list $bus $edge [$layer getName]] [expr {$along / $dbu}]
+  }
+}
+
+# Print one row per bus, edge and layer
+puts [format "%-12s %-6s %-6s %5s %9s %9s" Pins Edge Layer Count From To]
+foreach key [lsort [dict keys $groups]] {
+  lassign $key bus edge layer
+  set places [dict get $groups $key]
+  puts [format "%-12s %-6s %-6s %5d %9.2f %9.2f" $bus $edge $layer [llength $places] \
+    [tcl::mathfunc::min {*}$places] [tcl::mathfunc::max {*}$places]]
+}

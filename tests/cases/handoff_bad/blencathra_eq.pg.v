@@ -1,0 +1,14 @@
+module blencathra_eq (clk_core,
+    clk_reg,
+    clk_smp,
+    VDD,
+    est_data);
+ input clk_core;
+ input clk_reg;
+ input clk_smp;
+ inout VDD;
+ input [31:0] est_data;
+
+ wire net1;
+
+endmodule

@@ -1,0 +1,4 @@
+module blencathra_eq (clk_core);
+ input clk_core;
+
+endmodule
