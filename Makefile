@@ -28,7 +28,7 @@ HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
 .PHONY: all synth floorplan place cts grt route finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
-.PHONY: ci test early cases gplace check-grid handoff handoff-inputs check-handoff-bad power-sources signoff density image-final
+.PHONY: ci test early cases gplace check-grid handoff handoff-inputs handoff-pins check-handoff-bad power-sources signoff density image-final
 all: finish
 
 # Run-time SRAM views
@@ -295,6 +295,11 @@ $(HANDOFF)/blencathra_eq_%.sdc: constraints/%.sdc $(HANDOFF_SDC) $(HANDOFF)/blen
 	  HANDOFF_SPEF=$(HANDOFF)/blencathra_eq_tt_025C_1v80.spef HANDOFF_SDC="$< $(HANDOFF_SDC)" HANDOFF_SDC_OUT=$@ \
 	  $(HANDOFF_SESSION) flow/handoff.tcl > $(HANDOFF)/logs/sdc_$*.log 2>&1 || { tail $(HANDOFF)/logs/sdc_$*.log; exit 1; }
 	@grep -E "^Wrote" $(HANDOFF)/logs/sdc_$*.log
+
+# Pins of the revision by edge and layer
+handoff-pins: $(HANDOFF_ODB) | $(HANDOFF)/logs
+	PINS_DB=$(HANDOFF_ODB) openroad -exit -no_init -threads 1 flow/pin_edges.tcl > $(HANDOFF)/logs/pins.log 2>&1 || { tail $(HANDOFF)/logs/pins.log; exit 1; }
+	sed -n '/^Pins /,$$p' $(HANDOFF)/logs/pins.log | tee $(HANDOFF)/pins.txt
 
 # Show that the view check rejects a faulty view of every kind
 HANDOFF_FAULTS := "ss_100C_1v60.lib is 0 bytes" "ff_n40C_1v95.spef is missing" "differs from the flow's netlist" "pg.v lacks VSS and" \

@@ -28,8 +28,8 @@ set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 4 $::env(HANDOFF_SDC_OUT)
 puts "Wrote $::env(HANDOFF_SDC_OUT)"
 
-# Report each clock's insertion delay at its registers and write the timing model
-if {[info exists ::env(HANDOFF_LIB_OUT)]} {
+# Report each clock's insertion delay at its registers
+proc report_insertion {corner driver} {
   foreach clock {clk_core clk_smp clk_reg} {
     lassign [::clock_arrival::measure $clock] name pins means
     set latencies {}
@@ -42,10 +42,18 @@ if {[info exists ::env(HANDOFF_LIB_OUT)]} {
       utl::error FLW 60 "$clock reaches no register"
     }
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-    puts [format "Insertion %s %s: registers %d, min %.3f ns, mean %.3f ns, max %.3f ns" $clock $corner \
+    puts [format "Insertion %s %s %s: registers %d, min %.3f ns, mean %.3f ns, max %.3f ns" $clock $corner $driver \
       [llength $latencies] [tcl::mathfunc::min {*}$latencies] $mean [tcl::mathfunc::max {*}$latencies]]
   }
+}
 
+# Write the timing model of the corner
+if {[info exists ::env(HANDOFF_LIB_OUT)]} {
+  report_insertion $corner ideal
   write_timing_model -library_name blencathra_eq_$corner -cell_name blencathra_eq $::env(HANDOFF_LIB_OUT)
   puts "Wrote $::env(HANDOFF_LIB_OUT)"
+
+  # Drive the clock pins with the boundary buf_4 once the model is written, to compare
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {clk_core clk_smp clk_reg}]
+  report_insertion $corner buf_4
 }

@@ -12,18 +12,20 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     set box [$bpin getBBox]
     set layer [[lindex [$bpin getBoxes] 0] getTechLayer]
+    set across [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set upward [expr {([$box xMin] + [$box xMax]) / 2.0}]
     if {[$box xMin] == [$die xMin]} {
       set edge west
-      set along [$box yMin]
+      set along $across
     } elseif {[$box xMax] == [$die xMax]} {
       set edge east
-      set along [$box yMin]
+      set along $across
     } elseif {[$box yMin] == [$die yMin]} {
       set edge south
-      set along [$box xMin]
+      set along $upward
     } elseif {[$box yMax] == [$die yMax]} {
       set edge north
-      set along [$box xMin]
+      set along $upward
     } else {
       utl::error FLW 70 "[$bterm getName] has a pin off the die edge"
     }
@@ -31,7 +33,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Print one row per bus, edge and layer
+# Print one row per bus, edge and layer, with the span of the pin centres along the edge
 puts [format "%-12s %-6s %-6s %5s %9s %9s" Pins Edge Layer Count From To]
 foreach key [lsort [dict keys $groups]] {
   lassign $key bus edge layer

@@ -93,7 +93,8 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make test` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes |
 | `make signoff` | every stage from the sources to GDS, then the whole `signoff run` and `make checks` |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, parasitics and SDC in `build/handoff` |
+| `make handoff REVISION=a` | GDS, LEF, Liberty at three corners, netlists, parasitics and the SDC of each mode in `build/handoff/a` (`REVISION=b` for the ECO), each view checked; `doc/integration.rst` tells you how to use them |
+| `make handoff-pins`, `make check-handoff-bad` | the pins of a revision by edge and layer, and the bad cases of the hand-off view check |
 | `make -k checks`, `make -k checks-bad` | the project's own checks (scan shift, four-state reset, core skew, idle power, outline) and their bad cases; without `-k` make stops at the first failing check |
 | `make power-sources` | the supply feed points of `signoff/power_sources.toml` from the floorplan |
 | `make ci-flow` | flow checks in every mode, the floorplan and scan check, and its three bad cases |
@@ -121,5 +122,5 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `constraints/` | SDC by mode |
 | `flow/` | ORFS settings and the floorplan, pin, grid, scan, placement and routing scripts |
 | `signoff/` | sign-off configuration, locked limits and the open items |
-| `doc/` | plan, interface, design review |
+| `doc/` | plan, interface, design review, integration |
 | `runs/` | the table of runs, their records and the layout picture |
