@@ -303,7 +303,7 @@ handoff-pins: $(HANDOFF_ODB) | $(HANDOFF)/logs
 
 # Show that the view check rejects a faulty view of every kind
 HANDOFF_FAULTS := "ss_100C_1v60.lib is 0 bytes" "ff_n40C_1v95.spef is missing" "differs from the flow's netlist" "pg.v lacks VSS and" \
-  "gds has no GDSII header" "lef has no pin for clk_reg, est_data" "lef has VSS without" "liberty/blencathra_eq_ss_100C_1v60.sdc sets a driving cell" \
+  "gds has no GDSII header" "lef has no pin for clk_reg" "lef has VSS without" "liberty/blencathra_eq_ss_100C_1v60.sdc sets a driving cell" \
   "tt_025C_1v80.lib has no pin for est_data" "tt_025C_1v80.lib lacks clk_reg" "tt_025C_1v80.spef is of other_block" "shift.sdc does not define clk_reg"
 check-handoff-bad:
 	@mkdir -p build/handoff

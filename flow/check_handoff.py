@@ -34,7 +34,7 @@ def module_ports(path):
 
 
 def lef_pins(text):
-    return {name: body for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\b", text, re.M | re.S)}
+    return {name: body for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s", text, re.M | re.S)}
 
 
 def spef_nets(path):

@@ -622,6 +622,15 @@ the figure.
      - -
      - -
      - -
+   * - H1
+     - d49ffe6
+     - hand-off views of revision A on R4's final database (GDS, LEF, two netlists, Liberty and SPEF at three corners, three mode SDCs) in 14 min 27 s on one thread; the view check passes after a fix to its LEF pin pattern
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R4 after routing and
 fill, with the detailed router's 3,299 markers as crosses, from ORFS's final report picture by
