@@ -39,7 +39,7 @@ proc report_insertion {corner driver} {
       }
     }
     if {![llength $latencies]} {
-      utl::error FLW 60 "$clock reaches no register"
+      utl::error FLW 90 "$clock reaches no register"
     }
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     puts [format "Insertion %s %s %s: registers %d, min %.3f ns, mean %.3f ns, max %.3f ns" $clock $corner $driver \

@@ -12,22 +12,22 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     set box [$bpin getBBox]
     set layer [[lindex [$bpin getBoxes] 0] getTechLayer]
-    set across [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set upward [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set middle_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     if {[$box xMin] == [$die xMin]} {
       set edge west
-      set along $across
+      set along $middle_y
     } elseif {[$box xMax] == [$die xMax]} {
       set edge east
-      set along $across
+      set along $middle_y
     } elseif {[$box yMin] == [$die yMin]} {
       set edge south
-      set along $upward
+      set along $middle_x
     } elseif {[$box yMax] == [$die yMax]} {
       set edge north
-      set along $upward
+      set along $middle_x
     } else {
-      utl::error FLW 70 "[$bterm getName] has a pin off the die edge"
+      utl::error FLW 91 "[$bterm getName] has a pin off the die edge"
     }
     dict lappend groups [list $bus $edge [$layer getName]] [expr {$along / $dbu}]
   }
