@@ -81,6 +81,11 @@ database. Revision A's views of run H1 were built from copies of run R4's files:
    make handoff NUM_CORES=1 HANDOFF_ODB_a=build/r4/flow/6_final.odb HANDOFF_GDS_a=build/r4/flow/6_final.gds \
      HANDOFF_NETLIST_a=build/r4/flow/6_final.v HANDOFF_SIGNOFF_a=build/r4/signoff/whole_R4
 
+Revision B names ``constraints/blencathra_eq.sdc`` and then its ECO's budget file in
+``HANDOFF_SDC_b``, whose ``-max`` delays replace those of revision A. The budgets do not enter the
+timing models, so revision B's models differ from revision A's only where the ECO changes the
+layout (run H1).
+
 Pins
 ----
 

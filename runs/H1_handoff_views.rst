@@ -78,6 +78,16 @@ and ``make check-handoff-bad`` passes with all 12 faults found.
 A first attempt lost its ``capture`` SDC because ``flow/handoff.tcl`` was edited while the session
 was starting. H1 is the clean run from an empty ``build/handoff/a`` that followed.
 
+Revision B's rules
+------------------
+
+To try the rules that revision B will use, the same files were given as a revision ``btest``, with
+``HANDOFF_SDC_btest`` naming ``constraints/blencathra_eq.sdc`` and then a budget file that sets
+``est_*`` to 6.7 ns and ``sym_*`` to 7.3 ns each way. The run took 14 min 1 s and its check passed.
+Its functional SDC has the raised budgets in place of the 5.3 ns ones (217 ``-max`` delays in both),
+and its three models are byte for byte equal to revision A's, since port budgets do not enter
+``write_timing_model``. The folder was removed afterwards.
+
 Not checked: the views in a chip-level tool (no top exists yet), and the models against flat timing
 of the block. Revision B has no database yet, so ``make handoff REVISION=b`` stops with
 ``FAIL: revision b has no HANDOFF_ODB_b``.
