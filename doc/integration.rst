@@ -124,7 +124,7 @@ corner. Signal pins on the west and east edges are on met3, and those on the sou
    VSS                                             east   met5   20     36.32 to 1,936.32
    ==============================================  =====  =====  =====  ===================
 
-Revision B moves only the soft-symbol bus. Its 41 pins (``sym_data``, ``sym_code``, ``sym_stream``,
+Revision B moves only the soft-symbol bus. Its 40 pins (``sym_data``, ``sym_code``, ``sym_stream``,
 ``sym_valid``, ``sym_ready`` and ``sym_last``) go to the north edge on met2, above ``u_ws1``
 between x = 1,592.98 and 2,276.08 um, next to the soft-symbol FIFO in the rows above that macro.
 Every other pin stays where revision A has it. These places are planned and will be replaced by the
@@ -196,8 +196,8 @@ Resets
 
 ``rst_core_n``, ``rst_smp_n`` and ``rst_reg_n`` are active low. Each is asserted asynchronously and
 released through ``reset_sync`` in every domain that watches it, so you can assert and release them
-at any time. The constraints bound each reset to one core period (13.333 ns) from its pin, without
-clock latency, and give it no hold check. A port may take a transfer in the first cycle after its
+at any time. The constraints bound each reset to one core period of the mode (13.333 ns in
+``func``) from its pin, without clock latency, and give it no hold check. A port may take a transfer in the first cycle after its
 domain's reset is released (``interface.rst``, Resets). In the test modes the synchronizers are
 bypassed and the tester drives the resets directly, so they are timed from their own clock there.
 
