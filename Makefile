@@ -67,7 +67,7 @@ $(HASHES)/$(1).sha: FORCE $(if $(4),$(HASHES)/$(4).sha)
 endef
 $(eval $(call hash_stage,synth,$(RTL_FILES),$(RTL_FILES) $(CONSTRAINTS) flow/report_units.tcl $(VIEWS),,1$(COMMA)/^# Floorplan/p))
 $(eval $(call hash_stage,floorplan,,flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl flow/scan_replace.tcl,synth,/^# Floorplan/$(COMMA)/^# Placement/p))
-$(eval $(call hash_stage,place,,flow/pins.tcl flow/post_global_place_skip_io.tcl flow/hold_fifo.tcl flow/hold_estimates.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/hold_units.tcl flow/detail_place.tcl flow/clear_columns.tcl flow/repair_place.tcl,floorplan,/^# Placement/$(COMMA)/^# Clock tree/p))
+$(eval $(call hash_stage,place,,flow/pins.tcl flow/post_global_place_skip_io.tcl flow/hold_fifo.tcl flow/hold_estimates.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/hold_units.tcl flow/detail_place.tcl flow/clear_columns.tcl flow/repair_place.tcl flow/port_buffers.tcl,floorplan,/^# Placement/$(COMMA)/^# Clock tree/p))
 $(eval $(call hash_stage,cts,,flow/clock_root.tcl flow/clock_balance.tcl flow/post_cts.tcl,place,/^# Clock tree/$(COMMA)/^# Routing/p))
 $(eval $(call hash_stage,grt,,flow/global_route.tcl flow/post_global_route.tcl,cts,/^# Routing/$(COMMA)/^# Detailed routing/p))
 $(eval $(call hash_stage,route,,,grt,/^# Detailed routing/$(COMMA)/^# Finishing/p))

@@ -48,3 +48,22 @@ check_placement -verbose
 foreach gate $gates {
   $gate setPlacementStatus FIRM
 }
+
+# Take the SRAM clock pins off their nets until the tree is built
+# The tree builder gives macros a tree of their own and delays the register tree to match them, which
+# put twelve clkbuf_16 delay buffers (6.5 ns at ss) on the root branch (run K3). flow/post_cts.tcl
+# hangs each pin on the nearest leaf buffer of its own clock.
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk0 clk1}} continue
+    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "Took [llength $::macro_clock_pins] macro clock pins off their nets"
+if {[llength $::macro_clock_pins] != 18} {
+  utl::error FLW 72 "expected 18 SRAM clock pins, found [llength $::macro_clock_pins]"
+}

@@ -31,6 +31,9 @@ export ADDER_MAP_FILE =
 export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/report_units.tcl
 # Enable flip-flops are left out because their scan twins are slow, so enables become muxes.
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+# Keep clkbuf_1 off data nets. On run R4's worst path, four of them drove fanouts of 8 to 10 at 1.4 to
+# 1.9 ns of slew. The tree and the balance use larger clock buffers.
+export DONT_USE_CELLS += sky130_fd_sc_hd__clkbuf_1
 
 # Floorplan
 # The core is 4917 sites by 732 rows, with a routing gap of 14 to 16 um to the die edge on every side.
@@ -71,10 +74,17 @@ export SCAN_CHAINS = 16
 export SCAN_CHAINS_SMP = 1
 export SCAN_CHAINS_REG = 1
 export PLACE_DENSITY = 0.60
+# Repair slew to 80% of the 1.5 ns limit and capacitance to 80% of each pin's. Routed wires took run
+# R4's worst path to 1.5 to 1.9 ns, up to 27% over the limit that repair had held on estimated wires.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # Place without the timing-driven and routability-driven loops, which held a single thread for over
 # 15 minutes at 80,000 cells; repair_design and repair_timing after placement do that work once.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
+# Buffer the ports with buf_4, since the stock choice of the smallest buffer gave clkdlybuf4s15_1
+# delay cells, which then drove the whole wire to their loads.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/post_global_place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
@@ -106,11 +116,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # Repair slew, capacitance and setup on the global routes. Run G17's route left 3,215 pins over the
 # 1.5 ns slew limit and setup at -0.88 ns.
 export SKIP_INCREMENTAL_REPAIR = 0
+# Antennas are repaired in flow/post_global_route.tcl, with diodes and a margin on the ratio.
 export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed routing
-# Antennas are repaired once, at global route with margin. A repair after detailed routing would run
-# the whole detailed route a second time on a layout that is not yet clean.
+# Antennas are repaired at global route only. A repair after detailed routing would run the detailed
+# route a second time on a layout that is not yet clean, so the nets left over stand in the sign-off list.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Stop after six rounds of the detailed router (iterations 0 to 5), so that a congested route still
 # gives a layout and a whole sign-off run within a working day. Six rounds took 4 h 41 min on the

@@ -1,9 +1,9 @@
 # After global routing
 
-# Leave antennas to a later pass
-# On the congested route, the incremental route after the first repair round (5,508 diodes) spent
-# over 25 minutes on one thread searching the overflow for nets to move, so repair waits until the
-# global route is free of overflow, and the misses stand in the sign-off list until then.
+# Repair antennas with diodes
+# The ratio margin of 30% leaves room for the detailed route, which runs longer wires than the guides.
+# The SRAM inputs carry gate areas from the flow's LEF copies, so nets into the macros are repaired too.
+repair_antennas -iterations 5 -ratio_margin 30
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 check_placement -verbose
 global_connect
