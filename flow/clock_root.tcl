@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
-puts "Took [llength $::macro_clock_pins] macro clock pins off their nets"
+puts "Took [llength $::macro_clock_pins] macro clock pins off their nets: [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 2}]]"
 if {[llength $::macro_clock_pins] != 18} {
   utl::error FLW 72 "expected 18 SRAM clock pins, found [llength $::macro_clock_pins]"
 }

@@ -11,15 +11,19 @@ foreach entry $::macro_clock_pins {
   set best ""
   set best_distance 1e18
   set pending [list [$block findNet $net_name]]
+  if {$pending eq "NULL"} {
+    utl::error FLW 75 "no net $net_name for $inst_name/$pin_name after the tree"
+  }
   while {[llength $pending]} {
     set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
     set drives_flops 0
     foreach load [$net getITerms] {
       if {[$load isOutputSignal]} continue
       set master [[$load getInst] getMaster]
       if {[regexp {__s?e?df} [$master getName]]} {
         set drives_flops 1
-      } elseif {[regexp {__(clkbuf|clkdlybuf|buf)} [$master getName]]} {
+      } elseif {[regexp {__(clkbuf|clkdlybuf4s\d+|buf)_\d+$} [$master getName]]} {
         lappend pending [[[$load getInst] findITerm X] getNet]
       }
     }
