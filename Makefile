@@ -65,7 +65,7 @@ $(HASHES)/$(1).sha: FORCE $(if $(4),$(HASHES)/$(4).sha)
 	@{ echo "$(2)"; sed -n '$(5)' flow/config.mk; cat $(3) $(if $(4),$(HASHES)/$(4).sha); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $(1) changed"; fi
 endef
-$(eval $(call hash_stage,synth,$(RTL_FILES),$(RTL_FILES) $(CONSTRAINTS) flow/report_units.tcl $(VIEWS),,1$(COMMA)/^# Floorplan/p))
+$(eval $(call hash_stage,synth,$(patsubst $(CURDIR)/%,%,$(RTL_FILES)),$(RTL_FILES) $(CONSTRAINTS) flow/report_units.tcl $(VIEWS),,1$(COMMA)/^# Floorplan/p))
 $(eval $(call hash_stage,floorplan,,flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl flow/scan_replace.tcl,synth,/^# Floorplan/$(COMMA)/^# Placement/p))
 $(eval $(call hash_stage,place,,flow/pins.tcl flow/post_global_place_skip_io.tcl flow/hold_fifo.tcl flow/hold_estimates.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/hold_units.tcl flow/detail_place.tcl flow/clear_columns.tcl flow/repair_place.tcl flow/port_buffers.tcl,floorplan,/^# Placement/$(COMMA)/^# Clock tree/p))
 $(eval $(call hash_stage,cts,,flow/clock_root.tcl flow/clock_balance.tcl flow/post_cts.tcl,place,/^# Clock tree/$(COMMA)/^# Routing/p))
