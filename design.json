@@ -83,7 +83,8 @@
       "+test=reset_reg",
       "+test=slot_changes",
       "+test=commits_and_late",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=straddled_set"
     ]
   },
   "spec": "doc/plan.rst",

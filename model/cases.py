@@ -57,6 +57,8 @@ RANDOM_READY = 0x0D
 SAMPLE_STOP = 0x0E
 END = 0x0F
 RESET_CHECK = 0x10
+EST_HEAD = 0x11
+EST_TAIL = 0x12
 
 RESET_CORE = 1
 RESET_SAMPLE = 2
@@ -83,6 +85,11 @@ CLEAR_CYCLES = 500
 LATE_START_CYCLES = 75000
 LATE_START_MARGIN = 5000
 START_CLEAR_NS = 2000.0
+
+# A sample reset that cuts a slot right after its marker beat: beats are sent this many sample cycles
+# apart around it, and it starts this far from the beats on either side, which covers the FIFO crossing
+MARKER_GAP = 16
+BEAT_CLEAR_NS = 200.0
 
 # Lost chips: a symbol is certain to have left when its last chip came this many chips before the
 # loss (look-ahead, the 48-chip stream-two latency limit and the sample FIFO)
@@ -140,7 +147,7 @@ class Run:
     # Slots
 
     def slot(self, transmit, applied=None, estimate=None, frame=False, new_channel=False,
-             cut=None, tagged=None, aborted=False, dropped=False, lost=False, late=False):
+             cut=None, tagged=None, aborted=False, dropped=False, lost=False, late=False, written_beats=None):
         """Add a slot sent with settings transmit; applied and estimate name the set in use.
 
         cut is (first symbol that may be missing, marker id) for a slot that a reset or an abort
@@ -149,13 +156,14 @@ class Run:
         A lost slot's marker falls inside a sample reset, so the slot never starts. A late slot
         starts too long after the previous slot start and is aborted from its start, although its
         chips are written. Dropped and late slots still take a set at their start and open a
-        cutoff, and they name no set since they give no output.
+        cutoff, and they name no set since they give no output. written_beats is the number of beats
+        of the slot that reach the chip buffers, all of them when it is None.
         """
         skipped = dropped or late
         self.slots.append(dict(transmit=transmit, applied=applied, estimate=estimate, frame=frame,
                                new_channel=new_channel, cut=cut, tagged=tagged,
                                aborted=aborted or skipped or lost, dropped=dropped, lost=lost, late=late,
-                               skipped=skipped))
+                               skipped=skipped, written_beats=written_beats))
         return len(self.slots) - 1
 
     def add_estimate(self, slot, noise_bit=False):
@@ -176,6 +184,13 @@ class Run:
         for first, gap, start in reversed(self.segments):
             if n >= first:
                 return start + (n - first + 1) * 4 * gap * SAMPLE_NS
+        return 0.0
+
+    def beat_time(self, line):
+        """Bench time of the clk_smp edge that takes beat line of samples.hex."""
+        for first, gap, start in reversed(self.segments):
+            if line >= 4 * first:
+                return start + (line - 4 * first + 1) * gap * SAMPLE_NS
         return 0.0
 
     def chips_sent_at(self, time):
@@ -315,6 +330,41 @@ class Run:
             self.now += ESTIMATE_CYCLES * CORE_NS
             self.events.append((self.now, "estimate", index))
 
+    def send_estimate_head(self, index, words):
+        """Send the first words of an estimate set without est_last; the rest follows later."""
+        assert 0 < words < 65, "{}: a set head must leave words for its tail".format(self.name)
+        self.command(EST_HEAD, index, words)
+        self.events.append((self.now, "estimate_head", index))
+        self.now += ESTIMATE_CYCLES * CORE_NS * words / 65
+
+    def send_estimate_tail(self, index, words):
+        """Send an estimate set from word words on, with est_last on word 64."""
+        self.command(EST_TAIL, index, words)
+        self.now += ESTIMATE_CYCLES * CORE_NS * (65 - words) / 65
+        self.events.append((self.now, "estimate", index))
+
+    def reset_after_marker(self, slot, cycles):
+        """Sample reset between the first and second beat of a slot, which starts the slot and aborts it.
+
+        Only the marker beat of the slot reaches the chip buffers. The beats around the reset are sent
+        MARKER_GAP sample cycles apart, and the reset starts midway between two of them.
+        """
+        self.wait_chip(slot - 1, SLOT_CHIPS - 1)
+        self.set_gap(MARKER_GAP)
+        self.wait_chip(slot, 0)
+        line = 4 * self.slot_chip(slot)
+        marker, after = self.beat_time(line), self.beat_time(line + 1)
+        self.wait_cycles(int(round(((marker + after) / 2 - self.now) / CORE_NS)))
+
+        # The reset starts at the next clk_smp edge
+        begin = self.now + SAMPLE_NS
+        assert marker + BEAT_CLEAR_NS <= self.now and begin + BEAT_CLEAR_NS <= after, \
+            "{}: the reset after the marker of slot {} is too near a beat".format(self.name, slot)
+        self.command(RESET, RESET_SAMPLE, cycles)
+        self.events.append((self.now, "marker_reset", slot))
+        self.now += (cycles + 1) * SAMPLE_NS
+        self.slots[slot]["written_beats"] = 1
+
     def marker(self):
         self.markers += 1
         return self.markers
@@ -416,7 +466,7 @@ class Run:
         timeline.sort(key=lambda item: (item[0], item[1]))
 
         # Keep every commit and estimate set clear of the cutoffs and of the boundaries after them
-        arrivals = [(t, kind) for t, _, kind, _ in timeline if kind in ("commit", "estimate", "discard")]
+        arrivals = [(t, kind) for t, _, kind, _ in timeline if kind in ("commit", "estimate", "estimate_head", "discard")]
         for t, kind in arrivals:
             for k, cut in cutoffs:
                 assert abs(t - cut) >= clear, "{}: {} at {:.0f} ns is near the cutoff of slot {}".format(
@@ -431,38 +481,60 @@ class Run:
         # so the h1 of an active set applied there stays owed until the next active slot.
         pending = estimate = solved = ready = applied = None
         pending_new = estimate_new = after_cutoff = owed = False
+        partial = waiting = None
         late = []
         sets = [None] * count
+
+        # Start a solve, or make a set without codes, at a cutoff or when the set it waits for is whole
+        def decide(t, slot):
+            nonlocal ready, solved, pending_new, estimate_new
+            if not (pending_new or estimate_new):
+                return
+            settings = pending if pending_new else solved
+            if settings is None or estimate is None:
+                return
+            if settings.mask:
+                assert not owed, "{}: the solve at the cutoff of slot {} waits for the h1 of a set " \
+                    "applied at an aborted slot".format(self.name, slot)
+                finish = t + SOLVE_CYCLES * CORE_NS
+                later = [b for b, _, kind2, _ in timeline if kind2 == "boundary" and b > t]
+                assert not later or finish + clear < later[0], \
+                    "{}: the solve at the cutoff of slot {} runs into the next boundary".format(self.name, slot)
+            ready = (settings, estimate if settings.mask else None)
+            solved = settings
+            pending_new = estimate_new = False
+
+        # A cutoff that finds an estimate set partly written waits for it and takes it when it is
+        # whole, which is then not late. The runs make no commit and no boundary during the wait.
         for t, _, kind, value in timeline:
+            assert waiting is None or kind in ("estimate", "check", "clear"), \
+                "{}: {} while the cutoff of slot {} waits for an estimate set".format(self.name, kind, waiting)
             if kind == "core_reset":
                 pending = estimate = solved = ready = applied = None
                 pending_new = estimate_new = after_cutoff = owed = False
+                partial = None
             elif kind == "discard":
-                estimate = None
+                estimate = partial = None
+            elif kind == "estimate_head":
+                partial = value
+                estimate, estimate_new = None, False
             elif kind in ("commit", "estimate"):
                 if kind == "commit":
                     pending, pending_new = value, True
                 else:
                     estimate, estimate_new = value, True
-                if after_cutoff:
+                    partial = None
+                if waiting is not None:
+                    decide(t, waiting)
+                    waiting = None
+                elif after_cutoff:
                     late.append(t)
             elif kind == "cutoff":
                 after_cutoff = True
-                if not (pending_new or estimate_new):
-                    continue
-                settings = pending if pending_new else solved
-                if settings is None or estimate is None:
-                    continue
-                if settings.mask:
-                    assert not owed, "{}: the solve at the cutoff of slot {} waits for the h1 of a set " \
-                        "applied at an aborted slot".format(self.name, value)
-                    finish = t + SOLVE_CYCLES * CORE_NS
-                    later = [b for b, _, kind2, _ in timeline if kind2 == "boundary" and b > t]
-                    assert not later or finish + clear < later[0], \
-                        "{}: the solve at the cutoff of slot {} runs into the next boundary".format(self.name, value)
-                ready = (settings, estimate if settings.mask else None)
-                solved = settings
-                pending_new = estimate_new = False
+                if partial is not None:
+                    waiting = value
+                else:
+                    decide(t, value)
             elif kind == "boundary":
                 after_cutoff = False
                 taken = ready is not None
@@ -520,6 +592,13 @@ class Run:
                     "{}: slot {} takes another set by the cutoff rule".format(self.name, k)
         self.unspecified = slot_model.unspecified_symbols([spec["aborted"] for spec in self.slots])
 
+        # Samples that reach the chip buffers
+        self.written = np.ones((4, SLOT_CHIPS * (count + 1)), dtype=bool)
+        for k, spec in enumerate(self.slots):
+            if spec["written_beats"] is not None:
+                for beat in range(spec["written_beats"], 4 * SLOT_CHIPS):
+                    self.written[beat % 4, SLOT_CHIPS * k + beat // 4] = False
+
         # Transmitted slots: one before slot 0 for the lead-in, one idle slot after the last
         first = self.slots[0]["transmit"]
         sc.add_slot(first.weights, first.qam, 0, first.scramble, FRAME_SLOTS - 1, new_channel=True)
@@ -576,7 +655,7 @@ class Run:
             result = self.solve(applied, spec["estimate"])
             records.append(slot_model.record_from_solve(result, applied.mask, applied.qam, state))
         self.records = records
-        self.results = slot_model.process(x, records)
+        self.results = slot_model.process(x, records, written=self.written)
         self.x_all = x_all
         self.frame_index = frame_index
 
@@ -736,6 +815,12 @@ FAST_CHIP = 768
 HOLD_CHIP = 2300
 CHECK_CHIPS = 384
 BURST_END = 1280
+
+# Cycles between the cutoff and each part of a straddling estimate set, and chips sent of the last slot
+# of straddled_set, whose marker beat alone is written
+STRADDLE_CYCLES = 1000
+STRADDLE_HEAD_WORDS = 32
+STALE_END_CHIP = 8
 
 
 def workload():
@@ -1092,8 +1177,44 @@ def backpressure():
     return run
 
 
+def straddled_set():
+    """An estimate set whose words arrive across a cutoff, and a slot cut right after its marker beat."""
+    run = Run("straddled_set", 111, end_chip=STALE_END_CHIP)
+    base = Settings(pci=2, qam=0)
+    est0 = run.add_estimate(1)
+    run.slot(base)
+
+    # Slot 1 takes the straddling set with the settings committed before the cutoff
+    run.slot(base, base, est0, frame=True, new_channel=True)
+
+    # Slot 2 starts with that set and is aborted, so slot 1's last pass-one batch reads stale chips
+    run.slot(base, base, est0, aborted=True)
+
+    run.set_gap(2)
+    run.wait_cycles(40)
+    run.check(ID, 0x42455101)
+    run.clear_status()
+    run.commit(base)
+
+    # The cutoff of slot 0 finds the set partly written and waits for the rest
+    run.wait_after_first_chip(0, CUTOFF_CYCLES - STRADDLE_CYCLES)
+    run.send_estimate_head(est0, STRADDLE_HEAD_WORDS)
+    run.wait_after_first_chip(0, CUTOFF_CYCLES + STRADDLE_CYCLES)
+    run.send_estimate_tail(est0, STRADDLE_HEAD_WORDS)
+
+    # A set that the cutoff waited for is not late
+    run.wait_chip(1, 64)
+    run.check_status(0, LATE | EST_ERROR)
+
+    # OVERRUN is left out, since the rules do not say whether a sample reset sets it
+    run.reset_after_marker(2, 40)
+    run.set_gap(2)
+    run.finish(0, STICKY & ~(CORE_RESET | OVERRUN))
+    return run
+
+
 RUNS = [workload, idle_active, reset_core, reset_smp, reset_reg, slot_changes, commits_and_late,
-        backpressure]
+        backpressure, straddled_set]
 
 
 def main(argv):

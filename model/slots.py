@@ -6,6 +6,7 @@ from . import chip
 from .codes import SLOT_CHIPS, sequence, mask_codes
 
 PAD = 8
+BUFFER_CHIPS = 512
 
 
 def slot_record(active=False, mask=0, qam=0, gain=0, taps0=None, taps1=None, h1=None, scr=(1, 0x3FFFF)):
@@ -22,21 +23,38 @@ def record_from_solve(result, mask, qam, scr):
     return slot_record(True, mask, qam, result["gain"], result["taps0"], result["taps1"], result["g0"], scr)
 
 
-def process(x, slots, previous_h1=True):
+def chip_buffer(x, written):
+    """Samples as the chip buffers hold them when pass one reads them.
+
+    x is (4, N, 2) and written (4, N) marks the samples that reached the buffers. A location keeps
+    the last sample written to it, so a sample that was lost reads the one BUFFER_CHIPS chips before it.
+    """
+    out = np.array(x, dtype=np.int64)
+    for q, n in zip(*np.nonzero(~np.asarray(written, dtype=bool))):
+        assert n >= BUFFER_CHIPS, "sample {} of group {} was lost before the buffers were filled".format(n, q)
+        out[q, n] = out[q, n - BUFFER_CHIPS]
+    return out
+
+
+def process(x, slots, previous_h1=True, written=None):
     """Soft values of every active slot.
 
     x is (4, N, 2) with x[q][n] for chip n counted from the first chip of slot 0, and slots a list
     of slot records, one per 2560 chips. Chips outside x read as 0. Returns one dict per slot with
     soft0 and soft1 (160, 16, 2), y0, y1, t, e and S of the slot (None for slots not active). With
     previous_h1 False the regenerator applies each slot's h1 and K to all of its products, as a
-    regenerator with one h1 would.
+    regenerator with one h1 would. written (4, N) marks the samples that reached the chip buffers,
+    all of them when it is None, and pass one reads the others as chip_buffer() gives them.
     """
     x = np.asarray(x, dtype=np.int64)
+    buffered = x if written is None else chip_buffer(x, written)
     count = len(slots)
     total = count * SLOT_CHIPS
     padded = np.zeros((4, total + 2 * PAD, 2), dtype=np.int64)
     usable = min(total + PAD, x.shape[1])
     padded[:, PAD:PAD + usable] = x[:, :usable]
+    windows = np.zeros_like(padded)
+    windows[:, PAD:PAD + usable] = buffered[:, :usable]
 
     # Scrambling chips and pass one
     out = []
@@ -48,7 +66,7 @@ def process(x, slots, previous_h1=True):
         first = k * SLOT_CHIPS
         chips = np.arange(first, first + SLOT_CHIPS) + PAD
         scramble, _ = sequence(rec["scr"][0], rec["scr"][1], SLOT_CHIPS)
-        y0 = chip.equalize(padded, rec["taps0"], chips)
+        y0 = chip.equalize(windows, rec["taps0"], chips)
         soft0 = chip.despread(y0, scramble, rec["mask"])
         coord = chip.slice_symbols(soft0, rec["mask"], rec["qam"], rec["gain"])
         t[chips] = chip.respread(coord, scramble)

@@ -29,6 +29,7 @@ module blencathra_eq_tb;
   localparam int     ERROR_LIMIT        = 100;
   localparam int     LOOKAHEAD_WORDS    = 64;
   localparam int     SLOT_CHIPS         = 2560;
+  localparam int     SET_WORDS          = 65;
 
   // script opcodes
   localparam logic [7:0] OP_WAIT_CHIPS     = 8'h01;
@@ -47,6 +48,8 @@ module blencathra_eq_tb;
   localparam logic [7:0] OP_SAMPLE_STOP    = 8'h0E;
   localparam logic [7:0] OP_END            = 8'h0F;
   localparam logic [7:0] OP_RESET_CHECK    = 8'h10;
+  localparam logic [7:0] OP_EST_HEAD       = 8'h11;
+  localparam logic [7:0] OP_EST_TAIL       = 8'h12;
 
   // expected word kinds
   localparam logic [3:0] KIND_EXACT    = 4'd0;
@@ -756,21 +759,22 @@ module blencathra_eq_tb;
   endtask
 
   // estimate set transfer
-  task automatic send_estimates(int set, int words);
+  // Send words start to stop - 1 of a set, with est_last on the last one when ends is set.
+  task automatic send_estimates(int set, int start, int stop, bit ends);
     int first;
     int sent;
     int cycles;
     int gap_at;
-    first = 65 * set;
+    first = SET_WORDS * set;
     gap_at = -1;
-    if (first + words > estimate_count) begin
-      fail($sformatf("estimate set %0d with %0d words runs past estimates.hex", set, words));
+    if (first + stop > estimate_count) begin
+      fail($sformatf("estimate set %0d with %0d words runs past estimates.hex", set, stop));
       return;
     end
     core_align();
-    sent = 0;
+    sent = start;
     cycles = 0;
-    while (sent < words) begin
+    while (sent < stop) begin
       // Leave a gap after words 20 and 41 so that the skid buffer sees a stalled producer.
       if ((sent == 21 || sent == 42) && gap_at != sent) begin
         gap_at = sent;
@@ -780,7 +784,7 @@ module blencathra_eq_tb;
       end else begin
         est_valid = 1'b1;
         est_data = estimates[first + sent];
-        est_last = (sent == words - 1);
+        est_last = ends && (sent == stop - 1);
       end
       core_step();
       cycles++;
@@ -788,7 +792,7 @@ module blencathra_eq_tb;
         sent++;
       end
       if (cycles == EST_TIMEOUT_CYCLES) begin
-        fail($sformatf("estimate set %0d stalled after %0d of %0d words", set, sent, words));
+        fail($sformatf("estimate set %0d stalled after %0d of words %0d to %0d", set, sent - start, start, stop - 1));
         break;
       end
     end
@@ -908,12 +912,20 @@ module blencathra_eq_tb;
         check_mask = b;
       end
       OP_EST_SEND: begin
-        send_estimates(int'(a), (b == 0) ? 65 : int'(b));
+        send_estimates(int'(a), 0, (b == 0) ? SET_WORDS : int'(b), 1'b1);
         note = "";
         if (b != 0) begin
           note = $sformatf(" with est_last on word %0d", b - 1);
         end
         $display("[%0.3f ns] estimate set %0d sent%s", $realtime, a, note);
+      end
+      OP_EST_HEAD: begin
+        send_estimates(int'(a), 0, int'(b), 1'b0);
+        $display("[%0.3f ns] estimate set %0d: words 0 to %0d sent", $realtime, a, b - 1);
+      end
+      OP_EST_TAIL: begin
+        send_estimates(int'(a), int'(b), SET_WORDS, 1'b1);
+        $display("[%0.3f ns] estimate set %0d: words %0d to %0d sent", $realtime, a, b, SET_WORDS - 1);
       end
       OP_RESET: begin
         domains = "";
