@@ -82,7 +82,7 @@ the bench run (``tb/``, cases in ``tests/cases/``), model run or flow run that c
      - The solver starts whenever it is idle. Estimates complete 49,000 cycles before slot k start a solve, so settings committed 45,000 cycles before miss slot k. A commit and estimates 39,000 cycles before keep slot k's taps, but the new h1 replaces the old one and slot k is cancelled with the precoding of slot k+1.
      - serious
      - Solves start only at a cutoff 10,000 cycles after each slot's first chip is written, which takes the pending set and the newest estimate set together. Anything later waits for the next cutoff and sets LATE.
-     - Bench run ``commits_and_late``: estimates 49,000 and a commit 45,000 cycles before a boundary take effect there. A commit and estimates 39,000 cycles before keep the old set with its h1, set LATE and apply one slot later.
+     - Bench run ``commits_and_late``: estimates 49,000 and a commit 45,000 cycles before a boundary take effect there. A commit and estimates 39,000 cycles before keep the old set with its h1, set LATE and apply one slot later. Bench run ``straddled_set``: an estimate set whose words arrive across a cutoff is taken there without LATE.
    * - R14
      - Idle from slot 2 of a frame to slot 8 would leave the scrambling generators of the gated despreader and regenerator behind, and estimates sent while idle would write the noise variance into an unclocked register.
      - none
@@ -117,4 +117,4 @@ the bench run (``tb/``, cases in ``tests/cases/``), model run or flow run that c
      - The last stream-two symbol of a slot reads 7 residual chips of the next slot. When that slot is aborted, those chips are 0 or the regenerator's output depending on when the abort is known, so the symbol has no fixed value.
      - minor
      - The stream-two words of that symbol leave with their codes and flags, and their values are not specified. The bench checks their codes and flags and not their values.
-     - Bench run ``backpressure``: ``sym_ready`` held low from chip 2,300 of an active slot, so that the next slot is aborted after its first chips. Every word of the first slot is checked, the last stream-two symbol for its codes and flags only.
+     - Bench run ``backpressure``: ``sym_ready`` held low from chip 2,300 of an active slot, so that the next slot is aborted after its first chips. Every word of the first slot is checked, the last stream-two symbol for its codes and flags only. Bench run ``straddled_set``: a sample reset right after the marker of the next slot, whose lost chips pass one reads as the chips 512 earlier, with the stream-one words of the last symbol checked.

@@ -83,7 +83,9 @@ stream-one words.
 
 Next to an aborted slot some words leave with values that are not specified. These are the
 stream-two words of the last symbol before the aborted slot, and in the slot after it the words of
-the first symbol and the stream-two words of the second.
+the first symbol and the stream-two words of the second. The stream-one words of the last symbol
+before an aborted slot are specified. Where the aborted slot lost its first chips, they are computed
+from the samples that the chip buffers still hold, 512 chips earlier (``plan.rst``, Overrun).
 
 Register port
 ~~~~~~~~~~~~~
@@ -175,6 +177,10 @@ Where requests meet
                                              takes it.
    A commit or an estimate set between a     It waits for the next cutoff and applies one slot
    cutoff and the next slot boundary         later. LATE is set.
+   An estimate set whose words arrive        The cutoff waits for the set, which is taken there
+   across a cutoff                           with the commit made before the cutoff. LATE is not
+                                             set, and ``est_ready`` stays high while the cutoff
+                                             waits. A discarded set starts no solve.
    A solve still running at a slot           The boundary keeps the old set and sets LATE, and the
    boundary                                  new set applies from the next boundary.
    Sample writes and regenerator reads on    Sample writes go first. Their addresses differ, so the
@@ -199,6 +205,9 @@ Where requests meet
                                              sent in them is solved as usual.
    An aborted slot after a complete one      The stream-two words of the complete slot's last
                                              symbol leave, and their values are not specified.
+                                             Its stream-one words are specified, and a chip lost
+                                             at the start of the aborted slot reads as the chip
+                                             512 earlier.
    A register read and a status event in     The read returns the value before or after the event.
    the same cycle                            The event is never lost.
    ========================================  ======================================================

@@ -428,6 +428,14 @@ set and until the next complete one. A pending set then waits for that complete 
 zero code mask, and the slots keep the sets that they have. The first cutoff after the complete set
 takes it together with the pending set. A discarded set sets EST_ERROR.
 
+A cutoff that finds an estimate set partly written, with its first channel word in the memory and its
+word 64 not yet taken, waits for that set. The pending set is taken at the cutoff as usual. The
+solver decides once the set is whole or discarded. A whole set is solved with the pending set as if it
+had been complete at the cutoff, and its arrival does not set LATE. A discarded set starts no solve.
+The wait comes out of the 40,000 cycles left for the solve, so a set that becomes whole more than
+about 5,000 cycles after the cutoff can leave the solve running at the next slot boundary, which then
+sets LATE. A commit made during the wait is taken at the next cutoff and sets LATE.
+
 The late-estimate status bit LATE is set when a commit or a complete estimate set arrives between a
 cutoff and the next slot boundary, because it then applies one slot later than a sender who means it
 for the next slot expects. LATE is also set when a solve is still running at a slot boundary. That
@@ -590,6 +598,15 @@ followed by an aborted slot reads 7 residual chips of the aborted slot. They are
 idle slot, when the abort is known before that symbol's last pass-two batch starts, and otherwise they
 hold whatever was written. The stream-two words of that one symbol therefore leave as usual, but
 their values are not specified.
+
+Pass one reads the chip buffers as they stand, and a location keeps the last sample written to it.
+The chips that an abort drops still count as arrived, and a sample-side reset moves the arrival count
+on to the next slot start, so the last pass-one batch of a complete slot starts as usual when the
+next slot is aborted. If that slot lost its first chips, because an overrun or a sample-side reset
+came within its first 7 chips, every window sample that was not written reads the sample 512 chips
+earlier at the same location. In place of chip ``i`` of the next slot the batch then reads chip
+``2048 + i`` of its own slot. The stream-one words of the last symbol are therefore specified, and so
+are the stream-two words of the symbol before it, whose residual holds the last symbol's decisions.
 
 Lost slot markers
 -----------------
