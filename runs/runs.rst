@@ -622,6 +622,15 @@ the figure.
      - -
      - -
      - -
+   * - M7
+     - d28c5a7
+     - mutants of the main bench alone, as at a release: 24 of 30, 14 of 20; gating checks cannot move into it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R4 after routing and
 fill, with the detailed router's 3,299 markers as crosses, from ORFS's final report picture by
