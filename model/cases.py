@@ -86,8 +86,8 @@ LATE_START_CYCLES = 75000
 LATE_START_MARGIN = 5000
 START_CLEAR_NS = 2000.0
 
-# A sample reset that cuts a slot right after its marker beat: beats are sent this many sample cycles
-# apart around it, and it starts this far from the beats on either side, which covers the FIFO crossing
+# Beats around a sample reset that cuts a slot right after its marker are sent this many sample cycles
+# apart, and the reset starts this far from the beats on either side to clear the FIFO crossing
 MARKER_GAP = 16
 BEAT_CLEAR_NS = 200.0
 
@@ -147,7 +147,7 @@ class Run:
     # Slots
 
     def slot(self, transmit, applied=None, estimate=None, frame=False, new_channel=False,
-             cut=None, tagged=None, aborted=False, dropped=False, lost=False, late=False, written_beats=None):
+             cut=None, tagged=None, aborted=False, dropped=False, lost=False, late=False):
         """Add a slot sent with settings transmit; applied and estimate name the set in use.
 
         cut is (first symbol that may be missing, marker id) for a slot that a reset or an abort
@@ -156,14 +156,13 @@ class Run:
         A lost slot's marker falls inside a sample reset, so the slot never starts. A late slot
         starts too long after the previous slot start and is aborted from its start, although its
         chips are written. Dropped and late slots still take a set at their start and open a
-        cutoff, and they name no set since they give no output. written_beats is the number of beats
-        of the slot that reach the chip buffers, all of them when it is None.
+        cutoff, and they name no set since they give no output.
         """
         skipped = dropped or late
         self.slots.append(dict(transmit=transmit, applied=applied, estimate=estimate, frame=frame,
                                new_channel=new_channel, cut=cut, tagged=tagged,
                                aborted=aborted or skipped or lost, dropped=dropped, lost=lost, late=late,
-                               skipped=skipped, written_beats=written_beats))
+                               skipped=skipped, written_beats=None))
         return len(self.slots) - 1
 
     def add_estimate(self, slot, noise_bit=False):
@@ -361,7 +360,6 @@ class Run:
         assert marker + BEAT_CLEAR_NS <= self.now and begin + BEAT_CLEAR_NS <= after, \
             "{}: the reset after the marker of slot {} is too near a beat".format(self.name, slot)
         self.command(RESET, RESET_SAMPLE, cycles)
-        self.events.append((self.now, "marker_reset", slot))
         self.now += (cycles + 1) * SAMPLE_NS
         self.slots[slot]["written_beats"] = 1
 

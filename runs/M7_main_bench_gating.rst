@@ -115,14 +115,16 @@ window, which starts 64 chips into that slot.
 This estimate uses RTL simulation activity and flop counts, not a power analysis. The layout power
 flow was not run.
 
-Not checked
------------
+Not run and not resolved
+------------------------
 
-The gate-level runs of the bench (sign-off's ``gatesim``) were not made for ``straddled_set``.
+Sign-off's ``gatesim`` check was not run. ``straddled_set`` was run by hand on the flattened
+synthesized and final netlists that sign-off made in run R4, with its cell models, from three
+random starts and from all ones, and passed on both.
 
 While the slot rules were read against the RTL, one more difference came up. The plan says that
 after a discarded estimate set a pending set waits for a complete one, even with a zero code mask.
 In ``rtl/tap_solver.sv`` a fresh pending set with a zero code mask is finished at the next cutoff
-whatever the set-complete flag says. A case that commits a zero mask after a discarded set, not
-kept, showed this: the next slot went idle where the plan keeps its set. Neither the plan nor the
+whatever the set-complete flag says. In a case that commits a zero mask after a discarded set,
+not kept, the next slot went idle where the plan keeps its set. Neither the plan nor the
 RTL was changed for it.
