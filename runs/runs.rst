@@ -622,6 +622,15 @@ the figure.
      - -
      - -
      - -
+   * - H1
+     - d49ffe6
+     - hand-off views of revision A on R4's final database (GDS, LEF, two netlists, Liberty and SPEF at three corners, three mode SDCs) in 14 min 27 s on one thread; the view check passes after a fix to its LEF pin pattern
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - M7
      - d28c5a7
      - mutants of the main bench alone, as at a release: 24 of 30, 14 of 20; gating checks cannot move into it
