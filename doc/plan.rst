@@ -623,6 +623,68 @@ the same chips, so pass one runs at most a few symbols ahead. The regenerator's 
 chips beyond pass two is then never reached. Only ``sym_ready`` held low stops the output, and then
 the overrun rule drops samples rather than letting any buffer wrap.
 
+Size
+----
+
+At RTL freeze (commit b34ad65) the block synthesizes to 88,323 standard cells, 915,792 um2 of cell
+area and 12,776 flops at five lanes (run R4). This is the planned size of the block. It is 2.3 times
+the first estimate of about 38,000 cells, and no function was cut or padded to bring it nearer. Five
+lanes is the smallest count accepted and the one that comes nearest the estimate.
+
+The cells and areas are those of the synthesis unit report (``synth_units.txt``, written by
+``flow/report_units.tcl``). The flops are the flip-flop cells (``dfxtp``, ``dfrtp`` and ``dfstp``)
+of the same netlist before scan replacement, counted by unit. Areas are rounded to whole um2, and
+the ratio is cells over the first estimate.
+
+.. table:: Cells by unit at RTL freeze (run R4) beside the first estimate
+
+   ===========================================  ==============  ======  ======  ==========  =====
+   Unit                                         First estimate  Cells   Flops   Area (um2)  Ratio
+   ===========================================  ==============  ======  ======  ==========  =====
+   Five equalizer lanes                         17,500          29,316  1,580   304,257     1.7
+   Tap solver                                   4,000           19,715  1,881   170,809     4.9
+   Regenerator                                  5,000           16,740  3,025   185,085     3.3
+   Despreader                                   3,000           10,987  2,484   116,960     3.7
+   Sample input, estimate input, symbol output  2,700           3,981   1,243   47,921      1.5
+   Window generator                             2,500           2,211   778     25,707      0.9
+   Pass scheduler                               none            1,861   260     15,664
+   Clock and reset control, slot timer          300             1,837   510     20,916      6.1
+   Register port                                1,500           1,068   439     16,746      0.7
+   Nine memory wrappers                         none            585     576     11,565
+   Top level                                    none            22      0       163
+   Total                                        about 38,000    88,323  12,776  915,792     2.3
+   ===========================================  ==============  ======  ======  ==========  =====
+
+The first estimate gave 3,500 cells a lane and about 8,500 flops. Its units add up to 36,500 cells
+at five lanes and 40,000 at the six then planned, and it had no entry for the pass scheduler or the
+capture flops of the memory wrappers.
+
+The units far over their estimate are these:
+
+- The tap solver multiplies in 24-bit operands, the width that ``z``, ``v`` and ``u`` keep, through
+  three Booth multipliers of 25-bit multiplicands into 46-bit carry-save rows (8,347 cells with
+  their trees). Its Newton reciprocal takes 1,400 cells, its two rounding units 1,086 and its
+  sequencer with the operation pipeline 7,830.
+- The despreader holds the 16 chips of a symbol for each pass in flops, 1,152 bits at 18 bits a
+  component, and reads them in pairs through 16-way multiplexers. Its two batch slots hold a 32-bit
+  word from every lane (320 flops), and its Walsh-Hadamard stages widen from 19 to 23 bits.
+- The regenerator keeps h1 in flops, 32 taps of 32 bits in three rotating chains (1,024 flops),
+  with an 8-word queue (256 flops) for the hand-over in the first chips of a slot. It takes three
+  channel taps a cycle through three complex products (3,237 cells) and two 27-row carry-save trees
+  of 26 bits (3,158 cells).
+- Each lane (5,864 cells) builds its complex product from three 17 by 16 bit Booth multipliers whose
+  rows run the full 38 bits of the accumulator, and resolves the accumulator with two 38-bit prefix
+  adders. Its four pipeline stages hold 316 flops.
+- The slot timer holds four slot records of 87 bits (348 flops), the newest applied set and the
+  scrambling state one slot ahead. These flops alone exceed the 300 cells estimated for it and the
+  clock and reset control together.
+- The sample input, estimate input and symbol output keep their FIFOs in flops: 8 words of 34 bits
+  for samples, 3 of 33 for estimates and 8 of 38 for soft symbols.
+
+In every unit the adders are built by ABC's speed script rather than as ripple chains of ``fa`` and
+``ha`` cells, because the ripple chains missed 75 MHz at the slow corner (run P2). That raised the
+cell area from 816,868 to 897,954 um2 (run S2).
+
 Floorplan
 ---------
 
@@ -702,9 +764,8 @@ standard-cell area over the core area less the macro footprints.
 
 The core height follows from the columns (four macros, three channels and the two column ends), and
 the width from the utilization, rounded to a site at which the east column's spine-side edge cuts
-less than 1.3 um into its GCells. The design came out at about 88,000 cells, more than twice the
-plan's estimate of 38,000, so the spine is 896 um wide rather than the plan's 560 um. Five lanes, the
-smallest number accepted, is the count that comes nearest the estimate.
+less than 1.3 um into its GCells. The spine is 896 um wide rather than the first plan's 560 um,
+because the design synthesizes to 88,323 cells rather than about 38,000 (see Size).
 
 Read path from the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~
