@@ -268,9 +268,18 @@ signoff: finish
 cases:
 	python3 -m model.cases
 
-# Everything that CI runs: the sources, then the flow through global placement
-ci: test
-	$(MAKE) ci-flow early PLACED=gplace
+# Everything that CI runs: the source checks beside the flow through global placement, then the
+# checks of the placed database side by side
+ci:
+	$(MAKE) --no-print-directory -j 2 test ci-place
+	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-flow early PLACED=gplace
+
+# Global placement for CI, without ORFS's timing reports at the floorplan and global placement, which
+# CI never reads. The flow's make must run serially (-j1), because ORFS makes the netlist and its SDC
+# as two targets of one Yosys run, which a parallel make would start twice.
+.PHONY: ci-place
+ci-place:
+	$(MAKE) --no-print-directory -j1 gplace SKIP_REPORT_METRICS=1
 
 # Project checks beside sign-off
 include tests/checks/checks.mk
