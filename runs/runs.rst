@@ -622,6 +622,15 @@ the figure.
      - -
      - -
      - -
+   * - C16
+     - b1b8872
+     - CI rehearsal from a clean clone with ``make test`` beside the flow and ORFS's reports skipped, passed in 10 min 38 s at low priority beside another flow's global route (about 17 min 40 s at C15's step times)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R4 after routing and
 fill, with the detailed router's 3,299 markers as crosses, from ORFS's final report picture by
