@@ -633,8 +633,8 @@ lanes is the smallest count accepted and the one that comes nearest the estimate
 
 The cells and areas are those of the synthesis unit report (``synth_units.txt``, written by
 ``flow/report_units.tcl``). The flops are the flip-flop cells (``dfxtp``, ``dfrtp`` and ``dfstp``)
-of the same netlist before scan replacement, counted by unit. Areas are rounded to whole um2, and
-the ratio is cells over the first estimate.
+of the same netlist before scan replacement, counted by unit. Their total is the register count of
+R4's sign-off run. Areas are rounded to whole um2, and the ratio is cells over the first estimate.
 
 .. table:: Cells by unit at RTL freeze (run R4) beside the first estimate
 
