@@ -622,6 +622,33 @@ the figure.
      - -
      - -
      - -
+   * - H1
+     - d49ffe6
+     - hand-off views of revision A on R4's final database (GDS, LEF, two netlists, Liberty and SPEF at three corners, three mode SDCs) in 14 min 27 s on one thread; the view check passes after a fix to its LEF pin pattern
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - M7
+     - d28c5a7
+     - mutants of the main bench alone, as at a release: 24 of 30, 14 of 20; gating checks cannot move into it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - C16
+     - b1b8872
+     - CI rehearsal from a clean clone with ``make test`` beside the flow and ORFS's reports skipped, passed in 10 min 38 s at low priority beside another flow's global route (about 17 min 40 s at C15's step times)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R4 after routing and
 fill, with the detailed router's 3,299 markers as crosses, from ORFS's final report picture by
