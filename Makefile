@@ -28,7 +28,7 @@ HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
 .PHONY: all synth floorplan place cts grt route eco finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
-.PHONY: ci test early cases gplace check-grid handoff handoff-inputs handoff-pins check-handoff-bad power-sources signoff density image-final
+.PHONY: ci test early cases gplace check-grid check-eco-bad handoff handoff-inputs handoff-pins check-handoff-bad power-sources signoff density image-final
 all: finish
 
 # Run-time SRAM views
@@ -70,9 +70,9 @@ $(eval $(call hash_stage,floorplan,,flow/macros.tcl flow/tapcell.tcl flow/pdn.tc
 $(eval $(call hash_stage,place,,flow/pins.tcl flow/post_global_place_skip_io.tcl flow/hold_fifo.tcl flow/hold_estimates.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/hold_units.tcl flow/detail_place.tcl flow/clear_columns.tcl flow/repair_place.tcl flow/port_buffers.tcl,floorplan,/^# Placement/$(COMMA)/^# Clock tree/p))
 $(eval $(call hash_stage,cts,,flow/clock_root.tcl flow/clock_balance.tcl flow/post_cts.tcl,place,/^# Clock tree/$(COMMA)/^# Routing/p))
 $(eval $(call hash_stage,grt,,flow/global_route.tcl flow/post_global_route.tcl,cts,/^# Routing/$(COMMA)/^# Detailed routing/p))
-$(eval $(call hash_stage,route,,,grt,/^# Detailed routing/$(COMMA)/^# ECO/p))
-$(eval $(call hash_stage,eco,,flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl,route,/^# ECO/$(COMMA)/^# Finishing/p))
-$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,eco,/^# Finishing/$(COMMA)$$$$p))
+$(eval $(call hash_stage,route,,,grt,/^# Detailed routing/$(COMMA)/^# Finishing/p))
+$(eval $(call hash_stage,eco,,flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl,route,/^# ECO/$(COMMA)$$$$p))
+$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,eco,/^# Finishing/$(COMMA)/^# ECO/p))
 $(HASHES)/finish.sha: build/views/sky130hd.lyt
 $(HASHES)/synth.sha: $(VIEWS)
 
@@ -127,7 +127,7 @@ $(HASHES)/route.done: $(HASHES)/route.sha $(HASHES)/grt.done
 
 # Post-route ECO
 # flow/eco.tcl starts from the router's own result, so that the stage can run again, and its result
-# then stands as 5_route.odb for the finish stage. Each corner is extracted before and after it.
+# then stands as 5_route.odb for the finish stage. Both corners are extracted before and after it.
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) > /dev/null
 define eco_extract
 	for corner in slow fast; do \
@@ -139,14 +139,22 @@ endef
 $(HASHES)/eco.done: $(HASHES)/eco.sha $(HASHES)/route.done
 	rm -f $(RESULTS)/5_4_eco*
 	$(call eco_extract,5_3_fillcell.odb,5_4_eco_before)
-	ECO_DB=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco_before $(call ECO_RUN,eco,5_4_eco)
+	ECO_DB=5_3_fillcell.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_4_eco_before ECO_OUT=5_4_eco.odb $(call ECO_RUN,eco,5_4_eco)
 	@test -s $(RESULTS)/5_4_eco.odb || { echo "FAIL: the ECO wrote no database (see $(LOGS)/5_4_eco.log)"; exit 1; }
 	$(call eco_extract,5_4_eco.odb,5_4_eco_after)
-	ECO_DB=5_4_eco.odb ECO_SPEF_STEM=5_4_eco_after $(call ECO_RUN,eco_report,5_4_eco_report)
-	@grep -h -e "^Timing of" -e "^ECO figures" -e "^Changed or moved" $(LOGS)/5_4_eco.log $(LOGS)/5_4_eco_report.log
+	ECO_DB=5_4_eco.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_4_eco_after $(call ECO_RUN,eco_report,5_4_eco_report)
+	@grep -h -e "^ECO " -e "^Clock tree held" -e "DRT-0199" -e "ANT-0002" $(LOGS)/5_4_eco.log $(LOGS)/5_4_eco_report.log
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	@touch $@
+
+# Show that the ECO stops on a clock buffer resized after its repair
+check-eco-bad: $(HASHES)/eco.done
+	@echo "Bad case: tests/cases/eco_clock_resize.tcl"
+	! ECO_DB=5_3_fillcell.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_4_eco_before ECO_OUT=5_4_eco_bad.odb \
+	  ECO_CASE=$(CURDIR)/tests/cases/eco_clock_resize.tcl $(call ECO_RUN,eco,5_4_eco_bad)
+	grep "FAIL: clock cell .* was resized, moved or removed" $(LOGS)/5_4_eco_bad.log
+	@test ! -e $(RESULTS)/5_4_eco_bad.odb || { echo "FAIL: the bad case wrote a database"; exit 1; }
+	@echo "PASS: the ECO rejected a resized clock buffer"
 
 # Fill, final reports, GDS and the netlist
 # The platform's config.mk sets KLAYOUT_TECH_FILE after the design's, so the copy with the fill layers

@@ -129,17 +129,24 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # global route is nearly free of overflow (run G17).
 export DETAILED_ROUTE_END_ITERATION = 5
 
-# ECO
-# flow/eco.tcl repairs the routed block on its extracted wires. Each corner is extracted with the
-# PDK's rules for it and the cut resistances of the sign-off extraction (ohms a cut).
-export ECO_RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-export ECO_RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-export ECO_CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
-export ECO_ROUTE_END_ITERATION = 5
-export ECO_ANTENNA_ROUNDS = 3
-
 # Finishing
 export USE_FILL = 1
 # The GDS is streamed with build/views/sky130hd.lyt, the platform's KLayout technology with the metal
 # fill layers mapped. The platform's config sets KLAYOUT_TECH_FILE after this file is read, so the
 # project Makefile passes it on ORFS's command line at the finish stage.
+
+# ECO
+# These settings come last, so that the stages before the ECO hash the same sections as without it.
+# flow/eco.tcl repairs the routed block on its extracted wires. Each corner is extracted with the
+# PDK's rules for it and the cut resistances of the sign-off extraction (ohms a cut).
+export ECO_RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export ECO_RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export ECO_CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+# Repair slew and capacitance to 90% of the limits. The extracted wires need no margin, and the
+# nets that the ECO reroutes are estimated from their global routes.
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_ROUTE_END_ITERATION = 5
+export ECO_ANTENNA_ROUNDS = 3
+# Reroute nets whose pins lost their access points (DRT-1231) at most twice
+export ECO_ACCESS_ROUNDS = 2

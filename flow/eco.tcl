@@ -24,12 +24,6 @@ proc unlock {insts} {
   }
 }
 
-proc repair_antennas_in_place {block} {
-  set locked [lock_placed [$block getInsts]]
-  log_cmd repair_antennas
-  unlock $locked
-}
-
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -38,12 +32,52 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+proc place_of {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Repair antennas with every other cell locked, so that the legalizer places only the diodes
+proc repair_antennas_in_place {block} {
+  set locked [lock_placed [$block getInsts]]
+  log_cmd repair_antennas
+  unlock $locked
+}
+
+# Route, and route again without the wires of pins that lost their access points
+# The router stops with DRT-1231 on a pin that new cells leave no access to, also on nets that the
+# ECO did not touch, so those nets are routed afresh.
+proc route_eco {block args} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$attempt > $::env(ECO_ACCESS_ROUNDS) || ![llength $pins]} {
+      error $message
+    }
+    foreach {- pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $pin, which is on no net"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "Routing [$net getName] afresh, since $pin has no access point"
+    }
+  }
+}
+
 log_cmd remove_fillers
 
 # Note every cell's master and place, and every net's pins
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set cells_before [$inst getName] [place_of $inst]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -53,26 +87,29 @@ foreach net [$block getNets] {
 }
 
 # Hold the clock tree
-# Its nets and the buffers and delay cells that drive them are dont_touch. The clock gates are left
-# free, since the resizer stops with RSZ-3006 where it would buffer a net that feeds a dont_touch cell.
-# Timing repair finds no clock cell on a data path anyway.
+# Its nets, as the timer traces them from the clock sources, and the cells that drive them are
+# dont_touch, but for the clock gates. The resizer stops with RSZ-3006 where it would buffer a net
+# that feeds a dont_touch cell, so the gates' enables could not get hold buffers. The check after
+# legalization makes sure that no clock cell was added, removed, resized or moved.
 set clock_nets {}
-set clock_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  lappend clock_nets $net
+foreach net [sta::find_all_clk_nets] {
+  if {![$net isSpecial]} {
+    lappend clock_nets $net
+  }
+}
+set clock_cells [dict create]
+foreach net $clock_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lappend clock_cells [$iterm getInst]
+      dict set clock_cells [[$iterm getInst] getName] [$iterm getInst]
     }
   }
 }
-set clock_cells [lsort -unique $clock_cells]
-set held [list {*}$clock_nets]
-foreach inst $clock_cells {
+set held $clock_nets
+dict for {name inst} $clock_cells {
   set gate 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [lsearch -exact $clock_nets [$iterm getNet]] < 0} {
       set gate 1
     }
   }
@@ -83,14 +120,15 @@ foreach inst $clock_cells {
 foreach object $held {
   $object setDoNotTouch 1
 }
-puts "Held [llength $clock_nets] clock nets and [expr {[llength $held] - [llength $clock_nets]}] of their [llength $clock_cells] driving cells"
+puts "Held [llength $clock_nets] clock nets and [expr {[llength $held] - [llength $clock_nets]}] of the\
+  [dict size $clock_cells] cells that drive them"
 
 # Repair on the extracted wires
-# repair_timing switches a routed block to detailed-routing parasitics, which estimate each changed net
-# from its global route. The routes that the global router rebuilds from a routed database's guides
-# reach only some pins of many nets (RSZ-0074), and without -start_incremental it has no routes at all
-# and crashes in addDirtyNet. The changed nets are therefore estimated from Steiner trees, and the
-# others keep their extracted parasitics.
+# The resizer estimates the nets that it changes from Steiner trees, and the other nets keep their
+# extracted parasitics. The routes that the global router rebuilds from a routed database's guides
+# miss pins of some nets, on which the resizer stops with RSZ-0074 when it estimates from them, and
+# repair_timing takes them whenever the block is routed, so design_is_routed answers 0 meanwhile.
+# The incremental global route must be open, or the resizer crashes in addDirtyNet.
 log_cmd global_route -start_incremental
 est::set_parasitics_src placement
 rename design_is_routed design_is_routed_flow
@@ -98,16 +136,15 @@ proc design_is_routed {args} {
   return 0
 }
 
-repair_design_helper
-report_worst_slack -max -digits 3
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+report_eco_figures "after repair_design"
 
 # Keep buffers, since removing one rewires routed nets on both sides of it
 repair_timing_helper -setup -skip_buffer_removal
-report_worst_slack -max -digits 3
+report_eco_figures "after setup repair"
 
 repair_timing_helper -hold
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_eco_figures "after hold repair"
 
 rename design_is_routed ""
 rename design_is_routed_flow design_is_routed
@@ -115,6 +152,11 @@ rename design_is_routed_flow design_is_routed
 # Free the clock tree again, since antenna repair stops with ODB-0373 on a dont_touch net
 foreach object $held {
   $object setDoNotTouch 0
+}
+
+if {[info exists ::env(ECO_CASE)] && $::env(ECO_CASE) ne ""} {
+  puts "Applying $::env(ECO_CASE)"
+  source $::env(ECO_CASE)
 }
 
 # Legalize only the new and resized cells
@@ -131,59 +173,84 @@ log_cmd detailed_placement
 unlock $locked
 check_placement -verbose
 
-# Strip the wires of every net whose pins changed or moved
+# Count the cells that the ECO added, resized or moved
+set added 0
+set resized 0
+set moved 0
 set changed_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name]
-      || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    dict set changed_cells $name 1
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[dict get $cells_before $name] ne [place_of $inst]} {
+    incr moved
+  } else {
+    continue
+  }
+  dict set changed_cells $name 1
+}
+set removed 0
+dict for {name place} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
   }
 }
+puts "ECO cells: $added added, $resized resized, $moved moved, $removed removed"
+
+# Check that the clock tree is held
+# Every cell that drove a clock net keeps its master and place, and every clock net keeps its driver.
+set clock_changes 0
+dict for {name inst} $clock_cells {
+  if {[dict exists $changed_cells $name] || [$block findInst $name] eq "NULL"} {
+    puts "FAIL: clock cell $name was resized, moved or removed"
+    incr clock_changes
+  }
+}
+foreach net [sta::find_all_clk_nets] {
+  if {[$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![dict exists $clock_cells [[$iterm getInst] getName]]} {
+      puts "FAIL: [[$iterm getInst] getName] now drives clock net [$net getName]"
+      incr clock_changes
+    }
+  }
+}
+if {$clock_changes} {
+  error "the ECO changed the clock tree ($clock_changes changes)"
+}
+puts "Clock tree held: [dict size $clock_cells] cells and [llength $clock_nets] nets as routed"
+
+# Strip the wires of every net whose pins changed or moved
 set stripped 0
-set stripped_clocks 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set moved 0
+  set touched 0
   foreach iterm [$net getITerms] {
     if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-      set moved 1
+      set touched 1
       break
     }
   }
-  if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  if {$touched || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
     incr stripped
-    if {[$net getSigType] eq "CLOCK"} {
-      incr stripped_clocks
-    }
   }
 }
-set changed_clock_cells 0
-foreach inst $clock_cells {
-  if {[dict exists $changed_cells [$inst getName]]} {
-    incr changed_clock_cells
-  }
-}
-puts "Changed or moved [dict size $changed_cells] cells ($changed_clock_cells clock cells),\
-  stripped $stripped nets for rerouting ($stripped_clocks clock nets)"
+puts "ECO nets: $stripped stripped for rerouting"
 log_cmd global_route -end_incremental
 
-# Repair antennas on the wires as they stand
-# The detailed router reroutes the whole block in its first round, so repairing here saves a round of
-# it. Every other cell is locked, so that the legalizer places only the diodes.
-repair_antennas_in_place $block
-
-# Route the block again
+# Route the changed nets
+# With most nets routed, the router's first rounds route only the nets without wires.
 set route_args [list \
   -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
   -verbose 1]
-log_cmd detailed_route {*}$route_args
+route_eco $block {*}$route_args
 
 # Repair antennas and route again while any net breaks a rule
 set round 0
@@ -191,7 +258,7 @@ while {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
   incr round
   puts "Antenna repair round $round"
   repair_antennas_in_place $block
-  log_cmd detailed_route {*}$route_args
+  route_eco $block {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
@@ -199,5 +266,4 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)

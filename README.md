@@ -94,6 +94,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes; `eco` repairs the routed block on its extracted wires (`runs/E1_post_route_eco.rst`) |
 | `make signoff` | every stage from the sources to GDS, then the whole `signoff run` and `make checks` |
 | `make handoff REVISION=a` | GDS, LEF, Liberty at three corners, netlists, parasitics and the SDC of each mode in `build/handoff/a` (`REVISION=b` for the ECO), each view checked; `doc/integration.rst` tells you how to use them |
+| `make check-eco-bad` | the bad case of the ECO's clock tree check, a clock buffer resized after repair |
 | `make handoff-pins`, `make check-handoff-bad` | the pins of a revision by edge and layer, and the bad cases of the hand-off view check |
 | `make -k checks`, `make -k checks-bad` | the project's own checks (scan shift, four-state reset, core skew, idle power, outline) and their bad cases; without `-k` make stops at the first failing check |
 | `make power-sources` | the supply feed points of `signoff/power_sources.toml` from the floorplan |
