@@ -169,6 +169,10 @@ foreach inst [$block getInsts] {
   }
 }
 set locked [lock_placed $unchanged]
+
+# Run the flow's own hook ahead of the legalizer, which moves new cells off the macro columns
+# The locked cells count as fixed there, so they stay.
+source_env_var_if_exists PRE_DETAIL_PLACE_TCL
 log_cmd detailed_placement
 unlock $locked
 check_placement -verbose
