@@ -649,6 +649,42 @@ the figure.
      - -
      - -
      - -
+   * - G20
+     - 05754c5
+     - first global route, with the routability loop of the global placer; overflow and wire length up, loop stays off
+     - -
+     - -
+     - -
+     - 806
+     - -
+     - 1,096,076
+   * - G21
+     - 40219a6
+     - first global route, with cells padded by a site in global placement; the placer's utilization rises from 72.8% to 91.1%, padding stays off
+     - -
+     - -
+     - -
+     - 2,085
+     - -
+     - -
+   * - G22
+     - 5d48156
+     - global placement, with ABC's area script: 8.8% more cell area than the speed script, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 996,077 (synthesis)
+   * - C17
+     - 6b3c442
+     - CI rehearsal from a clean clone after the merges of the bench, unit table, CI and clock-tree branches, passed in 16 min 42 s at low priority beside two flow runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R4 after routing and
 fill, with the detailed router's 3,299 markers as crosses, from ORFS's final report picture by
