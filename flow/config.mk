@@ -116,7 +116,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # Repair slew, capacitance and setup on the global routes. Run G17's route left 3,215 pins over the
 # 1.5 ns slew limit and setup at -0.88 ns.
 export SKIP_INCREMENTAL_REPAIR = 0
-# Antennas are repaired in flow/post_global_route.tcl, with diodes and a margin on the ratio.
+# Antennas are only checked at global route (flow/post_global_route.tcl). On this congested route the
+# incremental route after one round of diodes had not ended after 25 minutes (runs R5 and R6).
 export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed routing
