@@ -37,9 +37,12 @@ proc place_of {inst} {
 }
 
 # Repair antennas with every other cell locked, so that the legalizer places only the diodes
+# The incremental global route after the diodes keeps the congestion. Without -allow_congestion it
+# searches for nets near the congested cells and had not ended after 49 minutes in run R6, and with it
+# one round on R6n's global route took 236 s.
 proc repair_antennas_in_place {block} {
   set locked [lock_placed [$block getInsts]]
-  log_cmd repair_antennas
+  log_cmd repair_antennas -allow_congestion
   unlock $locked
 }
 
