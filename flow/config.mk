@@ -144,10 +144,11 @@ export ECO_RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx
 export ECO_RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export ECO_CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 # Repair slew and capacitance to 90% of the limits. The extracted wires need no margin, and the
-# nets that the ECO reroutes are estimated from their global routes.
+# margin covers the nets that the ECO changes, which are estimated from Steiner trees.
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_ROUTE_END_ITERATION = 5
+# Each antenna round costs another detailed route, pin access included
 export ECO_ANTENNA_ROUNDS = 3
 # Reroute nets whose pins lost their access points (DRT-1231) at most twice
 export ECO_ACCESS_ROUNDS = 2
