@@ -36,14 +36,66 @@ proc place_of {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Repair antennas with every other cell locked, so that the legalizer places only the diodes
+# Repair antennas with the clock tree locked, and route afresh the nets of every cell moved for a diode
 # The incremental global route after the diodes keeps the congestion. Without -allow_congestion it
 # searches for nets near the congested cells and had not ended after 49 minutes in run R6, and with it
-# one round on R6n's global route took 236 s.
-proc repair_antennas_in_place {block} {
-  set locked [lock_placed [$block getInsts]]
-  log_cmd repair_antennas -allow_congestion
+# one round on R6n's global route took 236 s. With every other cell locked, the legalizer could not
+# place a second round of diodes on gcd (DPL-0036), so only the clock cells stay in place.
+proc repair_antennas_in_place {block clock_cells} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [place_of $inst]
+  }
+  set locked [lock_placed [dict values $clock_cells]]
+  set failed [catch {log_cmd repair_antennas -allow_congestion} message]
   unlock $locked
+  if {$failed} {
+    foreach inst [$block getInsts] {
+      if {![dict exists $places [$inst getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    error $message
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] eq [place_of $inst]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "ECO antenna repair moved $moved cells, whose nets are routed afresh"
+}
+
+# Check that every cell that drove a clock net keeps its master and place, and every clock net its driver
+proc check_clock_tree {block clock_cells cells_before} {
+  set changes 0
+  dict for {name inst} $clock_cells {
+    if {[$block findInst $name] eq "NULL" || [dict get $cells_before $name] ne [place_of $inst]} {
+      puts "FAIL: clock cell $name was resized, moved or removed"
+      incr changes
+    }
+  }
+  set nets 0
+  foreach net [sta::find_all_clk_nets] {
+    if {[$net isSpecial]} continue
+    incr nets
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![dict exists $clock_cells [[$iterm getInst] getName]]} {
+        puts "FAIL: [[$iterm getInst] getName] now drives clock net [$net getName]"
+        incr changes
+      }
+    }
+  }
+  if {$changes} {
+    error "the ECO changed the clock tree ($changes changes)"
+  }
+  puts "Clock tree held: [dict size $clock_cells] cells and $nets nets as routed"
 }
 
 # Route, and route again without the wires of pins that lost their access points
@@ -206,28 +258,7 @@ dict for {name place} $cells_before {
 }
 puts "ECO cells: $added added, $resized resized, $moved moved, $removed removed"
 
-# Check that the clock tree is held
-# Every cell that drove a clock net keeps its master and place, and every clock net keeps its driver.
-set clock_changes 0
-dict for {name inst} $clock_cells {
-  if {[dict exists $changed_cells $name] || [$block findInst $name] eq "NULL"} {
-    puts "FAIL: clock cell $name was resized, moved or removed"
-    incr clock_changes
-  }
-}
-foreach net [sta::find_all_clk_nets] {
-  if {[$net isSpecial]} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![dict exists $clock_cells [[$iterm getInst] getName]]} {
-      puts "FAIL: [[$iterm getInst] getName] now drives clock net [$net getName]"
-      incr clock_changes
-    }
-  }
-}
-if {$clock_changes} {
-  error "the ECO changed the clock tree ($clock_changes changes)"
-}
-puts "Clock tree held: [dict size $clock_cells] cells and [llength $clock_nets] nets as routed"
+check_clock_tree $block $clock_cells $cells_before
 
 # Strip the wires of every net whose pins changed or moved
 set stripped 0
@@ -260,13 +291,28 @@ set route_args [list \
 route_eco $block {*}$route_args
 
 # Repair antennas and route again while any net breaks a rule
+# A round whose diodes find no room is undone, and nets that lost their wires meanwhile are routed.
 set round 0
 while {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
   incr round
   puts "Antenna repair round $round"
-  repair_antennas_in_place $block
+  if {[catch {repair_antennas_in_place $block $clock_cells} message]} {
+    puts "ECO antenna repair round $round stopped with $message, and its diodes were removed"
+    set bare 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr bare
+      }
+    }
+    if {$bare} {
+      puts "Routing $bare nets without wires"
+      route_eco $block {*}$route_args
+    }
+    break
+  }
   route_eco $block {*}$route_args
 }
+check_clock_tree $block $clock_cells $cells_before
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # Fill, connect and save
