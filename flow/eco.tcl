@@ -39,8 +39,7 @@ proc place_of {inst} {
 # Repair antennas with the clock tree locked, and route afresh the nets of every cell moved for a diode
 # The incremental global route after the diodes keeps the congestion. Without -allow_congestion it
 # searches for nets near the congested cells and had not ended after 49 minutes in run R6, and with it
-# one round on R6n's global route took 236 s. With every other cell locked, the legalizer could not
-# place a second round of diodes on gcd (DPL-0036), so only the clock cells stay in place.
+# one round on R6n's global route took 236 s. A round that fails removes its diodes again.
 proc repair_antennas_in_place {block clock_cells} {
   set places [dict create]
   foreach inst [$block getInsts] {
@@ -291,7 +290,8 @@ set route_args [list \
 route_eco $block {*}$route_args
 
 # Repair antennas and route again while any net breaks a rule
-# A round whose diodes find no room is undone, and nets that lost their wires meanwhile are routed.
+# A round whose diodes found no room (DPL-0036 on gcd) ends the repair, and nets that lost their wires
+# meanwhile are routed.
 set round 0
 while {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
   incr round
