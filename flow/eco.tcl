@@ -1,0 +1,322 @@
+# Post-route ECO
+
+source [file join [file dirname [info script]] eco_report.tcl]
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set block [ord::get_db_block]
+
+proc lock_placed {insts} {
+  set locked {}
+  foreach inst $insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock {insts} {
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+proc place_of {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Repair antennas with the clock tree locked, and route afresh the nets of every cell moved for a diode
+# The incremental global route after the diodes keeps the congestion. Without -allow_congestion it
+# searches for nets near the congested cells and had not ended after 49 minutes in run R6, and with it
+# one round on R6n's global route took 236 s. A round that fails removes its diodes again.
+proc repair_antennas_in_place {block clock_cells} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [place_of $inst]
+  }
+  set locked [lock_placed [dict values $clock_cells]]
+  set failed [catch {log_cmd repair_antennas -allow_congestion} message]
+  unlock $locked
+  if {$failed} {
+    foreach inst [$block getInsts] {
+      if {![dict exists $places [$inst getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    error $message
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] eq [place_of $inst]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "ECO antenna repair moved $moved cells, whose nets are routed afresh"
+}
+
+# Check that every cell that drove a clock net keeps its master and place, and every clock net its driver
+proc check_clock_tree {block clock_cells cells_before} {
+  set changes 0
+  dict for {name inst} $clock_cells {
+    if {[$block findInst $name] eq "NULL" || [dict get $cells_before $name] ne [place_of $inst]} {
+      puts "FAIL: clock cell $name was resized, moved or removed"
+      incr changes
+    }
+  }
+  set nets 0
+  foreach net [sta::find_all_clk_nets] {
+    if {[$net isSpecial]} continue
+    incr nets
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![dict exists $clock_cells [[$iterm getInst] getName]]} {
+        puts "FAIL: [[$iterm getInst] getName] now drives clock net [$net getName]"
+        incr changes
+      }
+    }
+  }
+  if {$changes} {
+    error "the ECO changed the clock tree ($changes changes)"
+  }
+  puts "Clock tree held: [dict size $clock_cells] cells and $nets nets as routed"
+}
+
+# Route, and route again without the wires of pins that lost their access points
+# The router stops with DRT-1231 on a pin that new cells leave no access to, also on nets that the
+# ECO did not touch, so those nets are routed afresh.
+proc route_eco {block args} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$attempt > $::env(ECO_ACCESS_ROUNDS) || ![llength $pins]} {
+      error $message
+    }
+    foreach {- pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $pin, which is on no net"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "Routing [$net getName] afresh, since $pin has no access point"
+    }
+  }
+}
+
+log_cmd remove_fillers
+
+# Note every cell's master and place, and every net's pins
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [place_of $inst]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Hold the clock tree
+# Its nets, as the timer traces them from the clock sources, and the cells that drive them are
+# dont_touch, but for the clock gates. The resizer stops with RSZ-3006 where it would buffer a net
+# that feeds a dont_touch cell, so the gates' enables could not get hold buffers. The check after
+# legalization makes sure that no clock cell was added, removed, resized or moved.
+set clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+  if {![$net isSpecial]} {
+    lappend clock_nets $net
+  }
+}
+set clock_cells [dict create]
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set clock_cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+set held $clock_nets
+dict for {name inst} $clock_cells {
+  set gate 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [lsearch -exact $clock_nets [$iterm getNet]] < 0} {
+      set gate 1
+    }
+  }
+  if {!$gate} {
+    lappend held $inst
+  }
+}
+foreach object $held {
+  $object setDoNotTouch 1
+}
+puts "Held [llength $clock_nets] clock nets and [expr {[llength $held] - [llength $clock_nets]}] of the\
+  [dict size $clock_cells] cells that drive them"
+
+# Repair on the extracted wires
+# The resizer estimates the nets that it changes from Steiner trees, and the other nets keep their
+# extracted parasitics. The routes that the global router rebuilds from a routed database's guides
+# miss pins of some nets, on which the resizer stops with RSZ-0074 when it estimates from them, and
+# repair_timing takes them whenever the block is routed, so design_is_routed answers 0 meanwhile.
+# The incremental global route must be open, or the resizer crashes in addDirtyNet.
+log_cmd global_route -start_incremental
+est::set_parasitics_src placement
+rename design_is_routed design_is_routed_flow
+proc design_is_routed {args} {
+  return 0
+}
+
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+report_eco_figures "after repair_design"
+
+# Keep buffers, since removing one rewires routed nets on both sides of it
+repair_timing_helper -setup -skip_buffer_removal
+report_eco_figures "after setup repair"
+
+repair_timing_helper -hold
+report_eco_figures "after hold repair"
+
+rename design_is_routed ""
+rename design_is_routed_flow design_is_routed
+
+# Free the clock tree again, since antenna repair stops with ODB-0373 on a dont_touch net
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+if {[info exists ::env(ECO_CASE)] && $::env(ECO_CASE) ne ""} {
+  puts "Applying $::env(ECO_CASE)"
+  source $::env(ECO_CASE)
+}
+
+# Legalize only the new and resized cells
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    lappend unchanged $inst
+  }
+}
+set locked [lock_placed $unchanged]
+
+# Run the flow's own hook ahead of the legalizer, which moves new cells off the macro columns
+# The locked cells count as fixed there, so they stay.
+source_env_var_if_exists PRE_DETAIL_PLACE_TCL
+log_cmd detailed_placement
+unlock $locked
+check_placement -verbose
+
+# Count the cells that the ECO added, resized or moved
+set added 0
+set resized 0
+set moved 0
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[dict get $cells_before $name] ne [place_of $inst]} {
+    incr moved
+  } else {
+    continue
+  }
+  dict set changed_cells $name 1
+}
+set removed 0
+dict for {name place} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "ECO cells: $added added, $resized resized, $moved moved, $removed removed"
+
+check_clock_tree $block $clock_cells $cells_before
+
+# Strip the wires of every net whose pins changed or moved
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  if {$touched || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr stripped
+  }
+}
+puts "ECO nets: $stripped stripped for rerouting"
+log_cmd global_route -end_incremental
+
+# Route the changed nets
+# With most nets routed, the router's first rounds route only the nets without wires.
+set route_args [list \
+  -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+  -verbose 1]
+route_eco $block {*}$route_args
+
+# Repair antennas and route again while any net breaks a rule
+# A round whose diodes found no room (DPL-0036 on gcd) ends the repair, and nets that lost their wires
+# meanwhile are routed.
+set round 0
+while {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
+  incr round
+  puts "Antenna repair round $round"
+  if {[catch {repair_antennas_in_place $block $clock_cells} message]} {
+    puts "ECO antenna repair round $round stopped with $message, and its diodes were removed"
+    set bare 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr bare
+      }
+    }
+    if {$bare} {
+      puts "Routing $bare nets without wires"
+      route_eco $block {*}$route_args
+    }
+    break
+  }
+  route_eco $block {*}$route_args
+}
+check_clock_tree $block $clock_cells $cells_before
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# Fill, connect and save
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
