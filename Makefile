@@ -272,5 +272,8 @@ cases:
 ci: test
 	$(MAKE) ci-flow early PLACED=gplace
 
+# Revision B by ECO
+include eco/revb.mk
+
 # Project checks beside sign-off
 include tests/checks/checks.mk

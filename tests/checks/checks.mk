@@ -213,18 +213,20 @@ check-idle_power-bad: $(POWER_DIR)/workload.json
 # Aspect, die and core here, utilization and pin edges from the floorplan check
 OUTLINE_DB ?= $(if $(CHECK_FINAL),$(RESULTS)/6_final.odb,$(RESULTS)/3_place.odb)
 OUTLINE_ASPECT ?= 1.3
+OUTLINE_UNITS ?= $(REPORTS)/synth_units.txt
+OUTLINE_SIDES ?=
 OUTLINE_DIR := $(CHECKS_DIR)/outline
 OUTLINE_RUN = OUTLINE_DB=$(OUTLINE_DB) OUTLINE_ASPECT=$(OUTLINE_ASPECT) FLOORPLAN_DB=$(OUTLINE_DB) FLOORPLAN_LEGAL=1 \
-  SYNTH_UNITS=$(REPORTS)/synth_units.txt FLOW_SETTINGS=flow/config.mk CHECK_TIMEOUT=$(CHECK_TIMEOUT) tests/checks/outline.sh
+  SYNTH_UNITS=$(OUTLINE_UNITS) FLOORPLAN_SIDES="$(OUTLINE_SIDES)" FLOW_SETTINGS=flow/config.mk CHECK_TIMEOUT=$(CHECK_TIMEOUT) tests/checks/outline.sh
 
 check-outline:
-	$(call check_inputs,$(OUTLINE_DB) $(REPORTS)/synth_units.txt)
+	$(call check_inputs,$(OUTLINE_DB) $(OUTLINE_UNITS))
 	@mkdir -p $(OUTLINE_DIR)
 	$(OUTLINE_RUN) $(OUTLINE_DIR)/run
 
 # Stretch the die to 1.5 times its height
 check-outline-bad:
-	$(call check_inputs,$(OUTLINE_DB) $(REPORTS)/synth_units.txt)
+	$(call check_inputs,$(OUTLINE_DB) $(OUTLINE_UNITS))
 	@mkdir -p $(OUTLINE_DIR)
 	@echo "Bad case: tests/cases/outline_wide.tcl"
 	OUTLINE_CASE=tests/cases/outline_wide.tcl $(OUTLINE_RUN) $(OUTLINE_DIR)/bad_wide > $(OUTLINE_DIR)/bad_wide.log 2>&1; true
@@ -232,3 +234,83 @@ check-outline-bad:
 	@! grep -q "^OUTLINE PASS" $(OUTLINE_DIR)/bad_wide.log
 	@grep -q "^FAIL: die aspect" $(OUTLINE_DIR)/bad_wide.log
 	@echo "PASS: the outline check rejected the stretched die"
+
+# Revision B
+# The checks above on revision B's final files, with results under build/checks/revb. The scan chains
+# and the synthesis report are revision A's, which the ECO leaves as they are.
+REVB_FINAL := $(REVB_RESULTS)/6_final
+REVA_REPORTS ?= $(REPORTS)
+REVB_SIDES := clk_smp west rst_smp_n west smp_* west est_* west sym_* north \
+  clk_core south clk_reg south rst_core_n south rst_reg_n south reg_* south test_mode south scan_* south
+REVB_CHECK_FILES = CHECKS_DIR=$(CHECKS_DIR)/revb \
+  SCAN_NETLIST=$(REVB_FINAL).v SCAN_CHAIN_REPORT=$(REVA_REPORTS)/scan_chains.txt RESET_NETLIST=$(REVB_FINAL).v \
+  SKEW_DB=$(REVB_FINAL).odb SKEW_SPEF=$(REVB_FINAL).spef SKEW_SDC=$(REVB_FINAL).sdc \
+  POWER_DB=$(REVB_FINAL).odb POWER_SPEF=$(REVB_FINAL).spef POWER_SDC=$(REVB_FINAL).sdc \
+  OUTLINE_DB=$(REVB_FINAL).odb OUTLINE_UNITS=$(REVA_REPORTS)/synth_units.txt OUTLINE_SIDES="$(REVB_SIDES)"
+REVB_CHECKS := scan_shift reset_four_state core_skew idle_power outline
+
+.PHONY: checks-revb checks-revb-bad check-pin_edges check-pin_edges-bad check-eco_count check-eco_count-bad
+.PHONY: $(foreach check,$(REVB_CHECKS),check-$(check)-revb)
+checks-revb: $(foreach check,$(REVB_CHECKS),check-$(check)-revb) check-pin_edges check-eco_count
+checks-revb-bad: check-pin_edges-bad check-eco_count-bad
+
+$(foreach check,$(REVB_CHECKS),check-$(check)-revb):
+	$(MAKE) --no-print-directory $(@:-revb=) $(REVB_CHECK_FILES)
+
+# Pin edges
+# The soft symbols on the north edge above u_ws1 on the south edge's layers, and no pins overlapping
+PINS_DB ?= $(REVB_FINAL).odb
+PINS_RUN = PINS_DB=$(PINS_DB) timeout $(CHECK_TIMEOUT) openroad -exit -no_init -threads 1 tests/checks/pin_edges.tcl
+PINS_DIR := $(CHECKS_DIR)/revb/pin_edges
+
+check-pin_edges:
+	$(call check_inputs,$(PINS_DB))
+	@mkdir -p $(PINS_DIR)
+	$(PINS_RUN) > $(PINS_DIR)/run.log 2>&1; echo "exit status $$?" >> $(PINS_DIR)/run.log
+	@sed -n '/^Database/,$$p' $(PINS_DIR)/run.log
+	@grep -q "^PIN EDGES PASS" $(PINS_DIR)/run.log
+
+# Put sym_valid back on the east edge
+check-pin_edges-bad:
+	$(call check_inputs,$(PINS_DB))
+	@mkdir -p $(PINS_DIR)
+	@echo "Bad case: tests/cases/sym_pin_east.tcl"
+	PINS_CASE=tests/cases/sym_pin_east.tcl $(PINS_RUN) > $(PINS_DIR)/bad_east.log 2>&1; true
+	@grep -E "^Moved|FAIL" $(PINS_DIR)/bad_east.log
+	@! grep -q "^PIN EDGES PASS" $(PINS_DIR)/bad_east.log
+	@grep -q "^FAIL: sym_valid .* is not on the north edge above u_ws1" $(PINS_DIR)/bad_east.log
+	@echo "PASS: the pin edge check rejected sym_valid on the east edge"
+
+# ECO count
+# Standard cells added, moved or resized against revision A, and the macros, taps and supply wiring unchanged
+ECO_BEFORE_DB ?= $(REVA_DB)
+ECO_AFTER_DB ?= $(REVB_FINAL).odb
+ECO_LIMIT ?= 3
+ECO_DIR := $(CHECKS_DIR)/revb/eco_count
+ECO_DUMP = timeout $(CHECK_TIMEOUT) openroad -exit -no_init -threads 1 tests/checks/cell_dump.tcl
+
+$(ECO_DIR)/before.tsv: $(ECO_BEFORE_DB) tests/checks/cell_dump.tcl
+	@mkdir -p $(@D)
+	DUMP_DB=$< DUMP_FILE=$@ $(ECO_DUMP) > $@.log 2>&1 || { tail $@.log; rm -f $@; exit 1; }
+	@tail -1 $@.log
+
+$(ECO_DIR)/after.tsv: $(ECO_AFTER_DB) tests/checks/cell_dump.tcl
+	@mkdir -p $(@D)
+	DUMP_DB=$< DUMP_FILE=$@ $(ECO_DUMP) > $@.log 2>&1 || { tail $@.log; rm -f $@; exit 1; }
+	@tail -1 $@.log
+
+check-eco_count: $(ECO_DIR)/before.tsv $(ECO_DIR)/after.tsv
+	@echo "ECO count of $(ECO_AFTER_DB) against $(ECO_BEFORE_DB)"
+	python3 tests/checks/eco_count.py $^ $(ECO_LIMIT)
+
+# Move every twentieth standard cell of revision B by one site
+check-eco_count-bad: $(ECO_DIR)/before.tsv
+	@echo "Bad case: tests/cases/eco_shift_cells.tcl"
+	DUMP_DB=$(ECO_AFTER_DB) DUMP_FILE=$(ECO_DIR)/bad_shifted.tsv DUMP_CASE=tests/cases/eco_shift_cells.tcl $(ECO_DUMP) > $(ECO_DIR)/bad_shifted.tsv.log 2>&1 \
+	  || { tail $(ECO_DIR)/bad_shifted.tsv.log; exit 1; }
+	@grep "^Shifted" $(ECO_DIR)/bad_shifted.tsv.log
+	python3 tests/checks/eco_count.py $(ECO_DIR)/before.tsv $(ECO_DIR)/bad_shifted.tsv $(ECO_LIMIT) > $(ECO_DIR)/bad_shifted.log 2>&1; true
+	@cat $(ECO_DIR)/bad_shifted.log
+	@! grep -q "^ECO COUNT PASS" $(ECO_DIR)/bad_shifted.log
+	@grep -q "^FAIL: .* cells added, moved or resized" $(ECO_DIR)/bad_shifted.log
+	@echo "PASS: the ECO count check rejected 5% of the cells moved"

@@ -214,6 +214,9 @@ set sides {
   sym_* east
   clk_core south clk_reg south rst_core_n south rst_reg_n south reg_* south test_mode south scan_* south
 }
+if {[info exists ::env(FLOORPLAN_SIDES)] && $::env(FLOORPLAN_SIDES) ne ""} {
+  set sides $::env(FLOORPLAN_SIDES)
+}
 set misplaced 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -1,0 +1,47 @@
+# Revision B by ECO on revision A's routed database
+
+# Revision A's final database and parasitics, which make can name anew
+REVA_DB ?= $(RESULTS)/6_final.odb
+REVA_SPEF ?= $(basename $(REVA_DB)).spef
+REVB_RESULTS := $(WORK_HOME)/results/sky130hd/blencathra_eq/revb
+REVB_REPORTS := $(WORK_HOME)/reports/sky130hd/blencathra_eq/revb
+REVB_LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/revb
+REVB_KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/revb/klayout.lyt
+ECO_ROUTE_ROUNDS ?= 1
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.0
+ECO_FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+REVB_SDC := eco/flow.sdc eco/constraints/blencathra_eq_revb.sdc flow/blencathra_eq.sdc constraints/blencathra_eq.sdc
+
+.PHONY: revb revb-grt revb-route
+revb: $(REVB_RESULTS)/6_final.gds
+revb-grt: $(REVB_RESULTS)/eco_3_grt.odb
+revb-route: $(REVB_RESULTS)/eco_4_route.odb
+
+# Pins, repair of the port paths and the incremental global route, in one session so that the
+# router sees every edit
+$(REVB_RESULTS)/eco_3_grt.odb: $(REVA_DB) $(REVA_SPEF) eco/revb.tcl flow/global_route.tcl $(REVB_SDC) $(VIEWS)
+	@mkdir -p $(REVB_RESULTS) $(REVB_REPORTS) $(REVB_LOGS)
+	@echo "Revision B pins, repair and global route on $(REVA_DB)"
+	PROJECT_ROOT=$(CURDIR) ECO_INPUT=$(REVA_DB) ECO_SPEF=$(REVA_SPEF) ECO_SDC=eco/flow.sdc ECO_RESULTS=$(REVB_RESULTS) \
+	  ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  openroad -exit -no_init -threads $(NUM_CORES) eco/revb.tcl > $(REVB_LOGS)/eco_1_3.log 2>&1 \
+	  || { tail -20 $(REVB_LOGS)/eco_1_3.log; exit 1; }
+	@grep -E "^Moved|^Port paths|^  |^Repair|^Stripped|GRT-0014|GRT-0018" $(REVB_LOGS)/eco_1_3.log
+
+$(REVB_RESULTS)/eco_4_route.odb: $(REVB_RESULTS)/eco_3_grt.odb eco/route.tcl
+	@echo "Revision B detailed route, $(ECO_ROUTE_ROUNDS) rounds after the first"
+	ECO_RESULTS=$(REVB_RESULTS) ECO_REPORTS=$(REVB_REPORTS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+	  openroad -exit -no_init -threads $(NUM_CORES) eco/route.tcl > $(REVB_LOGS)/eco_4_route.log 2>&1 \
+	  || { tail -20 $(REVB_LOGS)/eco_4_route.log; exit 1; }
+	@grep -E "DRT-0199|elapsed time|ANT-0002|soft-symbol nets" $(REVB_LOGS)/eco_4_route.log
+
+# Fill, final report and GDS by ORFS as its flow variant revb
+$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/eco_4_route.odb build/views/sky130hd.lyt
+	cp $(REVB_RESULTS)/eco_4_route.odb $(REVB_RESULTS)/5_route.odb
+	cp $(REVB_RESULTS)/eco_3_grt.sdc $(REVB_RESULTS)/5_route.sdc
+	rm -f $(REVB_KLAYOUT_LYT)
+	$(ORFS) FLOW_VARIANT=revb KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt) do-finish
+	$(ORFS) FLOW_VARIANT=revb KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt) do-gds
+	@grep -q "met2.FILL : 41/28" $(REVB_KLAYOUT_LYT) || { echo "FAIL: $(REVB_KLAYOUT_LYT) does not map the fill layers"; exit 1; }
