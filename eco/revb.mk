@@ -7,7 +7,7 @@ REVB_RESULTS := $(WORK_HOME)/results/sky130hd/blencathra_eq/revb
 REVB_REPORTS := $(WORK_HOME)/reports/sky130hd/blencathra_eq/revb
 REVB_LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/revb
 REVB_KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/revb/klayout.lyt
-ECO_ROUTE_ROUNDS ?= 1
+ECO_ROUTE_END_ITERATION ?= 0
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.0
 ECO_FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
@@ -31,8 +31,8 @@ $(REVB_RESULTS)/eco_3_grt.odb: $(REVA_DB) $(REVA_SPEF) eco/revb.tcl flow/global_
 	@grep -E "^Moved|^Port paths|^  |^Repair|^Stripped|GRT-0014|GRT-0018" $(REVB_LOGS)/eco_1_3.log
 
 $(REVB_RESULTS)/eco_4_route.odb: $(REVB_RESULTS)/eco_3_grt.odb eco/route.tcl
-	@echo "Revision B detailed route, $(ECO_ROUTE_ROUNDS) rounds after the first"
-	ECO_RESULTS=$(REVB_RESULTS) ECO_REPORTS=$(REVB_REPORTS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+	@echo "Revision B detailed route, rounds 0 to $(ECO_ROUTE_END_ITERATION)"
+	ECO_RESULTS=$(REVB_RESULTS) ECO_REPORTS=$(REVB_REPORTS) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
 	  openroad -exit -no_init -threads $(NUM_CORES) eco/route.tcl > $(REVB_LOGS)/eco_4_route.log 2>&1 \
 	  || { tail -20 $(REVB_LOGS)/eco_4_route.log; exit 1; }
 	@grep -E "DRT-0199|elapsed time|ANT-0002|soft-symbol nets" $(REVB_LOGS)/eco_4_route.log

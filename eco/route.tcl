@@ -3,12 +3,12 @@
 read_db $::env(ECO_RESULTS)/eco_3_grt.odb
 set block [ord::get_db_block]
 
-# Route the stripped nets
+# Route the stripped nets on revision A's layers
 # The router keeps the wires of every other net, and its rounds after the first work on all of
 # revision A's markers too, so the rounds are capped.
+set_routing_layers -signal met1-met4 -clock met3-met4
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_4_route_drc.rpt \
-  -bottom_routing_layer met1 -top_routing_layer met4 \
-  -droute_end_iter $::env(ECO_ROUTE_ROUNDS) -save_guide_updates -verbose 1
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -save_guide_updates -verbose 1
 
 # Check antennas on the whole block and on the soft-symbol nets
 check_antennas -report_file $::env(ECO_REPORTS)/eco_4_antennas.log

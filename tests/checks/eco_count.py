@@ -35,6 +35,7 @@ def main():
     resized = [name for name in standard if name in after and after[name][1] != before[name][1]]
     moved = [name for name in standard if name in after and after[name][1] == before[name][1]
              and after[name][2:] != before[name][2:]]
+    resized_moved = [name for name in resized if after[name][2:] != before[name][2:]]
     limit = limit_pct / 100 * len(standard)
     changed = len(added) + len(moved) + len(resized)
     print(f"Standard cells in revision A: {len(standard)}, {limit_pct:g}% of them: {limit:.0f}")
@@ -42,6 +43,7 @@ def main():
     for label, names in (("added", added), ("moved", moved), ("resized", resized), ("removed", removed)):
         share = 100.0 * len(names) / len(standard)
         print(f"{label:10s} {len(names):7d} {share:6.2f}%  {' '.join(sorted(names)[:3])}")
+    print(f"{len(resized_moved)} of the resized cells moved as well")
     message = f"{changed} cells added, moved or resized, {100.0 * changed / len(standard):.2f}% against {limit_pct:g}%"
     if changed > limit:
         print(f"FAIL: {message}")

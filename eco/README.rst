@@ -1,0 +1,132 @@
+Revision B
+==========
+
+Revision B is revision A's routed block with the soft-symbol bus on the north edge and with longer
+budgets outside the block for the soft symbols and the channel estimates. It is made by ECO on
+revision A's final database, so the clock tree, the SRAMs, the power grid, the die and the core stay
+as they are, and revision A's RTL, constraints and flow scripts are not changed. Every figure quoted
+for a run is in that run's record in ``runs/``.
+
+Ports
+-----
+
+.. table:: Ports that change in revision B
+
+   ==========================================================  ==================  ==================  =============
+   Ports                                                       Edge                Budget each way     Revision A
+   ==========================================================  ==================  ==================  =============
+   ``sym_valid sym_data sym_stream sym_code sym_last``         north, above        7.3 ns              east, 5.3 ns
+   ``sym_ready``                                               ``u_ws1``
+   ``est_valid est_data est_last est_ready``                   west                6.7 ns              west, 5.3 ns
+   ==========================================================  ==================  ==================  =============
+
+A budget is the ``-max`` input or output delay outside the block, counted from the mean clock
+arrival at the registers. ``eco/constraints/blencathra_eq_revb.sdc`` is read after
+``constraints/blencathra_eq.sdc`` and replaces its ``-max`` values for these ports. The ``-min``
+values of 0 stay. ``eco/flow.sdc`` is the flow's constraint file with the same change.
+
+The north pins take met2, the layer of the south edge. They are placed over the full width of
+``u_ws1``, and the pin placer puts each one near its buffer at the east end of the soft-symbol
+FIFO.
+
+Limits of the ECO
+-----------------
+
+Nothing in the clock tree may change: no clock buffer, gate or delay cell is added, removed,
+resized or moved, and no register changes its master or place. The SRAMs, tap cells, supply wiring,
+die and core must stay exactly as in revision A. At most 3% of revision A's standard cells (tap and
+fill cells aside) may be added, moved or resized, counted together.
+
+Running
+-------
+
+You build revision B with ``make revb``. It reads revision A's ``6_final.odb`` and its parasitics,
+so revision A must have been built to the finish stage first. You can name another database on the
+command line, for example ``make revb REVA_DB=build/revA/6_final.odb``, and the parasitics are then
+taken from the ``.spef`` beside it unless ``REVA_SPEF`` is given.
+
+.. table:: Settings
+
+   ===========================  =========  ===============================================================
+   Variable                     Default    Meaning
+   ===========================  =========  ===============================================================
+   ``REVA_DB``                  base run   revision A's final database
+   ``REVA_SPEF``                beside it  revision A's extracted parasitics, used to time the port paths
+   ``ECO_SETUP_MARGIN``         0.05       setup margin of the port path repair (ns)
+   ``ECO_HOLD_MARGIN``          0.0        hold margin of the port path repair (ns)
+   ``ECO_ROUTE_END_ITERATION``  0          last round of the detailed router
+   ``NUM_CORES``                4          threads of every step
+   ===========================  =========  ===============================================================
+
+The results are ORFS's flow variant ``revb``, in ``build/flow/results/sky130hd/blencathra_eq/revb``,
+and each stage keeps its own database.
+
+.. table:: Stages
+
+   ==================================  ==================  ==========================================================
+   Result                              Made by             Contents
+   ==================================  ==================  ==========================================================
+   ``eco_1_pins.odb``                  ``eco/revb.tcl``    metal fill removed, soft-symbol pins on the north edge,
+                                                           their nets stripped
+   ``eco_2_repair.odb``                ``eco/revb.tcl``    port paths repaired, new and resized cells legalized, fill
+                                                           cells placed again around them
+   ``eco_3_grt.odb``, ``.sdc``         ``eco/revb.tcl``    incremental global route of the changed nets, and the
+                                                           constraints as read
+   ``eco_4_route.odb``                 ``eco/route.tcl``   detailed route and antenna report
+   ``6_1_fill.odb``, ``6_final.*``     ORFS ``do-finish``  metal fill, final report, netlist, parasitics and GDS
+                                       and ``do-gds``
+   ==================================  ==================  ==========================================================
+
+``make revb-grt`` and ``make revb-route`` stop after the global and the detailed route.
+
+Repair of the port paths
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port paths are timed with revision A's extracted parasitics, read from ``REVA_SPEF``. The
+stripped soft-symbol nets keep revision A's values there, whose pins on the east edge lay about as
+far from the buffers as the new ones. The repair may change the cells between the ``sym_*`` and
+``est_*`` ports and their registers, and the nets that run only between those cells. Registers,
+clock gates, macros and every other cell and net are held with ``dont_touch``, which is cleared
+again once the repair is done. ``repair_design`` and ``repair_timing`` then run on the whole block,
+and so they still report the internal misses of revision A, which they cannot touch.
+
+The legalizer moves only the new and resized cells. ``remove_fillers`` does not take out the fill
+cells of a database read from disk, so the script destroys those within 20 um of each changed cell
+and places fill again in the gaps afterwards.
+
+Routing
+~~~~~~~
+
+The global router is not told of a moved pin or a destroyed wire, so the script disconnects each
+soft-symbol port and connects it again, which marks the net for the incremental route. The
+incremental route sees only the changed nets, so its guides ignore the congestion of the others,
+and the detailed router then routes them around the existing wires. The detailed router keeps every
+other wire, but each round after the first works on all of revision A's markers as well, and so the
+rounds stop at ``ECO_ROUTE_END_ITERATION``.
+
+Sign-off and checks
+-------------------
+
+Revision B's sign-off configuration is ``signoff/blencathra_eq_eco.toml``. Its ``[frozen]`` table
+starts from revision A's ``6_final.odb`` and keeps the clock tree, the logic, the outline and the
+port list. Its paths come from the variables ``reva`` and ``revb``, which you can set with
+``signoff run ... -D reva=DIR``.
+
+.. table:: Checks of revision B
+
+   ==================================  ==============================================================
+   Target                              Judges
+   ==================================  ==============================================================
+   ``check-pin_edges``                 the 40 soft-symbol pins on the north edge above ``u_ws1``, no
+                                       other pin there, the north pins on the south edge's layers and
+                                       no two pins overlapping
+   ``check-eco_count``                 standard cells added, moved or resized against 3% of revision
+                                       A's, and the macros, tap cells and supply wiring unchanged
+   ``check-NAME-revb``                 revision A's checks (``scan_shift``, ``reset_four_state``,
+                                       ``core_skew``, ``idle_power``, ``outline``) on revision B's
+                                       final files, with the soft symbols expected on the north edge
+   ==================================  ==============================================================
+
+``make -k checks-revb`` runs them all, and ``make checks-revb-bad`` shows the two new checks failing
+on ``tests/cases/sym_pin_east.tcl`` and ``tests/cases/eco_shift_cells.tcl``. The results are in
+``build/checks/revb``.

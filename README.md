@@ -103,6 +103,8 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make density` | standard-cell density of the placed database in 50 um bins |
 | `make grt-probe` | global route of the placed block with the base and the ECO pins, and its congestion by region |
 | `make cases` | the bench cases from the reference model |
+| `make revb` | revision B by ECO on revision A's final database, to GDS (`eco/README.rst`) |
+| `make -k checks-revb`, `make checks-revb-bad` | the own checks on revision B's final files, and the bad cases of its pin edge and ECO count checks |
 
 `build/` holds every result and may be a link to a cache folder.
 
@@ -120,6 +122,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `tests/gating/` | the clock gating bench, an extra bench of the top |
 | `constraints/` | SDC by mode |
 | `flow/` | ORFS settings and the floorplan, pin, grid, scan, placement and routing scripts |
+| `eco/` | revision B: the ECO scripts, their make targets and the port budgets |
 | `signoff/` | sign-off configuration, locked limits and the open items |
 | `doc/` | plan, interface, design review |
 | `runs/` | the table of runs, their records and the layout picture |
