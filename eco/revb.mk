@@ -31,6 +31,7 @@ $(REVB_RESULTS)/eco_3_grt.odb: $(REVA_DB) $(REVA_SPEF) eco/revb.tcl flow/global_
 	@grep -E "^Moved|^Port paths|^  |^Repair|^Stripped|GRT-0014|GRT-0018" $(REVB_LOGS)/eco_1_3.log
 
 $(REVB_RESULTS)/eco_4_route.odb: $(REVB_RESULTS)/eco_3_grt.odb eco/route.tcl
+	@mkdir -p $(REVB_REPORTS) $(REVB_LOGS)
 	@echo "Revision B detailed route, rounds 0 to $(ECO_ROUTE_END_ITERATION)"
 	ECO_RESULTS=$(REVB_RESULTS) ECO_REPORTS=$(REVB_REPORTS) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
 	  openroad -exit -no_init -threads $(NUM_CORES) eco/route.tcl > $(REVB_LOGS)/eco_4_route.log 2>&1 \
