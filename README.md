@@ -56,7 +56,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Hold at ss, tt and ff | met | routed third pass: met at ss and tt, -0.063 ns at ff on 9 endpoints | run R4 |
 | Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, runs B2, R4 |
 | Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, runs B2, R4 |
-| Standard cells at synthesis | about 38,000 (ceiling 76,000) | 88,323 at five lanes, 915,792 um2 | runs S4, R4 |
+| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,792 um2 | runs S4, R4 |
 | Starting utilization | 45% | 45.0% (915,792 um2 over 2,036,354 um2) | run C4 |
 | Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, run R4 |
 | Global route | no overflow | 460 tracks with standard cells held to their Liberty's slew limit (3,399 in G16, 6,999 in G15) | run G17 |
@@ -93,7 +93,8 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make test` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes |
 | `make signoff` | every stage from the sources to GDS, then the whole `signoff run` and `make checks` |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, parasitics and SDC in `build/handoff` |
+| `make handoff REVISION=a` | GDS, LEF, Liberty at three corners, netlists, parasitics and the SDC of each mode in `build/handoff/a` (`REVISION=b` for the ECO), each view checked; `doc/integration.rst` tells you how to use them |
+| `make handoff-pins`, `make check-handoff-bad` | the pins of a revision by edge and layer, and the bad cases of the hand-off view check |
 | `make -k checks`, `make -k checks-bad` | the project's own checks (scan shift, four-state reset, core skew, idle power, outline) and their bad cases; without `-k` make stops at the first failing check |
 | `make power-sources` | the supply feed points of `signoff/power_sources.toml` from the floorplan |
 | `make ci-flow` | flow checks in every mode, the floorplan and scan check, and its three bad cases |
@@ -124,5 +125,5 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `flow/` | ORFS settings and the floorplan, pin, grid, scan, placement and routing scripts |
 | `eco/` | revision B: the ECO scripts, their make targets and the port budgets |
 | `signoff/` | sign-off configuration, locked limits and the open items |
-| `doc/` | plan, interface, design review |
+| `doc/` | plan, interface, design review, integration |
 | `runs/` | the table of runs, their records and the layout picture |
