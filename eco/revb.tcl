@@ -22,10 +22,11 @@ proc pin_box {bterm} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Report the worst setup and hold slack of each port group
+# Report the worst setup and hold slack of each port group, and return the worst of all
 proc report_ports {title} {
   puts "Port paths $title"
   puts [format "  %-22s %10s %10s" Ports "Setup (ns)" "Hold (ns)"]
+  set worst {setup 1e9 hold 1e9}
   foreach {name ports} {
     "est inputs" {est_valid est_last est_data[*]}
     "est_ready" {est_ready}
@@ -36,12 +37,19 @@ proc report_ports {title} {
     set direction [get_property [lindex $ports 0] direction]
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
     set slacks {}
-    foreach delay {max min} {
+    foreach delay {max min} check {setup hold} {
       set path [find_timing_paths $side $ports -path_delay $delay]
-      lappend slacks [expr {[llength $path] ? [format %.3f [get_property $path slack]] : "-"}]
+      if {[llength $path]} {
+        set slack [get_property $path slack]
+        dict set worst $check [expr {min([dict get $worst $check], $slack)}]
+        lappend slacks [format %.3f $slack]
+      } else {
+        lappend slacks "-"
+      }
     }
     puts [format "  %-22s %10s %10s" $name {*}$slacks]
   }
+  return $worst
 }
 
 # Follow every edit for the incremental global route
@@ -122,17 +130,49 @@ puts [format "Moved %d soft-symbol pins to the north edge from %.2f to %.2f um a
   [llength $symbol_pins] [expr {$north_left / double($dbu)}] [expr {$north_right / double($dbu)}]]
 write_db $results/eco_1_pins.odb
 
+# Report how far each new pin lies from its port buffer
+set longest 0
+foreach name $symbol_pins {
+  set bterm [$block findBTerm $name]
+  lassign [pin_box $bterm] x0 y0 x1 y1
+  foreach iterm [[$bterm getNet] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {abs(($x0 + $x1) / 2 - ([$box xMin] + [$box xMax]) / 2) + abs(($y0 + $y1) / 2 - ([$box yMin] + [$box yMax]) / 2)}]
+    if {$distance > $longest} {
+      set longest $distance
+      set farthest "$name to [[$iterm getInst] getName]"
+    }
+  }
+}
+puts [format "Longest soft-symbol port net %.2f um, %s" [expr {$longest / double($dbu)}] $farthest]
+
 # Time the port paths with revision A's extracted wires
 # The soft-symbol nets keep revision A's parasitics here, to the east edge, which lies about as far
-# from their buffers as the north edge.
-read_spef $::env(ECO_SPEF)
+# from their buffers as the north edge. A database without parasitics (a trial on the global route)
+# is timed with wires estimated from placement.
+if {$::env(ECO_SPEF) ne ""} {
+  read_spef $::env(ECO_SPEF)
+} else {
+  puts "No parasitics given, so wires are estimated from placement"
+  estimate_parasitics -placement
+}
 report_ports "at revision B's budgets before repair"
 
 # Collect the cells between the ports and their registers
-# Registers, macros and clock gates end the walk and stay out, so that the tree keeps its cells and sinks.
+# Registers, macros, clock gates and every cell with a pin on a clock net end the walk and stay out,
+# so that the tree keeps its cells and sinks.
 set registers [dict create]
 foreach cell [all_registers -cells] {
   dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+proc on_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
 }
 proc walk_cone {nets direction registers} {
   set cells [dict create]
@@ -147,7 +187,7 @@ proc walk_cone {nets direction registers} {
       set name [$inst getName]
       if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
       if {[dict exists $registers $name] || [[$inst getMaster] isBlock] || [string match *dlclkp* [[$inst getMaster] getName]]} continue
-      if {[dict exists $cells $name]} continue
+      if {[dict exists $cells $name] || [on_clock $inst]} continue
       dict set cells $name $inst
       foreach other [$inst getITerms] {
         set next [$other getNet]
@@ -212,10 +252,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair slew, capacitance and timing on the port paths
+# Repair slew and capacitance on the port paths
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set after_design [report_ports "after slew and capacitance repair"]
+
+# Repair setup and hold only where a port path misses its margin
+# Both repairs walk every failing endpoint of the block, and revision A's internal misses, which they
+# cannot touch here, would take them hours on the held design.
+if {[dict get $after_design setup] < $::env(ECO_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+} else {
+  puts "Port paths meet the setup margin of $::env(ECO_SETUP_MARGIN) ns, so setup is not repaired"
+}
+if {[dict get $after_design hold] < $::env(ECO_HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+} else {
+  puts "Port paths meet the hold margin of $::env(ECO_HOLD_MARGIN) ns, so hold is not repaired"
+}
 
 # Release the other cells and nets
 foreach object $held {

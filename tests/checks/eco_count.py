@@ -2,6 +2,8 @@
 
 import sys
 
+STANDARD = ("CORE", "CORE_ANTENNACELL")
+
 
 def read_dump(path):
     cells = {}
@@ -29,8 +31,9 @@ def main():
     failures = 0
 
     # Count standard-cell changes
-    standard = [name for name, cell in before.items() if cell[0] == "CORE"]
-    added = [name for name, cell in after.items() if cell[0] == "CORE" and name not in before]
+    # Antenna diodes count as standard cells, tap and fill cells do not.
+    standard = [name for name, cell in before.items() if cell[0] in STANDARD]
+    added = [name for name, cell in after.items() if cell[0] in STANDARD and name not in before]
     removed = [name for name in standard if name not in after]
     resized = [name for name in standard if name in after and after[name][1] != before[name][1]]
     moved = [name for name in standard if name in after and after[name][1] == before[name][1]
