@@ -223,6 +223,10 @@ image-final:
 	test -s $(REPORTS)/final_all.webp.png || { echo "FAIL: no final layout picture; run make finish"; exit 1; }
 	convert $(REPORTS)/final_all.webp.png -resize 800x800 -colors 64 $(REPORTS)/layout_final.png
 
+# Revision B by ECO
+# Read ahead of the hand-off rules, whose inputs name revision B's files.
+include eco/revb.mk
+
 # Hand-off views
 # A revision's views are written from its final database, GDS, netlist and constraints, and take their
 # parasitics from the whole sign-off run on that database. Revision A is the frozen flow's block.
@@ -333,10 +337,13 @@ test:
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# Every level from the sources to GDS, then the whole sign-off run and all of the project's own checks (-k, so that one failing check does not stop the others)
+# Every level from the sources to GDS and revision B from revision A's final database, then the whole
+# sign-off run of each and all of the project's own checks on both (-k, so that one failing check does
+# not stop the others)
 signoff: finish
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/whole || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; exit $$status
+	$(MAKE) --no-print-directory signoff-revb || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-revb || status=1; exit $$status
 
 # Bench cases from the reference model
 cases:
@@ -354,9 +361,6 @@ ci:
 .PHONY: ci-place
 ci-place:
 	$(MAKE) --no-print-directory -j1 gplace SKIP_REPORT_METRICS=1
-
-# Revision B by ECO
-include eco/revb.mk
 
 # Project checks beside sign-off
 include tests/checks/checks.mk

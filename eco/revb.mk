@@ -13,7 +13,7 @@ ECO_HOLD_MARGIN ?= 0.0
 ECO_FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 REVB_SDC := eco/flow.sdc eco/constraints/blencathra_eq_revb.sdc flow/blencathra_eq.sdc constraints/blencathra_eq.sdc
 
-.PHONY: revb revb-grt revb-route
+.PHONY: revb revb-grt revb-route signoff-revb
 revb: $(REVB_RESULTS)/6_final.gds
 revb-grt: $(REVB_RESULTS)/eco_3_grt.odb
 revb-route: $(REVB_RESULTS)/eco_4_route.odb
@@ -46,3 +46,18 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/eco_4_route.odb build/views/sky130h
 	$(ORFS) FLOW_VARIANT=revb KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt) do-finish
 	$(ORFS) FLOW_VARIANT=revb KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt) do-gds
 	@grep -q "met2.FILL : 41/28" $(REVB_KLAYOUT_LYT) || { echo "FAIL: $(REVB_KLAYOUT_LYT) does not map the fill layers"; exit 1; }
+
+# Whole sign-off run of revision B
+# The folder of REVA_DB must also hold revision A's synthesized netlist.
+REVB_SIGNOFF_CONFIG := signoff/blencathra_eq_eco.toml
+REVB_SIGNOFF ?= build/signoff/revb
+signoff-revb: revb
+	signoff run $(REVB_SIGNOFF_CONFIG) -D reva=$(patsubst %/,%,$(dir $(REVA_DB))) -D revb=$(REVB_RESULTS) \
+	  -j $(SIGNOFF_JOBS) --out $(REVB_SIGNOFF)
+
+# Hand-off views of revision B, with its port budgets read after revision A's constraints
+HANDOFF_ODB_b ?= $(REVB_RESULTS)/6_final.odb
+HANDOFF_GDS_b ?= $(REVB_RESULTS)/6_final.gds
+HANDOFF_NETLIST_b ?= $(REVB_RESULTS)/6_final.v
+HANDOFF_SDC_b ?= constraints/blencathra_eq.sdc eco/constraints/blencathra_eq_revb.sdc
+HANDOFF_SIGNOFF_b ?= $(REVB_SIGNOFF)
