@@ -28,7 +28,7 @@ $(REVB_RESULTS)/eco_3_grt.odb: $(REVA_DB) $(REVA_SPEF) eco/revb.tcl flow/global_
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  openroad -exit -no_init -threads $(NUM_CORES) eco/revb.tcl > $(REVB_LOGS)/eco_1_3.log 2>&1 \
 	  || { tail -20 $(REVB_LOGS)/eco_1_3.log; exit 1; }
-	@grep -E "^Moved|^Port paths|^  |^Repair|^Stripped|GRT-0014|GRT-0018" $(REVB_LOGS)/eco_1_3.log
+	@grep -E "^(Removed|Moved|Longest|Port paths|  Ports|  est|  sym|Repair|Cleared|Stripped)|not repaired|GRT-0014|GRT-0018" $(REVB_LOGS)/eco_1_3.log
 
 $(REVB_RESULTS)/eco_4_route.odb: $(REVB_RESULTS)/eco_3_grt.odb eco/route.tcl
 	@mkdir -p $(REVB_REPORTS) $(REVB_LOGS)
