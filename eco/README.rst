@@ -43,7 +43,13 @@ Running
 You build revision B with ``make revb``. It reads revision A's ``6_final.odb`` and its parasitics,
 so revision A must have been built to the finish stage first. You can name another database on the
 command line, for example ``make revb REVA_DB=build/revA/6_final.odb``, and the parasitics are then
-taken from the ``.spef`` beside it unless ``REVA_SPEF`` is given.
+taken from the ``.spef`` beside it unless ``REVA_SPEF`` is given. ``make signoff-revb`` builds
+revision B and then runs its whole sign-off, and ``make signoff`` does both after revision A's.
+
+You can try the pin move and the repair on an earlier stage of revision A before its final database
+exists, for example on the global route with ``make revb-grt REVA_DB=.../5_1_grt.odb REVA_SPEF=
+REVB_RESULTS=build/trial``. With ``REVA_SPEF`` empty the port paths are timed with wires estimated
+from placement.
 
 .. table:: Settings
 
@@ -55,6 +61,7 @@ taken from the ``.spef`` beside it unless ``REVA_SPEF`` is given.
    ``ECO_SETUP_MARGIN``         0.05       setup margin of the port path repair (ns)
    ``ECO_HOLD_MARGIN``          0.0        hold margin of the port path repair (ns)
    ``ECO_ROUTE_END_ITERATION``  0          last round of the detailed router
+   ``REVB_SIGNOFF``             see below  folder of the whole sign-off run, ``build/signoff/revb``
    ``NUM_CORES``                4          threads of every step
    ===========================  =========  ===============================================================
 
@@ -83,12 +90,16 @@ Repair of the port paths
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port paths are timed with revision A's extracted parasitics, read from ``REVA_SPEF``. The
-stripped soft-symbol nets keep revision A's values there, whose pins on the east edge lay about as
-far from the buffers as the new ones. The repair may change the cells between the ``sym_*`` and
+stripped soft-symbol nets keep revision A's values there, whose pins on the east edge lay beside
+their port buffers, so the wire from each buffer to the north edge is left out. The log gives the
+longest such distance. The repair may change the cells between the ``sym_*`` and
 ``est_*`` ports and their registers, and the nets that run only between those cells. Registers,
-clock gates, macros and every other cell and net are held with ``dont_touch``, which is cleared
-again once the repair is done. ``repair_design`` and ``repair_timing`` then run on the whole block,
-and so they still report the internal misses of revision A, which they cannot touch.
+clock gates, macros, every cell with a pin on a clock net and every other cell and net are held with
+``dont_touch``, which is cleared again once the repair is done. ``repair_design`` then runs on the
+whole block. ``repair_timing`` runs for setup only when a port path misses ``ECO_SETUP_MARGIN``, and
+for hold only when one misses ``ECO_HOLD_MARGIN``, because it would otherwise walk every internal
+miss of revision A, which it cannot touch on the held design. The log gives the worst setup and hold
+slack of each port group before the repair, after ``repair_design`` and at the end.
 
 The legalizer moves only the new and resized cells. ``remove_fillers`` does not take out the fill
 cells of a database read from disk, so the script destroys those within 20 um of each changed cell
@@ -126,6 +137,10 @@ port list. Its paths come from the variables ``reva`` and ``revb``, which you ca
                                        ``core_skew``, ``idle_power``, ``outline``) on revision B's
                                        final files, with the soft symbols expected on the north edge
    ==================================  ==============================================================
+
+The hand-off rules take revision B's final files, its sign-off run in ``REVB_SIGNOFF`` and the
+constraint files ``constraints/blencathra_eq.sdc`` and ``eco/constraints/blencathra_eq_revb.sdc``, in
+that order, for ``make handoff REVISION=b`` (``doc/integration.rst``).
 
 ``make -k checks-revb`` runs them all, and ``make checks-revb-bad`` shows the two new checks failing
 on ``tests/cases/sym_pin_east.tcl`` and ``tests/cases/eco_shift_cells.tcl``. The results are in

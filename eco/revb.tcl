@@ -147,8 +147,8 @@ foreach name $symbol_pins {
 puts [format "Longest soft-symbol port net %.2f um, %s" [expr {$longest / double($dbu)}] $farthest]
 
 # Time the port paths with revision A's extracted wires
-# The soft-symbol nets keep revision A's parasitics here, to the east edge, which lies about as far
-# from their buffers as the north edge. A database without parasitics (a trial on the global route)
+# The soft-symbol nets keep revision A's parasitics here, from east pins beside their buffers, so the
+# wire to the north edge is left out. A database without parasitics (a trial on the global route)
 # is timed with wires estimated from placement.
 if {$::env(ECO_SPEF) ne ""} {
   read_spef $::env(ECO_SPEF)

@@ -92,7 +92,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make ci` | the test command: `make test`, the flow through placement with its checks, and `make early` |
 | `make test` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes |
-| `make signoff` | every stage from the sources to GDS, then the whole `signoff run` and `make checks` |
+| `make signoff` | every stage from the sources to GDS and revision B from it, then the whole `signoff run` of each revision, `make checks` and `make checks-revb` |
 | `make handoff REVISION=a` | GDS, LEF, Liberty at three corners, netlists, parasitics and the SDC of each mode in `build/handoff/a` (`REVISION=b` for the ECO), each view checked; `doc/integration.rst` tells you how to use them |
 | `make handoff-pins`, `make check-handoff-bad` | the pins of a revision by edge and layer, and the bad cases of the hand-off view check |
 | `make -k checks`, `make -k checks-bad` | the project's own checks (scan shift, four-state reset, core skew, idle power, outline) and their bad cases; without `-k` make stops at the first failing check |
@@ -105,6 +105,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make grt-probe` | global route of the placed block with the base and the ECO pins, and its congestion by region |
 | `make cases` | the bench cases from the reference model |
 | `make revb` | revision B by ECO on revision A's final database, to GDS (`eco/README.rst`) |
+| `make signoff-revb` | revision B, then its whole `signoff run` of `signoff/blencathra_eq_eco.toml` in `build/signoff/revb` |
 | `make -k checks-revb`, `make checks-revb-bad` | the own checks on revision B's final files, and the bad cases of its pin edge and ECO count checks |
 
 `build/` holds every result and may be a link to a cache folder.
