@@ -123,6 +123,12 @@ starts from revision A's ``6_final.odb`` and keeps the clock tree, the logic, th
 port list. Its paths come from the variables ``reva`` and ``revb``, which you can set with
 ``signoff run ... -D reva=DIR``.
 
+Its port entries hold ``est_*`` to 6.7 ns and ``sym_*`` to 7.3 ns in the shift and capture modes only.
+In the functional mode the locked limits' entries for these ports match first, so sign-off holds them
+to 5.3 ns there, which revision B's constraints meet with room to spare. An early run of this
+configuration without ``eco/constraints/blencathra_eq_revb.sdc`` fails ``sdc`` in shift and capture
+and passes it in func (run B1).
+
 .. table:: Checks of revision B
 
    ==================================  ==============================================================

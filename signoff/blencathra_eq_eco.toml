@@ -48,6 +48,9 @@ name = "smp_*"
 modes = ["shift", "capture"]
 input_ns = [0.0, 14.6]
 
+# Revision B's budgets on the estimate and soft-symbol ports
+# In func the locked entries for est_* and sym_* match first and hold these ports to 5.3 ns, which the
+# revision B constraints meet. These two bind in shift and capture.
 [[timing.port]]
 name = "est_*"
 input_ns = [0.0, 6.7]
