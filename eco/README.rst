@@ -61,12 +61,13 @@ from placement.
    ``ECO_SETUP_MARGIN``         0.05       setup margin of the port path repair (ns)
    ``ECO_HOLD_MARGIN``          0.0        hold margin of the port path repair (ns)
    ``ECO_ROUTE_END_ITERATION``  0          last round of the detailed router
+   ``REVB_VARIANT``             revb       ORFS flow variant that holds the results
    ``REVB_SIGNOFF``             see below  folder of the whole sign-off run, ``build/signoff/revb``
    ``NUM_CORES``                4          threads of every step
    ===========================  =========  ===============================================================
 
-The results are ORFS's flow variant ``revb``, in ``build/flow/results/sky130hd/blencathra_eq/revb``,
-and each stage keeps its own database.
+The results are ORFS's flow variant ``revb`` (``REVB_VARIANT``), in
+``build/flow/results/sky130hd/blencathra_eq/revb``, and each stage keeps its own database.
 
 .. table:: Stages
 
@@ -125,7 +126,7 @@ port list. Its paths come from the variables ``reva`` and ``revb``, which you ca
 
 Its port entries hold ``est_*`` to 6.7 ns and ``sym_*`` to 7.3 ns in the shift and capture modes only.
 In the functional mode the locked limits' entries for these ports match first, so sign-off holds them
-to 5.3 ns there, which revision B's constraints meet with room to spare. An early run of this
+to 5.3 ns there, which revision B's constraints meet. An early run of this
 configuration without ``eco/constraints/blencathra_eq_revb.sdc`` fails ``sdc`` in shift and capture
 and passes it in func (run B1).
 

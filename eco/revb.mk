@@ -3,10 +3,11 @@
 # Revision A's final database and parasitics, which make can name anew
 REVA_DB ?= $(RESULTS)/6_final.odb
 REVA_SPEF ?= $(basename $(REVA_DB)).spef
-REVB_RESULTS := $(WORK_HOME)/results/sky130hd/blencathra_eq/revb
-REVB_REPORTS := $(WORK_HOME)/reports/sky130hd/blencathra_eq/revb
-REVB_LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/revb
-REVB_KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/revb/klayout.lyt
+REVB_VARIANT ?= revb
+REVB_RESULTS := $(WORK_HOME)/results/sky130hd/blencathra_eq/$(REVB_VARIANT)
+REVB_REPORTS := $(WORK_HOME)/reports/sky130hd/blencathra_eq/$(REVB_VARIANT)
+REVB_LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/$(REVB_VARIANT)
+REVB_KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/$(REVB_VARIANT)/klayout.lyt
 ECO_ROUTE_END_ITERATION ?= 0
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.0
@@ -43,8 +44,8 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/eco_4_route.odb build/views/sky130h
 	cp $(REVB_RESULTS)/eco_4_route.odb $(REVB_RESULTS)/5_route.odb
 	cp $(REVB_RESULTS)/eco_3_grt.sdc $(REVB_RESULTS)/5_route.sdc
 	rm -f $(REVB_KLAYOUT_LYT)
-	$(ORFS) FLOW_VARIANT=revb KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt) do-finish
-	$(ORFS) FLOW_VARIANT=revb KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt) do-gds
+	$(ORFS) FLOW_VARIANT=$(REVB_VARIANT) KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt) do-finish
+	$(ORFS) FLOW_VARIANT=$(REVB_VARIANT) KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt) do-gds
 	@grep -q "met2.FILL : 41/28" $(REVB_KLAYOUT_LYT) || { echo "FAIL: $(REVB_KLAYOUT_LYT) does not map the fill layers"; exit 1; }
 
 # Whole sign-off run of revision B
