@@ -1,0 +1,153 @@
+Run B1: revision B by ECO
+=========================
+
+B1 put the scripts of revision B (``eco/``) and its checks through the stages of revision A that the
+main build had reached. It used copies of that build's ``3_place.odb``, ``4_cts.odb`` and
+``5_1_grt.odb`` (the flow of commit 6b3c442) in ``build/trial``, on three threads. Revision A's final
+database was not there in time for the whole ECO, and what ran on it is in the last section.
+
+Trials of the pin move and the repair
+-------------------------------------
+
+Each trial ran the first session of the ECO, which moves the pins, repairs the port paths and routes
+the changed nets globally. The databases of those stages carry no parasitics, so the port paths were
+timed with wires estimated from placement::
+
+   make revb-grt REVA_DB=build/trial/grt/5_1_grt.odb REVA_SPEF= REVB_RESULTS=build/trial/grt/revb \
+     REVB_REPORTS=build/trial/grt/revb REVB_LOGS=build/trial/grt/revb NUM_CORES=3
+
+The pin placer put the 40 soft-symbol pins on met2 between x = 2,183.85 and 2,269.41 um, at the
+east end of the north edge above ``u_ws1``, and no other pin moved::
+
+   [INFO PPL-0067] Restrict pins [ sym_code[0] sym_code[1] sym_code[2] sym_code[3] sym_data[0] ... ] to region 1592.98u-2276.08u at the TOP edge.
+   Moved 40 soft-symbol pins to the north edge from 1592.98 to 2276.08 um and stripped their nets
+   Longest soft-symbol port net 72.53 um, sym_data[5] to output8093
+
+With the clock tree built, every port path meets revision B's budgets, so the script left setup and
+hold unrepaired and changed no cell. The incremental global route took the 40 soft-symbol nets.
+
+.. list-table:: Worst port-path slack at the slow corner before repair, placement parasitics (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, ``4_cts``
+     - Hold, ``4_cts``
+     - Setup, ``5_1_grt``
+     - Hold, ``5_1_grt``
+   * - ``est_valid``, ``est_last``, ``est_data``
+     - 3.443
+     - 0.176
+     - 3.437
+     - 0.173
+   * - ``est_ready``
+     - 4.506
+     - 0.507
+     - 4.498
+     - 0.510
+   * - ``sym_ready``
+     - 0.532
+     - 0.251
+     - 0.532
+     - 0.251
+   * - ``sym_valid``, ``sym_stream``, ``sym_last``, ``sym_data``, ``sym_code``
+     - 3.777
+     - 0.253
+     - 3.777
+     - 0.253
+
+.. list-table:: First session of the ECO by trial
+   :header-rows: 1
+
+   * - Start
+     - Cells the repair may change
+     - Cells changed
+     - Nets routed globally
+     - Time
+   * - ``3_place.odb``
+     - 150
+     - 73 resized
+     - 125
+     - 3 min 33 s
+   * - ``4_cts.odb``
+     - 184
+     - none
+     - 40
+     - 3 min 8 s
+   * - ``5_1_grt.odb``
+     - 184
+     - none
+     - 40
+     - 2 min 39 s
+
+The trial on the placed database, which has no clock tree, timed the port paths at -21.3 ns and ran
+``repair_timing`` on them. It resized 73 port buffers and legalized them with up to 85.8 um of
+displacement, which showed the repair and legalization steps working but says nothing of timing.
+Every trial filled the whole core with fill cells (160,993 on the global route), because those
+stages have none yet. On revision A's final database the script clears and refills only the gaps
+around changed cells.
+
+Checks on the trials
+--------------------
+
+The checks of revision B ran on the trial of ``5_1_grt.odb``, with that database as revision A. The
+scan chain and synthesis reports were missing from the main build's report folder, so
+``scan_chains.txt`` and ``synth_units.txt`` were taken from its logs, where the flow prints each file
+in full after writing it (``3_1_place_gp_skip_io.log`` and ``1_synth.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Result
+   * - ``check-pin_edges``
+     - ``eco_1_pins.odb``
+     - ``PIN EDGES PASS``, 40 pins on met2 as the south pins, no overlap
+   * - ``check-pin_edges-bad``
+     - the same, with ``sym_valid`` put back east
+     - ``FAIL: sym_valid at (2289.54, 1968.11) um is not on the north edge above u_ws1``
+   * - ``check-eco_count``
+     - ``5_1_grt.odb``, ``eco_2_repair.odb``
+     - ``ECO COUNT PASS``, 0 of 102,036 standard cells changed (3% is 3,061), 9 macros, 27,236 tap
+       cells and the supply wiring unchanged
+   * - ``check-eco_count-bad``
+     - the same, every twentieth cell moved by a site
+     - ``FAIL: 5101 cells added, moved or resized, 5.00% against 3%``
+   * - ``check-scan_shift-revb``
+     - netlist written from ``eco_3_grt.odb``
+     - ``SCAN SHIFT PASS: 16 chains`` (3 min 40 s, most of it the Verilator build)
+   * - ``check-reset_four_state-revb``
+     - the same netlist
+     - ``RESET FOUR-STATE PASS: 21 outputs``
+   * - ``check-outline-revb``
+     - ``eco_3_grt.odb``
+     - ``OUTLINE PASS``, every signal pin on its edge with the soft symbols north
+
+Sign-off's ``frozen`` check compared the trial with its start (``signoff run
+signoff/blencathra_eq_eco.toml --only frozen -D reva=... -D revb=...``, the start and the trial
+linked in as ``6_final.odb``). It passed its four items, ``clock_tree``, ``logic``, ``outline`` and
+``ports``, on both the placed and the global-route trial. On the placed trial it counted 73 cells
+resized and 64 moved, as ``eco_count.py`` did (64 of its 73 resized cells moved as well).
+
+An early run of the configuration on the global-route trial of ``4_cts.odb`` (``signoff run
+signoff/blencathra_eq_eco.toml --early build/trial/cts/revb/eco_3_grt.odb -j 3``) passed lock,
+placement, exceptions, constrained and sdc in 8 min. The same configuration without
+``eco/constraints/blencathra_eq_revb.sdc`` failed ``sdc`` in shift and capture only::
+
+   fail input_delay/shift: est_data[0], est_data[10], est_data[11] and 31 more: [0, 5.3] ns as written at ss_100C_1v60 (min at most 0, max at least 6.7); sym_ready: [0, 5.3] ns as written at ss_100C_1v60 (min at most 0, max at least 7.3)
+
+In func the locked entries for ``est_*`` and ``sym_*`` match first and bind at 5.3 ns, so sign-off
+does not hold the functional mode to revision B's budgets. Nothing else checks them there.
+
+Finish and GDS
+--------------
+
+The finish and GDS steps of ``eco/revb.mk`` ran as flow variant ``finishtrial`` on the global-route
+trial of ``4_cts.odb`` in place of a routed database. Metal fill, the final database, its DEF and
+netlist were written, and the final report then stopped, as it must without wires::
+
+   [WARNING RCX-0107] Nothing is extracted out of 101354 nets!
+   Error: final_report.tcl, 61 cannot read file .../finishtrial/6_final.spef.
+
+ORFS's ``do-gds`` then wrote ``6_final.gds`` (130,371,936 bytes) in 25 s with the fill layers mapped,
+and KLayout found every LEF cell in the GDS files.
