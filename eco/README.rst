@@ -128,7 +128,7 @@ Its port entries hold ``est_*`` to 6.7 ns and ``sym_*`` to 7.3 ns in the shift a
 In the functional mode the locked limits' entries for these ports match first, so sign-off holds them
 to 5.3 ns there, which revision B's constraints meet. An early run of this
 configuration without ``eco/constraints/blencathra_eq_revb.sdc`` fails ``sdc`` in shift and capture
-and passes it in func (run B1).
+and passes it in func (run B1), so ``check-port_budgets`` holds the written constraints to them.
 
 .. table:: Checks of revision B
 
@@ -140,6 +140,9 @@ and passes it in func (run B1).
                                        no two pins overlapping
    ``check-eco_count``                 standard cells added, moved or resized against 3% of revision
                                        A's, and the macros, tap cells and supply wiring unchanged
+   ``check-port_budgets``              a ``-max`` delay of at least 6.7 ns on every ``est_*`` port and
+                                       7.3 ns on every ``sym_*`` port in revision B's written
+                                       constraints
    ``check-NAME-revb``                 revision A's checks (``scan_shift``, ``reset_four_state``,
                                        ``core_skew``, ``idle_power``, ``outline``) on revision B's
                                        final files, with the soft symbols expected on the north edge
@@ -149,6 +152,7 @@ The hand-off rules take revision B's final files, its sign-off run in ``REVB_SIG
 constraint files ``constraints/blencathra_eq.sdc`` and ``eco/constraints/blencathra_eq_revb.sdc``, in
 that order, for ``make handoff REVISION=b`` (``doc/integration.rst``).
 
-``make -k checks-revb`` runs them all, and ``make checks-revb-bad`` shows the two new checks failing
-on ``tests/cases/sym_pin_east.tcl`` and ``tests/cases/eco_shift_cells.tcl``. The results are in
+``make -k checks-revb`` runs them all, and ``make checks-revb-bad`` shows the three new checks
+failing on ``tests/cases/sym_pin_east.tcl``, ``tests/cases/eco_shift_cells.tcl`` and revision A's
+final constraints. The results are in
 ``build/checks/revb``.

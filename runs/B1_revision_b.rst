@@ -137,7 +137,12 @@ placement, exceptions, constrained and sdc in 8 min. The same configuration with
    fail input_delay/shift: est_data[0], est_data[10], est_data[11] and 31 more: [0, 5.3] ns as written at ss_100C_1v60 (min at most 0, max at least 6.7); sym_ready: [0, 5.3] ns as written at ss_100C_1v60 (min at most 0, max at least 7.3)
 
 In func the locked entries for ``est_*`` and ``sym_*`` match first and bind at 5.3 ns, so sign-off
-does not hold the functional mode to revision B's budgets. Nothing else checks them there.
+does not hold the functional mode to revision B's budgets. ``check-port_budgets`` was added for
+them. It passed on the trial's written constraints and failed on revision A's::
+
+   PASS: 35 est_* ports have a -max delay of at least 6.7 ns (lowest 6.7)
+   PASS: 40 sym_* ports have a -max delay of at least 7.3 ns (lowest 7.3)
+   FAIL: 35 of 35 est_* ports have a -max delay below 6.7 ns, as low as 5.3 ns (est_data[0] est_data[10] est_data[11])
 
 Finish and GDS
 --------------

@@ -250,9 +250,9 @@ REVB_CHECK_FILES = CHECKS_DIR=$(CHECKS_DIR)/revb \
 REVB_CHECKS := scan_shift reset_four_state core_skew idle_power outline
 
 .PHONY: checks-revb checks-revb-bad check-pin_edges check-pin_edges-bad check-eco_count check-eco_count-bad
-.PHONY: $(foreach check,$(REVB_CHECKS),check-$(check)-revb)
-checks-revb: $(foreach check,$(REVB_CHECKS),check-$(check)-revb) check-pin_edges check-eco_count
-checks-revb-bad: check-pin_edges-bad check-eco_count-bad
+.PHONY: check-port_budgets check-port_budgets-bad $(foreach check,$(REVB_CHECKS),check-$(check)-revb)
+checks-revb: $(foreach check,$(REVB_CHECKS),check-$(check)-revb) check-pin_edges check-eco_count check-port_budgets
+checks-revb-bad: check-pin_edges-bad check-eco_count-bad check-port_budgets-bad
 
 $(foreach check,$(REVB_CHECKS),check-$(check)-revb):
 	$(MAKE) --no-print-directory $(@:-revb=) $(REVB_CHECK_FILES)
@@ -314,3 +314,24 @@ check-eco_count-bad: $(ECO_DIR)/before.tsv
 	@! grep -q "^ECO COUNT PASS" $(ECO_DIR)/bad_shifted.log
 	@grep -q "^FAIL: .* cells added, moved or resized" $(ECO_DIR)/bad_shifted.log
 	@echo "PASS: the ECO count check rejected 5% of the cells moved"
+
+# Port budgets
+# The -max delays of the estimate and soft-symbol ports in constraints written by the timer, since
+# sign-off holds these ports to revision B's budgets in shift and capture only
+PORT_SDCS ?= $(REVB_FINAL).sdc
+PORT_BUDGETS := 'est_*=6.7' 'sym_*=7.3'
+
+check-port_budgets:
+	$(call check_inputs,$(PORT_SDCS))
+	@status=0; for sdc in $(PORT_SDCS); do python3 tests/checks/port_budgets.py $$sdc $(PORT_BUDGETS) || status=1; done; exit $$status
+
+# Revision A's own constraints, with 5.3 ns on both buses
+check-port_budgets-bad:
+	$(call check_inputs,$(basename $(REVA_DB)).sdc)
+	@mkdir -p $(CHECKS_DIR)/revb
+	@echo "Bad case: $(basename $(REVA_DB)).sdc"
+	python3 tests/checks/port_budgets.py $(basename $(REVA_DB)).sdc $(PORT_BUDGETS) > $(CHECKS_DIR)/revb/port_budgets_bad.log 2>&1; true
+	@cat $(CHECKS_DIR)/revb/port_budgets_bad.log
+	@! grep -q "^PORT BUDGETS PASS" $(CHECKS_DIR)/revb/port_budgets_bad.log
+	@grep -q "^FAIL: .* est_\* ports have a -max delay below 6.7 ns" $(CHECKS_DIR)/revb/port_budgets_bad.log
+	@echo "PASS: the port budget check rejected revision A's constraints"

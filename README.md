@@ -106,7 +106,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make cases` | the bench cases from the reference model |
 | `make revb` | revision B by ECO on revision A's final database, to GDS (`eco/README.rst`) |
 | `make signoff-revb` | revision B, then its whole `signoff run` of `signoff/blencathra_eq_eco.toml` in `build/signoff/revb` |
-| `make -k checks-revb`, `make checks-revb-bad` | the own checks on revision B's final files, and the bad cases of its pin edge and ECO count checks |
+| `make -k checks-revb`, `make checks-revb-bad` | the own checks on revision B's final files, and the bad cases of its pin edge, ECO count and port budget checks |
 
 `build/` holds every result and may be a link to a cache folder.
 
