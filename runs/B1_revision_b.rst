@@ -4,7 +4,8 @@ Run B1: revision B by ECO
 B1 put the scripts of revision B (``eco/``) and its checks through the stages of revision A that the
 main build had reached. It used copies of that build's ``3_place.odb``, ``4_cts.odb`` and
 ``5_1_grt.odb`` (the flow of commit 6b3c442) in ``build/trial``, on three threads. Revision A's final
-database was not there in time for the whole ECO, and what ran on it is in the last section.
+database came at 17:22, so only the first session of the ECO ran on it, and its detailed route was
+stopped (last section).
 
 Trials of the pin move and the repair
 -------------------------------------
@@ -156,3 +157,81 @@ netlist were written, and the final report then stopped, as it must without wire
 
 ORFS's ``do-gds`` then wrote ``6_final.gds`` (130,371,936 bytes) in 25 s with the fill layers mapped,
 and KLayout found every LEF cell in the GDS files.
+
+On revision A's final database
+------------------------------
+
+Revision A's ``6_final.odb``, ``.spef``, ``.sdc`` and ``.v`` and its ``1_2_yosys.v`` were copied from
+the main build at 17:34, after its GDS. A waiting script had started to copy them at 17:25, once the
+SPEF was whole, and stopped there because ``6_final.sdc`` was not yet written (17:33). ``make revb
+NUM_CORES=4`` then ran the first session in 5 min 47 s::
+
+   Removed 330822 fill shapes
+   Moved 40 soft-symbol pins to the north edge from 1592.98 to 2276.08 um and stripped their nets
+   Longest soft-symbol port net 72.53 um, sym_data[5] to output8093
+   Port paths meet the hold margin of 0.0 ns, so hold is not repaired
+   Cleared 122 fill cells around 1 new and resized cells
+   Repair added 0 cells, resized 1 and moved 0
+   Stripped 2 nets of changed cells
+   [INFO GRT-0014] Routed nets: 42
+
+With revision A's extracted parasitics, ``sym_ready`` missed its new 7.3 ns budget, so
+``repair_timing`` ran. It found 78 failing endpoints, most of them revision A's own inside the
+block (worst -0.412 ns at ``u_despreader/delay1_i[20]``), which it could not touch, and sized
+``u_sym_out/_1224_`` up from ``buf_2`` to ``clkbuf_4``. The legalizer moved that cell 13.2 um.
+
+.. list-table:: Worst port-path slack at the slow corner, revision A's extracted parasitics (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Setup before
+     - Setup after
+     - Hold
+   * - ``est_valid``, ``est_last``, ``est_data``
+     - 3.461
+     - 3.461
+     - 0.135
+   * - ``est_ready``
+     - 4.218
+     - 4.218
+     - 0.590
+   * - ``sym_ready``
+     - -0.127
+     - 0.065
+     - 0.284
+   * - ``sym_valid``, ``sym_stream``, ``sym_last``, ``sym_data``, ``sym_code``
+     - 3.336
+     - 3.336
+     - 0.287
+
+The checks on ``eco_3_grt.odb``, the global route of revision B, with revision A's ``6_final.odb`` as
+the start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-pin_edges``
+     - ``PIN EDGES PASS``
+   * - ``check-eco_count``
+     - ``ECO COUNT PASS``, 1 of 102,036 standard cells resized (and moved), none added or moved
+       otherwise, against 3,061 allowed
+   * - ``check-port_budgets`` on ``eco_3_grt.sdc``
+     - ``PORT BUDGETS PASS``
+   * - sign-off ``frozen`` (``--only frozen -D revb=build/trial/B1_grt -j 1``)
+     - ``PASS frozen 4 of 4 items passed, 416 s``, with ``cells_resized`` 1, ``cells_moved`` 1 and
+       ``nets_rerouted`` 43
+
+The detailed route (``eco/route.tcl``) started at 17:41 and was stopped after 1 min 13 s of pin
+access, which had reached 3,000 pins. At that rate it could not end before 18:00, and the threads
+were given to the checks above.
+
+Not run
+-------
+
+The detailed route, antenna check, fill, final report and GDS of revision B, so there is no
+``6_final`` of revision B. Sign-off's whole run of ``signoff/blencathra_eq_eco.toml``
+(``build/signoff/revb_B1``), core skew and idle power on revision B, and the hand-off of revision B
+did not run. Scan shift, four-state reset and outline ran on the trial only. The final report of the
+finish step has not run on a routed database of revision B.
