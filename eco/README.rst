@@ -100,7 +100,8 @@ clock gates, macros, every cell with a pin on a clock net and every other cell a
 whole block. ``repair_timing`` runs for setup only when a port path misses ``ECO_SETUP_MARGIN``, and
 for hold only when one misses ``ECO_HOLD_MARGIN``, because it would otherwise walk every internal
 miss of revision A, which it cannot touch on the held design. The log gives the worst setup and hold
-slack of each port group before the repair, after ``repair_design`` and at the end.
+slack of each port group before the repair, after ``repair_design`` and at the end. On revision A's
+final database only ``sym_ready`` missed its budget, and one buffer sized up mended it (run B1).
 
 The legalizer moves only the new and resized cells. ``remove_fillers`` does not take out the fill
 cells of a database read from disk, so the script destroys those within 20 um of each changed cell
