@@ -101,7 +101,7 @@ whole block. ``repair_timing`` runs for setup only when a port path misses ``ECO
 for hold only when one misses ``ECO_HOLD_MARGIN``, because it would otherwise walk every internal
 miss of revision A, which it cannot touch on the held design. The log gives the worst setup and hold
 slack of each port group before the repair, after ``repair_design`` and at the end. On revision A's
-final database only ``sym_ready`` missed its budget, and one buffer sized up mended it (run B1).
+final database only ``sym_ready`` missed its budget, and one buffer sized up mended it (run E2).
 
 The legalizer moves only the new and resized cells. ``remove_fillers`` does not take out the fill
 cells of a database read from disk, so the script destroys those within 20 um of each changed cell
@@ -129,7 +129,7 @@ Its port entries hold ``est_*`` to 6.7 ns and ``sym_*`` to 7.3 ns in the shift a
 In the functional mode the locked limits' entries for these ports match first, so sign-off holds them
 to 5.3 ns there, which revision B's constraints meet. An early run of this
 configuration without ``eco/constraints/blencathra_eq_revb.sdc`` fails ``sdc`` in shift and capture
-and passes it in func (run B1), so ``check-port_budgets`` holds the written constraints to them.
+and passes it in func (run E2), so ``check-port_budgets`` holds the written constraints to them.
 
 .. table:: Checks of revision B
 

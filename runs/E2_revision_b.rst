@@ -1,7 +1,7 @@
-Run B1: revision B by ECO
-=========================
+Run E2: revision B by ECO
+========================
 
-B1 put the scripts of revision B (``eco/``) and its checks through the stages of revision A that the
+E2 put the scripts of revision B (``eco/``) and its checks through the stages of revision A that the
 main build had reached. It used copies of that build's ``3_place.odb``, ``4_cts.odb`` and
 ``5_1_grt.odb`` (the flow of commit 6b3c442) in ``build/trial``, on three threads. Revision A's final
 database came at 17:22, so only the first session of the ECO ran on it, and its detailed route was
