@@ -171,7 +171,10 @@ the die centre (``clkbuf_0_clk_core`` at 920.00, 1,044.48 um, for example). A we
 adds much more than its own delay, up to 1.7 ns at ss with a buf_4. Drive each clock pin with a
 strong buffer placed close to it.
 
-The clock tree of run R4 is being rebuilt for the next pass, so these figures will change. Take the
+Run R6 rebuilt the tree without the SRAM clock pins. On its final layout with the flow's extracted
+parasitics, the core flip-flops' clock arrives at 5.649 to 6.282 ns at ss, 3.159 to 3.544 ns at tt
+and 2.129 to 2.413 ns at ff (``make check-core_skew``). The
+views of R6 were not written in this release, so the table above is R4's. Take the
 insertion delay from the timing models of the release you integrate (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on each clock pin), and balance the top's clock to it. The port budgets in
 the constraints count from the mean arrival at the block's flip-flops (``-reference_pin`` on a

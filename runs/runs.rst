@@ -685,7 +685,34 @@ the figure.
      - -
      - -
      - -
+   * - R6n
+     - 31c2639
+     - global route of R6's tree without antenna repair (R6's repair round had not ended after 55 minutes): repair to -0.008 ns on one endpoint, 1,207 antenna nets
+     - -0.04
+     - -0.10
+     - 0.100
+     - 767
+     - -
+     - -
+   * - E1
+     - c27ce9c
+     - post-route ECO stage proved on gcd (hold and slew closed, router clean); on R6 its repair ran (112 cells added, 271 resized, setup 0 on estimates) and its detailed route was stopped in pin access at the time limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - E2
+     - 9310c43
+     - revision B's first session on R6's final database: 40 pins on the north edge, one buffer resized, frozen check, pin edges, ECO count and port budgets pass; not routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
-The records of these runs are in this folder. ``layout.png`` is the block of run R4 after routing and
-fill, with the detailed router's 3,299 markers as crosses, from ORFS's final report picture by
+The records of these runs are in this folder. ``layout.png`` is the block of run R6 after routing and
+fill, with the detailed router's 6,294 markers as crosses, from ORFS's final report picture by
 ``make image-final``.
