@@ -132,3 +132,68 @@ Finish
 ``make finish NUM_CORES=12`` took 13 min, 11 min 49 s of it in ORFS's final report. On ORFS's own
 extraction of the final layout at ss, that report reads setup ``wns max -0.41`` and ``tns max
 -8.55``, no hold violation, 191 pins over their slew limit and 8 over their capacitance limit.
+
+Sign-off and own checks
+-----------------------
+
+The whole sign-off run (``signoff run signoff/blencathra_eq.toml -j 9 --record``, at commit 2d47825
+on this build) and ``make -k checks`` ran side by side from 17:34. The sources and most layout checks
+pass: lock, design, size, structure, bench, coverage, equiv, gatesim, crossings, mutants, placement,
+grid, macros, parasitics, corners, power, ir, sdc, constrained and exceptions. Hold passes in every
+mode at every corner. The tool's lines for what stays open::
+
+   OPEN  antenna      0 of 1 items passed, 971 s
+   OPEN  electrical   16 of 28 items passed, 1921 s
+   OPEN  slack        65 of 66 items passed, 1926 s
+   OPEN  clocks       30 of 33 items passed, 2432 s
+   OPEN  routing      4 of 19 items passed, 2812 s
+   OPEN  lvs          8 of 11 items passed, 2988 s
+           fail setup/func/ss_100C_1v60: -0.8678 ns (at least 0), u_despreader/third_phase[0]$_DFFE_PP_/Q to
+           u_despreader/delay1_i[20]$_DFFE_PP_/D; 151 of 25677 endpoints miss, by 42.43 ns in all
+           fail slew/func/tt_025C_1v80: 322.28 ps (at most 150), u_regenerator/rb_addr0[3]$_DFFE_PP_/CLK; 4 of
+           12650 pins over
+
+.. list-table:: R6 against R4, whole sign-off run and own checks
+   :header-rows: 1
+
+   * - Figure
+     - R4
+     - R6
+   * - Setup at ss, func (ns)
+     - -2.355 on 752 endpoints
+     - -0.868 on 151 endpoints
+   * - Hold, worst corner (ns)
+     - -0.063 at ff
+     - met everywhere
+   * - Pins over the slew limit at ss, tt, ff
+     - 7,579, 63, 8
+     - 328, 32, 6
+   * - Pins over their capacitance limit at ss
+     - 803
+     - 16
+   * - Nets breaking an antenna rule
+     - 1,198
+     - 1,173
+   * - LVS shorts
+     - 195
+     - 276
+   * - Clock slew at tt (ps)
+     - 321 at four pins
+     - 322 at four pins
+   * - Core skew at ss, tt, ff (ns)
+     - 1.142, 0.750, 0.581
+     - 0.632, 0.385, 0.284
+   * - Scan shift on the final netlist
+     - 16 chains pass
+     - 16 chains pass
+
+The worst capacitance is now the ``clk_core`` port itself (441.9 fF against 353.4), which drives the
+1 mm wire to the root gates. Where the clock pins over the slew limit and the shorts lie against the
+router's markers was not read. Setup misses only at ss in the functional mode. The ECO stage, which
+repairs on extracted wires (run E1), had taken setup to 0 on estimated wires before its detailed
+route was stopped.
+
+The idle power check did not finish before the end of the session, because the bench of the
+290,274-cell final netlist was still simulating, so R4's 11.3% is the last figure. ``signoff run
+--release`` was started beside the whole run and stopped after nine checks, with antenna already
+failing, so that the whole run had the machine.

@@ -712,6 +712,15 @@ the figure.
      - -
      - -
      - -
+   * - C18
+     - 2553fe7
+     - CI rehearsal from a clean clone after the merges of the ECO stage and revision B, passed in 30 min 52 s at lower priority beside R6's whole sign-off run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R6 after routing and
 fill, with the detailed router's 6,294 markers as crosses, from ORFS's final report picture by

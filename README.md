@@ -7,29 +7,33 @@ the received samples, then equalizes and despreads the residual for stream two. 
 channel estimates into both streams' taps once per slot. It is one flat sky130hd block
 (`sky130_fd_sc_hd`) with nine SRAM macros at 75 MHz.
 
-![Layout of run R4 after routing, with the detailed router's markers](runs/layout.png)
+![Layout of run R6 after routing and fill, with the detailed router's markers](runs/layout.png)
 
-The block is **not signed off**. The RTL is complete at full size and follows the specification's
-rules for slot cutoffs, lost chips and slot markers, the code-count noise scaling and the regenerator's
-per-chip channel (review findings R12 to R20). It passes its testbench, coverage and mutant checks.
-The channels between stacked macros and the rows below each macro column are closed to placement but
-for the read-data flops, every macro edge lies on the routing grid, the soft-symbol FIFO sits in the
-rows above `u_ws1` beside its pins, and the estimate input flops sit 22 to 47 um from their pins in the
-rows above `u_cb0` (run P9). The middle west channel, which takes the port-0 pins of `u_cb2` and
-`u_cb1`, is 94.06 um wide and the two beside it 52.66 um, and repair cells are kept off the macro
-columns; this halved the global-route overflow to 3,399 tracks (run G16). Standard cells are held to
-their Liberty's 1.5 ns slew and the SRAM inputs to 0.5 ns. A design-wide 0.5 ns had repair add
-10,729 buffers after placement and fill the spine to 70 to 90%; without it the global-route overflow
-falls to 460 tracks (run G17). The root clock gates stand
-at the die centre and the core clock is balanced with delay cells after the tree. Each scan output is
-held low by `test_mode` in mission mode (run P10).
+## Status
 
-Three passes have gone to GDS with whole sign-off runs: R1 (run R1b), R2 and R4. R4 routed the
-global route of run G17 in six rounds of the detailed router, which ended at 3,299 violations and were
-still halving each round (R2: 49,326 after four rounds). Its verdict and figures are in
-`runs/R4_third_pass.rst`. Routing, antennas, DRC, LVS, setup and hold, the electrical rules and the
-clock slew are open there, and every open item stands in `signoff/pending`. R4's flow predates the
-repair on the global routes of run G19, which takes setup at global route from -0.88 to -0.35 ns.
+Release 1.0 is described in `doc/release-1.0.rst`. Neither revision is signed off. Revision A, the
+block as specified, has gone to GDS four times. Its latest pass is run R6, whose layout comes from the
+flow of commit 31c2639 and whose sign-off ran at commit 2d47825. Its whole sign-off run had not ended when
+this release was written. Of its 34 checks, drc, frozen, rebuilt, levels, goals, faults and record had
+not reported after 58 minutes. Of the 27 that had, 21 pass and the six open ones are all in
+`signoff/pending`. `runs/signoff.csv` is therefore still R4's. Revision B
+(soft-symbol bus on the north edge, longer port budgets) is built by an ECO script on revision A's
+final database; its first session ran on R6's final database (run E2), where the 40 soft-symbol pins moved to the north edge and sign-off's frozen check passed, but its detailed route, GDS, views and sign-off run have not been made. Every open item stands in `signoff/pending` with its figure and cause.
+
+What is closed: the RTL at full size with its testbench, coverage, throughput and latency; the
+floorplan, outline, utilization, pin sides and scan chains; the grid, IR drop and power; four-state
+reset on the synthesized netlist and scan shift on the final netlist; hold in every mode at every
+corner; the hand-off views of revision A (`make handoff`, run H1 on R4's layout).
+What is open: the global route overflows by 767 tracks in the spine, where the placer already sees
+72.8% of its rows taken before repair, so the detailed route ends with router violations, and DRC,
+LVS and antennas follow from that; setup at ss (-0.868 ns on 151 endpoints), the electrical rules (328 pins over the slew limit and 16 over their capacitance limit at ss), clock slew at tt at four pins (322 ps), core skew at ss (0.632 ns), and revision B's route, views and sign-off.
+
+The RTL has been frozen since commit b34ad65. The channels between stacked macros and the rows below
+each macro column are closed to placement but for the read-data flops (runs P5, P9, G16). The clock
+tree is built without the SRAM clock pins, which are hung on leaf buffers afterwards, from root gates
+at the die centre, and the core clock is balanced with delay cells (run R6). Every port has a buffer
+beside its pin. Repair holds slew and capacitance to 80% of their limits, and the global routes are
+repaired for slew, setup and hold before the detailed route.
 
 ## RTL freeze
 
@@ -50,26 +54,26 @@ thousand violations. The outline at the freeze:
 
 Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | current flow: placed with ideal clocks +0.01 ns, after the tree and repair -0.017 ns, at global route with repair -0.35 ns (TNS -0.88 ns); routed third pass, whose flow had no repair on the global routes, with extracted parasitics: -2.355 ns on 752 endpoints | runs G17, G19, R4 |
-| Hold at ss, tt and ff | met | routed third pass: met at ss and tt, -0.063 ns at ff on 9 endpoints | run R4 |
-| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, runs B2, R4 |
-| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, runs B2, R4 |
-| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,792 um2 | runs S4, R4 |
-| Starting utilization | 45% | 45.0% (915,792 um2 over 2,036,354 um2) | run C4 |
-| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, run R4 |
-| Global route | no overflow | 460 tracks with standard cells held to their Liberty's slew limit (3,399 in G16, 6,999 in G15) | run G17 |
-| Coverage of lines and branches | 90% | 98.6% of lines, 97.2% of branches | `make test`, runs M6, R4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20, with the clock gating bench | `make test`, run M6 |
-| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist and on the final netlist of R4 | `make check-reset_four_state`, run R4 |
-| Scan shift | every chain | passes, 16 chains, on the final netlist of R4 | `make check-scan_shift`, run R4 |
-| Idle power | at most 15% of full load | 11.3% on the final files of R4 with extracted parasitics (14.16 of 125.35 mW) | `make check-idle_power`, run R4 |
-| Core skew | 0.6 ns | with extracted parasitics on R4: 1.142 ns at ss and 0.750 at tt (fail), 0.581 at ff; the latest flops lie in the crowded spine below `u_taps` and above it | `make check-core_skew`, run R4 |
-| Detailed route | no violations | 3,299 after six rounds on R4, still halving each round (R2: 49,326 after four) | run R4 |
-| Antennas | none | 1,198 nets on R4; the flow repairs no antennas yet | run R4 |
-| Clocks, grid, IR drop, power, parasitics | see the specification | pass on R4 but for clock slew: port register skew 0.308 ns at ss (limit 0.5), drop 0.50% on VDD and 0.47% on VSS (limit 3%), 181.9 mW; clock slew 321 ps at tt (limit 150) at four pins below `u_taps` | run R4 |
-| DRC, LVS, electrical rules | see the specification | open on R4: 995 DRC errors, 195 LVS shorts, 7,579 pins over the slew limit and 803 over their capacitance limit at ss | run R4 |
+| Target | Specification | Revision A: measured | Run | Revision B: measured | Run |
+|---|---|---|---|---|---|
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | with extracted parasitics: -0.868 ns on 151 of 25,677 endpoints in func (TNS -42.43 ns), worst in `u_despreader`; -0.008 ns on one endpoint at global route after repair (R4: -2.355 ns routed) | R6 | the port paths meet their budgets after the ECO's first session (sym_ready +0.065 ns); not routed | E2 |
+| Hold at ss, tt and ff | met | met in every mode at every corner with extracted parasitics (R4: -0.063 ns at ff) | R6 | port paths at least 0.135 ns; not routed | E2 |
+| Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R6 | the functional mode's constraints carry 6.7 and 7.3 ns (`make check-port_budgets`); sign-off's locked 5.3 ns entries bind there | E2 |
+| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, R6 | same RTL | - |
+| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, R6 | same RTL | - |
+| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,817 um2 | R6 | 1 cell resized of 102,036 (3% allows 3,061) | E2 |
+| Starting utilization | 45% | 45.0% (915,817 um2 over 2,036,354 um2 free); the placer sees 72.8% of its own rows taken | R6 | unchanged | - |
+| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, R6 | unchanged, frozen check passes | E2 |
+| Global route | no overflow | 767 tracks (806 with the routability loop, 2,085 with padding; G17: 460) | R6, G20, G21 | 42 nets routed incrementally | E2 |
+| Coverage of lines and branches | 90% | 98.7% of lines and 97.3% of branches by the main bench alone | `make test`, R6 | same RTL | - |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20 with the clock gating bench; 24 of 30 with the main bench alone, as a release counts | M6, M7 | same RTL | - |
+| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R6 | passes on the trial netlist | E2 |
+| Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R6 | passes, 16 chains, on the trial netlist | E2 |
+| Idle power | at most 15% of full load | not finished on R6 in this session (the bench of the 290,274-cell final netlist was still simulating); 11.3% on R4 (14.16 of 125.35 mW) | `make check-idle_power`, R6 | not run | - |
+| Core skew | 0.6 ns | with extracted parasitics: 0.632 ns at ss (5.649 to 6.282 ns, fail), 0.385 at tt (3.159 to 3.544 ns), 0.284 at ff (2.129 to 2.413 ns) (R4: 1.142 at ss) | `make check-core_skew`, R6 | tree unchanged | - |
+| Detailed route | no violations | 6,294 after six rounds (R4: 3,299), half in the spine beside `u_cb1` | R6 | not routed | E2 |
+| Antennas | none | 1,173 nets (R4: 1,198); repair at global route did not end on this route, and the ECO that repairs them did not run to its end (E1) | R6 | not routed | - |
+| Sign-off checks | SIGNOFF PASS | pass: lock, design, size, structure, bench, coverage, equiv, gatesim, crossings, mutants, placement, grid, macros, parasitics, corners, power, ir, sdc, constrained, exceptions; open: antenna, electrical, slack, clocks, routing, lvs (276 shorts); drc, frozen, rebuilt, levels, goals, faults and record had not reported | R6 | `frozen` passes (clock tree, logic, outline, ports); whole run not made | E2 |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
