@@ -71,11 +71,12 @@ proc repair_antennas_in_place {block clock_cells} {
   puts "ECO antenna repair moved $moved cells, whose nets are routed afresh"
 }
 
-# Check that every cell that drove a clock net keeps its master and place, and every clock net its driver
-proc check_clock_tree {block clock_cells cells_before} {
+# Check that every cell that drove a clock net keeps its master and place, and every clock net its driver,
+# from the clock buffers of flow/eco_clock.tcl on
+proc check_clock_tree {block clock_cells clock_places} {
   set changes 0
   dict for {name inst} $clock_cells {
-    if {[$block findInst $name] eq "NULL" || [dict get $cells_before $name] ne [place_of $inst]} {
+    if {[$block findInst $name] eq "NULL" || [dict get $clock_places $name] ne [place_of $inst]} {
       puts "FAIL: clock cell $name was resized, moved or removed"
       incr changes
     }
@@ -140,6 +141,18 @@ foreach net [$block getNets] {
   }
 }
 
+# Open the incremental global route, so that the router routes every net that the ECO changes
+# The resizer crashes in addDirtyNet without it.
+log_cmd global_route -start_incremental
+est::set_parasitics_src placement
+
+# Buffer the clock wires that the tree left too long, and note every cell's place afterwards
+source [file join [file dirname [info script]] eco_clock.tcl]
+set clock_places [dict create]
+foreach inst [$block getInsts] {
+  dict set clock_places [$inst getName] [place_of $inst]
+}
+
 # Hold the clock tree
 # Its nets, as the timer traces them from the clock sources, and the cells that drive them are
 # dont_touch, but for the clock gates. The resizer stops with RSZ-3006 where it would buffer a net
@@ -182,9 +195,6 @@ puts "Held [llength $clock_nets] clock nets and [expr {[llength $held] - [llengt
 # extracted parasitics. The routes that the global router rebuilds from a routed database's guides
 # miss pins of some nets, on which the resizer stops with RSZ-0074 when it estimates from them, and
 # repair_timing takes them whenever the block is routed, so design_is_routed answers 0 meanwhile.
-# The incremental global route must be open, or the resizer crashes in addDirtyNet.
-log_cmd global_route -start_incremental
-est::set_parasitics_src placement
 rename design_is_routed design_is_routed_flow
 proc design_is_routed {args} {
   return 0
@@ -222,7 +232,8 @@ foreach inst [$block getInsts] {
     lappend unchanged $inst
   }
 }
-set locked [lock_placed $unchanged]
+# The clock buffers that the ECO added are not among them, and stay where they were legalized
+set locked [lock_placed [concat $unchanged [dict values $clock_cells]]]
 
 # Run the flow's own hook ahead of the legalizer, which moves new cells off the macro columns
 # The locked cells count as fixed there, so they stay.
@@ -257,7 +268,7 @@ dict for {name place} $cells_before {
 }
 puts "ECO cells: $added added, $resized resized, $moved moved, $removed removed"
 
-check_clock_tree $block $clock_cells $cells_before
+check_clock_tree $block $clock_cells $clock_places
 
 # Strip the wires of every net whose pins changed or moved
 set stripped 0
@@ -312,7 +323,7 @@ while {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
   }
   route_eco $block {*}$route_args
 }
-check_clock_tree $block $clock_cells $cells_before
+check_clock_tree $block $clock_cells $clock_places
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # Fill, connect and save
