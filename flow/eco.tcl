@@ -201,6 +201,7 @@ proc design_is_routed {args} {
 }
 
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+source [file join [file dirname [info script]] eco_slew.tcl]
 report_eco_figures "after repair_design"
 
 # Keep buffers, since removing one rewires routed nets on both sides of it
