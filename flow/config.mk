@@ -148,7 +148,10 @@ export ECO_CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_ROUTE_END_ITERATION = 5
-# Each antenna round costs another detailed route, pin access included
-export ECO_ANTENNA_ROUNDS = 3
+# No antenna round on this layout. In run R7's first ECO, one round of repair_antennas -allow_congestion
+# put 4,550 diodes on the 1,173 nets over their ratio, and the router's first round after it found
+# 105,057 violations, against 4,228 before the diodes, in the congested spine. The nets over their ratio
+# stand in the sign-off list. Each round costs another detailed route, pin access included.
+export ECO_ANTENNA_ROUNDS = 0
 # Reroute nets whose pins lost their access points (DRT-1231) at most twice
 export ECO_ACCESS_ROUNDS = 2
