@@ -721,7 +721,43 @@ the figure.
      - -
      - -
      - -
+   * - R6
+     - 31c2639
+     - fourth pass to GDS: tree without the SRAM clock pins, six detailed-route rounds ending at 6,294 violations; its whole sign-off run (at 2d47825) did not end, 21 checks passed; timing from that run, on extracted parasitics
+     - -0.868
+     - -42.43
+     - met
+     - 767
+     - 6,294 router
+     - 1,164,495
+   * - R7a
+     - d241482
+     - post-route ECO on R6's routes with an antenna round: router at 4,228 violations, then 4,550 diodes on 1,173 nets and 105,057 violations in the next round; stopped
+     - -
+     - -
+     - -
+     - 767
+     - 4,228 router
+     - -
+   * - R7
+     - 853eb26
+     - post-route ECO on R6's routes (clock and slew buffers, repair on extracted parasitics, six router rounds), finish, and the whole sign-off run at 853eb26, whose extracted timing the row gives: SIGNOFF OPEN, 22 checks pass, 7 open (routing, antenna, DRC with 971 errors in 10 rules, LVS with 170 shorts, slack, clocks, electrical)
+     - -3.214
+     - -159.69
+     - -0.041
+     - 767
+     - 4,228 router
+     - 1,167,561
+   * - C19
+     - d241482
+     - CI rehearsal from a clean clone after the ECO's clock and slew buffers, passed in 20 min 42 s at nice 19 beside R7's ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
-The records of these runs are in this folder. ``layout.png`` is the block of run R6 after routing and
-fill, with the detailed router's 6,294 markers as crosses, from ORFS's final report picture by
-``make image-final``.
+The records of these runs are in this folder. ``layout.png`` is the block of run R7 after the
+post-route ECO and fill, with the 4,228 markers of the ECO's last router round as crosses, from ORFS's
+final report picture by ``make image-final``.

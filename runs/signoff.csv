@@ -1,16 +1,16 @@
 name,figure,value
 blencathra_eq,bench_cycles_per_chip,15.97
 blencathra_eq,bench_stream2_latency_chips,45.19
-blencathra_eq,cell_area_um2,1.11114e+06
+blencathra_eq,cell_area_um2,1.13346e+06
 blencathra_eq,core_area_um2,4.50337e+06
 blencathra_eq,die_area_um2,4.63492e+06
 blencathra_eq,excepted_endpoints,9630
 blencathra_eq,exceptions,22
-blencathra_eq,hold_slack_ns,-0.062807
+blencathra_eq,hold_slack_ns,-0.040767
 blencathra_eq,max_delays_ns,53.333
 blencathra_eq,period_ns,13.333
-blencathra_eq,power_mw,181.938
-blencathra_eq,setup_slack_ns,-2.35482
+blencathra_eq,power_mw,183.712
+blencathra_eq,setup_slack_ns,-3.21404
 blencathra_eq,synth_cells,88323
 blencathra_eq,timed_endpoints,83460
-blencathra_eq,wire_length_um,5.42654e+06
+blencathra_eq,wire_length_um,5.62854e+06
