@@ -15,11 +15,11 @@ Two revisions are delivered, because the modem's next floorplan is still awaitin
    ========  ===========================================================  ===================================
    Revision  Change                                                       State
    ========  ===========================================================  ===================================
-   A         the block as the frozen flow builds it, with soft symbols    views built on run R4's final
-             east and budgets of 5.3 ns on ``est_*`` and ``sym_*``        database (run H1)
-   B         ECO on the routed database: soft-symbol bus on the north     planned, no database yet
-             edge, budgets of 6.7 ns on ``est_*`` and 7.3 ns on
-             ``sym_*``, clock tree frozen
+   A         the block as the frozen flow builds it, with soft symbols    views built on run R7's final
+             east and budgets of 5.3 ns on ``est_*`` and ``sym_*``        database by ``make handoff``
+   B         ECO on the routed database: soft-symbol bus on the north     built by ``make revb`` on run R7's
+             edge, budgets of 6.7 ns on ``est_*`` and 7.3 ns on           final database; views by
+             ``sym_*``, clock tree frozen                                 ``make handoff REVISION=b``
    ========  ===========================================================  ===================================
 
 The block is not signed off. Read the section on sign-off before you take any figure below as final.
@@ -76,10 +76,9 @@ ECO's files. Revision A defaults to the flow's results and to the sign-off run o
    ======================  ===================================================  ====================================
 
 The parasitics are taken only from a sign-off run whose ``layout/final.odb`` equals the revision's
-database. Revision A's views of run H1 were built from copies of run R4's files::
-
-   make handoff NUM_CORES=1 HANDOFF_ODB_a=build/r4/flow/6_final.odb HANDOFF_GDS_a=build/r4/flow/6_final.gds \
-     HANDOFF_NETLIST_a=build/r4/flow/6_final.v HANDOFF_SIGNOFF_a=build/r4/signoff/whole_R4
+database. Revision A's views of run R7 were built with these defaults by ``make handoff REVISION=a
+NUM_CORES=4`` in 9 min 34 s, and ``flow/check_handoff.py`` passed on them. Run H1 built the first
+views from copies of run R4's files.
 
 Revision B names ``constraints/blencathra_eq.sdc`` and then its ECO's budget file in
 ``HANDOFF_SDC_b``, whose ``-max`` delays replace those of revision A. The budgets do not enter the
@@ -89,11 +88,12 @@ layout (run H1).
 Pins
 ----
 
-The pins of revision A, read from run R4's final database by ``flow/pin_edges.tcl`` (``make
-handoff-pins``, run H1). A position is the centre of a pin along its edge, from the die's lower-left
-corner. Signal pins on the west and east edges are on met3, and those on the south edge on met2.
+The pins of revision A, read from run R7's final database by ``flow/pin_edges.tcl`` (``make
+handoff-pins REVISION=a``, which writes ``pins.txt``). A position is the centre of a pin along its
+edge, from the die's lower-left corner. Signal pins on the west and east edges are on met3, and those
+on the south edge on met2.
 
-.. table:: Pins of revision A (run R4)
+.. table:: Pins of revision A (run R7)
 
    ==============================================  =====  =====  =====  ===================
    Pins                                            Edge   Layer  Count  Position (um)
@@ -103,32 +103,40 @@ corner. Signal pins on the west and east edges are on met3, and those on the sou
    ``smp_frame``, ``rst_smp_n``, ``smp_slot``,     west   met3   4      1,046.86 to 1,058.42
    ``smp_valid``
    ``est_data[31:0]``                              west   met3   32     1,953.98 to 2,004.98
-   ``est_valid``, ``est_ready``, ``est_last``      west   met3   3      1,970.30 to 1,982.54
-   ``sym_data[31:0]``                              east   met3   32     1,947.18 to 2,007.02
-   ``sym_code[3:0]``                               east   met3   4      1,981.18 to 2,005.66
-   ``sym_stream``, ``sym_valid``, ``sym_ready``,   east   met3   4      1,967.58 to 1,990.02
+   ``est_valid``, ``est_ready``, ``est_last``      west   met3   3      1,962.82 to 1,985.26
+   ``sym_data[31:0]``                              east   met3   32     1,947.18 to 2,006.34
+   ``sym_code[3:0]``                               east   met3   4      1,977.10 to 2,007.02
+   ``sym_valid``, ``sym_ready``, ``sym_stream``,   east   met3   4      1,967.58 to 1,989.34
    ``sym_last``
-   ``scan_in[15:0]``                               south  met2   16     697.59 to 984.63
-   ``clk_core``, ``scan_en``                       south  met2   2      701.27, 702.65
-   ``rst_core_n``, ``test_mode``                   south  met2   2      823.17, 827.31
-   ``clk_reg``                                     south  met2   1      980.95
-   ``reg_wdata[31:0]``                             south  met2   32     991.53 to 1,154.83
-   ``reg_rdata[31:0]``                             south  met2   32     992.45 to 1,158.97
-   ``reg_ack``, ``reg_req``, ``rst_reg_n``,        south  met2   4      1,055.93 to 1,067.43
-   ``reg_we``
-   ``reg_addr[7:0]``                               south  met2   8      1,057.31 to 1,078.01
-   ``scan_out[15:0]``                              south  met2   16     1,141.03 to 1,149.31
+   ``scan_in[15:0]``                               south  met2   16     697.59 to 980.49
+   ``clk_core``, ``scan_en``                       south  met2   2      701.27, 703.11
+   ``rst_core_n``, ``test_mode``                   south  met2   2      881.59, 882.05
+   ``clk_reg``, ``rst_reg_n``                      south  met2   2      976.81, 986.01
+   ``reg_rdata[31:0]``                             south  met2   32     984.63 to 1,164.49
+   ``reg_wdata[31:0]``                             south  met2   32     987.39 to 1,160.81
+   ``reg_ack``, ``reg_req``, ``reg_we``            south  met2   3      1,057.31 to 1,075.71
+   ``reg_addr[7:0]``                               south  met2   8      1,066.97 to 1,078.47
+   ``scan_out[15:0]``                              south  met2   16     1,141.03 to 1,148.85
    VDD                                             west   met5   20     86.32 to 1,986.32
    VDD                                             east   met5   20     86.32 to 1,986.32
    VSS                                             west   met5   20     36.32 to 1,936.32
    VSS                                             east   met5   20     36.32 to 1,936.32
    ==============================================  =====  =====  =====  ===================
 
-Revision B moves only the soft-symbol bus. Its 40 pins (``sym_data``, ``sym_code``, ``sym_stream``,
-``sym_valid``, ``sym_ready`` and ``sym_last``) go to the north edge on met2, above ``u_ws1``
-between x = 1,592.98 and 2,276.08 um, next to the soft-symbol FIFO in the rows above that macro.
-Every other pin stays where revision A has it. These places are planned and will be replaced by the
-positions read from revision B's database once it exists.
+Revision B moves only the soft-symbol bus. Its 40 pins go to the north edge on met2, above ``u_ws1``
+and next to the soft-symbol FIFO in the rows above that macro, as read from revision B's final
+database of run R7 (``make handoff-pins REVISION=b``). Every other pin stays where revision A has it.
+
+.. table:: Pins of revision B that differ from revision A (run R7)
+
+   ==============================================  =====  =====  =====  ===================
+   Pins                                            Edge   Layer  Count  Position (um)
+   ==============================================  =====  =====  =====  ===================
+   ``sym_data[31:0]``                              north  met2   32     2,183.85 to 2,269.41
+   ``sym_code[3:0]``                               north  met2   4      2,196.73 to 2,242.73
+   ``sym_last``, ``sym_stream``, ``sym_ready``,    north  met2   4      2,224.33 to 2,256.07
+   ``sym_valid``
+   ==============================================  =====  =====  =====  ===================
 
 Clocks
 ------
@@ -146,40 +154,37 @@ The three clocks are asynchronous to each other, and each has its own tree insid
    ==========  ===========================  ==============  =========================================
 
 The insertion delay below is measured from the clock pin to the clock pins of the block's flip-flops
-(SRAMs left out), on run R4's database with sign-off's parasitics, in one OpenROAD session for each
-corner (run H1). Each figure is the mean over the flip-flops, with the earliest and latest in
-brackets. The rows marked "none" take a sharp edge at the pin, as the timing models do. The rows
-marked buf_4 put ``sky130_fd_sc_hd__buf_4``, the driver that sign-off assumes, at the pin. Those
-means equal the clock arrivals that R4's sign-off run reports.
+(SRAMs left out), on run R7's final database with sign-off's parasitics, in one OpenROAD session for
+each corner (``make handoff REVISION=a``). Each figure is the mean over the flip-flops, with the
+earliest and latest in brackets. The rows marked "none" take a sharp edge at the pin, as the timing
+models do. The rows marked buf_4 put ``sky130_fd_sc_hd__buf_4``, the driver that sign-off assumes,
+at the pin.
 
-.. table:: Insertion delay in ns (run H1 on run R4)
+.. table:: Insertion delay in ns (revision A, run R7)
 
    ========  =======  ======  ======================  ======================  ======================
    Clock     Flops    Driver  ss_100C_1v60            tt_025C_1v80            ff_n40C_1v95
    ========  =======  ======  ======================  ======================  ======================
-   clk_core  12,065   none    5.252 (4.999 to 6.154)  2.898 (2.755 to 3.477)  1.902 (1.782 to 2.306)
-   clk_core  12,065   buf_4   6.742 (6.488 to 7.658)  3.639 (3.495 to 4.224)  2.344 (2.223 to 2.749)
-   clk_smp   326      none    1.074 (1.058 to 1.093)  0.615 (0.606 to 0.627)  0.415 (0.409 to 0.423)
-   clk_smp   326      buf_4   2.024 (2.007 to 2.042)  1.124 (1.115 to 1.136)  0.723 (0.718 to 0.732)
-   clk_reg   259      none    1.184 (1.160 to 1.198)  0.683 (0.669 to 0.691)  0.459 (0.449 to 0.464)
-   clk_reg   259      buf_4   2.917 (2.894 to 2.931)  1.547 (1.533 to 1.554)  0.976 (0.967 to 0.981)
+   clk_core  12,065   none    5.157 (4.821 to 5.514)  2.834 (2.688 to 3.050)  1.848 (1.756 to 1.988)
+   clk_core  12,065   buf_4   5.260 (4.924 to 5.617)  2.890 (2.744 to 3.106)  1.884 (1.793 to 2.024)
+   clk_smp   326      none    1.562 (1.554 to 1.568)  0.891 (0.885 to 0.895)  0.595 (0.590 to 0.599)
+   clk_smp   326      buf_4   1.655 (1.647 to 1.662)  0.941 (0.935 to 0.945)  0.627 (0.622 to 0.631)
+   clk_reg   259      none    2.005 (1.979 to 2.027)  1.128 (1.115 to 1.142)  0.745 (0.737 to 0.754)
+   clk_reg   259      buf_4   2.114 (2.087 to 2.136)  1.186 (1.172 to 1.199)  0.782 (0.774 to 0.791)
    ========  =======  ======  ======================  ======================  ======================
 
-Note that the clock pins are heavily loaded (0.317 pF on clk_core, 0.199 pF on clk_smp and 0.383 pF
-on clk_reg in the tt model), because each pin drives a wire of about 1 mm to its root buffer near
-the die centre (``clkbuf_0_clk_core`` at 920.00, 1,044.48 um, for example). A weak driver therefore
-adds much more than its own delay, up to 1.7 ns at ss with a buf_4. Drive each clock pin with a
-strong buffer placed close to it.
+Each clock pin drives one ``clkbuf_16`` a few rows inside the core beside it, which the post-route
+ECO adds (``flow/eco_clock.tcl``), and that buffer drives the wire of about 1 mm to the root buffer
+near the die centre. On R4's layout, without it, a ``buf_4`` at the pin added up to 1.7 ns at ss;
+on R7's it adds about 0.1 ns. The core clock's earliest flip-flops are on the root branch in the
+north-west (``u_cb0/dout0``) and its latest beside ``u_taps`` (``make check-core_skew``). Revision B
+keeps revision A's tree, so its insertion delay is the same.
 
-Run R6 rebuilt the tree without the SRAM clock pins. On its final layout with the flow's extracted
-parasitics, the core flip-flops' clock arrives at 5.649 to 6.282 ns at ss, 3.159 to 3.544 ns at tt
-and 2.129 to 2.413 ns at ff (``make check-core_skew``). The
-views of R6 were not written in this release, so the table above is R4's. Take the
-insertion delay from the timing models of the release you integrate (``min_clock_tree_path`` and
-``max_clock_tree_path`` on each clock pin), and balance the top's clock to it. The port budgets in
-the constraints count from the mean arrival at the block's flip-flops (``-reference_pin`` on a
-flip-flop near the mean), not from the pin. A chip clock that reaches the logic next to the block at
-about the block's mean insertion delay leaves that logic the whole budget.
+Take the insertion delay from the timing models of the release you integrate
+(``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin), and balance the top's clock
+to it. The port budgets in the constraints count from the mean arrival at the block's flip-flops
+(``-reference_pin`` on a flip-flop near the mean), not from the pin. A chip clock that reaches the
+logic next to the block at about the block's mean insertion delay leaves that logic the whole budget.
 
 .. table:: Port budgets of the functional mode, each way
 
@@ -214,8 +219,8 @@ the chip grid on met5, on both edges. The SRAMs' ``vccd1`` and ``vssd1`` are tie
 inside the block.
 
 Sign-off analysed the grid with a feed point at each strap end (``signoff/power_sources.toml``). At
-181.9 mW, run R4's sign-off run found a static drop of 0.50% on VDD (9.0 mV) and 0.47% on VSS
-(8.5 mV). This level therefore uses about half a point of the 3% allowed per rail, and the chip grid
+183.7 mW, run R7's sign-off run found a static drop of 0.50% on VDD (9.03 mV) and 0.48% on VSS
+(8.58 mV), as R4's did. This level therefore uses about half a point of the 3% allowed per rail, and the chip grid
 and package must keep their own drop to the strap ends within the remaining 2.5%.
 
 Timing views
@@ -232,8 +237,8 @@ time the chip with them.
   (5% elsewhere). Every figure that rests on an SRAM path at ss or ff, including the block's own
   setup and hold in the sign-off run, is therefore an estimate. No arc of the views passes through an
   SRAM, since the ports are registered at the pin.
-- The models carry the boundary only. The block's own paths are not in them, and those miss setup on
-  run R4 (see below).
+- The models carry the boundary only. The block's own paths are not in them, and those miss setup
+  and hold on run R7 (see below).
 - Setup and hold at the inputs are scalars, taken with a sharp edge at the pin. Clock-to-output
   tables follow the output load only.
 - The hold requirements at the ``clk_core`` inputs are large and positive, and their setup
@@ -258,6 +263,9 @@ time the chip with them.
 The largest setup and hold requirements and clock-to-output delays of the models, with outputs
 loaded by 8.95 fF (the table entry nearest sign-off's 10 fF), are these. They are relative to the
 clock pin, with a sharp edge there.
+
+The table below was read from run H1's models of run R4's layout. The models of R7 were written
+with the same constraints but have not been tabulated here; read the arcs from them.
 
 .. table:: Boundary arcs of the models in ns (run H1 on run R4)
 
@@ -287,18 +295,18 @@ Every flip-flop is a scan flip-flop. Scan stitches 16 chains by location after g
 clk_reg. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, never crosses a clock domain and
 never ends on a synchronizer's first stage. The SRAMs are not tested by scan.
 
-.. table:: Scan chains of run R4 (``scan_chains.txt`` of its flow)
+.. table:: Scan chains of runs R6 and R7 (``scan_chains.txt`` of the flow)
 
    ==========  ========  ==========
    Chains      Clock     Flip-flops
    ==========  ========  ==========
-   0 to 13     clk_core  861 or 862
+   0 to 13     clk_core  856 to 868
    14          clk_smp   326
    15          clk_reg   259
    ==========  ========  ==========
 
-On run R4's final netlist every chain shifts its ``scan_in`` through to its ``scan_out``
-(``make check-scan_shift``, run R4).
+On run R7's final netlist every chain shifts its ``scan_in`` through to its ``scan_out``
+(``make check-scan_shift``, run R7).
 
 .. table:: Modes
 
@@ -319,28 +327,29 @@ model is written for them, so time test mode at the chip with the netlist and th
 Sign-off
 --------
 
-The block is not signed off. Run R4's whole sign-off run ended SIGNOFF FAIL, with 22 checks passing
-and the clock slew check failing, and the project's own core skew check fails on it as well. The
-classes below are open in ``signoff/pending`` and carry R4's figures there. Revision B has no
-sign-off run yet.
+The block is not signed off. Run R7's whole sign-off run of revision A ended SIGNOFF OPEN, with 22
+checks passing and seven open, and the project's own core skew check fails at ss. The open classes
+are in ``signoff/pending`` with R7's figures. Revision B's run is described in the README and in
+``runs/R7_post_route_eco.rst``.
 
-.. table:: Open on run R4
+.. table:: Open on run R7 (revision A)
 
    ==============  ====================================================================================
-   Class           Run R4
+   Class           Run R7
    ==============  ====================================================================================
-   routing         3,108 errors of the router's rules on the extracted wires and 677 shorts, after
-                   six rounds of the detailed router
-   antenna         1,198 nets over their ratio
-   drc             995 errors in 11 rules, mostly metal spacing left by the unfinished route
-   lvs             195 shorts left by the unfinished route
-   slack           setup -2.355 ns at ss on 752 endpoints, hold -0.063 ns at ff on 9 endpoints
-   electrical      7,579 pins over the 1.5 ns slew limit at ss, 803 over their capacitance limit
-   clocks          clock slew 321 ps at tt (limit 150) at four pins below ``u_taps``
-   core_skew       1.142 ns at ss and 0.750 ns at tt (limit 0.6), the project's own check
+   routing         4,228 violations of the router's rules after the post-route ECO, about half in the
+                   spine beside ``u_cb1``
+   antenna         1,173 nets over their ratio
+   drc             971 errors in 10 rules, mostly metal spacing left by the unfinished route
+   lvs             170 shorts left by the unfinished route, 16 wires at SRAM edges
+   slack           setup -3.214 ns at ss on 150 endpoints, hold -0.041 ns at ff on 14 endpoints
+                   into ``u_rb0``'s data pins
+   electrical      308 pins over the 1.5 ns slew limit at ss, 20 over their capacitance limit
+   clocks          clock slew 274 ps at tt (limit 150) at two pins
+   core_skew       0.626 ns at ss (limit 0.6), the project's own check; 0.357 at tt, 0.261 at ff
    ==============  ====================================================================================
 
-On the same run the benches, equivalence, the crossings, placement, the grid, the static drop,
-power, the constraints and the port register skew (0.308 ns at ss) pass. The routed database still
-needs more detailed routing, antenna repair and an ECO for setup, so every view of revision A will be
-written again from the next pass.
+On the same run the benches, equivalence, gate-level simulation, the crossings, placement, the grid,
+the static drop, power, the constraints and the exceptions pass. Run R6, the same layout before the
+post-route ECO, had setup at -0.868 ns and hold met, so the views of a later pass will differ in
+their timing; the pins, the supply and the scan chains will not.
