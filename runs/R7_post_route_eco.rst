@@ -175,3 +175,50 @@ Next steps read from this run: route again only the nets whose pins changed or m
 of cells sized in place, run the repair once more on the routed result's own extraction, and put the
 SRAM clock buffers in the tree stage (with ``u_taps``'s clk0, whose 150 um wire makes its leaf the
 latest at ss), where the balance sees them.
+
+Revision B on R7
+----------------
+
+``make revb NUM_CORES=4`` ran on R7's final database beside revision A's sign-off run, from 21:50 to
+22:29 (39 min 9 s): pins, repair and the incremental global route in 3 min 46 s, the detailed route in
+25 min 12 s (pin access most of it, the one router round 5 min 29 s), then ORFS's finish and GDS.
+Its own lines (``eco_1_3.log``, ``eco_4_route.log``)::
+
+   Moved 40 soft-symbol pins to the north edge from 1592.98 to 2276.08 um and stripped their nets
+   Longest soft-symbol port net 72.53 um, sym_data[5] to output8093
+   Port paths at revision B's budgets before repair
+     sym_ready                  -0.093      0.314
+   Repair added 0 cells, resized 1 and moved 0
+   Port paths after repair
+     est inputs                  3.515      0.180
+     est_ready                   4.246      0.570
+     sym_ready                   0.088      0.314
+     sym outputs                 3.292      0.287
+   [INFO GRT-0014] Routed nets: 42
+   [INFO DRT-0199]   Number of violations = 4451.
+   0 soft-symbol nets break an antenna rule
+
+``make signoff-revb NUM_CORES=4 SIGNOFF_JOBS=4`` then took 64 min 17 s::
+
+   PASS  frozen       4 of 4 items passed, 906 s
+   PASS  sdc          31 of 31 items passed, 2703 s
+   SIGNOFF FAIL blencathra_eq_eco (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical, record; not applicable: rebuilt, levels, faults
+
+The failed items had no row under revision B's name in ``signoff/pending`` when the run started, so
+the verdict is FAIL rather than OPEN; the rows were added from this run. ``record`` failed because
+``runs/signoff.csv`` had no row for ``blencathra_eq_eco``; a run with ``--record`` was started for it
+(below). Revision B inherits revision A's open items, and adds one of its own: the ``sym_ready`` port
+path, whose repair read +0.088 ns on estimates, misses by up to 1.551 ns on 12 endpoints in
+``u_sym_out`` once routed, because its resized driver ``u_sym_out/_1224_`` drives 552 fF (limit
+330.5). The deck finds 981 errors (revision A: 971), LVS 185 shorts (170) and 17 wires at SRAM
+edges (16), one of them at ``u_ws1``'s north-east corner beside the new pins. ``frozen`` passes:
+the clock tree, the logic, the outline and the port list are revision A's. The ``sdc`` check's
+port-budget items do not name the ports; its input and output delay items hold in every mode at
+every corner, and the func mode's effective constraints carry 6.7 ns on ``est_data`` (for example
+``set_input_delay 6.7 -max`` on ``est_data[0]``).
+
+The own checks on revision B (``make -k checks-revb``, 44 minutes): pin edges, ECO count (1 cell
+resized of revision A's, 0.00% against 3%), port budgets (35 ``est_*`` ports at 6.7 ns, 40 ``sym_*``
+at 7.3 ns), scan shift (16 chains), four-state reset (21 outputs), idle power (10.8%, 13.894 of
+128.764 mW) and the outline pass; core skew fails at ss with revision A's 0.626 ns, since the tree
+is the same.
