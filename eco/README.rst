@@ -101,7 +101,10 @@ whole block. ``repair_timing`` runs for setup only when a port path misses ``ECO
 for hold only when one misses ``ECO_HOLD_MARGIN``, because it would otherwise walk every internal
 miss of revision A, which it cannot touch on the held design. The log gives the worst setup and hold
 slack of each port group before the repair, after ``repair_design`` and at the end. On revision A's
-final database only ``sym_ready`` missed its budget, and one buffer sized up mended it (run E2).
+final database only ``sym_ready`` missed its budget, and one buffer sized up mended it (run E2). On run
+R7's final database the same buffer took ``sym_ready`` from -0.093 to +0.088 ns on estimates, but
+once routed its driver ``u_sym_out/_1224_`` drives 552 fF and the path misses by 1.551 ns at sign-off
+(run R7), so the repair's estimates do not hold for this net.
 
 The legalizer moves only the new and resized cells. ``remove_fillers`` does not take out the fill
 cells of a database read from disk, so the script destroys those within 20 um of each changed cell
