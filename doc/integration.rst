@@ -77,7 +77,8 @@ ECO's files. Revision A defaults to the flow's results and to the sign-off run o
 
 The parasitics are taken only from a sign-off run whose ``layout/final.odb`` equals the revision's
 database. Revision A's views of run R7 were built with these defaults by ``make handoff REVISION=a
-NUM_CORES=4`` in 9 min 34 s, and ``flow/check_handoff.py`` passed on them. Run H1 built the first
+NUM_CORES=4`` in 9 min 34 s (run H2), and ``flow/check_handoff.py`` passed on them; revision B's took
+13 min 24 s and passed too. Run H1 built the first
 views from copies of run R4's files.
 
 Revision B names ``constraints/blencathra_eq.sdc`` and then its ECO's budget file in
@@ -178,7 +179,8 @@ ECO adds (``flow/eco_clock.tcl``), and that buffer drives the wire of about 1 mm
 near the die centre. On R4's layout, without it, a ``buf_4`` at the pin added up to 1.7 ns at ss;
 on R7's it adds about 0.1 ns. The core clock's earliest flip-flops are on the root branch in the
 north-west (``u_cb0/dout0``) and its latest beside ``u_taps`` (``make check-core_skew``). Revision B
-keeps revision A's tree, so its insertion delay is the same.
+keeps revision A's tree, and its views give the same insertion delay to within 2 ps (``make handoff
+REVISION=b``, run H2).
 
 Take the insertion delay from the timing models of the release you integrate
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin), and balance the top's clock

@@ -757,6 +757,15 @@ the figure.
      - -
      - -
      - -
+   * - H2
+     - 853eb26
+     - hand-off views of both revisions on R7's final databases (make handoff REVISION=a, 9 min 34 s; REVISION=b, 13 min 24 s), every view checked, 0 checks failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R7 after the
 post-route ECO and fill, with the 4,228 markers of the ECO's last router round as crosses, from ORFS's
