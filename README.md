@@ -21,6 +21,9 @@ revision A's final database; on R7 it reached GDS with its hand-off views, its o
 core skew, and its whole sign-off run gives SIGNOFF FAIL with revision A's open items and its
 `sym_ready` port path. Every open item stands in `signoff/pending` with its figure and cause, under
 revision B's name for revision B.
+The figures come from the stages run one by one on a kept build (runs R6 and R7, make's input
+hashes deciding what ran again); one `make signoff` from a fresh clone has not been run for this
+release.
 
 What is closed: the RTL at full size with its testbench, coverage, throughput and latency; the
 floorplan, outline, utilization, pin sides and scan chains; the grid, IR drop and power; equivalence
