@@ -222,3 +222,18 @@ resized of revision A's, 0.00% against 3%), port budgets (35 ``est_*`` ports at 
 at 7.3 ns), scan shift (16 chains), four-state reset (21 outputs), idle power (10.8%, 13.894 of
 128.764 mW) and the outline pass; core skew fails at ss with revision A's 0.626 ns, since the tree
 is the same.
+
+Release run of revision A (R7r)
+-------------------------------
+
+``signoff run signoff/blencathra_eq.toml --release -j 4 --out build/signoff/release_a`` ran at
+commit 853eb26 on R7's final database, from 23:03 to 00:07 (63 min 53 s)::
+
+   FAIL  mutants      1 of 2 items passed, 3820 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL blencathra_eq (not signed off): 22 passed; failed: mutants, routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+A release counts only the main testbench for mutants (``runs/M7_main_bench_gating.rst``), and every
+open item fails at a release. ``record`` passes: the run's figures lie within 2% of the
+``runs/signoff.csv`` that the whole run wrote. The release run of revision B was not made.

@@ -766,6 +766,15 @@ the figure.
      - -
      - -
      - -
+   * - R7r
+     - 853eb26
+     - signoff run --release of revision A on R7: SIGNOFF FAIL, 22 pass; mutants (24 of 30 by the main bench) and the seven open items fail; record passes
+     - -3.214
+     - -159.69
+     - -0.041
+     - -
+     - 971 DRC
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R7 after the
 post-route ECO and fill, with the 4,228 markers of the ECO's last router round as crosses, from ORFS's
