@@ -775,6 +775,15 @@ the figure.
      - -
      - 971 DRC
      - -
+   * - C20
+     - 92de353
+     - CI rehearsal from a clean clone after R7's records and the ECO's antenna setting, passed in 16 min 59 s at nice 19 beside revision B's sign-off run and the release run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R7 after the
 post-route ECO and fill, with the 4,228 markers of the ECO's last router round as crosses, from ORFS's
