@@ -237,3 +237,9 @@ commit 853eb26 on R7's final database, from 23:03 to 00:07 (63 min 53 s)::
 A release counts only the main testbench for mutants (``runs/M7_main_bench_gating.rst``), and every
 open item fails at a release. ``record`` passes: the run's figures lie within 2% of the
 ``runs/signoff.csv`` that the whole run wrote. The release run of revision B was not made.
+
+A second whole run of revision B, ``signoff run signoff/blencathra_eq_eco.toml ... -j 6 --record
+--out build/signoff/revb_record``, ran from 23:38 to 00:31 (53 min 23 s) and wrote revision B's rows
+to ``runs/signoff.csv``. It gives the same 23 passes and the same seven failed items, with ``record``
+not applicable; it was started seconds before revision B's rows went into ``signoff/pending``, so
+its verdict is still SIGNOFF FAIL, and no run has yet read those rows.

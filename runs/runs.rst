@@ -784,6 +784,15 @@ the figure.
      - -
      - -
      - -
+   * - R7b
+     - 853eb26
+     - revision B on R7: make revb (39 min), its whole sign-off run (SIGNOFF FAIL, 23 pass, frozen passes; sym_ready -1.551 ns routed) and a second run with --record
+     - -3.214
+     - -170.4
+     - -0.041
+     - -
+     - 981 DRC
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R7 after the
 post-route ECO and fill, with the 4,228 markers of the ECO's last router round as crosses, from ORFS's

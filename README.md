@@ -87,7 +87,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Detailed route | no violations | 4,228 after the ECO's six rounds (R6: 6,294), half in the spine beside `u_cb1` | R7 | 4,451 after one router round | R7 |
 | Antennas | none | 1,173 nets; three repairs failed on this route (R6 at global route, E1, R7a with 4,550 diodes) | R7 | revision A's 1,173 nets; no soft-symbol net breaks a rule | R7 |
 | DRC, LVS | clean | 971 errors in 10 rules; 170 LVS shorts and 16 wires at SRAM edges | R7 | 981 errors in 10 rules; 185 LVS shorts and 17 wires at SRAM edges | R7 |
-| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 22 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, clocks (274 ps at two pins), electrical (308 slew and 20 capacitance pins at ss) | R7 | SIGNOFF FAIL on `signoff/blencathra_eq_eco.toml`: 23 pass (frozen among them); failed routing, antenna, drc, lvs, slack, clocks, electrical and record (no pending rows under revision B's name when it ran, no recorded row yet) | R7 |
+| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 22 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, clocks (274 ps at two pins), electrical (308 slew and 20 capacitance pins at ss) | R7 | SIGNOFF FAIL on `signoff/blencathra_eq_eco.toml`: 23 pass (frozen among them); failed routing, antenna, drc, lvs, slack, clocks and electrical; no pending rows under revision B's name when it ran; its rows in `runs/signoff.csv` come from a second run with `--record` | R7 |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
