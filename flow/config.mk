@@ -155,3 +155,13 @@ export ECO_ROUTE_END_ITERATION = 5
 export ECO_ANTENNA_ROUNDS = 0
 # Reroute nets whose pins lost their access points (DRT-1231) at most twice
 export ECO_ACCESS_ROUNDS = 2
+# Put back a resized cell that the legalizer moves more than 5 um (two rows) from its old place, and
+# repair again, at most three times. A move of 5 um lengthens each of the cell's nets by at most 10 um,
+# about 2 fF; in run R7 the cells moved up to 150 um and their nets came back up to 0.47 pF longer.
+export ECO_MAX_DISPLACEMENT = 5
+export ECO_PLACE_ROUNDS = 3
+# SRAM clock pins that get their own clock buffer beside their leaf buffer, whatever their distance.
+# u_taps's clk0 hangs 150 um from clkbuf_leaf_20_clk_core_regs, whose registers u_taps/dout0 are the
+# latest of the core clock at ss in run R7 (5.455 ns, against 4.830 for the earliest), so that core skew
+# missed its 0.6 ns by 0.026 ns. The registers that the pin's SRAM drives have 5.68 ns of setup slack.
+export ECO_CLOCK_PINS = u_taps/u_macro/clk0

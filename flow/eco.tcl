@@ -204,12 +204,88 @@ log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(EC
 source [file join [file dirname [info script]] eco_slew.tcl]
 report_eco_figures "after repair_design"
 
-# Keep buffers, since removing one rewires routed nets on both sides of it
-repair_timing_helper -setup -skip_buffer_removal
-report_eco_figures "after setup repair"
+# Legalize the new and resized cells with every other cell locked
+# The clock buffers that the ECO added stay where they were legalized.
+proc legalize_eco {block cells_before clock_cells} {
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      lappend unchanged $inst
+    }
+  }
+  set locked [lock_placed [concat $unchanged [dict values $clock_cells]]]
+  # Run the flow's own hook ahead of the legalizer, which moves new cells off the macro columns
+  # The locked cells count as fixed there, so they stay.
+  source_env_var_if_exists PRE_DETAIL_PLACE_TCL
+  log_cmd detailed_placement
+  unlock $locked
+}
 
-repair_timing_helper -hold
-report_eco_figures "after hold repair"
+# Put back each resized cell that the legalizer moved farther than ECO_MAX_DISPLACEMENT um
+# In the spine a larger cell finds no room beside its old place while the other cells are locked. In run
+# R7 the legalizer moved a tenth of the 443 resized cells more than 15 um (u_despreader/_14943_ 150 um,
+# scan_en_buffer_93 45 um) and their nets came back from the router much longer: operand_i[9], whose
+# flop moved 28 um, went from 92 to 439 fF. A cell put back has its old master and place, so its nets
+# keep their wires. Returns the number put back.
+proc put_back_far_cells {block cells_before} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(ECO_MAX_DISPLACEMENT) * $dbu}]
+  set back 0
+  set farthest 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    lassign [dict get $cells_before $name] master x y orient
+    if {$master eq [[$inst getMaster] getName]} continue
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$distance <= $reach} continue
+    set farthest [expr {max($farthest, $distance)}]
+    if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+      utl::error FLW 84 "could not give $name its master $master back"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr back
+  }
+  puts [format "ECO put back %d resized cells that the legalizer moved more than %s um (farthest %.2f um)" \
+    $back $::env(ECO_MAX_DISPLACEMENT) [expr {$farthest / double($dbu)}]]
+  return $back
+}
+
+# Legalize until no resized cell lies far from its old place
+# A cell put back may overlap a new or resized cell, which the next legalization moves.
+proc settle_eco {block cells_before clock_cells} {
+  set total 0
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    legalize_eco $block $cells_before $clock_cells
+    set back [put_back_far_cells $block $cells_before]
+    incr total $back
+    if {!$back} {
+      return $total
+    }
+  }
+  legalize_eco $block $cells_before $clock_cells
+  return $total
+}
+
+# Repair setup and hold, legalize, and repair again where cells were put back
+# Buffers are kept, since removing one rewires routed nets on both sides of it.
+for {set round 1} {$round <= $::env(ECO_PLACE_ROUNDS)} {incr round} {
+  repair_timing_helper -setup -skip_buffer_removal
+  report_eco_figures "after setup repair, round $round"
+  repair_timing_helper -hold
+  report_eco_figures "after hold repair, round $round"
+  if {$round == 1 && [info exists ::env(ECO_CASE)] && $::env(ECO_CASE) ne ""} {
+    puts "Applying $::env(ECO_CASE)"
+    source $::env(ECO_CASE)
+  }
+  set back [settle_eco $block $cells_before $clock_cells]
+  report_eco_figures "after legalization, round $round"
+  if {!$back} break
+}
 
 rename design_is_routed ""
 rename design_is_routed_flow design_is_routed
@@ -218,29 +294,6 @@ rename design_is_routed_flow design_is_routed
 foreach object $held {
   $object setDoNotTouch 0
 }
-
-if {[info exists ::env(ECO_CASE)] && $::env(ECO_CASE) ne ""} {
-  puts "Applying $::env(ECO_CASE)"
-  source $::env(ECO_CASE)
-}
-
-# Legalize only the new and resized cells
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    lappend unchanged $inst
-  }
-}
-# The clock buffers that the ECO added are not among them, and stay where they were legalized
-set locked [lock_placed [concat $unchanged [dict values $clock_cells]]]
-
-# Run the flow's own hook ahead of the legalizer, which moves new cells off the macro columns
-# The locked cells count as fixed there, so they stay.
-source_env_var_if_exists PRE_DETAIL_PLACE_TCL
-log_cmd detailed_placement
-unlock $locked
 check_placement -verbose
 
 # Count the cells that the ECO added, resized or moved

@@ -38,7 +38,13 @@ proc eco_clock_buffer {name loads x y} {
 
 set block [ord::get_db_block]
 
-# SRAM clock pins far from their leaf buffer get a buffer beside that leaf buffer
+# SRAM clock pins far from their leaf buffer get a buffer beside that leaf buffer, and so do the pins
+# that ECO_CLOCK_PINS names (flow/config.mk gives the reason for each)
+foreach pin $::env(ECO_CLOCK_PINS) {
+  if {[$block findITerm $pin] eq "NULL"} {
+    utl::error FLW 83 "ECO_CLOCK_PINS names $pin, which is not in the block"
+  }
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -51,7 +57,8 @@ foreach inst [$block getInsts] {
     lassign [$iterm getAvgXY] - pin_x pin_y
     lassign [[$driver getInst] getLocation] x y
     set distance [eco_clock_distance $x $y $pin_x $pin_y]
-    if {$distance <= $eco_clock_reach} continue
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {$distance <= $eco_clock_reach && [lsearch -exact $::env(ECO_CLOCK_PINS) $pin] < 0} continue
     set name [eco_clock_buffer eco_clkbuf_[llength $::eco_clock_buffers] [list $iterm] $x $y]
     puts [format "ECO clock buffer %s beside %s for %s/%s, which hung %.0f um away" \
       $name [[$driver getInst] getName] [$inst getName] [[$iterm getMTerm] getName] $distance]
