@@ -338,6 +338,11 @@ handoff-pins: $(HANDOFF_ODB) | $(HANDOFF)/logs
 	PINS_DB=$(HANDOFF_ODB) openroad -exit -no_init -threads 1 flow/pin_edges.tcl > $(HANDOFF)/logs/pins.log 2>&1 || { tail $(HANDOFF)/logs/pins.log; exit 1; }
 	sed -n '/^Pins /,$$p' $(HANDOFF)/logs/pins.log | tee $(HANDOFF)/pins.txt
 
+# Boundary arcs of the revision's timing views, in the layout of the table in doc/integration.rst
+.PHONY: arcs check-arc-table-bad
+arcs:
+	python3 flow/arc_table.py $(HANDOFF) > $(HANDOFF)/arcs.rst || { rm -f $(HANDOFF)/arcs.rst; exit 1; }
+
 # Show that the view check rejects a faulty view of every kind
 HANDOFF_FAULTS := "ss_100C_1v60.lib is 0 bytes" "ff_n40C_1v95.spef is missing" "differs from the flow's netlist" "pg.v lacks VSS and" \
   "gds has no GDSII header" "lef has no pin for clk_reg" "lef has VSS without" "liberty/blencathra_eq_ss_100C_1v60.sdc sets a driving cell" \
@@ -349,7 +354,19 @@ check-handoff-bad:
 	  grep -F "FAIL: " build/handoff/check_handoff_bad.log | grep -F -q "$$fault" || { echo "FAIL: the view check missed '$$fault'"; exit 1; }; \
 	  count=$$((count + 1)); \
 	done; echo "PASS: the view check rejected all $$count faults of tests/cases/handoff_bad"
-checks-bad: check-handoff-bad
+
+# Show that the arc table refuses a missing arc, an unreadable table and a row without ports, and prints no figure then
+ARC_TABLE_FAULTS := "ss_100C_1v60.lib: sym_ready has no setup arc" "ff_n40C_1v95.lib: scan_in[1] has no hold arc" \
+  "tt_025C_1v80.lib line 47: cannot read the cell_fall table of est_ready" "ff_n40C_1v95.lib has no output port matching reg_*"
+check-arc-table-bad:
+	@mkdir -p build/handoff
+	! python3 flow/arc_table.py tests/cases/arc_table_bad > build/handoff/check_arc_table_bad.rst 2> build/handoff/check_arc_table_bad.log
+	@test ! -s build/handoff/check_arc_table_bad.rst || { echo "FAIL: the arc table printed figures for tests/cases/arc_table_bad"; exit 1; }
+	@count=0; for fault in $(ARC_TABLE_FAULTS); do \
+	  grep -F "FAIL: " build/handoff/check_arc_table_bad.log | grep -F -q "$$fault" || { echo "FAIL: the arc table missed '$$fault'"; exit 1; }; \
+	  count=$$((count + 1)); \
+	done; echo "PASS: the arc table rejected all $$count faults of tests/cases/arc_table_bad"
+checks-bad: check-handoff-bad check-arc-table-bad
 
 # Supply feed points for sign-off, from the floorplan
 power-sources: floorplan
