@@ -224,11 +224,11 @@ proc legalize_eco {block cells_before clock_cells} {
 }
 
 # Put back each resized cell that the legalizer moved farther than ECO_MAX_DISPLACEMENT um
-# In the spine a larger cell finds no room beside its old place while the other cells are locked. In run
-# R7 the legalizer moved a tenth of the 443 resized cells more than 15 um (u_despreader/_14943_ 150 um,
-# scan_en_buffer_93 45 um) and their nets came back from the router much longer: operand_i[9], whose
-# flop moved 28 um, went from 92 to 439 fF. A cell put back has its old master and place, so its nets
-# keep their wires. Returns the number put back.
+# In the spine a larger cell finds no room beside its old place while the other cells are locked. In
+# run R7 the legalizer moved 90 of the 271 resized cells more than 5 um and 45 more than 15 um
+# (u_despreader/_14943_ 150 um, scan_en_buffer_93 45 um), and their nets came back from the router
+# much longer: operand_i[9], whose flop moved 28 um, went from 92 to 439 fF. A cell put back has its
+# old master and place, so its nets keep their wires. Returns the number put back.
 proc put_back_far_cells {block cells_before} {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {$::env(ECO_MAX_DISPLACEMENT) * $dbu}]

@@ -793,7 +793,25 @@ the figure.
      - -
      - 981 DRC
      - -
+   * - C21
+     - 879093d
+     - CI rehearsal from a clean clone with the ECO's put-back step and make arcs, passed in 24 min 3 s at nice 19 beside the ECO's detailed route at 12 threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R8
+     - d376b70
+     - post-route ECO with far-moved cells put back, on R6's routes (64 min at 12 threads), finish, whole sign-off run (SIGNOFF OPEN, 22 pass) and own checks (all pass; core skew 0.599 ns at ss)
+     - -4.402
+     - -112.7
+     - 0.077
+     - 767
+     - 5,336 router, 1,301 DRC
+     - 1,167,180
 
-The records of these runs are in this folder. ``layout.png`` is the block of run R7 after the
-post-route ECO and fill, with the 4,228 markers of the ECO's last router round as crosses, from ORFS's
+The records of these runs are in this folder. ``layout.png`` is the block of run R8 after the
+post-route ECO and fill, with the 5,336 markers of the ECO's last router round as crosses, from ORFS's
 final report picture by ``make image-final``.
