@@ -15,9 +15,9 @@ Two revisions are delivered, because the modem's next floorplan is still awaitin
    ========  ===========================================================  ===================================
    Revision  Change                                                       State
    ========  ===========================================================  ===================================
-   A         the block as the frozen flow builds it, with soft symbols    views built on run R7's final
+   A         the block as the frozen flow builds it, with soft symbols    views built on run R8's final
              east and budgets of 5.3 ns on ``est_*`` and ``sym_*``        database by ``make handoff``
-   B         ECO on the routed database: soft-symbol bus on the north     built by ``make revb`` on run R7's
+   B         ECO on the routed database: soft-symbol bus on the north     built by ``make revb`` on run R8's
              edge, budgets of 6.7 ns on ``est_*`` and 7.3 ns on           final database; views by
              ``sym_*``, clock tree frozen                                 ``make handoff REVISION=b``
    ========  ===========================================================  ===================================
@@ -89,12 +89,12 @@ layout (run H1).
 Pins
 ----
 
-The pins of revision A, read from run R7's final database by ``flow/pin_edges.tcl`` (``make
+The pins of revision A, read from run R8's final database by ``flow/pin_edges.tcl`` (``make
 handoff-pins REVISION=a``, which writes ``pins.txt``). A position is the centre of a pin along its
 edge, from the die's lower-left corner. Signal pins on the west and east edges are on met3, and those
 on the south edge on met2.
 
-.. table:: Pins of revision A (run R7)
+.. table:: Pins of revision A (runs R7 and R8)
 
    ==============================================  =====  =====  =====  ===================
    Pins                                            Edge   Layer  Count  Position (um)
@@ -155,30 +155,32 @@ The three clocks are asynchronous to each other, and each has its own tree insid
    ==========  ===========================  ==============  =========================================
 
 The insertion delay below is measured from the clock pin to the clock pins of the block's flip-flops
-(SRAMs left out), on run R7's final database with sign-off's parasitics, in one OpenROAD session for
+(SRAMs left out), on run R8's final database with sign-off's parasitics, in one OpenROAD session for
 each corner (``make handoff REVISION=a``). Each figure is the mean over the flip-flops, with the
 earliest and latest in brackets. The rows marked "none" take a sharp edge at the pin, as the timing
 models do. The rows marked buf_4 put ``sky130_fd_sc_hd__buf_4``, the driver that sign-off assumes,
 at the pin.
 
-.. table:: Insertion delay in ns (revision A, run R7)
+.. table:: Insertion delay in ns (revision A, run R8)
 
    ========  =======  ======  ======================  ======================  ======================
    Clock     Flops    Driver  ss_100C_1v60            tt_025C_1v80            ff_n40C_1v95
    ========  =======  ======  ======================  ======================  ======================
-   clk_core  12,065   none    5.157 (4.821 to 5.514)  2.834 (2.688 to 3.050)  1.848 (1.756 to 1.988)
-   clk_core  12,065   buf_4   5.260 (4.924 to 5.617)  2.890 (2.744 to 3.106)  1.884 (1.793 to 2.024)
-   clk_smp   326      none    1.562 (1.554 to 1.568)  0.891 (0.885 to 0.895)  0.595 (0.590 to 0.599)
-   clk_smp   326      buf_4   1.655 (1.647 to 1.662)  0.941 (0.935 to 0.945)  0.627 (0.622 to 0.631)
-   clk_reg   259      none    2.005 (1.979 to 2.027)  1.128 (1.115 to 1.142)  0.745 (0.737 to 0.754)
-   clk_reg   259      buf_4   2.114 (2.087 to 2.136)  1.186 (1.172 to 1.199)  0.782 (0.774 to 0.791)
+   clk_core  12,065   none    4.939 (4.669 to 5.291)  2.711 (2.591 to 2.944)  1.772 (1.675 to 1.933)
+   clk_core  12,065   buf_4   5.041 (4.771 to 5.393)  2.767 (2.647 to 3.000)  1.808 (1.712 to 1.969)
+   clk_smp   326      none    1.587 (1.578 to 1.594)  0.907 (0.901 to 0.912)  0.604 (0.599 to 0.607)
+   clk_smp   326      buf_4   1.681 (1.672 to 1.687)  0.958 (0.951 to 0.962)  0.636 (0.631 to 0.640)
+   clk_reg   259      none    1.719 (1.693 to 1.741)  0.974 (0.960 to 0.988)  0.648 (0.640 to 0.657)
+   clk_reg   259      buf_4   1.830 (1.803 to 1.852)  1.032 (1.019 to 1.046)  0.685 (0.677 to 0.694)
    ========  =======  ======  ======================  ======================  ======================
 
 Each clock pin drives one ``clkbuf_16`` a few rows inside the core beside it, which the post-route
 ECO adds (``flow/eco_clock.tcl``), and that buffer drives the wire of about 1 mm to the root buffer
 near the die centre. On R4's layout, without it, a ``buf_4`` at the pin added up to 1.7 ns at ss;
-on R7's it adds about 0.1 ns. The core clock's earliest flip-flops are on the root branch in the
-north-west (``u_cb0/dout0``) and its latest beside ``u_taps`` (``make check-core_skew``). Revision B
+on R8's it adds about 0.1 ns. The core clock's earliest flip-flops are on the root branch in the
+north-west (``u_cb0/dout0``). The spread of the core clock at ss in this table is 0.622 ns on
+sign-off's parasitics, while ``make check-core_skew`` finds 0.599 ns on the flow's own extraction and
+passes against 0.6 ns, so allow for a spread of up to about 0.62 ns. Revision B
 keeps revision A's tree, and its views give the same insertion delay to within 2 ps (``make handoff
 REVISION=b``, run H2).
 
@@ -221,8 +223,8 @@ the chip grid on met5, on both edges. The SRAMs' ``vccd1`` and ``vssd1`` are tie
 inside the block.
 
 Sign-off analysed the grid with a feed point at each strap end (``signoff/power_sources.toml``). At
-183.7 mW, run R7's sign-off run found a static drop of 0.50% on VDD (9.03 mV) and 0.48% on VSS
-(8.58 mV), as R4's did. This level therefore uses about half a point of the 3% allowed per rail, and the chip grid
+183.6 mW, run R8's sign-off run found a static drop of 0.50% on VDD (9.03 mV) and 0.48% on VSS
+(8.58 mV), as those of R4 and R7 did. This level therefore uses about half a point of the 3% allowed per rail, and the chip grid
 and package must keep their own drop to the strap ends within the remaining 2.5%.
 
 Timing views
@@ -240,7 +242,7 @@ time the chip with them.
   setup and hold in the sign-off run, is therefore an estimate. No arc of the views passes through an
   SRAM, since the ports are registered at the pin.
 - The models carry the boundary only. The block's own paths are not in them, and those miss setup
-  and hold on run R7 (see below).
+  on run R8 (see below).
 - Setup and hold at the inputs are scalars, taken with a sharp edge at the pin. Clock-to-output
   tables follow the output load only.
 - The hold requirements at the ``clk_core`` inputs are large and positive, and their setup
@@ -297,7 +299,7 @@ Every flip-flop is a scan flip-flop. Scan stitches 16 chains by location after g
 clk_reg. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, never crosses a clock domain and
 never ends on a synchronizer's first stage. The SRAMs are not tested by scan.
 
-.. table:: Scan chains of runs R6 and R7 (``scan_chains.txt`` of the flow)
+.. table:: Scan chains of runs R6 to R8 (``scan_chains.txt`` of the flow)
 
    ==========  ========  ==========
    Chains      Clock     Flip-flops
@@ -307,8 +309,8 @@ never ends on a synchronizer's first stage. The SRAMs are not tested by scan.
    15          clk_reg   259
    ==========  ========  ==========
 
-On run R7's final netlist every chain shifts its ``scan_in`` through to its ``scan_out``
-(``make check-scan_shift``, run R7).
+On run R8's final netlist every chain shifts its ``scan_in`` through to its ``scan_out``
+(``make check-scan_shift``, run R8).
 
 .. table:: Modes
 
@@ -329,29 +331,27 @@ model is written for them, so time test mode at the chip with the netlist and th
 Sign-off
 --------
 
-The block is not signed off. Run R7's whole sign-off run of revision A ended SIGNOFF OPEN, with 22
-checks passing and seven open, and the project's own core skew check fails at ss. The open classes
-are in ``signoff/pending`` with R7's figures. Revision B's run is described in the README and in
-``runs/R7_post_route_eco.rst``.
+The block is not signed off. Run R8's whole sign-off run of revision A ended SIGNOFF OPEN, with 22
+checks passing and seven open, and the project's own checks pass. The open classes are in
+``signoff/pending`` with R8's figures. Revision B's run is described in the README and in
+``runs/R8_eco_put_back.rst``.
 
-.. table:: Open on run R7 (revision A)
+.. table:: Open on run R8 (revision A)
 
    ==============  ====================================================================================
-   Class           Run R7
+   Class           Run R8
    ==============  ====================================================================================
-   routing         4,228 violations of the router's rules after the post-route ECO, about half in the
+   routing         5,336 violations of the router's rules after the post-route ECO, about half in the
                    spine beside ``u_cb1``
-   antenna         1,173 nets over their ratio
-   drc             971 errors in 10 rules, mostly metal spacing left by the unfinished route
-   lvs             170 shorts left by the unfinished route, 16 wires at SRAM edges
-   slack           setup -3.214 ns at ss on 150 endpoints, hold -0.041 ns at ff on 14 endpoints
-                   into ``u_rb0``'s data pins
-   electrical      308 pins over the 1.5 ns slew limit at ss, 20 over their capacitance limit
-   clocks          clock slew 274 ps at tt (limit 150) at two pins
-   core_skew       0.626 ns at ss (limit 0.6), the project's own check; 0.357 at tt, 0.261 at ff
+   antenna         1,177 nets over their ratio
+   drc             1,301 errors in 9 rules, mostly metal spacing left by the unfinished route
+   lvs             188 shorts left by the unfinished route, one wire at an SRAM's edge
+   slack           setup -4.402 ns at ss on 112 endpoints; hold met in every mode at every corner
+   electrical      157 pins over the 1.5 ns slew limit at ss, 13 over their capacitance limit
+   clocks          clock slew 273 ps at tt (limit 150) at two pins
    ==============  ====================================================================================
 
 On the same run the benches, equivalence, gate-level simulation, the crossings, placement, the grid,
 the static drop, power, the constraints and the exceptions pass. Run R6, the same layout before the
-post-route ECO, had setup at -0.868 ns and hold met, so the views of a later pass will differ in
-their timing; the pins, the supply and the scan chains will not.
+post-route ECO, had setup at -0.868 ns, so the views of a later pass will differ in their timing; the
+pins, the supply and the scan chains will not.

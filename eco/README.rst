@@ -104,7 +104,9 @@ slack of each port group before the repair, after ``repair_design`` and at the e
 final database only ``sym_ready`` missed its budget, and one buffer sized up mended it (run E2). On run
 R7's final database the same buffer took ``sym_ready`` from -0.093 to +0.088 ns on estimates, but
 once routed its driver ``u_sym_out/_1224_`` drives 552 fF and the path misses by 1.551 ns at sign-off
-(run R7), so the repair's estimates do not hold for this net.
+(run R7), so the repair's estimates do not hold for this net. On run R8's database the buffer took it
+from -0.040 to +0.149 ns on estimates, and once routed the driver drives 498 fF and the path misses by
+1.181 ns.
 
 The legalizer moves only the new and resized cells. ``remove_fillers`` does not take out the fill
 cells of a database read from disk, so the script destroys those within 20 um of each changed cell

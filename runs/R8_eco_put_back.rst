@@ -161,3 +161,43 @@ to 5.256 ns, and core skew from 0.626 to 0.599 ns, which passes with 1 ps to spa
 The two clock pins over the slew limit hang directly on the tree's level-4 net
 ``clknet_4_11_0_clk_core_regs``, which spans about 620 um to three leaf buffers, a load cell and
 ``u_cb0/dout0[0]``; no ECO touched it.
+
+Revision B on R8
+----------------
+
+``make revb NUM_CORES=4`` ran on R8's final database from 02:10 to 02:49 (38 min 48 s): pins, repair
+and the incremental global route in 3 min 40 s, the detailed route in 25 min (pin access 17 min
+17 s), then ORFS's finish and GDS. Its own lines (``eco_1_3.log``, ``eco_4_route.log``)::
+
+   Moved 40 soft-symbol pins to the north edge from 1592.98 to 2276.08 um and stripped their nets
+   Port paths at revision B's budgets before repair
+     sym_ready                  -0.040      0.319
+   Repair added 0 cells, resized 1 and moved 0
+   Port paths after repair
+     est inputs                  3.564      0.158
+     est_ready                   4.213      0.597
+     sym_ready                   0.149      0.319
+     sym outputs                 3.297      0.286
+   [INFO GRT-0014] Routed nets: 42
+   [INFO DRT-0199]   Number of violations = 5574.
+   0 soft-symbol nets break an antenna rule
+
+``signoff run signoff/blencathra_eq_eco.toml -j 5 --record --out build/signoff/revb`` then took
+75 min 14 s and wrote revision B's rows to ``runs/signoff.csv``::
+
+   PASS  frozen       4 of 4 items passed, 1097 s
+   OPEN  slack        65 of 66 items passed, 1820 s
+   OPEN  drc          3 of 12 items passed, 4488 s
+   SIGNOFF OPEN blencathra_eq_eco (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+This is the first run that read revision B's rows in ``signoff/pending``, and every failed item is on
+it, so the verdict is OPEN. Revision B adds to revision A's items its ``sym_ready`` port path, which
+misses by up to 1.181 ns on 10 endpoints in ``u_sym_out`` because the resized driver
+``u_sym_out/_1224_`` drives 498 fF once routed (R7: 1.551 ns and 552 fF). The deck finds 1,317
+errors (revision A: 1,301) and LVS 202 shorts (188).
+
+The own checks on revision B (``make -k checks-revb``, 73 minutes at low priority) all pass: pin
+edges, ECO count (1 cell resized of revision A's 102,209, against the 3,066 that 3% allows), port
+budgets (35 ``est_*`` ports at 6.7 ns, 40 ``sym_*`` at 7.3 ns), scan shift (16 chains), four-state
+reset (21 outputs), core skew (revision A's tree, 0.599 ns at ss), idle power (10.8%, 13.850 of
+128.590 mW) and the outline.

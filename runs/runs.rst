@@ -811,6 +811,15 @@ the figure.
      - 767
      - 5,336 router, 1,301 DRC
      - 1,167,180
+   * - R8b
+     - d376b70
+     - revision B on R8: make revb (39 min), its whole sign-off run with --record (SIGNOFF OPEN, 23 pass, frozen passes; sym_ready -1.181 ns routed) and its own checks (all pass)
+     - -4.402
+     - -120.9
+     - met
+     - -
+     - 5,574 router, 1,317 DRC
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R8 after the
 post-route ECO and fill, with the 5,336 markers of the ECO's last router round as crosses, from ORFS's
