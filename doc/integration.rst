@@ -76,15 +76,15 @@ ECO's files. Revision A defaults to the flow's results and to the sign-off run o
    ======================  ===================================================  ====================================
 
 The parasitics are taken only from a sign-off run whose ``layout/final.odb`` equals the revision's
-database. Revision A's views of run R7 were built with these defaults by ``make handoff REVISION=a
-NUM_CORES=4`` in 9 min 34 s (run H2), and ``flow/check_handoff.py`` passed on them; revision B's took
-13 min 24 s and passed too. Run H1 built the first
-views from copies of run R4's files.
+database. Revision A's views of run R8 were built with these defaults by ``make handoff REVISION=a
+NUM_CORES=2`` in 12 min 35 s (run H3), and ``flow/check_handoff.py`` passed on them; revision B's took
+15 min 12 s and passed too. Run H1 built the first views from copies of run R4's files, and run H2
+those of run R7.
 
 Revision B names ``constraints/blencathra_eq.sdc`` and then its ECO's budget file in
 ``HANDOFF_SDC_b``, whose ``-max`` delays replace those of revision A. The budgets do not enter the
 timing models, so revision B's models differ from revision A's only where the ECO changes the
-layout (run H1).
+layout (runs H1 and H3).
 
 Pins
 ----
@@ -126,9 +126,9 @@ on the south edge on met2.
 
 Revision B moves only the soft-symbol bus. Its 40 pins go to the north edge on met2, above ``u_ws1``
 and next to the soft-symbol FIFO in the rows above that macro, as read from revision B's final
-database of run R7 (``make handoff-pins REVISION=b``). Every other pin stays where revision A has it.
+database of run R8 (``make handoff-pins REVISION=b``), as on run R7. Every other pin stays where revision A has it.
 
-.. table:: Pins of revision B that differ from revision A (run R7)
+.. table:: Pins of revision B that differ from revision A (runs R7 and R8)
 
    ==============================================  =====  =====  =====  ===================
    Pins                                            Edge   Layer  Count  Position (um)
@@ -182,7 +182,7 @@ north-west (``u_cb0/dout0``). The spread of the core clock at ss in this table i
 sign-off's parasitics, while ``make check-core_skew`` finds 0.599 ns on the flow's own extraction and
 passes against 0.6 ns, so allow for a spread of up to about 0.62 ns. Revision B
 keeps revision A's tree, and its views give the same insertion delay to within 2 ps (``make handoff
-REVISION=b``, run H2).
+REVISION=b``, run H3).
 
 Take the insertion delay from the timing models of the release you integrate
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin), and balance the top's clock
@@ -264,32 +264,44 @@ time the chip with them.
   picks its own at ss and ff, so its port budgets there may count from another flip-flop near the
   mean.
 
-The largest setup and hold requirements and clock-to-output delays of the models, with outputs
-loaded by 8.95 fF (the table entry nearest sign-off's 10 fF), are these. They are relative to the
-clock pin, with a sharp edge there.
+The largest setup and hold requirements and clock-to-output delays of the models are below. They
+are relative to the clock pin, with a sharp edge there, and the outputs are loaded by the table entry
+nearest sign-off's 10 fF (6.68 fF at ss, 5.20 fF at tt and 5.70 fF at ff). ``make arcs REVISION=a``
+writes the table from a revision's models (``flow/arc_table.py``), and the figures here come from the
+views of run H3 on run R8.
 
-The table below was read from run H1's models of run R4's layout. The models of R7 were written
-with the same constraints but have not been tabulated here; read the arcs from them.
+.. table:: Boundary arcs of revision A's models in ns (run H3 on run R8)
 
-.. table:: Boundary arcs of the models in ns (run H1 on run R4)
+   ===========================  ==========================  ===============  =======  =======  =======
+   Ports                        Clock                       Arc              ss       tt       ff
+   ===========================  ==========================  ===============  =======  =======  =======
+   ``est_*`` inputs             clk_core                    setup            -2.815   -1.746   -1.179
+   ``est_*`` inputs             clk_core                    hold             3.505    2.045    1.333
+   ``sym_ready``                clk_core                    setup            -0.054   -0.250   -0.257
+   ``sym_ready``                clk_core                    hold             3.038    1.724    1.209
+   ``smp_*`` inputs             clk_smp                     setup            -0.212   -0.186   -0.160
+   ``smp_*`` inputs             clk_smp                     hold             0.809    0.477    0.322
+   ``reg_*`` inputs             clk_reg                     setup            0.681    0.228    0.063
+   ``reg_*`` inputs             clk_reg                     hold             0.751    0.456    0.309
+   ``scan_in``                  clk_core, clk_reg, clk_smp  setup            0.380    0.090    -0.001
+   ``scan_in``                  clk_core, clk_reg, clk_smp  hold             3.845    2.126    1.391
+   ``est_ready``                clk_core                    clock to output  6.800    3.708    2.390
+   ``sym_*`` outputs            clk_core                    clock to output  7.059    3.789    2.411
+   ``reg_*`` outputs            clk_reg                     clock to output  3.791    2.030    1.309
+   ===========================  ==========================  ===============  =======  =======  =======
 
-   ===========================  ===============  =======  =======  =======
-   Ports                        Arc              ss       tt       ff
-   ===========================  ===============  =======  =======  =======
-   ``est_*`` inputs             setup            -3.333   -2.053   -1.403
-   ``est_*`` inputs             hold             4.006    2.341    1.549
-   ``sym_ready``                setup            1.231    0.357    0.038
-   ``sym_ready``                hold             3.188    1.820    1.272
-   ``smp_*`` inputs             setup            2.186    1.045    0.586
-   ``smp_*`` inputs             hold             0.598    0.373    0.264
-   ``reg_*`` inputs             setup            1.957    0.867    0.491
-   ``reg_*`` inputs             hold             0.690    0.430    0.299
-   ``scan_in``                  setup            0.784    0.313    0.149
-   ``scan_in``                  hold             4.614    2.610    1.754
-   ``est_ready``                clock to output  7.142    3.896    2.577
-   ``sym_*`` outputs            clock to output  7.237    3.883    2.511
-   ``reg_*`` outputs            clock to output  4.379    2.284    1.437
-   ===========================  ===============  =======  =======  =======
+Revision B's models differ only in the soft-symbol rows, since its ECO moved those pins north and
+changed only the ``sym_ready`` path.
+
+.. table:: Soft-symbol arcs of revision B's models in ns (run H3 on run R8)
+
+   ===========================  ==========================  ===============  =======  =======  =======
+   Ports                        Clock                       Arc              ss       tt       ff
+   ===========================  ==========================  ===============  =======  =======  =======
+   ``sym_ready``                clk_core                    setup            0.979    0.381    0.176
+   ``sym_ready``                clk_core                    hold             3.040    1.726    1.210
+   ``sym_*`` outputs            clk_core                    clock to output  7.053    3.787    2.408
+   ===========================  ==========================  ===============  =======  =======  =======
 
 Scan and test modes
 -------------------

@@ -201,3 +201,24 @@ edges, ECO count (1 cell resized of revision A's 102,209, against the 3,066 that
 budgets (35 ``est_*`` ports at 6.7 ns, 40 ``sym_*`` at 7.3 ns), scan shift (16 chains), four-state
 reset (21 outputs), core skew (revision A's tree, 0.599 ns at ss), idle power (10.8%, 13.850 of
 128.590 mW) and the outline.
+
+Hand-off views (H3)
+-------------------
+
+``make handoff REVISION=a NUM_CORES=2`` ran after revision A's whole sign-off run and took 12 min
+35 s; ``REVISION=b`` took 15 min 12 s after revision B's. Both view checks pass (``Hand-off views in
+build/handoff/a: 0 checks failed``, and the same for ``b``). The pins of both revisions, read again by
+``make handoff-pins``, are those of R7. ``make arcs`` wrote the boundary-arc tables of
+``doc/integration.rst`` from these views. The core clock's insertion at ss on sign-off's parasitics
+is 4.939 ns on average, from 4.669 to 5.291 ns, a spread of 0.622 ns, while ``make check-core_skew``
+finds 0.599 ns on the flow's own extraction. The own check therefore passes with no margin that
+another extraction would keep.
+
+Not done
+--------
+
+Two ECO rounds (R7 and R8) have now repaired to zero on their estimates and missed once routed. The
+put-back step covers resized cells only, not new buffers that the legalizer places away from their
+drivers, and the router's rounds lengthen nets that the ECO never touched. No third ECO was run in
+this session. The commit after the run that corrected a figure in a comment of ``flow/eco.tcl``
+changes that stage's input hash, so make runs the ECO again on the kept build.

@@ -820,6 +820,15 @@ the figure.
      - -
      - 5,574 router, 1,317 DRC
      - -
+   * - H3
+     - b7136fb
+     - hand-off views of both revisions on R8: make handoff REVISION=a 12 min 35 s, REVISION=b 15 min 12 s, both view checks pass; make arcs tabulates their boundary arcs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R8 after the
 post-route ECO and fill, with the 5,336 markers of the ECO's last router round as crosses, from ORFS's

@@ -7,37 +7,39 @@ the received samples, then equalizes and despreads the residual for stream two. 
 channel estimates into both streams' taps once per slot. It is one flat sky130hd block
 (`sky130_fd_sc_hd`) with nine SRAM macros at 75 MHz.
 
-![Layout of run R7 after the post-route ECO and fill, with the detailed router's 4,228 markers](runs/layout.png)
+![Layout of run R8 after the post-route ECO and fill, with the detailed router's 5,336 markers](runs/layout.png)
 
 ## Status
 
 Release 1.0 is described in `doc/release-1.0.rst`. Neither revision is signed off. Revision A, the
-block as specified, has gone to GDS five times. Its latest pass is run R7: run R6's placement, clock
-tree and routes (flow of commit 31c2639), then the post-route ECO stage and finish at commit 853eb26,
-and its whole sign-off run, recorded in `runs/signoff.csv`, at commit 853eb26. That run gives SIGNOFF OPEN: 22 checks pass, and routing, antenna, drc, lvs,
-slack, clocks and electrical are open.
+block as specified, has gone to GDS six times. Its latest pass is run R8: run R6's placement, clock
+tree and routes (flow of commit 31c2639), then the post-route ECO stage and finish at commit d376b70,
+and its whole sign-off run, recorded in `runs/signoff.csv`. That run gives SIGNOFF OPEN: 22 checks
+pass, and routing, antenna, drc, lvs, slack, clocks and electrical are open. Its own checks all pass.
 Revision B (soft-symbol bus on the north edge, longer port budgets) is built by `make revb` on
-revision A's final database; on R7 it reached GDS with its hand-off views, its own checks pass but for
-core skew, and its whole sign-off run gives SIGNOFF FAIL with revision A's open items and its
-`sym_ready` port path. Every open item stands in `signoff/pending` with its figure and cause, under
-revision B's name for revision B.
-The figures come from the stages run one by one on a kept build (runs R6 and R7, make's input
-hashes deciding what ran again); one `make signoff` from a fresh clone has not been run for this
-release.
+revision A's final database. On R8 it reached GDS with its hand-off views, its own checks pass, and
+its whole sign-off run gives SIGNOFF OPEN with revision A's open items and its `sym_ready` port path.
+Every open item stands in `signoff/pending` with its figure and cause, under revision B's name for
+revision B.
+The figures come from the stages run one by one on a kept build (runs R6 and R8, make's input
+hashes deciding what ran again). One `make signoff` from a fresh clone has not been run for this
+release. By the stage times of runs R6 and R8 it takes about eight and a half hours at 12 threads:
+four and a half from synthesis to the detailed route, an hour for the ECO, and four for finish,
+revision B, the two sign-off runs and the own checks one after another.
 
 What is closed: the RTL at full size with its testbench, coverage, throughput and latency; the
 floorplan, outline, utilization, pin sides and scan chains; the grid, IR drop and power; equivalence
-and gate-level simulation of the final netlist; four-state reset, scan shift and idle power on R7's
-netlists; the clock-port capacitance and all but two clock pins' slew (R7's ECO buffers).
+and gate-level simulation of the final netlist; four-state reset, scan shift, core skew (0.599 ns at
+ss, just inside 0.6) and idle power on R8's netlists; hold in every mode at every corner; the
+clock-port capacitance and all but two clock pins' slew.
 What is open: the global route overflows by 767 tracks in the spine, where the placer already sees
-72.8% of its rows taken before repair, so the detailed route ends with router violations (4,228 after
-R7's ECO), and DRC, LVS and antennas follow from that; on R7's layout, setup at ss (-3.214 ns on 150
-endpoints; R6 without the ECO: -0.868 ns on 151) and hold (-0.041 ns on 14 endpoints at ff, all into
-`u_rb0`'s data pins), the electrical rules (308 pins over the slew limit and 20 over their capacitance
-limit at ss), clock slew at tt at two pins (274 ps), core skew at ss (0.626 ns), and revision B's
-closure. The ECO made setup and hold worse on this congested layout because the 1,187 nets that it
-routed again came back much longer than the estimates that its repair used
-(`runs/R7_post_route_eco.rst`).
+72.8% of its rows taken before repair, so the detailed route ends with router violations (5,336 after
+R8's ECO), and DRC, LVS and antennas follow from that; on R8's layout, setup at ss (-4.402 ns on 112
+endpoints; R6 without an ECO: -0.868 ns on 151), the electrical rules (157 pins over the slew limit
+and 13 over their capacitance limit at ss), clock slew at tt at two pins (273 ps), and revision B's
+`sym_ready` port path. Two post-route ECOs (R7, R8) repaired to zero on their estimates, and both
+missed once routed, because the nets that the router routes again in the overflowing spine come back
+much longer than estimated (`runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`).
 
 The RTL has been frozen since commit b34ad65. The channels between stacked macros and the rows below
 each macro column are closed to placement but for the read-data flops (runs P5, P9, G16). The clock
@@ -45,8 +47,9 @@ tree is built without the SRAM clock pins, which are hung on leaf buffers afterw
 at the die centre, and the core clock is balanced with delay cells (run R6). Every port has a buffer
 beside its pin. Repair holds slew and capacitance to 80% of their limits, and the global routes are
 repaired for slew, setup and hold before the detailed route. The post-route ECO buffers the long
-clock wires that the tree leaves and the nets that repair cannot reach, and repairs on extracted
-parasitics (run R7).
+clock wires that the tree leaves and the nets that repair cannot reach, repairs on extracted
+parasitics, and puts back each resized cell that the legalizer would move more than 5 um (runs R7
+and R8).
 
 ## RTL freeze
 
@@ -69,25 +72,25 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
 | Target | Specification | Revision A: measured | Run | Revision B: measured | Run |
 |---|---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | with extracted parasitics after the post-route ECO: -3.214 ns on 150 of 25,677 endpoints in func (TNS -159.7 ns), worst `u_regenerator/operand_i[9]` to `acc_i[37]`; before the ECO -0.868 ns on 151 endpoints (R6) | R7 | -3.214 ns on 162 endpoints: revision A's 150 and 12 from `sym_ready` into `u_sym_out` (worst -1.551 ns; +0.088 ns on estimates before the route) | R7 |
-| Hold at ss, tt and ff | met | -0.041 ns at ff on 14 endpoints, all into `u_rb0`'s din0 (met everywhere before the ECO, R6) | R7 | revision A's -0.041 ns on 14 endpoints | R7 |
-| Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R7 | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); routed, `sym_ready` misses by 1.551 ns, its driver `u_sym_out/_1224_` at 552 fF | R7 |
-| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, R7 | same RTL | - |
-| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, R7 | same RTL | - |
-| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,817 um2 | R7 | 1 cell resized of revision A's 102,205 (3% allows 3,066; `make check-eco_count`) | R7 |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | with extracted parasitics after the post-route ECO: -4.402 ns on 112 of 25,677 endpoints in func (TNS -112.7 ns), worst `u_regenerator/operand_new[0]` to `acc_q[40]` through an `a222oi_1` whose net the router lengthened to 116 fF; before any ECO -0.868 ns on 151 endpoints (R6) | R8 | -4.402 ns on 122 endpoints: revision A's 112 and 10 from `sym_ready` into `u_sym_out` (worst -1.181 ns; +0.149 ns on estimates before the route) | R8 |
+| Hold at ss, tt and ff | met | met in every mode at every corner (0.077 ns at worst) | R8 | met in every mode at every corner | R8 |
+| Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R8 | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); routed, `sym_ready` misses by 1.181 ns, its driver `u_sym_out/_1224_` at 498 fF | R8 |
+| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, R8 | same RTL | - |
+| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, R8 | same RTL | - |
+| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,817 um2 | R8 | 1 cell resized of revision A's 102,209 (3% allows 3,066; `make check-eco_count`) | R8 |
 | Starting utilization | 45% | 45.0% (915,817 um2 over 2,036,354 um2 free); the placer sees 72.8% of its own rows taken | R6 | unchanged | - |
-| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, R7 | unchanged, 1.13:1; frozen check passes | R7 |
-| Global route | no overflow | 767 tracks (806 with the routability loop, 2,085 with padding; G17: 460) | R6, G20, G21 | 42 nets routed incrementally | R7 |
-| Coverage of lines and branches | 90% | 98.7% of lines and 97.3% of branches by the main bench alone | `make test`, R7 | same RTL | - |
+| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, R8 | unchanged, 1.13:1; frozen check passes | R8 |
+| Global route | no overflow | 767 tracks (806 with the routability loop, 2,085 with padding; G17: 460) | R6, G20, G21 | the soft-symbol and port-path nets routed incrementally | R8 |
+| Coverage of lines and branches | 90% | 98.7% of lines and 97.3% of branches by the main bench alone | `make test`, R8 | same RTL | - |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20 with the clock gating bench; 24 of 30 with the main bench alone, as a release counts | M6, M7 | same RTL | - |
-| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R7 | passes, 21 outputs, on revision B's final netlist | R7 |
-| Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R7 | passes, 16 chains, on revision B's final netlist | R7 |
-| Idle power | at most 15% of full load | 10.8% (13.894 of 128.753 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R7 | 10.8% (13.894 of 128.764 mW) | R7 |
-| Core skew | 0.6 ns | with extracted parasitics: 0.626 ns at ss (4.830 to 5.455 ns, fail), 0.357 at tt (2.778 to 3.134 ns), 0.261 at ff (1.894 to 2.154 ns) (R6: 0.632 at ss) | `make check-core_skew`, R7 | revision A's tree, unchanged: 0.626 ns at ss (fail), 0.357 at tt, 0.261 at ff | R7 |
-| Detailed route | no violations | 4,228 after the ECO's six rounds (R6: 6,294), half in the spine beside `u_cb1` | R7 | 4,451 after one router round | R7 |
-| Antennas | none | 1,173 nets; three repairs failed on this route (R6 at global route, E1, R7a with 4,550 diodes) | R7 | revision A's 1,173 nets; no soft-symbol net breaks a rule | R7 |
-| DRC, LVS | clean | 971 errors in 10 rules; 170 LVS shorts and 16 wires at SRAM edges | R7 | 981 errors in 10 rules; 185 LVS shorts and 17 wires at SRAM edges | R7 |
-| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 22 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, clocks (274 ps at two pins), electrical (308 slew and 20 capacitance pins at ss) | R7 | SIGNOFF FAIL on `signoff/blencathra_eq_eco.toml`: 23 pass (frozen among them); failed routing, antenna, drc, lvs, slack, clocks and electrical; no pending rows under revision B's name when it ran; its rows in `runs/signoff.csv` come from a second run with `--record` | R7 |
+| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R8 | passes, 21 outputs, on revision B's final netlist | R8 |
+| Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R8 | passes, 16 chains, on revision B's final netlist | R8 |
+| Idle power | at most 15% of full load | 10.8% (13.850 of 128.580 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R8 | 10.8% (13.850 of 128.590 mW) | R8 |
+| Core skew | 0.6 ns | with the flow's extracted parasitics: 0.599 ns at ss (4.657 to 5.256 ns), 0.370 at tt and 0.274 at ff, which pass, at ss with 1 ps to spare; on sign-off's parasitics the spread at ss is 0.622 ns (hand-off views) | `make check-core_skew`, R8 | revision A's tree, unchanged: 0.599 ns at ss, 0.370 at tt, 0.274 at ff | R8 |
+| Detailed route | no violations | 5,336 after the ECO's six rounds (R7: 4,228; R6: 6,294), half in the spine beside `u_cb1` | R8 | 5,574 after one router round | R8 |
+| Antennas | none | 1,177 nets; three repairs failed on this route (R6 at global route, E1, R7a with 4,550 diodes) | R8 | revision A's 1,177 nets; no soft-symbol net breaks a rule | R8 |
+| DRC, LVS | clean | 1,301 errors in 9 rules; 188 LVS shorts and one wire at an SRAM edge | R8 | 1,317 errors in 9 rules; 202 LVS shorts and revision A's wire at an SRAM edge | R8 |
+| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 22 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, clocks (273 ps at two pins), electrical (157 slew and 13 capacitance pins at ss); release run: RELEASE_A | R8 | SIGNOFF OPEN on `signoff/blencathra_eq_eco.toml`: 23 pass (frozen among them); open: routing, antenna, drc, lvs, slack, clocks and electrical, each with its row under revision B's name; release run: RELEASE_B | R8 |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
@@ -113,6 +116,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make signoff` | every stage from the sources to GDS and revision B from it, then the whole `signoff run` of each revision, `make checks` and `make checks-revb` |
 | `make handoff REVISION=a` | GDS, LEF, Liberty at three corners, netlists, parasitics and the SDC of each mode in `build/handoff/a` (`REVISION=b` for the ECO), each view checked; `doc/integration.rst` tells you how to use them |
 | `make check-eco-bad` | the bad case of the ECO's clock tree check, a clock buffer resized after repair |
+| `make arcs REVISION=a`, `make check-arc-table-bad` | the table of boundary arcs of a revision's timing views in `build/handoff/REVISION/arcs.rst`, and the bad case of its script |
 | `make handoff-pins`, `make check-handoff-bad` | the pins of a revision by edge and layer, and the bad cases of the hand-off view check |
 | `make -k checks`, `make -k checks-bad` | the project's own checks (scan shift, four-state reset, core skew, idle power, outline) and their bad cases; without `-k` make stops at the first failing check |
 | `make power-sources` | the supply feed points of `signoff/power_sources.toml` from the floorplan |
