@@ -11,7 +11,13 @@ at commit d376b70 and wrote ``runs/signoff.csv``. Revision B was built by ``make
 database, and its whole sign-off run, the own checks of both revisions and the hand-off views of both
 followed. They ran as the steps of ``make signoff`` and ``make handoff``, started from scripts side
 by side on that build, and not as one ``make signoff`` from a clean checkout, which has not been run
-for this release. Their record is ``runs/R8_eco_put_back.rst``. RELEASE_RUNS
+for this release. Their record is ``runs/R8_eco_put_back.rst``. ``signoff run --release`` ran on both
+configurations on these layouts. On ``signoff/blencathra_eq.toml`` (run R8r, commit 8b1abcd, 65 min
+34 s at seven cores) it gives SIGNOFF FAIL: the same 22 checks pass, the seven open items fail as a
+release requires, and so does ``mutants``, which counts only the main testbench at a release (24 of
+30 caught, 80% against 85%). On ``signoff/blencathra_eq_eco.toml`` (run R8rb, commit e10e0fe, 66 min
+4 s) it gives SIGNOFF FAIL with 23 checks passing and the same eight failing. ``record`` passes in
+both, so the figures of ``runs/signoff.csv`` hold.
 
 Revision A
 ----------

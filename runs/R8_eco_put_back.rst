@@ -1,5 +1,5 @@
 Run R8: the post-route ECO with far-moved cells put back
-=======================================================
+========================================================
 
 R8 is the second post-route ECO on run R6's routed database. Synthesis to detailed route are R6's
 (their input hashes did not change), so the stage starts again from R6's ``5_3_fillcell.odb``. It ran
@@ -222,3 +222,28 @@ put-back step covers resized cells only, not new buffers that the legalizer plac
 drivers, and the router's rounds lengthen nets that the ECO never touched. No third ECO was run in
 this session. The commit after the run that corrected a figure in a comment of ``flow/eco.tcl``
 changes that stage's input hash, so make runs the ECO again on the kept build.
+
+Release runs
+------------
+
+``signoff run signoff/blencathra_eq.toml --release -j 7 --out build/signoff/release_a`` ran at commit
+8b1abcd on R8's final database after the whole run had written ``runs/signoff.csv``, from 03:45 to 04:51 (65 min
+34 s)::
+
+   FAIL  mutants      1 of 2 items passed, 2863 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL blencathra_eq (not signed off): 22 passed; failed: mutants, routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+At a release every open item fails, and ``mutants`` counts only the main testbench
+(``runs/M7_main_bench_gating.rst``). ``record`` passes, since the run's figures agree with those that
+the whole run recorded.
+
+The release run of revision B, ``signoff run signoff/blencathra_eq_eco.toml --release -j 7 --out
+build/signoff/release_b``, first stopped at once on a key of ``signoff/pending`` that had lost its
+space (``SIGNOFF ERROR: signoff/pending: blencathra_eq_eco:electricalon must name one check``).
+Commit e10e0fe restored it, and the run was made again from 04:20 to 05:26 (66 min 4 s)::
+
+   PASS  frozen       4 of 4 items passed, 1163 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL blencathra_eq_eco (not signed off): 23 passed; failed: mutants, routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: rebuilt, levels, faults

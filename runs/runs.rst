@@ -829,6 +829,33 @@ the figure.
      - -
      - -
      - -
+   * - R8r
+     - 8b1abcd
+     - release run of revision A on R8 (signoff run --release, 65 min 34 s at 7 cores): SIGNOFF FAIL, 22 pass, record passes; mutants 24 of 30 by the main bench and the seven open items fail
+     - -4.402
+     - -112.7
+     - 0.077
+     - -
+     - 1,301 DRC
+     - -
+   * - C22
+     - ebeb95c
+     - CI rehearsal from a clean clone with R8's records and the repaired signoff/pending, passed in 19 min 26 s at nice 19 beside the two release runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R8rb
+     - e10e0fe
+     - release run of revision B on R8 (signoff run --release, 66 min 4 s at 7 cores): SIGNOFF FAIL, 23 pass, record passes; mutants 24 of 30 by the main bench and the seven open items fail
+     - -4.402
+     - -120.9
+     - met
+     - -
+     - 1,317 DRC
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R8 after the
 post-route ECO and fill, with the 5,336 markers of the ECO's last router round as crosses, from ORFS's

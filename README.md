@@ -90,7 +90,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Detailed route | no violations | 5,336 after the ECO's six rounds (R7: 4,228; R6: 6,294), half in the spine beside `u_cb1` | R8 | 5,574 after one router round | R8 |
 | Antennas | none | 1,177 nets; three repairs failed on this route (R6 at global route, E1, R7a with 4,550 diodes) | R8 | revision A's 1,177 nets; no soft-symbol net breaks a rule | R8 |
 | DRC, LVS | clean | 1,301 errors in 9 rules; 188 LVS shorts and one wire at an SRAM edge | R8 | 1,317 errors in 9 rules; 202 LVS shorts and revision A's wire at an SRAM edge | R8 |
-| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 22 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, clocks (273 ps at two pins), electrical (157 slew and 13 capacitance pins at ss); release run: RELEASE_A | R8 | SIGNOFF OPEN on `signoff/blencathra_eq_eco.toml`: 23 pass (frozen among them); open: routing, antenna, drc, lvs, slack, clocks and electrical, each with its row under revision B's name; release run: RELEASE_B | R8 |
+| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 22 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, clocks (273 ps at two pins), electrical (157 slew and 13 capacitance pins at ss); release run (R8r): SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the seven open items failing, as a release requires | R8 | SIGNOFF OPEN on `signoff/blencathra_eq_eco.toml`: 23 pass (frozen among them); open: routing, antenna, drc, lvs, slack, clocks and electrical, each with its row under revision B's name; release run (R8rb): SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the seven open items failing | R8 |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
@@ -112,7 +112,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 |---|---|
 | `make ci` | the test command: `make test`, the flow through placement with its checks, and `make early` |
 | `make test` | `signoff run` of lock, design, bench, coverage and mutants |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes; `eco` buffers long clock wires and the nets that repair cannot reach, and repairs the routed block on its extracted wires (`runs/E1_post_route_eco.rst`, `runs/R7_post_route_eco.rst`) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes; `eco` buffers long clock wires and the nets that repair cannot reach, repairs the routed block on its extracted wires, and puts back resized cells that the legalizer moves far (`runs/E1_post_route_eco.rst`, `runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`) |
 | `make signoff` | every stage from the sources to GDS and revision B from it, then the whole `signoff run` of each revision, `make checks` and `make checks-revb` |
 | `make handoff REVISION=a` | GDS, LEF, Liberty at three corners, netlists, parasitics and the SDC of each mode in `build/handoff/a` (`REVISION=b` for the ECO), each view checked; `doc/integration.rst` tells you how to use them |
 | `make check-eco-bad` | the bad case of the ECO's clock tree check, a clock buffer resized after repair |
