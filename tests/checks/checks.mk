@@ -17,8 +17,10 @@ VERILATOR_CHECK = verilator --binary --timing --timescale 1ns/1ps -j $(CHECK_JOB
 .PHONY: checks checks-bad
 .PHONY: check-scan_shift check-scan_shift-bad check-reset_four_state check-reset_four_state-bad
 .PHONY: check-core_skew check-core_skew-bad check-idle_power check-idle_power-bad check-outline check-outline-bad
-checks: check-scan_shift check-reset_four_state check-core_skew check-idle_power check-outline
-checks-bad: check-scan_shift-bad check-reset_four_state-bad check-core_skew-bad check-idle_power-bad check-outline-bad
+.PHONY: check-sram_pin_slew check-sram_pin_slew-bad
+checks: check-scan_shift check-reset_four_state check-core_skew check-idle_power check-outline check-sram_pin_slew
+checks-bad: check-scan_shift-bad check-reset_four_state-bad check-core_skew-bad check-idle_power-bad check-outline-bad \
+  check-sram_pin_slew-bad
 
 # Stop with a FAIL line when an input file is missing
 check_inputs = @for file in $(1); do test -s $$file || { echo "FAIL: $$file is missing"; exit 1; }; done
@@ -235,6 +237,54 @@ check-outline-bad:
 	@grep -q "^FAIL: die aspect" $(OUTLINE_DIR)/bad_wide.log
 	@echo "PASS: the outline check rejected the stretched die"
 
+# SRAM pin slew
+# The address and mask pins of the macros, which the flow repairs to 0.5 ns through the run-time Liberty
+# and sign-off holds to the design's 1.5 ns, since the timer takes set_max_transition on no pin
+SRAM_SLEW_DB ?= $(if $(CHECK_FINAL),$(RESULTS)/6_final.odb,$(RESULTS)/4_cts.odb)
+SRAM_SLEW_SPEF ?= $(if $(CHECK_FINAL),$(RESULTS)/6_final.spef,)
+SRAM_SLEW_SDC ?= $(basename $(SRAM_SLEW_DB)).sdc
+SRAM_SLEW_LIMIT ?= 0.5
+SRAM_SLEW_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SRAM_SLEW_DIR := $(CHECKS_DIR)/sram_pin_slew
+SRAM_SLEW_RUN = SRAM_SLEW_DB=$(SRAM_SLEW_DB) SRAM_SLEW_SPEF=$(SRAM_SLEW_SPEF) SRAM_SLEW_SDC="$(SRAM_SLEW_SDC)" FLOW_HOME=$(FLOW_HOME) \
+  timeout $(CHECK_TIMEOUT) openroad -exit -no_init -threads 1 tests/checks/sram_pin_slew.tcl
+
+# Run the check at one corner into a log, with the session's exit status at its end
+define sram_slew_run
+	SRAM_SLEW_CORNER=$(1) SRAM_SLEW_LIMIT=$(2) SRAM_SLEW_CASE=$(3) \
+	  SRAM_SLEW_LIBS="$(CHECK_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(CHECK_SRAM_LIBS)" \
+	  $(SRAM_SLEW_RUN) > $(4) 2>&1; echo "openroad exit status $$?" >> $(4)
+endef
+
+check-sram_pin_slew: $(CHECK_SRAM_LIBS)
+	$(call check_inputs,$(SRAM_SLEW_DB) $(SRAM_SLEW_SDC) $(SRAM_SLEW_SPEF))
+	@mkdir -p $(SRAM_SLEW_DIR)
+	@status=0; for corner in $(SRAM_SLEW_CORNERS); do \
+	  echo "Corner $$corner"; start=$$(date +%s); \
+	  $(call sram_slew_run,$$corner,$(SRAM_SLEW_LIMIT),,$(SRAM_SLEW_DIR)/$$corner.log); \
+	  sed -n '/^SRAM pin slew at/,$$p' $(SRAM_SLEW_DIR)/$$corner.log | grep -v "^\[INFO"; \
+	  echo "Corner $$corner took $$(( $$(date +%s) - start )) s"; \
+	  grep -q "^SRAM PIN SLEW PASS" $(SRAM_SLEW_DIR)/$$corner.log || status=1; \
+	  grep -q "^openroad exit status 0$$" $(SRAM_SLEW_DIR)/$$corner.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "SRAM PIN SLEW FAIL"; exit 1; fi; echo "SRAM PIN SLEW PASS at $(SRAM_SLEW_CORNERS)"
+
+# Hold the pins to 0.05 ns, which every address pin exceeds, then give the far driver of u_cb1/u_macro/addr1[3] its weakest drive, each at the slow corner
+check-sram_pin_slew-bad: $(CHECK_SRAM_LIBS)
+	$(call check_inputs,$(SRAM_SLEW_DB) $(SRAM_SLEW_SDC) $(SRAM_SLEW_SPEF))
+	@mkdir -p $(SRAM_SLEW_DIR)
+	@echo "Bad case: a limit of 0.05 ns"
+	@$(call sram_slew_run,ss_100C_1v60,0.05,,$(SRAM_SLEW_DIR)/bad_limit.log)
+	@grep -E "FAIL|exit status" $(SRAM_SLEW_DIR)/bad_limit.log
+	@! grep -q "^SRAM PIN SLEW PASS" $(SRAM_SLEW_DIR)/bad_limit.log
+	@grep -q "^FAIL: [1-9][0-9]* of [0-9]* pins over the limit of 0.05 ns" $(SRAM_SLEW_DIR)/bad_limit.log
+	@echo "Bad case: tests/cases/sram_pin_slew_far.tcl"
+	@$(call sram_slew_run,ss_100C_1v60,$(SRAM_SLEW_LIMIT),tests/cases/sram_pin_slew_far.tcl,$(SRAM_SLEW_DIR)/bad_far.log)
+	@grep -E "^Swapped|FAIL|exit status" $(SRAM_SLEW_DIR)/bad_far.log
+	@! grep -q "^SRAM PIN SLEW PASS" $(SRAM_SLEW_DIR)/bad_far.log
+	@grep -q "^FAIL: 1 of [0-9]* pins over the limit of $(SRAM_SLEW_LIMIT) ns .* at u_cb1/u_macro/addr1\[3\]$$" $(SRAM_SLEW_DIR)/bad_far.log
+	@echo "PASS: the SRAM pin slew check rejected the 0.05 ns limit and the weak far driver"
+
 # Revision B
 # The checks above on revision B's final files, with results under build/checks/revb. The scan chains
 # and the synthesis report are revision A's, which the ECO leaves as they are.
@@ -246,8 +296,9 @@ REVB_CHECK_FILES = CHECKS_DIR=$(CHECKS_DIR)/revb \
   SCAN_NETLIST=$(REVB_FINAL).v SCAN_CHAIN_REPORT=$(REVA_REPORTS)/scan_chains.txt RESET_NETLIST=$(REVB_FINAL).v \
   SKEW_DB=$(REVB_FINAL).odb SKEW_SPEF=$(REVB_FINAL).spef SKEW_SDC=$(REVB_FINAL).sdc \
   POWER_DB=$(REVB_FINAL).odb POWER_SPEF=$(REVB_FINAL).spef POWER_SDC=$(REVB_FINAL).sdc \
-  OUTLINE_DB=$(REVB_FINAL).odb OUTLINE_UNITS=$(REVA_REPORTS)/synth_units.txt OUTLINE_SIDES="$(REVB_SIDES)"
-REVB_CHECKS := scan_shift reset_four_state core_skew idle_power outline
+  OUTLINE_DB=$(REVB_FINAL).odb OUTLINE_UNITS=$(REVA_REPORTS)/synth_units.txt OUTLINE_SIDES="$(REVB_SIDES)" \
+  SRAM_SLEW_DB=$(REVB_FINAL).odb SRAM_SLEW_SPEF=$(REVB_FINAL).spef SRAM_SLEW_SDC=$(REVB_FINAL).sdc
+REVB_CHECKS := scan_shift reset_four_state core_skew idle_power outline sram_pin_slew
 
 .PHONY: checks-revb checks-revb-bad check-pin_edges check-pin_edges-bad check-eco_count check-eco_count-bad
 .PHONY: check-port_budgets check-port_budgets-bad $(foreach check,$(REVB_CHECKS),check-$(check)-revb)

@@ -4,34 +4,12 @@ set corner $::env(SKEW_CORNER)
 set limit $::env(SKEW_LIMIT)
 puts "Core clock skew at $corner against $limit ns"
 
-# Read the database, the corner's views and the constraints
-read_db $::env(SKEW_DB)
-puts "Database $::env(SKEW_DB)"
-if {[info exists ::env(SKEW_CASE)] && $::env(SKEW_CASE) ne ""} {
-  puts "Applying $::env(SKEW_CASE)"
-  source $::env(SKEW_CASE)
-}
-foreach library $::env(SKEW_LIBS) {
-  read_liberty $library
-}
-foreach constraints $::env(SKEW_SDC) {
-  read_sdc $constraints
-}
-puts "Constraints $::env(SKEW_SDC)"
-set_propagated_clock [all_clocks]
+# Read the design at the corner
+source [file join [file dirname [info script]] read_timing.tcl]
+read_check_timing SKEW
 
 # Take one arrival a pin, without the derates that set early and late apart
 unset_timing_derate
-
-# Parasitics from the extracted file, else estimated from placement
-if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
-  read_spef $::env(SKEW_SPEF)
-  puts "Parasitics $::env(SKEW_SPEF)"
-} else {
-  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-  estimate_parasitics -placement
-  puts "Parasitics estimated from placement"
-}
 
 # Return the clock gate that a clock pin sits behind, "root" if none, or "open" if a net has no clock driver
 proc clock_branch {iterm} {
