@@ -147,13 +147,13 @@ export ECO_CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 # margin covers the nets that the ECO changes, which are estimated from Steiner trees.
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
-# Stop the router after its rounds 0 to 2. In those rounds it routes only the nets without wires, the
-# ones that the ECO stripped; from round 3 on it rips up every net in a marker's region. Run R6's route
-# left 6,294 violations, most of them in the spine beside u_cb1, so rounds 3 to 5 rerouted nets that
-# the ECO never touched, and they came back longer: in run R8, cb_dout1[61] went from 296 to 751 fF,
-# and setup went from -0.868 ns before the ECO to -4.402 ns after it, while the ECO's own estimates
-# read zero. Rounds 3 to 5 took R8's violations from 10,917 to 5,336.
-export ECO_ROUTE_END_ITERATION = 2
+# Six rounds of the detailed router (0 to 5). In rounds 0 to 2 it routes only the nets that the ECO
+# stripped, and from round 3 on it also reroutes the nets in each marker's region. Run R9 stopped it
+# after round 2: only 893 nets changed their wires (R8: 4,687), but setup after the route was
+# -6.257 ns against R8's -4.402, with 11,088 violations against 5,336. The stripped nets themselves
+# come back long in the full spine (cb_dout1[60] from 195 to 2,195 wire entries), and rounds 3 to 5
+# shorten some of them again.
+export ECO_ROUTE_END_ITERATION = 5
 # No antenna round on this layout. In run R7's first ECO, one round of repair_antennas -allow_congestion
 # put 4,550 diodes on the 1,173 nets over their ratio, and the router's first round after it found
 # 105,057 violations, against 4,228 before the diodes, in the congested spine. The nets over their ratio
