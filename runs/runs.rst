@@ -856,6 +856,15 @@ the figure.
      - -
      - 1,317 DRC
      - -
+   * - R9
+     - f999846
+     - post-route ECO with the detailed router stopped after round 2, on R6's routes (33 min at 12 threads), ECO stage only: untouched nets kept their wires (146 changed, R8: about 3,940), setup worse on the ECO's own extracted figures; not finished
+     - -6.257
+     - -122.8
+     - -0.178
+     - 767
+     - 11,088 router
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R8 after the
 post-route ECO and fill, with the 5,336 markers of the ECO's last router round as crosses, from ORFS's
