@@ -171,3 +171,6 @@ export ECO_PLACE_ROUNDS = 3
 # latest of the core clock at ss in run R7 (5.455 ns, against 4.830 for the earliest), so that core skew
 # missed its 0.6 ns by 0.026 ns. The registers that the pin's SRAM drives have 5.68 ns of setup slack.
 export ECO_CLOCK_PINS = u_taps/u_macro/clk0
+# Register clock pins get no buffer of their own. Run R10 gave the two flip-flops that hang 316 and
+# 457 um from the driver of clknet_4_11_0_clk_core_regs a clkbuf_16 beside that driver: their clock
+# slew was met, but they came 0.5 ns late, and core skew at ss went from R8's 0.599 ns to 1.142 ns.

@@ -38,23 +38,18 @@ proc eco_clock_buffer {name loads x y} {
 
 set block [ord::get_db_block]
 
-# SRAM and register clock pins far from their clock driver get a buffer beside that driver, and so do
-# the pins that ECO_CLOCK_PINS names (flow/config.mk gives the reason for each). On the layout of run
-# R8 two registers hung directly on the level-4 net clknet_4_11_0_clk_core_regs, 316 and 457 um from
-# its driver, the only register clock pins more than 250 um from theirs, and their clock slew at tt
-# was 272.5 ps against 150.
+# SRAM clock pins far from their leaf buffer get a buffer beside that leaf buffer, and so do the pins
+# that ECO_CLOCK_PINS names (flow/config.mk gives the reason for each)
 foreach pin $::env(ECO_CLOCK_PINS) {
   if {[$block findITerm $pin] eq "NULL"} {
     utl::error FLW 83 "ECO_CLOCK_PINS names $pin, which is not in the block"
   }
 }
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  # The flip-flops of the kit (dfxtp, sdfxtp, edfxtp, dfrtp and the rest); clock gates are left to the tree
-  if {![$master isBlock] && ![string match *__*df* [$master getName]]} continue
+  if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match -nocase clk* [[$iterm getMTerm] getName]]} continue
+    if {$net eq "NULL" || ![string match clk* [[$iterm getMTerm] getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       utl::error FLW 80 "[$inst getName]/[[$iterm getMTerm] getName] has no clock driver"
