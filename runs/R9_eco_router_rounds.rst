@@ -86,3 +86,23 @@ Not done
 R9 was not finished to GDS and had no sign-off run. Commit f7bd8a6 returned the router to six
 rounds, kept the register clock buffers, and the stage ran again as run R10. This is the third
 post-route ECO that repaired to zero on its estimates and missed once routed (R7, R8, R9).
+
+Run R10
+-------
+
+R10 ran the ECO stage again at commit f7bd8a6 with ``make eco NUM_CORES=12`` (63 min), with R8's six
+router rounds and the two register clock buffers of commit f999846, and then finish. The router's
+rounds ended at 24,222, 12,327, 11,088, 7,918, 6,096 and 5,074 violations, and 1,186 nets broke an
+antenna rule. The ECO's own figures after the route: setup -6.274 ns at ss (TNS -122.6 ns), hold
+-0.180 ns at ff on 5 endpoints (worst ``u_est_in/buffer_tail[1]`` to ``buffer_words[83]``, scan
+data pin, capture clock 2.321 ns late), 145 pins over the slew limit and 15 over capacitance. So
+R8's -4.402 ns did not come back with six rounds either: small changes to the ECO's inputs move the
+reroute in the overflowing spine by about 2 ns of setup either way.
+
+The own checks on R10's final database: scan shift passes (16 chains) and four-state reset passes
+(21 outputs), but core skew fails at ss with 1.142 ns (arrivals 4.685 to 5.827 ns) and at tt with
+0.758 ns, against 0.6 ns. The two buffered flip-flops now come late. R10 was therefore not kept,
+and commit 27705c7 took the register clock buffers out of ``flow/eco_clock.tcl`` again, so that the
+committed flow is R8's. R10's sign-off run was stopped before it wrote its figures, and its files
+were not kept.
+

@@ -865,6 +865,24 @@ the figure.
      - 767
      - 11,088 router
      - -
+   * - R10
+     - f7bd8a6
+     - post-route ECO of R8's flow with a clkbuf_16 for each of the two register clock pins more than 300 um from their clock driver (ECO 63 min at 12 threads) and finish: clock slew met on those pins, but core skew at ss 1.142 ns (4.685 to 5.827) and tt 0.758 ns by the own check, so not kept; record in R9_eco_router_rounds.rst
+     - -6.274
+     - -122.6
+     - -0.180
+     - 767
+     - 5,074 router
+     - -
+   * - S1
+     - 27705c7
+     - rebuild from the sources on a new machine (make grt NUM_CORES=8, 36 min from synthesis to global route, then make route NUM_CORES=12); stopped in the detailed route by the end of the session; global route overflow as in R6
+     - -
+     - -
+     - -
+     - 767
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R8 after the
 post-route ECO and fill, with the 5,336 markers of the ECO's last router round as crosses, from ORFS's

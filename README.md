@@ -118,7 +118,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make check-eco-bad` | the bad case of the ECO's clock tree check, a clock buffer resized after repair |
 | `make arcs REVISION=a`, `make check-arc-table-bad` | the table of boundary arcs of a revision's timing views in `build/handoff/REVISION/arcs.rst`, and the bad case of its script |
 | `make handoff-pins`, `make check-handoff-bad` | the pins of a revision by edge and layer, and the bad cases of the hand-off view check |
-| `make -k checks`, `make -k checks-bad` | the project's own checks (scan shift, four-state reset, core skew, idle power, outline) and their bad cases; without `-k` make stops at the first failing check |
+| `make -k checks`, `make -k checks-bad` | the project's own checks (scan shift, four-state reset, core skew, SRAM pin slew, idle power, outline) and their bad cases; without `-k` make stops at the first failing check |
 | `make power-sources` | the supply feed points of `signoff/power_sources.toml` from the floorplan |
 | `make ci-flow` | flow checks in every mode, the floorplan and scan check, and its three bad cases |
 | `make early` | `signoff run --early` on the placed database |
