@@ -166,6 +166,12 @@ export ECO_ACCESS_ROUNDS = 2
 # about 2 fF; in run R7 the cells moved up to 150 um and their nets came back up to 0.47 pF longer.
 export ECO_MAX_DISPLACEMENT = 5
 export ECO_PLACE_ROUNDS = 3
+# Send a new cell that the legalizer moves more than ECO_MAX_DISPLACEMENT um from the repair's place
+# back to it once, and unlock the unchanged cells within 5 um on each side of it, in its row and the
+# rows above and below, so that they shift aside (flow/eco_room.tcl). In run R8 the new slew buffer
+# eco_slewbuf_411577 had 14.73 ns at its input and the hold buffer u_taps/hold11698 drove 289.1 fF
+# against 100.7, both placed away from where the resizer sized them.
+export ECO_ROOM_WINDOW = 5
 # SRAM clock pins that get their own clock buffer beside their leaf buffer, whatever their distance.
 # u_taps's clk0 hangs 150 um from clkbuf_leaf_20_clk_core_regs, whose registers u_taps/dout0 are the
 # latest of the core clock at ss in run R7 (5.455 ns, against 4.830 for the earliest), so that core skew

@@ -206,11 +206,12 @@ report_eco_figures "after repair_design"
 
 # Legalize the new and resized cells with every other cell locked
 # The clock buffers that the ECO added stay where they were legalized.
-proc legalize_eco {block cells_before clock_cells} {
+# The cells in free (flow/eco_room.tcl) stay unlocked.
+proc legalize_eco {block cells_before clock_cells free} {
   set unchanged {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name]
+    if {[dict exists $cells_before $name] && ![dict exists $free $name]
         && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
       lappend unchanged $inst
     }
@@ -255,19 +256,30 @@ proc put_back_far_cells {block cells_before} {
   return $back
 }
 
-# Legalize until no resized cell lies far from its old place
-# A cell put back may overlap a new or resized cell, which the next legalization moves.
+# Legalize until no resized cell lies far from its old place, and no new cell far from the repair's
+# place while room can still be made for it
+# A cell put back may overlap a new or resized cell, which the next legalization moves. Returns the
+# number of resized cells put back.
+source [file join [file dirname [info script]] eco_room.tcl]
+set new_places [dict create]
+set free_cells [dict create]
+set room_tried [dict create]
 proc settle_eco {block cells_before clock_cells} {
+  global new_places free_cells room_tried
   set total 0
   for {set pass 1} {$pass <= 5} {incr pass} {
-    legalize_eco $block $cells_before $clock_cells
+    note_new_places $block $cells_before new_places
+    legalize_eco $block $cells_before $clock_cells $free_cells
     set back [put_back_far_cells $block $cells_before]
     incr total $back
-    if {!$back} {
+    set sent [make_room_for_new_cells $block $cells_before $clock_cells $new_places free_cells room_tried]
+    if {!$back && !$sent} {
+      report_new_places $block $cells_before $new_places $free_cells
       return $total
     }
   }
-  legalize_eco $block $cells_before $clock_cells
+  legalize_eco $block $cells_before $clock_cells $free_cells
+  report_new_places $block $cells_before $new_places $free_cells
   return $total
 }
 
