@@ -180,3 +180,5 @@ export ECO_CLOCK_PINS = u_taps/u_macro/clk0
 # Register clock pins get no buffer of their own. Run R10 gave the two flip-flops that hang 316 and
 # 457 um from the driver of clknet_4_11_0_clk_core_regs a clkbuf_16 beside that driver: their clock
 # slew was met, but they came 0.5 ns late, and core skew at ss went from R8's 0.599 ns to 1.142 ns.
+# Instead, flow/eco_clock.tcl moves a register clock pin that hangs more than 300 um from the driver of
+# a net that feeds leaf buffers to the nearest leaf buffer of the same clock source.

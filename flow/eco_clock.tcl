@@ -38,6 +38,108 @@ proc eco_clock_buffer {name loads x y} {
 
 set block [ord::get_db_block]
 
+# The clock source that a clock net hangs behind: the port, or the clock gate, named as such
+proc eco_clock_source {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return port:[[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *lclkp* $master]} {
+      return gate:[$inst getName]
+    } elseif {[regexp {__clk(buf|inv)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Whether a clock buffer or inverter drives a net, which the tree's load cells do not
+proc eco_clock_drives {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Register clock pins that hang far from the driver of a tree net move to the nearest leaf buffer
+# In run R8 the two clock pins over the slew limit, u_est_in/buffer_words[92] and u_cb0/dout0[0], hung
+# directly on the level-4 net clknet_4_11_0_clk_core_regs, 316 and 457 um from its driver, which also
+# drives three leaf buffers. They were also the earliest clk_core flip-flops: on the global route
+# database of run S2 at ss with placement parasitics, 5.112 and 5.127 ns, against 5.282 ns for the
+# next and 5.664 ns for the latest. Run R10's clock buffer beside the driver made them the latest, and
+# core skew at ss went to 1.142 ns. On the nearest leaf buffer of the same source (22 and 61 um away)
+# they take the leaf's arrival, 5.420 and 5.489 ns there, inside the spread of the other flip-flops.
+set eco_clock_moves 0
+foreach net [sta::find_all_clk_nets] {
+  if {[$net isSpecial]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {__clk(buf|inv)} [[[$driver getInst] getMaster] getName]]} continue
+  set feeds_tree 0
+  set far {}
+  lassign [[$driver getInst] getLocation] x y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {__clk(buf|inv)} [$master getName]] && [eco_clock_drives [$iterm getInst]]} {
+      set feeds_tree 1
+    } elseif {[$iterm getMTerm] eq [$master findMTerm CLK] && ![$master isBlock]} {
+      lassign [$iterm getAvgXY] - pin_x pin_y
+      if {[eco_clock_distance $x $y $pin_x $pin_y] > $eco_clock_reach} {
+        lappend far $iterm
+      }
+    }
+  }
+  if {!$feeds_tree || ![llength $far]} continue
+  set source [eco_clock_source $net]
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [sta::find_all_clk_nets] {
+      if {$leaf eq $net || [$leaf isSpecial]} continue
+      set leaf_driver [$leaf getFirstOutput]
+      if {$leaf_driver eq "NULL" || ![string match *clkbuf* [[[$leaf_driver getInst] getMaster] getName]]} continue
+      set registers 0
+      set buffers 0
+      foreach load [$leaf getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_master [[$load getInst] getMaster]
+        if {[regexp {__clk(buf|inv)} [$load_master getName]] && [eco_clock_drives [$load getInst]]} {
+          incr buffers
+        } elseif {[$load getMTerm] eq [$load_master findMTerm CLK]} {
+          incr registers
+        }
+      }
+      if {!$registers || $buffers} continue
+      lassign [[$leaf_driver getInst] getLocation] leaf_x leaf_y
+      set distance [eco_clock_distance $leaf_x $leaf_y $pin_x $pin_y]
+      if {$distance < $best_distance && [eco_clock_source $leaf] eq $source} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set name [[$iterm getInst] getName]/CLK
+    if {$best eq ""} {
+      utl::error FLW 87 "no leaf clock net of $source for $name"
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr eco_clock_moves
+    puts [format "ECO clock pin %s moved from %s to %s, whose driver lies %.0f um away" \
+      $name [$net getName] [$best getName] $best_distance]
+  }
+}
+
 # SRAM clock pins far from their leaf buffer get a buffer beside that leaf buffer, and so do the pins
 # that ECO_CLOCK_PINS names (flow/config.mk gives the reason for each)
 foreach pin $::env(ECO_CLOCK_PINS) {
@@ -110,4 +212,4 @@ foreach name $::eco_clock_buffers {
   puts [format "ECO clock buffer %s placed at %.2f, %.2f um" $name \
     [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
 }
-puts "ECO clock buffers: [llength $::eco_clock_buffers] added"
+puts "ECO clock buffers: [llength $::eco_clock_buffers] added; clock pins moved to a leaf: $eco_clock_moves"
