@@ -874,13 +874,22 @@ the figure.
      - 767
      - 5,074 router
      - -
-   * - S1
+   * - N1
      - 27705c7
      - rebuild from the sources on a new machine (make grt NUM_CORES=8, 36 min from synthesis to global route, then make route NUM_CORES=12); stopped in the detailed route by the end of the session; global route overflow as in R6
      - -
      - -
      - -
      - 767
+     - -
+     - -
+   * - C23
+     - 27705c7
+     - CI rehearsal from a clean clone with an empty HOME on a new machine: passed in 7 min 10 s
+     - -
+     - -
+     - -
+     - -
      - -
      - -
 
