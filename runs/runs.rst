@@ -892,6 +892,15 @@ the figure.
      - -
      - -
      - -
+   * - C24
+     - c404eb6
+     - CI rehearsal from a clean clone with an empty HOME, at nice 19 beside the detailed route of run R11 at 12 threads: passed in 7 min 21 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R8 after the
 post-route ECO and fill, with the 5,336 markers of the ECO's last router round as crosses, from ORFS's
