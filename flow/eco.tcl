@@ -264,16 +264,18 @@ source [file join [file dirname [info script]] eco_room.tcl]
 set new_places [dict create]
 set free_cells [dict create]
 set room_tried [dict create]
+set room_pinned [dict create]
 proc settle_eco {block cells_before clock_cells} {
-  global new_places free_cells room_tried
+  global new_places free_cells room_tried room_pinned
   set total 0
-  for {set pass 1} {$pass <= 5} {incr pass} {
+  for {set pass 1} {$pass <= 8} {incr pass} {
     note_new_places $block $cells_before new_places
     legalize_eco $block $cells_before $clock_cells $free_cells
     set back [put_back_far_cells $block $cells_before]
     incr total $back
+    set pinned [pin_far_free_cells $block $cells_before free_cells room_pinned]
     set sent [make_room_for_new_cells $block $cells_before $clock_cells $new_places free_cells room_tried]
-    if {!$back && !$sent} {
+    if {!$back && !$sent && !$pinned} {
       report_new_places $block $cells_before $new_places $free_cells
       return $total
     }

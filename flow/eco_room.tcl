@@ -63,7 +63,8 @@ proc make_room_for_new_cells {block cells_before clock_cells places free_var tri
   set unlocked 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict exists $free $name] || [dict exists $clock_cells $name]} continue
+    if {![dict exists $cells_before $name] || [dict exists $free $name] || [dict exists $clock_cells $name]
+        || [info exists ::room_pinned] && [dict exists $::room_pinned $name]} continue
     if {[$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
     if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
     set box [$inst getBBox]
@@ -123,4 +124,33 @@ proc report_new_places {block cells_before places free} {
     %d of %d unlocked cells shifted (farthest %.2f um)" $far [dict size $places] \
     $::env(ECO_MAX_DISPLACEMENT) [expr {$farthest / double($dbu)}] $farthest_name \
     $shifted [dict size $free] [expr {$shift_max / double($dbu)}]]
+}
+
+# Put each unlocked cell that the legalizer shifted more than ECO_MAX_DISPLACEMENT um back in its old
+# place and lock it from then on, so that making room moves no cell far. Returns the number put back.
+proc pin_far_free_cells {block cells_before free_var pinned_var} {
+  upvar $free_var free
+  upvar $pinned_var pinned
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(ECO_MAX_DISPLACEMENT) * $dbu}]
+  set back 0
+  set farthest 0
+  foreach name [dict keys $free] {
+    set inst [$block findInst $name]
+    lassign [dict get $cells_before $name] - x y orient
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$distance <= $reach} continue
+    set farthest [expr {max($farthest, $distance)}]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    dict unset free $name
+    dict set pinned $name 1
+    incr back
+  }
+  if {$back} {
+    puts [format "ECO put back %d unlocked cells that the legalizer shifted more than %s um (farthest %.2f um)" \
+      $back $::env(ECO_MAX_DISPLACEMENT) [expr {$farthest / double($dbu)}]]
+  }
+  return $back
 }
