@@ -71,7 +71,7 @@ $(eval $(call hash_stage,place,,flow/pins.tcl flow/post_global_place_skip_io.tcl
 $(eval $(call hash_stage,cts,,flow/clock_root.tcl flow/clock_balance.tcl flow/post_cts.tcl,place,/^# Clock tree/$(COMMA)/^# Routing/p))
 $(eval $(call hash_stage,grt,,flow/global_route.tcl flow/post_global_route.tcl,cts,/^# Routing/$(COMMA)/^# Detailed routing/p))
 $(eval $(call hash_stage,route,,,grt,/^# Detailed routing/$(COMMA)/^# Finishing/p))
-$(eval $(call hash_stage,eco,,flow/eco.tcl flow/eco_clock.tcl flow/eco_room.tcl flow/eco_slew.tcl flow/eco_extract.tcl flow/eco_report.tcl,route,/^# ECO/$(COMMA)$$$$p))
+$(eval $(call hash_stage,eco,,flow/eco.tcl flow/eco_clock.tcl flow/eco_room.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco_extract.tcl flow/eco_report.tcl,route,/^# ECO/$(COMMA)$$$$p))
 $(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,eco,/^# Finishing/$(COMMA)/^# ECO/p))
 $(HASHES)/finish.sha: build/views/sky130hd.lyt
 $(HASHES)/synth.sha: $(VIEWS)

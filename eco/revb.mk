@@ -9,6 +9,8 @@ REVB_REPORTS := $(WORK_HOME)/reports/sky130hd/blencathra_eq/$(REVB_VARIANT)
 REVB_LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/$(REVB_VARIANT)
 REVB_KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/$(REVB_VARIANT)/klayout.lyt
 ECO_ROUTE_END_ITERATION ?= 0
+# Reroute nets whose pins lost their access points at most twice, as revision A's ECO_ACCESS_ROUNDS
+REVB_ACCESS_ROUNDS ?= 2
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.0
 ECO_FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
@@ -31,10 +33,11 @@ $(REVB_RESULTS)/eco_3_grt.odb: $(REVA_DB) $(REVA_SPEF) eco/revb.tcl flow/global_
 	  || { tail -20 $(REVB_LOGS)/eco_1_3.log; exit 1; }
 	@grep -E "^(Removed|Moved|Longest|Port paths|  Ports|  est|  sym|Repair|Cleared|Stripped)|not repaired|GRT-0014|GRT-0018" $(REVB_LOGS)/eco_1_3.log
 
-$(REVB_RESULTS)/eco_4_route.odb: $(REVB_RESULTS)/eco_3_grt.odb eco/route.tcl
+$(REVB_RESULTS)/eco_4_route.odb: $(REVB_RESULTS)/eco_3_grt.odb eco/route.tcl flow/eco_route.tcl
 	@mkdir -p $(REVB_REPORTS) $(REVB_LOGS)
 	@echo "Revision B detailed route, rounds 0 to $(ECO_ROUTE_END_ITERATION)"
 	ECO_RESULTS=$(REVB_RESULTS) ECO_REPORTS=$(REVB_REPORTS) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+	  ECO_ACCESS_ROUNDS=$(REVB_ACCESS_ROUNDS) \
 	  openroad -exit -no_init -threads $(NUM_CORES) eco/route.tcl > $(REVB_LOGS)/eco_4_route.log 2>&1 \
 	  || { tail -20 $(REVB_LOGS)/eco_4_route.log; exit 1; }
 	@grep -E "DRT-0199|elapsed time|ANT-0002|soft-symbol nets" $(REVB_LOGS)/eco_4_route.log
