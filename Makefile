@@ -254,7 +254,7 @@ image: $(VIEWS)
 # Picture of the finished layout with the router's markers, from ORFS's final report, at 800 pixels and 64 colours
 image-final:
 	test -s $(REPORTS)/final_all.webp.png || { echo "FAIL: no final layout picture; run make finish"; exit 1; }
-	convert $(REPORTS)/final_all.webp.png -resize 800x800 -colors 64 $(REPORTS)/layout_final.png
+	convert $(REPORTS)/final_all.webp.png -resize 800x800 -colors 64 runs/layout.png
 
 # Revision B by ECO
 # Read ahead of the hand-off rules, whose inputs name revision B's files.

@@ -901,7 +901,34 @@ the figure.
      - -
      - -
      - -
+   * - R11
+     - d833171
+     - rebuild from the sources on a new machine (synthesis to global route 29 min at 8 threads, detailed route 45 min at 12; R6's figures again: overflow 767, 6,294 router violations, -0.868 ns before the ECO), then the post-route ECO with register clock pins moved to leaf buffers and room made for far new cells (30 min at 12 threads), finish and the whole sign-off run (23 min at 7 threads): every clock item passes (slew 120.44 ps at tt), core skew at ss 0.561 ns; 349 slew and 36 capacitance pins at ss, hold -0.032 ns on 11 endpoints; record in R11_eco_room_clock_pins.rst
+     - -1.501
+     - -59.9
+     - -0.032
+     - 767
+     - 1,444 DRC
+     - -
+   * - R12a
+     - d833171
+     - R11's routed database and ECO without the room step (ECO_ROOM_WINDOW = 0; 50 min at 4 threads), ECO stage only: 157 slew and 16 capacitance pins at ss, hold met, 5,157 router violations
+     - -3.842
+     - -77.7
+     - met
+     - 767
+     - 5,157 router
+     - -
+   * - R12b
+     - 603bc3b
+     - R11's routed database and ECO with the cells shifted for room held to 5 um (50 min at 4 threads), finish, the whole sign-off run and the own checks: every clock item passes; 114 slew and 15 capacitance pins at ss, hold met, core skew at ss 0.583 ns; the committed flow
+     - -4.319
+     - -110.6
+     - met
+     - 767
+     - 1,260 DRC
+     - -
 
-The records of these runs are in this folder. ``layout.png`` is the block of run R8 after the
-post-route ECO and fill, with the 5,336 markers of the ECO's last router round as crosses, from ORFS's
+The records of these runs are in this folder. ``layout.png`` is the block of run R12b after the
+post-route ECO and fill, with the 5,237 markers of the ECO's last router round as crosses, from ORFS's
 final report picture by ``make image-final``.

@@ -7,39 +7,66 @@ the received samples, then equalizes and despreads the residual for stream two. 
 channel estimates into both streams' taps once per slot. It is one flat sky130hd block
 (`sky130_fd_sc_hd`) with nine SRAM macros at 75 MHz.
 
-![Layout of run R8 after the post-route ECO and fill, with the detailed router's 5,336 markers](runs/layout.png)
+![Layout of run R12b after the post-route ECO and fill, with the detailed router's 5,237 markers](runs/layout.png)
 
 ## Status
 
-Release 1.0 is described in `doc/release-1.0.rst`. Neither revision is signed off. Revision A, the
-block as specified, has gone to GDS six times. Its latest pass is run R8: run R6's placement, clock
-tree and routes (flow of commit 31c2639), then the post-route ECO stage and finish at commit d376b70,
-and its whole sign-off run, recorded in `runs/signoff.csv`. That run gives SIGNOFF OPEN: 22 checks
-pass, and routing, antenna, drc, lvs, slack, clocks and electrical are open. Its own checks all pass.
+Release 1.0 is described in `doc/release-1.0.rst`. Neither revision is signed off. Revision A is the
+block as specified. Its latest pass, run R12b, is a rebuild from the sources at commit 30ab447:
+
+- synthesis to the detailed route, with R6's results again;
+- the post-route ECO and finish of commit 603bc3b;
+- its whole sign-off run, recorded in `runs/signoff.csv`.
+
+That run gives SIGNOFF OPEN: 23 checks pass, clocks among them, and routing, antenna, drc, lvs, slack
+and electrical are open. Its own checks all pass.
+
 Revision B (soft-symbol bus on the north edge, longer port budgets) is built by `make revb` on
-revision A's final database. On R8 it reached GDS with its hand-off views, its own checks pass, and
-its whole sign-off run gives SIGNOFF OPEN with revision A's open items and its `sym_ready` port path.
+revision A's final database. Its figures in the table below are from R8 unless a row names R12b.
 Every open item stands in `signoff/pending` with its figure and cause, under revision B's name for
 revision B.
-The figures come from the stages run one by one on a kept build (runs R6 and R8, make's input
-hashes deciding what ran again). One `make signoff` from a fresh clone has not been run for this
-release. By the stage times of runs R6 and R8 it takes about eight and a half hours at 12 threads:
-four and a half from synthesis to the detailed route, an hour for the ECO, and four for finish,
-revision B, the two sign-off runs and the own checks one after another.
 
-What is closed: the RTL at full size with its testbench, coverage, throughput and latency; the
-floorplan, outline, utilization, pin sides and scan chains; the grid, IR drop and power; equivalence
-and gate-level simulation of the final netlist; four-state reset, scan shift, core skew (0.599 ns at
-ss, just inside 0.6) and idle power on R8's netlists; hold in every mode at every corner; the
-clock-port capacitance and all but two clock pins' slew.
-What is open: the global route overflows by 767 tracks in the spine, where the placer already sees
-72.8% of its rows taken before repair, so the detailed route ends with router violations (5,336 after
-R8's ECO), and DRC, LVS and antennas follow from that; on R8's layout, setup at ss (-4.402 ns on 112
-endpoints; R6 without an ECO: -0.868 ns on 151), the electrical rules (157 pins over the slew limit
-and 13 over their capacitance limit at ss), clock slew at tt at two pins (273 ps), and revision B's
-`sym_ready` port path. Two post-route ECOs (R7, R8) repaired to zero on their estimates, and both
-missed once routed, because the nets that the router routes again in the overflowing spine come back
-much longer than estimated (`runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`).
+The figures come from stages run one by one on a kept build, with make's input hashes deciding what
+ran again: runs R11 and R12b on this machine, and R6 and R8 before them. R12a and R12b ran the ECO in
+separate checkouts on R11's routed database. One `make signoff` from a fresh clone has not been run
+for this release. R12b's database comes from these commands, each at the thread count it ran with:
+
+- `make grt NUM_CORES=8`: 29 min from synthesis to global route;
+- `make route NUM_CORES=12`: 45 min;
+- `make eco NUM_CORES=4`: 50 min;
+- `make finish`: about 4 min.
+
+Runs are repeatable only at the same thread count. `make signoff` at one thread count has not been
+timed, and its route at a thread count other than 12 may differ from R6's and R11's. After the
+database, it runs revision B, the two sign-off runs and the own checks one after another. On this
+machine those took about 25 min, 25 min and 15 min each.
+
+What is closed:
+
+- the RTL at full size with its testbench, coverage, throughput and latency;
+- the floorplan, outline, utilization, pin sides and scan chains;
+- the grid, IR drop and power;
+- equivalence and gate-level simulation of the final netlist;
+- four-state reset, scan shift, core skew and idle power on R12b's netlists (core skew 0.583 ns at
+  ss, inside 0.6);
+- hold in every mode at every corner;
+- every clock item of sign-off. Clock slew at tt is 120 ps on R11 against 273 ps on R8, since the
+  ECO moves the two register clock pins that hung far from a level-4 tree net to leaf buffers.
+
+What is open:
+
+- The global route overflows by 767 tracks in the spine, where the placer already sees 72.8% of its
+  rows taken before repair. The detailed route therefore ends with router violations (5,237 after
+  R12b's ECO), and DRC, LVS and antennas follow from that.
+- On R12b's layout, setup at ss: -4.319 ns on 114 endpoints (R6 without an ECO: -0.868 ns on 151).
+- On R12b's layout, the electrical rules: 114 pins over the slew limit and 15 over their
+  capacitance limit at ss.
+- Revision B's `sym_ready` port path.
+
+Five post-route ECOs (R7, R8, R11, R12a, R12b) repaired to zero on their estimates, and all missed
+once routed. The nets that the router routes again in the overflowing spine come back much longer
+than estimated. Their setup spread over 2.8 ns with changes that touch none of the worst paths
+(`runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`, `runs/R11_eco_room_clock_pins.rst`).
 
 The RTL has been frozen since commit b34ad65. The channels between stacked macros and the rows below
 each macro column are closed to placement but for the read-data flops (runs P5, P9, G16). The clock
@@ -72,25 +99,25 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
 | Target | Specification | Revision A: measured | Run | Revision B: measured | Run |
 |---|---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | with extracted parasitics after the post-route ECO: -4.402 ns on 112 of 25,677 endpoints in func (TNS -112.7 ns), worst `u_regenerator/operand_new[0]` to `acc_q[40]` through an `a222oi_1` whose net the router lengthened to 116 fF; before any ECO -0.868 ns on 151 endpoints (R6) | R8 | -4.402 ns on 122 endpoints: revision A's 112 and 10 from `sym_ready` into `u_sym_out` (worst -1.181 ns; +0.149 ns on estimates before the route) | R8 |
-| Hold at ss, tt and ff | met | met in every mode at every corner (0.077 ns at worst) | R8 | met in every mode at every corner | R8 |
-| Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R8 | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); routed, `sym_ready` misses by 1.181 ns, its driver `u_sym_out/_1224_` at 498 fF | R8 |
-| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, R8 | same RTL | - |
-| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, R8 | same RTL | - |
-| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,817 um2 | R8 | 1 cell resized of revision A's 102,209 (3% allows 3,066; `make check-eco_count`) | R8 |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | with extracted parasitics after the post-route ECO: -4.319 ns on 114 of 25,677 endpoints in func (TNS -110.6 ns), worst `u_regenerator/operand_new[0]` to `acc_q[14]` in the regenerator's product tree; the same flow without the room step -3.842 ns (R12a), with unbounded room -1.501 ns but hold missed (R11); before any ECO -0.868 ns on 151 endpoints (R6, R11) | R12b | -4.402 ns on 122 endpoints: revision A's 112 and 10 from `sym_ready` into `u_sym_out` (worst -1.181 ns; +0.149 ns on estimates before the route) | R8 |
+| Hold at ss, tt and ff | met | met in every mode at every corner | R12b | met in every mode at every corner | R8 |
+| Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R12b | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); routed, `sym_ready` misses by 1.181 ns, its driver `u_sym_out/_1224_` at 498 fF | R8 |
+| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, R12b | same RTL | - |
+| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, R12b | same RTL | - |
+| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,817 um2; 102,209 placed after the ECO | R12b | 1 cell resized of revision A's 102,209 (3% allows 3,066; `make check-eco_count`) | R8 |
 | Starting utilization | 45% | 45.0% (915,817 um2 over 2,036,354 um2 free); the placer sees 72.8% of its own rows taken | R6 | unchanged | - |
-| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, R8 | unchanged, 1.13:1; frozen check passes | R8 |
-| Global route | no overflow | 767 tracks (806 with the routability loop, 2,085 with padding; G17: 460) | R6, G20, G21 | the soft-symbol and port-path nets routed incrementally | R8 |
-| Coverage of lines and branches | 90% | 98.7% of lines and 97.3% of branches by the main bench alone | `make test`, R8 | same RTL | - |
+| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, R12b | unchanged, 1.13:1; frozen check passes | R8 |
+| Global route | no overflow | 767 tracks (806 with the routability loop, 2,085 with padding; G17: 460) | R6, R11, G20, G21 | the soft-symbol and port-path nets routed incrementally | R8 |
+| Coverage of lines and branches | 90% | 98.7% of lines and 97.3% of branches by the main bench alone | `make test`, R12b | same RTL | - |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20 with the clock gating bench; 24 of 30 with the main bench alone, as a release counts | M6, M7 | same RTL | - |
-| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R8 | passes, 21 outputs, on revision B's final netlist | R8 |
-| Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R8 | passes, 16 chains, on revision B's final netlist | R8 |
-| Idle power | at most 15% of full load | 10.8% (13.850 of 128.580 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R8 | 10.8% (13.850 of 128.590 mW) | R8 |
-| Core skew | 0.6 ns | with the flow's extracted parasitics: 0.599 ns at ss (4.657 to 5.256 ns), 0.370 at tt and 0.274 at ff, which pass, at ss with 1 ps to spare; on sign-off's parasitics the spread at ss is 0.622 ns (hand-off views) | `make check-core_skew`, R8 | revision A's tree, unchanged: 0.599 ns at ss, 0.370 at tt, 0.274 at ff | R8 |
-| Detailed route | no violations | 5,336 after the ECO's six rounds (R7: 4,228; R6: 6,294), half in the spine beside `u_cb1` | R8 | 5,574 after one router round | R8 |
-| Antennas | none | 1,177 nets; three repairs failed on this route (R6 at global route, E1, R7a with 4,550 diodes) | R8 | revision A's 1,177 nets; no soft-symbol net breaks a rule | R8 |
-| DRC, LVS | clean | 1,301 errors in 9 rules; 188 LVS shorts and one wire at an SRAM edge | R8 | 1,317 errors in 9 rules; 202 LVS shorts and revision A's wire at an SRAM edge | R8 |
-| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 22 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, clocks (273 ps at two pins), electrical (157 slew and 13 capacitance pins at ss); release run (R8r): SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the seven open items failing, as a release requires | R8 | SIGNOFF OPEN on `signoff/blencathra_eq_eco.toml`: 23 pass (frozen among them); open: routing, antenna, drc, lvs, slack, clocks and electrical, each with its row under revision B's name; release run (R8rb): SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the seven open items failing | R8 |
+| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R12b | passes, 21 outputs, on revision B's final netlist | R8 |
+| Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R12b | passes, 16 chains, on revision B's final netlist | R8 |
+| Idle power | at most 15% of full load | 10.8% (13.878 of 128.554 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R12b | 10.8% (13.850 of 128.590 mW) | R8 |
+| Core skew | 0.6 ns | with the flow's extracted parasitics: 0.583 ns at ss (4.698 to 5.281 ns), 0.379 at tt and 0.282 at ff, which pass; R11, with the same tree: 0.561 ns at ss; R8: 0.599 | `make check-core_skew`, R12b | revision A's tree, unchanged: 0.599 ns at ss, 0.370 at tt, 0.274 at ff | R8 |
+| Detailed route | no violations | 5,237 after the ECO's six rounds (R8: 5,336; R6: 6,294), most of them in the spine beside `u_cb1`; sign-off's count 4,994 | R12b | 5,574 after one router round | R8 |
+| Antennas | none | 1,179 nets; three repairs failed on this route (R6 at global route, E1, R7a with 4,550 diodes) | R12b | revision A's 1,177 nets; no soft-symbol net breaks a rule | R8 |
+| DRC, LVS | clean | 1,260 errors in 11 rules; 216 LVS shorts and three wires at SRAM edges | R12b | 1,317 errors in 9 rules; 202 LVS shorts and revision A's wire at an SRAM edge | R8 |
+| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 23 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, clocks, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, electrical (114 slew and 15 capacitance pins at ss); the release run on R8 (R8r) gave SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the open items failing, as a release requires | R12b, R8r | SIGNOFF OPEN on `signoff/blencathra_eq_eco.toml`: 23 pass (frozen among them); open: routing, antenna, drc, lvs, slack, clocks and electrical, each with its row under revision B's name; release run (R8rb): SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the seven open items failing | R8 |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
@@ -112,7 +139,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 |---|---|
 | `make ci` | the test command: `make test`, the flow through placement with its checks, and `make early` |
 | `make test` | `signoff run` of lock, design, bench, coverage and mutants |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes; `eco` buffers long clock wires and the nets that repair cannot reach, repairs the routed block on its extracted wires, and puts back resized cells that the legalizer moves far (`runs/E1_post_route_eco.rst`, `runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes; `eco` buffers long clock wires and the nets that repair cannot reach, moves register clock pins that hang far from a tree net to leaf buffers, repairs the routed block on its extracted wires, puts back resized cells that the legalizer moves far, and makes room for far new cells (`runs/E1_post_route_eco.rst`, `runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`, `runs/R11_eco_room_clock_pins.rst`)
 | `make signoff` | every stage from the sources to GDS and revision B from it, then the whole `signoff run` of each revision, `make checks` and `make checks-revb` |
 | `make handoff REVISION=a` | GDS, LEF, Liberty at three corners, netlists, parasitics and the SDC of each mode in `build/handoff/a` (`REVISION=b` for the ECO), each view checked; `doc/integration.rst` tells you how to use them |
 | `make check-eco-bad` | the bad case of the ECO's clock tree check, a clock buffer resized after repair |
