@@ -60,7 +60,7 @@ from placement.
    ``REVA_SPEF``                beside it  revision A's extracted parasitics, used to time the port paths
    ``ECO_SETUP_MARGIN``         0.05       setup margin of the port path repair (ns)
    ``ECO_HOLD_MARGIN``          0.0        hold margin of the port path repair (ns)
-   ``ECO_ROUTE_END_ITERATION``  0          last round of the detailed router
+   ``ECO_ROUTE_END_ITERATION``  5          last round of the detailed router
    ``REVB_VARIANT``             revb       ORFS flow variant that holds the results
    ``REVB_SIGNOFF``             see below  folder of the whole sign-off run, ``build/signoff/revb``
    ``NUM_CORES``                4          threads of every step
@@ -119,8 +119,10 @@ The global router is not told of a moved pin or a destroyed wire, so the script 
 soft-symbol port and connects it again, which marks the net for the incremental route. The
 incremental route sees only the changed nets, so its guides ignore the congestion of the others,
 and the detailed router then routes them around the existing wires. The detailed router keeps every
-other wire, but each round after the first works on all of revision A's markers as well, and so the
-rounds stop at ``ECO_ROUTE_END_ITERATION``.
+other wire, but each round after the first works on all of revision A's markers as well. The rounds
+stop at ``ECO_ROUTE_END_ITERATION``, round 5 as in revision A's ECO. With one round (R8's setting)
+revision B of run R12b was left with 10,067 violations, since the net of a pin without an access
+point (DRT-1231) was routed afresh.
 
 Sign-off and checks
 -------------------

@@ -8,7 +8,9 @@ REVB_RESULTS := $(WORK_HOME)/results/sky130hd/blencathra_eq/$(REVB_VARIANT)
 REVB_REPORTS := $(WORK_HOME)/reports/sky130hd/blencathra_eq/$(REVB_VARIANT)
 REVB_LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/$(REVB_VARIANT)
 REVB_KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/$(REVB_VARIANT)/klayout.lyt
-ECO_ROUTE_END_ITERATION ?= 0
+# Six router rounds (0 to 5), as revision A's ECO. On R12b a pin that lost its access point had its
+# reset net routed afresh, and one round left 10,067 violations against revision A's 5,237.
+ECO_ROUTE_END_ITERATION ?= 5
 # Reroute nets whose pins lost their access points at most twice, as revision A's ECO_ACCESS_ROUNDS
 REVB_ACCESS_ROUNDS ?= 2
 ECO_SETUP_MARGIN ?= 0.05
