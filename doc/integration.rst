@@ -15,9 +15,9 @@ Two revisions are delivered, because the modem's next floorplan is still awaitin
    ========  ===========================================================  ===================================
    Revision  Change                                                       State
    ========  ===========================================================  ===================================
-   A         the block as the frozen flow builds it, with soft symbols    views built on run R8's final
+   A         the block as the frozen flow builds it, with soft symbols    views built on run R12b's final
              east and budgets of 5.3 ns on ``est_*`` and ``sym_*``        database by ``make handoff``
-   B         ECO on the routed database: soft-symbol bus on the north     built by ``make revb`` on run R8's
+   B         ECO on the routed database: soft-symbol bus on the north     built by ``make revb`` on run R12b's
              edge, budgets of 6.7 ns on ``est_*`` and 7.3 ns on           final database; views by
              ``sym_*``, clock tree frozen                                 ``make handoff REVISION=b``
    ========  ===========================================================  ===================================
@@ -76,9 +76,10 @@ ECO's files. Revision A defaults to the flow's results and to the sign-off run o
    ======================  ===================================================  ====================================
 
 The parasitics are taken only from a sign-off run whose ``layout/final.odb`` equals the revision's
-database. Revision A's views of run R8 were built with these defaults by ``make handoff REVISION=a
-NUM_CORES=2`` in 12 min 35 s (run H3), and ``flow/check_handoff.py`` passed on them; revision B's took
-15 min 12 s and passed too. Run H1 built the first views from copies of run R4's files, and run H2
+database. Revision A's views of run R12b were built with these defaults by ``make handoff
+REVISION=a NUM_CORES=2`` in about 6 min (run H4), and ``flow/check_handoff.py`` passed on them.
+Those of run R8 took 12 min 35 s on the machine before (run H3), and revision B's 15 min 12 s, which
+passed too. Run H1 built the first views from copies of run R4's files, and run H2
 those of run R7.
 
 Revision B names ``constraints/blencathra_eq.sdc`` and then its ECO's budget file in
@@ -155,34 +156,35 @@ The three clocks are asynchronous to each other, and each has its own tree insid
    ==========  ===========================  ==============  =========================================
 
 The insertion delay below is measured from the clock pin to the clock pins of the block's flip-flops
-(SRAMs left out), on run R8's final database with sign-off's parasitics, in one OpenROAD session for
-each corner (``make handoff REVISION=a``). Each figure is the mean over the flip-flops, with the
+(SRAMs left out), on run R12b's final database with sign-off's parasitics, in one OpenROAD session
+for each corner (``make handoff REVISION=a``, run H4). Each figure is the mean over the flip-flops, with the
 earliest and latest in brackets. The rows marked "none" take a sharp edge at the pin, as the timing
 models do. The rows marked buf_4 put ``sky130_fd_sc_hd__buf_4``, the driver that sign-off assumes,
 at the pin.
 
-.. table:: Insertion delay in ns (revision A, run R8)
+.. table:: Insertion delay in ns (revision A, run R12b)
 
    ========  =======  ======  ======================  ======================  ======================
    Clock     Flops    Driver  ss_100C_1v60            tt_025C_1v80            ff_n40C_1v95
    ========  =======  ======  ======================  ======================  ======================
-   clk_core  12,065   none    4.939 (4.669 to 5.291)  2.711 (2.591 to 2.944)  1.772 (1.675 to 1.933)
-   clk_core  12,065   buf_4   5.041 (4.771 to 5.393)  2.767 (2.647 to 3.000)  1.808 (1.712 to 1.969)
-   clk_smp   326      none    1.587 (1.578 to 1.594)  0.907 (0.901 to 0.912)  0.604 (0.599 to 0.607)
-   clk_smp   326      buf_4   1.681 (1.672 to 1.687)  0.958 (0.951 to 0.962)  0.636 (0.631 to 0.640)
-   clk_reg   259      none    1.719 (1.693 to 1.741)  0.974 (0.960 to 0.988)  0.648 (0.640 to 0.657)
-   clk_reg   259      buf_4   1.830 (1.803 to 1.852)  1.032 (1.019 to 1.046)  0.685 (0.677 to 0.694)
+   clk_core  12,065   none    4.952 (4.738 to 5.307)  2.719 (2.601 to 2.955)  1.778 (1.682 to 1.939)
+   clk_core  12,065   buf_4   5.054 (4.841 to 5.409)  2.775 (2.657 to 3.011)  1.814 (1.718 to 1.976)
+   clk_smp   326      none    1.596 (1.589 to 1.602)  0.911 (0.905 to 0.915)  0.605 (0.600 to 0.609)
+   clk_smp   326      buf_4   1.689 (1.682 to 1.696)  0.961 (0.955 to 0.966)  0.637 (0.632 to 0.641)
+   clk_reg   259      none    1.715 (1.689 to 1.737)  0.971 (0.957 to 0.984)  0.646 (0.638 to 0.655)
+   clk_reg   259      buf_4   1.824 (1.798 to 1.846)  1.028 (1.015 to 1.042)  0.683 (0.674 to 0.691)
    ========  =======  ======  ======================  ======================  ======================
 
 Each clock pin drives one ``clkbuf_16`` a few rows inside the core beside it, which the post-route
 ECO adds (``flow/eco_clock.tcl``), and that buffer drives the wire of about 1 mm to the root buffer
 near the die centre. On R4's layout, without it, a ``buf_4`` at the pin added up to 1.7 ns at ss;
-on R8's it adds about 0.1 ns. The core clock's earliest flip-flops are on the root branch in the
-north-west (``u_cb0/dout0``). The spread of the core clock at ss in this table is 0.622 ns on
-sign-off's parasitics, while ``make check-core_skew`` finds 0.599 ns on the flow's own extraction and
-passes against 0.6 ns, so allow for a spread of up to about 0.62 ns. Revision B
-keeps revision A's tree, and its views give the same insertion delay to within 2 ps (``make handoff
-REVISION=b``, run H3).
+on R12b's it adds about 0.1 ns. The post-route ECO moves the two register clock pins that hung
+far from a level-4 tree net, ``u_cb0/dout0[0]`` and ``u_est_in/buffer_words[92]``, to leaf
+buffers (``runs/R11_eco_room_clock_pins.rst``). On R8 they were the core clock's earliest flip-flops.
+The spread of the core clock at ss in this table is 0.569 ns on sign-off's parasitics, and
+``make check-core_skew`` finds 0.583 ns on the flow's own extraction. Both pass against 0.6 ns, so
+allow for a spread of up to about 0.6 ns. Revision B keeps revision A's tree. Its views of R8 gave
+the same insertion delay to within 2 ps (``make handoff REVISION=b``, run H3).
 
 Take the insertion delay from the timing models of the release you integrate
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin), and balance the top's clock
@@ -223,8 +225,8 @@ the chip grid on met5, on both edges. The SRAMs' ``vccd1`` and ``vssd1`` are tie
 inside the block.
 
 Sign-off analysed the grid with a feed point at each strap end (``signoff/power_sources.toml``). At
-183.6 mW, run R8's sign-off run found a static drop of 0.50% on VDD (9.03 mV) and 0.48% on VSS
-(8.58 mV), as those of R4 and R7 did. This level therefore uses about half a point of the 3% allowed per rail, and the chip grid
+183.6 mW, run R12b's sign-off run found a static drop of 0.50% on VDD (9.03 mV), as those of R4, R7 and
+R8 did (R8: 0.48% on VSS, 8.58 mV). This level therefore uses about half a point of the 3% allowed per rail, and the chip grid
 and package must keep their own drop to the strap ends within the remaining 2.5%.
 
 Timing views
@@ -267,27 +269,27 @@ time the chip with them.
 The largest setup and hold requirements and clock-to-output delays of the models are below. They
 are relative to the clock pin, with a sharp edge there, and the outputs are loaded by the table entry
 nearest sign-off's 10 fF (6.68 fF at ss, 5.20 fF at tt and 5.70 fF at ff). ``make arcs REVISION=a``
-writes the table from a revision's models (``flow/arc_table.py``), and the figures here come from the
-views of run H3 on run R8.
+writes the table from a revision's models (``flow/arc_table.py``). Revision A's figures here come
+from the views of run H4 on run R12b, and revision B's from those of run H3 on run R8.
 
-.. table:: Boundary arcs of revision A's models in ns (run H3 on run R8)
+.. table:: Boundary arcs of revision A's models in ns (run H4 on run R12b)
 
    ===========================  ==========================  ===============  =======  =======  =======
    Ports                        Clock                       Arc              ss       tt       ff
    ===========================  ==========================  ===============  =======  =======  =======
-   ``est_*`` inputs             clk_core                    setup            -2.815   -1.746   -1.179
-   ``est_*`` inputs             clk_core                    hold             3.505    2.045    1.333
-   ``sym_ready``                clk_core                    setup            -0.054   -0.250   -0.257
-   ``sym_ready``                clk_core                    hold             3.038    1.724    1.209
-   ``smp_*`` inputs             clk_smp                     setup            -0.212   -0.186   -0.160
-   ``smp_*`` inputs             clk_smp                     hold             0.809    0.477    0.322
-   ``reg_*`` inputs             clk_reg                     setup            0.681    0.228    0.063
-   ``reg_*`` inputs             clk_reg                     hold             0.751    0.456    0.309
-   ``scan_in``                  clk_core, clk_reg, clk_smp  setup            0.380    0.090    -0.001
-   ``scan_in``                  clk_core, clk_reg, clk_smp  hold             3.845    2.126    1.391
-   ``est_ready``                clk_core                    clock to output  6.800    3.708    2.390
-   ``sym_*`` outputs            clk_core                    clock to output  7.059    3.789    2.411
-   ``reg_*`` outputs            clk_reg                     clock to output  3.791    2.030    1.309
+   ``est_*`` inputs             clk_core                    setup            -2.820   -1.749   -1.180
+   ``est_*`` inputs             clk_core                    hold             3.510    2.047    1.333
+   ``sym_ready``                clk_core                    setup            -0.071   -0.260   -0.264
+   ``sym_ready``                clk_core                    hold             3.051    1.731    1.215
+   ``smp_*`` inputs             clk_smp                     setup            -0.218   -0.187   -0.160
+   ``smp_*`` inputs             clk_smp                     hold             0.815    0.480    0.323
+   ``reg_*`` inputs             clk_reg                     setup            0.664    0.219    0.058
+   ``reg_*`` inputs             clk_reg                     hold             0.775    0.452    0.319
+   ``scan_in``                  clk_core, clk_reg, clk_smp  setup            0.369    0.084    -0.004
+   ``scan_in``                  clk_core, clk_reg, clk_smp  hold             3.854    2.130    1.395
+   ``est_ready``                clk_core                    clock to output  6.815    3.715    2.393
+   ``sym_*`` outputs            clk_core                    clock to output  7.068    3.794    2.414
+   ``reg_*`` outputs            clk_reg                     clock to output  3.786    2.027    1.307
    ===========================  ==========================  ===============  =======  =======  =======
 
 Revision B's models differ only in the soft-symbol rows, since its ECO moved those pins north and
@@ -321,8 +323,8 @@ never ends on a synchronizer's first stage. The SRAMs are not tested by scan.
    15          clk_reg   259
    ==========  ========  ==========
 
-On run R8's final netlist every chain shifts its ``scan_in`` through to its ``scan_out``
-(``make check-scan_shift``, run R8).
+On run R12b's final netlist every chain shifts its ``scan_in`` through to its ``scan_out``
+(``make check-scan_shift``, run R12b).
 
 .. table:: Modes
 
@@ -343,27 +345,26 @@ model is written for them, so time test mode at the chip with the netlist and th
 Sign-off
 --------
 
-The block is not signed off. Run R8's whole sign-off run of revision A ended SIGNOFF OPEN, with 22
-checks passing and seven open, and the project's own checks pass. The open classes are in
-``signoff/pending`` with R8's figures. Revision B's run is described in the README and in
-``runs/R8_eco_put_back.rst``.
+The block is not signed off. Run R12b's whole sign-off run of revision A ended SIGNOFF OPEN, with 23
+checks passing and six open, and the project's own checks pass. The open classes are in
+``signoff/pending`` with R12b's figures. Revision B's run is described in the README and in
+``runs/R11_eco_room_clock_pins.rst``.
 
-.. table:: Open on run R8 (revision A)
+.. table:: Open on run R12b (revision A)
 
    ==============  ====================================================================================
-   Class           Run R8
+   Class           Run R12b
    ==============  ====================================================================================
-   routing         5,336 violations of the router's rules after the post-route ECO, about half in the
-                   spine beside ``u_cb1``
-   antenna         1,177 nets over their ratio
-   drc             1,301 errors in 9 rules, mostly metal spacing left by the unfinished route
-   lvs             188 shorts left by the unfinished route, one wire at an SRAM's edge
-   slack           setup -4.402 ns at ss on 112 endpoints; hold met in every mode at every corner
-   electrical      157 pins over the 1.5 ns slew limit at ss, 13 over their capacitance limit
-   clocks          clock slew 273 ps at tt (limit 150) at two pins
+   routing         5,237 violations of the router's rules after the post-route ECO, most of them in
+                   the spine beside ``u_cb1``
+   antenna         1,179 nets over their ratio
+   drc             1,260 errors in 11 rules, mostly metal spacing left by the unfinished route
+   lvs             216 shorts left by the unfinished route, three wires at SRAM edges
+   slack           setup -4.319 ns at ss on 114 endpoints; hold met in every mode at every corner
+   electrical      114 pins over the 1.5 ns slew limit at ss, 15 over their capacitance limit
    ==============  ====================================================================================
 
 On the same run the benches, equivalence, gate-level simulation, the crossings, placement, the grid,
-the static drop, power, the constraints and the exceptions pass. Run R6, the same layout before the
+the static drop, power, the clocks, the constraints and the exceptions pass. Run R6, the same layout before the
 post-route ECO, had setup at -0.868 ns, so the views of a later pass will differ in their timing; the
 pins, the supply and the scan chains will not.

@@ -928,6 +928,15 @@ the figure.
      - 767
      - 1,260 DRC
      - -
+   * - R12r
+     - c67454c
+     - release run of revision A on R12b (signoff run --release, 23 min 18 s at 7 threads): SIGNOFF FAIL, 23 pass, record passes; mutants 24 of 30 by the main bench and the six open items fail
+     - -4.319
+     - -110.6
+     - met
+     - 767
+     - 1,260 DRC
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R12b after the
 post-route ECO and fill, with the 5,237 markers of the ECO's last router round as crosses, from ORFS's
