@@ -245,3 +245,48 @@ Not run or not resolved
   ``eco_slewbuf_6811641`` at 514.7 um.
 - R12a's and R12b's ECOs ran at 4 threads, R11's at 12. Their figures hold at those thread counts
   only.
+
+Revision B on R12b
+------------------
+
+``make revb NUM_CORES=4`` at commit 603bc3b placed the pins and repaired the port paths. It resized
+one cell, as on R8. Its one-round detailed route then stopped::
+
+   [ERROR DRT-1231] Pin u_regenerator/mac_left\[3\]$_DFFE_PN0P_/RESET_B does not have access point
+
+Revision A's ECO already routes afresh the net of such a pin and tries again. Commit 55c8c1b gave
+revision B the same step, by moving that procedure unchanged to ``flow/eco_route.tcl``.
+
+With the reset net ``net9209`` routed afresh, the one round left 10,067 violations. Commit dbf8fb3
+runs revision B's route for six rounds, as revision A's ECO does. At 8 threads, with the pin access
+step, the rounds left 10,067, 9,820, 9,842, 9,238, 8,859 and 8,457 violations.
+
+``make signoff-revb SIGNOFF_JOBS=7`` took 25 min::
+
+   SIGNOFF FAIL blencathra_eq_eco (not signed off): 24 passed; failed: clocks; open: routing, antenna, drc, lvs, slack, electrical; not applicable: rebuilt, levels, faults
+
+The clocks check failed only on the pending row ``blencathra_eq_eco:clocks``, since all 33 of its
+items passed, and the row was removed. The later rounds also worked on revision A's markers, so
+revision B ends with fewer of the sign-off command's router findings than revision A:
+
+- router findings: 3,724 against 4,994
+- DRC: 918 errors against 1,260
+- LVS shorts: 180 against 216
+
+Its other figures:
+
+- setup: -4.319 ns on 123 endpoints (TNS -118.5 ns); hold met everywhere
+- electrical at ss: 130 slew and 17 capacitance pins
+- antennas: 1,176 nets
+
+``make -k checks-revb`` passed every check:
+
+- pin edges
+- ECO count: 1 cell against 3%
+- port budgets
+- scan shift: 16 chains
+- four-state reset
+- core skew: 0.585 ns at ss
+- idle power: 10.8%
+- outline
+- SRAM pin slew

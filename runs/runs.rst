@@ -937,6 +937,24 @@ the figure.
      - 767
      - 1,260 DRC
      - -
+   * - R12bb
+     - dbf8fb3
+     - revision B on R12b: make revb (pins and repair 4 threads; the detailed route stopped once on DRT-1231 and, with the net of that pin routed afresh, one round left 10,067 violations, so the route was run again for six rounds at 8 threads, 8,457), its whole sign-off run (-j 7, 25 min: 24 pass, frozen passes, clocks failed only on its pending row) and its own checks (all pass)
+     - -4.319
+     - -118.5
+     - met
+     - -
+     - 918 DRC
+     - -
+   * - H4
+     - 255739d
+     - hand-off views of revision A on R12b: make handoff REVISION=a NUM_CORES=2, about 6 min, view check passes; make arcs tabulates its boundary arcs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R12b after the
 post-route ECO and fill, with the 5,237 markers of the ECO's last router round as crosses, from ORFS's

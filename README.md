@@ -22,7 +22,9 @@ That run gives SIGNOFF OPEN: 23 checks pass, clocks among them, and routing, ant
 and electrical are open. Its own checks all pass.
 
 Revision B (soft-symbol bus on the north edge, longer port budgets) is built by `make revb` on
-revision A's final database. Its figures in the table below are from R8 unless a row names R12b.
+revision A's final database. On R12b it reached GDS with six router rounds, and its own checks
+pass. Its whole sign-off run gives 24 passes, the frozen check among them, and revision A's open
+classes.
 Every open item stands in `signoff/pending` with its figure and cause, under revision B's name for
 revision B.
 
@@ -61,7 +63,8 @@ What is open:
 - On R12b's layout, setup at ss: -4.319 ns on 114 endpoints (R6 without an ECO: -0.868 ns on 151).
 - On R12b's layout, the electrical rules: 114 pins over the slew limit and 15 over their
   capacitance limit at ss.
-- Revision B's `sym_ready` port path.
+- Revision B's `sym_ready` port path: on R8 it missed by 1.181 ns once routed. On R12b its path was
+  not read apart from the worst paths; its driver still drives 491 fF against 330.5.
 
 Five post-route ECOs (R7, R8, R11, R12a, R12b) repaired to zero on their estimates, and all missed
 once routed. The nets that the router routes again in the overflowing spine come back much longer
@@ -76,7 +79,9 @@ beside its pin. Repair holds slew and capacitance to 80% of their limits, and th
 repaired for slew, setup and hold before the detailed route. The post-route ECO buffers the long
 clock wires that the tree leaves and the nets that repair cannot reach, repairs on extracted
 parasitics, and puts back each resized cell that the legalizer would move more than 5 um (runs R7
-and R8).
+and R8). It moves register clock pins that hang far from a tree net's driver to leaf buffers, and
+sends new cells that the legalizer moved far back to the resizer's place, with the cells beside them
+shifted by at most 5 um (runs R11 and R12b).
 
 ## RTL freeze
 
@@ -99,25 +104,25 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
 | Target | Specification | Revision A: measured | Run | Revision B: measured | Run |
 |---|---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | with extracted parasitics after the post-route ECO: -4.319 ns on 114 of 25,677 endpoints in func (TNS -110.6 ns), worst `u_regenerator/operand_new[0]` to `acc_q[14]` in the regenerator's product tree; the same flow without the room step -3.842 ns (R12a), with unbounded room -1.501 ns but hold missed (R11); before any ECO -0.868 ns on 151 endpoints (R6, R11) | R12b | -4.402 ns on 122 endpoints: revision A's 112 and 10 from `sym_ready` into `u_sym_out` (worst -1.181 ns; +0.149 ns on estimates before the route) | R8 |
-| Hold at ss, tt and ff | met | met in every mode at every corner | R12b | met in every mode at every corner | R8 |
-| Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R12b | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); routed, `sym_ready` misses by 1.181 ns, its driver `u_sym_out/_1224_` at 498 fF | R8 |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | with extracted parasitics after the post-route ECO: -4.319 ns on 114 of 25,677 endpoints in func (TNS -110.6 ns), worst `u_regenerator/operand_new[0]` to `acc_q[14]` in the regenerator's product tree; the same flow without the room step -3.842 ns (R12a), with unbounded room -1.501 ns but hold missed (R11); before any ECO -0.868 ns on 151 endpoints (R6, R11) | R12b | -4.319 ns on 123 endpoints (TNS -118.5 ns), against revision A's 114; on R8 `sym_ready` into `u_sym_out` missed by up to 1.181 ns | R12b, R8 |
+| Hold at ss, tt and ff | met | met in every mode at every corner | R12b | met in every mode at every corner | R12b |
+| Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R12b | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports, R12b); on R8, routed, `sym_ready` missed by 1.181 ns, its driver `u_sym_out/_1224_` at 498 fF (491 fF on R12b) | R12b, R8 |
 | Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, R12b | same RTL | - |
 | Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, R12b | same RTL | - |
-| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,817 um2; 102,209 placed after the ECO | R12b | 1 cell resized of revision A's 102,209 (3% allows 3,066; `make check-eco_count`) | R8 |
+| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,817 um2; 102,209 placed after the ECO | R12b | 1 cell resized of revision A's 102,209 (3% allows 3,066; `make check-eco_count`) | R12b |
 | Starting utilization | 45% | 45.0% (915,817 um2 over 2,036,354 um2 free); the placer sees 72.8% of its own rows taken | R6 | unchanged | - |
-| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, R12b | unchanged, 1.13:1; frozen check passes | R8 |
-| Global route | no overflow | 767 tracks (806 with the routability loop, 2,085 with padding; G17: 460) | R6, R11, G20, G21 | the soft-symbol and port-path nets routed incrementally | R8 |
+| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, R12b | unchanged, 1.13:1; frozen check passes | R12b |
+| Global route | no overflow | 767 tracks (806 with the routability loop, 2,085 with padding; G17: 460) | R6, R11, G20, G21 | the soft-symbol and port-path nets routed incrementally | R8, R12b |
 | Coverage of lines and branches | 90% | 98.7% of lines and 97.3% of branches by the main bench alone | `make test`, R12b | same RTL | - |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20 with the clock gating bench; 24 of 30 with the main bench alone, as a release counts | M6, M7 | same RTL | - |
-| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R12b | passes, 21 outputs, on revision B's final netlist | R8 |
-| Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R12b | passes, 16 chains, on revision B's final netlist | R8 |
-| Idle power | at most 15% of full load | 10.8% (13.878 of 128.554 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R12b | 10.8% (13.850 of 128.590 mW) | R8 |
-| Core skew | 0.6 ns | with the flow's extracted parasitics: 0.583 ns at ss (4.698 to 5.281 ns), 0.379 at tt and 0.282 at ff, which pass; R11, with the same tree: 0.561 ns at ss; R8: 0.599 | `make check-core_skew`, R12b | revision A's tree, unchanged: 0.599 ns at ss, 0.370 at tt, 0.274 at ff | R8 |
-| Detailed route | no violations | 5,237 after the ECO's six rounds (R8: 5,336; R6: 6,294), most of them in the spine beside `u_cb1`; sign-off's count 4,994 | R12b | 5,574 after one router round | R8 |
-| Antennas | none | 1,179 nets; three repairs failed on this route (R6 at global route, E1, R7a with 4,550 diodes) | R12b | revision A's 1,177 nets; no soft-symbol net breaks a rule | R8 |
-| DRC, LVS | clean | 1,260 errors in 11 rules; 216 LVS shorts and three wires at SRAM edges | R12b | 1,317 errors in 9 rules; 202 LVS shorts and revision A's wire at an SRAM edge | R8 |
-| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 23 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, clocks, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, electrical (114 slew and 15 capacitance pins at ss); the release run on R8 (R8r) gave SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the open items failing, as a release requires | R12b, R8r | SIGNOFF OPEN on `signoff/blencathra_eq_eco.toml`: 23 pass (frozen among them); open: routing, antenna, drc, lvs, slack, clocks and electrical, each with its row under revision B's name; release run (R8rb): SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the seven open items failing | R8 |
+| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R12b | passes, 21 outputs, on revision B's final netlist | R12b |
+| Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R12b | passes, 16 chains, on revision B's final netlist | R12b |
+| Idle power | at most 15% of full load | 10.8% (13.878 of 128.554 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R12b | 10.8% (13.878 of 128.565 mW) | R12b |
+| Core skew | 0.6 ns | with the flow's extracted parasitics: 0.583 ns at ss (4.698 to 5.281 ns), 0.379 at tt and 0.282 at ff, which pass; R11, with the same tree: 0.561 ns at ss; R8: 0.599 | `make check-core_skew`, R12b | revision A's tree, unchanged: 0.585 ns at ss, 0.381 at tt, 0.283 at ff | R12b |
+| Detailed route | no violations | 5,237 after the ECO's six rounds (R8: 5,336; R6: 6,294), most of them in the spine beside `u_cb1`; sign-off's count 4,994 | R12b | 8,457 after six router rounds, the first of which routed afresh a reset net whose pin had lost its access point; sign-off's count 3,724 (R8, one round: 5,574) | R12b |
+| Antennas | none | 1,179 nets; three repairs failed on this route (R6 at global route, E1, R7a with 4,550 diodes) | R12b | 1,176 nets; no soft-symbol net breaks a rule | R12b |
+| DRC, LVS | clean | 1,260 errors in 11 rules; 216 LVS shorts and three wires at SRAM edges | R12b | 918 errors in 11 rules; 180 LVS shorts and revision A's three wires at SRAM edges | R12b |
+| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 23 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, clocks, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, electrical (114 slew and 15 capacitance pins at ss); the release run on R8 (R8r) gave SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the open items failing, as a release requires | R12b, R8r | on `signoff/blencathra_eq_eco.toml`: 24 pass (frozen among them), and clocks failed only on its pending row, which went since every clock item passed; open: routing, antenna, drc, lvs, slack and electrical (130 slew and 17 capacitance pins at ss), each with its row under revision B's name; release run: see `runs/runs.rst` (R12rb) | R12b |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
