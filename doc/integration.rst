@@ -77,8 +77,8 @@ ECO's files. Revision A defaults to the flow's results and to the sign-off run o
 
 The parasitics are taken only from a sign-off run whose ``layout/final.odb`` equals the revision's
 database. Revision A's views of run R12b were built with these defaults by ``make handoff
-REVISION=a NUM_CORES=2`` in about 6 min (run H4), and ``flow/check_handoff.py`` passed on them.
-Those of run R8 took 12 min 35 s on the machine before (run H3), and revision B's 15 min 12 s, which
+REVISION=a NUM_CORES=2`` in about 6 min (run H4), and ``flow/check_handoff.py`` passed on them;
+revision B's took 6 min 15 s and passed too. Those of run R8 took 12 min 35 s on the machine before (run H3), and revision B's 15 min 12 s, which
 passed too. Run H1 built the first views from copies of run R4's files, and run H2
 those of run R7.
 
@@ -183,8 +183,8 @@ far from a level-4 tree net, ``u_cb0/dout0[0]`` and ``u_est_in/buffer_words[92]`
 buffers (``runs/R11_eco_room_clock_pins.rst``). On R8 they were the core clock's earliest flip-flops.
 The spread of the core clock at ss in this table is 0.569 ns on sign-off's parasitics, and
 ``make check-core_skew`` finds 0.583 ns on the flow's own extraction. Both pass against 0.6 ns, so
-allow for a spread of up to about 0.6 ns. Revision B keeps revision A's tree. Its views of R8 gave
-the same insertion delay to within 2 ps (``make handoff REVISION=b``, run H3).
+allow for a spread of up to about 0.6 ns. Revision B keeps revision A's tree, and its views give the same insertion delay to within 2 ps
+(``make handoff REVISION=b``, run H4).
 
 Take the insertion delay from the timing models of the release you integrate
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin), and balance the top's clock
@@ -269,8 +269,8 @@ time the chip with them.
 The largest setup and hold requirements and clock-to-output delays of the models are below. They
 are relative to the clock pin, with a sharp edge there, and the outputs are loaded by the table entry
 nearest sign-off's 10 fF (6.68 fF at ss, 5.20 fF at tt and 5.70 fF at ff). ``make arcs REVISION=a``
-writes the table from a revision's models (``flow/arc_table.py``). Revision A's figures here come
-from the views of run H4 on run R12b, and revision B's from those of run H3 on run R8.
+writes the table from a revision's models (``flow/arc_table.py``). The figures here come from the
+views of run H4 on run R12b.
 
 .. table:: Boundary arcs of revision A's models in ns (run H4 on run R12b)
 
@@ -295,14 +295,14 @@ from the views of run H4 on run R12b, and revision B's from those of run H3 on r
 Revision B's models differ only in the soft-symbol rows, since its ECO moved those pins north and
 changed only the ``sym_ready`` path.
 
-.. table:: Soft-symbol arcs of revision B's models in ns (run H3 on run R8)
+.. table:: Soft-symbol arcs of revision B's models in ns (run H4 on run R12b)
 
    ===========================  ==========================  ===============  =======  =======  =======
    Ports                        Clock                       Arc              ss       tt       ff
    ===========================  ==========================  ===============  =======  =======  =======
-   ``sym_ready``                clk_core                    setup            0.979    0.381    0.176
-   ``sym_ready``                clk_core                    hold             3.040    1.726    1.210
-   ``sym_*`` outputs            clk_core                    clock to output  7.053    3.787    2.408
+   ``sym_ready``                clk_core                    setup            0.972    0.383    0.179
+   ``sym_ready``                clk_core                    hold             3.056    1.735    1.217
+   ``sym_*`` outputs            clk_core                    clock to output  7.058    3.788    2.410
    ===========================  ==========================  ===============  =======  =======  =======
 
 Scan and test modes

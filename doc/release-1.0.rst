@@ -1,67 +1,120 @@
 Blencathra-EQ release 1.0
 =========================
 
-Release 1.0 delivers the block at RTL freeze (commit b34ad65) with its sixth layout, run R8, and
+Release 1.0 delivers the block at RTL freeze (commit b34ad65) with its seventh layout, run R12b, and
 revision B made from it by ECO. It is not signed off. Use it to start chip integration on the views
 and the pins, and read the open items below before you rely on any layout figure.
 
-Revision A's layout is run R6's placement, clock tree and routes (flow of commit 31c2639) with the
-post-route ECO stage and finish of commit d376b70 (run R8). Its whole sign-off run ran on that build
-at commit d376b70 and wrote ``runs/signoff.csv``. Revision B was built by ``make revb`` on R8's final
-database, and its whole sign-off run, the own checks of both revisions and the hand-off views of both
-followed. They ran as the steps of ``make signoff`` and ``make handoff``, started from scripts side
-by side on that build, and not as one ``make signoff`` from a clean checkout, which has not been run
-for this release. Their record is ``runs/R8_eco_put_back.rst``. ``signoff run --release`` ran on both
-configurations on these layouts. On ``signoff/blencathra_eq.toml`` (run R8r, commit 8b1abcd, 65 min
-34 s at seven cores) it gives SIGNOFF FAIL: the same 22 checks pass, the seven open items fail as a
-release requires, and so does ``mutants``, which counts only the main testbench at a release (24 of
-30 caught, 80% against 85%). On ``signoff/blencathra_eq_eco.toml`` (run R8rb, commit e10e0fe, 66 min
-4 s) it gives SIGNOFF FAIL with 23 checks passing and the same eight failing. ``record`` passes in
-both, so the figures of ``runs/signoff.csv`` hold.
+Revision A's layout is a rebuild from the sources on a new machine:
+
+- synthesis to the detailed route at commit 30ab447, whose inputs are run R6's and whose results
+  were R6's again (run R11);
+- the post-route ECO and finish of commit 603bc3b (run R12b).
+
+Its whole sign-off run ran on that build at commit d843eef and wrote ``runs/signoff.csv``.
+Revision B was built by ``make revb`` on R12b's final database at commit 603bc3b, with its detailed route run again for six rounds at commit dbf8fb3. Its whole
+sign-off run and the own checks of both revisions followed.
+
+These ran as the steps of ``make signoff``, started one by one on that build. One ``make signoff``
+from a clean checkout has not been run for this release. The record of the runs is
+``runs/R11_eco_room_clock_pins.rst``.
+
+``signoff run --release`` ran on both configurations on these layouts. Both give SIGNOFF FAIL, as a release requires while items are open, and ``record`` passes in both, so
+the figures of ``runs/signoff.csv`` hold:
+
+- On ``signoff/blencathra_eq.toml`` (run R12r, commit c67454c, 23 min 18 s at 7 threads), the same
+  23 checks pass. The six open classes fail, and so does ``mutants``, which counts only the main
+  testbench at a release (24 of 30 caught, 80% against 85%).
+- On ``signoff/blencathra_eq_eco.toml`` (run R12rb, commit edd8d8e, about 27 min at 9 threads), 24
+  checks pass, ``frozen`` and ``clocks`` among them, and the same seven fail.
 
 Revision A
 ----------
 
-Revision A's whole run gives SIGNOFF OPEN: 22 checks pass (lock, design, size, bench, structure,
-coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, exceptions,
-constrained, sdc, ir, mutants with the gating bench, rtl and goals), and these stay open, each with
-its figure in ``signoff/pending``:
+Revision A's whole run gives SIGNOFF OPEN. 23 checks pass: lock, design, size, bench, structure,
+coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, clocks,
+exceptions, constrained, sdc, ir, mutants with the gating bench, rtl and goals. These stay open,
+each with its figure in ``signoff/pending``:
 
 .. table:: Open items of revision A
 
    ===================  ======================================================================
-   Item                 Run R8
+   Item                 Run R12b
    ===================  ======================================================================
-   Detailed route       5,336 router violations after the ECO's six rounds (R7: 4,228; R6:
+   Detailed route       5,237 router violations after the ECO's six rounds (R8: 5,336; R6:
                         6,294), from 767 tracks of global-route overflow in the spine
-   DRC                  1,301 errors in 9 rules, mostly metal spacing
-   LVS                  188 shorts, one wire at an SRAM edge
-   Antennas             1,177 nets over their ratio
-   Setup                -4.402 ns at ss on 112 endpoints (R6, before any ECO: -0.868 ns on 151)
-   Electrical rules     157 pins over the slew limit and 13 over their capacitance limit at ss
-   Clock slew           273 ps at tt at two clock pins against 150
+   DRC                  1,260 errors in 11 rules, mostly metal spacing
+   LVS                  216 shorts, three wires at SRAM edges
+   Antennas             1,179 nets over their ratio
+   Setup                -4.319 ns at ss on 114 endpoints (R6, before any ECO: -0.868 ns on 151)
+   Electrical rules     114 pins over the slew limit and 15 over their capacitance limit at ss
    ===================  ======================================================================
 
-Hold is met in every mode at every corner. Scan shift, four-state reset, core skew (0.599 ns at ss),
-idle power (10.8% of full load) and the outline pass on R8's files. The hand-off views of revision A
-are built by ``make handoff REVISION=a`` and passed their check.
+The following pass on R12b's files:
+
+- hold, in every mode at every corner;
+- clock slew, 120.69 ps at tt at worst against 150;
+- scan shift;
+- four-state reset;
+- core skew, 0.583 ns at ss;
+- idle power, 10.8% of full load;
+- the outline;
+- SRAM pin slew.
+
+The hand-off views of revision A are built by ``make handoff REVISION=a``. Run H4 built them on R12b in about 6 min, and their check passed.
 
 Revision B
 ----------
 
-Revision B is made by ``make revb`` on revision A's final database (``eco/README.rst``). On R8 it
-moved the 40 soft-symbol pins to the north edge above ``u_ws1``, resized one buffer on the
-``sym_ready`` path (one cell of revision A's, against the 3% that the ECO may change), rerouted the
-soft-symbol and port-path nets and reached GDS. Sign-off's ``frozen`` check passes: the clock tree,
-the logic, the outline and the port list are revision A's. Its whole run on
-``signoff/blencathra_eq_eco.toml`` gives SIGNOFF OPEN with 23 checks passing. It inherits revision A's open items, and its
-own ``sym_ready`` path misses its 7.3 ns budget by up to 1.181 ns once routed. Its items stand in
-``signoff/pending`` under ``blencathra_eq_eco``. Pin edges, the ECO count, the port budgets, scan
-shift, four-state reset, core skew, idle power and the outline pass on revision B. Its hand-off
-views are built by ``make handoff REVISION=b``.
+Revision B is made by ``make revb`` on revision A's final database (``eco/README.rst``). On R12b it
+moved the 40 soft-symbol pins to the north edge above ``u_ws1`` and resized one buffer on the
+``sym_ready`` path. That is one cell of revision A's, against the 3% that the ECO may change. It
+rerouted the soft-symbol and port-path nets in six router rounds and reached GDS.
 
-Changes since the fifth layout (run R7)
+The first round stopped on a pin that had lost its access point. The net of that pin, a reset net,
+is now routed afresh, as in revision A's ECO. The later rounds also worked on revision A's markers,
+so revision B has fewer sign-off router findings than revision A (3,724 against 4,994) and fewer DRC
+errors (918 against 1,260).
+
+Sign-off's ``frozen`` check passes: the clock tree, the logic, the outline and the port list are
+revision A's. Its whole run on ``signoff/blencathra_eq_eco.toml`` passed 24 checks. Clocks failed
+only on its pending row, since all its items passed, and that row was removed. It inherits revision
+A's open classes:
+
+- setup: -4.319 ns on 123 endpoints
+- electrical at ss: 130 slew and 17 capacitance pins
+
+On R8, its ``sym_ready`` path missed its 7.3 ns budget by up to 1.181 ns once routed. Its items stand
+in ``signoff/pending`` under ``blencathra_eq_eco``. These pass on revision B:
+
+- pin edges
+- the ECO count
+- the port budgets
+- scan shift
+- four-state reset
+- core skew
+- idle power
+- the outline
+- SRAM pin slew
+
+Its hand-off views are built by ``make handoff REVISION=b``.
+
+Changes since the sixth layout (run R8)
 ---------------------------------------
+
+- The post-route ECO moves a register clock pin that hangs more than 300 um from the driver of a tree
+  net to the nearest leaf buffer of the same source. In R8 the two such pins were the two over the
+  clock slew limit (273 ps at tt) and also the earliest clk_core flip-flops. Every clock item now
+  passes.
+- The ECO sends each new cell that the legalizer moved more than 5 um back to the resizer's place,
+  and lets the cells within 5 um shift aside by at most 5 um. Pins over the slew limit at ss fell from
+  157 to 114 (R12a, without this step, had 157).
+- Revision B's detailed route now routes afresh the net of a pin that has lost its access point
+  (DRT-1231), as revision A's ECO does, and runs six rounds as revision A's ECO does.
+- ``make image-final`` writes ``runs/layout.png``.
+
+Changes from the fifth layout (run R7) to the sixth (run R8)
+-----------------------------------------------------------
 
 - The ECO puts back each resized cell that the legalizer would move more than 5 um, legalizes
   again and repairs again. In R7 a third of the resized cells had moved more than 5 um, up to

@@ -948,12 +948,21 @@ the figure.
      - -
    * - H4
      - 255739d
-     - hand-off views of revision A on R12b: make handoff REVISION=a NUM_CORES=2, about 6 min, view check passes; make arcs tabulates its boundary arcs
+     - hand-off views of both revisions on R12b: make handoff REVISION=a NUM_CORES=2 about 6 min, REVISION=b 6 min 15 s, both view checks pass; make arcs tabulates their boundary arcs
      - -
      - -
      - -
      - -
      - -
+     - -
+   * - R12rb
+     - edd8d8e
+     - release run of revision B on R12b (signoff run --release, about 27 min at 9 threads): SIGNOFF FAIL, 24 pass (frozen, clocks and record among them); mutants 24 of 30 by the main bench and the six open items fail
+     - -4.319
+     - -118.5
+     - met
+     - -
+     - 918 DRC
      - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R12b after the

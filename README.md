@@ -122,7 +122,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Detailed route | no violations | 5,237 after the ECO's six rounds (R8: 5,336; R6: 6,294), most of them in the spine beside `u_cb1`; sign-off's count 4,994 | R12b | 8,457 after six router rounds, the first of which routed afresh a reset net whose pin had lost its access point; sign-off's count 3,724 (R8, one round: 5,574) | R12b |
 | Antennas | none | 1,179 nets; three repairs failed on this route (R6 at global route, E1, R7a with 4,550 diodes) | R12b | 1,176 nets; no soft-symbol net breaks a rule | R12b |
 | DRC, LVS | clean | 1,260 errors in 11 rules; 216 LVS shorts and three wires at SRAM edges | R12b | 918 errors in 11 rules; 180 LVS shorts and revision A's three wires at SRAM edges | R12b |
-| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 23 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, clocks, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, electrical (114 slew and 15 capacitance pins at ss); the release run on R8 (R8r) gave SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the open items failing, as a release requires | R12b, R8r | on `signoff/blencathra_eq_eco.toml`: 24 pass (frozen among them), and clocks failed only on its pending row, which went since every clock item passed; open: routing, antenna, drc, lvs, slack and electrical (130 slew and 17 capacitance pins at ss), each with its row under revision B's name; release run: see `runs/runs.rst` (R12rb) | R12b |
+| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 23 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, clocks, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, electrical (114 slew and 15 capacitance pins at ss); release run (R12r): SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the six open items failing, as a release requires | R12b, R12r | on `signoff/blencathra_eq_eco.toml`: 24 pass (frozen among them), and clocks failed only on its pending row, which went since every clock item passed; open: routing, antenna, drc, lvs, slack and electrical (130 slew and 17 capacitance pins at ss), each with its row under revision B's name; release run (R12rb): SIGNOFF FAIL with 24 pass, `mutants` (24 of 30 by the main bench) and the six open items failing | R12b, R12rb |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
