@@ -75,7 +75,7 @@ proc eco_clock_drives {inst} {
 # In run R8 the two clock pins over the slew limit, u_est_in/buffer_words[92] and u_cb0/dout0[0], hung
 # directly on the level-4 net clknet_4_11_0_clk_core_regs, 316 and 457 um from its driver, which also
 # drives three leaf buffers. They were also the earliest clk_core flip-flops: on the global route
-# database of run S2 at ss with placement parasitics, 5.112 and 5.127 ns, against 5.282 ns for the
+# database of run R11 at ss with placement parasitics, 5.112 and 5.127 ns, against 5.282 ns for the
 # next and 5.664 ns for the latest. Run R10's clock buffer beside the driver made them the latest, and
 # core skew at ss went to 1.142 ns. On the nearest leaf buffer of the same source (22 and 61 um away)
 # they take the leaf's arrival, 5.420 and 5.489 ns there, inside the spread of the other flip-flops.

@@ -290,3 +290,7 @@ Its other figures:
 - idle power: 10.8%
 - outline
 - SRAM pin slew
+
+After these runs, one comment in ``flow/eco_clock.tcl`` was corrected: it named the rebuild's
+global route database after a synthesis run. That edit changes the ECO stage's input hash, so a
+kept build runs the ECO again. The code is R12b's.

@@ -964,6 +964,15 @@ the figure.
      - -
      - 918 DRC
      - -
+   * - C25
+     - 611ebd2
+     - CI rehearsal from a clean clone with an empty HOME, with R12b's records: passed in 6 min 49 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R12b after the
 post-route ECO and fill, with the 5,237 markers of the ECO's last router round as crosses, from ORFS's
