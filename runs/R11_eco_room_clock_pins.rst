@@ -294,3 +294,24 @@ Its other figures:
 After these runs, one comment in ``flow/eco_clock.tcl`` was corrected: it named the rebuild's
 global route database after a synthesis run. That edit changes the ECO stage's input hash, so a
 kept build runs the ECO again. The code is R12b's.
+
+Probe: more router rounds on revision A
+---------------------------------------
+
+Revision B's later rounds cleared many of revision A's markers. So ``eco/route.tcl`` was run once
+more, with six rounds at 12 threads, on a copy of R12b's revision A ECO database
+(``5_4_eco.odb``). It ran in a fresh router session in a separate folder, and its output was not
+kept.
+
+The fresh session found the same pin without an access point, which the ECO's own session had not
+reported::
+
+   [ERROR DRT-1231] Pin u_regenerator/mac_left\[3\]$_DFFE_PN0P_/RESET_B does not have access point
+
+With the reset net ``net9209`` routed afresh, the rounds left 9,566, 9,549, 9,546, 9,017, 8,459 and
+8,024 router violations. Antennas were 1,180 nets, against R12b's 5,237 router violations and 1,179
+nets.
+
+The result was not extracted, finished or signed off. The router's own count is not the sign-off
+command's: on revision B, 8,457 router violations were 3,724 sign-off findings. Whether such a
+polish stage lowers revision A's sign-off figures remains open.
