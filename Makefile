@@ -7,6 +7,15 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 4
+# Thread counts by stage. The placer, resizer and router give other results at other thread counts,
+# so each stage runs at the count that made the shipped layout (run R12b): synthesis to global route
+# at 8, the detailed route at 12, the post-route ECO at 4 and the finish at 12. Revision B's pins and
+# repair run at 4 and its route at 8. NUM_CORES serves the reports and checks, whose results do not
+# depend on it.
+FLOW_CORES ?= 8
+ROUTE_CORES ?= 12
+ECO_CORES ?= 4
+FINISH_CORES ?= 12
 WORK_HOME ?= build/flow
 export FLOW_HOME PDK_ROOT
 
@@ -16,11 +25,13 @@ export RTL_FILES := $(abspath $(RTL_FILES))
 CONSTRAINTS := $(wildcard constraints/*.sdc) flow/blencathra_eq.sdc
 
 # Flow
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# $(call orfs,THREADS) is the flow's make at that thread count
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(WORK_HOME)) \
   VIEWS_DIR=$(abspath build/views) \
-  NUM_CORES=$(NUM_CORES)
+  NUM_CORES=$(1)
+ORFS = $(call orfs,$(NUM_CORES))
 RESULTS := $(WORK_HOME)/results/sky130hd/blencathra_eq/base
 REPORTS := $(WORK_HOME)/reports/sky130hd/blencathra_eq/base
 LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/base
@@ -90,45 +101,45 @@ finish: $(HASHES)/finish.done
 $(HASHES)/synth.done: $(HASHES)/synth.sha $(VIEWS)
 	@test -n "$(RTL_FILES)" || { echo "No RTL: design.json lists no files"; exit 1; }
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(call orfs,$(FLOW_CORES)) synth
 	@touch $@
 
 $(HASHES)/floorplan.done: $(HASHES)/floorplan.sha $(HASHES)/synth.done
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(call orfs,$(FLOW_CORES)) floorplan
 	@touch $@
 
 $(HASHES)/place.done: $(HASHES)/place.sha $(HASHES)/floorplan.done
 	$(ORFS) clean_place
-	$(ORFS) place
+	$(call orfs,$(FLOW_CORES)) place
 	@touch $@
 
 # Global placement alone, with the scan chains stitched, for CI
 $(HASHES)/gplace.done: $(HASHES)/place.sha $(HASHES)/floorplan.done
 	$(ORFS) clean_place
-	$(ORFS) 3_3_place_gp
+	$(call orfs,$(FLOW_CORES)) 3_3_place_gp
 	@touch $@
 
 $(HASHES)/cts.done: $(HASHES)/cts.sha $(HASHES)/place.done
 	$(ORFS) clean_cts
-	$(ORFS) cts
+	$(call orfs,$(FLOW_CORES)) cts
 	@touch $@
 
 $(HASHES)/grt.done: $(HASHES)/grt.sha $(HASHES)/cts.done
 	$(ORFS) clean_route
-	$(ORFS) grt
+	$(call orfs,$(FLOW_CORES)) grt
 	@touch $@
 
 # Detailed routing keeps the global route, so only its own results are removed
 $(HASHES)/route.done: $(HASHES)/route.sha $(HASHES)/grt.done
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
-	$(ORFS) route
+	$(call orfs,$(ROUTE_CORES)) route
 	@touch $@
 
 # Post-route ECO
 # flow/eco.tcl starts from the router's own result, so that the stage can run again, and its result
 # then stands as 5_route.odb for the finish stage. Both corners are extracted before and after it.
-ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) > /dev/null
+ECO_RUN = $(call orfs,$(ECO_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) > /dev/null
 define eco_extract
 	for corner in slow fast; do \
 	  ECO_CORNER=$$corner ECO_DB=$(1) ECO_SPEF_STEM=$(2) $(call ECO_RUN,eco_extract,$(2)_$$corner) & \
@@ -164,7 +175,7 @@ KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/base/klayout.lyt
 $(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/eco.done build/views/sky130hd.lyt
 	$(ORFS) clean_finish
 	rm -f $(KLAYOUT_LYT)
-	$(ORFS) finish KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt)
+	$(call orfs,$(FINISH_CORES)) finish KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt)
 	@grep -q "met2.FILL : 41/28" $(KLAYOUT_LYT) || { echo "FAIL: $(KLAYOUT_LYT) does not map the fill layers"; exit 1; }
 	@touch $@
 
@@ -380,6 +391,8 @@ clean:
 # Sign-off command on the sources: lock, design, bench, coverage and mutants
 SIGNOFF_CONFIG := signoff/blencathra_eq.toml
 SIGNOFF_JOBS ?= $(NUM_CORES)
+# Jobs of the whole sign-off runs in make signoff (about 25 min each at 8 on this machine)
+WHOLE_JOBS ?= 8
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
 
@@ -391,8 +404,8 @@ early: $(PLACED)
 # sign-off run of each and all of the project's own checks on both (-k, so that one failing check does
 # not stop the others)
 signoff: finish
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/whole || status=1; \
-	$(MAKE) --no-print-directory signoff-revb || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(WHOLE_JOBS) --out build/signoff/whole || status=1; \
+	$(MAKE) --no-print-directory signoff-revb SIGNOFF_JOBS=$(WHOLE_JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k checks checks-revb || status=1; exit $$status
 
 # Bench cases from the reference model

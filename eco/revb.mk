@@ -13,6 +13,9 @@ REVB_KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/$(REVB_VARIANT)/
 ECO_ROUTE_END_ITERATION ?= 5
 # Reroute nets whose pins lost their access points at most twice, as revision A's ECO_ACCESS_ROUNDS
 REVB_ACCESS_ROUNDS ?= 2
+# Thread counts of revision B's stages on R12b: pins and repair at 4, route and finish at 8
+REVB_CORES ?= 4
+REVB_ROUTE_CORES ?= 8
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.0
 ECO_FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
@@ -31,7 +34,7 @@ $(REVB_RESULTS)/eco_3_grt.odb: $(REVA_DB) $(REVA_SPEF) eco/revb.tcl flow/global_
 	PROJECT_ROOT=$(CURDIR) ECO_INPUT=$(REVA_DB) ECO_SPEF=$(REVA_SPEF) ECO_SDC=eco/flow.sdc ECO_RESULTS=$(REVB_RESULTS) \
 	  ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  openroad -exit -no_init -threads $(NUM_CORES) eco/revb.tcl > $(REVB_LOGS)/eco_1_3.log 2>&1 \
+	  openroad -exit -no_init -threads $(REVB_CORES) eco/revb.tcl > $(REVB_LOGS)/eco_1_3.log 2>&1 \
 	  || { tail -20 $(REVB_LOGS)/eco_1_3.log; exit 1; }
 	@grep -E "^(Removed|Moved|Longest|Port paths|  Ports|  est|  sym|Repair|Cleared|Stripped)|not repaired|GRT-0014|GRT-0018" $(REVB_LOGS)/eco_1_3.log
 
@@ -40,7 +43,7 @@ $(REVB_RESULTS)/eco_4_route.odb: $(REVB_RESULTS)/eco_3_grt.odb eco/route.tcl flo
 	@echo "Revision B detailed route, rounds 0 to $(ECO_ROUTE_END_ITERATION)"
 	ECO_RESULTS=$(REVB_RESULTS) ECO_REPORTS=$(REVB_REPORTS) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
 	  ECO_ACCESS_ROUNDS=$(REVB_ACCESS_ROUNDS) \
-	  openroad -exit -no_init -threads $(NUM_CORES) eco/route.tcl > $(REVB_LOGS)/eco_4_route.log 2>&1 \
+	  openroad -exit -no_init -threads $(REVB_ROUTE_CORES) eco/route.tcl > $(REVB_LOGS)/eco_4_route.log 2>&1 \
 	  || { tail -20 $(REVB_LOGS)/eco_4_route.log; exit 1; }
 	@grep -E "DRT-0199|elapsed time|ANT-0002|soft-symbol nets" $(REVB_LOGS)/eco_4_route.log
 
@@ -49,8 +52,8 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/eco_4_route.odb build/views/sky130h
 	cp $(REVB_RESULTS)/eco_4_route.odb $(REVB_RESULTS)/5_route.odb
 	cp $(REVB_RESULTS)/eco_3_grt.sdc $(REVB_RESULTS)/5_route.sdc
 	rm -f $(REVB_KLAYOUT_LYT)
-	$(ORFS) FLOW_VARIANT=$(REVB_VARIANT) KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt) do-finish
-	$(ORFS) FLOW_VARIANT=$(REVB_VARIANT) KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt) do-gds
+	$(call orfs,$(REVB_ROUTE_CORES)) FLOW_VARIANT=$(REVB_VARIANT) KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt) do-finish
+	$(call orfs,$(REVB_ROUTE_CORES)) FLOW_VARIANT=$(REVB_VARIANT) KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt) do-gds
 	@grep -q "met2.FILL : 41/28" $(REVB_KLAYOUT_LYT) || { echo "FAIL: $(REVB_KLAYOUT_LYT) does not map the fill layers"; exit 1; }
 
 # Whole sign-off run of revision B
