@@ -38,7 +38,7 @@ LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/base
 HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
-.PHONY: all synth floorplan place cts grt route eco finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
+.PHONY: all synth floorplan place cts grt route eco eco2 finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
 .PHONY: ci test early cases gplace check-grid check-eco-bad handoff handoff-inputs handoff-pins check-handoff-bad power-sources signoff density image-final
 all: finish
 
@@ -83,7 +83,8 @@ $(eval $(call hash_stage,cts,,flow/clock_root.tcl flow/clock_balance.tcl flow/po
 $(eval $(call hash_stage,grt,,flow/global_route.tcl flow/post_global_route.tcl,cts,/^# Routing/$(COMMA)/^# Detailed routing/p))
 $(eval $(call hash_stage,route,,,grt,/^# Detailed routing/$(COMMA)/^# Finishing/p))
 $(eval $(call hash_stage,eco,,flow/eco.tcl flow/eco_clock.tcl flow/eco_room.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco_extract.tcl flow/eco_report.tcl,route,/^# ECO/$(COMMA)$$$$p))
-$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,eco,/^# Finishing/$(COMMA)/^# ECO/p))
+$(eval $(call hash_stage,eco2,,,eco,))
+$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,eco2,/^# Finishing/$(COMMA)/^# ECO/p))
 $(HASHES)/finish.sha: build/views/sky130hd.lyt
 $(HASHES)/synth.sha: $(VIEWS)
 
@@ -96,6 +97,7 @@ cts: $(HASHES)/cts.done
 grt: $(HASHES)/grt.done
 route: $(HASHES)/route.done
 eco: $(HASHES)/eco.done
+eco2: $(HASHES)/eco2.done
 finish: $(HASHES)/finish.done
 
 $(HASHES)/synth.done: $(HASHES)/synth.sha $(VIEWS)
@@ -158,6 +160,21 @@ $(HASHES)/eco.done: $(HASHES)/eco.sha $(HASHES)/route.done
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	@touch $@
 
+# Second post-route ECO round
+# flow/eco.tcl again, on the first round's routed database and its extracted wires, without the clock
+# step. The nets that the first round's router rerouted in the spine come back longer than its repair
+# estimated them; this round repairs them on their extracted wires. On run R12b's first round, the
+# worst setup path (-4.319 ns at ss) lost 4.8 ns in one a222oi_1 that drives 114 fF at 5.83 ns of slew.
+$(HASHES)/eco2.done: $(HASHES)/eco2.sha $(HASHES)/eco.done
+	rm -f $(RESULTS)/5_5_eco*
+	ECO_CLOCK_STEP=0 ECO_DB=5_4_eco.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_4_eco_after ECO_OUT=5_5_eco.odb $(call ECO_RUN,eco,5_5_eco)
+	@test -s $(RESULTS)/5_5_eco.odb || { echo "FAIL: the second ECO round wrote no database (see $(LOGS)/5_5_eco.log)"; exit 1; }
+	$(call eco_extract,5_5_eco.odb,5_5_eco_after)
+	ECO_DB=5_5_eco.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_5_eco_after $(call ECO_RUN,eco_report,5_5_eco_report)
+	@grep -h -e "^ECO " -e "^Clock tree held" -e "DRT-0199" -e "ANT-0002" $(LOGS)/5_5_eco.log $(LOGS)/5_5_eco_report.log
+	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb
+	@touch $@
+
 # Show that the ECO stops on a clock buffer resized after its repair
 check-eco-bad: $(HASHES)/eco.done
 	@echo "Bad case: tests/cases/eco_clock_resize.tcl"
@@ -172,7 +189,7 @@ check-eco-bad: $(HASHES)/eco.done
 # mapped is given on the command line, and ORFS's technology file, which it remakes only by date, is
 # removed first. Run R1's GDS, streamed without this, had its fill on unmapped layers 7/28 to 13/28.
 KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/base/klayout.lyt
-$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/eco.done build/views/sky130hd.lyt
+$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/eco2.done build/views/sky130hd.lyt
 	$(ORFS) clean_finish
 	rm -f $(KLAYOUT_LYT)
 	$(call orfs,$(FINISH_CORES)) finish KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt)

@@ -121,7 +121,13 @@ log_cmd global_route -start_incremental
 est::set_parasitics_src placement
 
 # Buffer the clock wires that the tree left too long, and note every cell's place afterwards
-source [file join [file dirname [info script]] eco_clock.tcl]
+# A later round (ECO_CLOCK_STEP = 0) skips this: the clock buffers that the first round put beside the
+# leaf buffers still drive their pins over the long wires, and would get a second buffer each.
+if {![info exists ::env(ECO_CLOCK_STEP)] || $::env(ECO_CLOCK_STEP)} {
+  source [file join [file dirname [info script]] eco_clock.tcl]
+} else {
+  puts "ECO clock step skipped: the clock tree stays as it is"
+}
 set clock_places [dict create]
 foreach inst [$block getInsts] {
   dict set clock_places [$inst getName] [place_of $inst]
@@ -337,7 +343,7 @@ log_cmd global_route -end_incremental
 # Route the changed nets
 # With most nets routed, the router's first rounds route only the nets without wires.
 set route_args [list \
-  -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -output_drc $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUT)]_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
   -verbose 1]
 route_eco $block {*}$route_args
@@ -366,7 +372,7 @@ while {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
   route_eco $block {*}$route_args
 }
 check_clock_tree $block $clock_cells $clock_places
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUT)]_antennas.log
 
 # Fill, connect and save
 log_cmd filler_placement $::env(FILL_CELLS)
