@@ -16,6 +16,9 @@ FLOW_CORES ?= 8
 ROUTE_CORES ?= 12
 ECO_CORES ?= 4
 FINISH_CORES ?= 12
+# The router rounds after the post-route ECO (make polish): six rounds at 12 threads
+POLISH_END_ITERATION ?= 5
+POLISH_CORES ?= 12
 WORK_HOME ?= build/flow
 export FLOW_HOME PDK_ROOT
 
@@ -38,7 +41,7 @@ LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/base
 HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
-.PHONY: all synth floorplan place cts grt route eco eco2 finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
+.PHONY: all synth floorplan place cts grt route eco eco2 polish finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
 .PHONY: ci test early cases gplace check-grid check-eco-bad handoff handoff-inputs handoff-pins check-handoff-bad power-sources signoff density image-final
 all: finish
 
@@ -84,7 +87,8 @@ $(eval $(call hash_stage,grt,,flow/global_route.tcl flow/post_global_route.tcl,c
 $(eval $(call hash_stage,route,,,grt,/^# Detailed routing/$(COMMA)/^# Finishing/p))
 $(eval $(call hash_stage,eco,,flow/eco.tcl flow/eco_clock.tcl flow/eco_room.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco_extract.tcl flow/eco_report.tcl,route,/^# ECO/$(COMMA)$$$$p))
 $(eval $(call hash_stage,eco2,,,eco,))
-$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,eco2,/^# Finishing/$(COMMA)/^# ECO/p))
+$(eval $(call hash_stage,polish,polish $(POLISH_END_ITERATION) $(POLISH_CORES),flow/polish.tcl,eco2,))
+$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,polish,/^# Finishing/$(COMMA)/^# ECO/p))
 $(HASHES)/finish.sha: build/views/sky130hd.lyt
 $(HASHES)/synth.sha: $(VIEWS)
 
@@ -98,6 +102,7 @@ grt: $(HASHES)/grt.done
 route: $(HASHES)/route.done
 eco: $(HASHES)/eco.done
 eco2: $(HASHES)/eco2.done
+polish: $(HASHES)/polish.done
 finish: $(HASHES)/finish.done
 
 $(HASHES)/synth.done: $(HASHES)/synth.sha $(VIEWS)
@@ -175,6 +180,22 @@ $(HASHES)/eco2.done: $(HASHES)/eco2.sha $(HASHES)/eco.done
 	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb
 	@touch $@
 
+# Router rounds on the second ECO round's routed database (flow/polish.tcl), in a router session of
+# their own. Both corners are extracted after them for the ECO's timing report.
+$(HASHES)/polish.done: $(HASHES)/polish.sha $(HASHES)/eco2.done
+	rm -f $(RESULTS)/5_6_polish*
+	POLISH_IN=$(RESULTS)/5_5_eco.odb POLISH_OUT=$(RESULTS)/5_6_polish.odb POLISH_END_ITERATION=$(POLISH_END_ITERATION) \
+	  POLISH_DRC=$(REPORTS)/5_6_polish_drc.rpt POLISH_ANTENNAS=$(REPORTS)/5_6_polish_antennas.log ECO_ACCESS_ROUNDS=2 \
+	  openroad -exit -no_init -threads $(POLISH_CORES) flow/polish.tcl > $(LOGS)/5_6_polish.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_6_polish.log; rm -f $(RESULTS)/5_6_polish.odb; exit 1; }
+	@test -s $(RESULTS)/5_6_polish.odb || { echo "FAIL: the router rounds wrote no database (see $(LOGS)/5_6_polish.log)"; exit 1; }
+	@grep -h -e "DRT-0199" -e "afresh" -e "ANT-0002" $(LOGS)/5_6_polish.log
+	$(call eco_extract,5_6_polish.odb,5_6_polish_after)
+	ECO_DB=5_6_polish.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_6_polish_after $(call ECO_RUN,eco_report,5_6_polish_report)
+	@grep -h -e "^ECO figures" $(LOGS)/5_6_polish_report.log
+	cp $(RESULTS)/5_6_polish.odb $(RESULTS)/5_route.odb
+	@touch $@
+
 # Show that the ECO stops on a clock buffer resized after its repair
 check-eco-bad: $(HASHES)/eco.done
 	@echo "Bad case: tests/cases/eco_clock_resize.tcl"
@@ -189,7 +210,7 @@ check-eco-bad: $(HASHES)/eco.done
 # mapped is given on the command line, and ORFS's technology file, which it remakes only by date, is
 # removed first. Run R1's GDS, streamed without this, had its fill on unmapped layers 7/28 to 13/28.
 KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/base/klayout.lyt
-$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/eco2.done build/views/sky130hd.lyt
+$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/polish.done build/views/sky130hd.lyt
 	$(ORFS) clean_finish
 	rm -f $(KLAYOUT_LYT)
 	$(call orfs,$(FINISH_CORES)) finish KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt)
