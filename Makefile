@@ -154,15 +154,22 @@ define eco_extract
 	@test -s $(RESULTS)/$(2)_slow.spef -a -s $(RESULTS)/$(2)_fast.spef || { echo "FAIL: no $(2) parasitics (see $(LOGS)/$(2)_*.log)"; exit 1; }
 endef
 
+# $(call eco_round,DB,SPEF_STEM,OUT,CLOCK_STEP): flow/eco.tcl on DB with the parasitics SPEF_STEM_*.spef,
+# saved as OUT.odb, then both corners extracted as OUT_after_*.spef and timed; CLOCK_STEP 0 skips the
+# clock step
+define eco_round
+	ECO_CLOCK_STEP=$(4) ECO_DB=$(1) ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=$(2) ECO_OUT=$(3).odb $(call ECO_RUN,eco,$(3))
+	@test -s $(RESULTS)/$(3).odb || { echo "FAIL: the ECO wrote no $(3).odb (see $(LOGS)/$(3).log)"; exit 1; }
+	$(call eco_extract,$(3).odb,$(3)_after)
+	ECO_DB=$(3).odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=$(3)_after $(call ECO_RUN,eco_report,$(3)_report)
+	@grep -h -e "^ECO " -e "^Clock tree held" -e "DRT-0199" -e "ANT-0002" $(LOGS)/$(3).log $(LOGS)/$(3)_report.log
+	cp $(RESULTS)/$(3).odb $(RESULTS)/5_route.odb
+endef
+
 $(HASHES)/eco.done: $(HASHES)/eco.sha $(HASHES)/route.done
 	rm -f $(RESULTS)/5_4_eco*
 	$(call eco_extract,5_3_fillcell.odb,5_4_eco_before)
-	ECO_DB=5_3_fillcell.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_4_eco_before ECO_OUT=5_4_eco.odb $(call ECO_RUN,eco,5_4_eco)
-	@test -s $(RESULTS)/5_4_eco.odb || { echo "FAIL: the ECO wrote no database (see $(LOGS)/5_4_eco.log)"; exit 1; }
-	$(call eco_extract,5_4_eco.odb,5_4_eco_after)
-	ECO_DB=5_4_eco.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_4_eco_after $(call ECO_RUN,eco_report,5_4_eco_report)
-	@grep -h -e "^ECO " -e "^Clock tree held" -e "DRT-0199" -e "ANT-0002" $(LOGS)/5_4_eco.log $(LOGS)/5_4_eco_report.log
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(call eco_round,5_3_fillcell.odb,5_4_eco_before,5_4_eco,1)
 	@touch $@
 
 # Second post-route ECO round
@@ -170,14 +177,12 @@ $(HASHES)/eco.done: $(HASHES)/eco.sha $(HASHES)/route.done
 # step. The nets that the first round's router rerouted in the spine come back longer than its repair
 # estimated them; this round repairs them on their extracted wires. On run R12b's first round, the
 # worst setup path (-4.319 ns at ss) lost 4.8 ns in one a222oi_1 that drives 114 fF at 5.83 ns of slew.
+# On R12b's first round (run R13) this round added 42 cells, resized 43 and moved 46, and setup on its
+# own extraction went from -4.319 to -0.616 ns (slew pins 114 to 82), but its six router rounds left
+# 16,351 violations against the first round's 5,237: its 339 rerouted nets land in the full spine.
 $(HASHES)/eco2.done: $(HASHES)/eco2.sha $(HASHES)/eco.done
 	rm -f $(RESULTS)/5_5_eco*
-	ECO_CLOCK_STEP=0 ECO_DB=5_4_eco.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_4_eco_after ECO_OUT=5_5_eco.odb $(call ECO_RUN,eco,5_5_eco)
-	@test -s $(RESULTS)/5_5_eco.odb || { echo "FAIL: the second ECO round wrote no database (see $(LOGS)/5_5_eco.log)"; exit 1; }
-	$(call eco_extract,5_5_eco.odb,5_5_eco_after)
-	ECO_DB=5_5_eco.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_5_eco_after $(call ECO_RUN,eco_report,5_5_eco_report)
-	@grep -h -e "^ECO " -e "^Clock tree held" -e "DRT-0199" -e "ANT-0002" $(LOGS)/5_5_eco.log $(LOGS)/5_5_eco_report.log
-	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb
+	$(call eco_round,5_4_eco.odb,5_4_eco_after,5_5_eco,0)
 	@touch $@
 
 # Router rounds on the second ECO round's routed database (flow/polish.tcl), in a router session of
