@@ -81,11 +81,14 @@ The results are ORFS's flow variant ``revb`` (``REVB_VARIANT``), in
    ``eco_3_grt.odb``, ``.sdc``         ``eco/revb.tcl``    incremental global route of the changed nets, and the
                                                            constraints as read
    ``eco_4_route.odb``                 ``eco/route.tcl``   detailed route and antenna report
+   ``eco_4_route_after_*.spef``,       ``flow/eco.tcl``    both corners extracted from the route, and revision A's
+   ``eco_5_eco.odb``                                       post-route ECO run on them without its clock step
    ``6_1_fill.odb``, ``6_final.*``     ORFS ``do-finish``  metal fill, final report, netlist, parasitics and GDS
                                        and ``do-gds``
    ==================================  ==================  ==========================================================
 
-``make revb-grt`` and ``make revb-route`` stop after the global and the detailed route.
+``make revb-grt``, ``make revb-route`` and ``make revb-eco`` stop after the global route, the
+detailed route and the repair on the routed revision B.
 
 Repair of the port paths
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -106,7 +109,19 @@ R7's final database the same buffer took ``sym_ready`` from -0.093 to +0.088 ns 
 once routed its driver ``u_sym_out/_1224_`` drives 552 fF and the path misses by 1.551 ns at sign-off
 (run R7), so the repair's estimates do not hold for this net. On run R8's database the buffer took it
 from -0.040 to +0.149 ns on estimates, and once routed the driver drives 498 fF and the path misses by
-1.181 ns.
+1.181 ns. On R12b's, sized up from ``buf_2`` to ``clkbuf_4``, its net went from 136 to 457 fF once
+routed, and ``sym_ready`` missed by 1.168 ns on 10 endpoints, the ten ``mux2_1`` that it selects
+seeing 2.2 ns of slew.
+
+Repair on revision B's own wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the port path repair's estimates do not hold once routed, ``make revb`` then extracts the
+routed revision B at both corners and runs revision A's post-route ECO (``flow/eco.tcl``) on it, with
+revision B's constraints and without the clock step (``ECO_CLOCK_STEP = 0``), at ``REVB_ECO_CORES``
+threads (8). It holds the clock tree as in revision A and repairs the whole block on the extracted
+wires, then routes the changed nets for six rounds. On revision A of run R13q it added 15 cells,
+resized 28 and moved 8 (run R13b).
 
 The legalizer moves only the new and resized cells. ``remove_fillers`` does not take out the fill
 cells of a database read from disk, so the script destroys those within 20 um of each changed cell

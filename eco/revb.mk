@@ -21,10 +21,11 @@ ECO_HOLD_MARGIN ?= 0.0
 ECO_FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 REVB_SDC := eco/flow.sdc eco/constraints/blencathra_eq_revb.sdc flow/blencathra_eq.sdc constraints/blencathra_eq.sdc
 
-.PHONY: revb revb-grt revb-route signoff-revb
+.PHONY: revb revb-grt revb-route revb-eco signoff-revb
 revb: $(REVB_RESULTS)/6_final.gds
 revb-grt: $(REVB_RESULTS)/eco_3_grt.odb
 revb-route: $(REVB_RESULTS)/eco_4_route.odb
+revb-eco: $(REVB_RESULTS)/eco_5_eco.odb
 
 # Pins, repair of the port paths and the incremental global route, in one session so that the
 # router sees every edit
@@ -47,9 +48,29 @@ $(REVB_RESULTS)/eco_4_route.odb: $(REVB_RESULTS)/eco_3_grt.odb eco/route.tcl flo
 	  || { tail -20 $(REVB_LOGS)/eco_4_route.log; exit 1; }
 	@grep -E "DRT-0199|elapsed time|ANT-0002|soft-symbol nets" $(REVB_LOGS)/eco_4_route.log
 
+# Repair of revision B on its own extracted wires
+# flow/eco.tcl without the clock step, as revision A's second ECO round, on the routed revision B and
+# both corners extracted from it. On R12b, revision B's repair resized u_sym_out/_1224_ (buf_2 to
+# clkbuf_4) on revision A's wires. Rerouted, its net went from 136 to 457 fF, and sym_ready missed
+# setup by 1.168 ns on 10 endpoints through it, with 2.2 ns of slew at the selects of ten mux2_1.
+REVB_ECO_CORES ?= 8
+REVB_RUN = $(call orfs,$(REVB_ECO_CORES)) FLOW_VARIANT=$(REVB_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) > /dev/null
+$(REVB_RESULTS)/eco_5_eco.odb: $(REVB_RESULTS)/eco_4_route.odb flow/eco.tcl flow/eco_room.tcl flow/eco_route.tcl flow/eco_slew.tcl \
+  flow/eco_extract.tcl flow/eco_report.tcl
+	rm -f $(REVB_RESULTS)/eco_5_eco* $(REVB_RESULTS)/eco_4_route_after_*
+	for corner in slow fast; do \
+	  ECO_CORNER=$$corner ECO_DB=eco_4_route.odb ECO_SPEF_STEM=eco_4_route_after $(call REVB_RUN,eco_extract,eco_4_route_after_$$corner) & \
+	done; wait
+	@test -s $(REVB_RESULTS)/eco_4_route_after_slow.spef -a -s $(REVB_RESULTS)/eco_4_route_after_fast.spef \
+	  || { echo "FAIL: no parasitics of revision B's route (see $(REVB_LOGS)/eco_4_route_after_*.log)"; exit 1; }
+	ECO_CLOCK_STEP=0 ECO_DB=eco_4_route.odb ECO_SDC=eco_3_grt.sdc ECO_SPEF_STEM=eco_4_route_after ECO_OUT=eco_5_eco.odb \
+	  $(call REVB_RUN,eco,eco_5_eco)
+	@test -s $(REVB_RESULTS)/eco_5_eco.odb || { echo "FAIL: revision B's repair wrote no database (see $(REVB_LOGS)/eco_5_eco.log)"; exit 1; }
+	@grep -h -e "^ECO " -e "^Clock tree held" -e "DRT-0199" -e "ANT-0002" $(REVB_LOGS)/eco_5_eco.log
+
 # Fill, final report and GDS by ORFS as its flow variant revb
-$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/eco_4_route.odb build/views/sky130hd.lyt
-	cp $(REVB_RESULTS)/eco_4_route.odb $(REVB_RESULTS)/5_route.odb
+$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/eco_5_eco.odb build/views/sky130hd.lyt
+	cp $(REVB_RESULTS)/eco_5_eco.odb $(REVB_RESULTS)/5_route.odb
 	cp $(REVB_RESULTS)/eco_3_grt.sdc $(REVB_RESULTS)/5_route.sdc
 	rm -f $(REVB_KLAYOUT_LYT)
 	$(call orfs,$(REVB_ROUTE_CORES)) FLOW_VARIANT=$(REVB_VARIANT) KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt) do-finish

@@ -973,7 +973,43 @@ the figure.
      - -
      - -
      - -
+   * - N2
+     - 6d22ea9, 118007e
+     - fresh clone, make eco with the thread counts pinned in the Makefile (2 h 15 min, empty HOME): synthesis, placement, tree, detailed route and ECO databases identical to R12b's byte for byte (the global route's in its figures and metrics)
+     - -4.319
+     - -110.6
+     - met
+     - 767
+     - -
+     - -
+   * - R13p
+     - caad04d
+     - six router rounds in a new session on R12b's ECO database (the previous session's probe), finished, and sign-off's layout checks: router findings 3,535, 883 DRC errors, 152 LVS shorts; setup and electrical as R12b
+     - -4.360
+     - -110.9
+     - met
+     - 767
+     - 883 DRC
+     - -
+   * - R13
+     - 118007e
+     - second ECO round (make eco2's commands, 4 threads, 55 min) on R12b's ECO database and its extracted wires: 42 cells added, 43 resized, 46 moved; 16,351 router violations; figures on the flow's extraction
+     - -0.616
+     - -23.97
+     - met
+     - 767
+     - 16,351 router
+     - -
+   * - R13q
+     - 5a7661d flow, 700060d sign-off
+     - make polish's commands on R13 (six router rounds, 12 threads, 25 min: 8,411 to 7,360), finish, the whole sign-off run with --record and the own checks; the committed flow
+     - -0.608
+     - -23.98
+     - met
+     - 767
+     - 834 DRC
+     - -
 
-The records of these runs are in this folder. ``layout.png`` is the block of run R12b after the
-post-route ECO and fill, with the 5,237 markers of the ECO's last router round as crosses, from ORFS's
-final report picture by ``make image-final``.
+The records of these runs are in this folder. ``layout.png`` is the block of run R13q after the
+two post-route ECO rounds, the router rounds and fill, with the markers of the last router round
+(7,360 by the router's count) as crosses, from ORFS's final report picture by ``make image-final``.

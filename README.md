@@ -7,7 +7,7 @@ the received samples, then equalizes and despreads the residual for stream two. 
 channel estimates into both streams' taps once per slot. It is one flat sky130hd block
 (`sky130_fd_sc_hd`) with nine SRAM macros at 75 MHz.
 
-![Layout of run R12b after the post-route ECO and fill, with the detailed router's 5,237 markers](runs/layout.png)
+![Layout of run R13q after the two post-route ECO rounds, the router rounds and fill, with the markers of the last router round (7,360 by the router's count)](runs/layout.png)
 
 ## Status
 
@@ -144,7 +144,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 |---|---|
 | `make ci` | the test command: `make test`, the flow through placement with its checks, and `make early` |
 | `make test` | `signoff run` of lock, design, bench, coverage and mutants |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes; `eco` buffers long clock wires and the nets that repair cannot reach, moves register clock pins that hang far from a tree net to leaf buffers, repairs the routed block on its extracted wires, puts back resized cells that the legalizer moves far, and makes room for far new cells (`runs/E1_post_route_eco.rst`, `runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`, `runs/R11_eco_room_clock_pins.rst`)
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `polish`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes and each at its pinned thread count; `eco` buffers long clock wires and the nets that repair cannot reach, moves register clock pins that hang far from a tree net to leaf buffers, repairs the routed block on its extracted wires, puts back resized cells that the legalizer moves far, and makes room for far new cells (`runs/E1_post_route_eco.rst`, `runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`, `runs/R11_eco_room_clock_pins.rst`); `eco2` runs the same repair again on the first round's routed database and its extracted wires, and `polish` runs six more router rounds in a session of their own (`runs/R13_second_eco_round.rst`) |
 | `make signoff` | every stage from the sources to GDS and revision B from it, then the whole `signoff run` of each revision, `make checks` and `make checks-revb` |
 | `make handoff REVISION=a` | GDS, LEF, Liberty at three corners, netlists, parasitics and the SDC of each mode in `build/handoff/a` (`REVISION=b` for the ECO), each view checked; `doc/integration.rst` tells you how to use them |
 | `make check-eco-bad` | the bad case of the ECO's clock tree check, a clock buffer resized after repair |
@@ -159,7 +159,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make density` | standard-cell density of the placed database in 50 um bins |
 | `make grt-probe` | global route of the placed block with the base and the ECO pins, and its congestion by region |
 | `make cases` | the bench cases from the reference model |
-| `make revb` | revision B by ECO on revision A's final database, to GDS (`eco/README.rst`) |
+| `make revb` | revision B by ECO on revision A's final database, with a repair on its own extracted wires after its route, to GDS (`eco/README.rst`) |
 | `make signoff-revb` | revision B, then its whole `signoff run` of `signoff/blencathra_eq_eco.toml` in `build/signoff/revb` |
 | `make -k checks-revb`, `make checks-revb-bad` | the own checks on revision B's final files, and the bad cases of its pin edge, ECO count and port budget checks |
 
