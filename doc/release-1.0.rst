@@ -1,32 +1,26 @@
 Blencathra-EQ release 1.0
 =========================
 
-Release 1.0 delivers the block at RTL freeze (commit b34ad65) with its seventh layout, run R12b, and
-revision B made from it by ECO. It is not signed off. Use it to start chip integration on the views
-and the pins, and read the open items below before you rely on any layout figure.
+Release 1.0 delivers the block at RTL freeze (commit b34ad65) with its eighth layout, run R13q, and
+revision B made from it by ECO (run R13b). It is not signed off. Use it to start chip integration on
+the views and the pins, and read the open items below before you rely on any layout figure.
 
-Revision A's layout is a rebuild from the sources on a new machine:
+Revision A's layout is run R12b's routed block with two more post-route stages:
 
-- synthesis to the detailed route at commit 30ab447, whose inputs are run R6's and whose results
-  were R6's again (run R11);
-- the post-route ECO and finish of commit 603bc3b (run R12b).
+- synthesis to the detailed route at commit 30ab447 (run R11; a fresh clone's ``make eco`` at the
+  pinned thread counts gave the same databases byte for byte, run N2);
+- the first post-route ECO round and finish of commit 603bc3b (run R12b);
+- the second ECO round (``make eco2``, run R13) and six router rounds (``make polish``, run R13q),
+  whose commands ran on that kept build at commits 118007e and 5a7661d, and the finish.
 
-Its whole sign-off run ran on that build at commit d843eef and wrote ``runs/signoff.csv``.
-Revision B was built by ``make revb`` on R12b's final database at commit 603bc3b, with its detailed route run again for six rounds at commit dbf8fb3. Its whole
-sign-off run and the own checks of both revisions followed.
+Its whole sign-off run ran on that build at commit 700060d with ``--record`` and wrote
+``runs/signoff.csv``. Revision B was built by ``make revb`` on R13q's final database with the working
+tree of commit REVB_COMMIT, its whole sign-off run and the own checks of both revisions followed.
 
-These ran as the steps of ``make signoff``, started one by one on that build. One ``make signoff``
-from a clean checkout has not been run for this release. The record of the runs is
-``runs/R11_eco_room_clock_pins.rst``.
+One ``make signoff`` from a clean checkout has not been run to its end for this release. The record
+of the runs is ``runs/R13_second_eco_round.rst``.
 
-``signoff run --release`` ran on both configurations on these layouts. Both give SIGNOFF FAIL, as a release requires while items are open, and ``record`` passes in both, so
-the figures of ``runs/signoff.csv`` hold:
-
-- On ``signoff/blencathra_eq.toml`` (run R12r, commit c67454c, 23 min 18 s at 7 threads), the same
-  23 checks pass. The six open classes fail, and so does ``mutants``, which counts only the main
-  testbench at a release (24 of 30 caught, 80% against 85%).
-- On ``signoff/blencathra_eq_eco.toml`` (run R12rb, commit edd8d8e, about 27 min at 9 threads), 24
-  checks pass, ``frozen`` and ``clocks`` among them, and the same seven fail.
+RELEASE_RUNS
 
 Revision A
 ----------
@@ -39,68 +33,56 @@ each with its figure in ``signoff/pending``:
 .. table:: Open items of revision A
 
    ===================  ======================================================================
-   Item                 Run R12b
+   Item                 Run R13q
    ===================  ======================================================================
-   Detailed route       5,237 router violations after the ECO's six rounds (R8: 5,336; R6:
-                        6,294), from 767 tracks of global-route overflow in the spine
-   DRC                  1,260 errors in 11 rules, mostly metal spacing
-   LVS                  216 shorts, three wires at SRAM edges
-   Antennas             1,179 nets over their ratio
-   Setup                -4.319 ns at ss on 114 endpoints (R6, before any ECO: -0.868 ns on 151)
-   Electrical rules     114 pins over the slew limit and 15 over their capacitance limit at ss
+   Detailed route       3,353 sign-off router findings (R12b: 4,994) from 7,360 router
+                        violations after the router rounds, from 767 tracks of global-route
+                        overflow in the spine
+   DRC                  834 errors in 10 rules, mostly metal spacing (R12b: 1,260)
+   LVS                  154 shorts, two wires at SRAM edges (R12b: 216 and three)
+   Antennas             1,183 nets over their ratio
+   Setup                -0.608 ns at ss on 109 endpoints (R12b: -4.319 ns on 114; R6, before
+                        any ECO: -0.868 ns on 151)
+   Electrical rules     73 pins over the slew limit and 11 over their capacitance limit at ss,
+                        12 and 1 at tt, none at ff (R12b: 114 and 15 at ss)
    ===================  ======================================================================
 
-The following pass on R12b's files:
+The following pass on R13q's files:
 
 - hold, in every mode at every corner;
-- clock slew, 120.69 ps at tt at worst against 150;
-- scan shift;
-- four-state reset;
-- core skew, 0.583 ns at ss;
-- idle power, 10.8% of full load;
+- every clock item;
+- scan shift, 16 chains;
+- four-state reset, 21 outputs;
+- core skew, 0.583 ns at ss, 0.379 at tt and 0.282 at ff;
+- idle power, IDLE_A;
 - the outline;
 - SRAM pin slew.
 
-The hand-off views of revision A are built by ``make handoff REVISION=a``. Run H4 built them on R12b in about 6 min, and their check passed.
+The hand-off views of revision A are built by ``make handoff REVISION=a``. Run H5 built them on
+R13q, and their check passed.
 
 Revision B
 ----------
 
-Revision B is made by ``make revb`` on revision A's final database (``eco/README.rst``). On R12b it
-moved the 40 soft-symbol pins to the north edge above ``u_ws1`` and resized one buffer on the
-``sym_ready`` path. That is one cell of revision A's, against the 3% that the ECO may change. It
-rerouted the soft-symbol and port-path nets in six router rounds and reached GDS.
+REVB_SECTION
 
-The first round stopped on a pin that had lost its access point. The net of that pin, a reset net,
-is now routed afresh, as in revision A's ECO. The later rounds also worked on revision A's markers,
-so revision B has fewer sign-off router findings than revision A (3,724 against 4,994) and fewer DRC
-errors (918 against 1,260).
+Changes since the seventh layout (run R12b)
+-------------------------------------------
 
-Sign-off's ``frozen`` check passes: the clock tree, the logic, the outline and the port list are
-revision A's. Its whole run on ``signoff/blencathra_eq_eco.toml`` passed 24 checks. Clocks failed
-only on its pending row, since all its items passed, and that row was removed. It inherits revision
-A's open classes:
+- A second post-route ECO round (``make eco2``) runs the ECO again on the first round's routed
+  database and its extracted wires, without the clock step. It added 42 cells and resized 43, and
+  setup at ss went from -4.319 to -0.608 ns (run R13, R13q).
+- Six router rounds in a router session of their own (``make polish``) follow it. They took the
+  sign-off router findings from 4,994 to 3,353, DRC errors from 1,260 to 834 and LVS shorts from 216
+  to 154.
+- Revision B extracts its routed block and runs the same ECO on it (``make revb-eco``), since its
+  port path repair sized ``u_sym_out/_1224_`` on revision A's wires and the router took that net
+  from 136 to 457 fF.
+- Each stage runs at a thread count pinned in the Makefile, so that one ``make signoff`` repeats the
+  shipped layout.
 
-- setup: -4.319 ns on 123 endpoints
-- electrical at ss: 130 slew and 17 capacitance pins
-
-On R8, its ``sym_ready`` path missed its 7.3 ns budget by up to 1.181 ns once routed. Its items stand
-in ``signoff/pending`` under ``blencathra_eq_eco``. These pass on revision B:
-
-- pin edges
-- the ECO count
-- the port budgets
-- scan shift
-- four-state reset
-- core skew
-- idle power
-- the outline
-- SRAM pin slew
-
-Its hand-off views are built by ``make handoff REVISION=b``.
-
-Changes since the sixth layout (run R8)
----------------------------------------
+Changes from the sixth layout (run R8) to the seventh (run R12b)
+---------------------------------------------------------------
 
 - The post-route ECO moves a register clock pin that hangs more than 300 um from the driver of a tree
   net to the nearest leaf buffer of the same source. In R8 the two such pins were the two over the

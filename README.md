@@ -12,36 +12,33 @@ channel estimates into both streams' taps once per slot. It is one flat sky130hd
 ## Status
 
 Release 1.0 is described in `doc/release-1.0.rst`. Neither revision is signed off. Revision A is the
-block as specified. Its latest pass, run R12b, is a rebuild from the sources at commit 30ab447:
+block as specified. Its latest layout, run R13q, is R12b's routed and ECO'd block (a rebuild from
+the sources at commit 30ab447, whose ECO and finish ran at commit 603bc3b) with two more stages:
 
-- synthesis to the detailed route, with R6's results again;
-- the post-route ECO and finish of commit 603bc3b;
-- its whole sign-off run, recorded in `runs/signoff.csv`.
+- `make eco2`, the post-route ECO again on the first round's routed database and its extracted
+  wires, which took setup at ss from -4.319 to -0.616 ns (run R13);
+- `make polish`, six router rounds in a router session of their own (run R13q);
+- the finish, its whole sign-off run with `--record` (`runs/signoff.csv`) and the own checks.
 
 That run gives SIGNOFF OPEN: 23 checks pass, clocks among them, and routing, antenna, drc, lvs, slack
 and electrical are open. Its own checks all pass.
 
 Revision B (soft-symbol bus on the north edge, longer port budgets) is built by `make revb` on
-revision A's final database. On R12b it reached GDS with six router rounds, and its own checks
-pass. Its whole sign-off run gives 24 passes, the frozen check among them, and revision A's open
-classes.
+revision A's final database, now with a repair on its own extracted wires after its route.
+REVB_STATUS
 Every open item stands in `signoff/pending` with its figure and cause, under revision B's name for
 revision B.
 
-The figures come from stages run one by one on a kept build, with make's input hashes deciding what
-ran again: runs R11 and R12b on this machine, and R6 and R8 before them. R12a and R12b ran the ECO in
-separate checkouts on R11's routed database. One `make signoff` from a fresh clone has not been run
-for this release. R12b's database comes from these commands, each at the thread count it ran with:
-
-- `make grt NUM_CORES=8`: 29 min from synthesis to global route;
-- `make route NUM_CORES=12`: 45 min;
-- `make eco NUM_CORES=4`: 50 min;
-- `make finish`: about 4 min.
-
-Runs are repeatable only at the same thread count. `make signoff` at one thread count has not been
-timed, and its route at a thread count other than 12 may differ from R6's and R11's. After the
-database, it runs revision B, the two sign-off runs and the own checks one after another. On this
-machine those took about 25 min, 25 min and 15 min each.
+The figures come from stages run on a kept build: runs R11, R12b, R13 and R13q on this machine, and
+R6 and R8 before them. R13's and R13q's stages ran by the commands of `make eco2` and `make polish`
+on R12b's kept build. Each stage now runs at a thread count pinned in the Makefile, the counts that
+made R12b: synthesis to global route at 8 threads, the detailed route at 12, the first ECO round at
+4, the second at 4, the router rounds at 12 and the finish at 12 (revision B: 4, 8 and 8). A fresh
+clone's `make eco` at these counts gave R12b's databases byte for byte in 2 h 15 min (run N2).
+FRESH_POLISH One `make signoff` from a fresh clone has not been run to its end for this release; on
+this machine it would take about 5 h 30 min: about 2 h 15 min to the first ECO round, 55 min and
+25 min for the second round and the router rounds, 5 min of finish, 25 min for each whole sign-off
+run, about 1 h for revision B and 20 min for the own checks.
 
 What is closed:
 
@@ -49,27 +46,33 @@ What is closed:
 - the floorplan, outline, utilization, pin sides and scan chains;
 - the grid, IR drop and power;
 - equivalence and gate-level simulation of the final netlist;
-- four-state reset, scan shift, core skew and idle power on R12b's netlists (core skew 0.583 ns at
-  ss, inside 0.6);
+- four-state reset, scan shift, core skew and idle power on R13q's netlists (core skew CORE_SKEW_A ns
+  at ss, inside 0.6);
 - hold in every mode at every corner;
 - every clock item of sign-off. Clock slew at tt is 120 ps on R11 against 273 ps on R8, since the
-  ECO moves the two register clock pins that hung far from a level-4 tree net to leaf buffers.
+  ECO moves the two register clock pins that hung far from a level-4 tree net to leaf buffers;
+- the electrical rules at ff (R13q).
 
 What is open:
 
 - The global route overflows by 767 tracks in the spine, where the placer already sees 72.8% of its
-  rows taken before repair. The detailed route therefore ends with router violations (5,237 after
-  R12b's ECO), and DRC, LVS and antennas follow from that.
-- On R12b's layout, setup at ss: -4.319 ns on 114 endpoints (R6 without an ECO: -0.868 ns on 151).
-- On R12b's layout, the electrical rules: 114 pins over the slew limit and 15 over their
-  capacitance limit at ss.
-- Revision B's `sym_ready` port path: on R8 it missed by 1.181 ns once routed. On R12b its path was
-  not read apart from the worst paths; its driver still drives 491 fF against 330.5.
+  rows taken before repair. The detailed route therefore ends with router violations (7,360 by the
+  router's count after R13q's router rounds, 3,353 sign-off findings against R12b's 4,994), and DRC
+  (834 errors), LVS (154 shorts) and antennas (1,183 nets) follow from that.
+- On R13q's layout, setup at ss: -0.608 ns on 109 endpoints (R12b: -4.319 ns on 114; R6 without an
+  ECO: -0.868 ns on 151).
+- On R13q's layout, the electrical rules: 73 pins over the slew limit and 11 over their capacitance
+  limit at ss, 12 and 1 at tt.
+REVB_OPEN
 
 Five post-route ECOs (R7, R8, R11, R12a, R12b) repaired to zero on their estimates, and all missed
 once routed. The nets that the router routes again in the overflowing spine come back much longer
 than estimated. Their setup spread over 2.8 ns with changes that touch none of the worst paths
-(`runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`, `runs/R11_eco_room_clock_pins.rst`).
+(`runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`, `runs/R11_eco_room_clock_pins.rst`). A
+second round on the first round's extracted wires (R13) repairs what the first round's router
+lengthened, and changes far fewer cells (42 added and 43 resized, against 173 and 180); its own
+rerouted nets again come back long, so the worst path of R13q is one of them
+(`runs/R13_second_eco_round.rst`).
 
 The RTL has been frozen since commit b34ad65. The channels between stacked macros and the rows below
 each macro column are closed to placement but for the read-data flops (runs P5, P9, G16). The clock
