@@ -15,12 +15,17 @@ Revision A's layout is run R12b's routed block with two more post-route stages:
 
 Its whole sign-off run ran on that build at commit 700060d with ``--record`` and wrote
 ``runs/signoff.csv``. Revision B was built by ``make revb`` on R13q's final database with the working
-tree of commit REVB_COMMIT, its whole sign-off run and the own checks of both revisions followed.
+tree of commit 4798af0, and its whole sign-off run and the own checks of both revisions followed.
 
 One ``make signoff`` from a clean checkout has not been run to its end for this release. The record
 of the runs is ``runs/R13_second_eco_round.rst``.
 
-RELEASE_RUNS
+``signoff run --release`` ran on revision A of R13q (run R13r, commit 4798af0, 40 min 22 s at 4
+threads). It gives SIGNOFF FAIL, as a release requires while items are open: the same 23 checks pass,
+``record`` among them, so the figures of ``runs/signoff.csv`` hold, and the six open classes fail,
+as does ``mutants``, which counts only the main testbench at a release (24 of 30 caught, 80% against
+85%). Revision B's last release run is R12rb, on R12b (commit edd8d8e: 24 pass, ``frozen`` and
+``clocks`` among them, and the same seven fail); none was run on R13b.
 
 Revision A
 ----------
@@ -54,7 +59,7 @@ The following pass on R13q's files:
 - scan shift, 16 chains;
 - four-state reset, 21 outputs;
 - core skew, 0.583 ns at ss, 0.379 at tt and 0.282 at ff;
-- idle power, IDLE_A;
+- idle power, 10.8% of full load (13.877 of 128.589 mW);
 - the outline;
 - SRAM pin slew.
 
@@ -64,7 +69,36 @@ R13q, and their check passed.
 Revision B
 ----------
 
-REVB_SECTION
+Revision B is made by ``make revb`` on revision A's final database (``eco/README.rst``). On R13q it
+moved the 40 soft-symbol pins to the north edge above ``u_ws1`` and resized one buffer on the
+``sym_ready`` path on revision A's wires. After its six router rounds it extracted the routed
+revision B and ran revision A's post-route ECO on it without the clock step: 15 cells added, 28
+resized and 8 moved. In all, 51 cells of revision A's are added, moved or resized, against the 3%
+that the ECO may change.
+
+Sign-off's ``frozen`` check passes: the clock tree, the logic, the outline and the port list are
+revision A's. Its whole run on ``signoff/blencathra_eq_eco.toml`` (run R13b) gives SIGNOFF OPEN with
+24 checks passing. It inherits revision A's open classes:
+
+- setup: -0.667 ns on 102 endpoints, 7 of them from ``sym_ready``, worst -0.415 ns (R12b: -1.168
+  ns on 10)
+- electrical: 64 slew and 10 capacitance pins at ss, none at tt or ff
+- routing: 3,456 sign-off router findings; DRC 841 errors; LVS 147 shorts and three wires at SRAM edges
+- antennas: 1,180 nets, none a soft-symbol net
+
+Its items stand in ``signoff/pending`` under ``blencathra_eq_eco``. These pass on revision B:
+
+- pin edges
+- the ECO count, 51 cells (0.05%)
+- the port budgets
+- scan shift
+- four-state reset
+- core skew, 0.582 ns at ss
+- idle power, 10.8%
+- the outline
+- SRAM pin slew
+
+Its hand-off views are built by ``make handoff REVISION=b`` (run H5 on R13b).
 
 Changes since the seventh layout (run R12b)
 -------------------------------------------

@@ -119,3 +119,126 @@ After the rounds, on both corners extracted by the flow::
    ECO figures 5_6_polish_after: setup WNS -0.608 ns TNS -23.980 ns (slow), hold WNS 0.000 ns TNS 0.000 ns (fast), setup endpoints 109, hold endpoints 0, slew pins 73, capacitance pins 11
 
 The finish (ORFS ``clean_finish`` and ``finish`` at 12 threads, 5 min) then gave ``6_final.odb``.
+
+The same stages from a fresh clone (N3)
+----------------------------------------
+
+In N2's clone, updated to commit 700060d, ``make polish`` ran the ``eco2`` and ``polish`` stages
+(1 h 36 min, beside the other runs). Make ran neither the ECO nor any stage before it again, since
+their inputs' hashes were unchanged. Its ``5_5_eco.odb`` and ``5_6_polish.odb`` are identical
+(``cmp``) to those of R13 and R13q, whose commands had run by hand, and its router counts are the
+same, round for round.
+
+Sign-off of revision A (R13q)
+-----------------------------
+
+``signoff run signoff/blencathra_eq.toml -j 8 --record --out build/signoff/whole`` at commit
+700060d (31 min, beside revision B's stages) wrote ``runs/signoff.csv``::
+
+   SIGNOFF OPEN blencathra_eq (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R12b
+     - R13q
+   * - Setup at ss, func
+     - -4.319 ns, 114 endpoints, TNS -110.6 ns
+     - -0.608 ns, 109 endpoints, TNS -23.98 ns
+   * - Hold
+     - met
+     - met
+   * - Slew and capacitance pins at ss
+     - 114 and 15
+     - 73 and 11
+   * - Slew and capacitance pins at tt and ff
+     - 24 and 5, 5 and 2
+     - 12 and 1, none
+   * - Sign-off router findings
+     - 4,994
+     - 3,353
+   * - DRC errors
+     - 1,260 in 11 rules
+     - 834 in 10 rules
+   * - LVS shorts, wires at SRAM edges
+     - 216, 3
+     - 154, 2
+   * - Antenna nets
+     - 1,179
+     - 1,183
+   * - Clock skew and slew (sign-off)
+     - pass
+     - pass, skew 0.572 ns, slew 120.9 ps
+   * - Static drop
+     - 0.50%
+     - 0.50% (9.03 mV)
+
+The worst setup path is ``u_regenerator/operand_q[4]`` to ``u_regenerator/acc_q[11]``. It loses
+2.9 ns in ``u_regenerator/g_product[0].u_product/_1489_``, a ``buf_1`` that the second round's
+router left driving 204 fF, whose pins are also the worst of the slew and capacitance lists.
+
+``make -k checks`` passed on R13q's files:
+
+- scan shift: 16 chains
+- four-state reset: 21 outputs
+- core skew: 0.583 ns at ss (4.699 to 5.283 ns), 0.379 at tt, 0.282 at ff
+- idle power: 10.8% (13.877 of 128.589 mW)
+- outline: die 1.132:1, utilization 45.0%
+- SRAM pin slew: worst 0.415 ns at ss against 0.5
+
+``make handoff REVISION=a NUM_CORES=2`` (run H5) built revision A's views on R13q, and their check
+passed; ``make arcs`` wrote the arcs in ``doc/integration.rst``.
+
+``signoff run signoff/blencathra_eq.toml --release -j 4 --out build/signoff/release`` at commit
+4798af0 (run R13r, 40 min 22 s)::
+
+   SIGNOFF FAIL blencathra_eq (not signed off): 23 passed; failed: mutants, routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+``record`` passes, 17 of 17 items. ``mutants`` fails as before: 24 of 30 by the main bench alone.
+
+Revision B on R13q (R13b)
+-------------------------
+
+``make revb`` ran on R13q's final database with the working tree of commit 4798af0, whose
+``eco/revb.mk`` adds the repair on revision B's own extracted wires (1 h 4 min). The pins and the
+port path repair ran as on R12b: 40 pins moved north, ``sym_ready`` at -0.041 ns on revision A's
+wires before the repair and +0.129 ns after it, one cell resized. Its six router rounds went from
+3,793 to 3,156 violations. Then both corners were extracted from the routed revision B, and the ECO
+ran on them without the clock step, at 8 threads::
+
+   ECO figures eco_4_route_after: setup WNS -1.290 ns TNS -32.631 ns (slow), hold WNS 0.000 ns TNS 0.000 ns (fast), setup endpoints 120, hold endpoints 0, slew pins 84, capacitance pins 12
+   ECO cells: 15 added, 28 resized, 8 moved, 0 removed
+   ECO nets: 151 stripped for rerouting
+
+Its router rounds went 11,356, 5,874, 5,136, 4,664, 4,082 and 3,634.
+
+``make -k checks-revb`` passed every check:
+
+- pin edges: the 40 soft-symbol pins on the north edge above ``u_ws1``, on met2
+- ECO count: 51 cells added, moved or resized, 0.05% against 3%; macros, tap cells and supply wiring
+  unchanged
+- port budgets: 35 ``est_*`` ports at 6.7 ns, 40 ``sym_*`` ports at 7.3 ns
+- scan shift: 16 chains; four-state reset: 21 outputs
+- core skew: 0.582 ns at ss, 0.377 at tt, 0.281 at ff
+- idle power: 10.8% (13.875 of 128.616 mW)
+- outline and SRAM pin slew
+
+The first whole sign-off run of revision B was killed by the kernel for want of memory (47 GB) 13 min
+in, while a fresh clone's router, revision A's release run and the own checks ran beside it. It ran
+again alone but for the fresh clone's extraction:
+``signoff run signoff/blencathra_eq_eco.toml -D reva=... -D revb=... -j 8 --record --out build/signoff/revb``::
+
+   SIGNOFF OPEN blencathra_eq_eco (not signed off): 24 passed; open: routing, antenna, drc, lvs, slack, electrical; not applicable: rebuilt, levels, faults, record
+
+- setup: -0.667 ns at ss on 102 endpoints (TNS -20.48 ns), worst ``u_regenerator/operand_new[2]`` to
+  ``acc_q[38]``; hold met
+- ``sym_ready``: 7 endpoints miss, worst -0.415 ns at ``u_sym_out/sym_data[2]`` (R12b: -1.168 ns on
+  10)
+- electrical: 64 slew and 10 capacitance pins at ss, none at tt or ff
+- antennas: 1,180 nets, none a soft-symbol net
+- routing: 3,456 sign-off router findings (R12b's revision B: 3,724); DRC: 841 errors in 9 rules (918);
+  LVS: 147 shorts (180) and three wires at SRAM edges
+- frozen: passes, 4 of 4 items
+
+No release run was made of revision B on R13b, for lack of time; R12rb is the last one.

@@ -1009,6 +1009,42 @@ the figure.
      - 767
      - 834 DRC
      - -
+   * - N3
+     - 700060d
+     - N2's clone, make polish: the eco2 and polish stages (1 h 36 min) gave R13's and R13q's databases byte for byte
+     - -0.608
+     - -23.98
+     - met
+     - 767
+     - 7,360 router
+     - -
+   * - H5
+     - 4798af0
+     - hand-off views of revision A on R13q: make handoff REVISION=a NUM_CORES=2 and make arcs, view check passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R13r
+     - 4798af0
+     - release run of revision A on R13q (signoff run --release, 40 min 22 s at 4 threads): SIGNOFF FAIL, 23 pass, record passes; mutants 24 of 30 by the main bench and the six open items fail
+     - -0.608
+     - -23.98
+     - met
+     - 767
+     - 834 DRC
+     - -
+   * - R13b
+     - 4798af0
+     - revision B on R13q: make revb with the repair on its own extracted wires (1 h 4 min; 15 cells added, 28 resized, 8 moved; router 3,634), its whole sign-off run with --record (-j 8, run again after the kernel killed the first for want of memory: SIGNOFF OPEN, 24 pass, frozen passes) and its own checks (all pass, ECO count 51 cells); sym_ready -0.415 ns on 7 endpoints
+     - -0.667
+     - -20.48
+     - met
+     - -
+     - 841 DRC
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R13q after the
 two post-route ECO rounds, the router rounds and fill, with the markers of the last router round

@@ -16,16 +16,16 @@ blencathra_eq,timed_endpoints,83460
 blencathra_eq,wire_length_um,5.5702e+06
 blencathra_eq_eco,bench_cycles_per_chip,15.97
 blencathra_eq_eco,bench_stream2_latency_chips,45.19
-blencathra_eq_eco,cell_area_um2,1.1331e+06
+blencathra_eq_eco,cell_area_um2,1.1339e+06
 blencathra_eq_eco,core_area_um2,4.50337e+06
 blencathra_eq_eco,die_area_um2,4.63492e+06
 blencathra_eq_eco,excepted_endpoints,9630
 blencathra_eq_eco,exceptions,22
-blencathra_eq_eco,hold_slack_ns,0.077378
+blencathra_eq_eco,hold_slack_ns,0.098654
 blencathra_eq_eco,max_delays_ns,53.333
 blencathra_eq_eco,period_ns,13.333
-blencathra_eq_eco,power_mw,183.595
-blencathra_eq_eco,setup_slack_ns,-4.40149
+blencathra_eq_eco,power_mw,183.624
+blencathra_eq_eco,setup_slack_ns,-0.666672
 blencathra_eq_eco,synth_cells,88323
 blencathra_eq_eco,timed_endpoints,83460
-blencathra_eq_eco,wire_length_um,5.5951e+06
+blencathra_eq_eco,wire_length_um,5.57457e+06

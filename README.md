@@ -25,7 +25,9 @@ and electrical are open. Its own checks all pass.
 
 Revision B (soft-symbol bus on the north edge, longer port budgets) is built by `make revb` on
 revision A's final database, now with a repair on its own extracted wires after its route.
-REVB_STATUS
+On R13q (run R13b) it reached GDS, its own checks pass, and its whole sign-off run gives 24
+passes, the frozen check among them, and revision A's open classes. The repair on its own wires took
+the `sym_ready` miss from -1.168 ns (R12b) to -0.415 ns on 7 endpoints; it is not closed.
 Every open item stands in `signoff/pending` with its figure and cause, under revision B's name for
 revision B.
 
@@ -35,7 +37,7 @@ on R12b's kept build. Each stage now runs at a thread count pinned in the Makefi
 made R12b: synthesis to global route at 8 threads, the detailed route at 12, the first ECO round at
 4, the second at 4, the router rounds at 12 and the finish at 12 (revision B: 4, 8 and 8). A fresh
 clone's `make eco` at these counts gave R12b's databases byte for byte in 2 h 15 min (run N2).
-FRESH_POLISH One `make signoff` from a fresh clone has not been run to its end for this release; on
+The same clone's `make polish` then gave R13's and R13q's databases byte for byte (run N3). One `make signoff` from a fresh clone has not been run to its end for this release; on
 this machine it would take about 5 h 30 min: about 2 h 15 min to the first ECO round, 55 min and
 25 min for the second round and the router rounds, 5 min of finish, 25 min for each whole sign-off
 run, about 1 h for revision B and 20 min for the own checks.
@@ -46,7 +48,7 @@ What is closed:
 - the floorplan, outline, utilization, pin sides and scan chains;
 - the grid, IR drop and power;
 - equivalence and gate-level simulation of the final netlist;
-- four-state reset, scan shift, core skew and idle power on R13q's netlists (core skew CORE_SKEW_A ns
+- four-state reset, scan shift, core skew and idle power on R13q's netlists (core skew 0.583 ns
   at ss, inside 0.6);
 - hold in every mode at every corner;
 - every clock item of sign-off. Clock slew at tt is 120 ps on R11 against 273 ps on R8, since the
@@ -63,7 +65,8 @@ What is open:
   ECO: -0.868 ns on 151).
 - On R13q's layout, the electrical rules: 73 pins over the slew limit and 11 over their capacitance
   limit at ss, 12 and 1 at tt.
-REVB_OPEN
+- Revision B's `sym_ready` port path: -0.415 ns on 7 endpoints on R13b, through
+  `u_sym_out/_1224_`, after the repair on revision B's own wires (R12b: -1.168 ns on 10).
 
 Five post-route ECOs (R7, R8, R11, R12a, R12b) repaired to zero on their estimates, and all missed
 once routed. The nets that the router routes again in the overflowing spine come back much longer
@@ -107,25 +110,25 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
 | Target | Specification | Revision A: measured | Run | Revision B: measured | Run |
 |---|---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | with extracted parasitics after the post-route ECO: -4.319 ns on 114 of 25,677 endpoints in func (TNS -110.6 ns), worst `u_regenerator/operand_new[0]` to `acc_q[14]` in the regenerator's product tree; the same flow without the room step -3.842 ns (R12a), with unbounded room -1.501 ns but hold missed (R11); before any ECO -0.868 ns on 151 endpoints (R6, R11) | R12b | -4.319 ns on 123 endpoints (TNS -118.5 ns), against revision A's 114; on R8 `sym_ready` into `u_sym_out` missed by up to 1.181 ns | R12b, R8 |
-| Hold at ss, tt and ff | met | met in every mode at every corner | R12b | met in every mode at every corner | R12b |
-| Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R12b | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports, R12b); on R8, routed, `sym_ready` missed by 1.181 ns, its driver `u_sym_out/_1224_` at 498 fF (491 fF on R12b) | R12b, R8 |
-| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, R12b | same RTL | - |
-| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, R12b | same RTL | - |
-| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,817 um2; 102,209 placed after the ECO | R12b | 1 cell resized of revision A's 102,209 (3% allows 3,066; `make check-eco_count`) | R12b |
-| Starting utilization | 45% | 45.0% (915,817 um2 over 2,036,354 um2 free); the placer sees 72.8% of its own rows taken | R6 | unchanged | - |
-| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, R12b | unchanged, 1.13:1; frozen check passes | R12b |
-| Global route | no overflow | 767 tracks (806 with the routability loop, 2,085 with padding; G17: 460) | R6, R11, G20, G21 | the soft-symbol and port-path nets routed incrementally | R8, R12b |
-| Coverage of lines and branches | 90% | 98.7% of lines and 97.3% of branches by the main bench alone | `make test`, R12b | same RTL | - |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20 with the clock gating bench; 24 of 30 with the main bench alone, as a release counts | M6, M7 | same RTL | - |
-| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R12b | passes, 21 outputs, on revision B's final netlist | R12b |
-| Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R12b | passes, 16 chains, on revision B's final netlist | R12b |
-| Idle power | at most 15% of full load | 10.8% (13.878 of 128.554 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R12b | 10.8% (13.878 of 128.565 mW) | R12b |
-| Core skew | 0.6 ns | with the flow's extracted parasitics: 0.583 ns at ss (4.698 to 5.281 ns), 0.379 at tt and 0.282 at ff, which pass; R11, with the same tree: 0.561 ns at ss; R8: 0.599 | `make check-core_skew`, R12b | revision A's tree, unchanged: 0.585 ns at ss, 0.381 at tt, 0.283 at ff | R12b |
-| Detailed route | no violations | 5,237 after the ECO's six rounds (R8: 5,336; R6: 6,294), most of them in the spine beside `u_cb1`; sign-off's count 4,994 | R12b | 8,457 after six router rounds, the first of which routed afresh a reset net whose pin had lost its access point; sign-off's count 3,724 (R8, one round: 5,574) | R12b |
-| Antennas | none | 1,179 nets; three repairs failed on this route (R6 at global route, E1, R7a with 4,550 diodes) | R12b | 1,176 nets; no soft-symbol net breaks a rule | R12b |
-| DRC, LVS | clean | 1,260 errors in 11 rules; 216 LVS shorts and three wires at SRAM edges | R12b | 918 errors in 11 rules; 180 LVS shorts and revision A's three wires at SRAM edges | R12b |
-| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 23 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, clocks, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, electrical (114 slew and 15 capacitance pins at ss); release run (R12r): SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the six open items failing, as a release requires | R12b, R12r | on `signoff/blencathra_eq_eco.toml`: 24 pass (frozen among them), and clocks failed only on its pending row, which went since every clock item passed; open: routing, antenna, drc, lvs, slack and electrical (130 slew and 17 capacitance pins at ss), each with its row under revision B's name; release run (R12rb): SIGNOFF FAIL with 24 pass, `mutants` (24 of 30 by the main bench) and the six open items failing | R12b, R12rb |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | with extracted parasitics after the two ECO rounds and the router rounds: -0.608 ns on 109 of 25,677 endpoints in func (TNS -23.98 ns), worst `u_regenerator/operand_q[4]` to `acc_q[11]`, through a net that the second round's router rerouted long (204 fF at 3.71 ns of slew); after the first ECO round alone -4.319 ns (R12b); before any ECO -0.868 ns on 151 endpoints (R6, R11) | R13q, R12b | -0.667 ns on 102 endpoints (TNS -20.48 ns), worst inside the regenerator; 7 of them from `sym_ready` into `u_sym_out`, worst -0.415 ns (R12b: -1.168 ns on 10), after the repair on revision B's own extracted wires | R13b |
+| Hold at ss, tt and ff | met | met in every mode at every corner | R13q | met in every mode at every corner | R13b |
+| Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R13q | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); routed, `sym_ready` misses by up to 0.415 ns on 7 endpoints (R12b: 1.168 ns) | R13b |
+| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, R13q | same RTL | - |
+| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, R13q | same RTL | - |
+| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,817 um2; 102,251 placed after the two ECO rounds | R13q | 51 cells added, moved or resized against revision A's final database, 0.05% (3% allowed; `make check-eco_count`) | R13b |
+| Starting utilization | 45% | 45.0% (915,817 um2 over 2,036,354 um2 free); the placer sees 72.8% of its own rows taken | R6, `make check-outline` R13q | unchanged | - |
+| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, R13q | unchanged, 1.13:1; frozen check passes | R13b |
+| Global route | no overflow | 767 tracks (806 with the routability loop, 2,085 with padding; G17: 460) | R6, R11, G20, G21 | the soft-symbol and port-path nets routed incrementally | R8, R13b |
+| Coverage of lines and branches | 90% | 98.7% of lines and 97.3% of branches by the main bench alone | `make test`, R13q | same RTL | - |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20 with the clock gating bench; 24 of 30 with the main bench alone, as a release counts | M6, M7, R13q | same RTL | - |
+| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R13q | passes, 21 outputs, on revision B's final netlist | R13b |
+| Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R13q | passes, 16 chains, on revision B's final netlist | R13b |
+| Idle power | at most 15% of full load | 10.8% (13.877 of 128.589 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R13q | 10.8% (13.875 of 128.616 mW) | R13b |
+| Core skew | 0.6 ns | with the flow's extracted parasitics: 0.583 ns at ss (4.699 to 5.283 ns), 0.379 at tt and 0.282 at ff, which pass; the tree is R12b's, since the second round skips the clock step | `make check-core_skew`, R13q | revision A's tree, unchanged: 0.582 ns at ss, 0.377 at tt, 0.281 at ff | R13b |
+| Detailed route | no violations | 7,360 by the router's count after the router rounds, most of them in the spine beside `u_cb1`; sign-off's count 3,353 (R12b: 4,994) | R13q | 3,634 by the router's count after the rounds of its repair on its own wires (3,156 before it); sign-off's count 3,456 (R12b: 3,724) | R13b |
+| Antennas | none | 1,183 nets; three repairs failed on this route (R6 at global route, E1, R7a with 4,550 diodes) | R13q | 1,180 nets; no soft-symbol net breaks a rule | R13b |
+| DRC, LVS | clean | 834 errors in 10 rules; 154 LVS shorts and two wires at SRAM edges (R12b: 1,260, 216 and three) | R13q | 841 errors in 9 rules; 147 LVS shorts and three wires at SRAM edges | R13b |
+| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 23 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, clocks, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, electrical (73 slew and 11 capacitance pins at ss, 12 and 1 at tt, none at ff); release run (R13r): SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the six open items failing, as a release requires; `record` passes | R13q, R13r | on `signoff/blencathra_eq_eco.toml`: 24 pass (frozen among them); open: routing, antenna, drc, lvs, slack and electrical (64 slew and 10 capacitance pins at ss, none at tt or ff), each with its row under revision B's name; no release run on R13b, the last is R12rb on R12b (SIGNOFF FAIL, 24 pass) | R13b, R12rb |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
