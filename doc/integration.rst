@@ -184,7 +184,7 @@ buffers (``runs/R11_eco_room_clock_pins.rst``). On R8 they were the core clock's
 The spread of the core clock at ss in this table is 0.572 ns on sign-off's parasitics, and
 ``make check-core_skew`` finds 0.583 ns on the flow's own extraction (run R13q). Both pass against 0.6 ns, so
 allow for a spread of up to about 0.6 ns. Revision B keeps revision A's tree, and its views give the same insertion delay to within 2 ps
-(``make handoff REVISION=b``, run H4).
+(``make handoff REVISION=b``, run H5 on R13b).
 
 Take the insertion delay from the timing models of the release you integrate
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin), and balance the top's clock
@@ -292,17 +292,19 @@ views of run H5 on run R13q.
    ``reg_*`` outputs            clk_reg                     clock to output  3.791    2.030    1.309
    ===========================  ==========================  ===============  =======  =======  =======
 
-Revision B's models differ only in the soft-symbol rows, since its ECO moved those pins north and
-changed only the ``sym_ready`` path.
+Revision B's models differ from revision A's by at most 8 ps outside the soft-symbol rows (run H5:
+``reg_*`` input setup 0.657 against 0.649 ns at ss), since its repair on its own wires changed 51
+cells across the block; its ECO moved the soft-symbol pins north, and only their rows differ by
+more.
 
-.. table:: Soft-symbol arcs of revision B's models in ns (run H4 on run R12b)
+.. table:: Soft-symbol arcs of revision B's models in ns (run H5 on run R13b)
 
    ===========================  ==========================  ===============  =======  =======  =======
    Ports                        Clock                       Arc              ss       tt       ff
    ===========================  ==========================  ===============  =======  =======  =======
-   ``sym_ready``                clk_core                    setup            0.972    0.383    0.179
-   ``sym_ready``                clk_core                    hold             3.056    1.735    1.217
-   ``sym_*`` outputs            clk_core                    clock to output  7.058    3.788    2.410
+   ``sym_ready``                clk_core                    setup            0.200    0.023    -0.034
+   ``sym_ready``                clk_core                    hold             3.048    1.730    1.215
+   ``sym_*`` outputs            clk_core                    clock to output  7.069    3.795    2.414
    ===========================  ==========================  ===============  =======  =======  =======
 
 Scan and test modes

@@ -241,4 +241,7 @@ again alone but for the fresh clone's extraction:
   LVS: 147 shorts (180) and three wires at SRAM edges
 - frozen: passes, 4 of 4 items
 
+``make handoff REVISION=b NUM_CORES=2`` (run H5) built revision B's views on R13b, and their check
+passed; its insertion delays are revision A's to within 2 ps.
+
 No release run was made of revision B on R13b, for lack of time; R12rb is the last one.

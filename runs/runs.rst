@@ -1020,7 +1020,7 @@ the figure.
      - -
    * - H5
      - 4798af0
-     - hand-off views of revision A on R13q: make handoff REVISION=a NUM_CORES=2 and make arcs, view check passes
+     - hand-off views of revision A on R13q and of revision B on R13b: make handoff REVISION=a and REVISION=b NUM_CORES=2 and make arcs, both view checks pass
      - -
      - -
      - -
@@ -1044,6 +1044,15 @@ the figure.
      - met
      - -
      - 841 DRC
+     - -
+   * - C26
+     - 3ad9eab
+     - CI rehearsal from a clean clone with an empty HOME, with the pinned thread counts (signoff -j 7 beside the flow's 8): passed in 7 min 13 s
+     - -
+     - -
+     - -
+     - -
+     - -
      - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R13q after the
