@@ -35,7 +35,8 @@ The figures come from stages run on a kept build: runs R11, R12b, R13 and R13q o
 R6 and R8 before them. R13's and R13q's stages ran by the commands of `make eco2` and `make polish`
 on R12b's kept build. Each stage now runs at a thread count pinned in the Makefile, the counts that
 made R12b: synthesis to global route at 8 threads, the detailed route at 12, the first ECO round at
-4, the second at 4, the router rounds at 12 and the finish at 12 (revision B: 4, 8 and 8). A fresh
+4, the second at 4, the router rounds at 12 and the finish at 12 (revision B: its pins and port
+path repair at 4, its route, its ECO on its own wires and its finish at 8). A fresh
 clone's `make eco` at these counts gave R12b's databases byte for byte in 2 h 15 min (run N2).
 The same clone's `make polish` then gave R13's and R13q's databases byte for byte (run N3). One `make signoff` from a fresh clone has not been run to its end for this release; on
 this machine it would take about 5 h 30 min: about 2 h 15 min to the first ECO round, 55 min and
