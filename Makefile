@@ -16,7 +16,8 @@ FLOW_CORES ?= 8
 ROUTE_CORES ?= 12
 ECO_CORES ?= 4
 FINISH_CORES ?= 12
-# The router rounds after the post-route ECO (make polish): six rounds at 12 threads
+# The router rounds after the second and third post-route ECO rounds (make polish, make polish3): six
+# rounds at 12 threads
 POLISH_END_ITERATION ?= 5
 POLISH_CORES ?= 12
 WORK_HOME ?= build/flow
@@ -41,7 +42,7 @@ LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/base
 HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
-.PHONY: all synth floorplan place cts grt route eco eco2 polish finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
+.PHONY: all synth floorplan place cts grt route eco eco2 polish eco3 polish3 finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
 .PHONY: ci test early cases gplace check-grid check-eco-bad handoff handoff-inputs handoff-pins check-handoff-bad power-sources signoff density image-final
 all: finish
 
@@ -88,7 +89,9 @@ $(eval $(call hash_stage,route,,,grt,/^# Detailed routing/$(COMMA)/^# Finishing/
 $(eval $(call hash_stage,eco,,flow/eco.tcl flow/eco_clock.tcl flow/eco_room.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco_extract.tcl flow/eco_report.tcl,route,/^# ECO/$(COMMA)$$$$p))
 $(eval $(call hash_stage,eco2,,,eco,))
 $(eval $(call hash_stage,polish,polish $(POLISH_END_ITERATION) $(POLISH_CORES),flow/polish.tcl,eco2,))
-$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,polish,/^# Finishing/$(COMMA)/^# ECO/p))
+$(eval $(call hash_stage,eco3,,,polish,))
+$(eval $(call hash_stage,polish3,polish $(POLISH_END_ITERATION) $(POLISH_CORES),flow/polish.tcl,eco3,))
+$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,polish3,/^# Finishing/$(COMMA)/^# ECO/p))
 $(HASHES)/finish.sha: build/views/sky130hd.lyt
 $(HASHES)/synth.sha: $(VIEWS)
 
@@ -103,6 +106,8 @@ route: $(HASHES)/route.done
 eco: $(HASHES)/eco.done
 eco2: $(HASHES)/eco2.done
 polish: $(HASHES)/polish.done
+eco3: $(HASHES)/eco3.done
+polish3: $(HASHES)/polish3.done
 finish: $(HASHES)/finish.done
 
 $(HASHES)/synth.done: $(HASHES)/synth.sha $(VIEWS)
@@ -185,20 +190,43 @@ $(HASHES)/eco2.done: $(HASHES)/eco2.sha $(HASHES)/eco.done
 	$(call eco_round,5_4_eco.odb,5_4_eco_after,5_5_eco,0)
 	@touch $@
 
-# Router rounds on the second ECO round's routed database (flow/polish.tcl), in a router session of
-# their own. Both corners are extracted after them for the ECO's timing report.
+# $(call polish_round,IN,OUT): router rounds on the routed database IN.odb (flow/polish.tcl), in a
+# router session of their own, saved as OUT.odb; both corners are then extracted as OUT_after_*.spef
+# for the ECO's timing report
+define polish_round
+	rm -f $(RESULTS)/$(2)*
+	POLISH_IN=$(RESULTS)/$(1).odb POLISH_OUT=$(RESULTS)/$(2).odb POLISH_END_ITERATION=$(POLISH_END_ITERATION) \
+	  POLISH_DRC=$(REPORTS)/$(2)_drc.rpt POLISH_ANTENNAS=$(REPORTS)/$(2)_antennas.log ECO_ACCESS_ROUNDS=2 \
+	  openroad -exit -no_init -threads $(POLISH_CORES) flow/polish.tcl > $(LOGS)/$(2).log 2>&1 \
+	  || { tail -20 $(LOGS)/$(2).log; rm -f $(RESULTS)/$(2).odb; exit 1; }
+	@test -s $(RESULTS)/$(2).odb || { echo "FAIL: the router rounds wrote no database (see $(LOGS)/$(2).log)"; exit 1; }
+	@grep -h -e "DRT-0199" -e "afresh" -e "ANT-0002" $(LOGS)/$(2).log
+	$(call eco_extract,$(2).odb,$(2)_after)
+	ECO_DB=$(2).odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=$(2)_after $(call ECO_RUN,eco_report,$(2)_report)
+	@grep -h -e "^ECO figures" $(LOGS)/$(2)_report.log
+	cp $(RESULTS)/$(2).odb $(RESULTS)/5_route.odb
+endef
+
+# Router rounds on the second ECO round's routed database, in a router session of their own
 $(HASHES)/polish.done: $(HASHES)/polish.sha $(HASHES)/eco2.done
-	rm -f $(RESULTS)/5_6_polish*
-	POLISH_IN=$(RESULTS)/5_5_eco.odb POLISH_OUT=$(RESULTS)/5_6_polish.odb POLISH_END_ITERATION=$(POLISH_END_ITERATION) \
-	  POLISH_DRC=$(REPORTS)/5_6_polish_drc.rpt POLISH_ANTENNAS=$(REPORTS)/5_6_polish_antennas.log ECO_ACCESS_ROUNDS=2 \
-	  openroad -exit -no_init -threads $(POLISH_CORES) flow/polish.tcl > $(LOGS)/5_6_polish.log 2>&1 \
-	  || { tail -20 $(LOGS)/5_6_polish.log; rm -f $(RESULTS)/5_6_polish.odb; exit 1; }
-	@test -s $(RESULTS)/5_6_polish.odb || { echo "FAIL: the router rounds wrote no database (see $(LOGS)/5_6_polish.log)"; exit 1; }
-	@grep -h -e "DRT-0199" -e "afresh" -e "ANT-0002" $(LOGS)/5_6_polish.log
-	$(call eco_extract,5_6_polish.odb,5_6_polish_after)
-	ECO_DB=5_6_polish.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_6_polish_after $(call ECO_RUN,eco_report,5_6_polish_report)
-	@grep -h -e "^ECO figures" $(LOGS)/5_6_polish_report.log
-	cp $(RESULTS)/5_6_polish.odb $(RESULTS)/5_route.odb
+	$(call polish_round,5_5_eco,5_6_polish)
+	@touch $@
+
+# Third post-route ECO round
+# flow/eco.tcl once more, on the polished database of the second round and its extracted wires,
+# without the clock step, and six router rounds after it. On run R13q the worst setup paths ran
+# through nets that the second round's router had rerouted long (u_regenerator/g_product[0].u_product/
+# _1489_, a buf_1 driving 204 fF at 3.71 ns of slew) and through delay cells on data nets. On R13q
+# (run R14q) this round added 14 cells, resized 26 and moved 3, and with the router rounds after it
+# setup on its own extraction went from -0.608 to -0.510 ns (slew pins 73 to 51), and the router's
+# violations from 7,360 to 3,071.
+$(HASHES)/eco3.done: $(HASHES)/eco3.sha $(HASHES)/polish.done
+	rm -f $(RESULTS)/5_7_eco*
+	$(call eco_round,5_6_polish.odb,5_6_polish_after,5_7_eco,0)
+	@touch $@
+
+$(HASHES)/polish3.done: $(HASHES)/polish3.sha $(HASHES)/eco3.done
+	$(call polish_round,5_7_eco,5_8_polish)
 	@touch $@
 
 # Show that the ECO stops on a clock buffer resized after its repair
@@ -215,7 +243,7 @@ check-eco-bad: $(HASHES)/eco.done
 # mapped is given on the command line, and ORFS's technology file, which it remakes only by date, is
 # removed first. Run R1's GDS, streamed without this, had its fill on unmapped layers 7/28 to 13/28.
 KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/base/klayout.lyt
-$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/polish.done build/views/sky130hd.lyt
+$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/polish3.done build/views/sky130hd.lyt
 	$(ORFS) clean_finish
 	rm -f $(KLAYOUT_LYT)
 	$(call orfs,$(FINISH_CORES)) finish KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt)
