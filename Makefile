@@ -229,6 +229,29 @@ $(HASHES)/polish3.done: $(HASHES)/polish3.sha $(HASHES)/eco3.done
 	$(call polish_round,5_7_eco,5_8_polish)
 	@touch $@
 
+# Probe (flow/put_back_probe.tcl): the parasitics that the ECO's timer gives a cell's output net after it
+# resizes the cell and puts it back, on R13q's database and extracted wires
+PROBE_CELL ?= u_regenerator/g_product\[0\].u_product/_1489_
+PROBE_MASTER ?= sky130_fd_sc_hd__buf_4
+.PHONY: put-back-probe
+put-back-probe:
+	PROBE_CELL='$(PROBE_CELL)' PROBE_MASTER=$(PROBE_MASTER) ECO_DB=5_6_polish.odb ECO_SDC=5_1_grt.sdc \
+	  ECO_SPEF_STEM=5_6_polish_after $(call ECO_RUN,put_back_probe,put_back_probe)
+	@grep -h -A14 "^Probe" $(LOGS)/put_back_probe.log
+
+# Probe (flow/eco_reread_probe.tcl): flow/eco.tcl on the third round's polished database with the
+# extracted wires read again after each legalization, saved as 5_9_reread.odb and timed on its own
+# extraction; not a stage of the flow
+.PHONY: eco-reread-probe
+eco-reread-probe:
+	rm -f $(RESULTS)/5_9_reread*
+	ECO_CLOCK_STEP=0 ECO_DB=5_8_polish.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_8_polish_after ECO_OUT=5_9_reread.odb \
+	  $(call ECO_RUN,eco_reread_probe,5_9_reread)
+	@test -s $(RESULTS)/5_9_reread.odb || { echo "FAIL: the probe wrote no database (see $(LOGS)/5_9_reread.log)"; exit 1; }
+	$(call eco_extract,5_9_reread.odb,5_9_reread_after)
+	ECO_DB=5_9_reread.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_9_reread_after $(call ECO_RUN,eco_report,5_9_reread_report)
+	@grep -h -e "^ECO " -e "^Probe" -e "DRT-0199" $(LOGS)/5_9_reread.log $(LOGS)/5_9_reread_report.log
+
 # Show that the ECO stops on a clock buffer resized after its repair
 check-eco-bad: $(HASHES)/eco.done
 	@echo "Bad case: tests/cases/eco_clock_resize.tcl"
