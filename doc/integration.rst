@@ -15,9 +15,9 @@ Two revisions are delivered, because the modem's next floorplan is still awaitin
    ========  ===========================================================  ===================================
    Revision  Change                                                       State
    ========  ===========================================================  ===================================
-   A         the block as the frozen flow builds it, with soft symbols    views built on run R13q's final
+   A         the block as the frozen flow builds it, with soft symbols    views built on run R14q's final
              east and budgets of 5.3 ns on ``est_*`` and ``sym_*``        database by ``make handoff``
-   B         ECO on the routed database: soft-symbol bus on the north     built by ``make revb`` on run R13q's
+   B         ECO on the routed database: soft-symbol bus on the north     built by ``make revb`` on run R14q's
              edge, budgets of 6.7 ns on ``est_*`` and 7.3 ns on           final database; views by
              ``sym_*``, clock tree frozen                                 ``make handoff REVISION=b``
    ========  ===========================================================  ===================================
@@ -76,9 +76,10 @@ ECO's files. Revision A defaults to the flow's results and to the sign-off run o
    ======================  ===================================================  ====================================
 
 The parasitics are taken only from a sign-off run whose ``layout/final.odb`` equals the revision's
-database. Revision A's views of run R13q were built with these defaults by ``make handoff
-REVISION=a NUM_CORES=2`` in about 6 min (run H5), and ``flow/check_handoff.py`` passed on them;
-revision B's took 6 min 15 s and passed too. Those of run R8 took 12 min 35 s on the machine before (run H3), and revision B's 15 min 12 s, which
+database. Revision A's views of run R14q were built with these defaults by ``make handoff
+REVISION=a NUM_CORES=2`` in 6 min 44 s (run H6), and ``flow/check_handoff.py`` passed on them;
+revision B's, on run R14b, took 5 min 56 s and passed too. Those of runs R13q and R13b (run H5)
+took about 6 min each. Those of run R8 took 12 min 35 s on the machine before (run H3), and revision B's 15 min 12 s, which
 passed too. Run H1 built the first views from copies of run R4's files, and run H2
 those of run R7.
 
@@ -156,35 +157,35 @@ The three clocks are asynchronous to each other, and each has its own tree insid
    ==========  ===========================  ==============  =========================================
 
 The insertion delay below is measured from the clock pin to the clock pins of the block's flip-flops
-(SRAMs left out), on run R13q's final database with sign-off's parasitics, in one OpenROAD session
-for each corner (``make handoff REVISION=a``, run H5). Each figure is the mean over the flip-flops, with the
+(SRAMs left out), on run R14q's final database with sign-off's parasitics, in one OpenROAD session
+for each corner (``make handoff REVISION=a``, run H6). Each figure is the mean over the flip-flops, with the
 earliest and latest in brackets. The rows marked "none" take a sharp edge at the pin, as the timing
 models do. The rows marked buf_4 put ``sky130_fd_sc_hd__buf_4``, the driver that sign-off assumes,
 at the pin.
 
-.. table:: Insertion delay in ns (revision A, run R13q)
+.. table:: Insertion delay in ns (revision A, run R14q)
 
    ========  =======  ======  ======================  ======================  ======================
    Clock     Flops    Driver  ss_100C_1v60            tt_025C_1v80            ff_n40C_1v95
    ========  =======  ======  ======================  ======================  ======================
-   clk_core  12,065   none    4.949 (4.736 to 5.308)  2.717 (2.602 to 2.956)  1.777 (1.682 to 1.940)
-   clk_core  12,065   buf_4   5.051 (4.838 to 5.410)  2.773 (2.658 to 3.012)  1.813 (1.719 to 1.976)
-   clk_smp   326      none    1.589 (1.581 to 1.596)  0.906 (0.900 to 0.910)  0.602 (0.597 to 0.606)
-   clk_smp   326      buf_4   1.682 (1.674 to 1.689)  0.956 (0.950 to 0.960)  0.634 (0.629 to 0.638)
-   clk_reg   259      none    1.719 (1.693 to 1.741)  0.973 (0.959 to 0.986)  0.647 (0.639 to 0.656)
+   clk_core  12,065   none    4.949 (4.738 to 5.309)  2.717 (2.601 to 2.956)  1.777 (1.682 to 1.940)
+   clk_core  12,065   buf_4   5.052 (4.840 to 5.411)  2.774 (2.657 to 3.012)  1.814 (1.719 to 1.977)
+   clk_smp   326      none    1.587 (1.578 to 1.595)  0.905 (0.898 to 0.910)  0.602 (0.596 to 0.606)
+   clk_smp   326      buf_4   1.680 (1.671 to 1.688)  0.955 (0.948 to 0.960)  0.634 (0.628 to 0.638)
+   clk_reg   259      none    1.719 (1.693 to 1.741)  0.973 (0.960 to 0.987)  0.647 (0.639 to 0.656)
    clk_reg   259      buf_4   1.828 (1.802 to 1.850)  1.031 (1.017 to 1.044)  0.684 (0.676 to 0.693)
    ========  =======  ======  ======================  ======================  ======================
 
 Each clock pin drives one ``clkbuf_16`` a few rows inside the core beside it, which the post-route
 ECO adds (``flow/eco_clock.tcl``), and that buffer drives the wire of about 1 mm to the root buffer
 near the die centre. On R4's layout, without it, a ``buf_4`` at the pin added up to 1.7 ns at ss;
-on R12b's and R13q's it adds about 0.1 ns. The post-route ECO moves the two register clock pins that hung
+on R12b's, R13q's and R14q's it adds about 0.1 ns. The post-route ECO moves the two register clock pins that hung
 far from a level-4 tree net, ``u_cb0/dout0[0]`` and ``u_est_in/buffer_words[92]``, to leaf
 buffers (``runs/R11_eco_room_clock_pins.rst``). On R8 they were the core clock's earliest flip-flops.
-The spread of the core clock at ss in this table is 0.572 ns on sign-off's parasitics, and
-``make check-core_skew`` finds 0.583 ns on the flow's own extraction (run R13q). Both pass against 0.6 ns, so
+The spread of the core clock at ss in this table is 0.571 ns on sign-off's parasitics, and
+``make check-core_skew`` finds 0.586 ns on the flow's own extraction (run R14q). Both pass against 0.6 ns, so
 allow for a spread of up to about 0.6 ns. Revision B keeps revision A's tree, and its views give the same insertion delay to within 2 ps
-(``make handoff REVISION=b``, run H5 on R13b).
+(``make handoff REVISION=b``, run H6 on R14b).
 
 Take the insertion delay from the timing models of the release you integrate
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin), and balance the top's clock
@@ -225,8 +226,8 @@ the chip grid on met5, on both edges. The SRAMs' ``vccd1`` and ``vssd1`` are tie
 inside the block.
 
 Sign-off analysed the grid with a feed point at each strap end (``signoff/power_sources.toml``). At
-183.6 mW, run R13q's sign-off run found a static drop of 0.50% on VDD (9.03 mV), as those of R4, R7,
-R8 and R12b did (R8: 0.48% on VSS, 8.58 mV). This level therefore uses about half a point of the 3% allowed per rail, and the chip grid
+183.6 mW, run R14q's sign-off run found a static drop of 0.50% on VDD (9.04 mV), as those of R4, R7,
+R8, R12b and R13q did (R8: 0.48% on VSS, 8.58 mV). This level therefore uses about half a point of the 3% allowed per rail, and the chip grid
 and package must keep their own drop to the strap ends within the remaining 2.5%.
 
 Timing views
@@ -270,41 +271,41 @@ The largest setup and hold requirements and clock-to-output delays of the models
 are relative to the clock pin, with a sharp edge there, and the outputs are loaded by the table entry
 nearest sign-off's 10 fF (6.68 fF at ss, 5.20 fF at tt and 5.70 fF at ff). ``make arcs REVISION=a``
 writes the table from a revision's models (``flow/arc_table.py``). The figures here come from the
-views of run H5 on run R13q.
+views of run H6 on run R14q.
 
-.. table:: Boundary arcs of revision A's models in ns (run H5 on run R13q)
+.. table:: Boundary arcs of revision A's models in ns (run H6 on run R14q)
 
    ===========================  ==========================  ===============  =======  =======  =======
    Ports                        Clock                       Arc              ss       tt       ff
    ===========================  ==========================  ===============  =======  =======  =======
-   ``est_*`` inputs             clk_core                    setup            -2.821   -1.749   -1.180
-   ``est_*`` inputs             clk_core                    hold             3.511    2.048    1.334
-   ``sym_ready``                clk_core                    setup            -0.066   -0.256   -0.262
-   ``sym_ready``                clk_core                    hold             3.046    1.728    1.213
-   ``smp_*`` inputs             clk_smp                     setup            -0.206   -0.179   -0.155
-   ``smp_*`` inputs             clk_smp                     hold             0.804    0.472    0.319
-   ``reg_*`` inputs             clk_reg                     setup            0.649    0.212    0.055
-   ``reg_*`` inputs             clk_reg                     hold             0.775    0.455    0.319
-   ``scan_in``                  clk_core, clk_reg, clk_smp  setup            0.383    0.094    0.002
-   ``scan_in``                  clk_core, clk_reg, clk_smp  hold             3.849    2.127    1.393
-   ``est_ready``                clk_core                    clock to output  6.818    3.717    2.394
-   ``sym_*`` outputs            clk_core                    clock to output  7.070    3.793    2.414
-   ``reg_*`` outputs            clk_reg                     clock to output  3.791    2.030    1.309
+   ``est_*`` inputs             clk_core                    setup            -2.823   -1.750   -1.181
+   ``est_*`` inputs             clk_core                    hold             3.513    2.049    1.334
+   ``sym_ready``                clk_core                    setup            -0.057   -0.250   -0.259
+   ``sym_ready``                clk_core                    hold             3.046    1.728    1.214
+   ``smp_*`` inputs             clk_smp                     setup            -0.203   -0.177   -0.154
+   ``smp_*`` inputs             clk_smp                     hold             0.803    0.471    0.319
+   ``reg_*`` inputs             clk_reg                     setup            0.668    0.223    0.061
+   ``reg_*`` inputs             clk_reg                     hold             0.776    0.455    0.320
+   ``scan_in``                  clk_core, clk_reg, clk_smp  setup            0.377    0.090    -0.000
+   ``scan_in``                  clk_core, clk_reg, clk_smp  hold             3.848    2.127    1.393
+   ``est_ready``                clk_core                    clock to output  6.822    3.718    2.395
+   ``sym_*`` outputs            clk_core                    clock to output  7.067    3.793    2.414
+   ``reg_*`` outputs            clk_reg                     clock to output  3.790    2.030    1.309
    ===========================  ==========================  ===============  =======  =======  =======
 
-Revision B's models differ from revision A's by at most 8 ps outside the soft-symbol rows (run H5:
-``reg_*`` input setup 0.657 against 0.649 ns at ss), since its repair on its own wires changed 51
+Revision B's models differ from revision A's by at most 9 ps outside the soft-symbol rows (run H6:
+``reg_*`` input setup 0.659 against 0.668 ns at ss), since its repair on its own wires changed 36
 cells across the block; its ECO moved the soft-symbol pins north, and only their rows differ by
 more.
 
-.. table:: Soft-symbol arcs of revision B's models in ns (run H5 on run R13b)
+.. table:: Soft-symbol arcs of revision B's models in ns (run H6 on run R14b)
 
    ===========================  ==========================  ===============  =======  =======  =======
    Ports                        Clock                       Arc              ss       tt       ff
    ===========================  ==========================  ===============  =======  =======  =======
-   ``sym_ready``                clk_core                    setup            0.200    0.023    -0.034
-   ``sym_ready``                clk_core                    hold             3.048    1.730    1.215
-   ``sym_*`` outputs            clk_core                    clock to output  7.069    3.795    2.414
+   ``sym_ready``                clk_core                    setup            0.331    0.102    0.020
+   ``sym_ready``                clk_core                    hold             3.047    1.730    1.214
+   ``sym_*`` outputs            clk_core                    clock to output  7.079    3.799    2.416
    ===========================  ==========================  ===============  =======  =======  =======
 
 Scan and test modes
@@ -325,8 +326,8 @@ never ends on a synchronizer's first stage. The SRAMs are not tested by scan.
    15          clk_reg   259
    ==========  ========  ==========
 
-On run R13q's final netlist every chain shifts its ``scan_in`` through to its ``scan_out``
-(``make check-scan_shift``, run R13q).
+On run R14q's final netlist every chain shifts its ``scan_in`` through to its ``scan_out``
+(``make check-scan_shift``, run R14q).
 
 .. table:: Modes
 
@@ -347,24 +348,24 @@ model is written for them, so time test mode at the chip with the netlist and th
 Sign-off
 --------
 
-The block is not signed off. Run R13q's whole sign-off run of revision A ended SIGNOFF OPEN, with 23
+The block is not signed off. Run R14q's whole sign-off run of revision A ended SIGNOFF OPEN, with 23
 checks passing and six open, and the project's own checks pass. The open classes are in
-``signoff/pending`` with R13q's figures. Revision B's run is described in the README and in
-``runs/R13_second_eco_round.rst``.
+``signoff/pending`` with R14q's figures. Revision B's run is described in the README and in
+``runs/R14_third_eco_round.rst``.
 
-.. table:: Open on run R13q (revision A)
+.. table:: Open on run R14q (revision A)
 
    ==============  ====================================================================================
-   Class           Run R13q
+   Class           Run R14q
    ==============  ====================================================================================
-   routing         3,353 findings of the router's rules (7,360 by the router's own count after the
+   routing         2,923 findings of the router's rules (3,071 by the router's own count after the
                    router rounds), most of them in the spine beside ``u_cb1``
    antenna         1,183 nets over their ratio
-   drc             834 errors in 10 rules, mostly metal spacing left by the unfinished route
-   lvs             154 shorts left by the unfinished route, two wires at SRAM edges
-   slack           setup -0.608 ns at ss on 109 endpoints; hold met in every mode at every corner
-   electrical      73 pins over the 1.5 ns slew limit and 11 over their capacitance limit at ss,
-                   12 and 1 at tt, none at ff
+   drc             677 errors in 10 rules, mostly metal spacing left by the unfinished route
+   lvs             110 shorts left by the unfinished route, three wires at SRAM edges
+   slack           setup -0.510 ns at ss on 92 endpoints; hold met in every mode at every corner
+   electrical      51 pins over the 1.5 ns slew limit and 10 over their capacitance limit at ss,
+                   none at tt or ff
    ==============  ====================================================================================
 
 On the same run the benches, equivalence, gate-level simulation, the crossings, placement, the grid,

@@ -1,31 +1,38 @@
 Blencathra-EQ release 1.0
 =========================
 
-Release 1.0 delivers the block at RTL freeze (commit b34ad65) with its eighth layout, run R13q, and
-revision B made from it by ECO (run R13b). It is not signed off. Use it to start chip integration on
+Release 1.0 delivers the block at RTL freeze (commit b34ad65) with its ninth layout, run R14q, and
+revision B made from it by ECO (run R14b). It is not signed off. Use it to start chip integration on
 the views and the pins, and read the open items below before you rely on any layout figure.
 
-Revision A's layout is run R12b's routed block with two more post-route stages:
+Revision A's layout is run R12b's routed block with four more post-route stages:
 
 - synthesis to the detailed route at commit 30ab447 (run R11; a fresh clone's ``make eco`` at the
   pinned thread counts gave the same databases byte for byte, run N2);
 - the first post-route ECO round and finish of commit 603bc3b (run R12b);
 - the second ECO round (``make eco2``, run R13) and six router rounds (``make polish``, run R13q),
-  whose commands ran on that kept build at commits 118007e and 5a7661d, and the finish.
+  which the fresh clone's ``make polish`` repeated byte for byte (run N3);
+- the third ECO round (``make eco3``, run R14) and six router rounds (``make polish3``, run R14q),
+  which make ran in the kept build at commit 0b29f6b, and the finish.
 
-Its whole sign-off run ran on that build at commit 700060d with ``--record`` and wrote
-``runs/signoff.csv``. Revision B was built by ``make revb`` on R13q's final database with the working
-tree of commit 4798af0, and its whole sign-off run and the own checks of both revisions followed.
+Its whole sign-off run ran on that build at commit 0b29f6b with ``--record`` and wrote
+``runs/signoff.csv``. Revision B was built by ``make revb`` on R14q's final database at the same
+commit, and its whole sign-off run (also with ``--record``) and the own checks of both revisions
+followed. The record of the runs is ``runs/R14_third_eco_round.rst``.
 
-One ``make signoff`` from a clean checkout has not been run to its end for this release. The record
-of the runs is ``runs/R13_second_eco_round.rst``.
+``make signoff`` from a fresh clone ran at commit b797e7a, the commit of the eighth layout (run N4,
+2 h 55 min from the clone's kept ``polish`` stage): its revision A run gave R13q's recorded figures
+(``record`` passes), and the own checks of both revisions passed. Its revision B sign-off run was
+killed by the kernel for want of memory while other runs took memory beside it, and ``make
+signoff-revb`` in the clone then gave R13b's recorded figures (``record`` passes, 24 checks pass).
+The stages ``eco3`` and ``polish3`` of this release ran only in the kept build.
 
-``signoff run --release`` ran on revision A of R13q (run R13r, commit 4798af0, 40 min 22 s at 4
-threads). It gives SIGNOFF FAIL, as a release requires while items are open: the same 23 checks pass,
-``record`` among them, so the figures of ``runs/signoff.csv`` hold, and the six open classes fail,
-as does ``mutants``, which counts only the main testbench at a release (24 of 30 caught, 80% against
-85%). Revision B's last release run is R12rb, on R12b (commit edd8d8e: 24 pass, ``frozen`` and
-``clocks`` among them, and the same seven fail); none was run on R13b.
+``signoff run --release`` ran on both revisions at commit 4943c28: on revision A of R14q (run R14r,
+34 min 33 s at 4 threads) and on revision B of R14b (run R14rb, 31 min). Both give SIGNOFF FAIL, as
+a release requires while items are open. On revision A the same 23 checks pass as in its whole run,
+``record`` among them, so the figures of ``runs/signoff.csv`` hold; on revision B 24 pass, ``frozen``,
+``clocks`` and ``record`` among them. On both the six open classes fail, as does ``mutants``, which
+counts only the main testbench at a release (24 of 30 caught, 80% against 85%).
 
 Revision A
 ----------
@@ -38,67 +45,80 @@ each with its figure in ``signoff/pending``:
 .. table:: Open items of revision A
 
    ===================  ======================================================================
-   Item                 Run R13q
+   Item                 Run R14q
    ===================  ======================================================================
-   Detailed route       3,353 sign-off router findings (R12b: 4,994) from 7,360 router
-                        violations after the router rounds, from 767 tracks of global-route
-                        overflow in the spine
-   DRC                  834 errors in 10 rules, mostly metal spacing (R12b: 1,260)
-   LVS                  154 shorts, two wires at SRAM edges (R12b: 216 and three)
+   Detailed route       2,923 sign-off router findings (R13q: 3,353; R12b: 4,994) from 3,071
+                        router violations after the router rounds, from 767 tracks of
+                        global-route overflow in the spine
+   DRC                  677 errors in 10 rules, mostly metal spacing (R13q: 834)
+   LVS                  110 shorts, three wires at SRAM edges (R13q: 154 and two)
    Antennas             1,183 nets over their ratio
-   Setup                -0.608 ns at ss on 109 endpoints (R12b: -4.319 ns on 114; R6, before
-                        any ECO: -0.868 ns on 151)
-   Electrical rules     73 pins over the slew limit and 11 over their capacitance limit at ss,
-                        12 and 1 at tt, none at ff (R12b: 114 and 15 at ss)
+   Setup                -0.510 ns at ss on 92 endpoints (R13q: -0.608 ns on 109; R12b: -4.319
+                        ns on 114; R6, before any ECO: -0.868 ns on 151)
+   Electrical rules     51 pins over the slew limit and 10 over their capacitance limit at ss,
+                        none at tt or ff (R13q: 73 and 11 at ss, 12 and 1 at tt)
    ===================  ======================================================================
 
-The following pass on R13q's files:
+The following pass on R14q's files:
 
 - hold, in every mode at every corner;
 - every clock item;
 - scan shift, 16 chains;
 - four-state reset, 21 outputs;
-- core skew, 0.583 ns at ss, 0.379 at tt and 0.282 at ff;
-- idle power, 10.8% of full load (13.877 of 128.589 mW);
+- core skew, 0.586 ns at ss, 0.380 at tt and 0.283 at ff;
+- idle power, 10.8% of full load (13.876 of 128.606 mW);
 - the outline;
 - SRAM pin slew.
 
-The hand-off views of revision A are built by ``make handoff REVISION=a``. Run H5 built them on
-R13q, and their check passed.
+The hand-off views of revision A are built by ``make handoff REVISION=a``. Run H6 built them on
+R14q, and their check passed.
 
 Revision B
 ----------
 
-Revision B is made by ``make revb`` on revision A's final database (``eco/README.rst``). On R13q it
-moved the 40 soft-symbol pins to the north edge above ``u_ws1`` and resized one buffer on the
-``sym_ready`` path on revision A's wires. After its six router rounds it extracted the routed
-revision B and ran revision A's post-route ECO on it without the clock step: 15 cells added, 28
-resized and 8 moved. In all, 51 cells of revision A's are added, moved or resized, against the 3%
-that the ECO may change.
+Revision B is made by ``make revb`` on revision A's final database (``eco/README.rst``). On R14q it
+moved the 40 soft-symbol pins to the north edge above ``u_ws1`` and repaired the ``sym_ready`` path
+on revision A's wires. After its six router rounds it extracted the routed revision B and ran
+revision A's post-route ECO on it without the clock step: 5 cells added, 17 resized and 6 moved.
+In all, 28 cells of revision A's are added, moved or resized (``make check-eco_count``), 0.03%
+against the 3% that the ECO may change; sign-off's own count is 5 added, 17 resized and 14 moved.
 
 Sign-off's ``frozen`` check passes: the clock tree, the logic, the outline and the port list are
-revision A's. Its whole run on ``signoff/blencathra_eq_eco.toml`` (run R13b) gives SIGNOFF OPEN with
+revision A's. Its whole run on ``signoff/blencathra_eq_eco.toml`` (run R14b) gives SIGNOFF OPEN with
 24 checks passing. It inherits revision A's open classes:
 
-- setup: -0.667 ns on 102 endpoints, 7 of them from ``sym_ready``, worst -0.415 ns (R12b: -1.168
-  ns on 10)
-- electrical: 64 slew and 10 capacitance pins at ss, none at tt or ff
-- routing: 3,456 sign-off router findings; DRC 841 errors; LVS 147 shorts and three wires at SRAM edges
+- setup: -0.507 ns on 88 endpoints, 6 of them from ``sym_ready``, worst -0.507 ns (R13b: -0.415 ns
+  on 7; R12b: -1.168 ns on 10)
+- electrical: 44 slew and 7 capacitance pins at ss, none at tt or ff
+- routing: 2,572 sign-off router findings; DRC 640 errors; LVS 113 shorts and three wires at SRAM
+  edges
 - antennas: 1,180 nets, none a soft-symbol net
 
 Its items stand in ``signoff/pending`` under ``blencathra_eq_eco``. These pass on revision B:
 
 - pin edges
-- the ECO count, 51 cells (0.05%)
+- the ECO count, 28 cells (0.03%)
 - the port budgets
 - scan shift
 - four-state reset
-- core skew, 0.582 ns at ss
+- core skew, 0.586 ns at ss
 - idle power, 10.8%
 - the outline
 - SRAM pin slew
 
-Its hand-off views are built by ``make handoff REVISION=b`` (run H5 on R13b).
+Its hand-off views are built by ``make handoff REVISION=b`` (run H6 on R14b).
+
+Changes since the eighth layout (run R13q)
+------------------------------------------
+
+- A third post-route ECO round (``make eco3``) and six router rounds after it (``make polish3``).
+  The round added 14 cells and resized 26; setup at ss went from -0.608 to -0.510 ns, slew pins at
+  ss from 73 to 51, and the sign-off router findings from 3,353 to 2,923 (run R14q).
+- Two probes show why every post-route round reports zero violations and then misses: a cell that
+  the legalizer would move more than 5 um is given its old master back, but the ECO's timer keeps
+  the resizer's Steiner estimate on its nets (run R14p), and with the wires read again the ECO's own
+  view still shows 40 slew pins that it cannot place a fix for (run R14e). The ECO itself is
+  unchanged in this release.
 
 Changes since the seventh layout (run R12b)
 -------------------------------------------
@@ -116,7 +136,7 @@ Changes since the seventh layout (run R12b)
   shipped layout.
 
 Changes from the sixth layout (run R8) to the seventh (run R12b)
----------------------------------------------------------------
+----------------------------------------------------------------
 
 - The post-route ECO moves a register clock pin that hangs more than 300 um from the driver of a tree
   net to the nearest leaf buffer of the same source. In R8 the two such pins were the two over the
@@ -130,7 +150,7 @@ Changes from the sixth layout (run R8) to the seventh (run R12b)
 - ``make image-final`` writes ``runs/layout.png``.
 
 Changes from the fifth layout (run R7) to the sixth (run R8)
------------------------------------------------------------
+------------------------------------------------------------
 
 - The ECO puts back each resized cell that the legalizer would move more than 5 um, legalizes
   again and repairs again. In R7 a third of the resized cells had moved more than 5 um, up to

@@ -121,7 +121,11 @@ routed revision B at both corners and runs revision A's post-route ECO (``flow/e
 revision B's constraints and without the clock step (``ECO_CLOCK_STEP = 0``), at ``REVB_ECO_CORES``
 threads (8). It holds the clock tree as in revision A and repairs the whole block on the extracted
 wires, then routes the changed nets for six rounds. On revision A of run R13q it added 15 cells,
-resized 28 and moved 8 (run R13b).
+resized 28 and moved 8 (run R13b), and on R14q 5, 17 and 6 (run R14b). It shares revision A's
+weakness (``runs/R14_third_eco_round.rst``, probe R14p): a resized cell that the legalizer would move
+more than 5 um gets its old master back, but the timer keeps its nets' estimates. On R14b the repair
+put back 86 resized cells and then reported no violation, and ``sym_ready`` still misses by 0.507 ns
+once routed.
 
 The legalizer moves only the new and resized cells. ``remove_fillers`` does not take out the fill
 cells of a database read from disk, so the script destroys those within 20 um of each changed cell

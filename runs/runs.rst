@@ -1054,7 +1054,88 @@ the figure.
      - -
      - -
      - -
+   * - R14
+     - 0b29f6b
+     - make polish3's first stage (eco3) on R13q in the kept build (45 min, 4 threads): the third ECO round on R13q's polished database and its extracted wires, 14 cells added, 26 resized, 3 moved, 90 resized cells put back; its router 11,222 to 3,669; on its own extraction
+     - -0.505
+     - -16.41
+     - met
+     - 767
+     - 3,669 router
+     - -
+   * - R14q
+     - 0b29f6b
+     - make polish3's router rounds on R14 (22 min, 12 threads: 3,670 to 3,071), make finish, the whole sign-off run with --record (SIGNOFF OPEN, 23 pass) and make -k checks (all pass); the shipped layout of revision A
+     - -0.510
+     - -15.77
+     - met
+     - 767
+     - 677 DRC
+     - -
+   * - R14p
+     - 4943c28
+     - probe make put-back-probe on R13q: cells that repair_design resizes and that are given their old masters back keep the resizer's estimates (73 slew pins on the wires, 2 in the timer)
+     - -0.608
+     - -23.98
+     - -
+     - -
+     - -
+     - -
+   * - R14e
+     - 4943c28
+     - probe make eco-reread-probe on R14q (40 min, 4 threads): flow/eco.tcl with the extracted wires read again after each legalization; its own view before the route -0.418 ns and 40 slew pins, routed -0.482 ns and 39 (router 2,958); not shipped
+     - -0.482
+     - -12.13
+     - met
+     - -
+     - 2,958 router
+     - -
+   * - R14b
+     - 0b29f6b
+     - revision B on R14q: make revb (58 min; its repair on its own wires 5 added, 17 resized, 6 moved; router 2,707), its whole sign-off run with --record (SIGNOFF OPEN, 24 pass, frozen passes) and make -k checks-revb (all pass, ECO count 28 cells); sym_ready -0.507 ns on 6 endpoints
+     - -0.507
+     - -13.19
+     - met
+     - -
+     - 640 DRC
+     - -
+   * - H6
+     - 4943c28
+     - hand-off views of revision A on R14q and of revision B on R14b: make handoff REVISION=a and REVISION=b NUM_CORES=2 and make arcs, both view checks pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - N4
+     - b797e7a
+     - N2's clone, make signoff with an empty HOME (2 h 55 min from its kept polish stage): finish, revision A's whole run (SIGNOFF OPEN, 23 pass, record passes: R13q's figures), revision B's stages and own checks of both (all pass); revision B's sign-off run was killed by the kernel for want of memory; make signoff-revb in the clone then ran it (26 min): SIGNOFF OPEN, 24 pass, record passes (R13b's figures)
+     - -0.608
+     - -23.98
+     - met
+     - 767
+     - 834 DRC
+     - -
+   * - R14r
+     - 4943c28
+     - release run of revision A on R14q (signoff run --release, 34 min 33 s at 4 threads): SIGNOFF FAIL, 23 pass, record passes; mutants 24 of 30 by the main bench and the six open items fail
+     - -0.510
+     - -15.77
+     - met
+     - 767
+     - 677 DRC
+     - -
+   * - R14rb
+     - 4943c28
+     - release run of revision B on R14b (signoff run --release, 31 min at 4 threads): SIGNOFF FAIL, 24 pass (frozen, clocks and record among them); mutants 24 of 30 by the main bench and the six open items fail
+     - -0.507
+     - -13.19
+     - met
+     - -
+     - 640 DRC
+     - -
 
-The records of these runs are in this folder. ``layout.png`` is the block of run R13q after the
-two post-route ECO rounds, the router rounds and fill, with the markers of the last router round
-(7,360 by the router's count) as crosses, from ORFS's final report picture by ``make image-final``.
+The records of these runs are in this folder. ``layout.png`` is the block of run R14q after the
+three post-route ECO rounds, the router rounds and fill, with the markers of the last router round
+(3,071 by the router's count) as crosses, from ORFS's final report picture by ``make image-final``.

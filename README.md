@@ -7,41 +7,46 @@ the received samples, then equalizes and despreads the residual for stream two. 
 channel estimates into both streams' taps once per slot. It is one flat sky130hd block
 (`sky130_fd_sc_hd`) with nine SRAM macros at 75 MHz.
 
-![Layout of run R13q after the two post-route ECO rounds, the router rounds and fill, with the markers of the last router round (7,360 by the router's count)](runs/layout.png)
+![Layout of run R14q after the three post-route ECO rounds, the router rounds and fill, with the markers of the last router round (3,071 by the router's count)](runs/layout.png)
 
 ## Status
 
 Release 1.0 is described in `doc/release-1.0.rst`. Neither revision is signed off. Revision A is the
-block as specified. Its latest layout, run R13q, is R12b's routed and ECO'd block (a rebuild from
-the sources at commit 30ab447, whose ECO and finish ran at commit 603bc3b) with two more stages:
+block as specified. Its latest layout, run R14q, is R12b's routed and ECO'd block (a rebuild from
+the sources at commit 30ab447, whose ECO and finish ran at commit 603bc3b) with four more stages:
 
 - `make eco2`, the post-route ECO again on the first round's routed database and its extracted
   wires, which took setup at ss from -4.319 to -0.616 ns (run R13);
 - `make polish`, six router rounds in a router session of their own (run R13q);
+- `make eco3` and `make polish3`, a third round and six router rounds after it, which took setup at
+  ss from -0.608 to -0.510 ns and the sign-off router findings from 3,353 to 2,923 (run R14q);
 - the finish, its whole sign-off run with `--record` (`runs/signoff.csv`) and the own checks.
 
 That run gives SIGNOFF OPEN: 23 checks pass, clocks among them, and routing, antenna, drc, lvs, slack
 and electrical are open. Its own checks all pass.
 
 Revision B (soft-symbol bus on the north edge, longer port budgets) is built by `make revb` on
-revision A's final database, now with a repair on its own extracted wires after its route.
-On R13q (run R13b) it reached GDS, its own checks pass, and its whole sign-off run gives 24
-passes, the frozen check among them, and revision A's open classes. The repair on its own wires took
-the `sym_ready` miss from -1.168 ns (R12b) to -0.415 ns on 7 endpoints; it is not closed.
-Every open item stands in `signoff/pending` with its figure and cause, under revision B's name for
-revision B.
+revision A's final database, with a repair on its own extracted wires after its route. On R14q
+(run R14b) it reached GDS, its own checks pass, and its whole sign-off run gives 24 passes, the
+frozen check among them, and revision A's open classes. `sym_ready` misses by -0.507 ns on 6
+endpoints (R13b: -0.415 ns on 7). Every open item stands in `signoff/pending` with its figure and
+cause, under revision B's name for revision B.
 
-The figures come from stages run on a kept build: runs R11, R12b, R13 and R13q on this machine, and
-R6 and R8 before them. R13's and R13q's stages ran by the commands of `make eco2` and `make polish`
-on R12b's kept build. Each stage now runs at a thread count pinned in the Makefile, the counts that
-made R12b: synthesis to global route at 8 threads, the detailed route at 12, the first ECO round at
-4, the second at 4, the router rounds at 12 and the finish at 12 (revision B: its pins and port
-path repair at 4, its route, its ECO on its own wires and its finish at 8). A fresh
-clone's `make eco` at these counts gave R12b's databases byte for byte in 2 h 15 min (run N2).
-The same clone's `make polish` then gave R13's and R13q's databases byte for byte (run N3). One `make signoff` from a fresh clone has not been run to its end for this release; on
-this machine it would take about 5 h 30 min: about 2 h 15 min to the first ECO round, 55 min and
-25 min for the second round and the router rounds, 5 min of finish, 25 min for each whole sign-off
-run, about 1 h for revision B and 20 min for the own checks.
+The figures come from stages run on a kept build: runs R11, R12b, R13, R13q and R14q on this
+machine, and R6 and R8 before them. Each stage runs at a thread count pinned in the Makefile, the
+counts that made R12b: synthesis to global route at 8 threads, the detailed route at 12, each ECO
+round at 4, the router rounds at 12 and the finish at 12 (revision B: its pins and port path repair
+at 4, its route, its ECO on its own wires and its finish at 8). A fresh clone's `make eco` at these
+counts gave R12b's databases byte for byte (run N2), and its `make polish` R13's and R13q's (run
+N3). The same clone then ran `make signoff` at commit b797e7a, R13q's commit (run N4, 2 h 55 min from
+its kept `polish` stage): revision A's whole run gave R13q's recorded figures, and the own checks of
+both revisions passed. Its revision B sign-off run was killed by the kernel for want of memory,
+while other runs took memory beside it; `make signoff-revb` in the clone then gave SIGNOFF OPEN with
+24 passes and R13b's recorded figures. The stages `eco3` and `polish3` ran only in the kept build. From
+the sources, `make signoff` takes about 7 h 30 min on this machine, one stage after another: about
+2 h 15 min to the first ECO round, 55 min and 25 min for the second round and its router rounds,
+45 min and 22 min for the third round and its router rounds, 6 min of finish, about 30 min for each
+whole sign-off run, about 1 h for revision B and 25 min for each revision's own checks.
 
 What is closed:
 
@@ -49,34 +54,35 @@ What is closed:
 - the floorplan, outline, utilization, pin sides and scan chains;
 - the grid, IR drop and power;
 - equivalence and gate-level simulation of the final netlist;
-- four-state reset, scan shift, core skew and idle power on R13q's netlists (core skew 0.583 ns
-  at ss, inside 0.6);
+- four-state reset, scan shift, core skew and idle power on R14q's netlists (core skew 0.586 ns
+  at ss, inside 0.6 by 14 ps);
 - hold in every mode at every corner;
-- every clock item of sign-off. Clock slew at tt is 120 ps on R11 against 273 ps on R8, since the
+- every clock item of sign-off. Clock slew at tt is 121 ps against 273 ps on R8, since the
   ECO moves the two register clock pins that hung far from a level-4 tree net to leaf buffers;
-- the electrical rules at ff (R13q).
+- the electrical rules at tt and ff (R14q).
 
 What is open:
 
 - The global route overflows by 767 tracks in the spine, where the placer already sees 72.8% of its
-  rows taken before repair. The detailed route therefore ends with router violations (7,360 by the
-  router's count after R13q's router rounds, 3,353 sign-off findings against R12b's 4,994), and DRC
-  (834 errors), LVS (154 shorts) and antennas (1,183 nets) follow from that.
-- On R13q's layout, setup at ss: -0.608 ns on 109 endpoints (R12b: -4.319 ns on 114; R6 without an
-  ECO: -0.868 ns on 151).
-- On R13q's layout, the electrical rules: 73 pins over the slew limit and 11 over their capacitance
-  limit at ss, 12 and 1 at tt.
-- Revision B's `sym_ready` port path: -0.415 ns on 7 endpoints on R13b, through
-  `u_sym_out/_1224_`, after the repair on revision B's own wires (R12b: -1.168 ns on 10).
+  rows taken before repair. The detailed route therefore ends with router violations (3,071 by the
+  router's count after R14q's router rounds, 2,923 sign-off findings against R13q's 3,353), and DRC
+  (677 errors), LVS (110 shorts) and antennas (1,183 nets) follow from that.
+- On R14q's layout, setup at ss: -0.510 ns on 92 endpoints (R13q: -0.608 ns on 109; R12b: -4.319 ns
+  on 114; R6 without an ECO: -0.868 ns on 151).
+- On R14q's layout, the electrical rules at ss: 51 pins over the slew limit and 10 over their
+  capacitance limit.
+- Revision B's `sym_ready` port path: -0.507 ns on 6 endpoints on R14b, through `u_sym_out/_1224_`,
+  a `clkbuf_8` driving 511 fF to ten mux selects.
 
-Five post-route ECOs (R7, R8, R11, R12a, R12b) repaired to zero on their estimates, and all missed
-once routed. The nets that the router routes again in the overflowing spine come back much longer
-than estimated. Their setup spread over 2.8 ns with changes that touch none of the worst paths
-(`runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`, `runs/R11_eco_room_clock_pins.rst`). A
-second round on the first round's extracted wires (R13) repairs what the first round's router
-lengthened, and changes far fewer cells (42 added and 43 resized, against 173 and 180); its own
-rerouted nets again come back long, so the worst path of R13q is one of them
-(`runs/R13_second_eco_round.rst`).
+Every post-route round (R7, R8, R11, R12a, R12b, R13, R14) repaired to zero in its own timer and
+missed once routed. Probes R14p and R14e show why (`runs/R14_third_eco_round.rst`): in the full
+spine the legalizer moves most resized cells more than 5 um, so the ECO gives them their old
+masters back, but its timer keeps the resizer's Steiner estimate on their nets. With the extracted
+wires read again after each legalization (R14e), the ECO's own view shows 40 slew pins and -0.418 ns
+before its route, and the routed result matches it (39 pins, -0.482 ns). The next step is in the
+ECO: read the wires again after each put-back, make room for resized cells as for new ones, and run
+`repair_design` in each pass. Rerouted nets also come back longer than estimated in the spine
+(`runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`, `runs/R13_second_eco_round.rst`).
 
 The RTL has been frozen since commit b34ad65. The channels between stacked macros and the rows below
 each macro column are closed to placement but for the read-data flops (runs P5, P9, G16). The clock
@@ -111,25 +117,25 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 
 | Target | Specification | Revision A: measured | Run | Revision B: measured | Run |
 |---|---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | with extracted parasitics after the two ECO rounds and the router rounds: -0.608 ns on 109 of 25,677 endpoints in func (TNS -23.98 ns), worst `u_regenerator/operand_q[4]` to `acc_q[11]`, through a net that the second round's router rerouted long (204 fF at 3.71 ns of slew); after the first ECO round alone -4.319 ns (R12b); before any ECO -0.868 ns on 151 endpoints (R6, R11) | R13q, R12b | -0.667 ns on 102 endpoints (TNS -20.48 ns), worst inside the regenerator; 7 of them from `sym_ready` into `u_sym_out`, worst -0.415 ns (R12b: -1.168 ns on 10), after the repair on revision B's own extracted wires | R13b |
-| Hold at ss, tt and ff | met | met in every mode at every corner | R13q | met in every mode at every corner | R13b |
-| Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R13q | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); routed, `sym_ready` misses by up to 0.415 ns on 7 endpoints (R12b: 1.168 ns) | R13b |
-| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, R13q | same RTL | - |
-| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, R13q | same RTL | - |
-| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,817 um2; 102,251 placed after the two ECO rounds | R13q | 51 cells added, moved or resized against revision A's final database, 0.05% (3% allowed; `make check-eco_count`) | R13b |
-| Starting utilization | 45% | 45.0% (915,817 um2 over 2,036,354 um2 free); the placer sees 72.8% of its own rows taken | R6, `make check-outline` R13q | unchanged | - |
-| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, R13q | unchanged, 1.13:1; frozen check passes | R13b |
-| Global route | no overflow | 767 tracks (806 with the routability loop, 2,085 with padding; G17: 460) | R6, R11, G20, G21 | the soft-symbol and port-path nets routed incrementally | R8, R13b |
-| Coverage of lines and branches | 90% | 98.7% of lines and 97.3% of branches by the main bench alone | `make test`, R13q | same RTL | - |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20 with the clock gating bench; 24 of 30 with the main bench alone, as a release counts | M6, M7, R13q | same RTL | - |
-| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R13q | passes, 21 outputs, on revision B's final netlist | R13b |
-| Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R13q | passes, 16 chains, on revision B's final netlist | R13b |
-| Idle power | at most 15% of full load | 10.8% (13.877 of 128.589 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R13q | 10.8% (13.875 of 128.616 mW) | R13b |
-| Core skew | 0.6 ns | with the flow's extracted parasitics: 0.583 ns at ss (4.699 to 5.283 ns), 0.379 at tt and 0.282 at ff, which pass; the tree is R12b's, since the second round skips the clock step | `make check-core_skew`, R13q | revision A's tree, unchanged: 0.582 ns at ss, 0.377 at tt, 0.281 at ff | R13b |
-| Detailed route | no violations | 7,360 by the router's count after the router rounds, most of them in the spine beside `u_cb1`; sign-off's count 3,353 (R12b: 4,994) | R13q | 3,634 by the router's count after the rounds of its repair on its own wires (3,156 before it); sign-off's count 3,456 (R12b: 3,724) | R13b |
-| Antennas | none | 1,183 nets; three repairs failed on this route (R6 at global route, E1, R7a with 4,550 diodes) | R13q | 1,180 nets; no soft-symbol net breaks a rule | R13b |
-| DRC, LVS | clean | 834 errors in 10 rules; 154 LVS shorts and two wires at SRAM edges (R12b: 1,260, 216 and three) | R13q | 841 errors in 9 rules; 147 LVS shorts and three wires at SRAM edges | R13b |
-| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 23 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, clocks, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, electrical (73 slew and 11 capacitance pins at ss, 12 and 1 at tt, none at ff); release run (R13r): SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the six open items failing, as a release requires; `record` passes | R13q, R13r | on `signoff/blencathra_eq_eco.toml`: 24 pass (frozen among them); open: routing, antenna, drc, lvs, slack and electrical (64 slew and 10 capacitance pins at ss, none at tt or ff), each with its row under revision B's name; no release run on R13b, the last is R12rb on R12b (SIGNOFF FAIL, 24 pass) | R13b, R12rb |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | with extracted parasitics after the three ECO rounds and the router rounds: -0.510 ns on 92 of 25,677 endpoints in func (TNS -15.77 ns), worst `u_regenerator/operand_new[2]` to `acc_q[38]` through two `clkdlybuf4s15_2` delay cells on data nets; after two rounds -0.608 ns (R13q), after the first -4.319 ns (R12b); before any ECO -0.868 ns on 151 endpoints (R6, R11) | R14q | -0.507 ns on 88 endpoints (TNS -13.19 ns); 6 of them from `sym_ready` into `u_sym_out`, worst -0.507 ns (R13b: -0.415 ns on 7); the worst other path -0.496 ns inside the regenerator | R14b |
+| Hold at ss, tt and ff | met | met in every mode at every corner | R14q | met in every mode at every corner | R14b |
+| Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R14q | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); routed, `sym_ready` misses by up to 0.507 ns on 6 endpoints | R14b |
+| Throughput (`bench_cycles_per_chip`) | at most 19.5 | 15.97 | bench run `workload`, R14q | same RTL | - |
+| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, R14q | same RTL | - |
+| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,817 um2; 102,265 placed after the three ECO rounds | R14q | 28 cells added, moved or resized against revision A's final database, 0.03% (3% allowed; `make check-eco_count`); sign-off counts 5 added, 17 resized and 14 moved | R14b |
+| Starting utilization | 45% | 45.0% (915,817 um2 over 2,036,354 um2 free); the placer sees 72.8% of its own rows taken | R6, `make check-outline` R14q | unchanged | - |
+| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, R14q | unchanged, 1.13:1; frozen check passes | R14b |
+| Global route | no overflow | 767 tracks (806 with the routability loop, 2,085 with padding; G17: 460) | R6, R11, G20, G21 | the soft-symbol and port-path nets routed incrementally | R8, R14b |
+| Coverage of lines and branches | 90% | 98.7% of lines and 97.3% of branches by the main bench alone | `make test`, R14q | same RTL | - |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20 with the clock gating bench; 24 of 30 with the main bench alone, as a release counts | M6, M7, R14q | same RTL | - |
+| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R14q | passes, 21 outputs, on revision B's final netlist | R14b |
+| Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R14q | passes, 16 chains, on revision B's final netlist | R14b |
+| Idle power | at most 15% of full load | 10.8% (13.876 of 128.606 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R14q | 10.8% (13.877 of 128.619 mW) | R14b |
+| Core skew | 0.6 ns | with the flow's extracted parasitics: 0.586 ns at ss (4.697 to 5.283 ns), 0.380 at tt and 0.283 at ff, which pass; the tree is R12b's, since the later rounds skip the clock step | `make check-core_skew`, R14q | revision A's tree, unchanged: 0.586 ns at ss, 0.381 at tt, 0.283 at ff | R14b |
+| Detailed route | no violations | 3,071 by the router's count after the router rounds, most of them in the spine beside `u_cb1`; sign-off's count 2,923 (R13q: 3,353) | R14q | 2,707 by the router's count after the rounds of its repair on its own wires; sign-off's count 2,572 (R13b: 3,456) | R14b |
+| Antennas | none | 1,183 nets; three repairs failed on this route (R6 at global route, E1, R7a with 4,550 diodes) | R14q | 1,180 nets; no soft-symbol net breaks a rule | R14b |
+| DRC, LVS | clean | 677 errors in 10 rules; 110 LVS shorts and three wires at SRAM edges (R13q: 834, 154 and two) | R14q | 640 errors in 10 rules; 113 LVS shorts and three wires at SRAM edges | R14b |
+| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 23 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, clocks, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, electrical (51 slew and 10 capacitance pins at ss, none at tt or ff); release run (R14r): SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the six open items failing, as a release requires; `record` passes | R14q, R14r | on `signoff/blencathra_eq_eco.toml`: 24 pass (frozen among them); open: routing, antenna, drc, lvs, slack and electrical (44 slew and 7 capacitance pins at ss, none at tt or ff), each with its row under revision B's name; release run (R14rb): SIGNOFF FAIL, 24 pass (frozen, clocks and record among them), with `mutants` and the six open items failing | R14b, R14rb |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
@@ -151,10 +157,11 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 |---|---|
 | `make ci` | the test command: `make test`, the flow through placement with its checks, and `make early` |
 | `make test` | `signoff run` of lock, design, bench, coverage and mutants |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `polish`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes and each at its pinned thread count; `eco` buffers long clock wires and the nets that repair cannot reach, moves register clock pins that hang far from a tree net to leaf buffers, repairs the routed block on its extracted wires, puts back resized cells that the legalizer moves far, and makes room for far new cells (`runs/E1_post_route_eco.rst`, `runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`, `runs/R11_eco_room_clock_pins.rst`); `eco2` runs the same repair again on the first round's routed database and its extracted wires, and `polish` runs six more router rounds in a session of their own (`runs/R13_second_eco_round.rst`) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `polish`, `eco3`, `polish3`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes and each at its pinned thread count; `eco` buffers long clock wires and the nets that repair cannot reach, moves register clock pins that hang far from a tree net to leaf buffers, repairs the routed block on its extracted wires, puts back resized cells that the legalizer moves far, and makes room for far new cells (`runs/E1_post_route_eco.rst`, `runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`, `runs/R11_eco_room_clock_pins.rst`); `eco2` runs the same repair again on the first round's routed database and its extracted wires, and `polish` runs six more router rounds in a session of their own (`runs/R13_second_eco_round.rst`); `eco3` and `polish3` repeat both on `polish`'s result (`runs/R14_third_eco_round.rst`) |
 | `make signoff` | every stage from the sources to GDS and revision B from it, then the whole `signoff run` of each revision, `make checks` and `make checks-revb` |
 | `make handoff REVISION=a` | GDS, LEF, Liberty at three corners, netlists, parasitics and the SDC of each mode in `build/handoff/a` (`REVISION=b` for the ECO), each view checked; `doc/integration.rst` tells you how to use them |
 | `make check-eco-bad` | the bad case of the ECO's clock tree check, a clock buffer resized after repair |
+| `make put-back-probe`, `make eco-reread-probe` | probes of the ECO's timer on the kept databases: the parasitics of cells resized and put back, and an ECO round that reads the extracted wires again after each legalization (`runs/R14_third_eco_round.rst`); neither is a stage |
 | `make arcs REVISION=a`, `make check-arc-table-bad` | the table of boundary arcs of a revision's timing views in `build/handoff/REVISION/arcs.rst`, and the bad case of its script |
 | `make handoff-pins`, `make check-handoff-bad` | the pins of a revision by edge and layer, and the bad cases of the hand-off view check |
 | `make -k checks`, `make -k checks-bad` | the project's own checks (scan shift, four-state reset, core skew, SRAM pin slew, idle power, outline) and their bad cases; without `-k` make stops at the first failing check |
