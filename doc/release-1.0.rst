@@ -13,7 +13,8 @@ Revision A's layout is run R12b's routed block with four more post-route stages:
 - the second ECO round (``make eco2``, run R13) and six router rounds (``make polish``, run R13q),
   which the fresh clone's ``make polish`` repeated byte for byte (run N3);
 - the third ECO round (``make eco3``, run R14) and six router rounds (``make polish3``, run R14q),
-  which make ran in the kept build at commit 0b29f6b, and the finish.
+  which make ran in the kept build at commit 0b29f6b, and the finish; the fresh clone's make
+  repeated them byte for byte (run N5).
 
 Its whole sign-off run ran on that build at commit 0b29f6b with ``--record`` and wrote
 ``runs/signoff.csv``. Revision B was built by ``make revb`` on R14q's final database at the same
@@ -25,7 +26,9 @@ followed. The record of the runs is ``runs/R14_third_eco_round.rst``.
 (``record`` passes), and the own checks of both revisions passed. Its revision B sign-off run was
 killed by the kernel for want of memory while other runs took memory beside it, and ``make
 signoff-revb`` in the clone then gave R13b's recorded figures (``record`` passes, 24 checks pass).
-The stages ``eco3`` and ``polish3`` of this release ran only in the kept build.
+The same clone's ``make finish`` at commit 4943c28 then ran ``eco3``, ``polish3`` and the finish
+and gave R14q's final database, netlist and DEF byte for byte, and its GDS but for the dates of its
+header records (run N5). Revision B on R14q and both sign-off runs ran in the kept build.
 
 ``signoff run --release`` ran on both revisions at commit 4943c28: on revision A of R14q (run R14r,
 34 min 33 s at 4 threads) and on revision B of R14b (run R14rb, 31 min). Both give SIGNOFF FAIL, as

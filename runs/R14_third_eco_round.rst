@@ -1,5 +1,5 @@
-Runs R14, R14q, R14p, R14e, R14b, H6, N4, R14r and R14rb: a third ECO round, and why the rounds miss
-====================================================================================================
+Runs R14, R14q, R14p, R14e, R14b, H6, N4, N5, R14r and R14rb: a third ECO round, and why the rounds miss
+========================================================================================================
 
 These runs ran on this machine on the kept build of the previous session (R13q's) and in the fresh
 clone beside it.
@@ -14,6 +14,8 @@ clone beside it.
 - R14b: revision B on R14q (``make revb``), its whole sign-off run with ``--record`` and its own checks.
 - H6: the hand-off views of both revisions.
 - N4: ``make signoff`` in the fresh clone of runs N2 and N3, at commit b797e7a (R13q and R13b).
+- N5: ``make finish`` in the same clone at commit 4943c28, which ran ``eco3``, ``polish3`` and the
+  finish.
 - R14r and R14rb: the release runs of both revisions.
 
 Third ECO round (R14)
@@ -241,6 +243,24 @@ Its ``record`` passes 17 of 17 items, so revision B's recorded figures of R13b h
 and ``frozen`` passes. So every part of ``make signoff`` at commit b797e7a has run from the clone
 and given the recorded figures, but in two invocations rather than one.
 
+The new stages from the fresh clone (N5)
+----------------------------------------
+
+The same clone, pulled to commit 4943c28, ran ``make finish`` with the same environment (53 min 44
+s). Make ran ``eco3``, ``polish3`` and the finish, and nothing before them. Compared with the kept
+build by ``cmp``:
+
+- ``5_7_eco.odb``, ``5_8_polish.odb``, ``5_route.odb``, ``6_final.odb``, ``6_final.v`` and
+  ``6_final.def``: identical; the router counts were R14's and R14q's, round for round, and the
+  timing report after the router rounds reads as R14q's (``setup WNS -0.510 ns TNS -15.767 ns ...
+  slew pins 51, capacitance pins 10``)
+- ``6_final.spef``: differs only in its ``*DATE`` line
+- ``6_final.gds``: differs only in the dates of its library and structure header records (BGNLIB and
+  BGNSTR); all 18,704,272 other records are identical
+
+So the shipped layout of revision A comes from the committed flow: N2, N3 and N5 together rebuilt
+every stage from the sources to GDS in the fresh clone at the pinned thread counts.
+
 Release runs (R14r, R14rb)
 --------------------------
 
@@ -261,6 +281,7 @@ Not run
 -------
 
 - The ECO cure that R14p and R14e point to was not made (see above).
-- The fresh clone ran commit b797e7a (R13q, R13b), not this commit; the stages ``eco3`` and
-  ``polish3`` ran in the kept build, and their inputs are the clone's ``polish`` outputs byte for
-  byte (run N3).
+- ``make signoff`` did not run in one invocation from a fresh clone at the shipped commit. The clone
+  ran it at commit b797e7a (N4, with revision B's sign-off run again by hand after the kernel killed
+  it), then the new stages at 4943c28 (N5); revision B on R14q and both sign-off runs on R14q and
+  R14b ran in the kept build.

@@ -1135,6 +1135,24 @@ the figure.
      - -
      - 640 DRC
      - -
+   * - N5
+     - 4943c28
+     - N4's clone, make finish (53 min 44 s): eco3, polish3 and the finish gave R14's and R14q's databases, netlist and DEF byte for byte (the SPEF but for its date, the GDS but for its header dates)
+     - -0.510
+     - -15.77
+     - met
+     - 767
+     - 3,071 router
+     - -
+   * - C27
+     - 3de075d
+     - CI rehearsal from a clean clone with an empty HOME (.ci/run): passed in 5 min 36 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R14q after the
 three post-route ECO rounds, the router rounds and fill, with the markers of the last router round

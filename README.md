@@ -42,7 +42,8 @@ N3). The same clone then ran `make signoff` at commit b797e7a, R13q's commit (ru
 its kept `polish` stage): revision A's whole run gave R13q's recorded figures, and the own checks of
 both revisions passed. Its revision B sign-off run was killed by the kernel for want of memory,
 while other runs took memory beside it; `make signoff-revb` in the clone then gave SIGNOFF OPEN with
-24 passes and R13b's recorded figures. The stages `eco3` and `polish3` ran only in the kept build. From
+24 passes and R13b's recorded figures. The same clone's `make finish` at commit 4943c28 then ran `eco3`, `polish3` and the finish and gave
+R14q's databases, netlist and DEF byte for byte, and its GDS but for header dates (run N5). From
 the sources, `make signoff` takes about 7 h 30 min on this machine, one stage after another: about
 2 h 15 min to the first ECO round, 55 min and 25 min for the second round and its router rounds,
 45 min and 22 min for the third round and its router rounds, 6 min of finish, about 30 min for each
