@@ -82,10 +82,11 @@ top_supply_layer = "met5"
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 8.0
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 8.0
 
-# sustained throughput: 3.84 Mcps at 75 MHz leaves 19.53 core cycles per chip
+# sustained throughput: the two passes take 80 complex MACs a chip, so five lanes, the count built,
+# give one chip per 16 core cycles (4.7 Mcps at 75 MHz) against the 19.53 that 3.84 Mcps leaves
 [[goal]]
 figure = "bench_cycles_per_chip"
-max = 19.5
+max = 16.0
 
 # stream-two soft values of a symbol leave within 48 chips of its last chip
 [[goal]]
