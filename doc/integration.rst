@@ -212,8 +212,10 @@ Resets
 ``rst_core_n``, ``rst_smp_n`` and ``rst_reg_n`` are active low. Each is asserted asynchronously and
 released through ``reset_sync`` in every domain that watches it, so you can assert and release them
 at any time. The constraints bound each reset to one core period of the mode (13.333 ns in
-``func``) from its pin, without clock latency, and give it no hold check. A port may take a transfer in the first cycle after its
-domain's reset is released (``interface.rst``, Resets). In the test modes the synchronizers are
+``func``) from its pin, without clock latency, and give it no hold check. The sample port takes
+beats from the third rising edge of ``clk_smp`` after ``rst_smp_n`` or ``rst_core_n`` is released,
+and the other ports may take a transfer in the first cycle after their domain's reset is released
+(``interface.rst``, Resets). In the test modes the synchronizers are
 bypassed and the tester drives the resets directly, so they are timed from their own clock there.
 
 Supply

@@ -64,12 +64,17 @@ Channel estimates
 
 A word moves at a rising edge of ``clk_core`` where ``est_valid`` and ``est_ready`` are both high. An
 estimate set is 65 words, and ``est_last`` marks the 65th. If ``est_last`` comes on an earlier word,
-or the 65th word lacks it, the set is discarded, the estimate error bit is set, and words are
-discarded up to and including the next word with ``est_last``. The words of a discarded set have
-already overwritten part of the stored estimates, so no solve starts until you send a complete set.
-A commit made meanwhile waits for it, and the slots keep their sets. ``est_ready`` is low during a
-core reset and while the solver reads the estimates at the start of a solve, which takes under 200
-cycles. The solver takes the newest complete set at the next cutoff (``plan.rst``, Slot control).
+the set is discarded at that word and the next word starts a new set. If the 65th word lacks
+``est_last``, the set is discarded with every word up to and including the next word with
+``est_last``. Either way the estimate error bit is set. The words of a discarded set have already
+overwritten part of the stored estimates, so no solve starts until you send a complete set. A commit
+with a nonzero code mask made meanwhile waits for it, and the slots keep their sets. A commit with a
+zero code mask needs no estimates and is taken at the next cutoff as usual. ``est_ready`` is low
+during a core reset and while the solver reads the estimates at the start of a solve, which takes
+under 200 cycles. It also drops between the words of a set, because the words are written into the
+memory at most every other cycle, so a set moves at about two cycles a word (126 cycles for 65
+words offered back to back). The solver takes the newest complete set at the next cutoff
+(``plan.rst``, Slot control).
 
 Soft symbols
 ~~~~~~~~~~~~
@@ -86,6 +91,18 @@ stream-two words of the last symbol before the aborted slot, and in the slot aft
 the first symbol and the stream-two words of the second. The stream-one words of the last symbol
 before an aborted slot are specified. Where the aborted slot lost its first chips, they are computed
 from the samples that the chip buffers still hold, 512 chips earlier (``plan.rst``, Overrun).
+
+The words carry no slot or symbol number. You place them by counting symbols, 160 to each active
+slot, from the first word after a core reset, which is the first word of symbol 0 of the first
+active slot. An aborted slot ends after a number of whole symbols that no port shows, and a dropped
+slot or a slot after lost markers gives no words. After OVERRUN, MARKER or a sample-side reset you
+therefore cannot tell from the ports where the next slot's words begin, and you must discard every
+word taken since the earliest of these that applies:
+
+- the sample-side reset or the pause of the samples,
+- 20 register cycles before the last STATUS read that showed OVERRUN and MARKER clear.
+
+The count is valid again from the first word after the next core reset.
 
 Register port
 ~~~~~~~~~~~~~
@@ -117,8 +134,9 @@ Registers
    0x0B     W11          R/W     stream two, transmit antenna 1, complex Q1.14
    =======  ===========  ======  ===========================================================
 
-Registers 0x04 to 0x0B are the settings. Their reset value is 0, and so a core that has not been
-given a commit stays idle.
+Bits that the table does not name, in CONTROL, STATUS, MODULATION, CODE_MASK and SCRAMBLE, read 0
+and ignore writes. Registers 0x04 to 0x0B are the settings. Their reset value is 0, and so a core
+that has not been given a commit stays idle.
 
 .. table:: STATUS bits
 
@@ -194,9 +212,10 @@ Where requests meet
                                              chips. A slot whose start finds no room is dropped
                                              whole.
    A discarded estimate set, then a commit   The commit is acknowledged and becomes the pending
-                                             set. No solve starts at a cutoff until a complete
-                                             estimate set has arrived, and the slots keep their
-                                             sets. EST_ERROR is set.
+                                             set. With a nonzero code mask it waits for a complete
+                                             estimate set, and the slots keep their sets. With a
+                                             zero code mask it is taken at the next cutoff and
+                                             applies from the slot after it. EST_ERROR is set.
    A sample-side reset or a pause of the     If the next slot start comes more than 75,000 core
    samples across a slot boundary            cycles after the one before, that slot and every later
                                              one are aborted until a beat with ``smp_frame``.
@@ -220,12 +239,15 @@ Resets
    ==========  ===============================================================================
    Reset       Outcome
    ==========  ===============================================================================
-   rst_smp_n   The sample FIFO is emptied on both sides and the slot in progress is aborted.
-               Writes resume at the first ``smp_slot`` beat after the reset ends at which the
-               chip buffers have room, and that beat is taken as the next slot. Beats lost in
-               any number never shift the antenna and phase of later slots. If that beat comes
-               more than 75,000 core cycles after the previous slot start, the slots are
-               aborted until a beat with ``smp_frame``, and MARKER is set.
+   rst_smp_n   The sample FIFO is emptied on both sides and the slot in progress is aborted. A
+               slot is complete once its last beat has left the FIFO, about one ``clk_smp``
+               and four ``clk_core`` cycles after that beat is at the pin, and a reset before
+               then aborts it. Writes resume at the first ``smp_slot`` beat after the reset
+               ends at which the chip buffers have room, and that beat is taken as the next
+               slot. Beats lost in any number never shift the antenna and phase of later
+               slots. If that beat comes more than 75,000 core cycles after the previous slot
+               start, the slots are aborted until a beat with ``smp_frame``, and MARKER is
+               set.
    rst_core_n  The FIFO is emptied, all core state is cleared and ``est_ready`` and
                ``sym_valid`` are low. A commit in flight is dropped. A CONTROL write with
                bit 0 set is not acknowledged until the core is out of reset, and is then taken.
@@ -238,4 +260,7 @@ Resets
                many commits came before the reset.
    ==========  ===============================================================================
 
-You may start a transfer on a port in the first cycle after its domain's reset is released.
+The sample port takes beats from the third rising edge of ``clk_smp`` after ``rst_smp_n`` or
+``rst_core_n`` is released, because its input register is held in reset until the second. A beat at
+the first or second edge is dropped, and a slot marker on it is lost with its slot. On the other
+ports you may start a transfer in the first cycle after the domain's reset is released.

@@ -138,8 +138,9 @@ Regenerator
 The slicer maps each stream-one soft value of an allocated code, per component ``v``, to an integer
 coordinate. QPSK gives +1 for ``v >= 0`` and -1 otherwise. 16QAM gives +3 for ``v >= 2A``, +1 for
 ``0 <= v < 2A``, -1 for ``-2A <= v < 0`` and -3 for ``v < -2A``, where ``A`` is the symbol gain that
-the solver stored with the slot's tap bank. Codes outside the mask give 0. The regenerated chip and the
-residual are::
+the solver stored with the slot's tap bank. The sign of ``v`` is decided first, so a negative ``A``,
+which a faulted solve can give, slices every 16QAM component to +3 or -3. Codes outside the mask
+give 0. The regenerated chip and the residual are::
 
    t[n] = S[n] * sum over allocated c of ovsf[c][i] * shat[c]          (complex, 8 bits)
    r[q][n] = rnd(sum over l = 0..7 of K(n - l) * g(n - l)[0][q][l] * t[n - l], 16)
@@ -424,9 +425,10 @@ the next slot boundary. A commit or an estimate set that arrives after a cutoff 
 cutoff. A slot for which no set has finished keeps the set of the slot before.
 
 No solve starts at a cutoff while the set-complete flag is clear, that is after a discarded estimate
-set and until the next complete one. A pending set then waits for that complete set, even one with a
-zero code mask, and the slots keep the sets that they have. The first cutoff after the complete set
-takes it together with the pending set. A discarded set sets EST_ERROR.
+set and until the next complete one. A pending set with a nonzero code mask then waits for that
+complete set, and the slots keep the sets that they have. The first cutoff after the complete set
+takes it together with the pending set. A pending set with a zero code mask needs no estimates, so
+it is taken at the next cutoff and applies from the slot after it. A discarded set sets EST_ERROR.
 
 A cutoff that finds an estimate set partly written, with its first channel word in the memory and its
 word 64 not yet taken, waits for that set. The pending set is taken at the cutoff as usual. The
@@ -440,6 +442,12 @@ The late-estimate status bit LATE is set when a commit or a complete estimate se
 cutoff and the next slot boundary, because it then applies one slot later than a sender who means it
 for the next slot expects. LATE is also set when a solve is still running at a slot boundary. That
 slot keeps the old set, and the new set applies from the following boundary.
+
+A cutoff that comes while a solve is still running, or while the solver waits for a partly written
+estimate set, is passed over, so the pending set and the estimates wait for the next cutoff. A
+cutoff that finds a finished set waiting for its boundary starts a solve as usual, and the finished
+set still applies at that boundary unless the new solve has begun writing to the taps memory before
+then, which drops the finished set in favour of the new one.
 
 A set with a zero code mask needs no taps, so the solver finishes it at once without touching the
 memories. A solve takes about 35,000 cycles and ends well before the next boundary. Settings and
