@@ -506,6 +506,12 @@ signoff: finish
 cases:
 	python3 -m model.cases
 
+# Sustained throughput of the bench at each accepted lane count, outside sign-off
+THROUGHPUT_LANES ?= 5 6 7 8
+.PHONY: lanes-throughput
+lanes-throughput:
+	tests/throughput/run.sh build/throughput $(THROUGHPUT_LANES)
+
 # Everything that CI runs: the source checks beside the flow through global placement, then the
 # checks of the placed database side by side
 ci:

@@ -820,6 +820,14 @@ STRADDLE_CYCLES = 1000
 STRADDLE_HEAD_WORDS = 32
 STALE_END_CHIP = 8
 
+# Hold and windows of lanes_throughput. The hold queues about 300 chips, which would drain about 6,300
+# cycles after the release at 10 cycles a chip, so both windows end inside the backlog.
+DRAIN_HOLD_CHIP = 1000
+DRAIN_HOLD_CYCLES = 6000
+DRAIN_SETTLE_CYCLES = 300
+DRAIN_WINDOW_CYCLES = 2800
+DRAIN_END_CHIP = 1760
+
 
 def workload():
     """Sustained 16QAM on 15 codes, with a burst at the full beat rate in slot 2."""
@@ -1211,8 +1219,33 @@ def straddled_set():
     return run
 
 
+def lanes_throughput():
+    """sym_ready held low in mid-slot on 15 codes at the chip rate, then two windows while the backlog drains."""
+    run = Run("lanes_throughput", 112, end_chip=DRAIN_END_CHIP)
+    base = Settings(pci=0, qam=1)
+    est0 = run.add_estimate(1)
+    run.slot(base)
+    run.slot(base, base, est0, frame=True, new_channel=True)
+
+    run.start(base, est0)
+
+    # Hold the output long enough to queue about 300 chips
+    run.wait_chip(1, DRAIN_HOLD_CHIP)
+    run.hold(DRAIN_HOLD_CYCLES)
+    run.wait_cycles(DRAIN_HOLD_CYCLES + DRAIN_SETTLE_CYCLES)
+
+    # Measure two windows back to back
+    for _ in range(2):
+        run.command(MEASURE_START)
+        run.wait_cycles(DRAIN_WINDOW_CYCLES)
+        run.command(MEASURE_STOP)
+
+    run.finish()
+    return run
+
+
 RUNS = [workload, idle_active, reset_core, reset_smp, reset_reg, slot_changes, commits_and_late,
-        backpressure, straddled_set]
+        backpressure, straddled_set, lanes_throughput]
 
 
 def main(argv):
