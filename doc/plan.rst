@@ -342,7 +342,24 @@ share one tap bank, so the last batch of a slot has ``2560 mod LANES`` chips (4 
 
 Two passes need 80 complex multiply-accumulates per chip. At six lanes a slot takes
 ``2 x 427 x 40 = 34,160`` cycles with back-to-back batches, 13.3 cycles per chip. Real time at
-3.84 Mcps allows ``75 / 3.84 = 19.53`` cycles per chip.
+3.84 Mcps allows ``75 / 3.84 = 19.53`` cycles per chip. The regenerator takes 12 cycles per chip,
+because its three complex multipliers need three steps for each of the four 8-tap groups, so at
+seven and eight lanes it, and not the lanes, sets the rate.
+
+.. table:: Sustained throughput by lane count while a backlog of about 300 chips drains (run T1, ``make lanes-throughput``)
+
+   =====  ================  ===============  ==========  ==========
+   Lanes  Required          Required Mcps    Measured    Mcps
+   =====  ================  ===============  ==========  ==========
+   5      16 cycles a chip  4.7              15.99       4.69
+   6      14                5.4              13.58       5.52
+   7      11.43             6.6              12.12       6.19
+   8      10                7.5              12.00       6.25
+   =====  ================  ===============  ==========  ==========
+
+Seven and eight lanes miss the rate of 80 multiply-accumulates a chip. Four multipliers in the
+regenerator, two steps to a group, would take it to 8 cycles per chip. The block is built at five
+lanes, where the lanes set the rate.
 
 A pass-one batch at chip ``n0`` with ``c`` chips may start once chips up to ``n0 + c + 6`` have
 arrived. A pass-two batch may start once the residual is written up to ``n0 + c + 6``, or up to the end
