@@ -310,7 +310,7 @@ module blencathra_eq #(
   );
 
   // slot records
-  logic [1:0]        newest_tag;
+  logic [2:0]        newest_tag;
   logic [3:0]        rec_active;
   logic [3:0]        rec_aborted;
   logic [3:0]        rec_bank;
@@ -333,7 +333,7 @@ module blencathra_eq #(
   logic              cur_bank;
   logic              h1_owed;
   logic              p2_slot_done;
-  logic [1:0]        p2_slot_done_tag;
+  logic [2:0]        p2_slot_done_tag;
   logic              rgn_h1_copied;
   logic              eq_busy;
   logic              out_busy;
@@ -449,7 +449,7 @@ module blencathra_eq #(
   logic [11:0] cmd_chip;
   logic [3:0]  cmd_count;
   logic        cmd_bank;
-  logic [1:0]  cmd_tag;
+  logic [2:0]  cmd_tag;
   logic        cmd_prev_idle;
   logic        cmd_next_idle;
   logic        desp_ready;
@@ -501,7 +501,7 @@ module blencathra_eq #(
   logic [15:0]            bat_seq;
   logic [11:0]            bat_chip;
   logic [3:0]             bat_count;
-  logic [1:0]             bat_tag;
+  logic [2:0]             bat_tag;
 
   win_gen #(.LANES(LANES)) u_win_gen (
     .clk           (clk_eq),
@@ -564,7 +564,7 @@ module blencathra_eq #(
   logic [3:0]  s1_code;
   logic        s1_last;
   logic [31:0] s1_data;
-  logic [1:0]  s1_tag;
+  logic [2:0]  s1_tag;
   logic [7:0]  s1_symbol;
   logic        desp_busy;
   logic        sym_out_busy;
@@ -581,6 +581,7 @@ module blencathra_eq #(
     .bat_count   (bat_count),
     .bat_tag     (bat_tag),
     .desp_ready  (desp_ready),
+    .newest_tag  (newest_tag),
     .rec_aborted (rec_aborted),
     .rec_mask    (rec_mask),
     .rec_scr_x   (rec_scr_x),

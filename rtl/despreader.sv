@@ -12,8 +12,9 @@ module despreader #(
   input  logic [15:0]            bat_seq,
   input  logic [11:0]            bat_chip,
   input  logic [3:0]             bat_count,
-  input  logic [1:0]             bat_tag,
+  input  logic [2:0]             bat_tag,
   output logic                   desp_ready,
+  input  logic [2:0]             newest_tag,
   input  logic [3:0]             rec_aborted,
   input  logic [3:0][14:0]       rec_mask,
   input  logic [3:0][17:0]       rec_scr_x,
@@ -29,12 +30,25 @@ module despreader #(
   output logic [3:0]             s1_code,
   output logic                   s1_last,
   output logic [31:0]            s1_data,
-  output logic [1:0]             s1_tag,
+  output logic [2:0]             s1_tag,
   output logic [7:0]             s1_symbol,
   output logic                   busy
 );
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+
+  // Slot tags count slots modulo 8, and a slot's record is reused four slot starts later. Every tag
+  // held here is kept at most four slots old, so that a chip, symbol or word of a slot whose record
+  // is gone stays stale however long the output is held off, and never reads as a newer slot.
+  function automatic logic stale(input logic [2:0] tag, input logic [2:0] newest);
+    logic [2:0] age;
+    age = newest - tag;
+    return age[2];
+  endfunction
+
+  function automatic logic [2:0] held(input logic [2:0] tag, input logic [2:0] newest);
+    return stale(tag, newest) ? newest - 3'd4 : tag;
+  endfunction
 
   // batch slots, filled in order: tag, then lane data, then drained
   logic [1:0]                  slot_tagged;
@@ -42,7 +56,7 @@ module despreader #(
   logic [1:0]                  slot_pass;
   logic [1:0][11:0]            slot_chip;
   logic [1:0][3:0]             slot_count;
-  logic [1:0][1:0]             slot_tag;
+  logic [1:0][2:0]             slot_tag;
   logic [1:0][LANES-1:0][31:0] slot_data;
   logic                        tag_pointer;
   logic                        data_pointer;
@@ -51,7 +65,7 @@ module despreader #(
 
   // per-pass symbol assembly
   logic [1:0]                  pass_synced;
-  logic [1:0][1:0]             pass_tag;
+  logic [1:0][2:0]             pass_tag;
   logic [1:0][11:0]            pass_next_chip;
   logic [1:0][17:0]            pass_scr_x;
   logic [1:0][17:0]            pass_scr_y;
@@ -59,7 +73,8 @@ module despreader #(
   logic [1:0][3:0]             fill;
   logic [1:0]                  complete;
   logic [1:0][7:0]             symbol_index;
-  logic [1:0][1:0]             symbol_tag;
+  logic [1:0][2:0]             symbol_tag;
+  logic [1:0][14:0]            symbol_mask;
   logic [1:0][15:0][17:0]      chip_i;
   logic [1:0][15:0][17:0]      chip_q;
 
@@ -69,7 +84,7 @@ module despreader #(
   logic [3:0]                  out_code;
   logic                        out_last;
   logic [31:0]                 out_data;
-  logic [1:0]                  out_tag;
+  logic [2:0]                  out_tag;
   logic [7:0]                  out_symbol;
   logic                        out_done_w;
   logic                        out_done_s1;
@@ -79,13 +94,13 @@ module despreader #(
   // pick the chips of the head batch one by one
   logic        head_full;
   logic [11:0] head_chip;
-  logic [1:0]  head_tag;
+  logic [2:0]  head_tag;
   logic        pick_advance;
   logic        batch_end;
   logic        pick_valid;
   logic        pick_pass;
   logic [11:0] pick_chip;
-  logic [1:0]  pick_tag;
+  logic [2:0]  pick_tag;
   logic [31:0] pick_word;
   logic [17:0] pick_scr_x;
   logic [17:0] pick_scr_y;
@@ -110,13 +125,14 @@ module despreader #(
   end
 
   always_ff @(posedge clk) begin
+    pick_tag <= held(pick_tag, newest_tag);
     if (pick_advance & head_full) begin
       pick_pass  <= slot_pass[head_pointer];
       pick_chip  <= head_chip;
-      pick_tag   <= head_tag;
+      pick_tag   <= held(head_tag, newest_tag);
       pick_word  <= slot_data[head_pointer][drain_index];
-      pick_scr_x <= rec_scr_x[head_tag];
-      pick_scr_y <= rec_scr_y[head_tag];
+      pick_scr_x <= rec_scr_x[head_tag[1:0]];
+      pick_scr_y <= rec_scr_y[head_tag[1:0]];
       pick_code  <= head_code;
       pick_first <= head_chip == 12'd0;
     end
@@ -157,8 +173,8 @@ module despreader #(
   );
 
   scrambling_step u_head_code (
-    .x      (rec_scr_x[head_tag]),
-    .y      (rec_scr_y[head_tag]),
+    .x      (rec_scr_x[head_tag[1:0]]),
+    .y      (rec_scr_y[head_tag[1:0]]),
     .next_x (),
     .next_y (),
     .code_i (head_code[1]),
@@ -182,7 +198,7 @@ module despreader #(
   // negate by inverting and adding the ones in one sum
   assign z_i = (y_i ^ {18{code_i}}) + (y_q ^ {18{code_q}}) + 18'(code_i) + 18'(code_q);
   assign z_q = (y_q ^ {18{code_i}}) + (y_i ^ {18{~code_q}}) + 18'(code_i) + 18'(~code_q);
-  assign keep     = synced & ~rec_aborted[pick_tag] & (position == 4'd0 | fill[pick_pass] == position);
+  assign keep     = synced & ~rec_aborted[pick_tag[1:0]] & ~stale(pick_tag, newest_tag) & (position == 4'd0 | fill[pick_pass] == position);
 
   // batch slots
   logic [1:0] full_set;
@@ -257,11 +273,15 @@ module despreader #(
   end
 
   always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      slot_tag[k] <= held(slot_tag[k], newest_tag);
+    end
+
     if (bat_valid) begin
       slot_pass[tag_pointer]  <= bat_pass;
       slot_chip[tag_pointer]  <= bat_chip;
       slot_count[tag_pointer] <= bat_count;
-      slot_tag[tag_pointer]   <= bat_tag;
+      slot_tag[tag_pointer]   <= held(bat_tag, newest_tag);
     end
 
     for (int k = 0; k < 2; k++) begin
@@ -286,10 +306,16 @@ module despreader #(
       complete       <= '0;
       symbol_index   <= '0;
       symbol_tag     <= '0;
+      symbol_mask    <= '0;
     end else begin
-      // drop partial symbols of an aborted slot
       for (int p = 0; p < 2; p++) begin
-        if (rec_aborted[pass_tag[p]]) begin
+        pass_tag[p]   <= held(pass_tag[p], newest_tag);
+        symbol_tag[p] <= held(symbol_tag[p], newest_tag);
+      end
+
+      // drop partial symbols of an aborted slot, or of one whose record is gone
+      for (int p = 0; p < 2; p++) begin
+        if (rec_aborted[pass_tag[p][1:0]] | stale(pass_tag[p], newest_tag)) begin
           fill[p] <= 4'd0;
         end
       end
@@ -298,7 +324,7 @@ module despreader #(
 
       if (chip_go) begin
         pass_synced[pick_pass]    <= synced;
-        pass_tag[pick_pass]       <= pick_tag;
+        pass_tag[pick_pass]       <= held(pick_tag, newest_tag);
         pass_next_chip[pick_pass] <= pick_chip + 12'd1;
         pass_scr_x[pick_pass]     <= step_x;
         pass_code[pick_pass]      <= next_code;
@@ -308,7 +334,8 @@ module despreader #(
           fill[pick_pass]         <= 4'd0;
           complete[pick_pass]     <= 1'b1;
           symbol_index[pick_pass] <= pick_chip[11:4];
-          symbol_tag[pick_pass]   <= pick_tag;
+          symbol_tag[pick_pass]   <= held(pick_tag, newest_tag);
+          symbol_mask[pick_pass]  <= rec_mask[pick_tag[1:0]];
         end else if (keep) begin
           fill[pick_pass] <= position + 4'd1;
         end else begin
@@ -370,7 +397,7 @@ module despreader #(
   assign block_end  = advance & block_valid & phase == 4'd15;
   assign waiting    = complete & ~({block_pass, ~block_pass} & {2{block_valid}});
   assign start_pass = waiting[1];
-  assign start_mask = rec_mask[symbol_tag[start_pass]];
+  assign start_mask = symbol_mask[start_pass];
 
   // start at the end of a block, or at once when the stages hold nothing
   assign start_now = (|waiting) & ((advance & phase == 4'd15) | (~block_valid & ~pending));
@@ -382,7 +409,7 @@ module despreader #(
 
   // the symbols in the stages, two at most
   logic [1:0]       read_stream;
-  logic [1:0][1:0]  read_tag;
+  logic [1:0][2:0]  read_tag;
   logic [1:0][7:0]  read_symbol;
   logic [1:0][14:0] read_mask;
   logic [1:0][3:0]  read_last;
@@ -398,9 +425,13 @@ module despreader #(
   end
 
   always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      read_tag[b] <= held(read_tag[b], newest_tag);
+    end
+
     if (start_now) begin
       read_stream[~block_id] <= start_pass;
-      read_tag[~block_id]    <= symbol_tag[start_pass];
+      read_tag[~block_id]    <= held(symbol_tag[start_pass], newest_tag);
       read_symbol[~block_id] <= symbol_index[start_pass];
       read_mask[~block_id]   <= start_mask;
       read_last[~block_id]   <= highest_code;
@@ -598,7 +629,7 @@ module despreader #(
   // only allocated codes leave
   logic        sum_id;
   logic        word_valid;
-  logic [47:0] word;
+  logic [48:0] word;
 
   assign sum_id     = pipe_id[LATENCY-1];
   assign word_valid = pipe_valid[LATENCY-1] & sum_code != 4'd0 & read_mask[sum_id][sum_code - 4'd1];
@@ -618,7 +649,7 @@ module despreader #(
   // A second word register leaves room for the word that the stages may produce as they move.
   logic        produce;
   logic        skid_valid;
-  logic [47:0] skid_word;
+  logic [48:0] skid_word;
   logic        head_next;
   logic        skid_next;
 
@@ -650,7 +681,11 @@ module despreader #(
     end
   end
 
+  // The tag sits in bits 42:40 of a word.
   always_ff @(posedge clk) begin
+    out_tag          <= held(out_tag, newest_tag);
+    skid_word[42:40] <= held(skid_word[42:40], newest_tag);
+
     if (out_advance) begin
       {out_stream, out_code, out_last, out_tag, out_symbol, out_data} <= skid_valid ? skid_word : word;
     end

@@ -9,7 +9,7 @@ module eq_sched #(
   input  logic             arr_valid,
   input  logic [15:0]      arr_seq,
   input  logic [15:0]      rgn_seq,
-  input  logic [1:0]       newest_tag,
+  input  logic [2:0]       newest_tag,
   input  logic [3:0]       rec_active,
   input  logic [3:0]       rec_aborted,
   input  logic [3:0]       rec_bank,
@@ -23,7 +23,7 @@ module eq_sched #(
   output logic [11:0]      cmd_chip,
   output logic [3:0]       cmd_count,
   output logic             cmd_bank,
-  output logic [1:0]       cmd_tag,
+  output logic [2:0]       cmd_tag,
   output logic             cmd_prev_idle,
   output logic             cmd_next_idle,
 
@@ -32,7 +32,7 @@ module eq_sched #(
   output logic             p2_hold_valid,
   output logic [15:0]      p2_hold_seq,
   output logic             p2_slot_done,
-  output logic [1:0]       p2_slot_done_tag,
+  output logic [2:0]       p2_slot_done_tag,
   output logic             busy
 );
 
@@ -42,8 +42,16 @@ module eq_sched #(
   // The window generator reads a batch's memories for up to 2 LANES + 40 cycles after accepting it
   localparam int READ_SPAN = 2 * LANES + 42;
 
-  function automatic logic arrived(input logic [1:0] tag, input logic [1:0] newest);
-    return (tag == newest) | (tag == newest - 2'd1);
+  // A slot has started unless its tag is the one after the newest. Its record is reused once the
+  // slot is four or more starts old, and a pass in such a slot leaves it as if it were aborted.
+  function automatic logic started(input logic [2:0] tag, input logic [2:0] newest);
+    return tag != newest + 3'd1;
+  endfunction
+
+  function automatic logic expired(input logic [2:0] tag, input logic [2:0] newest);
+    logic [2:0] age;
+    age = newest - tag;
+    return age[2] & started(tag, newest);
   endfunction
 
   // Modular comparison of chip sequence numbers: seq >= limit + offset
@@ -64,13 +72,13 @@ module eq_sched #(
 
   // Position of each pass: 0 is pass one, 1 is pass two
   logic [1:0]       in_slot;
-  logic [1:0][1:0]  tag;
+  logic [1:0][2:0]  tag;
   logic [1:0][11:0] chip;
   logic [1:0][15:0] seq;
   logic [1:0][3:0]  count;
   logic [15:0]      slot_end;
   logic             done_pending;
-  logic [1:0]       done_tag;
+  logic [2:0]       done_tag;
 
   // Batches whose memory reads may still run
   logic [1:0][15:0] recent_seq;
@@ -79,6 +87,7 @@ module eq_sched #(
   logic [1:0][5:0]  older_timer;
 
   logic [1:0]       slot_arrived;
+  logic [1:0]       slot_expired;
   logic [1:0]       slot_active;
   logic [1:0]       slot_aborted;
   logic [1:0]       last_batch;
@@ -86,8 +95,8 @@ module eq_sched #(
   logic [1:0]       issue;
   logic [1:0]       offered;
   logic [1:0]       in_flight;
-  logic [1:0]       tag_after;
-  logic [1:0]       tag_before;
+  logic [2:0]       tag_after;
+  logic [2:0]       tag_before;
   logic             next_idle;
   logic             prev_idle;
   logic             pass_one_ahead;
@@ -97,9 +106,10 @@ module eq_sched #(
   logic             done_clear;
 
   for (genvar pass = 0; pass < 2; pass++) begin : g_status
-    assign slot_arrived[pass] = arrived(tag[pass], newest_tag);
-    assign slot_active[pass] = rec_active[tag[pass]];
-    assign slot_aborted[pass] = rec_aborted[tag[pass]];
+    assign slot_arrived[pass] = started(tag[pass], newest_tag);
+    assign slot_expired[pass] = expired(tag[pass], newest_tag);
+    assign slot_active[pass] = rec_active[tag[pass][1:0]] & !slot_expired[pass];
+    assign slot_aborted[pass] = rec_aborted[tag[pass][1:0]] | slot_expired[pass];
     assign last_batch[pass] = chip[pass] >= 12'(LAST_START);
     assign needed[pass] = 5'(count[pass]) + 5'd7;
     assign issue[pass] = cmd_valid & cmd_ready & (cmd_pass == 1'(pass));
@@ -108,10 +118,10 @@ module eq_sched #(
   end
 
   // Neighbours of the pass-two slot
-  assign tag_after = tag[1] + 2'd1;
-  assign tag_before = tag[1] - 2'd1;
-  assign next_idle = arrived(tag_after, newest_tag) & (!rec_active[tag_after] | rec_aborted[tag_after]);
-  assign prev_idle = !rec_active[tag_before] | rec_aborted[tag_before];
+  assign tag_after = tag[1] + 3'd1;
+  assign tag_before = tag[1] - 3'd1;
+  assign next_idle = started(tag_after, newest_tag) & (!rec_active[tag_after[1:0]] | rec_aborted[tag_after[1:0]]);
+  assign prev_idle = !rec_active[tag_before[1:0]] | rec_aborted[tag_before[1:0]] | expired(tag_before, newest_tag);
 
   // Pass two never passes pass one, even while the residual position is still stale
   assign pass_one_ahead = (tag[0] != tag[1]) | (in_slot[0] & (chip[0] >= chip[1] + 12'(count[1])));
@@ -138,7 +148,7 @@ module eq_sched #(
       cmd_seq <= ready_two ? seq[1] : seq[0];
       cmd_chip <= ready_two ? chip[1] : chip[0];
       cmd_count <= ready_two ? count[1] : count[0];
-      cmd_bank <= ready_two ? rec_bank[tag[1]] : rec_bank[tag[0]];
+      cmd_bank <= ready_two ? rec_bank[tag[1][1:0]] : rec_bank[tag[0][1:0]];
       cmd_tag <= ready_two ? tag[1] : tag[0];
       cmd_prev_idle <= ready_two & prev_idle;
       cmd_next_idle <= ready_two & next_idle;
@@ -154,6 +164,7 @@ module eq_sched #(
     logic        needs_done;
     logic        blocked;
     logic [11:0] chip_after;
+    logic [2:0]  tag_next;
 
     // Leaving an active slot in pass two is reported, one slot at a time
     assign needs_done = (pass == 1) & slot_active[pass];
@@ -162,6 +173,9 @@ module eq_sched #(
     assign skip = !in_slot[pass] & slot_arrived[pass] & !(slot_active[pass] & !slot_aborted[pass]) & !blocked;
     assign leave = in_slot[pass] & ((issue[pass] & last_batch[pass]) | (slot_aborted[pass] & !offered[pass] & !blocked));
     assign chip_after = chip[pass] + 12'(count[pass]);
+
+    // Send a pass that has fallen four slots behind on to the oldest slot whose record is still held
+    assign tag_next = slot_expired[pass] ? newest_tag - 3'd3 : tag[pass] + 3'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -173,11 +187,11 @@ module eq_sched #(
       end else if (enter[pass]) begin
         in_slot[pass] <= 1'b1;
         chip[pass] <= '0;
-        seq[pass] <= rec_start_seq[tag[pass]];
+        seq[pass] <= rec_start_seq[tag[pass][1:0]];
         count[pass] <= 4'(LANES);
       end else if (skip | leave) begin
         in_slot[pass] <= 1'b0;
-        tag[pass] <= tag[pass] + 2'd1;
+        tag[pass] <= tag_next;
       end else if (issue[pass]) begin
         chip[pass] <= chip_after;
         seq[pass] <= seq[pass] + 16'(count[pass]);
@@ -236,7 +250,7 @@ module eq_sched #(
 
   always_ff @(posedge clk) begin
     if (enter[1]) begin
-      slot_end <= rec_start_seq[tag[1]] + 16'(SLOT_CHIPS);
+      slot_end <= rec_start_seq[tag[1][1:0]] + 16'(SLOT_CHIPS);
     end
   end
 

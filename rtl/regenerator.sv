@@ -8,9 +8,9 @@ module regenerator (
   input  logic [3:0]       s1_code,
   input  logic             s1_last,
   input  logic [31:0]      s1_data,
-  input  logic [1:0]       s1_tag,
+  input  logic [2:0]       s1_tag,
   input  logic [7:0]       s1_symbol,
-  input  logic [1:0]       newest_tag,
+  input  logic [2:0]       newest_tag,
   input  logic [3:0]       rec_active,
   input  logic [3:0]       rec_aborted,
   input  logic [3:0]       rec_bank,
@@ -51,7 +51,7 @@ module regenerator (
   localparam logic [11:0] SLOT_CHIPS = 12'd2560;
 
   state_t      state;
-  logic [1:0]  slot_tag;
+  logic [2:0]  slot_tag;
   logic        arrived_seen;
   logic        abandon;
   logic [15:0] slot_start;
@@ -60,16 +60,25 @@ module regenerator (
   logic        slot_bank;
 
   // slot arrival
-  logic [1:0] tag_distance;
+  // A slot has started unless its tag is the one after the newest. A slot four or more starts old
+  // has lost its record to a newer slot, so it is left as if aborted, and the regenerator then goes
+  // on to the oldest slot whose record is still held.
+  logic [1:0] record;
+  logic [2:0] tag_distance;
   logic       arrived;
+  logic       expired;
+  logic       usable;
   logic       entering;
   logic       skipping;
   logic       drained;
 
+  assign record       = slot_tag[1:0];
   assign tag_distance = newest_tag - slot_tag;
-  assign arrived      = ~tag_distance[1];
-  assign entering     = state == WAIT_SLOT & arrived & arrived_seen & rec_active[slot_tag] & ~rec_aborted[slot_tag];
-  assign skipping     = state == WAIT_SLOT & arrived & arrived_seen & ~(rec_active[slot_tag] & ~rec_aborted[slot_tag]);
+  assign arrived      = tag_distance != 3'd7;
+  assign expired      = tag_distance[2] & arrived;
+  assign usable       = ~expired & rec_active[record] & ~rec_aborted[record];
+  assign entering     = state == WAIT_SLOT & arrived & arrived_seen & usable;
+  assign skipping     = state == WAIT_SLOT & arrived & arrived_seen & ~usable;
 
   // The memory holds h1 of the newest solved set, which may already be past this slot's set when
   // the bank has not changed, so copy only for a new bank or after a gap.
@@ -78,7 +87,7 @@ module regenerator (
   logic previous_active;
   logic copy_needed;
 
-  assign copy_needed = ~copied_any | ~previous_active | (rec_bank[slot_tag] != copied_bank);
+  assign copy_needed = ~copied_any | ~previous_active | (rec_bank[record] != copied_bank);
 
   // The first seven chips of a slot reach back into the previous slot, whose h1 and K their
   // products use. That matters only when the history still holds the previous slot's chips.
@@ -87,7 +96,7 @@ module regenerator (
   logic staging;
   logic split;
 
-  assign continued = history_live & rec_start_seq[slot_tag] == rgn_seq;
+  assign continued = history_live & rec_start_seq[record] == rgn_seq;
 
   // h1 copy
   logic [5:0]      copy_issued;
@@ -112,16 +121,19 @@ module regenerator (
   logic        cur_loaded;
 
   // stream-one words: take those of this slot, wait for those of the next, drop stale ones
-  logic [1:0] word_distance;
+  // A word four or more slots old is stale whatever its tag.
+  logic [2:0] word_age;
+  logic [2:0] word_distance;
   logic       word_current;
   logic       word_ahead;
   logic       in_slot;
   logic       word_take;
   logic       word_drop;
 
+  assign word_age      = newest_tag - s1_tag;
   assign word_distance = s1_tag - slot_tag;
-  assign word_current  = word_distance == 2'd0;
-  assign word_ahead    = word_distance == 2'd1;
+  assign word_current  = ~word_age[2] & word_distance == 3'd0;
+  assign word_ahead    = ~word_age[2] & word_distance == 3'd1;
   assign in_slot       = state == COPY | state == RUN;
   assign word_take     = s1_valid & word_current & in_slot & s1_symbol == decided & ~next_full;
   assign word_drop     = s1_valid & ((word_current & in_slot & s1_symbol != decided) | (word_current & state == DRAIN & abandon) | (~word_current & ~word_ahead));
@@ -858,35 +870,35 @@ module regenerator (
         h1_copied     <= ~copy_needed;
         staging       <= copy_needed & continued;
         abandon       <= 1'b0;
-        slot_start    <= rec_start_seq[slot_tag];
-        slot_qam      <= rec_qam[slot_tag];
-        split         <= continued & slot_qam != rec_qam[slot_tag];
-        slot_gain     <= rec_gain[slot_tag];
-        slot_bank     <= rec_bank[slot_tag];
-        scr_x         <= rec_scr_x[slot_tag];
-        scr_y         <= rec_scr_y[slot_tag];
-        rgn_seq       <= rec_start_seq[slot_tag];
+        slot_start    <= rec_start_seq[record];
+        slot_qam      <= rec_qam[record];
+        split         <= continued & slot_qam != rec_qam[record];
+        slot_gain     <= rec_gain[record];
+        slot_bank     <= rec_bank[record];
+        scr_x         <= rec_scr_x[record];
+        scr_y         <= rec_scr_y[record];
+        rgn_seq       <= rec_start_seq[record];
         hold_valid    <= 1'b1;
-        fetch_seq     <= rec_start_seq[slot_tag];
+        fetch_seq     <= rec_start_seq[record];
         fetch_chip    <= '0;
-        issue_seq     <= rec_start_seq[slot_tag];
+        issue_seq     <= rec_start_seq[record];
         issue_chip    <= '0;
         decided       <= '0;
         copy_issued   <= '0;
         copy_received <= '0;
         queue_taken   <= '0;
-        history_clear <= rec_start_seq[slot_tag] != rgn_seq;
+        history_clear <= rec_start_seq[record] != rgn_seq;
       end
 
       if (skipping) begin
-        slot_tag        <= slot_tag + 2'd1;
+        slot_tag        <= expired ? newest_tag - 3'd3 : slot_tag + 3'd1;
         arrived_seen    <= 1'b0;
         hold_valid      <= 1'b0;
         history_clear   <= 1'b1;
         history_live    <= 1'b0;
-        previous_active <= rec_active[slot_tag];
-        if (rec_active[slot_tag]) begin
-          rgn_seq <= rec_start_seq[slot_tag] + 16'(SLOT_CHIPS);
+        previous_active <= rec_active[record] & ~expired;
+        if (rec_active[record] & ~expired) begin
+          rgn_seq <= rec_start_seq[record] + 16'(SLOT_CHIPS);
         end
       end
 
@@ -1013,7 +1025,7 @@ module regenerator (
       // finish the slot after its last chip, or abandon it when aborted
       if (state == RUN & issue & issue_chip == SLOT_CHIPS - 12'd1) begin
         state <= DRAIN;
-      end else if (state == RUN & rec_aborted[slot_tag]) begin
+      end else if (state == RUN & (rec_aborted[record] | expired)) begin
         state   <= DRAIN;
         abandon <= 1'b1;
       end
@@ -1028,7 +1040,7 @@ module regenerator (
         copy_received <= '0;
       end else if (drained) begin
         state           <= WAIT_SLOT;
-        slot_tag        <= slot_tag + 2'd1;
+        slot_tag        <= slot_tag + 3'd1;
         arrived_seen    <= 1'b0;
         hold_valid      <= ~abandon;
         history_live    <= ~abandon;

@@ -21,9 +21,9 @@ module slot_timer (
   input  logic             est_done,
   input  logic             est_wait,
   input  logic             p2_slot_done,
-  input  logic [1:0]       p2_slot_done_tag,
+  input  logic [2:0]       p2_slot_done_tag,
   input  logic             rgn_h1_copied,
-  output logic [1:0]       newest_tag,
+  output logic [2:0]       newest_tag,
   output logic [3:0]       rec_active,
   output logic [3:0]       rec_aborted,
   output logic [3:0]       rec_bank,
@@ -223,13 +223,18 @@ module slot_timer (
   end
 
   // slot records
+  // A tag counts slots modulo 8 and selects record tag[1:0], so a record is reused four slot starts
+  // after it was written. A pass-two report about a slot that old is ignored.
   logic [3:0] next_select;
   logic [3:0] awaiting_pass_two;
+  logic [2:0] done_age;
+
+  assign done_age = newest_tag - p2_slot_done_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       // the first slot gets tag 0 and frame index 0
-      newest_tag        <= 2'd3;
+      newest_tag        <= 3'd7;
       next_select       <= 4'b0001;
       frame_index       <= 4'd14;
       following_scr_x   <= 18'd0;
@@ -246,7 +251,7 @@ module slot_timer (
       awaiting_pass_two <= 4'd0;
     end else begin
       if (slot_start) begin
-        newest_tag      <= newest_tag + 2'd1;
+        newest_tag      <= newest_tag + 3'd1;
         next_select     <= {next_select[2:0], next_select[3]};
         frame_index     <= next_frame_index;
         following_scr_x <= apply(ADVANCE_X, next_scr_x);
@@ -263,12 +268,12 @@ module slot_timer (
           rec_scr_x[t]     <= next_scr_x;
           rec_scr_y[t]     <= next_scr_y;
           rec_start_seq[t] <= arr_seq;
-        end else if (slot_abort & (newest_tag == 2'(t))) begin
+        end else if (slot_abort & (newest_tag[1:0] == 2'(t))) begin
           rec_aborted[t] <= 1'b1;
         end
         if (slot_start & next_select[t]) begin
           awaiting_pass_two[t] <= slot_active;
-        end else if (p2_slot_done & (p2_slot_done_tag == 2'(t))) begin
+        end else if (p2_slot_done & ~done_age[2] & (p2_slot_done_tag[1:0] == 2'(t))) begin
           awaiting_pass_two[t] <= 1'b0;
         end
       end
@@ -296,7 +301,7 @@ module slot_timer (
     end
   end
 
-  assign active_arrived = rec_active[newest_tag] & ~rec_aborted[newest_tag];
+  assign active_arrived = rec_active[newest_tag[1:0]] & ~rec_aborted[newest_tag[1:0]];
 
   // cutoff
   // The solver's clock is requested from two cycles before the cutoff, so that the solver sees the

@@ -13,7 +13,7 @@ module win_gen #(
   input  logic [11:0]            cmd_chip,
   input  logic [3:0]             cmd_count,
   input  logic                   cmd_bank,
-  input  logic [1:0]             cmd_tag,
+  input  logic [2:0]             cmd_tag,
   input  logic                   cmd_prev_idle,
   input  logic                   cmd_next_idle,
 
@@ -38,7 +38,7 @@ module win_gen #(
   output logic [15:0]            bat_seq,
   output logic [11:0]            bat_chip,
   output logic [3:0]             bat_count,
-  output logic [1:0]             bat_tag
+  output logic [2:0]             bat_tag
 );
 
   // Schedule in cycles after a batch is accepted
@@ -66,7 +66,7 @@ module win_gen #(
     logic [11:0] chip;
     logic [3:0]  count;
     logic        bank;
-    logic [1:0]  tag;
+    logic [2:0]  tag;
     logic [8:0]  first_address;
     logic        skip_two;
     logic [4:0]  last_read;
