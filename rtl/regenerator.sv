@@ -1022,6 +1022,12 @@ module regenerator (
         rgn_seq <= rgn_seq + 16'd1;
       end
 
+      // Hold the tag of a slot that has lost its record at age 4 until the slot is left, so that a
+      // long drain cannot age it into the tag of the slot still to come.
+      if (state != WAIT_SLOT & expired) begin
+        slot_tag <= newest_tag - 3'd4;
+      end
+
       // finish the slot after its last chip, or abandon it when aborted
       if (state == RUN & issue & issue_chip == SLOT_CHIPS - 12'd1) begin
         state <= DRAIN;
