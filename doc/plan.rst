@@ -60,7 +60,7 @@ antenna 0 phase 1, antenna 1 phase 0, antenna 1 phase 1. The group index ``q = 2
 After a core reset the sample input drops beats until one carries ``smp_slot``. That beat starts slot
 0 and chip sequence number 0. Every chip then gets a 16-bit sequence number ``seq`` that counts on
 through slots and wraps. Because 2560 is a multiple of 512, chip-buffer addresses are ``seq[8:0]`` and
-the chip's position in its slot is kept beside ``seq`` by counters. Slots are numbered modulo 4 (the
+the chip's position in its slot is kept beside ``seq`` by counters. Slots are numbered modulo 8 (the
 slot tag). A later ``smp_slot`` that does not fall on a slot boundary starts no slot and is counted in
 the status register. ``smp_frame`` sets the slot's index in the frame to 0, otherwise the index counts
 0 to 14 and wraps. Before the first ``smp_frame`` the index counts from 0 at the first slot. Slot
@@ -388,7 +388,8 @@ Slot control
 ------------
 
 Settings and taps change only at slot boundaries, and every unit switches when it reaches the first
-chip of a slot. The slot timer keeps a record for each of the four slot tags:
+chip of a slot. The slot timer keeps four slot records, and the slot with tag ``t`` uses record
+``t mod 4``:
 
 .. table:: Slot record
 
@@ -406,6 +407,21 @@ chip of a slot. The slot timer keeps a record for each of the four slot tags:
    scr_y       18     scrambling register Y at the slot's first chip
    frame_slot  4      index of the slot in its frame
    ==========  =====  ==========================================================
+
+Pass one, pass two and the regenerator each keep the tag of the slot that they are in or wait for,
+and every batch, despread symbol and stream-one word carries the tag of its slot. Tags are compared
+by their age, the number of slot starts since that slot began. The slot whose tag follows the newest
+(age 7) has not started yet, and a record holds its slot up to age 3, since it is written again at
+the fourth slot start after it.
+
+When ``sym_ready`` holds the output off across four or more slot starts, a slot can reach age 4
+while a unit is still in it or a symbol or word of it is still held. That slot is then treated as
+aborted. The passes and the regenerator leave it once the work already under way in it has
+drained, and go on to the oldest slot that still has its record. Its chips that are not yet part of a finished symbol are dropped, its finished
+symbols leave with the code mask that they had when their last chip was despread, and the
+regenerator drops its stream-one words. A tag that the despreader holds for such a slot, or that
+the regenerator holds while it drains the slot, stays at age 4. No tag therefore reaches age 7 from
+behind, and tags do not alias however many slots start during a hold.
 
 A set is the settings (precoding weights, modulation, code mask and scrambling code) together with
 the tap bank, the symbol gain and h1 that the solver made from them. A set is applied to a slot at
