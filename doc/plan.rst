@@ -438,8 +438,9 @@ sets LATE. A commit made during the wait is taken at the next cutoff and sets LA
 
 The late-estimate status bit LATE is set when a commit or a complete estimate set arrives between a
 cutoff and the next slot boundary, because it then applies one slot later than a sender who means it
-for the next slot expects. LATE is also set when a solve is still running at a slot boundary. That
-slot keeps the old set, and the new set applies from the following boundary.
+for the next slot expects. Every commit counts, also one that replaces a set still pending. LATE is
+also set when a solve is still running at a slot boundary. That slot keeps the old set, and the new
+set applies from the following boundary.
 
 A set with a zero code mask needs no taps, so the solver finishes it at once without touching the
 memories. A solve takes about 35,000 cycles and ends well before the next boundary. Settings and

@@ -224,6 +224,7 @@ module blencathra_eq #(
   logic [14:0] pend_mask;
   logic [17:0] pend_scramble;
   logic        pend_new;
+  logic        pend_copied;
   logic        pend_take;
   logic        ev_late;
   logic        ev_marker_gap;
@@ -250,6 +251,7 @@ module blencathra_eq #(
     .pend_mask           (pend_mask),
     .pend_scramble       (pend_scramble),
     .pend_new            (pend_new),
+    .pend_copied         (pend_copied),
     .pend_take           (pend_take),
     .solver_busy         (slv_busy),
     .ev_late             (ev_late),
@@ -356,8 +358,7 @@ module blencathra_eq #(
     .set_scramble     (set_scramble),
     .set_taken        (set_taken),
     .solve_busy       (solve_busy),
-    .pend_new         (pend_new),
-    .pend_take        (pend_take),
+    .pend_copied      (pend_copied),
     .est_done         (est_done),
     .est_wait         (est_wait),
     .p2_slot_done     (p2_slot_done),

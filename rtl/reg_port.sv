@@ -18,6 +18,7 @@ module reg_port (
   output logic [14:0]      pend_mask,
   output logic [17:0]      pend_scramble,
   output logic             pend_new,
+  output logic             pend_copied,
   input  logic             pend_take,
   input  logic             solver_busy,
   input  logic             ev_late,
@@ -278,6 +279,7 @@ module reg_port (
   logic commit_copy;
 
   assign commit_arrives = ~guarded & (commit_at_core != commit_seen);
+  assign pend_copied    = commit_copy;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -16,8 +16,7 @@ module slot_timer (
   input  logic [17:0]      set_scramble,
   output logic             set_taken,
   input  logic             solve_busy,
-  input  logic             pend_new,
-  input  logic             pend_take,
+  input  logic             pend_copied,
   input  logic             est_done,
   input  logic             est_wait,
   input  logic             p2_slot_done,
@@ -320,23 +319,21 @@ module slot_timer (
   end
 
   // late arrivals and late solves
-  // A commit shows as pend_new rising, or staying high through a take. A set that the solver waits
-  // for at the cutoff is taken there, so its arrival is not late.
+  // Every copy of a commit counts, also one that replaces a set still pending. The copy is delayed
+  // by a cycle to line up with pend_new, so that a commit the cutoff missed is late. A set that the
+  // solver waits for at the cutoff is taken there, so its arrival is not late.
   logic late_window;
-  logic pend_seen;
   logic commit_arrives;
-
-  assign commit_arrives = pend_new & ~pend_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      late_window <= 1'b0;
-      pend_seen   <= 1'b0;
-      ev_late     <= 1'b0;
+      late_window    <= 1'b0;
+      commit_arrives <= 1'b0;
+      ev_late        <= 1'b0;
     end else begin
-      pend_seen <= pend_new & ~pend_take;
-      ev_late   <= (slot_start & solve_busy & slot_seen)
-                   | (late_window & (commit_arrives | (est_done & ~est_wait)));
+      commit_arrives <= pend_copied;
+      ev_late        <= (slot_start & solve_busy & slot_seen)
+                        | (late_window & (commit_arrives | (est_done & ~est_wait)));
       if (slot_start) begin
         late_window <= 1'b0;
       end else if (cutoff) begin
