@@ -449,17 +449,21 @@ estimates for a slot must therefore be complete before the cutoff in the slot be
 
 The solver writes taps into the bank that the newest applied set does not use. It waits before that
 write until pass two has finished every slot that uses that bank, and it writes h1 only after the
-regenerator has signalled that it holds the h1 of the newest applied active set. The regenerator
-signals within the first eight chips of an active slot, so when the solve for slot ``k + 1`` starts
-at the cutoff in slot ``k``, the regenerator already holds slot ``k``'s h1. After a core reset no
-set exists, so every slot is idle until a commit and an estimate set have been taken at a cutoff and
-solved.
+regenerator has signalled that it holds the h1 of the newest applied active set, or after the slot
+timer has released that h1 as described below. The regenerator signals within the first eight chips
+of an active slot, so when the solve for slot ``k + 1`` starts at the cutoff in slot ``k``, the
+regenerator already holds slot ``k``'s h1. After a core reset no set exists, so every slot is idle
+until a commit and an estimate set have been taken at a cutoff and solved.
 
 The regenerator passes over a slot that is aborted at its start, such as a slot dropped whole or one
 that follows lost slot markers. If such a slot takes an active set, the regenerator signals that it
 holds that set's h1 only when it enters the next slot that is active and not aborted. A solve that
 starts before then cannot write its taps until that slot has started. That slot therefore keeps the
 set it has and LATE is set at its start, and the new set applies from the boundary after it.
+
+If a set with a zero code mask is applied before such a slot comes, no slot will read that set's h1.
+The slot timer then releases it without the signal once the regenerator has passed every slot that
+has started, and the next active set is written and applied as after any other cutoff.
 
 Idle and clock gating
 ---------------------
@@ -534,7 +538,7 @@ holds ``e[2a + p][n]`` at address ``2 (n mod 256) + p``.
 The noise variance goes to a solver register, and the symbol gain of each bank to a register of the
 slot timer. The regenerator reads h1 on port 0 of ``u_taps``, either in full when it enters a slot
 or one tap of each group per chip in the first eight chips of a slot (see Regenerator). The solver
-writes 0x40..0x5F only after the regenerator has signalled that it holds the h1 in use.
+writes 0x40..0x5F only once the regenerator no longer needs the h1 there (see Slot control).
 
 A macro takes its inputs at the rising edge and gives read data 0.4 to 0.5 ns after the falling edge.
 Every macro input is driven from a flop. Each wrapper captures the read data in flops placed beside

@@ -364,6 +364,7 @@ module blencathra_eq #(
     .p2_slot_done     (p2_slot_done),
     .p2_slot_done_tag (p2_slot_done_tag),
     .rgn_h1_copied    (rgn_h1_copied),
+    .rgn_busy         (rgn_busy),
     .newest_tag       (newest_tag),
     .rec_active       (rec_active),
     .rec_aborted      (rec_aborted),

@@ -22,6 +22,7 @@ module slot_timer (
   input  logic             p2_slot_done,
   input  logic [1:0]       p2_slot_done_tag,
   input  logic             rgn_h1_copied,
+  input  logic             rgn_busy,
   output logic [1:0]       newest_tag,
   output logic [3:0]       rec_active,
   output logic [3:0]       rec_aborted,
@@ -285,12 +286,18 @@ module slot_timer (
   end
 
   // h1 of a newly applied active set, until the regenerator has copied it
+  // An idle set applied before any slot has read that h1 leaves no slot that will, so release it
+  // once the regenerator has passed every started slot. The next active set would wait for ever.
+  logic h1_unread;
+
+  assign h1_unread = ~applied_active & ~rgn_busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       h1_owed <= 1'b0;
     end else if (take & set_active) begin
       h1_owed <= 1'b1;
-    end else if (rgn_h1_copied) begin
+    end else if (rgn_h1_copied | h1_unread) begin
       h1_owed <= 1'b0;
     end
   end
