@@ -118,6 +118,11 @@ firmware sets to ``x(n) .. x(n + 17)`` for primary code ``n`` (``X = 18'h00001``
 state at the first chip of slot ``k`` of the frame is the frame-start state advanced by ``2560 k``
 chips.
 
+A new scrambling code comes into use at the next slot with frame index 0, and until then the slots
+keep the code they have. After a core reset no code is in use, so the first active slot takes the
+code of its set at once, with the state that belongs to its place in the frame, whatever its frame
+index.
+
 The OVSF code ``c`` of SF16 (``c = 1 .. 15``) is ``ovsf[c][i] = (-1)^popcount(rev4(c) & i)`` for chip
 ``i = 0 .. 15`` of a symbol, where ``rev4`` reverses the four bits. Code mask bit ``b`` allocates code
 ``b + 1``.
@@ -411,7 +416,7 @@ A set is the settings (precoding weights, modulation, code mask and scrambling c
 the tap bank, the symbol gain and h1 that the solver made from them. A set is applied to a slot at
 its start, when its first chip is written into the chip buffers. This holds for aborted slots too,
 and for a slot dropped whole the start is the beat whose chip would have been written first. A new
-scrambling code is taken only at a slot with frame index 0.
+scrambling code comes into use as described in Scrambling and channelization.
 
 The settings written on the register port become a pending set when they are committed. The solver
 starts only at a cutoff, which the slot timer opens 10,000 core cycles after the start of every

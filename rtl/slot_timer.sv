@@ -94,7 +94,7 @@ module slot_timer (
       step[18 * j +: 18]   = use_y ? step_y(18'(1) << j) : step_x(18'(1) << j);
       result[18 * j +: 18] = 18'(1) << j;
     end
-    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
       if (chips[bit_index]) begin
         result = compose(step, result);
       end
@@ -105,6 +105,29 @@ module slot_timer (
 
   localparam matrix_t ADVANCE_X = advance_matrix(1'b0, SLOT_CHIPS);
   localparam matrix_t ADVANCE_Y = advance_matrix(1'b1, SLOT_CHIPS);
+
+  // Build the X steps from a frame start to each slot of the frame.
+  typedef matrix_t [14:0] place_matrices_t;
+
+  function automatic place_matrices_t place_matrices();
+    place_matrices_t result;
+    for (int k = 0; k < 15; k++) begin
+      result[k] = advance_matrix(1'b0, SLOT_CHIPS * k);
+    end
+    return result;
+  endfunction
+
+  // Build the Y state at the first chip of each slot of a frame.
+  function automatic logic [14:0][17:0] place_states();
+    logic [14:0][17:0] result;
+    for (int k = 0; k < 15; k++) begin
+      result[k] = apply(advance_matrix(1'b1, SLOT_CHIPS * k), '1);
+    end
+    return result;
+  endfunction
+
+  localparam place_matrices_t   PLACE_X = place_matrices();
+  localparam logic [14:0][17:0] PLACE_Y = place_states();
 
   // newest applied set
   logic        applied_active;
@@ -180,13 +203,25 @@ module slot_timer (
     end
   end
 
+  // Take a new code at a frame start. After a reset no code is held, so until the first active slot
+  // each slot takes the code of its set at once, advanced to its place in the frame.
+  logic code_held;
+
   always_comb begin
-    if (next_frame_index == 4'd0) begin
-      next_scr_x = slot_scramble;
-      next_scr_y = '1;
+    if (next_frame_index == 4'd0 | ~code_held) begin
+      next_scr_x = apply(PLACE_X[next_frame_index], slot_scramble);
+      next_scr_y = PLACE_Y[next_frame_index];
     end else begin
       next_scr_x = following_scr_x;
       next_scr_y = following_scr_y;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_held <= 1'b0;
+    end else if (slot_start & slot_active) begin
+      code_held <= 1'b1;
     end
   end
 
