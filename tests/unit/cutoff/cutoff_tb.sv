@@ -33,6 +33,7 @@ module cutoff_tb;
   logic        p2_slot_done = 1'b0;
   logic [1:0]  p2_slot_done_tag = '0;
   logic        rgn_h1_copied = 1'b0;
+  logic        rgn_busy = 1'b0;
   logic        rgn_tp_req = 1'b0;
   logic [7:0]  rgn_tp_addr = '0;
 
@@ -221,13 +222,13 @@ module cutoff_tb;
     .set_scramble     (set_scramble),
     .set_taken        (set_taken),
     .solve_busy       (solve_busy),
-    .pend_new         (pend_new),
-    .pend_take        (pend_take),
+    .pend_copied      (commit_request),
     .est_done         (est_done),
     .est_wait         (est_wait),
     .p2_slot_done     (p2_slot_done),
     .p2_slot_done_tag (p2_slot_done_tag),
     .rgn_h1_copied    (rgn_h1_copied),
+    .rgn_busy         (rgn_busy),
     .newest_tag       (newest_tag),
     .rec_active       (rec_active),
     .rec_aborted      (rec_aborted),
@@ -305,7 +306,7 @@ module cutoff_tb;
   int          errors = 0;
   logic        vectors_read = 1'b0;
 
-  // slot starts, pass-two ends and h1 copies
+  // slot starts, pass-two ends, h1 copies and regenerator busy time
   // Pass two of slot 9 ends only after slot 11 has started, so that the solve of slot 10 is late.
   longint start_of [0:SLOTS];
 
@@ -320,6 +321,7 @@ module cutoff_tb;
     slot_frame = 1'b0;
     p2_slot_done = 1'b0;
     rgn_h1_copied = 1'b0;
+    rgn_busy = 1'b0;
     for (int k = 0; k < SLOTS; k++) begin
       if (cycle == start_of[k]) begin
         slot_start = 1'b1;
@@ -328,6 +330,9 @@ module cutoff_tb;
       end
       if (cycle == start_of[k] + 50 && h1_owed) begin
         rgn_h1_copied = 1'b1;
+      end
+      if (cycle > start_of[k] && cycle <= start_of[k] + 50) begin
+        rgn_busy = 1'b1;
       end
       if (k >= 1 && cycle == ((k == 10) ? start_of[11] + 5000 : start_of[k] + 300)) begin
         p2_slot_done = 1'b1;

@@ -13,8 +13,8 @@ ONES = (1 << 18) - 1
 INPUTS = (
     ("arr_seq", 16), ("slot_start", 1), ("slot_frame", 1), ("slot_abort", 1), ("set_ready", 1),
     ("set_active", 1), ("set_bank", 1), ("set_mask", 15), ("set_qam", 1), ("set_gain", 16),
-    ("set_scramble", 18), ("solve_busy", 1), ("pend_new", 1), ("pend_take", 1), ("est_done", 1),
-    ("est_wait", 1), ("p2_slot_done", 1), ("p2_slot_done_tag", 2), ("rgn_h1_copied", 1),
+    ("set_scramble", 18), ("solve_busy", 1), ("pend_copied", 1), ("est_done", 1),
+    ("est_wait", 1), ("p2_slot_done", 1), ("p2_slot_done_tag", 2), ("rgn_h1_copied", 1), ("rgn_busy", 1),
 )
 
 
@@ -27,8 +27,8 @@ def step_y(y):
     return (y >> 1) | (feedback << 17)
 
 
-def advance_slot(x, y):
-    for _ in range(SLOT_CHIPS):
+def advance_slot(x, y, slots=1):
+    for _ in range(SLOT_CHIPS * slots):
         x = step_x(x)
         y = step_y(y)
     return x, y
@@ -53,7 +53,8 @@ class SlotTimer:
         self.cutoff = 0
         self.cutoff_near = 0
         self.late_window = 0
-        self.pend_seen = 0
+        self.copied_before = 0
+        self.code_held = 0
         self.last_start = None
         self.markers_lost = 0
         self.records_changed = True
@@ -88,10 +89,11 @@ class SlotTimer:
         lost = bool(i["slot_start"] and not i["slot_frame"] and (late_start or self.markers_lost))
         self.ev_marker = int(late_start)
 
-        commit = i["pend_new"] and not self.pend_seen
+        # every commit copy counts, a cycle after it
+        commit = self.copied_before
         self.ev_late = int((i["slot_start"] and i["solve_busy"] and self.slot_seen)
                            or (self.late_window and (commit or (i["est_done"] and not i["est_wait"]))))
-        self.pend_seen = int(i["pend_new"] and not i["pend_take"])
+        self.copied_before = i["pend_copied"]
         if i["slot_start"]:
             self.late_window = 0
         elif self.cutoff:
@@ -109,9 +111,10 @@ class SlotTimer:
             self.rec[self.newest]["aborted"] = 1
         if i["p2_slot_done"]:
             self.awaiting[i["p2_slot_done_tag"]] = 0
+        # an owed h1 is released when an idle set applies and the regenerator has passed every slot
         if take and i["set_active"]:
             self.h1_owed = 1
-        elif i["rgn_h1_copied"]:
+        elif i["rgn_h1_copied"] or (not self.applied["active"] and not i["rgn_busy"]):
             self.h1_owed = 0
         if i["slot_start"]:
             self.slot_seen = 1
@@ -127,10 +130,12 @@ class SlotTimer:
                 self.frame_index = 0
             else:
                 self.frame_index += 1
-            if self.frame_index == 0:
-                x, y = a["scramble"], ONES
+            # until the first active slot after a reset, each slot takes its code at its place in the frame
+            if self.frame_index == 0 or not self.code_held:
+                x, y = advance_slot(a["scramble"], ONES, self.frame_index)
             else:
                 x, y = advance_slot(self.rec[self.newest]["x"], self.rec[self.newest]["y"])
+            self.code_held |= a["active"]
             tag = (self.newest + 1) % 4
             self.rec[tag] = dict(active=a["active"], aborted=int(lost), bank=self.cur_bank, mask=a["mask"],
                                  qam=a["qam"], gain=a["gain"], x=x, y=y, seq=i["arr_seq"])
@@ -217,8 +222,7 @@ def main():
     pending_done = []
     abort_at = -1
     arr_seq = 0
-    pend_new = 0
-    take_at = -1
+    rgn_busy_until = -1
     est_wait = 0
     start_index = 0
     counts = dict(slots=0, takes=0, lates=0, markers=0, cutoffs=0, lost=0)
@@ -243,7 +247,8 @@ def main():
         if solve_left > 0:
             solve_left -= 1
             if solve_left == 0:
-                mask = rng.choice([0, 0x7FFF, rng.getrandbits(15)])
+                # The first set is idle, so that the first active one lands inside a frame.
+                mask = rng.choice([0, 0x7FFF, rng.getrandbits(15)]) if counts["takes"] else 0
                 set_fields = dict(set_active=int(mask != 0), set_bank=1 - o["cur_bank"], set_mask=mask,
                                   set_qam=rng.getrandbits(1), set_gain=rng.getrandbits(16),
                                   set_scramble=rng.choice([1, rng.getrandbits(18)]))
@@ -251,13 +256,13 @@ def main():
         elif rng.random() < 0.0005:
             solve_left = rng.randint(20, 40000)
 
-        # register port stand-in: a commit raises pend_new, and a take clears it unless another commit comes
-        pend_take = int(cycle == take_at)
-        if pend_take:
-            pend_new = int(rng.random() < 0.2)
-        elif rng.random() < 0.0002:
-            pend_new = 1
-            take_at = cycle + rng.randint(1, 30000)
+        # register port stand-in: commit copies, some of them close together
+        pend_copied = int(rng.random() < 0.0002)
+
+        # regenerator stand-in: busy for a while after each slot start, and holding h1 only in an
+        # active slot that is not aborted
+        rgn_busy = int(cycle < rgn_busy_until)
+        rgn_h1_copied = int(o["h1_owed"] and o["active_arrived"] and rgn_busy and rng.random() < 0.01)
 
         # estimate input stand-in: sets that complete, some while the solver waits for them
         if rng.random() < 0.0002:
@@ -265,15 +270,16 @@ def main():
         est_done = int(rng.random() < 0.0002)
 
         i = dict(arr_seq=arr_seq, slot_start=0, slot_frame=0, slot_abort=0, set_ready=set_ready,
-                 solve_busy=int(solve_left > 0), pend_new=pend_new, pend_take=pend_take, est_done=est_done,
+                 solve_busy=int(solve_left > 0), pend_copied=pend_copied, est_done=est_done,
                  est_wait=est_wait, p2_slot_done=0, p2_slot_done_tag=0,
-                 rgn_h1_copied=int(o["h1_owed"] and rng.random() < 0.001), **set_fields)
+                 rgn_h1_copied=rgn_h1_copied, rgn_busy=rgn_busy, **set_fields)
         if start_index < len(starts) and cycle == starts[start_index][0]:
             i["slot_start"] = 1
             i["slot_frame"] = starts[start_index][1]
             start_index += 1
             tag = (o["newest_tag"] + 1) % 4
             pending_done.append((cycle + rng.randint(50, 600), tag))
+            rgn_busy_until = cycle + rng.randint(1, 3000)
             counts["slots"] += 1
             if rng.random() < 0.15:
                 abort_at = cycle + rng.randint(2, 100)

@@ -19,13 +19,13 @@ module tb_slot_timer;
   logic [17:0]      set_scramble;
   logic             set_taken;
   logic             solve_busy;
-  logic             pend_new;
-  logic             pend_take;
+  logic             pend_copied;
   logic             est_done;
   logic             est_wait;
   logic             p2_slot_done;
   logic [1:0]       p2_slot_done_tag;
   logic             rgn_h1_copied;
+  logic             rgn_busy;
   logic [1:0]       newest_tag;
   logic [3:0]       rec_active;
   logic [3:0]       rec_aborted;
@@ -94,8 +94,8 @@ module tb_slot_timer;
     cycles = int'(counts[0]);
     $display("slot_timer bench, %0d cycles, %0d input and %0d output changes", cycles, counts[1], counts[2]);
     {arr_seq, slot_start, slot_frame, slot_abort, set_ready, set_active, set_bank, set_mask, set_qam, set_gain,
-     set_scramble, solve_busy, pend_new, pend_take, est_done, est_wait, p2_slot_done, p2_slot_done_tag,
-     rgn_h1_copied} = '0;
+     set_scramble, solve_busy, pend_copied, est_done, est_wait, p2_slot_done, p2_slot_done_tag,
+     rgn_h1_copied, rgn_busy} = '0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     next_input = 0;
@@ -119,8 +119,8 @@ module tb_slot_timer;
       end
       if (next_input < counts[1] && input_changes[next_input][127:96] == cycle) begin
         {arr_seq, slot_start, slot_frame, slot_abort, set_ready, set_active, set_bank, set_mask, set_qam, set_gain,
-         set_scramble, solve_busy, pend_new, pend_take, est_done, est_wait, p2_slot_done, p2_slot_done_tag,
-         rgn_h1_copied} = input_changes[next_input][80:0];
+         set_scramble, solve_busy, pend_copied, est_done, est_wait, p2_slot_done, p2_slot_done_tag,
+         rgn_h1_copied, rgn_busy} = input_changes[next_input][80:0];
         next_input++;
       end
       if (slot_start) begin
