@@ -106,28 +106,28 @@ module slot_timer (
   localparam matrix_t ADVANCE_X = advance_matrix(1'b0, SLOT_CHIPS);
   localparam matrix_t ADVANCE_Y = advance_matrix(1'b1, SLOT_CHIPS);
 
-  // Build the X steps from a frame start to each slot of the frame.
-  typedef matrix_t [14:0] place_matrices_t;
+  // Build the X steps from a frame start to each slot of the frame. Entry 15 is never selected.
+  typedef matrix_t [15:0] place_matrices_t;
 
   function automatic place_matrices_t place_matrices();
     place_matrices_t result;
-    for (int k = 0; k < 15; k++) begin
+    for (int k = 0; k < 16; k++) begin
       result[k] = advance_matrix(1'b0, SLOT_CHIPS * k);
     end
     return result;
   endfunction
 
   // Build the Y state at the first chip of each slot of a frame.
-  function automatic logic [14:0][17:0] place_states();
-    logic [14:0][17:0] result;
-    for (int k = 0; k < 15; k++) begin
+  function automatic logic [15:0][17:0] place_states();
+    logic [15:0][17:0] result;
+    for (int k = 0; k < 16; k++) begin
       result[k] = apply(advance_matrix(1'b1, SLOT_CHIPS * k), '1);
     end
     return result;
   endfunction
 
   localparam place_matrices_t   PLACE_X = place_matrices();
-  localparam logic [14:0][17:0] PLACE_Y = place_states();
+  localparam logic [15:0][17:0] PLACE_Y = place_states();
 
   // newest applied set
   logic        applied_active;
@@ -187,13 +187,16 @@ module slot_timer (
   assign slot_scramble = take ? set_scramble : applied_scramble;
 
   // frame index and scrambling state of the arriving slot
-  // The state one slot after the newest is worked out when that slot starts, ready for the next start.
   logic [3:0]  frame_index;
   logic [3:0]  next_frame_index;
   logic [17:0] next_scr_x;
   logic [17:0] next_scr_y;
+  logic [17:0] newest_scr_x;
+  logic [17:0] newest_scr_y;
   logic [17:0] following_scr_x;
   logic [17:0] following_scr_y;
+  logic [17:0] placed_scr_x;
+  logic [17:0] placed_scr_y;
 
   always_comb begin
     if (slot_frame | (frame_index == 4'd14)) begin
@@ -203,14 +206,25 @@ module slot_timer (
     end
   end
 
+  // Step the newest slot's state on by one slot.
+  assign following_scr_x = apply(ADVANCE_X, newest_scr_x);
+  assign following_scr_y = apply(ADVANCE_Y, newest_scr_y);
+
   // Take a new code at a frame start. After a reset no code is held, so until the first active slot
-  // each slot takes the code of its set at once, advanced to its place in the frame.
+  // each slot takes the code of the set on offer at once, advanced to its place in the frame. A slot
+  // that takes no set then is idle, so its state is never used.
   logic code_held;
 
+  assign placed_scr_x = apply(PLACE_X[frame_index + 4'd1], set_scramble);
+  assign placed_scr_y = PLACE_Y[frame_index + 4'd1];
+
   always_comb begin
-    if (next_frame_index == 4'd0 | ~code_held) begin
-      next_scr_x = apply(PLACE_X[next_frame_index], slot_scramble);
-      next_scr_y = PLACE_Y[next_frame_index];
+    if (next_frame_index == 4'd0) begin
+      next_scr_x = slot_scramble;
+      next_scr_y = '1;
+    end else if (!code_held) begin
+      next_scr_x = placed_scr_x;
+      next_scr_y = placed_scr_y;
     end else begin
       next_scr_x = following_scr_x;
       next_scr_y = following_scr_y;
@@ -219,9 +233,13 @@ module slot_timer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      code_held <= 1'b0;
-    end else if (slot_start & slot_active) begin
-      code_held <= 1'b1;
+      code_held    <= 1'b0;
+      newest_scr_x <= 18'd0;
+      newest_scr_y <= 18'd0;
+    end else if (slot_start) begin
+      code_held    <= code_held | slot_active;
+      newest_scr_x <= next_scr_x;
+      newest_scr_y <= next_scr_y;
     end
   end
 
@@ -267,8 +285,6 @@ module slot_timer (
       newest_tag        <= 2'd3;
       next_select       <= 4'b0001;
       frame_index       <= 4'd14;
-      following_scr_x   <= 18'd0;
-      following_scr_y   <= 18'd0;
       rec_active        <= 4'd0;
       rec_aborted       <= 4'd0;
       rec_bank          <= 4'd0;
@@ -284,8 +300,6 @@ module slot_timer (
         newest_tag      <= newest_tag + 2'd1;
         next_select     <= {next_select[2:0], next_select[3]};
         frame_index     <= next_frame_index;
-        following_scr_x <= apply(ADVANCE_X, next_scr_x);
-        following_scr_y <= apply(ADVANCE_Y, next_scr_y);
       end
       for (int t = 0; t < 4; t++) begin
         if (slot_start & next_select[t]) begin

@@ -130,9 +130,11 @@ class SlotTimer:
                 self.frame_index = 0
             else:
                 self.frame_index += 1
-            # until the first active slot after a reset, each slot takes its code at its place in the frame
-            if self.frame_index == 0 or not self.code_held:
-                x, y = advance_slot(a["scramble"], ONES, self.frame_index)
+            # until the first active slot after a reset, each slot takes the code on offer at its place
+            if self.frame_index == 0:
+                x, y = a["scramble"], ONES
+            elif not self.code_held:
+                x, y = advance_slot(i["set_scramble"], ONES, self.frame_index)
             else:
                 x, y = advance_slot(self.rec[self.newest]["x"], self.rec[self.newest]["y"])
             self.code_held |= a["active"]
