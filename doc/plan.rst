@@ -118,6 +118,11 @@ firmware sets to ``x(n) .. x(n + 17)`` for primary code ``n`` (``X = 18'h00001``
 state at the first chip of slot ``k`` of the frame is the frame-start state advanced by ``2560 k``
 chips.
 
+A new scrambling code comes into use at the next slot with frame index 0, and until then the slots
+keep the code they have. After a core reset no code is in use, so the first active slot takes the
+code of its set at once, with the state that belongs to its place in the frame, whatever its frame
+index.
+
 The OVSF code ``c`` of SF16 (``c = 1 .. 15``) is ``ovsf[c][i] = (-1)^popcount(rev4(c) & i)`` for chip
 ``i = 0 .. 15`` of a symbol, where ``rev4`` reverses the four bits. Code mask bit ``b`` allocates code
 ``b + 1``.
@@ -445,7 +450,7 @@ A set is the settings (precoding weights, modulation, code mask and scrambling c
 the tap bank, the symbol gain and h1 that the solver made from them. A set is applied to a slot at
 its start, when its first chip is written into the chip buffers. This holds for aborted slots too,
 and for a slot dropped whole the start is the beat whose chip would have been written first. A new
-scrambling code is taken only at a slot with frame index 0.
+scrambling code comes into use as described in Scrambling and channelization.
 
 The settings written on the register port become a pending set when they are committed. The solver
 starts only at a cutoff, which the slot timer opens 10,000 core cycles after the start of every
@@ -473,8 +478,9 @@ sets LATE. A commit made during the wait is taken at the next cutoff and sets LA
 
 The late-estimate status bit LATE is set when a commit or a complete estimate set arrives between a
 cutoff and the next slot boundary, because it then applies one slot later than a sender who means it
-for the next slot expects. LATE is also set when a solve is still running at a slot boundary. That
-slot keeps the old set, and the new set applies from the following boundary.
+for the next slot expects. Every commit counts, also one that replaces a set still pending. LATE is
+also set when a solve is still running at a slot boundary. That slot keeps the old set, and the new
+set applies from the following boundary.
 
 A cutoff that comes while a solve is still running, or while the solver waits for a partly written
 estimate set, is passed over, so the pending set and the estimates wait for the next cutoff. A
@@ -489,17 +495,21 @@ estimates for a slot must therefore be complete before the cutoff in the slot be
 
 The solver writes taps into the bank that the newest applied set does not use. It waits before that
 write until pass two has finished every slot that uses that bank, and it writes h1 only after the
-regenerator has signalled that it holds the h1 of the newest applied active set. The regenerator
-signals within the first eight chips of an active slot, so when the solve for slot ``k + 1`` starts
-at the cutoff in slot ``k``, the regenerator already holds slot ``k``'s h1. After a core reset no
-set exists, so every slot is idle until a commit and an estimate set have been taken at a cutoff and
-solved.
+regenerator has signalled that it holds the h1 of the newest applied active set, or after the slot
+timer has released that h1 as described below. The regenerator signals within the first eight chips
+of an active slot, so when the solve for slot ``k + 1`` starts at the cutoff in slot ``k``, the
+regenerator already holds slot ``k``'s h1. After a core reset no set exists, so every slot is idle
+until a commit and an estimate set have been taken at a cutoff and solved.
 
 The regenerator passes over a slot that is aborted at its start, such as a slot dropped whole or one
 that follows lost slot markers. If such a slot takes an active set, the regenerator signals that it
 holds that set's h1 only when it enters the next slot that is active and not aborted. A solve that
 starts before then cannot write its taps until that slot has started. That slot therefore keeps the
 set it has and LATE is set at its start, and the new set applies from the boundary after it.
+
+If a set with a zero code mask is applied before such a slot comes, no slot will read that set's h1.
+The slot timer then releases it without the signal once the regenerator has passed every slot that
+has started, and the next active set is written and applied as after any other cutoff.
 
 Idle and clock gating
 ---------------------
@@ -574,7 +584,7 @@ holds ``e[2a + p][n]`` at address ``2 (n mod 256) + p``.
 The noise variance goes to a solver register, and the symbol gain of each bank to a register of the
 slot timer. The regenerator reads h1 on port 0 of ``u_taps``, either in full when it enters a slot
 or one tap of each group per chip in the first eight chips of a slot (see Regenerator). The solver
-writes 0x40..0x5F only after the regenerator has signalled that it holds the h1 in use.
+writes 0x40..0x5F only once the regenerator no longer needs the h1 there (see Slot control).
 
 A macro takes its inputs at the rising edge and gives read data 0.4 to 0.5 ns after the falling edge.
 Every macro input is driven from a flop. Each wrapper captures the read data in flops placed beside

@@ -16,13 +16,13 @@ module slot_timer (
   input  logic [17:0]      set_scramble,
   output logic             set_taken,
   input  logic             solve_busy,
-  input  logic             pend_new,
-  input  logic             pend_take,
+  input  logic             pend_copied,
   input  logic             est_done,
   input  logic             est_wait,
   input  logic             p2_slot_done,
   input  logic [2:0]       p2_slot_done_tag,
   input  logic             rgn_h1_copied,
+  input  logic             rgn_busy,
   output logic [2:0]       newest_tag,
   output logic [3:0]       rec_active,
   output logic [3:0]       rec_aborted,
@@ -94,7 +94,7 @@ module slot_timer (
       step[18 * j +: 18]   = use_y ? step_y(18'(1) << j) : step_x(18'(1) << j);
       result[18 * j +: 18] = 18'(1) << j;
     end
-    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
       if (chips[bit_index]) begin
         result = compose(step, result);
       end
@@ -105,6 +105,29 @@ module slot_timer (
 
   localparam matrix_t ADVANCE_X = advance_matrix(1'b0, SLOT_CHIPS);
   localparam matrix_t ADVANCE_Y = advance_matrix(1'b1, SLOT_CHIPS);
+
+  // Build the X steps from a frame start to each slot of the frame. Entry 15 is never selected.
+  typedef matrix_t [15:0] place_matrices_t;
+
+  function automatic place_matrices_t place_matrices();
+    place_matrices_t result;
+    for (int k = 0; k < 16; k++) begin
+      result[k] = advance_matrix(1'b0, SLOT_CHIPS * k);
+    end
+    return result;
+  endfunction
+
+  // Build the Y state at the first chip of each slot of a frame.
+  function automatic logic [15:0][17:0] place_states();
+    logic [15:0][17:0] result;
+    for (int k = 0; k < 16; k++) begin
+      result[k] = apply(advance_matrix(1'b1, SLOT_CHIPS * k), '1);
+    end
+    return result;
+  endfunction
+
+  localparam place_matrices_t   PLACE_X = place_matrices();
+  localparam logic [15:0][17:0] PLACE_Y = place_states();
 
   // newest applied set
   logic        applied_active;
@@ -164,13 +187,16 @@ module slot_timer (
   assign slot_scramble = take ? set_scramble : applied_scramble;
 
   // frame index and scrambling state of the arriving slot
-  // The state one slot after the newest is worked out when that slot starts, ready for the next start.
   logic [3:0]  frame_index;
   logic [3:0]  next_frame_index;
   logic [17:0] next_scr_x;
   logic [17:0] next_scr_y;
+  logic [17:0] newest_scr_x;
+  logic [17:0] newest_scr_y;
   logic [17:0] following_scr_x;
   logic [17:0] following_scr_y;
+  logic [17:0] placed_scr_x;
+  logic [17:0] placed_scr_y;
 
   always_comb begin
     if (slot_frame | (frame_index == 4'd14)) begin
@@ -180,13 +206,40 @@ module slot_timer (
     end
   end
 
+  // Step the newest slot's state on by one slot.
+  assign following_scr_x = apply(ADVANCE_X, newest_scr_x);
+  assign following_scr_y = apply(ADVANCE_Y, newest_scr_y);
+
+  // Take a new code at a frame start. After a reset no code is held, so until the first active slot
+  // each slot takes the code of the set on offer at once, advanced to its place in the frame. A slot
+  // that takes no set then is idle, so its state is never used.
+  logic code_held;
+
+  assign placed_scr_x = apply(PLACE_X[frame_index + 4'd1], set_scramble);
+  assign placed_scr_y = PLACE_Y[frame_index + 4'd1];
+
   always_comb begin
     if (next_frame_index == 4'd0) begin
       next_scr_x = slot_scramble;
       next_scr_y = '1;
+    end else if (!code_held) begin
+      next_scr_x = placed_scr_x;
+      next_scr_y = placed_scr_y;
     end else begin
       next_scr_x = following_scr_x;
       next_scr_y = following_scr_y;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_held    <= 1'b0;
+      newest_scr_x <= 18'd0;
+      newest_scr_y <= 18'd0;
+    end else if (slot_start) begin
+      code_held    <= code_held | slot_active;
+      newest_scr_x <= next_scr_x;
+      newest_scr_y <= next_scr_y;
     end
   end
 
@@ -237,8 +290,6 @@ module slot_timer (
       newest_tag        <= 3'd7;
       next_select       <= 4'b0001;
       frame_index       <= 4'd14;
-      following_scr_x   <= 18'd0;
-      following_scr_y   <= 18'd0;
       rec_active        <= 4'd0;
       rec_aborted       <= 4'd0;
       rec_bank          <= 4'd0;
@@ -254,8 +305,6 @@ module slot_timer (
         newest_tag      <= newest_tag + 3'd1;
         next_select     <= {next_select[2:0], next_select[3]};
         frame_index     <= next_frame_index;
-        following_scr_x <= apply(ADVANCE_X, next_scr_x);
-        following_scr_y <= apply(ADVANCE_Y, next_scr_y);
       end
       for (int t = 0; t < 4; t++) begin
         if (slot_start & next_select[t]) begin
@@ -291,12 +340,18 @@ module slot_timer (
   end
 
   // h1 of a newly applied active set, until the regenerator has copied it
+  // An idle set applied before any slot has read that h1 leaves no slot that will, so release it
+  // once the regenerator has passed every started slot. The next active set would wait for ever.
+  logic h1_unread;
+
+  assign h1_unread = ~applied_active & ~rgn_busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       h1_owed <= 1'b0;
     end else if (take & set_active) begin
       h1_owed <= 1'b1;
-    end else if (rgn_h1_copied) begin
+    end else if (rgn_h1_copied | h1_unread) begin
       h1_owed <= 1'b0;
     end
   end
@@ -325,23 +380,21 @@ module slot_timer (
   end
 
   // late arrivals and late solves
-  // A commit shows as pend_new rising, or staying high through a take. A set that the solver waits
-  // for at the cutoff is taken there, so its arrival is not late.
+  // Every copy of a commit counts, also one that replaces a set still pending. The copy is delayed
+  // by a cycle to line up with pend_new, so that a commit the cutoff missed is late. A set that the
+  // solver waits for at the cutoff is taken there, so its arrival is not late.
   logic late_window;
-  logic pend_seen;
   logic commit_arrives;
-
-  assign commit_arrives = pend_new & ~pend_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      late_window <= 1'b0;
-      pend_seen   <= 1'b0;
-      ev_late     <= 1'b0;
+      late_window    <= 1'b0;
+      commit_arrives <= 1'b0;
+      ev_late        <= 1'b0;
     end else begin
-      pend_seen <= pend_new & ~pend_take;
-      ev_late   <= (slot_start & solve_busy & slot_seen)
-                   | (late_window & (commit_arrives | (est_done & ~est_wait)));
+      commit_arrives <= pend_copied;
+      ev_late        <= (slot_start & solve_busy & slot_seen)
+                        | (late_window & (commit_arrives | (est_done & ~est_wait)));
       if (slot_start) begin
         late_window <= 1'b0;
       end else if (cutoff) begin
