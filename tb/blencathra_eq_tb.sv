@@ -50,6 +50,8 @@ module blencathra_eq_tb;
   localparam logic [7:0] OP_RESET_CHECK    = 8'h10;
   localparam logic [7:0] OP_EST_HEAD       = 8'h11;
   localparam logic [7:0] OP_EST_TAIL       = 8'h12;
+  localparam logic [7:0] OP_REG_RESET_ARM  = 8'h13;
+  localparam logic [7:0] OP_REG_PHASE      = 8'h14;
 
   // expected word kinds
   localparam logic [3:0] KIND_EXACT    = 4'd0;
@@ -144,11 +146,13 @@ module blencathra_eq_tb;
   int          script_count = 0;
   int          expect_count [2] = '{0, 0};
   int          last_exact [2] = '{-1, -1};
+  int          slot_starts [$];
 
   // checker state
   int     error_count = 0;
   int     printed_errors = 0;
   int     mismatch_count = 0;
+  int     slot_mismatches [int];
   int     expect_index [2] = '{0, 0};
   int     matched_count [2] = '{0, 0};
   int     received_count [2] = '{0, 0};
@@ -189,6 +193,12 @@ module blencathra_eq_tb;
   bit          reg_ack_seen = 1'b0;
   logic [31:0] reg_rdata_seen = '0;
   logic [31:0] garbage = 32'h2545_F491;
+  bit          reg_phase_pending = 1'b0;
+  real         reg_phase_ns = 0.0;
+  bit          reset_armed = 1'b0;
+  bit          armed_reset_held = 1'b0;
+  real         armed_delay_ns = 0.0;
+  int          armed_cycles = 0;
   bit          measuring = 1'b0;
   longint      measure_first_cycle = -1;
   longint      measure_first_symbols = 0;
@@ -277,6 +287,11 @@ module blencathra_eq_tb;
         end
       end
     end
+    for (int line = 0; line < sample_count; line += 4) begin
+      if (samples[line][32]) begin
+        slot_starts.push_back(line / 4);
+      end
+    end
     return 1'b1;
   endfunction
 
@@ -312,6 +327,46 @@ module blencathra_eq_tb;
     return $sformatf("code %0d last %0d data %08h", word[35:32], word[36], word[31:0]);
   endfunction
 
+  // Name the slot and symbol of an expected word from the last chip of its symbol, counting
+  // slots from the first smp_slot beat of samples.hex.
+  function automatic int word_slot(logic [63:0] expected);
+    int chip;
+    int slot;
+    chip = int'(expected[62:48]);
+    slot = -1;
+    foreach (slot_starts[index]) begin
+      if (slot_starts[index] <= chip) begin
+        slot = index;
+      end
+    end
+    return (chip == 0) ? -1 : slot;
+  endfunction
+
+  function automatic string word_place(logic [63:0] expected);
+    int slot;
+    slot = word_slot(expected);
+    if (slot < 0) begin
+      return "";
+    end
+    return $sformatf(", slot %0d symbol %0d", slot, (int'(expected[62:48]) - slot_starts[slot]) / 16);
+  endfunction
+
+  function automatic string register_name(logic [7:0] address);
+    case (address)
+      8'h00: return "ID";
+      8'h01: return "CONTROL";
+      8'h02: return "STATUS";
+      8'h04: return "MODULATION";
+      8'h05: return "CODE_MASK";
+      8'h06: return "SCRAMBLE";
+      8'h08: return "W00";
+      8'h09: return "W01";
+      8'h0A: return "W10";
+      8'h0B: return "W11";
+      default: return $sformatf("register 0x%02h", address);
+    endcase
+  endfunction
+
   // clocks
   initial begin : core_clock
     wait (configured);
@@ -329,11 +384,22 @@ module blencathra_eq_tb;
     end
   end
 
+  // Three core periods are within 1 ps of a register period, so the phase between the two clocks
+  // hardly moves in a run. REG_PHASE sets it by stretching one low phase of clk_reg.
   initial begin : reg_clock
+    real next_rise;
     #(REG_PHASE_NS);
     forever begin
       #(REG_PERIOD_NS / 2.0);
       clk_reg = ~clk_reg;
+      if (!clk_reg && reg_phase_pending) begin
+        next_rise = core_edge_time + reg_phase_ns;
+        while (next_rise < $realtime + REG_PERIOD_NS / 2.0) begin
+          next_rise += core_period_ns;
+        end
+        #(next_rise - $realtime - REG_PERIOD_NS / 2.0);
+        reg_phase_pending = 1'b0;
+      end
     end
   end
 
@@ -483,12 +549,17 @@ module blencathra_eq_tb;
   endfunction
 
   function automatic void report_mismatch(int stream, int index, logic [63:0] expected, logic [37:0] received);
+    int slot;
     mismatch_count++;
     error_count++;
+    slot = word_slot(expected);
+    if (slot >= 0) begin
+      slot_mismatches[slot] = slot_mismatches.exists(slot) ? slot_mismatches[slot] + 1 : 1;
+    end
     if (mismatch_count <= detail_limit) begin
-      $display("[%0.3f ns] ERROR %s word %0d (line %0d of expect%0d.hex, kind %0d): expected %s, received %s",
+      $display("[%0.3f ns] ERROR %s word %0d (line %0d of expect%0d.hex, kind %0d%s): expected %s, received %s",
                $realtime, stream_name(stream), received_count[stream], index + 1, stream, expected[47:44],
-               word_text(expected[37:0]), word_text(received));
+               word_place(expected), word_text(expected[37:0]), word_text(received));
     end
     if (mismatch_count == detail_limit) begin
       $display("[%0.3f ns] further mismatches are counted but not printed", $realtime);
@@ -726,6 +797,49 @@ module blencathra_eq_tb;
     reg_fresh = 1'b0;
   end
 
+  // armed register reset
+  // Look at the acknowledge 1 ps after the edge, once the monitor has taken it, so that the
+  // reset can fall less than DRIVE_NS after the edge that ends the access.
+  initial begin : armed_register_reset
+    real ack_edge;
+    real ack_phase;
+    forever begin
+      wait (reset_armed);
+      @(posedge clk_reg);
+      ack_edge = $realtime;
+      ack_phase = core_phase(ack_edge);
+      #(0.001);
+      if (reset_armed && reg_ack_seen) begin
+        reset_armed = 1'b0;
+        armed_reset_held = 1'b1;
+        #(armed_delay_ns - 0.001);
+        rst_reg_n = 1'b0;
+        $display("[%0.3f ns] register reset %0.3f ns after the acknowledge edge, which came %0.3f ns after a clk_core edge",
+                 $realtime, $realtime - ack_edge, ack_phase);
+        repeat (armed_cycles) reg_step();
+        rst_reg_n = 1'b1;
+        armed_reset_held = 1'b0;
+        $display("[%0.3f ns] reset released", $realtime);
+      end
+    end
+  end
+
+  function automatic real core_phase(real moment);
+    real phase;
+    phase = moment - core_edge_time;
+    while (phase < 0.0) begin
+      phase += core_period_ns;
+    end
+    return phase;
+  endfunction
+
+  // Go on from the release of a reset that the last access set off.
+  task automatic finish_armed_reset();
+    if (armed_reset_held) begin
+      wait (!armed_reset_held);
+    end
+  endtask
+
   // register port transfer
   task automatic reg_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] read_data);
     int    cycles;
@@ -816,12 +930,16 @@ module blencathra_eq_tb;
       if (missing > 0) begin
         for (int index = expect_index[stream]; index < expect_count[stream]; index++) begin
           if (expected_kind(stream, index) == KIND_EXACT) begin
-            fail($sformatf("%0d %s words never arrived, the first is line %0d of expect%0d.hex: %s", missing,
-                           stream_name(stream), index + 1, stream, word_text(38'(expected_word(stream, index)))));
+            fail($sformatf("%0d %s words never arrived, the first is line %0d of expect%0d.hex%s: %s", missing,
+                           stream_name(stream), index + 1, stream, word_place(expected_word(stream, index)),
+                           word_text(38'(expected_word(stream, index)))));
             break;
           end
         end
       end
+    end
+    foreach (slot_mismatches[slot]) begin
+      $display("slot %0d: %0d mismatching words", slot, slot_mismatches[slot]);
     end
     finished = 1'b1;
     $display("register checks %0d, mismatches %0d, errors %0d", register_checks, mismatch_count, error_count);
@@ -897,16 +1015,18 @@ module blencathra_eq_tb;
       end
       OP_REG_WRITE: begin
         reg_access(1'b1, a[7:0], b, read_data);
+        finish_armed_reset();
       end
       OP_REG_CHECK: begin
         reg_access(1'b0, a[7:0], '0, read_data);
         register_checks++;
         if ((read_data & check_mask) != (b & check_mask)) begin
-          fail($sformatf("register 0x%02h reads %08h, expected %08h under mask %08h (script line %0d)", a[7:0],
+          fail($sformatf("%s reads %08h, expected %08h under mask %08h (script line %0d)", register_name(a[7:0]),
                          read_data, b, check_mask, line + 1));
         end else begin
-          $display("[%0.3f ns] register 0x%02h reads %08h as expected", $realtime, a[7:0], read_data);
+          $display("[%0.3f ns] %s reads %08h as expected", $realtime, register_name(a[7:0]), read_data);
         end
+        finish_armed_reset();
       end
       OP_SET_MASK: begin
         check_mask = b;
@@ -1021,6 +1141,20 @@ module blencathra_eq_tb;
           note = "stopped";
         end
         $display("[%0.3f ns] sample driver %s", $realtime, note);
+      end
+      OP_REG_PHASE: begin
+        reg_phase_ns = real'(a) / 1000.0;
+        reg_phase_pending = 1'b1;
+        wait (!reg_phase_pending);
+        reg_step();
+        $display("[%0.3f ns] clk_reg moved to %0.3f ns after clk_core", $realtime, core_phase(reg_edge_time));
+      end
+      OP_REG_RESET_ARM: begin
+        armed_delay_ns = real'(a) / 1000.0;
+        armed_cycles = int'(b);
+        reset_armed = 1'b1;
+        $display("[%0.3f ns] register reset armed %0.3f ns after the next acknowledge edge, for %0d cycles",
+                 $realtime, armed_delay_ns, b);
       end
       OP_END: begin
         end_run();
