@@ -84,7 +84,8 @@
       "+test=slot_changes",
       "+test=commits_and_late",
       "+test=backpressure",
-      "+test=straddled_set"
+      "+test=straddled_set",
+      "+test=aborted_sets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -6,7 +6,7 @@ import sys
 import numpy as np
 
 from . import solver, slots as slot_model
-from .codes import SLOT_CHIPS, FRAME_SLOTS, Y_START, advance, mask_codes, scramble_register
+from .codes import SLOT_CHIPS, FRAME_SLOTS, advance, mask_codes, scramble_register, slot_state
 from .fixed import pack, pack_array, rnd
 from .scenario import Scenario, NOMINAL_ENERGY
 from .stimulus import dtxaa_weights
@@ -39,6 +39,7 @@ OVERRUN = 0x04
 MARKER = 0x08
 EST_ERROR = 0x10
 STICKY = 0x3F
+SOLVER_BUSY = 0x200
 
 # Script opcodes
 WAIT_CHIPS = 0x01
@@ -59,6 +60,8 @@ END = 0x0F
 RESET_CHECK = 0x10
 EST_HEAD = 0x11
 EST_TAIL = 0x12
+REG_RESET_ARM = 0x13
+REG_PHASE = 0x14
 
 RESET_CORE = 1
 RESET_SAMPLE = 2
@@ -74,6 +77,9 @@ REG_ACCESS_NS = 3 * REG_NS
 COMMIT_CROSSING_NS = 3 * REG_NS + 4 * CORE_NS
 ESTIMATE_CYCLES = 70
 WRITE_LATENCY_NS = 12 * CORE_NS
+
+# An event in the core reaches STATUS within this many register cycles
+STATUS_CYCLES = 20
 
 # Slot cutoff and solve, in core cycles
 CUTOFF_CYCLES = 10000
@@ -143,11 +149,12 @@ class Run:
         self.events = []
         self.core_reset_until = 0.0
         self.written = None
+        self.dropped_starts_count = False
 
     # Slots
 
     def slot(self, transmit, applied=None, estimate=None, frame=False, new_channel=False,
-             cut=None, tagged=None, aborted=False, dropped=False, lost=False, late=False):
+             cut=None, tagged=None, aborted=False, dropped=False, lost=False, late=False, open_start=False):
         """Add a slot sent with settings transmit; applied and estimate name the set in use.
 
         cut is (first symbol that may be missing, marker id) for a slot that a reset or an abort
@@ -156,13 +163,14 @@ class Run:
         A lost slot's marker falls inside a sample reset, so the slot never starts. A late slot
         starts too long after the previous slot start and is aborted from its start, although its
         chips are written. Dropped and late slots still take a set at their start and open a
-        cutoff, and they name no set since they give no output.
+        cutoff, and they name no set since they give no output. With open_start the slot before
+        may have been idle, which leaves the stream-two words of the first symbol open.
         """
         skipped = dropped or late
         self.slots.append(dict(transmit=transmit, applied=applied, estimate=estimate, frame=frame,
                                new_channel=new_channel, cut=cut, tagged=tagged,
                                aborted=aborted or skipped or lost, dropped=dropped, lost=lost, late=late,
-                               skipped=skipped, written_beats=None))
+                               skipped=skipped, open_start=open_start, written_beats=None))
         return len(self.slots) - 1
 
     def add_estimate(self, slot, noise_bit=False):
@@ -234,6 +242,15 @@ class Run:
         assert chip >= self.segments[-1][0], "{}: sample gaps out of order".format(self.name)
         self.segments.append((chip, gap, self.chip_done(chip - 1)))
 
+    def pause(self, cycles):
+        """Stop the sample driver for a number of core cycles, then go on at the same gap."""
+        self.command(SAMPLE_STOP, 0, 1)
+        chip = self.chips_sent_at(self.now)
+        gap = self.segments[-1][1]
+        self.wait_cycles(cycles)
+        self.command(SAMPLE_STOP, 0, 0)
+        self.segments.append((chip, gap, self.now))
+
     def hold(self, cycles):
         self.command(SYM_HOLD, cycles)
         return self.now, self.now + cycles * CORE_NS
@@ -295,6 +312,30 @@ class Run:
     def check_status(self, expected, mask=STICKY):
         self.wait_cycles(120)
         self.check(STATUS, expected, mask)
+
+    def check_status_soon(self, expected, mask=STICKY):
+        """Read STATUS as soon after the last commit's arrival as an event is sure to have reached it."""
+        arrival = self.now + COMMIT_CROSSING_NS
+        cycles = int(np.ceil((arrival + STATUS_CYCLES * REG_NS - self.now - REG_ACCESS_NS) / CORE_NS))
+        self.wait_cycles(cycles)
+        self.check(STATUS, expected, mask)
+
+    def reg_phase(self, phase_ps):
+        """Move clk_reg so that its rising edges come phase_ps after rising edges of clk_core."""
+        self.command(REG_PHASE, phase_ps)
+        self.now += 2 * REG_NS + CORE_NS
+
+    def commit_into_reset(self, settings, delay_ps, cycles=5):
+        """Commit settings and assert the register reset delay_ps after the commit's acknowledge edge.
+
+        The commit may be taken or lost, so settings must be the set that the core holds already.
+        """
+        self.write_settings(settings)
+        self.command(REG_RESET_ARM, delay_ps, cycles)
+        self.write(CONTROL, 1)
+        self.events.append((self.now, "clear", STICKY))
+        self.written = None
+        self.now += cycles * REG_NS
 
     def clear_status(self, bits=STICKY):
         self.write(STATUS, bits)
@@ -391,7 +432,8 @@ class Run:
         A slot whose first beat falls inside a sample reset is lost. A slot start more than
         LATE_START_CYCLES after the previous one aborts the slots until a frame start. The first
         slot after a core reset has no previous start. A dropped slot's start counts, and the
-        outcome must not change when it does not, so that no run hangs on that reading.
+        outcome must not change when it does not, so that no run hangs on that reading, unless the
+        run sets dropped_starts_count.
         """
         sample_resets = [(t, end) for t, kind, end in self.events if kind == "sample_reset"]
         core_resets = [t for t, kind, _ in self.events if kind == "core_reset"]
@@ -413,7 +455,7 @@ class Run:
             # Reading 0 counts the start of a dropped slot, reading 1 does not
             late = [False, False]
             if not lost:
-                for reading in range(2):
+                for reading in range(1 if self.dropped_starts_count else 2):
                     before = previous[reading]
                     if before is not None:
                         gap = start - before
@@ -431,6 +473,8 @@ class Run:
                     late[reading] = aborting[reading]
                     if reading == 0 or not spec["dropped"]:
                         previous[reading] = start
+                if self.dropped_starts_count:
+                    late[1] = late[0]
             assert late[0] == late[1], "{}: slot {} is late only if a dropped slot's start is left out".format(
                 self.name, k)
             assert spec["lost"] == lost, "{}: slot {} is {}lost by the marker rule".format(
@@ -541,7 +585,11 @@ class Run:
                 active = applied is not None and applied[0].mask != 0
                 if value < count:
                     sets[value] = applied
-                    if self.slots[value]["skipped"]:
+
+                    # An idle set ends the wait for h1, since no later slot uses the owed one
+                    if taken and not active:
+                        owed = False
+                    elif self.slots[value]["skipped"]:
                         owed = owed or (taken and active)
                     elif active:
                         owed = False
@@ -552,7 +600,7 @@ class Run:
             if kind == "clear" and value & LATE:
                 cleared = t
             elif kind == "check" and value[1] & LATE:
-                assert not any(t - 1000.0 < when <= t for when in late), \
+                assert not any(t - STATUS_CYCLES * REG_NS < when <= t for when in late), \
                     "{}: LATE is checked too soon after it is set".format(self.name)
                 seen = any(cleared < when <= t for when in late)
                 assert seen == bool(value[0] & LATE), \
@@ -566,10 +614,19 @@ class Run:
     def build(self):
         sc = self.scenario
         count = len(self.slots)
+
+        # The frame index counts from 0 at the first slot after a core reset until a frame start
+        reset_times = [t for t, kind, _ in self.events if kind == "core_reset"]
+        first_after_reset = set()
+        for t in reset_times:
+            after = [k for k in range(count) if self.first_written(k) > t]
+            if after:
+                first_after_reset.add(after[0])
         frame_slot = 0
         frame_index = []
         for k, spec in enumerate(self.slots):
-            frame_slot = 0 if spec["frame"] or k == 0 else (frame_slot + 1) % FRAME_SLOTS
+            restart = spec["frame"] or k == 0 or k in first_after_reset
+            frame_slot = 0 if restart else (frame_slot + 1) % FRAME_SLOTS
             frame_index.append(frame_slot)
 
         # Lost and late slots by the marker rules, and the set of every slot by the cutoff rule,
@@ -589,6 +646,9 @@ class Run:
                 assert sets[k][0].__dict__ == named.__dict__ and sets[k][1] == spec["estimate"], \
                     "{}: slot {} takes another set by the cutoff rule".format(self.name, k)
         self.unspecified = slot_model.unspecified_symbols([spec["aborted"] for spec in self.slots])
+        for k, spec in enumerate(self.slots):
+            if spec["open_start"]:
+                self.unspecified[k][1].add(0)
 
         # Samples that reach the chip buffers
         self.written = np.ones((4, SLOT_CHIPS * (count + 1)), dtype=bool)
@@ -627,24 +687,19 @@ class Run:
             self.estimate_values.append((h, sigma2))
             self.estimate_words.extend(solver.estimate_words(h, sigma2))
 
-        # Slot records as the slot timer forms them
+        # Slot records as the slot timer forms them. A new code is taken at frame index 0, and the
+        # first set after a core reset takes its code at once, advanced to the slot's place in the frame.
         records = []
         state = None
-        frame_code = None
-        reset_times = [t for t, kind, _ in self.events if kind == "core_reset"]
         for k, spec in enumerate(self.slots):
             applied = spec["applied"]
-            if frame_index[k] == 0:
-                frame_code = applied.scramble if applied is not None else None
-                state = (frame_code, Y_START) if frame_code is not None else None
+            taken = sets[k][0] if sets[k] is not None else None
+            if k in first_after_reset:
+                state = None
+            if taken is not None and (frame_index[k] == 0 or state is None):
+                state = slot_state(taken.scramble, frame_index[k])
             elif state is not None:
                 state = advance(state[0], state[1], SLOT_CHIPS)
-
-            # After a core reset no code is known until a slot with frame index 0
-            if any(t < self.first_written(k) for t in reset_times):
-                reset_times = [t for t in reset_times if t > self.first_written(k)]
-                if frame_index[k] != 0:
-                    state = None
             if applied is None or applied.mask == 0:
                 records.append(slot_model.slot_record())
                 continue
@@ -707,13 +762,13 @@ class Run:
         for m in range(symbols):
             kind = 1 if cut_symbol is not None and m >= cut_symbol else 0
             flags = UNSPECIFIED if m in unspecified else 0
+            chip = LEAD_CHIPS + SLOT_CHIPS * k + 16 * m + 15
+            assert chip < EXCLUDE, "{}: chip {} does not fit a word's tag".format(self.name, chip)
             for c in codes:
                 last = c == codes[-1]
-                tag = 0
-                if stream == 1 and last:
-                    chip = LEAD_CHIPS + SLOT_CHIPS * k + 16 * m + 15
-                    measured = tagged is not None and m in range(*tagged) and kind == 0 and not flags
-                    tag = chip if measured else EXCLUDE
+                measured = stream == 1 and last and tagged is not None and m in range(*tagged) and kind == 0 \
+                    and not flags
+                tag = chip if measured else chip | EXCLUDE
                 word = pack((int(soft[m, c, 0]), int(soft[m, c, 1])))
                 out.append((tag << 48) | (kind << 44) | flags | (int(last) << 36) | (c << 32) | word)
         if marker is not None:
@@ -811,14 +866,22 @@ RESET_CHIP = 800
 EDGE_RESET_CHIP = 1200
 FAST_CHIP = 768
 HOLD_CHIP = 2300
+HOLD_CYCLES = 65000
 CHECK_CHIPS = 384
 BURST_END = 1280
+
+# Register resets after the acknowledge of a commit, from 0.25 to 8 ns after its clk_reg edge, in an
+# order that spreads them against the phases of clk_reg, which step by an eighth of a core period
+RESET_DELAYS_PS = [250 + (8000 - 250) * k // 7 for k in (0, 4, 1, 5, 2, 6, 3, 7)]
 
 # Cycles between the cutoff and each part of a straddling estimate set, and chips sent of the last slot
 # of straddled_set, whose marker beat alone is written
 STRADDLE_CYCLES = 1000
 STRADDLE_HEAD_WORDS = 32
 STALE_END_CHIP = 8
+
+# Pause of the samples before the last chip of slot 0 of aborted_sets, which makes slot 1 late
+PAUSE_CYCLES = 33000
 
 
 def workload():
@@ -899,13 +962,15 @@ def reset_core():
     run.slot(base, base, est0, frame=True, new_channel=True, cut=(loss_cut(RESET_CHIP), first_cut),
              aborted=True)
 
-    # A commit made up from the toggles would solve at the cutoff in slot 2 and make slot 3 active
+    # A commit made up from the toggles would solve at the cutoff in slot 2 and make slot 3 active.
+    # The frame index counts from 0 at slot 2, so slot 4 takes the code of its set at index 2.
     run.slot(narrow)
     run.slot(narrow)
-    run.slot(narrow, narrow, est1, frame=True, new_channel=True, cut=(loss_cut(RESET_CHIP), second_cut),
-             aborted=True)
+    run.slot(narrow, narrow, est1, new_channel=True, cut=(loss_cut(RESET_CHIP), second_cut), aborted=True)
+
+    # Slot 6 takes the first set after the second reset at frame index 1
     run.slot(base)
-    run.slot(base, base, est2, frame=True, new_channel=True)
+    run.slot(base, base, est2, new_channel=True)
 
     run.start(base, est0)
 
@@ -1016,7 +1081,8 @@ def reset_smp():
 
 
 def reset_reg():
-    """Register resets after two commits and after exactly one, each followed by a commit."""
+    """Register resets after two commits and after exactly one, each followed by a commit, then
+    register resets right after commits of the set in use."""
     run = Run("reset_reg", 105, end_chip=CHECK_CHIPS)
     base = Settings(pci=0, qam=1)
     idle = Settings(mask=0)
@@ -1025,7 +1091,8 @@ def reset_reg():
     est0 = run.add_estimate(1)
     run.slot(base)
     run.slot(base, base, est0, frame=True, new_channel=True)
-    run.slot(other, other, est0)
+    for k in range(len(RESET_DELAYS_PS)):
+        run.slot(other, other, est0)
 
     run.start(base, est0)
 
@@ -1042,13 +1109,32 @@ def reset_reg():
     run.check(CONTROL, 0)
     run.commit(other)
 
+    # A register reset right after the acknowledge of a commit of the set that the next slot takes
+    # either way, at delays across a core clock period. Each slot after one shows whether the core
+    # took reset values as a committed set.
+    commit_into_reset(run, 1, other, 0)
+
     # After the cutoff the core keeps the set that it took
     run.wait_chip(1, 1200)
     run.reset(RESET_REGISTER, 8)
     run.check(CONTROL, 0)
     run.check(MODULATION, 0)
+    for k in range(1, len(RESET_DELAYS_PS)):
+        run.wait_chip(1 + k, 64)
+        commit_into_reset(run, 1 + k, other, k)
     run.finish()
     return run
+
+
+def commit_into_reset(run, slot, settings, episode):
+    """Commit settings with a register reset after the acknowledge, then read the registers back."""
+    count = len(RESET_DELAYS_PS)
+    run.reg_phase(int(round(CORE_NS * 1000 * episode / count)))
+    run.commit_into_reset(settings, RESET_DELAYS_PS[episode])
+    run.check(CONTROL, 0)
+    run.check(CODE_MASK, 0)
+    assert run.now + CLEAR_CYCLES * CORE_NS < run.cutoff(slot), \
+        "{}: the commit before a register reset in slot {} is too late".format(run.name, slot)
 
 
 def slot_changes():
@@ -1093,6 +1179,7 @@ def commits_and_late():
     first = base.replace(mask=0x7FFE)
     second = base.replace(mask=0x1FFF)
     third = second.replace(pci=0)
+    early = third.replace(mask=0x0FFF)
     est0 = run.add_estimate(1)
     est1 = run.add_estimate(2)
     est2 = run.add_estimate(4)
@@ -1126,21 +1213,42 @@ def commits_and_late():
 
     # A commit and estimates 39,000 cycles before boundary 3 wait for the cutoff in slot 3
     run.wait_chip(2, 64)
-    run.write_settings(third)
+    run.write_settings(early)
     run.wait_after_first_chip(2, 11000)
     run.write(CONTROL, 1)
     run.send_estimate(est2)
     run.wait_cycles(80)
     run.check(CONTROL, 0, 1)
-    run.wait_chip(3, 200)
     run.check_status(LATE, LATE)
+
+    # After LATE is cleared, a second commit replaces the pending set and sets LATE again
+    run.wait_after_first_chip(2, 12000)
+    run.clear_status(LATE)
+    run.wait_cycles(300)
+    run.write_settings(third, full=False)
+    run.write(CONTROL, 1)
+    run.check_status_soon(LATE, LATE)
+    run.clear_status(LATE)
+
+    # The same after the cutoff of slot 3, with a register reset in place of the clear
+    run.wait_chip(3, 640)
+    run.write_settings(early)
+    run.wait_after_first_chip(3, 11000)
+    run.write(CONTROL, 1)
+    run.check_status(LATE, LATE)
+    run.wait_after_first_chip(3, 12000)
+    run.reset(RESET_REGISTER, 8)
+    run.wait_cycles(300)
+    run.write_settings(third)
+    run.write(CONTROL, 1)
+    run.check_status_soon(LATE, LATE)
     run.clear_status(LATE)
     run.finish()
     return run
 
 
 def backpressure():
-    """sym_ready held low from late in a slot, so that the next slot is aborted and the one after dropped."""
+    """sym_ready held low from late in a slot, so that the next slot is aborted and the two after it dropped."""
     run = Run("backpressure", 110, end_chip=CHECK_CHIPS)
     base = Settings(pci=3, qam=1)
     est0 = run.add_estimate(1)
@@ -1150,6 +1258,12 @@ def backpressure():
     # Slot 1 is complete, and its last stream-two symbol reads residual chips of aborted slot 2
     run.slot(base, base, est0, frame=True, new_channel=True)
     run.slot(base, base, est0, cut=(0, cut), aborted=True)
+
+    # Three slot starts come while the units still hold words of slot 2, and slot 5 is written whole.
+    # Two dropped slots span 75,000 cycles even at the full beat rate, so slot 5 is in time only
+    # because a dropped slot's start counts.
+    run.dropped_starts_count = True
+    run.slot(base, dropped=True)
     run.slot(base, dropped=True)
     run.slot(base, base, est0)
 
@@ -1157,17 +1271,17 @@ def backpressure():
 
     # Hold the output from chip 2,300 of slot 1. Pass one has then passed chip 2,048, so slot 1
     # is written whole and the overrun comes in slot 2, after its first chips. The hold lasts
-    # into slot 3, which then finds no room.
+    # into slot 4, so that slots 3 and 4 find no room.
     run.wait_chip(1, HOLD_CHIP)
-    start, end = run.hold(40000)
+    start, end = run.hold(HOLD_CYCLES)
     run.wait_chip(2, 0)
     run.set_gap(1)
-    run.wait_chip(4, 0)
+    run.wait_chip(5, 0)
     run.set_gap(2)
-    assert end > run.first_written(3) + 5000 * CORE_NS, "the hold must outlast boundary 3"
-    assert end + 10000 * CORE_NS < run.first_written(4), "the hold must end well before boundary 4"
+    assert end > run.first_written(4) + 5000 * CORE_NS, "the hold must outlast boundary 4"
+    assert end + 10000 * CORE_NS < run.first_written(5), "the hold must end well before boundary 5"
 
-    run.wait_chip(4, 64)
+    run.wait_chip(5, 64)
     run.check_status(OVERRUN, OVERRUN)
     run.clear_status(OVERRUN)
     run.command(SKIP_TO_MARKER, cut)
@@ -1211,8 +1325,72 @@ def straddled_set():
     return run
 
 
+def aborted_sets():
+    """An active set and then an idle one taken by slots aborted at their start, then active sets again."""
+    run = Run("aborted_sets", 112, end_chip=CHECK_CHIPS)
+    first = Settings(pci=1, qam=1)
+    idle = first.replace(mask=0)
+    second = Settings(pci=3, qam=0, mask=0x3FFF)
+    third = Settings(pci=0, qam=1, mask=0x7FF8)
+    est0 = run.add_estimate(1)
+    est1 = run.add_estimate(5)
+    est2 = run.add_estimate(7)
+    cut = run.marker()
+    run.slot(first)
+
+    # A pause of the samples makes slot 1 start late, so slots 1 to 3 are aborted at their start.
+    # Slot 2 takes the active set and slot 3 the idle one.
+    run.slot(first, late=True)
+    run.slot(first, late=True)
+    run.slot(first, late=True)
+    run.slot(first, idle, frame=True)
+
+    # The set committed in slot 4 may apply from slot 5, or from slot 6 with LATE
+    run.slot(second, second, est1, new_channel=True, cut=(0, cut))
+    run.slot(second, second, est1, open_start=True)
+    run.slot(third, third, est2, new_channel=True)
+
+    run.set_gap(2)
+    run.wait_cycles(40)
+    run.check(ID, 0x42455101)
+    run.clear_status()
+    run.wait_chip(0, SLOT_CHIPS - 1)
+    run.pause(PAUSE_CYCLES)
+
+    # The active set and its estimates, solved at the cutoff of late slot 1
+    run.wait_after_first_chip(1, 1000)
+    run.commit(first)
+    run.send_estimate(est0)
+    run.wait_chip(1, 1200)
+    run.check_status(MARKER, MARKER)
+    run.clear_status(MARKER)
+
+    # The idle set, solved at once at the cutoff of slot 2. Slots 2 and 3 go at the full beat rate.
+    run.wait_chip(2, 0)
+    run.set_gap(1)
+    run.wait_after_first_chip(2, 1000)
+    run.commit(idle, full=False)
+    run.send_estimate(est0)
+    run.wait_chip(4, 0)
+    run.set_gap(2)
+
+    # Active sets from the frame start on
+    run.wait_after_first_chip(4, 1000)
+    run.commit(second)
+    run.send_estimate(est1)
+    run.wait_after_first_chip(6, 1000)
+    run.commit(third)
+    run.send_estimate(est2)
+
+    # The solver has handed its set over and is idle until the cutoff
+    run.wait_chip(7, 200)
+    run.check(STATUS, 0, SOLVER_BUSY)
+    run.finish(0, STICKY & ~(CORE_RESET | LATE))
+    return run
+
+
 RUNS = [workload, idle_active, reset_core, reset_smp, reset_reg, slot_changes, commits_and_late,
-        backpressure, straddled_set]
+        backpressure, straddled_set, aborted_sets]
 
 
 def main(argv):
