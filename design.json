@@ -85,7 +85,8 @@
       "+test=commits_and_late",
       "+test=backpressure",
       "+test=straddled_set",
-      "+test=aborted_sets"
+      "+test=aborted_sets",
+      "+test=long_hold"
     ]
   },
   "spec": "doc/plan.rst",

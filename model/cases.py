@@ -867,6 +867,7 @@ EDGE_RESET_CHIP = 1200
 FAST_CHIP = 768
 HOLD_CHIP = 2300
 HOLD_CYCLES = 65000
+LONG_HOLD_DROPPED = 9
 CHECK_CHIPS = 384
 BURST_END = 1280
 
@@ -1389,8 +1390,47 @@ def aborted_sets():
     return run
 
 
+def long_hold():
+    """sym_ready held low across ten slot starts, after which the next slot is output whole."""
+    run = Run("long_hold", 113, end_chip=CHECK_CHIPS)
+    base = Settings(pci=1, qam=1)
+    est0 = run.add_estimate(1)
+    held_cut = run.marker()
+    cut = run.marker()
+    run.dropped_starts_count = True
+    run.slot(base)
+
+    # Slot 1 may lose the symbols that were not finished when the hold began, since its record is
+    # reused while the units still hold it
+    run.slot(base, base, est0, frame=True, new_channel=True, cut=(loss_cut(HOLD_CHIP), held_cut))
+    run.slot(base, base, est0, cut=(0, cut), aborted=True)
+    for k in range(LONG_HOLD_DROPPED):
+        run.slot(base, dropped=True)
+    last = run.slot(base, base, est0)
+
+    run.start(base, est0)
+
+    # Hold the output from chip 2,300 of slot 1 until 10,000 cycles after the start of the last
+    # dropped slot, with the slots in between at the full beat rate
+    run.wait_chip(1, HOLD_CHIP)
+    start, end = run.hold(5000 + 25000 * LONG_HOLD_DROPPED + 10000)
+    run.wait_chip(2, 0)
+    run.set_gap(1)
+    run.wait_chip(last, 0)
+    run.set_gap(2)
+    assert end > run.first_written(last - 1) + 5000 * CORE_NS, "the hold must outlast the last dropped slot"
+    assert end + 10000 * CORE_NS < run.first_written(last), "the hold must end well before the last slot"
+    run.command(SKIP_TO_MARKER, cut)
+
+    run.wait_chip(last, 64)
+    run.check_status(OVERRUN, OVERRUN)
+    run.clear_status(OVERRUN)
+    run.finish()
+    return run
+
+
 RUNS = [workload, idle_active, reset_core, reset_smp, reset_reg, slot_changes, commits_and_late,
-        backpressure, straddled_set, aborted_sets]
+        backpressure, straddled_set, aborted_sets, long_hold]
 
 
 def main(argv):
