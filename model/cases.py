@@ -1261,7 +1261,7 @@ def backpressure():
     run.slot(base, base, est0, cut=(0, cut), aborted=True)
 
     # Three slot starts come while the units still hold words of slot 2, and slot 5 is written whole.
-    # Two dropped slots span 75,000 cycles even at the full beat rate, so slot 5 is in time only
+    # Slot 5 starts 75,000 cycles after slot 2 even at the full beat rate, so it is in time only
     # because a dropped slot's start counts.
     run.dropped_starts_count = True
     run.slot(base, dropped=True)
