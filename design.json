@@ -84,7 +84,9 @@
       "+test=slot_changes",
       "+test=commits_and_late",
       "+test=backpressure",
-      "+test=straddled_set"
+      "+test=straddled_set",
+      "+test=aborted_sets",
+      "+test=long_hold"
     ]
   },
   "spec": "doc/plan.rst",
