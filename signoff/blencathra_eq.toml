@@ -99,8 +99,17 @@ reason = "the snapshot data is taken one cycle after the snapshot toggle has pas
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_smp_n", "rst_reg_n"]
+to = ["u_clk_ctrl.u_core_rst.*", "u_clk_ctrl.u_smp_rst.*", "u_clk_ctrl.u_smp_side_core_rst.*", "u_clk_ctrl.u_reg_rst.*"]
 modes = ["func"]
-reason = "each raw reset is released through reset_sync in every domain that watches it"
+reason = "each raw reset is asserted at once in the domain that it clears, which for the core reset includes the FIFO write side, and is released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_reg_n", "rst_core_n"]
+to = ["u_clk_ctrl.u_core_side_smp_rst.*", "u_clk_ctrl.u_core_side_reg_rst.*", "u_clk_ctrl.u_reg_side_core_rst.*"]
+stages = 4
+modes = ["func"]
+reason = "a domain that only watches another domain's reset takes it through reset_sync and then sync_2ff, so that the assertion reaches its logic through a synchronizer as the release does"
 
 [[crossing]]
 scheme = "other"
