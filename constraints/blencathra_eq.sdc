@@ -86,7 +86,7 @@ set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
 
 # In the test modes the tester drives the resets, and the bypassed reset synchronizers pass them on to
-# the two flops that watch another domain's reset, so each reset is timed from its own domain's clock there.
+# the flops that watch another domain's reset, so each reset is timed from its own domain's clock there.
 if {$test_modes} {
   foreach {port clock} {rst_core_n clk_core rst_smp_n clk_smp rst_reg_n clk_reg} {
     set outside [at_mean_arrival $clock]

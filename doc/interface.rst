@@ -234,7 +234,7 @@ Resets
                slot after the reset is never aborted for a late start.
    rst_reg_n   The registers return to their reset values and ``reg_ack`` is low. The core keeps
                its applied and pending sets and ignores the commit toggle until the reset has
-               been released for three core cycles. The next commit is taken normally, however
+               been released for seven core cycles. The next commit is taken normally, however
                many commits came before the reset.
    ==========  ===============================================================================
 

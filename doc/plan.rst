@@ -558,10 +558,10 @@ running.
   The core is idle until the next commit. A commit in flight when the core reset begins is dropped.
 - A register reset clears the register file. The core keeps its applied and pending sets.
 
-The commit crosses from ``clk_reg`` to ``clk_core`` as a toggle with an acknowledge toggle. For three
-core cycles after either reset is released, the core adopts the synchronized toggles as its
-reference instead of acting on them, so that neither reset makes a false commit or leaves the toggles
-unequal. After a register reset the next commit is taken normally, however many commits came before
+The commit crosses from ``clk_reg`` to ``clk_core`` as a toggle with an acknowledge toggle. While the
+core sees a register reset, and for three core cycles after either reset has ended there, the core
+adopts the synchronized toggles as its reference instead of acting on them, and drops a copy that it
+has already decided, so that neither reset makes a false commit or leaves the toggles unequal. After a register reset the next commit is taken normally, however many commits came before
 it. While the register side sees the core in reset, a CONTROL write with bit 0 set is not
 acknowledged, as for a commit in flight, so the commit reaches the core only once it is out of reset.
 Firmware learns from the sticky CORE_RESET bit that a commit may have been dropped, and commits again.
@@ -808,7 +808,10 @@ Clocks and modes
 The three clocks are asynchronous. The crossings are the sample FIFO (Gray pointers through
 ``sync_2ff``), the commit toggle from ``clk_reg`` and its acknowledge, the status snapshot toggle and
 its acknowledge, and the reset synchronizers that tell each side of the FIFO and the register crossing
-that the other side is in reset. The sample FIFO is the bisynchronous queue with two-flop
+that the other side is in reset. A core reset clears the FIFO write side directly. Every other side
+that watches a foreign reset (the FIFO read side, and each side of the register crossing) takes it
+through a ``reset_sync`` followed by a ``sync_2ff``, so that the assertion reaches its logic only
+through a synchronizer, as the release does. The sample FIFO is the bisynchronous queue with two-flop
 synchronizers that the thesis chapter "DFS aplicado à arquitetura HeMPS" (section 3.3) uses for
 router input queues between clock domains.
 

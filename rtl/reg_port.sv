@@ -254,17 +254,30 @@ module reg_port (
     .q     (snapshot_ack_at_core)
   );
 
+  // register reset seen from the core
+  // Take the register reset through a synchronizer, because the flops that the guard stops are not
+  // cleared by it.
+  logic reg_in_reset;
+
+  sync_2ff #(.WIDTH(1)) u_reg_reset_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (~core_side_reg_rst_n),
+    .q     (reg_in_reset)
+  );
+
   // reference window after a reset of either side
-  // For three cycles after either reset ends the core adopts the synchronized toggles instead of acting on them.
-  logic       guard_rst_n;
+  // While the register reset is seen, and for three cycles after either reset ends, the core adopts the
+  // synchronized toggles instead of acting on them.
   logic [1:0] core_guard;
   logic       guarded;
 
-  assign guard_rst_n = core_rst_n & core_side_reg_rst_n;
-  assign guarded     = (core_guard != 2'd0);
+  assign guarded = reg_in_reset | (core_guard != 2'd0);
 
-  always_ff @(posedge clk_core or negedge guard_rst_n) begin
-    if (!guard_rst_n) begin
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_guard <= 2'd3;
+    end else if (reg_in_reset) begin
       core_guard <= 2'd3;
     end else if (guarded) begin
       core_guard <= core_guard - 2'd1;
@@ -273,11 +286,15 @@ module reg_port (
 
   // commit hand-over
   // The copy and the acknowledge follow one cycle after the toggle is seen, so the copy enable comes from a flop.
+  // A register reset moves the toggle and the guard through synchronizers of equal depth, so the guard
+  // can rise one cycle after a false arrival. Drop a copy while guarded to cover that cycle.
   logic commit_seen;
   logic commit_arrives;
   logic commit_copy;
+  logic commit_taken;
 
   assign commit_arrives = ~guarded & (commit_at_core != commit_seen);
+  assign commit_taken   = commit_copy & ~guarded;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -293,13 +310,13 @@ module reg_port (
       commit_seen       <= commit_at_core;
       commit_copy       <= commit_arrives;
       commit_ack_toggle <= commit_seen;
-      if (commit_copy) begin
+      if (commit_taken) begin
         pend_weight   <= registers_weight;
         pend_qam      <= registers_qam;
         pend_mask     <= registers_mask;
         pend_scramble <= registers_scramble;
       end
-      if (commit_copy) begin
+      if (commit_taken) begin
         pend_new <= 1'b1;
       end else if (pend_take) begin
         pend_new <= 1'b0;

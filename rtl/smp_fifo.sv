@@ -9,6 +9,7 @@ module smp_fifo (
   input  logic        smp_frame,
   input  logic        clk_core,
   input  logic        read_rst_n,
+  input  logic        read_clear,
   output logic        beat_valid,
   output logic [31:0] beat_data,
   output logic        beat_slot,
@@ -95,11 +96,19 @@ module smp_fifo (
   assign rd_bin_next = rd_bin + 4'd1;
 
   // A one-hot copy of the read address selects the word, which keeps each select bit to one word.
+  // The clear from a sample reset lands at most four core cycles after rst_smp_n falls, before
+  // u_rd_gray_sync leaves its own reset two sample cycles after the release, so the write side never
+  // samples the pointer's jump to 0.
   logic [DEPTH-1:0] rd_select;
   logic [33:0]      rd_word;
 
   always_ff @(posedge clk_core or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      rd_bin     <= '0;
+      rd_gray    <= '0;
+      rd_select  <= DEPTH'(1);
+      beat_valid <= 1'b0;
+    end else if (read_clear) begin
       rd_bin     <= '0;
       rd_gray    <= '0;
       rd_select  <= DEPTH'(1);

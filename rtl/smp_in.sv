@@ -34,15 +34,24 @@ module smp_in (
 
   localparam logic [11:0] SLOT_CHIPS = 12'd2560;
 
+  // sample side state seen from the core
+  logic smp_up;
+
+  sync_2ff #(.WIDTH(1)) u_smp_up_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (core_side_smp_rst_n),
+    .q     (smp_up)
+  );
+
   // FIFO across the sample clock
-  logic        read_rst_n;
+  // The read side restarts with the write side, so that an emptied FIFO looks empty from both ends.
+  // Clear it from u_smp_up_sync rather than from the sample reset itself, because its beats feed
+  // flops that this reset does not clear.
   logic        beat_valid;
   logic [31:0] beat_data;
   logic        beat_slot;
   logic        beat_frame;
-
-  // The read side restarts with the write side, so that an emptied FIFO looks empty from both ends.
-  assign read_rst_n = core_rst_n & core_side_smp_rst_n;
 
   smp_fifo u_fifo (
     .clk_smp        (clk_smp),
@@ -52,21 +61,12 @@ module smp_in (
     .smp_slot       (smp_slot),
     .smp_frame      (smp_frame),
     .clk_core       (clk_core),
-    .read_rst_n     (read_rst_n),
+    .read_rst_n     (core_rst_n),
+    .read_clear     (~smp_up),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_slot      (beat_slot),
     .beat_frame     (beat_frame)
-  );
-
-  // sample side state seen from the core
-  logic smp_up;
-
-  sync_2ff #(.WIDTH(1)) u_smp_up_sync (
-    .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .d     (core_side_smp_rst_n),
-    .q     (smp_up)
   );
 
   // chip and slot counters
