@@ -137,8 +137,8 @@ set_false_path -hold -from [get_clocks clk_reg] -to $core_first_stages
 # The commit acknowledge toggle and the snapshot toggle into the register side's synchronizers
 set_max_delay -ignore_clock_latency $reg_core_bound -from [get_clocks clk_core] -to $reg_first_stages
 set_false_path -hold -from [get_clocks clk_core] -to $reg_first_stages
-# The settings registers are copied by the core only after the commit toggle has passed sync_2ff, and writes to them wait for the acknowledge
-set settings [registers_of clk_reg *registers_*]
+# The committed set is copied by the core only after the commit toggle has passed sync_2ff, and only a commit, which waits for the acknowledge, loads it
+set settings [registers_of clk_reg *committed_*]
 set_max_delay -ignore_clock_latency $reg_core_bound -from $settings -to [get_clocks clk_core]
 set_false_path -hold -from $settings -to [get_clocks clk_core]
 # The snapshot data is taken one cycle after its toggle has passed sync_2ff and stays still until the acknowledge returns

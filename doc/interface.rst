@@ -146,9 +146,10 @@ cycles.
 Committing settings
 -------------------
 
-You write the settings registers and then write 1 to CONTROL bit 0. The core copies all settings
-into its pending set within a few core cycles of the synchronized commit and acknowledges, which
-clears COMMIT_BUSY. The solver takes the pending set at the next cutoff, 10,000 core cycles after
+You write the settings registers and then write 1 to CONTROL bit 0. That write also copies the
+settings into a committed set, which no reset clears. The core copies the committed set into its
+pending set within a few core cycles of the synchronized commit and acknowledges, which clears
+COMMIT_BUSY. The solver takes the pending set at the next cutoff, 10,000 core cycles after
 the start of a slot, and the set applies from the slot after it (``plan.rst``, Slot control).
 Aborted and dropped slots have their cutoffs too. To reach the next slot, commit at least 40,000
 core cycles before its first chip. While the core is in reset, a CONTROL write with bit 0 set is not
@@ -234,8 +235,9 @@ Resets
                slot after the reset is never aborted for a late start.
    rst_reg_n   The registers return to their reset values and ``reg_ack`` is low. The core keeps
                its applied and pending sets and ignores the commit toggle until the reset has
-               been released for seven core cycles. The next commit is taken normally, however
-               many commits came before the reset.
+               been released for seven core cycles. A commit in flight is either taken with the
+               settings it was written with or dropped. The next commit is taken normally,
+               however many commits came before the reset.
    ==========  ===============================================================================
 
 You may start a transfer on a port in the first cycle after its domain's reset is released.

@@ -556,7 +556,9 @@ running.
 - A core reset empties the sample FIFO on both sides and clears all core state, the set-complete
   flag of ``est_in`` among it. The register file keeps its values and shows that the core was reset.
   The core is idle until the next commit. A commit in flight when the core reset begins is dropped.
-- A register reset clears the register file. The core keeps its applied and pending sets.
+- A register reset clears the register file. The core keeps its applied and pending sets. A commit
+  write also loads a committed set, which no reset clears, and the core copies that set, so a commit
+  in flight at a register reset is taken as written or dropped.
 
 The commit crosses from ``clk_reg`` to ``clk_core`` as a toggle with an acknowledge toggle. While the
 core sees a register reset, and for three core cycles after either reset has ended there, the core

@@ -117,11 +117,17 @@ module reg_port (
   assign serve = pin_req & ~reg_ack & ~acked_before & ~held;
   assign write = serve & pin_we;
 
-  // settings registers
+  // settings registers and the committed set
+  // The core copies the committed set, which only a commit loads and no reset clears. A register reset
+  // during the copy then cannot hand the core reset values or a mixture of old and new ones.
   logic [3:0][31:0] registers_weight;
   logic             registers_qam;
   logic [14:0]      registers_mask;
   logic [17:0]      registers_scramble;
+  logic [3:0][31:0] committed_weight;
+  logic             committed_qam;
+  logic [14:0]      committed_mask;
+  logic [17:0]      committed_scramble;
 
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
@@ -146,6 +152,15 @@ module reg_port (
       if (is_commit) begin
         commit_toggle <= ~commit_toggle;
       end
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (write & is_commit) begin
+      committed_weight   <= registers_weight;
+      committed_qam      <= registers_qam;
+      committed_mask     <= registers_mask;
+      committed_scramble <= registers_scramble;
     end
   end
 
@@ -311,10 +326,10 @@ module reg_port (
       commit_copy       <= commit_arrives;
       commit_ack_toggle <= commit_seen;
       if (commit_taken) begin
-        pend_weight   <= registers_weight;
-        pend_qam      <= registers_qam;
-        pend_mask     <= registers_mask;
-        pend_scramble <= registers_scramble;
+        pend_weight   <= committed_weight;
+        pend_qam      <= committed_qam;
+        pend_mask     <= committed_mask;
+        pend_scramble <= committed_scramble;
       end
       if (commit_taken) begin
         pend_new <= 1'b1;

@@ -99,8 +99,8 @@ reason = "a FIFO word is read only after its write pointer has passed u_wr_gray_
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.registers_weight", "u_reg_port.registers_qam", "u_reg_port.registers_mask", "u_reg_port.registers_scramble"]
-reason = "the core copies the settings one cycle after the commit toggle has passed u_commit_sync, and writes wait for the acknowledge"
+from = ["u_reg_port.committed_weight", "u_reg_port.committed_qam", "u_reg_port.committed_mask", "u_reg_port.committed_scramble"]
+reason = "the core copies the committed set one cycle after the commit toggle has passed u_commit_sync. Only a commit loads the set and no reset clears it, and a commit waits for the acknowledge of the one before and for the guard after a register reset"
 
 [[crossing]]
 scheme = "qualified"
