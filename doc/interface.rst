@@ -232,7 +232,9 @@ Resets
                bit 0 set is not acknowledged until the core is out of reset, and is then taken.
                CORE_RESET is set. The core is idle until the next commit and a complete
                estimate set, and no commit is made up from the state of the toggles. The first
-               slot after the reset is never aborted for a late start.
+               slot after the reset is never aborted for a late start. Status events from just
+               before the reset can be reported twice, so a sticky bit that you cleared in the
+               last few register cycles before the reset can be set again.
    rst_reg_n   The registers return to their reset values and ``reg_ack`` is low. The core keeps
                its applied and pending sets and ignores the commit toggle until the reset has
                been released for seven core cycles. A commit in flight is either taken with the

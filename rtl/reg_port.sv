@@ -352,10 +352,8 @@ module reg_port (
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      snapshot_toggle      <= 1'b0;
-      snapshot_events      <= 5'd0;
-      snapshot_solver_busy <= 1'b0;
-      events_waiting       <= 5'd0;
+      snapshot_toggle <= 1'b0;
+      events_waiting  <= 5'd0;
     end else begin
       if (guarded) begin
         snapshot_toggle <= snapshot_ack_at_core;
@@ -363,12 +361,21 @@ module reg_port (
         snapshot_toggle <= ~snapshot_toggle;
       end
       if (snapshot_free) begin
-        snapshot_events      <= events_to_send;
-        snapshot_solver_busy <= solver_busy;
-        events_waiting       <= 5'd0;
+        events_waiting <= 5'd0;
       end else begin
         events_waiting <= events_to_send;
       end
+    end
+  end
+
+  // snapshot data
+  // Leave the data without a reset, so that a core reset cannot change it while the register side
+  // takes it. The toggle's reset can then deliver the last snapshot once more, which only sets again
+  // the status bits that it set before.
+  always_ff @(posedge clk_core) begin
+    if (snapshot_free) begin
+      snapshot_events      <= events_to_send;
+      snapshot_solver_busy <= solver_busy;
     end
   end
 
