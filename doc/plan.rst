@@ -563,9 +563,10 @@ running.
 The commit crosses from ``clk_reg`` to ``clk_core`` as a toggle with an acknowledge toggle. While the
 core sees a register reset, and for three core cycles after either reset has ended there, the core
 adopts the synchronized toggles as its reference instead of acting on them, and drops a copy that it
-has already decided, so that neither reset makes a false commit or leaves the toggles unequal. After a register reset the next commit is taken normally, however many commits came before
-it. While the register side sees the core in reset, a CONTROL write with bit 0 set is not
-acknowledged, as for a commit in flight, so the commit reaches the core only once it is out of reset.
+has already decided, so that neither reset makes a false commit or leaves the toggles unequal. After
+a register reset the next commit is taken normally, however many commits came before it. While the
+register side sees the core in reset, a CONTROL write with bit 0 set is not acknowledged, as for a
+commit in flight, so the commit reaches the core only once it is out of reset.
 Firmware learns from the sticky CORE_RESET bit that a commit may have been dropped, and commits again.
 
 While a domain is in reset no port of that domain accepts a transfer: ``est_ready`` and ``reg_ack``
