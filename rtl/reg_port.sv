@@ -118,11 +118,17 @@ module reg_port (
   assign serve = pin_req & ~reg_ack & ~acked_before & ~held;
   assign write = serve & pin_we;
 
-  // settings registers
+  // settings registers and the committed set
+  // The core copies the committed set, which only a commit loads and no reset clears. A register reset
+  // during the copy then cannot hand the core reset values or a mixture of old and new ones.
   logic [3:0][31:0] registers_weight;
   logic             registers_qam;
   logic [14:0]      registers_mask;
   logic [17:0]      registers_scramble;
+  logic [3:0][31:0] committed_weight;
+  logic             committed_qam;
+  logic [14:0]      committed_mask;
+  logic [17:0]      committed_scramble;
 
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
@@ -147,6 +153,15 @@ module reg_port (
       if (is_commit) begin
         commit_toggle <= ~commit_toggle;
       end
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (write & is_commit) begin
+      committed_weight   <= registers_weight;
+      committed_qam      <= registers_qam;
+      committed_mask     <= registers_mask;
+      committed_scramble <= registers_scramble;
     end
   end
 
@@ -255,17 +270,30 @@ module reg_port (
     .q     (snapshot_ack_at_core)
   );
 
+  // register reset seen from the core
+  // Take the register reset through a synchronizer, because the flops that the guard stops are not
+  // cleared by it.
+  logic reg_in_reset;
+
+  sync_2ff #(.WIDTH(1)) u_reg_reset_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (~core_side_reg_rst_n),
+    .q     (reg_in_reset)
+  );
+
   // reference window after a reset of either side
-  // For three cycles after either reset ends the core adopts the synchronized toggles instead of acting on them.
-  logic       guard_rst_n;
+  // While the register reset is seen, and for three cycles after either reset ends, the core adopts the
+  // synchronized toggles instead of acting on them.
   logic [1:0] core_guard;
   logic       guarded;
 
-  assign guard_rst_n = core_rst_n & core_side_reg_rst_n;
-  assign guarded     = (core_guard != 2'd0);
+  assign guarded = reg_in_reset | (core_guard != 2'd0);
 
-  always_ff @(posedge clk_core or negedge guard_rst_n) begin
-    if (!guard_rst_n) begin
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_guard <= 2'd3;
+    end else if (reg_in_reset) begin
       core_guard <= 2'd3;
     end else if (guarded) begin
       core_guard <= core_guard - 2'd1;
@@ -274,12 +302,16 @@ module reg_port (
 
   // commit hand-over
   // The copy and the acknowledge follow one cycle after the toggle is seen, so the copy enable comes from a flop.
+  // A register reset moves the toggle and the guard through synchronizers of equal depth, so the guard
+  // can rise one cycle after a false arrival. Drop a copy while guarded to cover that cycle.
   logic commit_seen;
   logic commit_arrives;
   logic commit_copy;
+  logic commit_taken;
 
   assign commit_arrives = ~guarded & (commit_at_core != commit_seen);
-  assign pend_copied    = commit_copy;
+  assign commit_taken   = commit_copy & ~guarded;
+  assign pend_copied    = commit_taken;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -295,13 +327,13 @@ module reg_port (
       commit_seen       <= commit_at_core;
       commit_copy       <= commit_arrives;
       commit_ack_toggle <= commit_seen;
-      if (commit_copy) begin
-        pend_weight   <= registers_weight;
-        pend_qam      <= registers_qam;
-        pend_mask     <= registers_mask;
-        pend_scramble <= registers_scramble;
+      if (commit_taken) begin
+        pend_weight   <= committed_weight;
+        pend_qam      <= committed_qam;
+        pend_mask     <= committed_mask;
+        pend_scramble <= committed_scramble;
       end
-      if (commit_copy) begin
+      if (commit_taken) begin
         pend_new <= 1'b1;
       end else if (pend_take) begin
         pend_new <= 1'b0;
@@ -322,10 +354,8 @@ module reg_port (
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      snapshot_toggle      <= 1'b0;
-      snapshot_events      <= 5'd0;
-      snapshot_solver_busy <= 1'b0;
-      events_waiting       <= 5'd0;
+      snapshot_toggle <= 1'b0;
+      events_waiting  <= 5'd0;
     end else begin
       if (guarded) begin
         snapshot_toggle <= snapshot_ack_at_core;
@@ -333,12 +363,21 @@ module reg_port (
         snapshot_toggle <= ~snapshot_toggle;
       end
       if (snapshot_free) begin
-        snapshot_events      <= events_to_send;
-        snapshot_solver_busy <= solver_busy;
-        events_waiting       <= 5'd0;
+        events_waiting <= 5'd0;
       end else begin
         events_waiting <= events_to_send;
       end
+    end
+  end
+
+  // snapshot data
+  // Leave the data without a reset, so that a core reset cannot change it while the register side
+  // takes it. The toggle's reset can then deliver the last snapshot once more, which only sets again
+  // the status bits that it set before.
+  always_ff @(posedge clk_core) begin
+    if (snapshot_free) begin
+      snapshot_events      <= events_to_send;
+      snapshot_solver_busy <= solver_busy;
     end
   end
 

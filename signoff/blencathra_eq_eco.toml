@@ -99,8 +99,8 @@ reason = "a FIFO word is read only after its write pointer has passed u_wr_gray_
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.registers_weight", "u_reg_port.registers_qam", "u_reg_port.registers_mask", "u_reg_port.registers_scramble"]
-reason = "the core copies the settings one cycle after the commit toggle has passed u_commit_sync, and writes wait for the acknowledge"
+from = ["u_reg_port.committed_weight", "u_reg_port.committed_qam", "u_reg_port.committed_mask", "u_reg_port.committed_scramble"]
+reason = "the core copies the committed set one cycle after the commit toggle has passed u_commit_sync. Only a commit loads the set and no reset clears it, and a commit waits for the acknowledge of the one before and for the guard after a register reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -110,8 +110,17 @@ reason = "the snapshot data is taken one cycle after the snapshot toggle has pas
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_smp_n", "rst_reg_n"]
+to = ["u_clk_ctrl.u_core_rst.*", "u_clk_ctrl.u_smp_rst.*", "u_clk_ctrl.u_smp_side_core_rst.*", "u_clk_ctrl.u_reg_rst.*"]
 modes = ["func"]
-reason = "each raw reset is released through reset_sync in every domain that watches it"
+reason = "each raw reset is asserted at once in the domain that it clears, which for the core reset includes the FIFO write side, and is released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_reg_n", "rst_core_n"]
+to = ["u_clk_ctrl.u_core_side_smp_rst.*", "u_clk_ctrl.u_core_side_reg_rst.*", "u_clk_ctrl.u_reg_side_core_rst.*"]
+stages = 4
+modes = ["func"]
+reason = "a domain that only watches another domain's reset takes it through reset_sync and then sync_2ff, so that the assertion reaches its logic through a synchronizer as the release does"
 
 [[crossing]]
 scheme = "other"
