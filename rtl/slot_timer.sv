@@ -215,8 +215,21 @@ module slot_timer (
   // that takes no set then is idle, so its state is never used.
   logic code_held;
 
-  assign placed_scr_x = apply(PLACE_X[frame_index + 4'd1], set_scramble);
-  assign placed_scr_y = PLACE_Y[frame_index + 4'd1];
+  // Select the table entries with constant indices, so that synthesis builds XOR logic and no ROM.
+  logic [3:0] next_place;
+
+  assign next_place = frame_index + 4'd1;
+
+  always_comb begin
+    placed_scr_x = '0;
+    placed_scr_y = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (next_place == 4'(k)) begin
+        placed_scr_x = apply(PLACE_X[k], set_scramble);
+        placed_scr_y = PLACE_Y[k];
+      end
+    end
+  end
 
   always_comb begin
     if (next_frame_index == 4'd0) begin
