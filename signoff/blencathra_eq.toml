@@ -122,3 +122,30 @@ reason = "in test mode reset_sync is bypassed and the tester drives every reset 
 top = "blencathra_eq_gating_tb"
 files = ["tests/gating/clock_gate_pulses.sv", "tests/gating/clock_gate_probe.sv", "tests/gating/blencathra_eq_gating_tb.sv", "tb/blencathra_eq_tb.sv"]
 plusargs = ["+test=idle_active"]
+
+# Design faults that the bench must catch, each planted again by its patch
+[[fault]]
+patch = "tests/faults/slot_tags_alias.patch"
+fails = "bench:run/test=long_hold"
+
+[[fault]]
+patch = "tests/faults/h1_owed_forever.patch"
+fails = "bench:run/test=aborted_sets"
+
+[[fault]]
+patch = "tests/faults/late_on_first_commit.patch"
+fails = "bench:run/test=commits_and_late"
+
+[[fault]]
+patch = "tests/faults/scramble_after_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/reset_settings_copied.patch"
+fails = "bench:run/test=reset_reg"
+
+# The crossings check reads the netlist alone, so the synthesized one stands in for the layout
+[[fault]]
+patch = "tests/faults/sample_reset_unsynchronized.patch"
+build = "make synth && openroad -exit -no_init tests/faults/link_synth.tcl"
+fails = "crossings:reset/rst_smp_n"
