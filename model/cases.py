@@ -21,6 +21,7 @@ BATCH_MARGIN = 32
 SYMBOLS = SLOT_CHIPS // 16
 FULL_MASK = 0x7FFF
 EXCLUDE = 0x8000
+CHIP_HIGH = 1 << 41
 UNSPECIFIED = 1 << 40
 
 # Registers
@@ -763,14 +764,15 @@ class Run:
             kind = 1 if cut_symbol is not None and m >= cut_symbol else 0
             flags = UNSPECIFIED if m in unspecified else 0
             chip = LEAD_CHIPS + SLOT_CHIPS * k + 16 * m + 15
-            assert chip < EXCLUDE, "{}: chip {} does not fit a word's tag".format(self.name, chip)
+            assert chip < 2 * EXCLUDE, "{}: chip {} does not fit a word's tag".format(self.name, chip)
+            high = CHIP_HIGH if chip >= EXCLUDE else 0
             for c in codes:
                 last = c == codes[-1]
                 measured = stream == 1 and last and tagged is not None and m in range(*tagged) and kind == 0 \
                     and not flags
-                tag = chip if measured else chip | EXCLUDE
+                tag = chip % EXCLUDE | (0 if measured else EXCLUDE)
                 word = pack((int(soft[m, c, 0]), int(soft[m, c, 1])))
-                out.append((tag << 48) | (kind << 44) | flags | (int(last) << 36) | (c << 32) | word)
+                out.append((tag << 48) | (kind << 44) | high | flags | (int(last) << 36) | (c << 32) | word)
         if marker is not None:
             out.append((2 << 44) | marker)
 

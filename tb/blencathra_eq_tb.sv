@@ -3,7 +3,7 @@
 module blencathra_eq_tb;
 
   // vector limits
-  localparam int SAMPLE_DEPTH   = 1 << 17;
+  localparam int SAMPLE_DEPTH   = 1 << 18;
   localparam int CHIP_DEPTH     = SAMPLE_DEPTH / 4;
   localparam int ESTIMATE_DEPTH = 1 << 13;
   localparam int SCRIPT_DEPTH   = 1 << 13;
@@ -327,12 +327,17 @@ module blencathra_eq_tb;
     return $sformatf("code %0d last %0d data %08h", word[35:32], word[36], word[31:0]);
   endfunction
 
+  // chip tag of an expected word
+  function automatic int word_chip(logic [63:0] expected);
+    return int'({expected[41], expected[62:48]});
+  endfunction
+
   // Name the slot and symbol of an expected word from the last chip of its symbol, counting
   // slots from the first smp_slot beat of samples.hex.
   function automatic int word_slot(logic [63:0] expected);
     int chip;
     int slot;
-    chip = int'(expected[62:48]);
+    chip = word_chip(expected);
     slot = -1;
     foreach (slot_starts[index]) begin
       if (slot_starts[index] <= chip) begin
@@ -348,7 +353,7 @@ module blencathra_eq_tb;
     if (slot < 0) begin
       return "";
     end
-    return $sformatf(", slot %0d symbol %0d", slot, (int'(expected[62:48]) - slot_starts[slot]) / 16);
+    return $sformatf(", slot %0d symbol %0d", slot, (word_chip(expected) - slot_starts[slot]) / 16);
   endfunction
 
   function automatic string register_name(logic [7:0] address);
@@ -585,10 +590,10 @@ module blencathra_eq_tb;
   function automatic void record_latency(logic [63:0] expected);
     int  chip;
     real latency;
-    if (expected[63] || expected[62:48] == '0) begin
+    chip = word_chip(expected);
+    if (expected[63] || chip == 0) begin
       return;
     end
-    chip = int'(expected[62:48]);
     if (chip >= chips_sent) begin
       fail($sformatf("stream-two symbol tagged with chip %0d left before that chip was sent", chip));
       return;
