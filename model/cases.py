@@ -869,9 +869,11 @@ EDGE_RESET_CHIP = 1200
 FAST_CHIP = 768
 HOLD_CHIP = 2300
 HOLD_CYCLES = 65000
-LONG_HOLD_DROPPED = 9
 CHECK_CHIPS = 384
 BURST_END = 1280
+
+# Slots dropped in long_hold, so that the hold spans more chips than a 16-bit sequence distance
+LONG_HOLD_DROPPED = 13
 
 # Register resets after the acknowledge of a commit, from 0.25 to 8 ns after its clk_reg edge, in an
 # order that spreads them against the phases of clk_reg, which step by an eighth of a core period
@@ -1426,7 +1428,7 @@ def aborted_sets():
 
 
 def long_hold():
-    """sym_ready held low across ten slot starts, after which the next slot is output whole."""
+    """sym_ready held low across fourteen slot starts, after which the next slot is output whole."""
     run = Run("long_hold", 113, end_chip=CHECK_CHIPS)
     base = Settings(pci=1, qam=1)
     est0 = run.add_estimate(1)
@@ -1455,6 +1457,8 @@ def long_hold():
     run.set_gap(2)
     assert end > run.first_written(last - 1) + 5000 * CORE_NS, "the hold must outlast the last dropped slot"
     assert end + 10000 * CORE_NS < run.first_written(last), "the hold must end well before the last slot"
+    assert run.slot_chip(last - 1) - run.slot_chip(1, HOLD_CHIP) > 1 << 15, \
+        "a slot must start during the hold after a 16-bit chip distance from its start has wrapped"
     run.command(SKIP_TO_MARKER, cut)
 
     run.wait_chip(last, 64)
