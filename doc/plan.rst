@@ -446,6 +446,12 @@ regenerator drops its stream-one words. A tag that the despreader holds for such
 the regenerator holds while it drains the slot, stays at age 4. No tag therefore reaches age 7 from
 behind, and tags do not alias however many slots start during a hold.
 
+Every unit leaves a slot once it reaches age 4 and the work under way in it has drained, so no
+chip-buffer hold lies more than four slots (10,240 chips) and that drain behind the newest chip.
+The 16-bit sequence distances are read as signed and span 32,768 chips, and therefore do not wrap
+however long the output is held off. The slots that start after that point while the output is
+still held are written, then aborted by the overrun rule, and give no output.
+
 A set is the settings (precoding weights, modulation, code mask and scrambling code) together with
 the tap bank, the symbol gain and h1 that the solver made from them. A set is applied to a slot at
 its start, when its first chip is written into the chip buffers. This holds for aborted slots too,
