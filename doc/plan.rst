@@ -68,9 +68,10 @@ markers that are lost, because a sample-side reset or a pause of the samples spa
 leave the index unknown, and the slots are then aborted until the next ``smp_frame`` (see Lost slot
 markers).
 
-The beat counter that gives ``q`` restarts at every beat with ``smp_slot``. A loss of any number of
-beats, after an overrun or a sample-side reset, therefore never shifts the antenna and phase of the
-slots written after it.
+The beat counter that gives ``q`` counts every beat taken, the beats dropped in an overrun among
+them, and after a sample-side reset it starts again at the first beat with ``smp_slot``. A loss of
+any number of beats, after an overrun or a sample-side reset, therefore never shifts the antenna and
+phase of the slots written after it.
 
 Symbol ``m`` of a slot (0 to 159) holds chips ``16m`` to ``16m + 15``.
 
@@ -643,9 +644,8 @@ The sample input writes again at the first ``smp_slot`` beat at which the chip b
 the whole of the new slot's first 512 chips, which is once pass one and the regenerator have left
 the aborted slot. A slot whose start finds no room, because the output is still held off, is dropped
 whole and counted as aborted too, and OVERRUN stays set. Its start still counts, so it takes a set
-that is ready and opens a cutoff like any other slot. Since the beat counter restarts at every
-``smp_slot`` beat, the first slot written after the loss has the right antenna and phase whatever
-number of beats was lost.
+that is ready and opens a cutoff like any other slot. The beat counter runs on through the dropped
+beats, so the first slot written after the loss has the right antenna and phase.
 
 The windows of the first two chips of the slot after an aborted one reach back into chips that were
 never written, and the regenerator's history holds decisions of the aborted slot. The soft values of
