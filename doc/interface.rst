@@ -200,8 +200,9 @@ Where requests meet
    across a cutoff                           with the commit made before the cutoff. LATE is not
                                              set, and ``est_ready`` stays high while the cutoff
                                              waits. A discarded set starts no solve.
-   A solve still running at a slot           The boundary keeps the old set and sets LATE, and the
-   boundary                                  new set applies from the next boundary.
+   A solve still running at a slot           The boundary sets LATE and keeps the old set, or takes
+   boundary                                  a finished set still waiting from an earlier solve. The
+                                             new set applies from the next boundary.
    Sample writes and regenerator reads on    Sample writes go first. Their addresses differ, so the
    chip-buffer port 0                        order is free.
    Solver writes and the bank in use         The solver waits until pass two has finished every

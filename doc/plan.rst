@@ -486,8 +486,9 @@ sets LATE. A commit made during the wait is taken at the next cutoff and sets LA
 The late-estimate status bit LATE is set when a commit or a complete estimate set arrives between a
 cutoff and the next slot boundary, because it then applies one slot later than a sender who means it
 for the next slot expects. Every commit counts, also one that replaces a set still pending. LATE is
-also set when a solve is still running at a slot boundary. That slot keeps the old set, and the new
-set applies from the following boundary.
+also set when a solve is still running at a slot boundary. That slot keeps the set it has, or takes
+a finished set still waiting from an earlier solve, and the new set applies from the following
+boundary.
 
 A cutoff that comes while a solve is still running, or while the solver waits for a partly written
 estimate set, is passed over, so the pending set and the estimates wait for the next cutoff. A
