@@ -31,7 +31,7 @@ module cutoff_tb;
   logic        slot_frame = 1'b0;
   logic [15:0] arr_seq = '0;
   logic        p2_slot_done = 1'b0;
-  logic [1:0]  p2_slot_done_tag = '0;
+  logic [2:0]  p2_slot_done_tag = '0;
   logic        rgn_h1_copied = 1'b0;
   logic        rgn_busy = 1'b0;
   logic        rgn_tp_req = 1'b0;
@@ -180,7 +180,7 @@ module cutoff_tb;
   );
 
   // slot records
-  logic [1:0]       newest_tag;
+  logic [2:0]       newest_tag;
   logic [3:0]       rec_active;
   logic [3:0]       rec_aborted;
   logic [3:0]       rec_bank;
@@ -336,7 +336,7 @@ module cutoff_tb;
       end
       if (k >= 1 && cycle == ((k == 10) ? start_of[11] + 5000 : start_of[k] + 300)) begin
         p2_slot_done = 1'b1;
-        p2_slot_done_tag = 2'((k - 1) % 4);
+        p2_slot_done_tag = 3'((k - 1) % 8);
       end
     end
   end
@@ -476,7 +476,7 @@ module cutoff_tb;
     logic [31:0] word;
     logic [7:0]  bank_base;
     to_cycle(start_of[k] + 3000);
-    tag = newest_tag;
+    tag = newest_tag[1:0];
     wrong = 0;
     if (n < 0) begin
       if (rec_active[tag]) begin
