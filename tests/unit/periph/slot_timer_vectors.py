@@ -14,7 +14,7 @@ INPUTS = (
     ("arr_seq", 16), ("slot_start", 1), ("slot_frame", 1), ("slot_abort", 1), ("set_ready", 1),
     ("set_active", 1), ("set_bank", 1), ("set_mask", 15), ("set_qam", 1), ("set_gain", 16),
     ("set_scramble", 18), ("solve_busy", 1), ("pend_copied", 1), ("est_done", 1),
-    ("est_wait", 1), ("p2_slot_done", 1), ("p2_slot_done_tag", 2), ("rgn_h1_copied", 1), ("rgn_busy", 1),
+    ("est_wait", 1), ("p2_slot_done", 1), ("p2_slot_done_tag", 3), ("rgn_h1_copied", 1), ("rgn_busy", 1),
 )
 
 
@@ -40,7 +40,7 @@ class SlotTimer:
     def __init__(self):
         self.applied = dict(active=0, mask=0, qam=0, gain=0, scramble=0)
         self.cur_bank = 0
-        self.newest = 3
+        self.newest = 7
         self.frame_index = 14
         self.rec = [dict(active=0, aborted=0, bank=0, mask=0, qam=0, gain=0, x=0, y=0, seq=0) for _ in range(4)]
         self.awaiting = [0] * 4
@@ -64,7 +64,7 @@ class SlotTimer:
         for t in range(4):
             if self.awaiting[t]:
                 bank_busy |= 1 << self.rec[t]["bank"]
-        newest = self.rec[self.newest]
+        newest = self.rec[self.newest % 4]
         return dict(
             newest_tag=self.newest,
             rec=self.rec,
@@ -108,9 +108,11 @@ class SlotTimer:
         if i["slot_abort"] or i["slot_start"]:
             self.records_changed = True
         if i["slot_abort"]:
-            self.rec[self.newest]["aborted"] = 1
-        if i["p2_slot_done"]:
-            self.awaiting[i["p2_slot_done_tag"]] = 0
+            self.rec[self.newest % 4]["aborted"] = 1
+
+        # a pass-two report about a slot whose record has been reused is ignored
+        if i["p2_slot_done"] and (self.newest - i["p2_slot_done_tag"]) % 8 < 4:
+            self.awaiting[i["p2_slot_done_tag"] % 4] = 0
         # an owed h1 is released when an idle set applies and the regenerator has passed every slot
         if take and i["set_active"]:
             self.h1_owed = 1
@@ -136,12 +138,12 @@ class SlotTimer:
             elif not self.code_held:
                 x, y = advance_slot(i["set_scramble"], ONES, self.frame_index)
             else:
-                x, y = advance_slot(self.rec[self.newest]["x"], self.rec[self.newest]["y"])
+                x, y = advance_slot(self.rec[self.newest % 4]["x"], self.rec[self.newest % 4]["y"])
             self.code_held |= a["active"]
-            tag = (self.newest + 1) % 4
-            self.rec[tag] = dict(active=a["active"], aborted=int(lost), bank=self.cur_bank, mask=a["mask"],
+            tag = (self.newest + 1) % 8
+            self.rec[tag % 4] = dict(active=a["active"], aborted=int(lost), bank=self.cur_bank, mask=a["mask"],
                                  qam=a["qam"], gain=a["gain"], x=x, y=y, seq=i["arr_seq"])
-            self.awaiting[tag] = a["active"]
+            self.awaiting[tag % 4] = a["active"]
             self.newest = tag
 
 
@@ -227,7 +229,7 @@ def main():
     rgn_busy_until = -1
     est_wait = 0
     start_index = 0
-    counts = dict(slots=0, takes=0, lates=0, markers=0, cutoffs=0, lost=0)
+    counts = dict(slots=0, takes=0, lates=0, markers=0, cutoffs=0, lost=0, stale=0)
     for cycle in range(cycles):
         # The records change only at a slot start or an abort, so they are packed only then.
         o = model.outputs()
@@ -279,8 +281,11 @@ def main():
             i["slot_start"] = 1
             i["slot_frame"] = starts[start_index][1]
             start_index += 1
-            tag = (o["newest_tag"] + 1) % 4
-            pending_done.append((cycle + rng.randint(50, 600), tag))
+            # Report some pass-two ends only after four or more later slot starts, when the record is gone.
+            tag = (o["newest_tag"] + 1) % 8
+            delay = rng.randint(2000, 5000) if rng.random() < 0.1 else rng.randint(50, 600)
+            pending_done.append((cycle + delay, tag))
+            pending_done.sort()
             rgn_busy_until = cycle + rng.randint(1, 3000)
             counts["slots"] += 1
             if rng.random() < 0.15:
@@ -289,6 +294,7 @@ def main():
             i["slot_abort"] = 1
         elif pending_done and pending_done[0][0] <= cycle:
             _, tag = pending_done.pop(0)
+            counts["stale"] += int((o["newest_tag"] - tag) % 8 >= 4)
             i["p2_slot_done"] = 1
             i["p2_slot_done_tag"] = tag
         if i["slot_start"] or rng.random() < 0.001:
@@ -299,7 +305,7 @@ def main():
             last_inputs = values
         model.clock(cycle, i)
         if i["slot_start"]:
-            counts["lost"] += model.rec[model.newest]["aborted"]
+            counts["lost"] += model.rec[model.newest % 4]["aborted"]
 
     with open(f"{out_dir}/slot_timer_inputs.hex", "w") as f:
         f.write("\n".join(input_lines) + "\n")
@@ -309,7 +315,7 @@ def main():
         f.write(f"{cycles:08x}\n{len(input_lines):08x}\n{len(expected_lines):08x}\n")
     print(f"slot_timer vectors: {cycles} cycles, {counts['slots']} slots ({counts['lost']} lost to markers), "
           f"{counts['takes']} sets taken, {counts['cutoffs']} cutoffs, {counts['lates']} LATE, "
-          f"{counts['markers']} MARKER, {len(input_lines)} input and {len(expected_lines)} output changes")
+          f"{counts['markers']} MARKER, {counts['stale']} pass-two reports after the record was reused, {len(input_lines)} input and {len(expected_lines)} output changes")
 
 
 if __name__ == "__main__":

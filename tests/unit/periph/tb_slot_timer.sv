@@ -23,10 +23,10 @@ module tb_slot_timer;
   logic             est_done;
   logic             est_wait;
   logic             p2_slot_done;
-  logic [1:0]       p2_slot_done_tag;
+  logic [2:0]       p2_slot_done_tag;
   logic             rgn_h1_copied;
   logic             rgn_busy;
-  logic [1:0]       newest_tag;
+  logic [2:0]       newest_tag;
   logic [3:0]       rec_active;
   logic [3:0]       rec_aborted;
   logic [3:0]       rec_bank;
@@ -58,13 +58,13 @@ module tb_slot_timer;
   string        vectors = "build/periph-dev/unit/tb_slot_timer";
   int           errors = 0;
 
-  assign observed = {40'd0, newest_tag, rec_active, rec_aborted, rec_bank, rec_mask, rec_qam, rec_gain,
+  assign observed = {39'd0, newest_tag, rec_active, rec_aborted, rec_bank, rec_mask, rec_qam, rec_gain,
                      rec_scr_x, rec_scr_y, rec_start_seq, set_taken, bank_busy, cur_bank, h1_owed,
                      active_arrived, cutoff, cutoff_near, ev_late, ev_marker};
 
   // Report which field of a mismatching cycle differs.
   task automatic explain();
-    if (expected[359:358] != newest_tag) $display("  newest_tag %0d want %0d", newest_tag, expected[359:358]);
+    if (expected[360:358] != newest_tag) $display("  newest_tag %0d want %0d", newest_tag, expected[360:358]);
     if (expected[357:354] != rec_active) $display("  rec_active %b want %b", rec_active, expected[357:354]);
     if (expected[353:350] != rec_aborted) $display("  rec_aborted %b want %b", rec_aborted, expected[353:350]);
     if (expected[349:346] != rec_bank) $display("  rec_bank %b want %b", rec_bank, expected[349:346]);
@@ -120,7 +120,7 @@ module tb_slot_timer;
       if (next_input < counts[1] && input_changes[next_input][127:96] == cycle) begin
         {arr_seq, slot_start, slot_frame, slot_abort, set_ready, set_active, set_bank, set_mask, set_qam, set_gain,
          set_scramble, solve_busy, pend_copied, est_done, est_wait, p2_slot_done, p2_slot_done_tag,
-         rgn_h1_copied, rgn_busy} = input_changes[next_input][80:0];
+         rgn_h1_copied, rgn_busy} = input_changes[next_input][81:0];
         next_input++;
       end
       if (slot_start) begin
