@@ -548,6 +548,8 @@ module cutoff_tb;
     commit_in(0, 400);
     commit_in(1, start_of[1] + CUTOFF - 1);
     commit_in(2, start_of[2] + CUTOFF + 1);
+    // the second commit after this cutoff replaces the pending set and is late as well
+    commit_in(2, start_of[2] + CUTOFF + 3000);
     commit_in(2, start_of[4] + CUTOFF);
     commit_in(3, start_of[5] + CUTOFF - 5000);
     commit_in(4, start_of[6] + CUTOFF);
@@ -597,7 +599,7 @@ module cutoff_tb;
 
     to_cycle(start_of[SLOTS] - 100);
     expect_late[1] = 1;
-    expect_late[2] = 1;
+    expect_late[2] = 2;
     expect_late[8] = 1;
     expect_late[11] = 1;
     for (int k = 0; k < SLOTS; k++) begin
