@@ -14,8 +14,8 @@ module despregen_tb;
   logic [103:0]  slot_line [MAX_SLOTS];
   logic [31:0]   h1_line [(MAX_SLOTS + 1) * 32];
   logic [191:0]  chip_line [MAX_CHIPS];
-  logic [47:0]   expect0_line [MAX_WORDS];
-  logic [47:0]   expect1_line [MAX_WORDS];
+  logic [48:0]   expect0_line [MAX_WORDS];
+  logic [48:0]   expect1_line [MAX_WORDS];
   logic [51:0]   write_line [MAX_WRITES];
   logic [31:0]   count_line [14];
   int            slots;
@@ -45,11 +45,11 @@ module despregen_tb;
   logic [15:0]            bat_seq;
   logic [11:0]            bat_chip;
   logic [3:0]             bat_count;
-  logic [1:0]             bat_tag;
+  logic [2:0]             bat_tag;
   logic                   desp_ready;
 
   // slot records
-  logic [1:0]       newest_tag;
+  logic [2:0]       newest_tag;
   logic [3:0]       rec_active;
   logic [3:0]       rec_aborted;
   logic [3:0]       rec_bank;
@@ -71,7 +71,7 @@ module despregen_tb;
   logic [3:0]  s1_code;
   logic        s1_last;
   logic [31:0] s1_data;
-  logic [1:0]  s1_tag;
+  logic [2:0]  s1_tag;
   logic [7:0]  s1_symbol;
   logic        desp_busy;
 
@@ -107,6 +107,7 @@ module despregen_tb;
     .bat_count   (bat_count),
     .bat_tag     (bat_tag),
     .desp_ready  (desp_ready),
+    .newest_tag  (newest_tag),
     .rec_aborted (rec_aborted),
     .rec_mask    (rec_mask),
     .rec_scr_x   (rec_scr_x),
@@ -317,7 +318,7 @@ module despregen_tb;
     end
     repeat (400) @(posedge clk);
     for (int s = 0; s < 2; s++) begin
-      while (expect_index[s] < expect_count[s] && ((s == 0) ? expect0_line[expect_index[s]][47] : expect1_line[expect_index[s]][47])) begin
+      while (expect_index[s] < expect_count[s] && ((s == 0) ? expect0_line[expect_index[s]][48] : expect1_line[expect_index[s]][48])) begin
         expect_index[s]++;
       end
     end
@@ -399,7 +400,7 @@ module despregen_tb;
       tp_pending     = 1'b0;
       x_pending      = 1'b0;
       held_valid     = 1'b0;
-      newest_tag    <= 2'd3;
+      newest_tag    <= 3'd7;
       rec_active    <= '0;
       rec_aborted   <= '0;
       rec_bank      <= '0;
@@ -436,7 +437,7 @@ module despregen_tb;
           k = (arrived - 1) / SLOT_CHIPS;
           t = k % 4;
           newest_slot = k;
-          newest_tag       <= 2'(t);
+          newest_tag       <= 3'(k % 8);
           rec_active[t]    <= slot_line[k][100];
           rec_aborted[t]   <= 1'b0;
           rec_bank[t]      <= slot_line[k][0];
@@ -536,7 +537,7 @@ module despregen_tb;
           bat_seq   <= 16'(seq_start + batch_n0[slot_index]);
           bat_chip  <= 12'(batch_n0[slot_index] % SLOT_CHIPS);
           bat_count <= 4'(batch_count_of[slot_index]);
-          bat_tag   <= 2'((batch_n0[slot_index] / SLOT_CHIPS) % 4);
+          bat_tag   <= 3'((batch_n0[slot_index] / SLOT_CHIPS) % 8);
         end
         if (int'(cycle) == batch_start[slot_index] + 44) begin
           y_valid <= 1'b1;
@@ -573,7 +574,7 @@ module despregen_tb;
       held_data = w_data;
       if (w_valid & w_ready) begin
         int s;
-        logic [47:0] e;
+        logic [48:0] e;
         s = int'(w_stream);
         if (expect_index[s] >= expect_count[s]) begin
           $display("ERROR: cycle %0d: extra stream-%0d word %h", cycle, s + 1, w_data);
@@ -582,17 +583,17 @@ module despregen_tb;
           e = (s == 0) ? expect0_line[expect_index[0]] : expect1_line[expect_index[1]];
 
           // words of an aborted slot may end early: skip to the first word after them
-          if (e[47] && (w_code != e[46:43] || w_data != e[31:0])) begin
-            while (expect_index[s] < expect_count[s] - 1 && e[47]) begin
+          if (e[48] && (w_code != e[47:44] || w_data != e[31:0])) begin
+            while (expect_index[s] < expect_count[s] - 1 && e[48]) begin
               expect_index[s]++;
               skipped_words++;
               e = (s == 0) ? expect0_line[expect_index[0]] : expect1_line[expect_index[1]];
             end
           end
-          if (w_code != e[46:43] || w_last != e[42] || w_data != e[31:0] || (s == 0 && (s1_tag != e[41:40] || s1_symbol != e[39:32]))) begin
+          if (w_code != e[47:44] || w_last != e[43] || w_data != e[31:0] || (s == 0 && (s1_tag != e[42:40] || s1_symbol != e[39:32]))) begin
             if (errors < 20) begin
               $display("ERROR: cycle %0d: stream %0d word %0d: got code %0d last %0b data %h tag %0d symbol %0d, expected code %0d last %0b data %h tag %0d symbol %0d",
-                       cycle, s + 1, expect_index[s], w_code, w_last, w_data, s1_tag, s1_symbol, e[46:43], e[42], e[31:0], e[41:40], e[39:32]);
+                       cycle, s + 1, expect_index[s], w_code, w_last, w_data, s1_tag, s1_symbol, e[47:44], e[43], e[31:0], e[42:40], e[39:32]);
             end
             errors++;
           end

@@ -176,7 +176,7 @@ def main():
                 words = chip_model.words(soft[stream][m], slot["mask"])
                 for position, (code, value) in enumerate(words):
                     last = position == len(words) - 1
-                    expect[stream].append((optional, code, last, slot["number"] & 3, m, pack(value)))
+                    expect[stream].append((optional, code, last, slot["number"] & 7, m, pack(value)))
         coord = chip_model.slice_symbols(soft[0], slot["mask"], slot["qam"], slot["gain"])
         t[8 + base:8 + base + SLOT_CHIPS] = chip_model.respread(coord, slot["S"])
 
@@ -248,8 +248,8 @@ def main():
     for stream in range(2):
         with open(os.path.join(args.out, f"expect{stream}.hex"), "w") as f:
             for optional, code, last, tag, m, data in expect[stream]:
-                value = (optional << 47) | (code << 43) | (int(last) << 42) | (tag << 40) | (m << 32) | data
-                f.write(f"{value:012x}\n")
+                value = (optional << 48) | (code << 44) | (int(last) << 43) | (tag << 40) | (m << 32) | data
+                f.write(f"{value:013x}\n")
     with open(os.path.join(args.out, "writes.hex"), "w") as f:
         for optional, seq, q, e in writes:
             f.write(f"{(optional << 50) | (seq << 34) | (q << 32) | e:013x}\n")
