@@ -77,7 +77,7 @@ module eqpath_tb;
   logic             arr_valid;
   logic [15:0]      arr_seq;
   logic [15:0]      rgn_seq;
-  logic [1:0]       newest_tag;
+  logic [2:0]       newest_tag;
   logic [3:0]       rec_active;
   logic [3:0]       rec_aborted;
   logic [3:0]       rec_bank;
@@ -90,7 +90,7 @@ module eqpath_tb;
   logic [11:0]      cmd_chip;
   logic [3:0]       cmd_count;
   logic             cmd_bank;
-  logic [1:0]       cmd_tag;
+  logic [2:0]       cmd_tag;
   logic             cmd_prev_idle;
   logic             cmd_next_idle;
   logic             p1_hold_valid;
@@ -98,7 +98,7 @@ module eqpath_tb;
   logic             p2_hold_valid;
   logic [15:0]      p2_hold_seq;
   logic             p2_slot_done;
-  logic [1:0]       p2_slot_done_tag;
+  logic [2:0]       p2_slot_done_tag;
   logic             busy;
 
   eq_sched #(.LANES(LANES)) u_eq_sched (
@@ -144,7 +144,7 @@ module eqpath_tb;
   logic [15:0]            bat_seq;
   logic [11:0]            bat_chip;
   logic [3:0]             bat_count;
-  logic [1:0]             bat_tag;
+  logic [2:0]             bat_tag;
 
   win_gen #(.LANES(LANES)) u_win_gen (
     .clk           (clk),
@@ -260,12 +260,12 @@ module eqpath_tb;
       arr_valid <= 1'b1;
       slot = slot_of(arrived_count);
       if ((arrived_count % SLOT_CHIPS) == 0 && slot < slot_count) begin
-        newest_tag <= 2'(slot);
+        newest_tag <= 3'(slot);
         rec_active[slot % 4] <= slot_table[4*slot+1][0];
         rec_aborted[slot % 4] <= 1'b0;
         rec_bank[slot % 4] <= slot_table[4*slot+3][0];
         rec_start_seq[slot % 4] <= 16'(first_seq + arrived_count);
-        $display("ARRIVE slot %0d tag %0d cycle %0d", slot, slot % 4, cycle);
+        $display("ARRIVE slot %0d tag %0d cycle %0d", slot, slot % 8, cycle);
       end
       if (slot < slot_count && slot_table[4*slot+1][0] && (arrived_count % SLOT_CHIPS) == slot_abort(slot)) begin
         rec_aborted[slot % 4] <= 1'b1;
@@ -449,7 +449,7 @@ module eqpath_tb;
     arr_valid = 1'b0;
     arr_seq = 16'(first_seq);
     rgn_seq = 16'(first_seq);
-    newest_tag = 2'd3;
+    newest_tag = 3'd7;
     rec_active = '0;
     rec_aborted = '0;
     rec_bank = '0;

@@ -140,7 +140,7 @@ def check(name, folder, log_path, lanes):
                 index0 = (seq - first_seq) % 65536
                 if index0 % SLOT_CHIPS != chip:
                     failures.append(f"batch seq {seq} has chip {chip}, expected {index0 % SLOT_CHIPS}")
-                if tag != (index0 // SLOT_CHIPS) % 4:
+                if tag != (index0 // SLOT_CHIPS) % 8:
                     failures.append(f"batch seq {seq} has tag {tag}")
                 for lane in range(count):
                     index = index0 + lane
@@ -187,7 +187,7 @@ def check(name, folder, log_path, lanes):
                     failures.append(f"pass {stream + 1} slot {slot}: chip {positions[-1]} after the abort at {abort}")
                 print(f"aborted slot {slot} pass {stream + 1}: chips 0 to {len(positions) - 1} computed, abort at {abort}")
         if active:
-            expected_done.append(slot % 4)
+            expected_done.append(slot % 8)
     if done_tags != expected_done:
         failures.append(f"slot-done tags {done_tags}, expected {expected_done}")
 
