@@ -229,7 +229,7 @@ def main():
     rgn_busy_until = -1
     est_wait = 0
     start_index = 0
-    counts = dict(slots=0, takes=0, lates=0, markers=0, cutoffs=0, lost=0, stale=0)
+    counts = dict(slots=0, takes=0, lates=0, markers=0, cutoffs=0, lost=0, stale=0, stale_awaiting=0)
     for cycle in range(cycles):
         # The records change only at a slot start or an abort, so they are packed only then.
         o = model.outputs()
@@ -281,10 +281,14 @@ def main():
             i["slot_start"] = 1
             i["slot_frame"] = starts[start_index][1]
             start_index += 1
-            # Report some pass-two ends only after four or more later slot starts, when the record is gone.
+            # Report some pass-two ends just after the fourth slot start that follows, when the record
+            # belongs to a slot whose own pass two may still run.
             tag = (o["newest_tag"] + 1) % 8
-            delay = rng.randint(2000, 5000) if rng.random() < 0.1 else rng.randint(50, 600)
-            pending_done.append((cycle + delay, tag))
+            if start_index + 3 < len(starts) and rng.random() < 0.2:
+                done_at = starts[start_index + 3][0] + rng.randint(1, 40)
+            else:
+                done_at = cycle + rng.randint(50, 600)
+            pending_done.append((done_at, tag))
             pending_done.sort()
             rgn_busy_until = cycle + rng.randint(1, 3000)
             counts["slots"] += 1
@@ -294,7 +298,9 @@ def main():
             i["slot_abort"] = 1
         elif pending_done and pending_done[0][0] <= cycle:
             _, tag = pending_done.pop(0)
-            counts["stale"] += int((o["newest_tag"] - tag) % 8 >= 4)
+            if (o["newest_tag"] - tag) % 8 >= 4:
+                counts["stale"] += 1
+                counts["stale_awaiting"] += model.awaiting[tag % 4]
             i["p2_slot_done"] = 1
             i["p2_slot_done_tag"] = tag
         if i["slot_start"] or rng.random() < 0.001:
@@ -315,7 +321,8 @@ def main():
         f.write(f"{cycles:08x}\n{len(input_lines):08x}\n{len(expected_lines):08x}\n")
     print(f"slot_timer vectors: {cycles} cycles, {counts['slots']} slots ({counts['lost']} lost to markers), "
           f"{counts['takes']} sets taken, {counts['cutoffs']} cutoffs, {counts['lates']} LATE, "
-          f"{counts['markers']} MARKER, {counts['stale']} pass-two reports after the record was reused, {len(input_lines)} input and {len(expected_lines)} output changes")
+          f"{counts['markers']} MARKER, {counts['stale']} pass-two reports after the record was reused "
+          f"({counts['stale_awaiting']} of them while it awaits pass two), {len(input_lines)} input and {len(expected_lines)} output changes")
 
 
 if __name__ == "__main__":
