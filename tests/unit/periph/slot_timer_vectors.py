@@ -142,7 +142,7 @@ class SlotTimer:
             self.code_held |= a["active"]
             tag = (self.newest + 1) % 8
             self.rec[tag % 4] = dict(active=a["active"], aborted=int(lost), bank=self.cur_bank, mask=a["mask"],
-                                 qam=a["qam"], gain=a["gain"], x=x, y=y, seq=i["arr_seq"])
+                                      qam=a["qam"], gain=a["gain"], x=x, y=y, seq=i["arr_seq"])
             self.awaiting[tag % 4] = a["active"]
             self.newest = tag
 
