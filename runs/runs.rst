@@ -1153,6 +1153,51 @@ the figure.
      - -
      - -
      - -
+   * - T2
+     - 2994754
+     - make test on the mended RTL (lock, design, bench, coverage, mutants at 4 threads): PASS; 11 bench runs, 15.97 cycles a chip, 45.19 chips of latency; 98.8% of lines and 97.2% of branches; mutants 24 of 30 and 14 of 20 by the main bench alone, the bar met with the clock gating bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - F2
+     - 2994754
+     - signoff --only faults on the five bench faults of tests/faults (the crossings fault left out, since it needs a layout): PASS, 5 of 5, each named bench run fails with its fault planted (F1, at e05b568, failed on a stale patch of the scrambling fault, made again in 2994754)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - U1
+     - 3824947
+     - the six unit benches of tests/unit by hand, after their move to 3-bit slot tags: all pass; each changed bench failed once on a wrong reference or input
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - T1
+     - 2994754
+     - make lanes-throughput, the top-level bench at LANES 5 to 8 with a backlog of about 300 chips draining: 15.99, 13.58, 12.12 and 12.00 cycles a chip; seven and eight lanes miss 11.43 and 10
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - C28
+     - 2994754
+     - CI rehearsal from a clean clone with an empty HOME (.ci/run), beside run R15: passed in 8 min 11 s; the floorplan check reads 46.3% utilization
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R14q after the
 three post-route ECO rounds, the router rounds and fill, with the markers of the last router round
