@@ -1,0 +1,127 @@
+Runs T1, T2, F2, U1, C28 and R15: six design faults mended, and a new layout from synthesis
+===========================================================================================
+
+Six faults of the RTL were found at the ports and traced to their cause. Their mends change the
+slot timer, the scheduler, the window generator, the despreader, the regenerator, the register port
+and the sample input, so the block was laid out again from synthesis (run R15). The machine of the
+earlier runs had been replaced and its build folder was empty, so every stage of R15 ran afresh.
+
+Faults and mends
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Mend
+   * - Slots lost after ``sym_ready`` is held low across three or more slot starts
+     - 2-bit slot tags over four records alias once three slots start while a unit sits in an
+       older one
+     - tags count modulo 8 and are compared by age; a slot four or more starts old has lost its
+       record, counts as aborted, and every unit leaves it for ``newest_tag - 3``; the despreader
+       clamps the tags that it holds at age 4
+   * - No active set applies again after an active set at a slot aborted at its start and then an
+       idle set
+     - ``h1_owed`` was cleared only when the regenerator entered an active slot that was not aborted
+     - the slot timer also releases the owed h1 once the applied set is idle and the regenerator is
+       not busy
+   * - A register reset just after a commit's acknowledge gives the core reset values as a set
+     - the core copied the settings registers, which the register reset clears at once
+     - a commit loads a committed copy that no reset clears, and the core copies that; the guard
+       after a register reset follows a synchronizer
+   * - A second commit between a cutoff and the boundary sets no LATE
+     - the arrival came from a rise of ``pend_new``
+     - every copy of a commit is an arrival
+   * - Slots after a core reset are descrambled with X = 0 until a frame start
+     - a new code was taken only at frame index 0
+     - until a code is held, the first active slot takes its set's code at once, advanced to its
+       place in the frame through a constant table
+   * - The assertion of ``rst_smp_n`` reaches core flops that it does not reset
+     - the FIFO's read side was reset by the synchronizer's output, which falls with the pin
+     - the read side is reset by the core reset alone and cleared from the synchronized flag; a
+       domain that only watches another's reset takes it through ``reset_sync`` and ``sync_2ff``
+
+Synthesis first refused the slot timer, whose table of X steps by place in the frame was read as a
+5,184-bit ROM (``Synthesized memory size 4096 exceeds SYNTH_MEMORY_MAX_BITS``). Commit f2bcbd9
+selects the entries by constant indices, so that the table becomes XOR logic.
+
+Tests
+-----
+
+Each fault has a test that failed on the RTL before its mend and passes after it. The runs of the
+main testbench were checked on the unmended RTL and on each mend branch before the merge. The faults
+check of sign-off now plants each fault again from a patch in ``tests/faults/`` and requires its
+test to fail (run F2: 5 of 5 bench faults caught; the sample-reset fault fails the crossings check,
+which needs a layout, so it runs in the whole run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test
+     - On the unmended RTL
+   * - Slot tags alias
+     - runs ``backpressure`` (slot 5 after a hold of 65,000 cycles) and ``long_hold`` (a hold across
+       fourteen slot starts, past chip 32,768)
+     - ``315 stream one words never arrived ... slot 5 symbol 0``
+   * - Owed h1
+     - run ``aborted_sets``
+     - ``STATUS reads 00000202, expected 00000000 under mask 00000200``
+   * - Register reset after a commit
+     - run ``reset_reg``: eight commits, each followed by ``rst_reg_n`` 0.25 to 8 ns after the
+       acknowledge edge, with ``clk_reg`` moved by an eighth of a core period each time
+       (``REG_PHASE``, ``REG_RESET_ARM``)
+     - slots 3 and 4 give no soft symbols (2,560 mismatching words each)
+   * - Second commit
+     - run ``commits_and_late``, after a STATUS write and after an ``rst_reg_n`` pulse
+     - ``STATUS reads 00000000, expected 00000002 under mask 00000002``
+   * - Code after a core reset
+     - run ``reset_core``, sets first applied at frame index 2 and 1
+     - ``slot 4: 1260 mismatching words``
+   * - Sample reset
+     - the crossings check, with the reset waiver narrowed to the releases
+     - ``fail reset/rst_smp_n: ... feeds u_smp_in.u_fifo.beat_valid, u_smp_in.u_fifo.rd_bin[0] ...
+       and 22 more``
+
+The bench now has 11 runs. The sample buffer holds 2^18 beats and expected words carry a 16-bit chip
+tag, so that ``long_hold`` can run past chip 32,768, where a 16-bit sequence distance would wrap. It
+does not wrap: a hold lies at most four slots and a drain behind the newest chip.
+
+Run T2 (``make test`` at commit 2994754) passes: 98.8% of lines and 97.2% of branches, and mutants
+24 of 30 and 14 of 20 by the main bench alone (26 of 30 with the clock gating bench). The unit
+benches of ``tests/unit`` used 2-bit tags and failed on the merged RTL. Run U1 moved them to the new
+tags and rules, and each changed bench was seen to fail once on a wrong reference. All six pass.
+
+Throughput by lane count (T1)
+-----------------------------
+
+``make lanes-throughput`` builds the top-level bench with ``LANES`` from 5 to 8 and drains a backlog
+of about 300 chips (case ``lanes_throughput``). At 2994754::
+
+   lanes  window1  window2  cycles/chip  Mcps  required  verdict
+       5    15.90    16.07        15.99  4.69      4.69  met
+       6    13.58    13.58        13.58  5.52      5.36  met
+       7    12.12    12.12        12.12  6.19      6.56  missed
+       8    12.00    12.00        12.00  6.25      7.50  missed
+
+The regenerator takes 12 cycles a chip: three complex multipliers need three steps for each of the
+four 8-tap groups (``rtl/regenerator.sv``, ``launch_steps``). Four multipliers would take it to 8
+cycles a chip. This was not made, since the block is built at five lanes.
+
+Weaknesses found and not mended
+-------------------------------
+
+- ``rst_smp_n`` still clears the FIFO write pointers at once, so an assertion inside a ``clk_smp``
+  setup window can write a sample into a wrong, unread FIFO word, which the core can take in the
+  up to 3 core cycles before ``smp_up`` falls. It matters only in the first 7 chips of a slot.
+- The reasoning that no hold lies more than four slots behind the newest chip rests on the code and
+  on one probed run, not on a proof.
+- In ``tap_solver.sv``, ``wb_allowed`` does not look at the cycle of a slot start. A solver that
+  moves to WRITE in the same cycle as a slot start takes a waiting set could write into the bank
+  that has just been applied. This was found by reading and was not simulated.
+- The fault 3 test runs its episodes in sequence, so after the first failing one the rest cannot be
+  judged one by one, and zero-delay simulation cannot show a mixture of old and reset values. That
+  part of the mend rests on structure (the committed copy has no reset).
+- The LATE check in ``commits_and_late`` reads STATUS about 23 register cycles after the second
+  commit's acknowledge, a few cycles looser than the 20 of the rule.
