@@ -707,7 +707,9 @@ Size
 At RTL freeze (commit b34ad65) the block synthesizes to 88,323 standard cells, 915,792 um2 of cell
 area and 12,776 flops at five lanes (run R4). This is the planned size of the block. It is 2.3 times
 the first estimate of about 38,000 cells, and no function was cut or padded to bring it nearer. Five
-lanes is the smallest count accepted and the one that comes nearest the estimate.
+lanes is the smallest count accepted and the one that comes nearest the estimate. The mends of six
+faults after the freeze bring it to 90,399 cells and 943,147 um2 (run R15), most of the growth in
+the slot timer, the despreader and the register port.
 
 The cells and areas are those of the synthesis unit report (``synth_units.txt``, written by
 ``flow/report_units.tcl``). The flops are the flip-flop cells (``dfxtp``, ``dfrtp`` and ``dfstp``)

@@ -97,20 +97,20 @@ and R8). It moves register clock pins that hang far from a tree net's driver to 
 sends new cells that the legalizer moved far back to the resizer's place, with the cells beside them
 shifted by at most 5 um (runs R11 and R12b).
 
-## RTL freeze
+## RTL and outline
 
-The RTL is frozen as of commit b34ad65, and from here on it changes only by ECO. The runs call for no
-further RTL change: setup is met after the tree and misses after routing where the flow has not yet
-repaired on routed wires, and run R4 shows the column floorplan routing at this outline down to a few
-thousand violations. The outline at the freeze:
+The RTL was frozen at commit b34ad65 for layouts R4 to R14q. Commits c35f79f to f2bcbd9 then mended
+six faults found at the ports (`runs/R15_design_faults.rst`), and the block was laid out again from
+synthesis (run R15). The outline stays the one fixed at the freeze, as the locked goal on the die
+area requires, so the mends raise the starting utilization:
 
-| Figure | Value |
-|---|---|
-| Standard cells at synthesis | 88,323 cells, 915,792 um2 |
-| Macros | nine SRAMs, 2,467,020 um2 |
-| Core | 2,261.82 x 1,991.04 um, from (14.26, 16.32) to (2,276.08, 2,007.36) um, 4,503,374 um2 |
-| Die | 2,290.34 x 2,023.68 um, 4,634,915 um2, aspect 1.13:1 |
-| Starting utilization | 45.0% (915,792 um2 of cells over 2,036,354 um2 free) |
+| Figure | At the freeze (R4) | After the mends (R15, C28) |
+|---|---|---|
+| Standard cells at synthesis | 88,323 cells, 915,792 um2 | 90,399 cells, 943,147 um2 |
+| Macros | nine SRAMs, 2,467,020 um2 | unchanged |
+| Core | 2,261.82 x 1,991.04 um, from (14.26, 16.32) to (2,276.08, 2,007.36) um, 4,503,374 um2 | unchanged |
+| Die | 2,290.34 x 2,023.68 um, 4,634,915 um2, aspect 1.13:1 | unchanged |
+| Starting utilization | 45.0% (915,792 um2 of cells over 2,036,354 um2 free) | 46.3% (943,147 um2 over 2,036,354 um2) |
 
 ## Targets and results
 
