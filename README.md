@@ -163,7 +163,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make signoff` | every stage from the sources to GDS and revision B from it, then the whole `signoff run` of each revision, `make checks` and `make checks-revb` |
 | `make handoff REVISION=a` | GDS, LEF, Liberty at three corners, netlists, parasitics and the SDC of each mode in `build/handoff/a` (`REVISION=b` for the ECO), each view checked; `doc/integration.rst` tells you how to use them |
 | `make check-eco-bad` | the bad case of the ECO's clock tree check, a clock buffer resized after repair |
-| `make put-back-probe`, `make eco-reread-probe` | probes of the ECO's timer on the kept databases: the parasitics of cells resized and put back, and an ECO round that reads the extracted wires again after each legalization (`runs/R14_third_eco_round.rst`); neither is a stage |
+| `make put-back-probe`, `make eco-reread-probe` | probes of the ECO's timer on the kept databases: the parasitics of cells resized and put back, and an ECO round that reads the extracted wires again after each legalization (`runs/R14_third_eco_round.rst`); neither is a stage, and both belong to the layout before the mends: run them at commit 4943c28, where their default cell and databases are R13q's and R14q's |
 | `make arcs REVISION=a`, `make check-arc-table-bad` | the table of boundary arcs of a revision's timing views in `build/handoff/REVISION/arcs.rst`, and the bad case of its script |
 | `make handoff-pins`, `make check-handoff-bad` | the pins of a revision by edge and layer, and the bad cases of the hand-off view check |
 | `make -k checks`, `make -k checks-bad` | the project's own checks (scan shift, four-state reset, core skew, SRAM pin slew, idle power, outline) and their bad cases; without `-k` make stops at the first failing check |
@@ -175,6 +175,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
 | `make density` | standard-cell density of the placed database in 50 um bins |
 | `make grt-probe` | global route of the placed block with the base and the ECO pins, and its congestion by region |
 | `make cases` | the bench cases from the reference model |
+| `make lanes-throughput` | the top-level bench at `LANES` 5 to 8 on a draining backlog, and the cycles a chip of each (run T1) |
 | `make revb` | revision B by ECO on revision A's final database, with a repair on its own extracted wires after its route, to GDS (`eco/README.rst`) |
 | `make signoff-revb` | revision B, then its whole `signoff run` of `signoff/blencathra_eq_eco.toml` in `build/signoff/revb` |
 | `make -k checks-revb`, `make checks-revb-bad` | the own checks on revision B's final files, and the bad cases of its pin edge, ECO count and port budget checks |
