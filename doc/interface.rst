@@ -186,6 +186,9 @@ Where requests meet
    flight                                    done. The committed set is the one written before the
                                              commit, and the held write lands after it.
    A commit while a commit is in flight      Held without acknowledge, like a settings write.
+   A read, or a write to STATUS or a         Not held. ``reg_ack`` comes at the earliest, in the
+   CONTROL write without bit 0, while a      cycle after the request is first seen.
+   commit is in flight
    A commit while the core is in reset       Held without acknowledge until the register side sees
                                              the core out of reset, then taken as a commit.
    A core reset while a commit is in         The commit is dropped and CORE_RESET is set. You

@@ -63,6 +63,7 @@ EST_HEAD = 0x11
 EST_TAIL = 0x12
 REG_RESET_ARM = 0x13
 REG_PHASE = 0x14
+REG_WAITED = 0x15
 
 RESET_CORE = 1
 RESET_SAMPLE = 2
@@ -78,6 +79,11 @@ REG_ACCESS_NS = 3 * REG_NS
 COMMIT_CROSSING_NS = 3 * REG_NS + 4 * CORE_NS
 ESTIMATE_CYCLES = 70
 WRITE_LATENCY_NS = 12 * CORE_NS
+
+# Register cycles that the bench waits for reg_ack. A commit in flight holds a settings write for at
+# least one cycle more, because its acknowledge crosses to the core and back.
+FREE_WAIT_CYCLES = 3
+HELD_WAIT_CYCLES = 8
 
 # An event in the core reaches STATUS within this many register cycles
 STATUS_CYCLES = 20
@@ -298,17 +304,27 @@ class Run:
         self.check(CONTROL, 0, 1)
 
     def commit_during_writes(self, settings, shift):
-        """Commit settings written before, then write other code masks on every register cycle."""
+        """Commit settings written before twice, then write other code masks on every register cycle."""
         self.write(CONTROL, 1)
 
-        # A weight write is held until the commit is done, so the commit reads as done right after it
+        # A STATUS write is no settings write, so the commit in flight does not hold it
+        self.write(STATUS, 0)
+        self.waited(FREE_WAIT_CYCLES, FREE_WAIT_CYCLES)
+
+        # A weight write is held until the next commit is done, so that commit reads as done right after it
+        self.write(CONTROL, 1)
         self.write(W00, pack(settings.weights[0][0]))
+        self.waited(FREE_WAIT_CYCLES + 1, HELD_WAIT_CYCLES)
         self.check(CONTROL, 0, 1)
         for b in range(8):
             self.write(CODE_MASK, 1 << (b + shift))
         self.check(CODE_MASK, 1 << (7 + shift))
         self.wait_cycles(80)
         self.check(CONTROL, 0, 1)
+
+    def waited(self, low, high):
+        """Check that the last register access waited low to high register cycles for reg_ack."""
+        self.command(REG_WAITED, low, high)
 
     def check_status(self, expected, mask=STICKY):
         self.wait_cycles(120)
@@ -1176,6 +1192,16 @@ def slot_changes():
     # the symbols queued meanwhile leave back to back
     run.wait_chip(1, 1200)
     run.hold(500)
+
+    # Take words on 10% of cycles for the rest of the slot, barely above the 9.6% at which 15 codes
+    # of both streams are produced, and hold the output once more. The backlog then drains slowly,
+    # and the regenerator meets stream-one words of a symbol while it still holds the one before.
+    run.wait_chip(1, 1300)
+    run.command(RANDOM_READY, 10, 9)
+    run.wait_chip(1, 1400)
+    run.hold(2000)
+    run.wait_chip(2, 0)
+    run.command(RANDOM_READY, 60, 7)
 
     # New estimates and 16QAM again for slot 3
     run.wait_chip(2, 64)

@@ -52,6 +52,7 @@ module blencathra_eq_tb;
   localparam logic [7:0] OP_EST_TAIL       = 8'h12;
   localparam logic [7:0] OP_REG_RESET_ARM  = 8'h13;
   localparam logic [7:0] OP_REG_PHASE      = 8'h14;
+  localparam logic [7:0] OP_REG_WAITED     = 8'h15;
 
   // expected word kinds
   localparam logic [3:0] KIND_EXACT    = 4'd0;
@@ -191,6 +192,7 @@ module blencathra_eq_tb;
   logic [31:0] check_mask = 32'hFFFF_FFFF;
   bit          reg_fresh = 1'b0;
   bit          reg_ack_seen = 1'b0;
+  int          reg_wait_cycles = 0;
   logic [31:0] reg_rdata_seen = '0;
   logic [31:0] garbage = 32'h2545_F491;
   bit          reg_phase_pending = 1'b0;
@@ -873,6 +875,7 @@ module blencathra_eq_tb;
         break;
       end
     end
+    reg_wait_cycles = cycles;
     reg_req = 1'b0;
     reg_we = 1'b0;
   endtask
@@ -1032,6 +1035,16 @@ module blencathra_eq_tb;
           $display("[%0.3f ns] %s reads %08h as expected", $realtime, register_name(a[7:0]), read_data);
         end
         finish_armed_reset();
+      end
+      OP_REG_WAITED: begin
+        register_checks++;
+        if (reg_wait_cycles < int'(a) || reg_wait_cycles > int'(b)) begin
+          fail($sformatf("the last register access waited %0d cycles for reg_ack, expected %0d to %0d (script line %0d)",
+                         reg_wait_cycles, a, b, line + 1));
+        end else begin
+          $display("[%0.3f ns] the last register access waited %0d cycles for reg_ack as expected", $realtime,
+                   reg_wait_cycles);
+        end
       end
       OP_SET_MASK: begin
         check_mask = b;
