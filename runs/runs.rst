@@ -1198,6 +1198,15 @@ the figure.
      - -
      - -
      - -
+   * - M8
+     - c8cc3e6
+     - mutants of the main bench alone after REG_WAITED and the slow drain of ``slot_changes``: 24 of 30, 17 of 20 (97, 98 and 102 caught); 36.1 s of simulation at a load average of 12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R14q after the
 three post-route ECO rounds, the router rounds and fill, with the markers of the last router round

@@ -129,7 +129,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, R14q | unchanged, 1.13:1; frozen check passes | R14b |
 | Global route | no overflow | 767 tracks (806 with the routability loop, 2,085 with padding; G17: 460) | R6, R11, G20, G21 | the soft-symbol and port-path nets routed incrementally | R8, R14b |
 | Coverage of lines and branches | 90% | 98.7% of lines and 97.3% of branches by the main bench alone | `make test`, R14q | same RTL | - |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20 with the clock gating bench; 24 of 30 with the main bench alone, as a release counts | M6, M7, R14q | same RTL | - |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20 with the clock gating bench; 24 of 30 and 17 of 20 with the main bench alone, as a release counts | M6, M7, M8, R14q | same RTL | - |
 | Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R14q | passes, 21 outputs, on revision B's final netlist | R14b |
 | Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R14q | passes, 16 chains, on revision B's final netlist | R14b |
 | Idle power | at most 15% of full load | 10.8% (13.876 of 128.606 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R14q | 10.8% (13.877 of 128.619 mW) | R14b |
@@ -142,7 +142,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
 at a release only the main bench counts, and it catches 24 of 30 (the other survivors change only
-power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`).
+power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`, `runs/M8_control_survivors.rst`).
 
 ## What you need
 
