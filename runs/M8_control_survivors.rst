@@ -87,6 +87,8 @@ all modules at a release therefore stays two short at 24 of 30.
 Simulation time
 ---------------
 
-The bench check reported ``rtl_simulation_s`` at 36.1 s, at a load average of 12 to 13 on the
-machine. The same bench binary ran the eleven runs one after another on the cases of the main branch
-and on the new cases, each run in turn. It took 27.3 s and 27.6 s, at a load average of 11 to 12.
+The bench check reported ``rtl_simulation_s`` at 36.1 s in run ``mut1`` and at 26.5 s in run
+``cov1`` (``--only design,bench,coverage -j 3``), both at a load average of 12 to 13 on the machine.
+The same bench binary ran the eleven runs one after another on the cases of the main branch and on
+the new cases, each run in turn. It took 27.3 s and 27.6 s, at a load average of 11 to 12. Run
+``cov1`` gives 98.8% of lines and 97.2% of branches, as run T2 did.

@@ -1200,7 +1200,7 @@ the figure.
      - -
    * - M8
      - c8cc3e6
-     - mutants of the main bench alone after REG_WAITED and the slow drain of ``slot_changes``: 24 of 30, 17 of 20 (97, 98 and 102 caught); 36.1 s of simulation at a load average of 12
+     - mutants of the main bench alone after REG_WAITED and the slow drain of ``slot_changes``: 24 of 30, 17 of 20 (97, 98 and 102 caught); 26.5 to 36.1 s of simulation at a load average of 12 to 13; coverage 98.8% of lines and 97.2% of branches
      - -
      - -
      - -
