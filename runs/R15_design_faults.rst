@@ -1,4 +1,4 @@
-Runs T1, T2, F2, U1, C28 and R15: six design faults mended, and a new layout from synthesis
+Runs T1, T3, F2, U1, C28 and R15: six design faults mended, and a new layout from synthesis
 ===========================================================================================
 
 Six faults of the RTL were found at the ports and traced to their cause. Their mends change the
@@ -88,8 +88,9 @@ The bench now has 11 runs. The sample buffer holds 2^18 beats and expected words
 tag, so that ``long_hold`` can run past chip 32,768, where a 16-bit sequence distance would wrap. It
 does not wrap: a hold lies at most four slots and a drain behind the newest chip.
 
-Run T2 (``make test`` at commit 2994754) passes: 98.8% of lines and 97.2% of branches, and mutants
-24 of 30 and 14 of 20 by the main bench alone (26 of 30 with the clock gating bench). The unit
+Run T3 (``make test`` at commit 0f7a8a0) passes: 98.8% of lines and 97.2% of branches, and mutants
+24 of 30 and 17 of 20 by the main bench alone (26 of 30 with the clock gating bench), with the
+tests of run M8 (``runs/M8_control_survivors.rst``). The 11 runs take 27.0 s of simulation. The unit
 benches of ``tests/unit`` used 2-bit tags and failed on the merged RTL. Run U1 moved them to the new
 tags and rules, and each changed bench was seen to fail once on a wrong reference. All six pass.
 

@@ -1153,9 +1153,9 @@ the figure.
      - -
      - -
      - -
-   * - T2
-     - 2994754
-     - make test on the mended RTL (lock, design, bench, coverage, mutants at 4 threads): PASS; 11 bench runs, 15.97 cycles a chip, 45.19 chips of latency; 98.8% of lines and 97.2% of branches; mutants 24 of 30 and 14 of 20 by the main bench alone, the bar met with the clock gating bench
+   * - T3
+     - 0f7a8a0
+     - make test on the mended RTL with the M8 tests (lock, design, bench, coverage, mutants at 3 threads): PASS; 11 bench runs in 27.0 s of simulation, 15.97 cycles a chip, 45.19 chips of latency; 98.8% of lines and 97.2% of branches; mutants 24 of 30 and 17 of 20 by the main bench alone, 26 of 30 with the clock gating bench (T2, at e05b568, gave the same coverage and 14 of 20 in control, but the bench's cases changed during its run)
      - -
      - -
      - -

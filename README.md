@@ -121,7 +121,7 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Core clock at ss, 1.60 V, 100 C | 13.333 ns | with extracted parasitics after the three ECO rounds and the router rounds: -0.510 ns on 92 of 25,677 endpoints in func (TNS -15.77 ns), worst `u_regenerator/operand_new[2]` to `acc_q[38]` through two `clkdlybuf4s15_2` delay cells on data nets; after two rounds -0.608 ns (R13q), after the first -4.319 ns (R12b); before any ECO -0.868 ns on 151 endpoints (R6, R11) | R14q | -0.507 ns on 88 endpoints (TNS -13.19 ns); 6 of them from `sym_ready` into `u_sym_out`, worst -0.507 ns (R13b: -0.415 ns on 7); the worst other path -0.496 ns inside the regenerator | R14b |
 | Hold at ss, tt and ff | met | met in every mode at every corner | R14q | met in every mode at every corner | R14b |
 | Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R14q | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); routed, `sym_ready` misses by up to 0.507 ns on 6 endpoints | R14b |
-| Throughput (`bench_cycles_per_chip`) | at most 16.0 (80 complex MACs a chip on the five lanes built, 4.7 Mcps) | 15.97 | bench run `workload`, T2 | same RTL | - |
+| Throughput (`bench_cycles_per_chip`) | at most 16.0 (80 complex MACs a chip on the five lanes built, 4.7 Mcps) | 15.97 | bench run `workload`, T3 | same RTL | - |
 | Throughput by lane count | one chip per 80/LANES cycles: 4.7 Mcps at five lanes, 5.4 at six, 6.6 at seven, 7.5 at eight | five lanes 15.99 cycles a chip (4.69 Mcps) and six 13.58 (5.52) are met; seven (12.12 cycles, 6.19 Mcps) and eight (12.00, 6.25 Mcps) miss, because the regenerator takes 12 cycles a chip with its three complex multipliers (four would take it to 8); no sign-off check builds another lane count, so this miss has no row in `signoff/pending` | `make lanes-throughput`, T1 | same RTL | - |
 | Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, R14q | same RTL | - |
 | Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,817 um2; 102,265 placed after the three ECO rounds | R14q | 28 cells added, moved or resized against revision A's final database, 0.03% (3% allowed; `make check-eco_count`); sign-off counts 5 added, 17 resized and 14 moved | R14b |
