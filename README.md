@@ -123,13 +123,13 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R14q | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); routed, `sym_ready` misses by up to 0.507 ns on 6 endpoints | R14b |
 | Throughput (`bench_cycles_per_chip`) | at most 16.0 (80 complex MACs a chip on the five lanes built, 4.7 Mcps) | 15.97 | bench run `workload`, T3 | same RTL | - |
 | Throughput by lane count | one chip per 80/LANES cycles: 4.7 Mcps at five lanes, 5.4 at six, 6.6 at seven, 7.5 at eight | five lanes 15.99 cycles a chip (4.69 Mcps) and six 13.58 (5.52) are met; seven (12.12 cycles, 6.19 Mcps) and eight (12.00, 6.25 Mcps) miss, because the regenerator takes 12 cycles a chip with its three complex multipliers (four would take it to 8); no sign-off check builds another lane count, so this miss has no row in `signoff/pending` | `make lanes-throughput`, T1 | same RTL | - |
-| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, R14q | same RTL | - |
+| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, T3 | same RTL | - |
 | Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,817 um2; 102,265 placed after the three ECO rounds | R14q | 28 cells added, moved or resized against revision A's final database, 0.03% (3% allowed; `make check-eco_count`); sign-off counts 5 added, 17 resized and 14 moved | R14b |
 | Starting utilization | 45% | 45.0% (915,817 um2 over 2,036,354 um2 free); the placer sees 72.8% of its own rows taken | R6, `make check-outline` R14q | unchanged | - |
 | Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, R14q | unchanged, 1.13:1; frozen check passes | R14b |
 | Global route | no overflow | 767 tracks (806 with the routability loop, 2,085 with padding; G17: 460) | R6, R11, G20, G21 | the soft-symbol and port-path nets routed incrementally | R8, R14b |
-| Coverage of lines and branches | 90% | 98.7% of lines and 97.3% of branches by the main bench alone | `make test`, R14q | same RTL | - |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20 with the clock gating bench; 24 of 30 and 17 of 20 with the main bench alone, as a release counts | M6, M7, M8, R14q | same RTL | - |
+| Coverage of lines and branches | 90% | 98.8% of lines and 97.2% of branches by the main bench alone | `make test`, T3 | same RTL | - |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20 with the clock gating bench; 24 of 30 and 17 of 20 with the main bench alone, as a release counts | M8, T3 | same RTL | - |
 | Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R14q | passes, 21 outputs, on revision B's final netlist | R14b |
 | Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R14q | passes, 16 chains, on revision B's final netlist | R14b |
 | Idle power | at most 15% of full load | 10.8% (13.876 of 128.606 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R14q | 10.8% (13.877 of 128.619 mW) | R14b |
