@@ -124,10 +124,10 @@ Run names refer to `runs/runs.rst`, where each run has its commit and a record.
 | Throughput (`bench_cycles_per_chip`) | at most 16.0 (80 complex MACs a chip on the five lanes built, 4.7 Mcps) | 15.97 | bench run `workload`, T3 | same RTL | - |
 | Throughput by lane count | one chip per 80/LANES cycles: 4.7 Mcps at five lanes, 5.4 at six, 6.6 at seven, 7.5 at eight | five lanes 15.99 cycles a chip (4.69 Mcps) and six 13.58 (5.52) are met; seven (12.12 cycles, 6.19 Mcps) and eight (12.00, 6.25 Mcps) miss, because the regenerator takes 12 cycles a chip with its three complex multipliers (four would take it to 8); no sign-off check builds another lane count, so this miss has no row in `signoff/pending` | `make lanes-throughput`, T1 | same RTL | - |
 | Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, T3 | same RTL | - |
-| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 88,323 at five lanes, 915,817 um2; 102,265 placed after the three ECO rounds | R14q | 28 cells added, moved or resized against revision A's final database, 0.03% (3% allowed; `make check-eco_count`); sign-off counts 5 added, 17 resized and 14 moved | R14b |
-| Starting utilization | 45% | 45.0% (915,817 um2 over 2,036,354 um2 free); the placer sees 72.8% of its own rows taken | R6, `make check-outline` R14q | unchanged | - |
+| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 90,399 at five lanes, 943,147 um2 (88,323 and 915,792 um2 at the freeze) | R15 | 28 cells added, moved or resized against revision A's final database, 0.03% (3% allowed; `make check-eco_count`); sign-off counts 5 added, 17 resized and 14 moved | R14b |
+| Starting utilization | 45% | 46.3% (943,147 um2 over 2,036,354 um2 free) in the freeze's outline; 45.0% at the freeze | `make ci-flow`, C28; R6 | unchanged | - |
 | Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, R14q | unchanged, 1.13:1; frozen check passes | R14b |
-| Global route | no overflow | 767 tracks (806 with the routability loop, 2,085 with padding; G17: 460) | R6, R11, G20, G21 | the soft-symbol and port-path nets routed incrementally | R8, R14b |
+| Global route | no overflow | 749 tracks (before the mends: 767 on R6 and R11; 806 with the routability loop, 2,085 with padding; G17: 460) | R15; R6, R11, G20, G21 | the soft-symbol and port-path nets routed incrementally | R8, R14b |
 | Coverage of lines and branches | 90% | 98.8% of lines and 97.2% of branches by the main bench alone | `make test`, T3 | same RTL | - |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20 with the clock gating bench; 24 of 30 and 17 of 20 with the main bench alone, as a release counts | M8, T3 | same RTL | - |
 | Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R14q | passes, 21 outputs, on revision B's final netlist | R14b |
