@@ -23,6 +23,10 @@ Two revisions are delivered, because the modem's next floorplan is still awaitin
    ========  ===========================================================  ===================================
 
 The block is not signed off. Read the section on sign-off before you take any figure below as final.
+The figures and views below are those of runs R14q and R14b, whose RTL is that of commit 4943c28,
+before the mends of six faults (``runs/R15_design_faults.rst``). The mends keep the port list, the
+outline, the grid and the pin placement script, and the same commands build the views of the new
+layout, run R15, once it is finished.
 
 Views
 -----
