@@ -20,6 +20,7 @@ FINISH_CORES ?= 12
 # rounds at 12 threads
 POLISH_END_ITERATION ?= 5
 POLISH_CORES ?= 12
+POLISH_ACCESS_ROUNDS ?= 6
 WORK_HOME ?= build/flow
 export FLOW_HOME PDK_ROOT
 
@@ -88,9 +89,9 @@ $(eval $(call hash_stage,grt,,flow/global_route.tcl flow/post_global_route.tcl,c
 $(eval $(call hash_stage,route,,,grt,/^# Detailed routing/$(COMMA)/^# Finishing/p))
 $(eval $(call hash_stage,eco,,flow/eco.tcl flow/eco_clock.tcl flow/eco_room.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco_extract.tcl flow/eco_report.tcl,route,/^# ECO/$(COMMA)$$$$p))
 $(eval $(call hash_stage,eco2,,,eco,))
-$(eval $(call hash_stage,polish,polish $(POLISH_END_ITERATION) $(POLISH_CORES),flow/polish.tcl,eco2,))
+$(eval $(call hash_stage,polish,polish $(POLISH_END_ITERATION) $(POLISH_CORES) $(POLISH_ACCESS_ROUNDS),flow/polish.tcl,eco2,))
 $(eval $(call hash_stage,eco3,,,polish,))
-$(eval $(call hash_stage,polish3,polish $(POLISH_END_ITERATION) $(POLISH_CORES),flow/polish.tcl,eco3,))
+$(eval $(call hash_stage,polish3,polish $(POLISH_END_ITERATION) $(POLISH_CORES) $(POLISH_ACCESS_ROUNDS),flow/polish.tcl,eco3,))
 $(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,polish3,/^# Finishing/$(COMMA)/^# ECO/p))
 $(HASHES)/finish.sha: build/views/sky130hd.lyt
 $(HASHES)/synth.sha: $(VIEWS)
@@ -196,7 +197,7 @@ $(HASHES)/eco2.done: $(HASHES)/eco2.sha $(HASHES)/eco.done
 define polish_round
 	rm -f $(RESULTS)/$(2)*
 	POLISH_IN=$(RESULTS)/$(1).odb POLISH_OUT=$(RESULTS)/$(2).odb POLISH_END_ITERATION=$(POLISH_END_ITERATION) \
-	  POLISH_DRC=$(REPORTS)/$(2)_drc.rpt POLISH_ANTENNAS=$(REPORTS)/$(2)_antennas.log ECO_ACCESS_ROUNDS=2 \
+	  POLISH_DRC=$(REPORTS)/$(2)_drc.rpt POLISH_ANTENNAS=$(REPORTS)/$(2)_antennas.log ECO_ACCESS_ROUNDS=$(POLISH_ACCESS_ROUNDS) \
 	  openroad -exit -no_init -threads $(POLISH_CORES) flow/polish.tcl > $(LOGS)/$(2).log 2>&1 \
 	  || { tail -20 $(LOGS)/$(2).log; rm -f $(RESULTS)/$(2).odb; exit 1; }
 	@test -s $(RESULTS)/$(2).odb || { echo "FAIL: the router rounds wrote no database (see $(LOGS)/$(2).log)"; exit 1; }

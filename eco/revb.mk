@@ -11,8 +11,8 @@ REVB_KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/$(REVB_VARIANT)/
 # Six router rounds (0 to 5), as revision A's ECO. On R12b a pin that lost its access point had its
 # reset net routed afresh, and one round left 10,067 violations against revision A's 5,237.
 ECO_ROUTE_END_ITERATION ?= 5
-# Reroute nets whose pins lost their access points at most twice, as revision A's ECO_ACCESS_ROUNDS
-REVB_ACCESS_ROUNDS ?= 2
+# Reroute nets whose pins lost their access points at most six times, as revision A's ECO_ACCESS_ROUNDS
+REVB_ACCESS_ROUNDS ?= 6
 # Thread counts of revision B's stages on R12b: pins and repair at 4, route and finish at 8
 REVB_CORES ?= 4
 REVB_ROUTE_CORES ?= 8

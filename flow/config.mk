@@ -159,8 +159,9 @@ export ECO_ROUTE_END_ITERATION = 5
 # 105,057 violations, against 4,228 before the diodes, in the congested spine. The nets over their ratio
 # stand in the sign-off list. Each round costs another detailed route, pin access included.
 export ECO_ANTENNA_ROUNDS = 0
-# Reroute nets whose pins lost their access points (DRT-1231) at most twice
-export ECO_ACCESS_ROUNDS = 2
+# Reroute nets whose pins lost their access points (DRT-1231) at most six times. On run R15 the first
+# round's router lost the access of one reset pin in each of three sessions, a new pin each time.
+export ECO_ACCESS_ROUNDS = 6
 # Put back a resized cell that the legalizer moves more than 5 um (two rows) from its old place, and
 # repair again, at most three times. A move of 5 um lengthens each of the cell's nets by at most 10 um,
 # about 2 fF; in run R7 the cells moved up to 150 um and their nets came back up to 0.47 pF longer.
