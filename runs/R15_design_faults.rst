@@ -126,3 +126,43 @@ Weaknesses found and not mended
   part of the mend rests on structure (the committed copy has no reset).
 - The LATE check in ``commits_and_late`` reads STATUS about 23 register cycles after the second
   commit's acknowledge, a few cycles looser than the 20 of the rule.
+
+Layout from synthesis (R15)
+---------------------------
+
+``make signoff`` ran in the main build, which was empty, at commit e05b568 (the RTL of f2bcbd9) with
+the pinned thread counts. Stage by stage, from ORFS's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 4 min
+     - 90,399 cells, 943,147 um2
+   * - floorplan and placement
+     - 15 min
+     - 126,973 instances placed; 46.3% starting utilization
+   * - clock tree
+     - 5 min
+     - setup -0.34 ns at ss before the global route's repair (ORFS report)
+   * - global route
+     - 13 min
+     - overflow 749 tracks (767 before the mends); setup -0.03 ns, TNS -0.06 ns after its repair
+   * - detailed route
+     - 58 min
+     - 8,234 violations after five rounds
+   * - first ECO round
+     - stopped after 48 min
+     - before the repair, on the flow's extraction: setup -0.817 ns on 198 endpoints, 215 slew and
+       17 capacitance pins at ss; 142 cells added, 184 resized and 64 moved; its router stopped on
+       ``DRT-1231`` in three sessions in a row, at a new reset pin each time
+       (``u_slot_timer/rec_start_seq[44]``, ``u_despreader/pipe_id[7]``, then
+       ``u_smp_in/u_fifo/u_wr_gray_sync/q[1]`` and ``u_tap_solver/diagonal_bits[17]``)
+
+The ECO's router rerouted the net of a pin without an access point at most twice
+(``ECO_ACCESS_ROUNDS``), a bound that no earlier layout had reached. Commit e8870c1 raises it to six,
+for the router rounds and revision B too, and ``make signoff`` went on from the first ECO round
+(run R15, second part).
