@@ -7,95 +7,79 @@ the received samples, then equalizes and despreads the residual for stream two. 
 channel estimates into both streams' taps once per slot. It is one flat sky130hd block
 (`sky130_fd_sc_hd`) with nine SRAM macros at 75 MHz.
 
-![Layout of run R14q after the three post-route ECO rounds, the router rounds and fill, with the markers of the last router round (3,071 by the router's count)](runs/layout.png)
+![Layout of run R14q, release 1.0 before the mends of six faults, after the three post-route ECO rounds, the router rounds and fill, with the markers of the last router round (3,071 by the router's count)](runs/layout.png)
 
 ## Status
 
-Release 1.0 is described in `doc/release-1.0.rst`. Neither revision is signed off. Revision A is the
-block as specified. Its latest layout, run R14q, is R12b's routed and ECO'd block (a rebuild from
-the sources at commit 30ab447, whose ECO and finish ran at commit 603bc3b) with four more stages:
+Release 1.1 is described in `doc/release-1.1.rst`. Neither revision is signed off. Revision A is the
+block as specified. Its RTL mends six faults of release 1.0 (`runs/R15_design_faults.rst`), and its
+new layout, run R15, is built from synthesis by `make signoff` with the same flow and thread counts
+as release 1.0's. STATE_OF_R15
 
-- `make eco2`, the post-route ECO again on the first round's routed database and its extracted
-  wires, which took setup at ss from -4.319 to -0.616 ns (run R13);
-- `make polish`, six router rounds in a router session of their own (run R13q);
-- `make eco3` and `make polish3`, a third round and six router rounds after it, which took setup at
-  ss from -0.608 to -0.510 ns and the sign-off router findings from 3,353 to 2,923 (run R14q);
-- the finish, its whole sign-off run with `--record` (`runs/signoff.csv`) and the own checks.
+The last layout that ran through sign-off is run R14q, of the RTL before the mends (commit 4943c28).
+Its whole run gave SIGNOFF OPEN with 23 checks passing and routing, antenna, drc, lvs, slack and
+electrical open, and revision B on it (run R14b) gave 24 passes with the same open classes and
+`sym_ready` missing by -0.507 ns. Those figures stand in the table below and in `signoff/pending`,
+marked as R14q's and R14b's, until R15 and revision B on it have run.
 
-That run gives SIGNOFF OPEN: 23 checks pass, clocks among them, and routing, antenna, drc, lvs, slack
-and electrical are open. Its own checks all pass.
+Each stage runs at a thread count pinned in the Makefile: synthesis to global route at 8 threads,
+the detailed route at 12, each ECO round at 4, the router rounds at 12 and the finish at 12
+(revision B: its pins and port path repair at 4, its route, its ECO on its own wires and its finish
+at 8). Before the mends, a fresh clone's `make eco`, `make polish` and `make finish` at these counts
+gave the kept build's databases byte for byte (runs N2, N3 and N5). On R15, synthesis to the
+detailed route took 1 h 35 min.
 
-Revision B (soft-symbol bus on the north edge, longer port budgets) is built by `make revb` on
-revision A's final database, with a repair on its own extracted wires after its route. On R14q
-(run R14b) it reached GDS, its own checks pass, and its whole sign-off run gives 24 passes, the
-frozen check among them, and revision A's open classes. `sym_ready` misses by -0.507 ns on 6
-endpoints (R13b: -0.415 ns on 7). Every open item stands in `signoff/pending` with its figure and
-cause, under revision B's name for revision B.
+What is closed on the mended RTL (runs T3, F2, T1 and C28):
 
-The figures come from stages run on a kept build: runs R11, R12b, R13, R13q and R14q on this
-machine, and R6 and R8 before them. Each stage runs at a thread count pinned in the Makefile, the
-counts that made R12b: synthesis to global route at 8 threads, the detailed route at 12, each ECO
-round at 4, the router rounds at 12 and the finish at 12 (revision B: its pins and port path repair
-at 4, its route, its ECO on its own wires and its finish at 8). A fresh clone's `make eco` at these
-counts gave R12b's databases byte for byte (run N2), and its `make polish` R13's and R13q's (run
-N3). The same clone then ran `make signoff` at commit b797e7a, R13q's commit (run N4, 2 h 55 min from
-its kept `polish` stage): revision A's whole run gave R13q's recorded figures, and the own checks of
-both revisions passed. Its revision B sign-off run was killed by the kernel for want of memory,
-while other runs took memory beside it; `make signoff-revb` in the clone then gave SIGNOFF OPEN with
-24 passes and R13b's recorded figures. The same clone's `make finish` at commit 4943c28 then ran `eco3`, `polish3` and the finish and gave
-R14q's databases, netlist and DEF byte for byte, and its GDS but for header dates (run N5). From
-the sources, `make signoff` takes about 7 h 30 min on this machine, one stage after another: about
-2 h 15 min to the first ECO round, 55 min and 25 min for the second round and its router rounds,
-45 min and 22 min for the third round and its router rounds, 6 min of finish, about 30 min for each
-whole sign-off run, about 1 h for revision B and 25 min for each revision's own checks.
+- the RTL at full size with its testbench, coverage, throughput at five lanes and latency, and a test
+  that catches each of the six faults;
+- the floorplan, outline, pin sides and scan chains, held by CI's floorplan check on the placed
+  block (46.3% utilization in the freeze's outline).
 
-What is closed:
+What was closed on release 1.0's layout (R14q), and has still to be shown on R15's:
 
-- the RTL at full size with its testbench, coverage, throughput and latency;
-- the floorplan, outline, utilization, pin sides and scan chains;
 - the grid, IR drop and power;
 - equivalence and gate-level simulation of the final netlist;
-- four-state reset, scan shift, core skew and idle power on R14q's netlists (core skew 0.586 ns
-  at ss, inside 0.6 by 14 ps);
+- four-state reset, scan shift, core skew and idle power (core skew 0.586 ns at ss on R14q, inside
+  0.6 by 14 ps);
 - hold in every mode at every corner;
-- every clock item of sign-off. Clock slew at tt is 121 ps against 273 ps on R8, since the
-  ECO moves the two register clock pins that hung far from a level-4 tree net to leaf buffers;
-- the electrical rules at tt and ff (R14q).
+- every clock item of sign-off;
+- the electrical rules at tt and ff.
 
 What is open:
 
-- The global route overflows by 767 tracks in the spine, where the placer already sees 72.8% of its
-  rows taken before repair. The detailed route therefore ends with router violations (3,071 by the
-  router's count after R14q's router rounds, 2,923 sign-off findings against R13q's 3,353), and DRC
-  (677 errors), LVS (110 shorts) and antennas (1,183 nets) follow from that.
-- On R14q's layout, setup at ss: -0.510 ns on 92 endpoints (R13q: -0.608 ns on 109; R12b: -4.319 ns
-  on 114; R6 without an ECO: -0.868 ns on 151).
-- On R14q's layout, the electrical rules at ss: 51 pins over the slew limit and 10 over their
-  capacitance limit.
-- Revision B's `sym_ready` port path: -0.507 ns on 6 endpoints on R14b, through `u_sym_out/_1224_`,
-  a `clkbuf_8` driving 511 fF to ten mux selects.
+- The layout of the mended RTL, run R15, has not yet reached GDS, so no sign-off run, revision B or
+  own check has run on it.
+- The global route overflows in the spine (749 tracks on R15, 767 on R14q), where on R14q the
+  placer already saw 72.8% of its rows taken before repair. On R14q the detailed route therefore
+  ended with router violations (3,071 by the router's count, 2,923 sign-off findings), and DRC (677
+  errors), LVS (110 shorts) and antennas (1,183 nets) followed from that.
+- On R14q, setup at ss missed by -0.510 ns on 92 endpoints, and 51 pins were over the slew limit and
+  10 over their capacitance limit at ss. Revision B's `sym_ready` port path missed by -0.507 ns on
+  R14b.
+- Throughput at seven and eight lanes (T1), which the regenerator limits to 12 cycles a chip.
+- At a release the main testbench alone catches 24 of 30 mutants over all modules (26 needed). The
+  six it misses change only clock-gate enables, or are equivalent or timing-only at the ports
+  (`runs/M8_control_survivors.rst`).
 
 Every post-route round (R7, R8, R11, R12a, R12b, R13, R14) repaired to zero in its own timer and
 missed once routed. Probes R14p and R14e show why (`runs/R14_third_eco_round.rst`): in the full
 spine the legalizer moves most resized cells more than 5 um, so the ECO gives them their old
-masters back, but its timer keeps the resizer's Steiner estimate on their nets. With the extracted
-wires read again after each legalization (R14e), the ECO's own view shows 40 slew pins and -0.418 ns
-before its route, and the routed result matches it (39 pins, -0.482 ns). The next step is in the
-ECO: read the wires again after each put-back, make room for resized cells as for new ones, and run
-`repair_design` in each pass. Rerouted nets also come back longer than estimated in the spine
-(`runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`, `runs/R13_second_eco_round.rst`).
+masters back, but its timer keeps the resizer's Steiner estimate on their nets. The next step is in
+the ECO: read the wires again after each put-back, make room for resized cells as for new ones, and
+run `repair_design` in each pass.
 
-The RTL has been frozen since commit b34ad65. The channels between stacked macros and the rows below
-each macro column are closed to placement but for the read-data flops (runs P5, P9, G16). The clock
-tree is built without the SRAM clock pins, which are hung on leaf buffers afterwards, from root gates
-at the die centre, and the core clock is balanced with delay cells (run R6). Every port has a buffer
-beside its pin. Repair holds slew and capacitance to 80% of their limits, and the global routes are
-repaired for slew, setup and hold before the detailed route. The post-route ECO buffers the long
-clock wires that the tree leaves and the nets that repair cannot reach, repairs on extracted
-parasitics, and puts back each resized cell that the legalizer would move more than 5 um (runs R7
-and R8). It moves register clock pins that hang far from a tree net's driver to leaf buffers, and
-sends new cells that the legalizer moved far back to the resizer's place, with the cells beside them
-shifted by at most 5 um (runs R11 and R12b).
+The channels between stacked macros and the rows below each macro column are closed to placement
+but for the read-data flops (runs P5, P9, G16). The clock tree is built without the SRAM clock
+pins, which are hung on leaf buffers afterwards, from root gates at the die centre, and the core
+clock is balanced with delay cells (run R6). Every port has a buffer beside its pin. Repair holds
+slew and capacitance to 80% of their limits, and the global routes are repaired for slew, setup and
+hold before the detailed route. The post-route ECO buffers the long clock wires that the tree leaves
+and the nets that repair cannot reach, repairs on extracted parasitics, and puts back each resized
+cell that the legalizer would move more than 5 um (runs R7 and R8). It moves register clock pins
+that hang far from a tree net's driver to leaf buffers, and sends new cells that the legalizer moved
+far back to the resizer's place, with the cells beside them shifted by at most 5 um (runs R11 and
+R12b).
 
 ## RTL and outline
 
@@ -114,7 +98,9 @@ area requires, so the mends raise the starting utilization:
 
 ## Targets and results
 
-Run names refer to `runs/runs.rst`, where each run has its commit and a record.
+Run names refer to `runs/runs.rst`, where each run has its commit and a record. Figures of runs
+R14q, R14b, R14r and R14rb are of release 1.0's RTL, before the mends of six faults. The layout of
+the mended RTL, run R15, has not reached the stages that give them.
 
 | Target | Specification | Revision A: measured | Run | Revision B: measured | Run |
 |---|---|---|---|---|---|
