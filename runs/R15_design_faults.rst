@@ -166,3 +166,19 @@ The ECO's router rerouted the net of a pin without an access point at most twice
 (``ECO_ACCESS_ROUNDS``), a bound that no earlier layout had reached. Commit e8870c1 raises it to six,
 for the router rounds and revision B too, and ``make signoff`` went on from the first ECO round
 (run R15, second part).
+
+From e8870c1 make went on from the first ECO round. Its repair gave the same figures as before. Its
+router stopped on the same pins and routed their nets afresh in four sessions (rec_start_seq[44],
+pipe_id[7], then q[1] and diagonal_bits[17] together), and the fourth session ran its six rounds to
+the end (1 h 42 min for the stage)::
+
+   ECO figures 5_4_eco_before: setup WNS -0.817 ns TNS -63.004 ns (slow), ... setup endpoints 198, hold endpoints 0, slew pins 215, capacitance pins 17
+   ECO clock buffers: 5 added; clock pins moved to a leaf: 0
+   ECO cells: 142 added, 184 resized, 64 moved, 0 removed
+   ECO nets: 1063 stripped for rerouting
+   ECO figures 5_4_eco_after: setup WNS -0.759 ns TNS -39.460 ns (slow), hold WNS 0.000 ns TNS 0.000 ns (fast), setup endpoints 149, hold endpoints 0, slew pins 35, capacitance pins 9
+
+The router rounds went 67,172, 52,851, 51,820, 48,195, 46,034 and 44,466, with four reset nets
+routed afresh beside the 1,063 stripped ones. Why those reset pins lose their access points was not
+looked into. The second ECO round and the stages after it had not ended when this record was
+written, so no sign-off run, revision B, hand-off view or own check has run on R15.

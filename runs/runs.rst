@@ -1207,6 +1207,15 @@ the figure.
      - -
      - -
      - -
+   * - R15
+     - e05b568, e8870c1
+     - make signoff from an empty build: synthesis to the detailed route at e05b568 (1 h 35 min, 8,234 router violations); the first ECO round stopped on DRT-1231 after three router sessions, and at e8870c1 (six reroutes allowed) it ended with 44,466 router violations; the second round running
+     - -0.759
+     - -39.46
+     - met
+     - 749
+     - 44,466 router
+     - 943,147
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R14q after the
 three post-route ECO rounds, the router rounds and fill, with the markers of the last router round

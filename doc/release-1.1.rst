@@ -1,0 +1,71 @@
+Blencathra-EQ release 1.1
+=========================
+
+Release 1.1 delivers the block with six faults of release 1.0's RTL mended, and a new layout of it
+from synthesis, run R15. It is not signed off. Use it as release 1.0 for the pins and the outline,
+which are unchanged, and read the state of the layout below before you rely on any layout figure.
+
+RTL
+---
+
+The mends change behaviour only where release 1.0 broke the interface rules
+(``runs/R15_design_faults.rst``):
+
+- After ``sym_ready`` is held low across any number of slot starts, the first slot that starts once
+  the units have left the aborted slot is written and output whole. Slot tags now count modulo 8 and
+  a slot four or more starts old counts as aborted.
+- An idle set applied before an active slot has read the owed h1 no longer stops every later active
+  set from applying.
+- A register reset just after a commit's acknowledge leaves the core with the committed set or the
+  sets it had, never the reset values.
+- Every commit between a cutoff and the next boundary sets LATE, also one that replaces a pending
+  set.
+- After a core reset the first active slot is descrambled with its set's code, advanced to the
+  slot's place in the frame.
+- The assertion of ``rst_smp_n`` or ``rst_reg_n`` reaches the core only through a synchronizer.
+
+The block synthesizes to 90,399 cells (943,147 um2) at five lanes, 2,076 more than release 1.0, in
+the same outline, so the starting utilization is 46.3%. The testbench has 11 runs. The faults check
+of sign-off plants each fault again from ``tests/faults/`` and requires its test to fail.
+
+Throughput by lane count is measured by ``make lanes-throughput`` (run T1). Five and six lanes meet
+the rate of 80 multiply-accumulates a chip; seven and eight lanes give 12.12 and 12.00 cycles a chip
+against 11.43 and 10, because the regenerator takes 12 cycles a chip.
+
+Documents
+---------
+
+``interface.rst`` now says that ``est_ready`` drops between the words of a set, that the sample port
+takes beats from the third ``clk_smp`` edge after its reset, how a set with an early ``est_last``
+ends, that only a commit with a nonzero code mask waits for a complete estimate set, what the
+undefined register bits do, when a slot counts as complete for ``rst_smp_n``, and that a consumer
+cannot place soft-symbol words after OVERRUN, MARKER or a sample-side reset and which words it must
+discard. ``plan.rst`` adds the slicer's rule for a negative symbol gain, what a cutoff does while a
+solve runs or a finished set waits, and the throughput by lane count.
+
+Layout
+------
+
+The layout of release 1.1 is run R15, built from synthesis by ``make signoff`` with release 1.0's
+flow and thread counts. It has passed the first post-route ECO round and has not reached GDS, so no
+whole sign-off run, revision B, hand-off view or own check has run on it yet.
+
+.. table:: Run R15 by stage
+
+   ====================  ============================================================================
+   Stage                 Result
+   ====================  ============================================================================
+   Synthesis             90,399 cells, 943,147 um2; 46.3% starting utilization
+   Global route          749 tracks of overflow (767 on release 1.0); setup -0.03 ns after its repair
+   Detailed route        8,234 violations after five rounds
+   First ECO round       before it: setup -0.817 ns on 198 endpoints, 215 slew and 17 capacitance
+                         pins at ss; after it and its route: setup -0.759 ns on 149 endpoints, 35
+                         slew and 9 capacitance pins, 44,466 router violations
+   ====================  ============================================================================
+
+The ECO's router lost the access of a reset pin in three sessions in a row, a new pin each time, so
+the bound on nets routed afresh went from two to six (commit e8870c1). Release 1.0's views, figures
+and pending rows (``release-1.0.rst``) stay the latest of a finished layout, for the RTL before the
+mends.
+
+Revision B is made from revision A's final database by ``make revb`` and has not been made on R15.
