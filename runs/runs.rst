@@ -1216,6 +1216,15 @@ the figure.
      - 749
      - 44,466 router
      - 943,147
+   * - C29
+     - 466e5ee
+     - CI rehearsal from a clean clone with an empty HOME (.ci/run), beside R15's second ECO round: passed in 7 min 52 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R14q after the
 three post-route ECO rounds, the router rounds and fill, with the markers of the last router round
