@@ -179,6 +179,10 @@ the end (1 h 42 min for the stage)::
    ECO figures 5_4_eco_after: setup WNS -0.759 ns TNS -39.460 ns (slow), hold WNS 0.000 ns TNS 0.000 ns (fast), setup endpoints 149, hold endpoints 0, slew pins 35, capacitance pins 9
 
 The router rounds went 67,172, 52,851, 51,820, 48,195, 46,034 and 44,466, with four reset nets
-routed afresh beside the 1,063 stripped ones. Why those reset pins lose their access points was not
-looked into. The second ECO round and the stages after it had not ended when this record was
+routed afresh beside the 1,063 stripped ones. An OpenROAD session by hand on ``5_4_eco.odb`` found
+no placement fault (``check_placement`` reports nothing), and each of the four flops abuts its
+neighbours without overlap. The second round's router stopped on ``rec_start_seq[44]`` again, so the
+loss is tied to the place and not to chance. A likely cause, not yet shown, is an existing wire of
+the reset net that a resized or new neighbour now covers, which the ECO does not strip because the
+net's own pins did not change. Stripping the nets whose wires cross a changed cell would test it. The second ECO round and the stages after it had not ended when this record was
 written, so no sign-off run, revision B, hand-off view or own check has run on R15.
