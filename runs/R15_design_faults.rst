@@ -182,7 +182,8 @@ The router rounds went 67,172, 52,851, 51,820, 48,195, 46,034 and 44,466, with f
 routed afresh beside the 1,063 stripped ones. An OpenROAD session by hand on ``5_4_eco.odb`` found
 no placement fault (``check_placement`` reports nothing), and each of the four flops abuts its
 neighbours without overlap. The second round's router stopped on ``rec_start_seq[44]`` again, so the
-loss is tied to the place and not to chance. A likely cause, not yet shown, is an existing wire of
-the reset net that a resized or new neighbour now covers, which the ECO does not strip because the
-net's own pins did not change. Stripping the nets whose wires cross a changed cell would test it. The second ECO round and the stages after it had not ended when this record was
+loss is tied to the place and not to chance. The cells within 20 um of ``rec_start_seq[44]`` have
+the same masters and places in ``5_3_fillcell.odb`` and ``5_4_eco.odb``, so no changed neighbour
+covers the pin. The cause is still open. The next step is to read the router's pin access report for
+that instance before and after the ECO. The second ECO round and the stages after it had not ended when this record was
 written, so no sign-off run, revision B, hand-off view or own check has run on R15.
