@@ -47,7 +47,7 @@ Layout
 ------
 
 The layout of release 1.1 is run R15, built from synthesis by ``make signoff`` with release 1.0's
-flow and thread counts. It has passed the first post-route ECO round and has not reached GDS, so no
+flow and thread counts. It has passed two post-route ECO rounds and has not reached GDS, so no
 whole sign-off run, revision B, hand-off view or own check has run on it yet.
 
 .. table:: Run R15 by stage
@@ -61,6 +61,8 @@ whole sign-off run, revision B, hand-off view or own check has run on it yet.
    First ECO round       before it: setup -0.817 ns on 198 endpoints, 215 slew and 17 capacitance
                          pins at ss; after it and its route: setup -0.759 ns on 149 endpoints, 35
                          slew and 9 capacitance pins, 44,466 router violations
+   Second ECO round      setup -0.893 ns on 120 endpoints, 82 slew and 14 capacitance pins at ss,
+                         5,373 router violations
    ====================  ============================================================================
 
 The ECO's router lost the access of a reset pin in three sessions in a row, a new pin each time, so

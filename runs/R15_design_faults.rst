@@ -185,5 +185,16 @@ neighbours without overlap. The second round's router stopped on ``rec_start_seq
 loss is tied to the place and not to chance. The cells within 20 um of ``rec_start_seq[44]`` have
 the same masters and places in ``5_3_fillcell.odb`` and ``5_4_eco.odb``, so no changed neighbour
 covers the pin. The cause is still open. The next step is to read the router's pin access report for
-that instance before and after the ECO. The second ECO round and the stages after it had not ended when this record was
-written, so no sign-off run, revision B, hand-off view or own check has run on R15.
+that instance before and after the ECO. The second ECO round (``make eco2``, 1 h 2 min) stopped once on the same pin, routed its net afresh,
+and ran its six router rounds to the end (14,742, 9,047, 8,429, 6,945, 5,985 and 5,373)::
+
+   ECO figures after repair_design: setup WNS -0.759 ns TNS -32.633 ns (slow), ... setup endpoints 129, hold endpoints 0, slew pins 0, capacitance pins 0
+   ECO put back 113 resized cells that the legalizer moved more than 5 um (farthest 168.56 um)
+   ECO cells: 20 added, 42 resized, 15 moved, 0 removed
+   ECO nets: 230 stripped for rerouting
+   ECO figures 5_5_eco_after: setup WNS -0.893 ns TNS -27.412 ns (slow), hold WNS 0.000 ns TNS 0.000 ns (fast), setup endpoints 120, hold endpoints 0, slew pins 82, capacitance pins 14
+
+As on release 1.0's layout, the round reports no violation in its own timer after putting back 113
+resized cells and misses once routed, now with more slew pins than before it (82 against 35). The
+router rounds and the stages after them had not ended when this record was written, so no sign-off
+run, revision B, hand-off view or own check has run on R15.

@@ -1209,12 +1209,12 @@ the figure.
      - -
    * - R15
      - e05b568, e8870c1
-     - make signoff from an empty build: synthesis to the detailed route at e05b568 (1 h 35 min, 8,234 router violations); the first ECO round stopped on DRT-1231 after three router sessions, and at e8870c1 (six reroutes allowed) it ended with 44,466 router violations; the second round running
-     - -0.759
-     - -39.46
+     - make signoff from an empty build: synthesis to the detailed route at e05b568 (1 h 35 min, 8,234 router violations); the first ECO round stopped on DRT-1231 after three router sessions, and at e8870c1 (six reroutes allowed) it ended at -0.759 ns on 149 endpoints and 44,466 router violations; the second round (1 h 2 min) ended at -0.893 ns on 120 endpoints, 82 slew and 14 capacitance pins at ss; the router rounds running
+     - -0.893
+     - -27.41
      - met
      - 749
-     - 44,466 router
+     - 5,373 router
      - 943,147
    * - C29
      - 466e5ee

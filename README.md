@@ -14,11 +14,13 @@ channel estimates into both streams' taps once per slot. It is one flat sky130hd
 Release 1.1 is described in `doc/release-1.1.rst`. Neither revision is signed off. Revision A is the
 block as specified. Its RTL mends six faults of release 1.0 (`runs/R15_design_faults.rst`), and its
 new layout, run R15, is built from synthesis by `make signoff` with the same flow and thread counts
-as release 1.0's. R15 has so far passed the first post-route ECO round
-(`make eco`, at commit e8870c1): on the flow's extraction at ss, setup misses by -0.759 ns on 149
-endpoints (TNS -39.46 ns), 35 pins are over the slew limit and 9 over their capacitance limit, hold is
-met, and the router leaves 44,466 violations. `make signoff` goes on from the second round (`eco2`),
-then the router rounds, the third round, the finish, the whole sign-off runs and revision B.
+as release 1.0's. R15 has so far passed two post-route ECO rounds
+(`make eco` and `make eco2`, at commit e8870c1). After the first, on the flow's extraction at ss,
+setup missed by -0.759 ns on 149 endpoints with 35 slew and 9 capacitance pins over their limits, and
+the router left 44,466 violations. After the second, setup misses by -0.893 ns on 120 endpoints (TNS
+-27.41 ns), 82 pins are over the slew limit and 14 over their capacitance limit, hold is met, and the
+router leaves 5,373 violations. `make signoff` goes on from the router rounds (`polish`), then the
+third round, the finish, the whole sign-off runs and revision B.
 
 The last layout that ran through sign-off is run R14q, of the RTL before the mends (commit 4943c28).
 Its whole run gave SIGNOFF OPEN with 23 checks passing and routing, antenna, drc, lvs, slack and
@@ -108,7 +110,7 @@ the mended RTL, run R15, has not reached the stages that give them.
 
 | Target | Specification | Revision A: measured | Run | Revision B: measured | Run |
 |---|---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | R15 after its first ECO round, on the flow's extraction: -0.759 ns on 149 endpoints (TNS -39.46 ns). Before the mends, R14q with extracted parasitics after the three ECO rounds and the router rounds: with extracted parasitics after the three ECO rounds and the router rounds: -0.510 ns on 92 of 25,677 endpoints in func (TNS -15.77 ns), worst `u_regenerator/operand_new[2]` to `acc_q[38]` through two `clkdlybuf4s15_2` delay cells on data nets; after two rounds -0.608 ns (R13q), after the first -4.319 ns (R12b); before any ECO -0.868 ns on 151 endpoints (R6, R11) | R15; R14q | -0.507 ns on 88 endpoints (TNS -13.19 ns); 6 of them from `sym_ready` into `u_sym_out`, worst -0.507 ns (R13b: -0.415 ns on 7); the worst other path -0.496 ns inside the regenerator | R14b |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | R15 after its second ECO round, on the flow's extraction: -0.893 ns on 120 endpoints (TNS -27.41 ns; after the first round -0.759 ns on 149). Before the mends, R14q with extracted parasitics after the three ECO rounds and the router rounds: with extracted parasitics after the three ECO rounds and the router rounds: -0.510 ns on 92 of 25,677 endpoints in func (TNS -15.77 ns), worst `u_regenerator/operand_new[2]` to `acc_q[38]` through two `clkdlybuf4s15_2` delay cells on data nets; after two rounds -0.608 ns (R13q), after the first -4.319 ns (R12b); before any ECO -0.868 ns on 151 endpoints (R6, R11) | R15; R14q | -0.507 ns on 88 endpoints (TNS -13.19 ns); 6 of them from `sym_ready` into `u_sym_out`, worst -0.507 ns (R13b: -0.415 ns on 7); the worst other path -0.496 ns inside the regenerator | R14b |
 | Hold at ss, tt and ff | met | met in every mode at every corner | R14q | met in every mode at every corner | R14b |
 | Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R14q | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); routed, `sym_ready` misses by up to 0.507 ns on 6 endpoints | R14b |
 | Throughput (`bench_cycles_per_chip`) | at most 16.0 (80 complex MACs a chip on the five lanes built, 4.7 Mcps) | 15.97 | bench run `workload`, T3 | same RTL | - |
@@ -124,7 +126,7 @@ the mended RTL, run R15, has not reached the stages that give them.
 | Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R14q | passes, 16 chains, on revision B's final netlist | R14b |
 | Idle power | at most 15% of full load | 10.8% (13.876 of 128.606 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R14q | 10.8% (13.877 of 128.619 mW) | R14b |
 | Core skew | 0.6 ns | with the flow's extracted parasitics: 0.586 ns at ss (4.697 to 5.283 ns), 0.380 at tt and 0.283 at ff, which pass; the tree is R12b's, since the later rounds skip the clock step | `make check-core_skew`, R14q | revision A's tree, unchanged: 0.586 ns at ss, 0.381 at tt, 0.283 at ff | R14b |
-| Detailed route | no violations | R15: 8,234 by the router's count after the route stage and 44,466 after the first ECO round's router. Before the mends, R14q: 3,071 by the router's count after the router rounds, most of them in the spine beside `u_cb1`; sign-off's count 2,923 (R13q: 3,353) | R15; R14q | 2,707 by the router's count after the rounds of its repair on its own wires; sign-off's count 2,572 (R13b: 3,456) | R14b |
+| Detailed route | no violations | R15: 8,234 by the router's count after the route stage, 44,466 after the first ECO round's router and 5,373 after the second's. Before the mends, R14q: 3,071 by the router's count after the router rounds, most of them in the spine beside `u_cb1`; sign-off's count 2,923 (R13q: 3,353) | R15; R14q | 2,707 by the router's count after the rounds of its repair on its own wires; sign-off's count 2,572 (R13b: 3,456) | R14b |
 | Antennas | none | 1,183 nets; three repairs failed on this route (R6 at global route, E1, R7a with 4,550 diodes) | R14q | 1,180 nets; no soft-symbol net breaks a rule | R14b |
 | DRC, LVS | clean | 677 errors in 10 rules; 110 LVS shorts and three wires at SRAM edges (R13q: 834, 154 and two) | R14q | 640 errors in 10 rules; 113 LVS shorts and three wires at SRAM edges | R14b |
 | Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 23 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, clocks, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, electrical (51 slew and 10 capacitance pins at ss, none at tt or ff); release run (R14r): SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the six open items failing, as a release requires; `record` passes | R14q, R14r | on `signoff/blencathra_eq_eco.toml`: 24 pass (frozen among them); open: routing, antenna, drc, lvs, slack and electrical (44 slew and 7 capacitance pins at ss, none at tt or ff), each with its row under revision B's name; release run (R14rb): SIGNOFF FAIL, 24 pass (frozen, clocks and record among them), with `mutants` and the six open items failing | R14b, R14rb |
