@@ -21,6 +21,9 @@ FINISH_CORES ?= 12
 POLISH_END_ITERATION ?= 5
 POLISH_CORES ?= 12
 POLISH_ACCESS_ROUNDS ?= 6
+# The router rounds after the swap of cells on masters that the flow does not use (make swap), at
+# POLISH_CORES threads
+SWAP_END_ITERATION ?= 5
 WORK_HOME ?= build/flow
 export FLOW_HOME PDK_ROOT
 
@@ -43,7 +46,7 @@ LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/base
 HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
-.PHONY: all synth floorplan place cts grt route eco eco2 polish eco3 polish3 finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
+.PHONY: all synth floorplan place cts grt route eco eco2 polish eco3 polish3 swap finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
 .PHONY: ci test early cases gplace check-grid check-eco-bad handoff handoff-inputs handoff-pins check-handoff-bad power-sources signoff density image-final
 all: finish
 
@@ -92,7 +95,8 @@ $(eval $(call hash_stage,eco2,,,eco,))
 $(eval $(call hash_stage,polish,polish $(POLISH_END_ITERATION) $(POLISH_CORES) $(POLISH_ACCESS_ROUNDS),flow/polish.tcl,eco2,))
 $(eval $(call hash_stage,eco3,,,polish,))
 $(eval $(call hash_stage,polish3,polish $(POLISH_END_ITERATION) $(POLISH_CORES) $(POLISH_ACCESS_ROUNDS),flow/polish.tcl,eco3,))
-$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,polish3,/^# Finishing/$(COMMA)/^# ECO/p))
+$(eval $(call hash_stage,swap,swap $(SWAP_END_ITERATION) $(POLISH_CORES) $(POLISH_ACCESS_ROUNDS),flow/dont_use_swap.tcl flow/eco_route.tcl,polish3,))
+$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,swap,/^# Finishing/$(COMMA)/^# ECO/p))
 $(HASHES)/finish.sha: build/views/sky130hd.lyt
 $(HASHES)/synth.sha: $(VIEWS)
 
@@ -109,6 +113,7 @@ eco2: $(HASHES)/eco2.done
 polish: $(HASHES)/polish.done
 eco3: $(HASHES)/eco3.done
 polish3: $(HASHES)/polish3.done
+swap: $(HASHES)/swap.done
 finish: $(HASHES)/finish.done
 
 $(HASHES)/synth.done: $(HASHES)/synth.sha $(VIEWS)
@@ -230,6 +235,23 @@ $(HASHES)/polish3.done: $(HASHES)/polish3.sha $(HASHES)/eco3.done
 	$(call polish_round,5_7_eco,5_8_polish)
 	@touch $@
 
+# Swap of cells on masters that the flow does not use (flow/dont_use_swap.tcl), on the third round's
+# polished database, with six router rounds; both corners are then extracted and timed. The ECO rounds
+# repair without DONT_USE_CELLS. On run R15 the third round put in one sky130_fd_sc_hd__probec_p_8, and
+# the finish stage's supply check stopped on it (PSM-0069).
+$(HASHES)/swap.done: $(HASHES)/swap.sha $(HASHES)/polish3.done
+	rm -f $(RESULTS)/5_9_swap*
+	SWAP_END_ITERATION=$(SWAP_END_ITERATION) SWAP_DRC=$(REPORTS)/5_9_swap_drc.rpt SWAP_ANTENNAS=$(REPORTS)/5_9_swap_antennas.log \
+	  ECO_ACCESS_ROUNDS=$(POLISH_ACCESS_ROUNDS) ECO_DB=5_8_polish.odb ECO_SDC=5_1_grt.sdc ECO_OUT=5_9_swap.odb \
+	  $(call orfs,$(POLISH_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/dont_use_swap.tcl RUN_LOG_NAME_STEM=5_9_swap > /dev/null
+	@test -s $(RESULTS)/5_9_swap.odb || { echo "FAIL: the swap wrote no database (see $(LOGS)/5_9_swap.log)"; exit 1; }
+	@grep -h -e "^Swapped" -e "DRT-0199" -e "afresh" -e "ANT-0002" $(LOGS)/5_9_swap.log
+	$(call eco_extract,5_9_swap.odb,5_9_swap_after)
+	ECO_DB=5_9_swap.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_9_swap_after $(call ECO_RUN,eco_report,5_9_swap_report)
+	@grep -h -e "^ECO figures" $(LOGS)/5_9_swap_report.log
+	cp $(RESULTS)/5_9_swap.odb $(RESULTS)/5_route.odb
+	@touch $@
+
 # Probe (flow/put_back_probe.tcl): the parasitics that the ECO's timer gives a cell's output net after it
 # resizes the cell and puts it back, on R13q's database and extracted wires
 PROBE_CELL ?= u_regenerator/g_product\[0\].u_product/_1489_
@@ -267,7 +289,7 @@ check-eco-bad: $(HASHES)/eco.done
 # mapped is given on the command line, and ORFS's technology file, which it remakes only by date, is
 # removed first. Run R1's GDS, streamed without this, had its fill on unmapped layers 7/28 to 13/28.
 KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/base/klayout.lyt
-$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/polish3.done build/views/sky130hd.lyt
+$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/swap.done build/views/sky130hd.lyt
 	$(ORFS) clean_finish
 	rm -f $(KLAYOUT_LYT)
 	$(call orfs,$(FINISH_CORES)) finish KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt)
@@ -488,6 +510,9 @@ SIGNOFF_CONFIG := signoff/blencathra_eq.toml
 SIGNOFF_JOBS ?= $(NUM_CORES)
 # Jobs of the whole sign-off runs in make signoff (about 25 min each at 8 on this machine)
 WHOLE_JOBS ?= 8
+# The whole runs of make signoff write their figures to runs/signoff.csv, which the record check
+# compares the next run with (SIGNOFF_RECORD= leaves the file as it is)
+SIGNOFF_RECORD ?= --record
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test
 
@@ -499,8 +524,8 @@ early: $(PLACED)
 # sign-off run of each and all of the project's own checks on both (-k, so that one failing check does
 # not stop the others)
 signoff: finish
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(WHOLE_JOBS) --out build/signoff/whole || status=1; \
-	$(MAKE) --no-print-directory signoff-revb SIGNOFF_JOBS=$(WHOLE_JOBS) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(WHOLE_JOBS) $(SIGNOFF_RECORD) --out build/signoff/whole || status=1; \
+	$(MAKE) --no-print-directory signoff-revb SIGNOFF_JOBS=$(WHOLE_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory -k checks checks-revb || status=1; exit $$status
 
 # Bench cases from the reference model

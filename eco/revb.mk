@@ -68,9 +68,19 @@ $(REVB_RESULTS)/eco_5_eco.odb: $(REVB_RESULTS)/eco_4_route.odb flow/eco.tcl flow
 	@test -s $(REVB_RESULTS)/eco_5_eco.odb || { echo "FAIL: revision B's repair wrote no database (see $(REVB_LOGS)/eco_5_eco.log)"; exit 1; }
 	@grep -h -e "^ECO " -e "^Clock tree held" -e "DRT-0199" -e "ANT-0002" $(REVB_LOGS)/eco_5_eco.log
 
+# Swap of cells on masters that the flow does not use, as revision A's (flow/dont_use_swap.tcl): revision
+# B's repairs (eco/revb.tcl and flow/eco.tcl) also run without DONT_USE_CELLS
+$(REVB_RESULTS)/eco_6_swap.odb: $(REVB_RESULTS)/eco_5_eco.odb flow/dont_use_swap.tcl flow/eco_route.tcl
+	rm -f $(REVB_RESULTS)/eco_6_swap*
+	SWAP_END_ITERATION=$(ECO_ROUTE_END_ITERATION) SWAP_DRC=$(REVB_REPORTS)/eco_6_swap_drc.rpt SWAP_ANTENNAS=$(REVB_REPORTS)/eco_6_swap_antennas.log \
+	  ECO_ACCESS_ROUNDS=$(REVB_ACCESS_ROUNDS) ECO_DB=eco_5_eco.odb ECO_SDC=eco_3_grt.sdc ECO_OUT=eco_6_swap.odb \
+	  $(call orfs,$(REVB_ROUTE_CORES)) FLOW_VARIANT=$(REVB_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/dont_use_swap.tcl RUN_LOG_NAME_STEM=eco_6_swap > /dev/null
+	@test -s $@ || { echo "FAIL: revision B's swap wrote no database (see $(REVB_LOGS)/eco_6_swap.log)"; exit 1; }
+	@grep -h -e "^Swapped" -e "DRT-0199" -e "afresh" -e "ANT-0002" $(REVB_LOGS)/eco_6_swap.log
+
 # Fill, final report and GDS by ORFS as its flow variant revb
-$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/eco_5_eco.odb build/views/sky130hd.lyt
-	cp $(REVB_RESULTS)/eco_5_eco.odb $(REVB_RESULTS)/5_route.odb
+$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/eco_6_swap.odb build/views/sky130hd.lyt
+	cp $(REVB_RESULTS)/eco_6_swap.odb $(REVB_RESULTS)/5_route.odb
 	cp $(REVB_RESULTS)/eco_3_grt.sdc $(REVB_RESULTS)/5_route.sdc
 	rm -f $(REVB_KLAYOUT_LYT)
 	$(call orfs,$(REVB_ROUTE_CORES)) FLOW_VARIANT=$(REVB_VARIANT) KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt) do-finish
@@ -83,7 +93,7 @@ REVB_SIGNOFF_CONFIG := signoff/blencathra_eq_eco.toml
 REVB_SIGNOFF ?= build/signoff/revb
 signoff-revb: revb
 	signoff run $(REVB_SIGNOFF_CONFIG) -D reva=$(patsubst %/,%,$(dir $(REVA_DB))) -D revb=$(REVB_RESULTS) \
-	  -j $(SIGNOFF_JOBS) --out $(REVB_SIGNOFF)
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(REVB_SIGNOFF)
 
 # Hand-off views of revision B, with its port budgets read after revision A's constraints
 HANDOFF_ODB_b ?= $(REVB_RESULTS)/6_final.odb
