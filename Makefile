@@ -47,7 +47,7 @@ HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
 .PHONY: all synth floorplan place cts grt route eco eco2 polish eco3 polish3 swap finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
-.PHONY: ci test early cases gplace check-grid check-eco-bad handoff handoff-inputs handoff-pins check-handoff-bad power-sources signoff density image-final
+.PHONY: ci test early cases gplace check-grid check-eco-bad check-swap-bad handoff handoff-inputs handoff-pins check-handoff-bad power-sources signoff density image-final
 all: finish
 
 # Run-time SRAM views
@@ -283,6 +283,20 @@ check-eco-bad: $(HASHES)/eco.done
 	grep "FAIL: clock cell .* was resized, moved or removed" $(LOGS)/5_4_eco_bad.log
 	@test ! -e $(RESULTS)/5_4_eco_bad.odb || { echo "FAIL: the bad case wrote a database"; exit 1; }
 	@echo "PASS: the ECO rejected a resized clock buffer"
+
+# Show that the swap stops on a cell that no allowed master can replace: with buf_8 left out too, a
+# buf_8 of the block has no allowed master of its width and function, and the stage must fail before it
+# routes or writes
+SWAP_BAD_DONT_USE = $(shell $(ORFS) -s print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //') sky130_fd_sc_hd__buf_8
+check-swap-bad: $(HASHES)/polish3.done
+	@echo "Bad case: flow/dont_use_swap.tcl on 5_8_polish.odb with sky130_fd_sc_hd__buf_8 left out"
+	! SWAP_END_ITERATION=0 SWAP_DRC=$(REPORTS)/5_9_swap_bad_drc.rpt SWAP_ANTENNAS=$(REPORTS)/5_9_swap_bad_antennas.log \
+	  ECO_ACCESS_ROUNDS=0 ECO_DB=5_8_polish.odb ECO_SDC=5_1_grt.sdc ECO_OUT=5_9_swap_bad.odb \
+	  $(call orfs,$(ECO_CORES)) DONT_USE_CELLS="$(SWAP_BAD_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/dont_use_swap.tcl \
+	  RUN_LOG_NAME_STEM=5_9_swap_bad > /dev/null
+	grep "no allowed master has its width, pins and functions" $(LOGS)/5_9_swap_bad.log
+	@test ! -e $(RESULTS)/5_9_swap_bad.odb || { echo "FAIL: the bad case wrote a database"; exit 1; }
+	@echo "PASS: the swap stopped on a cell without an allowed master"
 
 # Fill, final reports, GDS and the netlist
 # The platform's config.mk sets KLAYOUT_TECH_FILE after the design's, so the copy with the fill layers
