@@ -15,18 +15,17 @@ Two revisions are delivered, because the modem's next floorplan is still awaitin
    ========  ===========================================================  ===================================
    Revision  Change                                                       State
    ========  ===========================================================  ===================================
-   A         the block as the frozen flow builds it, with soft symbols    views built on run R14q's final
+   A         the block as the frozen flow builds it, with soft symbols    views built on run R15's final
              east and budgets of 5.3 ns on ``est_*`` and ``sym_*``        database by ``make handoff``
-   B         ECO on the routed database: soft-symbol bus on the north     built by ``make revb`` on run R14q's
-             edge, budgets of 6.7 ns on ``est_*`` and 7.3 ns on           final database; views by
+   B         ECO on the routed database: soft-symbol bus on the north     built by ``make revb`` on run R15's
+             edge, budgets of 6.7 ns on ``est_*`` and 7.3 ns on           final database (run R15b); views by
              ``sym_*``, clock tree frozen                                 ``make handoff REVISION=b``
    ========  ===========================================================  ===================================
 
 The block is not signed off. Read the section on sign-off before you take any figure below as final.
-The figures and views below are those of runs R14q and R14b, whose RTL is that of commit 4943c28,
-before the mends of six faults (``runs/R15_design_faults.rst``). The mends keep the port list, the
-outline, the grid and the pin placement script, and the same commands build the views of the new
-layout, run R15, once it is finished.
+The figures and views below are those of runs R15 and R15b, the layout of the RTL with six faults
+of release 1.0 mended (``runs/R15_design_faults.rst``). The mends keep the port list, the outline,
+the grid and the pin placement script of release 1.0 (runs R14q and R14b).
 
 Views
 -----
@@ -80,9 +79,10 @@ ECO's files. Revision A defaults to the flow's results and to the sign-off run o
    ======================  ===================================================  ====================================
 
 The parasitics are taken only from a sign-off run whose ``layout/final.odb`` equals the revision's
-database. Revision A's views of run R14q were built with these defaults by ``make handoff
-REVISION=a NUM_CORES=2`` in 6 min 44 s (run H6), and ``flow/check_handoff.py`` passed on them;
-revision B's, on run R14b, took 5 min 56 s and passed too. Those of runs R13q and R13b (run H5)
+database. Revision A's views of run R15 were built with these defaults by ``make handoff
+REVISION=a NUM_CORES=2 -j 3`` (run H7), and ``flow/check_handoff.py`` passed on them;
+revision B's, on run R15b, passed too. Those of runs R14q and R14b (run H6) took 6 min 44 s and
+5 min 56 s. Those of runs R13q and R13b (run H5)
 took about 6 min each. Those of run R8 took 12 min 35 s on the machine before (run H3), and revision B's 15 min 12 s, which
 passed too. Run H1 built the first views from copies of run R4's files, and run H2
 those of run R7.
@@ -161,23 +161,23 @@ The three clocks are asynchronous to each other, and each has its own tree insid
    ==========  ===========================  ==============  =========================================
 
 The insertion delay below is measured from the clock pin to the clock pins of the block's flip-flops
-(SRAMs left out), on run R14q's final database with sign-off's parasitics, in one OpenROAD session
-for each corner (``make handoff REVISION=a``, run H6). Each figure is the mean over the flip-flops, with the
+(SRAMs left out), on run R15's final database with sign-off's parasitics, in one OpenROAD session
+for each corner (``make handoff REVISION=a``, run H7). Each figure is the mean over the flip-flops, with the
 earliest and latest in brackets. The rows marked "none" take a sharp edge at the pin, as the timing
 models do. The rows marked buf_4 put ``sky130_fd_sc_hd__buf_4``, the driver that sign-off assumes,
 at the pin.
 
-.. table:: Insertion delay in ns (revision A, run R14q)
+.. table:: Insertion delay in ns (revision A, run R15)
 
    ========  =======  ======  ======================  ======================  ======================
    Clock     Flops    Driver  ss_100C_1v60            tt_025C_1v80            ff_n40C_1v95
    ========  =======  ======  ======================  ======================  ======================
-   clk_core  12,065   none    4.949 (4.738 to 5.309)  2.717 (2.601 to 2.956)  1.777 (1.682 to 1.940)
-   clk_core  12,065   buf_4   5.052 (4.840 to 5.411)  2.774 (2.657 to 3.012)  1.814 (1.719 to 1.977)
-   clk_smp   326      none    1.587 (1.578 to 1.595)  0.905 (0.898 to 0.910)  0.602 (0.596 to 0.606)
-   clk_smp   326      buf_4   1.680 (1.671 to 1.688)  0.955 (0.948 to 0.960)  0.634 (0.628 to 0.638)
-   clk_reg   259      none    1.719 (1.693 to 1.741)  0.973 (0.960 to 0.987)  0.647 (0.639 to 0.656)
-   clk_reg   259      buf_4   1.828 (1.802 to 1.850)  1.031 (1.017 to 1.044)  0.684 (0.676 to 0.693)
+   clk_core  12,119   none    4.724 (4.439 to 5.305)  2.600 (2.447 to 2.969)  1.699 (1.583 to 1.949)
+   clk_core  12,119   buf_4   4.827 (4.542 to 5.408)  2.656 (2.503 to 3.026)  1.735 (1.619 to 1.985)
+   clk_smp   326      none    1.543 (1.530 to 1.555)  0.881 (0.872 to 0.888)  0.590 (0.582 to 0.596)
+   clk_smp   326      buf_4   1.638 (1.625 to 1.650)  0.932 (0.923 to 0.939)  0.622 (0.615 to 0.628)
+   clk_reg   421      none    2.072 (2.025 to 2.099)  1.166 (1.140 to 1.182)  0.768 (0.749 to 0.778)
+   clk_reg   421      buf_4   2.171 (2.123 to 2.198)  1.218 (1.192 to 1.234)  0.802 (0.783 to 0.812)
    ========  =======  ======  ======================  ======================  ======================
 
 Each clock pin drives one ``clkbuf_16`` a few rows inside the core beside it, which the post-route
@@ -186,10 +186,13 @@ near the die centre. On R4's layout, without it, a ``buf_4`` at the pin added up
 on R12b's, R13q's and R14q's it adds about 0.1 ns. The post-route ECO moves the two register clock pins that hung
 far from a level-4 tree net, ``u_cb0/dout0[0]`` and ``u_est_in/buffer_words[92]``, to leaf
 buffers (``runs/R11_eco_room_clock_pins.rst``). On R8 they were the core clock's earliest flip-flops.
-The spread of the core clock at ss in this table is 0.571 ns on sign-off's parasitics, and
-``make check-core_skew`` finds 0.586 ns on the flow's own extraction (run R14q). Both pass against 0.6 ns, so
-allow for a spread of up to about 0.6 ns. Revision B keeps revision A's tree, and its views give the same insertion delay to within 2 ps
-(``make handoff REVISION=b``, run H6 on R14b).
+The spread of the core clock at ss in this table is 0.866 ns on sign-off's parasitics, and
+``make check-core_skew`` finds 0.838 ns on the flow's own extraction (run R15), which misses the
+block's target of 0.6 ns; at tt it is 0.530 ns and at ff 0.385 ns. The earliest flip-flops are in
+``g_lane[0]`` under the equalizer's clock gate, the latest in ``u_est_in`` and ``u_taps`` on the
+ungated root at the top edge. Allow for this spread in the paths that enter and leave the block
+until the tree is built again. On release 1.0's layout (R14q) the spread was 0.586 ns. Revision B
+keeps revision A's tree (``make check-core_skew`` finds 0.840 ns at ss on R15b).
 
 Take the insertion delay from the timing models of the release you integrate
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin), and balance the top's clock
@@ -232,8 +235,8 @@ the chip grid on met5, on both edges. The SRAMs' ``vccd1`` and ``vssd1`` are tie
 inside the block.
 
 Sign-off analysed the grid with a feed point at each strap end (``signoff/power_sources.toml``). At
-183.6 mW, run R14q's sign-off run found a static drop of 0.50% on VDD (9.04 mV), as those of R4, R7,
-R8, R12b and R13q did (R8: 0.48% on VSS, 8.58 mV). This level therefore uses about half a point of the 3% allowed per rail, and the chip grid
+182.0 mW, run R15's sign-off run found a static drop of 0.50% on VDD (8.99 mV) and 0.46% on VSS
+(8.31 mV), as those of R4, R7, R8, R12b, R13q and R14q did. This level therefore uses about half a point of the 3% allowed per rail, and the chip grid
 and package must keep their own drop to the strap ends within the remaining 2.5%.
 
 Timing views
@@ -277,41 +280,40 @@ The largest setup and hold requirements and clock-to-output delays of the models
 are relative to the clock pin, with a sharp edge there, and the outputs are loaded by the table entry
 nearest sign-off's 10 fF (6.68 fF at ss, 5.20 fF at tt and 5.70 fF at ff). ``make arcs REVISION=a``
 writes the table from a revision's models (``flow/arc_table.py``). The figures here come from the
-views of run H6 on run R14q.
+views of run H7 on run R15.
 
-.. table:: Boundary arcs of revision A's models in ns (run H6 on run R14q)
-
-   ===========================  ==========================  ===============  =======  =======  =======
-   Ports                        Clock                       Arc              ss       tt       ff
-   ===========================  ==========================  ===============  =======  =======  =======
-   ``est_*`` inputs             clk_core                    setup            -2.823   -1.750   -1.181
-   ``est_*`` inputs             clk_core                    hold             3.513    2.049    1.334
-   ``sym_ready``                clk_core                    setup            -0.057   -0.250   -0.259
-   ``sym_ready``                clk_core                    hold             3.046    1.728    1.214
-   ``smp_*`` inputs             clk_smp                     setup            -0.203   -0.177   -0.154
-   ``smp_*`` inputs             clk_smp                     hold             0.803    0.471    0.319
-   ``reg_*`` inputs             clk_reg                     setup            0.668    0.223    0.061
-   ``reg_*`` inputs             clk_reg                     hold             0.776    0.455    0.320
-   ``scan_in``                  clk_core, clk_reg, clk_smp  setup            0.377    0.090    -0.000
-   ``scan_in``                  clk_core, clk_reg, clk_smp  hold             3.848    2.127    1.393
-   ``est_ready``                clk_core                    clock to output  6.822    3.718    2.395
-   ``sym_*`` outputs            clk_core                    clock to output  7.067    3.793    2.414
-   ``reg_*`` outputs            clk_reg                     clock to output  3.790    2.030    1.309
-   ===========================  ==========================  ===============  =======  =======  =======
-
-Revision B's models differ from revision A's by at most 9 ps outside the soft-symbol rows (run H6:
-``reg_*`` input setup 0.659 against 0.668 ns at ss), since its repair on its own wires changed 36
-cells across the block; its ECO moved the soft-symbol pins north, and only their rows differ by
-more.
-
-.. table:: Soft-symbol arcs of revision B's models in ns (run H6 on run R14b)
+.. table:: Boundary arcs of revision A's models in ns (run H7 on run R15)
 
    ===========================  ==========================  ===============  =======  =======  =======
    Ports                        Clock                       Arc              ss       tt       ff
    ===========================  ==========================  ===============  =======  =======  =======
-   ``sym_ready``                clk_core                    setup            0.331    0.102    0.020
-   ``sym_ready``                clk_core                    hold             3.047    1.730    1.214
-   ``sym_*`` outputs            clk_core                    clock to output  7.079    3.799    2.416
+   ``est_*`` inputs             clk_core                    setup            -1.542   -1.128   -0.762
+   ``est_*`` inputs             clk_core                    hold             3.485    2.031    1.325
+   ``sym_ready``                clk_core                    setup            0.468    -0.018   -0.130
+   ``sym_ready``                clk_core                    hold             3.445    1.923    1.326
+   ``smp_*`` inputs             clk_smp                     setup            -0.118   -0.137   -0.136
+   ``smp_*`` inputs             clk_smp                     hold             0.752    0.437    0.309
+   ``reg_*`` inputs             clk_reg                     setup            -0.042   -0.127   -0.142
+   ``reg_*`` inputs             clk_reg                     hold             1.147    0.654    0.430
+   ``scan_in``                  clk_core, clk_reg, clk_smp  setup            0.442    0.129    0.020
+   ``scan_in``                  clk_core, clk_reg, clk_smp  hold             3.480    1.899    1.230
+   ``est_ready``                clk_core                    clock to output  6.618    3.586    2.332
+   ``sym_*`` outputs            clk_core                    clock to output  6.770    3.630    2.314
+   ``reg_*`` outputs            clk_reg                     clock to output  4.400    2.350    1.502
+   ===========================  ==========================  ===============  =======  =======  =======
+
+Revision B's models differ from revision A's by at most 13 ps outside the soft-symbol rows (run H7:
+``scan_in`` setup 0.455 against 0.442 ns at ss), since its repair on its own wires changed 17 cells
+across the block; its ECO moved the soft-symbol pins north, and only their rows differ by more.
+
+.. table:: Soft-symbol arcs of revision B's models in ns (run H7 on run R15b)
+
+   ===========================  ==========================  ===============  =======  =======  =======
+   Ports                        Clock                       Arc              ss       tt       ff
+   ===========================  ==========================  ===============  =======  =======  =======
+   ``sym_ready``                clk_core                    setup            -0.528   -0.491   -0.390
+   ``sym_ready``                clk_core                    hold             3.424    1.911    1.319
+   ``sym_*`` outputs            clk_core                    clock to output  6.748    3.619    2.308
    ===========================  ==========================  ===============  =======  =======  =======
 
 Scan and test modes
@@ -332,8 +334,9 @@ never ends on a synchronizer's first stage. The SRAMs are not tested by scan.
    15          clk_reg   259
    ==========  ========  ==========
 
-On run R14q's final netlist every chain shifts its ``scan_in`` through to its ``scan_out``
-(``make check-scan_shift``, run R14q).
+On run R15's final netlist, and on R15b's, every chain shifts its ``scan_in`` through to its
+``scan_out`` (``make check-scan_shift``). On R15 the check measures a shift delay of 821 to 910
+cycles on chains 0 to 13, 326 on chain 14 and 421 on chain 15, one cycle for each flip-flop.
 
 .. table:: Modes
 
@@ -354,27 +357,29 @@ model is written for them, so time test mode at the chip with the netlist and th
 Sign-off
 --------
 
-The block is not signed off. Run R14q's whole sign-off run of revision A ended SIGNOFF OPEN, with 23
-checks passing and six open, and the project's own checks pass. The open classes are in
-``signoff/pending`` with R14q's figures. Revision B's run is described in the README and in
-``runs/R14_third_eco_round.rst``.
+The block is not signed off. Run R15's whole sign-off run of revision A ended SIGNOFF FAIL, with 24
+checks passing, ``electrical`` failing on items that had no row in ``signoff/pending`` in that run
+(they have one now), and five classes open. Of the project's own checks, core skew fails at ss and
+the others pass. Revision B's run (R15b) ended the same way, with ``frozen`` passing.
 
-.. table:: Open on run R14q (revision A)
+.. table:: Open on run R15 (revision A)
 
    ==============  ====================================================================================
-   Class           Run R14q
+   Class           Run R15
    ==============  ====================================================================================
-   routing         2,923 findings of the router's rules (3,071 by the router's own count after the
-                   router rounds), most of them in the spine beside ``u_cb1``
-   antenna         1,183 nets over their ratio
-   drc             677 errors in 10 rules, mostly metal spacing left by the unfinished route
-   lvs             110 shorts left by the unfinished route, three wires at SRAM edges
-   slack           setup -0.510 ns at ss on 92 endpoints; hold met in every mode at every corner
-   electrical      51 pins over the 1.5 ns slew limit and 10 over their capacitance limit at ss,
-                   none at tt or ff
+   routing         3,040 findings of the router's rules, 802 of them shorts (3,212 by the router's own
+                   count), most of them in the spine beside ``u_cb1`` and ``u_cb2``
+   antenna         1,215 nets over their ratio
+   drc             792 errors in 9 rules, mostly metal spacing left by the unfinished route
+   lvs             104 shorts left by the unfinished route, one wire at an SRAM's edge
+   slack           setup -0.794 ns at ss on 116 endpoints; hold met in every mode at every corner
+   electrical      91 pins over the slew limit and 12 over their capacitance limit at ss in each mode,
+                   one pin over the slew limit at tt, none at ff
+   core skew       0.838 ns at ss against 0.6 (``make check-core_skew``)
    ==============  ====================================================================================
 
-On the same run the benches, equivalence, gate-level simulation, the crossings, placement, the grid,
-the static drop, power, the clocks, the constraints and the exceptions pass. The setup misses are
-inside the regenerator's product trees, not on port paths, so the boundary arcs above are those of
-this layout; a later pass will differ in its timing, but not in its pins, supply or scan chains.
+On the same run the benches, the faults check, equivalence, gate-level simulation, the crossings,
+placement, the grid, the static drop, power, the clocks, the constraints and the exceptions pass.
+The setup misses are inside the regenerator's product trees, not on port paths, so the boundary arcs
+above are those of this layout; a later pass will differ in its timing, but not in its pins, supply
+or scan chains.

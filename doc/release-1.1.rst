@@ -2,8 +2,9 @@ Blencathra-EQ release 1.1
 =========================
 
 Release 1.1 delivers the block with six faults of release 1.0's RTL mended, and a new layout of it
-from synthesis, run R15. It is not signed off. Use it as release 1.0 for the pins and the outline,
-which are unchanged, and read the state of the layout below before you rely on any layout figure.
+from synthesis, run R15, with revision B on it (run R15b). It is not signed off. The pins and the
+outline are those of release 1.0. Read the state of the layout below before you rely on any layout
+figure.
 
 RTL
 ---
@@ -46,9 +47,8 @@ solve runs or a finished set waits, and the throughput by lane count.
 Layout
 ------
 
-The layout of release 1.1 is run R15, built from synthesis by ``make signoff`` with release 1.0's
-flow and thread counts. It has passed two post-route ECO rounds and has not reached GDS, so no
-whole sign-off run, revision B, hand-off view or own check has run on it yet.
+The layout of release 1.1 is run R15, built from synthesis to GDS by ``make signoff`` with release
+1.0's flow and thread counts, and revision B on it is run R15b. Neither is signed off.
 
 .. table:: Run R15 by stage
 
@@ -62,12 +62,35 @@ whole sign-off run, revision B, hand-off view or own check has run on it yet.
                          pins at ss; after it and its route: setup -0.759 ns on 149 endpoints, 35
                          slew and 9 capacitance pins, 44,466 router violations
    Second ECO round      setup -0.893 ns on 120 endpoints, 82 slew and 14 capacitance pins at ss,
-                         5,373 router violations
+                         5,373 router violations; router rounds: 4,676
+   Third ECO round       setup -0.772 ns on 114 endpoints, 91 slew and 12 capacitance pins at ss,
+                         4,230 router violations; router rounds: 3,662
+   Swap                  one probe cell of the third round swapped to a ``buf_8``; 3,212 router
+                         violations
    ====================  ============================================================================
 
-The ECO's router lost the access of a reset pin in three sessions in a row, a new pin each time, so
-the bound on nets routed afresh went from two to six (commit e8870c1). Release 1.0's views, figures
-and pending rows (``release-1.0.rst``) stay the latest of a finished layout, for the RTL before the
-mends.
+The ECO rounds repair without the flow's list of cells not to use, and the third put in a probe
+cell, on which the finish stage's supply check stopped. A new stage, ``make swap``, gives such cells
+an allowed master of the same width and function before the finish.
 
-Revision B is made from revision A's final database by ``make revb`` and has not been made on R15.
+.. table:: Sign-off of release 1.1
+
+   ===================  ===========================================  ===========================================
+   Item                 Revision A (R15)                             Revision B (R15b)
+   ===================  ===========================================  ===========================================
+   Verdict              SIGNOFF FAIL, 24 checks pass                 SIGNOFF FAIL, 24 checks pass (frozen too)
+   Setup at ss          -0.794 ns on 116 endpoints                   -1.179 ns on 122 endpoints
+   Hold                 met everywhere                               met everywhere
+   Slew, capacitance    91 and 12 pins at ss, one slew pin at tt     47 and 12 pins at ss, one slew pin at tt
+   Router findings      3,040 (802 shorts)                           2,841 (780 shorts)
+   DRC                  792 errors                                   775 errors
+   LVS                  104 shorts, one wire at an SRAM's edge       108 shorts, the same wire
+   Antennas             1,215 nets                                   1,213 nets
+   Core skew at ss      0.838 ns against 0.6 (own check)             revision A's tree
+   ===================  ===========================================  ===========================================
+
+``electrical`` failed rather than stood open because the runs met items that had no row in
+``signoff/pending``: slew and capacitance at ss in the shift and capture modes, and one slew pin at
+tt. The rows are there now; the runs have not been repeated with them. The records are
+``runs/R15_design_faults.rst`` and ``runs/runs.rst``. Release 1.0's figures (``release-1.0.rst``)
+are of the RTL before the mends.

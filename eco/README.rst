@@ -127,6 +127,13 @@ more than 5 um gets its old master back, but the timer keeps its nets' estimates
 put back 86 resized cells and then reported no violation, and ``sym_ready`` still misses by 0.507 ns
 once routed.
 
+Both repairs, ``eco/revb.tcl`` and ``flow/eco.tcl``, run without the flow's ``DONT_USE_CELLS``, as
+revision A's ECO rounds do. So, as in revision A (run R15), the swap stage
+(``flow/dont_use_swap.tcl``) then gives any cell on a master that the flow does not use the allowed
+master of the same width, pins and Liberty functions, routes its nets afresh and runs the router's
+rounds up to ``ECO_ROUTE_END_ITERATION``. It writes ``eco_6_swap.odb``, which the finish reads, and
+does nothing else when no cell needs it.
+
 The legalizer moves only the new and resized cells. ``remove_fillers`` does not take out the fill
 cells of a database read from disk, so the script destroys those within 20 um of each changed cell
 and places fill again in the gaps afterwards.

@@ -1,5 +1,5 @@
-Runs T1, T3, F2, U1, C28 and R15: six design faults mended, and a new layout from synthesis
-===========================================================================================
+Runs T1, T3, F2, U1, C28, R15 and R15b: six design faults mended, and a new layout from synthesis
+===================================================================================================
 
 Six faults of the RTL were found at the ports and traced to their cause. Their mends change the
 slot timer, the scheduler, the window generator, the despreader, the regenerator, the register port
@@ -196,5 +196,166 @@ and ran its six router rounds to the end (14,742, 9,047, 8,429, 6,945, 5,985 and
 
 As on release 1.0's layout, the round reports no violation in its own timer after putting back 113
 resized cells and misses once routed, now with more slew pins than before it (82 against 35). The
-router rounds and the stages after them had not ended when this record was written, so no sign-off
-run, revision B, hand-off view or own check has run on R15.
+run stopped during the router rounds after the second round, and make went on from them (below).
+
+Third ECO round, router rounds and finish (run R15, third part)
+---------------------------------------------------------------
+
+At commit a88cdcc, ``make signoff`` went on in the same build from the router rounds (``polish``,
+23 min). Their six rounds went from 5,393 to 4,676 violations, and on the flow's extraction setup
+read -0.909 ns on 120 endpoints (TNS -26.71 ns), with 78 slew and 14 capacitance pins at ss. The
+third ECO round (``eco3``, 42 min) then gave::
+
+   ECO figures after repair_design: setup WNS -0.909 ns TNS -20.914 ns (slow), ... setup endpoints 104, hold endpoints 0, slew pins 0, capacitance pins 0
+   ECO put back 107 resized cells that the legalizer moved more than 5 um (farthest 128.90 um)
+   ECO cells: 7 added, 18 resized, 0 moved, 0 removed
+   ECO nets: 82 stripped for rerouting
+   ECO figures 5_7_eco_after: setup WNS -0.772 ns TNS -25.035 ns (slow), hold WNS 0.000 ns TNS 0.000 ns (fast), setup endpoints 114, hold endpoints 0, slew pins 91, capacitance pins 12
+
+Its router needed no net routed afresh, and went from 10,789 to 4,230 violations in six rounds. The
+router rounds after it (``polish3``, 19 min) went from 4,232 to 3,662, and left setup at -0.794 ns
+on 115 endpoints (TNS -25.31 ns) with 91 slew and 12 capacitance pins at ss on the flow's
+extraction. The worst path runs from ``u_regenerator/operand_new[0]`` to ``acc_i[1]`` through two
+``buf_1`` in ``g_product[0].u_product`` at 1.0 and 1.1 ns of slew. Most slew pins are the loads of
+two nets: the ``scan_en`` tree under ``input7926`` (about 50 ``scan_en_buffer`` inputs at 1.8 to
+1.9 ns) and ``u_slot_timer/_2887_/Y`` with ten loads at 2.78 ns.
+
+The finish stage then stopped in its supply check::
+
+   [WARNING PSM-0039] Unconnected instance u_slot_timer/wire10841/VPWR at location (810.517um, 910.895um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+``u_slot_timer/wire10841`` is a ``sky130_fd_sc_hd__probec_p_8``, which the third round's
+``repair_design`` put in as a buffer. The platform lists the probe cells in ``DONT_USE_CELLS``, since
+they have shapes on every layer, but the ECO rounds (``flow/eco.tcl``) run in ORFS's ``run`` target,
+which sets no cell aside, so their resizer may take any cell of the library. No earlier layout's ECO
+had taken one. Mending ``flow/eco.tcl`` would change the ECO's input hash and start the three rounds
+again, so a new stage after the router rounds, ``make swap`` (``flow/dont_use_swap.tcl``, commit
+7a67695), gives each cell on such a master the allowed master of the same width, pins and Liberty
+functions with the highest drive, routes the nets of its pins afresh and runs six router rounds.
+Revision B runs the same stage after its repair. ``make check-swap-bad`` shows the stage stopping
+without a database when no allowed master fits (a ``buf_8`` once ``buf_8`` is left out too).
+
+The first swap session was spoiled: its script was edited and restored on disk while it ran, and
+OpenROAD, which reads a script as it runs it, stopped on a broken line after writing its database.
+That database was discarded and the stage ran again from the polished database.
+
+The stage ran again from 07:56 (15 min): it swapped ``u_slot_timer/wire10841`` to a ``buf_8`` of the
+same width, routed its two nets afresh, and its six router rounds went from 3,794 to 3,212
+violations. On the flow's extraction setup reads -0.794 ns on 116 endpoints (TNS -25.24 ns), with
+91 slew and 12 capacitance pins at ss. The finish stage then passed its supply check and wrote the
+GDS (08:15).
+
+Whole sign-off run of revision A (run R15)
+------------------------------------------
+
+``signoff run signoff/blencathra_eq.toml -j 6 --record --out build/signoff/whole`` on the finished
+layout (25 min) ended::
+
+   SIGNOFF FAIL blencathra_eq (not signed off): 24 passed; failed: electrical; open: routing, antenna, drc, lvs, slack; not applicable: frozen, rebuilt, levels, record
+
+The run read ``signoff/pending`` rows that still held R14q's figures. Every open item but the new
+electrical ones matched a row. ``electrical`` failed because slew and capacitance now miss in the
+shift and capture modes too, and one pin misses the slew limit at tt; those items had no row.
+``signoff/pending`` now holds R15's figures, with the electrical rows keyed by item over the three
+modes. The run was not repeated with the new rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run R15 (revision A)
+     - R14q (before the mends)
+   * - slack
+     - setup -0.794 ns at ss in func on 116 of 26,109 endpoints (TNS -25.24 ns), worst
+       ``u_regenerator/operand_new[0]`` to ``acc_i[1]``; hold met everywhere (worst 0.101 ns at ff)
+     - -0.510 ns on 92 endpoints
+   * - electrical
+     - 91 slew and 12 capacitance pins at ss in each mode, one slew pin at tt
+       (``u_smp_in/cb_din0[28]$_DFFE_PP_/SCD``, 1.736 ns), none at ff
+     - 51 and 10 at ss in func, none at tt
+   * - routing
+     - 3,040 findings, 802 shorts
+     - 2,923 and 781
+   * - drc
+     - 792 errors in 9 rules
+     - 677 in 10
+   * - lvs
+     - 104 shorts and one wire at an SRAM's edge
+     - 110 and three
+   * - antenna
+     - 1,215 nets
+     - 1,183
+   * - faults
+     - all six caught: the five bench faults by their runs, and the sample-reset crossing by
+       ``crossings:reset/rst_smp_n``
+     - (no faults check)
+   * - mutants
+     - 26 of 30 and 17 of 20 with the clock gating bench; 24 of 30 by the main bench alone
+     - the same
+   * - ir, power
+     - 0.50% drop on VDD (8.99 mV), 0.46% on VSS; 182.0 mW
+     - 0.50%; 183.6 mW
+
+Of the 91 slew pins at ss, 45 are ``scan_en`` buffer inputs on ``net10948``, which the buffer
+``eco_slewbuf_010983`` that the third round added drives to 47 loads, and about 20 are in
+``u_slot_timer``, where ``_2887_`` (a ``nand2_1``) drives 176.6 fF to ten loads. The worst
+capacitance is ``input7926/X``, a ``buf_4`` port buffer on the south edge that drives one load over
+473.2 fF. The post-route ECO rounds report none of these in their own timer: each puts back more than
+100 resized cells that the legalizer would move, and keeps their nets' estimates (probe R14p).
+
+Own checks of revision A (``make -k checks``)
+---------------------------------------------
+
+Scan shift passes on all 16 chains of the final netlist, four-state reset on 21 outputs, idle power
+at 11.2% of full load (14.110 of 125.914 mW), the outline (1.132:1, 46.3% utilization), and SRAM
+pin slew at every corner (worst 0.485 ns at ss). Core skew fails::
+
+   FAIL: clk_core arrival spread 0.838 ns over 12119 flip-flops at ss_100C_1v60 (4.408 to 5.245 ns), limit 0.6 ns
+   PASS: clk_core arrival spread 0.530 ns over 12119 flip-flops at tt_025C_1v80 (2.514 to 3.044 ns), limit 0.6 ns
+   PASS: clk_core arrival spread 0.385 ns over 12119 flip-flops at ff_n40C_1v95 (1.721 to 2.106 ns), limit 0.6 ns
+
+Each gated branch spreads about 0.6 ns or less (``u_eq_gate`` 0.606, ``u_out_gate`` 0.473,
+``u_rgn_gate`` 0.375, ``u_slv_gate`` 0.377, the ungated root 0.611), but the earliest pins,
+``g_lane[0]`` flops at 4.408 ns under ``u_eq_gate``, sit 0.838 ns before the latest, ``u_est_in`` and
+``u_taps`` flops at the top edge on the root at 5.245 ns. R14q's tree, built on the RTL before the
+mends, gave 0.586 ns. The balance of R6 (delay cells per branch) is not enough on R15's tree. Mending
+it means building the tree again, from the clock tree stage on; that has not been done. Sign-off's
+``clocks`` check, whose skew items are per port group, passes.
+
+Revision B on R15 (run R15b)
+----------------------------
+
+``make revb`` on R15's final database (49 min, from 08:15) moved the 40 soft-symbol pins to the north
+edge; ``sym_ready`` missed its 7.3 ns budget by 0.629 ns on estimates before its repair, and +0.122
+ns after it (5 cells resized). Its route left 2,799 violations. Its repair on its own extracted
+wires started from -2.267 ns on 165 endpoints with 94 slew and 13 capacitance pins, added 6 cells,
+resized 8 and moved 3, put back 105 resized cells, and its router left 2,999 violations. The swap
+stage found no cell to swap. The whole sign-off run (``make signoff-revb SIGNOFF_JOBS=6``, with
+``--record``) ended::
+
+   SIGNOFF FAIL blencathra_eq_eco (not signed off): 24 passed; failed: electrical; open: routing, antenna, drc, lvs, slack; not applicable: rebuilt, levels, faults, record
+
+``frozen`` passes (no change to the clock tree, the logic, the outline or the ports). Setup misses
+by -1.179 ns on 122 endpoints (TNS -33.41 ns), worst ``u_regenerator/operand_new[1]`` to
+``acc_q[37]``, worse than revision A; slew misses on 47 pins at ss (revision A: 91; the repair mended
+the ``scan_en`` net) and capacitance on 12, with one slew pin at tt; 2,841 router findings (780
+shorts), 775 DRC errors, 108 LVS shorts and the same wire at an SRAM's edge, and 1,213 antenna nets.
+In an OpenROAD session on sign-off's database and ss parasitics with sign-off's effective
+constraints of func, the path from ``sym_ready`` meets its 7.3 ns budget by 0.500 ns (through
+``u_sym_out/_1101_``, a ``buf_2`` at 1.148 ns of slew); sign-off's worst paths lie inside the
+regenerator.
+
+``make -k checks-revb`` on R15b: scan shift (16 chains), four-state reset (21 outputs), idle power
+(11.2%, 14.111 of 125.923 mW), the outline, SRAM pin slew, pin edges, the ECO count (22 cells
+added, moved or resized, 0.02% against 3%) and the port budgets (35 ``est_*`` ports at 6.7 ns and
+40 ``sym_*`` ports at 7.3 ns) pass; core skew fails as on revision A, 0.840 ns at ss (0.531 at tt
+and 0.386 at ff pass).
+
+The hand-off views of both revisions were built by ``make handoff REVISION=a`` and ``REVISION=b``
+with ``NUM_CORES=2 -j 3`` and passed the view check (run H7); ``doc/integration.rst`` has their
+insertion delays and boundary arcs.
+
+With ``signoff/pending`` keyed to R15's items, ``signoff run --only electrical,slack`` gives OPEN for
+both checks on R15 and on R15b (run R15e); the whole runs were not repeated.
+

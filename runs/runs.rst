@@ -1208,14 +1208,41 @@ the figure.
      - -
      - -
    * - R15
-     - e05b568, e8870c1
-     - make signoff from an empty build: synthesis to the detailed route at e05b568 (1 h 35 min, 8,234 router violations); the first ECO round stopped on DRT-1231 after three router sessions, and at e8870c1 (six reroutes allowed) it ended at -0.759 ns on 149 endpoints and 44,466 router violations; the second round (1 h 2 min) ended at -0.893 ns on 120 endpoints, 82 slew and 14 capacitance pins at ss; the router rounds running
-     - -0.893
-     - -27.41
+     - e05b568, e8870c1, a88cdcc, 7a67695
+     - make signoff from an empty build: synthesis to the detailed route at e05b568 (1 h 35 min, 8,234 router violations); the first ECO round stopped on DRT-1231 after three router sessions, and at e8870c1 (six reroutes allowed) it ended at -0.759 ns on 149 endpoints and 44,466 router violations; the second round ended at -0.893 ns (5,373), its router rounds at -0.909 ns (4,676), the third round at -0.772 ns (4,230) and its router rounds at -0.794 ns on 115 endpoints (3,662), on the flow's extraction; the finish stopped on a probec_p_8 of the third round (PSM-0069), so at 7a67695 the swap stage made it a buf_8 (3,212 router violations) and the finish wrote the GDS; the whole sign-off run (-j 6, --record, 25 min): SIGNOFF FAIL, 24 pass, electrical failed on items without a row (shift, capture, tt), routing, antenna, drc, lvs and slack open; setup -0.794 ns on 116 of 26,109 endpoints, 91 slew and 12 capacitance pins at ss, 3,040 router findings, 792 DRC errors, 104 LVS shorts, 1,215 antenna nets, faults 6 of 6; make -k checks: all pass but core skew, 0.838 ns at ss
+     - -0.794
+     - -25.24
      - met
      - 749
-     - 5,373 router
+     - 792
      - 943,147
+   * - R15b
+     - 7a67695
+     - revision B on R15: make revb (49 min; port path repair 5 resized, sym_ready +0.122 ns on estimates; its repair on its own wires 6 added, 8 resized, 3 moved, 105 put back; router 2,999; no cell swapped) and make signoff-revb with --record: SIGNOFF FAIL, 24 pass (frozen too), electrical failed, routing, antenna, drc, lvs and slack open; setup -1.179 ns on 122 endpoints, 47 slew and 12 capacitance pins at ss, 2,841 router findings, 775 DRC errors, 108 LVS shorts, 1,213 antenna nets
+     - -1.179
+     - -33.41
+     - met
+     - -
+     - 775
+     - -
+   * - H7
+     - 7a67695
+     - hand-off views of revision A on R15 and of revision B on R15b: make handoff REVISION=a and REVISION=b NUM_CORES=2 -j 3 and make arcs, both view checks pass; clk_core insertion at ss 4.724 ns mean (4.439 to 5.305) without a driver
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R15e
+     - 7a67695 with the new pending rows
+     - signoff run --only electrical,slack on R15 (-j 6) with signoff/pending keyed to R15's items: electrical and slack OPEN, every failing item under a row; on R15b (signoff/blencathra_eq_eco.toml): electrical and slack OPEN too
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - C29
      - 466e5ee
      - CI rehearsal from a clean clone with an empty HOME (.ci/run), beside R15's second ECO round: passed in 7 min 52 s
@@ -1226,6 +1253,6 @@ the figure.
      - -
      - -
 
-The records of these runs are in this folder. ``layout.png`` is the block of run R14q after the
-three post-route ECO rounds, the router rounds and fill, with the markers of the last router round
-(3,071 by the router's count) as crosses, from ORFS's final report picture by ``make image-final``.
+The records of these runs are in this folder. ``layout.png`` is the block of run R15 after the
+three post-route ECO rounds, the router rounds, the swap stage and fill, with the markers of the last
+router round (3,212 by the router's count) as crosses, from ORFS's final report picture by ``make image-final``.

@@ -7,68 +7,56 @@ the received samples, then equalizes and despreads the residual for stream two. 
 channel estimates into both streams' taps once per slot. It is one flat sky130hd block
 (`sky130_fd_sc_hd`) with nine SRAM macros at 75 MHz.
 
-![Layout of run R14q, release 1.0 before the mends of six faults, after the three post-route ECO rounds, the router rounds and fill, with the markers of the last router round (3,071 by the router's count)](runs/layout.png)
+![Layout of run R15 after the three post-route ECO rounds, the router rounds, the swap stage and fill, with the markers of the last router round (3,212 by the router's count)](runs/layout.png)
 
 ## Status
 
 Release 1.1 is described in `doc/release-1.1.rst`. Neither revision is signed off. Revision A is the
 block as specified. Its RTL mends six faults of release 1.0 (`runs/R15_design_faults.rst`), and its
-new layout, run R15, is built from synthesis by `make signoff` with the same flow and thread counts
-as release 1.0's. R15 has so far passed two post-route ECO rounds
-(`make eco` and `make eco2`, at commit e8870c1). After the first, on the flow's extraction at ss,
-setup missed by -0.759 ns on 149 endpoints with 35 slew and 9 capacitance pins over their limits, and
-the router left 44,466 violations. After the second, setup misses by -0.893 ns on 120 endpoints (TNS
--27.41 ns), 82 pins are over the slew limit and 14 over their capacitance limit, hold is met, and the
-router leaves 5,373 violations. `make signoff` goes on from the router rounds (`polish`), then the
-third round, the finish, the whole sign-off runs and revision B.
+layout, run R15, was built from synthesis to GDS by `make signoff` with release 1.0's flow and
+thread counts, plus a stage that swaps a cell that an ECO round put on a master the flow does not
+use. Revision B was made on it by `make revb` (run R15b).
 
-The last layout that ran through sign-off is run R14q, of the RTL before the mends (commit 4943c28).
-Its whole run gave SIGNOFF OPEN with 23 checks passing and routing, antenna, drc, lvs, slack and
-electrical open, and revision B on it (run R14b) gave 24 passes with the same open classes and
-`sym_ready` missing by -0.507 ns. Those figures stand in the table below and in `signoff/pending`,
-marked as R14q's and R14b's, until R15 and revision B on it have run.
+Run R15's whole sign-off run gave SIGNOFF FAIL with 24 checks passing: `electrical` failed, and
+routing, antenna, drc, lvs and slack are open under their rows in `signoff/pending`. Electrical
+failed on items that had no row in that run: slew and capacitance at ss in the shift and capture
+modes, and one pin at tt. Their rows are now in `signoff/pending`, and the run has not been
+repeated with them. Revision B's run (R15b) ended the same way, with `frozen` passing.
 
 Each stage runs at a thread count pinned in the Makefile: synthesis to global route at 8 threads,
-the detailed route at 12, each ECO round at 4, the router rounds at 12 and the finish at 12
-(revision B: its pins and port path repair at 4, its route, its ECO on its own wires and its finish
-at 8). Before the mends, a fresh clone's `make eco`, `make polish` and `make finish` at these counts
-gave the kept build's databases byte for byte (runs N2, N3 and N5). On R15, synthesis to the
-detailed route took 1 h 35 min.
+the detailed route at 12, each ECO round at 4, the router rounds and the swap at 12 and the finish
+at 12 (revision B: its pins and port path repair at 4, its route, its ECO on its own wires, its swap
+and its finish at 8). Before the mends, a fresh clone's `make eco`, `make polish` and `make finish`
+at these counts gave the kept build's databases byte for byte (runs N2, N3 and N5); that has not been
+repeated on R15. On R15, synthesis to the detailed route took 1 h 35 min, and the ECO rounds, router rounds,
+swap and finish about 4 h 30 min.
 
-What is closed on the mended RTL (runs T3, F2, T1 and C28):
+What is closed on the mended RTL (runs T3, F2, T1, R15 and R15b):
 
 - the RTL at full size with its testbench, coverage, throughput at five lanes and latency, and a test
-  that catches each of the six faults;
-- the floorplan, outline, pin sides and scan chains, held by CI's floorplan check on the placed
-  block (46.3% utilization in the freeze's outline).
-
-What was closed on release 1.0's layout (R14q), and has still to be shown on R15's:
-
-- the grid, IR drop and power;
-- equivalence and gate-level simulation of the final netlist;
-- four-state reset, scan shift, core skew and idle power (core skew 0.586 ns at ss on R14q, inside
-  0.6 by 14 ps);
+  that catches each of the six faults (sign-off's `faults` check, all six on R15);
+- the floorplan, outline, pin sides and scan chains (46.3% utilization in the freeze's outline);
+- the grid, IR drop (0.50%) and power (182.0 mW);
+- equivalence and gate-level simulation of the final netlist, and every clock item of sign-off;
 - hold in every mode at every corner;
-- every clock item of sign-off;
-- the electrical rules at tt and ff.
+- scan shift, four-state reset, idle power (11.2%) and SRAM pin slew by the project's own checks.
 
 What is open:
 
-- The layout of the mended RTL, run R15, has not yet reached GDS, so no sign-off run, revision B or
-  own check has run on it.
-- The global route overflows in the spine (749 tracks on R15, 767 on R14q), where on R14q the
-  placer already saw 72.8% of its rows taken before repair. On R14q the detailed route therefore
-  ended with router violations (3,071 by the router's count, 2,923 sign-off findings), and DRC (677
-  errors), LVS (110 shorts) and antennas (1,183 nets) followed from that.
-- On R14q, setup at ss missed by -0.510 ns on 92 endpoints, and 51 pins were over the slew limit and
-  10 over their capacitance limit at ss. Revision B's `sym_ready` port path missed by -0.507 ns on
-  R14b.
+- The global route overflows in the spine (749 tracks on R15), so the detailed route ends with
+  router violations (3,212 by the router's count, 3,040 sign-off findings with 802 shorts), and DRC
+  (792 errors), LVS (104 shorts and a wire at an SRAM's edge) and antennas (1,215 nets) follow.
+- Setup at ss misses by -0.794 ns on 116 endpoints inside the regenerator (R15b: -1.179 ns on 122).
+- 91 pins are over the slew limit and 12 over their capacitance limit at ss in every mode, and one
+  over the slew limit at tt (R15b: 47, 12 and one).
+- Core skew at ss is 0.838 ns against 0.6 (`make check-core_skew` on R15; 0.530 at tt and 0.385 at
+  ff pass). R14q's tree gave 0.586 ns; R15's needs the tree built again.
 - Throughput at seven and eight lanes (T1), which the regenerator limits to 12 cycles a chip.
 - At a release the main testbench alone catches 24 of 30 mutants over all modules (26 needed). The
   six it misses change only clock-gate enables, or are equivalent or timing-only at the ports
   (`runs/M8_control_survivors.rst`).
 
-Every post-route round (R7, R8, R11, R12a, R12b, R13, R14) repaired to zero in its own timer and
+Every post-route round (R7, R8, R11, R12a, R12b, R13, R14, R15) repaired to zero in its own timer and
 missed once routed. Probes R14p and R14e show why (`runs/R14_third_eco_round.rst`): in the full
 spine the legalizer moves most resized cells more than 5 um, so the ECO gives them their old
 masters back, but its timer keeps the resizer's Steiner estimate on their nets. The next step is in
@@ -104,32 +92,33 @@ area requires, so the mends raise the starting utilization:
 
 ## Targets and results
 
-Run names refer to `runs/runs.rst`, where each run has its commit and a record. Figures of runs
-R14q, R14b, R14r and R14rb are of release 1.0's RTL, before the mends of six faults. The layout of
-the mended RTL, run R15, has not reached the stages that give them.
+Run names refer to `runs/runs.rst`, where each run has its commit and a record. R15 is revision A
+of the mended RTL and R15b revision B on it (`runs/R15_design_faults.rst`). Figures of R14q and
+R14b, release 1.0's layout before the mends, are in `doc/release-1.0.rst`.
 
 | Target | Specification | Revision A: measured | Run | Revision B: measured | Run |
 |---|---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | R15 after its second ECO round, on the flow's extraction: -0.893 ns on 120 endpoints (TNS -27.41 ns; after the first round -0.759 ns on 149). Before the mends, R14q with extracted parasitics after the three ECO rounds and the router rounds: with extracted parasitics after the three ECO rounds and the router rounds: -0.510 ns on 92 of 25,677 endpoints in func (TNS -15.77 ns), worst `u_regenerator/operand_new[2]` to `acc_q[38]` through two `clkdlybuf4s15_2` delay cells on data nets; after two rounds -0.608 ns (R13q), after the first -4.319 ns (R12b); before any ECO -0.868 ns on 151 endpoints (R6, R11) | R15; R14q | -0.507 ns on 88 endpoints (TNS -13.19 ns); 6 of them from `sym_ready` into `u_sym_out`, worst -0.507 ns (R13b: -0.415 ns on 7); the worst other path -0.496 ns inside the regenerator | R14b |
-| Hold at ss, tt and ff | met | met in every mode at every corner | R14q | met in every mode at every corner | R14b |
-| Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R14q | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); routed, `sym_ready` misses by up to 0.507 ns on 6 endpoints | R14b |
-| Throughput (`bench_cycles_per_chip`) | at most 16.0 (80 complex MACs a chip on the five lanes built, 4.7 Mcps) | 15.97 | bench run `workload`, T3 | same RTL | - |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | -0.794 ns on 116 of 26,109 endpoints in func (TNS -25.24 ns), worst `u_regenerator/operand_new[0]` to `acc_i[1]`, with sign-off's parasitics after the three ECO rounds, the router rounds and the swap; on the flow's extraction the rounds ended at -0.759, -0.893 and -0.772 ns (R14q before the mends: -0.510 ns) | R15 | -1.179 ns on 122 endpoints (TNS -33.41 ns), worst inside the regenerator; `sym_ready` meets its 7.3 ns budget by 0.500 ns in an OpenROAD session on sign-off's database and parasitics | R15b |
+| Hold at ss, tt and ff | met | met in every mode at every corner (worst 0.101 ns at ff) | R15 | met in every mode at every corner | R15b |
+| Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R15 | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); `sym_ready` -0.629 ns before its repair and +0.122 after it on estimates | R15b |
+| Throughput (`bench_cycles_per_chip`) | at most 16.0 (80 complex MACs a chip on the five lanes built, 4.7 Mcps) | 15.97 | bench run `workload`, T3, R15 | same RTL | - |
 | Throughput by lane count | one chip per 80/LANES cycles: 4.7 Mcps at five lanes, 5.4 at six, 6.6 at seven, 7.5 at eight | five lanes 15.99 cycles a chip (4.69 Mcps) and six 13.58 (5.52) are met; seven (12.12 cycles, 6.19 Mcps) and eight (12.00, 6.25 Mcps) miss, because the regenerator takes 12 cycles a chip with its three complex multipliers (four would take it to 8); no sign-off check builds another lane count, so this miss has no row in `signoff/pending` | `make lanes-throughput`, T1 | same RTL | - |
-| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, T3 | same RTL | - |
-| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 90,399 at five lanes, 943,147 um2 (88,323 and 915,792 um2 at the freeze) | R15 | 28 cells added, moved or resized against revision A's final database, 0.03% (3% allowed; `make check-eco_count`); sign-off counts 5 added, 17 resized and 14 moved | R14b |
-| Starting utilization | 45% | 46.3% (943,147 um2 over 2,036,354 um2 free) in the freeze's outline; 45.0% at the freeze | `make ci-flow`, C28; R6 | unchanged | - |
-| Outline aspect | at most 1.3:1 | 1.13:1 (2290.34 x 2023.68 um die) | `make check-outline`, R14q | unchanged, 1.13:1; frozen check passes | R14b |
-| Global route | no overflow | 749 tracks (before the mends: 767 on R6 and R11; 806 with the routability loop, 2,085 with padding; G17: 460) | R15; R6, R11, G20, G21 | the soft-symbol and port-path nets routed incrementally | R8, R14b |
-| Coverage of lines and branches | 90% | 98.8% of lines and 97.2% of branches by the main bench alone | `make test`, T3 | same RTL | - |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20 with the clock gating bench; 24 of 30 and 17 of 20 with the main bench alone, as a release counts | M8, T3 | same RTL | - |
-| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R14q | passes, 21 outputs, on revision B's final netlist | R14b |
-| Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R14q | passes, 16 chains, on revision B's final netlist | R14b |
-| Idle power | at most 15% of full load | 10.8% (13.876 of 128.606 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R14q | 10.8% (13.877 of 128.619 mW) | R14b |
-| Core skew | 0.6 ns | with the flow's extracted parasitics: 0.586 ns at ss (4.697 to 5.283 ns), 0.380 at tt and 0.283 at ff, which pass; the tree is R12b's, since the later rounds skip the clock step | `make check-core_skew`, R14q | revision A's tree, unchanged: 0.586 ns at ss, 0.381 at tt, 0.283 at ff | R14b |
-| Detailed route | no violations | R15: 8,234 by the router's count after the route stage, 44,466 after the first ECO round's router and 5,373 after the second's. Before the mends, R14q: 3,071 by the router's count after the router rounds, most of them in the spine beside `u_cb1`; sign-off's count 2,923 (R13q: 3,353) | R15; R14q | 2,707 by the router's count after the rounds of its repair on its own wires; sign-off's count 2,572 (R13b: 3,456) | R14b |
-| Antennas | none | 1,183 nets; three repairs failed on this route (R6 at global route, E1, R7a with 4,550 diodes) | R14q | 1,180 nets; no soft-symbol net breaks a rule | R14b |
-| DRC, LVS | clean | 677 errors in 10 rules; 110 LVS shorts and three wires at SRAM edges (R13q: 834, 154 and two) | R14q | 640 errors in 10 rules; 113 LVS shorts and three wires at SRAM edges | R14b |
-| Sign-off checks | SIGNOFF PASS | SIGNOFF OPEN: 23 pass (lock, design, size, bench, structure, coverage, equiv, crossings, grid, parasitics, corners, placement, macros, power, gatesim, clocks, exceptions, constrained, sdc, ir, mutants, rtl, goals); open: routing, antenna, drc, lvs, slack, electrical (51 slew and 10 capacitance pins at ss, none at tt or ff); release run (R14r): SIGNOFF FAIL, with `mutants` (24 of 30 by the main bench) and the six open items failing, as a release requires; `record` passes | R14q, R14r | on `signoff/blencathra_eq_eco.toml`: 24 pass (frozen among them); open: routing, antenna, drc, lvs, slack and electrical (44 slew and 7 capacitance pins at ss, none at tt or ff), each with its row under revision B's name; release run (R14rb): SIGNOFF FAIL, 24 pass (frozen, clocks and record among them), with `mutants` and the six open items failing | R14b, R14rb |
+| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, T3, R15 | same RTL | - |
+| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 90,399 at five lanes, 943,147 um2; 80,582 without buffers and ties, as sign-off's size check counts | R15 | 22 cells added, moved or resized against revision A's final database, 0.02% (3% allowed; `make check-eco_count`) | R15b |
+| Starting utilization | 45% | 46.3% (943,147 um2 over 2,036,354 um2 free) in the freeze's outline | `make check-outline`, R15 | unchanged | - |
+| Outline aspect | at most 1.3:1 | 1.132:1 (2290.34 x 2023.68 um die) | `make check-outline`, R15 | unchanged; `frozen` passes | R15b |
+| Global route | no overflow | 749 tracks (767 on R14q before the mends) | R15 | the soft-symbol and port-path nets routed incrementally | R15b |
+| Coverage of lines and branches | 90% | 98.8% of lines and 97.2% of branches by the main bench alone | `make test`, T3; R15 | same RTL | - |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20 with the clock gating bench; 24 of 30 and 17 of 20 with the main bench alone, as a release counts | M8, T3, R15 | same RTL | - |
+| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R15 | passes, 21 outputs, on revision B's final netlist | R15b |
+| Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R15 | passes, 16 chains, on revision B's final netlist | R15b |
+| Idle power | at most 15% of full load | 11.2% (14.110 of 125.914 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R15 | 11.2% (14.111 of 125.923 mW) | R15b |
+| Core skew | 0.6 ns | misses at ss: 0.838 ns (4.408 to 5.245 ns); 0.530 at tt and 0.385 at ff pass (R14q before the mends: 0.586 at ss) | `make check-core_skew`, R15 | revision A's tree, unchanged: 0.840 ns at ss, 0.531 at tt, 0.386 at ff | R15b |
+| Detailed route | no violations | 3,212 by the router's count after the swap stage's rounds; sign-off's count 3,040 with 802 shorts | R15 | 2,999 by the router's count; sign-off's count 2,841 with 780 shorts | R15b |
+| Antennas | none | 1,215 nets; three repairs failed on this route before the mends (R6 at global route, E1, R7a with 4,550 diodes) | R15 | 1,213 nets; no soft-symbol net breaks a rule | R15b |
+| DRC, LVS | clean | 792 errors in 9 rules; 104 LVS shorts and one wire at an SRAM's edge | R15 | 775 errors in 7 rules; 108 LVS shorts and the same wire | R15b |
+| Electrical at ss, tt, ff | no pin over its limits | 91 slew and 12 capacitance pins at ss in each mode, one slew pin at tt (1.736 ns at `u_smp_in/cb_din0[28]$_DFFE_PP_/SCD`), none at ff | R15 | 47 slew and 12 capacitance pins at ss, one slew pin at tt | R15b |
+| Sign-off checks | SIGNOFF PASS | SIGNOFF FAIL: 24 pass (lock, design, size, structure, bench, crossings, equiv, coverage, placement, grid, parasitics, corners, power, exceptions, constrained, clocks, sdc, ir, macros, gatesim, rtl, mutants, goals, faults); failed: electrical, on items without a row in that run; open: routing, antenna, drc, lvs, slack | R15 | on `signoff/blencathra_eq_eco.toml`: SIGNOFF FAIL, 24 pass (frozen among them); failed: electrical; open: routing, antenna, drc, lvs, slack | R15b |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
@@ -151,10 +140,10 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`, `runs/M
 |---|---|
 | `make ci` | the test command: `make test`, the flow through placement with its checks, and `make early` |
 | `make test` | `signoff run` of lock, design, bench, coverage and mutants |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `polish`, `eco3`, `polish3`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes and each at its pinned thread count; `eco` buffers long clock wires and the nets that repair cannot reach, moves register clock pins that hang far from a tree net to leaf buffers, repairs the routed block on its extracted wires, puts back resized cells that the legalizer moves far, and makes room for far new cells (`runs/E1_post_route_eco.rst`, `runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`, `runs/R11_eco_room_clock_pins.rst`); `eco2` runs the same repair again on the first round's routed database and its extracted wires, and `polish` runs six more router rounds in a session of their own (`runs/R13_second_eco_round.rst`); `eco3` and `polish3` repeat both on `polish`'s result (`runs/R14_third_eco_round.rst`) |
-| `make signoff` | every stage from the sources to GDS and revision B from it, then the whole `signoff run` of each revision, `make checks` and `make checks-revb` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `polish`, `eco3`, `polish3`, `swap`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes and each at its pinned thread count; `eco` buffers long clock wires and the nets that repair cannot reach, moves register clock pins that hang far from a tree net to leaf buffers, repairs the routed block on its extracted wires, puts back resized cells that the legalizer moves far, and makes room for far new cells (`runs/E1_post_route_eco.rst`, `runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`, `runs/R11_eco_room_clock_pins.rst`); `eco2` runs the same repair again on the first round's routed database and its extracted wires, and `polish` runs six more router rounds in a session of their own (`runs/R13_second_eco_round.rst`); `eco3` and `polish3` repeat both on `polish`'s result (`runs/R14_third_eco_round.rst`); `swap` gives each cell that an ECO round put on a master of `DONT_USE_CELLS` an allowed master of the same width, pins and functions and routes its nets afresh (`runs/R15_design_faults.rst`) |
+| `make signoff` | every stage from the sources to GDS and revision B from it, then the whole `signoff run` of each revision with `--record` (which writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it as it is), `make checks` and `make checks-revb` |
 | `make handoff REVISION=a` | GDS, LEF, Liberty at three corners, netlists, parasitics and the SDC of each mode in `build/handoff/a` (`REVISION=b` for the ECO), each view checked; `doc/integration.rst` tells you how to use them |
-| `make check-eco-bad` | the bad case of the ECO's clock tree check, a clock buffer resized after repair |
+| `make check-eco-bad`, `make check-swap-bad` | the bad case of the ECO's clock tree check, a clock buffer resized after repair, and that of the swap stage, a cell that no allowed master can replace |
 | `make put-back-probe`, `make eco-reread-probe` | probes of the ECO's timer on the kept databases: the parasitics of cells resized and put back, and an ECO round that reads the extracted wires again after each legalization (`runs/R14_third_eco_round.rst`); neither is a stage, and both belong to the layout before the mends: run them at commit 4943c28, where their default cell and databases are R13q's and R14q's |
 | `make arcs REVISION=a`, `make check-arc-table-bad` | the table of boundary arcs of a revision's timing views in `build/handoff/REVISION/arcs.rst`, and the bad case of its script |
 | `make handoff-pins`, `make check-handoff-bad` | the pins of a revision by edge and layer, and the bad cases of the hand-off view check |
