@@ -1252,6 +1252,15 @@ the figure.
      - -
      - -
      - -
+   * - C30
+     - ec7ba4d
+     - CI rehearsal from a clean clone with an empty HOME (.ci/run), after R15 and R15b: passed in 8 min 40 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R15 after the
 three post-route ECO rounds, the router rounds, the swap stage and fill, with the markers of the last
