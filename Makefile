@@ -24,6 +24,26 @@ POLISH_ACCESS_ROUNDS ?= 6
 # The router rounds after the swap of cells on masters that the flow does not use (make swap), at
 # POLISH_CORES threads
 SWAP_END_ITERATION ?= 5
+# The core clock skew stage after the swap (make skew, flow/clock_skew.tcl), at POLISH_CORES threads: a
+# single-load net longer than SKEW_REPEATER_REACH um with more than SKEW_REPEATER_SLEW ns of slew at
+# its load at ss (the design's max_transition) gets a SKEW_REPEATER_CELL half way; the clock gates and
+# then the leaf buffers whose flip-flops arrive more than SKEW_TARGET ns ahead of the latest get a
+# delay cell ahead of the gate or a SKEW_LEAF_CELL after the leaf; hold is repaired to
+# SKEW_HOLD_MARGIN ns at the fast corner; logic cells within SKEW_ROOM um of a new cell may shift
+SKEW_REPEATER_REACH ?= 600
+SKEW_REPEATER_CELL ?= sky130_fd_sc_hd__buf_4
+SKEW_REPEATER_SLEW ?= 1.5
+SKEW_TARGET ?= 0.57
+SKEW_LEAF_CELL ?= sky130_fd_sc_hd__clkbuf_8
+SKEW_HOLD_MARGIN ?= 0.03
+SKEW_ROOM ?= 15
+# Rounds of the setup repair by sizing in place after the skew stage (make size, flow/size_in_place.tcl),
+# at POLISH_CORES threads
+SIZE_ROUNDS ?= 4
+# Cells beside a resized cell may shift this many um in their row to make room for it
+SIZE_ROOM ?= 5
+SKEW_SETTINGS = $(SKEW_REPEATER_REACH) $(SKEW_REPEATER_CELL) $(SKEW_REPEATER_SLEW) $(SKEW_TARGET) $(SKEW_LEAF_CELL) $(SKEW_HOLD_MARGIN) \
+  $(SKEW_ROOM) $(POLISH_CORES)
 WORK_HOME ?= build/flow
 export FLOW_HOME PDK_ROOT
 
@@ -46,7 +66,7 @@ LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/base
 HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
-.PHONY: all synth floorplan place cts grt route eco eco2 polish eco3 polish3 swap finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
+.PHONY: all synth floorplan place cts grt route eco eco2 polish eco3 polish3 swap skew size finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
 .PHONY: ci test early cases gplace check-grid check-eco-bad check-swap-bad handoff handoff-inputs handoff-pins check-handoff-bad power-sources signoff density image-final
 all: finish
 
@@ -96,7 +116,9 @@ $(eval $(call hash_stage,polish,polish $(POLISH_END_ITERATION) $(POLISH_CORES) $
 $(eval $(call hash_stage,eco3,,,polish,))
 $(eval $(call hash_stage,polish3,polish $(POLISH_END_ITERATION) $(POLISH_CORES) $(POLISH_ACCESS_ROUNDS),flow/polish.tcl,eco3,))
 $(eval $(call hash_stage,swap,swap $(SWAP_END_ITERATION) $(POLISH_CORES) $(POLISH_ACCESS_ROUNDS),flow/dont_use_swap.tcl flow/eco_route.tcl,polish3,))
-$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,swap,/^# Finishing/$(COMMA)/^# ECO/p))
+$(eval $(call hash_stage,skew,skew $(SKEW_SETTINGS),flow/clock_skew.tcl flow/eco_route.tcl flow/eco_report.tcl,swap,))
+$(eval $(call hash_stage,size,size $(SIZE_ROUNDS) $(SIZE_ROOM) $(POLISH_CORES) $(POLISH_ACCESS_ROUNDS),flow/size_in_place.tcl flow/eco_route.tcl flow/eco_report.tcl,skew,))
+$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,size,/^# Finishing/$(COMMA)/^# ECO/p))
 $(HASHES)/finish.sha: build/views/sky130hd.lyt
 $(HASHES)/synth.sha: $(VIEWS)
 
@@ -114,6 +136,8 @@ polish: $(HASHES)/polish.done
 eco3: $(HASHES)/eco3.done
 polish3: $(HASHES)/polish3.done
 swap: $(HASHES)/swap.done
+skew: $(HASHES)/skew.done
+size: $(HASHES)/size.done
 finish: $(HASHES)/finish.done
 
 $(HASHES)/synth.done: $(HASHES)/synth.sha $(VIEWS)
@@ -252,6 +276,41 @@ $(HASHES)/swap.done: $(HASHES)/swap.sha $(HASHES)/polish3.done
 	cp $(RESULTS)/5_9_swap.odb $(RESULTS)/5_route.odb
 	@touch $@
 
+# Core clock skew and long single-load nets (flow/clock_skew.tcl) on the swapped database and its
+# extracted wires, both corners then extracted and timed. On run R15 at ss core skew was 0.838 ns: the
+# root branch spans 4.634 to 5.245 ns, its latest flip-flops behind clkbuf_4_15_0_clk_core_regs at
+# the north edge, and the gated branches start at 4.408 to 4.527 ns.
+$(HASHES)/skew.done: $(HASHES)/skew.sha $(HASHES)/swap.done
+	rm -f $(RESULTS)/5_10_*
+	SKEW_REPEATER_REACH=$(SKEW_REPEATER_REACH) SKEW_REPEATER_CELL=$(SKEW_REPEATER_CELL) SKEW_REPEATER_SLEW=$(SKEW_REPEATER_SLEW) \
+	  SKEW_TARGET=$(SKEW_TARGET) SKEW_LEAF_CELL=$(SKEW_LEAF_CELL) SKEW_HOLD_MARGIN=$(SKEW_HOLD_MARGIN) SKEW_ROOM=$(SKEW_ROOM) \
+	  ECO_ACCESS_ROUNDS=$(POLISH_ACCESS_ROUNDS) ECO_DB=5_9_swap.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_9_swap_after ECO_OUT=5_10_skew.odb \
+	  $(call orfs,$(POLISH_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/clock_skew.tcl RUN_LOG_NAME_STEM=5_10_skew > /dev/null
+	@test -s $(RESULTS)/5_10_skew.odb || { echo "FAIL: the skew stage wrote no database (see $(LOGS)/5_10_skew.log)"; exit 1; }
+	@grep -h -e "^Core clock at ss" -e "^  u_clk_ctrl" -e "^  root" -e "^Window" -e "^Repeater" -e "^Gate delay" -e "^Leaf delay" \
+	  -e "^Placed [0-9]" -e "^Skew stage" -e "^ECO figures" -e "DRT-0199" -e "afresh" -e "ANT-0002" $(LOGS)/5_10_skew.log
+	$(call eco_extract,5_10_skew.odb,5_10_skew_after)
+	ECO_DB=5_10_skew.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_10_skew_after $(call ECO_RUN,eco_report,5_10_skew_report)
+	@grep -h -e "^ECO figures" $(LOGS)/5_10_skew_report.log
+	cp $(RESULTS)/5_10_skew.odb $(RESULTS)/5_route.odb
+	@touch $@
+
+# Setup repair by sizing in place (flow/size_in_place.tcl) on the skew stage's database and extracted
+# wires: larger masters only where they fit in their row's free room, the changed nets routed afresh,
+# both corners extracted and timed
+$(HASHES)/size.done: $(HASHES)/size.sha $(HASHES)/skew.done
+	rm -f $(RESULTS)/5_11_*
+	SIZE_ROUNDS=$(SIZE_ROUNDS) SIZE_ROOM=$(SIZE_ROOM) ECO_ACCESS_ROUNDS=$(POLISH_ACCESS_ROUNDS) ECO_DB=5_10_skew.odb ECO_SDC=5_1_grt.sdc \
+	  ECO_SPEF_STEM=5_10_skew_after ECO_OUT=5_11_size.odb \
+	  $(call orfs,$(POLISH_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/size_in_place.tcl RUN_LOG_NAME_STEM=5_11_size > /dev/null
+	@test -s $(RESULTS)/5_11_size.odb || { echo "FAIL: the sizing wrote no database (see $(LOGS)/5_11_size.log)"; exit 1; }
+	@grep -h -e "^Sizing" -e "^Legalization" -e "^ECO figures" -e "DRT-0199" -e "afresh" -e "ANT-0002" $(LOGS)/5_11_size.log
+	$(call eco_extract,5_11_size.odb,5_11_size_after)
+	ECO_DB=5_11_size.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_11_size_after $(call ECO_RUN,eco_report,5_11_size_report)
+	@grep -h -e "^ECO figures" $(LOGS)/5_11_size_report.log
+	cp $(RESULTS)/5_11_size.odb $(RESULTS)/5_route.odb
+	@touch $@
+
 # Probe (flow/put_back_probe.tcl): the parasitics that the ECO's timer gives a cell's output net after it
 # resizes the cell and puts it back, on R13q's database and extracted wires
 PROBE_CELL ?= u_regenerator/g_product\[0\].u_product/_1489_
@@ -302,11 +361,15 @@ check-swap-bad: $(HASHES)/polish3.done
 # The platform's config.mk sets KLAYOUT_TECH_FILE after the design's, so the copy with the fill layers
 # mapped is given on the command line, and ORFS's technology file, which it remakes only by date, is
 # removed first. Run R1's GDS, streamed without this, had its fill on unmapped layers 7/28 to 13/28.
+# ORFS's do-finish and do-gds run the finishing steps without its own checks of file dates, since the
+# stages above decide by content what to run again: in a fresh checkout every source is newer than a
+# kept build, and ORFS's finish target began the synthesis again (run R16).
 KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/base/klayout.lyt
-$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/swap.done build/views/sky130hd.lyt
+$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/size.done build/views/sky130hd.lyt
 	$(ORFS) clean_finish
 	rm -f $(KLAYOUT_LYT)
-	$(call orfs,$(FINISH_CORES)) finish KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt)
+	$(call orfs,$(FINISH_CORES)) do-finish KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt)
+	$(call orfs,$(FINISH_CORES)) do-gds KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt)
 	@grep -q "met2.FILL : 41/28" $(KLAYOUT_LYT) || { echo "FAIL: $(KLAYOUT_LYT) does not map the fill layers"; exit 1; }
 	@touch $@
 
