@@ -42,6 +42,13 @@ SKEW_ROOM ?= 15
 SIZE_ROUNDS ?= 4
 # Cells beside a resized cell may shift this many um in their row to make room for it
 SIZE_ROOM ?= 5
+# Register clock pins farther than CLOCKPIN_REACH um from the driver of a clock net that also feeds clock
+# buffers move to the nearest leaf net of their branch (make clockpins, flow/clock_pins.tcl), after
+# which hold is repaired to CLOCKPIN_HOLD_MARGIN ns at the fast corner. The post-route ECO's clock step
+# moves such pins from 300 um (flow/eco_clock.tcl); on run R16 a pin 275 um away saw 171 ps of clock
+# slew at tt against 150.
+CLOCKPIN_REACH ?= 250
+CLOCKPIN_HOLD_MARGIN ?= 0.03
 SKEW_SETTINGS = $(SKEW_REPEATER_REACH) $(SKEW_REPEATER_CELL) $(SKEW_REPEATER_SLEW) $(SKEW_TARGET) $(SKEW_LEAF_CELL) $(SKEW_HOLD_MARGIN) \
   $(SKEW_ROOM) $(POLISH_CORES)
 WORK_HOME ?= build/flow
@@ -66,7 +73,7 @@ LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/base
 HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
-.PHONY: all synth floorplan place cts grt route eco eco2 polish eco3 polish3 swap skew size finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
+.PHONY: all synth floorplan place cts grt route eco eco2 polish eco3 polish3 swap skew size clockpins finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
 .PHONY: ci test early cases gplace check-grid check-eco-bad check-swap-bad handoff handoff-inputs handoff-pins check-handoff-bad power-sources signoff density image-final
 all: finish
 
@@ -118,7 +125,8 @@ $(eval $(call hash_stage,polish3,polish $(POLISH_END_ITERATION) $(POLISH_CORES) 
 $(eval $(call hash_stage,swap,swap $(SWAP_END_ITERATION) $(POLISH_CORES) $(POLISH_ACCESS_ROUNDS),flow/dont_use_swap.tcl flow/eco_route.tcl,polish3,))
 $(eval $(call hash_stage,skew,skew $(SKEW_SETTINGS),flow/clock_skew.tcl flow/eco_route.tcl flow/eco_report.tcl,swap,))
 $(eval $(call hash_stage,size,size $(SIZE_ROUNDS) $(SIZE_ROOM) $(POLISH_CORES) $(POLISH_ACCESS_ROUNDS),flow/size_in_place.tcl flow/eco_route.tcl flow/eco_report.tcl,skew,))
-$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,size,/^# Finishing/$(COMMA)/^# ECO/p))
+$(eval $(call hash_stage,clockpins,clockpins $(CLOCKPIN_REACH) $(CLOCKPIN_HOLD_MARGIN) $(POLISH_CORES) $(POLISH_ACCESS_ROUNDS),flow/clock_pins.tcl flow/eco_route.tcl flow/eco_report.tcl,size,))
+$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,clockpins,/^# Finishing/$(COMMA)/^# ECO/p))
 $(HASHES)/finish.sha: build/views/sky130hd.lyt
 $(HASHES)/synth.sha: $(VIEWS)
 
@@ -138,6 +146,7 @@ polish3: $(HASHES)/polish3.done
 swap: $(HASHES)/swap.done
 skew: $(HASHES)/skew.done
 size: $(HASHES)/size.done
+clockpins: $(HASHES)/clockpins.done
 finish: $(HASHES)/finish.done
 
 $(HASHES)/synth.done: $(HASHES)/synth.sha $(VIEWS)
@@ -311,6 +320,22 @@ $(HASHES)/size.done: $(HASHES)/size.sha $(HASHES)/skew.done
 	cp $(RESULTS)/5_11_size.odb $(RESULTS)/5_route.odb
 	@touch $@
 
+# Far register clock pins (flow/clock_pins.tcl) on the sizing's database and extracted wires, both
+# corners then extracted and timed
+$(HASHES)/clockpins.done: $(HASHES)/clockpins.sha $(HASHES)/size.done
+	rm -f $(RESULTS)/5_12_*
+	CLOCKPIN_REACH=$(CLOCKPIN_REACH) CLOCKPIN_HOLD_MARGIN=$(CLOCKPIN_HOLD_MARGIN) ECO_ACCESS_ROUNDS=$(POLISH_ACCESS_ROUNDS) \
+	  ECO_DB=5_11_size.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_11_size_after ECO_OUT=5_12_clockpins.odb \
+	  $(call orfs,$(POLISH_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/clock_pins.tcl RUN_LOG_NAME_STEM=5_12_clockpins > /dev/null
+	@test -s $(RESULTS)/5_12_clockpins.odb || { echo "FAIL: the clock pin stage wrote no database (see $(LOGS)/5_12_clockpins.log)"; exit 1; }
+	@grep -h -e "^Clock pin" -e "^Moved" -e "^  .*arrival" -e "^ECO figures" -e "^Placed" -e "DRT-0199" -e "afresh" -e "ANT-0002" \
+	  $(LOGS)/5_12_clockpins.log
+	$(call eco_extract,5_12_clockpins.odb,5_12_clockpins_after)
+	ECO_DB=5_12_clockpins.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_12_clockpins_after $(call ECO_RUN,eco_report,5_12_clockpins_report)
+	@grep -h -e "^ECO figures" $(LOGS)/5_12_clockpins_report.log
+	cp $(RESULTS)/5_12_clockpins.odb $(RESULTS)/5_route.odb
+	@touch $@
+
 # Probe (flow/put_back_probe.tcl): the parasitics that the ECO's timer gives a cell's output net after it
 # resizes the cell and puts it back, on R13q's database and extracted wires
 PROBE_CELL ?= u_regenerator/g_product\[0\].u_product/_1489_
@@ -365,7 +390,7 @@ check-swap-bad: $(HASHES)/polish3.done
 # stages above decide by content what to run again: in a fresh checkout every source is newer than a
 # kept build, and ORFS's finish target began the synthesis again (run R16).
 KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/base/klayout.lyt
-$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/size.done build/views/sky130hd.lyt
+$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/clockpins.done build/views/sky130hd.lyt
 	$(ORFS) clean_finish
 	rm -f $(KLAYOUT_LYT)
 	$(call orfs,$(FINISH_CORES)) do-finish KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt)

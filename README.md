@@ -140,7 +140,7 @@ power or timing, or are equivalent at five lanes; `runs/M1_mutants.rst`, `runs/M
 |---|---|
 | `make ci` | the test command: `make test`, the flow through placement with its checks, and `make early` |
 | `make test` | `signoff run` of lock, design, bench, coverage and mutants |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `polish`, `eco3`, `polish3`, `swap`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes and each at its pinned thread count; `eco` buffers long clock wires and the nets that repair cannot reach, moves register clock pins that hang far from a tree net to leaf buffers, repairs the routed block on its extracted wires, puts back resized cells that the legalizer moves far, and makes room for far new cells (`runs/E1_post_route_eco.rst`, `runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`, `runs/R11_eco_room_clock_pins.rst`); `eco2` runs the same repair again on the first round's routed database and its extracted wires, and `polish` runs six more router rounds in a session of their own (`runs/R13_second_eco_round.rst`); `eco3` and `polish3` repeat both on `polish`'s result (`runs/R14_third_eco_round.rst`); `swap` gives each cell that an ECO round put on a master of `DONT_USE_CELLS` an allowed master of the same width, pins and functions and routes its nets afresh (`runs/R15_design_faults.rst`) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `polish`, `eco3`, `polish3`, `swap`, `skew`, `size`, `clockpins`, `finish` | the flow stages to GDS, each rerun only when its inputs' content changes and each at its pinned thread count; `eco` buffers long clock wires and the nets that repair cannot reach, moves register clock pins that hang far from a tree net to leaf buffers, repairs the routed block on its extracted wires, puts back resized cells that the legalizer moves far, and makes room for far new cells (`runs/E1_post_route_eco.rst`, `runs/R7_post_route_eco.rst`, `runs/R8_eco_put_back.rst`, `runs/R11_eco_room_clock_pins.rst`); `eco2` runs the same repair again on the first round's routed database and its extracted wires, and `polish` runs six more router rounds in a session of their own (`runs/R13_second_eco_round.rst`); `eco3` and `polish3` repeat both on `polish`'s result (`runs/R14_third_eco_round.rst`); `swap` gives each cell that an ECO round put on a master of `DONT_USE_CELLS` an allowed master of the same width, pins and functions and routes its nets afresh (`runs/R15_design_faults.rst`); `skew` puts delay cells ahead of the clock gates and after the early leaf buffers, repeaters on long single-load nets over the slew limit, and hold buffers; `size` repairs setup by sizing up in place, with the cells beside a resized cell shifted at most 5 um in its row; `clockpins` moves register clock pins that hang far from a clock net's driver to a leaf net (`runs/R16_clock_skew.rst`); `finish` runs ORFS's `do-finish` and `do-gds` |
 | `make signoff` | every stage from the sources to GDS and revision B from it, then the whole `signoff run` of each revision with `--record` (which writes `runs/signoff.csv`; `SIGNOFF_RECORD=` leaves it as it is), `make checks` and `make checks-revb` |
 | `make handoff REVISION=a` | GDS, LEF, Liberty at three corners, netlists, parasitics and the SDC of each mode in `build/handoff/a` (`REVISION=b` for the ECO), each view checked; `doc/integration.rst` tells you how to use them |
 | `make check-eco-bad`, `make check-swap-bad` | the bad case of the ECO's clock tree check, a clock buffer resized after repair, and that of the swap stage, a cell that no allowed master can replace |
