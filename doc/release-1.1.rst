@@ -2,7 +2,8 @@ Blencathra-EQ release 1.1
 =========================
 
 Release 1.1 delivers the block with six faults of release 1.0's RTL mended, and a new layout of it
-from synthesis, run R15, with revision B on it (run R15b). It is not signed off. The pins and the
+from synthesis, run R15, mended on its routed database for core skew, setup and slew (run R16).
+Revision B was made on R15 (run R15b) and has not yet been made again on R16. It is not signed off. The pins and the
 outline are those of release 1.0. Read the state of the layout below before you rely on any layout
 figure.
 
@@ -47,8 +48,9 @@ solve runs or a finished set waits, and the throughput by lane count.
 Layout
 ------
 
-The layout of release 1.1 is run R15, built from synthesis to GDS by ``make signoff`` with release
-1.0's flow and thread counts, and revision B on it is run R15b. Neither is signed off.
+The layout of release 1.1 is run R16: run R15, built from synthesis to GDS by ``make signoff`` with
+release 1.0's flow and thread counts, then mended on its routed database by the skew, size and clock
+pin stages (``runs/R16_clock_skew.rst``). Revision B on R15 is run R15b. Neither is signed off.
 
 .. table:: Run R15 by stage
 
@@ -73,24 +75,42 @@ The ECO rounds repair without the flow's list of cells not to use, and the third
 cell, on which the finish stage's supply check stopped. A new stage, ``make swap``, gives such cells
 an allowed master of the same width and function before the finish.
 
+R15 missed core skew at ss (0.838 ns against 0.6), setup at ss by -0.794 ns, worse than release
+1.0's -0.510 ns, and the slew limit at tt on one pin. Three stages after the swap mend these on the
+routed database (run R16):
+
+.. table:: Run R16 by stage, on each stage's own extraction
+
+   ====================  ============================================================================
+   Stage                 Result
+   ====================  ============================================================================
+   Skew                  delay cells ahead of the four clock gates and after 51 early leaf buffers,
+                         five repeaters on long port nets, 11 hold buffers; setup -0.798 ns on 167
+                         endpoints; 3,962 router violations
+   Size                  103 cells sized up in place, 110 shifted aside by at most 5 um; setup
+                         -0.430 ns on 19 endpoints; 4,303 router violations
+   Clock pins            one far register clock pin moved to a leaf net, 2 hold buffers; setup
+                         -0.432 ns on 21 endpoints; 3,621 router violations
+   ====================  ============================================================================
+
 .. table:: Sign-off of release 1.1
 
    ===================  ===========================================  ===========================================
-   Item                 Revision A (R15)                             Revision B (R15b)
+   Item                 Revision A (R16)                             Revision B (R15b, on R15)
    ===================  ===========================================  ===========================================
    Verdict              SIGNOFF FAIL, 24 checks pass                 SIGNOFF FAIL, 24 checks pass (frozen too)
-   Setup at ss          -0.794 ns on 116 endpoints                   -1.179 ns on 122 endpoints
+   Setup at ss          -0.432 ns on 21 endpoints                    -1.179 ns on 122 endpoints
    Hold                 met everywhere                               met everywhere
-   Slew, capacitance    91 and 12 pins at ss, one slew pin at tt     47 and 12 pins at ss, one slew pin at tt
-   Router findings      3,040 (802 shorts)                           2,841 (780 shorts)
-   DRC                  792 errors                                   775 errors
-   LVS                  104 shorts, one wire at an SRAM's edge       108 shorts, the same wire
-   Antennas             1,215 nets                                   1,213 nets
-   Core skew at ss      0.838 ns against 0.6 (own check)             revision A's tree
+   Slew, capacitance    96 and 10 pins at ss, none at tt or ff       47 and 12 pins at ss, one slew pin at tt
+   Router findings      3,443                                        2,841 (780 shorts)
+   DRC                  942 errors                                   775 errors
+   LVS                  120 shorts, one wire at an SRAM's edge       108 shorts, the same wire
+   Antennas             1,219 nets                                   1,213 nets
+   Core skew at ss      0.524 ns against 0.6 (own check)             0.840 ns, R15's tree (own check)
    ===================  ===========================================  ===========================================
 
-``electrical`` failed rather than stood open because the runs met items that had no row in
-``signoff/pending``: slew and capacitance at ss in the shift and capture modes, and one slew pin at
-tt. The rows are there now; the runs have not been repeated with them. The records are
-``runs/R15_design_faults.rst`` and ``runs/runs.rst``. Release 1.0's figures (``release-1.0.rst``)
-are of the RTL before the mends.
+On R16, ``electrical`` failed only because nothing failed any more under the row for slew at tt; the
+row is removed, and with it ``electrical`` and ``slack`` stand open (run R16e). On R15b,
+``electrical`` failed on items that had no row in that run, whose rows were added afterwards. The
+records are ``runs/R15_design_faults.rst``, ``runs/R16_clock_skew.rst`` and ``runs/runs.rst``.
+Release 1.0's figures (``release-1.0.rst``) are of the RTL before the mends.

@@ -131,8 +131,15 @@ Both repairs, ``eco/revb.tcl`` and ``flow/eco.tcl``, run without the flow's ``DO
 revision A's ECO rounds do. So, as in revision A (run R15), the swap stage
 (``flow/dont_use_swap.tcl``) then gives any cell on a master that the flow does not use the allowed
 master of the same width, pins and Liberty functions, routes its nets afresh and runs the router's
-rounds up to ``ECO_ROUTE_END_ITERATION``. It writes ``eco_6_swap.odb``, which the finish reads, and
-does nothing else when no cell needs it.
+rounds up to ``ECO_ROUTE_END_ITERATION``. It writes ``eco_6_swap.odb``, and does nothing else when
+no cell needs it.
+
+Revision A's sizing in place (``flow/size_in_place.tcl``, ``make size``, ``runs/R16_clock_skew.rst``)
+then runs on the swapped revision B and both corners extracted from it: four rounds of setup repair
+that only size up, each resized cell kept where it fits in its row or where the cells on one side of
+it can shift by at most ``SIZE_ROOM`` um, and the extracted wires read again after each round. It
+writes ``eco_7_size.odb``, which the finish reads. Revision B keeps revision A's clock tree, so the
+skew and clock pin stages of revision A apply to it unchanged.
 
 The legalizer moves only the new and resized cells. ``remove_fillers`` does not take out the fill
 cells of a database read from disk, so the script destroys those within 20 um of each changed cell

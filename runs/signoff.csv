@@ -1,19 +1,19 @@
 name,figure,value
 blencathra_eq,bench_cycles_per_chip,15.97
 blencathra_eq,bench_stream2_latency_chips,45.19
-blencathra_eq,cell_area_um2,1.15659e+06
+blencathra_eq,cell_area_um2,1.15795e+06
 blencathra_eq,core_area_um2,4.50337e+06
 blencathra_eq,die_area_um2,4.63492e+06
 blencathra_eq,excepted_endpoints,9770
 blencathra_eq,exceptions,22
-blencathra_eq,hold_slack_ns,0.100918
+blencathra_eq,hold_slack_ns,0.03138
 blencathra_eq,max_delays_ns,53.333
 blencathra_eq,period_ns,13.333
-blencathra_eq,power_mw,182.03
-blencathra_eq,setup_slack_ns,-0.794474
+blencathra_eq,power_mw,182.438
+blencathra_eq,setup_slack_ns,-0.431715
 blencathra_eq,synth_cells,90399
 blencathra_eq,timed_endpoints,84867
-blencathra_eq,wire_length_um,5.64524e+06
+blencathra_eq,wire_length_um,5.65214e+06
 blencathra_eq_eco,bench_cycles_per_chip,15.97
 blencathra_eq_eco,bench_stream2_latency_chips,45.19
 blencathra_eq_eco,cell_area_um2,1.15668e+06

@@ -7,73 +7,87 @@ the received samples, then equalizes and despreads the residual for stream two. 
 channel estimates into both streams' taps once per slot. It is one flat sky130hd block
 (`sky130_fd_sc_hd`) with nine SRAM macros at 75 MHz.
 
-![Layout of run R15 after the three post-route ECO rounds, the router rounds, the swap stage and fill, with the markers of the last router round (3,212 by the router's count)](runs/layout.png)
+![Layout of run R16 after the three post-route ECO rounds, the router rounds, the swap, skew, size and clock pin stages and fill, with the markers of the last router round (3,621 by the router's count)](runs/layout.png)
 
 ## Status
 
 Release 1.1 is described in `doc/release-1.1.rst`. Neither revision is signed off. Revision A is the
-block as specified. Its RTL mends six faults of release 1.0 (`runs/R15_design_faults.rst`), and its
-layout, run R15, was built from synthesis to GDS by `make signoff` with release 1.0's flow and
-thread counts, plus a stage that swaps a cell that an ECO round put on a master the flow does not
-use. Revision B was made on it by `make revb` (run R15b).
+block as specified. Its RTL mends six faults of release 1.0 (`runs/R15_design_faults.rst`). Its
+layout, run R16, is run R15's, built from synthesis to GDS by `make signoff` with release 1.0's flow
+and thread counts plus a swap stage, and then mended on the routed database by three new stages:
+`make skew` (delay cells ahead of the clock gates and after the early leaf buffers, repeaters on
+long port nets, hold buffers), `make size` (setup repair by sizing in place) and `make clockpins`
+(far register clock pins moved to a leaf net), `runs/R16_clock_skew.rst`. Revision B was made on it
+again by `make revb`, which now runs the same sizing after its own swap (run R16b).
 
-Run R15's whole sign-off run gave SIGNOFF FAIL with 24 checks passing: `electrical` failed, and
-routing, antenna, drc, lvs and slack are open under their rows in `signoff/pending`. Electrical
-failed on items that had no row in that run: slew and capacitance at ss in the shift and capture
-modes, and one pin at tt. Their rows are now in `signoff/pending`, and the run has not been
-repeated with them. Revision B's run (R15b) ended the same way, with `frozen` passing.
+Run R16's whole sign-off run gave SIGNOFF FAIL with 24 checks passing. `electrical` failed only
+because nothing failed any more under the row for slew at tt, which is now removed; with the
+updated rows `electrical` and `slack` stand open (run R16e). Routing, antenna, drc, lvs and slack are
+open under their rows in `signoff/pending`. Revision B has not been made again on R16: run R16b was
+stopped in its repair on its own wires for want of time, so revision B's figures below are still
+those of R15b, on R15's layout, and the sizing step that `make revb` now runs has not run on it.
 
 Each stage runs at a thread count pinned in the Makefile: synthesis to global route at 8 threads,
-the detailed route at 12, each ECO round at 4, the router rounds and the swap at 12 and the finish
-at 12 (revision B: its pins and port path repair at 4, its route, its ECO on its own wires, its swap
-and its finish at 8). Before the mends, a fresh clone's `make eco`, `make polish` and `make finish`
-at these counts gave the kept build's databases byte for byte (runs N2, N3 and N5); that has not been
-repeated on R15. On R15, synthesis to the detailed route took 1 h 35 min, and the ECO rounds, router rounds,
-swap and finish about 4 h 30 min.
+the detailed route at 12, each ECO round at 4, the router rounds, the swap, skew, size and clock pin
+stages and the finish at 12 (revision B: its pins and port path repair at 4, its route, its ECO on
+its own wires, its swap, its sizing and its finish at 8). Before the mends, a fresh clone's
+`make eco`, `make polish` and `make finish` at these counts gave the kept build's databases byte for
+byte (runs N2, N3 and N5); that has not been repeated on R15 or R16. On R15, synthesis to the
+detailed route took 1 h 35 min, and the ECO rounds, router rounds, swap and finish about 4 h 30 min;
+on R16 the skew, size and clock pin stages took 26, 28 and 22 min.
 
-What is closed on the mended RTL (runs T3, F2, T1, R15 and R15b):
+What is closed on the mended RTL (runs T3, F2, T1, R15, R16 and R16b):
 
 - the RTL at full size with its testbench, coverage, throughput at five lanes and latency, and a test
-  that catches each of the six faults (sign-off's `faults` check, all six on R15);
+  that catches each of the six faults (sign-off's `faults` check);
 - the floorplan, outline, pin sides and scan chains (46.3% utilization in the freeze's outline);
-- the grid, IR drop (0.50%) and power (182.0 mW);
+- the grid, IR drop (0.50%) and power;
 - equivalence and gate-level simulation of the final netlist, and every clock item of sign-off;
-- hold in every mode at every corner;
-- scan shift, four-state reset, idle power (11.2%) and SRAM pin slew by the project's own checks.
+- hold in every mode at every corner, and no pin over its slew or capacitance limit at tt or ff;
+- core skew: 0.526 ns at ss, 0.348 at tt and 0.266 at ff (`make check-core_skew` on R16; R15 missed
+  with 0.838 at ss);
+- scan shift, four-state reset, idle power and SRAM pin slew by the project's own checks.
 
 What is open:
 
 - The global route overflows in the spine (749 tracks on R15), so the detailed route ends with
-  router violations (3,212 by the router's count, 3,040 sign-off findings with 802 shorts), and DRC
-  (792 errors), LVS (104 shorts and a wire at an SRAM's edge) and antennas (1,215 nets) follow.
-- Setup at ss misses by -0.794 ns on 116 endpoints inside the regenerator (R15b: -1.179 ns on 122).
-- 91 pins are over the slew limit and 12 over their capacitance limit at ss in every mode, and one
-  over the slew limit at tt (R15b: 47, 12 and one).
-- Core skew at ss is 0.838 ns against 0.6 (`make check-core_skew` on R15; 0.530 at tt and 0.385 at
-  ff pass). R14q's tree gave 0.586 ns; R15's needs the tree built again.
+  router violations (3,621 by the router's count on R16, 3,443 sign-off findings), and DRC (942
+  errors), LVS (120 shorts and a wire at an SRAM's edge) and antennas (1,219 nets) follow. The
+  skew and size stages routed 919 and 558 nets afresh in the spine, and each of these figures is
+  higher than R15's (3,212, 3,040, 792, 104 and 1,215).
+- Setup at ss misses by -0.432 ns on 21 endpoints inside the regenerator (TNS -1.94 ns; R15: -0.794
+  ns on 116, R14q before the mends: -0.510 ns on 92). Revision B
+  on R15 (R15b): -1.179 ns on 122 endpoints; not yet made again on R16.
+- 96 pins are over the slew limit and 10 over their capacitance limit at ss in every mode (R15: 91
+  and 12). R15b had 47 and 12,
+  and one slew pin at tt.
 - Throughput at seven and eight lanes (T1), which the regenerator limits to 12 cycles a chip.
 - At a release the main testbench alone catches 24 of 30 mutants over all modules (26 needed). The
   six it misses change only clock-gate enables, or are equivalent or timing-only at the ports
   (`runs/M8_control_survivors.rst`).
 
-Every post-route round (R7, R8, R11, R12a, R12b, R13, R14, R15) repaired to zero in its own timer and
-missed once routed. Probes R14p and R14e show why (`runs/R14_third_eco_round.rst`): in the full
+Every post-route ECO round (R7, R8, R11, R12a, R12b, R13, R14, R15) repaired to zero in its own timer
+and missed once routed. Probes R14p and R14e show why (`runs/R14_third_eco_round.rst`): in the full
 spine the legalizer moves most resized cells more than 5 um, so the ECO gives them their old
-masters back, but its timer keeps the resizer's Steiner estimate on their nets. The next step is in
-the ECO: read the wires again after each put-back, make room for resized cells as for new ones, and
-run `repair_design` in each pass.
+masters back, but its timer keeps the resizer's Steiner estimate on their nets. The size stage of
+R16 avoids both: it only sizes up, keeps a larger master where the cells beside it in its row can
+shift by at most 5 um, and reads the extracted wires again after each round. Its last round gave
+-0.426 ns on 19 endpoints on those wires, and -0.430 ns once its 558 nets were routed and extracted.
+The worst path still runs through a `buf_1` driving nine loads that it left as it was.
 
 The channels between stacked macros and the rows below each macro column are closed to placement
 but for the read-data flops (runs P5, P9, G16). The clock tree is built without the SRAM clock
 pins, which are hung on leaf buffers afterwards, from root gates at the die centre, and the core
-clock is balanced with delay cells (run R6). Every port has a buffer beside its pin. Repair holds
-slew and capacitance to 80% of their limits, and the global routes are repaired for slew, setup and
-hold before the detailed route. The post-route ECO buffers the long clock wires that the tree leaves
-and the nets that repair cannot reach, repairs on extracted parasitics, and puts back each resized
-cell that the legalizer would move more than 5 um (runs R7 and R8). It moves register clock pins
-that hang far from a tree net's driver to leaf buffers, and sends new cells that the legalizer moved
-far back to the resizer's place, with the cells beside them shifted by at most 5 um (runs R11 and
-R12b).
+clock is balanced with delay cells (run R6). After routing, the skew stage shifts each gated branch
+with a delay cell ahead of its gate and delays the leaf buffers still early (run R16), since no long
+clock net can be routed afresh in the spine without coming out slow (run R16a). Every port has a
+buffer beside its pin. Repair holds slew and capacitance to 80% of their limits, and the global
+routes are repaired for slew, setup and hold before the detailed route. The post-route ECO buffers
+the long clock wires that the tree leaves and the nets that repair cannot reach, repairs on
+extracted parasitics, and puts back each resized cell that the legalizer would move more than 5 um
+(runs R7 and R8). It moves register clock pins that hang far from a tree net's driver to leaf
+buffers, and sends new cells that the legalizer moved far back to the resizer's place, with the
+cells beside them shifted by at most 5 um (runs R11 and R12b).
 
 ## RTL and outline
 
@@ -92,14 +106,16 @@ area requires, so the mends raise the starting utilization:
 
 ## Targets and results
 
-Run names refer to `runs/runs.rst`, where each run has its commit and a record. R15 is revision A
-of the mended RTL and R15b revision B on it (`runs/R15_design_faults.rst`). Figures of R14q and
+Run names refer to `runs/runs.rst`, where each run has its commit and a record. R16 is revision A
+of the mended RTL, R15's layout mended by the skew, size and clock pin stages
+(`runs/R16_clock_skew.rst`), and R15b is revision B on R15 (`runs/R15_design_faults.rst`); revision B
+has not been made again on R16. Figures of R14q and
 R14b, release 1.0's layout before the mends, are in `doc/release-1.0.rst`.
 
 | Target | Specification | Revision A: measured | Run | Revision B: measured | Run |
 |---|---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 13.333 ns | -0.794 ns on 116 of 26,109 endpoints in func (TNS -25.24 ns), worst `u_regenerator/operand_new[0]` to `acc_i[1]`, with sign-off's parasitics after the three ECO rounds, the router rounds and the swap; on the flow's extraction the rounds ended at -0.759, -0.893 and -0.772 ns (R14q before the mends: -0.510 ns) | R15 | -1.179 ns on 122 endpoints (TNS -33.41 ns), worst inside the regenerator; `sym_ready` meets its 7.3 ns budget by 0.500 ns in an OpenROAD session on sign-off's database and parasitics | R15b |
-| Hold at ss, tt and ff | met | met in every mode at every corner (worst 0.101 ns at ff) | R15 | met in every mode at every corner | R15b |
+| Core clock at ss, 1.60 V, 100 C | 13.333 ns | -0.432 ns on 21 of 26,109 endpoints in func (TNS -1.94 ns), worst `u_regenerator/operand_new[0]` to `acc_i[1]`, with sign-off's parasitics after the ECO rounds, the swap, skew, size and clock pin stages; R15 before these stages: -0.794 ns on 116; R14q before the mends: -0.510 ns on 92 | R16 | -1.179 ns on 122 endpoints (TNS -33.41 ns), worst inside the regenerator; `sym_ready` meets its 7.3 ns budget by 0.500 ns in an OpenROAD session on sign-off's database and parasitics | R15b |
+| Hold at ss, tt and ff | met | met in every mode at every corner (worst 0.031 ns at ff; R15: 0.101) | R16 | met in every mode at every corner | R15b |
 | Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R15 | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); `sym_ready` -0.629 ns before its repair and +0.122 after it on estimates | R15b |
 | Throughput (`bench_cycles_per_chip`) | at most 16.0 (80 complex MACs a chip on the five lanes built, 4.7 Mcps) | 15.97 | bench run `workload`, T3, R15 | same RTL | - |
 | Throughput by lane count | one chip per 80/LANES cycles: 4.7 Mcps at five lanes, 5.4 at six, 6.6 at seven, 7.5 at eight | five lanes 15.99 cycles a chip (4.69 Mcps) and six 13.58 (5.52) are met; seven (12.12 cycles, 6.19 Mcps) and eight (12.00, 6.25 Mcps) miss, because the regenerator takes 12 cycles a chip with its three complex multipliers (four would take it to 8); no sign-off check builds another lane count, so this miss has no row in `signoff/pending` | `make lanes-throughput`, T1 | same RTL | - |
@@ -113,12 +129,12 @@ R14b, release 1.0's layout before the mends, are in `doc/release-1.0.rst`.
 | Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R15 | passes, 21 outputs, on revision B's final netlist | R15b |
 | Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R15 | passes, 16 chains, on revision B's final netlist | R15b |
 | Idle power | at most 15% of full load | 11.2% (14.110 of 125.914 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R15 | 11.2% (14.111 of 125.923 mW) | R15b |
-| Core skew | 0.6 ns | misses at ss: 0.838 ns (4.408 to 5.245 ns); 0.530 at tt and 0.385 at ff pass (R14q before the mends: 0.586 at ss) | `make check-core_skew`, R15 | revision A's tree, unchanged: 0.840 ns at ss, 0.531 at tt, 0.386 at ff | R15b |
-| Detailed route | no violations | 3,212 by the router's count after the swap stage's rounds; sign-off's count 3,040 with 802 shorts | R15 | 2,999 by the router's count; sign-off's count 2,841 with 780 shorts | R15b |
-| Antennas | none | 1,215 nets; three repairs failed on this route before the mends (R6 at global route, E1, R7a with 4,550 diodes) | R15 | 1,213 nets; no soft-symbol net breaks a rule | R15b |
-| DRC, LVS | clean | 792 errors in 9 rules; 104 LVS shorts and one wire at an SRAM's edge | R15 | 775 errors in 7 rules; 108 LVS shorts and the same wire | R15b |
-| Electrical at ss, tt, ff | no pin over its limits | 91 slew and 12 capacitance pins at ss in each mode, one slew pin at tt (1.736 ns at `u_smp_in/cb_din0[28]$_DFFE_PP_/SCD`), none at ff | R15 | 47 slew and 12 capacitance pins at ss, one slew pin at tt | R15b |
-| Sign-off checks | SIGNOFF PASS | SIGNOFF FAIL: 24 pass (lock, design, size, structure, bench, crossings, equiv, coverage, placement, grid, parasitics, corners, power, exceptions, constrained, clocks, sdc, ir, macros, gatesim, rtl, mutants, goals, faults); failed: electrical, on items without a row in that run; open: routing, antenna, drc, lvs, slack | R15 | on `signoff/blencathra_eq_eco.toml`: SIGNOFF FAIL, 24 pass (frozen among them); failed: electrical; open: routing, antenna, drc, lvs, slack | R15b |
+| Core skew | 0.6 ns | passes: 0.524 ns at ss (4.738 to 5.262 ns), 0.348 at tt and 0.266 at ff (R15: 0.838 at ss) | `make check-core_skew`, R16 | revision A's tree, unchanged: 0.840 ns at ss, 0.531 at tt, 0.386 at ff | R15b |
+| Detailed route | no violations | 3,621 by the router's count after the clock pin stage's rounds; sign-off's count 3,443 (R15: 3,212 and 3,040) | R16 | 2,999 by the router's count; sign-off's count 2,841 with 780 shorts | R15b |
+| Antennas | none | 1,219 nets (R15: 1,215); three repairs failed on this route before the mends (R6 at global route, E1, R7a with 4,550 diodes) | R16 | 1,213 nets; no soft-symbol net breaks a rule | R15b |
+| DRC, LVS | clean | 942 errors in 8 rules; 120 LVS shorts and one wire at an SRAM's edge (R15: 792, 104 and the same wire) | R16 | 775 errors in 7 rules; 108 LVS shorts and the same wire | R15b |
+| Electrical at ss, tt, ff | no pin over its limits | 96 slew and 10 capacitance pins at ss in each mode, none at tt or ff (R15: 91 and 12 at ss, one slew pin at tt) | R16 | 47 slew and 12 capacitance pins at ss, one slew pin at tt | R15b |
+| Sign-off checks | SIGNOFF PASS | SIGNOFF FAIL: 24 pass (lock, design, size, structure, bench, crossings, equiv, coverage, placement, grid, parasitics, corners, power, exceptions, constrained, clocks, sdc, ir, macros, gatesim, rtl, mutants, goals, faults); failed: electrical, only on the row for slew at tt, under which nothing failed any more and which is now removed; open: routing, antenna, drc, lvs, slack; with the updated rows electrical and slack stand open (R16e) | R16, R16e | on `signoff/blencathra_eq_eco.toml`: SIGNOFF FAIL, 24 pass (frozen among them); failed: electrical; open: routing, antenna, drc, lvs, slack | R15b |
 
 The block is flat, so there is no timing across levels to add up. The mutant bar over all modules
 is met only with the clock gating bench of `tests/gating/`, which signoff counts as an extra bench;
