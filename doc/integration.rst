@@ -15,7 +15,7 @@ Two revisions are delivered, because the modem's next floorplan is still awaitin
    ========  ===========================================================  ===================================
    Revision  Change                                                       State
    ========  ===========================================================  ===================================
-   A         the block as the frozen flow builds it, with soft symbols    views built on run R15's final
+   A         the block as the frozen flow builds it, with soft symbols    views built on run R16's final
              east and budgets of 5.3 ns on ``est_*`` and ``sym_*``        database by ``make handoff``
    B         ECO on the routed database: soft-symbol bus on the north     built by ``make revb`` on run R15's
              edge, budgets of 6.7 ns on ``est_*`` and 7.3 ns on           final database (run R15b); views by
@@ -23,9 +23,12 @@ Two revisions are delivered, because the modem's next floorplan is still awaitin
    ========  ===========================================================  ===================================
 
 The block is not signed off. Read the section on sign-off before you take any figure below as final.
-The figures and views below are those of runs R15 and R15b, the layout of the RTL with six faults
-of release 1.0 mended (``runs/R15_design_faults.rst``). The mends keep the port list, the outline,
-the grid and the pin placement script of release 1.0 (runs R14q and R14b).
+The figures and views of revision A below are those of run R16, the layout of the RTL with six
+faults of release 1.0 mended (``runs/R15_design_faults.rst``) as run R15 built it and the skew, size
+and clock pin stages mended it (``runs/R16_clock_skew.rst``). Revision B has not been made again on
+R16: its figures and views are those of run R15b, made on R15's final database, whose clock tree
+and timing are R15's. The mends keep the port list, the outline, the grid and the pin placement
+script of release 1.0 (runs R14q and R14b).
 
 Views
 -----
@@ -79,9 +82,9 @@ ECO's files. Revision A defaults to the flow's results and to the sign-off run o
    ======================  ===================================================  ====================================
 
 The parasitics are taken only from a sign-off run whose ``layout/final.odb`` equals the revision's
-database. Revision A's views of run R15 were built with these defaults by ``make handoff
-REVISION=a NUM_CORES=2 -j 3`` (run H7), and ``flow/check_handoff.py`` passed on them;
-revision B's, on run R15b, passed too. Those of runs R14q and R14b (run H6) took 6 min 44 s and
+database. Revision A's views of run R16 were built with these defaults by ``make handoff
+REVISION=a NUM_CORES=2 -j 3`` (run H8), and ``flow/check_handoff.py`` passed on them;
+revision B's, on run R15b (run H7), passed too. Those of runs R14q and R14b (run H6) took 6 min 44 s and
 5 min 56 s. Those of runs R13q and R13b (run H5)
 took about 6 min each. Those of run R8 took 12 min 35 s on the machine before (run H3), and revision B's 15 min 12 s, which
 passed too. Run H1 built the first views from copies of run R4's files, and run H2
@@ -161,23 +164,23 @@ The three clocks are asynchronous to each other, and each has its own tree insid
    ==========  ===========================  ==============  =========================================
 
 The insertion delay below is measured from the clock pin to the clock pins of the block's flip-flops
-(SRAMs left out), on run R15's final database with sign-off's parasitics, in one OpenROAD session
-for each corner (``make handoff REVISION=a``, run H7). Each figure is the mean over the flip-flops, with the
+(SRAMs left out), on run R16's final database with sign-off's parasitics, in one OpenROAD session
+for each corner (``make handoff REVISION=a``, run H8). Each figure is the mean over the flip-flops, with the
 earliest and latest in brackets. The rows marked "none" take a sharp edge at the pin, as the timing
 models do. The rows marked buf_4 put ``sky130_fd_sc_hd__buf_4``, the driver that sign-off assumes,
 at the pin.
 
-.. table:: Insertion delay in ns (revision A, run R15)
+.. table:: Insertion delay in ns (revision A, run R16)
 
    ========  =======  ======  ======================  ======================  ======================
    Clock     Flops    Driver  ss_100C_1v60            tt_025C_1v80            ff_n40C_1v95
    ========  =======  ======  ======================  ======================  ======================
-   clk_core  12,119   none    4.724 (4.439 to 5.305)  2.600 (2.447 to 2.969)  1.699 (1.583 to 1.949)
-   clk_core  12,119   buf_4   4.827 (4.542 to 5.408)  2.656 (2.503 to 3.026)  1.735 (1.619 to 1.985)
-   clk_smp   326      none    1.543 (1.530 to 1.555)  0.881 (0.872 to 0.888)  0.590 (0.582 to 0.596)
-   clk_smp   326      buf_4   1.638 (1.625 to 1.650)  0.932 (0.923 to 0.939)  0.622 (0.615 to 0.628)
-   clk_reg   421      none    2.072 (2.025 to 2.099)  1.166 (1.140 to 1.182)  0.768 (0.749 to 0.778)
-   clk_reg   421      buf_4   2.171 (2.123 to 2.198)  1.218 (1.192 to 1.234)  0.802 (0.783 to 0.812)
+   clk_core  12,119   none    4.983 (4.740 to 5.334)  2.742 (2.614 to 2.972)  1.792 (1.702 to 1.950)
+   clk_core  12,119   buf_4   5.086 (4.843 to 5.437)  2.798 (2.671 to 3.028)  1.828 (1.739 to 1.986)
+   clk_smp   326      none    1.544 (1.531 to 1.554)  0.881 (0.872 to 0.888)  0.590 (0.582 to 0.596)
+   clk_smp   326      buf_4   1.638 (1.626 to 1.649)  0.932 (0.923 to 0.939)  0.622 (0.615 to 0.629)
+   clk_reg   421      none    2.077 (2.029 to 2.105)  1.170 (1.143 to 1.186)  0.770 (0.751 to 0.780)
+   clk_reg   421      buf_4   2.176 (2.128 to 2.203)  1.222 (1.195 to 1.238)  0.804 (0.785 to 0.814)
    ========  =======  ======  ======================  ======================  ======================
 
 Each clock pin drives one ``clkbuf_16`` a few rows inside the core beside it, which the post-route
@@ -186,13 +189,14 @@ near the die centre. On R4's layout, without it, a ``buf_4`` at the pin added up
 on R12b's, R13q's and R14q's it adds about 0.1 ns. The post-route ECO moves the two register clock pins that hung
 far from a level-4 tree net, ``u_cb0/dout0[0]`` and ``u_est_in/buffer_words[92]``, to leaf
 buffers (``runs/R11_eco_room_clock_pins.rst``). On R8 they were the core clock's earliest flip-flops.
-The spread of the core clock at ss in this table is 0.866 ns on sign-off's parasitics, and
-``make check-core_skew`` finds 0.838 ns on the flow's own extraction (run R15), which misses the
-block's target of 0.6 ns; at tt it is 0.530 ns and at ff 0.385 ns. The earliest flip-flops are in
-``g_lane[0]`` under the equalizer's clock gate, the latest in ``u_est_in`` and ``u_taps`` on the
-ungated root at the top edge. Allow for this spread in the paths that enter and leave the block
-until the tree is built again. On release 1.0's layout (R14q) the spread was 0.586 ns. Revision B
-keeps revision A's tree (``make check-core_skew`` finds 0.840 ns at ss on R15b).
+The spread of the core clock at ss in this table is 0.594 ns on sign-off's parasitics, and
+``make check-core_skew`` finds 0.524 ns on the flow's own extraction (run R16), within the block's
+target of 0.6 ns; at tt it is 0.348 ns and at ff 0.266 ns. On R15 it was 0.838 ns at ss: the skew
+stage of R16 put a delay cell ahead of each clock gate and a clock buffer after 51 early leaf
+buffers, so the mean insertion delay of ``clk_core`` rose by about 0.26 ns at ss against R15's
+views (run H7). The latest flip-flops are in ``u_est_in`` and ``u_taps`` on the ungated root at the
+top edge. On release 1.0's layout (R14q) the spread was 0.586 ns. Revision B on R15 (R15b) keeps
+R15's tree, and ``make check-core_skew`` finds 0.840 ns at ss on it.
 
 Take the insertion delay from the timing models of the release you integrate
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin), and balance the top's clock
@@ -235,8 +239,8 @@ the chip grid on met5, on both edges. The SRAMs' ``vccd1`` and ``vssd1`` are tie
 inside the block.
 
 Sign-off analysed the grid with a feed point at each strap end (``signoff/power_sources.toml``). At
-182.0 mW, run R15's sign-off run found a static drop of 0.50% on VDD (8.99 mV) and 0.46% on VSS
-(8.31 mV), as those of R4, R7, R8, R12b, R13q and R14q did. This level therefore uses about half a point of the 3% allowed per rail, and the chip grid
+182.4 mW, run R16's sign-off run found a static drop of 0.50% on VDD (9.01 mV) and 0.46% on VSS
+(8.32 mV), as those of R4, R7, R8, R12b, R13q, R14q and R15 did. This level therefore uses about half a point of the 3% allowed per rail, and the chip grid
 and package must keep their own drop to the strap ends within the remaining 2.5%.
 
 Timing views
@@ -280,31 +284,33 @@ The largest setup and hold requirements and clock-to-output delays of the models
 are relative to the clock pin, with a sharp edge there, and the outputs are loaded by the table entry
 nearest sign-off's 10 fF (6.68 fF at ss, 5.20 fF at tt and 5.70 fF at ff). ``make arcs REVISION=a``
 writes the table from a revision's models (``flow/arc_table.py``). The figures here come from the
-views of run H7 on run R15.
+views of run H8 on run R16.
 
-.. table:: Boundary arcs of revision A's models in ns (run H7 on run R15)
+.. table:: Boundary arcs of revision A's models in ns (run H8 on run R16)
 
    ===========================  ==========================  ===============  =======  =======  =======
    Ports                        Clock                       Arc              ss       tt       ff
    ===========================  ==========================  ===============  =======  =======  =======
-   ``est_*`` inputs             clk_core                    setup            -1.542   -1.128   -0.762
-   ``est_*`` inputs             clk_core                    hold             3.485    2.031    1.325
-   ``sym_ready``                clk_core                    setup            0.468    -0.018   -0.130
-   ``sym_ready``                clk_core                    hold             3.445    1.923    1.326
-   ``smp_*`` inputs             clk_smp                     setup            -0.118   -0.137   -0.136
+   ``est_*`` inputs             clk_core                    setup            -1.545   -1.130   -0.763
+   ``est_*`` inputs             clk_core                    hold             3.489    2.033    1.325
+   ``sym_ready``                clk_core                    setup            0.246    -0.136   -0.207
+   ``sym_ready``                clk_core                    hold             3.667    2.041    1.403
+   ``smp_*`` inputs             clk_smp                     setup            -0.120   -0.138   -0.136
    ``smp_*`` inputs             clk_smp                     hold             0.752    0.437    0.309
-   ``reg_*`` inputs             clk_reg                     setup            -0.042   -0.127   -0.142
-   ``reg_*`` inputs             clk_reg                     hold             1.147    0.654    0.430
-   ``scan_in``                  clk_core, clk_reg, clk_smp  setup            0.442    0.129    0.020
-   ``scan_in``                  clk_core, clk_reg, clk_smp  hold             3.480    1.899    1.230
-   ``est_ready``                clk_core                    clock to output  6.618    3.586    2.332
-   ``sym_*`` outputs            clk_core                    clock to output  6.770    3.630    2.314
-   ``reg_*`` outputs            clk_reg                     clock to output  4.400    2.350    1.502
+   ``reg_*`` inputs             clk_reg                     setup            -0.151   -0.179   -0.155
+   ``reg_*`` inputs             clk_reg                     hold             1.156    0.660    0.433
+   ``scan_in``                  clk_core, clk_reg, clk_smp  setup            0.608    0.214    0.064
+   ``scan_in``                  clk_core, clk_reg, clk_smp  hold             3.737    2.035    1.317
+   ``est_ready``                clk_core                    clock to output  6.622    3.587    2.332
+   ``sym_*`` outputs            clk_core                    clock to output  6.992    3.748    2.391
+   ``reg_*`` outputs            clk_reg                     clock to output  4.406    2.354    1.504
    ===========================  ==========================  ===============  =======  =======  =======
 
-Revision B's models differ from revision A's by at most 13 ps outside the soft-symbol rows (run H7:
-``scan_in`` setup 0.455 against 0.442 ns at ss), since its repair on its own wires changed 17 cells
-across the block; its ECO moved the soft-symbol pins north, and only their rows differ by more.
+Revision B's models of run H7, on R15b, differed from those of revision A on R15 by at most 13 ps
+outside the soft-symbol rows (``scan_in`` setup 0.455 against 0.442 ns at ss), since its repair on its
+own wires changed 17 cells across the block; its ECO moved the soft-symbol pins north, and only their
+rows differed by more. They have not been compared with R16's: the clock insertion of R16 is about
+0.26 ns later at ss, so the ``clk_core`` arcs of revision B's present views are R15's.
 
 .. table:: Soft-symbol arcs of revision B's models in ns (run H7 on run R15b)
 
@@ -334,8 +340,8 @@ never ends on a synchronizer's first stage. The SRAMs are not tested by scan.
    15          clk_reg   259
    ==========  ========  ==========
 
-On run R15's final netlist, and on R15b's, every chain shifts its ``scan_in`` through to its
-``scan_out`` (``make check-scan_shift``). On R15 the check measures a shift delay of 821 to 910
+On run R16's final netlist, and on R15's and R15b's, every chain shifts its ``scan_in`` through to
+its ``scan_out`` (``make check-scan_shift``). On R16 the check measures a shift delay of 821 to 910
 cycles on chains 0 to 13, 326 on chain 14 and 421 on chain 15, one cycle for each flip-flop.
 
 .. table:: Modes
@@ -357,25 +363,25 @@ model is written for them, so time test mode at the chip with the netlist and th
 Sign-off
 --------
 
-The block is not signed off. Run R15's whole sign-off run of revision A ended SIGNOFF FAIL, with 24
-checks passing, ``electrical`` failing on items that had no row in ``signoff/pending`` in that run
-(they have one now), and five classes open. Of the project's own checks, core skew fails at ss and
-the others pass. Revision B's run (R15b) ended the same way, with ``frozen`` passing.
+The block is not signed off. Run R16's whole sign-off run of revision A ended SIGNOFF FAIL, with 24
+checks passing, ``electrical`` failing only on the row for slew at tt, under which nothing failed any
+more (the row is removed; with the rows as they are now, ``electrical`` and ``slack`` stand open,
+run R16e), and five classes open. The project's own checks all pass on R16. Revision B's run (R15b,
+on R15) ended SIGNOFF FAIL with 24 checks passing, ``frozen`` among them.
 
-.. table:: Open on run R15 (revision A)
+.. table:: Open on run R16 (revision A)
 
    ==============  ====================================================================================
-   Class           Run R15
+   Class           Run R16
    ==============  ====================================================================================
-   routing         3,040 findings of the router's rules, 802 of them shorts (3,212 by the router's own
-                   count), most of them in the spine beside ``u_cb1`` and ``u_cb2``
-   antenna         1,215 nets over their ratio
-   drc             792 errors in 9 rules, mostly metal spacing left by the unfinished route
-   lvs             104 shorts left by the unfinished route, one wire at an SRAM's edge
-   slack           setup -0.794 ns at ss on 116 endpoints; hold met in every mode at every corner
-   electrical      91 pins over the slew limit and 12 over their capacitance limit at ss in each mode,
-                   one pin over the slew limit at tt, none at ff
-   core skew       0.838 ns at ss against 0.6 (``make check-core_skew``)
+   routing         3,443 findings of the router's rules (3,621 by the router's own count), most of them
+                   in the spine beside ``u_cb1`` and ``u_cb2``
+   antenna         1,219 nets over their ratio
+   drc             942 errors in 8 rules, mostly metal spacing left by the unfinished route
+   lvs             120 shorts left by the unfinished route, one wire at an SRAM's edge
+   slack           setup -0.432 ns at ss on 21 endpoints; hold met in every mode at every corner
+   electrical      96 pins over the slew limit and 10 over their capacitance limit at ss in each mode,
+                   none at tt or ff
    ==============  ====================================================================================
 
 On the same run the benches, the faults check, equivalence, gate-level simulation, the crossings,

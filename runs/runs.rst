@@ -1261,7 +1261,71 @@ the figure.
      - -
      - -
      - -
+   * - R16a
+     - before 8ba3071 (a first version of flow/clock_skew.tcl, not committed)
+     - probe on R15's swapped database: root-branch clock buffers over 0.5 ns of slew shared their far loads with seven new clkbuf_16, placed up to 523 um from their aims; the new 1 mm clock nets came out slow (north leaves of clkbuf_4_15_0 at 5.556 to 5.614 ns against 5.204 to 5.245), and the delay step, which would have added 1,154 cells, was stopped (runs/R16_clock_skew.rst)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R16t
+     - before 8ba3071 (a first version of flow/size_in_place.tcl, not committed)
+     - probe on R15's swapped database: sizing up only where a cell fits in its row's free sites, timed on estimates; 13 cells resized, no violation on estimates, -0.866 ns on 110 endpoints once routed and extracted
+     - -0.866
+     - -21.08
+     - met
+     - -
+     - -
+     - -
+   * - R16
+     - 8ba3071, 6a9c697
+     - make skew (26 min: gate delays, 51 leaf delays, 5 repeaters, 11 hold buffers; 3,962 router violations), make size (28 min: 103 sized, 110 shifted; -0.430 ns on its extraction; 4,303), make clockpins (24 min: one clock pin moved, 2 hold buffers; 3,621), make finish; whole sign-off run with --record (-j 6): SIGNOFF FAIL, 24 pass, electrical failed only on the row for slew at tt (removed), routing, antenna, drc, lvs and slack open; setup -0.432 ns on 21 endpoints, hold worst 0.031 ns, 96 slew and 10 capacitance pins at ss, none at tt; 3,443 router findings, 942 DRC errors, 120 LVS shorts, 1,219 antenna nets; 182.4 mW, IR drop 0.50%; make check-core_skew 0.524 ns at ss, 0.348 at tt, 0.266 at ff; make -k checks: scan shift (16 chains), four-state reset (21 outputs), core skew, idle power (11.4%), outline and SRAM pin slew pass
+     - -0.432
+     - -1.94
+     - met
+     - 749
+     - 942
+     - 943,147
+   * - R16e
+     - 6a9c697 with the updated pending rows
+     - signoff run --only electrical,slack on R16 (-j 4): electrical and slack OPEN
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R16b
+     - 6a9c697
+     - make signoff-revb on R16: pins and port path repair (1 resized, sym_ready +0.095 ns on estimates), route, repair on its own wires (142 added, 15 resized, 72 moved; -0.823 ns on 50 endpoints on estimates); stopped in that repair's router rounds for want of time; the swap, sizing, finish and sign-off of revision B did not run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - H8
+     - 6a9c697
+     - hand-off views of revision A on R16: make handoff REVISION=a NUM_CORES=2 -j 3 and make arcs, the view check passes; clk_core insertion at ss 4.983 ns mean (4.740 to 5.334) without a driver; revision B's views stay those of H7 on R15b
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - C31
+     - d88fc91
+     - CI rehearsal from a clean clone with an empty HOME (.ci/run), after R16: passed in 8 min 50 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
-The records of these runs are in this folder. ``layout.png`` is the block of run R15 after the
-three post-route ECO rounds, the router rounds, the swap stage and fill, with the markers of the last
-router round (3,212 by the router's count) as crosses, from ORFS's final report picture by ``make image-final``.
+The records of these runs are in this folder. ``layout.png`` is the block of run R16 after the
+three post-route ECO rounds, the router rounds, the swap, skew, size and clock pin stages and fill,
+with the markers of the last router round (3,621 by the router's count) as crosses, from ORFS's
+final report picture by ``make image-final``.

@@ -34,19 +34,20 @@ its own wires, its swap, its sizing and its finish at 8). Before the mends, a fr
 `make eco`, `make polish` and `make finish` at these counts gave the kept build's databases byte for
 byte (runs N2, N3 and N5); that has not been repeated on R15 or R16. On R15, synthesis to the
 detailed route took 1 h 35 min, and the ECO rounds, router rounds, swap and finish about 4 h 30 min;
-on R16 the skew, size and clock pin stages took 26, 28 and 22 min.
+on R16 the skew, size and clock pin stages took 26, 28 and 24 min, and the finish 6 min.
 
 What is closed on the mended RTL (runs T3, F2, T1, R15, R16 and R16b):
 
 - the RTL at full size with its testbench, coverage, throughput at five lanes and latency, and a test
   that catches each of the six faults (sign-off's `faults` check);
 - the floorplan, outline, pin sides and scan chains (46.3% utilization in the freeze's outline);
-- the grid, IR drop (0.50%) and power;
+- the grid, IR drop (0.50%) and power (182.4 mW);
 - equivalence and gate-level simulation of the final netlist, and every clock item of sign-off;
 - hold in every mode at every corner, and no pin over its slew or capacitance limit at tt or ff;
 - core skew: 0.526 ns at ss, 0.348 at tt and 0.266 at ff (`make check-core_skew` on R16; R15 missed
   with 0.838 at ss);
-- scan shift, four-state reset, idle power and SRAM pin slew by the project's own checks.
+- scan shift, four-state reset, idle power (11.4%) and SRAM pin slew by the project's own checks,
+  which all pass on R16 (`make -k checks`).
 
 What is open:
 
@@ -116,19 +117,19 @@ R14b, release 1.0's layout before the mends, are in `doc/release-1.0.rst`.
 |---|---|---|---|---|---|
 | Core clock at ss, 1.60 V, 100 C | 13.333 ns | -0.432 ns on 21 of 26,109 endpoints in func (TNS -1.94 ns), worst `u_regenerator/operand_new[0]` to `acc_i[1]`, with sign-off's parasitics after the ECO rounds, the swap, skew, size and clock pin stages; R15 before these stages: -0.794 ns on 116; R14q before the mends: -0.510 ns on 92 | R16 | -1.179 ns on 122 endpoints (TNS -33.41 ns), worst inside the regenerator; `sym_ready` meets its 7.3 ns budget by 0.500 ns in an OpenROAD session on sign-off's database and parasitics | R15b |
 | Hold at ss, tt and ff | met | met in every mode at every corner (worst 0.031 ns at ff; R15: 0.101) | R16 | met in every mode at every corner | R15b |
-| Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R15 | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); `sym_ready` -0.629 ns before its repair and +0.122 after it on estimates | R15b |
-| Throughput (`bench_cycles_per_chip`) | at most 16.0 (80 complex MACs a chip on the five lanes built, 4.7 Mcps) | 15.97 | bench run `workload`, T3, R15 | same RTL | - |
+| Port budgets | 5.3 ns (revision B: `est_*` 6.7 ns, `sym_*` 7.3 ns) | met by the constraints, timed in every mode | R16 | the constraints carry 6.7 and 7.3 ns (`make check-port_budgets`, 35 and 40 ports); `sym_ready` -0.629 ns before its repair and +0.122 after it on estimates | R15b |
+| Throughput (`bench_cycles_per_chip`) | at most 16.0 (80 complex MACs a chip on the five lanes built, 4.7 Mcps) | 15.97 | bench run `workload`, T3, R16 | same RTL | - |
 | Throughput by lane count | one chip per 80/LANES cycles: 4.7 Mcps at five lanes, 5.4 at six, 6.6 at seven, 7.5 at eight | five lanes 15.99 cycles a chip (4.69 Mcps) and six 13.58 (5.52) are met; seven (12.12 cycles, 6.19 Mcps) and eight (12.00, 6.25 Mcps) miss, because the regenerator takes 12 cycles a chip with its three complex multipliers (four would take it to 8); no sign-off check builds another lane count, so this miss has no row in `signoff/pending` | `make lanes-throughput`, T1 | same RTL | - |
-| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, T3, R15 | same RTL | - |
-| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 90,399 at five lanes, 943,147 um2; 80,582 without buffers and ties, as sign-off's size check counts | R15 | 22 cells added, moved or resized against revision A's final database, 0.02% (3% allowed; `make check-eco_count`) | R15b |
-| Starting utilization | 45% | 46.3% (943,147 um2 over 2,036,354 um2 free) in the freeze's outline | `make check-outline`, R15 | unchanged | - |
-| Outline aspect | at most 1.3:1 | 1.132:1 (2290.34 x 2023.68 um die) | `make check-outline`, R15 | unchanged; `frozen` passes | R15b |
+| Stream-two latency (`bench_stream2_latency_chips`) | at most 48 | 45.19 | bench run `workload`, T3, R16 | same RTL | - |
+| Standard cells at synthesis | about 38,000 (the size check allows 1.5 times the locked 76,000) | 90,399 at five lanes, 943,147 um2; 80,582 without buffers and ties, as sign-off's size check counts | R15, R16 | 22 cells added, moved or resized against revision A's final database, 0.02% (3% allowed; `make check-eco_count`) | R15b |
+| Starting utilization | 45% | 46.3% (943,147 um2 over 2,036,354 um2 free) in the freeze's outline | `make check-outline`, R16 | unchanged | - |
+| Outline aspect | at most 1.3:1 | 1.132:1 (2290.34 x 2023.68 um die) | `make check-outline`, R16 | unchanged; `frozen` passes | R15b |
 | Global route | no overflow | 749 tracks (767 on R14q before the mends) | R15 | the soft-symbol and port-path nets routed incrementally | R15b |
-| Coverage of lines and branches | 90% | 98.8% of lines and 97.2% of branches by the main bench alone | `make test`, T3; R15 | same RTL | - |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20 with the clock gating bench; 24 of 30 and 17 of 20 with the main bench alone, as a release counts | M8, T3, R15 | same RTL | - |
-| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R15 | passes, 21 outputs, on revision B's final netlist | R15b |
-| Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R15 | passes, 16 chains, on revision B's final netlist | R15b |
-| Idle power | at most 15% of full load | 11.2% (14.110 of 125.914 mW) on the final netlist with extracted parasitics | `make check-idle_power`, R15 | 11.2% (14.111 of 125.923 mW) | R15b |
+| Coverage of lines and branches | 90% | 98.8% of lines and 97.2% of branches by the main bench alone | `make test`, T3; R16 | same RTL | - |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20 with the clock gating bench; 24 of 30 and 17 of 20 with the main bench alone, as a release counts | M8, T3, R16 | same RTL | - |
+| Four-state reset | no control output unknown | passes, 21 outputs, on the synthesized netlist | `make check-reset_four_state`, R16 | passes, 21 outputs, on revision B's final netlist | R15b |
+| Scan shift | every chain | passes, 16 chains, on the final netlist | `make check-scan_shift`, R16 | passes, 16 chains, on revision B's final netlist | R15b |
+| Idle power | at most 15% of full load | 11.4% (14.428 of 126.387 mW) on the final netlist with extracted parasitics (R15: 11.2%) | `make check-idle_power`, R16 | 11.2% (14.111 of 125.923 mW) | R15b |
 | Core skew | 0.6 ns | passes: 0.524 ns at ss (4.738 to 5.262 ns), 0.348 at tt and 0.266 at ff (R15: 0.838 at ss) | `make check-core_skew`, R16 | revision A's tree, unchanged: 0.840 ns at ss, 0.531 at tt, 0.386 at ff | R15b |
 | Detailed route | no violations | 3,621 by the router's count after the clock pin stage's rounds; sign-off's count 3,443 (R15: 3,212 and 3,040) | R16 | 2,999 by the router's count; sign-off's count 2,841 with 780 shorts | R15b |
 | Antennas | none | 1,219 nets (R15: 1,215); three repairs failed on this route before the mends (R6 at global route, E1, R7a with 4,550 diodes) | R16 | 1,213 nets; no soft-symbol net breaks a rule | R15b |
