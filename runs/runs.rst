@@ -1324,6 +1324,15 @@ the figure.
      - -
      - -
      - -
+   * - C32
+     - 34967d6
+     - CI rehearsal from a clean clone with an empty HOME (.ci/run), after R16's documents: passed in 8 min 29 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R16 after the
 three post-route ECO rounds, the router rounds, the swap, skew, size and clock pin stages and fill,
