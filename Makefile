@@ -49,6 +49,17 @@ SIZE_ROOM ?= 5
 # slew at tt against 150.
 CLOCKPIN_REACH ?= 250
 CLOCKPIN_HOLD_MARGIN ?= 0.03
+# Slew and capacitance repair by sizing in place after the clock pin stage (make drv, flow/drv_in_place.tcl):
+# each driver of a pin over its limits takes the next drive strength of its cell family, at most
+# DRV_STEPS times in each of SIZE_ROUNDS rounds, in the size stage's rows and room; the changed nets are
+# then routed in DRV_END_ITERATION + 1 router rounds, at DRV_CORES threads
+DRV_STEPS ?= 4
+DRV_END_ITERATION ?= 5
+DRV_CORES ?= 8
+# Router rounds 0 to FINALROUTE_END_ITERATION in a router session of their own on the drv stage's database
+# (make finalroute, flow/polish.tcl), at FINALROUTE_CORES threads
+FINALROUTE_END_ITERATION ?= 15
+FINALROUTE_CORES ?= 12
 SKEW_SETTINGS = $(SKEW_REPEATER_REACH) $(SKEW_REPEATER_CELL) $(SKEW_REPEATER_SLEW) $(SKEW_TARGET) $(SKEW_LEAF_CELL) $(SKEW_HOLD_MARGIN) \
   $(SKEW_ROOM) $(POLISH_CORES)
 WORK_HOME ?= build/flow
@@ -73,7 +84,7 @@ LOGS := $(WORK_HOME)/logs/sky130hd/blencathra_eq/base
 HASHES := $(WORK_HOME)/hashes
 COMMA := ,
 
-.PHONY: all synth floorplan place cts grt route eco eco2 polish eco3 polish3 swap skew size clockpins finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
+.PHONY: all synth floorplan place cts grt route eco eco2 polish eco3 polish3 swap skew size clockpins drv finalroute finish ci-flow check-flow check-floorplan check-floorplan-bad views timing-place timing-grt grt-probe image clean FORCE
 .PHONY: ci test early cases gplace check-grid check-eco-bad check-swap-bad handoff handoff-inputs handoff-pins check-handoff-bad power-sources signoff density image-final
 all: finish
 
@@ -126,7 +137,9 @@ $(eval $(call hash_stage,swap,swap $(SWAP_END_ITERATION) $(POLISH_CORES) $(POLIS
 $(eval $(call hash_stage,skew,skew $(SKEW_SETTINGS),flow/clock_skew.tcl flow/eco_route.tcl flow/eco_report.tcl,swap,))
 $(eval $(call hash_stage,size,size $(SIZE_ROUNDS) $(SIZE_ROOM) $(POLISH_CORES) $(POLISH_ACCESS_ROUNDS),flow/size_in_place.tcl flow/eco_route.tcl flow/eco_report.tcl,skew,))
 $(eval $(call hash_stage,clockpins,clockpins $(CLOCKPIN_REACH) $(CLOCKPIN_HOLD_MARGIN) $(POLISH_CORES) $(POLISH_ACCESS_ROUNDS),flow/clock_pins.tcl flow/eco_route.tcl flow/eco_report.tcl,size,))
-$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,clockpins,/^# Finishing/$(COMMA)/^# ECO/p))
+$(eval $(call hash_stage,drv,drv $(DRV_STEPS) $(DRV_END_ITERATION) $(DRV_CORES) $(SIZE_ROUNDS) $(SIZE_ROOM) $(POLISH_ACCESS_ROUNDS),flow/drv_in_place.tcl flow/size_in_place.tcl flow/eco_route.tcl flow/eco_report.tcl,clockpins,))
+$(eval $(call hash_stage,finalroute,finalroute $(FINALROUTE_END_ITERATION) $(FINALROUTE_CORES) $(POLISH_ACCESS_ROUNDS),flow/polish.tcl flow/eco_route.tcl,drv,))
+$(eval $(call hash_stage,finish,,build/views/sky130hd.lyt,finalroute,/^# Finishing/$(COMMA)/^# ECO/p))
 $(HASHES)/finish.sha: build/views/sky130hd.lyt
 $(HASHES)/synth.sha: $(VIEWS)
 
@@ -147,6 +160,8 @@ swap: $(HASHES)/swap.done
 skew: $(HASHES)/skew.done
 size: $(HASHES)/size.done
 clockpins: $(HASHES)/clockpins.done
+drv: $(HASHES)/drv.done
+finalroute: $(HASHES)/finalroute.done
 finish: $(HASHES)/finish.done
 
 $(HASHES)/synth.done: $(HASHES)/synth.sha $(VIEWS)
@@ -229,14 +244,14 @@ $(HASHES)/eco2.done: $(HASHES)/eco2.sha $(HASHES)/eco.done
 	$(call eco_round,5_4_eco.odb,5_4_eco_after,5_5_eco,0)
 	@touch $@
 
-# $(call polish_round,IN,OUT): router rounds on the routed database IN.odb (flow/polish.tcl), in a
-# router session of their own, saved as OUT.odb; both corners are then extracted as OUT_after_*.spef
+# $(call polish_round,IN,OUT,END_ITERATION,THREADS): router rounds 0 to END_ITERATION on the routed
+# database IN.odb (flow/polish.tcl) at THREADS threads, in a router session of their own, saved as OUT.odb; both corners are then extracted as OUT_after_*.spef
 # for the ECO's timing report
 define polish_round
 	rm -f $(RESULTS)/$(2)*
-	POLISH_IN=$(RESULTS)/$(1).odb POLISH_OUT=$(RESULTS)/$(2).odb POLISH_END_ITERATION=$(POLISH_END_ITERATION) \
+	POLISH_IN=$(RESULTS)/$(1).odb POLISH_OUT=$(RESULTS)/$(2).odb POLISH_END_ITERATION=$(3) \
 	  POLISH_DRC=$(REPORTS)/$(2)_drc.rpt POLISH_ANTENNAS=$(REPORTS)/$(2)_antennas.log ECO_ACCESS_ROUNDS=$(POLISH_ACCESS_ROUNDS) \
-	  openroad -exit -no_init -threads $(POLISH_CORES) flow/polish.tcl > $(LOGS)/$(2).log 2>&1 \
+	  openroad -exit -no_init -threads $(4) flow/polish.tcl > $(LOGS)/$(2).log 2>&1 \
 	  || { tail -20 $(LOGS)/$(2).log; rm -f $(RESULTS)/$(2).odb; exit 1; }
 	@test -s $(RESULTS)/$(2).odb || { echo "FAIL: the router rounds wrote no database (see $(LOGS)/$(2).log)"; exit 1; }
 	@grep -h -e "DRT-0199" -e "afresh" -e "ANT-0002" $(LOGS)/$(2).log
@@ -248,7 +263,7 @@ endef
 
 # Router rounds on the second ECO round's routed database, in a router session of their own
 $(HASHES)/polish.done: $(HASHES)/polish.sha $(HASHES)/eco2.done
-	$(call polish_round,5_5_eco,5_6_polish)
+	$(call polish_round,5_5_eco,5_6_polish,$(POLISH_END_ITERATION),$(POLISH_CORES))
 	@touch $@
 
 # Third post-route ECO round
@@ -265,7 +280,7 @@ $(HASHES)/eco3.done: $(HASHES)/eco3.sha $(HASHES)/polish.done
 	@touch $@
 
 $(HASHES)/polish3.done: $(HASHES)/polish3.sha $(HASHES)/eco3.done
-	$(call polish_round,5_7_eco,5_8_polish)
+	$(call polish_round,5_7_eco,5_8_polish,$(POLISH_END_ITERATION),$(POLISH_CORES))
 	@touch $@
 
 # Swap of cells on masters that the flow does not use (flow/dont_use_swap.tcl), on the third round's
@@ -336,6 +351,27 @@ $(HASHES)/clockpins.done: $(HASHES)/clockpins.sha $(HASHES)/size.done
 	cp $(RESULTS)/5_12_clockpins.odb $(RESULTS)/5_route.odb
 	@touch $@
 
+# Slew and capacitance repair by sizing in place (flow/drv_in_place.tcl) on the clock pin stage's
+# database and extracted wires, both corners then extracted and timed
+$(HASHES)/drv.done: $(HASHES)/drv.sha $(HASHES)/clockpins.done
+	rm -f $(RESULTS)/5_13_*
+	DRV_STEPS=$(DRV_STEPS) SIZE_ROUNDS=$(SIZE_ROUNDS) SIZE_ROOM=$(SIZE_ROOM) ECO_ACCESS_ROUNDS=$(POLISH_ACCESS_ROUNDS) \
+	  ECO_ROUTE_END_ITERATION=$(DRV_END_ITERATION) ECO_DB=5_12_clockpins.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_12_clockpins_after \
+	  ECO_OUT=5_13_drv.odb $(call orfs,$(DRV_CORES)) run RUN_SCRIPT=$(CURDIR)/flow/drv_in_place.tcl RUN_LOG_NAME_STEM=5_13_drv > /dev/null
+	@test -s $(RESULTS)/5_13_drv.odb || { echo "FAIL: the design rule sizing wrote no database (see $(LOGS)/5_13_drv.log)"; exit 1; }
+	@grep -h -e "^Design rule sizing" -e "^Sizing" -e "^Legalization" -e "^ECO figures" -e "DRT-0199" -e "afresh" -e "ANT-0002" \
+	  $(LOGS)/5_13_drv.log
+	$(call eco_extract,5_13_drv.odb,5_13_drv_after)
+	ECO_DB=5_13_drv.odb ECO_SDC=5_1_grt.sdc ECO_SPEF_STEM=5_13_drv_after $(call ECO_RUN,eco_report,5_13_drv_report)
+	@grep -h -e "^ECO figures" $(LOGS)/5_13_drv_report.log
+	cp $(RESULTS)/5_13_drv.odb $(RESULTS)/5_route.odb
+	@touch $@
+
+# Router rounds on the drv stage's routed database, in a router session of their own
+$(HASHES)/finalroute.done: $(HASHES)/finalroute.sha $(HASHES)/drv.done
+	$(call polish_round,5_13_drv,5_14_finalroute,$(FINALROUTE_END_ITERATION),$(FINALROUTE_CORES))
+	@touch $@
+
 # Probe (flow/put_back_probe.tcl): the parasitics that the ECO's timer gives a cell's output net after it
 # resizes the cell and puts it back, on R13q's database and extracted wires
 PROBE_CELL ?= u_regenerator/g_product\[0\].u_product/_1489_
@@ -390,7 +426,7 @@ check-swap-bad: $(HASHES)/polish3.done
 # stages above decide by content what to run again: in a fresh checkout every source is newer than a
 # kept build, and ORFS's finish target began the synthesis again (run R16).
 KLAYOUT_LYT := $(WORK_HOME)/objects/sky130hd/blencathra_eq/base/klayout.lyt
-$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/clockpins.done build/views/sky130hd.lyt
+$(HASHES)/finish.done: $(HASHES)/finish.sha $(HASHES)/finalroute.done build/views/sky130hd.lyt
 	$(ORFS) clean_finish
 	rm -f $(KLAYOUT_LYT)
 	$(call orfs,$(FINISH_CORES)) do-finish KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt)

@@ -94,9 +94,27 @@ $(REVB_RESULTS)/eco_7_size.odb: $(REVB_RESULTS)/eco_6_swap.odb flow/size_in_plac
 	@test -s $@ || { echo "FAIL: revision B's sizing wrote no database (see $(REVB_LOGS)/eco_7_size.log)"; exit 1; }
 	@grep -h -e "^Sizing" -e "^Legalization" -e "^ECO figures" -e "DRT-0199" -e "afresh" -e "ANT-0002" $(REVB_LOGS)/eco_7_size.log
 
+# Slew and capacitance repair by sizing in place, as revision A's drv stage (flow/drv_in_place.tcl), on
+# revision B's sizing and both corners extracted from it
+$(REVB_RESULTS)/eco_8_drv.odb: $(REVB_RESULTS)/eco_7_size.odb flow/drv_in_place.tcl flow/size_in_place.tcl flow/eco_route.tcl \
+  flow/eco_extract.tcl flow/eco_report.tcl
+	rm -f $(REVB_RESULTS)/eco_8_drv* $(REVB_RESULTS)/eco_7_size_after_*
+	for corner in slow fast; do \
+	  ECO_CORNER=$$corner ECO_DB=eco_7_size.odb ECO_SPEF_STEM=eco_7_size_after $(call REVB_RUN,eco_extract,eco_7_size_after_$$corner) & \
+	done; wait
+	@test -s $(REVB_RESULTS)/eco_7_size_after_slow.spef -a -s $(REVB_RESULTS)/eco_7_size_after_fast.spef \
+	  || { echo "FAIL: no parasitics of revision B's sizing (see $(REVB_LOGS)/eco_7_size_after_*.log)"; exit 1; }
+	DRV_STEPS=$(DRV_STEPS) SIZE_ROUNDS=$(SIZE_ROUNDS) SIZE_ROOM=$(SIZE_ROOM) ECO_ACCESS_ROUNDS=$(REVB_ACCESS_ROUNDS) \
+	  ECO_ROUTE_END_ITERATION=$(DRV_END_ITERATION) ECO_DB=eco_7_size.odb ECO_SDC=eco_3_grt.sdc ECO_SPEF_STEM=eco_7_size_after \
+	  ECO_OUT=eco_8_drv.odb $(call orfs,$(DRV_CORES)) FLOW_VARIANT=$(REVB_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/drv_in_place.tcl \
+	  RUN_LOG_NAME_STEM=eco_8_drv > /dev/null
+	@test -s $@ || { echo "FAIL: revision B's design rule sizing wrote no database (see $(REVB_LOGS)/eco_8_drv.log)"; exit 1; }
+	@grep -h -e "^Design rule sizing" -e "^Sizing" -e "^Legalization" -e "^ECO figures" -e "DRT-0199" -e "afresh" -e "ANT-0002" \
+	  $(REVB_LOGS)/eco_8_drv.log
+
 # Fill, final report and GDS by ORFS as its flow variant revb
-$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/eco_7_size.odb build/views/sky130hd.lyt
-	cp $(REVB_RESULTS)/eco_7_size.odb $(REVB_RESULTS)/5_route.odb
+$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/eco_8_drv.odb build/views/sky130hd.lyt
+	cp $(REVB_RESULTS)/eco_8_drv.odb $(REVB_RESULTS)/5_route.odb
 	cp $(REVB_RESULTS)/eco_3_grt.sdc $(REVB_RESULTS)/5_route.sdc
 	rm -f $(REVB_KLAYOUT_LYT)
 	$(call orfs,$(REVB_ROUTE_CORES)) FLOW_VARIANT=$(REVB_VARIANT) KLAYOUT_TECH_FILE=$(abspath build/views/sky130hd.lyt) do-finish
