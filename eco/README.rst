@@ -138,8 +138,13 @@ Revision A's sizing in place (``flow/size_in_place.tcl``, ``make size``, ``runs/
 then runs on the swapped revision B and both corners extracted from it: four rounds of setup repair
 that only size up, each resized cell kept where it fits in its row or where the cells on one side of
 it can shift by at most ``SIZE_ROOM`` um, and the extracted wires read again after each round. It
-writes ``eco_7_size.odb``, which the finish reads. Revision B keeps revision A's clock tree, so the
-skew and clock pin stages of revision A apply to it unchanged.
+writes ``eco_7_size.odb``. Revision A's design rule sizing (``flow/drv_in_place.tcl``, ``make drv``,
+``runs/R17_design_rule_sizing.rst``) then runs on it and both corners extracted from it: each
+driver of a pin over its slew or capacitance limit takes the next drive strength of its cell family
+in the same rows and room. It writes ``eco_8_drv.odb``, which the finish reads. Revision B keeps
+revision A's clock tree, so the skew and clock pin stages of revision A apply to it unchanged.
+Revision A's ``finalroute`` stage, router rounds 0 to 8 in a session of their own, is not a step of
+revision B, so revision B's routing ends with the six router rounds of its design rule sizing.
 
 The legalizer moves only the new and resized cells. ``remove_fillers`` does not take out the fill
 cells of a database read from disk, so the script destroys those within 20 um of each changed cell
