@@ -15,19 +15,19 @@ Two revisions are delivered, because the modem's next floorplan is still awaitin
    ========  ===========================================================  ===================================
    Revision  Change                                                       State
    ========  ===========================================================  ===================================
-   A         the block as the frozen flow builds it, with soft symbols    views built on run R16's final
+   A         the block as the frozen flow builds it, with soft symbols    views built on run R17's final
              east and budgets of 5.3 ns on ``est_*`` and ``sym_*``        database by ``make handoff``
-   B         ECO on the routed database: soft-symbol bus on the north     built by ``make revb`` on run R15's
-             edge, budgets of 6.7 ns on ``est_*`` and 7.3 ns on           final database (run R15b); views by
+   B         ECO on the routed database: soft-symbol bus on the north     built by ``make revb`` on run R17's
+             edge, budgets of 6.7 ns on ``est_*`` and 7.3 ns on           final database (run R17b); views by
              ``sym_*``, clock tree frozen                                 ``make handoff REVISION=b``
    ========  ===========================================================  ===================================
 
 The block is not signed off. Read the section on sign-off before you take any figure below as final.
-The figures and views of revision A below are those of run R16, the layout of the RTL with six
-faults of release 1.0 mended (``runs/R15_design_faults.rst``) as run R15 built it and the skew, size
-and clock pin stages mended it (``runs/R16_clock_skew.rst``). Revision B has not been made again on
-R16: its figures and views are those of run R15b, made on R15's final database, whose clock tree
-and timing are R15's. The mends keep the port list, the outline, the grid and the pin placement
+The figures and views of revision A below are those of run R17, the layout of the RTL with six
+faults of release 1.0 mended (``runs/R15_design_faults.rst``) as run R15 built it, the skew, size
+and clock pin stages mended it (``runs/R16_clock_skew.rst``) and the drv and finalroute stages
+mended it again (``runs/R17_design_rule_sizing.rst``). Those of revision B are of run R17b, made on
+R17's final database with R17's clock tree. The mends keep the port list, the outline, the grid and the pin placement
 script of release 1.0 (runs R14q and R14b).
 
 Views
@@ -82,9 +82,9 @@ ECO's files. Revision A defaults to the flow's results and to the sign-off run o
    ======================  ===================================================  ====================================
 
 The parasitics are taken only from a sign-off run whose ``layout/final.odb`` equals the revision's
-database. Revision A's views of run R16 were built with these defaults by ``make handoff
-REVISION=a NUM_CORES=2 -j 3`` (run H8), and ``flow/check_handoff.py`` passed on them;
-revision B's, on run R15b (run H7), passed too. Those of runs R14q and R14b (run H6) took 6 min 44 s and
+database. Revision A's views of run R17 were built with these defaults by ``make handoff
+REVISION=a NUM_CORES=2 -j 3`` (run H9), and ``flow/check_handoff.py`` passed on them;
+revision B's, on run R17b (run H10), passed too. Those of runs R14q and R14b (run H6) took 6 min 44 s and
 5 min 56 s. Those of runs R13q and R13b (run H5)
 took about 6 min each. Those of run R8 took 12 min 35 s on the machine before (run H3), and revision B's 15 min 12 s, which
 passed too. Run H1 built the first views from copies of run R4's files, and run H2
@@ -164,22 +164,22 @@ The three clocks are asynchronous to each other, and each has its own tree insid
    ==========  ===========================  ==============  =========================================
 
 The insertion delay below is measured from the clock pin to the clock pins of the block's flip-flops
-(SRAMs left out), on run R16's final database with sign-off's parasitics, in one OpenROAD session
-for each corner (``make handoff REVISION=a``, run H8). Each figure is the mean over the flip-flops, with the
+(SRAMs left out), on run R17's final database with sign-off's parasitics, in one OpenROAD session
+for each corner (``make handoff REVISION=a``, run H9). Each figure is the mean over the flip-flops, with the
 earliest and latest in brackets. The rows marked "none" take a sharp edge at the pin, as the timing
 models do. The rows marked buf_4 put ``sky130_fd_sc_hd__buf_4``, the driver that sign-off assumes,
 at the pin.
 
-.. table:: Insertion delay in ns (revision A, run R16)
+.. table:: Insertion delay in ns (revision A, run R17)
 
    ========  =======  ======  ======================  ======================  ======================
    Clock     Flops    Driver  ss_100C_1v60            tt_025C_1v80            ff_n40C_1v95
    ========  =======  ======  ======================  ======================  ======================
-   clk_core  12,119   none    4.983 (4.740 to 5.334)  2.742 (2.614 to 2.972)  1.792 (1.702 to 1.950)
-   clk_core  12,119   buf_4   5.086 (4.843 to 5.437)  2.798 (2.671 to 3.028)  1.828 (1.739 to 1.986)
-   clk_smp   326      none    1.544 (1.531 to 1.554)  0.881 (0.872 to 0.888)  0.590 (0.582 to 0.596)
-   clk_smp   326      buf_4   1.638 (1.626 to 1.649)  0.932 (0.923 to 0.939)  0.622 (0.615 to 0.629)
-   clk_reg   421      none    2.077 (2.029 to 2.105)  1.170 (1.143 to 1.186)  0.770 (0.751 to 0.780)
+   clk_core  12,119   none    4.983 (4.740 to 5.333)  2.742 (2.614 to 2.971)  1.792 (1.702 to 1.949)
+   clk_core  12,119   buf_4   5.086 (4.843 to 5.436)  2.798 (2.671 to 3.027)  1.828 (1.739 to 1.986)
+   clk_smp   326      none    1.544 (1.531 to 1.555)  0.881 (0.872 to 0.888)  0.590 (0.582 to 0.596)
+   clk_smp   326      buf_4   1.639 (1.626 to 1.649)  0.932 (0.923 to 0.939)  0.622 (0.615 to 0.629)
+   clk_reg   421      none    2.078 (2.030 to 2.105)  1.170 (1.143 to 1.186)  0.770 (0.752 to 0.780)
    clk_reg   421      buf_4   2.176 (2.128 to 2.203)  1.222 (1.195 to 1.238)  0.804 (0.785 to 0.814)
    ========  =======  ======  ======================  ======================  ======================
 
@@ -189,14 +189,14 @@ near the die centre. On R4's layout, without it, a ``buf_4`` at the pin added up
 on R12b's, R13q's and R14q's it adds about 0.1 ns. The post-route ECO moves the two register clock pins that hung
 far from a level-4 tree net, ``u_cb0/dout0[0]`` and ``u_est_in/buffer_words[92]``, to leaf
 buffers (``runs/R11_eco_room_clock_pins.rst``). On R8 they were the core clock's earliest flip-flops.
-The spread of the core clock at ss in this table is 0.594 ns on sign-off's parasitics, and
-``make check-core_skew`` finds 0.524 ns on the flow's own extraction (run R16), within the block's
-target of 0.6 ns; at tt it is 0.348 ns and at ff 0.266 ns. On R15 it was 0.838 ns at ss: the skew
+The spread of the core clock at ss in this table is 0.593 ns on sign-off's parasitics, and
+``make check-core_skew`` finds 0.524 ns on the flow's own extraction (run R17), within the block's
+target of 0.6 ns; at tt it is 0.348 ns and at ff 0.265 ns. On R15 it was 0.838 ns at ss: the skew
 stage of R16 put a delay cell ahead of each clock gate and a clock buffer after 51 early leaf
 buffers, so the mean insertion delay of ``clk_core`` rose by about 0.26 ns at ss against R15's
 views (run H7). The latest flip-flops are in ``u_est_in`` and ``u_taps`` on the ungated root at the
-top edge. On release 1.0's layout (R14q) the spread was 0.586 ns. Revision B on R15 (R15b) keeps
-R15's tree, and ``make check-core_skew`` finds 0.840 ns at ss on it.
+top edge. On release 1.0's layout (R14q) the spread was 0.586 ns. Revision B (R17b) keeps R17's
+tree, and ``make check-core_skew`` finds 0.526 ns at ss on it.
 
 Take the insertion delay from the timing models of the release you integrate
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin), and balance the top's clock
@@ -239,8 +239,8 @@ the chip grid on met5, on both edges. The SRAMs' ``vccd1`` and ``vssd1`` are tie
 inside the block.
 
 Sign-off analysed the grid with a feed point at each strap end (``signoff/power_sources.toml``). At
-182.4 mW, run R16's sign-off run found a static drop of 0.50% on VDD (9.01 mV) and 0.46% on VSS
-(8.32 mV), as those of R4, R7, R8, R12b, R13q, R14q and R15 did. This level therefore uses about half a point of the 3% allowed per rail, and the chip grid
+182.4 mW, run R17's sign-off run found a static drop of 0.50% on VDD (9.01 mV) and 0.46% on VSS
+(8.32 mV), as those of R4, R7, R8, R12b, R13q, R14q, R15 and R16 did. This level therefore uses about half a point of the 3% allowed per rail, and the chip grid
 and package must keep their own drop to the strap ends within the remaining 2.5%.
 
 Timing views
@@ -284,42 +284,43 @@ The largest setup and hold requirements and clock-to-output delays of the models
 are relative to the clock pin, with a sharp edge there, and the outputs are loaded by the table entry
 nearest sign-off's 10 fF (6.68 fF at ss, 5.20 fF at tt and 5.70 fF at ff). ``make arcs REVISION=a``
 writes the table from a revision's models (``flow/arc_table.py``). The figures here come from the
-views of run H8 on run R16.
+views of run H9 on run R17.
 
-.. table:: Boundary arcs of revision A's models in ns (run H8 on run R16)
+.. table:: Boundary arcs of revision A's models in ns (run H9 on run R17)
 
    ===========================  ==========================  ===============  =======  =======  =======
    Ports                        Clock                       Arc              ss       tt       ff
    ===========================  ==========================  ===============  =======  =======  =======
-   ``est_*`` inputs             clk_core                    setup            -1.545   -1.130   -0.763
-   ``est_*`` inputs             clk_core                    hold             3.489    2.033    1.325
+   ``est_*`` inputs             clk_core                    setup            -1.545   -1.129   -0.762
+   ``est_*`` inputs             clk_core                    hold             3.488    2.032    1.325
    ``sym_ready``                clk_core                    setup            0.246    -0.136   -0.207
    ``sym_ready``                clk_core                    hold             3.667    2.041    1.403
-   ``smp_*`` inputs             clk_smp                     setup            -0.120   -0.138   -0.136
+   ``smp_*`` inputs             clk_smp                     setup            -0.120   -0.139   -0.136
    ``smp_*`` inputs             clk_smp                     hold             0.752    0.437    0.309
    ``reg_*`` inputs             clk_reg                     setup            -0.151   -0.179   -0.155
-   ``reg_*`` inputs             clk_reg                     hold             1.156    0.660    0.433
-   ``scan_in``                  clk_core, clk_reg, clk_smp  setup            0.608    0.214    0.064
-   ``scan_in``                  clk_core, clk_reg, clk_smp  hold             3.737    2.035    1.317
-   ``est_ready``                clk_core                    clock to output  6.622    3.587    2.332
+   ``reg_*`` inputs             clk_reg                     hold             1.157    0.660    0.433
+   ``scan_in``                  clk_core, clk_reg, clk_smp  setup            0.614    0.217    0.065
+   ``scan_in``                  clk_core, clk_reg, clk_smp  hold             3.737    2.035    1.318
+   ``est_ready``                clk_core                    clock to output  6.621    3.587    2.332
    ``sym_*`` outputs            clk_core                    clock to output  6.992    3.748    2.391
    ``reg_*`` outputs            clk_reg                     clock to output  4.406    2.354    1.504
    ===========================  ==========================  ===============  =======  =======  =======
 
-Revision B's models of run H7, on R15b, differed from those of revision A on R15 by at most 13 ps
-outside the soft-symbol rows (``scan_in`` setup 0.455 against 0.442 ns at ss), since its repair on its
-own wires changed 17 cells across the block; its ECO moved the soft-symbol pins north, and only their
-rows differed by more. They have not been compared with R16's: the clock insertion of R16 is about
-0.26 ns later at ss, so the ``clk_core`` arcs of revision B's present views are R15's.
+Revision B's models of run H10, on R17b, differ from revision A's of run H9 by at most 14 ps outside
+the soft-symbol rows (``reg_*`` inputs setup -0.165 against -0.151 ns at ss); its ECO moved the
+soft-symbol pins north, and only their rows differ by more. The ``sym_ready`` setup arc of the model
+does not show the miss of run R17b: with revision B's budget of 7.3 ns outside the block,
+``sym_ready`` misses by 2.281 ns at sign-off, since its port net is routed around the north-east of
+the die (``eco/README.rst``).
 
-.. table:: Soft-symbol arcs of revision B's models in ns (run H7 on run R15b)
+.. table:: Soft-symbol arcs of revision B's models in ns (run H10 on run R17b)
 
    ===========================  ==========================  ===============  =======  =======  =======
    Ports                        Clock                       Arc              ss       tt       ff
    ===========================  ==========================  ===============  =======  =======  =======
-   ``sym_ready``                clk_core                    setup            -0.528   -0.491   -0.390
-   ``sym_ready``                clk_core                    hold             3.424    1.911    1.319
-   ``sym_*`` outputs            clk_core                    clock to output  6.748    3.619    2.308
+   ``sym_ready``                clk_core                    setup            1.220    0.656    0.351
+   ``sym_ready``                clk_core                    hold             2.057    1.123    0.874
+   ``sym_*`` outputs            clk_core                    clock to output  7.021    3.790    2.480
    ===========================  ==========================  ===============  =======  =======  =======
 
 Scan and test modes
@@ -340,8 +341,8 @@ never ends on a synchronizer's first stage. The SRAMs are not tested by scan.
    15          clk_reg   259
    ==========  ========  ==========
 
-On run R16's final netlist, and on R15's and R15b's, every chain shifts its ``scan_in`` through to
-its ``scan_out`` (``make check-scan_shift``). On R16 the check measures a shift delay of 821 to 910
+On run R17's final netlist and on R17b's, every chain shifts its ``scan_in`` through to
+its ``scan_out`` (``make check-scan_shift``). On R16 the check measured a shift delay of 821 to 910
 cycles on chains 0 to 13, 326 on chain 14 and 421 on chain 15, one cycle for each flip-flop.
 
 .. table:: Modes
@@ -363,29 +364,34 @@ model is written for them, so time test mode at the chip with the netlist and th
 Sign-off
 --------
 
-The block is not signed off. Run R16's whole sign-off run of revision A ended SIGNOFF FAIL, with 24
-checks passing, ``electrical`` failing only on the row for slew at tt, under which nothing failed any
-more (the row is removed; with the rows as they are now, ``electrical`` and ``slack`` stand open,
-run R16e), and five classes open. The project's own checks all pass on R16. Revision B's run (R15b,
-on R15) ended SIGNOFF FAIL with 24 checks passing, ``frozen`` among them.
+The block is not signed off. Run R17's whole sign-off run of revision A ended SIGNOFF OPEN, with 24
+checks passing and six classes open under their rows; none failed. The project's own checks all
+pass on R17. Revision B's run (R17b) ended SIGNOFF OPEN with 24 checks passing, ``frozen`` among
+them, and the same six classes open; its own checks pass too.
 
-.. table:: Open on run R16 (revision A)
+.. table:: Open on runs R17 (revision A) and R17b (revision B)
 
-   ==============  ====================================================================================
-   Class           Run R16
-   ==============  ====================================================================================
-   routing         3,443 findings of the router's rules (3,621 by the router's own count), most of them
-                   in the spine beside ``u_cb1`` and ``u_cb2``
-   antenna         1,219 nets over their ratio
-   drc             942 errors in 8 rules, mostly metal spacing left by the unfinished route
-   lvs             120 shorts left by the unfinished route, one wire at an SRAM's edge
-   slack           setup -0.432 ns at ss on 21 endpoints; hold met in every mode at every corner
-   electrical      96 pins over the slew limit and 10 over their capacitance limit at ss in each mode,
-                   none at tt or ff
-   ==============  ====================================================================================
+   ==============  ===========================================  ===========================================
+   Class           Run R17                                      Run R17b
+   ==============  ===========================================  ===========================================
+   routing         2,392 findings of the router's rules         2,297 findings (2,515 by the router's own
+                   (2,502 by the router's own count), most of   count)
+                   them in the spine beside ``u_cb1`` and
+                   ``u_cb2``
+   antenna         1,217 nets over their ratio                  1,233 nets, ``sym_ready`` among them
+   drc             574 errors in 7 rules, mostly metal spacing  589 errors in 8 rules
+                   left by the unfinished route
+   lvs             84 shorts left by the unfinished route, one  108 shorts, the same wire
+                   wire at an SRAM's edge
+   slack           setup -0.432 ns at ss on 22 endpoints; hold  setup -2.281 ns at ss on 54 endpoints from
+                   met in every mode at every corner            ``sym_ready``; hold met
+   electrical      39 slew and 5 capacitance pins at ss in      18 slew and 5 capacitance pins at ss, two
+                   each mode, none at tt or ff                  slew pins at tt on soft-symbol port nets
+   ==============  ===========================================  ===========================================
 
 On the same run the benches, the faults check, equivalence, gate-level simulation, the crossings,
 placement, the grid, the static drop, power, the clocks, the constraints and the exceptions pass.
-The setup misses are inside the regenerator's product trees, not on port paths, so the boundary arcs
-above are those of this layout; a later pass will differ in its timing, but not in its pins, supply
+Revision A's setup misses are inside the regenerator's product trees, not on port paths, so its
+boundary arcs above are those of this layout; revision B's worst misses are on ``sym_ready``'s port
+path; a later pass will differ in its timing, but not in its pins, supply
 or scan chains.

@@ -2,8 +2,8 @@ Blencathra-EQ release 1.1
 =========================
 
 Release 1.1 delivers the block with six faults of release 1.0's RTL mended, and a new layout of it
-from synthesis, run R15, mended on its routed database for core skew, setup and slew (run R16).
-Revision B was made on R15 (run R15b) and has not yet been made again on R16. It is not signed off. The pins and the
+from synthesis, run R15, mended on its routed database for core skew, setup and slew (runs R16 and
+R17). Revision B was made again on R17 (run R17b). It is not signed off. The pins and the
 outline are those of release 1.0. Read the state of the layout below before you rely on any layout
 figure.
 
@@ -48,9 +48,10 @@ solve runs or a finished set waits, and the throughput by lane count.
 Layout
 ------
 
-The layout of release 1.1 is run R16: run R15, built from synthesis to GDS by ``make signoff`` with
+The layout of release 1.1 is run R17: run R15, built from synthesis to GDS by ``make signoff`` with
 release 1.0's flow and thread counts, then mended on its routed database by the skew, size and clock
-pin stages (``runs/R16_clock_skew.rst``). Revision B on R15 is run R15b. Neither is signed off.
+pin stages (run R16, ``runs/R16_clock_skew.rst``) and by the drv and finalroute stages (run R17,
+``runs/R17_design_rule_sizing.rst``). Revision B on R17 is run R17b. Neither is signed off.
 
 .. table:: Run R15 by stage
 
@@ -77,9 +78,10 @@ an allowed master of the same width and function before the finish.
 
 R15 missed core skew at ss (0.838 ns against 0.6), setup at ss by -0.794 ns, worse than release
 1.0's -0.510 ns, and the slew limit at tt on one pin. Three stages after the swap mend these on the
-routed database (run R16):
+routed database (run R16), and two more bring the slew, capacitance and router figures back under
+release 1.0's (run R17):
 
-.. table:: Run R16 by stage, on each stage's own extraction
+.. table:: Runs R16 and R17 by stage, on each stage's own extraction
 
    ====================  ============================================================================
    Stage                 Result
@@ -91,26 +93,35 @@ routed database (run R16):
                          -0.430 ns on 19 endpoints; 4,303 router violations
    Clock pins            one far register clock pin moved to a leaf net, 2 hold buffers; setup
                          -0.432 ns on 21 endpoints; 3,621 router violations
+   Drv                   7 drivers of pins over their slew or capacitance limits sized up in place,
+                         3 refused for want of room; setup -0.431 ns on 22 endpoints, 37 slew and 5
+                         capacitance pins at ss; 3,299 router violations
+   Finalroute            router rounds 0 to 8 in a session of their own; 2,502 router violations
    ====================  ============================================================================
 
 .. table:: Sign-off of release 1.1
 
    ===================  ===========================================  ===========================================
-   Item                 Revision A (R16)                             Revision B (R15b, on R15)
+   Item                 Revision A (R17)                             Revision B (R17b, on R17)
    ===================  ===========================================  ===========================================
-   Verdict              SIGNOFF FAIL, 24 checks pass                 SIGNOFF FAIL, 24 checks pass (frozen too)
-   Setup at ss          -0.432 ns on 21 endpoints                    -1.179 ns on 122 endpoints
+   Verdict              SIGNOFF OPEN, 24 checks pass                 SIGNOFF OPEN, 24 checks pass (frozen too)
+   Setup at ss          -0.432 ns on 22 endpoints                    -2.281 ns on 54 endpoints, from
+                                                                     ``sym_ready``
    Hold                 met everywhere                               met everywhere
-   Slew, capacitance    96 and 10 pins at ss, none at tt or ff       47 and 12 pins at ss, one slew pin at tt
-   Router findings      3,443                                        2,841 (780 shorts)
-   DRC                  942 errors                                   775 errors
-   LVS                  120 shorts, one wire at an SRAM's edge       108 shorts, the same wire
-   Antennas             1,219 nets                                   1,213 nets
-   Core skew at ss      0.524 ns against 0.6 (own check)             0.840 ns, R15's tree (own check)
+   Slew, capacitance    39 and 5 pins at ss, none at tt or ff        18 and 5 pins at ss, two slew pins at tt
+   Router findings      2,392                                        2,297
+   DRC                  574 errors                                   589 errors
+   LVS                  84 shorts, one wire at an SRAM's edge        108 shorts, the same wire
+   Antennas             1,217 nets                                   1,233 nets
+   Core skew at ss      0.524 ns against 0.6 (own check)             0.526 ns (own check)
    ===================  ===========================================  ===========================================
 
-On R16, ``electrical`` failed only because nothing failed any more under the row for slew at tt; the
-row is removed, and with it ``electrical`` and ``slack`` stand open (run R16e). On R15b,
-``electrical`` failed on items that had no row in that run, whose rows were added afterwards. The
-records are ``runs/R15_design_faults.rst``, ``runs/R16_clock_skew.rst`` and ``runs/runs.rst``.
+Against release 1.0's layout (R14q and R14b), the router findings, DRC errors, LVS shorts and wires
+and the slew and capacitance pins at ss are now lower on both revisions, and revision A's setup miss
+is smaller. Three figures are worse: the antenna nets (no repair has run on this route), revision B's
+setup at ss, and revision B's two slew pins at tt. Revision B's incremental global route took the
+port net of ``sym_ready``, 73 um from its pin to its buffer, around the north-east of the die, and
+no later stage routes that net afresh (``eco/README.rst``). Each open class has its row in
+``signoff/pending``. The records are ``runs/R15_design_faults.rst``, ``runs/R16_clock_skew.rst``,
+``runs/R17_design_rule_sizing.rst`` and ``runs/runs.rst``.
 Release 1.0's figures (``release-1.0.rst``) are of the RTL before the mends.

@@ -127,6 +127,12 @@ more than 5 um gets its old master back, but the timer keeps its nets' estimates
 put back 86 resized cells and then reported no violation, and ``sym_ready`` still misses by 0.507 ns
 once routed.
 
+On run R17 (run R17b) a second weakness showed: the incremental global route gave ``sym_ready`` 100
+guides around the north-east of the die, from its pin 73 um above its port buffer ``input7974`` down
+the east edge to y 1,525 um and back, and the detailed route followed them (516 fF at ss, 2.1 ns of
+slew at the buffer). No later stage routes that net afresh, so revision B misses setup from
+``sym_ready`` by about 2.2 ns (``runs/R17_design_rule_sizing.rst``).
+
 Both repairs, ``eco/revb.tcl`` and ``flow/eco.tcl``, run without the flow's ``DONT_USE_CELLS``, as
 revision A's ECO rounds do. So, as in revision A (run R15), the swap stage
 (``flow/dont_use_swap.tcl``) then gives any cell on a master that the flow does not use the allowed

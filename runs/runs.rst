@@ -1333,8 +1333,71 @@ the figure.
      - -
      - -
      - -
+   * - R17d
+     - bac0677
+     - probe on R16's clock pin database and its extracted wires at ss: eco_slewbuf_010983 to buf_16, u_slot_timer/_2887_ to nand2_4 and clkskew_repeater_510994 to buf_8 by swapMaster; 45 pins over their slew or capacitance limits in the flow's timer against 106; no database written (runs/R17_design_rule_sizing.rst)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R17p
+     - bac0677
+     - probe: flow/polish.tcl on R16's clock pin database at 7 threads, rounds 0 to 20 asked: 3,618, 3,618, 3,613, 3,424, 3,368, 3,297, 3,100 and 2,735 violations in rounds 0 to 7; stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R17
+     - aee73b3
+     - make drv on R16 (28 min: 7 drivers sized up, 15 shifted, 3 refused for room; 37 slew and 5 capacitance pins and -0.431 ns on its extraction; 3,299 router violations), make finalroute (rounds 0 to 8 at 12 threads, 45 min with extraction: 2,502; a first run asked for rounds 0 to 15 gave the same counts in rounds 0 to 8 and 2,478 in round 9, and was stopped after it), make finish; whole sign-off run with --record (-j 6): SIGNOFF OPEN, 24 pass, routing, antenna, drc, lvs, electrical and slack open; setup -0.432 ns on 22 endpoints, hold worst 0.031 ns, 39 slew and 5 capacitance pins at ss, none at tt or ff; 2,392 router findings, 574 DRC errors, 84 LVS shorts and one wire, 1,217 antenna nets; 182.4 mW, IR drop 0.50%; make -k checks: scan shift (16 chains), four-state reset (21 outputs), core skew (0.524 ns at ss, 0.348 at tt, 0.265 at ff), idle power (11.4%), outline and SRAM pin slew pass
+     - -0.432
+     - -2.03
+     - met
+     - 749
+     - 574
+     - 943,147
+   * - H9
+     - aee73b3
+     - hand-off views of revision A on R17: make handoff REVISION=a NUM_CORES=2 -j 3 and make arcs, the view check passes; clk_core insertion at ss 4.983 ns mean (4.740 to 5.333) without a driver; arcs within 6 ps of H8's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R17b
+     - aee73b3
+     - make signoff-revb on R17: pins and port path repair (sym_ready +0.094 ns on estimates; the incremental global route took sym_ready around the north-east of the die), route (2,288 router violations, -2.352 ns on its extraction), repair on its own wires (133 added, 21 resized, 72 moved; 2,844), swap (none), sizing in place (29 resized, 73 refused; 2,536), design rule sizing (2 resized; 2,515), finish; whole sign-off run with --record (-j 6): SIGNOFF OPEN, 24 pass (frozen among them); setup -2.281 ns on 54 endpoints from sym_ready, hold worst 0.098 ns, 18 slew and 5 capacitance pins at ss, 2 slew pins at tt; 2,297 router findings, 589 DRC errors, 108 LVS shorts and one wire, 1,233 antenna nets; make -k checks-revb: all pass (core skew 0.526 ns at ss, idle power 11.4%, 267 ECO cells)
+     - -2.281
+     - -76.09
+     - met
+     - -
+     - 589
+     - -
+   * - H10
+     - aee73b3
+     - hand-off views of revision B on R17b: make handoff REVISION=b NUM_CORES=2 -j 3 and make arcs REVISION=b, the view check passes; arcs outside the soft-symbol rows within 14 ps of H9's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - C33
+     - aee73b3
+     - CI rehearsal from a clean clone with an empty HOME (.ci/run), after R17: passed in 8 min 58 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
-The records of these runs are in this folder. ``layout.png`` is the block of run R16 after the
-three post-route ECO rounds, the router rounds, the swap, skew, size and clock pin stages and fill,
-with the markers of the last router round (3,621 by the router's count) as crosses, from ORFS's
+The records of these runs are in this folder. ``layout.png`` is the block of run R17 after the
+three post-route ECO rounds, the router rounds, the swap, skew, size, clock pin, drv and finalroute
+stages and fill, with the markers of the last router round (2,502 by the router's count) as crosses, from ORFS's
 final report picture by ``make image-final``.
