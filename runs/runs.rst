@@ -1396,6 +1396,15 @@ the figure.
      - -
      - -
      - -
+   * - C34
+     - 9a99efa
+     - CI rehearsal from a clean clone with an empty HOME (.ci/run), after R17 and R17b's documents: passed in 8 min 25 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The records of these runs are in this folder. ``layout.png`` is the block of run R17 after the
 three post-route ECO rounds, the router rounds, the swap, skew, size, clock pin, drv and finalroute
